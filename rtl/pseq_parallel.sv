@@ -1,0 +1,37 @@
+module pseq_parallel
+  import pseq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        load_clear,
+  input  logic        start,
+  input  logic        stop,
+  input  logic        prog_load,
+  input  logic        clear_status,
+  input  logic        vec_phase,
+  input  logic        bus_valid,
+  input  logic [3:0]  bus_buffer,
+  input  logic [63:0] bus_data,
+  output logic        load_error,
+  input  logic [7:0]  ch_enable,
+  input  logic [7:0]  ch_ready,
+  input  logic [7:0]  ch_eoc,
+  input  logic [7:0]  ch_more,
+  output logic        stream_advance,
+  output logic        stream_shift,
+  output logic        stream_first,
+  output logic        vec_play,
+  output logic [7:0]  drive,
+  output logic [7:0]  expect_bits,
+  output logic [7:0]  mask_bits,
+  output logic        running,
+  output logic        prog_open,
+  output logic        cur_played,
+  output logic [31:0] cur_vector,
+  output logic [31:0] underrun_count,
+  output logic [31:0] vector_count,
+  input  bist_bus_t   bist_bus,
+  input  logic        bist_busy,
+  output logic        bist_fail
+);
+endmodule
