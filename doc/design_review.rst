@@ -1,0 +1,154 @@
+=========================
+Vostok-PSEQ Design Review
+=========================
+
+Every finding below was shown by a concrete failing case worked through the design before its
+RTL was written, and the design now carries the fix. R1 to R12 come from the review of the
+architecture before design work, S1 to S5 from the review of later changes to it. Testbench runs are named
+as in the testbench, sign-off groups as in the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. A device scan clock on a parallel pin cannot pulse once per vector
+     - Each pin followed one phase flop chosen per run, so ``par_drive[0]`` could change only
+       once per vector. The fastest device clock was 25 MHz against 50 Mbit/s on the channels,
+       and every other scan bit was lost.
+     - high
+     - Start and mid flops per pin with an XOR combiner and four formats (NRZ_START, NRZ_MID,
+       RZ, RO). Cross-phase paths are false, with the reason and an assertion that the timing
+       sets are static while running.
+     - testbench ``formats``, sign-off ``slack``
+   * - R2. Leading pad bits leave a shorter chain's response uncompared
+     - With chains of 1,000 and 500 bits, the shorter chain unloads its response in vectors 1
+       to 500 while its drive data comes in vectors 501 to 1,000. Expect bits aligned with the
+       drive data fell on pad vectors, so none of its response was compared.
+     - high
+     - Entry *i* holds drive for position *i* and expect for position *i* of the previous
+       response. A compare pointer reads entry *v*, a drive pointer entry *v* - *P*, each with
+       its own prefetch queue, and credit is returned behind the drive pointer.
+     - testbench ``chains``
+   * - R3. SPI reads had one turnaround bit
+     - At 25 MHz the crossing to ``clk``, the register read and the acknowledge back into
+       ``spi_sclk`` take up to 52 ns and two more SPI edges, so the data was loaded two or three
+       bits after the master began to sample it.
+     - high
+     - A dummy byte between address and data in read frames, and ``spi_miso`` loaded only after
+       the synchronized acknowledge.
+     - testbench ``spi``, sign-off ``crossings``
+   * - R4. The SPI domain's reset cannot be released without ``spi_sclk``
+     - A reset synchronizer on ``spi_sclk`` needs two edges that only the first frame supplies,
+       so the first two bits of the first frame after a chip reset were lost and the frame
+       misaligned.
+     - high
+     - The SPI frame logic is reset while ``spi_cs_n`` is high and released when it falls. The
+       core side refuses requests while in reset, and a read then returns all ones.
+     - testbench ``spi``
+   * - R5. A load-port reset in mid-traffic re-grants full buffers
+     - Channel 0 holds 600 unread words. The reset clears the credits, the initialization frame
+       grants 128 blocks, and after 424 words the FPGA overwrites unread data with no underrun.
+       A cut burst's next data beat was also taken as a header.
+     - high
+     - The load-port reset also flushes every channel's pointers, queues and stream state and is
+       accepted only while the sequencer is stopped. A header is taken only after an idle cycle.
+     - testbench ``load_reset``, ``resets_min``
+   * - R6. The vector phase after reset is random against the board's 50 MHz
+     - An asynchronous release through a ``clk`` synchronizer lands on edge *k* or *k* + 1, so in
+       about half of all resets every drive pin moves 10 ns late and every strobe samples the
+       wrong half of the vector. Timing analysis cannot see this.
+     - high
+     - ``rst_n`` is a synchronous input timed at the pin, the board releases it before a vector
+       start, and vectors start on even edges from edge 4.
+     - testbench ``reset_phase``, sign-off ``slack``
+   * - R7. A 10 ns bound on Gray pointers lets the reader see a pointer ahead of its data
+     - With ``ld_clk`` 3% fast (9.7 ns), bit 0 of the write pointer arriving after 9.95 ns and
+       bit 1 after 0.1 ns let a ``clk`` edge sample Gray 3 while only entries 0 and 1 were
+       written.
+     - medium
+     - Gray-coded pointer paths bounded at 5 ns, every other crossing at 10 ns.
+     - sign-off ``exceptions``, ``crossings``
+   * - R8. Compare pin to ``pass_fail`` takes 5.5 core cycles
+     - An input arriving 2 ns after edge T was strobed at T+20, compared at T+30, merged at
+       T+40, loaded into the pad flop at T+50 and at the pin by T+57.4, 5.5 cycles from pin to
+       pin against a target of 5.
+     - medium
+     - Compare and nine-way merge in one registered stage near the spine, 4.5 cycles worst
+       case.
+     - testbench ``workload`` (latency assertion), sign-off ``slack``
+   * - R9. 10 pF exceeds the drive pads' Liberty capacitance limit
+     - ``sg13g2_IOPadOut30mA`` allows 2.63 pF at the slow corner, so the 10 pF board load fails
+       the electrical check on all 16 drive pins, and no stronger pad exists.
+     - medium
+     - The pads' outside pins are listed as macro pins with the reason (10 pF is inside the
+       2 to 30 pF delay tables), with matching constraints.
+     - sign-off ``electrical``
+   * - R10. Current density was judged at the workload's power instead of 1.25 times
+     - A TopMetal1 strap at 62% of its limit at workload power passes a 70% check but carries
+       77.5% at 1.25 times.
+     - medium
+     - The current-density check scales the per-segment currents by 1.25 before comparing with
+       70% of the LEF limit.
+     - current-density check, also seen to fail on a deliberately narrowed strap
+   * - R11. Floorplan coordinates and utilization did not close
+     - With 784.48 um macros the columns overran the spine and the core edge, the top row
+       overlapped the north band by 5.8 um, and 52% could mean the core with or without the
+       keep-out.
+     - low
+     - Coordinates restated with the exact macro sizes for a 2,520 um core, utilization defined
+       over the core less the keep-out without fill, and the outline at freeze taken as the
+       larger of area over 0.52 and the floorplan's minimum.
+     - floorplan check
+   * - R12. Keeping fill out of the keep-out fails the density rules
+     - Four 200 x 200 um density windows lie inside the 350 x 350 um keep-out, and unfilled they
+       read 0% on four layers.
+     - low
+     - The keep-out blocks cells, macros and signal routing only, and fill covers it.
+     - sign-off ``drc`` with density
+   * - S1. A pad count larger than the ring deadlocks
+     - A channel with a 30,000-bit chain and a pad count of 22,000 must compare entries 22,000
+       ahead of the one it drives, but blocks are freed only behind the drive pointer. Once the
+       ring is full the FPGA has no credit, the compare pointer waits for a word that is never
+       written, and the stream stalls for good.
+     - high
+     - Pad count limited to 20,000. START is refused with DESC_ERROR above it, and longer pads
+       are sent as ordinary entries with mask 1.
+     - testbench ``descriptor``
+   * - S2. Old bursts are accepted after a load-port reset
+     - The FPGA, which learns of the reset only from the initialization frame, keeps sending
+       bursts of the old stream on credits it still holds. They land at the new write pointer 0
+       and are played as the first words of the next stream.
+     - high
+     - Beats are ignored during the reset, the initialization frame and 32 cycles after it. The
+       FPGA stops at the initialization frame and resumes no earlier than 32 cycles after its
+       end.
+     - testbench ``load_reset``
+   * - S3. ``ld_credit`` cannot meet its output delay
+     - The 4.5 ns output delay leaves 5.5 ns of the 10 ns cycle for the clock pad, the tree, the
+       flop and the output pad into 5 pF, which the slow corner does not meet.
+     - high
+     - Each credit bit is held for 3 ``ld_clk`` cycles and sampled two cycles after its launch,
+       with a multicycle setup of 2 that the testbench backs by asserting that ``ld_credit``
+       changes only at bit boundaries.
+     - testbench ``workload`` (``ld_credit`` hold assertion), sign-off ``slack``
+   * - S4. The repeat count is undefined
+     - A repeat count could mean one pattern's entries replayed *R* times or *R* patterns with
+       new entries. The two readings differ in the entries consumed and the credits returned, so
+       the RTL and the FPGA's software could disagree and the stream would slip.
+     - medium
+     - The repeat count is the number of consecutive patterns, each with new entries, the next
+       starting *L* entries after the last.
+     - testbench ``descriptor``, ``chains``
+   * - S5. BIST destroys loaded patterns without notice
+     - BIST writes its backgrounds into every ring buffer and the vector SRAM, while the
+       channels' pointers and the FPGA's credits survive it. After BIST the channels play March
+       data as patterns, with no underrun and no error.
+     - high
+     - BIST holds the load-port reset for its whole run, so the pointers are flushed and the
+       initialization frame at its end tells the FPGA to load again.
+     - testbench ``bist``

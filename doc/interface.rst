@@ -1,0 +1,685 @@
+=====================
+Vostok-PSEQ Interface
+=====================
+
+This is what Vostok-PSEQ shows at its pins and in its registers. The design itself is described
+in *Vostok-PSEQ Specification*, which defines the descriptor, the stream, the vector pin formats
+and the resets referred to here.
+
+Pins
+====
+
+The chip has 61 signal pins and 20 supply pads. Input pads are ``sg13g2_IOPadIn``. Times are at
+the pins, against the rising edge of the named clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 7 7 20 10 41
+
+   * - Pin
+     - Dir
+     - Side
+     - Pad cell
+     - Clock
+     - Timing
+   * - ``clk``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``clk``
+     - 10 ns in ``func`` and ``bist``, 50 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``clk``
+     - asserts asynchronously and stays low for at least 100 ns, released 2 ns to 6 ns after
+       a ``clk`` edge
+   * - ``test_mode``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - none
+     - static, 0 in ``func`` and ``bist``, 1 in ``shift``
+   * - ``scan_en``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``clk``
+     - static 0 in ``func`` and ``bist``, scan shift enable in ``shift``
+   * - ``ld_clk``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - ``ld_clk``
+     - 10 ns, within 3% of ``clk``
+   * - ``ld_valid``, ``ld_data[15:0]``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - ``ld_clk``
+     - change 0 ns to 4.5 ns after an edge, sampled at the next edge
+   * - ``ld_credit``
+     - out
+     - north
+     - ``sg13g2_IOPadOut16mA``
+     - ``ld_clk``
+     - 5 pF, changes no earlier than the launching edge and at most 15.5 ns after it, sampled
+       by the FPGA two edges after the launching edge
+   * - ``spi_sclk``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - 40 ns or longer (25 MHz at most), idle low
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - change 0 ns to 18 ns after a rising edge, sampled at the next rising edge
+   * - ``spi_miso``
+     - out
+     - west
+     - ``sg13g2_IOPadOut16mA``
+     - ``spi_sclk``
+     - 5 pF, launched on a rising edge, valid at most 22 ns after it, sampled by the master at
+       the next rising edge
+   * - ``ch_drive[7:0]``
+     - out
+     - east
+     - ``sg13g2_IOPadOut30mA``
+     - vector
+     - 10 pF, changes 2 ns to 12 ns after the launching ``clk`` edge
+   * - ``ch_compare[7:0]``
+     - in
+     - east
+     - ``sg13g2_IOPadIn``
+     - vector
+     - changes 2 ns to 12 ns after a ``clk`` edge of the strobe's phase, sampled at the next
+       edge of that phase
+   * - ``par_drive[7:0]``
+     - out
+     - south
+     - ``sg13g2_IOPadOut30mA``
+     - vector
+     - as ``ch_drive``
+   * - ``par_compare[7:0]``
+     - in
+     - south
+     - ``sg13g2_IOPadIn``
+     - vector
+     - as ``ch_compare``
+   * - ``pass_fail``
+     - out
+     - west
+     - ``sg13g2_IOPadOut16mA``
+     - ``clk``
+     - 5 pF, changes at most 7.4 ns after a ``clk`` edge (budget)
+   * - ``busy``
+     - out
+     - west
+     - ``sg13g2_IOPadOut16mA``
+     - ``clk``
+     - 5 pF, changes at most 7.4 ns after a ``clk`` edge (budget)
+
+Drive pins 0 to 7 are ``ch_drive[7:0]`` and 8 to 15 are ``par_drive[7:0]``. Compare pins are
+numbered the same way. The vector pins are launched and sampled at the vector-start and
+mid-vector ``clk`` edges defined in *Vostok-PSEQ Specification*, section Clocks and vector phase.
+A drive pin changes only at edges of played vectors, as its format in DRIVE_FORMAT_CH or
+DRIVE_FORMAT_PAR sets, and holds while the sequencer is stopped or stalled. Every drive pin is
+low after a chip reset. In ``shift`` each drive pin outputs the end of its scan chain (chain *i*
+from compare pin *i* to drive pin *i*).
+
+Compare. For played vector *n* and compare pin *p*, the pin fails if its mask bit is 0 and the
+sample differs from its expect bit. The sample is taken at vector *n*'s start edge if the pin's
+STROBE bit is 0, and at its mid edge if it is 1.
+
+``pass_fail`` is high for one core cycle for every compare that found a failing pin, in the cycle
+that begins two ``clk`` edges after the strobe edge of the failing sample. A vector that fails at
+both strobe phases gives two high cycles. It is low otherwise and after reset.
+
+``busy`` marks the window of played vectors. It rises at the start edge of the first played
+vector of a run and falls at the start edge that follows the last played vector. Stalled vectors
+inside the window keep it high. Between the acceptance of START and the first played vector, and
+while a stopped run waits to leave STATUS.RUNNING, it is low. STATUS.RUNNING is the wider flag,
+from the acceptance of START until the run has ended by STOP or HALT.
+
+SPI frames
+==========
+
+The SPI slave works in mode 0 (``spi_sclk`` idle low). Frame bits are numbered from 0 at the first
+rising edge of ``spi_sclk`` after ``spi_cs_n`` falls. ``spi_mosi`` bit *i* is sampled at rising edge
+*i*. A bit that the chip sends at frame position *i* is launched on ``spi_miso`` at rising edge
+*i* - 1 and sampled by the master at rising edge *i*. Bytes are sent MSB first. ``spi_cs_n`` falls
+at least 22 ns before the first rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Frame bits
+     - Line
+     - Content
+   * - 0 to 7
+     - MOSI
+     - command: 0x02 write, 0x03 read, any other value makes the chip ignore the frame
+   * - 8 to 15
+     - MOSI
+     - register address
+   * - 16 to 47
+     - MOSI
+     - write: data bits 31 to 0
+   * - 16 to 23
+     - MISO
+     - read: dummy byte, low
+   * - 24 to 55
+     - MISO
+     - read: data bits 31 to 0
+
+``spi_miso`` is low at all other times, including while ``spi_cs_n`` is high. It is never
+high-impedance. Bits after bit 47 of a write frame and after bit 55 of a read frame are ignored.
+
+Write. The write is applied by the core within 5 core cycles after ``spi_cs_n`` rises, if at
+least 48 bits were clocked. A shorter frame writes nothing. A CONTROL write acts at that moment.
+
+Read. After bit 15 the read request crosses to the core, which reads the register once and
+returns the value with an acknowledge, at most four SPI periods later. The value is loaded into
+the output shift register only after the acknowledge. A read's side effect (the advance of
+FAIL_LOG_ADDR) happens at that register read, even if the master clocks no data out.
+
+``spi_cs_n`` must stay high for at least 200 ns between frames.
+
+Core reset. The SPI frame logic is reset by ``spi_cs_n`` alone, so a frame can overlap a chip
+reset. The outcomes are:
+
+* A read whose acknowledge has not arrived when bit 24 is launched returns all ones
+  (0xFFFFFFFF) in all 32 bits. This is certain if the core is in reset from bit 15 to bit 23. If
+  the core is out of reset from bit 15 to bit 23 the register value is returned. Otherwise
+  either outcome is correct, never a mix of the two. If the core leaves reset while the read
+  request is raised, it reads the register once, with its side effect, whatever the master
+  receives.
+* A write is dropped if the core is in reset when ``spi_cs_n`` rises, and applied if the core is
+  out of reset from the rise for 5 core cycles. A reset release alone never applies a write,
+  whatever the state of ``spi_cs_n``.
+
+Registers
+=========
+
+Registers are 32 bits wide at 8-bit addresses and are accessed in the ``clk`` domain. Access
+types are R (read only), RW (read and write) and W1 (write one to act, self-clearing, reads 0).
+Unused bits read 0 and ignore writes. A read of an unmapped address returns 0, and writes to
+unmapped addresses and to read-only registers are ignored. Every register resets to 0 except ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 19 7 11 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields and side effects
+   * - 0x00
+     - ID
+     - R
+     - 0x50534551
+     - chip identifier
+   * - 0x01
+     - CONTROL
+     - W1
+     - 0
+     - commands, see CONTROL below
+   * - 0x02
+     - STATUS
+     - R
+     - 0
+     - see STATUS below
+   * - 0x03
+     - CHANNEL_ENABLE
+     - RW
+     - 0
+     - [7:0] enable per channel
+   * - 0x04
+     - PAD_VALUE
+     - RW
+     - 0
+     - [7:0] pad value per channel
+   * - 0x05
+     - DRIVE_FORMAT_CH
+     - RW
+     - 0
+     - [2i+1:2i] format of ``ch_drive[i]``: 0 NRZ_START, 1 NRZ_MID, 2 RZ, 3 RO
+   * - 0x06
+     - DRIVE_FORMAT_PAR
+     - RW
+     - 0
+     - [2i+1:2i] format of ``par_drive[i]``, codes as above
+   * - 0x07
+     - STROBE_CH
+     - RW
+     - 0
+     - [7:0] strobe of ``ch_compare[i]``: 0 start edge, 1 mid edge
+   * - 0x08
+     - STROBE_PAR
+     - RW
+     - 0
+     - [7:0] strobe of ``par_compare[i]``
+   * - 0x09
+     - UNDERRUN_COUNT
+     - R
+     - 0
+     - [31:0] vectors lost to stalls since START, saturating
+   * - 0x0A
+     - VECTOR_COUNT
+     - R
+     - 0
+     - [31:0] vectors played since START, wrapping
+   * - 0x0B
+     - FAIL_COUNT
+     - R
+     - 0
+     - [31:0] failing vectors, saturating
+   * - 0x0C
+     - FAIL_LOG_COUNT
+     - R
+     - 0
+     - [9:0] fail-log entries written, 0 to 512
+   * - 0x0D
+     - FAIL_LOG_ADDR
+     - RW
+     - 0
+     - [8:0] fail-log entry read next
+   * - 0x0E
+     - FAIL_LOG_DATA
+     - R
+     - 0
+     - [31:0] entry at FAIL_LOG_ADDR, then FAIL_LOG_ADDR advances by one (511 wraps to 0)
+   * - 0x0F
+     - PARITY_ERROR
+     - R
+     - 0
+     - [7:0] sticky parity error per channel
+   * - 0x10
+     - BIST_RESULT
+     - R
+     - 0
+     - [9:0] pass flag per macro, [16] done, [17] running
+   * - 0x11
+     - BIST_CONTROL
+     - RW
+     - 0
+     - [3:0] macro index, [4] inject
+   * - 0x20 + 4c
+     - CH_LENGTH[c]
+     - RW
+     - 0
+     - [15:0] chain length *L* of channel *c* (0 to 7)
+   * - 0x21 + 4c
+     - CH_PAD[c]
+     - RW
+     - 0
+     - [15:0] pad count *P*
+   * - 0x22 + 4c
+     - CH_REPEAT[c]
+     - RW
+     - 0
+     - [15:0] repeat count *R*
+   * - 0x23 + 4c
+     - CH_STATUS[c]
+     - R
+     - 0
+     - [15:0] patterns remaining, [26:16] words held (write pointer minus drive pointer, 0 to
+       1,024)
+
+Writes to 0x03 to 0x08 and 0x20 to 0x3F while the sequencer runs are refused and set
+STATUS.ACCESS_ERROR, because the descriptors and timing sets are static during a run. A write to
+BIST_CONTROL while BIST runs is refused the same way. Every register can be read at any time.
+
+Macro index. BIST_RESULT bit *k* and BIST_CONTROL index *k* name the macro: 0 to 7 the channel
+SRAMs, 8 the vector SRAM, 9 the fail-log SRAM. Indices 10 to 15 select no macro.
+
+CONTROL
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 44 33
+
+   * - Bit
+     - Command
+     - Effect
+     - Refused (error set)
+   * - 0
+     - START
+     - Clears VECTOR_COUNT, UNDERRUN_COUNT, FAIL_COUNT and FAIL_LOG_COUNT, closes the program
+       load, loads every channel's patterns remaining with *R*, starts the program at address 0
+     - while running, during the load-port reset, during BIST or with STOP in the same write
+       (ACCESS_ERROR), and with a descriptor error (DESC_ERROR)
+   * - 1
+     - STOP
+     - Ends the run after the current vector. No effect while stopped
+     - never
+   * - 2
+     - LOAD_RESET
+     - Starts the 32-cycle load-port reset, or restarts it if it is running
+     - while running (ACCESS_ERROR)
+   * - 3
+     - PROG_LOAD
+     - Sets the program write address to 0 and opens buffer 8 for writes
+     - while running, during the load-port reset, during BIST (ACCESS_ERROR)
+   * - 4
+     - BIST_START
+     - Starts BIST, clears BIST_RESULT and BIST_DONE
+     - while running, during BIST (ACCESS_ERROR)
+   * - 5
+     - CLEAR_STATUS
+     - Clears FAIL_COUNT, FAIL_LOG_COUNT, the sticky STATUS bits 4 to 9 and PARITY_ERROR
+     - never
+
+A descriptor error is an enabled channel with *L* = 0, *R* = 0 or *P* > 20,000. Several
+commands in one write act in this order, each seeing the state that the ones before it left:
+CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP, START, BIST_START.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 24 69
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - RUNNING
+     - the sequencer runs
+   * - 1
+     - LOAD_RESET_ACTIVE
+     - the load-port reset is active (also for the whole of a BIST run)
+   * - 2
+     - BIST_RUNNING
+     - BIST runs
+   * - 3
+     - BIST_DONE
+     - a BIST run has ended since the last BIST_START
+   * - 4
+     - DESC_ERROR
+     - sticky, START refused for a descriptor error
+   * - 5
+     - ACCESS_ERROR
+     - sticky, a write or command was refused, or the fail log was read during BIST
+   * - 6
+     - PARITY_ERROR
+     - sticky, OR of the PARITY_ERROR register
+   * - 7
+     - LOAD_ERROR
+     - sticky, the load port dropped a beat, a burst or a word (see Load port)
+   * - 8
+     - FAIL_SEEN
+     - sticky, a compare has failed
+   * - 9
+     - FAIL_LOG_FULL
+     - sticky, a fail-log entry was dropped because the log held 512 entries
+   * - 10
+     - PROG_LOAD_OPEN
+     - buffer 8 is open for a program load
+
+An event that sets a sticky bit or counts in the same cycle as CLEAR_STATUS is kept: the bit
+stays set and the counter reads 1.
+
+BIST
+----
+
+BIST_START runs March C- on all ten macros (*Vostok-PSEQ Specification*, section Test). While it
+runs, STATUS.BIST_RUNNING and STATUS.LOAD_RESET_ACTIVE are 1. At the end BIST_RESULT holds a
+pass flag (1 = pass) for every macro and BIST_DONE is set. The load-port reset then ends and the
+load port sends an initialization frame. Every ring buffer and the vector SRAM hold BIST data
+afterwards, so the channels and the program must be loaded again, and the fail-log entries are
+undefined.
+
+With BIST_CONTROL.inject set, the BIST of the macro selected by BIST_CONTROL.index expects
+inverted data at address 0 in its first read element, so that macro must report a fail and every
+other macro a pass.
+
+Load port
+=========
+
+A beat is a rising ``ld_clk`` edge at which ``ld_valid`` is high, and ``ld_data`` is its data. A beat
+follows an idle cycle if ``ld_valid`` was low at the previous edge. The FPGA launches a beat at
+one rising edge and the chip samples it at the next.
+
+Bursts. A burst is a header beat that follows an idle cycle, then four beats for each word, on
+consecutive edges. The FPGA leaves at least one idle cycle after every burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Header bits
+     - Content
+   * - [15:8]
+     - marker, 0xA5
+   * - [7:4]
+     - number of words minus 1: 0 to 7 for 1 to 8 words, 8 to 15 invalid
+   * - [3:0]
+     - buffer: 0 to 7 the ring buffer of that channel, 8 the vector SRAM, 9 to 15 invalid
+
+The beats of a word carry its bits [15:0], [31:16], [47:32] and [63:48], in that order. A word
+for buffer 0 to 7 is written at that channel's write pointer, which then advances by one word. A
+word for buffer 8 is written at the program write address, which then advances by one.
+
+Errors. Each of these sets STATUS.LOAD_ERROR. Words completed before the error are kept.
+
+* An invalid header (marker, word count or buffer). The beats of that burst are dropped.
+* A beat that follows an idle cycle where a data beat is expected (a cut burst). The partial word
+  is dropped, and the beat is decoded as a new header.
+* A beat that does not follow an idle cycle where a header is expected. It is dropped, and so is
+  every beat up to the next one that follows an idle cycle.
+* A word for a channel whose ring has no released word left at the write pointer. The word is
+  dropped and the write pointer stays.
+* A word for buffer 8 while the program load is closed, while the sequencer runs, or beyond
+  address 1,023. The word is dropped.
+
+Credit frames. ``ld_credit`` is low when idle. A frame is six bits, each held for exactly 3
+``ld_clk`` cycles, and at least 3 idle cycles separate frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Value
+   * - 0
+     - start
+     - 1
+   * - 1 to 4
+     - buffer[3:0]
+     - buffer number, MSB first
+   * - 5
+     - parity
+     - set so that buffer[3:0] and the parity bit together hold an odd number of ones
+
+With the start bit launched at ``ld_clk`` edge E, bit *k* is launched at edge E + 3\ *k*, the FPGA
+samples it at edge E + 3\ *k* + 2, and ``ld_credit`` is low again from edge E + 18. A frame for
+buffer 0 to 7 returns one block of eight words of that ring buffer. Buffer numbers 8 to 14 are
+never sent. The testbench asserts that
+``ld_credit`` changes only at these bit boundaries.
+
+Initialization frame. Buffer number 15 (all six bits 1) is the initialization frame. It is the
+first frame after every release of the load clock domain's reset (chip reset, load-port reset,
+end of BIST), and no credit frame precedes it. It tells the FPGA that it owns all 128 blocks of
+each of the eight ring buffers, that every write pointer is at word 0, and that every earlier
+credit is void, including a frame cut short by the reset.
+
+Quiet window. The load port ignores every beat while its ``ld_clk`` side is in reset, during the
+initialization frame and for 32 cycles after it, without an error. Counting the edge at which
+``ld_credit`` falls at the end of the initialization frame as edge 0, a header that the FPGA
+launches at edge 32 or later is accepted, and every beat launched earlier is dropped.
+
+FPGA obligations:
+
+* Keep ``ld_clk`` running at 100 MHz, within 3% of ``clk``.
+* Send the beats of a burst on consecutive cycles, start every burst after an idle cycle, and
+  leave at least one idle cycle after it.
+* Write a channel only into blocks that it owns, counting words per buffer. A block is owned
+  from the initialization frame, or from the credit frame that returns it, until the eighth word
+  has been written into it.
+* On an initialization frame, stop sending, drop every credit and every burst in progress, take
+  all 128 blocks of each buffer as owned with the write pointers at word 0, and resume no earlier
+  than edge 32 of the quiet window.
+* Discard a frame whose parity is wrong.
+* Load the program only while buffer 8 is open (after PROG_LOAD), from address 0 in order, and
+  finish before START is written. Buffer 8 takes no credits.
+
+Data formats
+============
+
+Channel word
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 3k
+     - drive bit of entry k (k = 0 to 20)
+   * - 3k + 1
+     - expect bit of entry k
+   * - 3k + 2
+     - mask bit of entry k, 1 = not compared
+   * - 63
+     - odd parity: the 64-bit word holds an odd number of ones
+
+Entry *e* of a channel's stream is entry *e* mod 21 of word *e* / 21 in the order the words are
+written. A parity error on a read sets the channel's bit in PARITY_ERROR, and the word is still
+used.
+
+Program word
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [7:0]
+     - drive bits of ``par_drive[7:0]``
+   * - [15:8]
+     - expect bits of ``par_compare[7:0]``
+   * - [23:16]
+     - mask bits of ``par_compare[7:0]``, 1 = not compared
+   * - [25:24]
+     - opcode
+   * - [41:32]
+     - jump target (LOOP)
+   * - others
+     - 0, ignored
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Code
+     - Opcode
+     - Action
+   * - 0
+     - VECTOR
+     - play the vector once, then the next word
+   * - 1
+     - SHIFT
+     - start the next pattern of every enabled channel with patterns remaining, play the vector
+       once for every vector of the longest pattern started (at least once), and play the next
+       word in the vector right after the last shift vector
+   * - 2
+     - LOOP
+     - play the vector once, then jump to the target if any enabled channel has patterns
+       remaining, else the next word
+   * - 3
+     - HALT
+     - not played, the run ends after the previous vector
+
+The program counter wraps from 1,023 to 0.
+
+Fail-log entry
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [31:16]
+     - VECTOR_COUNT[15:0] of the failing vector (the first vector played after START is 0)
+   * - [15:8]
+     - fail bits of ``par_compare[7:0]``
+   * - [7:0]
+     - fail bits of ``ch_compare[7:0]``
+
+One entry is written for every failing vector, after its mid-strobe compare, with the fails of
+both strobe phases merged. Entries are written at index FAIL_LOG_COUNT, which then advances. With
+512 entries held, further entries are dropped and FAIL_LOG_FULL is set, while FAIL_COUNT goes on
+counting. Entries at or above FAIL_LOG_COUNT hold no defined data.
+
+Conflicts
+=========
+
+Wherever two requests can meet on one address or resource, the outcome is fixed as below, or the
+order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Load-port write and channel read of one channel SRAM in one cycle
+     - The write goes first and the read is retried in the next cycle. Not visible at the pins
+       while the prefetch queues cover it.
+   * - Two queues of one channel reading in one cycle
+     - They alternate. Not visible at the pins.
+   * - SPI write to a configuration register (0x03 to 0x08, 0x20 to 0x3F) while the sequencer runs
+     - Refused, ACCESS_ERROR set. Reads of every register are free while running.
+   * - Fail-log write and SPI read of FAIL_LOG_DATA in one cycle
+     - The write goes first and the read is retried in the next cycle.
+   * - BIST against functional access
+     - BIST holds the load-port reset, so no load-port write reaches a macro. START, PROG_LOAD
+       and BIST_START are refused with ACCESS_ERROR. Reads of FAIL_LOG_DATA return 0, set
+       ACCESS_ERROR and do not advance FAIL_LOG_ADDR. Other register access is free.
+   * - START during the load-port reset
+     - Refused, ACCESS_ERROR set.
+   * - Program load while the sequencer runs
+     - PROG_LOAD is refused with ACCESS_ERROR, and words for buffer 8 are dropped with LOAD_ERROR.
+   * - Words for buffer 8 and START
+     - Words that reach the core after START is accepted are dropped with LOAD_ERROR.
+   * - Several CONTROL bits in one write
+     - Acted on in the order CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP, START, BIST_START, each
+       seeing the state left by the ones before. START with STOP is refused with ACCESS_ERROR.
+       LOAD_RESET with PROG_LOAD or START refuses the later command, because the load-port reset
+       is then running. START with BIST_START refuses BIST_START, because the sequencer then runs.
+   * - LOAD_RESET while the load-port reset runs
+     - The 32 cycles restart. During BIST the reset ends at the later of the end of BIST and the
+       end of the 32 cycles.
+   * - Channel credit and the load-port reset
+     - The per-buffer credit counters and the channels' pending credits are cleared, and a
+       credit pulse in the first cycle of the reset is dropped. A frame on ``ld_credit`` is cut
+       (the pin goes low at once). The initialization frame that follows voids every earlier
+       credit.
+   * - Credits of several channels in one cycle
+     - Each is counted for its own buffer, and frames are sent round robin over the buffers.
+       The order of frames is free.
+   * - Beats during the load-port reset or the quiet window
+     - Dropped without error.
+   * - Event and CLEAR_STATUS in one cycle
+     - The event is kept (sticky bit set, counter at 1).
+   * - STOP during a stall
+     - The run ends at the next vector-start edge, and the waiting vector is not played.
+   * - SPI frame and chip reset
+     - As in SPI frames, Core reset.
+   * - Two SPI frames
+     - Cannot meet. Frames are serial and are applied in order.

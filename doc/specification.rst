@@ -1,0 +1,717 @@
+=========================
+Vostok-PSEQ Specification
+=========================
+
+Vostok-PSEQ is a scan pattern sequencer for the pin-electronics board of a digital tester,
+built in IHP SG13G2 with the kit's 1.2 V core cells, its 3.3 V pad library and its single-port
+SRAM macros. The core runs at 100 MHz, twice the 50 MHz vector rate, so every vector lasts two
+core cycles and each pin's drive and strobe edges can be placed at the start or in the middle
+of a vector.
+
+Eight scan channels each play a serial pattern stream from their own 1024x64 SRAM ring buffer
+onto one drive pin and compare one pin. A parallel sequencer plays eight drive pins and compares
+eight more from its own 1024x64 vector SRAM, and inserts the capture vector once every channel
+has reached the end of its chain. A board FPGA refills the buffers through a 16-bit load port
+with a forwarded clock and credit return. Failing vectors are written to a 512x32 fail log and
+flagged on the ``pass_fail`` pin. Registers are reached through an SPI slave, and one BIST
+controller tests all ten macros through their BIST ports.
+
+The chip is implemented flat, as one level ``pseq_chip`` that holds the pad ring, the core logic
+and the ten macros. The two die-crossing paths that carry the design's risk (end of chain to
+capture, compare to pass/fail) are then timed directly rather than through budgets.
+
+Ports, registers and the formats seen at the pins are specified in *Vostok-PSEQ Interface*. The
+board's view is in *Vostok-PSEQ Integration Notes*.
+
+Units
+=====
+
+Each unit is one or more SystemVerilog modules, one module per file. Sizes are planned cell
+counts after synthesis, before scan, with ``PREFETCH_DEPTH`` = 4. They are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 44 16 10
+
+   * - Unit
+     - Module
+     - Function
+     - Clock
+     - Cells
+   * - Chip top
+     - ``pseq_chip``
+     - Pad cells, core instance
+     - none
+     - 0
+   * - Core
+     - ``pseq_core``
+     - Interconnect of the units below
+     - all
+     - 0
+   * - Clock and reset
+     - ``pseq_clkrst``
+     - Reset synchronizers, load-port reset pulse, vector phase, ``vec_clk`` and
+       ``vec_clk_mid`` gates, test clock and reset muxes
+     - all
+     - 150
+   * - Scan channel (x8)
+     - ``pseq_channel``
+     - Ring buffer write and read, drive and compare pointers with their prefetch queues,
+       parity check, pointer engine, end-of-chain flag, credit release
+     - ``clk``
+     - 2,450 each
+   * - Load port
+     - ``pseq_load_port``
+     - Input flops, asynchronous FIFO, burst decoder, word assembly, load distribution bus,
+       credit return
+     - ``ld_clk``, ``clk``
+     - 1,800
+   * - Parallel sequencer
+     - ``pseq_parallel``
+     - Vector SRAM, program sequencing, capture insertion, parallel drive, expect and mask
+     - ``clk``
+     - 1,700
+   * - Vector I/O
+     - ``pseq_vector_io``
+     - Start-phase and mid-phase pad flops of all 32 vector pins, format combiners, scan muxes
+     - ``vec_clk``, ``vec_clk_mid``
+     - 700
+   * - Fail log
+     - ``pseq_fail_log``
+     - Compare and merge, 512x32 SRAM, ``pass_fail`` pad flop
+     - ``clk``
+     - 800
+   * - SPI and registers
+     - ``pseq_spi``, ``pseq_regs``
+     - SPI slave, crossing to the core clock, register file
+     - ``spi_sclk``, ``clk``
+     - 2,300
+   * - BIST
+     - ``pseq_bist``, ``pseq_bist_collar``
+     - March controller, one collar next to each macro
+     - ``clk``
+     - 2,000
+   * - Wrappers
+     - ``pseq_sram_1024x64``, ``pseq_sram_512x32``, ``pseq_clock_gate``, ``pseq_clock_mux``,
+       ``pseq_sync``, ``pseq_reset_sync``
+     - Kit macro, clock gate, mux and synchronizer instances
+     -
+     -
+
+Size
+----
+
+The units above sum to about 29,000 cells, and the planned size of the chip is 31,000 cells.
+One word of prefetch depth costs each channel 63 flip-flops (21 drive bits in the drive queue,
+42 expect and mask bits in the compare queue) and about 100 gates, which is about 1,300 cells
+over the chip. ``PREFETCH_DEPTH`` is therefore chosen within 2 to 6 after the first synthesis,
+to come nearest the planned size. Throughput does not depend on it. The count at first
+synthesis and the depth chosen are recorded in the run records. If the count is still off at
+the end of that range, the planned size is corrected here, and no logic is added or removed to
+reach a size.
+
+Data flow and rates
+===================
+
+A channel word holds 21 entries of drive, expect and mask bits and one parity bit. At full rate
+a channel uses one word every 42 core cycles, so the eight channels need
+
+   8 x 64 bit / 42 cycles = 12.2 bits per core cycle.
+
+The load port carries 16 bits per ``ld_clk`` cycle. A burst is one header beat and four beats
+per word, and the FPGA leaves at least one idle cycle after each burst. An 8-word burst takes
+34 cycles for 32 data beats:
+
+   32 x 16 bit / 34 cycles = 15.1 bits per cycle,
+
+which is 24% more than the channels need. The core side of the asynchronous FIFO takes one beat
+every core cycle. A burst pushes 33 beats in 34 ``ld_clk`` cycles, so the FIFO does not fill as
+long as 33 core cycles take no longer than 34 load-clock cycles, that is while ``ld_clk`` is
+less than 34/33 - 1 = 3% faster than ``clk``. The 16-beat FIFO absorbs the difference within a
+burst.
+
+Flow control is by credit per ring buffer, in blocks of eight words. A channel returns one block
+every 8 x 42 = 336 core cycles, so the eight channels return one block every 42 cycles in the
+worst case. A credit frame holds ``ld_credit`` for 6 bits of 3 cycles, 18 cycles, and is followed
+by at least 3 idle cycles, so the pin can return one block every 21 cycles, twice the rate
+needed. Buffer 8 is the parallel sequencer's vector SRAM. It is written from address 0 after a
+program-load command, only while the sequencer is stopped, and takes no credits.
+
+Load distribution. The load port assembles words in the core clock domain and broadcasts each
+on the load distribution bus (valid for one cycle, buffer number, 64-bit data), registered in
+the spine. The channel whose number matches writes the word at its write pointer. The parallel
+sequencer takes buffer 8.
+
+Pointer engine and descriptors
+==============================
+
+Each channel's entries form one continuous stream. Entry *e* lives in word (*e* / 21) mod 1024
+of the ring, at position *e* mod 21. Word pointers are 11 bits, a ring of 1,024 words and a
+wrap bit.
+
+A pattern is shifted in lockstep on all participating channels for the length of the longest
+chain. The descriptor of a channel holds:
+
+* the chain length *L* (1 to 65,535),
+* the pad count *P* (0 to 20,000), the number of leading pad bits,
+* the repeat count *R* (1 to 65,535), the number of patterns,
+* the pad value, the drive level of a pad bit.
+
+A pattern of a channel lasts *S* = *L* + *P* vectors. With *base* the first entry of the
+pattern, vector *v* (0 to *S* - 1) of the pattern:
+
+* drives the pad value for *v* < *P*, and the drive bit of entry *base* + *v* - *P* otherwise,
+* compares with the expect and mask bits of entry *base* + *v* for *v* < *L*, and is masked for
+  *v* >= *L*.
+
+The pattern consumes entries *base* to *base* + *L* - 1, and the next pattern starts at
+*base* + *L*. Entry *i* therefore holds the drive bit for chain position *i* of one pattern and
+the expect and mask bits for position *i* of the previous pattern's response. A shorter chain
+unloads its response in the first vectors of a shift, while its drive data arrives last. The
+repeat count is the number of consecutive patterns that use the descriptor, each with new
+entries. No entry is played twice.
+
+The compare pointer reads entry *base* + *v*, and the drive pointer reads entry
+*base* + *v* - *P*, each through its own prefetch queue of ``PREFETCH_DEPTH`` words. A block of
+eight words is released to the load port only when the drive pointer's word address has moved
+past its last word, because only then have all 168 entries of the block been used by both
+pointers. Only released blocks are written again.
+
+Pad count limit. The ring holds 1,024 x 21 = 21,504 entries. Within a pattern the compare pointer
+runs ahead of the drive pointer by *P* entries whenever the chain is longer than the pad, and
+blocks are freed only behind the drive pointer.
+The compare pointer can therefore only reach words in the 127 blocks ahead of the drive
+pointer's own block, 21,336 entries. A larger pad would need more of the ring than credits can
+free, and the stream would wait forever for a word that the FPGA has no credit to write. The
+limit of 20,000 leaves 1,336 entries (63 words) for the pointers' positions within their words
+and blocks and for the prefetch queues. A longer pad is sent as ordinary entries: the chain
+length is raised by the excess, and the extra entries carry the pad value as drive bits and
+mask 1 beyond the chain's own response. START is refused with ``DESC_ERROR`` if an enabled
+channel has *L* = 0, *R* = 0 or *P* > 20,000.
+
+SRAM port. The channel SRAM is single-ported. In each cycle a load-port write goes first, and
+otherwise the queue with room (the word in flight counted) reads, alternating between the two
+queues when both have room. A read that loses to a write is retried in the next cycle. The
+prefetch queues hide these retries, since one word lasts 42 core cycles and a queue of
+``PREFETCH_DEPTH`` words covers 42 x ``PREFETCH_DEPTH`` cycles (168 at depth 4). Read data goes
+straight into the collar's capture register.
+
+Parity. Every word read is checked for odd parity. A parity error sets the channel's sticky
+parity error bit, and the data is still used.
+
+Outside an active pattern (idle, waiting at chain end, after the last pattern, or disabled) a
+channel drives its pad value and masks its compare.
+
+Stream and capture insertion
+============================
+
+The parallel sequencer paces all channels through a registered stream interface in the core
+clock domain. Every vector has two core cycles: cycle A (``vec_phase`` = 0) begins at the
+vector-start edge, and cycle B (``vec_phase`` = 1) at the mid-vector edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``stream_advance``
+     - parallel to channels
+     - High during cycle A when the stream advances. At the mid edge that ends cycle A each channel
+       loads its drive register with the next vector's drive bit and stages its next expect and
+       mask bits.
+   * - ``stream_shift``
+     - parallel to channels
+     - Qualifies ``stream_advance``: the vector being loaded belongs to a SHIFT word.
+   * - ``stream_first``
+     - parallel to channels
+     - Qualifies ``stream_advance``: first vector of a SHIFT word. An enabled channel with
+       patterns remaining starts its next pattern.
+   * - ``ready``
+     - channel to parallel
+     - Sampled at the start edge (its value in cycle B). The channel can supply the vector
+       loaded at the next mid edge, counting the word taken at the mid edge that began cycle B.
+   * - ``eoc``
+     - channel to parallel
+     - Registered at the start edge after the channel has loaded its last shift vector, valid
+       in cycle A. It is also 1 while the channel is not in a pattern.
+   * - ``more``
+     - channel to parallel
+     - Patterns remain.
+
+The drive registers load at the mid edge, so from the mid edge of vector *n* - 1 to the mid edge
+of vector *n* they hold the drive bit of vector *n*. The expect and mask registers of the
+channels and of the parallel sequencer load at the start edge from the staged values, and hold
+while a vector is not played, so during vector *n* they hold vector *n*'s expect and mask.
+
+SHIFT. When a SHIFT word is entered, every enabled channel with patterns remaining starts its
+next pattern at the same vector and decrements its remaining count. The SHIFT word's vector is
+played once for every vector of the longest pattern started, and at least once. A channel whose
+pattern ends earlier drives its pad value with its compare masked until the capture.
+
+Capture insertion. During cycle A the parallel sequencer forms the AND of (``eoc`` or not
+enabled) over the channels. If it is 1 while a SHIFT word plays, the next, prefetched, program
+word is loaded into the parallel drive register at the mid edge, so the capture vector is played
+in the vector right after the last shift vector of the longest chain. This path from the
+channels' ``eoc`` flops through the AND and the next-word mux into the parallel drive register
+is the one-cycle die-crossing path of the requirements' end-of-chain target.
+
+Sequencing. START sets the program counter to 0 and loads the channels' repeat counters, and
+the first vector is played at a vector-start edge as soon as the first word has been fetched and
+every enabled channel is ready. STOP ends the run after the current vector, and HALT ends it
+without playing the HALT word. The program counter wraps from 1,023 to 0. The opcodes are listed
+in *Vostok-PSEQ Interface*, section Program word.
+
+Stall and underrun
+==================
+
+If any enabled channel that takes part in the vector is not ready when the stream must advance,
+that vector is not played. Both vector clocks stay off for one whole vector, every vector pin
+holds its state, and the underrun counter increments once for each vector lost. The stream goes
+on at the next vector-start edge at which every participating channel is ready. Waiting before
+the first vector of a run is played is not an underrun. A STOP during a stall ends the run at
+the next vector-start edge without playing the waiting vector. The sustained workload must show
+no underrun.
+
+Clocks and vector phase
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 22 33
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns in ``func`` and ``bist``, 50 ns in ``shift``
+     - master
+   * - ``vec_clk``
+     - clock gate on ``clk``
+     - 20 ns
+     - generated from ``clk``, rises at the start of every played vector
+   * - ``vec_clk_mid``
+     - clock gate on ``clk``
+     - 20 ns
+     - generated from ``clk``, rises at the middle of every played vector
+   * - ``ld_clk``
+     - pad ``ld_clk``, forwarded by the FPGA
+     - 10 ns
+     - asynchronous to ``clk``
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 40 ns
+     - asynchronous to ``clk``
+
+``vec_clk`` comes from a clock gate (``sg13g2_slgcp_1``) on ``clk`` whose enable is high in cycle
+B of a vector whose successor is played, so it rises only at the start of played vectors.
+``vec_clk_mid`` comes from a second gate whose enable is high in cycle A of a played vector, so
+it rises only at the middle of played vectors. Both gates have their test enable on
+``test_mode``. The vector clocks therefore stop while the sequencer is stopped or stalled.
+
+Vector phase after reset. Edge 0 is the first rising edge of ``clk`` at which ``rst_n`` is
+sampled high. The vector-start edges are the even edges from edge 4 on (4, 6, 8, ...), and the
+mid-vector edges are the odd ones. This holds after every chip reset, so the chip's vector phase
+matches the board's 50 MHz reference when the board releases ``rst_n`` as the Integration Notes
+describe. ``rst_n`` is therefore a synchronous input at the pin, with an input delay on ``clk``,
+and the recovery of the first flop of the ``clk`` reset synchronizer is timed from the pin, so
+that the release is seen at a known edge. The synchronizer's second flop releases the core one
+edge later, and ``vec_phase`` first falls at edge 2.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 26 36
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Purpose
+   * - ``func``
+     - 0
+     - 0
+     - all five
+     - pattern playback
+   * - ``bist``
+     - 0
+     - 0
+     - all five
+     - SRAM BIST at 100 MHz, macros switched to their BIST ports
+   * - ``shift``
+     - 1
+     - free
+     - ``clk`` at 20 MHz only
+     - scan shift and capture of the chip's own chains
+
+In ``shift`` the test clock muxes put every ``ld_clk`` and ``spi_sclk`` flip-flop on ``clk``,
+both vector clock gates are held open, and every reset comes straight from ``rst_n``.
+
+Resets
+======
+
+There are three resets. Each can act alone, and no port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - Chip reset (``rst_n`` low)
+     - Every flip-flop of the ``clk`` and ``ld_clk`` domains: registers to their reset values,
+       counters, sticky bits, BIST results, pointers and queues. Drive pins, ``pass_fail``,
+       ``busy`` and ``ld_credit`` go low. After it the load port sends an initialization frame.
+     - SRAM contents (no longer reachable, since the pointers are cleared). The SPI frame logic
+       in ``func`` and ``bist``, which is reset by ``spi_cs_n`` alone.
+   * - Load-port reset (CONTROL.LOAD_RESET while stopped, and the whole of a BIST run)
+     - Both sides of the load port (FIFO, decoder, word assembly, credit counters and credit
+       crossing), every channel's pointers, prefetch queues, stream state, pattern counters and
+       pending credits. After it the load port sends an initialization frame.
+     - Descriptor and timing registers, the program SRAM, the fail log, the counters and every
+       sticky bit. The program load is closed (PROG_LOAD_OPEN = 0).
+   * - SPI frame reset (``spi_cs_n`` high)
+     - The SPI frame logic: bit counter, shift registers, read request. ``spi_miso`` is low.
+     - The core side of the SPI crossing and every register. A write frame of 48 bits or more
+       is applied by the core after ``spi_cs_n`` rises.
+
+The chip reset asserts asynchronously everywhere. Its release reaches the ``clk`` domain through
+a two-flop reset synchronizer whose first flop's recovery is timed from the pin, and the
+``ld_clk`` domain through a two-flop reset synchronizer on ``ld_clk``. The load-port reset is a
+self-timed pulse of 32 core cycles that clears the core side synchronously. While it is high the
+``ld_clk`` side is held in reset, asynchronously asserted and released through the ``ld_clk``
+reset synchronizer. A LOAD_RESET written while the pulse runs restarts its 32 cycles. The SPI
+frame logic is reset asynchronously while ``spi_cs_n`` is high and released when it falls, a
+recovery path timed on ``spi_sclk``. A chip reset does not need ``spi_sclk`` to run.
+
+Ports during reset. The load port ignores every beat while its ``ld_clk`` side is in reset and
+until the quiet window after the initialization frame has passed. The SPI core side answers no
+read and applies no write while the core is in reset, and CONTROL commands that need the load
+port (START, PROG_LOAD) are refused while the load-port reset runs. The outcomes at the pins are
+given in *Vostok-PSEQ Interface*, sections SPI frames, Load port and Conflicts.
+
+Minimum lengths
+---------------
+
+Chip reset. The assertion is asynchronous and reaches every flip-flop through the reset trees.
+The reset must stay low until it has reached the end of both trees and both two-flop reset
+synchronizers have been held through edges of their own clocks, so that no flip-flop leaves reset
+on a partial pulse. Two cycles of each clock cover the synchronizers and the tree insertion
+delay, and the minimum is set at twice that, four cycles of ``clk`` and of ``ld_clk``, 40 ns at
+the nominal periods (41.2 ns with ``ld_clk`` 3% slow). The board minimum is 100 ns with both
+clocks running. ``ld_clk`` must keep running until the release has passed the ``ld_clk``
+synchronizer.
+
+Load-port reset. The pulse is self-timed at 32 core cycles, 320 ns. While it is high the
+``ld_clk`` side is held in reset through the two-flop ``ld_clk`` reset synchronizer, whose output
+falls at once and rises two ``ld_clk`` edges after the pulse ends, so the ``ld_clk`` side always
+leaves reset after the core side. Within the pulse the core side's synchronizers of the FIFO
+write pointer and of the credit acknowledge must settle to the reset values of the ``ld_clk``
+side (a crossing of at most 10 ns and two ``clk`` edges, 3 core cycles), and a credit handshake
+in flight, a toggle request through two ``ld_clk`` flops and its acknowledge through two ``clk``
+flops, must be abandoned on both sides (at most 6 cycles of the slower clock). With ``ld_clk`` 3%
+slow this is under 10 core cycles, so 32 cycles leave more than a factor of three.
+
+SPI frame reset. ``spi_cs_n`` must be high for at least 200 ns between frames. The core side
+samples ``spi_cs_n`` through a two-flop synchronizer and an edge detector (3 core cycles), then
+takes the held write (1 cycle), and its synchronized read request must fall before the next
+frame can raise it again (2 cycles). These 6 core cycles take 60 ns, and 200 ns leaves more than
+a factor of three. The same 200 ns holds the address and data of a write until the core has
+taken them.
+
+Vector pin formats
+==================
+
+Each of the 16 drive pins has a start flop on ``vec_clk`` and a mid flop on ``vec_clk_mid``, and
+the pin is their exclusive OR. The core supplies one drive bit *d* per pin and vector, and the
+format of each pin, set in a timing-set register, decides which flop follows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 40 34
+
+   * - Code
+     - Format
+     - Pin
+     - Flops
+   * - 0
+     - NRZ_START
+     - *d* for the whole vector, changing at the start edge
+     - start flop loads *d* xor mid flop, mid flop holds
+   * - 1
+     - NRZ_MID
+     - *d* from the mid edge, held over the next start edge
+     - start flop holds, mid flop loads *d* xor start flop
+   * - 2
+     - RZ
+     - 0 in the first half, *d* in the second half
+     - start flop loads the mid flop, mid flop loads *d* xor start flop
+   * - 3
+     - RO
+     - 1 in the first half, *d* in the second half
+     - start flop loads the inverted mid flop, mid flop loads *d* xor start flop
+
+Because the mid flop samples its input at the mid edge at which the drive register loads the
+next vector's bit, it sees the bit of the current vector. A return format gives one pulse per
+vector for *d* = 1, which is how a device's scan clock is driven on a parallel pin. Both flops
+reset to 0, so every drive pin is low after reset.
+
+Each of the 16 compare pins has a start strobe flop on ``vec_clk`` and a mid strobe flop on
+``vec_clk_mid``, and the strobe register selects one per pin. The expect and mask of vector *n*
+are compared with the sample taken at vector *n*'s own start edge or its own mid edge.
+
+Cross-phase false paths. The constraints time every vector pin against both vector clocks. A
+path from a flop of one phase to a pin checked against the other phase, and from a pin to the
+strobe flop of the phase not selected, is false. Every pin transition is launched by exactly one
+phase's flop (the other flop's output is static in that half of the vector, because its clock
+has not risen), and the receiver judges it against that phase's clock. This rests on the timing
+sets being static while patterns run: writes to them are refused while the sequencer runs, and
+the testbench asserts that the timing sets do not change while ``busy`` is high and that each
+drive pin changes only after the edges of its own phase.
+
+Timing budgets
+==============
+
+Every budget is at the slow corner (1.08 V, 125 C) with 5% derates, 300 ps of setup
+uncertainty and 50 ps of hold uncertainty. Hold is also met at the fast corner.
+
+SRAM read. The 1024x64 macro gives data 7.35 ns after its clock at the slow corner. Read data
+goes straight into a capture register placed at the macro's pin edge, which leaves about
+1.7 ns of the 10 ns cycle. The macro's data, mask and address inputs need up to 1.05 ns of hold.
+The macros are clocked about 0.9 ns earlier than the flip-flops around them, which meets that
+hold and adds 0.9 ns to the read slack, at the cost of setup on the macro inputs, which have
+several nanoseconds to spare. Delay cells are the last resort.
+
+End of chain to capture. Each channel registers ``eoc`` beside its macro. The flags run to the
+spine and down it to the parallel sequencer, where the AND and the next-word mux feed the
+parallel drive register. The path is about 2.6 mm and takes about 3 ns with repeaters, against
+the 10 ns cycle.
+
+Compare to pass/fail. The strobe flop at the pad samples the compare pin at a vector clock
+edge. In the next core cycle the compare with expect and mask and the nine-way merge (eight
+channels and the parallel sequencer) are done together and registered near the spine, and at
+the following edge the merged flag loads the ``pass_fail`` pad flop, whose pin changes within
+7.4 ns. The earliest arrival at the compare pin is 2 ns after the previous edge of the same
+phase, 18 ns before the strobe, so the worst case is
+
+   18 ns + 10 ns + 10 ns + 7.4 ns = 45.4 ns = 4.5 core cycles,
+
+against the requirements' 5 core cycles (50 ns).
+
+Vector pins. They are system-synchronous at 50 MHz. The clock pad, about 2 ns of tree, the pad
+flop and the output pad (3.9 to 4.5 ns into 10 pF) take about 8 ns of the 12 ns clock-to-out.
+Input hold against the clock tree's insertion delay is met by placing the strobe flops at the
+pads and by about 0.5 ns of delay cells where needed. The pad limits are in *Vostok-PSEQ
+Interface*, section Pins.
+
+Load port. The inputs have 4.5 ns of external delay on ``ld_clk``. The input flops sit at the
+north pads and the ``ld_clk`` tree is kept under 0.5 ns and local to them. ``ld_credit`` has the
+same 4.5 ns output delay, which leaves too little of a 10 ns cycle for the clock pad, the tree,
+the flop and the 16 mA output pad into 5 pF. Each credit bit is therefore held for 3 ``ld_clk``
+cycles and sampled by the FPGA two cycles after it is launched. The constraints carry a
+multicycle setup of 2 on ``ld_clk`` to ``ld_credit``, with hold kept at the launching edge, which
+leaves 20 - 4.5 = 15.5 ns. The exception rests on ``ld_credit`` changing only at 3-cycle bit
+boundaries, which the testbench asserts.
+
+SPI. The inputs and ``spi_miso`` have 18 ns of external delay on ``spi_sclk``, leaving 22 ns of
+the 40 ns period. ``spi_miso`` is launched on a rising edge and sampled by the master on the next
+rising edge. A read needs the request to cross into ``clk`` (two flops), the register read, and
+the acknowledge to cross back into ``spi_sclk`` (two flops), at most four SPI periods. A read
+frame therefore carries a dummy byte, eight periods, between the address and the data, and the
+data is loaded into the shift register only after the synchronized acknowledge.
+
+Crossings. Every crossing uses one of the schemes below and has a maximum delay. Gray-coded
+pointers are bounded at 5 ns, well below the faster clock's period (9.7 ns with ``ld_clk`` 3%
+fast), so that successive pointer changes arrive in the order they were launched and a pointer
+is never seen ahead of its data. Every other crossing is bounded at one 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 32 12
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Bound
+   * - FIFO write pointer
+     - ``ld_clk`` to ``clk``
+     - Gray code, two-flop synchronizer
+     - 5 ns
+   * - FIFO read pointer
+     - ``clk`` to ``ld_clk``
+     - Gray code, two-flop synchronizer
+     - 5 ns
+   * - FIFO storage
+     - ``ld_clk`` to ``clk``
+     - read after the synchronized pointer
+     - 10 ns
+   * - Credit buffer number
+     - ``clk`` to ``ld_clk``
+     - held data, toggle request and acknowledge through two-flop synchronizers
+     - 10 ns
+   * - Load-port reset
+     - ``clk`` to ``ld_clk``
+     - asynchronous assertion, two-flop reset synchronizer
+     - 10 ns
+   * - ``spi_cs_n``
+     - pin to ``clk``
+     - two-flop synchronizer and edge detector
+     - 10 ns
+   * - Write address and data
+     - ``spi_sclk`` to ``clk``
+     - held data qualified by the synchronized ``spi_cs_n``
+     - 10 ns
+   * - Read request and data
+     - ``spi_sclk`` to ``clk`` and back
+     - level request and acknowledge through two-flop synchronizers, held data
+     - 10 ns
+
+``test_mode`` and ``scan_en`` are static and not crossings.
+
+Floorplan
+=========
+
+The 1024x64 macro is 784.48 x 336.46 um and the 512x32 macro 416.64 x 191.34 um, together
+9 x 263,946 + 79,720 = 2,455,235 um\ :sup:`2`. The cells, with scan, clock tree and repair, take
+about 770,000 um\ :sup:`2`. Utilization is the area of cells and macros, without fill, divided by
+the core area less the 350 x 350 um keep-out. This differs from sign-off's own figure, which
+divides by the whole core. At 52%:
+
+   (2,455,235 + 770,000) / 0.52 + 350 x 350 = 6,324,900 um\ :sup:`2`, a core of 2,515 um square,
+
+rounded to a 2,520 um core, which is also about the smallest core that the macro arrangement
+below fits. The pad ring (70 um bond pads and 180 um pad cells) and a 40 um core ring add about
+350 um on each side, giving a die of about 3,220 um square. At RTL freeze the outline is fixed
+from the frozen netlist's placed area, as the larger of that area over 0.52 and the floorplan's
+minimum.
+
+Coordinates are from the core's lower-left corner, for a 2,520 um core. Every macro is placed R0,
+with its pin edge down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Region
+     - Place
+     - Contents
+   * - East column
+     - x 1,735.5 to 2,520, four rows
+     - SRAMs of channels 0 to 3, flush with the east edge, each with a 130 um logic channel
+       below its pin edge
+   * - Spine
+     - x 1,594.5 to 1,735.5, full height
+     - load distribution bus, end-of-chain flags, compare merge, BIST broadcast
+   * - Centre column
+     - x 810 to 1,594.5, four rows
+     - SRAMs of channels 4 to 7, same rows
+   * - Rows
+     - macro bottom edges at y 620, 1,086.5, 1,553 and 2,019.5
+     - row pitch 466.5 um (a 336.46 um macro and a 130 um logic channel), top macro edge at
+       2,355.96
+   * - North band
+     - y 2,356 to 2,520
+     - load port flops, FIFO and credit logic under the north pads
+   * - South band
+     - y 0 to 490
+     - parallel SRAM at x 360 to 1,144.5, y 130 to 466.5, its sequencer below it, capture
+       insertion at the foot of the spine, parallel pad flops
+   * - West column
+     - x 0 to 810, above the south band
+     - SPI and registers, BIST controller, fail-log SRAM, clock and reset, status pads
+   * - Keep-out
+     - x 0 to 350, y 0 to 350
+     - no cells or macros, no signal routing on Metal1 to Metal4, grid and fill above and in it
+
+No bus crosses a macro. Read data leaves each macro from its pin edge into the logic channel
+below it, and the load bus and the flags run in the spine, so Metal5 over the macros stays free
+for the power straps.
+
+Pin sides. The load port is on the north side around the spine, the channel pins on the east
+side ordered from south to north by the row of their channel, the parallel pins on the south
+side, and clock, reset, SPI, status and test pins on the west side. The pad counts per side are
+in *Vostok-PSEQ Integration Notes*.
+
+Power grid
+==========
+
+Twelve core supply pads feed a 40 um core ring on TopMetal1 and TopMetal2. Over the standard
+cells the grid is Metal1 rails, TopMetal1 vertical straps and TopMetal2 horizontal straps. Over
+the SRAMs it runs on Metal5, whose horizontal straps cross the macros' Metal4 pins ``VDD!``,
+``VDDARRAY!`` and ``VSS!``, and on TopMetal1. The grid also covers the keep-out.
+
+IR drop. The static drop at 1.25 times the workload's power is at most 2% per core rail. Static
+drop is linear in current, so the limit at the workload's power, which is what sign-off
+measures, is 2% / 1.25 = 1.6%.
+
+Current density. Sign-off's per-segment currents at the workload's power are scaled by 1.25 and
+held under 70% of the technology LEF's limit on every supply wire and via, pad connections
+included. Equivalently, no segment may carry more than 56% of its limit at the workload's power.
+The workload is the testbench's sustained run: every channel shifting toggling data, the load
+port streaming and the fail log writing.
+
+TopMetal2 spacing. TopMetal2 lines of which one is wider than 5 um keep 5 um apart where they
+run side by side for more than 50 um (the kit's rule TM2.bR), rings and straps included.
+
+Test
+====
+
+Scan uses the kit's mux-D flip-flops with reset. Sixteen chains run from the compare pins to
+the drive pins: ``ch_compare[i]`` to ``ch_drive[i]`` for chains 0 to 7 and ``par_compare[i]`` to
+``par_drive[i]`` for chains 8 to 15. In ``shift`` each drive pin outputs its chain's end through
+a mux selected by ``test_mode``. The chains are balanced and stitched after placement, with a
+lock-up latch where a chain passes between clock-tree branches, and no chain ends on a
+synchronizer's first stage. The clock gates are ``sg13g2_slgcp_1``, whose test enable is driven
+by ``test_mode``.
+
+BIST. The controller runs March C- on all ten macros in parallel through their BIST ports:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
+backgrounds over addresses 0 to 1,023 (the 512x32 macro sits out addresses 512 and above). It
+keeps one idle cycle before and after every change of ``A_BIST_EN``, as the macro requires, and
+tells the functional owners to stop their own accesses at least 2 cycles before ``A_BIST_EN``
+rises and until 2 cycles after it falls. The load-port reset is held for the whole run, so
+that the ring buffers' pointers and the FPGA's credits do not outlive the data that BIST
+overwrites. Each macro reports a pass flag. The injection self-test makes the BIST of one
+selected macro expect inverted data at address 0 in its first read element, so that macro must
+report a fail. This is the only way to see, at the pins, that the compare path can fail.
+
+Sign-off targets
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Target
+     - Value
+   * - Corners
+     - setup at the slow corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast
+   * - Clock uncertainty
+     - 300 ps setup, 50 ps hold
+   * - Core utilization
+     - 52%, over the core less the keep-out, fixing the outline at RTL freeze
+   * - Static IR drop per core rail
+     - at most 2% at 1.25 times the workload's power
+   * - DC current density, every supply wire and via
+     - under 70% of the technology limit at 1.25 times the workload's power
+   * - Last chain end to capture vector
+     - at the parallel drive register within one core cycle
+   * - Compare pin to ``pass_fail`` pin
+     - at most 5 core cycles
+   * - Sustained workload
+     - one vector every two core cycles (50 million vectors per second), no underrun
+
+Process monitor keep-out
+========================
+
+The south-west corner of the core, 350 x 350 um, is kept clear of cells, macros and signal
+routing on Metal1 to Metal4 for a process monitor that the next revision adds. The power grid
+and fill cover it. The monitor's black-box view (LEF, Liberty and a Verilog stub) is written for
+that revision and is not instantiated in this one.
