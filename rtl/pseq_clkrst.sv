@@ -18,4 +18,104 @@ module pseq_clkrst (
   output logic vec_clk_mid,
   output logic vec_phase
 );
+
+  logic       core_rst_sync_n;
+  logic       ld_rst_src_n;
+  logic       ld_rst_sync_n;
+  logic [4:0] clear_count;
+  logic       clear_next;
+  logic       vec_play_current;
+  logic       vec_clk_enable;
+  logic       vec_clk_mid_enable;
+
+  // test clock muxes
+  pseq_clock_mux u_ld_clk_mux (
+    .clk_func    (ld_clk),
+    .clk_test    (clk),
+    .select_test (test_mode),
+    .clk_out     (ld_clk_g)
+  );
+
+  pseq_clock_mux u_spi_clk_mux (
+    .clk_func    (spi_sclk),
+    .clk_test    (clk),
+    .select_test (test_mode),
+    .clk_out     (spi_clk_g)
+  );
+
+  // core reset
+  pseq_reset_sync u_core_rst_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_sync_n)
+  );
+
+  assign core_rst_n = test_mode ? rst_n : core_rst_sync_n;
+
+  // load-port reset pulse
+  assign clear_next = load_reset_cmd | bist_hold | (clear_count != 5'd0);
+
+  // the load clock domain reset comes from a flop of its own rather than from gates on
+  // core_rst_n and load_clear, so that it cannot glitch
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_count <= '0;
+      load_clear <= 1'b0;
+      ld_rst_src_n <= 1'b0;
+    end else begin
+      if (load_reset_cmd) begin
+        clear_count <= 5'd31;
+      end else if (clear_count != 5'd0) begin
+        clear_count <= clear_count - 5'd1;
+      end
+      load_clear <= clear_next;
+      ld_rst_src_n <= ~clear_next;
+    end
+  end
+
+  // load clock domain reset
+  pseq_reset_sync u_ld_rst_sync (
+    .clk        (ld_clk_g),
+    .rst_n      (ld_rst_src_n),
+    .rst_n_sync (ld_rst_sync_n)
+  );
+
+  assign ld_rst_n = test_mode ? rst_n : ld_rst_sync_n;
+
+  // spi frame reset
+  assign spi_rst_n = test_mode ? rst_n : ~spi_cs_n;
+
+  // vec_phase resets to 1 and first falls at edge 2, the first edge after the synchronizer
+  // releases core_rst_n. Counting from the first edge that samples rst_n high, every vector
+  // then starts on an even edge.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vec_phase <= 1'b1;
+      vec_play_current <= 1'b0;
+    end else begin
+      vec_phase <= ~vec_phase;
+      if (vec_phase) begin
+        vec_play_current <= vec_play;
+      end
+    end
+  end
+
+  // vector clock gates
+  assign vec_clk_enable = vec_phase & vec_play;
+  assign vec_clk_mid_enable = ~vec_phase & vec_play_current;
+
+  pseq_clock_gate u_vec_clk_gate (
+    .clk         (clk),
+    .enable      (vec_clk_enable),
+    .test_enable (test_mode),
+    .gated_clk   (vec_clk)
+  );
+
+  pseq_clock_gate u_vec_clk_mid_gate (
+    .clk         (clk),
+    .enable      (vec_clk_mid_enable),
+    .test_enable (test_mode),
+    .gated_clk   (vec_clk_mid)
+  );
+
 endmodule
