@@ -117,7 +117,6 @@ module pseq_core
   logic [15:0] scan_out;
 
   assign scan_out = '0;
-  assign busy = running;
 
   pseq_clkrst u_clkrst (
     .clk            (clk),
@@ -281,6 +280,7 @@ module pseq_core
     .expect_bits    (par_expect),
     .mask_bits      (par_mask),
     .running        (running),
+    .busy           (busy),
     .prog_open      (prog_open),
     .cur_played     (cur_played),
     .cur_vector     (cur_vector),
