@@ -358,7 +358,9 @@ CONTROL
        (ACCESS_ERROR), and with a descriptor error (DESC_ERROR)
    * - 1
      - STOP
-     - Ends the run after the current vector. No effect while stopped
+     - Ends the run after the current vector. No effect while stopped. A run stopped inside a
+       pattern leaves each channel's drive and compare pointers apart by up to its pad count, so
+       a LOAD_RESET must come before the next START
      - never
    * - 2
      - LOAD_RESET
