@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# the 2 um TopMetal2 strap at 20 mA (78% of its limit after scaling) must fail, at 15 mA it must pass
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+check="python3 $root/scripts/check_current_density.py"
+work=$root/build/tests/current_density_bad
+rm -rf "$work"
+mkdir -p "$work/under" "$work/broken"
+
+# over the bar
+if $check "$here" > "$work/over.log"; then
+  echo "current_density_bad: the strap over the bar passed"
+  exit 1
+fi
+grep -q "^OVER VDD TopMetal2 2.000 um wide" "$work/over.log" || {
+  echo "current_density_bad: the strap over the bar was not reported"
+  exit 1
+}
+
+# under the bar
+cp -r "$here/ir" "$here/layout" "$work/under/"
+sed -i 's/,2\.000e-02$/,1.500e-02/' "$work/under/ir/VDD.current.csv"
+if ! $check "$work/under" > "$work/under.log"; then
+  echo "current_density_bad: the strap under the bar failed"
+  cat "$work/under.log"
+  exit 1
+fi
+
+# a file without its current column
+cp -r "$here/ir" "$here/layout" "$work/broken/"
+sed -i 's/,Current$//; s/,[0-9.e+-]*$//' "$work/broken/ir/VDD.current.csv"
+if $check "$work/broken" > "$work/broken.log"; then
+  echo "current_density_bad: a file without currents passed"
+  exit 1
+fi
+
+echo "current_density_bad: pass"
