@@ -27,6 +27,7 @@ module pseq_clkrst (
   logic       vec_play_current;
   logic       vec_clk_enable;
   logic       vec_clk_mid_enable;
+  logic       spi_frame_rst_n;
 
   // test clock muxes
   pseq_clock_mux u_ld_clk_mux (
@@ -50,7 +51,12 @@ module pseq_clkrst (
     .rst_n_sync (core_rst_sync_n)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_rst_sync_n;
+  pseq_reset_mux u_core_rst_mux (
+    .rst_func_n  (core_rst_sync_n),
+    .rst_test_n  (rst_n),
+    .select_test (test_mode),
+    .rst_out_n   (core_rst_n)
+  );
 
   // load-port reset pulse
   assign clear_next = load_reset_cmd | bist_hold | (clear_count != 5'd0);
@@ -80,10 +86,22 @@ module pseq_clkrst (
     .rst_n_sync (ld_rst_sync_n)
   );
 
-  assign ld_rst_n = test_mode ? rst_n : ld_rst_sync_n;
+  pseq_reset_mux u_ld_rst_mux (
+    .rst_func_n  (ld_rst_sync_n),
+    .rst_test_n  (rst_n),
+    .select_test (test_mode),
+    .rst_out_n   (ld_rst_n)
+  );
 
   // spi frame reset
-  assign spi_rst_n = test_mode ? rst_n : ~spi_cs_n;
+  assign spi_frame_rst_n = ~spi_cs_n;
+
+  pseq_reset_mux u_spi_rst_mux (
+    .rst_func_n  (spi_frame_rst_n),
+    .rst_test_n  (rst_n),
+    .select_test (test_mode),
+    .rst_out_n   (spi_rst_n)
+  );
 
   // vec_phase resets to 1 and first falls at edge 2, the first edge after the synchronizer
   // releases core_rst_n. Counting from the first edge that samples rst_n high, every vector

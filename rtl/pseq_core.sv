@@ -144,7 +144,6 @@ module pseq_core
     .spi_rst_n  (spi_rst_n),
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),
-    .spi_cs_n   (spi_cs_n),
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .reg_wr     (reg_wr),

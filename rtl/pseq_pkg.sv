@@ -1,7 +1,6 @@
 package pseq_pkg;
 
   localparam int CHANNELS = 8;
-  localparam int PINS = 16;
 
   // BIST broadcast from the controller to every collar
   typedef struct packed {

@@ -3,7 +3,6 @@ module pseq_spi (
   input  logic        spi_rst_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  input  logic        spi_cs_n,
   input  logic        clk,
   input  logic        core_rst_n,
   output logic        reg_wr,
@@ -34,10 +33,11 @@ module pseq_spi (
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
   logic        write_idle;
+  logic        frame_open;
 
   // core side
-  logic        cs_sync;
-  logic        cs_prev;
+  logic        open_sync;
+  logic        open_prev;
   logic        frame_end;
   logic        read_request_sync;
   logic        write_idle_sync;
@@ -110,6 +110,16 @@ module pseq_spi (
     end
   end
 
+  // the core sees the end of a frame when frame_open falls; synchronizing a flop rather
+  // than the spi_cs_n pin keeps the pin's 18 ns input delay out of the crossing
+  always_ff @(posedge spi_clk_g or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
+      frame_open <= 1'b0;
+    end else begin
+      frame_open <= 1'b1;
+    end
+  end
+
   pseq_sync u_sync_read_ack (
     .clk   (spi_clk_g),
     .rst_n (spi_rst_n),
@@ -118,11 +128,11 @@ module pseq_spi (
   );
 
   // crossings into the core clock
-  pseq_sync u_sync_cs (
+  pseq_sync u_sync_frame_open (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (spi_cs_n),
-    .q     (cs_sync)
+    .d     (frame_open),
+    .q     (open_sync)
   );
 
   pseq_sync u_sync_read_request (
@@ -141,17 +151,17 @@ module pseq_spi (
 
   // write_idle and the held registers are sampled without a synchronizer here
   // because they have been still since the last clock edge of the frame
-  assign frame_end = cs_sync & ~cs_prev;
+  assign frame_end = open_prev & ~open_sync;
   assign write_take = frame_end & write_armed & ~write_idle;
   assign read_issue = read_request_sync & ~read_seen & ~read_wait & ~write_take;
 
   // write at the end of the frame
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cs_prev <= 1'b0;
+      open_prev <= 1'b0;
       write_armed <= 1'b0;
     end else begin
-      cs_prev <= cs_sync;
+      open_prev <= open_sync;
       if (write_take) begin
         write_armed <= 1'b0;
       end else if (write_idle_sync) begin
