@@ -1,0 +1,19 @@
+# core clock
+create_clock -name clk -period 10.0 [get_ports clk]
+
+# vector clocks
+# Each gate passes every second core clock pulse, so both vector clocks run at 20 ns and
+# rise on alternate core clock edges: vec_clk at the vector start, vec_clk_mid at mid-vector.
+create_generated_clock -name vec_clk -source [get_ports clk] -edges {1 2 5} \
+  [get_pins u_core.u_clkrst.u_vec_clk_gate.u_cell/GCLK]
+create_generated_clock -name vec_clk_mid -source [get_ports clk] -edges {3 4 7} \
+  [get_pins u_core.u_clkrst.u_vec_clk_mid_gate.u_cell/GCLK]
+
+# load port clock, forwarded by the board
+create_clock -name ld_clk -period 10.0 [get_ports ld_clk]
+
+# spi clock
+create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
