@@ -7,6 +7,7 @@
     "rtl/pseq_clock_gate.sv",
     "rtl/pseq_clock_mux.sv",
     "rtl/pseq_reset_mux.sv",
+    "rtl/pseq_scan_mux.sv",
     "rtl/pseq_sram_1024x64.sv",
     "rtl/pseq_sram_512x32.sv",
     "rtl/pseq_bist_collar.sv",

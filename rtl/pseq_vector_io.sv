@@ -63,7 +63,15 @@ module pseq_vector_io (
     end
   end
 
-  assign drive_pin = test_mode ? scan_out : start_flop ^ mid_flop;
+  // scan chain ends reach the drive pins in test mode
+  for (genvar p = 0; p < 16; p++) begin : g_scan_mux
+    pseq_scan_mux u_scan_mux (
+      .functional  (start_flop[p] ^ mid_flop[p]),
+      .scan        (scan_out[p]),
+      .select_scan (test_mode),
+      .pin         (drive_pin[p])
+    );
+  end
 
   // strobe flops at the pads
   always_ff @(posedge vec_clk or negedge rst_n) begin
