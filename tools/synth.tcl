@@ -1,0 +1,44 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+
+foreach library $slow_libs {
+  read_liberty $library
+}
+read_lef -tech $tech_lef
+
+set_dont_use $dont_use_cells
+set_tie_cells -high $tie_high -low $tie_low
+
+# registers stay as written, so that the rtl check and eqcheck pair them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_cells
+
+set sources {}
+set list_file [open $::env(SOURCE_LIST)]
+foreach line [split [read $list_file] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend sources [file join $::env(SOURCE_ROOT) [string trim $line]]
+  }
+}
+close $list_file
+read_rtl -top $top {*}$sources
+link_design $top
+
+# every pad stays, also scan_en, which nothing reads until the scan flops are in
+set pads {}
+foreach side {south east north west} {
+  foreach segment $pad_segments($side) {
+    lappend pads {*}[lindex $segment 2]
+  }
+}
+set_dont_touch $pads
+
+read_sdc $::env(SDC)
+
+synthesize -stages $::env(SYNTH_DIR)/stages
+
+write_netlist $::env(SYNTH_DIR)/$top.v
+report_cell_usage
+report_results
+report_checks -path_count 5
