@@ -1,0 +1,115 @@
+set top pseq_chip
+set utilization_target 0.52
+
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+  $::env(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
+set slow_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script $::env(PLATFORM_DIR)/setRC.tcl
+
+# synthesis
+# Pad cells are instantiated only, so that the mapper never takes an input pad for a buffer.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set core_width 2520.0
+set core_height 2520.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set io_sealring_offset 70.0
+set io_bondpad_size 70.0
+set io_length 180.0
+set core_ring_space 40.0
+set io_corner sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set io_bondpad bondpad_70x70
+set manufacturing_grid 0.005
+
+# tracks: cells sit on 0.48 um sites and 0.42 um pin rows
+set track_pitch {Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42} Metal4 {0.48 0.42}
+  Metal5 {0.48 0.42} TopMetal1 {2.28 2.28} TopMetal2 {4.0 4.0}}
+
+# keep-out for the process monitor, core coordinates
+set keepout {0.0 0.0 350.0 350.0}
+set keepout_layers {Metal1 Metal2 Metal3 Metal4}
+set process_monitor_lef views/process_monitor/pseq_process_monitor.lef
+
+# pads by side, each side in segments {from to {pads}} of core coordinates along the side;
+# north and south run west to east, east and west run south to north
+set pad_segments(south) {
+  {-40 350 {u_pad_iovss_s0 u_pad_vss_s0 u_pad_vdd_s0 u_pad_iovdd_s0}}
+  {350 2560 {u_pad_par_compare_0 u_pad_par_drive_0 u_pad_par_compare_1 u_pad_par_drive_1
+    u_pad_par_compare_2 u_pad_par_drive_2 u_pad_par_compare_3 u_pad_par_drive_3 u_pad_vss_s1
+    u_pad_vdd_s1 u_pad_par_compare_4 u_pad_par_drive_4 u_pad_par_compare_5 u_pad_par_drive_5
+    u_pad_par_compare_6 u_pad_par_drive_6 u_pad_par_compare_7 u_pad_par_drive_7}}
+}
+set pad_segments(east) {
+  {-40 2560 {u_pad_iovss_e0 u_pad_vdd_e0
+    u_pad_ch_compare_0 u_pad_ch_drive_0 u_pad_ch_compare_4 u_pad_ch_drive_4 u_pad_vss_e0
+    u_pad_ch_compare_1 u_pad_ch_drive_1 u_pad_ch_compare_5 u_pad_ch_drive_5 u_pad_iovdd_e0
+    u_pad_ch_compare_2 u_pad_ch_drive_2 u_pad_ch_compare_6 u_pad_ch_drive_6 u_pad_vdd_e1
+    u_pad_ch_compare_3 u_pad_ch_drive_3 u_pad_ch_compare_7 u_pad_ch_drive_7 u_pad_vss_e1}}
+}
+set pad_segments(north) {
+  {-40 560 {u_pad_iovss_n0 u_pad_iovdd_n0}}
+  {560 2560 {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4
+    u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7 u_pad_ld_valid u_pad_vdd_n0 u_pad_ld_clk
+    u_pad_vss_n0 u_pad_ld_credit u_pad_ld_data_8 u_pad_ld_data_9 u_pad_ld_data_10 u_pad_ld_data_11
+    u_pad_ld_data_12 u_pad_ld_data_13 u_pad_ld_data_14 u_pad_ld_data_15}}
+}
+set pad_segments(west) {
+  {-40 350 {u_pad_iovss_w0 u_pad_iovdd_w0}}
+  {350 2560 {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_vdd_w0 u_pad_clk
+    u_pad_vss_w0 u_pad_rst_n u_pad_pass_fail u_pad_busy u_pad_test_mode u_pad_scan_en}}
+}
+
+# plan's pin table, by port name prefix
+set pin_sides {
+  north {ld_clk ld_valid ld_data ld_credit}
+  east {ch_drive ch_compare}
+  south {par_drive par_compare}
+  west {clk rst_n spi_sclk spi_cs_n spi_mosi spi_miso pass_fail busy test_mode scan_en}
+}
+
+# macros, lower-left corners in core coordinates, pin edge down
+set sram_large RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_small RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_orientation R0
+set macro_halo {10.0 5.0}
+set row_bottoms {620.0 1086.5 1553.0 2019.5}
+set centre_column_x 810.0
+set vector_sram_origin {360.0 130.0}
+set fail_log_sram_origin {353.36 620.0}
+
+# power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 5.0
+set rail_width 0.44
+set strap_tm1 {width 6.0 pitch 75.6 offset 20.0}
+set strap_tm2 {width 5.0 pitch 75.6 offset 20.0}
+set strap_m5 {width 2.0 pitch 20.0 offset 10.0}
+
+# scan
+set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable_pad u_pad_scan_en
+
+# placement
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.60
+set place_seed 1
