@@ -14,4 +14,9 @@ set_input_delay -clock clk -max 12.0 [get_ports scan_en]
 set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold 4 -from [get_ports scan_en]
 
+# In scan test every flop runs on clk through the test clock muxes, so scan_en never meets
+# ld_clk or spi_sclk. Its paths to those domains exist only in this functional view, where
+# the crossing bounds would otherwise catch them.
+set_false_path -from [get_ports scan_en] -to [get_clocks {ld_clk spi_sclk}]
+
 source constraints/analysis.sdc

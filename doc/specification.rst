@@ -105,10 +105,15 @@ The units above sum to about 29,000 cells, and the planned size of the chip is 3
 One word of prefetch depth costs each channel 63 flip-flops (21 drive bits in the drive queue,
 42 expect and mask bits in the compare queue) and about 100 gates, which is about 1,300 cells
 over the chip. ``PREFETCH_DEPTH`` is therefore chosen within 2 to 6 after the first synthesis,
-to come nearest the planned size. Throughput does not depend on it. The count at first
-synthesis and the depth chosen are recorded in the run records. If the count is still off at
-the end of that range, the planned size is corrected here, and no logic is added or removed to
-reach a size.
+to come nearest the planned size. Throughput does not depend on it. No logic is added or
+removed to reach a size.
+
+The first synthesis of the whole chip at depth 4 gave 28,511 logic cells (buffers and tie cells
+aside) and 30,210 standard cells in all. One word of depth came to about 320 cells a channel,
+not the 160 estimated above, because synthesis builds each queue's storage enable from an
+AND-OR cell and an inverter. At depth 5 the count is 31,083 logic cells (32,998 in all), the
+nearest to 31,000 in the range, so ``PREFETCH_DEPTH`` is 5. The run records give both
+syntheses.
 
 Data flow and rates
 ===================
