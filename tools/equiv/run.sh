@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# proves a netlist of the flow equal to the RTL with the scan and test pins held low
+# usage: tools/equiv/run.sh NETLIST NAME   (from the project's root; work in build/equiv/NAME)
+set -euo pipefail
+
+netlist=$1
+name=$2
+root=$(pwd)
+# the checker refuses paths through links, so work in the real folder
+work=$(realpath -m build)/equiv/$name
+rm -rf "$work"
+mkdir -p "$work/in"
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=(
+  "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+  "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
+  "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+)
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# reference from the RTL; pads and macros stay as boxes, as in the netlist
+gatesyn ref --all-boxes --top pseq_chip "${lib_args[@]}" -o "$work/in/ref.v" \
+  --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1
+
+python3 tools/equiv/hold_scan_enable.py "$netlist" "$work/in/net.v"
+
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pseq_chip'
+verilog_design2_top: 'pseq_chip'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk', 'ld_clk', 'spi_sclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['$(realpath -m build)/synth/stages']
+report_json: 'report.json'
+log_file: 'equiv.log'
+threads: ${THREADS:-8}
+budget_wall_s: 1800
+JOB
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.out 2>&1 || status=$?
+grep -h "Verdict" run.out | tail -n 1
+cd "$root"
+exit $status
