@@ -102,3 +102,5 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
 	  $(BUILD_DIR)/global_place $(BUILD_DIR)/repair_design $(BUILD_DIR)/detail_place \
 	  $(BUILD_DIR)/reports $(PICTURE)
+
+include ci.mk

@@ -1,0 +1,40 @@
+# checks that CI runs on every landing; scripts/ci.sh calls them one by one
+SIGNOFF ?= signoff
+CONFIG := signoff/pseq_chip.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks
+
+ci:
+	scripts/ci.sh
+
+# bench on the RTL, through the sign-off command
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
+
+# the flow through placement, with the floorplan check
+ci-flow: all
+
+# legal placement and whole supply nets on the placed design
+ci-flow-check: $(call stage_def,detail_place)
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PNR_CHECKED) $(PLACE_CHECK_SCRIPT) > $(BUILD_DIR)/reports/check_place.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/reports/check_place.log; exit 1; }
+	@grep -h "^Check\|run ends" $(BUILD_DIR)/reports/check_place.log
+
+# the placed netlist against the RTL
+$(BUILD_DIR)/detail_place/$(TOP).v: $(call stage_def,detail_place) flow/write_netlist.tcl
+	STAGE=detail_place NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD_DIR)/detail_place/netlist.log 2>&1
+
+ci-equiv: $(BUILD_DIR)/detail_place/$(TOP).v
+	$(EQUIV_RUN) $< detail_place
+
+# constraints in every mode on the placed design
+ci-early: $(call stage_def,detail_place)
+	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff_early -j $(THREADS)
+
+# the project's own checks, each also shown failing on a bad input
+ci-own-checks: check-floorplan-fails
+	tests/cases/current_density_bad/run.sh
+	tests/cases/tm2_spacing_bad/run.sh
+	$(XCHECK_RUN) 1

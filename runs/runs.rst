@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (1.08 V, 125 C) with
+5% derates and 300 ps setup uncertainty. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - b56c066
+     - synthesis, depth 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `synth-1 <synth-1.rst>`_
+   * - synth-2
+     - 1a9943f
+     - synthesis, depth 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `synth-1 <synth-1.rst>`_
+   * - place-0
+     - 3ce76bf
+     - detailed placement
+     - -6.567
+     - -2,220
+     - not run
+     - not run
+     - not run
+     - 681,685
+     - `place-1 <place-1.rst>`_
+   * - place-1
+     - 1a9943f
+     - detailed placement
+     - +0.914
+     - 0
+     - not run
+     - not run
+     - not run
+     - 736,621
+     - `place-1 <place-1.rst>`_
