@@ -24,3 +24,10 @@ EQUIV_RUN = tools/equiv/run.sh
 
 # four-state reset check and scan shift simulation
 XCHECK_RUN = tools/sim/xcheck.sh
+
+# streaming, fill and seal ring in KLayout, with the kit's technology and PCells
+KLAYOUT := klayout
+LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+
+# gate-level scan shift simulation, followed by the file list
+SCAN_SIM = $(SIM) sim --top pseq_scan_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --build-threads 4 -f
