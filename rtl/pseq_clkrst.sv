@@ -21,6 +21,7 @@ module pseq_clkrst (
 
   logic       core_rst_sync_n;
   logic       ld_rst_src_n;
+  logic       ld_rst_src_muxed_n;
   logic       ld_rst_sync_n;
   logic [4:0] clear_count;
   logic       clear_next;
@@ -80,9 +81,18 @@ module pseq_clkrst (
   end
 
   // load clock domain reset
+  // in test mode ld_rst_src_n is a chain flop carrying shift data, so the synchronizer
+  // takes rst_n instead, or every shifted zero would clear it
+  pseq_reset_mux u_ld_rst_src_mux (
+    .rst_func_n  (ld_rst_src_n),
+    .rst_test_n  (rst_n),
+    .select_test (test_mode),
+    .rst_out_n   (ld_rst_src_muxed_n)
+  );
+
   pseq_reset_sync u_ld_rst_sync (
     .clk        (ld_clk_g),
-    .rst_n      (ld_rst_src_n),
+    .rst_n      (ld_rst_src_muxed_n),
     .rst_n_sync (ld_rst_sync_n)
   );
 
