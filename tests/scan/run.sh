@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# scan shift simulation of a gate-level netlist against its chain description
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+netlist="${1:-build/stitch/pseq_chip.v}"
+chains="${2:-$(dirname "$netlist")/chains.txt}"
+out="${SCAN_SIM_DIR:-build/scan_sim}"
+tools_file="${SCAN_TOOLS_FILE:-tools/tools.mk}"
+kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
+
+case "$out" in
+  build/scan_sim|build/scan_sim/*) ;;
+  *) echo "SCAN FAIL: results go under build/scan_sim, not $out"; exit 1 ;;
+esac
+
+for input in "$netlist" "$chains" "$tools_file"; do
+  if [ ! -f "$input" ]; then
+    echo "SCAN FAIL: $input not found"
+    exit 1
+  fi
+done
+
+# the simulator command comes from the tool settings, with the file list to follow
+simulate=$(make --no-print-directory -s -f "$tools_file" \
+  --eval 'scan-sim-command: ; @echo $(SCAN_SIM)' scan-sim-command)
+if [ -z "$simulate" ]; then
+  echo "SCAN FAIL: no scan simulation command (SCAN_SIM) in $tools_file"
+  exit 1
+fi
+
+mkdir -p "$out"
+rm -f "$out/scan.log"
+
+python3 tests/scan/chain_module.py "$chains" "$out/pseq_scan_chains.sv"
+
+# kit models, read in place
+models=(
+  sg13g2_stdcell/verilog/sg13g2_udp.v
+  sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  sg13g2_io/verilog/sg13g2_io.v
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+  sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+)
+: > "$out/files.f"
+for model in "${models[@]}"; do
+  if [ ! -f "$kit/$model" ]; then
+    echo "SCAN FAIL: kit model $kit/$model not found"
+    exit 1
+  fi
+  echo "$kit/$model" >> "$out/files.f"
+done
+printf '%s\n' "$netlist" "$out/pseq_scan_chains.sv" tests/scan/pseq_scan_tb.sv >> "$out/files.f"
+
+echo "netlist $netlist, chains $chains"
+set +e
+TMPDIR="$PWD/$out" $simulate "$out/files.f" 2>&1 | tee "$out/scan.log"
+status=${PIPESTATUS[0]}
+set -e
+
+# a run that ends without its result line has checked nothing
+if [ "$status" -eq 0 ] && ! grep -q '^SCAN PASS' "$out/scan.log"; then
+  echo "SCAN FAIL: the simulation ended without a result"
+  status=1
+fi
+if [ "$status" -eq 0 ] && grep -q '^SCAN FAIL' "$out/scan.log"; then
+  status=1
+fi
+exit "$status"
