@@ -147,3 +147,9 @@ reason = "scan flops, chains and the scan enable tree are put in after placement
 
 [power]
 workload = "test=workload"
+
+# lock-up latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between clock-tree branches; transparent while the launching flop's clock is low, used only in shift mode"
