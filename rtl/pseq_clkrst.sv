@@ -129,8 +129,11 @@ module pseq_clkrst (
   end
 
   // vector clock gates
-  assign vec_clk_enable = vec_phase & vec_play;
-  assign vec_clk_mid_enable = ~vec_phase & vec_play_current;
+  // both gates also pass the clock while the core is in reset, so that the pad flops behind
+  // them take their reset on a clock edge as well; a reset that is low from power-up has no
+  // falling edge, and their clocks would otherwise not run before the first vector
+  assign vec_clk_enable = (vec_phase & vec_play) | ~core_rst_n;
+  assign vec_clk_mid_enable = (~vec_phase & vec_play_current) | ~core_rst_n;
 
   pseq_clock_gate u_vec_clk_gate (
     .clk         (clk),

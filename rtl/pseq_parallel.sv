@@ -178,7 +178,8 @@ module pseq_parallel
   assign fetched_halt = data_valid & (fetched.op == OP_HALT);
   assign in_flight = 2'(req_valid) + 2'(dout_valid) + 2'(data_valid);
   assign room = (3'(queue_count) + 3'(in_flight)) < 3'(QUEUE_DEPTH);
-  assign loop_known = (shift_pending == 3'd0) & (settle == 2'd0);
+  // with no channel enabled no pattern can remain, so the LOOP need not wait for the flags
+  assign loop_known = ((shift_pending == 3'd0) & (settle == 2'd0)) | (ch_enable == '0);
   assign loop_pass = fetched_loop & loop_known & ~any_more;
   assign loop_hold = fetched_loop & ~loop_pass;
   assign loop_decide = loop_wait & loop_known;

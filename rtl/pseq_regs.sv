@@ -89,6 +89,8 @@ module pseq_regs (
   logic             start_access_refused;
   logic             start_desc_refused;
   logic             busy_refused;
+  logic             prog_load_refused;
+  logic             bist_start_refused;
   logic             clear_now;
   logic             access_error_now;
   logic             fail_log_read;
@@ -113,20 +115,22 @@ module pseq_regs (
   assign control_write = reg_wr & (reg_addr == ADDR_CONTROL);
   assign command = control_write ? reg_wdata[5:0] : '0;
 
-  // START yields to STOP, LOAD_RESET, PROG_LOAD and BIST_START in the same write,
-  // because each of those would refuse it one cycle later
-  assign start_blocked = command[STOP_BIT] | command[LOAD_RESET_BIT] | command[PROG_LOAD_BIT] | command[BIST_START_BIT];
+  // commands of one write act in the order CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP,
+  // START, BIST_START, each seeing the state that the ones before it leave
+  assign start_blocked = command[STOP_BIT] | command[LOAD_RESET_BIT];
   assign start_access_refused = command[START_BIT] & (start_blocked | running | load_clear | bist_running);
   assign start_desc_refused = command[START_BIT] & desc_error_q;
   assign start_accept = command[START_BIT] & ~start_access_refused & ~start_desc_refused;
-  assign busy_refused = running & (command[LOAD_RESET_BIT] | command[PROG_LOAD_BIT] | command[BIST_START_BIT]);
+  assign prog_load_refused = command[PROG_LOAD_BIT] & (running | load_clear | bist_running | command[LOAD_RESET_BIT]);
+  assign bist_start_refused = command[BIST_START_BIT] & (running | bist_running | start_accept);
+  assign busy_refused = (running & command[LOAD_RESET_BIT]) | prog_load_refused | bist_start_refused;
   assign clear_now = command[CLEAR_STATUS_BIT];
 
   assign fail_log_read = reg_rd & (reg_addr == ADDR_FAIL_LOG_DATA);
   assign fail_log_refused = fail_log_read & bist_running;
   assign fail_log_done = fl_rd_req & fl_rd_ack;
 
-  assign access_error_now = config_refused | start_access_refused | busy_refused | fail_log_refused | (command[BIST_START_BIT] & bist_running);
+  assign access_error_now = config_refused | start_access_refused | busy_refused | fail_log_refused;
 
   // descriptor check over the enabled channels
   always_comb begin
@@ -152,8 +156,8 @@ module pseq_regs (
       start <= start_accept;
       stop <= command[STOP_BIT];
       load_reset_cmd <= command[LOAD_RESET_BIT] & ~running;
-      prog_load <= command[PROG_LOAD_BIT] & ~running;
-      bist_start <= command[BIST_START_BIT] & ~running & ~bist_running;
+      prog_load <= command[PROG_LOAD_BIT] & ~prog_load_refused;
+      bist_start <= command[BIST_START_BIT] & ~bist_start_refused;
       clear_status <= clear_now;
       desc_error_q <= descriptor_bad;
     end
