@@ -55,14 +55,31 @@
     "top": "pseq_tb",
     "files": [
       "model/pseq_model.sv",
+      "tb/pseq_bench.sv",
+      "tb/pseq_board.sv",
+      "tb/pseq_spi_master.sv",
+      "tb/pseq_fpga_loader.sv",
+      "tb/pseq_scan_device.sv",
       "tb/pseq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=formats",
+      "+test=chains",
+      "+test=spi",
+      "+test=load_reset",
+      "+test=reset_phase",
+      "+test=resets_min",
+      "+test=bist",
+      "+test=underrun",
+      "+test=descriptor",
+      "+test=fail_log"
     ]
   },
   "spec": "doc/specification.rst",
@@ -73,9 +90,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/pseq_chip.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

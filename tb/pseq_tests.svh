@@ -1,0 +1,997 @@
+  // sustained workload, every channel shifting and the load port streaming against credits
+
+  task automatic test_workload();
+    logic [63:0] program_words [$];
+    logic [31:0] underruns;
+    logic [31:0] count;
+    logic [31:0] last_count;
+    int patterns;
+    watchdog_ns = 400000.0;
+    patterns = 40;
+
+    // the load clock runs 0.2% slow so that its phase slides against the core clock
+    board.ld_clk_period = board.clk_period * 1.002;
+    fpga.window_blocks = 4;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+
+    set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+    write_register(REG_PAD_VALUE, 8'($urandom));
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_descriptor(c, 250 - 3 * c, 3 * c, patterns);
+      add_random_entries(c, patterns * (250 - 3 * c), 8);
+      stream.flush(c);
+    end
+    write_register(REG_CHANNEL_ENABLE, 8'hFF);
+    scan_program(program_words);
+    load_program(program_words);
+
+    // prefill of the credit window only
+    wait_load_idle_or_window();
+    plant_one_in = 128;
+    control(CONTROL_START);
+    wait_run_start();
+
+    // refused timing-set writes and register reads while the patterns run
+    last_count = 0;
+    while (in_run && run_vectors < 9000) begin
+      write_register(REG_DRIVE_FORMAT_CH, ~model.drive_format_ch);
+      check_register(REG_DRIVE_FORMAT_CH, "DRIVE_FORMAT_CH while busy");
+      write_register(REG_STROBE_PAR, ~model.strobe_par);
+      check_register(REG_STROBE_PAR, "STROBE_PAR while busy");
+      check_value(REG_STATUS, 32'h21, 32'h21);
+      read_register(REG_VECTOR_COUNT, count);
+      if (count <= last_count) begin
+        fail($sformatf("VECTOR_COUNT %0d after %0d while running", count, last_count));
+      end
+      last_count = count;
+      wait_clocks(100);
+    end
+    wait_run_end(40000);
+    model.underrun_count = run_stalls;
+
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT");
+    check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT");
+    check_register(REG_STATUS, "STATUS");
+    read_register(REG_UNDERRUN_COUNT, underruns);
+    if (underruns != run_stalls) begin
+      fail($sformatf("UNDERRUN_COUNT %0d, %0d stalled vectors seen", underruns, run_stalls));
+    end
+    check_fail_log(0, 3);
+    if (model.fail_log_count > 3) begin
+      check_fail_log(model.fail_log_count - 2, 2);
+    end
+    check_credits();
+    if (fail_halves == 0 || captures_checked == 0) begin
+      fail("the workload planted no compare error or played no capture");
+    end
+    if (run_vectors < 10000) begin
+      fail($sformatf("only %0d vectors played", run_vectors));
+    end
+
+    $display("FIGURE vectors %0d", run_vectors);
+    $display("FIGURE vector_cycles %0d", run_busy_cycles);
+    $display("FIGURE underruns %0d", underruns);
+    $display("FIGURE capture_gap_vectors %0d", worst_capture_gap);
+    $display("FIGURE pass_fail_latency_cycles %0.1f", worst_latency / board.clk_period);
+    note($sformatf("%0d failing halves, %0d pass_fail cycles, %0d credits, %0d bursts", fail_halves,
+                   pass_fail_cycles, fpga.frames, fpga.bursts));
+  endtask
+
+  // every channel has filled its credit window, or has nothing more to send
+  task automatic wait_load_idle_or_window();
+    bit filled;
+    for (int k = 0; k < 20000; k++) begin
+      @(posedge ld_clk);
+      filled = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (fpga.space[c] >= BLOCK_WORDS && fpga.sent[c] < stream.size(c)) begin
+          filled = 0;
+        end
+      end
+      if (filled && !fpga.sending) begin
+        break;
+      end
+    end
+    wait_clocks(60);
+  endtask
+
+  // drive formats, strobes and a device clocked in return-to-zero
+
+  task automatic test_formats();
+    logic [63:0] program_words [$];
+    pseq_scan_chain state [4];
+    int length [4] = '{42, 35, 28, 21};
+    int pad [4] = '{0, 7, 14, 0};
+    int pulses_before;
+    int shifts_before;
+    watchdog_ns = 200000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+
+    // channels 0 to 3 scan a device, 4 to 7 take every format
+    device_channels = 8'h0F;
+    for (int c = 0; c < 4; c++) begin
+      state[c] = new(length[c]);
+      device.load(c, state[c]);
+      set_descriptor(c, length[c], pad[c], 3);
+      add_scan_patterns(c, length[c], pad[c], 42, 6, 1'b0, state[c]);
+      stream.flush(c);
+    end
+    for (int c = 4; c < 8; c++) begin
+      set_descriptor(c, 20 + c, 22 - c, 3);
+      add_random_entries(c, 6 * (20 + c), 6);
+      stream.flush(c);
+    end
+    write_register(REG_PAD_VALUE, 8'hA0);
+    write_register(REG_CHANNEL_ENABLE, 8'hFF);
+    scan_program(program_words);
+    load_program(program_words);
+    plant_one_in = 16;
+    plant_pins = 16'hFFF0;
+
+    // First run with NRZ_START on the device channels, then NRZ_MID, RZ, RO and NRZ_MID, and on
+    // the parallel pins NRZ_START, NRZ_MID, RZ, RO, NRZ_MID, RZ, the scan enable and the scan clock.
+    set_formats({FORMAT_NRZ_MID, FORMAT_RO, FORMAT_RZ, FORMAT_NRZ_MID, 8'h00},
+                {FORMAT_RZ, FORMAT_NRZ_START, FORMAT_RZ, FORMAT_NRZ_MID, FORMAT_RO, FORMAT_RZ,
+                 FORMAT_NRZ_MID, FORMAT_NRZ_START},
+                8'b0110_1010, 8'b1010_0101);
+    pulses_before = device.pulses;
+    shifts_before = device.shifts;
+    run_and_check(3000);
+    if (device.pulses - pulses_before != run_vectors || device.shifts - shifts_before != 3 * 42) begin
+      fail($sformatf("device saw %0d pulses and %0d shifts for %0d vectors", device.pulses - pulses_before,
+                     device.shifts - shifts_before, run_vectors));
+    end
+
+    // second run with the formats turned round, from the pin states the first run left
+    set_formats({FORMAT_RO, FORMAT_RZ, FORMAT_NRZ_MID, FORMAT_NRZ_START, 8'h00},
+                {FORMAT_RZ, FORMAT_NRZ_START, FORMAT_NRZ_MID, FORMAT_RO, FORMAT_RZ, FORMAT_NRZ_MID,
+                 FORMAT_NRZ_START, FORMAT_RO},
+                8'b1001_0101, 8'b0101_1010);
+    pulses_before = device.pulses;
+    shifts_before = device.shifts;
+    run_and_check(3000);
+    if (device.pulses - pulses_before != run_vectors || device.shifts - shifts_before != 3 * 42) begin
+      fail($sformatf("device saw %0d pulses and %0d shifts for %0d vectors", device.pulses - pulses_before,
+                     device.shifts - shifts_before, run_vectors));
+    end
+    check_device_compares();
+    check_fail_log(0, 4);
+  endtask
+
+  // no failing compare on a pin that the scan device answers
+  function void check_device_compares();
+    for (int k = 0; k < model.fail_log_count; k++) begin
+      if ((model.fail_log[k][7:0] & device_channels) != 0) begin
+        fail($sformatf("device response failed at vector %0d, pins %b", model.fail_log[k][31:16],
+                       model.fail_log[k][7:0]));
+      end
+    end
+  endfunction
+
+  // chains of different lengths with pad bits, faulty responses, credits
+
+  task automatic test_chains();
+    logic [63:0] program_words [$];
+    pseq_scan_chain state [3];
+    int length [3] = '{1000, 990, 500};
+    int pad [3] = '{0, 10, 500};
+    logic [31:0] expected_log [$];
+    watchdog_ns = 300000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+
+    device_channels = 8'h07;
+    for (int c = 0; c < 3; c++) begin
+      state[c] = new(length[c]);
+      device.load(c, state[c]);
+      set_descriptor(c, length[c], pad[c], 3);
+      add_scan_patterns(c, length[c], pad[c], 1000, 3, 1'b1, state[c]);
+      stream.flush(c);
+    end
+
+    // channel 3 plays random entries behind a long pad, with one word of bad parity
+    set_descriptor(3, 200, 800, 3);
+    add_random_entries(3, 250, 4);
+    stream.set_word(3, 5, stream.word(3, 5) ^ (64'd1 << 63));
+    add_random_entries(3, 350, 4);
+    stream.flush(3);
+
+    write_register(REG_PAD_VALUE, 8'h07);
+    write_register(REG_CHANNEL_ENABLE, 8'h0F);
+    set_formats(16'h0000, 16'($urandom), 8'b0000_1010, 8'($urandom));
+    scan_program(program_words);
+    load_program(program_words);
+
+    // first and last response bits of the two shorter chains, unloaded by the second pattern
+    device.inject_fault(1, 989);
+    device.inject_fault(1, 0);
+    device.inject_fault(2, 499);
+    device.inject_fault(2, 0);
+    expected_log = '{{16'd1001, 8'h00, 8'h06}, {16'd1500, 8'h00, 8'h04}, {16'd1990, 8'h00, 8'h02}};
+
+    wait_load_idle();
+    run_and_check(8000);
+    if (model.fail_log_count != expected_log.size()) begin
+      fail($sformatf("%0d failing vectors, expected the %0d injected", model.fail_log_count, expected_log.size()));
+    end
+    foreach (expected_log[k]) begin
+      if (k < model.fail_log_count && model.fail_log[k] != expected_log[k]) begin
+        fail($sformatf("fail log entry %0d is %h, the injected fault gives %h", k, model.fail_log[k], expected_log[k]));
+      end
+    end
+    check_fail_log(0, model.fail_log_count);
+    check_register(REG_PARITY_ERROR, "PARITY_ERROR");
+    if (model.parity_error != 8'h08) begin
+      fail("the bad-parity word was not played");
+    end
+    check_credits();
+    for (int c = 0; c < 4; c++) begin
+      note($sformatf("channel %0d returned %0d credits", c, fpga.credits_returned[c]));
+    end
+  endtask
+
+  // SPI reads of every register class, reads after reset, cut frames and refused writes
+
+  task automatic test_spi();
+    logic [63:0] program_words [$];
+    logic [31:0] data;
+    logic [7:0] address;
+    logic [7:0] unmapped [5] = '{8'h12, 8'h1F, 8'h40, 8'h7E, 8'hFF};
+    watchdog_ns = 500000.0;
+    fpga.enable = 1;
+
+    // A read frame whose request reaches the core in the cycles around the end of reset. The
+    // value must come back once the core is out of reset by bit 15, and either the value or
+    // all ones otherwise, never a mix.
+    spi.random_phase = 0;
+    for (int k = 0; k < 8; k++) begin
+      realtime frame_start;
+      fpga.expect_init();
+      board.assert_reset();
+      model.chip_reset();
+      #(200.0 + $urandom_range(0, 99) / 10.0);
+      frame_start = $realtime;
+      fork
+        spi.read(REG_ID, data);
+        begin
+          // bit 15 rises 625 ns into the frame, and the core leaves reset two edges after rst_n
+          #(625.0 - 80.0 + k * board.clk_period);
+          board.release_in_window();
+        end
+      join
+      if (data != CHIP_ID && (k < 2 || data != 32'hFFFF_FFFF)) begin
+        fail($sformatf("ID read %h in the first frame after reset, released %0.1f ns into the frame",
+                       data, $realtime - frame_start));
+      end
+      wait_clocks(4);
+    end
+    spi.random_phase = 1;
+    wait_init_frame();
+
+    // no read answered and no write applied while the core is in reset
+    fpga.expect_init();
+    model.chip_reset();
+    fork
+      begin
+        board.assert_reset();
+        #4000;
+        board.release_in_window();
+      end
+      begin
+        #200;
+        spi.write(REG_PAD_VALUE, 32'h5A);
+        spi.read(REG_ID, data);
+      end
+    join
+    if (data != 32'hFFFF_FFFF) begin
+      fail($sformatf("ID read %h while the core is in reset", data));
+    end
+    wait_clocks(4);
+    check_register(REG_PAD_VALUE, "PAD_VALUE after a write during reset");
+    wait_init_frame();
+
+    // every register class
+    check_register(REG_ID, "ID");
+    check_register(REG_CONTROL, "CONTROL");
+    check_register(REG_STATUS, "STATUS");
+    for (address = REG_CHANNEL_ENABLE; address <= REG_STROBE_PAR; address++) begin
+      write_register(address, '1);
+      check_register(address);
+      write_register(address, $urandom);
+      check_register(address);
+    end
+    write_register(REG_DRIVE_FORMAT_PAR, {FORMAT_RZ, 14'($urandom)});
+    for (int c = 0; c < CHANNELS; c++) begin
+      address = REG_CHANNEL_BASE + 8'(4 * c + $urandom_range(2, 0));
+      write_register(address, $urandom);
+      check_register(address);
+      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), "CH_STATUS");
+    end
+    write_register(REG_BIST_CONTROL, '1);
+    check_register(REG_BIST_CONTROL);
+    write_register(REG_BIST_CONTROL, 0);
+    check_register(REG_BIST_RESULT, "BIST_RESULT");
+    write_register(REG_FAIL_LOG_ADDR, '1);
+    check_register(REG_FAIL_LOG_ADDR);
+    foreach (unmapped[k]) begin
+      check_value(unmapped[k], 0);
+    end
+    write_register(REG_ID, 32'h1234_5678);
+    check_register(REG_ID, "ID after a write");
+
+    // a short run for the counters, the fail log and the parity register
+    write_register(REG_CHANNEL_ENABLE, 8'h03);
+    write_register(REG_PAD_VALUE, 8'h00);
+    set_descriptor(0, 60, 0, 2);
+    set_descriptor(1, 30, 30, 2);
+    add_random_entries(0, 120, 4);
+    add_random_entries(1, 60, 4);
+    stream.flush(0);
+    stream.flush(1);
+    scan_program(program_words);
+    load_program(program_words);
+    plant_one_in = 8;
+    run_and_check(2000);
+    check_register(REG_PARITY_ERROR, "PARITY_ERROR");
+    check_fail_log(0, 3);
+    check_register(REG_FAIL_LOG_ADDR, "FAIL_LOG_ADDR after three reads");
+    for (int c = 0; c < 2; c++) begin
+      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), "CH_STATUS");
+    end
+
+    // cut frames, each followed by a good one
+    spi.cut_frame(8'h02, REG_PAD_VALUE, 32'hFF, 45);
+    check_register(REG_PAD_VALUE, "PAD_VALUE after a cut write");
+    spi.cut_frame(8'h03, REG_STATUS, 32'h0, 20);
+    check_register(REG_ID, "ID after a cut read");
+    spi.cut_frame(8'h02, REG_PAD_VALUE, 32'hFF, 3);
+    write_register(REG_PAD_VALUE, 8'h3C);
+    check_register(REG_PAD_VALUE, "PAD_VALUE after a cut command");
+    spi.cut_frame(8'h03, REG_ID, 32'h0, 40);
+    check_register(REG_CHANNEL_ENABLE, "CHANNEL_ENABLE after a read cut in its data");
+    spi.cut_frame(8'h55, REG_PAD_VALUE, 32'h0, 48);
+    check_register(REG_PAD_VALUE, "PAD_VALUE after an unknown command");
+    write_register(REG_FAIL_LOG_ADDR, 1);
+    spi.cut_frame(8'h03, REG_FAIL_LOG_DATA, 32'h0, 20);
+    void'(model.read(REG_FAIL_LOG_DATA));
+    check_register(REG_FAIL_LOG_ADDR, "FAIL_LOG_ADDR after a read cut in its dummy byte");
+
+    // refused writes while running
+    add_random_entries(0, 60 * 40, 4);
+    add_random_entries(1, 30 * 40, 4);
+    stream.flush(0);
+    stream.flush(1);
+    set_descriptor(0, 60, 0, 40);
+    set_descriptor(1, 30, 30, 40);
+    wait_load_idle();
+    control(CONTROL_START);
+    wait_run_start();
+    for (address = REG_CHANNEL_ENABLE; address <= REG_STROBE_PAR; address++) begin
+      write_register(address, $urandom);
+      check_register(address, "while running");
+    end
+    write_register(REG_CHANNEL_BASE + 8'(4 * 1 + 1), 7);
+    check_register(REG_CHANNEL_BASE + 8'(4 * 1 + 1), "CH_PAD while running");
+    check_value(REG_STATUS, 32'h21, 32'h21);
+    control(CONTROL_LOAD_RESET);
+    check_value(REG_STATUS, 32'h21, 32'h23);
+    write_register(REG_CONTROL, 32'h20);
+    model.status_unknown = '0;
+    check_value(REG_STATUS, 32'h01, 32'h21);
+    stop_requested = 1;
+    control(CONTROL_STOP);
+    wait_run_end(2000);
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after STOP");
+    load_port_reset();
+    check_register(REG_STATUS, "STATUS");
+    for (int c = 0; c < 2; c++) begin
+      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), "CH_STATUS after LOAD_RESET");
+    end
+  endtask
+
+  // load-port reset in mid-burst, dropped bursts, the first access after the quiet window
+
+  task automatic test_load_reset();
+    logic [63:0] program_words [$];
+    logic [63:0] junk [$];
+    watchdog_ns = 300000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+
+    set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+    write_register(REG_PAD_VALUE, 8'($urandom));
+    write_register(REG_CHANNEL_ENABLE, 8'h0F);
+    for (int c = 0; c < 4; c++) begin
+      set_descriptor(c, 63, c, 3);
+    end
+    scan_program(program_words);
+    load_program(program_words);
+
+    // the reset lands while a burst crosses and the rings are part full
+    for (int c = 0; c < 4; c++) begin
+      add_random_entries(c, 900, 8);
+    end
+    wait_bursts(6);
+    spi.write(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET, 1);
+    @(fpga.burst_started);
+    repeat (9) @(posedge ld_clk);
+    fpga.armed = 0;
+    fpga.awaiting_init = 0;
+    spi.deselect();
+    write_model(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET);
+    note("load-port reset in mid-burst");
+    @(fpga.init_frame_seen);
+
+    // a fresh stream after the new init frame plays exactly
+    for (int c = 0; c < 4; c++) begin
+      add_random_entries(c, 3 * 63, 8);
+      stream.flush(c);
+    end
+    wait_load_idle();
+    check_register(REG_STATUS, "STATUS after the load-port reset");
+    run_and_check(2000);
+    check_credits();
+
+    // Bursts started right after the reset and inside the quiet window are dropped, and the
+    // first burst after the window is taken.
+    fpga.enable = 0;
+    junk = '{junk_word()};
+    fpga.expect_init();
+    control(CONTROL_LOAD_RESET);
+    fpga.send_burst(0, junk);
+    for (int c = 0; c < 4; c++) begin
+      add_random_entries(c, 3 * 63, 8);
+      stream.flush(c);
+    end
+    @(fpga.init_frame_seen);
+    fpga.enable = 1;
+    repeat (10) @(posedge ld_clk);
+    fpga.send_burst(1, junk);
+    wait_load_idle();
+    check_register(REG_STATUS, "STATUS after dropped bursts");
+    run_and_check(2000);
+    check_credits();
+
+    // a malformed header and a cut burst set LOAD_ERROR and change nothing
+    fpga.enable = 0;
+    fpga.send_beats('{{1'b1, 16'h5A01}, {1'b1, 16'h1234}, {1'b1, 16'h5678}});
+    repeat (4) @(posedge ld_clk);
+    fpga.send_beats('{{1'b1, 16'hA580}, {1'b1, 16'h1111}});
+    wait_clocks(40);
+    model.load_error = 1;
+    check_register(REG_STATUS, "STATUS after a malformed header");
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+    fpga.send_beats('{{1'b1, 16'hA570}, {1'b1, 16'h1111}, {1'b1, 16'h2222}});
+    fpga.send_beats('{{1'b1, 16'h0000}});
+    wait_clocks(40);
+    model.load_error = 1;
+    check_register(REG_STATUS, "STATUS after a cut burst");
+    fpga.enable = 1;
+    fpga.expect_init();
+    control(CONTROL_LOAD_RESET);
+    wait_init_frame();
+    for (int c = 0; c < 4; c++) begin
+      add_random_entries(c, 3 * 63, 8);
+      stream.flush(c);
+    end
+    wait_load_idle();
+    run_and_check(2000);
+  endtask
+
+  task automatic wait_bursts(int count);
+    int first;
+    first = fpga.bursts;
+    while (fpga.bursts < first + count) begin
+      @(posedge ld_clk);
+    end
+  endtask
+
+  // a register write whose frame the bench has shifted by hand
+  function automatic void write_model(logic [7:0] address, logic [31:0] data);
+    bit started;
+    model.write(address, data, started);
+    if (started) begin
+      begin_run();
+    end
+  endfunction
+
+  task automatic load_port_reset_and_resume();
+    fpga.enable = 1;
+    if (fpga.awaiting_init) begin
+      wait_init_frame();
+    end
+    wait_load_idle();
+  endtask
+
+  // vector phase after a chip reset released on either phase of the board reference
+
+  task automatic test_reset_phase();
+    logic [63:0] program_words [$];
+    logic [31:0] data;
+    int parity [4] = '{0, 1, 1, 0};
+    realtime offset [4] = '{2.0, 6.0, 4.0, 5.0};
+    watchdog_ns = 300000.0;
+    fpga.enable = 1;
+    power_up(100.0, 1, 3.0);
+    for (int k = 0; k < 4; k++) begin
+      if (k != 0) begin
+        chip_reset(100.0 + $urandom_range(0, 50), parity[k], offset[k]);
+      end
+      wait_init_frame();
+      set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+      program_words = '{vector_word(), vector_word(), vector_word(), halt_word()};
+      load_program(program_words);
+      check_register(REG_STATUS, "STATUS before START");
+      run_and_check(200, 0);
+      check_register(REG_STATUS, "STATUS after START");
+      check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
+      note($sformatf("reset released on phase %0d: first vector at edge %0d", parity[k], first_vector_edge));
+    end
+
+    // chip reset in mid-traffic, with an SPI frame in flight, then an access in the first frame
+    write_register(REG_PAD_VALUE, 8'h5A);
+    write_register(REG_CHANNEL_ENABLE, 8'h3);
+    set_descriptor(0, 100, 0, 20);
+    set_descriptor(1, 80, 20, 20);
+    fpga.window_blocks = 2;
+    fpga.expect_init();
+    control(CONTROL_LOAD_RESET);
+    wait_init_frame();
+    add_random_entries(0, 2000, 8);
+    add_random_entries(1, 1600, 8);
+    stream.flush(0);
+    stream.flush(1);
+    scan_program(program_words);
+    load_program(program_words);
+    control(CONTROL_START);
+    wait_run_start();
+    wait_clocks(600);
+    fork
+      spi.read(REG_STATUS, data);
+      begin
+        #(1000.0 + $urandom_range(0, 9));
+        chip_reset(100.0, 0, 2.0);
+      end
+    join
+    fpga.window_blocks = RING_BLOCKS;
+    check_register(REG_ID, "ID in the first frame after reset");
+    check_register(REG_PAD_VALUE, "PAD_VALUE after reset");
+    check_register(REG_STATUS, "STATUS after reset");
+    wait_init_frame();
+    quick_run(2, 1);
+  endtask
+
+  // every reset at its minimum length, alone and together, swept over clock crossings
+
+  task automatic test_resets_min();
+    logic [63:0] program_words [$];
+    logic [63:0] junk [$];
+    logic [31:0] data;
+    watchdog_ns = 500000.0;
+
+    // from time 0, rst_n low for 100 ns and spi_cs_n high for 200 ns, then a read
+    spi.last_deselect = 0.0;
+    fpga.enable = 1;
+    #100.0;
+    board.rst_n = 1'b1;
+    wait_clocks(4);
+    check_register(REG_ID, "ID in the first frame");
+    wait_init_frame();
+    quick_run(0, 1);
+
+    // from a random state of registers and malformed beats
+    random_traffic();
+    chip_reset(100.0);
+    check_register(REG_ID, "ID after a reset from random traffic");
+    check_register(REG_STATUS, "STATUS after a reset from random traffic");
+    wait_init_frame();
+    quick_run(1, 1);
+
+    // chip reset in each cycle of an SPI write crossing into the core
+    for (int k = 0; k < 8; k++) begin
+      spi.write(REG_PAD_VALUE, 8'hC3);
+      fpga.expect_init();
+      model.chip_reset();
+      board.reset_pulse(k, 100.0);
+      check_register(REG_PAD_VALUE, $sformatf("PAD_VALUE, reset %0d cycles after the frame", k));
+    end
+    wait_init_frame();
+    quick_run(2, 1);
+
+    // load-port reset in each cycle of a load burst crossing into the core
+    junk = '{junk_word()};
+    for (int k = 0; k < 12; k++) begin
+      fpga.enable = 0;
+      wait_clocks(10);
+      spi.write(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET, 1);
+      fork
+        fpga.send_burst(2, junk);
+        begin
+          repeat (k) @(posedge ld_clk);
+          #($urandom_range(0, 9) / 1.0);
+          fpga.expect_init();
+          spi.deselect();
+          write_model(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET);
+        end
+      join
+      add_random_entries(2, 2 * int'(model.chain_length[2]), 8);
+      stream.flush(2);
+      load_port_reset_and_resume();
+      run_and_check(2000, 0);
+    end
+    check_register(REG_STATUS, "STATUS after the load-port resets");
+
+    // chip reset in each cycle of a load burst crossing into the core
+    for (int k = 0; k < 12; k++) begin
+      fpga.enable = 0;
+      fork
+        fpga.send_burst(3, junk);
+        begin
+          fpga.expect_init();
+          model.chip_reset();
+          board.reset_pulse(k, 100.0);
+        end
+      join
+      fpga.enable = 1;
+      wait_init_frame();
+      if (k % 4 == 3) begin
+        quick_run(3, 1);
+      end else begin
+        check_register(REG_CHANNEL_BASE + 8'(4 * 3 + 3), "CH_STATUS after the reset");
+      end
+    end
+
+    // all three together, a chip reset while a load-port reset runs and spi_cs_n has just risen
+    write_register(REG_PAD_VALUE, 8'h96);
+    spi.write(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET, 1);
+    fpga.expect_init();
+    spi.deselect();
+    model.chip_reset();
+    board.reset_pulse($urandom_range(3, 0), 100.0);
+    check_register(REG_ID, "ID after the resets together");
+    check_register(REG_PAD_VALUE, "PAD_VALUE after the resets together");
+    wait_init_frame();
+    quick_run(4, 1);
+  endtask
+
+  // registers, malformed load traffic and a run, all cut by the next reset
+  task automatic random_traffic();
+    logic [63:0] program_words [$];
+    logic [16:0] beats [$];
+    write_register(REG_PAD_VALUE, $urandom);
+    write_register(REG_FAIL_LOG_ADDR, $urandom);
+    write_register(REG_BIST_CONTROL, $urandom & 32'h0F);
+    for (int k = 0; k < 40; k++) begin
+      beats.push_back({1'($urandom), 16'($urandom)});
+    end
+    fpga.enable = 0;
+    fpga.send_beats(beats);
+    wait_clocks(20);
+    model.status_unknown = '1;
+    fpga.enable = 1;
+  endtask
+
+  // BIST of all ten macros, injected failures, load traffic during BIST
+
+  task automatic test_bist();
+    logic [63:0] program_words [$];
+    logic [63:0] junk [$];
+    logic [31:0] data;
+    int inject [3];
+    watchdog_ns = 1500000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+    inject = '{-1, $urandom_range(7, 0), 9};
+
+    foreach (inject[i]) begin
+      if (inject[i] < 0) begin
+        write_register(REG_BIST_CONTROL, 0);
+      end else begin
+        write_register(REG_BIST_CONTROL, 32'h10 | inject[i]);
+      end
+      fpga.enable = 0;
+      fpga.expect_init();
+      control(CONTROL_BIST_START);
+
+      // load traffic and START are refused while BIST runs
+      wait_clocks(50);
+      junk = '{junk_word(), junk_word()};
+      fpga.send_burst(0, junk);
+      fpga.send_burst(PROGRAM_BUFFER, junk);
+      control(CONTROL_START);
+      check_value(REG_FAIL_LOG_DATA, 0);
+      check_value(REG_STATUS, 32'h26, 32'h26);
+      read_register(REG_BIST_RESULT, data);
+      if (data[17] !== 1'b1) begin
+        fail($sformatf("BIST_RESULT %h while BIST runs", data));
+      end
+
+      do begin
+        wait_clocks(2000);
+        read_register(REG_BIST_RESULT, data);
+      end while (data[17] === 1'b1 && $realtime < watchdog_ns - 10000);
+      model.bist_finished();
+      check_register(REG_BIST_RESULT, "BIST_RESULT");
+      model.access_error = 1;
+      check_register(REG_STATUS, "STATUS after BIST");
+      write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+
+      // a new init frame, then the program and the channels must be loaded again
+      fpga.enable = 1;
+      wait_init_frame();
+      set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+      write_register(REG_CHANNEL_ENABLE, 8'h81);
+      set_descriptor(0, 30, 0, 2);
+      set_descriptor(7, 21, 9, 2);
+      add_random_entries(0, 60, 8);
+      add_random_entries(7, 42, 8);
+      stream.flush(0);
+      stream.flush(7);
+      scan_program(program_words);
+      load_program(program_words);
+      run_and_check(1000);
+    end
+  endtask
+
+  // the board withholds data, so the stream stalls with its pins held and resumes exactly
+
+  task automatic test_underrun();
+    logic [63:0] program_words [$];
+    int pulses_before;
+    watchdog_ns = 300000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+
+    set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+    write_register(REG_PAD_VALUE, 8'($urandom));
+    write_register(REG_CHANNEL_ENABLE, 8'h0F);
+    fpga.send_limit[2] = 12;
+    for (int c = 0; c < 4; c++) begin
+      set_descriptor(c, 120, 2 * c, 6);
+      add_random_entries(c, 6 * 120, 8);
+      stream.flush(c);
+    end
+    scan_program(program_words);
+    load_program(program_words);
+
+    // channel 2 gets 12 of its words before START and the rest once the stream has stalled
+    wait_load_idle();
+    stalls_allowed = 1;
+    pulses_before = device.pulses;
+    control(CONTROL_START);
+    wait_run_start();
+    while (run_stalls < 30 && in_run) begin
+      @(posedge clk);
+    end
+    wait_clocks(200);
+    fpga.send_limit[2] = 20;
+    while (run_stalls < 60 && in_run) begin
+      @(posedge clk);
+    end
+    fpga.send_limit[2] = '1;
+    wait_run_end(10000);
+    model.underrun_count = run_stalls;
+    check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT");
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
+    if (run_stalls == 0) begin
+      fail("the withheld data caused no stall");
+    end
+    if (device.pulses - pulses_before != run_vectors) begin
+      fail($sformatf("%0d device clock pulses for %0d vectors", device.pulses - pulses_before, run_vectors));
+    end
+    note($sformatf("%0d vectors, %0d stalled", run_vectors, run_stalls));
+
+    // a STOP during a stall ends the run without playing the waiting vector
+    fpga.send_limit[1] = stream.size(1) + 15;
+    for (int c = 0; c < 4; c++) begin
+      add_random_entries(c, 6 * 120, 8);
+      stream.flush(c);
+    end
+    wait_load_idle();
+    control(CONTROL_START);
+    wait_run_start();
+    while (run_stalls < 10 && in_run) begin
+      @(posedge clk);
+    end
+    stop_requested = 1;
+    control(CONTROL_STOP);
+    wait_run_end(2000);
+    model.underrun_count = run_stalls;
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after a STOP in a stall");
+    check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT after a STOP in a stall");
+    fpga.send_limit[1] = '1;
+    stalls_allowed = 0;
+    load_port_reset();
+    for (int c = 0; c < 4; c++) begin
+      add_random_entries(c, 6 * 120, 8);
+      stream.flush(c);
+    end
+    wait_load_idle();
+    run_and_check(4000);
+  endtask
+
+  // descriptor errors, repeat counts, program load rules, LOOP and HALT
+
+  task automatic test_descriptor();
+    logic [63:0] program_words [$];
+    logic [63:0] extra [$];
+    watchdog_ns = 500000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+    set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+    write_register(REG_PAD_VALUE, 8'($urandom));
+    program_words = '{vector_word(), halt_word()};
+    load_program(program_words);
+
+    // L = 0, R = 0, P > 20000 on an enabled channel refuse START
+    write_register(REG_CHANNEL_ENABLE, 8'h06);
+    set_descriptor(1, 10, 0, 1);
+    set_descriptor(2, 0, 0, 1);
+    refused_start("chain length 0");
+    set_descriptor(2, 10, 0, 0);
+    refused_start("repeat count 0");
+    set_descriptor(2, 10, 20001, 1);
+    refused_start("pad count 20001");
+    set_descriptor(2, 10, 65535, 1);
+    refused_start("pad count 65535");
+
+    // a disabled channel's descriptor does not matter
+    write_register(REG_CHANNEL_ENABLE, 8'h02);
+    add_random_entries(1, 10, 4);
+    stream.flush(1);
+    wait_load_idle();
+    run_and_check(500);
+
+    // repeat counts, each pattern taking new entries and LOOP running while any channel has more
+    write_register(REG_CHANNEL_ENABLE, 8'h07);
+    set_descriptor(0, 30, 0, 4);
+    set_descriptor(1, 10, 20, 2);
+    set_descriptor(2, 25, 0, 3);
+    add_random_entries(0, 120, 4);
+    add_random_entries(1, 20, 4);
+    add_random_entries(2, 75, 4);
+    for (int c = 0; c < 3; c++) begin
+      stream.flush(c);
+    end
+    program_words = '{vector_word(), shift_word(), vector_word(), capture_word(10'd1), vector_word(),
+                      shift_word(), halt_word()};
+    load_program(program_words);
+    run_and_check(2000);
+    for (int c = 0; c < 3; c++) begin
+      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), "CH_STATUS after the run");
+    end
+
+    // program words while running, or without PROG_LOAD since START, are dropped
+    set_descriptor(0, 200, 0, 4);
+    add_random_entries(0, 800, 4);
+    stream.flush(0);
+    write_register(REG_CHANNEL_ENABLE, 8'h01);
+    program_words = '{shift_word(), capture_word(10'd0), halt_word()};
+    load_program(program_words);
+    wait_load_idle();
+    control(CONTROL_START);
+    wait_run_start();
+    control(CONTROL_PROG_LOAD);
+    extra = '{vector_word(), halt_word()};
+    foreach (extra[w]) begin
+      stream.add_word(PROGRAM_BUFFER, extra[w]);
+    end
+    wait_run_end(4000);
+    check_register(REG_STATUS, "STATUS after program words while running");
+    foreach (extra[w]) begin
+      stream.add_word(PROGRAM_BUFFER, extra[w]);
+    end
+    wait_load_idle();
+    check_register(REG_STATUS, "STATUS after program words without PROG_LOAD");
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+    add_random_entries(0, 800, 4);
+    stream.flush(0);
+    wait_load_idle();
+    run_and_check(4000);
+
+    // a program that loops on a middle word, with no channel enabled
+    write_register(REG_CHANNEL_ENABLE, 8'h00);
+    program_words = '{vector_word(), vector_word(), shift_word(), capture_word(10'd1), vector_word(),
+                      halt_word()};
+    load_program(program_words);
+    run_and_check(500);
+
+    // several commands in one CONTROL write
+    write_register(REG_CHANNEL_ENABLE, 8'h01);
+    program_words = '{shift_word(), capture_word(10'd0), halt_word()};
+    load_program(program_words);
+    write_register(REG_CONTROL, (32'(1) << CONTROL_START) | (32'(1) << CONTROL_STOP));
+    wait_clocks(100);
+    check_register(REG_STATUS, "STATUS after START with STOP");
+    add_random_entries(0, 800, 4);
+    stream.flush(0);
+    wait_load_idle();
+    write_register(REG_CONTROL, (32'(1) << CONTROL_CLEAR_STATUS) | (32'(1) << CONTROL_START));
+    wait_run_end(4000);
+    check_register(REG_STATUS, "STATUS after CLEAR_STATUS with START");
+    fpga.expect_init();
+    write_register(REG_CONTROL, (32'(1) << CONTROL_LOAD_RESET) | (32'(1) << CONTROL_PROG_LOAD));
+    wait_init_frame();
+    check_register(REG_STATUS, "STATUS after LOAD_RESET with PROG_LOAD");
+    add_random_entries(0, 800, 4);
+    stream.flush(0);
+    wait_load_idle();
+    write_register(REG_CONTROL, (32'(1) << CONTROL_START) | (32'(1) << CONTROL_BIST_START));
+    wait_run_end(4000);
+    check_register(REG_STATUS, "STATUS after START with BIST_START");
+    check_register(REG_BIST_RESULT, "BIST_RESULT after START with BIST_START");
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+  endtask
+
+  task automatic refused_start(string why);
+    control(CONTROL_START);
+    wait_clocks(100);
+    if (in_run) begin
+      fail($sformatf("START accepted with %s", why));
+    end
+    check_register(REG_STATUS, $sformatf("STATUS after START with %s", why));
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+  endtask
+
+  // fail log filling up, read while it writes, and CLEAR_STATUS
+
+  task automatic test_fail_log();
+    logic [63:0] program_words [$];
+    watchdog_ns = 300000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+    set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+    write_register(REG_PAD_VALUE, 8'($urandom));
+    write_register(REG_CHANNEL_ENABLE, 8'h01);
+    set_descriptor(0, 1200, 0, 1);
+    add_random_entries(0, 1200, 2);
+    stream.flush(0);
+    program_words = '{shift_word(6'h15, 8'h5A, 8'h00), halt_word()};
+    load_program(program_words);
+    wait_load_idle();
+
+    // every vector fails, so the log writes every other cycle while it is read
+    plant_every_vector = 1;
+    control(CONTROL_START);
+    wait_run_start();
+    wait_clocks(200);
+    write_register(REG_FAIL_LOG_ADDR, 0);
+    while (in_run && run_vectors < 1100) begin
+      check_register(REG_FAIL_LOG_DATA, "FAIL_LOG_DATA while the log writes");
+    end
+    wait_run_end(4000);
+    plant_every_vector = 0;
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT");
+    check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT");
+    check_register(REG_STATUS, "STATUS with the log full");
+    check_register(REG_FAIL_LOG_ADDR, "FAIL_LOG_ADDR after reads");
+    check_fail_log(0, 2);
+    check_fail_log(255, 2);
+    check_fail_log(509, 3);
+    check_register(REG_FAIL_LOG_ADDR, "FAIL_LOG_ADDR after the last entry");
+
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+    check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT after CLEAR_STATUS");
+    check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT after CLEAR_STATUS");
+
+    // the log fills again from entry 0
+    set_descriptor(0, 300, 0, 1);
+    add_random_entries(0, 300, 2);
+    stream.flush(0);
+    wait_load_idle();
+    plant_one_in = 6;
+    run_and_check(2000);
+    check_fail_log(0, 4);
+  endtask
