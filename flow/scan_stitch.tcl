@@ -450,12 +450,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend stretches [list $median $units_in]
   }
   # Stretches that would sit a few flops apart, or a few flops from either end of the chain,
-  # are moved together or to that end, which saves a latch or two each time.
+  # are moved together or to that end, which saves a latch or two each time. None goes ahead
+  # of the chain's first flop of the major branch: a compare pin's timing is only met into a
+  # flop of the core clock, so no chain may start in the load or SPI domain.
   set stretches [lsort -integer -index 0 $stretches]
   for {set s 0} {$s < [llength $stretches]} {incr s} {
     set median [lindex $stretches $s 0]
     if {$median < $stretch_gap} {
-      lset stretches $s 0 0
+      lset stretches $s 0 1
     } elseif {$major_size - $median < $stretch_gap} {
       lset stretches $s 0 $major_size
     } elseif {$s > 0 && $median - [lindex $stretches [expr {$s - 1}] 0] < $stretch_gap} {
@@ -495,6 +497,23 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set first [expr {$last + 1}]
   }
   set order($c) [lrange $tidy 1 end]
+
+  # a chain whose load or SPI flops still come first takes its nearest core flop to the front
+  set head_index 0
+  foreach u $order($c) {
+    if {![string match *ld_clk* $unit_branch($u)] && ![string match *spi* $unit_branch($u)]} {
+      break
+    }
+    incr head_index
+  }
+  if {$head_index == [llength $order($c)]} {
+    error "chain $c has no flop of the core clocks"
+  }
+  if {$head_index > 0} {
+    set head [lindex $order($c) $head_index]
+    set order($c) [concat [list $head] [lreplace $order($c) $head_index $head_index]]
+    puts "chain $c: moved [lindex $head 0] to the front, ahead of $head_index flops of $unit_branch([lindex $order($c) 1])"
+  }
 }
 
 # stitch: scan-in net, flops in order, a lock-up latch at each change of clock branch, scan mux
