@@ -153,3 +153,12 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes between clock-tree branches; transparent while the launching flop's clock is low, used only in shift mode"
+
+# latency targets of the requirements, measured by the workload run of the bench
+[[goal]]
+figure = "bench_capture_gap_vectors"
+max = 0
+
+[[goal]]
+figure = "bench_pass_fail_latency_cycles"
+max = 5.0
