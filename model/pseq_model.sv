@@ -521,12 +521,12 @@ package pseq_model;
 
     // one program word arriving on buffer 8
     function void program_write(logic [63:0] word);
-      if (running || !prog_load_open) begin
+      if (running || !prog_load_open || program_address >= PROGRAM_WORDS) begin
         load_error = 1;
         return;
       end
-      program_memory[program_address % PROGRAM_WORDS] = word;
-      program_known[program_address % PROGRAM_WORDS] = 1;
+      program_memory[program_address] = word;
+      program_known[program_address] = 1;
       program_address++;
     endfunction
 

@@ -42,6 +42,8 @@ module pseq_fpga_loader
   int position = -1;
   int idle_run = 0;
   logic [5:0] frame_bits = '0;
+  realtime frame_start = 0.0;
+  realtime init_frame_start = 0.0;
 
   function void error(string text);
     errors++;
@@ -70,6 +72,7 @@ module pseq_fpga_loader
             error($sformatf("credit frame after %0d idle cycles", idle_run));
           end
           position = 0;
+          frame_start = $realtime;
           frame_bits[5] = 1'b1;
         end else begin
           idle_run++;
@@ -106,6 +109,7 @@ module pseq_fpga_loader
     end
     if (buffer == INIT_FRAME_BUFFER) begin
       init_frames++;
+      init_frame_start = frame_start;
       for (int c = 0; c < CHANNELS; c++) begin
         space[c] = window_blocks * BLOCK_WORDS;
         sent[c] = stream.base(c);

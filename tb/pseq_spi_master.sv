@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
 module pseq_spi_master (
+  input  logic test_clock,
   output logic spi_sclk,
   output logic spi_cs_n,
   output logic spi_mosi,
@@ -15,6 +16,7 @@ module pseq_spi_master (
   realtime deselect_delay = 15.0;
   realtime deselect_time = 200.0;
   realtime last_deselect = 0.0;
+  realtime last_select = 0.0;
   bit random_phase = 1;
   int unsigned frames = 0;
 
@@ -59,6 +61,7 @@ module pseq_spi_master (
           #($urandom_range(0, 9990) / 1000.0);
         end
         spi_cs_n = 1'b0;
+        last_select = $realtime;
         spi_mosi = request.bits[55];
         #(select_setup);
         for (int k = 0; k < request.length; k++) begin
@@ -114,6 +117,27 @@ module pseq_spi_master (
   task automatic deselect();
     logic [55:0] bits_in;
     transfer('0, 0, 0, 1, bits_in);
+  endtask
+
+  // In test mode the frame logic runs on the core clock and leaves reset with rst_n, so frame
+  // bit 0 is the first test_clock edge after the call. MOSI changes 5 ns after each edge.
+  task automatic read_on_test_clock(input logic [7:0] address, output logic [55:0] bits_in);
+    logic [55:0] bits;
+    bits = {COMMAND_READ, address, 8'h00, 32'h0};
+    bits_in = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[55];
+    for (int k = 0; k < 56; k++) begin
+      bits_in[55 - k] = spi_miso;
+      @(posedge test_clock);
+      #5;
+      if (k < 55) begin
+        spi_mosi = bits[54 - k];
+      end
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    last_deselect = $realtime;
   endtask
 
   // a frame that spi_cs_n ends after the given number of bits

@@ -10,7 +10,7 @@ module pseq_tb;
   // chip pins
   logic clk;
   logic rst_n;
-  logic test_mode;
+  logic test_mode = 1'b0;
   logic scan_en;
   logic ld_clk;
   logic ld_valid;
@@ -34,7 +34,6 @@ module pseq_tb;
   logic [15:0] drive_pins;
   logic [15:0] last_seen_pins = '0;
 
-  assign test_mode = 1'b0;
   assign scan_en = 1'b0;
   assign ch_compare = (device_out & device_channels) | (compare_drive[7:0] & ~device_channels);
   assign par_compare = compare_drive[15:8];
@@ -68,10 +67,11 @@ module pseq_tb;
   );
 
   pseq_spi_master spi (
-    .spi_sclk (spi_sclk),
-    .spi_cs_n (spi_cs_n),
-    .spi_mosi (spi_mosi),
-    .spi_miso (spi_miso)
+    .test_clock (clk),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso)
   );
 
   pseq_fpga_loader fpga (
@@ -95,6 +95,8 @@ module pseq_tb;
   realtime watchdog_ns = 400000.0;
   int errors = 0;
   bit trace = 0;
+  // the vector monitor rests while test mode gives the pins to the scan chains
+  bit monitor_off = 0;
 
   function void fail(string text);
     errors++;
@@ -418,7 +420,7 @@ module pseq_tb;
       sample = {par_compare, ch_compare};
       pass_fail_sample = pass_fail;
       reset_sample = rst_n;
-      if (reset_sample !== 1'b1) begin
+      if (reset_sample !== 1'b1 || monitor_off) begin
         edge_number = -1;
         monitor_reset();
         #2;

@@ -388,11 +388,77 @@
     control(CONTROL_STOP);
     wait_run_end(2000);
     check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after STOP");
+
+    // the load-port reset clears the patterns that the STOP left on every channel
+    for (int c = 0; c < 2; c++) begin
+      read_register(REG_CHANNEL_BASE + 8'(4 * c + 3), data);
+      if (data[15:0] == 0 || data[15:0] > 40) begin
+        fail($sformatf("CH_STATUS[%0d] %h after a STOP in mid-run, patterns should remain", c, data));
+      end
+    end
     load_port_reset();
     check_register(REG_STATUS, "STATUS");
-    for (int c = 0; c < 2; c++) begin
-      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), "CH_STATUS after LOAD_RESET");
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), $sformatf("CH_STATUS[%0d] after LOAD_RESET", c));
     end
+    test_mode_spi();
+  endtask
+
+  // In test mode the SPI frame logic runs on clk and is reset by rst_n alone. The drive pins
+  // then carry the scan chains and ld_clk is not used, so the monitors rest.
+  task automatic test_mode_spi();
+    logic [55:0] bits_in;
+    realtime period;
+    period = board.clk_period;
+    fpga.enable = 0;
+    fpga.expect_init();
+    @(posedge clk);
+    #2;
+    board.assert_reset();
+    model.chip_reset();
+    monitor_off = 1;
+    test_mode = 1'b1;
+    board.ld_clk_running = 0;
+    board.clk_period = 5.0 * period;
+    #(spi.deselect_time);
+
+    // rst_n low holds the frame logic in reset with spi_cs_n low
+    @(posedge clk);
+    #3;
+    spi.read_on_test_clock(REG_ID, bits_in);
+    if (bits_in !== '0) begin
+      fail($sformatf("spi_miso gave %h in test mode with rst_n low", bits_in));
+    end
+
+    // A read frame from the first edge after rst_n rises. The answer crosses back on clk as
+    // well, so it may miss bit 24, and the data is then all ones.
+    #(spi.deselect_time);
+    @(posedge clk);
+    #3;
+    board.rst_n = 1'b1;
+    spi.read_on_test_clock(REG_ID, bits_in);
+    if (bits_in[39:32] !== 8'h00 || (bits_in[31:0] !== CHIP_ID && bits_in[31:0] !== 32'hFFFF_FFFF)) begin
+      fail($sformatf("read of ID in test mode gave %h on spi_miso", bits_in));
+    end
+    note($sformatf("ID read in test mode: %h", bits_in[31:0]));
+
+    // back to func
+    @(posedge clk);
+    #2;
+    board.assert_reset();
+    test_mode = 1'b0;
+    board.clk_period = period;
+    board.ld_clk_running = 1;
+    model.chip_reset();
+    fpga.expect_init();
+    #200.0;
+    monitor_off = 0;
+    board.release_reset(0, 2.0);
+    wait_clocks(4);
+    fpga.enable = 1;
+    wait_init_frame();
+    check_register(REG_ID, "ID after test mode");
+    check_register(REG_STATUS, "STATUS after test mode");
   endtask
 
   // load-port reset in mid-burst, dropped bursts, the first access after the quiet window
@@ -473,16 +539,33 @@
     wait_clocks(40);
     model.load_error = 1;
     check_register(REG_STATUS, "STATUS after a cut burst");
-    fpga.enable = 1;
-    fpga.expect_init();
-    control(CONTROL_LOAD_RESET);
-    wait_init_frame();
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+
+    // a burst cut by the header of the next, which is taken from its first beat
     for (int c = 0; c < 4; c++) begin
       add_random_entries(c, 3 * 63, 8);
       stream.flush(c);
     end
+    fpga.send_beats('{{1'b1, 16'hA571}, {1'b1, 16'h3333}, {1'b1, 16'h4444}});
+    fpga.enable = 1;
     wait_load_idle();
+    model.load_error = 1;
     run_and_check(2000);
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+
+    // Words beyond the credits held are dropped with LOAD_ERROR. The board sends a block more
+    // than it owns, and the ring keeps the 1,024 words it had.
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h20);
+    set_descriptor(5, 42, 0, 1);
+    add_random_entries(5, (RING_WORDS + BLOCK_WORDS) * ENTRIES_PER_WORD, 8);
+    fpga.space[5] += BLOCK_WORDS;
+    wait_load_idle();
+    model.load_error = 1;
+    check_register(REG_STATUS, "STATUS after words beyond the credits");
+    check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, 32'h07FF_0000);
+    run_and_check(2000);
+    load_port_reset();
   endtask
 
   task automatic wait_bursts(int count);
@@ -574,7 +657,7 @@
     logic [63:0] program_words [$];
     logic [63:0] junk [$];
     logic [31:0] data;
-    watchdog_ns = 500000.0;
+    watchdog_ns = 800000.0;
 
     // from time 0, rst_n low for 100 ns and spi_cs_n high for 200 ns, then a read
     spi.last_deselect = 0.0;
@@ -591,6 +674,7 @@
     chip_reset(100.0);
     check_register(REG_ID, "ID after a reset from random traffic");
     check_register(REG_STATUS, "STATUS after a reset from random traffic");
+    check_reset_values();
     wait_init_frame();
     quick_run(1, 1);
 
@@ -665,9 +749,16 @@
   task automatic random_traffic();
     logic [63:0] program_words [$];
     logic [16:0] beats [$];
-    write_register(REG_PAD_VALUE, $urandom);
-    write_register(REG_FAIL_LOG_ADDR, $urandom);
-    write_register(REG_BIST_CONTROL, $urandom & 32'h0F);
+    for (logic [7:0] address = REG_CHANNEL_ENABLE; address <= REG_STROBE_PAR; address++) begin
+      write_register(address, $urandom | 1);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        write_register(REG_CHANNEL_BASE + 8'(4 * c + k), $urandom | 1);
+      end
+    end
+    write_register(REG_FAIL_LOG_ADDR, $urandom | 1);
+    write_register(REG_BIST_CONTROL, 32'h10 | $urandom_range(15, 0));
     for (int k = 0; k < 40; k++) begin
       beats.push_back({1'($urandom), 16'($urandom)});
     end
@@ -678,6 +769,20 @@
     fpga.enable = 1;
   endtask
 
+  // every register but ID and FAIL_LOG_DATA at its reset value
+  task automatic check_reset_values();
+    logic [7:0] address;
+    for (address = REG_CHANNEL_ENABLE; address <= REG_FAIL_LOG_ADDR; address++) begin
+      check_register(address, "after a chip reset");
+    end
+    for (address = REG_PARITY_ERROR; address <= REG_BIST_CONTROL; address++) begin
+      check_register(address, "after a chip reset");
+    end
+    for (address = REG_CHANNEL_BASE; address < REG_CHANNEL_BASE + 8'(4 * CHANNELS); address++) begin
+      check_register(address, "after a chip reset");
+    end
+  endtask
+
   // BIST of all ten macros, injected failures, load traffic during BIST
 
   task automatic test_bist();
@@ -685,11 +790,20 @@
     logic [63:0] junk [$];
     logic [31:0] data;
     int inject [3];
+    realtime reset_latency;
+    realtime bist_applied;
+    realtime bist_length;
+    realtime frame_length;
+    realtime late_reset;
     watchdog_ns = 1500000.0;
     fpga.enable = 1;
     power_up();
     wait_init_frame();
     inject = '{-1, $urandom_range(7, 0), 9};
+
+    // from the rise of spi_cs_n that ends a LOAD_RESET write to its initialization frame
+    load_port_reset();
+    reset_latency = fpga.init_frame_start - spi.last_deselect;
 
     foreach (inject[i]) begin
       if (inject[i] < 0) begin
@@ -700,6 +814,8 @@
       fpga.enable = 0;
       fpga.expect_init();
       control(CONTROL_BIST_START);
+      bist_applied = spi.last_deselect;
+      frame_length = spi.last_deselect - spi.last_select;
 
       // load traffic and START are refused while BIST runs
       wait_clocks(50);
@@ -712,6 +828,22 @@
       read_register(REG_BIST_RESULT, data);
       if (data[17] !== 1'b1) begin
         fail($sformatf("BIST_RESULT %h while BIST runs", data));
+      end
+
+      // A LOAD_RESET 15 cycles before the end of BIST restarts the load-port reset, which then
+      // ends 32 cycles after the write, not with BIST.
+      late_reset = 0.0;
+      if (i == 1) begin
+        realtime target;
+        target = bist_applied + bist_length - 150.0 - frame_length;
+        if ($realtime < target) begin
+          #(target - $realtime);
+        end
+        control(CONTROL_LOAD_RESET);
+        late_reset = spi.last_deselect;
+        if (late_reset > bist_applied + bist_length - 60.0) begin
+          fail("the LOAD_RESET missed the end of BIST");
+        end
       end
 
       do begin
@@ -727,6 +859,19 @@
       // a new init frame, then the program and the channels must be loaded again
       fpga.enable = 1;
       wait_init_frame();
+      if (i == 0) begin
+        bist_length = fpga.init_frame_start - bist_applied;
+        note($sformatf("BIST_START to init frame %0.1f ns, LOAD_RESET to init frame %0.1f ns", bist_length,
+                       reset_latency));
+      end
+      if (late_reset != 0.0) begin
+        realtime latency;
+        latency = fpga.init_frame_start - late_reset;
+        if (latency < reset_latency - 40.0 || latency > reset_latency + 40.0) begin
+          fail($sformatf("init frame %0.1f ns after a LOAD_RESET near the end of BIST, %0.1f ns when stopped",
+                         latency, reset_latency));
+        end
+      end
       set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
       write_register(REG_CHANNEL_ENABLE, 8'h81);
       set_descriptor(0, 30, 0, 2);
@@ -853,22 +998,24 @@
     run_and_check(500);
 
     // repeat counts, each pattern taking new entries and LOOP running while any channel has more
-    write_register(REG_CHANNEL_ENABLE, 8'h07);
-    set_descriptor(0, 30, 0, 4);
+    write_register(REG_CHANNEL_ENABLE, 8'h27);
+    set_descriptor(0, 30, 6, 4);
     set_descriptor(1, 10, 20, 2);
     set_descriptor(2, 25, 0, 3);
+    set_descriptor(5, 12, 3, 5);
     add_random_entries(0, 120, 4);
     add_random_entries(1, 20, 4);
     add_random_entries(2, 75, 4);
-    for (int c = 0; c < 3; c++) begin
+    add_random_entries(5, 60, 4);
+    for (int c = 0; c < CHANNELS; c++) begin
       stream.flush(c);
     end
     program_words = '{vector_word(), shift_word(), vector_word(), capture_word(10'd1), vector_word(),
                       shift_word(), halt_word()};
     load_program(program_words);
     run_and_check(2000);
-    for (int c = 0; c < 3; c++) begin
-      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), "CH_STATUS after the run");
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), $sformatf("CH_STATUS[%0d] after the run", c));
     end
 
     // program words while running, or without PROG_LOAD since START, are dropped
@@ -931,6 +1078,29 @@
     check_register(REG_STATUS, "STATUS after START with BIST_START");
     check_register(REG_BIST_RESULT, "BIST_RESULT after START with BIST_START");
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+
+    // A program of 1,024 vectors and one word more, which is dropped. The run wraps from word
+    // 1,023 to word 0 and is stopped in its second pass.
+    write_register(REG_CHANNEL_ENABLE, 8'h00);
+    program_words.delete();
+    while (program_words.size() <= PROGRAM_WORDS) begin
+      program_words.push_back(vector_word());
+    end
+    load_program(program_words);
+    check_register(REG_STATUS, "STATUS after a program word beyond address 1,023");
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+    control(CONTROL_START);
+    wait_run_start();
+    while (in_run && run_vectors < PROGRAM_WORDS + 8) begin
+      @(posedge clk);
+    end
+    stop_requested = 1;
+    control(CONTROL_STOP);
+    wait_run_end(2000);
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after the wrap");
+    if (run_vectors <= PROGRAM_WORDS) begin
+      fail($sformatf("only %0d vectors played, the program counter did not wrap", run_vectors));
+    end
   endtask
 
   task automatic refused_start(string why);
@@ -986,12 +1156,27 @@
     check_register(REG_FAIL_COUNT, "FAIL_COUNT after CLEAR_STATUS");
     check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT after CLEAR_STATUS");
 
-    // the log fills again from entry 0
-    set_descriptor(0, 300, 0, 1);
-    add_random_entries(0, 300, 2);
-    stream.flush(0);
+    // the log fills again from entry 0, and every channel plays a word of bad parity
+    write_register(REG_CHANNEL_ENABLE, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int length;
+      int bad_word;
+      length = c == 0 ? 300 : 40 + 9 * c;
+      bad_word = stream.size(c) + c % 2;
+      set_descriptor(c, length, c, 1);
+      add_random_entries(c, length, 2);
+      stream.set_word(c, bad_word, stream.word(c, bad_word) ^ (64'd1 << 63));
+      stream.flush(c);
+    end
     wait_load_idle();
     plant_one_in = 6;
     run_and_check(2000);
     check_fail_log(0, 4);
+    check_register(REG_PARITY_ERROR, "PARITY_ERROR after words of bad parity");
+    if (model.parity_error != 8'hFF) begin
+      fail($sformatf("words of bad parity played on channels %b only", model.parity_error));
+    end
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+    check_register(REG_PARITY_ERROR, "PARITY_ERROR after CLEAR_STATUS");
+    check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
   endtask
