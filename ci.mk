@@ -1,7 +1,7 @@
 # checks that CI runs on every landing; scripts/ci.sh calls them one by one
 SIGNOFF ?= signoff
 CONFIG := signoff/pseq_chip.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,goals,coverage,mutants
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks
 
