@@ -28,6 +28,10 @@ XCHECK_RUN = tools/sim/xcheck.sh
 # streaming, fill and seal ring in KLayout, with the kit's technology and PCells
 KLAYOUT := klayout
 LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+LAYOUT_PYTHON = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout python3
 
 # gate-level scan shift simulation, followed by the file list
 SCAN_SIM = $(SIM) sim --top pseq_scan_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --build-threads 4 -f
+
+# tool-specific steps that the layout scripts source
+export FLOW_HOOKS := tools/hooks
