@@ -12,7 +12,8 @@ export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
+  stitch cts global-route route gds gds-density layout route-report route-picture
 
 all: place check-floorplan
 
@@ -61,13 +62,85 @@ $(eval $(call layout_stage,floorplan,$(NETLIST) flow/pads.tcl flow/macros.tcl,fl
 $(eval $(call layout_stage,pdn,$(call stage_def,floorplan),flow/pdn.tcl))
 $(eval $(call layout_stage,scan,$(call stage_def,pdn),flow/scan_swap.tcl))
 $(eval $(call layout_stage,global_place,$(call stage_def,scan),flow/global_place.tcl))
-$(eval $(call layout_stage,repair_design,$(call stage_def,global_place),flow/repair_design.tcl))
+
+# scan chains, stitched by placement; until their script exists the stage passes its input on
+STITCH_SCRIPT := $(wildcard flow/scan_stitch.tcl)
+
+$(BUILD_DIR)/stitch/inputs.sha256: $(call stage_def,global_place) $(STITCH_SCRIPT) $(COMMON) FORCE
+	$(stamp)
+
+$(call stage_def,stitch): $(BUILD_DIR)/stitch/inputs.sha256
+ifneq ($(STITCH_SCRIPT),)
+	NETLIST=$(NETLIST) $(PNR_RUN) $(STITCH_SCRIPT) > $(BUILD_DIR)/stitch/run.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/stitch/run.log; exit 1; }
+else
+	cp $(BUILD_DIR)/global_place/$(TOP).odb $(BUILD_DIR)/stitch/$(TOP).odb
+	cp $(BUILD_DIR)/global_place/$(TOP).def $@
+endif
+
+$(eval $(call layout_stage,repair_design,$(call stage_def,stitch),flow/repair_design.tcl))
 $(eval $(call layout_stage,detail_place,$(call stage_def,repair_design),flow/detail_place.tcl))
+
+# clock tree and routing
+ROUTED_HOOKS := $(FLOW_HOOKS)/routed_repair.tcl $(FLOW_HOOKS)/repair_design.tcl
+
+$(eval $(call layout_stage,cts,$(call stage_def,detail_place) $(FLOW_HOOKS)/clock_tree.tcl,flow/cts.tcl))
+$(eval $(call layout_stage,post_cts,$(call stage_def,cts) $(FLOW_HOOKS)/repair_design.tcl,flow/post_cts.tcl))
+$(eval $(call layout_stage,global_route,$(call stage_def,post_cts) $(FLOW_HOOKS)/repair_design.tcl,flow/global_route.tcl))
+$(eval $(call layout_stage,detail_route,$(call stage_def,global_route) $(ROUTED_HOOKS),flow/detail_route.tcl))
+
+# fillers and the checks of the routed layout, into the files that sign-off reads
+PNR_DIR := $(BUILD_DIR)/pnr
+FINAL_DEF := $(PNR_DIR)/final.def
+
+$(PNR_DIR)/inputs.sha256: $(call stage_def,detail_route) flow/finish.tcl $(FLOW_HOOKS)/wiring_check.tcl \
+    $(COMMON) FORCE
+	$(stamp)
+
+$(FINAL_DEF): $(PNR_DIR)/inputs.sha256
+	$(PNR_RUN) flow/finish.tcl > $(PNR_DIR)/run.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/run.log; exit 1; }
+	@cat $(PNR_DIR)/checks.rpt
+
+# stream with the cells' layouts, then the kit's seal ring around the die and fill inside it
+GDS_DIR := $(BUILD_DIR)/gds
+GDS := $(GDS_DIR)/$(TOP).gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(GDS_DIR)/inputs.sha256: $(FINAL_DEF) flow/gds_merge.py flow/fill.py FORCE
+	$(stamp)
+
+$(GDS): $(GDS_DIR)/inputs.sha256
+	$(LAYOUT_RUN) -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd output=$(GDS_DIR)/merged.gds \
+	  > $(GDS_DIR)/merge.log 2>&1 && test -s $(GDS_DIR)/merged.gds || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
+	size=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units}' $(FINAL_DEF)); \
+	$(LAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$size -rd height=$$size \
+	  -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds > $(GDS_DIR)/seal_ring.log 2>&1 \
+	  && test -s $(GDS_DIR)/sealed.gds || { tail -n 20 $(GDS_DIR)/seal_ring.log; exit 1; }
+	rm -f $@.new
+	$(LAYOUT_RUN) -r flow/fill.py -rd input=$(GDS_DIR)/sealed.gds -rd output=$@.new \
+	  > $(GDS_DIR)/fill.log 2>&1 && test -s $@.new || { tail -n 20 $(GDS_DIR)/fill.log; exit 1; }
+	mv -f $@.new $@
+	@tail -n 9 $(GDS_DIR)/fill.log
+
+# the kit's density rules on the filled stream
+gds-density: $(GDS)
+	rm -rf $(GDS_DIR)/density
+	$(LAYOUT_PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(GDS) --topcell=$(TOP) --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density > $(GDS_DIR)/density.log 2>&1 \
+	  || { tail -n 20 $(GDS_DIR)/density.log; exit 1; }
+	python3 flow/count_markers.py $(GDS_DIR)/density
 
 floorplan: $(call stage_def,floorplan)
 pdn: $(call stage_def,pdn)
 scan: $(call stage_def,scan)
 place: report picture
+stitch: $(call stage_def,stitch)
+cts: $(call stage_def,post_cts)
+global-route: $(call stage_def,global_route)
+route: $(FINAL_DEF)
+gds: $(GDS)
+layout: gds-density route-report route-picture
 
 # reports and picture at placement
 REPORT := $(BUILD_DIR)/reports/place.rpt
@@ -86,6 +159,30 @@ $(PICTURE): $(call stage_def,detail_place) flow/picture.tcl
 report: $(REPORT)
 picture: $(PICTURE)
 
+# timing of the routed layout, one session for each mode and corner as sign-off times them
+TIMING_SCENES := func_slow func_fast shift_slow shift_fast
+ROUTE_REPORT := $(BUILD_DIR)/reports/route.rpt
+ROUTE_PICTURE := $(BUILD_DIR)/$(TOP)_routed.png
+
+$(BUILD_DIR)/reports/timing_%.rpt: $(FINAL_DEF) flow/report_timing.tcl $(FLOW_HOOKS)/timing_parasitics.tcl
+	@mkdir -p $(@D)
+	SCENE=$* $(PNR_RUN) flow/report_timing.tcl > $(BUILD_DIR)/reports/timing_$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/reports/timing_$*.log; exit 1; }
+
+$(ROUTE_REPORT): $(foreach scene,$(TIMING_SCENES),$(BUILD_DIR)/reports/timing_$(scene).rpt) \
+    flow/route_summary.py
+	python3 flow/route_summary.py --build $(BUILD_DIR) --scenes $(TIMING_SCENES) > $@
+	@cat $@
+
+$(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIRES=1 $(VIEWER_RUN) flow/picture.tcl \
+	  > $(BUILD_DIR)/reports/route_picture.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+route-report: $(ROUTE_REPORT)
+route-picture: $(ROUTE_PICTURE)
+
 # floorplan and settings against the plan
 check-floorplan: $(call stage_def,detail_place)
 	python3 scripts/check_floorplan.py $< --settings flow/settings.tcl
@@ -100,7 +197,8 @@ check-floorplan-fails:
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
-	  $(BUILD_DIR)/global_place $(BUILD_DIR)/repair_design $(BUILD_DIR)/detail_place \
-	  $(BUILD_DIR)/reports $(PICTURE)
+	  $(BUILD_DIR)/global_place $(BUILD_DIR)/stitch $(BUILD_DIR)/repair_design \
+	  $(BUILD_DIR)/detail_place $(BUILD_DIR)/cts $(BUILD_DIR)/post_cts $(BUILD_DIR)/global_route \
+	  $(BUILD_DIR)/detail_route $(PNR_DIR) $(GDS_DIR) $(BUILD_DIR)/reports $(PICTURE) $(ROUTE_PICTURE)
 
 include ci.mk

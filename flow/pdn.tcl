@@ -33,7 +33,7 @@ pdngen
 # pads on the north and south sides
 # Their TopMetal1 obstruction covers the whole cell, so pdngen reaches only the east and west
 # pads. Here each pad gets a TopMetal2 stub from its vdd rail to the outer (VDD) ring, and a
-# TopMetal1 stub from its vss rail, clear of the VDD straps, across to the inner (VSS) ring.
+# TopMetal1 stub from its vss rail, clear of the straps, across to the inner (VSS) ring.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
@@ -78,11 +78,15 @@ proc rail_span {master pin_name layer_name} {
   return $span
 }
 
-set vdd_straps {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach wire [$swire getWires] {
-    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} {
-      lappend vdd_straps [list [$wire xMin] [$wire xMax]]
+# TopMetal1 straps of both nets: a vss stub that lands on or beside a VSS strap doubles its
+# vias to the ring and breaks the cut spacing
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} {
+        lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
     }
   }
 }
@@ -139,14 +143,16 @@ foreach inst [$block getInsts] {
     [expr {$x + $width}] [expr {max($vdd_from, $vdd_to)}] STRIPE
   odb::dbSBox_create $vdd_swire $ring_via [expr {$x + $width / 2}] $vdd_via STRIPE
 
-  # the vss stub takes the first place along the pad that no VDD strap crosses
+  # the vss stub takes the first place along the pad that no strap crosses
   set vss_from [expr {$edge + $sign * [lindex $vss_rail 0]}]
   set placed 0
   for {set x [expr {[$box xMax] - round(10.0 * $dbu) - $width}]} {$x > [$box xMin] + $width + 2 * $spacing} \
       {incr x [expr {-round(1.0 * $dbu)}]} {
     set free 1
-    foreach strap $vdd_straps {
-      if {[lindex $strap 0] < $x + $width + $spacing && [lindex $strap 1] > $x - $spacing} {
+    foreach strap $straps {
+      lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+      if {$strap_x0 < $x + $width + $spacing && $strap_x1 > $x - $spacing
+          && $strap_y0 < max($vss_from, $vss_to) && $strap_y1 > min($vss_from, $vss_to)} {
         set free 0
       }
     }

@@ -13,7 +13,7 @@ proc draw_picture {} {
   gui::set_display_controls "Layers/Metal1" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Signal" visible [info exists ::env(PICTURE_WIRES)]
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true

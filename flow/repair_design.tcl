@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_stage global_place
+open_stage stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

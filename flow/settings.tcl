@@ -3,12 +3,14 @@ set utilization_target 0.52
 
 # kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Views are the platform's where it has them, as sign-off reads the layout with these. The kit's
+# technology LEF names other via rules, which a reader of the platform's cannot resolve.
+set tech_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set cell_lefs [list \
-  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+  $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $::env(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $::env(PLATFORM_DIR)/lef/bondpad_70x70.lef \
-  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $::env(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
   $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
 set slow_libs [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -113,3 +115,40 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density 0.60
 set place_seed 1
+
+# corners: slow for setup, fast for hold; both are repaired together
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set shift_sdc constraints/shift.sdc
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# clock tree
+set clock_pad u_pad_clk
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_fanout 8
+set clock_max_skew 0.25
+set clock_trunk_layers Metal4-Metal5
+set vector_clock_gates {u_core.u_clkrst.u_vec_clk_gate.u_cell u_core.u_clkrst.u_vec_clk_mid_gate.u_cell}
+set local_clock_muxes {u_core.u_clkrst.u_ld_clk_mux.u_cell u_core.u_clkrst.u_spi_clk_mux.u_cell}
+set macro_clock_pins {A_CLK A_BIST_CLK}
+set macro_clock_advance 0.9
+set status_flops {u_core.u_fail_log.pass_fail* u_core.u_parallel.busy*}
+set status_clock_advance 0.3
+
+# timing repair
+set hold_margin 0.03
+set macro_hold_margin 0.1
+set setup_margin 0.5
+set routed_setup_margin 0.3
+set slew_margin 20
+set cap_margin 20
+
+# routing
+set global_route_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.1 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set route_top_layer Metal5
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,60 @@
+source flow/setup.tcl
+open_stage detail_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# vector clock gates beside the clock pad, so that they take clk at the root
+set pad_pin [[$block findInst $clock_pad] findITerm p2c]
+set entry [$pad_pin getBBox]
+set x [expr {[$entry xMax] / double($dbu) + 45.0}]
+set y [expr {[$entry yMin] / double($dbu)}]
+set offset 2.0
+foreach gate $vector_clock_gates {
+  place_inst -name $gate -location [list $x [expr {$y + $offset}]]
+  set offset [expr {$offset - 8.0}]
+}
+
+# The pad drives the two gates and one root buffer, and the tree is built behind the buffer.
+# Built from the pad itself, the tree would feed the gates from its middle to balance them.
+set pad_net [$pad_pin getNet]
+set loads {}
+foreach pin [$pad_net getITerms] {
+  set name [[$pin getInst] getName]
+  if {[$pin isInputSignal] && $name ni $vector_clock_gates} {
+    lappend loads $name/[[$pin getMTerm] getName]
+  }
+}
+puts "clock loads behind the root buffer: [llength $loads]"
+set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $loads] \
+  -buffer_name clk_root -net_name clk_tree -location [list [expr {$x + 10.0}] $y]]
+detailed_placement
+foreach gate $vector_clock_gates {
+  [$block findInst $gate] setPlacementStatus LOCKED
+}
+[$block findInst [get_full_name $root]] setPlacementStatus LOCKED
+
+# trees: the core clock behind the root, each vector clock behind its gate, and the load and
+# SPI clocks behind their test muxes, each of these last kept short for its port budgets
+set tree_nets [list [[[[$block findInst [get_full_name $root]] findITerm X] getNet] getName]]
+foreach gate $vector_clock_gates {
+  lappend tree_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
+}
+foreach mux $local_clock_muxes {
+  lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+}
+
+# The SRAMs take their clock ahead of the flops: the advance covers their input hold and adds
+# to the read path. The tree builds the latency set here into the tree and then removes it.
+set_clock_latency -$macro_clock_advance [macro_clock_pins]
+
+# The status pins' budget counts from the clock pin, so their pad flops take clk early too.
+set_clock_latency -$status_clock_advance [get_pins -of_objects [get_cells $status_flops] -filter "name == CLK"]
+
+source $::env(FLOW_HOOKS)/clock_tree.tcl
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets
+file mkdir $build_dir/cts
+report_cts -out_file $build_dir/cts/cts.rpt
+
+save_stage cts
