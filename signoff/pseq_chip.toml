@@ -1,10 +1,14 @@
 include = "signoff/pseq_chip.limits.toml"
 design = "design.json"
 
+# build folder of the layout; -D build=FOLDER judges a trial layout kept elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/pseq_chip.v"
-def = "build/pnr/final.def"
-gds = "build/gds/pseq_chip.gds"
+synth = "$build/synth/pseq_chip.v"
+def = "$build/pnr/final.def"
+gds = "$build/gds/pseq_chip.gds"
 
 # The pad ring's LEF views are read beside the kit's core views, or a layout with pads can't be read.
 [platform]
