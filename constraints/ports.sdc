@@ -30,13 +30,6 @@ set_false_path -from [get_cells u_core.u_vector_io.mid_flop*] -through $drive_pa
 set_false_path -from [get_clocks vec_clk_mid] -to [get_cells u_core.u_vector_io.cmp_start*]
 set_false_path -from [get_clocks vec_clk] -to [get_cells u_core.u_vector_io.cmp_mid*]
 
-# scan-in at the compare pins
-# Functionally a compare pin reaches only its strobe flops on the vector clocks. Its path to a
-# flop of clk is the scan input of a chain's first flop, which takes it only while scan_en is
-# high, in shift mode. Here scan_en is held low by case analysis, and the equivalence proof
-# with scan_en low shows the scan inputs unused, so the path is false. Shift mode times it.
-set_false_path -from $compare_pins -to [get_clocks clk]
-
 # load port
 set load_inputs [get_ports {ld_data[*] ld_valid}]
 

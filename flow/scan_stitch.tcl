@@ -245,11 +245,32 @@ foreach chain $chains {
 # regret, then exchanges between every pair of chains while they shorten the sum of squared
 # distances. Squared distances keep each chain's region compact.
 set unit_count [llength $units]
+
+# Each chain starts at the start-phase strobe flop of its own compare pin, so that the scan-in
+# path is that pin's own timed input path on vec_clk. The strobe flop is given to its chain
+# first, and its cost keeps every exchange from moving it.
+for {set u 0} {$u < $unit_count} {incr u} {
+  foreach flop $unit_flops($u) {
+    if {[regexp {^u_core\.u_vector_io\.cmp_start\\?\[(\d+)\\?\]} $flop -> pin]} {
+      set head_unit($pin) $u
+      set head_pin($u) $pin
+    }
+  }
+}
+for {set c 0} {$c < $chain_count} {incr c} {
+  if {![info exists head_unit($c)]} {
+    error "no start strobe flop found for chain $c"
+  }
+}
+
 set ranked {}
 for {set u 0} {$u < $unit_count} {incr u} {
   set costs {}
   for {set c 0} {$c < $chain_count} {incr c} {
     set cost($u,$c) [expr {(($ux($u) - $anchor_x($c)) / 1000.0) ** 2 + (($uy($u) - $anchor_y($c)) / 1000.0) ** 2}]
+    if {[info exists head_pin($u)]} {
+      set cost($u,$c) [expr {$head_pin($u) == $c ? -1.0e12 : 1.0e12}]
+    }
     lappend costs [list $c $cost($u,$c)]
   }
   set preference($u) [lsort -real -index 1 $costs]
@@ -263,8 +284,15 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set room($c) [expr {$base_length + ($c < $longer_chains ? 1 : 0)}]
   set members($c) {}
 }
+for {set c 0} {$c < $chain_count} {incr c} {
+  lappend members($c) $head_unit($c)
+  incr room($c) -1
+}
 foreach entry [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index 2 $ranked]] {
   lassign $entry u size
+  if {[info exists head_pin($u)]} {
+    continue
+  }
   foreach choice $preference($u) {
     set c [lindex $choice 0]
     if {$room($c) >= $size} {
@@ -451,8 +479,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   }
   # Stretches that would sit a few flops apart, or a few flops from either end of the chain,
   # are moved together or to that end, which saves a latch or two each time. None goes ahead
-  # of the chain's first flop of the major branch: a compare pin's timing is only met into a
-  # flop of the core clock, so no chain may start in the load or SPI domain.
+  # of the chain's first flop of the major branch, which follows the strobe flop at the head.
   set stretches [lsort -integer -index 0 $stretches]
   for {set s 0} {$s < [llength $stretches]} {incr s} {
     set median [lindex $stretches $s 0]
@@ -498,22 +525,12 @@ for {set c 0} {$c < $chain_count} {incr c} {
   }
   set order($c) [lrange $tidy 1 end]
 
-  # a chain whose load or SPI flops still come first takes its nearest core flop to the front
-  set head_index 0
-  foreach u $order($c) {
-    if {![string match *ld_clk* $unit_branch($u)] && ![string match *spi* $unit_branch($u)]} {
-      break
-    }
-    incr head_index
+  # the compare pin's strobe flop goes first
+  set head_index [lsearch -exact $order($c) $head_unit($c)]
+  if {$head_index < 0} {
+    error "chain $c lost its start strobe flop"
   }
-  if {$head_index == [llength $order($c)]} {
-    error "chain $c has no flop of the core clocks"
-  }
-  if {$head_index > 0} {
-    set head [lindex $order($c) $head_index]
-    set order($c) [concat [list $head] [lreplace $order($c) $head_index $head_index]]
-    puts "chain $c: moved [lindex $head 0] to the front, ahead of $head_index flops of $unit_branch([lindex $order($c) 1])"
-  }
+  set order($c) [concat [list $head_unit($c)] [lreplace $order($c) $head_index $head_index]]
 }
 
 # stitch: scan-in net, flops in order, a lock-up latch at each change of clock branch, scan mux
