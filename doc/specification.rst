@@ -565,20 +565,24 @@ is never seen ahead of its data. Every other crossing is bounded at one 10 ns pe
      - ``clk`` to ``ld_clk``
      - asynchronous assertion, two-flop reset synchronizer
      - 10 ns
-   * - ``spi_cs_n``
-     - pin to ``clk``
-     - two-flop synchronizer and edge detector
+   * - Frame flag
+     - ``spi_sclk`` to ``clk``
+     - a flop set by a frame's first SCLK edge and cleared by ``spi_cs_n``, two-flop
+       synchronizer and edge detector
      - 10 ns
    * - Write address and data
      - ``spi_sclk`` to ``clk``
-     - held data qualified by the synchronized ``spi_cs_n``
+     - held data qualified by the synchronized frame flag
      - 10 ns
    * - Read request and data
      - ``spi_sclk`` to ``clk`` and back
      - level request and acknowledge through two-flop synchronizers, held data
      - 10 ns
 
-``test_mode`` and ``scan_en`` are static and not crossings.
+``test_mode`` and ``scan_en`` are static and not crossings. The ``spi_cs_n`` pin itself is not
+synchronized: its 18 ns input delay leaves no room inside a 10 ns crossing bound. Scan chains
+pass between the domains through lock-up latches. Those paths matter only in ``shift``, where
+every flop runs on ``clk``, but the crossing bounds cover them in the functional modes too.
 
 Floorplan
 =========
@@ -673,8 +677,11 @@ the drive pins: ``ch_compare[i]`` to ``ch_drive[i]`` for chains 0 to 7 and ``par
 ``par_drive[i]`` for chains 8 to 15. In ``shift`` each drive pin outputs its chain's end through
 a mux selected by ``test_mode``. The chains are balanced and stitched after placement, with a
 lock-up latch where a chain passes between clock-tree branches, and no chain ends on a
-synchronizer's first stage. The clock gates are ``sg13g2_slgcp_1``, whose test enable is driven
-by ``test_mode``.
+synchronizer's first stage. Each chain starts at the start-phase strobe flop of its own compare
+pin, so the scan-in path is that pin's own input path on ``vec_clk`` and needs no exception. In
+test mode every reset comes from ``rst_n`` through a kit mux cell, also the reset of the
+load-clock reset synchronizer, whose functional source is itself a chain flop. The clock gates
+are ``sg13g2_slgcp_1``, whose test enable is driven by ``test_mode``.
 
 BIST. The controller runs March C- on all ten macros in parallel through their BIST ports:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
