@@ -42,8 +42,6 @@ module pseq_parallel
   localparam logic [1:0] OP_HALT = 2'd3;
   localparam logic [3:0] PROGRAM_BUFFER = 4'd8;
   localparam int QUEUE_DEPTH = 3;
-  // cycles from a pattern start until the channels' more flags are trusted
-  localparam logic [1:0] MORE_SETTLE = 2'd3;
 
   typedef struct packed {
     logic [1:0] op;
@@ -85,6 +83,8 @@ module pseq_parallel
   logic          loop_pass;
   logic          loop_hold;
   logic          loop_decide;
+  logic          jump_room;
+  logic          jump_now;
   logic          room;
   logic          issue_next;
   logic          issue;
@@ -105,7 +105,7 @@ module pseq_parallel
   logic       cur_shift;
   logic       cur_entered;
   logic [2:0] shift_pending;
-  logic [1:0] settle;
+  logic       settle;
   logic       any_more;
   logic       all_ready;
   logic       all_eoc;
@@ -179,15 +179,22 @@ module pseq_parallel
   assign in_flight = 2'(req_valid) + 2'(dout_valid) + 2'(data_valid);
   assign room = (3'(queue_count) + 3'(in_flight)) < 3'(QUEUE_DEPTH);
   // with no channel enabled no pattern can remain, so the LOOP need not wait for the flags
-  assign loop_known = ((shift_pending == 3'd0) & (settle == 2'd0)) | (ch_enable == '0);
+  assign loop_known = ((shift_pending == 3'd0) & ~settle) | (ch_enable == '0);
   assign loop_pass = fetched_loop & loop_known & ~any_more;
   assign loop_hold = fetched_loop & ~loop_pass;
   assign loop_decide = loop_wait & loop_known;
   assign issue_next = fetch_on & ~loop_wait & ~loop_hold & ~fetched_halt;
-  assign issue = running & (issue_next | loop_decide) & room & ~bist_busy;
+
+  // a settled LOOP issues its target in the cycle it arrives, because a LOOP may reach the queue
+  // only two cycles before it is loaded and one cycle more would cost the vector after it
+  assign jump_room = (3'(queue_count) + 3'd1) < 3'(QUEUE_DEPTH);
+  assign jump_now = running & ~bist_busy & fetched_loop & loop_known & any_more & jump_room;
+  assign issue = jump_now | (running & (issue_next | loop_decide) & room & ~bist_busy);
 
   always_comb begin
-    if (!loop_decide) begin
+    if (jump_now) begin
+      issue_addr = mem_rdata[41:32];
+    end else if (!loop_decide) begin
       issue_addr = fetch_pc;
     end else if (any_more) begin
       issue_addr = loop_target;
@@ -256,13 +263,13 @@ module pseq_parallel
         fetch_pc <= issue_addr + 10'd1;
       end
 
-      if (issue & loop_decide) begin
+      if (jump_now | (issue & loop_decide)) begin
         return_pc <= issue_addr;
       end else if (data_valid) begin
         return_pc <= return_pc + 10'd1;
       end
 
-      if (loop_hold) begin
+      if (loop_hold & ~jump_now) begin
         loop_wait <= 1'b1;
         loop_target <= mem_rdata[41:32];
         loop_next <= return_pc + 10'd1;
@@ -320,7 +327,8 @@ module pseq_parallel
   // start edge: decide whether the next mid edge loads a vector
   assign cur_shift = cur_op == OP_SHIFT;
   assign next_op = head_valid ? head.op : fetched.op;
-  assign next_avail = head_valid | data_valid;
+  // the first vector waits for its word in the queue, so that a LOOP there has a cycle in hand
+  assign next_avail = head_valid | (data_valid & first_loaded);
   assign halt_next = ~cur_shift & next_avail & (next_op == OP_HALT);
   assign end_now = running & ~ending & (stop_request | halt_next);
   assign advance_next = running & ~ending & ~stop_request & ~halt_next & all_ready & (cur_shift | next_avail);
@@ -373,20 +381,18 @@ module pseq_parallel
   end
 
   // more is read for a LOOP only after every SHIFT ahead of it has started its patterns
+  // the channels' flags move at the edge that starts the patterns (or at START) and reach any_more
+  // one edge later, so only the cycle in between is not trusted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_pending <= '0;
-      settle <= '0;
+      settle <= 1'b0;
     end else if (start & ~running) begin
       shift_pending <= '0;
-      settle <= MORE_SETTLE;
+      settle <= 1'b1;
     end else begin
       shift_pending <= shift_pending + 3'(push & (fetched.op == OP_SHIFT)) - 3'(entering);
-      if (entering) begin
-        settle <= MORE_SETTLE;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
-      end
+      settle <= entering;
     end
   end
 
