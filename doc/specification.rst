@@ -263,8 +263,8 @@ channels' ``eoc`` flops through the AND and the next-word mux into the parallel 
 is the one-cycle die-crossing path of the requirements' end-of-chain target.
 
 Sequencing. START sets the program counter to 0 and loads the channels' repeat counters, and
-the first vector is played at a vector-start edge as soon as the first word has been fetched and
-every enabled channel is ready. STOP ends the run after the current vector, and HALT ends it
+the first vector is played at the first vector-start edge at which word 0 is in the sequencer's
+word queue and every enabled channel is ready. STOP ends the run after the current vector, and HALT ends it
 without playing the HALT word. The program counter wraps from 1,023 to 0. The opcodes are listed
 in *Vostok-PSEQ Interface*, section Program word.
 
@@ -278,6 +278,15 @@ on at the next vector-start edge at which every participating channel is ready. 
 the first vector of a run is played is not an underrun. A STOP during a stall ends the run at
 the next vector-start edge without playing the waiting vector. The sustained workload must show
 no underrun.
+
+The sequencer's own fetch can also lose a vector, which is counted the same way. A program word
+takes three core cycles from its read to the word queue, against two for a vector, so a taken
+LOOP whose target is itself a taken LOOP loses one vector, and so does a LOOP right after a
+SHIFT whose longest pattern is one vector long. Neither occurs in a scan program, whose chains
+are longer, and test programs must avoid them. A SHIFT word that directly follows another SHIFT
+word plays one vector more than this section states, with every channel at its pad value and
+compare masked, before its patterns start. These three cases are known weaknesses of this
+revision.
 
 Clocks and vector phase
 =======================
