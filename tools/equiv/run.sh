@@ -28,6 +28,8 @@ mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("
 gatesyn ref --all-boxes --top pseq_chip "${lib_args[@]}" -o "$work/in/ref.v" \
   --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1
 
+# a netlist from before chain stitching: scan muxes still take a tied-low scan input, so only
+# the scan enable needs holding
 python3 tools/equiv/hold_scan_enable.py "$netlist" "$work/in/net.v"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
