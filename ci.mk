@@ -22,12 +22,13 @@ ci-flow-check: $(call stage_def,detail_place)
 	  || { tail -n 20 $(BUILD_DIR)/reports/check_place.log; exit 1; }
 	@grep -h "^Check\|run ends" $(BUILD_DIR)/reports/check_place.log
 
-# the placed netlist against the RTL
-$(BUILD_DIR)/detail_place/$(TOP).v: $(call stage_def,detail_place) flow/write_netlist.tcl
-	STAGE=detail_place NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD_DIR)/detail_place/netlist.log 2>&1
+# the netlist after global placement, scan flops in and chains not yet stitched, against the
+# RTL; sign-off's own equivalence checks take the final netlist
+$(BUILD_DIR)/global_place/$(TOP).v: $(call stage_def,global_place) flow/write_netlist.tcl
+	STAGE=global_place NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD_DIR)/global_place/netlist.log 2>&1
 
-ci-equiv: $(BUILD_DIR)/detail_place/$(TOP).v
-	$(EQUIV_RUN) $< detail_place
+ci-equiv: $(BUILD_DIR)/global_place/$(TOP).v
+	$(EQUIV_RUN) $< global_place
 
 # constraints in every mode on the placed design
 ci-early: $(call stage_def,detail_place)
