@@ -34,6 +34,9 @@ pdngen
 # Their TopMetal1 obstruction covers the whole cell, so pdngen reaches only the east and west
 # pads. Here each pad gets a TopMetal2 stub from its vdd rail to the outer (VDD) ring, and a
 # TopMetal1 stub from its vss rail, clear of the straps, across to the inner (VSS) ring.
+# The VDD pad carries its own TopMetal2 up to the rail, under an obstruction that covers the
+# pin too. Its stub starts on that pin and takes no via, since one would sit on the pad's own
+# TopVia2 array.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
@@ -76,6 +79,42 @@ proc rail_span {master pin_name layer_name} {
     }
   }
   return $span
+}
+
+# Obstructions of the pad's neighbours on one layer, as x spans. The I/O fillers' LEF obstruction
+# is 80 um wide whatever the filler's width, so it reaches into the next pad. The router flags a
+# stub that ends within the spacing of that edge. A stub under the obstruction passes, since the
+# pad's own vss pin covers the overlap.
+proc neighbour_blockages {pad layer_name y0 y1} {
+  global ring_cells spacing
+  set pad_box [$pad getBBox]
+  set spans {}
+  foreach inst $ring_cells {
+    set box [$inst getBBox]
+    if {$inst eq $pad || [$box yMin] >= $y1 || [$box yMax] <= $y0} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set shape [$obstruction getBox]
+      $transform apply $shape
+      if {[$shape yMin] < $y1 && [$shape yMax] > $y0 && [$shape xMin] < [$pad_box xMax] + $spacing
+          && [$shape xMax] > [$pad_box xMin] - $spacing} {
+        lappend spans [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+set ring_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad]} {
+    lappend ring_cells $inst
+  }
 }
 
 # TopMetal1 straps of both nets: a vss stub that lands on or beside a VSS strap doubles its
@@ -136,15 +175,23 @@ foreach inst [$block getInsts] {
     set vss_to [lindex $vss_ring 1]
   }
 
-  set vdd_from [expr {$edge + $sign * [lindex $vdd_rail 0]}]
-  set vdd_via [expr {$edge + $sign * ([lindex $vdd_rail 0] + [lindex $vdd_rail 1]) / 2}]
+  set vdd_pin [rail_span $master vdd TopMetal2]
   set x [expr {[$box xMin] + round(10.0 * $dbu)}]
+  if {$vdd_pin ne ""} {
+    set vdd_from [expr {$edge + $sign * [lindex $vdd_pin 0]}]
+  } else {
+    set vdd_from [expr {$edge + $sign * [lindex $vdd_rail 0]}]
+    set vdd_via [expr {$edge + $sign * ([lindex $vdd_rail 0] + [lindex $vdd_rail 1]) / 2}]
+    odb::dbSBox_create $vdd_swire $ring_via [expr {$x + $width / 2}] $vdd_via STRIPE
+  }
   odb::dbSBox_create $vdd_swire $metal_tm2 $x [expr {min($vdd_from, $vdd_to)}] \
     [expr {$x + $width}] [expr {max($vdd_from, $vdd_to)}] STRIPE
-  odb::dbSBox_create $vdd_swire $ring_via [expr {$x + $width / 2}] $vdd_via STRIPE
 
   # the vss stub takes the first place along the pad that no strap crosses
   set vss_from [expr {$edge + $sign * [lindex $vss_rail 0]}]
+  set vss_y0 [expr {min($vss_from, $vss_to)}]
+  set vss_y1 [expr {max($vss_from, $vss_to)}]
+  set blockages [neighbour_blockages $inst TopMetal1 $vss_y0 $vss_y1]
   set placed 0
   for {set x [expr {[$box xMax] - round(10.0 * $dbu) - $width}]} {$x > [$box xMin] + $width + 2 * $spacing} \
       {incr x [expr {-round(1.0 * $dbu)}]} {
@@ -152,7 +199,14 @@ foreach inst [$block getInsts] {
     foreach strap $straps {
       lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
       if {$strap_x0 < $x + $width + $spacing && $strap_x1 > $x - $spacing
-          && $strap_y0 < max($vss_from, $vss_to) && $strap_y1 > min($vss_from, $vss_to)} {
+          && $strap_y0 < $vss_y1 && $strap_y1 > $vss_y0} {
+        set free 0
+      }
+    }
+    foreach blockage $blockages {
+      lassign $blockage blockage_x0 blockage_x1
+      set overlap [expr {$blockage_x0 < $x + $width && $blockage_x1 > $x}]
+      if {!$overlap && $blockage_x0 < $x + $width + $spacing && $blockage_x1 > $x - $spacing} {
         set free 0
       }
     }
