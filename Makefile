@@ -12,7 +12,7 @@ export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
+.PHONY: handoff all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
   stitch cts global-route route gds gds-density layout route-report route-picture
 
 all: place check-floorplan
@@ -202,3 +202,16 @@ clean:
 	  $(BUILD_DIR)/detail_route $(PNR_DIR) $(GDS_DIR) $(BUILD_DIR)/reports $(PICTURE) $(ROUTE_PICTURE)
 
 include ci.mk
+
+# hand-off views of the routed chip: netlist, LEF, Liberty and SPEF at both corners, SDC, GDS
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DEF) flow/handoff.tcl
+	@mkdir -p $(@D)
+	CORNER=$* $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(GDS)
+	cp $(GDS) $(HANDOFF_DIR)/$(TOP).gds
+	@ls $(HANDOFF_DIR)
+include signoff.mk
