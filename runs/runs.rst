@@ -57,3 +57,43 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - not run
      - 736,621
      - `place-1 <place-1.rst>`_
+   * - route-0
+     - 1a9943f
+     - detailed route
+     - -7.146
+     - -62.8
+     - +0.112
+     - 512
+     - 200
+     - n/a
+     - `route-1 <route-1.rst>`_
+   * - route-1
+     - 3ca8dee
+     - detailed route, GDS
+     - +0.386
+     - 0
+     - +0.093
+     - 15
+     - 4
+     - n/a
+     - `route-1 <route-1.rst>`_
+   * - signoff-1
+     - 3ca8dee
+     - sign-off without decks
+     - +0.552
+     - 0
+     - +0.086
+     - n/a
+     - n/a
+     - 781,330
+     - `signoff-1 <signoff-1.rst>`_
+   * - route-2
+     - f172edb
+     - detailed route, GDS
+     - +0.269
+     - 0
+     - +0.098
+     - 26
+     - 0
+     - n/a
+     - `route-1 <route-1.rst>`_
