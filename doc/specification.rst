@@ -610,6 +610,18 @@ below fits. The pad ring (70 um bond pads and 180 um pad cells) and a 40 um core
 from the frozen netlist's placed area, as the larger of that area over 0.52 and the floorplan's
 minimum.
 
+RTL freeze. The RTL is frozen at commit a34388a. Later RTL changes need a reason from a report,
+a review or a failing test. The frozen netlist's routed layout holds 2,455,235 um\ :sup:`2` of
+macros and 781,330 um\ :sup:`2` of cells without fill (run signoff-1), so:
+
+   (2,455,235 + 781,330) / 0.52 + 350 x 350 = 6,346,663 um\ :sup:`2`, a core of 2,519.2 um square,
+
+which the floorplan's minimum of 2,520 um covers. The outline is therefore the floorplan's: a
+core of 2,520.00 x 2,521.26 um (667 rows of 3.78 um) at (360.00, 359.10), and a die of
+3,241 x 3,241 um, 10,504,081 um\ :sup:`2`. The die is 70 um of seal-ring space, a 70 um bond
+pad, a 180 um pad cell and a 40 um core ring on each side of the core, 21 um more than the
+estimate above.
+
 Coordinates are from the core's lower-left corner, for a 2,520 um core. Every macro is placed R0,
 with its pin edge down.
 
