@@ -8,9 +8,9 @@ FPGA refills the buffers through a 16-bit load port with credit return. The core
 100 MHz, twice the 50 MHz vector rate. The chip is one flat level, `pseq_chip`: 81 pads, ten
 SRAM macros and about 31,000 cells.
 
-<img src="doc/images/pseq_chip_placed.png" width="320" alt="pseq_chip after placement">
+<img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
-*Placed layout, 3,241 um square die (run place-1, commit 1a9943f).*
+*Routed layout, 3,241 um square die (run route-2, commit f172edb).*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view in
@@ -19,36 +19,47 @@ in [doc/interface.rst](doc/interface.rst), the board's view in
 
 ## Status
 
-The RTL, constraints and flow through placement are in place. The design is not signed off:
-clock tree, routing, GDS and the sign-off run are still open, as are the figures marked open
-below.
+The RTL is frozen at commit a34388a. The outline is a core of 2,520.00 x 2,521.26 um and a die
+of 3,241 x 3,241 um (10,504,081 um2). The design is not signed off yet: the whole sign-off run
+signoff-2 (commit f172edb) passed every check it had finished when this was written, and its
+DRC result and the open items are listed in [signoff/pending](signoff/pending) and below.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps setup uncertainty) | 10 ns, no negative slack | +0.91 ns worst setup slack at placement, ideal clocks | place-1, 1a9943f |
-| Hold at slow and fast corners (50 ps uncertainty) | no negative slack | open (needs the clock tree) | |
-| Core utilization (cells and macros over the core less the keep-out) | 52% | 51.2% at placement | place-1, 1a9943f |
+| Core clock at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps setup uncertainty), every mode | no negative setup slack at 10 ns | +0.27 ns (flow), sign-off slack passes | route-2, signoff-2, f172edb |
+| Hold at slow and fast corners (50 ps uncertainty), every mode | no negative slack | +0.10 ns at the fast corner, sign-off slack passes | route-2, signoff-2, f172edb |
+| Core utilization (cells and macros over the core less the keep-out) | 52% | 52.0% | route-2, f172edb |
 | Planned size | about 31,000 cells | 31,083 logic cells at first synthesis, `PREFETCH_DEPTH` 5 | synth-2, 1a9943f |
-| Static IR drop per core rail at 1.25 times workload power | at most 2% | open | |
-| DC current density at 1.25 times workload power | under 70% of the LEF limit | open | |
-| Last chain end to capture vector at the drive register | within one core cycle | open (bench) | |
-| Compare pin to pass/fail pin | at most 5 core cycles | open (bench) | |
-| Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | open (bench) | |
+| Static IR drop per core rail at 1.25 times workload power | at most 2% (1.6% at workload power) | 0.14% VDD at workload power, ir passes | signoff-2, f172edb |
+| DC current density at 1.25 times workload power | under 70% of the LEF limit | open: the project's check does not yet run on the pad connections | |
+| Last chain end to capture vector at the drive register | within one core cycle | capture in the next vector slot, 0 vectors gap on every pattern | signoff-2 bench, f172edb |
+| Compare pin to pass/fail pin | at most 5 core cycles | 3.8 core cycles worst case | signoff-2 bench, f172edb |
+| Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | signoff-2 bench, f172edb |
+| Workload power | | 62.9 mW | signoff-1, 3ca8dee |
+| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 pass | own check, f172edb |
+| BIST of all ten macros, final netlist | pass, injected fault seen | pass | own check, f172edb |
+
+Known weaknesses of this revision are listed in the specification (section Stall and
+underrun): three short-program cases in which the parallel sequencer loses or adds a vector.
 
 ## Building
 
-The flow needs the IHP SG13G2 kit (`PDK_ROOT`, default `/opt/pdk`), the platform files of
-OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, KLayout and Python 3, plus the team's synthesis,
-layout, simulation and equivalence tools, which [tools/README.rst](tools/README.rst) lists with
-their versions. Sign-off is the installed `signoff` command, configured in
-[signoff/pseq_chip.toml](signoff/pseq_chip.toml) with the specification's limits in
-`signoff/pseq_chip.limits.toml`.
+The flow needs the IHP SG13G2 kit (`PDK_ROOT`), the platform files of OpenROAD-flow-scripts
+(`FLOW_HOME`), OpenROAD, KLayout and Python 3, plus the team's synthesis, layout, simulation and
+equivalence tools, which [tools/README.rst](tools/README.rst) lists with their versions and the
+step each one runs. Sign-off is the installed `signoff` command, which the project needs; it is
+configured in [signoff/pseq_chip.toml](signoff/pseq_chip.toml), with the specification's limits
+in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
 
     make all            # synthesis to detailed placement, and the floorplan check
-    make picture        # picture of the placed layout
+    make layout         # clock tree, routing, fill, seal ring and GDS, with the density deck
+    make handoff        # netlist, LEF, Liberty and SPEF at both corners, SDC and GDS
+    make signoff        # the above from a clean checkout, the sign-off command's whole run
+                        # and the project's own checks (scripts/own_signoff.sh)
 
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
-of its inputs changes.
+of its inputs changes. The SPEF of the hand-off comes from the platform's one set of extraction
+rules; sign-off extracts its own at each corner.
 
 ## Test
 
@@ -56,9 +67,14 @@ CI runs this command from a clean checkout:
 
     make ci
 
-It runs the testbench on the RTL through the sign-off command (`lock`, `design`, `bench`), the
-flow through placement with the floorplan check, a check that the placement is legal and every
-supply net whole, an equivalence proof of the placed netlist against the RTL (scan and test
-pins held low), the sign-off command's early checks of the constraints in every mode on the
-placed design, and the project's own checks on their bad inputs. It ends with a line
+It runs the testbench on the RTL through the sign-off command (`lock`, `design`, `bench`,
+`goals`, `coverage`, `mutants`), the flow through placement with the floorplan check, a check
+that the placement is legal and the core supplies whole, an equivalence proof of the netlist
+after global placement against the RTL (scan and test pins held low, glitches and crossings
+unchecked), the sign-off command's early checks of the constraints in every mode on the placed
+design, and the project's own checks on their bad inputs. It ends with a line
 `N passed, M failed`.
+
+The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
+density check, the scan shift and BIST simulations on the final netlist and the four-state
+reset check. The constraints set no clock-path slew limit, so no clock-slew script is needed.
