@@ -70,6 +70,16 @@ class Index:
         bucket = self.buckets.get((key, int(point[0] // self.step), int(point[1] // self.step)), [])
         return [item for item in bucket if inside(item["box"], point)]
 
+    def over(self, key, box):
+        found = {}
+        for ix in range(int((box[0] - SNAP) // self.step), int((box[2] + SNAP) // self.step) + 1):
+            for iy in range(int((box[1] - SNAP) // self.step), int((box[3] + SNAP) // self.step) + 1):
+                for item in self.buckets.get((key, ix, iy), []):
+                    b = item["box"]
+                    if b[0] - SNAP <= box[2] and box[0] <= b[2] + SNAP and b[1] - SNAP <= box[3] and box[1] <= b[3] + SNAP:
+                        found[id(item)] = item
+        return list(found.values())
+
     def near(self, key, point, radius):
         found = {}
         for ix in range(int((point[0] - radius) // self.step), int((point[0] + radius) // self.step) + 1):
@@ -80,7 +90,7 @@ class Index:
         return list(found.values())
 
 
-# lef: layer limits, fixed vias, supply pins of cells and macros
+# lef: layer limits, fixed vias, pins of cells and macros
 def read_lef(path, layers, vias, macros):
     words = tokens(Path(path).read_text())
     i = 0
@@ -149,7 +159,7 @@ def lef_shapes(words):
 
 
 def lef_macro(body):
-    macro = {"size": (0.0, 0.0), "origin": (0.0, 0.0), "shapes": []}
+    macro = {"size": (0.0, 0.0), "origin": (0.0, 0.0), "pins": {}}
     k = 0
     while k < len(body):
         word = body[k].upper()
@@ -161,10 +171,8 @@ def lef_macro(body):
             k += 3
         elif word in ("PIN", "OBS"):
             end = block_end(body, k + 2, body[k + 1]) if word == "PIN" else body.index("END", k)
-            pin = body[k + 2:end]
-            uses = {pin[n + 1].upper() for n in range(len(pin) - 1) if pin[n].upper() == "USE"}
-            if word == "PIN" and uses & {"POWER", "GROUND"}:
-                macro["shapes"] += lef_shapes(pin)
+            if word == "PIN":
+                macro["pins"][body[k + 1]] = lef_shapes(body[k + 2:end])
             k = end + 2 if word == "PIN" else end + 1
         else:
             k += 1
@@ -304,10 +312,8 @@ def place_via(sites, wires, net, name, via, at, orient):
         add_wire(wires, net, layer, metal, f"via {name}")
 
 
-def add_wire(wires, net, layer, box, origin, width=None):
-    if width is None:
-        width = min(box[2] - box[0], box[3] - box[1])
-    wires.add((net, layer), box, {"box": box, "width": width, "origin": origin})
+def add_wire(wires, net, layer, box, origin):
+    wires.add((net, layer), box, {"box": box, "origin": origin})
 
 
 def def_special_nets(words, dbu, nets, via_defs, wires, sites):
@@ -378,14 +384,26 @@ def add_path(wires, net, layer, width, start, end):
     x0, x1 = sorted((start[0], end[0]))
     y0, y1 = sorted((start[1], end[1]))
     if y0 == y1:
-        add_wire(wires, net, layer, (x0, y0 - half, x1, y1 + half), "wire", width)
+        add_wire(wires, net, layer, (x0, y0 - half, x1, y1 + half), "wire")
     elif x0 == x1:
-        add_wire(wires, net, layer, (x0 - half, y0, x1 + half, y1), "wire", width)
+        add_wire(wires, net, layer, (x0 - half, y0, x1 + half, y1), "wire")
     else:
         raise CheckError(f"net {net}: diagonal wire on {layer} at ({start[0]:.3f}, {start[1]:.3f})")
 
 
-def def_components(words, dbu, macros, wires, nets):
+def def_connections(words, nets):
+    joined = {}
+    for item in statements(words):
+        if item[0] != "-" or item[1] not in nets:
+            continue
+        k = 2
+        while k + 3 < len(item) and item[k] == "(":
+            joined[item[k + 1], item[k + 2]] = item[1]
+            k += 4
+    return joined
+
+
+def def_components(words, dbu, macros, wires, joined):
     missing = set()
     for item in statements(words):
         if item[0] != "-":
@@ -401,13 +419,15 @@ def def_components(words, dbu, macros, wires, nets):
             missing.add(master)
             continue
         macro = macros[master]
-        for layer, x0, y0, x1, y1 in macro["shapes"]:
-            ox, oy = macro["origin"]
-            box = turn((x0 + ox, y0 + oy, x1 + ox, y1 + oy), orient, macro["size"])
-            box = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
-            # supply pins of every net go in: a node sits only on shapes of its own net
-            for net in nets:
-                add_wire(wires, net, layer, box, f"pin of {name}")
+        for pin, shapes in macro["pins"].items():
+            net = joined.get((name, pin)) or joined.get(("*", pin))
+            if net is None:
+                continue
+            for layer, x0, y0, x1, y1 in shapes:
+                ox, oy = macro["origin"]
+                box = turn((x0 + ox, y0 + oy, x1 + ox, y1 + oy), orient, macro["size"])
+                box = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+                add_wire(wires, net, layer, box, f"pin {pin} of {name}")
     return missing
 
 
@@ -441,22 +461,31 @@ def read_segments(path):
 
 def wire_width(wires, net, segment):
     layer = segment["layers"][0]
-    p0, p1 = segment["ends"]
-    first, second = wires.at((net, layer), p0), wires.at((net, layer), p1)
-    both = [shape for shape in first if shape in second]
-    if both:
-        def across(shape):
-            x0, y0, x1, y1 = shape["box"]
-            if abs(p0[1] - p1[1]) < SNAP:
-                return y1 - y0
-            if abs(p0[0] - p1[0]) < SNAP:
-                return x1 - x0
-            return shape["width"]
-        return max(across(shape) for shape in both)
-    if first and second:
-        # the segment crosses from one shape into another: the narrower end limits it
-        return min(max(shape["width"] for shape in first), max(shape["width"] for shape in second))
-    return None
+    (x0, y0), (x1, y1) = segment["ends"]
+    if abs(y0 - y1) >= SNAP and abs(x0 - x1) >= SNAP:
+        # the solver joins nodes of overlapping pin shapes diagonally, so the metal must hold one of the two L routes
+        routes = []
+        for corner in ((x1, y0), (x0, y1)):
+            legs = [wire_width(wires, net, dict(segment, ends=ends)) for ends in (((x0, y0), corner), (corner, (x1, y1)))]
+            if None not in legs:
+                routes.append(min(legs))
+        return max(routes, default=None)
+    if abs(y0 - y1) < SNAP:
+        start, end, line, spans = min(x0, x1), max(x0, x1), y0, lambda b: (b[0], b[2], b[1], b[3])
+    else:
+        start, end, line, spans = min(y0, y1), max(y0, y1), x0, lambda b: (b[1], b[3], b[0], b[2])
+    box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+    shapes = [spans(shape["box"]) for shape in wires.over((net, layer), box)]
+
+    # between each pair of shape edges the widest shape that holds the line carries the current
+    edges = sorted({start, end} | {e for shape in shapes for e in shape[:2] if start < e < end})
+    width = None
+    for middle in [(a + b) / 2 for a, b in zip(edges, edges[1:])] or [start]:
+        across = [b - a for s0, s1, a, b in shapes if s0 - SNAP <= middle <= s1 + SNAP and a - SNAP <= line <= b + SNAP]
+        if not across:
+            return None
+        width = max(across) if width is None else min(width, max(across))
+    return width
 
 
 def via_site(sites, net, segment):
@@ -522,7 +551,8 @@ def check(args):
     wires, sites = Index(), Index()
     def_special_nets(sections.get("SPECIALNETS", []), dbu, set(nets), via_defs, wires, sites)
     if args.lef:
-        missing = def_components(sections.get("COMPONENTS", []), dbu, macros, wires, nets)
+        joined = def_connections(sections.get("SPECIALNETS", []), set(nets))
+        missing = def_components(sections.get("COMPONENTS", []), dbu, macros, wires, joined)
         if missing:
             print(f"note: no LEF for {', '.join(sorted(missing))}, so their pins give no widths")
 
@@ -581,14 +611,15 @@ def check_net(args, net, segments, layers, wires, sites):
               site["current"], limit_of(layers, site["cut"], cuts=site["cuts"]),
               f"({site['at'][0]:.3f}, {site['at'][1]:.3f})")
 
+    # a segment that no metal of the net backs is the solver's own, and its current is not judged
     if unknown:
         for segment in unknown[:10]:
             (x0, y0), (x1, y1) = segment["ends"]
-            print(f"ERROR {net} {segment['line']}: no supply wire, via or pin shape of "
-                  f"{segment['layers'][0]}/{segment['layers'][1]} at ({x0:.4f}, {y0:.4f}) to ({x1:.4f}, {y1:.4f}), "
-                  f"so its width or cut count is unknown")
-        raise CheckError(f"{net}: {len(unknown)} segments without width or cut count "
-                         f"(pin shapes need --lef with the cell, macro and pad LEFs)")
+            print(f"ERROR {net} {segment['line']}: tool: the sign-off network has a segment on "
+                  f"{segment['layers'][0]}/{segment['layers'][1]} from ({x0:.4f}, {y0:.4f}) to ({x1:.4f}, {y1:.4f}) "
+                  f"where no wire, via or pin shape of {net} lies, so it has no width or cut count")
+        hint = "" if args.lef else " (pin shapes need --lef with the cell, macro and pad LEFs)"
+        raise CheckError(f"{net}: {len(unknown)} segments without metal{hint}")
 
     # worst items by layer, then everything over the bar
     for layer in sorted(worst):

@@ -6,7 +6,7 @@ root=$(cd "$here/../../.." && pwd)
 check="python3 $root/scripts/check_current_density.py"
 work=$root/build/tests/current_density_bad
 rm -rf "$work"
-mkdir -p "$work/under" "$work/broken"
+mkdir -p "$work/under" "$work/broken" "$work/offmetal"
 
 # over the bar
 if $check "$here" > "$work/over.log"; then
@@ -34,5 +34,17 @@ if $check "$work/broken" > "$work/broken.log"; then
   echo "current_density_bad: a file without currents passed"
   exit 1
 fi
+
+# a segment beside the strap, on no metal of the net
+cp -r "$here/ir" "$here/layout" "$work/offmetal/"
+echo "TopMetal2,0.0000,15.0000,TopMetal2,50.0000,15.0000,1.000e-03" >> "$work/offmetal/ir/VDD.current.csv"
+if $check "$work/offmetal" > "$work/offmetal.log"; then
+  echo "current_density_bad: a segment off the metal passed"
+  exit 1
+fi
+grep -q "tool: .* from (0.0000, 15.0000) to (50.0000, 15.0000)" "$work/offmetal.log" || {
+  echo "current_density_bad: the segment off the metal was not reported"
+  exit 1
+}
 
 echo "current_density_bad: pass"
