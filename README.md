@@ -22,7 +22,7 @@ in [doc/interface.rst](doc/interface.rst), the board's view in
 The RTL is frozen at commit a34388a. The outline is a core of 2,520.00 x 2,521.26 um and a die
 of 3,241 x 3,241 um (10,504,081 um2). The design is not signed off yet: the whole sign-off run
 signoff-2 (commit f172edb) passed every check it had finished when this was written, and its
-DRC result and the open items are listed in [signoff/pending](signoff/pending) and below.
+DRC result is given below.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -31,7 +31,7 @@ DRC result and the open items are listed in [signoff/pending](signoff/pending) a
 | Core utilization (cells and macros over the core less the keep-out) | 52% | 52.0% | route-2, f172edb |
 | Planned size | about 31,000 cells | 31,083 logic cells at first synthesis, `PREFETCH_DEPTH` 5 | synth-2, 1a9943f |
 | Static IR drop per core rail at 1.25 times workload power | at most 2% (1.6% at workload power) | 0.14% VDD at workload power, ir passes | signoff-2, f172edb |
-| DC current density at 1.25 times workload power | under 70% of the LEF limit | open: the project's check does not yet run on the pad connections | |
+| DC current density at 1.25 times workload power | under 70% of the LEF limit | 18.0% worst (Metal1 VSS rail), pad connections 0.57%; the path inside the pad cells has no segment in sign-off's network and is unchecked | own check on the ir run of f172edb's layout |
 | Last chain end to capture vector at the drive register | within one core cycle | capture in the next vector slot, 0 vectors gap on every pattern | signoff-2 bench, f172edb |
 | Compare pin to pass/fail pin | at most 5 core cycles | 3.8 core cycles worst case | signoff-2 bench, f172edb |
 | Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | signoff-2 bench, f172edb |
