@@ -97,3 +97,13 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - n/a
      - `route-1 <route-1.rst>`_
+   * - signoff-2
+     - f172edb
+     - whole sign-off (DRC unfinished)
+     - +0.269
+     - 0
+     - +0.098
+     - 26
+     - 0
+     - n/a
+     - `signoff-2 <signoff-2.rst>`_
