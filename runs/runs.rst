@@ -99,10 +99,10 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - `route-1 <route-1.rst>`_
    * - signoff-2
      - f172edb
-     - whole sign-off (DRC unfinished)
-     - +0.269
+     - whole sign-off, SIGNOFF PASS
+     - +0.478
      - 0
-     - +0.098
+     - +0.080
      - 26
      - 0
      - n/a

@@ -19,11 +19,13 @@ The static drop was 0.14% on VDD at the workload's power (limit 1.6%, which is 2
 times that power). The bench figures were 10,040 vectors in 20,080 core cycles, no underrun, a
 capture gap of 0 vectors and a compare-to-pass/fail latency of 3.8 core cycles.
 
-DRC had not ended when the run was recorded here. The main and density decks and five of the
-six extra-rule tiles had finished with no counted marker; the back-end deck reported 1,006
-``Pad.fR`` markers, all of the kit's bond pad against its I/O cell, which sign-off notes and does
-not count. The first extra-rule tile was still running, so drc and record have no verdict and
-stand in ``signoff/pending``.
+DRC with the density rules found no counted marker in any deck; the back-end deck reported
+1,006 ``Pad.fR`` markers, all of the kit's bond pad against its I/O cell, which sign-off notes and
+does not count. The run ended::
+
+    SIGNOFF PASS pseq_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures (setup slack +0.478 ns, hold +0.080 ns, 62.3 mW) are in ``runs/signoff.csv``.
 
 The project's own checks on the same layout: the floorplan check passed, the scan shift passed
 on all 16 chains of the final netlist, BIST passed on the final netlist, the four-state reset

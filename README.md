@@ -20,10 +20,9 @@ in [doc/interface.rst](doc/interface.rst), the board's view in
 ## Status
 
 The RTL is frozen at commit a34388a. The outline is a core of 2,520.00 x 2,521.26 um and a die
-of 3,241 x 3,241 um (10,504,081 um2). The design is not signed off yet: the whole sign-off run
-signoff-2 (commit f172edb) passed every check it had finished when this was written: 31 of 33,
-LVS included. Its DRC main decks found no counted marker, but one extra-rule tile was still
-running, so DRC and the run record stay open in [signoff/pending](signoff/pending).
+of 3,241 x 3,241 um (10,504,081 um2). The whole sign-off run signoff-2 (commit f172edb) ended in
+SIGNOFF PASS, DRC with density and LVS included, and the project's own checks pass on the same
+layout.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
