@@ -109,3 +109,8 @@ max = 0
 [[goal]]
 figure = "bench_vectors"
 min = 10000
+
+# outline fixed at RTL freeze: 52% core utilization gives a 3,241 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 10504081
