@@ -23,7 +23,7 @@ module pseq_channel
   input  logic        stream_first,
   output logic        ready,
   output logic        eoc,
-  output logic        more,
+  output logic        in_pattern,
   output logic        drive,
   output logic        expect_bit,
   output logic        mask_bit,
@@ -93,7 +93,7 @@ module pseq_channel
   logic [16:0] chain_total;
   logic [16:0] upcoming;
   logic [16:0] upcoming_plus;
-  logic        in_pattern;
+  logic        more;
   logic        drive_on;
   logic        compare_on;
   logic        at_end;

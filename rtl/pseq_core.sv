@@ -75,7 +75,7 @@ module pseq_core
   logic             stream_first;
   logic [7:0]       ch_ready;
   logic [7:0]       ch_eoc;
-  logic [7:0]       ch_more;
+  logic [7:0]       ch_pattern;
   logic [7:0]       ch_drive_bit;
   logic [7:0]       ch_expect;
   logic [7:0]       ch_mask;
@@ -240,7 +240,7 @@ module pseq_core
       .stream_first   (stream_first),
       .ready          (ch_ready[c]),
       .eoc            (ch_eoc[c]),
-      .more           (ch_more[c]),
+      .in_pattern     (ch_pattern[c]),
       .drive          (ch_drive_bit[c]),
       .expect_bit     (ch_expect[c]),
       .mask_bit       (ch_mask[c]),
@@ -270,7 +270,8 @@ module pseq_core
     .ch_enable      (ch_enable),
     .ch_ready       (ch_ready),
     .ch_eoc         (ch_eoc),
-    .ch_more        (ch_more),
+    .ch_pattern     (ch_pattern),
+    .ch_repeat      (ch_repeat),
     .stream_advance (stream_advance),
     .stream_shift   (stream_shift),
     .stream_first   (stream_first),

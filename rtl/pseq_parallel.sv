@@ -16,7 +16,8 @@ module pseq_parallel
   input  logic [7:0]  ch_enable,
   input  logic [7:0]  ch_ready,
   input  logic [7:0]  ch_eoc,
-  input  logic [7:0]  ch_more,
+  input  logic [7:0]  ch_pattern,
+  input  logic [7:0][15:0] ch_repeat,
   output logic        stream_advance,
   output logic        stream_shift,
   output logic        stream_first,
@@ -42,6 +43,7 @@ module pseq_parallel
   localparam logic [1:0] OP_HALT = 2'd3;
   localparam logic [3:0] PROGRAM_BUFFER = 4'd8;
   localparam int QUEUE_DEPTH = 3;
+  localparam int LOOP_SLOTS = 8;
 
   typedef struct packed {
     logic [1:0] op;
@@ -49,6 +51,11 @@ module pseq_parallel
     logic [7:0] expected;
     logic [7:0] drive;
   } program_word_t;
+
+  typedef struct packed {
+    logic [9:0]    target;
+    program_word_t word;
+  } loop_word_t;
 
   // vector memory port
   logic        mem_enable;
@@ -64,37 +71,57 @@ module pseq_parallel
   logic [10:0] prog_addr;
   logic        bus_hit;
   logic        prog_write;
+  logic        prog_loop;
+  logic        loop_overflow;
+
+  // loop table
+  logic [3:0]  loop_count;
+  logic [9:0]  slot_target [LOOP_SLOTS];
+  loop_word_t  slot_word [LOOP_SLOTS];
+  logic        preloading;
+  logic [2:0]  preload_slot;
+  logic        slot_hit;
+  loop_word_t  hit_word;
+
+  // patterns left after the SHIFT words fetched so far
+  logic [2:0]       repeat_index;
+  logic [15:0]      repeat_candidate;
+  logic [15:0]      repeat_sweep;
+  logic [15:0]      repeat_max;
+  logic [15:0]      patterns_left;
 
   // fetch
-  logic [9:0]    fetch_pc;
-  logic [9:0]    return_pc;
   logic          fetch_on;
+  logic [9:0]    walk_pc;
+  logic          issue_preload;
+  logic          issue_word;
   logic          req_valid;
+  logic          req_preload;
   logic          dout_valid;
+  logic          dout_preload;
   logic          data_valid;
-  logic [1:0]    in_flight;
-  program_word_t fetched;
-  logic          fetched_loop;
-  logic          fetched_halt;
-  logic          loop_wait;
-  logic [9:0]    loop_target;
-  logic [9:0]    loop_next;
-  logic          loop_known;
-  logic          loop_pass;
-  logic          loop_hold;
-  logic          loop_decide;
-  logic          jump_room;
-  logic          jump_now;
-  logic          room;
-  logic          issue_next;
-  logic          issue;
-  logic [9:0]    issue_addr;
+  logic          data_preload;
+  logic [2:0]    fill_slot;
+  logic [2:0]    occupancy;
+  logic          table_pending;
+  loop_word_t    table_word;
+
+  // arrival into the word queue
+  logic          sram_arrival;
+  logic          table_arrival;
+  logic          arrival;
+  program_word_t arrival_word;
+  logic [9:0]    arrival_target;
+  logic          arrival_shift;
+  logic          arrival_halt;
+  logic          jump;
+  logic          redirect;
 
   // word queue
   program_word_t queue [QUEUE_DEPTH];
   logic [1:0]    queue_wr;
   logic [1:0]    queue_rd;
-  logic [1:0]    queue_count;
+  logic [2:0]    queue_count;
   program_word_t head;
   logic          head_valid;
   logic          push;
@@ -103,12 +130,9 @@ module pseq_parallel
   // sequencing
   logic [1:0] cur_op;
   logic       cur_shift;
-  logic       cur_entered;
-  logic [2:0] shift_pending;
-  logic       settle;
-  logic       any_more;
   logic       all_ready;
   logic       all_eoc;
+  logic       all_ended;
   logic       stop_request;
   logic       ending;
   logic       first_loaded;
@@ -117,12 +141,13 @@ module pseq_parallel
   logic [7:0] stage_mask;
 
   // start edge decisions
-  logic [1:0] next_op;
-  logic       next_avail;
-  logic       halt_next;
-  logic       end_now;
-  logic       advance_next;
-  logic       first_next;
+  program_word_t next_word;
+  logic          next_avail;
+  logic          next_shift;
+  logic          halt_next;
+  logic          end_now;
+  logic          advance_next;
+  logic          first_next;
 
   // mid edge decisions
   logic take_head;
@@ -130,7 +155,6 @@ module pseq_parallel
   logic halt_hit;
   logic load;
   logic play;
-  logic entering;
 
   // vector memory
   pseq_bist_collar #(
@@ -153,6 +177,8 @@ module pseq_parallel
   // program load through the distribution bus
   assign bus_hit = bus_valid & (bus_buffer == PROGRAM_BUFFER);
   assign prog_write = bus_hit & prog_open & ~running & ~bist_busy & ~prog_addr[10];
+  assign prog_loop = prog_write & (bus_data[25:24] == OP_LOOP);
+  assign loop_overflow = prog_loop & (loop_count == 4'(LOOP_SLOTS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +186,7 @@ module pseq_parallel
       prog_addr <= '0;
       load_error <= 1'b0;
     end else begin
-      load_error <= bus_hit & ~prog_write;
+      load_error <= (bus_hit & ~prog_write) | loop_overflow;
       if (start | load_clear) begin
         prog_open <= 1'b0;
       end else if (prog_load & ~running) begin
@@ -172,36 +198,85 @@ module pseq_parallel
     end
   end
 
-  // fetch engine
-  assign fetched = mem_rdata[25:0];
-  assign fetched_loop = data_valid & (fetched.op == OP_LOOP);
-  assign fetched_halt = data_valid & (fetched.op == OP_HALT);
-  assign in_flight = 2'(req_valid) + 2'(dout_valid) + 2'(data_valid);
-  assign room = (3'(queue_count) + 3'(in_flight)) < 3'(QUEUE_DEPTH);
-  // with no channel enabled no pattern can remain, so the LOOP need not wait for the flags
-  assign loop_known = ((shift_pending == 3'd0) & ~settle) | (ch_enable == '0);
-  assign loop_pass = fetched_loop & loop_known & ~any_more;
-  assign loop_hold = fetched_loop & ~loop_pass;
-  assign loop_decide = loop_wait & loop_known;
-  assign issue_next = fetch_on & ~loop_wait & ~loop_hold & ~fetched_halt;
-
-  // a settled LOOP issues its target in the cycle it arrives, because a LOOP may reach the queue
-  // only two cycles before it is loaded and one cycle more would cost the vector after it
-  assign jump_room = (3'(queue_count) + 3'd1) < 3'(QUEUE_DEPTH);
-  assign jump_now = running & ~bist_busy & fetched_loop & loop_known & any_more & jump_room;
-  assign issue = jump_now | (running & (issue_next | loop_decide) & room & ~bist_busy);
-
-  always_comb begin
-    if (jump_now) begin
-      issue_addr = mem_rdata[41:32];
-    end else if (!loop_decide) begin
-      issue_addr = fetch_pc;
-    end else if (any_more) begin
-      issue_addr = loop_target;
-    end else begin
-      issue_addr = loop_next;
+  // loop table
+  // every LOOP target of the program is noted while it loads, and the words at those targets
+  // are read after START, so that a taken LOOP never waits three cycles for its target word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_count <= '0;
+      for (int i = 0; i < LOOP_SLOTS; i++) begin
+        slot_target[i] <= '0;
+      end
+    end else if (prog_load & ~running) begin
+      loop_count <= '0;
+    end else if (prog_loop & ~loop_overflow) begin
+      slot_target[loop_count[2:0]] <= bus_data[41:32];
+      loop_count <= loop_count + 4'd1;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < LOOP_SLOTS; i++) begin
+        slot_word[i] <= '0;
+      end
+    end else if (data_valid & data_preload) begin
+      slot_word[fill_slot] <= {mem_rdata[41:32], mem_rdata[25:0]};
+    end
+  end
+
+  always_comb begin
+    slot_hit = 1'b0;
+    hit_word = '0;
+    for (int i = LOOP_SLOTS - 1; i >= 0; i--) begin
+      if ((4'(i) < loop_count) && (slot_target[i] == arrival_target)) begin
+        slot_hit = 1'b1;
+        hit_word = slot_word[i];
+      end
+    end
+  end
+
+  // largest repeat count of the enabled channels
+  // one channel is compared in each cycle, and the result of each full sweep is kept, so the
+  // figure is at most 16 cycles old at START, far less than one SPI frame after a descriptor write
+  assign repeat_candidate = ch_enable[repeat_index] ? ch_repeat[repeat_index] : 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_index <= '0;
+      repeat_sweep <= '0;
+      repeat_max <= '0;
+    end else begin
+      repeat_index <= repeat_index + 3'd1;
+      if (repeat_index == 3'd0) begin
+        repeat_sweep <= repeat_candidate;
+      end else if (repeat_candidate > repeat_sweep) begin
+        repeat_sweep <= repeat_candidate;
+      end
+      if (repeat_index == 3'd7) begin
+        repeat_max <= (repeat_candidate > repeat_sweep) ? repeat_candidate : repeat_sweep;
+      end
+    end
+  end
+
+  // fetch engine
+  // the fetch follows the played order: a LOOP is decided when its word arrives, from the
+  // patterns left after the SHIFT words ahead of it, which the channels will have started by
+  // the time the LOOP plays
+  assign sram_arrival = data_valid & ~data_preload;
+  assign table_arrival = table_pending & (queue_count != 3'(QUEUE_DEPTH));
+  assign arrival = sram_arrival | table_arrival;
+  assign arrival_word = table_pending ? table_word.word : mem_rdata[25:0];
+  assign arrival_target = table_pending ? table_word.target : mem_rdata[41:32];
+  assign arrival_shift = arrival & (arrival_word.op == OP_SHIFT);
+  assign arrival_halt = arrival & (arrival_word.op == OP_HALT);
+  assign jump = arrival & (arrival_word.op == OP_LOOP) & (patterns_left != 16'd0);
+  assign redirect = jump | arrival_halt;
+
+  assign occupancy = queue_count + 3'(req_valid) + 3'(dout_valid) + 3'(data_valid) + 3'(table_pending);
+  assign issue_preload = running & preloading & ~bist_busy;
+  assign issue_word = running & fetch_on & ~preloading & ~redirect & ~bist_busy
+                    & (occupancy < 3'(QUEUE_DEPTH));
 
   // one request per cycle, program writes only while stopped
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,11 +292,11 @@ module pseq_parallel
       mem_read <= 1'b0;
       mem_addr <= prog_addr[9:0];
       mem_wdata <= bus_data;
-    end else if (issue) begin
+    end else if (issue_preload | issue_word) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b0;
       mem_read <= 1'b1;
-      mem_addr <= issue_addr;
+      mem_addr <= issue_preload ? slot_target[preload_slot] : walk_pc;
     end else begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
@@ -229,64 +304,89 @@ module pseq_parallel
     end
   end
 
-  // a HALT, or a LOOP that may jump, drops the sequential reads behind it
+  // a taken LOOP or a HALT drops the reads behind it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_preload <= 1'b0;
+      dout_valid <= 1'b0;
+      dout_preload <= 1'b0;
+      data_valid <= 1'b0;
+      data_preload <= 1'b0;
+    end else if (start & ~running) begin
+      req_valid <= 1'b0;
+      dout_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      req_valid <= issue_preload | issue_word;
+      req_preload <= issue_preload;
+      dout_valid <= req_valid & ~redirect;
+      dout_preload <= req_preload;
+      data_valid <= dout_valid & ~redirect;
+      data_preload <= dout_preload;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_on <= 1'b0;
-      fetch_pc <= '0;
-      return_pc <= '0;
-      req_valid <= 1'b0;
-      dout_valid <= 1'b0;
-      data_valid <= 1'b0;
-      loop_wait <= 1'b0;
-      loop_target <= '0;
-      loop_next <= '0;
+      walk_pc <= '0;
+      preloading <= 1'b0;
+      preload_slot <= '0;
+      fill_slot <= '0;
+      patterns_left <= '0;
+      table_pending <= 1'b0;
+      table_word <= '0;
     end else if (start & ~running) begin
       fetch_on <= 1'b1;
-      fetch_pc <= '0;
-      return_pc <= '0;
-      req_valid <= 1'b0;
-      dout_valid <= 1'b0;
-      data_valid <= 1'b0;
-      loop_wait <= 1'b0;
+      walk_pc <= '0;
+      preloading <= loop_count != 4'd0;
+      preload_slot <= '0;
+      fill_slot <= '0;
+      patterns_left <= repeat_max;
+      table_pending <= 1'b0;
     end else begin
-      req_valid <= issue;
-      if (loop_hold | fetched_halt) begin
-        dout_valid <= 1'b0;
-        data_valid <= 1'b0;
+      if (issue_preload) begin
+        preload_slot <= preload_slot + 3'd1;
+        if (4'(preload_slot) + 4'd1 == loop_count) begin
+          preloading <= 1'b0;
+        end
+      end
+
+      if (data_valid & data_preload) begin
+        fill_slot <= fill_slot + 3'd1;
+      end
+
+      if (arrival_shift & (patterns_left != 16'd0)) begin
+        patterns_left <= patterns_left - 16'd1;
+      end
+
+      if (jump & slot_hit) begin
+        table_pending <= 1'b1;
+        table_word <= hit_word;
+        walk_pc <= arrival_target + 10'd1;
+      end else if (jump) begin
+        table_pending <= 1'b0;
+        walk_pc <= arrival_target;
       end else begin
-        dout_valid <= req_valid;
-        data_valid <= dout_valid;
+        if (table_arrival) begin
+          table_pending <= 1'b0;
+        end
+        if (issue_word) begin
+          walk_pc <= walk_pc + 10'd1;
+        end
       end
 
-      if (issue) begin
-        fetch_pc <= issue_addr + 10'd1;
-      end
-
-      if (jump_now | (issue & loop_decide)) begin
-        return_pc <= issue_addr;
-      end else if (data_valid) begin
-        return_pc <= return_pc + 10'd1;
-      end
-
-      if (loop_hold & ~jump_now) begin
-        loop_wait <= 1'b1;
-        loop_target <= mem_rdata[41:32];
-        loop_next <= return_pc + 10'd1;
-      end else if (issue & loop_decide) begin
-        loop_wait <= 1'b0;
-      end
-
-      if (fetched_halt | (ending & vec_phase)) begin
+      if (arrival_halt | (ending & vec_phase)) begin
         fetch_on <= 1'b0;
       end
     end
   end
 
   // word queue
-  assign push = data_valid;
+  assign push = arrival;
   assign head = queue[queue_rd];
-  assign head_valid = queue_count != 2'd0;
+  assign head_valid = queue_count != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,37 +402,33 @@ module pseq_parallel
       queue_count <= '0;
     end else begin
       if (push) begin
-        queue[queue_wr] <= fetched;
+        queue[queue_wr] <= arrival_word;
         queue_wr <= (queue_wr == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_wr + 2'd1;
       end
       if (pop) begin
         queue_rd <= (queue_rd == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_rd + 2'd1;
       end
-      queue_count <= queue_count + 2'(push) - 2'(pop);
+      queue_count <= queue_count + 3'(push) - 3'(pop);
     end
   end
 
   // channel flags
+  // a channel leaves its pattern at the mid edge that loads its last shift vector, so all_ended
+  // in cycle B is the all_eoc of the next cycle A, one cycle early for stream_first
   assign all_ready = &(ch_ready | ~ch_enable);
   assign all_eoc = &(ch_eoc | ~ch_enable);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      any_more <= 1'b0;
-    end else begin
-      any_more <= |(ch_more & ch_enable);
-    end
-  end
+  assign all_ended = ~|(ch_pattern & ch_enable);
 
   // start edge: decide whether the next mid edge loads a vector
   assign cur_shift = cur_op == OP_SHIFT;
-  assign next_op = head_valid ? head.op : fetched.op;
-  // the first vector waits for its word in the queue, so that a LOOP there has a cycle in hand
-  assign next_avail = head_valid | (data_valid & first_loaded);
-  assign halt_next = ~cur_shift & next_avail & (next_op == OP_HALT);
+  assign next_word = head_valid ? head : arrival_word;
+  // the first vector waits for its word in the queue
+  assign next_avail = head_valid | (arrival & first_loaded);
+  assign next_shift = next_avail & (next_word.op == OP_SHIFT);
+  assign halt_next = ~cur_shift & next_avail & (next_word.op == OP_HALT);
   assign end_now = running & ~ending & (stop_request | halt_next);
   assign advance_next = running & ~ending & ~stop_request & ~halt_next & all_ready & (cur_shift | next_avail);
-  assign first_next = cur_shift ? ~cur_entered : (next_op == OP_SHIFT);
+  assign first_next = (~cur_shift | all_ended) & next_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,12 +447,11 @@ module pseq_parallel
   end
 
   // mid edge: the end-of-chain AND selects the prefetched word into the drive register
-  assign take_head = stream_advance & (~cur_shift | (cur_entered & all_eoc));
+  assign take_head = stream_advance & (~cur_shift | all_eoc);
   assign head_missing = take_head & ~head_valid;
   assign halt_hit = take_head & head_valid & (head.op == OP_HALT);
   assign load = take_head & head_valid & (head.op != OP_HALT);
   assign play = stream_advance & ~head_missing & ~halt_hit;
-  assign entering = stream_advance & stream_first;
   assign pop = load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,34 +460,13 @@ module pseq_parallel
       stage_expected <= '0;
       stage_mask <= '1;
       cur_op <= OP_VECTOR;
-      cur_entered <= 1'b1;
     end else if (start & ~running) begin
       cur_op <= OP_VECTOR;
-      cur_entered <= 1'b1;
     end else if (load) begin
       drive <= head.drive;
       stage_expected <= head.expected;
       stage_mask <= head.mask;
       cur_op <= head.op;
-      cur_entered <= ~cur_shift;
-    end else if (entering) begin
-      cur_entered <= 1'b1;
-    end
-  end
-
-  // more is read for a LOOP only after every SHIFT ahead of it has started its patterns
-  // the channels' flags move at the edge that starts the patterns (or at START) and reach any_more
-  // one edge later, so only the cycle in between is not trusted
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_pending <= '0;
-      settle <= 1'b0;
-    end else if (start & ~running) begin
-      shift_pending <= '0;
-      settle <= 1'b1;
-    end else begin
-      shift_pending <= shift_pending + 3'(push & (fetched.op == OP_SHIFT)) - 3'(entering);
-      settle <= entering;
     end
   end
 
