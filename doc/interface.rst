@@ -482,6 +482,8 @@ Errors. Each of these sets STATUS.LOAD_ERROR. Words completed before the error a
   dropped and the write pointer stays.
 * A word for buffer 8 while the program load is closed, while the sequencer runs, or beyond
   address 1,023. The word is dropped.
+* A ninth LOOP word in one program load. The word is written, but its jumps are outside the
+  limit given in section Program word.
 
 Credit frames. ``ld_credit`` is low when idle. A frame is six bits, each held for exactly 3
 ``ld_clk`` cycles, and at least 3 idle cycles separate frames.
@@ -606,6 +608,11 @@ Program word
      - not played, the run ends after the previous vector
 
 The program counter wraps from 1,023 to 0.
+
+A program holds at most eight LOOP words. With that, every word plays exactly its vectors, in
+order, with no gap and no extra vector, for any sequence of words, LOOP chains and SHIFT words
+included. A ninth LOOP word sets STATUS.LOAD_ERROR, and each taken jump of a LOOP whose target is
+not among the first eight targets can lose one vector, counted in UNDERRUN_COUNT.
 
 Fail-log entry
 --------------

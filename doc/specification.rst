@@ -241,9 +241,10 @@ vector-start edge, and cycle B (``vec_phase`` = 1) at the mid-vector edge.
      - channel to parallel
      - Registered at the start edge after the channel has loaded its last shift vector, valid
        in cycle A. It is also 1 while the channel is not in a pattern.
-   * - ``more``
+   * - ``in_pattern``
      - channel to parallel
-     - Patterns remain.
+     - The channel is in a pattern. It changes only at mid edges that load a vector, and at START,
+       so its value in cycle B is the ``eoc`` of the next cycle A, inverted.
 
 The drive registers load at the mid edge, so from the mid edge of vector *n* - 1 to the mid edge
 of vector *n* they hold the drive bit of vector *n*. The expect and mask registers of the
@@ -262,8 +263,9 @@ in the vector right after the last shift vector of the longest chain. This path 
 channels' ``eoc`` flops through the AND and the next-word mux into the parallel drive register
 is the one-cycle die-crossing path of the requirements' end-of-chain target.
 
-Sequencing. START sets the program counter to 0 and loads the channels' repeat counters, and
-the first vector is played at the first vector-start edge at which word 0 is in the sequencer's
+Sequencing. START sets the program counter to 0 and loads the channels' repeat counters. The
+sequencer then reads the words at the LOOP targets (section Program fetch) and word 0, and the
+first vector is played at the first vector-start edge at which word 0 is in the sequencer's
 word queue and every enabled channel is ready. STOP ends the run after the current vector, and HALT ends it
 without playing the HALT word. The program counter wraps from 1,023 to 0. The opcodes are listed
 in *Vostok-PSEQ Interface*, section Program word.
@@ -279,14 +281,66 @@ the first vector of a run is played is not an underrun. A STOP during a stall en
 the next vector-start edge without playing the waiting vector. The sustained workload must show
 no underrun.
 
-The sequencer's own fetch can also lose a vector, which is counted the same way. A program word
-takes three core cycles from its read to the word queue, against two for a vector, so a taken
-LOOP whose target is itself a taken LOOP loses one vector, and so does a LOOP right after a
-SHIFT whose longest pattern is one vector long. Neither occurs in a scan program, whose chains
-are longer, and test programs must avoid them. A SHIFT word that directly follows another SHIFT
-word plays one vector more than this section states, with every channel at its pad value and
-compare masked, before its patterns start. These three cases are known weaknesses of this
-revision.
+Program fetch
+=============
+
+The program SRAM takes three core cycles from a read request to the word at the sequencer, and a
+vector lasts two, so the fetch keeps up only if it never waits for a word before requesting the
+next. The fetch follows the played order, one request per cycle, into a word queue of three
+words that counts the reads in flight. Three mechanisms keep it ahead.
+
+* LOOP decision at fetch. A LOOP jumps while any enabled channel has patterns remaining. Every
+  SHIFT word starts one pattern on each channel that has one left, so after *k* SHIFT words the
+  decision is whether the largest repeat count *R* of the enabled channels exceeds *k*. The
+  sequencer keeps *R* (one channel compared in each cycle, so the figure is at most 16 cycles
+  old, far less than the SPI frame between a descriptor write and START) and counts it down at
+  each SHIFT word that the fetch delivers. A LOOP is therefore decided when its word arrives,
+  not when the channels' flags settle.
+* Loop table. While a program loads, the targets of its first eight LOOP words are noted. After
+  START, before word 0, the words at those targets are read into the table. When a taken LOOP
+  arrives, its target word enters the queue from the table in the next cycle, and the read of the
+  word after the target is requested in that cycle. A target word that is itself a taken LOOP
+  brings its own target the cycle after, so a chain of LOOPs delivers one word per cycle.
+* Chain end known one cycle early. A channel leaves its pattern at the mid edge that loads its
+  last shift vector, so the AND of the channels' ``in_pattern`` flags in cycle B is the
+  ``all_eoc`` of the next cycle A. When that AND is 0 and the next word is a SHIFT, the vector
+  loaded at the capture point carries ``stream_first``, and the second SHIFT starts its patterns
+  there. The ``eoc`` path to the drive register stays the single-cycle path of section Stream and
+  capture insertion.
+
+Why the fetch keeps up. Let word *n* arrive in cycle *a(n)* and load at the mid edge *e(n)*. It
+must arrive by the cycle B before that load, *a(n)* <= *e(n)* - 2, and each word lasts at least
+one vector, *e(n+1)* >= *e(n)* + 2. The arrival of the next word follows one of three rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Word *n* + 1
+     - *a(n+1)* - *a(n)*
+     - Effect on the margin *e* - 2 - *a*
+   * - the word after an SRAM word (not a taken LOOP)
+     - 1
+     - grows by at least one cycle
+   * - a taken LOOP's target, from the table
+     - 1
+     - grows by at least one cycle
+   * - the word after a target word
+     - 3
+     - falls by at most one cycle, after a rise of at least one
+
+The third rule follows only the second, so over any two words the margin does not fall. The first
+word starts with a margin of zero or more, because the first vector waits for word 0. When the
+queue is full the fetch pauses, but then three words are queued or in flight. The next request
+goes out in the cycle after a word is loaded and arrives three cycles later, while the third word
+after the loaded one loads six cycles or more after it. So the worst legal sequence, a taken
+LOOP to a target word whose successor is again a taken LOOP, repeated, keeps a constant margin and
+loses no vector. A STOP or HALT only ends the run, and a program wrap from word 1,023 to 0 is a
+sequential step. Reads in flight behind a taken LOOP or a HALT are dropped.
+
+A program with more than eight LOOP words is outside these rules. A taken LOOP whose target is not
+in the table requests its target when it arrives, and the target arrives three cycles later, so
+such a jump can lose one vector, counted as an underrun.
 
 Clocks and vector phase
 =======================
@@ -621,6 +675,12 @@ core of 2,520.00 x 2,521.26 um (667 rows of 3.78 um) at (360.00, 359.10), and a 
 3,241 x 3,241 um, 10,504,081 um\ :sup:`2`. The die is 70 um of seal-ring space, a 70 um bond
 pad, a 180 um pad cell and a 40 um core ring on each side of the core, 21 um more than the
 estimate above.
+
+One RTL change followed the freeze, for a reason from review: the specification's section Stall
+and underrun allowed the parallel sequencer to lose or add a vector in three short-program cases.
+The fetch of section Program fetch replaced it on the same outline. Its cells were held to the
+52% of the plan by keeping the word queue at three words and comparing the repeat counts one
+channel a cycle, and the placed design stays at 52.0%.
 
 Coordinates are from the core's lower-left corner, for a 2,520 um core. Every macro is placed R0,
 with its pin edge down.

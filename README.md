@@ -39,9 +39,6 @@ layout.
 | Scan shift through all 16 chains, final netlist | every chain | 16 of 16 pass | own check, f172edb |
 | BIST of all ten macros, final netlist | pass, injected fault seen | pass | own check, f172edb |
 
-Known weaknesses of this revision are listed in the specification (section Stall and
-underrun): three short-program cases in which the parallel sequencer loses or adds a vector.
-
 ## Building
 
 The flow needs the IHP SG13G2 kit (`PDK_ROOT`), the platform files of OpenROAD-flow-scripts
