@@ -37,5 +37,6 @@ ci-early: $(call stage_def,detail_place)
 # the project's own checks, each also shown failing on a bad input
 ci-own-checks: check-floorplan-fails
 	tests/cases/current_density_bad/run.sh
+	tests/cases/ir_report_bad/run.sh
 	tests/cases/tm2_spacing_bad/run.sh
 	$(XCHECK_RUN) 1

@@ -118,12 +118,15 @@ def read_lef(path, layers, vias, macros):
 
 
 def lef_layer(name, body):
-    layer = {"type": None, "density": None, "table": None}
+    layer = {"type": None, "density": None, "table": None, "resistance": None}
     items = list(statements(body))
     for k, item in enumerate(items):
         key = item[0].upper()
         if key == "TYPE":
             layer["type"] = item[1].upper()
+        elif key == "RESISTANCE":
+            # ohms a square on routing layers, ohms a cut on cut layers
+            layer["resistance"] = float(item[-1])
         elif key == "DCCURRENTDENSITY" and item[1].upper() == "AVERAGE":
             if len(item) == 3:
                 layer["density"] = float(item[2])
@@ -159,13 +162,16 @@ def lef_shapes(words):
 
 
 def lef_macro(body):
-    macro = {"size": (0.0, 0.0), "origin": (0.0, 0.0), "pins": {}}
+    macro = {"size": (0.0, 0.0), "origin": (0.0, 0.0), "pins": {}, "class": None}
     k = 0
     while k < len(body):
         word = body[k].upper()
         if word == "SIZE":
             macro["size"] = (float(body[k + 1]), float(body[k + 3]))
             k += 4
+        elif word == "CLASS" and macro["class"] is None:
+            macro["class"] = body[k + 1].upper()
+            k += 2
         elif word == "ORIGIN":
             macro["origin"] = (float(body[k + 1]), float(body[k + 2]))
             k += 3
@@ -296,7 +302,7 @@ def turn(box, orient, size=(0.0, 0.0)):
             max(p[0] for p in points), max(p[1] for p in points))
 
 
-def place_via(sites, wires, net, name, via, at, orient):
+def place_via(sites, wires, net, name, via, at, orient, shape=None):
     metals = {}
     for layer, box in via["metals"].items():
         # a via turns about its own origin, so no cell size here
@@ -309,11 +315,12 @@ def place_via(sites, wires, net, name, via, at, orient):
             "current": 0.0, "links": 0}
     sites.add((net, pair), box, site)
     for layer, metal in metals.items():
-        add_wire(wires, net, layer, metal, f"via {name}")
+        add_wire(wires, net, layer, metal, f"via {name}", shape)
 
 
-def add_wire(wires, net, layer, box, origin):
-    wires.add((net, layer), box, {"box": box, "origin": origin})
+def add_wire(wires, net, layer, box, origin, shape=None, owner=None):
+    wires.add((net, layer), box, {"box": box, "net": net, "layer": layer, "origin": origin, "shape": shape,
+                                  "owner": owner})
 
 
 def def_special_nets(words, dbu, nets, via_defs, wires, sites):
@@ -321,16 +328,16 @@ def def_special_nets(words, dbu, nets, via_defs, wires, sites):
         if item[0] != "-" or item[1] not in nets:
             continue
         net = item[1]
-        layer = point = None
+        layer = point = shape = None
         k = 2
         while k < len(item):
             word = item[k]
             if word == "+" and item[k + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD"):
                 k += 3 if item[k + 1] == "SHIELD" else 2
-                layer, width, point = item[k], float(item[k + 1]) / dbu, None
+                layer, width, point, shape = item[k], float(item[k + 1]) / dbu, None, None
                 k += 2
             elif word == "NEW" and layer is not None:
-                layer, width, point = item[k + 1], float(item[k + 2]) / dbu, None
+                layer, width, point, shape = item[k + 1], float(item[k + 2]) / dbu, None, None
                 k += 3
             elif word == "+" and item[k + 1] == "RECT":
                 close = item.index(")", item.index(")", k) + 1)
@@ -341,7 +348,9 @@ def def_special_nets(words, dbu, nets, via_defs, wires, sites):
             elif word == "+" and item[k + 1] == "POLYGON":
                 raise CheckError(f"net {net}: polygon wires on {item[k + 2]} are not supported")
             elif word == "+":
-                if item[k + 1] not in ("SHAPE", "STYLE", "MASK"):
+                if item[k + 1] == "SHAPE":
+                    shape = item[k + 2]
+                elif item[k + 1] not in ("STYLE", "MASK"):
                     layer = None
                 k += 3
             elif word == "(":
@@ -353,7 +362,7 @@ def def_special_nets(words, dbu, nets, via_defs, wires, sites):
                 x = point[0] if values[0] == "*" else float(values[0]) / dbu
                 y = point[1] if values[1] == "*" else float(values[1]) / dbu
                 if point is not None:
-                    add_path(wires, net, layer, width, point, (x, y))
+                    add_path(wires, net, layer, width, point, (x, y), shape)
                 point = (x, y)
             elif word == "MASK":
                 k += 2
@@ -374,19 +383,19 @@ def def_special_nets(words, dbu, nets, via_defs, wires, sites):
                 for i in range(repeat_x):
                     for j in range(repeat_y):
                         at = (point[0] + i * step_x, point[1] + j * step_y)
-                        place_via(sites, wires, net, word, via_defs[word], at, orient)
+                        place_via(sites, wires, net, word, via_defs[word], at, orient, shape)
             else:
                 k += 1
 
 
-def add_path(wires, net, layer, width, start, end):
+def add_path(wires, net, layer, width, start, end, shape=None):
     half = width / 2
     x0, x1 = sorted((start[0], end[0]))
     y0, y1 = sorted((start[1], end[1]))
     if y0 == y1:
-        add_wire(wires, net, layer, (x0, y0 - half, x1, y1 + half), "wire")
+        add_wire(wires, net, layer, (x0, y0 - half, x1, y1 + half), "wire", shape)
     elif x0 == x1:
-        add_wire(wires, net, layer, (x0 - half, y0, x1 + half, y1), "wire")
+        add_wire(wires, net, layer, (x0 - half, y0, x1 + half, y1), "wire", shape)
     else:
         raise CheckError(f"net {net}: diagonal wire on {layer} at ({start[0]:.3f}, {start[1]:.3f})")
 
@@ -405,6 +414,7 @@ def def_connections(words, nets):
 
 def def_components(words, dbu, macros, wires, joined):
     missing = set()
+    blocks = []
     for item in statements(words):
         if item[0] != "-":
             continue
@@ -419,6 +429,9 @@ def def_components(words, dbu, macros, wires, joined):
             missing.add(master)
             continue
         macro = macros[master]
+        if macro["class"] == "BLOCK":
+            w, h = turn((0.0, 0.0) + macro["size"], orient, macro["size"])[2:]
+            blocks.append((x, y, x + w, y + h))
         for pin, shapes in macro["pins"].items():
             net = joined.get((name, pin)) or joined.get(("*", pin))
             if net is None:
@@ -427,8 +440,8 @@ def def_components(words, dbu, macros, wires, joined):
                 ox, oy = macro["origin"]
                 box = turn((x0 + ox, y0 + oy, x1 + ox, y1 + oy), orient, macro["size"])
                 box = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
-                add_wire(wires, net, layer, box, f"pin {pin} of {name}")
-    return missing
+                add_wire(wires, net, layer, box, f"pin {pin} of {name}", owner=macro["class"])
+    return missing, blocks
 
 
 # sign-off currents
@@ -459,6 +472,7 @@ def read_segments(path):
         raise CheckError(f"{path} holds no segment")
 
 
+# width that carries a segment's current and the shape that sets it, or None
 def wire_width(wires, net, segment):
     layer = segment["layers"][0]
     (x0, y0), (x1, y1) = segment["ends"]
@@ -468,24 +482,27 @@ def wire_width(wires, net, segment):
         for corner in ((x1, y0), (x0, y1)):
             legs = [wire_width(wires, net, dict(segment, ends=ends)) for ends in (((x0, y0), corner), (corner, (x1, y1)))]
             if None not in legs:
-                routes.append(min(legs))
-        return max(routes, default=None)
+                routes.append(min(legs, key=lambda leg: leg[0]))
+        return max(routes, default=None, key=lambda route: route[0])
     if abs(y0 - y1) < SNAP:
         start, end, line, spans = min(x0, x1), max(x0, x1), y0, lambda b: (b[0], b[2], b[1], b[3])
     else:
         start, end, line, spans = min(y0, y1), max(y0, y1), x0, lambda b: (b[1], b[3], b[0], b[2])
     box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-    shapes = [spans(shape["box"]) for shape in wires.over((net, layer), box)]
+    shapes = [spans(shape["box"]) + (shape,) for shape in wires.over((net, layer), box)]
 
     # between each pair of shape edges the widest shape that holds the line carries the current
     edges = sorted({start, end} | {e for shape in shapes for e in shape[:2] if start < e < end})
-    width = None
+    narrowest = None
     for middle in [(a + b) / 2 for a, b in zip(edges, edges[1:])] or [start]:
-        across = [b - a for s0, s1, a, b in shapes if s0 - SNAP <= middle <= s1 + SNAP and a - SNAP <= line <= b + SNAP]
+        across = [(b - a, shape) for s0, s1, a, b, shape in shapes
+                  if s0 - SNAP <= middle <= s1 + SNAP and a - SNAP <= line <= b + SNAP]
         if not across:
             return None
-        width = max(across) if width is None else min(width, max(across))
-    return width
+        widest = max(across, key=lambda pair: pair[0])
+        if narrowest is None or widest[0] < narrowest[0]:
+            narrowest = widest
+    return narrowest
 
 
 def via_site(sites, net, segment):
@@ -512,6 +529,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--fraction", type=float, default=0.70)
     parser.add_argument("--top", type=int, default=3, help="worst items printed per net and layer")
+    parser.add_argument("--report", help="write the worst item of each class of supply metal to this file")
     args = parser.parse_args()
 
     try:
@@ -529,20 +547,13 @@ def main():
     return 0
 
 
-def check(args):
-    signoff_dir = Path(args.signoff_dir)
-    ir_dir = signoff_dir / "ir"
-    nets = args.nets or sorted(path.name[:-len(".current.csv")] for path in ir_dir.glob("*.current.csv"))
-    if not nets:
-        raise CheckError(f"no NET.current.csv in {ir_dir}")
-
+def build_network(tech_lef, lefs, def_file, nets):
     layers, lef_vias, macros = {}, {}, {}
-    read_lef(args.tech_lef, layers, lef_vias, macros)
-    for path in args.lef:
+    read_lef(tech_lef, layers, lef_vias, macros)
+    for path in lefs:
         read_lef(path, layers, lef_vias, macros)
 
-    def_file = Path(args.def_file or signoff_dir / "layout" / "final.def")
-    if not def_file.is_file():
+    if not Path(def_file).is_file():
         raise CheckError(f"{def_file} is missing")
     dbu, sections = def_sections(def_file)
     via_defs = {name: via_record(name, shapes, layers) for name, shapes in lef_vias.items()
@@ -550,31 +561,62 @@ def check(args):
     via_defs.update(def_vias(sections.get("VIAS", []), dbu, layers))
     wires, sites = Index(), Index()
     def_special_nets(sections.get("SPECIALNETS", []), dbu, set(nets), via_defs, wires, sites)
-    if args.lef:
+    blocks = []
+    if lefs:
         joined = def_connections(sections.get("SPECIALNETS", []), set(nets))
-        missing = def_components(sections.get("COMPONENTS", []), dbu, macros, wires, joined)
+        missing, blocks = def_components(sections.get("COMPONENTS", []), dbu, macros, wires, joined)
         if missing:
             print(f"note: no LEF for {', '.join(sorted(missing))}, so their pins give no widths")
 
+    # the core ring's outer edge parts the core's grid from the pad connections
+    rings = [item["box"] for item in wires.items if item["shape"] == "RING"]
+    ring_box = None
+    if rings:
+        ring_box = (min(b[0] for b in rings), min(b[1] for b in rings),
+                    max(b[2] for b in rings), max(b[3] for b in rings))
+    return {"layers": layers, "wires": wires, "sites": sites, "blocks": blocks, "ring_box": ring_box,
+            "sections": sections, "dbu": dbu}
+
+
+def check(args):
+    signoff_dir = Path(args.signoff_dir)
+    ir_dir = signoff_dir / "ir"
+    nets = args.nets or sorted(path.name[:-len(".current.csv")] for path in ir_dir.glob("*.current.csv"))
+    if not nets:
+        raise CheckError(f"no NET.current.csv in {ir_dir}")
+
+    def_file = Path(args.def_file or signoff_dir / "layout" / "final.def")
+    network = build_network(args.tech_lef, args.lef, def_file, nets)
+
     failures = 0
+    summaries = {}
     for net in nets:
-        failures += check_net(args, net, read_segments(ir_dir / f"{net}.current.csv"), layers, wires, sites)
+        over, summaries[net] = check_net(args, net, read_segments(ir_dir / f"{net}.current.csv"), network)
+        failures += over
+    if args.report:
+        write_report(args, def_file, ir_dir, summaries)
     return failures
 
 
-def check_net(args, net, segments, layers, wires, sites):
+def check_net(args, net, segments, network):
+    layers, wires, sites = network["layers"], network["wires"], network["sites"]
     worst = defaultdict(list)
     over = []
     count = 0
     unknown = []
+    classes = {}
 
-    def judge(layer, what, current, limit, at):
+    def judge(layer, what, current, limit, at, kind, where):
         nonlocal count
         count += 1
         item = {"layer": layer, "what": what, "current": current, "limit": limit, "at": at,
-                "share": current * args.scale / limit}
+                "share": current * args.scale / limit, "class": kind, "where": where}
         if item["share"] > args.fraction:
             over.append(item)
+        summary = classes.setdefault(kind, {"items": 0, "worst": item})
+        summary["items"] += 1
+        if item["share"] > summary["worst"]["share"]:
+            summary["worst"] = item
         ranked = worst[layer]
         ranked.append(item)
         if len(ranked) > 4 * args.top:
@@ -589,13 +631,15 @@ def check_net(args, net, segments, layers, wires, sites):
             if layers[name]["density"] is None and not layers[name]["table"]:
                 raise CheckError(f"{segment['line']}: {name} has no DCCURRENTDENSITY in the LEF")
         if layer == other:
-            width = wire_width(wires, net, segment)
-            if width is None:
+            fit = wire_width(wires, net, segment)
+            if fit is None:
                 unknown.append(segment)
                 continue
+            width, shape = fit
             (x0, y0), (x1, y1) = segment["ends"]
             judge(layer, f"{width:.3f} um wide", segment["current"], limit_of(layers, layer, width=width),
-                  f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
+                  f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})",
+                  wire_class(network, layer, shape, ((x0 + x1) / 2, (y0 + y1) / 2)), shape["origin"])
         else:
             site = via_site(sites, net, segment)
             if site is None:
@@ -609,7 +653,7 @@ def check_net(args, net, segments, layers, wires, sites):
             raise CheckError(f"{site['cut']} has no DCCURRENTDENSITY in the LEF")
         judge(site["cut"], f"{site['cuts']} cut{'s' if site['cuts'] > 1 else ''} ({site['name']})",
               site["current"], limit_of(layers, site["cut"], cuts=site["cuts"]),
-              f"({site['at'][0]:.3f}, {site['at'][1]:.3f})")
+              f"({site['at'][0]:.3f}, {site['at'][1]:.3f})", via_class(network, site), None)
 
     # a segment that no metal of the net backs is the solver's own, and its current is not judged
     if unknown:
@@ -633,7 +677,83 @@ def check_net(args, net, segments, layers, wires, sites):
     top = max((item for ranked in worst.values() for item in ranked), key=lambda i: i["share"])
     print(f"{net}: {count} wires and vias, worst {top['share']:.1%} of the limit on {top['layer']} "
           f"at {top['at']}, {len(over)} over {args.fraction:.0%}")
-    return len(over)
+    return len(over), classes
+
+
+# classes of supply metal, in the order of the report
+WIRE_CLASSES = ["Metal1 rails", "Metal2 to Metal4", "Metal5 straps over the SRAMs", "Metal5 via stacks",
+                "TopMetal1 straps", "TopMetal2 straps", "core ring"]
+PAD_CLASS = "pad connections"
+
+
+def outside(box, point):
+    return box is not None and not inside(box, point)
+
+
+def wire_class(network, layer, shape, middle):
+    ring_box = network["ring_box"]
+    beyond = ring_box is not None and (shape["box"][0] < ring_box[0] - SNAP or shape["box"][1] < ring_box[1] - SNAP
+                                       or shape["box"][2] > ring_box[2] + SNAP or shape["box"][3] > ring_box[3] + SNAP)
+    if shape["owner"] in ("PAD", "COVER") or beyond or outside(ring_box, middle):
+        return PAD_CLASS
+    if shape["shape"] == "RING":
+        return "core ring"
+    if layer == "Metal1":
+        return "Metal1 rails"
+    if layer in ("Metal2", "Metal3", "Metal4"):
+        return "Metal2 to Metal4"
+    if layer == "Metal5":
+        box = shape["box"]
+        over = any(box[0] < b[2] and b[0] < box[2] and box[1] < b[3] and b[1] < box[3] for b in network["blocks"])
+        return "Metal5 straps over the SRAMs" if over and shape["shape"] == "STRIPE" else "Metal5 via stacks"
+    if layer in ("TopMetal1", "TopMetal2"):
+        return f"{layer} straps"
+    return layer
+
+
+def via_class(network, site):
+    return PAD_CLASS if outside(network["ring_box"], site["at"]) else f"{site['cut']} vias"
+
+
+def write_report(args, def_file, ir_dir, summaries):
+    lines = [
+        "DC current density of the core supplies",
+        "",
+        f"currents: {ir_dir}/NET.current.csv, sign-off's per-segment currents at workload power,",
+        f"  multiplied by {args.scale}",
+        f"layout: {def_file}",
+        f"limit: DCCURRENTDENSITY AVERAGE of the technology LEF, per um of width or per cut;",
+        f"  the bar is {args.fraction:.0%} of it",
+        "share: current times {0} over the limit".format(args.scale),
+        "",
+    ]
+    order = WIRE_CLASSES + sorted({kind for classes in summaries.values() for kind in classes
+                                   if kind not in WIRE_CLASSES and kind != PAD_CLASS}) + [PAD_CLASS]
+    header = f"{'class':30} {'items':>7} {'mA x1.25':>9} {'limit mA':>9} {'share':>6}  worst item"
+    verdict = "PASS"
+    for net, classes in summaries.items():
+        lines += [net, header, "-" * len(header)]
+        for kind in order:
+            if kind not in classes:
+                lines.append(f"{kind:30} {0:>7}  none in the network")
+                continue
+            summary = classes[kind]
+            item = summary["worst"]
+            flag = "" if item["share"] <= args.fraction else "  OVER"
+            if flag:
+                verdict = "FAIL"
+            lines.append(f"{kind:30} {summary['items']:>7} {item['current'] * args.scale * 1000:>9.4f} "
+                         f"{item['limit'] * 1000:>9.3f} {item['share']:>6.1%}  {item['layer']} {item['what']}, "
+                         f"{item['where'] + ', ' if item['where'] else ''}at {item['at']}{flag}")
+        lines.append("")
+    lines += [
+        "Outside this report: the path inside the pad cells and bond pads, from the bond pad to the",
+        "pad's core-side supply pins, which has no segment in sign-off's network; the pads' own",
+        "current, which sign-off leaves out; and the IOVDD and IOVSS pad-ring supplies.",
+        "",
+        f"CURRENT DENSITY {verdict}: worst item of every class against {args.fraction:.0%} of the limit",
+    ]
+    Path(args.report).write_text("\n".join(lines) + "\n")
 
 
 def report(net, item, bar):

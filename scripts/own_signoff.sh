@@ -4,9 +4,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build}
-signoff_dir=${SIGNOFF_DIR:-$build/signoff/pseq_chip}
-platform_lef=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}/lef
-kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 passed=0
 failed=0
@@ -30,11 +27,8 @@ run_check floorplan python3 scripts/check_floorplan.py "$build/pnr/final.def" --
 # TopMetal2 lines wider than 5 um kept 5 um apart over runs of more than 50 um
 run_check tm2_spacing python3 scripts/check_tm2_spacing.py "$build/gds/pseq_chip.gds"
 
-# current density at 1.25 times the workload's power against 70% of the LEF limit
-run_check current_density python3 scripts/check_current_density.py "$signoff_dir" \
-  --tech-lef "$platform_lef/sg13g2_tech.lef" --lef "$platform_lef/sg13g2_stdcell.lef" \
-  --lef "$platform_lef/sg13g2_io.lef" --lef "$platform_lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
-  --lef "$kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef" --lef "$platform_lef/bondpad_70x70.lef"
+# current density at 1.25 times the workload's power against 70% of the LEF limit, with its report
+run_check current_density make --no-print-directory current-density
 
 # scan shift through every chain, and BIST of all ten macros, on the final netlist
 run_check scan_shift tests/scan/run.sh "$build/handoff/pseq_chip.v" "$build/stitch/chains.txt"

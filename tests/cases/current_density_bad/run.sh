@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the 2 um TopMetal2 strap at 20 mA (78% of its limit after scaling) must fail, at 15 mA it must pass
+# the 2 um TopMetal2 strap at 20 mA (78% of its limit after scaling) must fail, and its class
+# be flagged in the report; at 15 mA it must pass
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -9,12 +10,16 @@ rm -rf "$work"
 mkdir -p "$work/under" "$work/broken" "$work/offmetal"
 
 # over the bar
-if $check "$here" > "$work/over.log"; then
+if $check "$here" --report "$work/over.rpt" > "$work/over.log"; then
   echo "current_density_bad: the strap over the bar passed"
   exit 1
 fi
 grep -q "^OVER VDD TopMetal2 2.000 um wide" "$work/over.log" || {
   echo "current_density_bad: the strap over the bar was not reported"
+  exit 1
+}
+grep -q "^TopMetal2 straps .*78.1%  TopMetal2 2.000 um wide, .* OVER$" "$work/over.rpt" || {
+  echo "current_density_bad: the report does not flag the strap's class"
   exit 1
 }
 
