@@ -22,8 +22,11 @@ PLACE_CHECK_SCRIPT := tools/hooks/check_place.tcl
 # equivalence of a netlist of the flow against the RTL
 EQUIV_RUN = tools/equiv/run.sh
 
-# four-state reset check and scan shift simulation
+# four-state reset check
 XCHECK_RUN = tools/sim/xcheck.sh
+
+# the system testbench on a gate-level netlist, at zero delay
+BENCH_NETLIST_RUN = tools/sim/bench_netlist.sh
 
 # streaming, fill and seal ring in KLayout, with the kit's technology and PCells
 KLAYOUT := klayout
@@ -32,6 +35,9 @@ LAYOUT_PYTHON = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/kla
 
 # gate-level scan shift simulation, followed by the file list
 SCAN_SIM = $(SIM) sim --top pseq_scan_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --build-threads 4 -f
+
+# one gate-level run, at zero delay or with one corner's SDF
+GATE_SIM = tools/sim/gate.sh
 
 # tool-specific steps that the layout scripts source
 export FLOW_HOOKS := tools/hooks

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# one gate-level run in the simulator, at zero delay or with one corner's extracted delays
+# usage: tools/sim/gate.sh OUT TOP FILES zero|slow|fast [SDF] [-- PLUSARGS]
+# The testbench's instance of the chip must be named dut. CHECKS_FROM_NS and CHECKS_ALLOW (a
+# pattern of instance names) leave timing-check violations before that time or on those
+# instances out of the judged count.
+set -uo pipefail
+
+out=$1
+top=$2
+files=$3
+corner=$4
+shift 4
+sdf=
+if [ "$corner" != zero ]; then
+  sdf=${1:-}
+  shift
+fi
+[ "${1:-}" = "--" ] && shift
+
+mkdir -p "$out"
+rm -f "$out/run.log" "$out/delays.txt" "$out/violations.txt"
+
+# The slow corner takes the SDF's late delays, the fast corner its early ones. Timing checks
+# only report, so that a violation is counted and judged by the caller, not turned into X.
+case $corner in
+  zero) timing=(-nospecify +define+FUNCTIONAL) ;;
+  slow) timing=(+neg_tchk -sdf "max:$top.dut=$sdf" -tchk_report "$out/violations.txt") ;;
+  fast) timing=(+neg_tchk -sdf "min:$top.dut=$sdf" -tchk_report "$out/violations.txt") ;;
+  *) echo "GATE SIM FAIL: corner $corner is not zero, slow or fast"; exit 1 ;;
+esac
+for input in "$files" ${sdf:+"$sdf"}; do
+  if [ ! -s "$input" ]; then
+    echo "GATE SIM FAIL: $input not found"
+    exit 1
+  fi
+done
+
+TMPDIR="$PWD/$out" poppy sim -f "$files" --top "$top" "${timing[@]}" --timescale 1ns/1ps --seed 1 \
+  --threads 2 --build-threads 4 "$@" > "$out/run.log" 2>&1
+status=$?
+cat "$out/run.log"
+
+# what the delays were, in words that do not depend on the simulator
+if [ "$corner" = zero ]; then
+  echo "delays: none (zero-delay cell models, no specify paths)" > "$out/delays.txt"
+else
+  annotation=$(grep -m 1 '^\[sdf\]' "$out/run.log")
+  checks=$(grep -m 1 '^\[tchk\]' "$out/run.log")
+  cells=$(sed -n 's/.*cells \([0-9]*\/[0-9]*\) matched.*/\1/p' <<< "$annotation")
+  paths=$(sed -n 's/.*IOPATH \([0-9]*\) (\([0-9]*\) applied).*/\2 of \1/p' <<< "$annotation")
+  wires=$(sed -n 's/.*INTERCONNECT\/PORT \([0-9]*\) (\([0-9]*\) applied.*/\2 of \1/p' <<< "$annotation")
+  violations=$(sed -n 's/.*: \([0-9]*\) violation(s) on \([0-9]*\) instance(s).*/\1 on \2 instances/p' <<< "$checks")
+  if [ -z "$cells" ] || [ -z "$violations" ]; then
+    echo "GATE SIM FAIL: the run gave no account of its delays or timing checks"
+    status=1
+  fi
+  {
+    echo "delays: $corner corner, $(basename "$sdf"), $([ "$corner" = slow ] && echo late || echo early) values"
+    echo "annotated: cells $cells, cell paths $paths, wires $wires"
+    echo "timing-check violations: ${violations:-unknown}"
+    if [ -f "$out/violations.txt" ]; then
+      judged=$(awk -F '\t' -v from="${CHECKS_FROM_NS:-0}" -v allow="${CHECKS_ALLOW:-^$}" \
+        'NR > 1 && $1 >= from * 1000 && $2 !~ allow' "$out/violations.txt" | wc -l)
+    else
+      judged=0
+    fi
+    echo "timing-check violations judged: $judged (from ${CHECKS_FROM_NS:-0} ns${CHECKS_ALLOW:+, not on $CHECKS_ALLOW})"
+  } > "$out/delays.txt"
+fi
+exit "$status"
