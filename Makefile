@@ -203,15 +203,61 @@ clean:
 
 include ci.mk
 
-# hand-off views of the routed chip: netlist, LEF, Liberty and SPEF at both corners, SDC, GDS
+# hand-off views of the released layout
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func bist shift
+MONITOR_VIEWS := $(notdir $(wildcard views/process_monitor/*))
+KEEPOUT := $(shell sed -n 's/^set keepout {\(.*\)}/\1/p' flow/settings.tcl)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DEF) flow/handoff.tcl
-	@mkdir -p $(@D)
-	CORNER=$* $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+# timing model, parasitics and delays of one corner, in a session with only that corner's libraries
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).%.sdf: $(FINAL_DEF) \
+    flow/handoff_corner.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+	@mkdir -p $(HANDOFF_DIR)
+	CORNER=$* $(PNR_RUN) flow/handoff_corner.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
 
-handoff: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(GDS)
-	cp $(GDS) $(HANDOFF_DIR)/$(TOP).gds
-	@ls $(HANDOFF_DIR)
+# netlists, abstract and each mode's constraints
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP).lef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+
+$(HANDOFF_VIEWS) &: $(FINAL_DEF) flow/handoff_views.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/views.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/process_monitor/%: views/process_monitor/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP).$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/process_monitor/,$(MONITOR_VIEWS))
+
+# each view read back: the logic netlist, constraints, parasitics and models in a fresh session,
+# then counts and corners compared against the layout
+$(HANDOFF_DIR)/readback.log: $(HANDOFF_FILES) flow/handoff_check.tcl
+	$(PNR_RUN) flow/handoff_check.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv -f $@.new $@
+
+$(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py
+	python3 scripts/check_handoff.py --top $(TOP) --def $(FINAL_DEF) --gds $(HANDOFF_DIR)/$(TOP).gds \
+	  --netlist $(HANDOFF_DIR)/$(TOP).v --physical-netlist $(HANDOFF_DIR)/$(TOP)_physical.v \
+	  --physical-cells 'sg13g2_fill_*' 'sg13g2_decap_*' sg13g2_antennanp 'sg13g2_Filler*' sg13g2_Corner bondpad_70x70 \
+	  --signal-ports 61 --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --slow-lib $(HANDOFF_DIR)/$(TOP)_slow.lib --fast-lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
+	  --slow-spef $(HANDOFF_DIR)/$(TOP).slow.spef --fast-spef $(HANDOFF_DIR)/$(TOP).fast.spef \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
+	  --readback $(HANDOFF_DIR)/readback.log --allow 'has no (pin|node) (IO_BOND_|ANTENNA_)' 'in an earlier library too' \
+	  --monitor $(HANDOFF_DIR)/process_monitor --keepout $(KEEPOUT) --report $@.new > /dev/null \
+	  || { grep -v '^pass' $@.new; exit 1; }
+	mv -f $@.new $@
+	@tail -n 1 $@
+
+handoff: $(HANDOFF_DIR)/check.rpt
+
 include signoff.mk

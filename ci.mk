@@ -38,5 +38,6 @@ ci-early: $(call stage_def,detail_place)
 ci-own-checks: check-floorplan-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
+	tests/cases/handoff_bad/run.sh
 	tests/cases/tm2_spacing_bad/run.sh
 	$(XCHECK_RUN) 1
