@@ -1,6 +1,7 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run, the project's own checks and the reports on the sign-off results
-.PHONY: signoff own-signoff reports current-density ir-report
+.PHONY: signoff own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
+  scan-sims-fails bist-sims-fails
 
 # the sign-off command's results of the layout
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
@@ -46,3 +47,63 @@ $(REPORTS_DIR)/current_density.rpt: $(filter %.current.csv,$(IR_RESULTS)) $(SIGN
 ir-report: $(REPORTS_DIR)/ir.rpt
 current-density: $(REPORTS_DIR)/current_density.rpt
 reports: ir-report current-density
+
+# the final netlist in the simulator with each corner's extracted delays: scan shift through
+# every chain, and BIST of the ten macros with faults planted; the system testbench's own BIST
+# test at zero delay, since its pin checks expect outputs to change at the clock edge
+SIM_CORNERS := slow fast
+FINAL_NETLIST := $(HANDOFF_DIR)/$(TOP).v
+CHAINS := $(BUILD_DIR)/stitch/chains.txt
+SCAN_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/scan_sim/$(corner)/passed)
+BIST_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/bist_sim/$(corner)/passed) \
+  $(BUILD_DIR)/gate_sim/bist/passed
+
+$(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(CHAINS) tests/scan/run.sh \
+    tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM)
+	@rm -f $@
+	SCAN_SIM_DIR=$(@D) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* $(HANDOFF_DIR)/$(TOP).$*.sdf \
+	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	@touch $@
+
+$(BUILD_DIR)/bist_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf tests/bist/run.sh \
+    tests/bist/pseq_bist_tb.sv $(GATE_SIM)
+	@rm -f $@
+	tests/bist/run.sh $(FINAL_NETLIST) $(@D) $* $(HANDOFF_DIR)/$(TOP).$*.sdf > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+	@touch $@
+
+$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell python3 -c 'import json; \
+    print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	@touch $@
+
+# key lines of every run, for the run records
+$(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED)
+	@mkdir -p $(@D)
+	{ for corner in $(SIM_CORNERS); do \
+	    echo "scan shift, final netlist, $$corner corner"; \
+	    cat $(BUILD_DIR)/scan_sim/$$corner/delays.txt; \
+	    grep -h '^netlist\|^chain \|passed,\|^SCAN ' $(BUILD_DIR)/scan_sim/$$corner.log; echo; \
+	  done; \
+	  for corner in $(SIM_CORNERS); do \
+	    echo "BIST, final netlist, $$corner corner"; \
+	    cat $(BUILD_DIR)/bist_sim/$$corner/delays.txt; \
+	    grep -h '^netlist\|^bist run\|passed,\|^BIST ' $(BUILD_DIR)/bist_sim/$$corner.log; echo; \
+	  done; \
+	  echo "system testbench, test bist, final netlist, zero delay"; \
+	  grep -h 'BIST_START\|^BENCH' $(BUILD_DIR)/gate_sim/bist.log; } > $@
+	@cat $@
+
+scan-sims: $(SCAN_PASSED)
+bist-sims: $(BIST_PASSED)
+netlist-sims: $(REPORTS_DIR)/netlist_sims.log
+
+# the benches must reject a chain description with a flop missing and a planted fault not seen
+scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
+	tests/scan/bad_chain.sh $(FINAL_NETLIST) $(CHAINS)
+
+bist-sims-fails: $(FINAL_NETLIST)
+	@mkdir -p $(BUILD_DIR)/bist_sim
+	tests/bist/bad_plant.sh $(FINAL_NETLIST)

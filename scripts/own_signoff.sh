@@ -30,9 +30,13 @@ run_check tm2_spacing python3 scripts/check_tm2_spacing.py "$build/gds/pseq_chip
 # current density at 1.25 times the workload's power against 70% of the LEF limit, with its report
 run_check current_density make --no-print-directory current-density
 
-# scan shift through every chain, and BIST of all ten macros, on the final netlist
-run_check scan_shift tests/scan/run.sh "$build/handoff/pseq_chip.v" "$build/stitch/chains.txt"
-run_check bist_final_netlist tools/sim/bench_netlist.sh "$build/handoff/pseq_chip.v" bist
+# scan shift through every chain, and BIST of all ten macros with faults planted, on the final
+# netlist with each corner's extracted delays, and the key lines of the runs
+run_check scan_shift make --no-print-directory scan-sims
+run_check bist_final_netlist make --no-print-directory bist-sims
+run_check netlist_sim_excerpt make --no-print-directory netlist-sims
+run_check scan_bench_rejects make --no-print-directory scan-sims-fails
+run_check bist_bench_rejects make --no-print-directory bist-sims-fails
 
 # no control output unknown after reset, in four states
 run_check reset_xcheck tools/sim/xcheck.sh 1

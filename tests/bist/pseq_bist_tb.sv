@@ -1,0 +1,198 @@
+`timescale 1ns/1ps
+
+// Outputs are read only at SPI edges, so the netlist's extracted delays do not upset the bench.
+module pseq_bist_tb;
+
+  localparam realtime PERIOD = 10.0;
+  localparam realtime LOAD_PERIOD = 10.02;
+  localparam realtime SPI_HALF = 20.0;
+  localparam realtime BIST_LENGTH = 103000.0;
+  localparam realtime BIST_TIMEOUT = 400000.0;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] BIST_RESULT = 8'h10;
+  localparam logic [7:0] BIST_CONTROL = 8'h11;
+  localparam int BIST_START = 4;
+  localparam int MACROS = 10;
+  localparam logic [9:0] ALL_PASS = '1;
+
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic ld_clk;
+  logic ld_valid;
+  logic [15:0] ld_data;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic [7:0] ch_compare;
+  logic [7:0] par_compare;
+  wire [7:0] ch_drive;
+  wire [7:0] par_drive;
+  wire ld_credit;
+  wire spi_miso;
+  wire pass_fail;
+  wire busy;
+
+  pseq_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .ld_clk(ld_clk),
+    .ld_valid(ld_valid),
+    .ld_data(ld_data),
+    .ld_credit(ld_credit),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .ch_compare(ch_compare),
+    .ch_drive(ch_drive),
+    .par_compare(par_compare),
+    .par_drive(par_drive),
+    .pass_fail(pass_fail),
+    .busy(busy)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD / 2) clk = ~clk;
+  end
+
+  initial begin
+    ld_clk = 1'b0;
+    #3.1;
+    forever #(LOAD_PERIOD / 2) ld_clk = ~ld_clk;
+  end
+
+  // spi mode 0, MSB first: MOSI changes 5 ns after a rising edge, MISO is read just before one
+  task automatic spi_frame(input logic [55:0] bits, input int length, output logic [55:0] bits_in);
+    bits_in = '0;
+    #200.0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[55];
+    #25.0;
+    for (int k = 0; k < length; k++) begin
+      bits_in[55 - k] = spi_miso;
+      spi_sclk = 1'b1;
+      if (k == length - 1) begin
+        break;
+      end
+      #5.0;
+      spi_mosi = bits[54 - k];
+      #(SPI_HALF - 5.0);
+      spi_sclk = 1'b0;
+      #(SPI_HALF);
+    end
+    #15.0;
+    spi_cs_n = 1'b1;
+    #(SPI_HALF - 15.0);
+    spi_sclk = 1'b0;
+    spi_mosi = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [55:0] bits_in;
+    spi_frame({8'h02, address, data, 8'h00}, 48, bits_in);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    logic [55:0] bits_in;
+    spi_frame({8'h03, address, 8'h00, 32'h0}, 56, bits_in);
+    data = bits_in[31:0];
+  endtask
+
+  function automatic string macro_name(int index);
+    if (index < 8) begin
+      return $sformatf("channel %0d SRAM", index);
+    end
+    return index == 8 ? "vector SRAM" : "fail-log SRAM";
+  endfunction
+
+  // one BIST run, with a fault planted in one macro or in none (index -1)
+  task automatic run_bist(input int run, input int planted, output bit passed);
+    logic [31:0] result;
+    logic [9:0] expected;
+    realtime started;
+    int index;
+
+    // +plant_index writes another index than the one expected to fail, for the bench's own test
+    if (planted >= 0 && $value$plusargs("plant_index=%d", index)) begin
+      write_register(BIST_CONTROL, 32'h10 | index);
+    end else begin
+      write_register(BIST_CONTROL, planted < 0 ? 32'h0 : 32'h10 | planted);
+    end
+    write_register(CONTROL, 32'(1) << BIST_START);
+    started = $realtime;
+    read_register(BIST_RESULT, result);
+    if (result[17] !== 1'b1) begin
+      $display("bist run %0d: BIST_RESULT %h just after BIST_START, not running", run, result);
+    end
+    #(BIST_LENGTH);
+    do begin
+      read_register(BIST_RESULT, result);
+      if (result[16] === 1'b1 && result[17] === 1'b0) begin
+        break;
+      end
+      #2000.0;
+    end while ($realtime - started < BIST_TIMEOUT);
+
+    expected = planted < 0 ? ALL_PASS : ALL_PASS & ~(10'b1 << planted);
+    passed = !$isunknown(result) && result[16] && !result[17] && result[9:0] == expected;
+    $display("bist run %0d: fault planted in %s, BIST_RESULT %h after %0.1f us, pass flags %03h, expected %03h: %s",
+             run, planted < 0 ? "no macro" : macro_name(planted), result, ($realtime - started) / 1000.0,
+             result[9:0], expected, passed ? "pass" : "FAIL");
+    for (int m = 0; m < MACROS; m++) begin
+      if (planted == m && result[m] === 1'b0) begin
+        $display("bist run %0d: %s reports the planted fault", run, macro_name(m));
+      end
+    end
+  endtask
+
+  initial begin
+    int failures;
+    int plants [3];
+    bit passed;
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    ld_valid = 1'b0;
+    ld_data = '0;
+    spi_sclk = 1'b0;
+    spi_mosi = 1'b0;
+    ch_compare = '0;
+    par_compare = '0;
+
+    // a rising edge of spi_cs_n clears the SPI frame logic from any start state
+    spi_cs_n = 1'b0;
+    #0.5;
+    spi_cs_n = 1'b1;
+
+    // reset with both clocks running, released 3 ns after a clk edge
+    #200.0;
+    @(posedge clk);
+    #3.0;
+    rst_n = 1'b1;
+    repeat (100) @(posedge clk);
+
+    // none, a 1024x64 macro, the 512x32 macro
+    plants = '{-1, 3, 9};
+    failures = 0;
+    foreach (plants[run]) begin
+      run_bist(run, plants[run], passed);
+      failures += !passed;
+    end
+
+    $display("%0d passed, %0d failed", $size(plants) - failures, failures);
+    if (failures == 0) begin
+      $display("BIST PASS");
+      $finish;
+    end else begin
+      $display("BIST FAIL");
+      $fatal(1, "%0d BIST runs fail", failures);
+    end
+  end
+
+endmodule
