@@ -33,9 +33,6 @@ KLAYOUT := klayout
 LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 LAYOUT_PYTHON = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout python3
 
-# gate-level scan shift simulation, followed by the file list
-SCAN_SIM = $(SIM) sim --top pseq_scan_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 2 --build-threads 4 -f
-
 # one gate-level run, at zero delay or with one corner's SDF
 GATE_SIM = tools/sim/gate.sh
 
