@@ -12,7 +12,7 @@ export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: handoff all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
+.PHONY: handoff pinout all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
   stitch cts global-route route gds gds-density layout route-report route-picture
 
 all: place check-floorplan
@@ -259,5 +259,9 @@ $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py
 	@tail -n 1 $@
 
 handoff: $(HANDOFF_DIR)/check.rpt
+
+# the Integration Notes' pinout table, from the routed layout
+pinout: $(FINAL_DEF) scripts/pinout.py
+	python3 scripts/pinout.py $(FINAL_DEF) --update doc/integration.rst
 
 include signoff.mk

@@ -11,7 +11,7 @@ notes give the board's side of each interface. The bit-level definitions are in
 Supplies and pads
 =================
 
-The die is about 3,220 um square with 81 pads. Core pads (``sg13g2_IOPadVdd``,
+The die is 3,241 um square with 81 pads. Core pads (``sg13g2_IOPadVdd``,
 ``sg13g2_IOPadVss``) supply the 1.2 V core, and I/O pads (``sg13g2_IOPadIOVdd``,
 ``sg13g2_IOPadIOVss``) the 3.3 V pad ring. Every supply pad must be bonded.
 
@@ -233,3 +233,716 @@ Times are at the chip's pins, against the rising edge of the named clock at its 
    * - ``pass_fail``, ``busy``
      - ``clk``
      - valid 7.4 ns after a rising edge
+
+Hand-off
+========
+
+The hand-off is built from the released layout by ``make handoff`` into ``build/handoff/``, and
+every view is read back and counted by the same command. The views are written from the routed
+database by the layout tool, with the slow corner's and the fast corner's views each in a session
+of its own. With both corners loaded in one session the fast timing model takes the slow delays,
+which would hide hold problems at the board's side.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - View
+     - File
+     - Checked by ``make handoff``, and what is not
+   * - GDS with seal ring and fill
+     - ``pseq_chip.gds``
+     - One top cell ``pseq_chip`` with the 3,241 um outline of the die, the kit's seal ring cell
+       and fill on datatype 22. Design rules, density and layout against netlist are sign-off's
+       (``drc``, ``lvs``) on the same stream and are not repeated here.
+   * - Netlist without physical cells
+     - ``pseq_chip.v``
+     - Every DEF component except fill, decap, antenna diodes, pad fillers, corners and bond pads
+       (43,125 instances), the 61 signal ports, and a fresh read and link of the file with the
+       cells' views alone. The design has no tap or decap cells. Function is proven by sign-off's
+       equivalence check and by the netlist simulations below, not here.
+   * - Netlist with physical cells
+     - ``pseq_chip_physical.v``
+     - Every DEF component (262,627 instances) and the supply ports ``VDD``, ``VSS``, ``IOVDD``
+       and ``IOVSS`` with their connections. It is not read by a tool here, and its supply
+       connections are not traced.
+   * - Constraints, one file for each mode
+     - ``pseq_chip.func.sdc``, ``pseq_chip.bist.sdc``, ``pseq_chip.shift.sdc``
+     - Each file is written whole, with propagated clocks and no reads of other files, and is read
+       on its own with the logic netlist. The clocks of each mode are counted (five in ``func`` and
+       ``bist``, one in ``shift``). The exceptions are not checked against the design's intent.
+   * - Parasitics at the slow and fast corners
+     - ``pseq_chip.slow.spef``, ``pseq_chip.fast.spef``
+     - Every net of the layout (43,744) at both corners, with no driver left unannotated on the
+       logic netlist. They name the bond pads' and antenna diodes' pins too, which the logic
+       netlist leaves out, so a reader warns once for each of them and drops them.
+   * - Liberty timing models at the slow and fast corners
+     - ``pseq_chip_slow.lib``, ``pseq_chip_fast.lib``
+     - Each has the 61 signal pins of the LEF and its four supplies, and every clock-to-output arc
+       of the fast model is faster than the slow model's (``par_drive[3]`` comes closest, 5.06 ns
+       against 11.72 ns). The values of the arcs are not compared with a path-by-path timing of
+       the layout. The models leave out exceptions with ``-through`` or ``-to``, so they can be
+       tighter than the chip.
+   * - LEF abstract
+     - ``pseq_chip.lef``
+     - The die's size, the netlist's ports and directions, and obstructions. The obstructions are
+       not compared with the layout.
+   * - Process monitor
+     - ``process_monitor/``
+     - The LEF matches the keep-out's 350 x 350 um, and its pins the Verilog stub's ports and the
+       Liberty pins. Only a slow-corner Liberty view exists.
+   * - Delays for simulation
+     - ``pseq_chip.slow.sdf``, ``pseq_chip.fast.sdf``
+     - Annotated onto every cell of the logic netlist by the netlist simulations below.
+
+The check's report is ``build/handoff/check.rpt``, and ``make handoff`` fails if any line fails.
+
+Netlist simulations
+-------------------
+
+The final netlist is simulated with the SDF of each corner (the slow corner's late delays and the
+fast corner's early ones), by ``make scan-sims`` and ``make bist-sims``, which ``make signoff``
+also runs. Every cell and cell path is annotated. Only the 74 wire delays into the bond pads,
+which the netlist leaves out, find no place. The scan shift runs all 16 chains at 50 ns in
+``test_mode`` and passes with no timing-check violation. The BIST bench runs BIST three times over
+SPI, with no fault planted, with a fault planted in the channel 3 SRAM and in the fail-log SRAM,
+and each planted fault is reported by its macro alone. Its timing checks hold except at the
+first stages of the load port's synchronizers and on load-port flops whose reset BIST asserts,
+which the bench does not judge. The system testbench's own BIST test passes on the same netlist
+at zero delay only, because it expects every output to change exactly at the clock edge. The
+key lines are collected in ``build/reports/netlist_sims.log``.
+
+Pinout
+------
+
+Coordinates are the centres of the 70 um bond pads, from the die's lower-left corner. Pads are
+numbered clockwise from the north-west corner. The table is generated from the routed layout by
+``make pinout`` and is not edited by hand.
+
+.. pinout table begins
+.. generated by scripts/pinout.py from the routed DEF; make pinout rewrites it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 12 22 36
+
+   * - Pad
+     - Side
+     - x (um)
+     - y (um)
+     - Signal
+     - Pad cell
+   * - 1
+     - north
+     - 470.0
+     - 3,136.0
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss`` (pad-ring ground)
+   * - 2
+     - north
+     - 770.0
+     - 3,136.0
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd`` (pad-ring supply)
+   * - 3
+     - north
+     - 968.0
+     - 3,136.0
+     - ``ld_data[0]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 4
+     - north
+     - 1,063.0
+     - 3,136.0
+     - ``ld_data[1]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 5
+     - north
+     - 1,158.0
+     - 3,136.0
+     - ``ld_data[2]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 6
+     - north
+     - 1,253.0
+     - 3,136.0
+     - ``ld_data[3]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 7
+     - north
+     - 1,349.0
+     - 3,136.0
+     - ``ld_data[4]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 8
+     - north
+     - 1,444.0
+     - 3,136.0
+     - ``ld_data[5]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 9
+     - north
+     - 1,539.0
+     - 3,136.0
+     - ``ld_data[6]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 10
+     - north
+     - 1,634.0
+     - 3,136.0
+     - ``ld_data[7]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 11
+     - north
+     - 1,730.0
+     - 3,136.0
+     - ``ld_valid``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 12
+     - north
+     - 1,825.0
+     - 3,136.0
+     - ``VDD``
+     - ``sg13g2_IOPadVdd`` (core supply)
+   * - 13
+     - north
+     - 1,920.0
+     - 3,136.0
+     - ``ld_clk``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 14
+     - north
+     - 2,015.0
+     - 3,136.0
+     - ``VSS``
+     - ``sg13g2_IOPadVss`` (core ground)
+   * - 15
+     - north
+     - 2,110.0
+     - 3,136.0
+     - ``ld_credit``
+     - ``sg13g2_IOPadOut16mA`` (output, 16 mA)
+   * - 16
+     - north
+     - 2,206.0
+     - 3,136.0
+     - ``ld_data[8]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 17
+     - north
+     - 2,301.0
+     - 3,136.0
+     - ``ld_data[9]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 18
+     - north
+     - 2,396.0
+     - 3,136.0
+     - ``ld_data[10]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 19
+     - north
+     - 2,491.0
+     - 3,136.0
+     - ``ld_data[11]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 20
+     - north
+     - 2,587.0
+     - 3,136.0
+     - ``ld_data[12]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 21
+     - north
+     - 2,682.0
+     - 3,136.0
+     - ``ld_data[13]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 22
+     - north
+     - 2,777.0
+     - 3,136.0
+     - ``ld_data[14]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 23
+     - north
+     - 2,872.0
+     - 3,136.0
+     - ``ld_data[15]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 24
+     - east
+     - 3,136.0
+     - 2,860.0
+     - ``VSS``
+     - ``sg13g2_IOPadVss`` (core ground)
+   * - 25
+     - east
+     - 3,136.0
+     - 2,742.0
+     - ``ch_drive[7]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 26
+     - east
+     - 3,136.0
+     - 2,624.0
+     - ``ch_compare[7]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 27
+     - east
+     - 3,136.0
+     - 2,505.0
+     - ``ch_drive[3]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 28
+     - east
+     - 3,136.0
+     - 2,387.0
+     - ``ch_compare[3]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 29
+     - east
+     - 3,136.0
+     - 2,269.0
+     - ``VDD``
+     - ``sg13g2_IOPadVdd`` (core supply)
+   * - 30
+     - east
+     - 3,136.0
+     - 2,151.0
+     - ``ch_drive[6]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 31
+     - east
+     - 3,136.0
+     - 2,033.0
+     - ``ch_compare[6]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 32
+     - east
+     - 3,136.0
+     - 1,915.0
+     - ``ch_drive[2]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 33
+     - east
+     - 3,136.0
+     - 1,796.0
+     - ``ch_compare[2]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 34
+     - east
+     - 3,136.0
+     - 1,678.0
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd`` (pad-ring supply)
+   * - 35
+     - east
+     - 3,136.0
+     - 1,560.0
+     - ``ch_drive[5]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 36
+     - east
+     - 3,136.0
+     - 1,442.0
+     - ``ch_compare[5]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 37
+     - east
+     - 3,136.0
+     - 1,324.0
+     - ``ch_drive[1]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 38
+     - east
+     - 3,136.0
+     - 1,205.0
+     - ``ch_compare[1]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 39
+     - east
+     - 3,136.0
+     - 1,087.0
+     - ``VSS``
+     - ``sg13g2_IOPadVss`` (core ground)
+   * - 40
+     - east
+     - 3,136.0
+     - 969.0
+     - ``ch_drive[4]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 41
+     - east
+     - 3,136.0
+     - 851.0
+     - ``ch_compare[4]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 42
+     - east
+     - 3,136.0
+     - 733.0
+     - ``ch_drive[0]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 43
+     - east
+     - 3,136.0
+     - 615.0
+     - ``ch_compare[0]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 44
+     - east
+     - 3,136.0
+     - 496.0
+     - ``VDD``
+     - ``sg13g2_IOPadVdd`` (core supply)
+   * - 45
+     - east
+     - 3,136.0
+     - 378.0
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss`` (pad-ring ground)
+   * - 46
+     - south
+     - 2,859.0
+     - 105.0
+     - ``par_drive[7]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 47
+     - south
+     - 2,736.0
+     - 105.0
+     - ``par_compare[7]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 48
+     - south
+     - 2,613.0
+     - 105.0
+     - ``par_drive[6]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 49
+     - south
+     - 2,490.0
+     - 105.0
+     - ``par_compare[6]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 50
+     - south
+     - 2,368.0
+     - 105.0
+     - ``par_drive[5]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 51
+     - south
+     - 2,245.0
+     - 105.0
+     - ``par_compare[5]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 52
+     - south
+     - 2,122.0
+     - 105.0
+     - ``par_drive[4]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 53
+     - south
+     - 1,999.0
+     - 105.0
+     - ``par_compare[4]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 54
+     - south
+     - 1,876.0
+     - 105.0
+     - ``VDD``
+     - ``sg13g2_IOPadVdd`` (core supply)
+   * - 55
+     - south
+     - 1,754.0
+     - 105.0
+     - ``VSS``
+     - ``sg13g2_IOPadVss`` (core ground)
+   * - 56
+     - south
+     - 1,631.0
+     - 105.0
+     - ``par_drive[3]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 57
+     - south
+     - 1,508.0
+     - 105.0
+     - ``par_compare[3]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 58
+     - south
+     - 1,385.0
+     - 105.0
+     - ``par_drive[2]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 59
+     - south
+     - 1,263.0
+     - 105.0
+     - ``par_compare[2]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 60
+     - south
+     - 1,140.0
+     - 105.0
+     - ``par_drive[1]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 61
+     - south
+     - 1,017.0
+     - 105.0
+     - ``par_compare[1]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 62
+     - south
+     - 894.0
+     - 105.0
+     - ``par_drive[0]``
+     - ``sg13g2_IOPadOut30mA`` (output, 30 mA)
+   * - 63
+     - south
+     - 771.0
+     - 105.0
+     - ``par_compare[0]``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 64
+     - south
+     - 661.0
+     - 105.0
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd`` (pad-ring supply)
+   * - 65
+     - south
+     - 564.0
+     - 105.0
+     - ``VDD``
+     - ``sg13g2_IOPadVdd`` (core supply)
+   * - 66
+     - south
+     - 466.0
+     - 105.0
+     - ``VSS``
+     - ``sg13g2_IOPadVss`` (core ground)
+   * - 67
+     - south
+     - 369.0
+     - 105.0
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss`` (pad-ring ground)
+   * - 68
+     - west
+     - 105.0
+     - 417.0
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss`` (pad-ring ground)
+   * - 69
+     - west
+     - 105.0
+     - 612.0
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd`` (pad-ring supply)
+   * - 70
+     - west
+     - 105.0
+     - 801.0
+     - ``spi_sclk``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 71
+     - west
+     - 105.0
+     - 985.0
+     - ``spi_cs_n``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 72
+     - west
+     - 105.0
+     - 1,170.0
+     - ``spi_mosi``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 73
+     - west
+     - 105.0
+     - 1,354.0
+     - ``spi_miso``
+     - ``sg13g2_IOPadOut16mA`` (output, 16 mA)
+   * - 74
+     - west
+     - 105.0
+     - 1,538.0
+     - ``VDD``
+     - ``sg13g2_IOPadVdd`` (core supply)
+   * - 75
+     - west
+     - 105.0
+     - 1,722.0
+     - ``clk``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 76
+     - west
+     - 105.0
+     - 1,906.0
+     - ``VSS``
+     - ``sg13g2_IOPadVss`` (core ground)
+   * - 77
+     - west
+     - 105.0
+     - 2,090.0
+     - ``rst_n``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 78
+     - west
+     - 105.0
+     - 2,275.0
+     - ``pass_fail``
+     - ``sg13g2_IOPadOut16mA`` (output, 16 mA)
+   * - 79
+     - west
+     - 105.0
+     - 2,459.0
+     - ``busy``
+     - ``sg13g2_IOPadOut16mA`` (output, 16 mA)
+   * - 80
+     - west
+     - 105.0
+     - 2,643.0
+     - ``test_mode``
+     - ``sg13g2_IOPadIn`` (input)
+   * - 81
+     - west
+     - 105.0
+     - 2,827.0
+     - ``scan_en``
+     - ``sg13g2_IOPadIn`` (input)
+
+.. pinout table ends
+
+Board loads and timing windows
+------------------------------
+
+The loads are those of `Board loads`_. Times are at the chip's pins against the rising edge of
+the named clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - Mode
+     - Clock
+     - Inputs
+     - Outputs
+   * - ``func``, ``bist``
+     - ``clk`` 10 ns, ``ld_clk`` 10 ns, ``spi_sclk`` 40 ns
+     - as in `Pin timing`_
+     - as in `Pin timing`_, into 10 pF (drive pins) and 5 pF (``ld_credit``, ``spi_miso``,
+       ``pass_fail``, ``busy``)
+   * - ``shift``
+     - ``clk`` 50 ns, ``test_mode`` high
+     - compare pins, ``ld_data``, ``ld_valid``, ``spi_cs_n``, ``spi_mosi``, ``rst_n`` and
+       ``scan_en`` change 2 ns to 12 ns after the edge
+     - drive pins, ``ld_credit``, ``spi_miso``, ``pass_fail`` and ``busy`` change no earlier
+       than 2 ns after the edge and settle 8 ns before the next, into the same loads
+
+``bist`` has the constraints of ``func``, because BIST is started over SPI in the functional
+setup.
+
+Supply pads
+-----------
+
+Six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core ring, and four of each
+pad-ring supply feed the I/O cells. Their places are in the pinout. The core current at the
+workload's power is 31.6 mA on each rail (run signoff-2). It divides among the pads as follows,
+from the sign-off command's static solution, which leaves out the pads' own current:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 20 14 16
+
+   * - VDD pad
+     - Side
+     - mA
+     - VSS pad
+     - Side
+     - mA
+   * - ``u_pad_vdd_n0``
+     - north
+     - 7.15
+     - ``u_pad_vss_n0``
+     - north
+     - 5.44
+   * - ``u_pad_vdd_e0``
+     - east
+     - 4.13
+     - ``u_pad_vss_e0``
+     - east
+     - 6.34
+   * - ``u_pad_vdd_e1``
+     - east
+     - 4.73
+     - ``u_pad_vss_e1``
+     - east
+     - 4.12
+   * - ``u_pad_vdd_s0``
+     - south
+     - 4.59
+     - ``u_pad_vss_s0``
+     - south
+     - 4.18
+   * - ``u_pad_vdd_s1``
+     - south
+     - 6.60
+     - ``u_pad_vss_s1``
+     - south
+     - 6.49
+   * - ``u_pad_vdd_w0``
+     - west
+     - 4.39
+     - ``u_pad_vss_w0``
+     - west
+     - 5.02
+
+Keep-out and process monitor
+----------------------------
+
+The 350 x 350 um keep-out lies at the south-west corner of the core, from (360.0, 359.1) to
+(710.0, 709.1) in die coordinates. It holds no cells, macros or signal wires on Metal1 to
+Metal4, and the power grid and fill cover it. The next revision places the process monitor
+there. Its black-box view is in ``process_monitor/``: a LEF of exactly the keep-out's size with
+its signal pins on Metal4 and Metal5 at the north and east edges and its supplies on Metal5
+stripes, a Verilog stub (``clk``, ``enable``, ``count[15:0]``, ``valid``), and a Liberty view at the
+slow corner alone, whose values are estimates. This revision does not instantiate it.
+
+Corners and models
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Standard cells
+     - Pads
+     - SRAMs
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V core, 3.0 V pad ring, 125 C
+     - 1.08 V, 125 C
+     - the kit's pattern rules, capacitance times 1.12
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V core, 3.6 V pad ring, -40 C
+     - 1.32 V, -55 C, the nearest that the kit ships
+     - the kit's pattern rules, capacitance times 0.88
+
+Resistance is the same at both corners, so wire delay at the slow corner is somewhat
+underestimated. The hand-off has no typical-corner view. The process monitor's Liberty view is
+at the slow corner only, and its fast-corner timing is an estimate until the monitor is designed.
+
