@@ -690,6 +690,125 @@ port streaming and the fail log writing.
 TopMetal2 spacing. TopMetal2 lines of which one is wider than 5 um keep 5 um apart where they
 run side by side for more than 50 um (the kit's rule TM2.bR), rings and straps included.
 
+Workload power
+--------------
+
+Sign-off's power check of run signoff-2 gives, at the slow corner on the final netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Part
+     - mW
+     - Supply
+   * - Pads (signal pads into the board loads, and supply pads)
+     - 28.22
+     - mostly IOVDD, not in the core grid
+   * - Flip-flops and logic
+     - 23.07
+     - VDD
+   * - Clock trees
+     - 10.80
+     - VDD
+   * - SRAMs, as their Liberty models count them
+     - 0.24
+     - VDD
+   * - Total
+     - 62.34
+     -
+
+The core grid carries 34.1 mW, so each core rail carries 34.1 mW / 1.08 V = 31.6 mA at the
+workload's power and 39.5 mA at 1.25 times it. The SRAMs' share is the models' figure and is
+likely low.
+
+Derivation
+----------
+
+The drop budget at 1.25 times the workload's power is 2% of 1.08 V, 21.6 mV, and 39.5 mA flows
+on each rail. It is split between the ring, from the pads around the core, and the mesh, from the
+ring into the core.
+
+Pads. A core supply pad's connection to the ring is a 10 um TopMetal2 stub, whose limit is
+160 mA (70% is 112 mA), so one pad for each rail would meet the current density. The number of
+pads is set by the drop along the ring instead. The ring's TopMetal1 and TopMetal2 lines, 10 um
+each, give 0.86 mOhm/um. With *n* pads spread over the 10,240 um of ring, each stretch between
+two pads feeds 1/*n* of the current over 10,240/*n* um, and its middle drops
+
+   39.5 mA x 0.86 mOhm/um x 10,240 um / (8 x n\ :sup:`2`) = 43.5 mV / n\ :sup:`2`,
+
+which is 2.7 mV with one pad on each side and 1.2 mV with six. Six pads for each rail are used,
+one on the north and west sides and two on the east and south sides, where the SRAM columns,
+the spine and the 32 vector pads draw most.
+
+Mesh. TopMetal1 straps 6 um wide and TopMetal2 straps 5 um wide, each at 75.6 um (20 rows) for
+each rail, give the core a sheet resistance of 0.021 x 75.6 / 6 = 0.26 Ohm (along y) and
+0.0145 x 75.6 / 5 = 0.22 Ohm (along x), 0.24 Ohm on average. A square sheet fed on all four
+edges drops 0.074 x current x sheet resistance at its centre, so the mesh adds
+0.074 x 39.5 mA x 0.24 Ohm = 0.7 mV. The straps' width is set by TopMetal2's spacing rule and the
+vias under them, not by the drop. Even a pad's whole current at 1.25 times the workload's power,
+6.6 mA on average, would use 8% of one 5 um TopMetal2 strap's 80 mA limit.
+
+Rails. Metal1 rails 0.44 um wide are fed by via stacks under every TopMetal1 strap, every
+75.6 um. One rail collects 3.6 uA for each stack on average, so its drop is below 0.01 mV and its
+current far under its 0.44 mA limit. Local density is set by large cells, clock buffers most,
+and is left to the check.
+
+SRAMs. The Metal5 straps over the SRAMs are 2 um wide at 20 um for each rail and cross every
+Metal4 supply pin of the macro. They stop at the macro's outline. Each macro's read bus, 64 bits
+for the 1024x64 macro, leaves its pin edge into the 130 um logic channel below it and is routed
+there, so the straps take no track from it. The SRAMs draw far less than a 2 um strap's
+2.8 mA at 70%.
+
+The derived worst drop at 1.25 times the workload's power is 1.2 + 0.7 = 1.9 mV, 0.18% of the
+supply.
+
+Measured
+--------
+
+The figures below are from run signoff-2 (sign-off's ir check and the project's reports on it).
+They will be replaced by those of the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity, at 1.25 times the workload's power unless stated
+     - Derived
+     - Measured
+   * - Current on each core rail, at the workload's power
+     - 31.6 mA
+     - 31.6 mA, summed over the six pads of each rail
+   * - Current of one pad, at the workload's power
+     - 5.3 mA on average
+     - 4.1 to 7.2 mA (VDD), 4.1 to 6.5 mA (VSS)
+   * - Worst static drop
+     - 1.9 mV (0.18%)
+     - 1.89 mV (0.175%) on VDD, 1.77 mV (0.164%) on VSS, at the same clock buffer near the
+       spine; 1.51 mV and 1.42 mV at the workload's power
+   * - Worst current density, Metal1 rails
+     - far under the limit on average
+     - 16.4% (VDD), 28.6% (VSS) of the limit, at cell supply pins near the east SRAM column
+   * - Worst current density, Metal5 straps over the SRAMs
+     - far under the limit
+     - 3.5% (VDD), 2.8% (VSS)
+   * - Worst current density, TopMetal1 and TopMetal2 straps
+     - 8% at a pad's whole current
+     - 1.0% and 1.2% (VDD), 0.9% and 1.6% (VSS)
+   * - Worst current density, core ring
+     - under 2%
+     - 1.0% (VDD), 0.9% (VSS)
+   * - Worst current density, vias
+     - far under the limit
+     - 1.7% (TopVia1, VDD), every via layer under 2%
+   * - Worst current density, pad connections
+     - 4% of the stub's 160 mA limit at a pad's whole current
+     - 2.1% (VDD), 1.6% (VSS), on the pad ring's supply bus next to a supply pad
+
+The drop stays under a tenth of its limit, and the densest items are single cell pins at 29% of
+their limit. The path inside the pad cells and bond pads has no segment in sign-off's network and
+is not checked, nor are the bond wires and the package.
+
 Test
 ====
 
@@ -725,7 +844,8 @@ Sign-off targets
    * - Target
      - Value
    * - Corners
-     - setup at the slow corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast
+     - setup at the slow corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast, with the
+       models of the table below
    * - Clock uncertainty
      - 300 ps setup, 50 ps hold
    * - Core utilization
@@ -740,6 +860,34 @@ Sign-off targets
      - at most 5 core cycles
    * - Sustained workload
      - one vector every two core cycles (50 million vectors per second), no underrun
+
+The corners pair these models. The fast corner pairs the standard cells at -40 C with the SRAM
+model at -55 C, the nearest that the kit ships.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 24 20 22
+
+   * - Corner
+     - Standard cells
+     - Pads (core, pad ring)
+     - SRAMs
+     - Used for
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 3.0 V, 125 C
+     - 1.08 V, 125 C
+     - setup, hold, power, IR drop
+   * - typical
+     - 1.20 V, 25 C
+     - 1.2 V, 3.3 V, 25 C
+     - 1.20 V, 25 C
+     - sign-off's timing only
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, 3.6 V, -40 C
+     - 1.32 V, -55 C
+     - hold
 
 Process monitor keep-out
 ========================
