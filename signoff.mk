@@ -80,20 +80,9 @@ $(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell
 	@touch $@
 
 # key lines of every run, for the run records
-$(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED)
+$(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED) scripts/sim_excerpt.sh
 	@mkdir -p $(@D)
-	{ for corner in $(SIM_CORNERS); do \
-	    echo "scan shift, final netlist, $$corner corner"; \
-	    cat $(BUILD_DIR)/scan_sim/$$corner/delays.txt; \
-	    grep -h '^netlist\|^chain \|passed,\|^SCAN ' $(BUILD_DIR)/scan_sim/$$corner.log; echo; \
-	  done; \
-	  for corner in $(SIM_CORNERS); do \
-	    echo "BIST, final netlist, $$corner corner"; \
-	    cat $(BUILD_DIR)/bist_sim/$$corner/delays.txt; \
-	    grep -h '^netlist\|^bist run\|passed,\|^BIST ' $(BUILD_DIR)/bist_sim/$$corner.log; echo; \
-	  done; \
-	  echo "system testbench, test bist, final netlist, zero delay"; \
-	  grep -h 'BIST_START\|^BENCH' $(BUILD_DIR)/gate_sim/bist.log; } > $@
+	scripts/sim_excerpt.sh $(BUILD_DIR) $(SIM_CORNERS) > $@
 	@cat $@
 
 scan-sims: $(SCAN_PASSED)
