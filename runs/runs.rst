@@ -107,3 +107,13 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - n/a
      - `signoff-2 <signoff-2.rst>`_
+   * - handoff-1
+     - f172edb
+     - hand-off views, netlist simulations with delays, supply reports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `handoff-1 <handoff-1.rst>`_

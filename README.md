@@ -30,14 +30,14 @@ layout.
 | Hold at slow and fast corners (50 ps uncertainty), every mode | no negative slack | +0.10 ns at the fast corner, sign-off slack passes | route-2, signoff-2, f172edb |
 | Core utilization (cells and macros over the core less the keep-out) | 52% | 52.0% | route-2, f172edb |
 | Planned size | about 31,000 cells | 31,083 logic cells at first synthesis, `PREFETCH_DEPTH` 5 | synth-2, 1a9943f |
-| Static IR drop per core rail at 1.25 times workload power | at most 2% (1.6% at workload power) | 0.14% VDD at workload power, ir passes | signoff-2, f172edb |
-| DC current density at 1.25 times workload power | under 70% of the LEF limit | 18.0% worst (Metal1 VSS rail), pad connections 0.57%; the path inside the pad cells has no segment in sign-off's network and is unchecked | own check on the ir run of f172edb's layout |
+| Static IR drop per core rail at 1.25 times workload power | at most 2% (1.6% at workload power) | 0.175% VDD, 0.164% VSS (0.140% VDD at workload power), ir passes | signoff-2, f172edb |
+| DC current density at 1.25 times workload power | under 70% of the LEF limit | 28.6% worst (a flop's VSS pin on Metal1 by the east SRAM column), pad connections 2.1%; the path inside the pad cells has no segment in sign-off's network and is unchecked | own report on signoff-2's ir run, f172edb |
 | Last chain end to capture vector at the drive register | within one core cycle | capture in the next vector slot, 0 vectors gap on every pattern | signoff-2 bench, f172edb |
 | Compare pin to pass/fail pin | at most 5 core cycles | 3.8 core cycles worst case | signoff-2 bench, f172edb |
 | Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | signoff-2 bench, f172edb |
 | Workload power | | 62.9 mW | signoff-1, 3ca8dee |
-| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 pass | own check, f172edb |
-| BIST of all ten macros, final netlist | pass, injected fault seen | pass | own check, f172edb |
+| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 pass with extracted delays at the slow and fast corners, no timing-check violation | own check, handoff-1, f172edb |
+| BIST of all ten macros, final netlist | pass, injected fault seen | pass with extracted delays at both corners; faults planted in the channel 3 and fail-log SRAMs are seen | own check, handoff-1, f172edb |
 
 Known weaknesses of this revision are listed in the specification (section Stall and
 underrun): three short-program cases in which the parallel sequencer loses or adds a vector.
@@ -53,13 +53,21 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
 
     make all            # synthesis to detailed placement, and the floorplan check
     make layout         # clock tree, routing, fill, seal ring and GDS, with the density deck
-    make handoff        # netlist, LEF, Liberty and SPEF at both corners, SDC and GDS
+    make handoff        # GDS, netlists, LEF, Liberty, SPEF and SDF at both corners, SDC of
+                        # each mode, the process monitor's views, each read back and checked
     make signoff        # the above from a clean checkout, the sign-off command's whole run
-                        # and the project's own checks (scripts/own_signoff.sh)
+                        # into build/signoff/pseq_chip, the project's own checks
+                        # (scripts/own_signoff.sh) and the reports
+    make reports        # IR drop and current density from the sign-off command's ir run
+    make netlist-sims   # scan shift and BIST on the final netlist with each corner's delays
+    make pinout         # the Integration Notes' pinout table from the routed layout
 
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
-of its inputs changes. The SPEF of the hand-off comes from the platform's one set of extraction
-rules; sign-off extracts its own at each corner.
+of its inputs changes. The hand-off's SPEF scale one extraction with the kit's pattern rules by
+1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
+parasitics do. The views, their checks and what those leave out are listed in the Integration
+Notes, section Hand-off. The reports land in `build/reports/`: `ir.rpt` with a drop map of each
+rail (`ir_VDD.png`, `ir_VSS.png`), `current_density.rpt` and `netlist_sims.log`.
 
 ## Test
 
@@ -76,5 +84,8 @@ design, and the project's own checks on their bad inputs. It ends with a line
 `N passed, M failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
-density check, the scan shift and BIST simulations on the final netlist and the four-state
-reset check. The constraints set no clock-path slew limit, so no clock-slew script is needed.
+density check and IR report, the hand-off check, the scan shift and BIST simulations on the
+final netlist and the four-state reset check. CI shows the floorplan, current density, IR report,
+TopMetal2 spacing and hand-off checks failing on the bad inputs under `tests/cases`; `make
+scan-sims-fails` and `make bist-sims-fails` show the two benches rejecting theirs on the final
+netlist. The constraints set no clock-path slew limit, so no clock-slew script is needed.
