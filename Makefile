@@ -199,7 +199,8 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
 	  $(BUILD_DIR)/global_place $(BUILD_DIR)/stitch $(BUILD_DIR)/repair_design \
 	  $(BUILD_DIR)/detail_place $(BUILD_DIR)/cts $(BUILD_DIR)/post_cts $(BUILD_DIR)/global_route \
-	  $(BUILD_DIR)/detail_route $(PNR_DIR) $(GDS_DIR) $(BUILD_DIR)/reports $(PICTURE) $(ROUTE_PICTURE)
+	  $(BUILD_DIR)/detail_route $(PNR_DIR) $(GDS_DIR) $(BUILD_DIR)/reports $(PICTURE) $(ROUTE_PICTURE) \
+	  $(HANDOFF_DIR) $(BUILD_DIR)/scan_sim $(BUILD_DIR)/bist_sim $(BUILD_DIR)/gate_sim
 
 include ci.mk
 
