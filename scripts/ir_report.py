@@ -10,7 +10,7 @@ import zlib
 from collections import defaultdict
 from pathlib import Path
 
-from check_current_density import CheckError, SNAP, build_network, inside, read_segments, via_site, wire_width
+from check_current_density import CheckError, build_network, read_segments, via_site, wire_width
 
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 PHYSICAL_PREFIXES = ("FILLER", "TAP", "DECAP", "ANTENNA", "IO_FILL", "PHY_")
