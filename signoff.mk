@@ -5,7 +5,6 @@
 
 # the sign-off command's results of the layout
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
-export SIGNOFF_DIR := $(SIGNOFF_OUT)
 
 signoff: layout handoff
 	@status=0; \
