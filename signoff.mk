@@ -1,12 +1,97 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
-# command's full run and the project's own checks
-.PHONY: signoff own-signoff
+# command's full run, the project's own checks and the reports on the sign-off results
+.PHONY: signoff own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
+  scan-sims-fails bist-sims-fails
+
+# the sign-off command's results of the layout
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
 
 signoff: layout handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	scripts/own_signoff.sh || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 
 own-signoff:
 	scripts/own_signoff.sh
+
+# supply reports from the ir run
+REPORTS_DIR := $(BUILD_DIR)/reports
+CORE_RAILS := VDD VSS
+SUPPLY_LEFS := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(addprefix --lef ,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef)
+IR_RESULTS := $(foreach rail,$(CORE_RAILS),$(addprefix $(SIGNOFF_OUT)/ir/$(rail).,log voltage.csv current.csv))
+IR_PICTURES := $(foreach rail,$(CORE_RAILS),$(REPORTS_DIR)/ir_$(rail).png)
+
+$(REPORTS_DIR)/ir.rpt $(IR_PICTURES) &: $(IR_RESULTS) $(SIGNOFF_OUT)/layout/final.def scripts/ir_report.py \
+    scripts/check_current_density.py
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/ir_report.py $(SIGNOFF_OUT) --nets $(CORE_RAILS) $(SUPPLY_LEFS) --report $(REPORTS_DIR)/ir.rpt \
+	  > $(REPORTS_DIR)/ir.log || { tail -n 5 $(REPORTS_DIR)/ir.log; exit 1; }
+	@sed -n '/^rail  supply/,/^$$/p' $(REPORTS_DIR)/ir.rpt
+
+# at 1.25 times workload power against 70% of the LEF limit; a failing run leaves its report in .new
+$(REPORTS_DIR)/current_density.rpt: $(filter %.current.csv,$(IR_RESULTS)) $(SIGNOFF_OUT)/layout/final.def \
+    scripts/check_current_density.py
+	@mkdir -p $(@D)
+	python3 scripts/check_current_density.py $(SIGNOFF_OUT) --nets $(CORE_RAILS) $(SUPPLY_LEFS) --report $@.new \
+	  > $(REPORTS_DIR)/current_density.log || { grep -v '^ok ' $(REPORTS_DIR)/current_density.log | tail -n 20; exit 1; }
+	mv -f $@.new $@
+	@tail -n 1 $@
+
+ir-report: $(REPORTS_DIR)/ir.rpt
+current-density: $(REPORTS_DIR)/current_density.rpt
+reports: ir-report current-density
+
+# the final netlist in the simulator with each corner's extracted delays: scan shift through
+# every chain, and BIST of the ten macros with faults planted; the system testbench's own BIST
+# test at zero delay, since its pin checks expect outputs to change at the clock edge
+SIM_CORNERS := slow fast
+FINAL_NETLIST := $(HANDOFF_DIR)/$(TOP).v
+CHAINS := $(BUILD_DIR)/stitch/chains.txt
+SCAN_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/scan_sim/$(corner)/passed)
+BIST_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/bist_sim/$(corner)/passed) \
+  $(BUILD_DIR)/gate_sim/bist/passed
+
+$(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(CHAINS) tests/scan/run.sh \
+    tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM)
+	@rm -f $@
+	SCAN_SIM_DIR=$(@D) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* $(HANDOFF_DIR)/$(TOP).$*.sdf \
+	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	@touch $@
+
+$(BUILD_DIR)/bist_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf tests/bist/run.sh \
+    tests/bist/pseq_bist_tb.sv $(GATE_SIM)
+	@rm -f $@
+	tests/bist/run.sh $(FINAL_NETLIST) $(@D) $* $(HANDOFF_DIR)/$(TOP).$*.sdf > $(@D).log 2>&1 \
+	  || { tail -n 20 $(@D).log; exit 1; }
+	@touch $@
+
+$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell python3 -c 'import json; \
+    print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	@touch $@
+
+# key lines of every run, for the run records
+$(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED) scripts/sim_excerpt.sh
+	@mkdir -p $(@D)
+	scripts/sim_excerpt.sh $(BUILD_DIR) $(SIM_CORNERS) > $@
+	@cat $@
+
+scan-sims: $(SCAN_PASSED)
+bist-sims: $(BIST_PASSED)
+netlist-sims: $(REPORTS_DIR)/netlist_sims.log
+
+# the benches must reject a chain description with a flop missing and a planted fault not seen
+scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
+	tests/scan/bad_chain.sh $(FINAL_NETLIST) $(CHAINS)
+
+bist-sims-fails: $(FINAL_NETLIST)
+	@mkdir -p $(BUILD_DIR)/bist_sim
+	tests/bist/bad_plant.sh $(FINAL_NETLIST)
