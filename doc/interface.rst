@@ -416,7 +416,8 @@ STATUS
      - sticky, OR of the PARITY_ERROR register
    * - 7
      - LOAD_ERROR
-     - sticky, the load port dropped a beat, a burst or a word (see Load port)
+     - sticky, the load port dropped a beat, a burst or a word, or a program held a ninth LOOP
+       word (see Load port)
    * - 8
      - FAIL_SEEN
      - sticky, a compare has failed
@@ -609,7 +610,8 @@ Program word
 
 The program counter wraps from 1,023 to 0.
 
-A program holds at most eight LOOP words. With that, every word plays exactly its vectors, in
+A run must reach only words written since the last PROG_LOAD, because the loop table is noted
+during that load. A program holds at most eight LOOP words. With that, every word plays exactly its vectors, in
 order, with no gap and no extra vector, for any sequence of words, LOOP chains and SHIFT words
 included. A ninth LOOP word sets STATUS.LOAD_ERROR, and each taken jump of a LOOP whose target is
 not among the first eight targets can lose one vector, counted in UNDERRUN_COUNT.
@@ -665,7 +667,9 @@ order is free.
    * - Program load while the sequencer runs
      - PROG_LOAD is refused with ACCESS_ERROR, and words for buffer 8 are dropped with LOAD_ERROR.
    * - Words for buffer 8 and START
-     - Words that reach the core after START is accepted are dropped with LOAD_ERROR.
+     - Words that reach the core after START is accepted, its own cycle included, are dropped
+       with LOAD_ERROR. The FPGA must finish a program load 100 ns before it raises
+       ``spi_cs_n`` at the end of the START frame.
    * - Several CONTROL bits in one write
      - Acted on in the order CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP, START, BIST_START, each
        seeing the state left by the ones before. START with STOP is refused with ACCESS_ERROR.

@@ -562,6 +562,12 @@ spine and down it to the parallel sequencer, where the AND and the next-word mux
 parallel drive register. The path is about 2.6 mm and takes about 3 ns with repeaters, against
 the 10 ns cycle.
 
+The program fetch adds two more paths from the channels to the sequencer. The eight
+``in_pattern`` flags run the same way as ``eoc`` into the ``stream_first`` and ``stream_shift``
+flops, one core cycle from the mid edge. The repeat counts run from the descriptor registers
+through an eight-way selector into the sequencer's sweep register, also in one cycle. Both are
+local to the spine or shorter than the ``eoc`` path.
+
 Compare to pass/fail. The strobe flop at the pad samples the compare pin at a vector clock
 edge. In the next core cycle the compare with expect and mask and the nine-way merge (eight
 channels and the parallel sequencer) are done together and registered near the spine, and at
