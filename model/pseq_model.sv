@@ -13,6 +13,7 @@ package pseq_model;
   localparam int PROGRAM_WORDS = 1024;
   localparam int FAIL_LOG_ENTRIES = 512;
   localparam int MAX_PAD_COUNT = 20000;
+  localparam int MAX_PROGRAM_LOOPS = 8;
   localparam int MACROS = 10;
 
   // register map
@@ -258,6 +259,7 @@ package pseq_model;
     logic [63:0] program_memory [PROGRAM_WORDS];
     bit program_known [PROGRAM_WORDS];
     int unsigned program_address;
+    int unsigned program_loops;
 
     // channel streams, counted in entries of the stream words
     int unsigned consumed [CHANNELS];
@@ -318,6 +320,7 @@ package pseq_model;
       fail_log_count = 0;
       fail_log_lost = 0;
       program_address = 0;
+      program_loops = 0;
       pc = 0;
       in_shift = 0;
       start_flops = '0;
@@ -413,6 +416,7 @@ package pseq_model;
             end else begin
               prog_load_open = 1;
               program_address = 0;
+              program_loops = 0;
             end
           end
           if (data[CONTROL_START]) begin
@@ -519,11 +523,18 @@ package pseq_model;
       end
     endfunction
 
-    // one program word arriving on buffer 8
+    // One program word arriving on buffer 8. A LOOP word beyond the eighth of a load is still
+    // written, but sets LOAD_ERROR, because the sequencer holds the targets of eight LOOPs only.
     function void program_write(logic [63:0] word);
       if (running || !prog_load_open || program_address >= PROGRAM_WORDS) begin
         load_error = 1;
         return;
+      end
+      if (word[25:24] == OP_LOOP) begin
+        program_loops++;
+        if (program_loops > MAX_PROGRAM_LOOPS) begin
+          load_error = 1;
+        end
       end
       program_memory[program_address] = word;
       program_known[program_address] = 1;

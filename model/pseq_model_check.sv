@@ -190,12 +190,68 @@ module pseq_model_check;
     expect_equal("vectors", model.vector_count, 2 * BLOCK_ENTRIES);
   endfunction
 
+  // Channel 0: L 1, P 0, R 3, pad 0. Channel 1: L 4, P 0, R 1. Program SHIFT, SHIFT, LOOP to 0,
+  // HALT. The second SHIFT starts its pattern in the vector after the first SHIFT's last one.
+  function void check_shift_after_shift();
+    vector_t vector;
+    int words [9] = '{0, 0, 0, 0, 1, 2, 0, 1, 2};
+    logic [8:0] drive0 = 9'b0_0101_0001;
+    fresh_model();
+    // channel 0 drives 1 and compares in each of its patterns, channel 1 drives 0 and masks
+    for (int n = 0; n < 3; n++) begin
+      stream.add_entry(0, 3'b001);
+    end
+    stream.flush(0);
+    for (int k = 0; k < 4; k++) begin
+      stream.add_entry(1, 3'b100);
+    end
+    stream.flush(1);
+    write(REG_CHANNEL_ENABLE, 8'h03);
+    write(REG_CHANNEL_BASE + 0, 1);
+    write(REG_CHANNEL_BASE + 2, 3);
+    write(REG_CHANNEL_BASE + 4, 4);
+    write(REG_CHANNEL_BASE + 6, 1);
+    write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
+    model.program_write(program_word(OP_SHIFT, 8'hC0, 8'h00, 8'hFF));
+    model.program_write(program_word(OP_SHIFT, 8'hC1, 8'h00, 8'hFF));
+    model.program_write(program_word(OP_LOOP, 8'h82, 8'h00, 8'hFF, 10'd0));
+    model.program_write(program_word(OP_HALT, 8'h80, 8'h00, 8'hFF));
+    write(REG_CONTROL, 32'(1) << CONTROL_START);
+    for (int n = 0; n < 9; n++) begin
+      expect_equal("SHIFT after SHIFT vector played", model.next_vector(vector), 1);
+      expect_equal($sformatf("vector %0d word", n), vector.address, words[n]);
+      expect_equal($sformatf("vector %0d channel 0 drive", n), vector.drive[0], drive0[n]);
+      expect_equal($sformatf("vector %0d channel 0 mask", n), vector.mask[0], !(n == 0 || n == 4 || n == 6));
+    end
+    expect_equal("halt after nine vectors", model.next_vector(vector), 0);
+  endfunction
+
+  // eight LOOP words in one load are allowed, a ninth sets LOAD_ERROR, and PROG_LOAD counts anew
+  function void check_loop_limit();
+    fresh_model();
+    write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
+    for (int k = 0; k < 8; k++) begin
+      model.program_write(program_word(OP_LOOP, 8'h80, 8'h00, 8'hFF, 10'(k + 1)));
+    end
+    expect_equal("LOAD_ERROR after eight LOOPs", model.read(REG_STATUS).value[STATUS_LOAD_ERROR], 0);
+    write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
+    for (int k = 0; k < 8; k++) begin
+      model.program_write(program_word(OP_LOOP, 8'h80, 8'h00, 8'hFF, 10'(k + 1)));
+    end
+    expect_equal("LOAD_ERROR after eight LOOPs in a second load", model.read(REG_STATUS).value[STATUS_LOAD_ERROR], 0);
+    model.program_write(program_word(OP_LOOP, 8'h80, 8'h00, 8'hFF, 10'd0));
+    expect_equal("LOAD_ERROR after a ninth LOOP", model.read(REG_STATUS).value[STATUS_LOAD_ERROR], 1);
+    expect_equal("ninth LOOP written", model.program_known[8], 1);
+  endfunction
+
   initial begin
     check_formats();
     check_patterns();
     check_fail_log();
     check_rules();
     check_credits();
+    check_shift_after_shift();
+    check_loop_limit();
     if (errors == 0) begin
       $display("MODEL CHECK PASS");
     end else begin
