@@ -133,6 +133,7 @@ module pseq_tb;
   int unsigned run_stalls = 0;
   int unsigned run_busy_cycles = 0;
   int last_shift_slot = -1;
+  int played_words [$];
   int worst_capture_gap = 0;
   int unsigned captures_checked = 0;
   bit edge_is_start = 0;
@@ -237,6 +238,7 @@ module pseq_tb;
       run_stalls = 0;
       run_busy_cycles = 0;
       last_shift_slot = -1;
+      played_words.delete();
       format_ch_at_start = model.drive_format_ch;
       format_par_at_start = model.drive_format_par;
       strobe_ch_at_start = model.strobe_ch;
@@ -280,6 +282,7 @@ module pseq_tb;
     current = upcoming;
     model.play(current);
     run_vectors++;
+    played_words.push_back(current.address);
     if (trace && current.index < 8) begin
       note($sformatf("vector %0d word %0d: drive %h expect %h mask %h, compare pins at start %h",
                      current.index, current.address, current.drive, current.expected, current.mask, sample));

@@ -969,7 +969,7 @@
   task automatic test_descriptor();
     logic [63:0] program_words [$];
     logic [63:0] extra [$];
-    watchdog_ns = 500000.0;
+    watchdog_ns = 1500000.0;
     fpga.enable = 1;
     power_up();
     wait_init_frame();
@@ -1079,29 +1079,275 @@
     check_register(REG_BIST_RESULT, "BIST_RESULT after START with BIST_START");
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
 
-    // A program of 1,024 vectors and one word more, which is dropped. The run wraps from word
-    // 1,023 to word 0 and is stopped in its second pass.
-    write_register(REG_CHANNEL_ENABLE, 8'h00);
-    program_words.delete();
-    while (program_words.size() <= PROGRAM_WORDS) begin
-      program_words.push_back(vector_word());
+    sequencer_cases();
+    wrap_cases();
+  endtask
+
+  // Directed programs for the sequencer: chains and cycles of taken LOOPs, a LOOP after a
+  // one-vector SHIFT, SHIFT after SHIFT, a HALT behind a taken LOOP and the limit of eight LOOP
+  // words. The drive bits of each word carry its address, and the words played are checked
+  // against a list written out by hand.
+  task automatic sequencer_cases();
+    logic [63:0] words [$];
+    int expected [$];
+
+    // taken LOOP to taken LOOP to a third LOOP, back to the SHIFT; the five LOOPs after the HALT
+    // are never reached and make eight, which is no load error
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h09);
+    case_channel(0, 4, 1, 3);
+    case_channel(3, 2, 0, 5);
+    words = '{shift_word(6'd0), capture_word(10'd4, 6'd1), vector_word(7'd2), halt_word(),
+              capture_word(10'd6, 6'd4), vector_word(7'd5), capture_word(10'd0, 6'd6), halt_word()};
+    for (int k = 8; k < 13; k++) begin
+      words.push_back(capture_word(10'(k), 6'(k)));
     end
-    load_program(program_words);
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    for (int pass = 0; pass < 4; pass++) begin
+      plays(expected, 0, pass < 3 ? 5 : 2);
+      plays(expected, 1);
+      plays(expected, 4);
+      plays(expected, 6);
+    end
+    plays(expected, 0, 2);
+    plays(expected, 1);
+    plays(expected, 2);
+    run_directed("chain of three LOOPs", expected);
+
+    // two LOOPs that target each other, and a LOOP that targets itself, both cut by STOP
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h01);
+    case_channel(0, 4, 0, 1);
+    words = '{vector_word(7'd0), capture_word(10'd2, 6'd1), capture_word(10'd1, 6'd2), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected = '{0};
+    for (int k = 0; k < 300; k++) begin
+      plays(expected, 1 + k % 2);
+    end
+    run_directed_stopped("cycle of two LOOPs", 150, expected);
+    words = '{capture_word(10'd0, 6'd0), halt_word()};
+    load_program(words);
+    expected.delete();
+    plays(expected, 0, 600);
+    run_directed_stopped("LOOP to itself", 150, expected);
+
+    // LOOP after a SHIFT of one-vector patterns, taken three times, then not taken
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h42);
+    case_channel(1, 1, 0, 4);
+    case_channel(6, 1, 0, 2);
+    words = '{shift_word(6'd0), capture_word(10'd0, 6'd1), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    for (int pass = 0; pass < 4; pass++) begin
+      plays(expected, 0);
+      plays(expected, 1);
+    end
+    run_directed("LOOP after one-vector SHIFT", expected);
+
+    // SHIFT after SHIFT with equal chains
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h14);
+    case_channel(2, 3, 0, 4);
+    case_channel(4, 3, 0, 4);
+    words = '{shift_word(6'd0), shift_word(6'd1), capture_word(10'd0, 6'd2), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    for (int pass = 0; pass < 2; pass++) begin
+      plays(expected, 0, 3);
+      plays(expected, 1, 3);
+      plays(expected, 2);
+    end
+    run_directed("SHIFT after SHIFT, equal chains", expected);
+
+    // Three SHIFTs in a row whose longest patterns are 7, 3 and 3 vectors, then 3, 1 and 1 once
+    // only channel 7 has patterns left.
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h94);
+    case_channel(2, 5, 2, 1);
+    case_channel(4, 3, 0, 3);
+    case_channel(7, 2, 1, 4);
+    words = '{shift_word(6'd0), shift_word(6'd1), shift_word(6'd2), capture_word(10'd0, 6'd3), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    plays(expected, 0, 7);
+    plays(expected, 1, 3);
+    plays(expected, 2, 3);
+    plays(expected, 3);
+    plays(expected, 0, 3);
+    plays(expected, 1);
+    plays(expected, 2);
+    plays(expected, 3);
+    run_directed("SHIFT after SHIFT, unequal chains", expected);
+
+    // a 4-vector SHIFT followed by a one-vector SHIFT, then both one vector long
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h60);
+    case_channel(5, 1, 0, 3);
+    case_channel(6, 4, 0, 1);
+    words = '{shift_word(6'd0), shift_word(6'd1), capture_word(10'd0, 6'd2), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    plays(expected, 0, 4);
+    plays(expected, 1);
+    plays(expected, 2);
+    plays(expected, 0);
+    plays(expected, 1);
+    plays(expected, 2);
+    run_directed("SHIFT after SHIFT, one-vector pattern", expected);
+
+    // a taken LOOP whose target is the HALT, with one pattern left over
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h08);
+    case_channel(3, 2, 0, 2);
+    words = '{vector_word(7'd0), shift_word(6'd1), capture_word(10'd4, 6'd2), vector_word(7'd3), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected = '{0, 1, 1, 2};
+    run_directed("HALT through a taken LOOP", expected);
+    check_register(REG_CHANNEL_BASE + 8'(4 * 3 + 3), "CH_STATUS[3] after a HALT with a pattern left");
+
+    // a ninth LOOP word in one load sets LOAD_ERROR
+    words.delete();
+    for (int k = 0; k < 9; k++) begin
+      words.push_back(capture_word(10'(k + 1), 6'(k)));
+    end
+    words.push_back(halt_word());
+    load_program(words);
+    check_register(REG_STATUS, "STATUS after a program of nine LOOP words");
+    write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+  endtask
+
+  // A program of 1,024 words and one word more, which is dropped. Word 0 is a LOOP to word
+  // 1,022, and words 1,022 and 1,023 are SHIFTs, so the run wraps from word 1,023 to word 0
+  // both after the vectors and inside the loop. Each run is stopped in its second pass.
+  task automatic wrap_cases();
+    logic [63:0] words [$];
+    int expected [$];
+    write_register(REG_CHANNEL_ENABLE, 8'h00);
+    words = '{capture_word(10'd1022, 6'd0)};
+    while (words.size() < PROGRAM_WORDS - 2) begin
+      words.push_back(vector_word(7'(words.size())));
+    end
+    words.push_back(shift_word(6'd22));
+    words.push_back(shift_word(6'd23));
+    words.push_back(vector_word());
+    load_program(words);
     check_register(REG_STATUS, "STATUS after a program word beyond address 1,023");
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+
+    // no channel enabled, so the LOOP is not taken and every word plays once a pass
+    expected.delete();
+    for (int k = 0; k < PROGRAM_WORDS + 300; k++) begin
+      plays(expected, k % PROGRAM_WORDS);
+    end
+    run_directed_stopped("wrap with no channel", PROGRAM_WORDS + 8, expected);
+
+    // Channel 2 has one-vector patterns and channel 5 three-vector ones, so the LOOP at word 0
+    // follows SHIFTs of 3, then 1 vector, is taken three times and then falls through.
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h24);
+    case_channel(2, 1, 0, 5);
+    case_channel(5, 2, 1, 2);
+    wait_load_idle();
+    expected = '{0};
+    plays(expected, 1022, 3);
+    plays(expected, 1023, 3);
+    for (int pass = 0; pass < 2; pass++) begin
+      plays(expected, 0);
+      plays(expected, 1022);
+      plays(expected, 1023);
+    end
+    for (int k = 0; k < PROGRAM_WORDS + 300; k++) begin
+      plays(expected, k % PROGRAM_WORDS);
+    end
+    run_directed_stopped("wrap inside the loop", 40 + PROGRAM_WORDS, expected);
+  endtask
+
+  function automatic void plays(ref int list [$], input int word, input int count = 1);
+    repeat (count) begin
+      list.push_back(word);
+    end
+  endfunction
+
+  // Descriptor and entries of one channel for a directed program. The first entry of every
+  // pattern drives the inverse of the pad value and is compared, so that a pattern started a
+  // vector early or late shows on the pins.
+  task automatic case_channel(int channel, int length, int pad, int repeats);
+    set_descriptor(channel, length, pad, repeats);
+    for (int k = 0; k < repeats; k++) begin
+      stream.add_entry(channel, make_entry(~model.pad_value[channel], 1'($urandom), 1'b0));
+      add_random_entries(channel, length - 1, 4);
+    end
+    stream.flush(channel);
+  endtask
+
+  // a directed run that ends at a HALT with no vector lost, added or stalled
+  task automatic run_directed(string name, int expected [$]);
+    stalls_allowed = 0;
+    plant_one_in = 3;
     control(CONTROL_START);
     wait_run_start();
-    while (in_run && run_vectors < PROGRAM_WORDS + 8) begin
+    wait_run_end(1000);
+    plant_one_in = 0;
+    model.underrun_count = 0;
+    check_register(REG_UNDERRUN_COUNT, {name, ": UNDERRUN_COUNT"});
+    check_register(REG_VECTOR_COUNT, {name, ": VECTOR_COUNT"});
+    check_register(REG_FAIL_COUNT, {name, ": FAIL_COUNT"});
+    check_register(REG_STATUS, {name, ": STATUS"});
+    if (run_vectors != expected.size() || model.vector_count != expected.size()) begin
+      fail($sformatf("%s: %0d vectors at the pins, %0d in the model, %0d written out", name, run_vectors,
+                     model.vector_count, expected.size()));
+    end
+    check_words(name, expected);
+  endtask
+
+  // the same for a run that a STOP ends once it has played the given number of vectors
+  task automatic run_directed_stopped(string name, int vectors, int expected [$]);
+    stalls_allowed = 0;
+    plant_one_in = 3;
+    control(CONTROL_START);
+    wait_run_start();
+    while (in_run && run_vectors < vectors) begin
       @(posedge clk);
     end
     stop_requested = 1;
     control(CONTROL_STOP);
     wait_run_end(2000);
-    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after the wrap");
-    if (run_vectors <= PROGRAM_WORDS) begin
-      fail($sformatf("only %0d vectors played, the program counter did not wrap", run_vectors));
+    plant_one_in = 0;
+    model.underrun_count = 0;
+    check_register(REG_UNDERRUN_COUNT, {name, ": UNDERRUN_COUNT"});
+    check_register(REG_VECTOR_COUNT, {name, ": VECTOR_COUNT"});
+    check_register(REG_FAIL_COUNT, {name, ": FAIL_COUNT"});
+    if (run_vectors < vectors || run_vectors > expected.size()) begin
+      fail($sformatf("%s: %0d vectors played before the STOP", name, run_vectors));
     end
+    while (expected.size() > played_words.size()) begin
+      void'(expected.pop_back());
+    end
+    check_words(name, expected);
   endtask
+
+  // words of the vectors played, in order
+  function automatic void check_words(string name, int expected [$]);
+    foreach (expected[k]) begin
+      if (k >= played_words.size() || played_words[k] != expected[k]) begin
+        fail($sformatf("%s: vector %0d played word %0d, expected word %0d", name, k,
+                       k < played_words.size() ? played_words[k] : -1, expected[k]));
+        return;
+      end
+    end
+    if (played_words.size() != expected.size()) begin
+      fail($sformatf("%s: %0d vectors played, %0d expected", name, played_words.size(), expected.size()));
+    end
+  endfunction
 
   task automatic refused_start(string why);
     control(CONTROL_START);
