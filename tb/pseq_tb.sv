@@ -134,6 +134,7 @@ module pseq_tb;
   int unsigned run_busy_cycles = 0;
   int last_shift_slot = -1;
   int played_words [$];
+  int stalled_slots [$];
   int worst_capture_gap = 0;
   int unsigned captures_checked = 0;
   bit edge_is_start = 0;
@@ -239,6 +240,7 @@ module pseq_tb;
       run_busy_cycles = 0;
       last_shift_slot = -1;
       played_words.delete();
+      stalled_slots.delete();
       format_ch_at_start = model.drive_format_ch;
       format_par_at_start = model.drive_format_par;
       strobe_ch_at_start = model.strobe_ch;
@@ -264,6 +266,7 @@ module pseq_tb;
       slot_played = par_drive[7] === 1'b0;
       if (!slot_played) begin
         run_stalls++;
+        stalled_slots.push_back(slot);
         if (!stalls_allowed) begin
           fail($sformatf("vector slot %0d stalled", slot));
         end

@@ -783,6 +783,18 @@
     end
   endtask
 
+  // whole clk cycles from the first clk edge after a time to a later time
+  function automatic int cycles_after_edge(realtime from_time, realtime to_time);
+    realtime first_edge;
+    first_edge = board.last_edge - board.clk_period * $floor((board.last_edge - from_time) / board.clk_period);
+    if (first_edge <= from_time) begin
+      first_edge += board.clk_period;
+    end
+    return $rtoi((to_time - first_edge) / board.clk_period);
+  endfunction
+
+  localparam int BIST_CYCLES = 10 * 1024 + 8;
+
   // BIST of all ten macros, injected failures, load traffic during BIST
 
   task automatic test_bist();
@@ -795,6 +807,7 @@
     realtime bist_length;
     realtime frame_length;
     realtime late_reset;
+    int reset_cycles;
     watchdog_ns = 1500000.0;
     fpga.enable = 1;
     power_up();
@@ -804,6 +817,7 @@
     // from the rise of spi_cs_n that ends a LOAD_RESET write to its initialization frame
     load_port_reset();
     reset_latency = fpga.init_frame_start - spi.last_deselect;
+    reset_cycles = cycles_after_edge(spi.last_deselect, fpga.init_frame_start);
 
     foreach (inject[i]) begin
       if (inject[i] < 0) begin
@@ -864,6 +878,13 @@
         note($sformatf("BIST_START to init frame %0.1f ns, LOAD_RESET to init frame %0.1f ns", bist_length,
                        reset_latency));
       end
+      // BIST holds the load-port reset for 10 accesses at each of 1,024 addresses and 8 cycles of
+      // lead and trail, from one cycle later than LOAD_RESET starts its 32 cycles
+      if (late_reset == 0.0 &&
+          cycles_after_edge(bist_applied, fpga.init_frame_start) != reset_cycles + BIST_CYCLES + 1 - 32) begin
+        fail($sformatf("init frame %0d cycles after BIST_START and %0d after LOAD_RESET",
+                       cycles_after_edge(bist_applied, fpga.init_frame_start), reset_cycles));
+      end
       if (late_reset != 0.0) begin
         realtime latency;
         latency = fpga.init_frame_start - late_reset;
@@ -891,16 +912,18 @@
   task automatic test_underrun();
     logic [63:0] program_words [$];
     int pulses_before;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 600000.0;
     fpga.enable = 1;
     power_up();
     wait_init_frame();
 
     set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
     write_register(REG_PAD_VALUE, 8'($urandom));
-    write_register(REG_CHANNEL_ENABLE, 8'h0F);
+    // every channel is inside a pattern whenever channel 2 runs dry, so each one's pattern
+    // position must hold through the stalls
+    write_register(REG_CHANNEL_ENABLE, 8'hFF);
     fpga.send_limit[2] = 12;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       set_descriptor(c, 120, 2 * c, 6);
       add_random_entries(c, 6 * 120, 8);
       stream.flush(c);
@@ -937,7 +960,7 @@
 
     // a STOP during a stall ends the run without playing the waiting vector
     fpga.send_limit[1] = stream.size(1) + 15;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       add_random_entries(c, 6 * 120, 8);
       stream.flush(c);
     end
@@ -956,12 +979,58 @@
     fpga.send_limit[1] = '1;
     stalls_allowed = 0;
     load_port_reset();
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       add_random_entries(c, 6 * 120, 8);
       stream.flush(c);
     end
     wait_load_idle();
     run_and_check(4000);
+    stall_symmetry();
+  endtask
+
+  // Each channel alone, starved of words in the same way, must stall the stream in the same
+  // vector slots. The channel gets one word before START and one more at each stall, released
+  // after a delay that alternates in pairs, so that the words reach the ring at both phases of
+  // the vector and of the channel's own read arbitration.
+  task automatic stall_symmetry();
+    int reference [$];
+    load_port_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(REG_CHANNEL_BASE + 8'(4 * c + 1), 12);
+      write_register(REG_CHANNEL_BASE + 8'(4 * c + 2), 1);
+      add_random_entries(c, 120, 8);
+      stream.flush(c);
+      fpga.send_limit[c] = stream.base(c) + 1;
+    end
+    wait_load_idle();
+    stalls_allowed = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int unsigned seen;
+      write_register(REG_CHANNEL_ENABLE, 8'(1) << c);
+      control(CONTROL_START);
+      wait_run_start();
+      for (int k = 0; k < 4 && in_run; k++) begin
+        seen = run_stalls;
+        while (run_stalls == seen && in_run) begin
+          @(posedge clk);
+        end
+        wait_clocks((k / 2) % 2);
+        fpga.send_limit[c]++;
+        seen = run_vectors;
+        while (run_vectors == seen && in_run) begin
+          @(posedge clk);
+        end
+      end
+      fpga.send_limit[c] = '1;
+      wait_run_end(4000);
+      if (c == 0) begin
+        reference = stalled_slots;
+        note($sformatf("channel 0 alone: %0d vectors, stalled in slots %p", run_vectors, stalled_slots));
+      end else if (stalled_slots != reference) begin
+        fail($sformatf("channel %0d alone stalled in slots %p, channel 0 in %p", c, stalled_slots, reference));
+      end
+    end
+    stalls_allowed = 0;
   endtask
 
   // descriptor errors, repeat counts, program load rules, LOOP and HALT
@@ -969,7 +1038,7 @@
   task automatic test_descriptor();
     logic [63:0] program_words [$];
     logic [63:0] extra [$];
-    watchdog_ns = 1500000.0;
+    watchdog_ns = 1000000.0;
     fpga.enable = 1;
     power_up();
     wait_init_frame();
