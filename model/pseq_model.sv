@@ -414,9 +414,13 @@ package pseq_model;
             if (running || bist_running || load_reset_running) begin
               access_error = 1;
             end else begin
+              // a run may reach only the words of this load, whose LOOP targets the sequencer notes
               prog_load_open = 1;
               program_address = 0;
               program_loops = 0;
+              for (int a = 0; a < PROGRAM_WORDS; a++) begin
+                program_known[a] = 0;
+              end
             end
           end
           if (data[CONTROL_START]) begin
