@@ -2,9 +2,12 @@
 Vostok-PSEQ Design Review
 =========================
 
-Every finding below was shown by a concrete failing case worked through the design before its
-RTL was written, and the design now carries the fix. R1 to R12 come from the review of the
-architecture before design work, S1 to S5 from the review of later changes to it. Testbench runs are named
+Every finding below was shown by a concrete failing case, and the design now carries the fix.
+R1 to R12 come from the review of the architecture before design work, S1 to S5 from the review
+of later changes to it. F1 to F3 are faults of the parallel sequencer's first fetch that the
+specification had listed as weaknesses, and F4 to F7 come from a review of the fetch that
+replaced it, by a reviewer who had no part in that change. F1 to F7 were found after the RTL
+freeze and are covered by tests that fail on the design before the fix. Testbench runs are named
 as in the testbench, sign-off groups as in the sign-off command.
 
 .. list-table::
@@ -152,3 +155,65 @@ as in the testbench, sign-off groups as in the sign-off command.
      - BIST holds the load-port reset for its whole run, so the pointers are flushed and the
        initialization frame at its end tells the FPGA to load again.
      - testbench ``bist``
+   * - F1. A taken LOOP whose target is a taken LOOP loses a vector
+     - A program word took three core cycles from its read to the word queue against two for a
+       vector, and the fetch requested a LOOP's target only when the LOOP arrived. A chain of
+       three taken LOOPs lost one vector, and two LOOPs that target each other lost one vector
+       in every two until STOP.
+     - high
+     - The targets of up to eight LOOP words are noted at program load and their words read
+       after START into a loop table, so a taken LOOP's target enters the queue the cycle after
+       the LOOP. The specification's section Program fetch derives the margin.
+     - testbench ``descriptor`` (chain of three, pair, LOOP to itself), ``programs``
+   * - F2. A LOOP right after a one-vector SHIFT loses a vector
+     - The LOOP waited for the channels' pattern flags to settle after the SHIFT had started its
+       patterns, which left too little time to read the target word.
+     - high
+     - The LOOP is decided when its word arrives, from the largest enabled repeat count less the
+       SHIFT words fetched before it, which equals the channels' flags once they settle.
+     - testbench ``descriptor`` (LOOP after one-vector SHIFTs, taken and not taken),
+       ``programs``
+   * - F3. A SHIFT after a SHIFT plays an extra vector
+     - ``stream_first`` was decided at the start edge, before the end of chain was known, so the
+       second SHIFT word played one vector at pad value with compare masked before its patterns
+       started.
+     - high
+     - The channels' ``in_pattern`` flags in cycle B give the end of chain one cycle early, and
+       the vector loaded at the capture point carries ``stream_first`` when the next word is a
+       SHIFT. The ``eoc`` path to the drive register is unchanged.
+     - testbench ``descriptor`` (equal and unequal chains, one-vector pattern, three SHIFTs),
+       ``programs``
+   * - F4. A program word in the START cycle corrupts the loop table
+     - A word whose last beat reached the core in the cycle of the START pulse was still written.
+       A LOOP word so written raised the table's count after START had read it, so its target
+       word was never read and every jump played stale table contents.
+     - high
+     - Words that reach the core in the START cycle are dropped with LOAD_ERROR, as the
+       interface's conflict rules already said of words after START. The interface gives the FPGA
+       100 ns between the last program beat and the end of the START frame.
+     - by construction (``prog_write`` is gated by START); a scratch sweep of the last beat
+       against START found the fault before the fix. The committed bench checks only words that
+       arrive after START (``descriptor``), since the pins cannot place a beat in one given cycle
+       repeatably.
+   * - F5. A partial program reload loses vectors
+     - After a program with a LOOP, a shorter program without HALT was loaded and ran into the
+       old LOOP word, whose target was not in the new loop table, so the jump lost a vector.
+     - medium
+     - The interface states that a run may reach only words written since the last PROG_LOAD,
+       and the model forgets earlier words at PROG_LOAD, so a test program that breaks the rule
+       is a testbench error.
+     - model (every run of the testbench)
+   * - F6. A ninth LOOP word was not reported
+     - The model and the STATUS description had no LOOP limit, so a program of nine LOOP words
+       read STATUS 0x480 from the chip against 0x400 from the model.
+     - medium
+     - The model sets LOAD_ERROR on a ninth LOOP word, and the STATUS table names the case.
+     - testbench ``descriptor`` (nine LOOP words)
+   * - F7. Timing budgets and status did not name the fetch's new paths
+     - The specification's budgets named only the ``eoc`` path, not the ``in_pattern`` flags into
+       ``stream_first`` nor the repeat counts into the sequencer, and the README quoted figures of
+       the layout before the change.
+     - low
+     - Both paths are in the specification's timing budgets and sign-off times them. The README
+       quotes the rebuilt layout's run.
+     - sign-off ``slack``
