@@ -79,7 +79,8 @@
       "+test=bist",
       "+test=underrun",
       "+test=descriptor",
-      "+test=fail_log"
+      "+test=fail_log",
+      "+test=programs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -297,7 +297,7 @@ module pseq_tb;
       if (gap > worst_capture_gap) begin
         worst_capture_gap = gap;
       end
-      if (gap != 0) begin
+      if (gap != 0 && !stalls_allowed) begin
         fail($sformatf("capture vector %0d slots after the last shift vector", gap + 1));
       end
     end
@@ -775,6 +775,7 @@ module pseq_tb;
       "underrun": test_underrun();
       "descriptor": test_descriptor();
       "fail_log": test_fail_log();
+      "programs": test_programs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -1494,3 +1494,245 @@
     check_register(REG_PARITY_ERROR, "PARITY_ERROR after CLEAR_STATUS");
     check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
   endtask
+
+  // random short programs against the model
+
+  localparam int PROGRAM_RUNS = 28;
+
+  task automatic test_programs();
+    logic [63:0] words [$];
+    int length [CHANNELS];
+    int pad [CHANNELS];
+    int repeats [CHANNELS];
+    int runs;
+    int kept_runs;
+    int stalled_runs;
+    watchdog_ns = 2000000.0;
+    fpga.enable = 1;
+    power_up();
+    wait_init_frame();
+    set_formats(16'($urandom), 16'($urandom), 8'($urandom), 8'($urandom));
+    write_register(REG_PAD_VALUE, 8'($urandom));
+    kept_runs = 0;
+    stalled_runs = 0;
+
+    for (runs = 0; runs < PROGRAM_RUNS && total_errors() == 0; runs++) begin
+      logic [7:0] enable;
+      int candidates [$];
+      int most_repeats;
+      int last;
+      int shifts;
+      int jumps;
+      int withheld;
+      bit keep;
+      bit late;
+
+      // A channel's descriptor is drawn again in one run of three only, because a register write
+      // takes as long as a short run.
+      enable = $urandom_range(9, 0) == 0 ? 8'h00 : 8'($urandom);
+      most_repeats = 0;
+      last = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (runs == 0 || $urandom_range(2, 0) == 0) begin
+          length[c] = $urandom_range(3, 1);
+          pad[c] = $urandom_range(2, 0);
+          repeats[c] = $urandom_range(4, 1);
+        end
+        if (enable[c] && repeats[c] >= most_repeats) begin
+          most_repeats = repeats[c];
+          last = c;
+        end
+      end
+      if ($urandom_range(9, 0) == 0) begin
+        load_port_reset();
+      end
+
+      // the program of the last run again, if it still halts
+      keep = words.size() != 0 && $urandom_range(2, 0) == 0 &&
+             program_steps(words, most_repeats, shifts, jumps) > 0;
+      if (!keep) begin
+        random_program(words, most_repeats, shifts);
+      end
+
+      // A channel whose patterns run on past the word that it has begun can have its last word
+      // withheld, so that the stream stalls. The patterns of a run fit in one word, so the chain
+      // length of that channel is picked to reach past it.
+      candidates.delete();
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (enable[c] && entries_left(c) > 0 && entries_left(c) < entries_needed(shifts, 3, repeats[c])) begin
+          candidates.push_back(c);
+        end
+      end
+      withheld = -1;
+      if (candidates.size() != 0) begin
+        withheld = candidates[$urandom_range(candidates.size() - 1, 0)];
+        do begin
+          length[withheld] = $urandom_range(3, 1);
+        end while (entries_needed(shifts, length[withheld], repeats[withheld]) <= entries_left(withheld));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        int needed;
+        needed = entries_needed(shifts, length[c], repeats[c]) - entries_left(c);
+        if (enable[c] && needed > 0) begin
+          add_random_entries(c, needed, 4);
+          stream.flush(c);
+        end
+      end
+      if (withheld >= 0) begin
+        fpga.send_limit[withheld] = stream.size(withheld) - 1;
+      end
+
+      // channel registers before the program load, or just before START
+      late = $urandom_range(2, 0) == 0;
+      if (!late) begin
+        write_channels(enable, length, pad, repeats, -1);
+      end
+      if (!keep) begin
+        load_program(words);
+      end
+      wait_load_idle();
+      if (late) begin
+        write_channels(enable, length, pad, repeats, last);
+      end
+
+      stalls_allowed = withheld >= 0;
+      fork
+        run_and_check(4000, 0);
+        if (withheld >= 0) begin
+          release_withheld(withheld);
+        end
+      join
+      if (withheld >= 0) begin
+        check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT");
+      end
+      stalls_allowed = 0;
+      kept_runs += keep;
+      stalled_runs += run_stalls != 0;
+      if (trace) begin
+        note($sformatf("run %0d: enable %h, %0d words, kept %0d, late %0d, withheld %0d, %0d vectors, %0d stalled",
+                       runs, enable, words.size(), keep, late, withheld, run_vectors, run_stalls));
+      end
+
+      if (total_errors() != 0) begin
+        note($sformatf("run %0d failed: enable %h, kept %0d, program %p", runs, enable, keep, words));
+      end
+    end
+    note($sformatf("%0d runs, %0d of a kept program, %0d stalled", runs, kept_runs, stalled_runs));
+  endtask
+
+  // sent after a few stalls, or at the end of the run
+  task automatic release_withheld(int channel);
+    int stalls;
+    stalls = $urandom_range(8, 1);
+    for (int k = 0; k < 2000 && !in_run; k++) begin
+      @(posedge clk);
+    end
+    while (in_run && run_stalls < stalls) begin
+      @(posedge clk);
+    end
+    fpga.send_limit[channel] = '1;
+  endtask
+
+  function automatic int entries_left(int channel);
+    return int'(stream.size(channel) * ENTRIES_PER_WORD) - int'(model.consumed[channel]);
+  endfunction
+
+  // entries of the patterns shifted, and the first of the next, which a channel holds to be ready
+  function automatic int entries_needed(int shifts, int length, int repeats);
+    return shifts < repeats ? shifts * length + 1 : repeats * length;
+  endfunction
+
+  // Enable and descriptors, each register written only if it changes. A channel given as last
+  // comes last, with its repeat count written in any case.
+  task automatic write_channels(logic [7:0] enable, int length [CHANNELS], int pad [CHANNELS],
+                                int repeats [CHANNELS], int last);
+    if (model.channel_enable != enable) begin
+      write_register(REG_CHANNEL_ENABLE, enable);
+    end
+    for (int k = 1; k <= CHANNELS; k++) begin
+      int c;
+      c = (last + k + CHANNELS) % CHANNELS;
+      if (!enable[c]) begin
+        continue;
+      end
+      if (model.chain_length[c] != length[c]) begin
+        write_register(REG_CHANNEL_BASE + 8'(4 * c), length[c]);
+      end
+      if (model.pad_count[c] != pad[c]) begin
+        write_register(REG_CHANNEL_BASE + 8'(4 * c + 1), pad[c]);
+      end
+      if (model.repeat_count[c] != repeats[c] || c == last) begin
+        write_register(REG_CHANNEL_BASE + 8'(4 * c + 2), repeats[c]);
+      end
+    end
+  endtask
+
+  // 2 to 10 words ending in HALT, at most eight of them LOOPs, that halt within 300 steps, the
+  // one of eight with the most LOOPs taken
+  function automatic void random_program(ref logic [63:0] words [$], input int most_repeats,
+                                         output int shifts);
+    int most_jumps;
+    most_jumps = -1;
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] candidate [$];
+      int size;
+      int loops;
+      int candidate_shifts;
+      int jumps;
+      do begin
+        size = $urandom_range(10, 2);
+        loops = 0;
+        candidate.delete();
+        for (int w = 0; w < size - 1; w++) begin
+          int pick;
+          pick = $urandom_range(99, 0);
+          if (pick < 30) begin
+            candidate.push_back(shift_word());
+          end else if (pick < 75 && loops < MAX_PROGRAM_LOOPS) begin
+            candidate.push_back(capture_word(10'($urandom_range(size - 1, 0))));
+            loops++;
+          end else if (pick < 97) begin
+            candidate.push_back(vector_word());
+          end else begin
+            candidate.push_back(halt_word());
+          end
+        end
+        candidate.push_back(halt_word());
+      end while (program_steps(candidate, most_repeats, candidate_shifts, jumps) < 1);
+      if (jumps > most_jumps) begin
+        words = candidate;
+        shifts = candidate_shifts;
+        most_jumps = jumps;
+      end
+    end
+  endfunction
+
+  // Steps up to the HALT, or -1 if there is none within 300, with the SHIFT words and the LOOPs
+  // taken on the way. A LOOP is taken while the enabled channel of the largest repeat count has
+  // patterns left.
+  function automatic int program_steps(logic [63:0] words [$], int most_repeats, output int shifts,
+                                       output int jumps);
+    int address;
+    address = 0;
+    shifts = 0;
+    jumps = 0;
+    for (int step = 0; step < 300; step++) begin
+      case (words[address][25:24])
+        OP_HALT: return step;
+        OP_LOOP: begin
+          if (shifts < most_repeats) begin
+            address = int'(words[address][41:32]);
+            jumps++;
+          end else begin
+            address++;
+          end
+        end
+        OP_SHIFT: begin
+          shifts++;
+          address++;
+        end
+        default: address++;
+      endcase
+    end
+    return -1;
+  endfunction
