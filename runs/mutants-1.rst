@@ -39,8 +39,7 @@ only the run is one cycle shorter. The ``bist`` run now counts whole core cycles
 once after each BIST_START that no late LOAD_RESET follows. BIST holds the load-port reset for
 10,248 cycles (10 accesses at each of 1,024 addresses, with 2 lead, 1 open, 1 close and 4 trail
 cycles), from one cycle later than LOAD_RESET starts its 32, so the BIST frame must come 10,217
-cycles later. The specification gives the March sequence and the idle cycles around
-``A_BIST_EN`` but not the length of a run, so the figure is held in the testbench
+cycles later. The specification now gives the length of a run, and the testbench holds the same figure
 (``BIST_CYCLES``)::
 
     BENCH FAIL at 135090.5 ns: init frame 10255 cycles after BIST_START and 39 after LOAD_RESET
@@ -85,21 +84,34 @@ every seed tried, and no run failed without a mutant.
    :widths: 20 40 40
 
    * - Draw
-     - Before (signoff-2)
-     - After
+     - Before (signoff-2, f172edb)
+     - After (run s_mut1, b06e191)
    * - all
      - 30 of 30
-     - to be filled from the rerun
+     - 29 of 30
    * - control
      - 16 of 20
-     - to be filled from the rerun
+     - 19 of 20
 
-The after count is left open. The parallel sequencer, the channel and the core were changed after
-this work, the draw follows the design, and the whole mutant check is to be run again on the new
-RTL. On the old RTL, the sign-off's mutant check with this testbench, less the directed sequencer
-cases of the ``descriptor`` run (which fail there by design), caught 30 of 30 and 19 of 20, with
-mutant 91 the only survivor. That run is not the after count.
+The after count comes from the sign-off command's mutant check on the new RTL with the final
+testbench of twelve runs (commit b06e191, ``--only mutants,bench,coverage``)::
 
-Not checked: the equivalence of mutant 91 rests on the reasoning above, not on a proof. The BIST
-length of 10,248 cycles should be stated in the specification, where the testbench's figure can
-be checked against it.
+    all      96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+    control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    survivor 0 (all): rtl/pseq_parallel.sv:220: u_core.u_parallel.slot_word is never reset
+    survivor 91 (control): rtl/pseq_channel.sv:401: u_core.g_channel[7].u_channel.more is never reset
+
+The draw follows the design, so the new RTL drew new mutants. A preview run on the new RTL with
+the testbench of eleven runs (before the ``programs`` run) left one more survivor in the control
+draw, ``rtl/pseq_parallel.sv:340``: 'start & ~running' stuck at 0 as the condition of the
+``preload_slot`` reset. It leaves the loop table's read index where the last run left it, so a
+program run a second time without a new load reads its table slots shifted. The ``programs`` run
+runs kept programs again without reloading, and catches it.
+
+Survivor 0 lets the loop table's words keep their values through a chip reset. No pin can show
+it: a table slot is read only when its index is below the count of LOOP words of the last
+program load, and every such slot is written by the reads that follow START, which reach the
+table in order before the first program word reaches the queue. A slot's reset value therefore
+never reaches the queue. It is recorded as equivalent on this reasoning, not on a proof.
+
+Not checked: the equivalence of mutants 91 and 0 rests on the reasoning above, not on a proof.
