@@ -1,15 +1,16 @@
 # checks that CI runs on every landing; scripts/ci.sh calls them one by one
 SIGNOFF ?= signoff
 CONFIG := signoff/pseq_chip.toml
-CI_CHECKS ?= lock,design,bench,goals,coverage,mutants
+CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks
 
 ci:
 	scripts/ci.sh
 
-# bench on the RTL, through the sign-off command
-ci-bench:
+# bench on the RTL, through the sign-off command; the outline goal reads the routed layout's
+# placement, which takes about two minutes to build
+ci-bench: $(FINAL_DEF)
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
 
 # the flow through placement, with the floorplan check

@@ -5,10 +5,12 @@
 
 # the sign-off command's results of the layout
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 signoff: layout handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_signoff.sh || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
