@@ -111,9 +111,12 @@ removed to reach a size.
 The first synthesis of the whole chip at depth 4 gave 28,511 logic cells (buffers and tie cells
 aside) and 30,210 standard cells in all. One word of depth came to about 320 cells a channel,
 not the 160 estimated above, because synthesis builds each queue's storage enable from an
-AND-OR cell and an inverter. At depth 5 the count is 31,083 logic cells (32,998 in all), the
-nearest to 31,000 in the range, so ``PREFETCH_DEPTH`` is 5. The run records give both
-syntheses.
+AND-OR cell and an inverter. At depth 5 the count was 31,083 logic cells (32,998 in all), the
+nearest to 31,000 in the range, so ``PREFETCH_DEPTH`` was first set to 5. The program fetch of
+section Program fetch added about 2,100 cells after the RTL freeze, which at depth 5 gave 33,215
+logic cells and a routed utilization of 52.7% on the fixed outline. At depth 4 the count is
+30,676 logic cells (32,594 in all), again the nearest to 31,000, and the routed layout is at
+51.7%, so ``PREFETCH_DEPTH`` is 4, the plan's value. The run records give each synthesis.
 
 Data flow and rates
 ===================
@@ -684,9 +687,10 @@ estimate above.
 
 One RTL change followed the freeze, for a reason from review: the specification's section Stall
 and underrun allowed the parallel sequencer to lose or add a vector in three short-program cases.
-The fetch of section Program fetch replaced it on the same outline. Its cells were held to the
-52% of the plan by keeping the word queue at three words and comparing the repeat counts one
-channel a cycle, and the placed design stays at 52.0%.
+The fetch of section Program fetch replaced it on the same outline, with its word queue kept at
+three words and the repeat counts compared one channel a cycle. Its cells took the routed
+layout to 52.7%, over the plan's 52%, so ``PREFETCH_DEPTH`` went back to the plan's 4 words
+(section Size), which brings the routed layout to 51.7%.
 
 Coordinates are from the core's lower-left corner, for a 2,520 um core. Every macro is placed R0,
 with its pin edge down.

@@ -1,7 +1,7 @@
 module pseq_core
   import pseq_pkg::*;
 #(
-  parameter int PREFETCH_DEPTH = 5
+  parameter int PREFETCH_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
