@@ -117,3 +117,63 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `handoff-1 <handoff-1.rst>`_
+   * - mutants-1
+     - b06e191
+     - mutant check on the new RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-1 <mutants-1.rst>`_
+   * - synth-3
+     - 8e6fe8c
+     - synthesis, new fetch, depth 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `fetch-1 <fetch-1.rst>`_
+   * - route-3
+     - 8e6fe8c
+     - detailed route, GDS, depth 5
+     - +0.634
+     - 0
+     - +0.080
+     - 47
+     - 0
+     - 827,216
+     - `fetch-1 <fetch-1.rst>`_
+   * - signoff-3
+     - 998a818
+     - whole sign-off of route-3, record failed
+     - +0.704
+     - 0
+     - +0.084
+     - 47
+     - 0
+     - 827,216
+     - `fetch-1 <fetch-1.rst>`_
+   * - synth-4
+     - d2a6a2f
+     - synthesis, depth 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `fetch-1 <fetch-1.rst>`_
+   * - route-4
+     - d2a6a2f
+     - detailed route, depth 4
+     - +0.188
+     - 0
+     - +0.081
+     - 57
+     - 0
+     - 769,160
+     - `fetch-1 <fetch-1.rst>`_
