@@ -189,8 +189,14 @@ check-floorplan: $(call stage_def,detail_place)
 
 # the check must reject a floorplan that breaks its rules
 check-floorplan-fails:
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --settings flow/settings.tcl; then \
+	@python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	  > $(BUILD_DIR)/floorplan_bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
 	  echo "the check passed a floorplan that breaks the rules"; exit 1; \
+	elif ! grep -q "^MISS u_macro_flipped is FS, not R0" $(BUILD_DIR)/floorplan_bad.log \
+	  || ! grep -q "^MISS pin clk is on the east side, not the west" $(BUILD_DIR)/floorplan_bad.log; then \
+	  echo "the check failed on tests/cases/floorplan_bad.def for another reason:"; \
+	  tail -n 5 $(BUILD_DIR)/floorplan_bad.log; exit 1; \
 	else \
 	  echo "the check rejected tests/cases/floorplan_bad.def as it should"; \
 	fi
