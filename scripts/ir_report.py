@@ -275,8 +275,9 @@ def report_net(args, network, die, net, ir_dir, out_dir, supply):
     worst = max(points, key=lambda p: (round(abs(ground - p[5]), 7), not physical(p[0]), p[0]))
     worst_drop = abs(ground - worst[5])
 
-    # the terminal voltages must be the ones that the log sums up
-    if abs(worst_drop - log["worst"]) > 2e-6 + 1e-3 * log["worst"]:
+    # the terminal voltages must be the ones that the log sums up; the log gives three
+    # significant digits, so half a unit of the last one is allowed
+    if abs(worst_drop - log["worst"]) > 1e-9 + 5e-3 * log["worst"]:
         raise CheckError(f"{net}: worst drop {worst_drop * 1000:.4f} mV in the voltage file, "
                          f"{log['worst'] * 1000:.4f} mV in the log")
 
