@@ -49,11 +49,12 @@ def parse(report):
             time = float(match.group(3))
             pin = match.group(4)
             cell = match.group(5)
-            if pin.endswith('CLK'):
-                if arrival is None and launch is None:
-                    launch = time
-                elif arrival is not None and capture is None:
-                    capture = time
+            # the first pin of the startpoint is its clock pin (CLK, or GATE_N of a latch)
+            if arrival is None and launch is None and (pin.startswith(start.split()[0] + '/') or pin == start.split()[0]):
+                launch = time
+                continue
+            if arrival is not None and capture is None and pin.startswith(end.split()[0] + '/'):
+                capture = time
                 continue
             if arrival is None and launch is not None and delay > worst_delay:
                 worst_delay = delay
