@@ -763,7 +763,8 @@ run side by side for more than 50 um (the kit's rule TM2.bR), rings and straps i
 Workload power
 --------------
 
-Sign-off's power check of run signoff-2 gives, at the slow corner on the final netlist:
+Sign-off's power check of run signoff-4, on the layout of commit d2a6a2f, gives at the slow
+corner on the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -773,29 +774,29 @@ Sign-off's power check of run signoff-2 gives, at the slow corner on the final n
      - mW
      - Supply
    * - Pads (signal pads into the board loads, and supply pads)
-     - 28.22
+     - 28.23
      - mostly IOVDD, not in the core grid
    * - Flip-flops and logic
-     - 23.07
+     - 22.97
      - VDD
    * - Clock trees
-     - 10.80
+     - 10.75
      - VDD
    * - SRAMs, as their Liberty models count them
      - 0.24
      - VDD
    * - Total
-     - 62.34
+     - 62.19
      -
 
-The core grid carries 34.1 mW, so each core rail carries 34.1 mW / 1.08 V = 31.6 mA at the
-workload's power and 39.5 mA at 1.25 times it. The SRAMs' share is the models' figure and is
+The core grid carries 34.0 mW, so each core rail carries 34.0 mW / 1.08 V = 31.5 mA at the
+workload's power and 39.4 mA at 1.25 times it. The SRAMs' share is the models' figure and is
 likely low.
 
 Derivation
 ----------
 
-The drop budget at 1.25 times the workload's power is 2% of 1.08 V, 21.6 mV, and 39.5 mA flows
+The drop budget at 1.25 times the workload's power is 2% of 1.08 V, 21.6 mV, and 39.4 mA flows
 on each rail. It is split between the ring, from the pads around the core, and the mesh, from the
 ring into the core.
 
@@ -805,7 +806,7 @@ pads is set by the drop along the ring instead. The ring's TopMetal1 and TopMeta
 each, give 0.86 mOhm/um. With *n* pads spread over the 10,240 um of ring, each stretch between
 two pads feeds 1/*n* of the current over 10,240/*n* um, and its middle drops
 
-   39.5 mA x 0.86 mOhm/um x 10,240 um / (8 x n\ :sup:`2`) = 43.5 mV / n\ :sup:`2`,
+   39.4 mA x 0.86 mOhm/um x 10,240 um / (8 x n\ :sup:`2`) = 43.4 mV / n\ :sup:`2`,
 
 which is 2.7 mV with one pad on each side and 1.2 mV with six. Six pads for each rail are used,
 one on the north and west sides and two on the east and south sides, where the SRAM columns,
@@ -815,7 +816,7 @@ Mesh. TopMetal1 straps 6 um wide and TopMetal2 straps 5 um wide, each at 75.6 um
 each rail, give the core a sheet resistance of 0.021 x 75.6 / 6 = 0.26 Ohm (along y) and
 0.0145 x 75.6 / 5 = 0.22 Ohm (along x), 0.24 Ohm on average. A square sheet fed on all four
 edges drops 0.074 x current x sheet resistance at its centre, so the mesh adds
-0.074 x 39.5 mA x 0.24 Ohm = 0.7 mV. The straps' width is set by TopMetal2's spacing rule and the
+0.074 x 39.4 mA x 0.24 Ohm = 0.7 mV. The straps' width is set by TopMetal2's spacing rule and the
 vias under them, not by the drop. Even a pad's whole current at 1.25 times the workload's power,
 6.6 mA on average, would use 8% of one 5 um TopMetal2 strap's 80 mA limit.
 
@@ -836,8 +837,8 @@ supply.
 Measured
 --------
 
-The figures below are from run signoff-2 (sign-off's ir check and the project's reports on it).
-They will be replaced by those of the final run.
+The figures below are from run signoff-4, on the layout of commit d2a6a2f (sign-off's ir check
+and the project's reports on it). Places are in die coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -847,37 +848,45 @@ They will be replaced by those of the final run.
      - Derived
      - Measured
    * - Current on each core rail, at the workload's power
-     - 31.6 mA
-     - 31.6 mA, summed over the six pads of each rail
+     - 31.5 mA
+     - 31.45 mA (VDD) and 31.44 mA (VSS), summed over the six pads of each rail
    * - Current of one pad, at the workload's power
-     - 5.3 mA on average
-     - 4.1 to 7.2 mA (VDD), 4.1 to 6.5 mA (VSS)
+     - 5.2 mA on average
+     - 3.54 to 7.32 mA (VDD), 4.16 to 6.57 mA (VSS)
    * - Worst static drop
      - 1.9 mV (0.18%)
-     - 1.89 mV (0.175%) on VDD, 1.77 mV (0.164%) on VSS, at the same clock buffer near the
-       spine; 1.51 mV and 1.42 mV at the workload's power
+     - 2.246 mV (0.208%) on VDD, at a clock buffer beside the west edge of channel 6's SRAM
+       at (1153.68, 1958.55), and 1.917 mV (0.178%) on VSS, at a clock buffer in the spine
+       beside channel 0's SRAM at (2079.12, 1175.19). The drops at the workload's power are
+       1.797 mV and 1.534 mV.
    * - Worst current density, Metal1 rails
      - far under the limit on average
-     - 16.4% (VDD), 28.6% (VSS) of the limit, at cell supply pins near the east SRAM column
+     - 21.5% (VDD), 18.4% (VSS) of the limit, at cell supply pins near the east SRAM column
+   * - Worst current density, Metal2 to Metal4
+     - far under the limit
+     - 2.0% (VDD), 1.5% (VSS), at SRAM supply pins
    * - Worst current density, Metal5 straps over the SRAMs
      - far under the limit
-     - 3.5% (VDD), 2.8% (VSS)
+     - 2.8% (VDD), 2.6% (VSS)
+   * - Worst current density, Metal5 via stacks
+     - far under the limit
+     - 0.4% (VDD), 0.4% (VSS)
    * - Worst current density, TopMetal1 and TopMetal2 straps
      - 8% at a pad's whole current
-     - 1.0% and 1.2% (VDD), 0.9% and 1.6% (VSS)
+     - 0.9% and 1.3% (VDD), 0.8% and 1.4% (VSS)
    * - Worst current density, core ring
      - under 2%
-     - 1.0% (VDD), 0.9% (VSS)
+     - 1.1% (VDD), 0.8% (VSS)
    * - Worst current density, vias
      - far under the limit
      - 1.7% (TopVia1, VDD), every via layer under 2%
    * - Worst current density, pad connections
      - 4% of the stub's 160 mA limit at a pad's whole current
-     - 2.1% (VDD), 1.6% (VSS), on the pad ring's supply bus next to a supply pad
+     - 2.2% (VDD), 1.9% (VSS), on the pad ring's supply bus next to each rail's west pad
 
-The drop stays under a tenth of its limit, and the densest items are single cell pins at 29% of
-their limit. The path inside the pad cells and bond pads has no segment in sign-off's network and
-is not checked, nor are the bond wires and the package.
+The worst drop is about a tenth of its limit, and the densest items are single cell pins at
+about a fifth of theirs. The path inside the pad cells and bond pads has no segment in
+sign-off's network and is not checked, nor are the bond wires and the package.
 
 Test
 ====
