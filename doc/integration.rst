@@ -858,8 +858,9 @@ Supply pads
 
 Six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core ring, and four of each
 pad-ring supply feed the I/O cells. Their places are in the pinout. The core current at the
-workload's power is 31.6 mA on each rail (run signoff-2). It divides among the pads as follows,
-from the sign-off command's static solution, which leaves out the pads' own current:
+workload's power is 31.5 mA on each rail (run signoff-4, layout of commit d2a6a2f). It divides
+among the pads as follows, from the sign-off command's static solution, which leaves out the
+pads' own current:
 
 .. list-table::
    :header-rows: 1
@@ -873,40 +874,40 @@ from the sign-off command's static solution, which leaves out the pads' own curr
      - mA
    * - ``u_pad_vdd_n0``
      - north
-     - 7.15
+     - 7.32
      - ``u_pad_vss_n0``
      - north
-     - 5.44
+     - 5.41
    * - ``u_pad_vdd_e0``
      - east
-     - 4.13
+     - 3.54
      - ``u_pad_vss_e0``
      - east
-     - 6.34
+     - 5.64
    * - ``u_pad_vdd_e1``
      - east
-     - 4.73
+     - 4.77
      - ``u_pad_vss_e1``
      - east
-     - 4.12
+     - 4.16
    * - ``u_pad_vdd_s0``
      - south
-     - 4.59
+     - 4.83
      - ``u_pad_vss_s0``
      - south
-     - 4.18
+     - 4.58
    * - ``u_pad_vdd_s1``
      - south
-     - 6.60
+     - 5.20
      - ``u_pad_vss_s1``
      - south
-     - 6.49
+     - 5.09
    * - ``u_pad_vdd_w0``
      - west
-     - 4.39
+     - 5.78
      - ``u_pad_vss_w0``
      - west
-     - 5.02
+     - 6.57
 
 Keep-out and process monitor
 ----------------------------
