@@ -62,6 +62,7 @@ BIST_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/bist_sim/$(corner)/p
 $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(CHAINS) tests/scan/run.sh \
     tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM)
 	@rm -f $@
+	@mkdir -p $(@D)
 	SCAN_SIM_DIR=$(@D) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* $(HANDOFF_DIR)/$(TOP).$*.sdf \
 	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
@@ -69,6 +70,7 @@ $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(C
 $(BUILD_DIR)/bist_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf tests/bist/run.sh \
     tests/bist/pseq_bist_tb.sv $(GATE_SIM)
 	@rm -f $@
+	@mkdir -p $(@D)
 	tests/bist/run.sh $(FINAL_NETLIST) $(@D) $* $(HANDOFF_DIR)/$(TOP).$*.sdf > $(@D).log 2>&1 \
 	  || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
