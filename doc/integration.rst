@@ -261,12 +261,12 @@ Views
    * - Netlist without physical cells
      - ``pseq_chip.v``
      - Every DEF component except fill, decap, antenna diodes, pad fillers, corners and bond pads
-       (43,125 instances), the 61 signal ports, and a fresh read and link of the file with the
+       (42,340 instances in the layout of signoff-4), the 61 signal ports, and a fresh read and link of the file with the
        cells' views alone. The design has no tap or decap cells. Function is proven by sign-off's
        equivalence check and by the netlist simulations below, not here.
    * - Netlist with physical cells
      - ``pseq_chip_physical.v``
-     - Every DEF component (262,627 instances) and the supply ports ``VDD``, ``VSS``, ``IOVDD``
+     - Every DEF component (262,708 instances) and the supply ports ``VDD``, ``VSS``, ``IOVDD``
        and ``IOVSS`` with their connections. It is not read by a tool here, and its supply
        connections are not traced.
    * - Constraints, one file for each mode
@@ -276,14 +276,14 @@ Views
        ``bist``, one in ``shift``). The exceptions are not checked against the design's intent.
    * - Parasitics at the slow and fast corners
      - ``pseq_chip.slow.spef``, ``pseq_chip.fast.spef``
-     - Every net of the layout (43,744) at both corners, with no driver left unannotated on the
+     - Every net of the layout (42,959) at both corners, with no driver left unannotated on the
        logic netlist. They name the bond pads' and antenna diodes' pins too, which the logic
        netlist leaves out, so a reader warns once for each of them and drops them.
    * - Liberty timing models at the slow and fast corners
      - ``pseq_chip_slow.lib``, ``pseq_chip_fast.lib``
      - Each has the 61 signal pins of the LEF and its four supplies, and every clock-to-output arc
-       of the fast model is faster than the slow model's (``par_drive[3]`` comes closest, 5.06 ns
-       against 11.72 ns). The values of the arcs are not compared with a path-by-path timing of
+       of the fast model is faster than the slow model's (``pass_fail`` comes closest, 3.50 ns
+       against 8.10 ns). The values of the arcs are not compared with a path-by-path timing of
        the layout. The models leave out exceptions with ``-through`` or ``-to``, so they can be
        tighter than the chip.
    * - LEF abstract
@@ -305,13 +305,15 @@ Netlist simulations
 
 The final netlist is simulated with the SDF of each corner (the slow corner's late delays and the
 fast corner's early ones), by ``make scan-sims`` and ``make bist-sims``, which ``make signoff``
-also runs. Every cell and cell path is annotated. Only the 74 wire delays into the bond pads,
-which the netlist leaves out, find no place. The scan shift runs all 16 chains at 50 ns in
+also runs. Every cell and cell path is annotated. Only the 93 wire delays into the bond pads,
+which the netlist leaves out, find no place (109,725 of 109,818 annotated). The scan shift runs all 16 chains at 50 ns in
 ``test_mode`` and passes with no timing-check violation. The BIST bench runs BIST three times over
 SPI, with no fault planted, with a fault planted in the channel 3 SRAM and in the fail-log SRAM,
 and each planted fault is reported by its macro alone. Its timing checks hold except at the
-first stages of the load port's synchronizers and on load-port flops whose reset BIST asserts,
-which the bench does not judge. The system testbench's own BIST test passes on the same netlist
+first stages of the load port's synchronizers, on load-port flops whose reset BIST asserts and in
+the first 1,000 ns, which the bench does not judge. In signoff-4's layout the slow corner reports
+457 timing-check violations on 450 instances, every one in those places, and the fast corner
+none. The system testbench's own BIST test passes on the same netlist
 at zero delay only, because it expects every output to change exactly at the clock edge. The
 key lines are collected in ``build/reports/netlist_sims.log``.
 

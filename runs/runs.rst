@@ -177,3 +177,23 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 769,160
      - `fetch-1 <fetch-1.rst>`_
+   * - signoff-4
+     - d2a6a2f
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.059
+     - 57
+     - 0
+     - 769,160
+     - `signoff-4 <signoff-4.rst>`_
+   * - paths-1
+     - d2a6a2f
+     - worst endpoints of signoff-4
+     - +0.353
+     - 0
+     - +0.059
+     - n/a
+     - n/a
+     - n/a
+     - `paths-1 <paths-1.rst>`_
