@@ -885,7 +885,10 @@ and the project's reports on it). Places are in die coordinates.
      - 2.2% (VDD), 1.9% (VSS), on the pad ring's supply bus next to each rail's west pad
 
 The worst drop is about a tenth of its limit, and the densest items are single cell pins at
-about a fifth of theirs. The path inside the pad cells and bond pads has no segment in
+about a fifth of theirs. The measured worst drop on VDD is 0.35 mV above the derived figure
+because the derivation stops at the straps. Both worst points are clock buffers, the
+highest-current cells, whose current runs along the Metal1 rail and up a via stack to the
+straps, up to 37.8 um away, and the rails' share is not in the derivation. The path inside the pad cells and bond pads has no segment in
 sign-off's network and is not checked, nor are the bond wires and the package.
 
 Test
