@@ -914,9 +914,8 @@ rises and until 2 cycles after it falls. The load-port reset is held for the who
 that the ring buffers' pointers and the FPGA's credits do not outlive the data that BIST
 overwrites. A run takes 10,248 core cycles, 10,240 of them for the ten operations at each of
 1,024 addresses and the rest for the idle cycles around ``A_BIST_EN``. Each macro reports a pass
-flag. The injection self-test makes the BIST of one
-selected macro expect inverted data at address 0 in its first read element, so that macro must
-report a fail. This is the only way to see, at the pins, that the compare path can fail.
+flag. The injection self-test makes the BIST of one selected macro expect inverted data at
+address 0 in its first read element, so that macro must report a fail. This is the only way to see, at the pins, that the compare path can fail.
 
 Sign-off targets
 ================
