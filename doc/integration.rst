@@ -150,7 +150,10 @@ next. The FPGA discards a frame whose parity is wrong. Example frames:
      - 1, 1111, 1
 
 The program for the parallel sequencer is sent as buffer 8, after a PROG_LOAD command over SPI
-and before START. It takes no credits.
+and before START. It takes no credits. Each load must hold every word that the run can reach,
+with at most eight LOOP words, and its last beat must leave the FPGA at least 100 ns before
+``spi_cs_n`` rises at the end of the START frame. A later word is dropped with LOAD_ERROR
+(*Vostok-PSEQ Interface*, sections Program word and Conflicts).
 
 SPI
 ===
