@@ -197,3 +197,13 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `paths-1 <paths-1.rst>`_
+   * - release-1
+     - 5b5f5de
+     - release 1.0: make signoff with the release bars from a clean checkout, SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.059
+     - 57
+     - 0
+     - 769,160
+     - `release-1 <release-1.rst>`_

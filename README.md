@@ -10,34 +10,54 @@ SRAM macros and about 31,000 cells.
 
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
-*Routed layout, 3,241 um square die (run route-2, commit f172edb).*
+*Routed layout, 3,241 um square die (run signoff-4, commit d2a6a2f).*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
-in [doc/interface.rst](doc/interface.rst), the board's view in
-[doc/integration.rst](doc/integration.rst) and the review findings in
-[doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
+in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off views in
+[doc/integration.rst](doc/integration.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst) and the release notes in
+[doc/release_notes.rst](doc/release_notes.rst). Run records are in [runs/](runs/).
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit a34388a. The outline is a core of 2,520.00 x 2,521.26 um and a die
-of 3,241 x 3,241 um (10,504,081 um2). The whole sign-off run signoff-2 (commit f172edb) ended in
-SIGNOFF PASS, DRC with density and LVS included, and the project's own checks pass on the same
-layout.
+This is release 1.0 of `pseq_chip`. From a clean checkout of commit 5b5f5de with an empty
+`build`, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result, and the sign-off command's
+whole run with the release bars ended in SIGNOFF PASS (run release-1, 54 minutes): `func`,
+`bist` and `shift` at the slow and fast corners, DRC with density, LVS, the outline goal and the
+run record included. Every project check passed on the same layout, nine of nine. The figures
+below are from signoff-4, the run of commit d2a6a2f that renewed the run record; its layout is the
+same DEF, and signoff-4 also ran the kit's extra rule decks, which the release bars leave out at
+this size.
+
+Closed in this release: the parallel sequencer plays every program word's vectors with no gap and
+no extra vector (the three short-program faults of the earlier fetch are fixed and reviewed),
+every surviving mutant is caught or shown equivalent, and the IR-drop and current-density
+reports, the netlist simulations with extracted delays and the hand-off views of every mode are
+built by make. Open: nothing in `signoff/pending`. The known limits are listed in the release
+notes.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps setup uncertainty), every mode | no negative setup slack at 10 ns | +0.27 ns (flow), sign-off slack passes | route-2, signoff-2, f172edb |
-| Hold at slow and fast corners (50 ps uncertainty), every mode | no negative slack | +0.10 ns at the fast corner, sign-off slack passes | route-2, signoff-2, f172edb |
-| Core utilization (cells and macros over the core less the keep-out) | 52% | 52.0% | route-2, f172edb |
-| Planned size | about 31,000 cells | 31,083 logic cells at first synthesis, `PREFETCH_DEPTH` 5 | synth-2, 1a9943f |
-| Static IR drop per core rail at 1.25 times workload power | at most 2% (1.6% at workload power) | 0.175% VDD, 0.164% VSS (0.140% VDD at workload power), ir passes | signoff-2, f172edb |
-| DC current density at 1.25 times workload power | under 70% of the LEF limit | 28.6% worst (a flop's VSS pin on Metal1 by the east SRAM column), pad connections 2.1%; the path inside the pad cells has no segment in sign-off's network and is unchecked | own report on signoff-2's ir run, f172edb |
-| Last chain end to capture vector at the drive register | within one core cycle | capture in the next vector slot, 0 vectors gap on every pattern | signoff-2 bench, f172edb |
-| Compare pin to pass/fail pin | at most 5 core cycles | 3.8 core cycles worst case | signoff-2 bench, f172edb |
-| Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | signoff-2 bench, f172edb |
-| Workload power | | 62.9 mW | signoff-1, 3ca8dee |
-| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 pass with extracted delays at the slow and fast corners, no timing-check violation | own check, handoff-1, f172edb |
-| BIST of all ten macros, final netlist | pass, injected fault seen | pass with extracted delays at both corners; faults planted in the channel 3 and fail-log SRAMs are seen | own check, handoff-1, f172edb |
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | no negative slack, 10 ns clock (50 ns in `shift`) | `func` +0.353 ns, `bist` +0.353 ns, `shift` +21.301 ns | signoff-4, d2a6a2f |
+| Hold slack (50 ps uncertainty) | no negative slack at either corner | `func`, `bist` and `shift` +0.059 ns at the fast corner, +0.275 ns at the slow | signoff-4, d2a6a2f |
+| Core utilization (cells and macros over the core less the keep-out) | 52% | 51.7% | own floorplan check on signoff-4's layout, d2a6a2f |
+| Outline | die at most 10,504,081 um2, fixed at RTL freeze | 10,504,081 um2 (3,241 um square), goal passes | signoff-4, d2a6a2f |
+| Planned size | about 31,000 cells | 30,676 logic cells at synthesis, `PREFETCH_DEPTH` 4 | synth-4, d2a6a2f |
+| Static IR drop per core rail at 1.25 times workload power | at most 2% (1.6% at workload power) | VDD 0.208%, VSS 0.178% (0.166% and 0.142% at workload power) | own IR report on signoff-4's ir run, d2a6a2f |
+| DC current density at 1.25 times workload power, worst item of each class, VDD / VSS | under 70% of the LEF limit | Metal1 rails 21.5% / 18.4%, Metal5 straps over the SRAMs 2.8% / 2.6%, TopMetal1 straps 0.9% / 0.8%, TopMetal2 straps 1.3% / 1.4%, core ring 1.1% / 0.8%, vias 1.7% / 1.2% (TopVia1), pad connections 2.2% / 1.9% | own current-density report on signoff-4's ir run, d2a6a2f |
+| Last chain end to capture vector at the drive register | within one core cycle | capture in the next vector slot, 0 vectors gap on every pattern | signoff-4 bench, d2a6a2f |
+| Compare pin to pass/fail pin | at most 5 core cycles | 3.8 core cycles worst case | signoff-4 bench, d2a6a2f |
+| Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | signoff-4 bench, d2a6a2f |
+| Workload power | | 62.2 mW: pads 28.2, flip-flops and logic 23.0, clock trees 10.8, SRAMs 0.24 as their models count | signoff-4, d2a6a2f |
+| DRC (density included) and LVS | clean | 0 DRC markers over the kit's 863 rules and density; LVS matches | signoff-4, d2a6a2f |
+| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 chains pass with the extracted delays of the slow and of the fast corner, no timing-check violation | own check on signoff-4's layout, d2a6a2f |
+| BIST of all ten macros, final netlist | pass, planted fault seen | pass at both corners with extracted delays, faults planted in the channel 3 and fail-log SRAMs seen | own check on signoff-4's layout, d2a6a2f |
+| Mutants caught by the testbench | at least 85% of all, 70% of control logic | 29 of 30 and 19 of 20; the two survivors shown equivalent by reasoning | signoff-4, mutants-1 |
+
+The slack and the bench figures are the sign-off command's own. The IR and current-density figures
+come from the project's reports on the sign-off command's ir solution (`make reports`), which
+scale the workload's currents by 1.25; the path inside the pad cells and bond pads has no segment
+there and is not checked. The worst paths of each mode are in [runs/paths-1.rst](runs/paths-1.rst).
 
 ## Building
 
@@ -55,12 +75,16 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
     make signoff        # the above from a clean checkout, the sign-off command's whole run
                         # into build/signoff/pseq_chip, the project's own checks
                         # (scripts/own_signoff.sh) and the reports
+                        # (SIGNOFF_FLAGS=--release for the release bars, --record to renew
+                        # runs/signoff.csv)
     make reports        # IR drop and current density from the sign-off command's ir run
     make netlist-sims   # scan shift and BIST on the final netlist with each corner's delays
     make pinout         # the Integration Notes' pinout table from the routed layout
 
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
-of its inputs changes. The hand-off's SPEF scale one extraction with the kit's pattern rules by
+of its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes
+include, so a run repeats exactly. From a clean checkout the layout takes about 12 minutes, most
+of it fill and the density deck, and the sign-off command's whole run about 75 more. The hand-off's SPEF scale one extraction with the kit's pattern rules by
 1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
 parasitics do. The views, their checks and what those leave out are listed in the Integration
 Notes, section Hand-off. The reports land in `build/reports/`: `ir.rpt` with a drop map of each
@@ -72,8 +96,9 @@ CI runs this command from a clean checkout:
 
     make ci
 
-It runs the testbench on the RTL through the sign-off command (`lock`, `design`, `bench`,
-`goals`, `coverage`, `mutants`), the flow through placement with the floorplan check, a check
+It builds the routed layout (about two minutes) and runs the testbench on the RTL through the
+sign-off command (`lock`, `design`, `bench`, `goals`, `coverage`, `mutants`, and `placement` for
+the outline goal), the flow through placement with the floorplan check, a check
 that the placement is legal and the core supplies whole, an equivalence proof of the netlist
 after global placement against the RTL (scan and test pins held low, glitches and crossings
 unchecked), the sign-off command's early checks of the constraints in every mode on the placed
@@ -86,3 +111,13 @@ final netlist and the four-state reset check. CI shows the floorplan, current de
 TopMetal2 spacing and hand-off checks failing on the bad inputs under `tests/cases`; `make
 scan-sims-fails` and `make bist-sims-fails` show the two benches rejecting theirs on the final
 netlist. The constraints set no clock-path slew limit, so no clock-slew script is needed.
+
+## Not checked
+
+* The path inside the pad cells and bond pads, the bond wires and the package, in the IR and
+  current-density reports.
+* Equivalence with `scan_en` or `test_mode` at 1. Scan is checked by the shift simulation of the
+  16 chains on the final netlist.
+* Glitch power, since the workload's activity comes from a run without cell delays.
+* Timing of the process monitor at the fast corner, which has a slow-corner view only.
+* The two surviving mutants are equivalent by reasoning, not by proof.
