@@ -310,6 +310,11 @@ unmapped addresses and to read-only registers are ignored. Every register resets
      - RW
      - 0
      - [3:0] macro index, [4] inject
+   * - 0x12
+     - RUN_OPTIONS
+     - RW
+     - 0
+     - [0] STOP_ON_FAIL, see Stop on fail below (new in release 1.1)
    * - 0x20 + 4c
      - CH_LENGTH[c]
      - RW
@@ -332,8 +337,9 @@ unmapped addresses and to read-only registers are ignored. Every register resets
      - [15:0] patterns remaining, [26:16] words held (write pointer minus drive pointer, 0 to
        1,024)
 
-Writes to 0x03 to 0x08 and 0x20 to 0x3F while the sequencer runs are refused and set
-STATUS.ACCESS_ERROR, because the descriptors and timing sets are static during a run. A write to
+Writes to 0x03 to 0x08, 0x12 and 0x20 to 0x3F while the sequencer runs are refused and set
+STATUS.ACCESS_ERROR, because the descriptors, timing sets and run options are static during a
+run. A write to
 BIST_CONTROL while BIST runs is refused the same way. Every register can be read at any time.
 
 Macro index. BIST_RESULT bit *k* and BIST_CONTROL index *k* name the macro: 0 to 7 the channel
@@ -430,6 +436,39 @@ STATUS
 
 An event that sets a sticky bit or counts in the same cycle as CLEAR_STATUS is kept: the bit
 stays set and the counter reads 1.
+
+Stop on fail
+------------
+
+New in release 1.1. While RUN_OPTIONS.STOP_ON_FAIL is 1, the first failing compare of a run ends
+the run as a STOP would. The stop is taken at a fixed point after the failing strobe, so the
+last vector slot of the run is a fixed count of slots after the slot *n* of the failing vector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First failing strobe
+     - Last slot of the run
+     - Last vector played, no stall
+   * - start strobe (STROBE bit 0)
+     - *n* + 2
+     - vector *n* + 2
+   * - mid strobe (STROBE bit 1)
+     - *n* + 3
+     - vector *n* + 3
+
+The count is the same on a channel pin and on a parallel pin. If both strobes of vector *n*
+fail, the start strobe sets the count. Slots up to the last one are played as in any run: a slot
+that stalls plays no vector and counts toward the limit, and no later slot replaces it. FAIL_SEEN,
+FAIL_COUNT, the fail log and ``pass_fail`` behave as with STOP_ON_FAIL at 0, so the failing
+vector and every vector played after it are compared, counted and logged. VECTOR_COUNT then
+reads the number of vectors played, *n* + 3 or *n* + 4 with no stall. ``busy`` falls as after a
+STOP.
+
+A run ended this way inside a pattern leaves the channels' pointers as a STOP does, so a
+LOAD_RESET must come before the next START. STOP_ON_FAIL has no effect during BIST or while the
+sequencer is stopped, and the core reset clears it.
 
 BIST
 ----
@@ -692,6 +731,23 @@ order is free.
      - The event is kept (sticky bit set, counter at 1).
    * - STOP during a stall
      - The run ends at the next vector-start edge, and the waiting vector is not played.
+   * - Stop on fail and a host STOP in one cycle (release 1.1)
+     - One stop. The run ends as after either alone. A host STOP that lands earlier ends the run
+       earlier.
+   * - Stop on fail and a HALT word (release 1.1)
+     - The run ends at whichever comes first. If the HALT word comes before the last slot of the
+       stop, the run ends at the HALT exactly as without STOP_ON_FAIL, and the stop then meets a
+       stopped sequencer and has no effect. A fail in the last vector before a HALT is such a
+       case.
+   * - Stop on fail in the capture vector (release 1.1)
+     - The capture vector is the failing vector *n*. Vectors of the next pattern may play in the
+       slots up to the last one, and a run that ends inside a pattern needs a LOAD_RESET before
+       the next START.
+   * - Stop on fail and a stall (release 1.1)
+     - A stalled slot counts toward the last slot and is not replaced. A run whose last slot
+       stalls ends at the next vector-start edge without playing the waiting vector.
+   * - Write to RUN_OPTIONS while the sequencer runs (release 1.1)
+     - Refused, ACCESS_ERROR set.
    * - SPI frame and chip reset
      - As in SPI frames, Core reset.
    * - Two SPI frames

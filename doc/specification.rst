@@ -284,6 +284,60 @@ the first vector of a run is played is not an underrun. A STOP during a stall en
 the next vector-start edge without playing the waiting vector. The sustained workload must show
 no underrun.
 
+Stop on fail
+============
+
+Release 1.1 adds RUN_OPTIONS.STOP_ON_FAIL, so that a production tester can end a device's test
+at its first failing vector. The fail log registers the OR of each strobe's failing pins
+(``fail_any``) one cycle after the compare, and that flag is what raises ``pass_fail`` a cycle
+later. With STOP_ON_FAIL set, the same flag also sets the register file's STOP pulse, in the
+cycle in which a host STOP would set it. From there the run ends through the STOP path of
+section Stream and capture insertion, unchanged. No new path crosses the die: the flag, the
+option bit and the STOP pulse register all sit in the register file and fail log, and the STOP
+pulse already reached the parallel sequencer in release 1.0.
+
+For a failing vector *n*, with cycles A and B of each slot as in section Stream and capture
+insertion, the pipeline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Start strobe
+     - Mid strobe
+   * - compare of the sampled pins (``fail_now``)
+     - cycle A of *n*
+     - cycle B of *n*
+   * - ``fail_any``
+     - cycle B of *n*
+     - cycle A of *n* + 1
+   * - STOP pulse
+     - cycle A of *n* + 1
+     - cycle B of *n* + 1
+   * - stop request in the parallel sequencer
+     - cycle B of *n* + 1
+     - cycle A of *n* + 2
+   * - first start-edge decision that loads no vector
+     - cycle B of *n* + 1
+     - cycle B of *n* + 2
+   * - last slot of the run
+     - *n* + 2
+     - *n* + 3
+
+A decision in cycle B of slot *k* is for the vector loaded at the mid edge of slot *k* + 1, which
+plays in slot *k* + 2, so the two slots after the decision have already been committed. The run
+therefore plays vectors up to slot *n* + 2 after a start-strobe fail and *n* + 3 after a
+mid-strobe fail, and every one of them is compared and logged as usual. A stalled slot plays
+nothing and is not replaced. The stop meets HALT, a host STOP and the end of a run exactly as a
+host STOP written in the same cycle would, and *Vostok-PSEQ Interface*, section Conflicts, lists
+the outcomes.
+
+Later failing strobes of the same run raise the STOP pulse again. The last one comes at the
+latest in cycle B of the slot after the last played vector, when RUNNING is already 0, and the
+sequencer ignores a STOP pulse while stopped. A START accepted in that cycle sets RUNNING only in
+the next one, so no stop reaches the next run.
+
 Program fetch
 =============
 
