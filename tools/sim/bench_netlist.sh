@@ -6,7 +6,9 @@ set -euo pipefail
 netlist=$1
 test_name=$2
 seed="${3:-1}"
-out=build/gate_sim/$test_name
+# SOURCE_ROOT runs the testbench of another copy of the sources, such as a patched one
+source_root="${SOURCE_ROOT:-.}"
+out="${BUILD_DIR:-build}/gate_sim/$test_name"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 mkdir -p "$out"
 
@@ -17,12 +19,16 @@ mkdir -p "$out"
     echo "$kit/$model"
   done
   echo "$netlist"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+  python3 -c '
+import json, sys
+for name in json.load(open(sys.argv[1] + "/design.json"))["bench"]["files"]:
+    print(sys.argv[1] + "/" + name)
+' "$source_root"
 } > "$out/files.f"
 
 set +e
 TMPDIR="$PWD/$out" poppy sim -f "$out/files.f" --top pseq_tb -nospecify +define+FUNCTIONAL \
-  +incdir+tb --timescale 1ns/1ps --seed "$seed" --threads 2 --build-threads 4 \
+  +incdir+"$source_root/tb" --timescale 1ns/1ps --seed "$seed" --threads 2 --build-threads 4 \
   +test="$test_name" +period_ns=10 2>&1 | tee "$out/run.log"
 status=${PIPESTATUS[0]}
 set -e

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/xcheck
+out="${BUILD_DIR:-build}/xcheck"
 seed="${1:-1}"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 
