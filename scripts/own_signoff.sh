@@ -39,7 +39,7 @@ run_check scan_bench_rejects make --no-print-directory scan-sims-fails
 run_check bist_bench_rejects make --no-print-directory bist-sims-fails
 
 # no control output unknown after reset, in four states
-run_check reset_xcheck tools/sim/xcheck.sh 1
+run_check reset_xcheck env XCHECK_SOURCE_ROOT="${SOURCE_ROOT:-.}" tools/sim/xcheck.sh 1
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
