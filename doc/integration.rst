@@ -237,6 +237,32 @@ Times are at the chip's pins, against the rising edge of the named clock at its 
      - ``clk``
      - valid 7.4 ns after a rising edge
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed layout with one functional change made as an ECO, the stop on
+the first failing compare (*Vostok-PSEQ Interface*, section Stop on fail). Every cell of release
+1.0 keeps its place, and the pins, the pin order, the pad ring, the outline, the supplies and the
+clock tree are unchanged, so the board, its loads and its pin timing stay as for release 1.0.
+
+What the board's software sees:
+
+* RUN_OPTIONS at 0x12, bit 0 STOP_ON_FAIL, reset 0. With it at 0 the chip behaves as release
+  1.0. Release 1.0 ignores the write and reads 0, so software tells the releases apart by writing
+  1 while the sequencer is stopped and reading it back.
+* With STOP_ON_FAIL set, a run ends two vector slots after a failing start strobe and three after
+  a failing mid strobe, and ``busy`` falls as after a STOP. The vectors played up to then are
+  compared, counted and logged as before, so FAIL_COUNT, the fail log and ``pass_fail`` show the
+  failing vector and the ones after it.
+* A run that ends inside a pattern leaves the channels' pointers as a STOP does. The host must
+  send LOAD_RESET before the next START, and the FPGA then streams the next device's patterns
+  from the start of its buffers, after the initialization frame.
+* A write to RUN_OPTIONS during a run is refused with ACCESS_ERROR, as for the other static
+  registers.
+
+The hand-off views of release 1.1 have the same names and checks as below. ``make eco-handoff``,
+which ``make signoff`` runs too, writes them into ``build/eco1/handoff/``.
+
 Hand-off
 ========
 

@@ -69,7 +69,37 @@ report_line "fill cells taken out: $fillers"
 
 global_route -start_incremental
 
-# nets of the new netlist that already exist in the layout
+# Nets of the new netlist that already exist in the layout. The base's repair may have
+# buffered such a net into a tree, and a new load joins whichever net of that tree has the
+# fewest loads, so that no driver goes over the library's fanout limit.
+proc buffer_tree {net} {
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach pin [[lindex $tree $index] getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && $output ni $tree} {
+        lappend tree $output
+      }
+    }
+  }
+  return $tree
+}
+
+# the net at the top of a chain of buffers
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 foreach leaf $eco_leaves {
   lassign $leaf name pin net_name
   if {$name eq "port"} {
@@ -81,20 +111,79 @@ foreach leaf $eco_leaves {
   if {$net eq "NULL"} {
     error "leaf $name/$pin has no net in the base layout"
   }
-  set layout_net($net_name) $net
+  set leaf_tree($net_name) [buffer_tree $net]
 }
+
+# Where every net of a tree is full, a new buffer takes one load of the tree's first net, which
+# stays full, and serves the new loads from its output.
+proc least_loaded {net_name} {
+  set best {}
+  foreach net $::leaf_tree($net_name) {
+    if {$best eq {} || [load_count $net] < [load_count $best]} {
+      set best $net
+    }
+  }
+  if {[load_count $best] < $::max_fanout} {
+    return $best
+  }
+  set block [ord::get_db_block]
+  set source [lindex $::leaf_tree($net_name) 0]
+  set moved {}
+  foreach pin [$source getITerms] {
+    if {![$pin isOutputSignal]} {
+      set moved $pin
+      break
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_buffer] \
+    ${::eco_name}_buffer_[llength $::leaf_buffers]]
+  set output [odb::dbNet_create $block ${::eco_name}_buffer_net_[llength $::leaf_buffers]]
+  lappend ::leaf_buffers $buffer
+  lappend ::new_insts $buffer
+  lappend ::new_nets $output
+  lappend ::touched $source
+  $moved disconnect
+  $moved connect $output
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $output
+  lappend ::leaf_tree($net_name) $output
+  report_line "buffer [$buffer getName] takes [[$moved getInst] getName]/[[$moved getMTerm] getName] off $net_name"
+  return $output
+}
+set max_fanout 8
+set leaf_buffer sg13g2_buf_2
+set leaf_buffers {}
+set new_insts {}
+set new_nets {}
+set touched {}
 
 # added registers, as scan flops on the clock, reset and scan enable nets of a register of
 # their module
 set added {}
-set new_insts {}
 foreach register $eco_added_registers {
   lassign $register name cell output_name twin_name
   set twin [find_inst $twin_name]
   set master_name [dict get $scan_swap $cell]
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  foreach pin {CLK RESET_B SCE} {
-    [$inst findITerm $pin] connect [[$twin findITerm $pin] getNet]
+  set clock_net [[$twin findITerm CLK] getNet]
+  if {[load_count $clock_net] >= $max_fanout} {
+    error "the clock net of [$twin getName] has no free load for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $clock_net
+  foreach pin {RESET_B SCE} {
+    set net [[$twin findITerm $pin] getNet]
+    set tree [buffer_tree [tree_root $net]]
+    set best {}
+    foreach candidate $tree {
+      if {[load_count $candidate] < $max_fanout
+          && ($best eq {} || [load_count $candidate] < [load_count $best])} {
+        set best $candidate
+      }
+    }
+    if {$best eq {}} {
+      error "the $pin tree of [$twin getName] has no free load for [$inst getName]"
+    }
+    [$inst findITerm $pin] connect $best
   }
   set output_net [odb::dbNet_create $block $output_name]
   [$inst findITerm Q] connect $output_net
@@ -107,13 +196,16 @@ foreach register $eco_added_registers {
 # gates of the new cones, named afresh
 set gate_number 0
 set net_number 0
-set new_nets {}
 foreach gate $eco_cells {
   lassign $gate source_name master_name connections
   set inst [odb::dbInst_create $block [$db findMaster $master_name] ${eco_name}_gate_$gate_number]
   incr gate_number
   lappend new_insts $inst
   foreach {pin net_name} $connections {
+    if {[info exists leaf_tree($net_name)]} {
+      [$inst findITerm $pin] connect [least_loaded $net_name]
+      continue
+    }
     if {![info exists layout_net($net_name)]} {
       set layout_net($net_name) [odb::dbNet_create $block ${eco_name}_net_$net_number]
       lappend new_nets $layout_net($net_name)
@@ -126,7 +218,6 @@ global_connect
 
 # data inputs move to the new cones; what drove them before is swept where nothing else reads it
 set old_nets {}
-set touched {}
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin net_name
   set pin_term [[find_inst $name] findITerm $pin]
@@ -136,7 +227,11 @@ foreach endpoint $eco_endpoints {
     lappend old_nets $old_net
     lappend touched $old_net
   }
-  $pin_term connect $layout_net($net_name)
+  if {[info exists leaf_tree($net_name)]} {
+    $pin_term connect [least_loaded $net_name]
+  } else {
+    $pin_term connect $layout_net($net_name)
+  }
 }
 
 set removed {}
