@@ -234,6 +234,38 @@ foreach endpoint $eco_endpoints {
   }
 }
 
+# new nets over the fanout limit drive part of their loads through a buffer
+set split_buffers 0
+proc split_fanout {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] <= $::max_fanout} {
+    return
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_buffer] \
+    ${::eco_name}_split_$::split_buffers]
+  set output [odb::dbNet_create $block ${::eco_name}_split_net_$::split_buffers]
+  incr ::split_buffers
+  lappend ::new_insts $buffer
+  lappend ::new_nets $output
+  foreach pin [lrange $loads [expr {$::max_fanout - 1}] end] {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  report_line "buffer [$buffer getName] takes [expr {[llength $loads] - $::max_fanout + 1}] loads of [$net getName]"
+  split_fanout $output
+}
+foreach net $new_nets {
+  split_fanout $net
+}
+
 set removed {}
 while {[llength $old_nets] > 0} {
   set net [lindex $old_nets 0]

@@ -4,8 +4,9 @@ netlist synthesized from the patched RTL, as a Tcl list for the layout ECO.
 
 A cone ends at the outputs of registers, latches, clock gates, pads and macros, whose names
 synthesis keeps, so that the layout can find the same pins. Gates and nets of the new netlist
-are named afresh in the layout. Buffers of the new netlist are copied with the gates, so that
-the new cones keep the fanout that synthesis gave them.
+are named afresh in the layout. Buffers of the new netlist are passed through, because the
+fanout that synthesis buffered for the whole netlist differs from the cones' own, and the layout
+script buffers whatever the library's fanout limit asks for.
 """
 import argparse
 import re
@@ -154,7 +155,7 @@ class Netlist:
         return self.is_boundary(name) and "CLK" in self.directions[cell]
 
     def through_buffers(self, net):
-        """The net behind a chain of buffers, to compare the clock and reset of two registers."""
+        """The net behind a chain of buffers."""
         while True:
             source = self.driver.get(net)
             if source is None:
@@ -167,7 +168,7 @@ class Netlist:
     def cone(self, net, cells):
         """Gates behind a net, and the boundary pins and input ports that feed them."""
         leaves = set()
-        stack = [net]
+        stack = [self.through_buffers(net)]
         seen = set()
         while stack:
             current = stack.pop()
@@ -187,7 +188,7 @@ class Netlist:
             cells.add(name)
             for input_pin, input_net in self.instances[name][1].items():
                 if input_pin != pin:
-                    stack.append(input_net)
+                    stack.append(self.through_buffers(input_net))
         return leaves
 
 
@@ -264,7 +265,8 @@ def main():
         out.write("set eco_cells {\n")
         for name in sorted(cells):
             cell, pins = new.instances[name]
-            connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
+            connections = " ".join(f"{pin} {tcl_word(new.through_buffers(net))}"
+                                   for pin, net in sorted(pins.items()))
             out.write(f"  {{{tcl_word(name)} {cell} {{{connections}}}}}\n")
         out.write("}\n")
         out.write("set eco_leaves {\n")
@@ -274,7 +276,7 @@ def main():
         out.write("}\n")
         out.write("set eco_endpoints {\n")
         for name, pin in points:
-            net = new.instances[name][1][pin]
+            net = new.through_buffers(new.instances[name][1][pin])
             out.write(f"  {{{tcl_word(name)} {pin} {tcl_word(net)}}}\n")
         out.write("}\n")
 

@@ -191,9 +191,9 @@ figure = "bench_pass_fail_latency_cycles"
 max = 5.0
 
 # Bounds of the change: no cell of the base moves or changes size, and cells go only where the
-# frozen exceptions list them. The cells added are the 198 gates and buffers of the new cones in
-# the patched RTL's netlist, the one added register, and one buffer for each of the four register
-# address bits whose buffer tree in the base had no free load left under the fanout limit of 8.
+# frozen exceptions list them. The cells added stay within the patch's synthesized count, the
+# 198 gates and buffers of the new cones in the patched RTL's netlist and the one added register.
+# The ECO passes synthesis's buffers through and buffers for the fanout limit of 8 itself.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -208,4 +208,4 @@ max = 58
 
 [[goal]]
 figure = "cells_added"
-max = 203
+max = 199
