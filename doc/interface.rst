@@ -140,8 +140,8 @@ that begins two ``clk`` edges after the strobe edge of the failing sample. A vec
 both strobe phases gives two high cycles. It is low otherwise and after reset.
 
 ``busy`` marks the window of played vectors. It rises at the start edge of the first played
-vector of a run and falls at the start edge that follows the last played vector. Stalled vectors
-inside the window keep it high. Between the acceptance of START and the first played vector, and
+vector of a run and falls at the start edge that ends the run's last slot, played or stalled.
+Stalled vectors inside the window keep it high. Between the acceptance of START and the first played vector, and
 while a stopped run waits to leave STATUS.RUNNING, it is low. STATUS.RUNNING is the wider flag,
 from the acceptance of START until the run has ended by STOP or HALT.
 
@@ -364,9 +364,9 @@ CONTROL
        (ACCESS_ERROR), and with a descriptor error (DESC_ERROR)
    * - 1
      - STOP
-     - Ends the run after the current vector. No effect while stopped. A run stopped inside a
-       pattern leaves each channel's drive and compare pointers apart by up to its pad count, so
-       a LOAD_RESET must come before the next START
+     - Ends the run one or two vector slots later, see Stop timing below. No effect while
+       stopped. A run stopped inside a pattern leaves each channel's drive and compare pointers
+       apart by up to its pad count, so a LOAD_RESET must come before the next START
      - never
    * - 2
      - LOAD_RESET
@@ -384,6 +384,13 @@ CONTROL
      - CLEAR_STATUS
      - Clears FAIL_COUNT, FAIL_LOG_COUNT, the sticky STATUS bits 4 to 9 and PARITY_ERROR
      - never
+
+Stop timing. A STOP write raises the sequencer's stop pulse for one core cycle, one cycle after
+the core applies the write. A pulse in cycle A of vector slot *k* makes *k* + 1 the run's last
+slot, and a pulse in cycle B makes it *k* + 2. Slots up to the last one play as in any run, a
+stalled one included, and a vector that is still waiting at the end is not played. Since the
+host cannot place its write in a given cycle, the run ends one or two vectors after the current
+one.
 
 A descriptor error is an enabled channel with *L* = 0, *R* = 0 or *P* > 20,000. Several
 commands in one write act in this order, each seeing the state that the ones before it left:
@@ -441,34 +448,36 @@ Stop on fail
 ------------
 
 New in release 1.1. While RUN_OPTIONS.STOP_ON_FAIL is 1, the first failing compare of a run ends
-the run as a STOP would. The stop is taken at a fixed point after the failing strobe, so the
-last vector slot of the run is a fixed count of slots after the slot *n* of the failing vector.
+the run as a STOP would. The failing strobe raises the stop pulse of section Stop timing at a
+fixed point, so the run's last slot is a fixed count of slots after the slot in which the failing
+vector plays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 25 45
 
    * - First failing strobe
+     - Stop pulse
      - Last slot of the run
-     - Last vector played, no stall
    * - start strobe (STROBE bit 0)
-     - *n* + 2
-     - vector *n* + 2
+     - cycle A of the next slot
+     - the second slot after the failing vector's
    * - mid strobe (STROBE bit 1)
-     - *n* + 3
-     - vector *n* + 3
+     - cycle B of the next slot
+     - the third slot after the failing vector's
 
-The count is the same on a channel pin and on a parallel pin. If both strobes of vector *n*
-fail, the start strobe sets the count. Slots up to the last one are played as in any run: a slot
-that stalls plays no vector and counts toward the limit, and no later slot replaces it. FAIL_SEEN,
-FAIL_COUNT, the fail log and ``pass_fail`` behave as with STOP_ON_FAIL at 0, so the failing
-vector and every vector played after it are compared, counted and logged. VECTOR_COUNT then
-reads the number of vectors played, *n* + 3 or *n* + 4 with no stall. ``busy`` falls as after a
-STOP.
+The count is the same on a channel pin and on a parallel pin. If both strobes of one vector
+fail, the start strobe sets the count. Slots up to the last one play as in any run. A slot that
+stalls plays no vector, counts toward the limit and is counted in UNDERRUN_COUNT, and no later
+slot replaces it. With no stall after the failing vector, the last vector played is the second
+or the third after it, and VECTOR_COUNT reads the failing vector's index plus 3 or 4, where the
+first vector of the run has index 0. FAIL_SEEN, FAIL_COUNT, the fail log and ``pass_fail`` behave
+as with STOP_ON_FAIL at 0, so the failing vector and every vector played after it are compared,
+counted and logged. ``busy`` falls at the start edge that ends the last slot.
 
 A run ended this way inside a pattern leaves the channels' pointers as a STOP does, so a
 LOAD_RESET must come before the next START. STOP_ON_FAIL has no effect during BIST or while the
-sequencer is stopped, and the core reset clears it.
+sequencer is stopped. The chip reset clears it, and the load-port reset and BIST leave it.
 
 BIST
 ----
@@ -730,10 +739,11 @@ order is free.
    * - Event and CLEAR_STATUS in one cycle
      - The event is kept (sticky bit set, counter at 1).
    * - STOP during a stall
-     - The run ends at the next vector-start edge, and the waiting vector is not played.
-   * - Stop on fail and a host STOP in one cycle (release 1.1)
-     - One stop. The run ends as after either alone. A host STOP that lands earlier ends the run
-       earlier.
+     - Stalled slots count as slots. The run ends at the last slot of section Stop timing, and a
+       vector that is still waiting then is not played.
+   * - Stop on fail and a host STOP (release 1.1)
+     - Both raise the same stop pulse. Pulses in one cycle are one stop. Otherwise the run ends at
+       the earlier of the two last slots that section Stop timing gives.
    * - Stop on fail and a HALT word (release 1.1)
      - The run ends at whichever comes first. If the HALT word comes before the last slot of the
        stop, the run ends at the HALT exactly as without STOP_ON_FAIL, and the stop then meets a

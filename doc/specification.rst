@@ -269,9 +269,10 @@ is the one-cycle die-crossing path of the requirements' end-of-chain target.
 Sequencing. START sets the program counter to 0 and loads the channels' repeat counters. The
 sequencer then reads the words at the LOOP targets (section Program fetch) and word 0, and the
 first vector is played at the first vector-start edge at which word 0 is in the sequencer's
-word queue and every enabled channel is ready. STOP ends the run after the current vector, and HALT ends it
-without playing the HALT word. The program counter wraps from 1,023 to 0. The opcodes are listed
-in *Vostok-PSEQ Interface*, section Program word.
+word queue and every enabled channel is ready. STOP ends the run one or two vectors later
+(*Vostok-PSEQ Interface*, section CONTROL), and HALT ends it without playing the HALT word. The
+program counter wraps from 1,023 to 0. The opcodes are listed in *Vostok-PSEQ Interface*,
+section Program word.
 
 Stall and underrun
 ==================
@@ -280,9 +281,9 @@ If any enabled channel that takes part in the vector is not ready when the strea
 that vector is not played. Both vector clocks stay off for one whole vector, every vector pin
 holds its state, and the underrun counter increments once for each vector lost. The stream goes
 on at the next vector-start edge at which every participating channel is ready. Waiting before
-the first vector of a run is played is not an underrun. A STOP during a stall ends the run at
-the next vector-start edge without playing the waiting vector. The sustained workload must show
-no underrun.
+the first vector of a run is played is not an underrun. Stalled slots count toward the end of a
+run that STOP ends, and a vector still waiting at its last slot is not played. The sustained
+workload must show no underrun.
 
 Stop on fail
 ============
@@ -326,17 +327,19 @@ insertion, the pipeline is:
      - *n* + 3
 
 A decision in cycle B of slot *k* is for the vector loaded at the mid edge of slot *k* + 1, which
-plays in slot *k* + 2, so the two slots after the decision have already been committed. The run
-therefore plays vectors up to slot *n* + 2 after a start-strobe fail and *n* + 3 after a
-mid-strobe fail, and every one of them is compared and logged as usual. A stalled slot plays
+plays in slot *k* + 2. The first decision that the stop request blocks is in cycle B of *n* + 1
+after a start-strobe fail, so the last vector decided plays in slot *n* + 2, and in cycle B of
+*n* + 2 after a mid-strobe fail, so the last plays in slot *n* + 3. Every vector played up to
+then is compared and logged as usual. Here *n* numbers slots, stalled ones included. A stalled slot plays
 nothing and is not replaced. The stop meets HALT, a host STOP and the end of a run exactly as a
 host STOP written in the same cycle would, and *Vostok-PSEQ Interface*, section Conflicts, lists
 the outcomes.
 
-Later failing strobes of the same run raise the STOP pulse again. The last one comes at the
-latest in cycle B of the slot after the last played vector, when RUNNING is already 0, and the
-sequencer ignores a STOP pulse while stopped. A START accepted in that cycle sets RUNNING only in
-the next one, so no stop reaches the next run.
+Later failing strobes of the same run raise the STOP pulse again, the last one at the latest in
+cycle B of the slot after the last played vector. The sequencer clears its stop request while it
+ends a run and while it is stopped, and the clear wins over a set, so these pulses change
+nothing. A new run's RUNNING rises only in the cycle after its START pulse, so no stop reaches
+the next run.
 
 Program fetch
 =============
@@ -500,7 +503,7 @@ behind it is in reset.
      - Both sides of the load port (FIFO, decoder, word assembly, credit counters and credit
        crossing), every channel's pointers, prefetch queues, stream state, pattern counters and
        pending credits. After it the load port sends an initialization frame.
-     - Descriptor and timing registers, the program SRAM, the fail log, the counters and every
+     - Descriptor and timing registers, RUN_OPTIONS, the program SRAM, the fail log, the counters and every
        sticky bit. The program load is closed (PROG_LOAD_OPEN = 0).
    * - SPI frame reset (``spi_cs_n`` high)
      - The SPI frame logic: bit counter, shift registers, read request. ``spi_miso`` is low.
