@@ -1,7 +1,7 @@
 # Release 1.1, stop on fail: an ECO on release 1.0's routed database. The frozen RTL, model and
 # testbench stay as they are; the change is a patch that is applied to a copy under build/eco1.
 ifeq ($(ECO_OF),)
-.PHONY: eco eco-src eco-synth eco-layout eco-gds eco-handoff eco-signoff eco-bench-fails
+.PHONY: eco-src eco-synth eco-route eco-layout eco-handoff eco-paths
 
 ECO := eco1
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -76,4 +76,17 @@ eco-layout: $(ECO_ROUTED) $(ECO_CHAINS)
 
 eco-handoff: $(ECO_ROUTED) $(ECO_CHAINS)
 	$(ECO_MAKE) handoff
+
+# worst setup (slow corner) and hold (fast corner) paths through the ECO's cells, each mode
+ECO_PATH_SCENES := func_slow func_fast shift_slow shift_fast
+ECO_ADDED_REGISTERS = $(shell sed -n 's/^added *//p' $(ECO_DIR)/cones.rpt)
+
+$(ECO_DIR)/reports/eco_paths_%.rpt: $(ECO_DIR)/pnr/final.def flow/report_eco_paths.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) SCENE=$* ECO_NAME=$(ECO) ECO_REGISTERS='$(ECO_ADDED_REGISTERS)' \
+	  $(PNR_RUN) flow/report_eco_paths.tcl > $(ECO_DIR)/reports/eco_paths_$*.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/reports/eco_paths_$*.log; exit 1; }
+
+eco-paths: $(foreach scene,$(ECO_PATH_SCENES),$(ECO_DIR)/reports/eco_paths_$(scene).rpt)
+	@for scene in $(ECO_PATH_SCENES); do echo "== $$scene"; sed -n '1,20p' $(ECO_DIR)/reports/eco_paths_$$scene.rpt; done
 endif

@@ -2,6 +2,55 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 1.1
+===========
+
+Release 1.1 adds the stop on the first failing compare to release 1.0 as an ECO on release 1.0's
+routed database. The frozen RTL, testbench and model stay as they were, and the change is a patch
+in ``eco/stop_on_fail/`` that make applies to a copy. It is signed off at its own level,
+``pseq_chip_eco1``, with release 1.0's limits, a frozen table against release 1.0's routed
+layout and bounds on the change. The run record ``eco-1`` gives the figures.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RUN_OPTIONS.STOP_ON_FAIL, its specification and its interface
+     - *Vostok-PSEQ Specification*, section Stop on fail; *Vostok-PSEQ Interface*, sections
+       Stop on fail and Conflicts
+   * - Patch of the RTL, the reference model and the testbench, and the registers it changes
+     - ``eco/stop_on_fail/``
+   * - ECO scripts: cones of the changed registers, the change on the routed database, chains
+     - ``eco.mk``, ``scripts/eco_cones.py``, ``flow/eco.tcl``, ``scripts/eco_chains.py``
+   * - Sign-off configuration with the frozen table and the bounds of the change
+     - ``signoff/pseq_chip_eco1.toml``
+   * - Hand-off views of the ECO's layout, the same set as release 1.0's
+     - built by ``make eco-handoff`` into ``build/eco1/handoff/``
+
+Changes since release 1.0
+-------------------------
+
+* RUN_OPTIONS at 0x12, bit 0 STOP_ON_FAIL, reset 0. With it set, a run ends in the second slot
+  after a failing start strobe and the third after a failing mid strobe.
+* The Interface now states the stop timing of STOP by slot, and that ``busy`` falls at the end
+  of a run's last slot, played or stalled. Both hold for release 1.0 too, whose text was looser.
+* No cell of release 1.0 moved or changed size. The ECO added the register, 183 gates of the
+  new cones and 7 buffers, and removed 58 gates of the old cones.
+
+Known limits
+------------
+
+* Release 1.0's limits below hold for release 1.1 too.
+* The ID register is unchanged. Software tells release 1.1 from release 1.0 by writing
+  RUN_OPTIONS while the sequencer is stopped and reading it back.
+* The exact cycle of a host STOP cannot be placed from SPI, so the testbench checks the stop
+  timing through stop on fail, whose pulse comes at a fixed point.
+
 Release 1.0
 ===========
 

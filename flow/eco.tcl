@@ -433,7 +433,8 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -end_incremental -congestion_report_file $build_dir/detail_route/congestion.rpt
+file mkdir $build_dir/global_route
+global_route -end_incremental -congestion_report_file $build_dir/global_route/congestion.rpt
 detailed_route -output_drc $build_dir/detail_route/drc.rpt -top_routing_layer $route_top_layer -verbose 1
 
 # timing on extracted wires, for the log; the route report and sign-off judge it
