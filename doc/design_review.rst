@@ -7,8 +7,11 @@ R1 to R12 come from the review of the architecture before design work, S1 to S5 
 of later changes to it. F1 to F3 are faults of the parallel sequencer's first fetch that the
 specification had listed as weaknesses, and F4 to F7 come from a review of the fetch that
 replaced it, by a reviewer who had no part in that change. F1 to F7 were found after the RTL
-freeze and are covered by tests that fail on the design before the fix. Testbench runs are named
-as in the testbench, sign-off groups as in the sign-off command.
+freeze and are covered by tests that fail on the design before the fix. E1 to E5 come from the
+review of release 1.1's stop on fail, by a reviewer who had no part in it, who read the
+requirements, the specification and the patch and probed the patched RTL in simulation. The
+review found no fault in the RTL. Testbench runs are named as in the testbench, sign-off groups
+as in the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +220,47 @@ as in the testbench, sign-off groups as in the sign-off command.
      - Both paths are in the specification's timing budgets and sign-off times them. The README
        quotes the rebuilt layout's run.
      - sign-off ``slack``
+   * - E1. The patch had no test of its own
+     - With only the RTL patch, the testbench never wrote RUN_OPTIONS, the model did not know the
+       register, and the SPI test still listed 0x12 as unmapped, which passed only because the
+       register reads 0 after reset. A mutant that dropped the stop, the refusal or the read-back
+       changed no result.
+     - medium
+     - The testbench and model patch checks the last slot of every stop-on-fail case, the
+       read-back, the refusal while running and the reset value, and it fails on release 1.0's
+       RTL.
+     - testbench ``fail_log``, ``spi``, ``workload``, ``resets_min``, ``bist``; sign-off
+       ``faults`` (``release_1_0_rtl``) and ``mutants``
+   * - E2. ``busy`` was said to fall after the last played vector
+     - A fail at vector 62 with slot 64 stalled: the last played vector is 63, but ``busy`` stays
+       high through slot 64. A host STOP during a stall does the same in release 1.0.
+     - low
+     - The Interface now says that ``busy`` falls at the start edge that ends the run's last slot,
+       played or stalled.
+     - testbench ``fail_log`` (stalls after the failing vector, where the bench checks the slot at
+       which ``busy`` falls)
+   * - E3. STOP was said to end the run after the current vector
+     - A stop pulse in cycle A of slot 10 ends the run after vector 11 (VECTOR_COUNT 12), and one
+       in cycle B after vector 12 (13). The stop on fail was defined as a STOP, so the slot rule
+       had to be stated.
+     - low
+     - The Interface's Stop timing gives the last slot from the pulse's cycle, and the stop on
+       fail's table gives the pulse's cycle.
+     - testbench ``fail_log`` (start and mid strobes, each on a channel and a parallel pin)
+   * - E4. A host STOP one cycle earlier was said to end the run earlier
+     - A start-strobe fail at vector 10 and a host stop pulse in cycle B of slot 10 both end the
+       run after vector 12 (VECTOR_COUNT 13).
+     - low
+     - The Conflicts table now gives the earlier of the two last slots. The host cannot place its
+       write in one given cycle, so no test can.
+     - reasoning from the stop timing; testbench ``fail_log`` checks a host STOP well before the
+       failing vector
+   * - E5. Loose wording of the stop on fail
+     - The slot *n* was also used as a vector index, the stop's last pulse was said to come when
+       RUNNING was already 0, which is not so when the last slot stalls, the count of stalled
+       slots in UNDERRUN_COUNT was not given, and "core reset" is no term of the specification.
+     - low
+     - The Specification numbers slots with stalls included and gives the real reason no pulse
+       reaches the next run (the request is cleared while a run ends and while stopped). The
+       Interface states the UNDERRUN_COUNT rule and the chip reset.
+     - testbench ``fail_log`` (stalls after the failing vector, UNDERRUN_COUNT checked)

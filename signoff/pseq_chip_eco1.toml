@@ -209,3 +209,10 @@ max = 58
 [[goal]]
 figure = "cells_added"
 max = 199
+
+# the testbench of release 1.1 fails on release 1.0's RTL: the copy is built with the testbench
+# and model patch alone
+[[fault]]
+name = "release_1_0_rtl"
+build = "make eco-src ECO_PATCHES=eco/stop_on_fail/bench.patch"
+fails = "bench"
