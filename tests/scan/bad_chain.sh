@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 netlist="${1:-build/stitch/pseq_chip.v}"
 chains="${2:-$(dirname "$netlist")/chains.txt}"
-out=build/scan_sim/bad_chain
+out="${BUILD_DIR:-build}/scan_sim/bad_chain"
 mkdir -p "$out"
 
 # drop the tenth flop of chain 0 and correct its count, so that only the simulation can tell
