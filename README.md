@@ -72,11 +72,17 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
     make layout         # clock tree, routing, fill, seal ring and GDS, with the density deck
     make handoff        # GDS, netlists, LEF, Liberty, SPEF and SDF at both corners, SDC of
                         # each mode, the process monitor's views, each read back and checked
-    make signoff        # the above from a clean checkout, the sign-off command's whole run
-                        # into build/signoff/pseq_chip, the project's own checks
-                        # (scripts/own_signoff.sh) and the reports
+    make signoff        # both levels from a clean checkout: release 1.0's layout and the
+                        # ECO on it, each with the sign-off command's whole run (into
+                        # build/signoff/pseq_chip and pseq_chip_eco1), the project's own
+                        # checks (scripts/own_signoff.sh) and the reports, side by side
                         # (SIGNOFF_FLAGS=--release for the release bars, --record to renew
                         # runs/signoff.csv)
+    make eco-route      # release 1.1: the patched copy, its synthesis and the ECO on
+                        # release 1.0's routed database, into build/eco1
+    make eco-layout     # the ECO's fill, seal ring, GDS, density deck and timing report
+    make eco-handoff    # the ECO's hand-off views, into build/eco1/handoff
+    make eco-paths      # worst paths through the cells that the ECO added
     make reports        # IR drop and current density from the sign-off command's ir run
     make netlist-sims   # scan shift and BIST on the final netlist with each corner's delays
     make pinout         # the Integration Notes' pinout table from the routed layout
@@ -102,8 +108,10 @@ the outline goal), the flow through placement with the floorplan check, a check
 that the placement is legal and the core supplies whole, an equivalence proof of the netlist
 after global placement against the RTL (scan and test pins held low, glitches and crossings
 unchecked), the sign-off command's early checks of the constraints in every mode on the placed
-design, and the project's own checks on their bad inputs. It ends with a line
-`N passed, M failed`.
+design, and the project's own checks on their bad inputs. For release 1.1 it also builds the
+ECO on that layout (about a minute more) and runs the ECO's configuration with its patched
+testbench (`lock`, `design`, `bench`, `coverage`, `mutants`, `frozen`, `placement` and `goals`)
+and the early checks on the ECO's layout. It ends with a line `N passed, M failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
