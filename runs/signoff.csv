@@ -19,3 +19,23 @@ pseq_chip,setup_slack_ns,0.352752
 pseq_chip,synth_cells,32655
 pseq_chip,timed_endpoints,75337
 pseq_chip,wire_length_um,3.06386e+06
+pseq_chip_eco1,bench_capture_gap_vectors,0
+pseq_chip_eco1,bench_pass_fail_latency_cycles,3.8
+pseq_chip_eco1,bench_underruns,0
+pseq_chip_eco1,bench_vector_cycles,20080
+pseq_chip_eco1,bench_vectors,10040
+pseq_chip_eco1,cell_area_um2,770256
+pseq_chip_eco1,core_area_um2,6.35358e+06
+pseq_chip_eco1,core_cycles_per_vector,2
+pseq_chip_eco1,die_area_um2,1.05041e+07
+pseq_chip_eco1,excepted_endpoints,1120
+pseq_chip_eco1,exceptions,19
+pseq_chip_eco1,hold_slack_ns,0.058515
+pseq_chip_eco1,max_delays_ns,15
+pseq_chip_eco1,multicycles,3
+pseq_chip_eco1,period_ns,10
+pseq_chip_eco1,power_mw,62.1958
+pseq_chip_eco1,setup_slack_ns,0.349798
+pseq_chip_eco1,synth_cells,32673
+pseq_chip_eco1,timed_endpoints,75347
+pseq_chip_eco1,wire_length_um,3.07938e+06

@@ -210,9 +210,10 @@ max = 58
 figure = "cells_added"
 max = 199
 
-# the testbench of release 1.1 fails on release 1.0's RTL: the copy is built with the testbench
-# and model patch alone
+# The testbench of release 1.1 fails on release 1.0's RTL: the copy is built with the testbench
+# and model patch alone. The build names its folders, since make signoff runs this level with
+# the ECO's own folders in the environment.
 [[fault]]
 name = "release_1_0_rtl"
-build = "make eco-src ECO_PATCHES=eco/stop_on_fail/bench.patch"
+build = "make eco-src ECO_OF= BUILD_DIR=build SOURCE_ROOT=. ECO_PATCHES=eco/stop_on_fail/bench.patch"
 fails = "bench"
