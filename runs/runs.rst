@@ -207,3 +207,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 769,160
      - `release-1 <release-1.rst>`_
+   * - eco-1
+     - 228720d
+     - release 1.1: the stop-on-fail ECO on release 1.0's routed database, whole sign-off of
+       ``pseq_chip_eco1`` with ``--record``, own checks nine of nine
+     - +0.350
+     - 0
+     - +0.059
+     - 2
+     - 0
+     - 770,256
+     - `eco-1 <eco-1.rst>`_

@@ -18,6 +18,40 @@ in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off vie
 [doc/design_review.rst](doc/design_review.rst) and the release notes in
 [doc/release_notes.rst](doc/release_notes.rst). Run records are in [runs/](runs/).
 
+## Release 1.1
+
+Release 1.1 adds a stop on the first failing compare (RUN_OPTIONS.STOP_ON_FAIL, *Vostok-PSEQ
+Interface*, section Stop on fail), made as an ECO on release 1.0's routed database. Release
+1.0's RTL, testbench and model stay as they are, so make still rebuilds release 1.0. The change
+is a patch in [eco/stop_on_fail/](eco/stop_on_fail/) that make applies to a copy, synthesizes,
+and brings into release 1.0's layout cone by cone ([flow/eco.tcl](flow/eco.tcl)). The ECO is
+signed off at a level of its own, `pseq_chip_eco1`, with release 1.0's locked limits, a frozen
+table against release 1.0's routed layout and bounds on the change
+([signoff/pseq_chip_eco1.toml](signoff/pseq_chip_eco1.toml)).
+
+| Target | Required | Measured, release 1.1 | Run, commit |
+|---|---|---|---|
+| Setup slack at the slow corner | no negative slack | `func` +0.350 ns, `bist` +0.350 ns, `shift` +21.295 ns | eco-1, 228720d |
+| Hold slack | no negative slack at either corner | +0.059 ns at the fast corner, +0.283 ns at the slow, every mode | eco-1, 228720d |
+| Cells of release 1.0 moved or resized | none | 0 moved, 0 resized | eco-1, 228720d |
+| Cells removed | only those listed | 58, the old cones' gates, each listed | eco-1, 228720d |
+| Cells added | within the patch's synthesized count (199) | 191: 183 gates, 1 register, 7 buffers | eco-1, 228720d |
+| Pins, pin order, outline, clock tree | unchanged | unchanged, but the new register's clock pin | eco-1, 228720d |
+| Core utilization | 52% | 51.8% | own floorplan check on eco-1's layout |
+| Static IR drop per core rail at 1.25 times workload power | at most 2% | VDD 0.208%, VSS 0.178% | own IR report on eco-1's ir run |
+| DC current density at 1.25 times workload power | under 70% of the LEF limit | worst Metal1 rail 21.5% (VDD), every other class under 3% | own current-density report on eco-1's ir run |
+| Last chain end to capture vector, compare to pass/fail | within one core cycle, at most 5 cycles | 0 vectors gap, 3.8 core cycles | eco-1 bench |
+| DRC (density included) and LVS | clean | 0 markers over the kit's 863 rules and density, LVS matches | eco-1, 228720d |
+| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 at both corners, the new register in chain 11 | own check on eco-1's layout |
+| BIST of all ten macros, final netlist | pass, planted fault seen | pass at both corners, planted faults seen | own check on eco-1's layout |
+| Mutants caught | at least 85% of all, 70% of control logic | 29 of 30 and 19 of 20; 7 of 7 hand mutants of the new logic | eco-1 |
+| Workload power | | 62.2 mW | eco-1, 228720d |
+
+The figures are from run eco-1 ([runs/eco-1.rst](runs/eco-1.rst)), whose sign-off run passed
+every check but its fault entry, a fault of the configuration that is mended and passed on the
+same build. It also gives the frozen figures, the timing of each mode against release 1.0's and
+the worst paths through the new cells.
+
 ## Release 1.0
 
 This is release 1.0 of `pseq_chip`. From a clean checkout of commit 5b5f5de with an empty
@@ -129,3 +163,7 @@ netlist. The constraints set no clock-path slew limit, so no clock-slew script i
 * Glitch power, since the workload's activity comes from a run without cell delays.
 * Timing of the process monitor at the fast corner, which has a slow-corner view only.
 * The two surviving mutants are equivalent by reasoning, not by proof.
+* Release 1.1: a host STOP and the stop on fail in the same cycle, and a START in the cycle of a
+  run's last late stop pulse, which SPI frames cannot place. Both rest on reading the RTL.
+* Release 1.1: the worst paths through the ECO's cells come from the flow's own extraction
+  (`make eco-paths`); sign-off's timing gives each mode's worst endpoints only.
