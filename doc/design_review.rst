@@ -229,7 +229,7 @@ as in the sign-off command.
      - The testbench and model patch checks the last slot of every stop-on-fail case, the
        read-back, the refusal while running and the reset value, and it fails on release 1.0's
        RTL.
-     - testbench ``fail_log``, ``spi``, ``workload``, ``resets_min``, ``bist``; sign-off
+     - testbench ``fail_log``, ``spi``, ``workload``, ``resets_min`` and ``bist``, sign-off
        ``faults`` (``release_1_0_rtl``) and ``mutants``
    * - E2. ``busy`` was said to fall after the last played vector
      - A fail at vector 62 with slot 64 stalled: the last played vector is 63, but ``busy`` stays
@@ -253,8 +253,8 @@ as in the sign-off command.
      - low
      - The Conflicts table now gives the earlier of the two last slots. The host cannot place its
        write in one given cycle, so no test can.
-     - reasoning from the stop timing; testbench ``fail_log`` checks a host STOP well before the
-       failing vector
+     - reasoning from the stop timing, and testbench ``fail_log`` for a host STOP well before
+       the failing vector
    * - E5. Loose wording of the stop on fail
      - The slot *n* was also used as a vector index, the stop's last pulse was said to come when
        RUNNING was already 0, which is not so when the last slot stalls, the count of stalled

@@ -21,8 +21,8 @@ Contents
    * - Item
      - Where
    * - RUN_OPTIONS.STOP_ON_FAIL, its specification and its interface
-     - *Vostok-PSEQ Specification*, section Stop on fail; *Vostok-PSEQ Interface*, sections
-       Stop on fail and Conflicts
+     - *Vostok-PSEQ Specification*, section Stop on fail, and *Vostok-PSEQ Interface*,
+       sections Stop on fail and Conflicts
    * - Patch of the RTL, the reference model and the testbench, and the registers it changes
      - ``eco/stop_on_fail/``
    * - ECO scripts: cones of the changed registers, the change on the routed database, chains

@@ -44,7 +44,7 @@ table against release 1.0's routed layout and bounds on the change
 | DRC (density included) and LVS | clean | 0 markers over the kit's 863 rules and density, LVS matches | eco-1, 228720d |
 | Scan shift through all 16 chains, final netlist | every chain | 16 of 16 at both corners, the new register in chain 11 | own check on eco-1's layout |
 | BIST of all ten macros, final netlist | pass, planted fault seen | pass at both corners, planted faults seen | own check on eco-1's layout |
-| Mutants caught | at least 85% of all, 70% of control logic | 29 of 30 and 19 of 20; 7 of 7 hand mutants of the new logic | eco-1 |
+| Mutants caught | at least 85% of all, 70% of control logic | 29 of 30 and 19 of 20, and 7 of 7 hand mutants of the new logic | eco-1 |
 | Workload power | | 62.2 mW | eco-1, 228720d |
 
 The figures are from run eco-1 ([runs/eco-1.rst](runs/eco-1.rst)), whose sign-off run passed
@@ -166,4 +166,4 @@ netlist. The constraints set no clock-path slew limit, so no clock-slew script i
 * Release 1.1: a host STOP and the stop on fail in the same cycle, and a START in the cycle of a
   run's last late stop pulse, which SPI frames cannot place. Both rest on reading the RTL.
 * Release 1.1: the worst paths through the ECO's cells come from the flow's own extraction
-  (`make eco-paths`); sign-off's timing gives each mode's worst endpoints only.
+  (`make eco-paths`), since sign-off's timing gives each mode's worst endpoints only.
