@@ -77,6 +77,9 @@ eco-layout: $(ECO_ROUTED) $(ECO_CHAINS)
 eco-handoff: $(ECO_ROUTED) $(ECO_CHAINS)
 	$(ECO_MAKE) handoff
 
+# the hand-off holds both releases' views
+handoff: eco-handoff
+
 # worst setup (slow corner) and hold (fast corner) paths through the ECO's cells, each mode
 ECO_PATH_SCENES := func_slow func_fast shift_slow shift_fast
 ECO_ADDED_REGISTERS = $(shell sed -n 's/^added *//p' $(ECO_DIR)/cones.rpt)

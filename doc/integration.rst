@@ -260,8 +260,8 @@ What the board's software sees:
 * A write to RUN_OPTIONS during a run is refused with ACCESS_ERROR, as for the other static
   registers.
 
-The hand-off views of release 1.1 have the same names and checks as below. ``make eco-handoff``,
-which ``make signoff`` runs too, writes them into ``build/eco1/handoff/``.
+The hand-off views of release 1.1 have the same names and checks as below. ``make handoff``
+writes them into ``build/eco1/handoff/``, beside release 1.0's in ``build/handoff/``.
 
 Hand-off
 ========

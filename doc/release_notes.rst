@@ -30,7 +30,7 @@ Contents
    * - Sign-off configuration with the frozen table and the bounds of the change
      - ``signoff/pseq_chip_eco1.toml``
    * - Hand-off views of the ECO's layout, the same set as release 1.0's
-     - built by ``make eco-handoff`` into ``build/eco1/handoff/``
+     - built by ``make handoff`` into ``build/eco1/handoff/``
 
 Changes since release 1.0
 -------------------------

@@ -105,7 +105,8 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
     make all            # synthesis to detailed placement, and the floorplan check
     make layout         # clock tree, routing, fill, seal ring and GDS, with the density deck
     make handoff        # GDS, netlists, LEF, Liberty, SPEF and SDF at both corners, SDC of
-                        # each mode, the process monitor's views, each read back and checked
+                        # each mode, the process monitor's views, each read back and checked,
+                        # for release 1.0 in build/handoff and release 1.1 in build/eco1/handoff
     make signoff        # both levels from a clean checkout: release 1.0's layout and the
                         # ECO on it, each with the sign-off command's whole run (into
                         # build/signoff/pseq_chip and pseq_chip_eco1), the project's own
@@ -115,7 +116,6 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
     make eco-route      # release 1.1: the patched copy, its synthesis and the ECO on
                         # release 1.0's routed database, into build/eco1
     make eco-layout     # the ECO's fill, seal ring, GDS, density deck and timing report
-    make eco-handoff    # the ECO's hand-off views, into build/eco1/handoff
     make eco-paths      # worst paths through the cells that the ECO added
     make reports        # IR drop and current density from the sign-off command's ir run
     make netlist-sims   # scan shift and BIST on the final netlist with each corner's delays
