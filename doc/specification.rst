@@ -962,6 +962,10 @@ test mode every reset comes from ``rst_n`` through a kit mux cell, also the rese
 load-clock reset synchronizer, whose functional source is itself a chain flop. The clock gates
 are ``sg13g2_slgcp_1``, whose test enable is driven by ``test_mode``.
 
+In release 1.1 the STOP_ON_FAIL register is a scan flop too. The ECO links it into the chain
+between two flops on its own clock net, which puts it into chain 11 between ``clear_status`` and
+``desc_error_sticky``, so that chain holds 448 flops and the others keep their lengths.
+
 BIST. The controller runs March C- on all ten macros in parallel through their BIST ports:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
 backgrounds over addresses 0 to 1,023 (the 512x32 macro sits out addresses 512 and above). It
