@@ -9,7 +9,9 @@ Release 1.1 adds the stop on the first failing compare to release 1.0 as an ECO 
 routed database. The frozen RTL, testbench and model stay as they were, and the change is a patch
 in ``eco/stop_on_fail/`` that make applies to a copy. It is signed off at its own level,
 ``pseq_chip_eco1``, with release 1.0's limits, a frozen table against release 1.0's routed
-layout and bounds on the change. The run record ``eco-1`` gives the figures.
+layout and bounds on the change. The run record ``release-11`` gives the release run from a
+clean checkout of commit 776090a, SIGNOFF PASS at both levels with the release bars, and
+``eco-1`` the ECO's figures.
 
 Contents
 --------

@@ -218,3 +218,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 770,256
      - `eco-1 <eco-1.rst>`_
+   * - release-11
+     - 776090a
+     - release 1.1: make signoff with the release bars from a clean checkout, SIGNOFF PASS at
+       ``pseq_chip`` and ``pseq_chip_eco1``
+     - +0.350
+     - 0
+     - +0.059
+     - 2
+     - 0
+     - 770,256
+     - `release-11 <release-11.rst>`_

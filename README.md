@@ -29,6 +29,15 @@ signed off at a level of its own, `pseq_chip_eco1`, with release 1.0's locked li
 table against release 1.0's routed layout and bounds on the change
 ([signoff/pseq_chip_eco1.toml](signoff/pseq_chip_eco1.toml)).
 
+This is release 1.1 of `pseq_chip`. From a clean checkout of commit 776090a with an empty
+`build`, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO and ended in
+SIGNOFF PASS at both levels, with the release bars and nothing pending (run release-11, 65
+minutes): `pseq_chip` 30 passed, its run record within 2% of release 1.0's figures and its routed
+DEF the same byte for byte as release 1.0's, and `pseq_chip_eco1` 32 passed, frozen table,
+bounds, fault entry and run record included. Every project check passed at both levels, nine of
+nine each. The figures below are from eco-1, the ECO's run with the kit's extra rule decks that
+recorded its figures. Its layout is the same DEF as release-11's.
+
 | Target | Required | Measured, release 1.1 | Run, commit |
 |---|---|---|---|
 | Setup slack at the slow corner | no negative slack | `func` +0.350 ns, `bist` +0.350 ns, `shift` +21.295 ns | eco-1, 228720d |
@@ -47,10 +56,10 @@ table against release 1.0's routed layout and bounds on the change
 | Mutants caught | at least 85% of all, 70% of control logic | 29 of 30 and 19 of 20, and 7 of 7 hand mutants of the new logic | eco-1 |
 | Workload power | | 62.2 mW | eco-1, 228720d |
 
-The figures are from run eco-1 ([runs/eco-1.rst](runs/eco-1.rst)), whose sign-off run passed
-every check but its fault entry, a fault of the configuration that is mended and passed on the
-same build. It also gives the frozen figures, the timing of each mode against release 1.0's and
-the worst paths through the new cells.
+Run eco-1 ([runs/eco-1.rst](runs/eco-1.rst)) also gives the frozen figures, the timing of each
+mode against release 1.0's and the worst paths through the new cells. Its sign-off run failed
+only its fault entry, on a fault of the configuration that was mended and passed on the same
+build, and release-11 ([runs/release-11.rst](runs/release-11.rst)) passed it whole.
 
 ## Release 1.0
 
@@ -123,8 +132,11 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
 
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
 of its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes
-include, so a run repeats exactly. From a clean checkout the layout takes about 12 minutes, most
-of it fill and the density deck, and the sign-off command's whole run about 75 more. The hand-off's SPEF scale one extraction with the kit's pattern rules by
+include, so a run repeats exactly. In the release run release-11, `make signoff` from a clean
+checkout took 65 minutes on this machine's 15 cores: 27 for both layouts and all hand-off views,
+most of it fill and the density deck, and 38 for both levels' sign-off runs side by side, with
+the own checks and reports. Without the release bars the sign-off command also runs the kit's
+extra rule decks, which took 65 minutes for one level in eco-1. The hand-off's SPEF scale one extraction with the kit's pattern rules by
 1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
 parasitics do. The views, their checks and what those leave out are listed in the Integration
 Notes, section Hand-off. The reports land in `build/reports/`: `ir.rpt` with a drop map of each
