@@ -10,7 +10,8 @@ SRAM macros and about 31,000 cells.
 
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
-*Routed layout, 3,241 um square die (run signoff-4, commit d2a6a2f).*
+*Routed layout of release 1.1, 3,241 um square die (run release-11, commit 776090a), drawn by
+`make layout` with `flow/picture.tcl` and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off views in
@@ -63,7 +64,7 @@ build, and release-11 ([runs/release-11.rst](runs/release-11.rst)) passed it who
 
 ## Release 1.0
 
-This is release 1.0 of `pseq_chip`. From a clean checkout of commit 5b5f5de with an empty
+Release 1.0 was the first release of `pseq_chip`. From a clean checkout of commit 5b5f5de with an empty
 `build`, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result, and the sign-off command's
 whole run with the release bars ended in SIGNOFF PASS (run release-1, 54 minutes): `func`,
 `bist` and `shift` at the slow and fast corners, DRC with density, LVS, the outline goal and the
