@@ -11,7 +11,7 @@ SRAM macros and about 31,000 cells.
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
 *Routed layout of release 1.1, 3,241 um square die (run release-11, commit 776090a), drawn by
-`make layout` with `flow/picture.tcl` and scaled to 640 pixels.*
+`make eco-layout` with `flow/picture.tcl` and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off views in
