@@ -293,12 +293,12 @@ at its first failing vector. The fail log registers the OR of each strobe's fail
 (``fail_any``) one cycle after the compare, and that flag is what raises ``pass_fail`` a cycle
 later. With STOP_ON_FAIL set, the same flag also sets the register file's STOP pulse, in the
 cycle in which a host STOP would set it. From there the run ends through the STOP path of
-section Stream and capture insertion, unchanged. No new path crosses the die: the flag, the
-option bit and the STOP pulse register all sit in the register file and fail log, and the STOP
-pulse already reached the parallel sequencer in release 1.0.
+section Stream and capture insertion, unchanged. No new path crosses the die, because the flag,
+the option bit and the STOP pulse register all sit in the register file and fail log, and the
+STOP pulse already reached the parallel sequencer in release 1.0.
 
-For a failing vector *n*, with cycles A and B of each slot as in section Stream and capture
-insertion, the pipeline is:
+For a vector that fails in slot *n*, with cycles A and B of each slot as in section Stream and
+capture insertion, the pipeline is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +330,10 @@ A decision in cycle B of slot *k* is for the vector loaded at the mid edge of sl
 plays in slot *k* + 2. The first decision that the stop request blocks is in cycle B of *n* + 1
 after a start-strobe fail, so the last vector decided plays in slot *n* + 2, and in cycle B of
 *n* + 2 after a mid-strobe fail, so the last plays in slot *n* + 3. Every vector played up to
-then is compared and logged as usual. Here *n* numbers slots, stalled ones included. A stalled slot plays
-nothing and is not replaced. The stop meets HALT, a host STOP and the end of a run exactly as a
-host STOP written in the same cycle would, and *Vostok-PSEQ Interface*, section Conflicts, lists
-the outcomes.
+then is compared and logged as usual. Slots are numbered with stalled ones included, and a
+stalled slot plays nothing and is not replaced. The stop meets HALT, a host STOP and the end of a
+run exactly as a host STOP written in the same cycle would, and *Vostok-PSEQ Interface*, section
+Conflicts, lists the outcomes.
 
 Later failing strobes of the same run raise the STOP pulse again, the last one at the latest in
 cycle B of the slot after the last played vector. The sequencer clears its stop request while it
