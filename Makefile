@@ -7,9 +7,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-ECO_OF ?=
-
-export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR ECO_OF
+export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR
 
 include tools/tools.mk
 
@@ -60,9 +58,6 @@ endef
 
 stage_def = $(BUILD_DIR)/$(1)/$(TOP).def
 
-# An ECO's build (ECO_OF names the build of its base) takes its routed stage and chains from
-# the ECO's own rules in eco.mk, and only the stages after routing from here.
-ifeq ($(ECO_OF),)
 $(eval $(call layout_stage,floorplan,$(NETLIST) flow/pads.tcl flow/macros.tcl,flow/floorplan.tcl))
 $(eval $(call layout_stage,pdn,$(call stage_def,floorplan),flow/pdn.tcl))
 $(eval $(call layout_stage,scan,$(call stage_def,pdn),flow/scan_swap.tcl))
@@ -93,7 +88,6 @@ $(eval $(call layout_stage,cts,$(call stage_def,detail_place) $(FLOW_HOOKS)/cloc
 $(eval $(call layout_stage,post_cts,$(call stage_def,cts) $(FLOW_HOOKS)/repair_design.tcl,flow/post_cts.tcl))
 $(eval $(call layout_stage,global_route,$(call stage_def,post_cts) $(FLOW_HOOKS)/repair_design.tcl,flow/global_route.tcl))
 $(eval $(call layout_stage,detail_route,$(call stage_def,global_route) $(ROUTED_HOOKS),flow/detail_route.tcl))
-endif
 
 # fillers and the checks of the routed layout, into the files that sign-off reads
 PNR_DIR := $(BUILD_DIR)/pnr
@@ -278,4 +272,3 @@ pinout: $(FINAL_DEF) scripts/pinout.py
 	python3 scripts/pinout.py $(FINAL_DEF) --update doc/integration.rst
 
 include signoff.mk
-include eco.mk

@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement
 
-.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks ci-eco-bench ci-eco-early
+.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks
 
 ci:
 	scripts/ci.sh
@@ -42,16 +42,3 @@ ci-own-checks: check-floorplan-fails
 	tests/cases/handoff_bad/run.sh
 	tests/cases/tm2_spacing_bad/run.sh
 	$(XCHECK_RUN) 1
-
-# the stop-on-fail ECO: its testbench on the patched RTL with coverage and mutants, and the
-# frozen table, the goals and the early checks of its constraints on its routed database,
-# which takes about half a minute on top of release 1.0's
-ECO_CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,frozen
-
-ci-eco-bench: eco-route
-	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) --only $(ECO_CI_CHECKS) --out $(BUILD_DIR)/signoff_ci_$(ECO) \
-	  -j $(THREADS)
-
-ci-eco-early: eco-route
-	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) --early $(ECO_DIR)/pnr/final.def \
-	  --out $(BUILD_DIR)/signoff_early_$(ECO) -j $(THREADS)

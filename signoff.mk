@@ -1,6 +1,6 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run, the project's own checks and the reports on the sign-off results
-.PHONY: signoff signoff-level own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
+.PHONY: signoff own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails
 
 # the sign-off command's results of the layout
@@ -8,25 +8,7 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-export SIGNOFF_OUT
-
-# Both levels at once: release 1.0's layout, and the stop-on-fail ECO on its routed database,
-# each with the command, the own checks and the reports; their logs go beside their results.
-signoff: layout handoff eco-layout eco-handoff
-	@mkdir -p $(BUILD_DIR)/signoff
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-level > $(BUILD_DIR)/signoff/$(TOP).log 2>&1 & base=$$!; \
-	$(ECO_MAKE) signoff-level > $(BUILD_DIR)/signoff/$(TOP)_$(ECO).log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	for level in $(TOP) $(TOP)_$(ECO); do \
-	  echo "=== $$level"; \
-	  grep -h "^SIGNOFF \|^[0-9]* passed, [0-9]* failed\|^failed:" $(BUILD_DIR)/signoff/$$level.log; \
-	done; \
-	exit $$status
-
-# one level: the command's run, the project's own checks and the reports on its results
-signoff-level: layout handoff
+signoff: layout handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_signoff.sh || status=1; \

@@ -261,11 +261,8 @@ What the board's software sees:
   registers.
 
 For the chip's own scan test, the new register is a scan flop in chain 11 (``par_compare[3]`` to
-``par_drive[3]``), which is one flop longer than in release 1.0, 448 against 447. The chain
-description that the scan simulation reads is ``build/eco1/stitch/chains.txt``.
-
-The hand-off views of release 1.1 have the same names and checks as below. ``make handoff``
-writes them into ``build/eco1/handoff/``, beside release 1.0's in ``build/handoff/``.
+``par_drive[3]``), which is one flop longer than in release 1.0, 448 against 447. Commit
+6880fa8 builds release 1.1's chain description and hand-off views under ``build/eco1/``.
 
 Hand-off
 ========

@@ -11,7 +11,10 @@ in ``eco/stop_on_fail/`` that make applies to a copy. It is signed off at its ow
 ``pseq_chip_eco1``, with release 1.0's limits, a frozen table against release 1.0's routed
 layout and bounds on the change. The run record ``release-11`` gives the release run from a
 clean checkout of commit 776090a, SIGNOFF PASS at both levels with the release bars, and
-``eco-1`` the ECO's figures.
+``eco-1`` the ECO's figures. The files named below are those of commit 6880fa8: since then the
+patch is folded into ``rtl/``, ``tb/`` and ``model/``, and the ECO's scripts, level and make
+targets have left the head. Releases 1.0 and 1.1 are rebuilt and signed off by ``make signoff``
+from a clean checkout of commit 6880fa8 with nothing beside it.
 
 Contents
 --------

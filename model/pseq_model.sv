@@ -35,6 +35,7 @@ package pseq_model;
   localparam logic [7:0] REG_PARITY_ERROR = 8'h0F;
   localparam logic [7:0] REG_BIST_RESULT = 8'h10;
   localparam logic [7:0] REG_BIST_CONTROL = 8'h11;
+  localparam logic [7:0] REG_RUN_OPTIONS = 8'h12;
   localparam logic [7:0] REG_CHANNEL_BASE = 8'h20;
 
   localparam logic [31:0] CHIP_ID = 32'h5053_4551;
@@ -59,6 +60,13 @@ package pseq_model;
   localparam int STATUS_FAIL_SEEN = 8;
   localparam int STATUS_FAIL_LOG_FULL = 9;
   localparam int STATUS_PROG_LOAD_OPEN = 10;
+
+  // RUN_OPTIONS bits
+  localparam int RUN_OPTIONS_STOP_ON_FAIL = 0;
+
+  // slots from a failing vector to the last slot of a run that stop on fail ends
+  localparam int STOP_ON_FAIL_START_SLOTS = 2;
+  localparam int STOP_ON_FAIL_MID_SLOTS = 3;
 
   // program opcodes
   localparam logic [1:0] OP_VECTOR = 2'd0;
@@ -234,6 +242,7 @@ package pseq_model;
     logic [15:0] repeat_count [CHANNELS];
     logic [8:0] fail_log_address;
     logic [4:0] bist_control;
+    bit stop_on_fail;
 
     // status and counters
     bit running;
@@ -254,6 +263,10 @@ package pseq_model;
     int unsigned fail_log_count;
     logic [31:0] fail_log [FAIL_LOG_ENTRIES];
     bit fail_log_lost;
+
+    // end of the run set by its first failing strobe under stop on fail
+    bit stop_armed;
+    int unsigned stop_slot;
 
     // vector SRAM
     logic [63:0] program_memory [PROGRAM_WORDS];
@@ -302,6 +315,8 @@ package pseq_model;
       end
       fail_log_address = '0;
       bist_control = '0;
+      stop_on_fail = 0;
+      stop_armed = 0;
       running = 0;
       prog_load_open = 0;
       desc_error = 0;
@@ -378,7 +393,7 @@ package pseq_model;
     endfunction
 
     function bit restricted(logic [7:0] address);
-      return (address >= REG_CHANNEL_ENABLE && address <= REG_STROBE_PAR) ||
+      return (address >= REG_CHANNEL_ENABLE && address <= REG_STROBE_PAR) || address == REG_RUN_OPTIONS ||
              (address >= 8'h20 && address <= 8'h3F);
     endfunction
 
@@ -446,6 +461,7 @@ package pseq_model;
         REG_STROBE_PAR: strobe_par = data[7:0];
         REG_FAIL_LOG_ADDR: fail_log_address = data[8:0];
         REG_BIST_CONTROL: bist_control = data[4:0];
+        REG_RUN_OPTIONS: stop_on_fail = data[RUN_OPTIONS_STOP_ON_FAIL];
         default: begin
           if (address >= 8'h20 && address <= 8'h3F) begin
             c = (address - 8'h20) / 4;
@@ -495,6 +511,7 @@ package pseq_model;
       fail_log_count = 0;
       fail_log_lost = 0;
       underrun_count = 0;
+      stop_armed = 0;
       return 1;
     endfunction
 
@@ -503,6 +520,20 @@ package pseq_model;
       running = 0;
       if (stopped) begin
         in_shift = 0;
+      end
+    endfunction
+
+    // last slot of a run whose first failing strobe is in slot failing_slot
+    function int unsigned stop_on_fail_last_slot(int unsigned failing_slot, bit mid_strobe);
+      return failing_slot + (mid_strobe ? STOP_ON_FAIL_MID_SLOTS : STOP_ON_FAIL_START_SLOTS);
+    endfunction
+
+    // A failing strobe of a played vector. Under stop on fail the first one of the run sets its
+    // last slot, and later ones change nothing. A HALT before that slot still ends the run first.
+    function void strobe_failed(int unsigned slot, bit mid_strobe);
+      if (stop_on_fail && !stop_armed) begin
+        stop_armed = 1;
+        stop_slot = stop_on_fail_last_slot(slot, mid_strobe);
       end
     endfunction
 
@@ -759,6 +790,7 @@ package pseq_model;
           result.value = {14'd0, bist_running, bist_done, 6'd0, bist_pass};
         end
         REG_BIST_CONTROL: result.value = bist_control;
+        REG_RUN_OPTIONS: result.value[RUN_OPTIONS_STOP_ON_FAIL] = stop_on_fail;
         default: begin
           if (address >= 8'h20 && address <= 8'h3F) begin
             c = (address - 8'h20) / 4;

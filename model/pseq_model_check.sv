@@ -244,6 +244,38 @@ module pseq_model_check;
     expect_equal("ninth LOOP written", model.program_known[8], 1);
   endfunction
 
+  // RUN_OPTIONS and the last slot that the first failing strobe of a run sets
+  function void check_stop_on_fail();
+    fresh_model();
+    expect_equal("RUN_OPTIONS after reset", model.read(REG_RUN_OPTIONS).value, 0);
+    write(REG_RUN_OPTIONS, '1);
+    expect_equal("RUN_OPTIONS", model.read(REG_RUN_OPTIONS).value, 1);
+    expect_equal("last slot after a start strobe", model.stop_on_fail_last_slot(7, 0), 9);
+    expect_equal("last slot after a mid strobe", model.stop_on_fail_last_slot(7, 1), 10);
+    write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
+    model.program_write(program_word(OP_VECTOR, 8'h80, 8'h00, 8'hFF));
+    model.program_write(program_word(OP_HALT, 8'h80, 8'h00, 8'hFF));
+    write(REG_CONTROL, 32'(1) << CONTROL_START);
+    write(REG_RUN_OPTIONS, 0);
+    expect_equal("RUN_OPTIONS written while running", model.read(REG_RUN_OPTIONS).value, 1);
+    expect_equal("ACCESS_ERROR", model.read(REG_STATUS).value[STATUS_ACCESS_ERROR], 1);
+    expect_equal("no stop before a fail", model.stop_armed, 0);
+    model.strobe_failed(4, 1);
+    model.strobe_failed(5, 0);
+    expect_equal("stop armed", model.stop_armed, 1);
+    expect_equal("last slot from the first failing strobe", model.stop_slot, 7);
+    model.run_ended(1);
+    write(REG_CONTROL, 32'(1) << CONTROL_START);
+    expect_equal("stop cleared by START", model.stop_armed, 0);
+    model.run_ended(1);
+    write(REG_RUN_OPTIONS, 0);
+    model.strobe_failed(0, 0);
+    expect_equal("no stop with STOP_ON_FAIL at 0", model.stop_armed, 0);
+    write(REG_RUN_OPTIONS, 1);
+    model.chip_reset();
+    expect_equal("RUN_OPTIONS after a chip reset", model.read(REG_RUN_OPTIONS).value, 0);
+  endfunction
+
   initial begin
     check_formats();
     check_patterns();
@@ -252,6 +284,7 @@ module pseq_model_check;
     check_credits();
     check_shift_after_shift();
     check_loop_limit();
+    check_stop_on_fail();
     if (errors == 0) begin
       $display("MODEL CHECK PASS");
     end else begin

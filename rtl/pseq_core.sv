@@ -99,6 +99,7 @@ module pseq_core
   logic [9:0]  fail_log_count;
   logic        fail_log_full;
   logic        fail_seen;
+  logic        strobe_fail;
   logic        fl_rd_req;
   logic [8:0]  fl_rd_addr;
   logic        fl_rd_ack;
@@ -192,6 +193,7 @@ module pseq_core
     .fail_log_count  (fail_log_count),
     .fail_log_full   (fail_log_full),
     .fail_seen       (fail_seen),
+    .strobe_fail     (strobe_fail),
     .ch_remaining    (ch_remaining),
     .ch_words        (ch_words),
     .fl_rd_req       (fl_rd_req),
@@ -319,6 +321,7 @@ module pseq_core
     .start        (start),
     .clear_status (clear_status),
     .pass_fail    (pass_fail),
+    .strobe_fail  (strobe_fail),
     .fail_count   (fail_count),
     .log_count    (fail_log_count),
     .log_full     (fail_log_full),

@@ -16,6 +16,7 @@ module pseq_fail_log
   input  logic        start,
   input  logic        clear_status,
   output logic        pass_fail,
+  output logic        strobe_fail,
   output logic [31:0] fail_count,
   output logic [9:0]  log_count,
   output logic        log_full,
@@ -110,6 +111,8 @@ module pseq_fail_log
       first_half <= fail_half;
     end
   end
+
+  assign strobe_fail = fail_any;
 
   assign entry_fails = first_half | fail_half;
   assign vector_failed = ~vec_phase & (|entry_fails);

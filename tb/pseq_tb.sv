@@ -152,6 +152,11 @@ module pseq_tb;
   int unsigned plant_one_in = 0;
   logic [15:0] plant_pins = '1;
   bit plant_every_vector = 0;
+  // directed fails, from one vector of the run on
+  int plant_first = -1;
+  logic [15:0] plant_first_pins = '0;
+  logic [15:0] plant_later_pins = '0;
+  bit stop_overrun_seen = 0;
 
   always @(busy) begin
     if (trace) begin
@@ -180,6 +185,11 @@ module pseq_tb;
       int pin;
       pin = $urandom_range(PINS - 1, 0);
       errors_planted[pin] = ~vector.mask[pin] & plant_pins[pin] & ~device_pin(pin);
+    end
+    if (plant_first >= 0 && int'(vector.index) == plant_first) begin
+      errors_planted |= ~vector.mask & plant_first_pins;
+    end else if (plant_first >= 0 && int'(vector.index) > plant_first) begin
+      errors_planted |= ~vector.mask & plant_later_pins;
     end
     return value ^ errors_planted;
   endfunction
@@ -238,6 +248,7 @@ module pseq_tb;
       run_vectors = 0;
       run_stalls = 0;
       run_busy_cycles = 0;
+      stop_overrun_seen = 0;
       last_shift_slot = -1;
       played_words.delete();
       stalled_slots.delete();
@@ -253,7 +264,12 @@ module pseq_tb;
         if (busy !== 1'b0) begin
           fail("busy unknown");
         end
-        if (stop_requested) begin
+        // under stop on fail busy falls right after the last slot, unless a HALT or a host STOP came first
+        if (model.stop_armed && upcoming_valid && !stop_requested && slot != model.stop_slot + 1) begin
+          fail($sformatf("busy fell at slot %0d after %0d vectors, the first failing strobe gives last slot %0d",
+                         slot, run_vectors, model.stop_slot));
+        end
+        if (stop_requested || (model.stop_armed && upcoming_valid)) begin
           model.run_ended(1);
           model.vector_count = run_vectors;
           upcoming_valid = 0;
@@ -262,6 +278,11 @@ module pseq_tb;
         end
         stop_requested = 0;
         return;
+      end
+      if (model.stop_armed && slot > model.stop_slot && !stop_overrun_seen) begin
+        stop_overrun_seen = 1;
+        fail($sformatf("slot %0d in the run after %0d vectors, the first failing strobe gives last slot %0d",
+                       slot, run_vectors, model.stop_slot));
       end
       slot_played = par_drive[7] === 1'b0;
       if (!slot_played) begin
@@ -309,6 +330,7 @@ module pseq_tb;
       if (fails != 0) begin
         fail_events.push_back(edge_time);
         fail_halves++;
+        model.strobe_failed(slot, 0);
       end
     end
     next_upcoming();
@@ -326,6 +348,7 @@ module pseq_tb;
     if (fails != 0) begin
       fail_events.push_back(edge_time);
       fail_halves++;
+      model.strobe_failed(slot, 1);
     end
     void'(model.compare(current, start_sample, sample));
     held_pins = current.second_half;

@@ -11,7 +11,7 @@ SRAM macros and about 31,000 cells.
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
 *Routed layout of release 1.1, 3,241 um square die (run release-11, commit 776090a), drawn by
-`make eco-layout` with `flow/picture.tcl` and scaled to 640 pixels.*
+`make eco-layout` of that commit with `flow/picture.tcl` and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off views in
@@ -21,14 +21,14 @@ in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off vie
 
 ## Release 1.1
 
-Release 1.1 adds a stop on the first failing compare (RUN_OPTIONS.STOP_ON_FAIL, *Vostok-PSEQ
-Interface*, section Stop on fail), made as an ECO on release 1.0's routed database. Release
-1.0's RTL, testbench and model stay as they are, so make still rebuilds release 1.0. The change
-is a patch in [eco/stop_on_fail/](eco/stop_on_fail/) that make applies to a copy, synthesizes,
-and brings into release 1.0's layout cone by cone ([flow/eco.tcl](flow/eco.tcl)). The ECO is
-signed off at a level of its own, `pseq_chip_eco1`, with release 1.0's locked limits, a frozen
-table against release 1.0's routed layout and bounds on the change
-([signoff/pseq_chip_eco1.toml](signoff/pseq_chip_eco1.toml)).
+Release 1.1 added a stop on the first failing compare (RUN_OPTIONS.STOP_ON_FAIL, *Vostok-PSEQ
+Interface*, section Stop on fail), made then as an ECO on release 1.0's routed database and
+signed off at a level of its own, `pseq_chip_eco1`. Since then the change is part of the RTL,
+testbench and model in `rtl/`, `tb/` and `model/`, and the ECO's patch, level and make targets
+have left the head. Releases 1.0 and 1.1 are rebuilt and signed off by `make signoff` (with
+`SIGNOFF_FLAGS=--release` for the release bars) from a clean checkout of commit 6880fa8, alone,
+with nothing beside it; that commit's patch-based bench is older than the bench that the current
+head's lock holds.
 
 This is release 1.1 of `pseq_chip`. From a clean checkout of commit 776090a with an empty
 `build`, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO and ended in
@@ -115,18 +115,11 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
     make all            # synthesis to detailed placement, and the floorplan check
     make layout         # clock tree, routing, fill, seal ring and GDS, with the density deck
     make handoff        # GDS, netlists, LEF, Liberty, SPEF and SDF at both corners, SDC of
-                        # each mode, the process monitor's views, each read back and checked,
-                        # for release 1.0 in build/handoff and release 1.1 in build/eco1/handoff
-    make signoff        # both levels from a clean checkout: release 1.0's layout and the
-                        # ECO on it, each with the sign-off command's whole run (into
-                        # build/signoff/pseq_chip and pseq_chip_eco1), the project's own
-                        # checks (scripts/own_signoff.sh) and the reports, side by side
-                        # (SIGNOFF_FLAGS=--release for the release bars, --record to renew
-                        # runs/signoff.csv)
-    make eco-route      # release 1.1: the patched copy, its synthesis and the ECO on
-                        # release 1.0's routed database, into build/eco1
-    make eco-layout     # the ECO's fill, seal ring, GDS, density deck and timing report
-    make eco-paths      # worst paths through the cells that the ECO added
+                        # each mode, the process monitor's views, each read back and checked
+    make signoff        # from a clean checkout: the layout, the sign-off command's whole run
+                        # (into build/signoff/pseq_chip), the project's own checks
+                        # (scripts/own_signoff.sh) and the reports (SIGNOFF_FLAGS=--release
+                        # for the release bars, --record to renew runs/signoff.csv)
     make reports        # IR drop and current density from the sign-off command's ir run
     make netlist-sims   # scan shift and BIST on the final netlist with each corner's delays
     make pinout         # the Integration Notes' pinout table from the routed layout
@@ -155,10 +148,8 @@ the outline goal), the flow through placement with the floorplan check, a check
 that the placement is legal and the core supplies whole, an equivalence proof of the netlist
 after global placement against the RTL (scan and test pins held low, glitches and crossings
 unchecked), the sign-off command's early checks of the constraints in every mode on the placed
-design, and the project's own checks on their bad inputs. For release 1.1 it also builds the
-ECO on that layout (about a minute more) and runs the ECO's configuration with its patched
-testbench (`lock`, `design`, `bench`, `coverage`, `mutants`, `frozen`, `placement` and `goals`)
-and the early checks on the ECO's layout. It ends with a line `N passed, M failed`.
+design, and the project's own checks on their bad inputs. It ends with a line `N passed, M
+failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
@@ -178,5 +169,3 @@ netlist. The constraints set no clock-path slew limit, so no clock-slew script i
 * The two surviving mutants are equivalent by reasoning, not by proof.
 * Release 1.1: a host STOP and the stop on fail in the same cycle, and a START in the cycle of a
   run's last late stop pulse, which SPI frames cannot place. Both rest on reading the RTL.
-* Release 1.1: the worst paths through the ECO's cells come from the flow's own extraction
-  (`make eco-paths`), since sign-off's timing gives each mode's worst endpoints only.
