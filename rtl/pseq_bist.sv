@@ -3,6 +3,7 @@ module pseq_bist
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       start,
   input  logic [3:0] inject_sel,
   input  logic       inject_en,
@@ -47,6 +48,7 @@ module pseq_bist
   logic       last_address;
   logic       read_next;
   bist_bus_t  bus_next;
+  logic       run_clk;
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   function automatic logic element_reads(input logic [2:0] index);
@@ -72,6 +74,16 @@ module pseq_bist
   assign two_ops = element_reads(element) & element_writes(element);
   assign descending = element_down(element);
   assign last_address = descending ? bist_bus.addr == FIRST_ADDRESS : bist_bus.addr == LAST_ADDRESS;
+
+  // Idle without a start, every register of the controller keeps its value (the broadcast
+  // holds its address and inject select), so its registers take the clock only at the start
+  // edge and while busy, which covers the edge that ends a run.
+  pseq_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (busy | start),
+    .test_enable (test_mode),
+    .gated_clk   (run_clk)
+  );
 
   // sequence
   always_comb begin
@@ -163,7 +175,7 @@ module pseq_bist
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= '0;
@@ -180,7 +192,7 @@ module pseq_bist
   end
 
   // the collar flags cross the die, so they are registered before use
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= '0;
     end else begin
@@ -189,7 +201,7 @@ module pseq_bist
   end
 
   // run state and results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       inject_armed <= 1'b0;

@@ -7,6 +7,7 @@ module pseq_bist_collar
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 men,
   input  logic                 wen,
   input  logic                 ren,
@@ -14,6 +15,7 @@ module pseq_bist_collar
   input  logic [DATA_BITS-1:0] din,
   output logic [DATA_BITS-1:0] rdata,
   input  bist_bus_t            bist_bus,
+  input  logic                 bist_busy,
   output logic                 bist_fail
 );
 
@@ -25,9 +27,22 @@ module pseq_bist_collar
   logic [1:0]           exp_pipe;
   logic [1:0]           inject_pipe;
   logic [DATA_BITS-1:0] expected;
+  logic                 bist_clk;
+  logic                 read_done;
+  logic                 rdata_clk;
+
+  // The BIST registers take the clock only while the controller is busy. The broadcast changes
+  // at the edge that starts a run and at edges inside it, and its last change comes four
+  // cycles before busy falls, so the copy and the compare pipes settle before their clock stops.
+  pseq_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_busy),
+    .test_enable (test_mode),
+    .gated_clk   (bist_clk)
+  );
 
   // local copy of the broadcast, one stage next to the macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_q <= '0;
     end else begin
@@ -73,8 +88,27 @@ module pseq_bist_collar
     );
   end
 
-  // read data straight into the capture register at the pin edge
+  // The macro's output changes only at an edge where it reads, functionally or for BIST, so
+  // the capture register takes the clock only at the edge after such a read.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else if (bus_q.en) begin
+      read_done <= bist_men & bus_q.ren;
+    end else begin
+      read_done <= men & ren;
+    end
+  end
+
+  pseq_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
+  // read data straight into the capture register at the pin edge
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin
@@ -83,7 +117,7 @@ module pseq_bist_collar
   end
 
   // compare flags follow the read by the macro and capture stages
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmp_pipe <= '0;
       exp_pipe <= '0;
@@ -97,7 +131,7 @@ module pseq_bist_collar
 
   assign expected = {DATA_BITS{exp_pipe[1] ^ inject_pipe[1]}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bus_q.clear) begin

@@ -6,6 +6,7 @@ module pseq_channel
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        load_clear,
   input  logic        enable,
   input  logic        pad_value,
@@ -197,6 +198,7 @@ module pseq_channel
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .men       (mem_enable),
     .wen       (mem_write),
     .ren       (mem_read),
@@ -204,6 +206,7 @@ module pseq_channel
     .din       (mem_wdata),
     .rdata     (mem_rdata),
     .bist_bus  (bist_bus),
+    .bist_busy (bist_busy),
     .bist_fail (bist_fail)
   );
 

@@ -147,6 +147,7 @@ module pseq_core
     .spi_miso   (spi_miso),
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
     .reg_wr     (reg_wr),
     .reg_rd     (reg_rd),
     .reg_addr   (reg_addr),
@@ -158,6 +159,7 @@ module pseq_core
   pseq_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .reg_wr          (reg_wr),
     .reg_rd          (reg_rd),
     .reg_addr        (reg_addr),
@@ -210,6 +212,7 @@ module pseq_core
     .ld_credit  (ld_credit),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .load_clear (load_clear),
     .credit     (credit),
     .bus_valid  (bus_valid),
@@ -225,6 +228,7 @@ module pseq_core
     ) u_channel (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .test_mode      (test_mode),
       .load_clear     (load_clear),
       .enable         (ch_enable[c]),
       .pad_value      (pad_value[c]),
@@ -259,6 +263,7 @@ module pseq_core
   pseq_parallel u_parallel (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .load_clear     (load_clear),
     .start          (start),
     .stop           (stop),
@@ -310,6 +315,7 @@ module pseq_core
   pseq_fail_log u_fail_log (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .vec_phase    (vec_phase),
     .cmp_start    (cmp_start),
     .cmp_mid      (cmp_mid),
@@ -338,6 +344,7 @@ module pseq_core
   pseq_bist u_bist (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .start      (bist_start),
     .inject_sel (bist_inject_sel),
     .inject_en  (bist_inject_en),

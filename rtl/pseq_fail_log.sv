@@ -3,6 +3,7 @@ module pseq_fail_log
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        vec_phase,
   input  logic [15:0] cmp_start,
   input  logic [15:0] cmp_mid,
@@ -70,6 +71,7 @@ module pseq_fail_log
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .men       (mem_enable),
     .wen       (mem_write),
     .ren       (mem_read),
@@ -77,6 +79,7 @@ module pseq_fail_log
     .din       (mem_wdata),
     .rdata     (mem_rdata),
     .bist_bus  (bist_bus),
+    .bist_busy (bist_busy),
     .bist_fail (bist_fail)
   );
 

@@ -6,6 +6,7 @@ module pseq_load_port (
   output logic        ld_credit,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        load_clear,
   input  logic [7:0]  credit,
   output logic        bus_valid,

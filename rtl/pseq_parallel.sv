@@ -3,6 +3,7 @@ module pseq_parallel
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        load_clear,
   input  logic        start,
   input  logic        stop,
@@ -164,6 +165,7 @@ module pseq_parallel
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .men       (mem_enable),
     .wen       (mem_write),
     .ren       (mem_read),
@@ -171,6 +173,7 @@ module pseq_parallel
     .din       (mem_wdata),
     .rdata     (mem_rdata),
     .bist_bus  (bist_bus),
+    .bist_busy (bist_busy),
     .bist_fail (bist_fail)
   );
 

@@ -1,6 +1,7 @@
 module pseq_regs (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              reg_wr,
   input  logic              reg_rd,
   input  logic [7:0]        reg_addr,

@@ -5,6 +5,7 @@ module pseq_spi (
   output logic        spi_miso,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
   output logic        reg_wr,
   output logic        reg_rd,
   output logic [7:0]  reg_addr,
