@@ -44,6 +44,7 @@ module pseq_channel
   logic        ring_full;
   logic        write_go;
   logic        write_drop;
+  logic        write_ptr_clk;
 
   // memory port registers
   logic        mem_enable;
@@ -52,6 +53,9 @@ module pseq_channel
   logic [9:0]  mem_addr;
   logic [63:0] mem_wdata;
   logic [63:0] mem_rdata;
+  logic        port_go;
+  logic        mem_addr_clk;
+  logic        mem_wdata_clk;
 
   // read arbitration and return
   logic        read_ok;
@@ -85,6 +89,9 @@ module pseq_channel
   logic        drive_retire;
   logic        compare_retire;
   logic        drive_step;
+  logic        drive_moved;
+  logic        drive_ptr_clk;
+  logic        words_clk;
   logic [31:0] drive_row;
   logic [63:0] compare_row;
   logic        drive_entry;
@@ -116,6 +123,8 @@ module pseq_channel
   logic        ready_next;
   logic        stage_expect;
   logic        stage_mask;
+  logic        descriptor_clk;
+  logic        remaining_clk;
 
   // load bus write
   // only released blocks are written, so a write is refused while the write pointer is one
@@ -127,16 +136,26 @@ module pseq_channel
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
       load_overflow <= 1'b0;
     end else if (load_clear) begin
-      write_ptr <= '0;
       load_overflow <= 1'b0;
     end else begin
       load_overflow <= write_drop;
-      if (write_go) begin
-        write_ptr <= write_ptr + 11'd1;
-      end
+    end
+  end
+
+  pseq_clock_gate u_write_ptr_gate (
+    .clk         (clk),
+    .enable      (load_clear | write_go),
+    .test_enable (test_mode),
+    .gated_clk   (write_ptr_clk)
+  );
+
+  always_ff @(posedge write_ptr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+    end else begin
+      write_ptr <= load_clear ? 11'd0 : write_ptr + 11'd1;
     end
   end
 
@@ -162,31 +181,50 @@ module pseq_channel
   end
 
   // the macro sees these flops directly
+  assign port_go = write_go | drive_issue | compare_issue;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
       mem_read <= 1'b0;
-      mem_addr <= '0;
     end else begin
-      mem_enable <= write_go | drive_issue | compare_issue;
+      mem_enable <= port_go;
       mem_write <= write_go;
       mem_read <= drive_issue | compare_issue;
-      if (write_go) begin
-        mem_addr <= write_ptr[9:0];
-      end else if (drive_issue) begin
-        mem_addr <= drive_fetch[9:0];
-      end else if (compare_issue) begin
-        mem_addr <= compare_fetch[9:0];
-      end
+    end
+  end
+
+  pseq_clock_gate u_mem_addr_gate (
+    .clk         (clk),
+    .enable      (port_go),
+    .test_enable (test_mode),
+    .gated_clk   (mem_addr_clk)
+  );
+
+  // the grants are one-hot, so an and-or serves. A priority chain would let the RTL hide an
+  // unknown grant behind equal fetch addresses, where the netlist gives x.
+  always_ff @(posedge mem_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else begin
+      mem_addr <= ({10{write_go}} & write_ptr[9:0]) | ({10{drive_issue}} & drive_fetch[9:0])
+        | ({10{compare_issue}} & compare_fetch[9:0]);
     end
   end
 
   // the data flops take every word for this channel, the write enable decides
-  always_ff @(posedge clk or negedge rst_n) begin
+  pseq_clock_gate u_mem_wdata_gate (
+    .clk         (clk),
+    .enable      (bus_hit),
+    .test_enable (test_mode),
+    .gated_clk   (mem_wdata_clk)
+  );
+
+  always_ff @(posedge mem_wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wdata <= '0;
-    end else if (bus_hit) begin
+    end else begin
       mem_wdata <= bus_data;
     end
   end
@@ -248,6 +286,7 @@ module pseq_channel
   ) u_drive_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .clear          (load_clear),
     .issue          (drive_tag[0]),
     .fetch          (drive_fetch),
@@ -266,6 +305,7 @@ module pseq_channel
   ) u_compare_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .clear          (load_clear),
     .issue          (compare_tag[0]),
     .fetch          (compare_fetch),
@@ -313,32 +353,71 @@ module pseq_channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drive_step <= 1'b0;
-      drive_ptr <= '0;
       credit <= 1'b0;
-      words <= '0;
     end else if (load_clear) begin
       drive_step <= 1'b0;
-      drive_ptr <= '0;
       credit <= 1'b0;
-      words <= '0;
     end else begin
       drive_step <= drive_retire;
       credit <= drive_step & (drive_ptr[2:0] == 3'd7);
-      words <= write_ptr - drive_ptr;
-      if (drive_step) begin
-        drive_ptr <= drive_ptr + 11'd1;
-      end
+    end
+  end
+
+  pseq_clock_gate u_drive_ptr_gate (
+    .clk         (clk),
+    .enable      (load_clear | drive_step),
+    .test_enable (test_mode),
+    .gated_clk   (drive_ptr_clk)
+  );
+
+  always_ff @(posedge drive_ptr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_ptr <= '0;
+    end else begin
+      drive_ptr <= load_clear ? 11'd0 : drive_ptr + 11'd1;
+    end
+  end
+
+  // the count follows the pointers one edge late, so its clock runs at a clear and at the
+  // edge after either pointer moved (mem_write marks a write, drive_moved a step)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_moved <= 1'b0;
+    end else begin
+      drive_moved <= drive_step;
+    end
+  end
+
+  pseq_clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (load_clear | mem_write | drive_moved),
+    .test_enable (test_mode),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words <= '0;
+    end else begin
+      words <= load_clear ? 11'd0 : write_ptr - drive_ptr;
     end
   end
 
   // descriptor figures held for the run
-  always_ff @(posedge clk or negedge rst_n) begin
+  pseq_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_total <= '0;
       pad_zero <= 1'b0;
       pad_small <= 1'b0;
       length_long <= 1'b0;
-    end else if (start) begin
+    end else begin
       chain_total <= {1'b0, length} + {1'b0, pad};
       pad_zero <= pad == 16'd0;
       pad_small <= pad[15:1] == 15'd0;
@@ -407,7 +486,6 @@ module pseq_channel
       in_pattern <= 1'b0;
       drive_on <= 1'b0;
       compare_on <= 1'b0;
-      remaining <= '0;
       more <= 1'b0;
       ready <= 1'b1;
     end else if (load_clear) begin
@@ -415,7 +493,6 @@ module pseq_channel
       in_pattern <= 1'b0;
       drive_on <= 1'b0;
       compare_on <= 1'b0;
-      remaining <= '0;
       more <= 1'b0;
       ready <= 1'b1;
     end else if (start) begin
@@ -423,7 +500,6 @@ module pseq_channel
       in_pattern <= 1'b0;
       drive_on <= 1'b0;
       compare_on <= 1'b0;
-      remaining <= repeat_count;
       more <= repeat_count != 16'd0;
       // held low for the one cycle in which the descriptor flags settle
       ready <= 1'b0;
@@ -435,10 +511,29 @@ module pseq_channel
       ready <= ready_next;
       if (begin_pattern) begin
         upcoming <= 17'd1;
-        remaining <= remaining - 16'd1;
       end else if (continue_pattern) begin
         upcoming <= upcoming_plus;
       end
+    end
+  end
+
+  // patterns left in the run
+  pseq_clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (load_clear | start | begin_pattern),
+    .test_enable (test_mode),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (load_clear) begin
+      remaining <= '0;
+    end else if (start) begin
+      remaining <= repeat_count;
+    end else begin
+      remaining <= remaining - 16'd1;
     end
   end
 

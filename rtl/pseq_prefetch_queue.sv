@@ -4,6 +4,7 @@ module pseq_prefetch_queue #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  clear,
   input  logic                  issue,
   output logic [10:0]           fetch,
@@ -27,6 +28,8 @@ module pseq_prefetch_queue #(
   logic [SLOT_BITS-1:0]  head_slot;
   logic [COUNT_BITS-1:0] held;
   logic [COUNT_BITS-1:0] reserved;
+  logic [DEPTH-1:0]      slot_clk;
+  logic                  fetch_clk;
 
   assign head = slot[head_slot];
   assign available = held != '0;
@@ -35,14 +38,21 @@ module pseq_prefetch_queue #(
   // words left after this edge, for the ready flag
   assign available_next = push | (held > ONE) | (available & ~retire);
 
-  // word storage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // word storage, one gate per slot
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    pseq_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (push & (write_slot == SLOT_BITS'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
         slot[i] <= '0;
+      end else begin
+        slot[i] <= push_data;
       end
-    end else if (push) begin
-      slot[write_slot] <= push_data;
     end
   end
 
@@ -79,13 +89,18 @@ module pseq_prefetch_queue #(
   end
 
   // ring address of the next word to read
-  always_ff @(posedge clk or negedge rst_n) begin
+  pseq_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (clear | issue),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch <= '0;
-    end else if (clear) begin
-      fetch <= '0;
-    end else if (issue) begin
-      fetch <= fetch + 11'd1;
+    end else begin
+      fetch <= clear ? 11'd0 : fetch + 11'd1;
     end
   end
 
