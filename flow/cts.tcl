@@ -44,6 +44,16 @@ foreach mux $local_clock_muxes {
   lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
 
+# register clock gates, each with a tree of its own below it
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && [$inst getName] ni $vector_clock_gates} {
+    lappend register_gates [$inst getName]
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "register clock gates: [llength $register_gates]"
+
 # The SRAMs take their clock ahead of the flops: the advance covers their input hold and adds
 # to the read path. The tree builds the latency set here into the tree and then removes it.
 set_clock_latency -$macro_clock_advance [macro_clock_pins]

@@ -132,6 +132,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_leaf_fanout 8
 set clock_max_skew 0.25
 set clock_trunk_layers Metal4-Metal5
+set clock_gate_cell sg13g2_slgcp_1
 set vector_clock_gates {u_core.u_clkrst.u_vec_clk_gate.u_cell u_core.u_clkrst.u_vec_clk_mid_gate.u_cell}
 set local_clock_muxes {u_core.u_clkrst.u_ld_clk_mux.u_cell u_core.u_clkrst.u_spi_clk_mux.u_cell}
 set macro_clock_pins {A_CLK A_BIST_CLK}
