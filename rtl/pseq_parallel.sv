@@ -74,6 +74,7 @@ module pseq_parallel
   logic        prog_write;
   logic        prog_loop;
   logic        loop_overflow;
+  logic        prog_addr_clk;
 
   // loop table
   logic [3:0]  loop_count;
@@ -83,6 +84,8 @@ module pseq_parallel
   logic [2:0]  preload_slot;
   logic        slot_hit;
   loop_word_t  hit_word;
+  logic        slot_append;
+  logic        slot_fill;
 
   // patterns left after the SHIFT words fetched so far
   logic [2:0]       repeat_index;
@@ -90,6 +93,9 @@ module pseq_parallel
   logic [15:0]      repeat_sweep;
   logic [15:0]      repeat_max;
   logic [15:0]      patterns_left;
+  logic             sweep_clk;
+  logic             max_clk;
+  logic             patterns_clk;
 
   // fetch
   logic          fetch_on;
@@ -106,6 +112,10 @@ module pseq_parallel
   logic [2:0]    occupancy;
   logic          table_pending;
   loop_word_t    table_word;
+  logic          walk_clk;
+  logic          table_clk;
+  logic          mem_addr_clk;
+  logic          wdata_clk;
 
   // arrival into the word queue
   logic          sram_arrival;
@@ -140,6 +150,10 @@ module pseq_parallel
   logic       lost;
   logic [7:0] stage_expected;
   logic [7:0] stage_mask;
+  logic       stage_clk;
+  logic       stage_pending;
+  logic       strobe_clk;
+  logic       underrun_clk;
 
   // start edge decisions
   program_word_t next_word;
@@ -188,7 +202,6 @@ module pseq_parallel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prog_open <= 1'b0;
-      prog_addr <= '0;
       load_error <= 1'b0;
     end else begin
       load_error <= (bus_hit & ~prog_write) | loop_overflow;
@@ -196,37 +209,76 @@ module pseq_parallel
         prog_open <= 1'b0;
       end else if (prog_load & ~running) begin
         prog_open <= 1'b1;
-        prog_addr <= '0;
-      end else if (prog_write) begin
-        prog_addr <= prog_addr + 11'd1;
       end
+    end
+  end
+
+  pseq_clock_gate u_prog_addr_gate (
+    .clk         (clk),
+    .enable      (~(start | load_clear) & ((prog_load & ~running) | prog_write)),
+    .test_enable (test_mode),
+    .gated_clk   (prog_addr_clk)
+  );
+
+  always_ff @(posedge prog_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prog_addr <= '0;
+    end else if (prog_load & ~running) begin
+      prog_addr <= '0;
+    end else begin
+      prog_addr <= prog_addr + 11'd1;
     end
   end
 
   // loop table
   // every LOOP target of the program is noted while it loads, and the words at those targets
   // are read after START, so that a taken LOOP never waits three cycles for its target word
+  assign slot_append = prog_loop & ~loop_overflow & ~(prog_load & ~running);
+  assign slot_fill = data_valid & data_preload;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_count <= '0;
-      for (int i = 0; i < LOOP_SLOTS; i++) begin
-        slot_target[i] <= '0;
-      end
     end else if (prog_load & ~running) begin
       loop_count <= '0;
-    end else if (prog_loop & ~loop_overflow) begin
-      slot_target[loop_count[2:0]] <= bus_data[41:32];
+    end else if (slot_append) begin
       loop_count <= loop_count + 4'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < LOOP_SLOTS; i++) begin
-        slot_word[i] <= '0;
+  // one clock per slot, since targets and preloaded words arrive one slot at a time
+  for (genvar i = 0; i < LOOP_SLOTS; i++) begin : g_slot
+    logic target_clk;
+    logic word_clk;
+
+    pseq_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (slot_append & (loop_count[2:0] == 3'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge target_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_target[i] <= '0;
+      end else begin
+        slot_target[i] <= bus_data[41:32];
       end
-    end else if (data_valid & data_preload) begin
-      slot_word[fill_slot] <= {mem_rdata[41:32], mem_rdata[25:0]};
+    end
+
+    pseq_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (slot_fill & (fill_slot == 3'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_word[i] <= '0;
+      end else begin
+        slot_word[i] <= {mem_rdata[41:32], mem_rdata[25:0]};
+      end
     end
   end
 
@@ -249,18 +301,38 @@ module pseq_parallel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       repeat_index <= '0;
-      repeat_sweep <= '0;
-      repeat_max <= '0;
     end else begin
       repeat_index <= repeat_index + 3'd1;
-      if (repeat_index == 3'd0) begin
-        repeat_sweep <= repeat_candidate;
-      end else if (repeat_candidate > repeat_sweep) begin
-        repeat_sweep <= repeat_candidate;
-      end
-      if (repeat_index == 3'd7) begin
-        repeat_max <= (repeat_candidate > repeat_sweep) ? repeat_candidate : repeat_sweep;
-      end
+    end
+  end
+
+  pseq_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      ((repeat_index == 3'd0) | (repeat_candidate > repeat_sweep)),
+    .test_enable (test_mode),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_sweep <= '0;
+    end else begin
+      repeat_sweep <= repeat_candidate;
+    end
+  end
+
+  pseq_clock_gate u_max_gate (
+    .clk         (clk),
+    .enable      (repeat_index == 3'd7),
+    .test_enable (test_mode),
+    .gated_clk   (max_clk)
+  );
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_max <= '0;
+    end else begin
+      repeat_max <= (repeat_candidate > repeat_sweep) ? repeat_candidate : repeat_sweep;
     end
   end
 
@@ -289,23 +361,52 @@ module pseq_parallel
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
       mem_read <= 1'b0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
     end else if (prog_write) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b1;
       mem_read <= 1'b0;
-      mem_addr <= prog_addr[9:0];
-      mem_wdata <= bus_data;
     end else if (issue_preload | issue_word) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b0;
       mem_read <= 1'b1;
-      mem_addr <= issue_preload ? slot_target[preload_slot] : walk_pc;
     end else begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
       mem_read <= 1'b0;
+    end
+  end
+
+  pseq_clock_gate u_mem_addr_gate (
+    .clk         (clk),
+    .enable      (prog_write | issue_preload | issue_word),
+    .test_enable (test_mode),
+    .gated_clk   (mem_addr_clk)
+  );
+
+  always_ff @(posedge mem_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else if (prog_write) begin
+      mem_addr <= prog_addr[9:0];
+    end else if (issue_preload) begin
+      mem_addr <= slot_target[preload_slot];
+    end else begin
+      mem_addr <= walk_pc;
+    end
+  end
+
+  pseq_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (prog_write),
+    .test_enable (test_mode),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_wdata <= '0;
+    end else begin
+      mem_wdata <= bus_data;
     end
   end
 
@@ -335,20 +436,15 @@ module pseq_parallel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_on <= 1'b0;
-      walk_pc <= '0;
       preloading <= 1'b0;
       preload_slot <= '0;
       fill_slot <= '0;
-      patterns_left <= '0;
       table_pending <= 1'b0;
-      table_word <= '0;
     end else if (start & ~running) begin
       fetch_on <= 1'b1;
-      walk_pc <= '0;
       preloading <= loop_count != 4'd0;
       preload_slot <= '0;
       fill_slot <= '0;
-      patterns_left <= repeat_max;
       table_pending <= 1'b0;
     end else begin
       if (issue_preload) begin
@@ -358,33 +454,72 @@ module pseq_parallel
         end
       end
 
-      if (data_valid & data_preload) begin
+      if (slot_fill) begin
         fill_slot <= fill_slot + 3'd1;
-      end
-
-      if (arrival_shift & (patterns_left != 16'd0)) begin
-        patterns_left <= patterns_left - 16'd1;
       end
 
       if (jump & slot_hit) begin
         table_pending <= 1'b1;
-        table_word <= hit_word;
-        walk_pc <= arrival_target + 10'd1;
-      end else if (jump) begin
+      end else if (jump | table_arrival) begin
         table_pending <= 1'b0;
-        walk_pc <= arrival_target;
-      end else begin
-        if (table_arrival) begin
-          table_pending <= 1'b0;
-        end
-        if (issue_word) begin
-          walk_pc <= walk_pc + 10'd1;
-        end
       end
 
       if (arrival_halt | (ending & vec_phase)) begin
         fetch_on <= 1'b0;
       end
+    end
+  end
+
+  pseq_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      ((start & ~running) | jump | issue_word),
+    .test_enable (test_mode),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_pc <= '0;
+    end else if (start & ~running) begin
+      walk_pc <= '0;
+    end else if (jump & slot_hit) begin
+      walk_pc <= arrival_target + 10'd1;
+    end else if (jump) begin
+      walk_pc <= arrival_target;
+    end else begin
+      walk_pc <= walk_pc + 10'd1;
+    end
+  end
+
+  pseq_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (~(start & ~running) & jump & slot_hit),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_word <= '0;
+    end else begin
+      table_word <= hit_word;
+    end
+  end
+
+  pseq_clock_gate u_patterns_gate (
+    .clk         (clk),
+    .enable      ((start & ~running) | (arrival_shift & (patterns_left != 16'd0))),
+    .test_enable (test_mode),
+    .gated_clk   (patterns_clk)
+  );
+
+  always_ff @(posedge patterns_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      patterns_left <= '0;
+    end else if (start & ~running) begin
+      patterns_left <= repeat_max;
+    end else begin
+      patterns_left <= patterns_left - 16'd1;
     end
   end
 
@@ -398,22 +533,37 @@ module pseq_parallel
       queue_wr <= '0;
       queue_rd <= '0;
       queue_count <= '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue[i] <= '0;
-      end
     end else if (start & ~running) begin
       queue_wr <= '0;
       queue_rd <= '0;
       queue_count <= '0;
     end else begin
       if (push) begin
-        queue[queue_wr] <= arrival_word;
         queue_wr <= (queue_wr == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_wr + 2'd1;
       end
       if (pop) begin
         queue_rd <= (queue_rd == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_rd + 2'd1;
       end
       queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_clk;
+
+    pseq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & ~(start & ~running) & (queue_wr == 2'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[i] <= '0;
+      end else begin
+        queue[i] <= arrival_word;
+      end
     end
   end
 
@@ -461,17 +611,30 @@ module pseq_parallel
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drive <= '0;
-      stage_expected <= '0;
-      stage_mask <= '1;
       cur_op <= OP_VECTOR;
     end else if (start & ~running) begin
       cur_op <= OP_VECTOR;
     end else if (load) begin
+      cur_op <= head.op;
+    end
+  end
+
+  pseq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (load & ~(start & ~running)),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive <= '0;
+      stage_expected <= '0;
+      stage_mask <= '1;
+    end else begin
       drive <= head.drive;
       stage_expected <= head.expected;
       stage_mask <= head.mask;
-      cur_op <= head.op;
     end
   end
 
@@ -523,8 +686,6 @@ module pseq_parallel
     if (!rst_n) begin
       cur_played <= 1'b0;
       vector_count <= '0;
-      expect_bits <= '0;
-      mask_bits <= '1;
     end else if (start & ~running) begin
       vector_count <= '0;
     end else if (vec_phase) begin
@@ -532,10 +693,35 @@ module pseq_parallel
       if (cur_played) begin
         vector_count <= vector_count + 32'd1;
       end
-      if (vec_play) begin
-        expect_bits <= stage_expected;
-        mask_bits <= stage_mask;
-      end
+    end
+  end
+
+  // every played vector copies the staged bits, which differ from the copy only after a load,
+  // so the copy is clocked only while a loaded word waits to be copied
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_pending <= 1'b0;
+    end else if (load & ~(start & ~running)) begin
+      stage_pending <= 1'b1;
+    end else if (~(start & ~running) & vec_phase & vec_play) begin
+      stage_pending <= 1'b0;
+    end
+  end
+
+  pseq_clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (stage_pending & ~(start & ~running) & vec_phase & vec_play),
+    .test_enable (test_mode),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_bits <= '0;
+      mask_bits <= '1;
+    end else begin
+      expect_bits <= stage_expected;
+      mask_bits <= stage_mask;
     end
   end
 
@@ -554,12 +740,19 @@ module pseq_parallel
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pseq_clock_gate u_underrun_gate (
+    .clk         (clk),
+    .enable      ((start & ~running) | clear_status | (lost & (underrun_count != '1))),
+    .test_enable (test_mode),
+    .gated_clk   (underrun_clk)
+  );
+
+  always_ff @(posedge underrun_clk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_count <= '0;
     end else if ((start & ~running) | clear_status) begin
       underrun_count <= '0;
-    end else if (lost & (underrun_count != '1)) begin
+    end else begin
       underrun_count <= underrun_count + 32'd1;
     end
   end
