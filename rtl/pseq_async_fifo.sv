@@ -4,6 +4,7 @@ module pseq_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             full,
@@ -42,9 +43,18 @@ module pseq_async_fifo #(
   end
 
   // storage has no reset, because an entry is read only after the write pointer has passed it
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    pseq_clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (push & (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[e] <= wr_data;
     end
   end
 

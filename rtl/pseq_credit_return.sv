@@ -1,6 +1,7 @@
 module pseq_credit_return (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       load_clear,
   input  logic [7:0] credit,
   input  logic       ack,
@@ -54,19 +55,31 @@ module pseq_credit_return (
     end
   end
 
-  // blocks waiting per buffer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= '0;
-    end else if (load_clear) begin
-      pending <= '0;
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (credit[c] && !(grant && scan == 3'(c))) begin
-          pending[c] <= pending[c] + 8'd1;
-        end else if (!credit[c] && grant && scan == 3'(c)) begin
-          pending[c] <= pending[c] - 8'd1;
-        end
+  // blocks waiting per buffer, clocked only when a count moves or clears
+  for (genvar c = 0; c < 8; c++) begin : g_pending
+    logic take;
+    logic count_change;
+    logic count_clk;
+
+    assign take = grant & (scan == 3'(c));
+    assign count_change = load_clear | (credit[c] ^ take);
+
+    pseq_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_change),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending[c] <= '0;
+      end else if (load_clear) begin
+        pending[c] <= '0;
+      end else if (credit[c]) begin
+        pending[c] <= pending[c] + 8'd1;
+      end else begin
+        pending[c] <= pending[c] - 8'd1;
       end
     end
   end

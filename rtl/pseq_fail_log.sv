@@ -41,12 +41,16 @@ module pseq_fail_log
   logic [15:0] first_half;
   logic [15:0] entry_fails;
   logic        vector_failed;
+  logic        half_clk;
+  logic        first_take;
+  logic        first_clk;
 
   // counters
   logic        clear_counts;
   logic [9:0]  count_base;
   logic [31:0] fail_base;
   logic        log_write;
+  logic        count_clk;
 
   // log memory port
   logic        mem_enable;
@@ -55,6 +59,8 @@ module pseq_fail_log
   logic [8:0]  mem_addr;
   logic [31:0] mem_wdata;
   logic [31:0] mem_rdata;
+  logic        mem_addr_clk;
+  logic        mem_wdata_clk;
 
   // register file reads
   logic       req_seen;
@@ -63,6 +69,10 @@ module pseq_fail_log
   logic       read_issue;
   logic       read_blocked;
   logic [2:0] read_stage;
+  logic       read_request;
+  logic       read_addr_clk;
+  logic       read_answer;
+  logic       rd_data_clk;
 
   pseq_bist_collar #(
     .ADDR_BITS (9),
@@ -94,23 +104,48 @@ module pseq_fail_log
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fail_half <= '0;
       fail_any <= 1'b0;
       vector_low <= '0;
       pass_fail <= 1'b0;
     end else begin
-      fail_half <= fail_now;
       fail_any <= |fail_now;
       vector_low <= cur_vector[15:0];
       pass_fail <= fail_any;
     end
   end
 
+  // fail_any always equals the OR of fail_half, so this clock stops only while
+  // fail_half and its next value are both zero
+  pseq_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (fail_any | (|fail_now)),
+    .test_enable (test_mode),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_half <= '0;
+    end else begin
+      fail_half <= fail_now;
+    end
+  end
+
   // both halves of a vector meet in cycle A of the next vector slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the clock also runs while first_half is nonzero, so that a passing vector clears it
+  assign first_take = vec_phase & (fail_any | (|first_half));
+
+  pseq_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_take),
+    .test_enable (test_mode),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_half <= '0;
-    end else if (vec_phase) begin
+    end else begin
       first_half <= fail_half;
     end
   end
@@ -126,7 +161,14 @@ module pseq_fail_log
   assign fail_base = clear_counts ? 32'd0 : fail_count;
   assign log_write = vector_failed & (count_base != ENTRIES) & ~bist_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pseq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear_counts | vector_failed),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       log_count <= '0;
       fail_count <= '0;
@@ -144,40 +186,50 @@ module pseq_fail_log
   assign read_blocked = read_pending & bist_busy;
   assign read_issue = read_pending & ~bist_busy & ~log_write;
 
+  assign read_request = rd_req & ~req_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
       read_pending <= 1'b0;
-      read_addr <= '0;
     end else begin
       req_seen <= rd_req;
-      if (rd_req & ~req_seen) begin
+      if (read_request) begin
         read_pending <= 1'b1;
-        read_addr <= rd_addr;
       end else if (read_issue | read_blocked) begin
         read_pending <= 1'b0;
       end
     end
   end
 
+  pseq_clock_gate u_read_addr_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (test_mode),
+    .gated_clk   (read_addr_clk)
+  );
+
+  always_ff @(posedge read_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+    end else begin
+      read_addr <= rd_addr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
       mem_read <= 1'b0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
     end else if (log_write) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b1;
       mem_read <= 1'b0;
-      mem_addr <= count_base[8:0];
-      mem_wdata <= {vector_low, entry_fails};
     end else if (read_issue) begin
       mem_enable <= 1'b1;
       mem_write <= 1'b0;
       mem_read <= 1'b1;
-      mem_addr <= read_addr;
     end else begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
@@ -185,20 +237,65 @@ module pseq_fail_log
     end
   end
 
+  pseq_clock_gate u_mem_addr_gate (
+    .clk         (clk),
+    .enable      (log_write | read_issue),
+    .test_enable (test_mode),
+    .gated_clk   (mem_addr_clk)
+  );
+
+  always_ff @(posedge mem_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else if (log_write) begin
+      mem_addr <= count_base[8:0];
+    end else begin
+      mem_addr <= read_addr;
+    end
+  end
+
+  pseq_clock_gate u_mem_wdata_gate (
+    .clk         (clk),
+    .enable      (log_write),
+    .test_enable (test_mode),
+    .gated_clk   (mem_wdata_clk)
+  );
+
+  always_ff @(posedge mem_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_wdata <= '0;
+    end else begin
+      mem_wdata <= {vector_low, entry_fails};
+    end
+  end
+
   // request flop, macro, capture register, then the answer
+  assign read_answer = read_stage[2] | read_blocked;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
       rd_ack <= 1'b0;
-      rd_data <= '0;
     end else begin
       read_stage <= {read_stage[1:0], read_issue};
-      rd_ack <= read_stage[2] | read_blocked;
-      if (read_blocked) begin
-        rd_data <= '0;
-      end else if (read_stage[2]) begin
-        rd_data <= mem_rdata;
-      end
+      rd_ack <= read_answer;
+    end
+  end
+
+  pseq_clock_gate u_rd_data_gate (
+    .clk         (clk),
+    .enable      (read_answer),
+    .test_enable (test_mode),
+    .gated_clk   (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else if (read_blocked) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= mem_rdata;
     end
   end
 

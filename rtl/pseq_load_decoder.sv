@@ -1,6 +1,7 @@
 module pseq_load_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        load_clear,
   input  logic        beat_valid,
   input  logic        beat_after_idle,
@@ -29,6 +30,10 @@ module pseq_load_decoder (
   logic        cut;
   logic        stray;
   logic        word_done;
+  logic [2:0]  beat_take;
+  logic [2:0]  partial_clk;
+  logic        word_take;
+  logic        word_clk;
 
   // header and framing checks
   assign header_ok = (beat_data[15:8] == MARKER) & ~beat_data[7] & (beat_data[3:0] <= LAST_BUFFER);
@@ -75,33 +80,52 @@ module pseq_load_decoder (
   end
 
   // word assembly, low beat first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial <= '0;
-    end else if (beat_valid && state == TAKE_DATA) begin
-      case (beat_index)
-        2'd0: partial[15:0] <= beat_data;
-        2'd1: partial[31:16] <= beat_data;
-        2'd2: partial[47:32] <= beat_data;
-        default: ;
-      endcase
+  for (genvar b = 0; b < 3; b++) begin : g_partial
+    assign beat_take[b] = beat_valid & (state == TAKE_DATA) & (beat_index == 2'(b));
+
+    pseq_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (beat_take[b]),
+      .test_enable (test_mode),
+      .gated_clk   (partial_clk[b])
+    );
+
+    always_ff @(posedge partial_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        partial[16*b +: 16] <= '0;
+      end else begin
+        partial[16*b +: 16] <= beat_data;
+      end
     end
   end
 
-  // load distribution bus
+  // load distribution bus, which keeps its word through a load_clear
+  assign word_take = ~load_clear & beat_valid & word_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
-      bus_buffer <= '0;
-      bus_data <= '0;
     end else if (load_clear) begin
       bus_valid <= 1'b0;
     end else begin
       bus_valid <= beat_valid & word_done;
-      if (beat_valid && word_done) begin
-        bus_buffer <= buffer;
-        bus_data <= {beat_data, partial};
-      end
+    end
+  end
+
+  pseq_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_take),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_buffer <= '0;
+      bus_data <= '0;
+    end else begin
+      bus_buffer <= buffer;
+      bus_data <= {beat_data, partial};
     end
   end
 

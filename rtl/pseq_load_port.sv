@@ -61,23 +61,25 @@ module pseq_load_port (
     .WIDTH     (17),
     .ADDR_BITS (4)
   ) u_fifo (
-    .wr_clk   (ld_clk_g),
-    .wr_rst_n (ld_rst_n),
-    .push     (push),
-    .wr_data  ({after_idle, data_q}),
-    .full     (fifo_full),
-    .rd_clk   (clk),
-    .rd_rst_n (rst_n),
-    .rd_clear (load_clear),
-    .pop      (beat_valid),
-    .rd_data  (beat),
-    .rd_valid (beat_valid)
+    .wr_clk    (ld_clk_g),
+    .wr_rst_n  (ld_rst_n),
+    .test_mode (test_mode),
+    .push      (push),
+    .wr_data   ({after_idle, data_q}),
+    .full      (fifo_full),
+    .rd_clk    (clk),
+    .rd_rst_n  (rst_n),
+    .rd_clear  (load_clear),
+    .pop       (beat_valid),
+    .rd_data   (beat),
+    .rd_valid  (beat_valid)
   );
 
   // burst decoder and load distribution bus
   pseq_load_decoder u_decoder (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .load_clear      (load_clear),
     .beat_valid      (beat_valid),
     .beat_after_idle (beat[16]),
@@ -92,6 +94,7 @@ module pseq_load_port (
   pseq_credit_return u_credit_return (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .load_clear     (load_clear),
     .credit         (credit),
     .ack            (credit_ack),

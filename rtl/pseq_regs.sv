@@ -110,6 +110,13 @@ module pseq_regs (
   logic [7:0]       parity_sticky;
   logic [31:0]      status_word;
   logic [31:0]      read_word;
+  logic [5:0]       global_write;
+  logic [5:0]       global_clk;
+  logic             parity_clk;
+  logic             address_write;
+  logic             address_clk;
+  logic             read_answer;
+  logic             rdata_clk;
 
   // decode
   assign config_space = (reg_addr >= ADDR_CHANNEL_ENABLE && reg_addr <= ADDR_STROBE_PAR) || descriptor_space;
@@ -181,44 +188,132 @@ module pseq_regs (
       desc_error_sticky <= 1'b0;
       access_error_sticky <= 1'b0;
       load_error_sticky <= 1'b0;
-      parity_sticky <= '0;
     end else begin
       desc_error_sticky <= (desc_error_sticky & ~clear_now) | start_desc_refused;
       access_error_sticky <= (access_error_sticky & ~clear_now) | access_error_now;
       load_error_sticky <= (load_error_sticky & ~clear_now) | load_error;
+    end
+  end
+
+  pseq_clock_gate u_parity_gate (
+    .clk         (clk),
+    .enable      (clear_now | (|parity_error)),
+    .test_enable (test_mode),
+    .gated_clk   (parity_clk)
+  );
+
+  always_ff @(posedge parity_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_sticky <= '0;
+    end else begin
       parity_sticky <= (parity_sticky & ~{8{clear_now}}) | parity_error;
     end
   end
 
-  // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // configuration, one clock gate per written register
+  assign global_write[0] = config_write & (reg_addr == ADDR_CHANNEL_ENABLE);
+  assign global_write[1] = config_write & (reg_addr == ADDR_PAD_VALUE);
+  assign global_write[2] = config_write & (reg_addr == ADDR_DRIVE_FORMAT_CH);
+  assign global_write[3] = config_write & (reg_addr == ADDR_DRIVE_FORMAT_PAR);
+  assign global_write[4] = config_write & (reg_addr == ADDR_STROBE_CH);
+  assign global_write[5] = config_write & (reg_addr == ADDR_STROBE_PAR);
+
+  for (genvar g = 0; g < 6; g++) begin : g_global_gate
+    pseq_clock_gate u_global_gate (
+      .clk         (clk),
+      .enable      (global_write[g]),
+      .test_enable (test_mode),
+      .gated_clk   (global_clk[g])
+    );
+  end
+
+  always_ff @(posedge global_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       ch_enable <= '0;
+    end else begin
+      ch_enable <= reg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       pad_value <= '0;
-      drive_format <= '0;
-      strobe_mid <= '0;
-      ch_length <= '0;
-      ch_pad <= '0;
-      ch_repeat <= '0;
-    end else if (config_write) begin
-      case (reg_addr)
-        ADDR_CHANNEL_ENABLE: ch_enable <= reg_wdata[7:0];
-        ADDR_PAD_VALUE: pad_value <= reg_wdata[7:0];
-        ADDR_DRIVE_FORMAT_CH: drive_format[15:0] <= reg_wdata[15:0];
-        ADDR_DRIVE_FORMAT_PAR: drive_format[31:16] <= reg_wdata[15:0];
-        ADDR_STROBE_CH: strobe_mid[7:0] <= reg_wdata[7:0];
-        ADDR_STROBE_PAR: strobe_mid[15:8] <= reg_wdata[7:0];
-        default: begin
-          if (descriptor_space) begin
-            case (descriptor_field)
-              2'd0: ch_length[descriptor_channel] <= reg_wdata[15:0];
-              2'd1: ch_pad[descriptor_channel] <= reg_wdata[15:0];
-              2'd2: ch_repeat[descriptor_channel] <= reg_wdata[15:0];
-              default: ;
-            endcase
-          end
-        end
-      endcase
+    end else begin
+      pad_value <= reg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_format[15:0] <= '0;
+    end else begin
+      drive_format[15:0] <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_format[31:16] <= '0;
+    end else begin
+      drive_format[31:16] <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_mid[7:0] <= '0;
+    end else begin
+      strobe_mid[7:0] <= reg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge global_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_mid[15:8] <= '0;
+    end else begin
+      strobe_mid[15:8] <= reg_wdata[7:0];
+    end
+  end
+
+  // descriptors
+  for (genvar c = 0; c < 8; c++) begin : g_descriptor
+    logic [2:0] field_write;
+    logic [2:0] field_clk;
+
+    for (genvar f = 0; f < 3; f++) begin : g_field_gate
+      assign field_write[f] = config_write & descriptor_space & (descriptor_channel == 3'(c))
+                            & (descriptor_field == 2'(f));
+
+      pseq_clock_gate u_field_gate (
+        .clk         (clk),
+        .enable      (field_write[f]),
+        .test_enable (test_mode),
+        .gated_clk   (field_clk[f])
+      );
+    end
+
+    always_ff @(posedge field_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_length[c] <= '0;
+      end else begin
+        ch_length[c] <= reg_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_pad[c] <= '0;
+      end else begin
+        ch_pad[c] <= reg_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        ch_repeat[c] <= '0;
+      end else begin
+        ch_repeat[c] <= reg_wdata[15:0];
+      end
     end
   end
 
@@ -246,18 +341,29 @@ module pseq_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fl_rd_req <= 1'b0;
+    end else if (fail_log_done) begin
+      fl_rd_req <= 1'b0;
+    end else if (fail_log_read && !bist_running) begin
+      fl_rd_req <= 1'b1;
+    end
+  end
+
+  assign address_write = reg_wr & (reg_addr == ADDR_FAIL_LOG_ADDR);
+
+  pseq_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_write | fail_log_done),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fl_rd_addr <= '0;
+    end else if (address_write) begin
+      fl_rd_addr <= reg_wdata[8:0];
     end else begin
-      if (fail_log_done) begin
-        fl_rd_req <= 1'b0;
-      end else if (fail_log_read && !bist_running) begin
-        fl_rd_req <= 1'b1;
-      end
-      if (reg_wr && reg_addr == ADDR_FAIL_LOG_ADDR) begin
-        fl_rd_addr <= reg_wdata[8:0];
-      end else if (fail_log_done) begin
-        fl_rd_addr <= fl_rd_addr + 9'd1;
-      end
+      fl_rd_addr <= fl_rd_addr + 9'd1;
     end
   end
 
@@ -299,19 +405,32 @@ module pseq_regs (
   end
 
   // every read answers once, the fail log when its port acknowledges
+  assign read_answer = fail_log_done | (reg_rd & ~fail_log_read) | fail_log_refused;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rvalid <= 1'b0;
+    end else begin
+      reg_rvalid <= read_answer;
+    end
+  end
+
+  pseq_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_answer),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (fail_log_done) begin
+      reg_rdata <= fl_rd_data;
+    end else if (fail_log_refused) begin
       reg_rdata <= '0;
     end else begin
-      reg_rvalid <= fail_log_done | (reg_rd & ~fail_log_read) | fail_log_refused;
-      if (fail_log_done) begin
-        reg_rdata <= fl_rd_data;
-      end else if (fail_log_refused) begin
-        reg_rdata <= '0;
-      end else if (reg_rd && !fail_log_read) begin
-        reg_rdata <= read_word;
-      end
+      reg_rdata <= read_word;
     end
   end
 

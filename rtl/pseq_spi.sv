@@ -35,6 +35,10 @@ module pseq_spi (
   logic [31:0] held_wdata;
   logic        write_idle;
   logic        frame_open;
+  logic        address_end;
+  logic        data_end;
+  logic        held_addr_clk;
+  logic        held_wdata_clk;
 
   // core side
   logic        open_sync;
@@ -49,6 +53,10 @@ module pseq_spi (
   logic        read_wait;
   logic        read_ack;
   logic [31:0] read_data;
+  logic        read_answer;
+  logic        read_data_clk;
+  logic        addr_clk;
+  logic        wdata_clk;
 
   assign rx_byte = {rx_shift[6:0], spi_mosi};
 
@@ -93,20 +101,40 @@ module pseq_spi (
     end
   end
 
+  // capture points in the frame
+  assign address_end = (bit_count == ADDRESS_END) & (command_read | command_write);
+  assign data_end = (bit_count == WRITE_END) & command_write;
+
+  pseq_clock_gate u_held_addr_gate (
+    .clk         (spi_clk_g),
+    .enable      (address_end),
+    .test_enable (test_mode),
+    .gated_clk   (held_addr_clk)
+  );
+
+  pseq_clock_gate u_held_wdata_gate (
+    .clk         (spi_clk_g),
+    .enable      (data_end),
+    .test_enable (test_mode),
+    .gated_clk   (held_wdata_clk)
+  );
+
   // held across the frame reset for the core, which takes them after spi_cs_n
   // rises, so these flops have no reset
+  always_ff @(posedge held_addr_clk) begin
+    held_addr <= rx_byte;
+  end
+
+  always_ff @(posedge held_wdata_clk) begin
+    held_wdata <= {rx_shift, spi_mosi};
+  end
+
   // a write is taken only after write_idle was seen high, which keeps a random
   // start value or a frame without clock edges from repeating an old write
   always_ff @(posedge spi_clk_g) begin
-    if (bit_count == ADDRESS_END && (command_read || command_write)) begin
-      held_addr <= rx_byte;
-    end
-    if (bit_count == WRITE_END && command_write) begin
-      held_wdata <= {rx_shift, spi_mosi};
-    end
     if (bit_count == '0) begin
       write_idle <= 1'b1;
-    end else if (bit_count == WRITE_END && command_write) begin
+    end else if (data_end) begin
       write_idle <= 1'b0;
     end
   end
@@ -176,27 +204,50 @@ module pseq_spi (
     if (!core_rst_n) begin
       reg_wr <= 1'b0;
       reg_rd <= 1'b0;
-      reg_addr <= '0;
-      reg_wdata <= '0;
     end else begin
       reg_wr <= write_take;
       reg_rd <= read_issue;
-      if (write_take || read_issue) begin
-        reg_addr <= held_addr;
-      end
-      if (write_take) begin
-        reg_wdata <= held_wdata;
-      end
+    end
+  end
+
+  pseq_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (write_take | read_issue),
+    .test_enable (test_mode),
+    .gated_clk   (addr_clk)
+  );
+
+  pseq_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (write_take),
+    .test_enable (test_mode),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_addr <= '0;
+    end else begin
+      reg_addr <= held_addr;
+    end
+  end
+
+  always_ff @(posedge wdata_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_wdata <= '0;
+    end else begin
+      reg_wdata <= held_wdata;
     end
   end
 
   // read handshake
+  assign read_answer = reg_rvalid & read_seen;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_seen <= 1'b0;
       read_wait <= 1'b0;
       read_ack <= 1'b0;
-      read_data <= '0;
     end else begin
       if (!read_request_sync) begin
         read_seen <= 1'b0;
@@ -210,12 +261,24 @@ module pseq_spi (
       end
       if (!read_request_sync) begin
         read_ack <= 1'b0;
-      end else if (reg_rvalid && read_seen) begin
+      end else if (read_answer) begin
         read_ack <= 1'b1;
       end
-      if (reg_rvalid && read_seen) begin
-        read_data <= reg_rdata;
-      end
+    end
+  end
+
+  pseq_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_answer),
+    .test_enable (test_mode),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= reg_rdata;
     end
   end
 
