@@ -25,6 +25,9 @@ EQUIV_RUN = tools/equiv/run.sh
 # four-state reset check
 XCHECK_RUN = tools/sim/xcheck.sh
 
+# command orders at the register block and the parallel sequencer
+ORDERS_RUN = tools/sim/orders.sh
+
 # the system testbench on a gate-level netlist, at zero delay
 BENCH_NETLIST_RUN = tools/sim/bench_netlist.sh
 
