@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement
 
-.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks
+.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails
 
 ci:
 	scripts/ci.sh
@@ -35,8 +35,16 @@ ci-equiv: $(BUILD_DIR)/global_place/$(TOP).v
 ci-early: $(call stage_def,detail_place)
 	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff_early -j $(THREADS)
 
+# orders that SPI frames cannot place: a host STOP with a stop on fail, a START with a late stop
+orders:
+	$(ORDERS_RUN)
+
+# the same test on scratch copies of the register block with a deliberate fault
+orders-fails:
+	tests/cases/orders_bad/run.sh
+
 # the project's own checks, each also shown failing on a bad input
-ci-own-checks: check-floorplan-fails
+ci-own-checks: check-floorplan-fails orders orders-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh
