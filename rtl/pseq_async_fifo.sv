@@ -18,7 +18,7 @@ module pseq_async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  logic [WIDTH-1:0]   storage [DEPTH];
+  logic [WIDTH-1:0]   entries [DEPTH];
   logic [ADDR_BITS:0] wr_bin;
   logic [ADDR_BITS:0] wr_bin_next;
   logic [ADDR_BITS:0] wr_gray;
@@ -43,8 +43,11 @@ module pseq_async_fifo #(
   end
 
   // storage has no reset, because an entry is read only after the write pointer has passed it
+  // each entry is a register of its own block, so that its gated clock does not make the
+  // array a memory with sixteen write clocks
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] storage;
 
     pseq_clock_gate u_entry_gate (
       .clk         (wr_clk),
@@ -54,8 +57,10 @@ module pseq_async_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[e] <= wr_data;
+      storage <= wr_data;
     end
+
+    assign entries[e] = storage;
   end
 
   for (genvar i = 0; i <= ADDR_BITS; i++) begin : g_rd_ptr_sync
@@ -69,7 +74,7 @@ module pseq_async_fifo #(
 
   // read side
   assign rd_valid = rd_gray != wr_gray_sync;
-  assign rd_data = storage[rd_bin[ADDR_BITS-1:0]];
+  assign rd_data = entries[rd_bin[ADDR_BITS-1:0]];
   assign rd_bin_next = rd_bin + 1'b1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin

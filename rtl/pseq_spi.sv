@@ -35,10 +35,6 @@ module pseq_spi (
   logic [31:0] held_wdata;
   logic        write_idle;
   logic        frame_open;
-  logic        address_end;
-  logic        data_end;
-  logic        held_addr_clk;
-  logic        held_wdata_clk;
 
   // core side
   logic        open_sync;
@@ -101,40 +97,21 @@ module pseq_spi (
     end
   end
 
-  // capture points in the frame
-  assign address_end = (bit_count == ADDRESS_END) & (command_read | command_write);
-  assign data_end = (bit_count == WRITE_END) & command_write;
-
-  pseq_clock_gate u_held_addr_gate (
-    .clk         (spi_clk_g),
-    .enable      (address_end),
-    .test_enable (test_mode),
-    .gated_clk   (held_addr_clk)
-  );
-
-  pseq_clock_gate u_held_wdata_gate (
-    .clk         (spi_clk_g),
-    .enable      (data_end),
-    .test_enable (test_mode),
-    .gated_clk   (held_wdata_clk)
-  );
-
   // held across the frame reset for the core, which takes them after spi_cs_n
-  // rises, so these flops have no reset
-  always_ff @(posedge held_addr_clk) begin
-    held_addr <= rx_byte;
-  end
-
-  always_ff @(posedge held_wdata_clk) begin
-    held_wdata <= {rx_shift, spi_mosi};
-  end
-
+  // rises, so these flops have no reset; they stay off clock gates, which would lengthen the
+  // short tree that the SPI pins' budgets need
   // a write is taken only after write_idle was seen high, which keeps a random
   // start value or a frame without clock edges from repeating an old write
   always_ff @(posedge spi_clk_g) begin
+    if (bit_count == ADDRESS_END && (command_read || command_write)) begin
+      held_addr <= rx_byte;
+    end
+    if (bit_count == WRITE_END && command_write) begin
+      held_wdata <= {rx_shift, spi_mosi};
+    end
     if (bit_count == '0) begin
       write_idle <= 1'b1;
-    end else if (data_end) begin
+    end else if (bit_count == WRITE_END && command_write) begin
       write_idle <= 1'b0;
     end
   end

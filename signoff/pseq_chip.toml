@@ -1,9 +1,14 @@
 include = "signoff/pseq_chip.limits.toml"
 design = "design.json"
 
+# The mutants check's proofs of equivalence get three times the default time: with most
+# registers behind clock gates, over-wide enables are equivalent but slower to prove.
+patience = 3
+
 # build folder of the layout; -D build=FOLDER judges a trial layout kept elsewhere
 [vars]
 build = "build"
+power_workload = "test=workload"
 
 [files]
 synth = "$build/synth/pseq_chip.v"
@@ -118,7 +123,7 @@ reason = "write flag of a frame, synchronized into clk to arm the next write"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_load_port.u_fifo.storage"]
+from = ["u_core.u_load_port.u_fifo.g_entry*"]
 reason = "FIFO words, read only from entries that the synchronized write pointer has passed"
 
 [[crossing]]
@@ -149,14 +154,23 @@ ports = ["scan_en"]
 stage = "layout"
 reason = "scan flops, chains and the scan enable tree are put in after placement, and the functional modes hold both test pins low"
 
+# the sustained workload run; -D power_workload=test=bist prices the BIST run instead
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 
 # lock-up latches of the scan chains
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes between clock-tree branches; transparent while the launching flop's clock is low, used only in shift mode"
+
+# Release 2.0's power target: the core's share of the workload power (the whole less the
+# pads) at most 23.8 mW, 30% below release 1.1's 34.0 mW, to be met by gating the clock of
+# registers that hold
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 23.8
 
 # latency targets of the requirements, measured by the workload run of the bench
 [[goal]]
