@@ -46,13 +46,23 @@ foreach mux $local_clock_muxes {
 
 # register clock gates, each with a tree of its own below it
 set register_gates {}
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell && [$inst getName] ni $vector_clock_gates} {
     lappend register_gates [$inst getName]
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 puts "register clock gates: [llength $register_gates]"
+
+# The trees below the register gates are built first, so that the tree above them finds
+# their delay in place and reaches each gate that much earlier. Built in one pass, the gates
+# were timed as plain sinks and their registers came a whole subtree late.
+file mkdir $build_dir/cts
+source $::env(FLOW_HOOKS)/clock_tree.tcl
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $gated_nets
+report_cts -out_file $build_dir/cts/gated_trees.rpt
 
 # The SRAMs take their clock ahead of the flops: the advance covers their input hold and adds
 # to the read path. The tree builds the latency set here into the tree and then removes it.
@@ -61,10 +71,8 @@ set_clock_latency -$macro_clock_advance [macro_clock_pins]
 # The status pins' budget counts from the clock pin, so their pad flops take clk early too.
 set_clock_latency -$status_clock_advance [get_pins -of_objects [get_cells $status_flops] -filter "name == CLK"]
 
-source $::env(FLOW_HOOKS)/clock_tree.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets
-file mkdir $build_dir/cts
 report_cts -out_file $build_dir/cts/cts.rpt
 
 save_stage cts

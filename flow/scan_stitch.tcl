@@ -45,8 +45,11 @@ proc is_inverter {master_name} {
 }
 
 # Walks from a net up through buffers and inverters to the cell that drives them, such as
-# the clock pad, a clock gate or a test clock mux, counting inversions.
+# the clock pad, a vector clock gate or a test clock mux, counting inversions. Register clock
+# gates are passed like buffers: they are open in shift, and the tree builder balances the
+# registers behind them against the rest of their clock, so no lock-up latch is needed there.
 proc trace_source {net} {
+  global clock_gate_cell vector_clock_gates
   set inversions 0
   while {1} {
     set pin [driver_of $net]
@@ -55,6 +58,10 @@ proc trace_source {net} {
     }
     set inst [$pin getInst]
     set master_name [[$inst getMaster] getName]
+    if {$master_name eq $clock_gate_cell && [$inst getName] ni $vector_clock_gates} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![is_buffer $master_name]} {
       return [list [$inst getName] $inversions]
     }
