@@ -449,6 +449,289 @@ and the recovery of the first flop of the ``clk`` reset synchronizer is timed fr
 that the release is seen at a known edge. The synchronizer's second flop releases the core one
 edge later, and ``vec_phase`` first falls at edge 2.
 
+Clock gating
+============
+
+Most flip-flops of the core hold a value that changes a few times in a run: configuration
+registers, queued pattern words, memory addresses and data, and the BIST logic outside BIST.
+From release 2.0 each such group takes its clock through a clock gate that passes an edge only
+where the group may load. The registers behind a gate are written without an enable, so
+synthesis gives them no hold multiplexer, and one gate replaces a multiplexer on each of its
+flip-flops.
+
+Every gate is a ``pseq_clock_gate``, the kit's ``sg13g2_slgcp_1``. Its latch is transparent
+while CLK is low and holds the OR of the enable (GATE) and the test enable (SCE) while CLK is
+high, and GCLK is CLK AND the latched value, so a change of the enable while CLK is high never
+reaches the gated clock. The test enable of every register gate is ``test_mode``, as for the
+two vector clock gates.
+
+Gated groups
+------------
+
+The table gives each group with its enable, per instance of its module, and the number of gates
+and flip-flops over the chip. The duty is the share of ``clk`` edges that the gates pass in the
+workload run, from sign-off's power run of run gating-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 30 27 7 10 13
+
+   * - Unit
+     - Registers
+     - Enable
+     - Gates
+     - Flip-flops
+     - Duty (%)
+   * - Channel (8)
+     - Prefetch queue word slots, four of 21 bits (drive) and four of 42 bits (compare)
+     - a push into that slot
+     - 64
+     - 2,016
+     - 0.37
+   * -
+     - Queue fetch addresses, two of 11 bits
+     - a clear or an issue
+     - 16
+     - 176
+     - 1.50
+   * -
+     - ``mem_wdata`` (64)
+     - a load-bus word for this channel
+     - 8
+     - 512
+     - 1.50
+   * -
+     - ``mem_addr`` (10)
+     - a grant of the macro port
+     - 8
+     - 80
+     - 4.50
+   * -
+     - ``write_ptr``, ``drive_ptr`` (11 each)
+     - ``load_clear``, or a write or a drive step
+     - 16
+     - 176
+     - 1.50
+   * -
+     - ``words`` (11)
+     - ``load_clear``, a write, or a drive step at the edge before
+     - 8
+     - 88
+     - 2.96
+   * -
+     - ``chain_total``, ``pad_zero``, ``pad_small``, ``length_long`` (20)
+     - ``start``
+     - 8
+     - 160
+     - 0
+   * -
+     - ``remaining`` (16)
+     - ``load_clear``, ``start`` or the start of a pattern
+     - 8
+     - 128
+     - 0.13
+   * - Collar (10)
+     - Read data (64, 32 at the fail log)
+     - the edge after a read of the macro
+     - 10
+     - 608
+     - 3.00 (channels)
+   * -
+     - BIST copy of the broadcast, compare pipes, fail flag (30)
+     - BIST busy
+     - 10
+     - 300
+     - 0
+   * - BIST controller
+     - Sequence, broadcast and results (56)
+     - BIST START or busy
+     - 1
+     - 56
+     - 0
+   * - Parallel sequencer
+     - LOOP slots: target (10) and preloaded word (36), eight each
+     - a LOOP noted in the program load, a preloaded word for that slot
+     - 16
+     - 368
+     - 0
+   * -
+     - Fetch queue entries, three of 26 bits
+     - a push into that entry
+     - 3
+     - 78
+     - 0.09
+   * -
+     - ``table_word`` (36)
+     - a taken LOOP that hits a slot
+     - 1
+     - 36
+     - 0.13
+   * -
+     - ``repeat_sweep``, ``repeat_max`` (16 each)
+     - repeat index 0 or a larger count, repeat index 7
+     - 2
+     - 32
+     - 12.5
+   * -
+     - ``prog_addr``, ``mem_addr``, ``walk_pc``, ``patterns_left``, ``mem_wdata``, ``underrun_count``
+     - each register's own load conditions
+     - 6
+     - 143
+     - under 0.3
+   * -
+     - Staged drive, expect and mask bits (24), strobe expect and mask bits (16)
+     - a vector load; a strobe copy while ``stage_pending``
+     - 2
+     - 40
+     - 0.26
+   * - Registers
+     - ``ch_length``, ``ch_pad``, ``ch_repeat`` of each channel (16 each)
+     - a write of that field
+     - 24
+     - 384
+     - 0
+   * -
+     - Global configuration registers (six, 64 bits)
+     - a write of that register
+     - 6
+     - 64
+     - 0
+   * -
+     - ``reg_rdata`` (32), ``fl_rd_addr`` (9), ``parity_sticky`` (8)
+     - a read answer; an address write or a log read; a clear or a parity error
+     - 3
+     - 49
+     - under 0.2
+   * - SPI, core side
+     - ``reg_addr`` (8), ``reg_wdata`` (16), ``read_data`` (32)
+     - a write or read taken; a write taken; a read answered
+     - 3
+     - 56
+     - under 0.5
+   * - Load port
+     - FIFO entries, sixteen of 17 bits, on ``ld_clk``
+     - a push into that entry
+     - 16
+     - 272
+     - 3.09
+   * -
+     - Decoder word parts (three of 16 bits) and bus word (68)
+     - a beat into that part; a complete word
+     - 4
+     - 116
+     - 12.0
+   * -
+     - Pending credits, eight of 8 bits
+     - ``load_clear``, or a credit or a grant of that buffer
+     - 8
+     - 64
+     - 0.37
+   * - Fail log
+     - Counts and flags (44), failing halves (32), log address and data (41), read address and data (41)
+     - a failing vector or a clear; a failing strobe; a log write or read; a register read
+     - 7
+     - 158
+     - under 0.5
+   * - All
+     -
+     -
+     - 258
+     - 6,160
+     - 1.1 on average
+
+Enables
+-------
+
+An enable is computed from registers of its gate's own clock domain and logic on them. It is
+high at every edge at which a register behind the gate could take a new value, the synchronous
+clears (``load_clear``, ``start``) included. Where one gate serves registers that load apart,
+each register's next-state expression keeps its own select. Each gated register therefore takes
+the same sequence of values as in release 1.1, with one exception: a collar's read data register
+keeps its reset value until the first read of its macro, where release 1.1 took the macro's
+undefined output. Nothing reads it before that read.
+
+Three enables need a register of their own, which the RTL adds:
+
+* ``read_done`` in each collar marks the edge after a read of the macro, functional or BIST,
+  since the macro's output changes only at such an edge.
+* ``drive_moved`` in each channel marks the edge after a drive-pointer step, so that the buffer
+  fill count (``words``, the write pointer less the drive pointer) is recomputed only after one
+  of its pointers moved.
+* ``stage_pending`` in the parallel sequencer is set by a vector load and cleared when the
+  staged expect and mask bits are copied to the strobe stage. Without it their gate would open
+  at every vector start.
+
+Modes and resets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Condition
+     - Register gates
+   * - ``func``
+     - Each gate follows its enable.
+   * - ``bist``
+     - The BIST controller's gate passes the START edge and every edge while the run is busy,
+       the collars' BIST gates pass every edge while busy, and each read data gate the edge
+       after every BIST read. The broadcast's last change comes four cycles before busy
+       falls, so the collars' copies and compare pipes settle before their clock stops. The
+       load-port reset holds the channels' and the load port's enables low for the whole run.
+   * - ``shift``, and capture in test mode
+     - ``test_mode`` is 1, so every gate passes every edge. The chains shift through every
+       flip-flop, and a capture edge loads each gated register with its next-state input.
+   * - Chip reset and load-port reset
+     - Every gated register is reset asynchronously by the chip reset, as before, and the
+       load-port reset's synchronous clears are terms of the enables concerned. While the chip
+       reset is asserted every enable is low and the gated clocks stop.
+   * - First edge after a reset
+     - The enables come from registers that leave reset at their idle values, so no gated
+       register loads at the first edge after the release. A register write or a load beat
+       reaches an enable no earlier than its synchronizer allows.
+
+Enable timing. A gate takes its clock ahead of the registers behind it by the delay of the tree
+below it, so an enable path has one period less that advance, 0.3 to 1.1 ns at the slow corner.
+Sign-off times each enable as a clock-gating setup and hold check at the gate's GATE pin, in
+every mode and at both corners. The enable's hold is met because it is launched by registers
+whose clock arrives after the gate's.
+
+Left ungated
+------------
+
+Of the 7,180 flip-flops, 6,160 are behind register gates and 1,020 are not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - Stream state of each channel (``upcoming``, entry positions, pattern flags), read
+       tags, queue counts and slot pointers
+     - 75 a channel, 600 in all
+     - change at every vector load or port grant, or groups under 8 flip-flops
+   * - ``vector_count`` of the parallel sequencer, ``vector_low`` of the fail log
+     - 32 and 16
+     - step or follow at every played vector
+   * - Vector pin flip-flops
+     - 64
+     - on ``vec_clk`` and ``vec_clk_mid``, which run only while vectors play
+   * - SPI shift registers, bit count and frame registers
+     - 76
+     - on ``spi_sclk``, which runs only in frames; a gate there would lengthen the short tree
+       that the SPI pins' budgets need
+   * - Load-port input register ``data_q`` and the credit frame
+     - 33
+     - sample every ``ld_clk`` edge, or groups under 8 flip-flops
+   * - Synchronizers and reset synchronizers
+     - 44
+     - must sample every edge
+   * - Control flags and small counters of every unit, ``pass_fail`` and ``busy``
+     - the rest
+     - one flip-flop or a few each; the status flip-flops take ``clk`` early for their pins
+
 Modes
 =====
 
