@@ -118,6 +118,14 @@ logic cells and a routed utilization of 52.7% on the fixed outline. At depth 4 t
 30,676 logic cells (32,594 in all), again the nearest to 31,000, and the routed layout is at
 51.7%, so ``PREFETCH_DEPTH`` is 4, the plan's value. The run records give each synthesis.
 
+Release 2.0 puts 6,160 flip-flops behind 258 clock gates (section Clock gating). Each of them
+loses its hold multiplexer, which synthesis built from an AND-OR-invert cell and an inverter, so
+the same function now synthesizes to 21,557 logic cells (22,077 standard cells in all), against
+30,722 for release 1.1's RTL synthesized again, with 7,180 registers and 260 clock gates.
+The planned size of the chip is therefore about 22,000 cells. ``PREFETCH_DEPTH`` stays 4, and no
+logic was added to reach a size. The outline, fixed at RTL freeze, is unchanged, so the core is
+less full than planned.
+
 Data flow and rates
 ===================
 
@@ -691,10 +699,149 @@ Modes and resets
        reaches an enable no earlier than its synchronizer allows.
 
 Enable timing. A gate takes its clock ahead of the registers behind it by the delay of the tree
-below it, so an enable path has one period less that advance, 0.3 to 1.1 ns at the slow corner.
+below it, so an enable path has one period less that advance, 0.25 to 0.82 ns at the slow corner.
 Sign-off times each enable as a clock-gating setup and hold check at the gate's GATE pin, in
 every mode and at both corners. The enable's hold is met because it is launched by registers
 whose clock arrives after the gate's.
+
+Clock tree
+----------
+
+Placement puts each register gate by its flip-flops, since before the tree its output net
+joins them directly. The tree is then built in two passes:
+
+1. Below each register gate, a tree of its own to its flip-flops, in leaf clusters of at most 8
+   (the kit's fanout limit). These 258 trees hold 1,465 buffers and reach their flip-flops 0.25
+   to 0.82 ns after the gate's CLK pin (median 0.43 ns) at the slow corner. They switch only in
+   the cycles that their gate passes.
+2. Above the gates, the tree from the root buffer beside the clock pad, as in release 1.1. Its
+   sinks are the 1,020 ungated flip-flops, the 258 gates, the ten macros and the lock-up
+   latches. Because the trees below the gates are already in place, each gate's CLK pin counts
+   with the delay behind it, and the gate is reached that much earlier, so that its flip-flops
+   arrive with the ungated ones. The macros keep their 0.9 ns advance and the status flip-flops
+   their 0.3 ns, built in as skew. This tree holds about 410 buffers and switches in every
+   cycle.
+
+The vector clocks, and the load and SPI clocks behind their test muxes, keep their own trees as
+in release 1.1. The load clock's tree also holds the sixteen FIFO entry gates. The SPI clock
+has no register gate, so its tree stays as short as before.
+
+Built in one pass, the register gates were timed as plain sinks of the tree above them, and
+their flip-flops arrived a whole gated tree late (3.2 ns against 2.0 ns for the ungated ones),
+which moved the mean arrival of ``clk`` by 0.8 ns and put every port register of ``clk`` and
+``ld_clk`` outside sign-off's window. The run records give both trees.
+
+Scan chains pass a register gate as they pass a buffer, since the gate is open in test mode and
+its flip-flops are balanced with the rest of their clock. A lock-up latch stands only where a
+chain passes between the trees of different clocks, as in release 1.1 (42 latches).
+
+Power by part. Release 1.1's sign-off figures give each flip-flop about 3.0 uW at the workload
+(21.56 mW over 7,160 flip-flops, most of it the clock pin's internal energy of 17 to 29 fJ a
+cycle at the slow corner), and its clock trees 10.98 mW over 1,551 buffers. Scaled by the counts
+and duties above, the plan expects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Part
+     - Expected (mW)
+     - Basis
+   * - Flip-flops and their clock pins, ungated
+     - 3.1
+     - 1,020 flip-flops at 3.0 uW
+   * - Flip-flops behind gates
+     - 0.2
+     - 6,160 flip-flops at 1.1% of 3.0 uW, and their leakage
+   * - Register gates
+     - 0.3
+     - 258 gates, whose latch and clock pin see every edge (about 1.1 uW each)
+   * - Tree above the gates, and the vector, load and SPI trees
+     - 3.8
+     - about 540 buffers switching in every cycle, at the release 1.1 rate per buffer
+   * - Trees below the gates
+     - 0.1
+     - 1,465 buffers switching at their gates' duty, 1 to 3% in the main
+   * - Logic
+     - 1.5
+     - as in release 1.1, less the hold multiplexers, whose inputs change little
+   * - SRAMs
+     - 0.24
+     - as in release 1.1
+   * - Core in all
+     - about 9.2
+     - against 34.0 mW in release 1.1 and the 23.8 mW target
+
+The section Workload power gives the measured figures.
+
+Port register arrival
+---------------------
+
+Port budgets count from the mean clock arrival of each clock's registers, so a port register
+that moves against that mean moves its pin's slack by the same amount. Each port register's
+arrival at the slow corner is held to at most its release 1.1 offset from the mean plus its
+release 1.1 slack less a margin of 0.10 ns, and inside sign-off's window of 0.5 ns around the
+new mean (0.6 ns for the vector clocks). The release 1.1 slack is the lower of its signed-off
+figure, where the release records one, and that of run fold-1, the same RTL and flow laid out
+again. Offsets are those of runs fold-1 and gating-2, from ``flow/report_clock_arrival.tcl``,
+and slacks sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 13 13 14 20
+
+   * - Port registers (pins, check)
+     - Clock
+     - Release 1.1 offset (ns)
+     - Release 1.1 slack (ns)
+     - Allowed offset (ns)
+     - Release 2.0 offset and slack (ns)
+   * - ``pass_fail`` and ``busy`` flip-flops (status pins, setup)
+     - ``clk``
+     - -0.28
+     - 0.35
+     - -0.03
+     - -0.34, slack 0.31 and 0.54
+   * - Reset synchronizer (``rst_n``, recovery)
+     - ``clk``
+     - +0.02
+     - 1.72
+     - +1.64
+     - -0.01, slack 3.39
+   * - Start and mid drive flip-flops (``ch_drive``, ``par_drive``, setup)
+     - ``vec_clk``, ``vec_clk_mid``
+     - -0.01 to +0.02
+     - 1.11
+     - +1.03
+     - 0.00 to +0.01, slack 1.45
+   * - Compare flip-flops (``ch_compare``, ``par_compare``, hold)
+     - ``vec_clk``, ``vec_clk_mid``
+     - -0.01 to +0.02
+     - 1.54
+     - +1.46
+     - 0.00 to +0.01, slack 1.20
+   * - ``data_q`` and ``valid_q`` (``ld_data``, ``ld_valid``, hold)
+     - ``ld_clk``
+     - -0.02 to +0.08
+     - 0.94
+     - +0.92
+     - -0.04 to 0.00, slack 0.54
+   * - ``ld_credit`` flip-flop (setup)
+     - ``ld_clk``
+     - +0.08
+     - 8.53
+     - +8.51
+     - -0.01, slack 9.33
+   * - SPI frame registers (``spi_mosi`` hold, ``spi_miso`` setup)
+     - ``spi_sclk``
+     - 0.00
+     - 2.42
+     - +2.32
+     - 0.00, slack 3.39 and 14.80
+
+The status pins are the tight case: their flip-flops take ``clk`` 0.3 ns early on purpose, and
+the tree must keep that advance against the new mean. Every port register of release 2.0 lies
+inside its budget and its window.
 
 Left ungated
 ------------
@@ -761,7 +908,8 @@ Modes
      - scan shift and capture of the chip's own chains
 
 In ``shift`` the test clock muxes put every ``ld_clk`` and ``spi_sclk`` flip-flop on ``clk``,
-both vector clock gates are held open, and every reset comes straight from ``rst_n``.
+both vector clock gates and every register clock gate are held open, and every reset comes
+straight from ``rst_n``.
 
 Resets
 ======
@@ -1243,11 +1391,13 @@ synchronizer's first stage. Each chain starts at the start-phase strobe flop of 
 pin, so the scan-in path is that pin's own input path on ``vec_clk`` and needs no exception. In
 test mode every reset comes from ``rst_n`` through a kit mux cell, also the reset of the
 load-clock reset synchronizer, whose functional source is itself a chain flop. The clock gates
-are ``sg13g2_slgcp_1``, whose test enable is driven by ``test_mode``.
+are ``sg13g2_slgcp_1``, whose test enable is driven by ``test_mode``, so in test mode every gate
+passes every edge and a chain passes a register gate as it passes a clock buffer.
 
-In release 1.1 the STOP_ON_FAIL register is a scan flop too. The ECO links it into the chain
-between two flops on its own clock net, which puts it into chain 11 between ``clear_status`` and
-``desc_error_sticky``, so that chain holds 448 flops and the others keep their lengths.
+Release 2.0 has 7,180 flip-flops, 19 more than release 1.1: a ``read_done`` flag in each of
+the ten collars, a ``drive_moved`` flag in each of the eight channels and ``stage_pending`` in
+the parallel sequencer. The chains are stitched afresh and hold 448 or 449 flip-flops each, with
+42 lock-up latches.
 
 BIST. The controller runs March C- on all ten macros in parallel through their BIST ports:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
