@@ -26,27 +26,43 @@ SUPPLY_LEFS := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef)
-IR_RESULTS := $(foreach rail,$(CORE_RAILS),$(addprefix $(SIGNOFF_OUT)/ir/$(rail).,log voltage.csv current.csv))
-IR_PICTURES := $(foreach rail,$(CORE_RAILS),$(REPORTS_DIR)/ir_$(rail).png)
+ir_results = $(foreach rail,$(CORE_RAILS),$(addprefix $(1)/ir/$(rail).,log voltage.csv current.csv))
+IR_RESULTS := $(call ir_results,$(SIGNOFF_OUT))
 
-$(REPORTS_DIR)/ir.rpt $(IR_PICTURES) &: $(IR_RESULTS) $(SIGNOFF_OUT)/layout/final.def scripts/ir_report.py \
+# Once most registers are gated, the BIST run draws more from the core rails than the sustained
+# workload (all ten SRAMs every cycle), so the supply reports take both runs' currents. The BIST
+# run's power and ir come from the same command with that run as its workload.
+BIST_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)_bist
+BIST_IR_RESULTS := $(call ir_results,$(BIST_SIGNOFF_OUT))
+
+$(BIST_IR_RESULTS) $(BIST_SIGNOFF_OUT)/layout/final.def &: $(FINAL_DEF) $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) -D power_workload=test=bist --only power,ir \
+	  --out $(BIST_SIGNOFF_OUT) -j $(THREADS) > $(BUILD_DIR)/signoff/$(TOP)_bist.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/signoff/$(TOP)_bist.log; exit 1; }
+
+# drop and current density of one run's ir results: sign-off's folder, then the reports' folder
+define supply_reports
+$(2)/ir.rpt &: $(call ir_results,$(1)) $(1)/layout/final.def scripts/ir_report.py
+	@mkdir -p $(2)
+	python3 scripts/ir_report.py $(1) --nets $(CORE_RAILS) $(SUPPLY_LEFS) --report $(2)/ir.rpt \
+	  > $(2)/ir.log || { tail -n 5 $(2)/ir.log; exit 1; }
+	@sed -n '/^rail  supply/,/^$$$$/p' $(2)/ir.rpt
+
+# at 1.25 times the run's power against 70% of the LEF limit; a failing run leaves its report in .new
+$(2)/current_density.rpt: $(filter %.current.csv,$(call ir_results,$(1))) $(1)/layout/final.def \
     scripts/check_current_density.py
-	@mkdir -p $(REPORTS_DIR)
-	python3 scripts/ir_report.py $(SIGNOFF_OUT) --nets $(CORE_RAILS) $(SUPPLY_LEFS) --report $(REPORTS_DIR)/ir.rpt \
-	  > $(REPORTS_DIR)/ir.log || { tail -n 5 $(REPORTS_DIR)/ir.log; exit 1; }
-	@sed -n '/^rail  supply/,/^$$/p' $(REPORTS_DIR)/ir.rpt
+	@mkdir -p $(2)
+	python3 scripts/check_current_density.py $(1) --nets $(CORE_RAILS) $(SUPPLY_LEFS) --report $$@.new \
+	  > $(2)/current_density.log || { grep -v '^ok ' $(2)/current_density.log | tail -n 20; exit 1; }
+	mv -f $$@.new $$@
+	@tail -n 1 $$@
+endef
 
-# at 1.25 times workload power against 70% of the LEF limit; a failing run leaves its report in .new
-$(REPORTS_DIR)/current_density.rpt: $(filter %.current.csv,$(IR_RESULTS)) $(SIGNOFF_OUT)/layout/final.def \
-    scripts/check_current_density.py
-	@mkdir -p $(@D)
-	python3 scripts/check_current_density.py $(SIGNOFF_OUT) --nets $(CORE_RAILS) $(SUPPLY_LEFS) --report $@.new \
-	  > $(REPORTS_DIR)/current_density.log || { grep -v '^ok ' $(REPORTS_DIR)/current_density.log | tail -n 20; exit 1; }
-	mv -f $@.new $@
-	@tail -n 1 $@
+$(eval $(call supply_reports,$(SIGNOFF_OUT),$(REPORTS_DIR)))
+$(eval $(call supply_reports,$(BIST_SIGNOFF_OUT),$(REPORTS_DIR)/bist))
 
-ir-report: $(REPORTS_DIR)/ir.rpt
-current-density: $(REPORTS_DIR)/current_density.rpt
+ir-report: $(REPORTS_DIR)/ir.rpt $(REPORTS_DIR)/bist/ir.rpt
+current-density: $(REPORTS_DIR)/current_density.rpt $(REPORTS_DIR)/bist/current_density.rpt
 reports: ir-report current-density
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
