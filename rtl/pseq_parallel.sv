@@ -619,9 +619,12 @@ module pseq_parallel
     end
   end
 
+  // The mask registers reset to ones, so this gate and the strobe gate also pass the clock
+  // in reset, as the vector clock gates do: a reset low from time zero has no falling edge, and
+  // a simulator would then leave them at their start value.
   pseq_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (load & ~(start & ~running)),
+    .enable      ((load & ~(start & ~running)) | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (stage_clk)
   );
@@ -710,7 +713,7 @@ module pseq_parallel
 
   pseq_clock_gate u_strobe_gate (
     .clk         (clk),
-    .enable      (stage_pending & ~(start & ~running) & vec_phase & vec_play),
+    .enable      ((stage_pending & ~(start & ~running) & vec_phase & vec_play) | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (strobe_clk)
   );
