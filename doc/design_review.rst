@@ -10,7 +10,11 @@ replaced it, by a reviewer who had no part in that change. F1 to F7 were found a
 freeze and are covered by tests that fail on the design before the fix. E1 to E5 come from the
 review of release 1.1's stop on fail, by a reviewer who had no part in it, who read the
 requirements, the specification and the patch and probed the patched RTL in simulation. The
-review found no fault in the RTL. Testbench runs are named as in the testbench, sign-off groups
+review found no fault in the RTL. G1 to G4 come from the review of release 2.0's clock gating,
+by a reviewer who had no part in it, who read the requirements, the specification and the RTL
+change, ran release 1.1's and release 2.0's RTL side by side in the testbench, comparing 418
+registers and every pin in every cycle of all twelve runs, and counted the gates' edges in a
+unit testbench. Testbench runs are named as in the testbench, sign-off groups
 as in the sign-off command.
 
 .. list-table::
@@ -252,9 +256,10 @@ as in the sign-off command.
        run after vector 12 (VECTOR_COUNT 13).
      - low
      - The Conflicts table now gives the earlier of the two last slots. The host cannot place its
-       write in one given cycle, so no test can.
-     - reasoning from the stop timing, and testbench ``fail_log`` for a host STOP well before
-       the failing vector
+       write in one given cycle through SPI, so the system testbench cannot.
+     - unit test ``make orders`` (a host STOP in the cycle of the stop on fail, and a START at a
+       run's last late stop pulse), and testbench ``fail_log`` for a host STOP well before the
+       failing vector
    * - E5. Loose wording of the stop on fail
      - The slot *n* was also used as a vector index, the stop's last pulse was said to come when
        RUNNING was already 0, which is not so when the last slot stalls, the count of stalled
@@ -264,3 +269,37 @@ as in the sign-off command.
        reaches the next run (the request is cleared while a run ends and while stopped). The
        Interface states the UNDERRUN_COUNT rule and the chip reset.
      - testbench ``fail_log`` (stalls after the failing vector, UNDERRUN_COUNT checked)
+   * - G1. Two gated registers missed their reset value in the testbench's simulator
+     - The simulator starts every flop at 0, so the synchronized core reset is low from time
+       zero and never falls. Release 1.1's ``stage_mask`` and ``mask_bits`` in the parallel
+       sequencer took their reset value of ones at the first clock edge in reset. Behind their
+       gates, closed in reset, they stayed zero in every run until the first vector was loaded
+       (side by side from 7 ns). The compare was blocked meanwhile, so no pin changed.
+     - medium
+     - The stage and strobe gates have ``~rst_n`` in their enables, as the vector clock gates
+       do. No other gated register resets to a value other than zero.
+     - testbench (all runs pass); the side-by-side comparison was run once, in review, and is
+       not a project check
+   * - G2. The BIST row of the gating table said the load-port reset holds the channels' and
+       the load port's enables low
+     - ``load_clear`` is high for the whole BIST run and is a term of 56 enables, so those gates
+       pass every edge during BIST (100 of 100 edges counted on ``write_ptr`` and
+       ``remaining``).
+     - low
+     - The Specification, section Clock gating, now says so. The BIST power run includes them.
+     - sign-off's power check with the BIST run as workload
+   * - G3. The repeat sweep gate passes the clock in reset
+     - Its enable is ``repeat_index == 0``, and the index resets to 0, so the gate passed 19 of
+       19 edges in reset and the register loaded zero, its reset value, at the first edge
+       after the release. The specification said every enable was low in reset.
+     - low
+     - The Specification names this gate and the two of G1 as the exceptions in reset.
+     - reading of the RTL; the register's value does not change
+   * - G4. The Test section still gave a lock-up latch at every change of clock branch
+     - The stitch passes register gates like buffers, so a chain moving between two gated trees
+       has no latch, and its shift hold rests on the trees' balance.
+     - low
+     - The Test section says that a chain passes a register gate as a clock buffer. Shift hold
+       is judged by sign-off at both corners.
+     - sign-off ``slack`` in ``shift`` (hold +0.077 ns at the fast corner in run gating-2), and
+       the scan shift simulation of all 16 chains on the final netlist

@@ -685,18 +685,25 @@ Modes and resets
        the collars' BIST gates pass every edge while busy, and each read data gate the edge
        after every BIST read. The broadcast's last change comes four cycles before busy
        falls, so the collars' copies and compare pipes settle before their clock stops. The
-       load-port reset holds the channels' and the load port's enables low for the whole run.
+       load-port reset holds ``load_clear`` high for the whole run, and it is a term of 56
+       enables (each channel's pointers, fill count, fetch addresses and ``remaining``, and
+       the load port's pending credits), so those gates pass every edge during BIST.
    * - ``shift``, and capture in test mode
      - ``test_mode`` is 1, so every gate passes every edge. The chains shift through every
        flip-flop, and a capture edge loads each gated register with its next-state input.
    * - Chip reset and load-port reset
      - Every gated register is reset asynchronously by the chip reset, as before, and the
        load-port reset's synchronous clears are terms of the enables concerned. While the chip
-       reset is asserted every enable is low and the gated clocks stop.
+       reset is asserted the enables are low and the gated clocks stop, with three exceptions.
+       The parallel sequencer's stage and strobe gates have ``~rst_n`` in their enables, as
+       the vector clock gates do, because their mask registers reset to ones: a reset that is
+       low from time zero has no falling edge, and a simulator would leave them at their start
+       value. The repeat sweep gate's enable (repeat index 0) is high in reset, and its
+       register then loads zero, its reset value.
    * - First edge after a reset
      - The enables come from registers that leave reset at their idle values, so no gated
-       register loads at the first edge after the release. A register write or a load beat
-       reaches an enable no earlier than its synchronizer allows.
+       register takes a new value at the first edge after the release. A register write or a
+       load beat reaches an enable no earlier than its synchronizer allows.
 
 Enable timing. A gate takes its clock ahead of the registers behind it by the delay of the tree
 below it, so an enable path has one period less that advance, 0.25 to 0.82 ns at the slow corner.
