@@ -41,3 +41,6 @@ GATE_SIM = tools/sim/gate.sh
 
 # tool-specific steps that the layout scripts source
 export FLOW_HOOKS := tools/hooks
+
+# release 2.0's gated units against release 1.1's RTL, register by register from reset
+GATING_EQUIV_RUN = tools/equiv/gating.sh
