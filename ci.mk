@@ -3,7 +3,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement
 
-.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails
+.PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
+  gating-equiv gating-equiv-fails gating-reference
 
 ci:
 	scripts/ci.sh
@@ -43,8 +44,20 @@ orders:
 orders-fails:
 	tests/cases/orders_bad/run.sh
 
+# the gated units against release 1.1's RTL, register by register from reset, in functional mode
+gating-equiv:
+	$(GATING_EQUIV_RUN)
+
+# the same proof on scratch copies of the parallel sequencer with a fault in its gating
+gating-equiv-fails:
+	tests/cases/gating_bad/run.sh
+
+# release 1.1's copies of the changed units, written again from git
+gating-reference:
+	tests/gating/update_reference.sh
+
 # the project's own checks, each also shown failing on a bad input
-ci-own-checks: check-floorplan-fails orders orders-fails
+ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh

@@ -1,0 +1,92 @@
+module pseq_prefetch_queue #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  issue,
+  output logic [10:0]           fetch,
+  output logic                  room,
+  input  logic                  push,
+  input  logic [21*WIDTH-1:0]   push_data,
+  input  logic                  retire,
+  output logic [21*WIDTH-1:0]   head,
+  output logic                  available,
+  output logic                  available_next
+);
+
+  localparam int SLOT_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(DEPTH - 1);
+  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
+  localparam logic [COUNT_BITS-1:0] ONE = COUNT_BITS'(1);
+
+  logic [21*WIDTH-1:0]   slot [DEPTH];
+  logic [SLOT_BITS-1:0]  write_slot;
+  logic [SLOT_BITS-1:0]  head_slot;
+  logic [COUNT_BITS-1:0] held;
+  logic [COUNT_BITS-1:0] reserved;
+
+  assign head = slot[head_slot];
+  assign available = held != '0;
+  assign room = reserved != FULL_COUNT;
+
+  // words left after this edge, for the ready flag
+  assign available_next = push | (held > ONE) | (available & ~retire);
+
+  // word storage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot[i] <= '0;
+      end
+    end else if (push) begin
+      slot[write_slot] <= push_data;
+    end
+  end
+
+  // slot pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      head_slot <= '0;
+    end else if (clear) begin
+      write_slot <= '0;
+      head_slot <= '0;
+    end else begin
+      if (push) begin
+        write_slot <= (write_slot == LAST_SLOT) ? '0 : write_slot + 1'b1;
+      end
+      if (retire) begin
+        head_slot <= (head_slot == LAST_SLOT) ? '0 : head_slot + 1'b1;
+      end
+    end
+  end
+
+  // words held, and words held or in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      reserved <= '0;
+    end else if (clear) begin
+      held <= '0;
+      reserved <= '0;
+    end else begin
+      held <= held + COUNT_BITS'(push) - COUNT_BITS'(retire);
+      reserved <= reserved + COUNT_BITS'(issue) - COUNT_BITS'(retire);
+    end
+  end
+
+  // ring address of the next word to read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= '0;
+    end else if (clear) begin
+      fetch <= '0;
+    end else if (issue) begin
+      fetch <= fetch + 11'd1;
+    end
+  end
+
+endmodule
