@@ -277,9 +277,11 @@ as in the sign-off command.
        (side by side from 7 ns). The compare was blocked meanwhile, so no pin changed.
      - medium
      - The stage and strobe gates have ``~rst_n`` in their enables, as the vector clock gates
-       do. No other gated register resets to a value other than zero.
-     - testbench (all runs pass); the side-by-side comparison was run once, in review, and is
-       not a project check
+       do, and their 40 flip-flops keep their load condition. Without it the gating proof found
+       an extra load at the edge that releases the reset, where the latch still holds the reset
+       term. No other gated register resets to a value other than zero.
+     - testbench (all runs pass), and ``make gating-equiv``, which proves every gated unit equal
+       to release 1.1 register by register from reset
    * - G2. The BIST row of the gating table said the load-port reset holds the channels' and
        the load port's enables low
      - ``load_clear`` is high for the whole BIST run and is a term of 56 enables, so those gates

@@ -698,7 +698,8 @@ Modes and resets
        The parallel sequencer's stage and strobe gates have ``~rst_n`` in their enables, as
        the vector clock gates do, because their mask registers reset to ones: a reset that is
        low from time zero has no falling edge, and a simulator would leave them at their start
-       value. The repeat sweep gate's enable (repeat index 0) is high in reset, and its
+       value. Their 40 flip-flops keep their load condition as a hold multiplexer, so that the
+       edge at which the reset is released, which the gate still passes, loads nothing. The repeat sweep gate's enable (repeat index 0) is high in reset, and its
        register then loads zero, its reset value.
    * - First edge after a reset
      - The enables come from registers that leave reset at their idle values, so no gated

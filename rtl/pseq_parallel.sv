@@ -151,6 +151,8 @@ module pseq_parallel
   logic [7:0] stage_expected;
   logic [7:0] stage_mask;
   logic       stage_clk;
+  logic       stage_load;
+  logic       strobe_copy;
   logic       stage_pending;
   logic       strobe_clk;
   logic       underrun_clk;
@@ -621,10 +623,13 @@ module pseq_parallel
 
   // The mask registers reset to ones, so this gate and the strobe gate also pass the clock
   // in reset, as the vector clock gates do: a reset low from time zero has no falling edge, and
-  // a simulator would then leave them at their start value.
+  // a simulator would then leave them at their start value. The registers keep their load
+  // condition, so that the edge at which the reset is released loads nothing.
+  assign stage_load = load & ~(start & ~running);
+
   pseq_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      ((load & ~(start & ~running)) | ~rst_n),
+    .enable      (stage_load | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (stage_clk)
   );
@@ -634,7 +639,7 @@ module pseq_parallel
       drive <= '0;
       stage_expected <= '0;
       stage_mask <= '1;
-    end else begin
+    end else if (stage_load) begin
       drive <= head.drive;
       stage_expected <= head.expected;
       stage_mask <= head.mask;
@@ -711,9 +716,11 @@ module pseq_parallel
     end
   end
 
+  assign strobe_copy = stage_pending & ~(start & ~running) & vec_phase & vec_play;
+
   pseq_clock_gate u_strobe_gate (
     .clk         (clk),
-    .enable      ((stage_pending & ~(start & ~running) & vec_phase & vec_play) | ~rst_n),
+    .enable      (strobe_copy | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (strobe_clk)
   );
@@ -722,7 +729,7 @@ module pseq_parallel
     if (!rst_n) begin
       expect_bits <= '0;
       mask_bits <= '1;
-    end else begin
+    end else if (strobe_copy) begin
       expect_bits <= stage_expected;
       mask_bits <= stage_mask;
     end
