@@ -63,7 +63,22 @@ $(eval $(call supply_reports,$(BIST_SIGNOFF_OUT),$(REPORTS_DIR)/bist))
 
 ir-report: $(REPORTS_DIR)/ir.rpt $(REPORTS_DIR)/bist/ir.rpt
 current-density: $(REPORTS_DIR)/current_density.rpt $(REPORTS_DIR)/bist/current_density.rpt
-reports: ir-report current-density
+
+# clock arrival of the port registers against their clock's mean, for the port budgets
+$(REPORTS_DIR)/clock_arrival_%.rpt: $(FINAL_DEF) flow/report_clock_arrival.tcl $(SDC)
+	@mkdir -p $(@D)
+	SCENE=$* $(PNR_RUN) flow/report_clock_arrival.tcl > $(REPORTS_DIR)/clock_arrival_$*.log 2>&1 \
+	  || { tail -n 20 $(REPORTS_DIR)/clock_arrival_$*.log; exit 1; }
+	@head -n 6 $@
+
+# flip-flops and duty of each register gate in the workload run's activity
+$(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl scripts/gate_duty.py
+	@mkdir -p $(@D)
+	python3 scripts/gate_duty.py $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl > $@.new
+	mv -f $@.new $@
+	@tail -n 1 $@
+
+reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
 # every chain, and BIST of the ten macros with faults planted; the system testbench's own BIST
