@@ -5,6 +5,7 @@ module pseq_scan_tb;
   localparam int CHAIN_COUNT = 16;
   localparam int MARGIN = 64;
   localparam realtime PERIOD = 50.0;
+  localparam realtime SETTLE = 8.0;
 
   logic clk;
   logic rst_n;
@@ -98,23 +99,29 @@ module pseq_scan_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // shift: new bits at each falling edge, outputs read a quarter period after the rising edge
-    for (int t = 0; t < shift_cycles; t++) begin
-      for (int c = 0; c < CHAIN_COUNT; c++) begin
-        random[c] = next_random(random[c]);
-        scan_in[c] = random[c][16];
-        sent[c].push_back(random[c][16]);
+    // shift: new bits at each falling edge, and outputs read where the shift mode's output
+    // budget has them settled, 8 ns before the next rising edge, after the next bits are set
+    fork
+      for (int t = 0; t < shift_cycles; t++) begin
+        for (int c = 0; c < CHAIN_COUNT; c++) begin
+          random[c] = next_random(random[c]);
+          scan_in[c] = random[c][16];
+          sent[c].push_back(random[c][16]);
+        end
+        ch_compare = scan_in[7:0];
+        par_compare = scan_in[15:8];
+        @(posedge clk);
+        @(negedge clk);
       end
-      ch_compare = scan_in[7:0];
-      par_compare = scan_in[15:8];
-      @(posedge clk);
-      #(PERIOD / 4);
-      scan_out = {par_drive, ch_drive};
-      for (int c = 0; c < CHAIN_COUNT; c++) begin
-        seen[c].push_back(scan_out[c]);
+      for (int t = 0; t < shift_cycles; t++) begin
+        @(posedge clk);
+        #(PERIOD - SETTLE);
+        scan_out = {par_drive, ch_drive};
+        for (int c = 0; c < CHAIN_COUNT; c++) begin
+          seen[c].push_back(scan_out[c]);
+        end
       end
-      @(negedge clk);
-    end
+    join
 
     failures = 0;
     for (int c = 0; c < CHAIN_COUNT; c++) begin
