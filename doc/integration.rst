@@ -237,6 +237,27 @@ Times are at the chip's pins, against the rising edge of the named clock at its 
      - ``clk``
      - valid 7.4 ns after a rising edge
 
+Release 2.0
+===========
+
+Release 2.0 has release 1.1's function, pins, pin order, pad ring, outline and supplies, so the
+board, its loads and its pin timing stay as for release 1.1. It is laid out afresh, with most
+registers behind clock gates (*Vostok-PSEQ Specification*, section Clock gating). What changes
+for the board:
+
+* Core power. The core supply carries {{CORE_WL}} mW in the sustained workload (34.0 mW in
+  release 1.1), {{MA_WL}} mA on each rail. The BIST run now draws more from the core than the
+  sustained workload, {{CORE_BIST}} mW or {{MA_BIST}} mA on each rail, because all ten SRAMs are
+  accessed in every cycle. The core supply must be sized for the BIST run. The pad ring's supply
+  is as before.
+* Software sees no difference. The ID register is unchanged, so software cannot tell release
+  2.0 from release 1.1.
+* For the chip's own scan test, the 7,180 flip-flops are stitched afresh into the same 16 chains,
+  448 or 449 flip-flops each, with 42 lock-up latches. Every clock gate is open while
+  ``test_mode`` is high, so the chains shift as before, but their order differs from release
+  1.1's: test patterns must be generated from release 2.0's chain description
+  (``build/stitch/chains.txt``) and netlist.
+
 Release 1.1
 ===========
 

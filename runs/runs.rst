@@ -229,3 +229,43 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 770,256
      - `release-11 <release-11.rst>`_
+   * - fold-1
+     - 5a0f52c
+     - release 2.0's baseline: release 1.1's RTL laid out again with the release flow, sign-off's power, slack and clocks
+     - +0.598
+     - 0
+     - +0.057
+     - 0
+     - not run
+     - not recorded
+     - `fold-1 <fold-1.rst>`_
+   * - gating-1
+     - e2b891f
+     - first layout with register clock gates, sign-off's checks without GDS: clocks, rtl and mutants fail
+     - +0.135
+     - 0
+     - +0.074
+     - 0
+     - not run
+     - 799,610
+     - `gating-1 <gating-1.rst>`_
+   * - gating-2
+     - dd2593b
+     - trees below the gates built first, chains through the gates, FIFO entries and SPI frame registers mended: every check run passes
+     - +0.310
+     - 0
+     - +0.077
+     - 0
+     - not run
+     - 758,620
+     - `gating-2 <gating-2.rst>`_
+   * - signoff-5
+     - 7fdf2b4
+     - whole sign-off of gating-2's layout with the extra rule decks and ``--record``: SIGNOFF PASS; own checks failed the scan bench, mended in f121df1
+     - +0.310
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 758,620
+     - `signoff-5 <signoff-5.rst>`_
