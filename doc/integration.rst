@@ -362,9 +362,25 @@ which the netlist leaves out, find no place (109,725 of 109,818 annotated). The 
 SPI, with no fault planted, with a fault planted in the channel 3 SRAM and in the fail-log SRAM,
 and each planted fault is reported by its macro alone. Its timing checks hold except at the
 first stages of the load port's synchronizers, on load-port flops whose reset BIST asserts and in
-the first 1,000 ns, which the bench does not judge. In signoff-4's layout the slow corner reports
-457 timing-check violations on 450 instances, every one in those places, and the fast corner
-none. The system testbench's own BIST test passes on the same netlist
+the first 1,000 ns, which the bench does not judge. In release 2.0's layout the slow corner
+reports 130 timing-check violations and the fast corner 3, in four classes:
+
+* 110 setup checks on D or scan inputs of core flip-flops at the first clock edge (7.3 ns),
+  while the chip reset is still reaching them, 15 on scan enable inputs whose tree settles from
+  unknown to 0 at the same time, and 5 on clock gate enables that fall as their registers are
+  reset. All lie before the reset is released at 208 ns, and every flip-flop is held in reset
+  until then.
+* One setup check on a credit frame flop at the first load-clock edge, which its reset reaches
+  just after the edge.
+* At the fast corner, three setup checks on credit frame flops when the second BIST run asserts
+  the load-port reset. Each flop's own reset falls before its data input moves, and holds it for
+  the whole run.
+
+None can change a result. A layout run of release 1.1's RTL (run fold-1) had two more of the
+third kind on the second stage of the load clock's reset synchronizer, which the bench does
+judge, so that class fails the bench although the flop is held in its own reset. It did not
+occur in release 2.0's layout.
+The system testbench's own BIST test passes on the same netlist
 at zero delay only, because it expects every output to change exactly at the clock edge. The
 key lines are collected in ``build/reports/netlist_sims.log``.
 

@@ -2,6 +2,72 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's chip at lower power: the same function, stop on fail included, the
+same pins, pin order and outline, and the same limits. Registers that hold most of the time
+take their clock through clock gates, and the clock tree is built through the gates. The core's
+power at the sustained workload falls from 34.0 mW to about 11 mW, against a target of 23.8 mW.
+The run record ``release-2`` gives the release run from a clean checkout, and ``signoff-5`` the
+run that recorded the figures with the kit's extra rule decks.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - The gated groups, their enables and duties, the gates in each mode and reset, the clock
+       tree's plan and the port registers' arrival budget
+     - *Vostok-PSEQ Specification*, section Clock gating
+   * - RTL with 258 register clock gates (``pseq_clock_gate``), stop on fail folded in
+     - ``rtl/``
+   * - Clock tree built in two passes, trees below the gates first
+     - ``flow/cts.tcl``
+   * - Proof of every gated unit against release 1.1's RTL, register by register from reset
+     - ``make gating-equiv``, with release 1.1's unit files in ``tests/gating/release_1_1/``
+   * - Unit test of the two stop-on-fail orders that SPI frames cannot place
+     - ``make orders``, ``tests/orders/``
+   * - Supply reports of the sustained workload and of the BIST run
+     - ``make reports``
+   * - Hand-off views, the same set as release 1.0's
+     - ``make handoff``, into ``build/handoff/``
+
+Changes since release 1.1
+-------------------------
+
+* 6,160 of the 7,180 flip-flops sit behind 258 register clock gates, which pass 1.1% of the
+  clock's edges on average in the sustained workload. Each gate is the kit's
+  ``sg13g2_slgcp_1`` with its test enable on ``test_mode``, so every gate is open in test mode.
+* 19 flip-flops more than release 1.1: a read flag in each collar, a pointer-step flag in each
+  channel and a staging flag in the parallel sequencer, which make three enables exact.
+* Synthesis gives 21,632 logic cells against 30,722, since the gated flip-flops lose their hold
+  multiplexers. The outline is unchanged, so the core is less full.
+* The clock tree holds about 540 buffers above the gates and 1,465 below them. The scan chains
+  pass register gates as they pass buffers and hold 42 lock-up latches.
+* The SPI frame registers stay ungated, to keep the SPI clock's tree short.
+* Workload power in the core: 10.9 mW (release 1.1: 34.0 mW). The BIST run now draws more from
+  the core rails, 35.3 mW, than the sustained workload. The Integration Notes give the supply
+  currents of both.
+
+Known limits
+------------
+
+* Release 1.0's and 1.1's limits below hold for release 2.0 too.
+* The ID register is unchanged, and software cannot tell release 2.0 from release 1.1.
+* The gating proof compares the collars' BIST registers with BIST idle only. During BIST they
+  rest on the testbench's BIST run, the netlist BIST simulations and reasoning about the
+  broadcast's timing.
+* The gating proofs of the SPI unit and the load port run with the checker's crossing and
+  control rules relaxed, and the load port's FIFO entries take their power-up values as the
+  checker chooses, since they have no reset.
+* The mutant draw keeps one survivor outside the gating logic, a pending credit count's bit 5,
+  which the testbench never reaches.
+
 Release 1.1
 ===========
 

@@ -118,13 +118,13 @@ logic cells and a routed utilization of 52.7% on the fixed outline. At depth 4 t
 30,676 logic cells (32,594 in all), again the nearest to 31,000, and the routed layout is at
 51.7%, so ``PREFETCH_DEPTH`` is 4, the plan's value. The run records give each synthesis.
 
-Release 2.0 puts 6,160 flip-flops behind 258 clock gates (section Clock gating). Each of them
-loses its hold multiplexer, which synthesis built from an AND-OR-invert cell and an inverter, so
-the same function now synthesizes to 21,557 logic cells (22,077 standard cells in all), against
-30,722 for release 1.1's RTL synthesized again, with 7,180 registers and 260 clock gates.
-The planned size of the chip is therefore about 22,000 cells. ``PREFETCH_DEPTH`` stays 4, and no
-logic was added to reach a size. The outline, fixed at RTL freeze, is unchanged, so the core is
-less full than planned.
+Release 2.0 puts 6,160 flip-flops behind 258 clock gates (section Clock gating). All but 40 of
+them lose their hold multiplexer, which synthesis built from an AND-OR-invert cell and an
+inverter, so the same function now synthesizes to 21,632 logic cells (22,161 standard cells in
+all), against 30,722 for release 1.1's RTL synthesized again, with 7,180 registers and 260 clock
+gates. The planned size of the chip is therefore about 22,000 cells. ``PREFETCH_DEPTH`` stays 4,
+and no logic was added to reach a size. The outline, fixed at RTL freeze, is unchanged, so the
+core is less full than planned.
 
 Data flow and rates
 ===================
@@ -1259,41 +1259,69 @@ run side by side for more than 50 um (the kit's rule TM2.bR), rings and straps i
 Workload power
 --------------
 
-Sign-off's power check of run signoff-4, on the layout of commit d2a6a2f, gives at the slow
-corner on the final netlist:
+Sign-off's power check of run release-2, on release 2.0's final netlist at the slow corner with
+the sustained workload run, beside fold-1 (release 1.1's RTL laid out again by the same flow):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 36 16 16 16 16
 
-   * - Part
-     - mW
+   * - Part (mW)
+     - fold-1
+     - Release 2.0, workload
+     - Release 2.0, BIST run
      - Supply
-   * - Pads (signal pads into the board loads, and supply pads)
-     - 28.23
-     - mostly IOVDD, not in the core grid
-   * - Flip-flops and logic
-     - 22.97
+   * - Flip-flops and register gates (``sequential_power_mw``)
+     - 21.56
+     - 4.07
+     - 5.53
      - VDD
-   * - Clock trees
-     - 10.75
+   * - Clock trees (``clock_power_mw``)
+     - 10.98
+     - 4.97
+     - 7.80
      - VDD
-   * - SRAMs, as their Liberty models count them
+   * - Logic (``combinational_power_mw``)
+     - 1.48
+     - 1.40
+     - 0.30
+     - VDD
+   * - SRAMs, as their Liberty models count them (``macro_power_mw``)
      - 0.24
+     - 0.24
+     - 21.32
      - VDD
-   * - Total
-     - 62.19
+   * - Core (``power_mw`` less ``pad_power_mw``)
+     - 34.26
+     - 10.67
+     - 34.95
+     - VDD
+   * - Pads (``pad_power_mw``)
+     - 28.22
+     - 28.21
+     - 0.24
+     - mostly IOVDD, not in the core grid
+   * - Total (``power_mw``)
+     - 62.48
+     - 38.89
+     - 35.18
      -
 
-The core grid carries 34.0 mW, so each core rail carries 34.0 mW / 1.08 V = 31.5 mA at the
-workload's power and 39.4 mA at 1.25 times it. The SRAMs' share is the models' figure and is
-likely low.
+Release 1.1's signed-off figures were 62.2 mW in all and 34.0 mW in the core. The core's
+sustained workload power of release 2.0 is 69% below release 1.1's, against the goal of 30%
+(23.8 mW). The BIST run (``-D power_workload=test=bist``) accesses all ten SRAMs in every cycle,
+for which the SRAMs' models count 21.3 mW. The sustained run is still the peak of the whole chip
+(38.9 mW against 35.2 mW), but the BIST run is now the peak of the core supply. The supply
+targets are therefore held at 1.25 times the BIST run's core power: 34.95 mW / 1.08 V =
+32.4 mA on each rail, and 40.5 mA at 1.25 times, against release 1.1's 31.5 mA and 39.4 mA. The
+SRAMs' share is the models' figure and is likely low.
 
 Derivation
 ----------
 
-The drop budget at 1.25 times the workload's power is 2% of 1.08 V, 21.6 mV, and 39.4 mA flows
-on each rail. It is split between the ring, from the pads around the core, and the mesh, from the
+The drop budget at 1.25 times the peak workload's power is 2% of 1.08 V, 21.6 mV. The derivation
+below was made for release 1.1's 39.4 mA on each rail; release 2.0's BIST run gives 40.5 mA, 3%
+more, which scales each drop below by 1.03. It is split between the ring, from the pads around the core, and the mesh, from the
 ring into the core.
 
 Pads. A core supply pad's connection to the ring is a 10 um TopMetal2 stub, whose limit is
@@ -1327,65 +1355,66 @@ for the 1024x64 macro, leaves its pin edge into the 130 um logic channel below i
 there, so the straps take no track from it. The SRAMs draw far less than a 2 um strap's
 2.8 mA at 70%.
 
-The derived worst drop at 1.25 times the workload's power is 1.2 + 0.7 = 1.9 mV, 0.18% of the
-supply.
+The derived worst drop at 1.25 times release 1.1's workload power is 1.2 + 0.7 = 1.9 mV, 0.18%
+of the supply, and 2.0 mV at 1.25 times release 2.0's BIST run.
 
 Measured
 --------
 
-The figures below are from run signoff-4, on the layout of commit d2a6a2f (sign-off's ir check
-and the project's reports on it). Places are in die coordinates.
+The figures below are from run release-2, from sign-off's ir check with the BIST run as the
+workload and the project's reports on it (``make reports``). The sustained workload's drops are
+a third of these. Places are in die coordinates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Quantity, at 1.25 times the workload's power unless stated
+   * - Quantity, at 1.25 times the BIST run's power unless stated
      - Derived
      - Measured
-   * - Current on each core rail, at the workload's power
-     - 31.5 mA
-     - 31.45 mA (VDD) and 31.44 mA (VSS), summed over the six pads of each rail
-   * - Current of one pad, at the workload's power
-     - 5.2 mA on average
-     - 3.54 to 7.32 mA (VDD), 4.16 to 6.57 mA (VSS)
+   * - Current on each core rail, at the BIST run's power
+     - 32.4 mA
+     - 32.36 mA (VDD and VSS), summed over the six pads of each rail; 10.08 mA in the
+       sustained workload
+   * - Current of one pad, at the BIST run's power
+     - 5.4 mA on average
+     - 4.13 to 7.84 mA (VDD), 4.06 to 6.62 mA (VSS)
    * - Worst static drop
-     - 1.9 mV (0.18%)
-     - 2.246 mV (0.208%) on VDD, at a clock buffer beside the west edge of channel 6's SRAM
-       at (1153.68, 1958.55), and 1.917 mV (0.178%) on VSS, at a clock buffer in the spine
-       beside channel 0's SRAM at (2079.12, 1175.19). The drops at the workload's power are
-       1.797 mV and 1.534 mV.
+     - 2.0 mV (0.18%)
+     - 2.284 mV (0.211%) on VDD, at a clock buffer at (1970.64, 1731.75), and 1.776 mV
+       (0.164%) on VSS, at a channel 4 flip-flop at (1726.98, 1371.84). The drops at the BIST
+       run's power are 1.827 mV and 1.421 mV, and in the sustained workload 0.806 mV and
+       0.741 mV.
    * - Worst current density, Metal1 rails
      - far under the limit on average
-     - 21.5% (VDD), 18.4% (VSS) of the limit, at cell supply pins near the east SRAM column
+     - 24.0% (VDD), 13.7% (VSS) of the limit, at flip-flop supply pins
    * - Worst current density, Metal2 to Metal4
      - far under the limit
-     - 2.0% (VDD), 1.5% (VSS), at SRAM supply pins
+     - 2.8% (VDD), 2.1% (VSS), at SRAM supply pins
    * - Worst current density, Metal5 straps over the SRAMs
      - far under the limit
-     - 2.8% (VDD), 2.6% (VSS)
+     - 4.8% (VDD), 3.5% (VSS)
    * - Worst current density, Metal5 via stacks
      - far under the limit
-     - 0.4% (VDD), 0.4% (VSS)
+     - 0.3% (VDD), 0.3% (VSS)
    * - Worst current density, TopMetal1 and TopMetal2 straps
      - 8% at a pad's whole current
-     - 0.9% and 1.3% (VDD), 0.8% and 1.4% (VSS)
+     - 1.0% and 1.5% (VDD), 0.8% and 1.7% (VSS)
    * - Worst current density, core ring
      - under 2%
-     - 1.1% (VDD), 0.8% (VSS)
+     - 1.2% (VDD), 0.9% (VSS)
    * - Worst current density, vias
      - far under the limit
-     - 1.7% (TopVia1, VDD), every via layer under 2%
+     - 2.8% (TopVia1, VDD), every via layer under 3%
    * - Worst current density, pad connections
      - 4% of the stub's 160 mA limit at a pad's whole current
-     - 2.2% (VDD), 1.9% (VSS), on the pad ring's supply bus next to each rail's west pad
+     - 2.4% (VDD), 1.7% (VSS)
 
 The worst drop is about a tenth of its limit, and the densest items are single cell pins at
-about a fifth of theirs. The measured worst drop on VDD is 0.35 mV above the derived figure
-because the derivation stops at the straps. Both worst points are clock buffers, the
-highest-current cells, whose current runs along the Metal1 rail and up a via stack to the
-straps, up to 37.8 um away, and the rails' share is not in the derivation. The path inside the pad cells and bond pads has no segment in
-sign-off's network and is not checked, nor are the bond wires and the package.
+about a quarter of theirs. The measured worst drop on VDD is 0.3 mV above the derived figure
+because the derivation stops at the straps, and the rails' share, from the highest-current cells
+up a via stack to the straps, is not in it. The path inside the pad cells and bond pads has no
+segment in sign-off's network and is not checked, nor are the bond wires and the package.
 
 Test
 ====
