@@ -245,9 +245,9 @@ board, its loads and its pin timing stay as for release 1.1. It is laid out afre
 registers behind clock gates (*Vostok-PSEQ Specification*, section Clock gating). What changes
 for the board:
 
-* Core power. The core supply carries {{CORE_WL}} mW in the sustained workload (34.0 mW in
-  release 1.1), {{MA_WL}} mA on each rail. The BIST run now draws more from the core than the
-  sustained workload, {{CORE_BIST}} mW or {{MA_BIST}} mA on each rail, because all ten SRAMs are
+* Core power. The core supply carries 10.67 mW in the sustained workload (34.0 mW in
+  release 1.1), 9.9 mA on each rail. The BIST run now draws more from the core than the
+  sustained workload, 34.95 mW or 32.4 mA on each rail, because all ten SRAMs are
   accessed in every cycle. The core supply must be sized for the BIST run. The pad ring's supply
   is as before.
 * Software sees no difference. The ID register is unchanged, so software cannot tell release
@@ -926,57 +926,72 @@ Supply pads
 -----------
 
 Six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core ring, and four of each
-pad-ring supply feed the I/O cells. Their places are in the pinout. The core current at the
-workload's power is 31.5 mA on each rail (run signoff-4, layout of commit d2a6a2f). It divides
-among the pads as follows, from the sign-off command's static solution, which leaves out the
-pads' own current:
+pad-ring supply feed the I/O cells. Their places are in the pinout. The core current is 9.9 mA on
+each rail in the sustained workload and 32.4 mA in the BIST run, the peak (run release-2, commit
+1cbbf1a; release 1.1: 31.5 mA in the workload). It divides among the pads as follows, from the
+sign-off command's static solution, which leaves out the pads' own current:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 16 20 14 16
+   :widths: 18 10 12 12 18 10 12 12
 
    * - VDD pad
      - Side
-     - mA
+     - mA, workload
+     - mA, BIST
      - VSS pad
      - Side
-     - mA
-   * - ``u_pad_vdd_n0``
-     - north
-     - 7.32
-     - ``u_pad_vss_n0``
-     - north
-     - 5.41
+     - mA, workload
+     - mA, BIST
    * - ``u_pad_vdd_e0``
      - east
-     - 3.54
+     - 1.30
+     - 4.13
      - ``u_pad_vss_e0``
      - east
-     - 5.64
+     - 1.97
+     - 6.62
    * - ``u_pad_vdd_e1``
      - east
-     - 4.77
+     - 1.53
+     - 5.61
      - ``u_pad_vss_e1``
      - east
-     - 4.16
+     - 1.39
+     - 5.08
+   * - ``u_pad_vdd_n0``
+     - north
+     - 2.43
+     - 7.84
+     - ``u_pad_vss_n0``
+     - north
+     - 1.88
+     - 6.01
    * - ``u_pad_vdd_s0``
      - south
-     - 4.83
+     - 1.34
+     - 4.56
      - ``u_pad_vss_s0``
      - south
-     - 4.58
+     - 1.22
+     - 4.06
    * - ``u_pad_vdd_s1``
      - south
-     - 5.20
+     - 2.00
+     - 5.79
      - ``u_pad_vss_s1``
      - south
-     - 5.09
+     - 1.95
+     - 5.53
    * - ``u_pad_vdd_w0``
      - west
-     - 5.78
+     - 1.30
+     - 4.44
      - ``u_pad_vss_w0``
      - west
-     - 6.57
+     - 1.48
+     - 5.06
+
 
 Keep-out and process monitor
 ----------------------------

@@ -67,6 +67,11 @@ Known limits
   checker chooses, since they have no reset.
 * The mutant draw keeps one survivor outside the gating logic, a pending credit count's bit 5,
   which the testbench never reaches.
+* Registers whose slices sit behind different gates (the descriptor, format and strobe
+  registers, the load decoder's partial word and the pending credits) are written from several
+  ``always_ff`` blocks, and the testbench's simulator warns that they have several drivers with
+  different clocks. Each slice has one driver, and synthesis and the checks read them as
+  intended.
 
 Release 1.1
 ===========

@@ -791,7 +791,7 @@ arrival at the slow corner is held to at most its release 1.1 offset from the me
 release 1.1 slack less a margin of 0.10 ns, and inside sign-off's window of 0.5 ns around the
 new mean (0.6 ns for the vector clocks). The release 1.1 slack is the lower of its signed-off
 figure, where the release records one, and that of run fold-1, the same RTL and flow laid out
-again. Offsets are those of runs fold-1 and gating-2, from ``flow/report_clock_arrival.tcl``,
+again. Offsets are those of runs fold-1 and release-2, from ``flow/report_clock_arrival.tcl``,
 and slacks sign-off's.
 
 .. list-table::
@@ -809,47 +809,49 @@ and slacks sign-off's.
      - -0.28
      - 0.35
      - -0.03
-     - -0.34, slack 0.31 and 0.54
+     - -0.37 and -0.39, slack 0.22 and 0.51
    * - Reset synchronizer (``rst_n``, recovery)
      - ``clk``
      - +0.02
      - 1.72
      - +1.64
-     - -0.01, slack 3.39
+     - -0.05, slack 3.15
    * - Start and mid drive flip-flops (``ch_drive``, ``par_drive``, setup)
      - ``vec_clk``, ``vec_clk_mid``
      - -0.01 to +0.02
      - 1.11
      - +1.03
-     - 0.00 to +0.01, slack 1.45
+     - 0.00, slack 1.35
    * - Compare flip-flops (``ch_compare``, ``par_compare``, hold)
      - ``vec_clk``, ``vec_clk_mid``
      - -0.01 to +0.02
      - 1.54
      - +1.46
-     - 0.00 to +0.01, slack 1.20
+     - 0.00, slack 1.36
    * - ``data_q`` and ``valid_q`` (``ld_data``, ``ld_valid``, hold)
      - ``ld_clk``
      - -0.02 to +0.08
      - 0.94
      - +0.92
-     - -0.04 to 0.00, slack 0.54
+     - -0.04 to -0.01, slack 2.31 (setup 0.66, against 1.92)
    * - ``ld_credit`` flip-flop (setup)
      - ``ld_clk``
      - +0.08
      - 8.53
      - +8.51
-     - -0.01, slack 9.33
+     - -0.01, slack 8.64
    * - SPI frame registers (``spi_mosi`` hold, ``spi_miso`` setup)
      - ``spi_sclk``
      - 0.00
      - 2.42
      - +2.32
-     - 0.00, slack 3.39 and 14.80
+     - 0.00, slack 3.78 and 15.83
 
 The status pins are the tight case: their flip-flops take ``clk`` 0.3 ns early on purpose, and
 the tree must keep that advance against the new mean. Every port register of release 2.0 lies
-inside its budget and its window.
+inside its budget and its window. The load port's data inputs traded 1.26 ns of setup slack for
+1.37 ns of hold slack, which points to more delay on their paths rather than to the clock; they
+keep 0.66 ns of setup slack.
 
 Left ungated
 ------------
@@ -1374,7 +1376,7 @@ a third of these. Places are in die coordinates.
      - Measured
    * - Current on each core rail, at the BIST run's power
      - 32.4 mA
-     - 32.36 mA (VDD and VSS), summed over the six pads of each rail; 10.08 mA in the
+     - 32.36 mA (VDD and VSS), summed over the six pads of each rail; 9.88 mA in the
        sustained workload
    * - Current of one pad, at the BIST run's power
      - 5.4 mA on average
@@ -1383,8 +1385,8 @@ a third of these. Places are in die coordinates.
      - 2.0 mV (0.18%)
      - 2.284 mV (0.211%) on VDD, at a clock buffer at (1970.64, 1731.75), and 1.776 mV
        (0.164%) on VSS, at a channel 4 flip-flop at (1726.98, 1371.84). The drops at the BIST
-       run's power are 1.827 mV and 1.421 mV, and in the sustained workload 0.806 mV and
-       0.741 mV.
+       run's power are 1.827 mV and 1.421 mV, and in the sustained workload 0.850 mV and
+       0.602 mV.
    * - Worst current density, Metal1 rails
      - far under the limit on average
      - 24.0% (VDD), 13.7% (VSS) of the limit, at flip-flop supply pins

@@ -1,5 +1,5 @@
 gating-2: gated trees built first, chains through the gates, FIFO and SPI mended
-===============================================================================
+================================================================================
 
 Run gating-1 failed the clock windows, the RTL check and the mutant bar. Three commits answer
 it:

@@ -269,3 +269,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 758,620
      - `signoff-5 <signoff-5.rst>`_
+   * - release-2
+     - 1cbbf1a
+     - release 2.0: make signoff with the release bars from a clean checkout, SIGNOFF PASS (30
+       passed), own checks nine of nine
+     - +0.224
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 753,306
+     - `release-2 <release-2.rst>`_

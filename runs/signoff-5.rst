@@ -1,5 +1,5 @@
 signoff-5: the whole sign-off of gating-2's layout, with the kit's extra rule decks
-==================================================================================
+===================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in the working build on commit 7fdf2b4, whose flow
 and RTL are those of gating-2 (b94f98f, dd2593b). The layout, hand-off views and the sign-off

@@ -10,7 +10,7 @@ SRAM macros and about 31,000 cells.
 
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
-*Routed layout of release 2.0, 3,241 um square die (run release-2, commit {{REL}}), drawn by
+*Routed layout of release 2.0, 3,241 um square die (run release-2, commit 1cbbf1a), drawn by
 `make layout` with `flow/picture.tcl` and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
@@ -26,16 +26,34 @@ their clock through 258 clock gates (*Vostok-PSEQ Specification*, section Clock 
 clock tree is built through them. Function, pins, pin order, outline and limits are release
 1.1's.
 
-From a clean checkout of commit {{REL}} with an empty `build`, `make signoff
+From a clean checkout of commit 1cbbf1a with an empty `build`, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt every result and ended in SIGNOFF PASS with the release bars
-and nothing pending (run release-2, {{MIN}} minutes), {{NPASS}} checks passed. Every project
-check passed on the same layout, nine of nine. The figures below are that run's, unless a run
+and nothing pending (run release-2, 51 minutes): 30 checks passed, the record check's figures
+within 2% of `runs/signoff.csv`, and every project check passed on the same layout, nine of
+nine. The figures below are that run's, unless a run
 is named. Run signoff-5 ran the kit's extra rule decks on the layout before the last two RTL
 changes and passed them.
 
 | Target | Required | Measured, release 2.0 | Run, commit |
 |---|---|---|---|
-{{TABLE}}
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | no negative slack, 10 ns clock (50 ns in `shift`) | `func` +0.224 ns, `bist` +0.224 ns, `shift` +21.129 ns | release-2, 1cbbf1a |
+| Hold slack (50 ps uncertainty) | no negative slack at either corner | +0.095 ns at the fast corner, +0.319 ns at the slow, every mode | release-2, 1cbbf1a |
+| Core power at the sustained workload (`power_mw` less `pad_power_mw`, slow corner) | at most 23.8 mW, 30% below release 1.1's 34.0 mW | 10.67 mW: flip-flops and gates 4.07, clock trees 4.97, logic 1.40, SRAMs 0.24; goal passes | release-2, 1cbbf1a |
+| Whole workload power, and the BIST run's | | 38.89 mW with 28.21 mW of pads; the BIST run 35.18 mW, of which 34.95 mW in the core | release-2, 1cbbf1a (the BIST run by `make reports`) |
+| Register clock gating | | 6,160 of 7,180 flip-flops behind 258 gates, 1.13% of edges passed on average | own gate duty report on release-2's power run |
+| Port registers' clock arrival | within release 1.1's slack less 0.10 ns, inside sign-off's windows | status flip-flops 0.34 ns before the mean (budget 0.03 ns before), every other within 0.06 ns; `clocks` passes | own report and sign-off `clocks`, release-2 |
+| Core utilization (cells and macros over the core less the keep-out) | 52% at the plan's size | 51.5% | own floorplan check on release-2's layout |
+| Outline, pins and pin order | release 1.1's, die at most 10,504,081 um2 | 10,504,081 um2 (3,241 um square), goal passes, same pinout | release-2, 1cbbf1a |
+| Planned size | about 22,000 cells after gating (31,000 before) | 21,632 logic cells at synthesis, `PREFETCH_DEPTH` 4 | release-2, 1cbbf1a |
+| Static IR drop per core rail at 1.25 times peak power | at most 2% | BIST run: VDD 0.211%, VSS 0.164%; sustained workload: 0.098% and 0.070% | own IR reports on release-2's ir runs |
+| DC current density at 1.25 times peak power | under 70% of the LEF limit | BIST run: worst Metal1 rail 24.0% (VDD), every other class under 5% | own current-density reports on release-2's ir runs |
+| Last chain end to capture vector, compare to pass/fail | within one core cycle, at most 5 cycles | 0 vectors gap, 3.8 core cycles | release-2 bench |
+| Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | release-2 bench |
+| DRC (density included) and LVS | clean | 0 markers, LVS matches; the kit's extra rule decks clean in signoff-5 | release-2, 1cbbf1a; signoff-5, 7fdf2b4 |
+| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 at both corners, 448 or 449 flip-flops each, 42 lock-up latches | own check on release-2's layout |
+| BIST of all ten macros, final netlist | pass, planted fault seen | pass at both corners, planted faults seen | own check on release-2's layout |
+| Mutants caught by the testbench | at least 85% of all, 70% of control logic | 26 of 30 and 19 of 20; the three survivors in the gating logic are refuted by the gating proof | release-2, 1cbbf1a |
+| Gated units against release 1.1's RTL | equal register by register | all eight units proved from reset (the collars' BIST registers with BIST idle) | `make gating-equiv`, CI on 1cbbf1a |
 
 The slack, power and bench figures are the sign-off command's own. The IR and current-density
 figures come from the project's reports on the sign-off command's ir solutions (`make
@@ -95,9 +113,9 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
 of its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes
 include, so a run repeats exactly. In the release run release-2, `make signoff` from a clean
-checkout took {{MIN}} minutes on this machine's 15 cores, beside a CI run: {{LAYMIN}} for the layout and
-all hand-off views, most of it fill and the density deck, and the rest for the sign-off run, the
-own checks and the reports. Without the release bars the sign-off command also runs the kit's
+checkout took 51 minutes on this machine's 15 cores, beside a CI run for its first ten minutes,
+with the layout and hand-off views, the sign-off run, the own checks and both runs' supply
+reports. Without the release bars the sign-off command also runs the kit's
 extra rule decks, which took 57 minutes in signoff-5. The hand-off's SPEF scale one extraction with the kit's pattern rules by
 1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
 parasitics do. The views, their checks and what those leave out are listed in the Integration
