@@ -253,7 +253,7 @@ for the board:
 * Software sees no difference. The ID register is unchanged, so software cannot tell release
   2.0 from release 1.1.
 * For the chip's own scan test, the 7,180 flip-flops are stitched afresh into the same 16 chains,
-  448 or 449 flip-flops each, with 42 lock-up latches. Every clock gate is open while
+  448 or 449 flip-flops each, with 41 lock-up latches. Every clock gate is open while
   ``test_mode`` is high, so the chains shift as before, but their order differs from release
   1.1's: test patterns must be generated from release 2.0's chain description
   (``build/stitch/chains.txt``) and netlist.

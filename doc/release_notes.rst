@@ -47,8 +47,9 @@ Changes since release 1.1
   channel and a staging flag in the parallel sequencer, which make three enables exact.
 * Synthesis gives 21,632 logic cells against 30,722, since the gated flip-flops lose their hold
   multiplexers. The outline is unchanged, so the core is less full.
-* The clock tree holds about 540 buffers above the gates and 1,465 below them. The scan chains
-  pass register gates as they pass buffers and hold 42 lock-up latches.
+* The clock tree holds 440 buffers above the gates, with the vector, load and SPI trees, and
+  1,416 below them. The scan chains pass register gates as they pass buffers and hold 41
+  lock-up latches.
 * The SPI frame registers stay ungated, to keep the SPI clock's tree short.
 * Workload power in the core: 10.9 mW (release 1.1: 34.0 mW). The BIST run now draws more from
   the core rails, 35.3 mW, than the sustained workload. The Integration Notes give the supply

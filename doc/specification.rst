@@ -707,7 +707,7 @@ Modes and resets
        load beat reaches an enable no earlier than its synchronizer allows.
 
 Enable timing. A gate takes its clock ahead of the registers behind it by the delay of the tree
-below it, so an enable path has one period less that advance, 0.25 to 0.82 ns at the slow corner.
+below it, so an enable path has one period less that advance, 0.25 to 0.81 ns at the slow corner.
 Sign-off times each enable as a clock-gating setup and hold check at the gate's GATE pin, in
 every mode and at both corners. The enable's hold is met because it is launched by registers
 whose clock arrives after the gate's.
@@ -719,16 +719,16 @@ Placement puts each register gate by its flip-flops, since before the tree its o
 joins them directly. The tree is then built in two passes:
 
 1. Below each register gate, a tree of its own to its flip-flops, in leaf clusters of at most 8
-   (the kit's fanout limit). These 258 trees hold 1,465 buffers and reach their flip-flops 0.25
-   to 0.82 ns after the gate's CLK pin (median 0.43 ns) at the slow corner. They switch only in
-   the cycles that their gate passes.
+   (the kit's fanout limit). In release-2's layout these 258 trees hold 1,416 buffers and
+   reach their flip-flops 0.25 to 0.81 ns after the gate's CLK pin (median 0.43 ns) at the
+   slow corner. They switch only in the cycles that their gate passes.
 2. Above the gates, the tree from the root buffer beside the clock pad, as in release 1.1. Its
    sinks are the 1,020 ungated flip-flops, the 258 gates, the ten macros and the lock-up
    latches. Because the trees below the gates are already in place, each gate's CLK pin counts
    with the delay behind it, and the gate is reached that much earlier, so that its flip-flops
    arrive with the ungated ones. The macros keep their 0.9 ns advance and the status flip-flops
-   their 0.3 ns, built in as skew. This tree holds about 410 buffers and switches in every
-   cycle.
+   their 0.3 ns, built in as skew. This pass, with the vector, load and SPI trees, builds 440
+   buffers, which switch in every cycle.
 
 The vector clocks, and the load and SPI clocks behind their test muxes, keep their own trees as
 in release 1.1. The load clock's tree also holds the sixteen FIFO entry gates. The SPI clock
@@ -741,12 +741,12 @@ which moved the mean arrival of ``clk`` by 0.8 ns and put every port register of
 
 Scan chains pass a register gate as they pass a buffer, since the gate is open in test mode and
 its flip-flops are balanced with the rest of their clock. A lock-up latch stands only where a
-chain passes between the trees of different clocks, as in release 1.1 (42 latches).
+chain passes between the trees of different clocks, as in release 1.1 (41 latches in release-2).
 
 Power by part. Release 1.1's sign-off figures give each flip-flop about 3.0 uW at the workload
 (21.56 mW over 7,160 flip-flops, most of it the clock pin's internal energy of 17 to 29 fJ a
 cycle at the slow corner), and its clock trees 10.98 mW over 1,551 buffers. Scaled by the counts
-and duties above, the plan expects:
+and duties above, with the buffer counts of run gating-2, the plan expects:
 
 .. list-table::
    :header-rows: 1
@@ -1436,7 +1436,7 @@ passes every edge and a chain passes a register gate as it passes a clock buffer
 Release 2.0 has 7,180 flip-flops, 19 more than release 1.1: a ``read_done`` flag in each of
 the ten collars, a ``drive_moved`` flag in each of the eight channels and ``stage_pending`` in
 the parallel sequencer. The chains are stitched afresh and hold 448 or 449 flip-flops each, with
-42 lock-up latches.
+41 lock-up latches.
 
 BIST. The controller runs March C- on all ten macros in parallel through their BIST ports:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one

@@ -6,7 +6,7 @@ ring buffer onto a drive pin and compare a response pin, a parallel sequencer dr
 compares eight more pins and inserts the capture vector when every chain has ended, and a board
 FPGA refills the buffers through a 16-bit load port with credit return. The core runs at
 100 MHz, twice the 50 MHz vector rate. The chip is one flat level, `pseq_chip`: 81 pads, ten
-SRAM macros and about 31,000 cells.
+SRAM macros and about 22,000 cells, 31,000 before release 2.0's clock gating.
 
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 
@@ -30,9 +30,8 @@ From a clean checkout of commit 1cbbf1a with an empty `build`, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt every result and ended in SIGNOFF PASS with the release bars
 and nothing pending (run release-2, 51 minutes): 30 checks passed, the record check's figures
 within 2% of `runs/signoff.csv`, and every project check passed on the same layout, nine of
-nine. The figures below are that run's, unless a run
-is named. Run signoff-5 ran the kit's extra rule decks on the layout before the last two RTL
-changes and passed them.
+nine. The figures below are that run's, unless a run is named. Run signoff-5 ran the kit's
+extra rule decks on the layout before the last two RTL changes and passed them.
 
 | Target | Required | Measured, release 2.0 | Run, commit |
 |---|---|---|---|
@@ -41,7 +40,7 @@ changes and passed them.
 | Core power at the sustained workload (`power_mw` less `pad_power_mw`, slow corner) | at most 23.8 mW, 30% below release 1.1's 34.0 mW | 10.67 mW: flip-flops and gates 4.07, clock trees 4.97, logic 1.40, SRAMs 0.24; goal passes | release-2, 1cbbf1a |
 | Whole workload power, and the BIST run's | | 38.89 mW with 28.21 mW of pads; the BIST run 35.18 mW, of which 34.95 mW in the core | release-2, 1cbbf1a (the BIST run by `make reports`) |
 | Register clock gating | | 6,160 of 7,180 flip-flops behind 258 gates, 1.13% of edges passed on average | own gate duty report on release-2's power run |
-| Port registers' clock arrival | within release 1.1's slack less 0.10 ns, inside sign-off's windows | status flip-flops 0.34 ns before the mean (budget 0.03 ns before), every other within 0.06 ns; `clocks` passes | own report and sign-off `clocks`, release-2 |
+| Port registers' clock arrival | within release 1.1's slack less 0.10 ns, inside sign-off's windows | status flip-flops 0.37 and 0.39 ns before the mean (budget: at least 0.03 ns before), every other within 0.06 ns; `clocks` passes | own report and sign-off `clocks`, release-2 |
 | Core utilization (cells and macros over the core less the keep-out) | 52% at the plan's size | 51.5% | own floorplan check on release-2's layout |
 | Outline, pins and pin order | release 1.1's, die at most 10,504,081 um2 | 10,504,081 um2 (3,241 um square), goal passes, same pinout | release-2, 1cbbf1a |
 | Planned size | about 22,000 cells after gating (31,000 before) | 21,632 logic cells at synthesis, `PREFETCH_DEPTH` 4 | release-2, 1cbbf1a |
@@ -50,7 +49,7 @@ changes and passed them.
 | Last chain end to capture vector, compare to pass/fail | within one core cycle, at most 5 cycles | 0 vectors gap, 3.8 core cycles | release-2 bench |
 | Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | release-2 bench |
 | DRC (density included) and LVS | clean | 0 markers, LVS matches; the kit's extra rule decks clean in signoff-5 | release-2, 1cbbf1a; signoff-5, 7fdf2b4 |
-| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 at both corners, 448 or 449 flip-flops each, 42 lock-up latches | own check on release-2's layout |
+| Scan shift through all 16 chains, final netlist | every chain | 16 of 16 at both corners, 448 or 449 flip-flops each, 41 lock-up latches | own check on release-2's layout |
 | BIST of all ten macros, final netlist | pass, planted fault seen | pass at both corners, planted faults seen | own check on release-2's layout |
 | Mutants caught by the testbench | at least 85% of all, 70% of control logic | 26 of 30 and 19 of 20; the three survivors in the gating logic are refuted by the gating proof | release-2, 1cbbf1a |
 | Gated units against release 1.1's RTL | equal register by register | all eight units proved from reset (the collars' BIST registers with BIST idle) | `make gating-equiv`, CI on 1cbbf1a |
