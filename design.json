@@ -5,6 +5,8 @@
     "rtl/pseq_sync.sv",
     "rtl/pseq_reset_sync.sv",
     "rtl/pseq_clock_gate.sv",
+    "rtl/pseq_revision.sv",
+    "rtl/pseq_spare_cluster.sv",
     "rtl/pseq_clock_mux.sv",
     "rtl/pseq_reset_mux.sv",
     "rtl/pseq_scan_mux.sv",

@@ -105,6 +105,9 @@ module pseq_core
   logic        fl_rd_ack;
   logic [31:0] fl_rd_data;
 
+  // revision
+  logic [15:0] revision;
+
   // BIST
   bist_bus_t  bist_bus;
   logic       bist_busy;
@@ -201,7 +204,8 @@ module pseq_core
     .fl_rd_req       (fl_rd_req),
     .fl_rd_addr      (fl_rd_addr),
     .fl_rd_ack       (fl_rd_ack),
-    .fl_rd_data      (fl_rd_data)
+    .fl_rd_data      (fl_rd_data),
+    .revision        (revision)
   );
 
   pseq_load_port u_load_port (
@@ -355,6 +359,86 @@ module pseq_core
     .done       (bist_done),
     .fail       (bist_fail),
     .pass       (bist_pass)
+  );
+
+  pseq_revision #(
+    .MAJOR (8'd2),
+    .MINOR (8'd1)
+  ) revision_cells (
+    .revision (revision)
+  );
+
+  // spare cells for metal-only changes, one cluster beside the logic of each unit
+  pseq_spare_cluster spare_channel_0 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_1 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_2 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_3 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_4 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_5 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_6 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_channel_7 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_parallel_0 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_parallel_1 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_vector_io (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_fail_log (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_regs (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_spi (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_bist (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_load_port_0 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_load_port_1 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_clkrst (
+    .clk (clk)
   );
 
 endmodule

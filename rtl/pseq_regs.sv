@@ -45,7 +45,8 @@ module pseq_regs (
   output logic              fl_rd_req,
   output logic [8:0]        fl_rd_addr,
   input  logic              fl_rd_ack,
-  input  logic [31:0]       fl_rd_data
+  input  logic [31:0]       fl_rd_data,
+  input  logic [15:0]       revision
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5053_4551;
@@ -70,6 +71,7 @@ module pseq_regs (
   localparam logic [7:0] ADDR_BIST_RESULT = 8'h10;
   localparam logic [7:0] ADDR_BIST_CONTROL = 8'h11;
   localparam logic [7:0] ADDR_RUN_OPTIONS = 8'h12;
+  localparam logic [7:0] ADDR_REVISION = 8'h13;
 
   // control bits
   localparam int START_BIT = 0;
@@ -391,6 +393,7 @@ module pseq_regs (
       ADDR_BIST_RESULT: read_word[17:0] = {bist_running, bist_done, 6'd0, bist_pass};
       ADDR_BIST_CONTROL: read_word[4:0] = {bist_inject_en, bist_inject_sel};
       ADDR_RUN_OPTIONS: read_word[0] = stop_on_fail;
+      ADDR_REVISION: read_word[15:0] = revision;
       default: begin
         if (descriptor_space) begin
           case (descriptor_field)
