@@ -58,7 +58,7 @@ endef
 
 stage_def = $(BUILD_DIR)/$(1)/$(TOP).def
 
-$(eval $(call layout_stage,floorplan,$(NETLIST) flow/pads.tcl flow/macros.tcl,flow/floorplan.tcl))
+$(eval $(call layout_stage,floorplan,$(NETLIST) flow/pads.tcl flow/macros.tcl flow/spares.tcl,flow/floorplan.tcl))
 $(eval $(call layout_stage,pdn,$(call stage_def,floorplan),flow/pdn.tcl))
 $(eval $(call layout_stage,scan,$(call stage_def,pdn),flow/scan_swap.tcl))
 $(eval $(call layout_stage,global_place,$(call stage_def,scan),flow/global_place.tcl))

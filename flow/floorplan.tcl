@@ -67,4 +67,6 @@ foreach layer_name $keepout_layers {
     [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
 }
 
+source flow/spares.tcl
+
 save_stage floorplan

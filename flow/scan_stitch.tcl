@@ -131,15 +131,24 @@ while {[gets $listed line] >= 0} {
   lappend flops $name
 }
 close $listed
+# Spare flops are scan flops already, kept off the chains with their scan pins tied, and are
+# counted apart.
 set placed_scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[string match $spare_instances [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr placed_scan_flops
   }
 }
 if {$placed_scan_flops != [llength $flops]} {
-  error "[llength $flops] scan flops listed, $placed_scan_flops placed"
+  error "[llength $flops] scan flops listed, $placed_scan_flops placed beside $spare_flops spare flops"
 }
+puts "scan flops: [llength $flops] listed and placed, $spare_flops spare flops left off the chains"
 
 # clock branch and position of every flop
 foreach name $flops {

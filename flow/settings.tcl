@@ -96,6 +96,13 @@ set centre_column_x 810.0
 set vector_sram_origin {360.0 130.0}
 set fail_log_sram_origin {353.36 620.0}
 
+# spare cells: each cluster is a block of rows in the logic channel below a macro's pin edge,
+# in the spine, or inside the core edge by the pads of its unit
+set spare_channel_depth 130.0
+set spare_row_width 36.0
+set spare_free_masters {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}
+set spare_instances {u_core.spare_*}
+
 # power grid
 set ring_width 10.0
 set ring_spacing 5.0

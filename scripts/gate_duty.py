@@ -8,6 +8,7 @@ from collections import defaultdict
 
 GATE_CELL = "sg13g2_slgcp_1"
 VECTOR_GATES = ("u_vec_clk_gate", "u_vec_clk_mid_gate")
+SPARE_PREFIX = "u_core.spare_"
 
 
 def read_instances(netlist):
@@ -46,10 +47,13 @@ def main():
     args = parser.parse_args()
 
     gates = {}
+    spare_gates = {}
     flop_count = defaultdict(int)
     for cell, name, pins in read_instances(args.netlist):
         if cell == GATE_CELL:
-            if not any(vector in name for vector in VECTOR_GATES):
+            if name.startswith(SPARE_PREFIX):
+                spare_gates[name] = pins.get("GCLK")
+            elif not any(vector in name for vector in VECTOR_GATES):
                 gates[name] = pins.get("GCLK")
         elif "CLK" in pins and ("df" in cell):
             flop_count[pins["CLK"]] += 1
@@ -86,6 +90,12 @@ def main():
         print(f"{name:60s} {len(members):5d} {flops:6d} {mean:8.2f} {worst:7.2f}")
     print(f"{'all register gates':60s} {len(gates):5d} {total_flops:6d} "
           f"{100.0 * edges / total_flops if total_flops else 0.0:8.2f}")
+
+    # spare flops sit behind gates of their own, held shut until a metal change uses them
+    spare_flops = sum(flop_count.get(net, 0) for net in spare_gates.values())
+    spare_edges = sum(activity.get(name + ".GCLK", 0.0) for name in spare_gates)
+    print(f"{'spare gates, held shut':60s} {len(spare_gates):5d} {spare_flops:6d} "
+          f"{100.0 * spare_edges / full / len(spare_gates) if spare_gates else 0.0:8.2f}")
 
 
 if __name__ == "__main__":
