@@ -34,6 +34,13 @@ foreach side {south east north west} {
 }
 set_dont_touch $pads
 
+# Spare cells and the revision's tie cells stay as written, with their tie nets unbuffered, so
+# that no spare is merged or dropped and no revision bit is folded into the read logic.
+set spare_cells [get_cells -hierarchical {*spare_* *revision_*}]
+set_dont_touch $spare_cells
+set_dont_touch [get_nets -hierarchical {*spare_*tie_* *revision_cells*high *revision_cells*low}]
+puts "spare and revision cells kept: [llength $spare_cells]"
+
 read_sdc $::env(SDC)
 
 synthesize -stages $::env(SYNTH_DIR)/stages
