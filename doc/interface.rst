@@ -209,7 +209,8 @@ Registers
 Registers are 32 bits wide at 8-bit addresses and are accessed in the ``clk`` domain. Access
 types are R (read only), RW (read and write) and W1 (write one to act, self-clearing, reads 0).
 Unused bits read 0 and ignore writes. A read of an unmapped address returns 0, and writes to
-unmapped addresses and to read-only registers are ignored. Every register resets to 0 except ID.
+unmapped addresses and to read-only registers are ignored. Every register resets to 0 except ID
+and REVISION, which are constants. REVISION is driven by tie cells, so no reset acts on it.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +316,11 @@ unmapped addresses and to read-only registers are ignored. Every register resets
      - RW
      - 0
      - [0] STOP_ON_FAIL, see Stop on fail below (new in release 1.1)
+   * - 0x13
+     - REVISION
+     - R
+     - 0x00000201
+     - [15:8] major and [7:0] minor release number, 2 and 1 in release 2.1 (new in release 2.1)
    * - 0x20 + 4c
      - CH_LENGTH[c]
      - RW

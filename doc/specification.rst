@@ -1450,6 +1450,213 @@ overwrites. A run takes 10,248 core cycles, 10,240 of them for the ten operation
 flag. The injection self-test makes the BIST of one selected macro expect inverted data at
 address 0 in its first read element, so that macro must report a fail. This is the only way to see, at the pins, that the compare path can fail.
 
+Spare cells and revision
+========================
+
+Release 2.1 holds spare cells, so that a fault found after tapeout can be mended by a change of
+metal and vias alone, and a read-only REVISION register whose value such a change can also move.
+Both are instantiated in the RTL behind wrappers, ``pseq_spare_cluster`` and ``pseq_revision``.
+Every spare cell lies below an instance of ``pseq_core`` whose name begins with ``spare_``, and
+the revision cells lie below ``revision_cells``, so that a later check of a metal-only change
+can except exactly these cells. Synthesis keeps every one of them with its tie nets (dont_touch),
+and the floorplan places and fixes them before global placement.
+
+Kinds
+-----
+
+A fix of this design's logic is most often a changed decode, enable or select, a term added to a
+condition, one more register bit, or a signal taken to new loads. Each cluster holds the cells
+for such a fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_2``
+     - 4
+     - decode and gating terms; with an inverter, AND
+   * - ``sg13g2_nor2_2``
+     - 4
+     - decode and gating terms; with an inverter, OR
+   * - ``sg13g2_inv_2``
+     - 3
+     - polarity, AND and OR from the gates above
+   * - ``sg13g2_a21oi_2``
+     - 2
+     - a term added to an existing condition, or a two-input select
+   * - ``sg13g2_mux2_2``
+     - 2
+     - a register's hold or load select
+   * - ``sg13g2_buf_4``
+     - 1
+     - a new load on a net whose buffer tree is full, or a long ECO wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register bit, with reset, able to join a scan chain
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the spare flip-flops' clock gate
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5, 1
+     - the ties of every input
+
+The logic gates have drive 2, because an ECO wire to a spare is long (section Distance). An XOR
+is left out: the kit's XOR has drive 1 only, and four NAND2 gates make one. Each cluster is 19
+logic cells and 6 tie cells, 393.8 um\ :sup:`2`. The chip holds 18 clusters, 450 cells or 2.1%
+of release 2.0's 21,632 logic cells, and 7,088 um\ :sup:`2` of cell area.
+
+Ties. Every input of a spare cell is tied, low but for the flip-flops' resets, and every output
+is left open. Each tie cell holds at most 8 inputs, the fanout limit of the kit's Liberty, which
+sign-off's ``electrical`` check applies: five tie-low cells take the 40 low inputs of a cluster
+and one tie-high cell the two resets. A change takes an input off its tie and onto a signal, and
+may tie an input high by moving it to the cluster's tie-high cell.
+
+Spare flip-flops. The spare flip-flops are the kit's scan flip-flop with reset. Their ``D``,
+``SCD`` and ``SCE`` inputs are tied low and ``RESET_B`` is tied high, so that they are on no chain
+and hold whatever they powered up with. Their clock comes from a clock gate of the cluster whose
+``GATE`` and ``SCE`` are tied low, and the gate takes the core clock ``clk``:
+
+* The timer finds a clock at every spare flip-flop. A flip-flop with a tied clock is a register
+  without a clock, which sign-off's ``constrained`` check rejects.
+* The tree builder reaches each cluster through the gate, as one sink: 18 sinks in all, against
+  36 for flip-flops on the tree. The gate is shut in every mode, shift included, so the spare
+  flip-flops never switch. Their clock power is that of the 18 gates' clock pins.
+* A change that uses a flip-flop moves the gate's ``GATE`` pin from its tie-low to the cluster's
+  tie-high, which opens the clock of both flip-flops of the cluster, and joins ``D`` and ``Q``. No
+  clock wire is drawn and the tree's balance is kept, because the gate was a balanced sink from
+  the start. A flip-flop that needs reset moves ``RESET_B`` to the unit's reset net, which runs
+  through every unit. A flip-flop that joins a scan chain takes ``SCD`` from its neighbour on the
+  chain and ``SCE`` from the scan enable tree, and passes its ``Q`` to the next flip-flop.
+
+Distance
+--------
+
+A change joins a spare by a wire that is not buffered. At the slow corner, a wire of length *L*
+driven by a cell of load slope *k* adds about k c L + r c L\ :sup:`2` / 2, with the platform's
+signal wire figures c = 0.173 fF/um and r = 2.07 ohm/um. The weakest spare outputs are those of
+``sg13g2_nor2_2`` and ``sg13g2_a21oi_2``, 4.56 ns/pF at a 0.174 ns input slew, so a wire adds
+0.79 ps/um plus its own RC. The change may add at most 0.5 ns, a twentieth of the clock period,
+on such a wire:
+
+   0.79 ps/um x 550 um + 0.18 fs/um\ :sup:`2` x (550 um)\ :sup:`2` = 0.43 + 0.05 = 0.49 ns,
+
+so every logic cell must lie within 550 um of a spare of each kind. A wire into a spare from an
+existing drive-1 gate adds up to twice as much at that length (``sg13g2_o21ai_1``, 10.6 ns/pF).
+Where a path cannot take that, the cluster's ``sg13g2_buf_4`` drives the wire.
+
+Placement and budgets
+---------------------
+
+Each cluster is a block of 36 um rows, fixed at a point that the floorplan script finds by query:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Clusters
+     - Place
+   * - ``spare_channel_0`` to ``_7``
+     - the middle of the logic channel below the pin edge of the channel's SRAM
+   * - ``spare_fail_log``, ``spare_parallel_0``
+     - the same below the fail-log SRAM and the parallel SRAM
+   * - ``spare_parallel_1``
+     - the south band, level with the pads of ``par_drive[4]`` to ``[7]``
+   * - ``spare_regs``, ``spare_bist``, ``spare_vector_io``
+     - the spine, in the logic channels of rows 0, 1 and 2
+   * - ``spare_load_port_0``, ``spare_load_port_1``
+     - the north band, below the pads of ``ld_data[8]`` to ``[15]`` and below ``ld_clk``
+   * - ``spare_spi``, ``spare_clkrst``
+     - the middle of the west column, level with rows 1 and 3
+
+A unit's budget is counted in clusters, each of the kinds and counts above, within 550 um of the
+unit's centre, the mean position of its named cells. The register unit has two, for the worked
+example below. The parallel sequencer and the load port have two, because their logic spans
+the south and north bands. Every other unit has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Clusters
+     - Cells within 550 um, at least
+   * - each channel (``g_channel[i]``)
+     - 1
+     - 25 of the kinds above
+   * - parallel sequencer, load port, registers
+     - 2
+     - 50
+   * - fail log, SPI, BIST controller, vector I/O, clock and reset
+     - 1
+     - 25
+
+``make reports`` writes the spare-cell report. It checks that each spare and revision cell is
+still its own kind, at its floorplan place, with its ties, and on no chain, counts by kind the
+spares within 550 um of each unit against the unit's budget, and gives the worst distance from a
+logic cell to the nearest spare of each kind. A short count or a distance over 550 um fails it.
+
+Worked example
+--------------
+
+Release 1.1's stop on fail, redone by hand as a metal-only change on release 1.0's routed layout,
+shows what a change of that size takes. RUN_OPTIONS (0x12) bit 0 is loaded by a write while the
+sequencer stops, a write while it runs is refused and sets STATUS.ACCESS_ERROR, a read returns
+the bit, and while the bit is set the fail log's ``fail_any`` flag also sets the STOP pulse.
+Release 1.0's address decode already holds the terms ``a4 & ~a5 & ~a6 & ~a7``, ``~a2 & ~a3`` and
+``~(~a0 & a1)``, so the change needs these cells of one cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_2``
+     - 2
+     - address 0x10 to 0x13 from two decode terms, and the access strobe with ``reg_wr``
+   * - ``sg13g2_nor2_2``
+     - 4
+     - address 0x12, the accepted write (with ``running``), the refused write (with its
+       inverse), and the refused write into ACCESS_ERROR's set term
+   * - ``sg13g2_a21oi_2``
+     - 2
+     - the option into read data bit 0 at 0x12, and ``fail_any`` into the STOP pulse
+   * - ``sg13g2_inv_2``
+     - 2
+     - the polarity of the read term and of the STOP term
+   * - ``sg13g2_sdfrbpq_1``, ``sg13g2_slgcp_1``
+     - 1, 1
+     - the option flip-flop, ``D`` on write data bit 0, ``RESET_B`` on a reset net of the
+       register unit, clocked through the cluster's gate with the accepted write at ``GATE``
+
+No buffer is needed. In release 1.0's routed netlist every tapped net keeps at most 7 loads, the
+address bits are not tapped directly, and the flip-flop's reset joins a reset net with 5 loads,
+since the nets of ACCESS_ERROR and STOP already hold 8. The resynthesized ECO of release 1.1 took
+183 gates, 7 buffers and a register for the same function. All taps lie within 289 um of the
+register unit's centre in release 1.0's layout, inside the 550 um distance, and the example fits
+one cluster of the register unit's budget of two. With the gate held open and a ``sg13g2_mux2_2``
+holding the bit instead, which leaves the cluster's second flip-flop free, it still fits one
+cluster. The example was worked out on release 1.0's netlist only. It was not laid out,
+simulated or timed.
+
+Revision register
+-----------------
+
+REVISION (0x13, *Vostok-PSEQ Interface*) reads the release's major number in bits 15 to 8 and
+its minor number in bits 7 to 0. Release 2.1 reads 0x00000201. Each of the 16 bits has a
+tie-high and a tie-low cell placed side by side, and takes one of them. The bits sit in two rows
+above ``spare_regs``. Synthesis keeps the cells and their nets, so the read logic has a pin on
+each bit's net and folds in no constant, which the netlist shows.
+
+A metal-only change of the revision moves each changed bit's wire from one cell's output to its
+neighbour's. Only the cell's Metal1 output, its via and the Metal2 above it change, within the
+pair's 3.84 um. Release 2.2, for example, changes bits 0 and 1 (minor 2): bit 0 moves to its
+tie-low and bit 1 to its tie-high.
+
 Sign-off targets
 ================
 
