@@ -151,7 +151,9 @@ set status_clock_advance 0.3
 set hold_margin 0.03
 set macro_hold_margin 0.1
 set setup_margin 0.5
-set routed_setup_margin 0.3
+# The router's extraction reads long nets 8 to 10% lighter than sign-off's, which put a
+# die-crossing path 0.59 ns later at sign-off (run spare-1), so the routed repair aims higher.
+set routed_setup_margin 0.8
 set slew_margin 20
 set cap_margin 20
 

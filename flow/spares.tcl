@@ -49,26 +49,10 @@ proc beside_pads {side pads} {
   return [list $along $depth]
 }
 
-# the middle of the free west column, level with the mean position of a group of west pads:
-# between the core edge and the first macro east of that level
-proc in_west_column {pads} {
-  global block core_y dbu
-  set sum 0.0
-  foreach pad $pads {
-    set box [[$block findInst $pad] getBBox]
-    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu - $core_y}]
-  }
-  set along [expr {$sum / [llength $pads]}]
-  set east_edge {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lassign [core_box $inst] lx ly ux uy
-      if {$ly <= $along && $along <= $uy} {
-        lappend east_edge $lx
-      }
-    }
-  }
-  return [list [expr {[tcl::mathfunc::min {*}$east_edge] / 2}] $along]
+# the middle of the free west column, level with the middle of a macro row
+proc in_west_column {row} {
+  lassign [core_box [macro_of "g_channel\\\[[expr {$row + 4}]\\\]\\..*u_macro$"]] lx ly ux uy
+  return [list [expr {$lx / 2}] [expr {($ly + $uy) / 2}]]
 }
 
 set anchors {}
@@ -81,10 +65,10 @@ dict set anchors spare_parallel_1 [beside_pads south {u_pad_par_drive_4 u_pad_pa
 dict set anchors spare_regs [in_spine 0]
 dict set anchors spare_bist [in_spine 1]
 dict set anchors spare_vector_io [in_spine 2]
-dict set anchors spare_load_port_0 [in_spine 3]
+dict set anchors spare_load_port_0 [beside_pads north {u_pad_ld_data_8 u_pad_ld_data_9 u_pad_ld_data_10 u_pad_ld_data_11 u_pad_ld_data_12 u_pad_ld_data_13 u_pad_ld_data_14 u_pad_ld_data_15}]
 dict set anchors spare_load_port_1 [beside_pads north {u_pad_ld_clk}]
-dict set anchors spare_spi [in_west_column {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso}]
-dict set anchors spare_clkrst [in_west_column {u_pad_clk u_pad_rst_n u_pad_pass_fail u_pad_busy}]
+dict set anchors spare_spi [in_west_column 1]
+dict set anchors spare_clkrst [in_west_column 3]
 
 # cells of each cluster and the revision pairs, by name
 set cluster_cells {}
