@@ -164,13 +164,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes between clock-tree branches; transparent while the launching flop's clock is low, used only in shift mode"
 
-# Release 2.0's power target: the core's share of the workload power (the whole less the
-# pads) at most 23.8 mW, 30% below release 1.1's 34.0 mW, to be met by gating the clock of
-# registers that hold
+# Release 2.1's power target: the core's share of the workload power (the whole less the
+# pads) at most 11.0 mW, release 2.0's 10.67 mW plus 3% for the spare cells' leakage and the
+# revision register
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
-max = 23.8
+max = 11.0
+
+# Release 2.1 keeps release 2.0's timing within 0.05 ns: setup at least +0.174 ns in the
+# functional and BIST modes at the slow corner, hold at least +0.045 ns in every mode at the
+# fast corner
+[[goal]]
+figure = "worst_setup_slack_ns"
+value = "min(setup_slack_func_slow_1p08V_125C_ns, setup_slack_bist_slow_1p08V_125C_ns)"
+min = 0.174
+
+[[goal]]
+figure = "worst_hold_slack_ns"
+value = "min(hold_slack_func_fast_1p32V_m40C_ns, hold_slack_bist_fast_1p32V_m40C_ns, hold_slack_shift_fast_1p32V_m40C_ns)"
+min = 0.045
 
 # latency targets of the requirements, measured by the workload run of the bench
 [[goal]]
