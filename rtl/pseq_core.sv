@@ -409,7 +409,7 @@ module pseq_core
     .clk (clk)
   );
 
-  pseq_spare_cluster spare_vector_io (
+  pseq_spare_cluster spare_load_port_2 (
     .clk (clk)
   );
 
