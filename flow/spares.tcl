@@ -49,10 +49,11 @@ proc beside_pads {side pads} {
   return [list $along $depth]
 }
 
-# the middle of the free west column, level with the middle of a macro row
+# the west column, a third of the way from the core edge to the centre column, level with the
+# top edge of a macro row
 proc in_west_column {row} {
   lassign [core_box [macro_of "g_channel\\\[[expr {$row + 4}]\\\]\\..*u_macro$"]] lx ly ux uy
-  return [list [expr {$lx / 2}] [expr {($ly + $uy) / 2}]]
+  return [list [expr {$lx / 3}] $uy]
 }
 
 set anchors {}
@@ -63,12 +64,12 @@ dict set anchors spare_fail_log [below_macro {u_fail_log\..*u_macro$}]
 dict set anchors spare_parallel_0 [below_macro {u_parallel\..*u_macro$}]
 dict set anchors spare_parallel_1 [beside_pads south {u_pad_par_drive_4 u_pad_par_drive_5 u_pad_par_drive_6 u_pad_par_drive_7}]
 dict set anchors spare_regs [in_spine 0]
-dict set anchors spare_bist [in_spine 1]
-dict set anchors spare_vector_io [in_spine 2]
+dict set anchors spare_bist [in_west_column 1]
+dict set anchors spare_load_port_2 [beside_pads north {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4 u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7}]
 dict set anchors spare_load_port_0 [beside_pads north {u_pad_ld_data_8 u_pad_ld_data_9 u_pad_ld_data_10 u_pad_ld_data_11 u_pad_ld_data_12 u_pad_ld_data_13 u_pad_ld_data_14 u_pad_ld_data_15}]
 dict set anchors spare_load_port_1 [beside_pads north {u_pad_ld_clk}]
-dict set anchors spare_spi [in_west_column 1]
-dict set anchors spare_clkrst [in_west_column 3]
+dict set anchors spare_spi [in_west_column 0]
+dict set anchors spare_clkrst [in_west_column 2]
 
 # cells of each cluster and the revision pairs, by name
 set cluster_cells {}
