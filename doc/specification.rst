@@ -1564,17 +1564,24 @@ Each cluster is a block of 36 um rows, fixed at a point that the floorplan scrip
      - the same below the fail-log SRAM and the parallel SRAM
    * - ``spare_parallel_1``
      - the south band, level with the pads of ``par_drive[4]`` to ``[7]``
-   * - ``spare_regs``, ``spare_bist``, ``spare_vector_io``
-     - the spine, in the logic channels of rows 0, 1 and 2
-   * - ``spare_load_port_0``, ``spare_load_port_1``
-     - the north band, below the pads of ``ld_data[8]`` to ``[15]`` and below ``ld_clk``
-   * - ``spare_spi``, ``spare_clkrst``
-     - the middle of the west column, level with rows 1 and 3
+   * - ``spare_regs``
+     - the spine, in the logic channel of row 0
+   * - ``spare_spi``, ``spare_bist``, ``spare_clkrst``
+     - the west column, a third of the way from the core edge to the centre column, level with
+       the top edges of the macros of rows 0, 1 and 2
+   * - ``spare_load_port_0`` to ``_2``
+     - the north band, below the pads of ``ld_data[8]`` to ``[15]``, below ``ld_clk`` and below
+       ``ld_data[0]`` to ``[7]``
+
+The spine above row 0 is within 463 um of the channel clusters on either side. The trial
+layouts with spare cells (runs spare-1 and spare-2) put logic over 550 um from every spare in the
+west column and at the west end of the north band, where the clusters were moved.
 
 A unit's budget is counted in clusters, each of the kinds and counts above, within 550 um of the
-unit's centre, the mean position of its named cells. The register unit has two, for the worked
-example below. The parallel sequencer and the load port have two, because their logic spans
-the south and north bands. Every other unit has one.
+unit's centre, the mean position of its named cells. The register unit has two, because the
+register map is where most changes land and the worked example below takes most of one
+cluster. The parallel sequencer and the load port have two, because their logic spans the
+south and north bands. Every other unit has one.
 
 .. list-table::
    :header-rows: 1
@@ -1592,6 +1599,9 @@ the south and north bands. Every other unit has one.
    * - fail log, SPI, BIST controller, vector I/O, clock and reset
      - 1
      - 25
+
+The vector I/O flip-flops sit by the pads on the east and south sides, within reach of the
+channel and parallel clusters, and have no cluster of their own.
 
 ``make reports`` writes the spare-cell report. It checks that each spare and revision cell is
 still its own kind, at its floorplan place, with its ties, and on no chain, counts by kind the
