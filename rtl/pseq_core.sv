@@ -368,7 +368,7 @@ module pseq_core
     .revision (revision)
   );
 
-  // spare cells for metal-only changes, one cluster beside the logic of each unit
+  // spare cells for metal-only changes, in clusters beside the logic of each unit
   pseq_spare_cluster spare_channel_0 (
     .clk (clk)
   );
@@ -409,7 +409,7 @@ module pseq_core
     .clk (clk)
   );
 
-  pseq_spare_cluster spare_load_port_2 (
+  pseq_spare_cluster spare_parallel_2 (
     .clk (clk)
   );
 
@@ -417,7 +417,15 @@ module pseq_core
     .clk (clk)
   );
 
+  pseq_spare_cluster spare_fail_log_1 (
+    .clk (clk)
+  );
+
   pseq_spare_cluster spare_regs (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_regs_1 (
     .clk (clk)
   );
 
@@ -429,6 +437,14 @@ module pseq_core
     .clk (clk)
   );
 
+  pseq_spare_cluster spare_vector_io (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_clkrst (
+    .clk (clk)
+  );
+
   pseq_spare_cluster spare_load_port_0 (
     .clk (clk)
   );
@@ -437,7 +453,11 @@ module pseq_core
     .clk (clk)
   );
 
-  pseq_spare_cluster spare_clkrst (
+  pseq_spare_cluster spare_load_port_2 (
+    .clk (clk)
+  );
+
+  pseq_spare_cluster spare_load_port_3 (
     .clk (clk)
   );
 

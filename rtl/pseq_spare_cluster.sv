@@ -4,7 +4,7 @@ module pseq_spare_cluster (
 
   // Every input is tied and every output is left open, so that a metal-only change can take
   // any cell. Each tie cell holds at most eight inputs, the kit's fanout limit.
-  logic [4:0] tie_low;
+  logic [3:0] tie_low;
   logic       tie_high;
   logic       flop_clk;
 
@@ -25,10 +25,6 @@ module pseq_spare_cluster (
     .L_LO (tie_low[3])
   );
 
-  sg13g2_tielo spare_tie_low_4 (
-    .L_LO (tie_low[4])
-  );
-
   sg13g2_tiehi spare_tie_high (
     .L_HI (tie_high)
   );
@@ -40,11 +36,6 @@ module pseq_spare_cluster (
   );
 
   sg13g2_inv_2 spare_inv_1 (
-    .A (tie_low[0]),
-    .Y ()
-  );
-
-  sg13g2_inv_2 spare_inv_2 (
     .A (tie_low[0]),
     .Y ()
   );
@@ -68,13 +59,7 @@ module pseq_spare_cluster (
   );
 
   sg13g2_nand2_2 spare_nand2_2 (
-    .A (tie_low[1]),
-    .B (tie_low[1]),
-    .Y ()
-  );
-
-  sg13g2_nand2_2 spare_nand2_3 (
-    .A (tie_low[1]),
+    .A (tie_low[0]),
     .B (tie_low[1]),
     .Y ()
   );
@@ -92,20 +77,14 @@ module pseq_spare_cluster (
   );
 
   sg13g2_nor2_2 spare_nor2_2 (
-    .A (tie_low[2]),
-    .B (tie_low[2]),
+    .A (tie_low[1]),
+    .B (tie_low[1]),
     .Y ()
   );
 
-  sg13g2_nor2_2 spare_nor2_3 (
-    .A (tie_low[2]),
-    .B (tie_low[2]),
-    .Y ()
-  );
-
-  // and-or-invert gates and multiplexers
+  // and-or-invert gates and multiplexer
   sg13g2_a21oi_2 spare_aoi21_0 (
-    .A1 (tie_low[2]),
+    .A1 (tie_low[1]),
     .A2 (tie_low[2]),
     .B1 (tie_low[2]),
     .Y  ()
@@ -113,48 +92,33 @@ module pseq_spare_cluster (
 
   sg13g2_a21oi_2 spare_aoi21_1 (
     .A1 (tie_low[2]),
-    .A2 (tie_low[3]),
-    .B1 (tie_low[3]),
+    .A2 (tie_low[2]),
+    .B1 (tie_low[2]),
     .Y  ()
   );
 
   sg13g2_mux2_2 spare_mux2_0 (
-    .A0 (tie_low[3]),
-    .A1 (tie_low[3]),
-    .S  (tie_low[3]),
+    .A0 (tie_low[2]),
+    .A1 (tie_low[2]),
+    .S  (tie_low[2]),
     .X  ()
   );
 
-  sg13g2_mux2_2 spare_mux2_1 (
-    .A0 (tie_low[3]),
-    .A1 (tie_low[3]),
-    .S  (tie_low[3]),
-    .X  ()
-  );
-
-  // Spare flops take the core clock through a gate of their own that is held shut, so they
-  // sit on the clock tree without switching. A change that uses one ties the gate open.
+  // The spare flip-flop takes the core clock through a gate of its own that is held shut, so
+  // the gate is a balanced sink of the clock tree and the flip-flop never switches. A change
+  // that uses the flip-flop ties the gate open.
   sg13g2_slgcp_1 spare_clock_gate (
     .CLK  (clk),
-    .GATE (tie_low[4]),
-    .SCE  (tie_low[4]),
+    .GATE (tie_low[3]),
+    .SCE  (tie_low[3]),
     .GCLK (flop_clk)
   );
 
   sg13g2_sdfrbpq_1 spare_flop_0 (
     .CLK     (flop_clk),
-    .D       (tie_low[4]),
-    .SCD     (tie_low[4]),
-    .SCE     (tie_low[4]),
-    .RESET_B (tie_high),
-    .Q       ()
-  );
-
-  sg13g2_sdfrbpq_1 spare_flop_1 (
-    .CLK     (flop_clk),
-    .D       (tie_low[4]),
-    .SCD     (tie_low[4]),
-    .SCE     (tie_low[4]),
+    .D       (tie_low[3]),
+    .SCD     (tie_low[3]),
+    .SCE     (tie_low[3]),
     .RESET_B (tie_high),
     .Q       ()
   );
