@@ -36,7 +36,7 @@ set_dont_touch $pads
 
 # Spare cells and the revision's tie cells stay as written, with their tie nets unbuffered, so
 # that no spare is merged or dropped and no revision bit is folded into the read logic.
-set spare_cells [get_cells -hierarchical {*spare_* *revision_*}]
+set spare_cells [get_cells -hierarchical {*spare_* *revision_*} -filter "ref_name =~ sg13g2_*"]
 set_dont_touch $spare_cells
 set_dont_touch [get_nets -hierarchical {*spare_*tie_* *revision_cells*high *revision_cells*low}]
 puts "spare and revision cells kept: [llength $spare_cells]"
