@@ -44,16 +44,24 @@ foreach mux $local_clock_muxes {
   lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
 
-# register clock gates, each with a tree of its own below it
+# register clock gates, each with a tree of its own below it. A spare cluster's gate drives
+# its one spare flip-flop straight, with no tree: it is shut, and a root buffer there would
+# only add area and leakage.
 set register_gates {}
 set gated_nets {}
+set spare_gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell && [$inst getName] ni $vector_clock_gates} {
-    lappend register_gates [$inst getName]
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {[[$inst getMaster] getName] ne $clock_gate_cell || [$inst getName] in $vector_clock_gates} {
+    continue
   }
+  if {[string match $spare_instances [$inst getName]]} {
+    incr spare_gates
+    continue
+  }
+  lappend register_gates [$inst getName]
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
 }
-puts "register clock gates: [llength $register_gates]"
+puts "register clock gates: [llength $register_gates], spare gates: $spare_gates"
 
 # The trees below the register gates are built first, so that the tree above them finds
 # their delay in place and reaches each gate that much earlier. Built in one pass, the gates

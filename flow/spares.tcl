@@ -49,11 +49,21 @@ proc beside_pads {side pads} {
   return [list $along $depth]
 }
 
-# the west column, a third of the way from the core edge to the centre column, level with the
-# top edge of a macro row
-proc in_west_column {row} {
+# the west column, a share of the way from the core edge to the centre column, at a height
+proc in_west_column {share y} {
+  lassign [core_box [macro_of {g_channel\[4\]\..*u_macro$}]] lx
+  return [list [expr {$lx * $share}] $y]
+}
+
+# core heights of a macro row: its logic channel, its macro's top edge and its macro's middle
+proc row_level {row where} {
+  global spare_channel_depth
   lassign [core_box [macro_of "g_channel\\\[[expr {$row + 4}]\\\]\\..*u_macro$"]] lx ly ux uy
-  return [list [expr {$lx / 3}] $uy]
+  switch $where {
+    channel {return [expr {$ly - $spare_channel_depth / 2}]}
+    top {return $uy}
+    middle {return [expr {($ly + $uy) / 2}]}
+  }
 }
 
 set anchors {}
@@ -63,13 +73,23 @@ for {set channel 0} {$channel < 8} {incr channel} {
 dict set anchors spare_fail_log [below_macro {u_fail_log\..*u_macro$}]
 dict set anchors spare_parallel_0 [below_macro {u_parallel\..*u_macro$}]
 dict set anchors spare_parallel_1 [beside_pads south {u_pad_par_drive_4 u_pad_par_drive_5 u_pad_par_drive_6 u_pad_par_drive_7}]
+
+# the south band halfway between the parallel SRAM's east edge and the spine
+lassign [core_box [macro_of {u_parallel\..*u_macro$}]] - - parallel_ux
+lassign [in_spine 0] spine_x
+dict set anchors spare_parallel_2 [list [expr {($parallel_ux + $spine_x) / 2}] [expr {$spare_channel_depth / 2}]]
+
 dict set anchors spare_regs [in_spine 0]
-dict set anchors spare_bist [in_west_column 1]
-dict set anchors spare_load_port_2 [beside_pads north {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4 u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7}]
+dict set anchors spare_bist [in_spine 1]
+dict set anchors spare_vector_io [in_spine 2]
+dict set anchors spare_load_port_3 [in_spine 3]
+dict set anchors spare_spi [in_west_column 0.333 [row_level 0 top]]
+dict set anchors spare_clkrst [in_west_column 0.333 [row_level 1 top]]
+dict set anchors spare_fail_log_1 [in_west_column 0.333 [row_level 3 middle]]
+dict set anchors spare_regs_1 [in_west_column 0.667 [row_level 2 channel]]
 dict set anchors spare_load_port_0 [beside_pads north {u_pad_ld_data_8 u_pad_ld_data_9 u_pad_ld_data_10 u_pad_ld_data_11 u_pad_ld_data_12 u_pad_ld_data_13 u_pad_ld_data_14 u_pad_ld_data_15}]
 dict set anchors spare_load_port_1 [beside_pads north {u_pad_ld_clk}]
-dict set anchors spare_spi [in_west_column 0]
-dict set anchors spare_clkrst [in_west_column 2]
+dict set anchors spare_load_port_2 [beside_pads north {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4 u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7}]
 
 # cells of each cluster and the revision pairs, by name
 set cluster_cells {}
@@ -90,7 +110,7 @@ if {[dict size $revision_pairs] != 16} {
 }
 
 # Cells go in rows of at most spare_row_width, left to right from the anchor's row, and are
-# fixed. Returns the core y of the next free row.
+# fixed.
 proc place_block {insts x y} {
   global dbu core_x core_y site_width row_height spare_row_width
   set left [expr {$core_x + round(($x - $spare_row_width / 2) / $site_width) * $site_width}]
@@ -108,7 +128,6 @@ proc place_block {insts x y} {
     $inst setPlacementStatus FIRM
     set cursor [expr {$cursor + $width}]
   }
-  return [expr {$row_y + $row_height - $core_y}]
 }
 
 # the row segment that holds a span, die coordinates
@@ -128,21 +147,17 @@ set spare_count 0
 dict for {cluster insts} $cluster_cells {
   set ordered [lsort -command {apply {{a b} {string compare [[$a getMaster] getName] [[$b getMaster] getName]}}} $insts]
   lassign [dict get $anchors $cluster] x y
-  set next_row [place_block $ordered $x $y]
-  if {$cluster eq "spare_regs"} {
-    set regs_next_row $next_row
-  }
+  place_block $ordered $x $y
   incr spare_count [llength $insts]
   puts [format "%-20s %3d cells at (%.1f, %.1f)" $cluster [llength $insts] $x $y]
 }
 
-# revision pairs, high beside low, on the rows above the registers' cluster
+# revision pairs, high beside low, in the west column by the register unit's read logic
 set pairs {}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend pairs [dict get $revision_pairs $bit high] [dict get $revision_pairs $bit low]
 }
-lassign [dict get $anchors spare_regs] x y
-set y [expr {$regs_next_row + $row_height}]
+lassign [in_west_column 0.667 [row_level 0 top]] x y
 place_block $pairs $x $y
 puts [format "revision cells: 32 at (%.1f, %.1f)" $x $y]
 

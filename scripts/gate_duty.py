@@ -88,14 +88,19 @@ def main():
         mean = 100.0 * weighted / flops if flops else 0.0
         worst = 100.0 * max(duty for _, duty in members)
         print(f"{name:60s} {len(members):5d} {flops:6d} {mean:8.2f} {worst:7.2f}")
+    # spare flip-flops sit behind gates of their own, which must stay shut in the workload
+    spare_flops = sum(flop_count.get(net, 0) for net in spare_gates.values())
+    spare_missing = [name for name in spare_gates if name + ".GCLK" not in activity]
+    spare_open = [name for name in spare_gates if activity.get(name + ".GCLK", 0.0) > 0.0]
+    for name in spare_missing:
+        print(f"no activity for {name}/GCLK", file=sys.stderr)
+    for name in spare_open:
+        print(f"spare gate {name} passed edges", file=sys.stderr)
+    print(f"{'spare gates, shut':60s} {len(spare_gates):5d} {spare_flops:6d} {0.0:8.2f}")
     print(f"{'all register gates':60s} {len(gates):5d} {total_flops:6d} "
           f"{100.0 * edges / total_flops if total_flops else 0.0:8.2f}")
-
-    # spare flops sit behind gates of their own, held shut until a metal change uses them
-    spare_flops = sum(flop_count.get(net, 0) for net in spare_gates.values())
-    spare_edges = sum(activity.get(name + ".GCLK", 0.0) for name in spare_gates)
-    print(f"{'spare gates, held shut':60s} {len(spare_gates):5d} {spare_flops:6d} "
-          f"{100.0 * spare_edges / full / len(spare_gates) if spare_gates else 0.0:8.2f}")
+    if spare_missing or spare_open:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
