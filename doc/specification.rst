@@ -1476,76 +1476,82 @@ for such a fix:
      - Count
      - Use
    * - ``sg13g2_nand2_2``
-     - 4
-     - decode and gating terms; with an inverter, AND
-   * - ``sg13g2_nor2_2``
-     - 4
-     - decode and gating terms; with an inverter, OR
-   * - ``sg13g2_inv_2``
      - 3
-     - polarity, AND and OR from the gates above
+     - decode and gating terms, and with an inverter an AND
+   * - ``sg13g2_nor2_2``
+     - 3
+     - decode and gating terms, and with an inverter an OR
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity
    * - ``sg13g2_a21oi_2``
      - 2
      - a term added to an existing condition, or a two-input select
    * - ``sg13g2_mux2_2``
-     - 2
+     - 1
      - a register's hold or load select
    * - ``sg13g2_buf_4``
      - 1
      - a new load on a net whose buffer tree is full, or a long ECO wire
    * - ``sg13g2_sdfrbpq_1``
-     - 2
+     - 1
      - a new register bit, with reset, able to join a scan chain
    * - ``sg13g2_slgcp_1``
      - 1
-     - the spare flip-flops' clock gate
+     - the spare flip-flop's clock gate
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 5, 1
+     - 4, 1
      - the ties of every input
 
 The logic gates have drive 2, because an ECO wire to a spare is long (section Distance). An XOR
-is left out: the kit's XOR has drive 1 only, and four NAND2 gates make one. Each cluster is 19
-logic cells and 6 tie cells, 393.8 um\ :sup:`2`. The chip holds 18 clusters, 450 cells or 2.1%
-of release 2.0's 21,632 logic cells, and 7,088 um\ :sup:`2` of cell area.
+is left out: the kit's XOR has drive 1 only, and four NAND2 gates make one. Each cluster is 14
+logic cells and 5 tie cells, 274.0 um\ :sup:`2`. The chip holds 23 clusters, 437 cells or 2.0% of
+release 2.0's 21,632 logic cells, and 6,301 um\ :sup:`2` of cell area. The revision adds 32 tie
+cells, 232 um\ :sup:`2`.
 
-Ties. Every input of a spare cell is tied, low but for the flip-flops' resets, and every output
+Ties. Every input of a spare cell is tied, low but for the flip-flop's reset, and every output
 is left open. Each tie cell holds at most 8 inputs, the fanout limit of the kit's Liberty, which
-sign-off's ``electrical`` check applies: five tie-low cells take the 40 low inputs of a cluster
-and one tie-high cell the two resets. A change takes an input off its tie and onto a signal, and
-may tie an input high by moving it to the cluster's tie-high cell.
+sign-off's ``electrical`` check applies: four tie-low cells take the 29 low inputs of a cluster
+and one tie-high cell the reset. A change takes an input off its tie and onto a signal, and may
+tie an input high by moving it to the cluster's tie-high cell.
 
-Spare flip-flops. The spare flip-flops are the kit's scan flip-flop with reset. Their ``D``,
-``SCD`` and ``SCE`` inputs are tied low and ``RESET_B`` is tied high, so that they are on no chain
-and hold whatever they powered up with. Their clock comes from a clock gate of the cluster whose
-``GATE`` and ``SCE`` are tied low, and the gate takes the core clock ``clk``:
+Spare flip-flop. The spare flip-flop is the kit's scan flip-flop with reset. Its ``D``, ``SCD``
+and ``SCE`` inputs are tied low and ``RESET_B`` is tied high, so it is on no chain and holds
+whatever it powered up with. Its clock comes from the cluster's own clock gate, whose ``GATE`` and
+``SCE`` are tied low and whose ``CLK`` takes the core clock ``clk``:
 
-* The timer finds a clock at every spare flip-flop. A flip-flop with a tied clock is a register
-  without a clock, which sign-off's ``constrained`` check rejects.
-* The tree builder reaches each cluster through the gate, as one sink: 18 sinks in all, against
-  36 for flip-flops on the tree. The gate is shut in every mode, shift included, so the spare
-  flip-flops never switch. Their clock power is that of the 18 gates' clock pins.
-* A change that uses a flip-flop moves the gate's ``GATE`` pin from its tie-low to the cluster's
-  tie-high, which opens the clock of both flip-flops of the cluster, and joins ``D`` and ``Q``. No
-  clock wire is drawn and the tree's balance is kept, because the gate was a balanced sink from
-  the start. A flip-flop that needs reset moves ``RESET_B`` to the unit's reset net, which runs
-  through every unit. A flip-flop that joins a scan chain takes ``SCD`` from its neighbour on the
-  chain and ``SCE`` from the scan enable tree, and passes its ``Q`` to the next flip-flop.
+* The gate is a sink of the core clock tree from the start, so the tree is balanced with it. A
+  change that uses the flip-flop moves the gate's ``GATE`` pin from its tie-low to the cluster's
+  tie-high, and the flip-flop then takes its clock within the spread of the other flip-flops. On
+  run spare-2, with the gates opened in the timer, the spare flip-flops' clocks arrived at 2.22
+  to 2.46 ns against 2.07 to 2.67 ns for the rest. No clock wire is drawn.
+* The tree builder reaches each cluster with one sink, 23 in all, and builds no tree below the
+  gate, which drives its flip-flop straight. The gate is shut in every mode, shift included, so
+  the flip-flop never switches and its clock costs only the gate's clock pin.
+* A flip-flop with its clock tied instead would save the gate, but a change would then draw a
+  clock wire to a leaf of the tree that has room under the fanout limit, and skew the leaf.
+
+The timer sees the shut gate's output as a constant, so sign-off takes the spare flip-flops'
+clock pins as tied and leaves them out of its clock checks. A flip-flop that needs reset moves
+``RESET_B`` to the unit's reset net, which runs through every unit. A flip-flop that joins a scan
+chain takes ``SCD`` from its neighbour on the chain and ``SCE`` from the scan enable tree, passes
+its ``Q`` to the next flip-flop of the chain, and must have its gate open in shift, with
+``GATE`` on the tie-high or ``SCE`` on ``test_mode``. Spare and revision cells carry the
+dont_touch mark in the layout database, which a change script clears on the cells it rewires.
 
 Distance
 --------
 
-A change joins a spare by a wire that is not buffered. At the slow corner, a wire of length *L*
-driven by a cell of load slope *k* adds about k c L + r c L\ :sup:`2` / 2, with the platform's
-signal wire figures c = 0.173 fF/um and r = 2.07 ohm/um. The weakest spare outputs are those of
-``sg13g2_nor2_2`` and ``sg13g2_a21oi_2``, 4.56 ns/pF at a 0.174 ns input slew, so a wire adds
-0.79 ps/um plus its own RC. The change may add at most 0.5 ns, a twentieth of the clock period,
-on such a wire:
-
-   0.79 ps/um x 550 um + 0.18 fs/um\ :sup:`2` x (550 um)\ :sup:`2` = 0.43 + 0.05 = 0.49 ns,
-
-so every logic cell must lie within 550 um of a spare of each kind. A wire into a spare from an
-existing drive-1 gate adds up to twice as much at that length (``sg13g2_o21ai_1``, 10.6 ns/pF).
-Where a path cannot take that, the cluster's ``sg13g2_buf_4`` drives the wire.
+A change joins a spare by a wire that is not buffered, and its length is the Manhattan distance
+from the logic it serves. At the slow corner the weakest spare outputs, those of
+``sg13g2_nor2_2`` and ``sg13g2_a21oi_2``, have a load slope of 4.56 ns/pF. With the platform's
+signal wire figures, c = 0.173 fF/um and r = 2.07 ohm/um, a wire of 650 um from such an output to
+a drive-1 NAND gate adds 0.66 ns from its capacitance, timed with the slower edge at the
+receiving gate, and 0.08 ns from its own resistance (r c L\ :sup:`2` / 2), 0.74 ns in all. A
+change may add at most 0.75 ns, 7.5% of the clock period, on such a wire, so every logic cell
+must lie within 650 um of wire of a spare of each kind. A wire into a spare from an existing
+drive-1 gate adds up to twice as much (``sg13g2_o21ai_1``, 10.6 ns/pF). Where a path cannot take
+that, the cluster's ``sg13g2_buf_4`` drives the wire.
 
 Placement and budgets
 ---------------------
@@ -1554,7 +1560,7 @@ Each cluster is a block of 36 um rows, fixed at a point that the floorplan scrip
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - Clusters
      - Place
@@ -1562,51 +1568,53 @@ Each cluster is a block of 36 um rows, fixed at a point that the floorplan scrip
      - the middle of the logic channel below the pin edge of the channel's SRAM
    * - ``spare_fail_log``, ``spare_parallel_0``
      - the same below the fail-log SRAM and the parallel SRAM
-   * - ``spare_parallel_1``
-     - the south band, level with the pads of ``par_drive[4]`` to ``[7]``
-   * - ``spare_regs``
-     - the spine, in the logic channel of row 0
-   * - ``spare_spi``, ``spare_bist``, ``spare_clkrst``
+   * - ``spare_parallel_1``, ``spare_parallel_2``
+     - the south band, level with the pads of ``par_drive[4]`` to ``[7]``, and halfway between
+       the parallel SRAM's east edge and the spine
+   * - ``spare_regs``, ``spare_bist``, ``spare_vector_io``, ``spare_load_port_3``
+     - the spine, in the logic channels of rows 0 to 3
+   * - ``spare_spi``, ``spare_clkrst``, ``spare_fail_log_1``
      - the west column, a third of the way from the core edge to the centre column, level with
-       the top edges of the macros of rows 0, 1 and 2
+       the top edges of the macros of rows 0 and 1 and the middle of row 3
+   * - ``spare_regs_1``
+     - the west column, two thirds of the way to the centre column, in the logic channel of row 2
    * - ``spare_load_port_0`` to ``_2``
      - the north band, below the pads of ``ld_data[8]`` to ``[15]``, below ``ld_clk`` and below
        ``ld_data[0]`` to ``[7]``
 
-The spine above row 0 is within 463 um of the channel clusters on either side. The trial
-layouts with spare cells (runs spare-1 and spare-2) put logic over 550 um from every spare in the
-west column and at the west end of the north band, where the clusters were moved.
+The trial layouts showed that no unit keeps one place from run to run, and that the pads pull
+input and output buffers to the core's edges. The clusters therefore follow the plan's regions,
+and every region has one within reach: on runs spare-1 and spare-2 the farthest logic cell lies
+579 and 602 um of wire from the nearest cluster of these places.
 
-A unit's budget is counted in clusters, each of the kinds and counts above, within 550 um of the
-unit's centre, the mean position of its named cells. The register unit has two, because the
-register map is where most changes land and the worked example below takes most of one
-cluster. The parallel sequencer and the load port have two, because their logic spans the
-south and north bands. Every other unit has one.
+A unit's budget is counted in clusters, each of the kinds and counts above, within 650 um of wire
+of the unit's centre, the mean position of its named cells. The register unit has two, because
+the register map is where most changes land and the worked example below takes more than one
+cluster's NOR gates. The parallel sequencer and the load port have two, because their logic spans
+the south and north bands. Every other unit has one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 44 16 40
 
    * - Unit
      - Clusters
-     - Cells within 550 um, at least
+     - Cells within 650 um, at least
    * - each channel (``g_channel[i]``)
      - 1
-     - 25 of the kinds above
+     - 19, of the kinds above
    * - parallel sequencer, load port, registers
      - 2
-     - 50
+     - 38
    * - fail log, SPI, BIST controller, vector I/O, clock and reset
      - 1
-     - 25
-
-The vector I/O flip-flops sit by the pads on the east and south sides, within reach of the
-channel and parallel clusters, and have no cluster of their own.
+     - 19
 
 ``make reports`` writes the spare-cell report. It checks that each spare and revision cell is
 still its own kind, at its floorplan place, with its ties, and on no chain, counts by kind the
-spares within 550 um of each unit against the unit's budget, and gives the worst distance from a
-logic cell to the nearest spare of each kind. A short count or a distance over 550 um fails it.
+spares within 650 um of wire of each unit's centre against the unit's budget, and gives the
+worst distance from a logic cell to the nearest spare of each kind. A short count or a distance
+over 650 um fails it.
 
 Worked example
 --------------
@@ -1616,7 +1624,7 @@ shows what a change of that size takes. RUN_OPTIONS (0x12) bit 0 is loaded by a 
 sequencer stops, a write while it runs is refused and sets STATUS.ACCESS_ERROR, a read returns
 the bit, and while the bit is set the fail log's ``fail_any`` flag also sets the STOP pulse.
 Release 1.0's address decode already holds the terms ``a4 & ~a5 & ~a6 & ~a7``, ``~a2 & ~a3`` and
-``~(~a0 & a1)``, so the change needs these cells of one cluster:
+``~(~a0 & a1)``, so the change needs these cells of the register unit's two clusters:
 
 .. list-table::
    :header-rows: 1
@@ -1647,10 +1655,11 @@ No buffer is needed. In release 1.0's routed netlist every tapped net keeps at m
 address bits are not tapped directly, and the flip-flop's reset joins a reset net with 5 loads,
 since the nets of ACCESS_ERROR and STOP already hold 8. The resynthesized ECO of release 1.1 took
 183 gates, 7 buffers and a register for the same function. All taps lie within 289 um of the
-register unit's centre in release 1.0's layout, inside the 550 um distance, and the example fits
-one cluster of the register unit's budget of two. With the gate held open and a ``sg13g2_mux2_2``
-holding the bit instead, which leaves the cluster's second flip-flop free, it still fits one
-cluster. The example was worked out on release 1.0's netlist only. It was not laid out,
+register unit's centre in release 1.0's layout, inside the 650 um distance, and the example fits
+the register unit's budget of two clusters: it takes 4 of their 6 NOR2 gates, 2 of 6 NAND2, both
+AOI21 of one cluster, 2 of 4 inverters and one flip-flop with its gate. Held by a
+``sg13g2_mux2_2`` behind an open gate instead, the bit also keeps its gate open in shift, so the
+flip-flop can join a scan chain. The example was worked out on release 1.0's netlist only. It was not laid out,
 simulated or timed.
 
 Revision register
@@ -1658,14 +1667,16 @@ Revision register
 
 REVISION (0x13, *Vostok-PSEQ Interface*) reads the release's major number in bits 15 to 8 and
 its minor number in bits 7 to 0. Release 2.1 reads 0x00000201. Each of the 16 bits has a
-tie-high and a tie-low cell placed side by side, and takes one of them. The bits sit in two rows
-above ``spare_regs``. Synthesis keeps the cells and their nets, so the read logic has a pin on
-each bit's net and folds in no constant, which the netlist shows.
+tie-high and a tie-low cell placed side by side, and takes one of them. The 16 pairs sit in one
+block in the west column, two thirds of the way to the centre column and level with the top edge
+of row 0's macros, by the register unit's read logic. Synthesis keeps the cells and their nets,
+so the read logic has a pin on each bit's net and folds in no constant, which the netlist shows.
 
 A metal-only change of the revision moves each changed bit's wire from one cell's output to its
-neighbour's. Only the cell's Metal1 output, its via and the Metal2 above it change, within the
-pair's 3.84 um. Release 2.2, for example, changes bits 0 and 1 (minor 2): bit 0 moves to its
-tie-low and bit 1 to its tie-high.
+neighbour's, 3.84 um away. Release 2.2, for example, changes bits 0 and 1 (minor 2): bit 0 moves
+to its tie-low and bit 1 to its tie-high. Where another net's wire passes over the unused cell's
+output, that wire moves too, also on metal alone. On run spare-2 this was so at four of the 16
+bits.
 
 Sign-off targets
 ================
