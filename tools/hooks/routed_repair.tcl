@@ -1,4 +1,7 @@
 # repair on extracted wires, routed again after each round
+# The routed repair mends only nets past a limit, so the limit of slew is set below the kit's,
+# by the margin that the earlier repairs keep.
+set_max_transition $routed_max_transition [current_design]
 source $::env(FLOW_HOOKS)/repair_design.tcl
 # One round only: after an undone round, the rounds of few cells that follow stopped laypnr
 # 0.25.0 with an internal error (LPN-0009, panic in buf/sites.rs) on this design.
