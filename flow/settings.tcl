@@ -155,6 +155,9 @@ set setup_margin 0.5
 # die-crossing path 0.59 ns later at sign-off (run spare-1), so the routed repair aims higher.
 set routed_setup_margin 0.8
 set slew_margin 20
+# Sign-off's extraction read a routed net's slew 7% over the router's (run spare-3), past the
+# kit's 2.507 ns, so the routed repair holds slews to 2.0 ns, the margin above.
+set routed_max_transition 2.0
 set cap_margin 20
 
 # routing
