@@ -60,6 +60,7 @@ module pseq_credit_return (
     logic take;
     logic count_change;
     logic count_clk;
+    logic [7:0] pending_q;
 
     assign take = grant & (scan == 3'(c));
     assign count_change = load_clear | (credit[c] ^ take);
@@ -73,15 +74,17 @@ module pseq_credit_return (
 
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending[c] <= '0;
+        pending_q <= '0;
       end else if (load_clear) begin
-        pending[c] <= '0;
+        pending_q <= '0;
       end else if (credit[c]) begin
-        pending[c] <= pending[c] + 8'd1;
+        pending_q <= pending_q + 8'd1;
       end else begin
-        pending[c] <= pending[c] - 8'd1;
+        pending_q <= pending_q - 8'd1;
       end
     end
+
+    assign pending[c] = pending_q;
   end
 
 endmodule

@@ -81,6 +81,8 @@ module pseq_load_decoder (
 
   // word assembly, low beat first
   for (genvar b = 0; b < 3; b++) begin : g_partial
+    logic [15:0] partial_q;
+
     assign beat_take[b] = beat_valid & (state == TAKE_DATA) & (beat_index == 2'(b));
 
     pseq_clock_gate u_partial_gate (
@@ -92,11 +94,13 @@ module pseq_load_decoder (
 
     always_ff @(posedge partial_clk[b] or negedge rst_n) begin
       if (!rst_n) begin
-        partial[16*b +: 16] <= '0;
+        partial_q <= '0;
       end else begin
-        partial[16*b +: 16] <= beat_data;
+        partial_q <= beat_data;
       end
     end
+
+    assign partial[16*b +: 16] = partial_q;
   end
 
   // load distribution bus, which keeps its word through a load_clear

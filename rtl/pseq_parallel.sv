@@ -252,6 +252,8 @@ module pseq_parallel
   for (genvar i = 0; i < LOOP_SLOTS; i++) begin : g_slot
     logic target_clk;
     logic word_clk;
+    logic [9:0] slot_target_q;
+    loop_word_t slot_word_q;
 
     pseq_clock_gate u_target_gate (
       .clk         (clk),
@@ -262,9 +264,9 @@ module pseq_parallel
 
     always_ff @(posedge target_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_target[i] <= '0;
+        slot_target_q <= '0;
       end else begin
-        slot_target[i] <= bus_data[41:32];
+        slot_target_q <= bus_data[41:32];
       end
     end
 
@@ -277,11 +279,14 @@ module pseq_parallel
 
     always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_word[i] <= '0;
+        slot_word_q <= '0;
       end else begin
-        slot_word[i] <= {mem_rdata[41:32], mem_rdata[25:0]};
+        slot_word_q <= {mem_rdata[41:32], mem_rdata[25:0]};
       end
     end
+
+    assign slot_target[i] = slot_target_q;
+    assign slot_word[i] = slot_word_q;
   end
 
   always_comb begin
@@ -552,6 +557,7 @@ module pseq_parallel
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
+    program_word_t queue_q;
 
     pseq_clock_gate u_entry_gate (
       .clk         (clk),
@@ -562,11 +568,13 @@ module pseq_parallel
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        queue[i] <= '0;
+        queue_q <= '0;
       end else begin
-        queue[i] <= arrival_word;
+        queue_q <= arrival_word;
       end
     end
+
+    assign queue[i] = queue_q;
   end
 
   // channel flags

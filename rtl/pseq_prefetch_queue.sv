@@ -40,6 +40,8 @@ module pseq_prefetch_queue #(
 
   // word storage, one gate per slot
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic [21*WIDTH-1:0] slot_q;
+
     pseq_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (push & (write_slot == SLOT_BITS'(i))),
@@ -49,11 +51,13 @@ module pseq_prefetch_queue #(
 
     always_ff @(posedge slot_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
-        slot[i] <= '0;
+        slot_q <= '0;
       end else begin
-        slot[i] <= push_data;
+        slot_q <= push_data;
       end
     end
+
+    assign slot[i] = slot_q;
   end
 
   // slot pointers

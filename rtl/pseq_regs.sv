@@ -119,6 +119,10 @@ module pseq_regs (
   logic             address_clk;
   logic             read_answer;
   logic             rdata_clk;
+  logic [15:0]      drive_format_ch;
+  logic [15:0]      drive_format_par;
+  logic [7:0]       strobe_mid_ch;
+  logic [7:0]       strobe_mid_par;
 
   // decode
   assign config_space = (reg_addr >= ADDR_CHANNEL_ENABLE && reg_addr <= ADDR_STROBE_PAR) || descriptor_space;
@@ -247,40 +251,46 @@ module pseq_regs (
 
   always_ff @(posedge global_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
-      drive_format[15:0] <= '0;
+      drive_format_ch <= '0;
     end else begin
-      drive_format[15:0] <= reg_wdata[15:0];
+      drive_format_ch <= reg_wdata[15:0];
     end
   end
 
   always_ff @(posedge global_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
-      drive_format[31:16] <= '0;
+      drive_format_par <= '0;
     end else begin
-      drive_format[31:16] <= reg_wdata[15:0];
+      drive_format_par <= reg_wdata[15:0];
     end
   end
 
   always_ff @(posedge global_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_mid[7:0] <= '0;
+      strobe_mid_ch <= '0;
     end else begin
-      strobe_mid[7:0] <= reg_wdata[7:0];
+      strobe_mid_ch <= reg_wdata[7:0];
     end
   end
 
   always_ff @(posedge global_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_mid[15:8] <= '0;
+      strobe_mid_par <= '0;
     end else begin
-      strobe_mid[15:8] <= reg_wdata[7:0];
+      strobe_mid_par <= reg_wdata[7:0];
     end
   end
+
+  assign drive_format = {drive_format_par, drive_format_ch};
+  assign strobe_mid = {strobe_mid_par, strobe_mid_ch};
 
   // descriptors
   for (genvar c = 0; c < 8; c++) begin : g_descriptor
     logic [2:0] field_write;
     logic [2:0] field_clk;
+    logic [15:0] ch_length_q;
+    logic [15:0] ch_pad_q;
+    logic [15:0] ch_repeat_q;
 
     for (genvar f = 0; f < 3; f++) begin : g_field_gate
       assign field_write[f] = config_write & descriptor_space & (descriptor_channel == 3'(c))
@@ -296,27 +306,31 @@ module pseq_regs (
 
     always_ff @(posedge field_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
-        ch_length[c] <= '0;
+        ch_length_q <= '0;
       end else begin
-        ch_length[c] <= reg_wdata[15:0];
+        ch_length_q <= reg_wdata[15:0];
       end
     end
 
     always_ff @(posedge field_clk[1] or negedge rst_n) begin
       if (!rst_n) begin
-        ch_pad[c] <= '0;
+        ch_pad_q <= '0;
       end else begin
-        ch_pad[c] <= reg_wdata[15:0];
+        ch_pad_q <= reg_wdata[15:0];
       end
     end
 
     always_ff @(posedge field_clk[2] or negedge rst_n) begin
       if (!rst_n) begin
-        ch_repeat[c] <= '0;
+        ch_repeat_q <= '0;
       end else begin
-        ch_repeat[c] <= reg_wdata[15:0];
+        ch_repeat_q <= reg_wdata[15:0];
       end
     end
+
+    assign ch_length[c] = ch_length_q;
+    assign ch_pad[c] = ch_pad_q;
+    assign ch_repeat[c] = ch_repeat_q;
   end
 
   // BIST selection
