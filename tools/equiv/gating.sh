@@ -8,6 +8,7 @@ root=$(pwd)
 candidate_rtl=$(realpath "${GATING_RTL:-rtl}")
 reference=$root/tests/gating/release_1_1
 model=$root/tests/gating/sram_model.sv
+revision_read=$root/tests/gating/regs_revision.svh
 # the checker refuses paths through links, so work in the real folder
 out=$(realpath -m "${GATING_OUT:-build/gating_equiv}")
 threads=${THREADS:-4}
@@ -16,7 +17,7 @@ budget=${GATING_BUDGET_S:-240}
 for tool in gatesyn eqcheck python3; do
   command -v "$tool" > /dev/null || { echo "gating: $tool is missing"; exit 1; }
 done
-for file in "$model" "$reference"/pseq_channel.sv "$candidate_rtl"/pseq_channel.sv; do
+for file in "$model" "$revision_read" "$reference"/pseq_channel.sv "$candidate_rtl"/pseq_channel.sv; do
   [ -f "$file" ] || { echo "gating: $file is missing"; exit 1; }
 done
 
@@ -61,19 +62,18 @@ for bit in $(seq 0 9); do
   bist_results+=", 'fail[$bit]': 0"
 done
 
-# one proof: unit, module, instance parameters, clocks, resets, constants, then renames of
-# release 1.1 registers (OLD=NEW, N for an index)
+# one proof: unit, module, instance parameters, clocks, resets, constants, then options of the
+# wrapper (--rename OLD=NEW with N for an index, --reference-extra, --reference-read)
 prove() {
   local unit=$1 module=$2 parameters=$3 clocks=$4 resets=$5 constants=$6
   shift 6
   local work=$out/$unit
-  local renames=() crossings="" unset="coupled"
-  for rename in "$@"; do
-    renames+=(--rename "$rename")
-  done
+  local wrap_options=("$@") crossings="" unset="coupled"
   # renamed registers without a reset (the FIFO entries) pair by no name, so the checker may
   # choose their power-up value to match the reference
-  [ $# -eq 0 ] || unset="chosen_after_reset"
+  case " $* " in
+    *" --rename "*) unset="chosen_after_reset" ;;
+  esac
   # with two clocks the checker takes each new gate for a pulse hazard, as the golden has none;
   # the gates are the kit's latch cell, and every register of both clocks is compared
   case $clocks in
@@ -89,7 +89,7 @@ prove() {
   gatesyn ref --top gating_top "${lib_args[@]}" -o plain.v "${reference_sources[@]}" plain.sv \
     > plain.log 2>&1 || { echo "gating: $unit: reference failed"; tail -n 5 plain.log; return 1; }
   python3 "$root/tools/equiv/gating_wrap.py" --rtl "$candidate_rtl/$module.sv" --module "$module" \
-    --parameters "$parameters" --ref plain.v "${renames[@]}" --output wrapper.sv \
+    --parameters "$parameters" --ref plain.v "${wrap_options[@]}" --output wrapper.sv \
     --candidate-output wrapper_candidate.sv > wrapper.txt || { cat wrapper.txt; return 1; }
   gatesyn ref --top gating_top "${lib_args[@]}" -o in/ref.v --findings in/findings.txt \
     "${reference_sources[@]}" wrapper.sv > ref.log 2>&1 \
@@ -138,7 +138,7 @@ JOB
     local probe
     probe=$(grep -ho "Found difference for PO: probe_[0-9]*" run.out | head -n 1 | sed 's/.*PO: //')
     if [ -n "$probe" ]; then
-      echo "gating: $unit: register differs: $(sed -n "s/^  assign $probe = \(.*\);/\1/p" wrapper.sv)"
+      echo "gating: $unit: register differs: $(sed -n "s/^  assign $probe = \(.*\);/\1/p" wrapper_candidate.sv)"
     fi
   fi
   cd "$root"
@@ -160,12 +160,14 @@ for unit in "${units[@]}"; do
       prove parallel pseq_parallel "" "'clk'" "rst_n: 0" \
         "test_mode: 0, $bist_idle" ;;
     regs)
-      prove regs pseq_regs "" "'clk'" "rst_n: 0" "test_mode: 0" ;;
+      prove regs pseq_regs "" "'clk'" "rst_n: 0" "test_mode: 0" \
+        --reference-extra "$revision_read" \
+        --reference-read "u_unit.reg_rdata=revision_rdata" ;;
     spi)
       prove spi pseq_spi "" "'clk', 'spi_clk_g'" "core_rst_n: 0, spi_rst_n: 0" "test_mode: 0" ;;
     load_port)
       prove load_port pseq_load_port "" "'clk', 'ld_clk_g'" "rst_n: 0, ld_rst_n: 0" \
-        "test_mode: 0" "u_unit.u_fifo.storage[N]=u_unit.u_fifo.g_entry[N].storage" ;;
+        "test_mode: 0" --rename "u_unit.u_fifo.storage[N]=u_unit.u_fifo.g_entry[N].storage" ;;
     fail_log)
       prove fail_log pseq_fail_log "" "'clk'" "rst_n: 0" \
         "test_mode: 0, $bist_idle" ;;

@@ -62,9 +62,14 @@ parser.add_argument("--rename", action="append", default=[],
                     help="OLD=NEW: a register's release 2.0 name, with N for an index")
 parser.add_argument("--output", required=True)
 parser.add_argument("--candidate-output", help="the wrapper with the release 2.0 names")
+parser.add_argument("--reference-extra", help="SystemVerilog for the reference's wrapper only")
+parser.add_argument("--reference-read", action="append", default=[],
+                    help="NAME=SIGNAL: the reference's register NAME, and the unit's output of that "
+                    "name, are read through SIGNAL of the extra text")
 arguments = parser.parse_args()
 
 parameter_block, ports = unit_interface(open(arguments.rtl).read(), arguments.module)
+outputs = [re.findall(r"\w+", line)[-1] for line in ports if line.startswith("output")]
 registers = reference_registers(arguments.ref) if arguments.ref else []
 
 # one output for each register of release 1.1, so that every one is compared
@@ -95,9 +100,17 @@ lines.append("(")
 lines.append(",\n".join("  " + line for line in ports))
 lines.append(");")
 passed = ", ".join(".%s(%s)" % (name, name) for name in names)
-lines.append("  %s%s u_unit (.*);" % (arguments.module, " #(%s)" % passed if passed else ""))
+instance = "  %s%s u_unit (.*%%s);" % (arguments.module, " #(%s)" % passed if passed else "")
 
 used = set()
+reads = dict(entry.split("=", 1) for entry in arguments.reference_read)
+
+
+def reference_read(name):
+    if name in reads:
+        used.add(name)
+        return reads[name]
+    return name
 
 
 def renamed(name):
@@ -115,12 +128,26 @@ for output, rename in ((arguments.output, False), (arguments.candidate_output, T
     if not output:
         continue
     text = list(lines)
+    if rename:
+        text.append(instance % "")
+    else:
+        # an output read through the extra text leaves the unit unconnected
+        bypassed = [name for name in outputs if "u_unit." + name in reads]
+        text.append(instance % "".join(", .%s()" % name for name in bypassed))
+        if arguments.reference_extra:
+            extra = open(arguments.reference_extra).read().splitlines()
+            text.extend(("  " + line).rstrip() for line in extra)
+        for name in bypassed:
+            text.append("  assign %s = %s;" % (name, reference_read("u_unit." + name)))
     for index, (name, width) in enumerate(probes):
-        text.append("  assign probe_%d = %s;" % (index, renamed(name) if rename else name))
+        text.append("  assign probe_%d = %s;" % (index, renamed(name) if rename else reference_read(name)))
     text.append("endmodule")
     with open(output, "w") as handle:
         handle.write("\n".join(text) + "\n")
 for entry in arguments.rename:
     if entry not in used:
         sys.exit("gating_wrap: the rename %s meets no register" % entry)
+for name in reads:
+    if name not in used:
+        sys.exit("gating_wrap: the reference read %s meets no register" % name)
 print("%d registers" % len(probes))
