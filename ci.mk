@@ -63,4 +63,5 @@ ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equ
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh
 	tests/cases/tm2_spacing_bad/run.sh
+	tests/cases/spare_bad/run.sh
 	$(XCHECK_RUN) 1

@@ -1,7 +1,7 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run, the project's own checks and the reports on the sign-off results
 .PHONY: signoff own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
-  scan-sims-fails bist-sims-fails
+  scan-sims-fails bist-sims-fails spare-report
 
 # the sign-off command's results of the layout
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
@@ -78,7 +78,20 @@ $(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl sc
 	mv -f $@.new $@
 	@tail -n 1 $@
 
-reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt
+# spare and revision cells of the final layout against their floorplan places, ties and budgets
+SPARE_REPORT := $(REPORTS_DIR)/spare_cells.rpt
+
+$(SPARE_REPORT): $(FINAL_DEF) $(call stage_def,floorplan) scripts/spare_report.py flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 scripts/spare_report.py $(call stage_def,floorplan) $(FINAL_DEF) --settings flow/settings.tcl \
+	  --report $@.new > $(REPORTS_DIR)/spare_cells.log || { grep '^MISS' $(REPORTS_DIR)/spare_cells.log; exit 1; }
+	mv -f $@.new $@
+	@tail -n 1 $@
+
+spare-report: $(SPARE_REPORT)
+
+reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt \
+  $(SPARE_REPORT)
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
 # every chain, and BIST of the ten macros with faults planted; the system testbench's own BIST

@@ -103,16 +103,18 @@ set spare_row_width 36.0
 set spare_free_masters {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}
 set spare_instances {u_core.spare_*}
 set spare_clusters {spare_channel_0 spare_channel_1 spare_channel_2 spare_channel_3 spare_channel_4
-  spare_channel_5 spare_channel_6 spare_channel_7 spare_parallel_0 spare_parallel_1 spare_vector_io
-  spare_fail_log spare_regs spare_spi spare_bist spare_load_port_0 spare_load_port_1 spare_clkrst}
-set spare_cluster_cells {sg13g2_inv_2 3 sg13g2_buf_4 1 sg13g2_nand2_2 4 sg13g2_nor2_2 4 sg13g2_a21oi_2 2
-  sg13g2_mux2_2 2 sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_tielo 5 sg13g2_tiehi 1}
+  spare_channel_5 spare_channel_6 spare_channel_7 spare_parallel_0 spare_parallel_1
+  spare_parallel_2 spare_fail_log spare_fail_log_1 spare_regs spare_regs_1 spare_spi spare_bist
+  spare_vector_io spare_clkrst spare_load_port_0 spare_load_port_1 spare_load_port_2
+  spare_load_port_3}
+set spare_cluster_cells {sg13g2_inv_2 2 sg13g2_buf_4 1 sg13g2_nand2_2 3 sg13g2_nor2_2 3 sg13g2_a21oi_2 2
+  sg13g2_mux2_2 1 sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1 sg13g2_tielo 4 sg13g2_tiehi 1}
 set spare_tie_fanout 8
 
-# Every unit must find its budget of clusters, cell by cell, within spare_distance (um) of the
-# mean position of its named cells, and every logic cell a spare of each kind. Patterns take *
-# as their only wildcard, so that brackets stay literal.
-set spare_distance 550.0
+# Every unit must find its budget of clusters, cell by cell, within spare_distance (um of wire,
+# Manhattan) of the mean position of its named cells, and every logic cell a spare of each kind.
+# Patterns take * as their only wildcard, so that brackets stay literal.
+set spare_distance 650.0
 set spare_units {
   channel_0 {u_core.g_channel[0].*} 1
   channel_1 {u_core.g_channel[1].*} 1

@@ -388,7 +388,7 @@ def unit_table(figures, final, spare_xy, lines, misses):
             continue
 
         centre = numpy.mean(numpy.array(placed), axis=0)
-        counts = [int(numpy.count_nonzero(numpy.hypot(*(spare_xy[master] - centre).T) <= figures.limit))
+        counts = [int(numpy.count_nonzero(numpy.abs(spare_xy[master] - centre).sum(axis=1) <= figures.limit))
                   for master in figures.kinds]
         lines.append(f'{unit:<10} {len(members):5d}  ({centre[0]:5.0f}, {centre[1]:5.0f}) {budget:6d}  '
                      + ' '.join(f'{count:>{width}}' for count, width in zip(counts, widths)))
@@ -425,7 +425,7 @@ def coverage_table(figures, final, excluded, spare_xy, lines, misses):
             continue
         nearest = numpy.full(len(logic), math.inf)
         for x, y in spare_xy[master]:
-            numpy.minimum(nearest, numpy.hypot(logic_xy[:, 0] - x, logic_xy[:, 1] - y), out=nearest)
+            numpy.minimum(nearest, numpy.abs(logic_xy[:, 0] - x) + numpy.abs(logic_xy[:, 1] - y), out=nearest)
         worst = int(numpy.argmax(nearest))
         x, y = logic_xy[worst]
         lines.append(f'{label:<10} {nearest[worst]:7.1f}  ({x:6.1f}, {y:6.1f}) {logic[worst]}')

@@ -15,29 +15,27 @@ WIDTHS = {'sg13g2_inv_2': 1.92, 'sg13g2_buf_4': 3.84, 'sg13g2_nand2_2': 2.88, 's
 
 # cells of one cluster with their input nets, as rtl/pseq_spare_cluster.sv ties them
 CLUSTER = (
-    [(f'spare_tie_low_{k}', 'sg13g2_tielo', {'L_LO': f'tie_low[{k}]'}) for k in range(5)]
+    [(f'spare_tie_low_{k}', 'sg13g2_tielo', {'L_LO': f'tie_low[{k}]'}) for k in range(4)]
     + [('spare_tie_high', 'sg13g2_tiehi', {'L_HI': 'tie_high'})]
-    + [(f'spare_inv_{k}', 'sg13g2_inv_2', {'A': 'tie_low[0]'}) for k in range(3)]
+    + [(f'spare_inv_{k}', 'sg13g2_inv_2', {'A': 'tie_low[0]'}) for k in range(2)]
     + [('spare_buf_0', 'sg13g2_buf_4', {'A': 'tie_low[0]'})]
-    + [(f'spare_nand2_{k}', 'sg13g2_nand2_2', {'A': f'tie_low[{k // 2}]', 'B': f'tie_low[{k // 2}]'})
-       for k in range(4)]
-    + [(f'spare_nor2_{k}', 'sg13g2_nor2_2', {'A': f'tie_low[{1 + k // 2}]', 'B': f'tie_low[{1 + k // 2}]'})
-       for k in range(4)]
-    + [('spare_aoi21_0', 'sg13g2_a21oi_2', {'A1': 'tie_low[2]', 'A2': 'tie_low[2]', 'B1': 'tie_low[2]'}),
-       ('spare_aoi21_1', 'sg13g2_a21oi_2', {'A1': 'tie_low[2]', 'A2': 'tie_low[3]', 'B1': 'tie_low[3]'})]
-    + [(f'spare_mux2_{k}', 'sg13g2_mux2_2', {'A0': 'tie_low[3]', 'A1': 'tie_low[3]', 'S': 'tie_low[3]'})
-       for k in range(2)]
+    + [('spare_nand2_0', 'sg13g2_nand2_2', {'A': 'tie_low[0]', 'B': 'tie_low[0]'}),
+       ('spare_nand2_1', 'sg13g2_nand2_2', {'A': 'tie_low[0]', 'B': 'tie_low[0]'}),
+       ('spare_nand2_2', 'sg13g2_nand2_2', {'A': 'tie_low[0]', 'B': 'tie_low[1]'})]
+    + [(f'spare_nor2_{k}', 'sg13g2_nor2_2', {'A': 'tie_low[1]', 'B': 'tie_low[1]'}) for k in range(3)]
+    + [('spare_aoi21_0', 'sg13g2_a21oi_2', {'A1': 'tie_low[1]', 'A2': 'tie_low[2]', 'B1': 'tie_low[2]'}),
+       ('spare_aoi21_1', 'sg13g2_a21oi_2', {'A1': 'tie_low[2]', 'A2': 'tie_low[2]', 'B1': 'tie_low[2]'})]
+    + [('spare_mux2_0', 'sg13g2_mux2_2', {'A0': 'tie_low[2]', 'A1': 'tie_low[2]', 'S': 'tie_low[2]'})]
     + [('spare_clock_gate', 'sg13g2_slgcp_1',
-        {'CLK': 'clknet', 'GATE': 'tie_low[4]', 'SCE': 'tie_low[4]', 'GCLK': 'flop_clk'})]
-    + [(f'spare_flop_{k}', 'sg13g2_sdfrbpq_1', {'CLK': 'flop_clk', 'D': 'tie_low[4]', 'SCD': 'tie_low[4]',
-                                                 'SCE': 'tie_low[4]', 'RESET_B': 'tie_high'})
-       for k in range(2)]
+        {'CLK': 'clknet', 'GATE': 'tie_low[3]', 'SCE': 'tie_low[3]', 'GCLK': 'flop_clk'})]
+    + [('spare_flop_0', 'sg13g2_sdfrbpq_1', {'CLK': 'flop_clk', 'D': 'tie_low[3]', 'SCD': 'tie_low[3]',
+                                              'SCE': 'tie_low[3]', 'RESET_B': 'tie_high'})]
 )
 
 TOP_NETS = {'clknet'}
 ANCHORS = {'spare_west': (200.0, 600.0), 'spare_east_0': (950.0, 500.0), 'spare_east_1': (950.0, 700.0)}
 MOVED = 'u_core.spare_east_0.spare_nand2_1'
-CHAINED = 'u_core.spare_west.spare_flop_1'
+CHAINED = 'u_core.spare_west.spare_flop_0'
 WRONG_BIT = 9
 
 
@@ -117,7 +115,7 @@ def build(faults):
     if faults:
         x, y, orientation = fixed[MOVED]
         fixed[MOVED] = (x + 5 * SITE_WIDTH, y, orientation)
-        nets['u_core.spare_west.tie_low[4]'].remove((CHAINED, 'SCD'))
+        nets['u_core.spare_west.tie_low[3]'].remove((CHAINED, 'SCD'))
         connect('u_core.u_west.count[3]', 'u_core.u_west.count[3]$_DFF_PN0_', 'Q')
         connect('u_core.u_west.count[3]', CHAINED, 'SCD')
     return masters, fixed, logic, nets

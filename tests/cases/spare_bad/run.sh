@@ -36,10 +36,10 @@ while read -r miss; do
     exit 1
   }
 done <<'LIST'
-u_core.spare_east_0.spare_nand2_1 moved from (962.88, 498.96) N to (965.28, 498.96) N
-u_core.spare_west.spare_flop_1 SCD is driven by u_core.u_west.count[3]$_DFF_PN0_ Q, not a tie cell of its cluster
+u_core.spare_east_0.spare_nand2_1 moved from (955.68, 498.96) N to (958.08, 498.96) N
+u_core.spare_west.spare_flop_0 SCD is driven by u_core.u_west.count[3]$_DFF_PN0_ Q, not a tie cell of its cluster
 revision bit 9 reads its low cell, code 0x0201 needs its high cell
-unit east is short of its 2 clusters within 300.0 um: inv_2 0 of 6,
+unit east is short of its 2 clusters within 300.0 um: inv_2 0 of 4,
 4 logic cells are over 300.0 um from a spare of some kind
 LIST
 if [ "$(tail -n 1 "$work/faults.log")" != "spare cells: FAIL (5 misses)" ]; then
