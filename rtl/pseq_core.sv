@@ -369,96 +369,50 @@ module pseq_core
   );
 
   // spare cells for metal-only changes, in clusters beside the logic of each unit
-  pseq_spare_cluster spare_channel_0 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_0 ();
 
-  pseq_spare_cluster spare_channel_1 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_1 ();
 
-  pseq_spare_cluster spare_channel_2 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_2 ();
 
-  pseq_spare_cluster spare_channel_3 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_3 ();
 
-  pseq_spare_cluster spare_channel_4 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_4 ();
 
-  pseq_spare_cluster spare_channel_5 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_5 ();
 
-  pseq_spare_cluster spare_channel_6 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_6 ();
 
-  pseq_spare_cluster spare_channel_7 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_channel_7 ();
 
-  pseq_spare_cluster spare_parallel_0 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_parallel_0 ();
 
-  pseq_spare_cluster spare_parallel_1 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_parallel_1 ();
 
-  pseq_spare_cluster spare_parallel_2 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_parallel_2 ();
 
-  pseq_spare_cluster spare_fail_log (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_fail_log ();
 
-  pseq_spare_cluster spare_fail_log_1 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_fail_log_1 ();
 
-  pseq_spare_cluster spare_regs (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_regs ();
 
-  pseq_spare_cluster spare_regs_1 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_regs_1 ();
 
-  pseq_spare_cluster spare_spi (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_spi ();
 
-  pseq_spare_cluster spare_bist (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_bist ();
 
-  pseq_spare_cluster spare_vector_io (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_vector_io ();
 
-  pseq_spare_cluster spare_clkrst (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_clkrst ();
 
-  pseq_spare_cluster spare_load_port_0 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_load_port_0 ();
 
-  pseq_spare_cluster spare_load_port_1 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_load_port_1 ();
 
-  pseq_spare_cluster spare_load_port_2 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_load_port_2 ();
 
-  pseq_spare_cluster spare_load_port_3 (
-    .clk (clk)
-  );
+  pseq_spare_cluster spare_load_port_3 ();
 
 endmodule

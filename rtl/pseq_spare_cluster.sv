@@ -1,6 +1,4 @@
-module pseq_spare_cluster (
-  input  logic clk
-);
+module pseq_spare_cluster;
 
   // Every input is tied and every output is left open, so that a metal-only change can take
   // any cell. Each tie cell holds at most eight inputs, the kit's fanout limit.
@@ -104,11 +102,11 @@ module pseq_spare_cluster (
     .X  ()
   );
 
-  // The spare flip-flop takes the core clock through a gate of its own that is held shut, so
-  // the gate is a balanced sink of the clock tree and the flip-flop never switches. A change
-  // that uses the flip-flop ties the gate open.
+  // The spare flip-flop's clock gate is tied off, clock input included, so that it adds no sink
+  // to the clock tree. A change that uses the flip-flop joins the gate's clock to a leaf of the
+  // tree nearby and ties the gate open.
   sg13g2_slgcp_1 spare_clock_gate (
-    .CLK  (clk),
+    .CLK  (tie_low[3]),
     .GATE (tie_low[3]),
     .SCE  (tie_low[3]),
     .GCLK (flop_clk)
