@@ -55,12 +55,10 @@ proc in_west_column {share y} {
   return [list [expr {$lx * $share}] $y]
 }
 
-# core heights of a macro row: its logic channel, its macro's top edge and its macro's middle
+# core heights of a macro row: its macro's top edge and its macro's middle
 proc row_level {row where} {
-  global spare_channel_depth
   lassign [core_box [macro_of "g_channel\\\[[expr {$row + 4}]\\\]\\..*u_macro$"]] lx ly ux uy
   switch $where {
-    channel {return [expr {$ly - $spare_channel_depth / 2}]}
     top {return $uy}
     middle {return [expr {($ly + $uy) / 2}]}
   }
@@ -83,10 +81,10 @@ dict set anchors spare_regs [in_spine 0]
 dict set anchors spare_bist [in_spine 1]
 dict set anchors spare_vector_io [in_spine 2]
 dict set anchors spare_load_port_3 [in_spine 3]
-dict set anchors spare_spi [in_west_column 0.333 [row_level 0 top]]
-dict set anchors spare_clkrst [in_west_column 0.333 [row_level 1 top]]
-dict set anchors spare_fail_log_1 [in_west_column 0.333 [row_level 3 middle]]
-dict set anchors spare_regs_1 [in_west_column 0.667 [row_level 2 channel]]
+dict set anchors spare_spi [in_west_column 0.375 [row_level 0 middle]]
+dict set anchors spare_clkrst [in_west_column 0.375 [row_level 1 middle]]
+dict set anchors spare_regs_1 [in_west_column 0.375 [row_level 2 middle]]
+dict set anchors spare_fail_log_1 [in_west_column 0.375 [row_level 3 middle]]
 dict set anchors spare_load_port_0 [beside_pads north {u_pad_ld_data_8 u_pad_ld_data_9 u_pad_ld_data_10 u_pad_ld_data_11 u_pad_ld_data_12 u_pad_ld_data_13 u_pad_ld_data_14 u_pad_ld_data_15}]
 dict set anchors spare_load_port_1 [beside_pads north {u_pad_ld_clk}]
 dict set anchors spare_load_port_2 [beside_pads north {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4 u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7}]

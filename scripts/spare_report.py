@@ -283,16 +283,12 @@ def check_input(figures, final, name, pin, cells, gates, flops):
     if net is None:
         return f'{name} {pin} is open'
 
-    # clocks may pass through the tree's buffers
-    if pin == CLOCK_PIN and (name in flops or name in gates):
+    # the spare flop's clock comes from its cluster's gate, whose own clock is tied low
+    if pin == CLOCK_PIN and name in flops:
         source = final.trace_back(name, pin, figures.buffers)
-        if name in flops and (source is None or source[0] not in gates or source[1] != GATED_CLOCK_PIN):
-            wanted = 'its cluster gate'
-        elif name in gates and (source is None or source[0] != figures.clock_pad):
-            wanted = f'the clock pad {figures.clock_pad}'
-        else:
-            return None
-        return f'{name} {pin} comes from {pin_name(source) if source else "no single driver"}, not {wanted}'
+        if source is None or source[0] not in gates or source[1] != GATED_CLOCK_PIN:
+            return f'{name} {pin} comes from {pin_name(source) if source else "no single driver"}, not its cluster gate'
+        return None
 
     drivers = final.drivers(net)
     master = final.master(drivers[0][0]) if len(drivers) == 1 else None
@@ -303,6 +299,8 @@ def check_input(figures, final, name, pin, cells, gates, flops):
         return f'{name} {pin} is not tied high'
     if name in gates and pin == ENABLE_PIN and master != figures.tie_low:
         return f'{name} {pin} is not tied low, so the gate is open'
+    if name in gates and pin == CLOCK_PIN and master != figures.tie_low:
+        return f'{name} {pin} is not tied low, so the gate is on the clock tree'
     return None
 
 

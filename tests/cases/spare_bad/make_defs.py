@@ -27,7 +27,7 @@ CLUSTER = (
        ('spare_aoi21_1', 'sg13g2_a21oi_2', {'A1': 'tie_low[2]', 'A2': 'tie_low[2]', 'B1': 'tie_low[2]'})]
     + [('spare_mux2_0', 'sg13g2_mux2_2', {'A0': 'tie_low[2]', 'A1': 'tie_low[2]', 'S': 'tie_low[2]'})]
     + [('spare_clock_gate', 'sg13g2_slgcp_1',
-        {'CLK': 'clknet', 'GATE': 'tie_low[3]', 'SCE': 'tie_low[3]', 'GCLK': 'flop_clk'})]
+        {'CLK': 'tie_low[3]', 'GATE': 'tie_low[3]', 'SCE': 'tie_low[3]', 'GCLK': 'flop_clk'})]
     + [('spare_flop_0', 'sg13g2_sdfrbpq_1', {'CLK': 'flop_clk', 'D': 'tie_low[3]', 'SCD': 'tie_low[3]',
                                               'SCE': 'tie_low[3]', 'RESET_B': 'tie_high'})]
 )
