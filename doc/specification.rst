@@ -1517,26 +1517,25 @@ tie an input high by moving it to the cluster's tie-high cell.
 
 Spare flip-flop. The spare flip-flop is the kit's scan flip-flop with reset. Its ``D``, ``SCD``
 and ``SCE`` inputs are tied low and ``RESET_B`` is tied high, so it is on no chain and holds
-whatever it powered up with. Its clock comes from the cluster's own clock gate, whose ``GATE`` and
-``SCE`` are tied low and whose ``CLK`` takes the core clock ``clk``:
+whatever it powered up with. Its clock comes from the cluster's own clock gate, whose ``CLK``,
+``GATE`` and ``SCE`` are all tied low, so neither cell is a sink of the clock tree and neither
+ever switches:
 
-* The gate is a sink of the core clock tree from the start, so the tree is balanced with it. A
-  change that uses the flip-flop moves the gate's ``GATE`` pin from its tie-low to the cluster's
-  tie-high, and the flip-flop then takes its clock within the spread of the other flip-flops. On
-  run spare-2, with the gates opened in the timer, the spare flip-flops' clocks arrived at 2.22
-  to 2.46 ns against 2.07 to 2.67 ns for the rest. No clock wire is drawn.
-* The tree builder reaches each cluster with one sink, 23 in all, and builds no tree below the
-  gate, which drives its flip-flop straight. The gate is shut in every mode, shift included, so
-  the flip-flop never switches and its clock costs only the gate's clock pin.
-* A flip-flop with its clock tied instead would save the gate, but a change would then draw a
-  clock wire to a leaf of the tree that has room under the fanout limit, and skew the leaf.
+* On the trial layouts the gates took the core clock. Their 18 and 23 sinks cost 0.5 and 0.7 mW
+  of clock power (runs spare-2 and spare-4, against release 2.0's clock trees), about twice the
+  3% that the release allows for the spare cells, so the gates were taken off the tree.
+* A change that uses the flip-flop draws one clock wire from the gate's ``CLK`` to a leaf net of
+  the core clock tree nearby with fewer than 8 loads, and moves ``GATE`` to the cluster's
+  tie-high or to an enable. The gate then adds its own insertion delay, about 0.2 ns at the slow
+  corner, which the change's timing must allow for. The gate also serves as the flip-flop's
+  load enable, as in the worked example below, without a hold multiplexer.
+* A flip-flop that needs reset moves ``RESET_B`` to the unit's reset net, which runs through every
+  unit. A flip-flop that joins a scan chain takes ``SCD`` from its neighbour on the chain and
+  ``SCE`` from the scan enable tree, passes its ``Q`` to the next flip-flop of the chain, and
+  must have its gate open in shift, with ``GATE`` on the tie-high or ``SCE`` on ``test_mode``.
 
-The timer sees the shut gate's output as a constant, so sign-off takes the spare flip-flops'
-clock pins as tied and leaves them out of its clock checks. A flip-flop that needs reset moves
-``RESET_B`` to the unit's reset net, which runs through every unit. A flip-flop that joins a scan
-chain takes ``SCD`` from its neighbour on the chain and ``SCE`` from the scan enable tree, passes
-its ``Q`` to the next flip-flop of the chain, and must have its gate open in shift, with
-``GATE`` on the tie-high or ``SCE`` on ``test_mode``. Spare and revision cells carry the
+The timer sees the tied gate's output as a constant, so sign-off takes the spare flip-flops'
+clock pins as tied and leaves them out of its clock checks. Spare and revision cells carry the
 dont_touch mark in the layout database, which a change script clears on the cells it rewires.
 
 Distance
@@ -1573,19 +1572,17 @@ Each cluster is a block of 36 um rows, fixed at a point that the floorplan scrip
        the parallel SRAM's east edge and the spine
    * - ``spare_regs``, ``spare_bist``, ``spare_vector_io``, ``spare_load_port_3``
      - the spine, in the logic channels of rows 0 to 3
-   * - ``spare_spi``, ``spare_clkrst``, ``spare_fail_log_1``
-     - the west column, a third of the way from the core edge to the centre column, level with
-       the top edges of the macros of rows 0 and 1 and the middle of row 3
-   * - ``spare_regs_1``
-     - the west column, two thirds of the way to the centre column, in the logic channel of row 2
+   * - ``spare_spi``, ``spare_clkrst``, ``spare_regs_1``, ``spare_fail_log_1``
+     - the west column, three eighths of the way from the core edge to the centre column, level
+       with the middles of the macros of rows 0 to 3
    * - ``spare_load_port_0`` to ``_2``
      - the north band, below the pads of ``ld_data[8]`` to ``[15]``, below ``ld_clk`` and below
        ``ld_data[0]`` to ``[7]``
 
 The trial layouts showed that no unit keeps one place from run to run, and that the pads pull
 input and output buffers to the core's edges. The clusters therefore follow the plan's regions,
-and every region has one within reach: on runs spare-1 and spare-2 the farthest logic cell lies
-579 and 602 um of wire from the nearest cluster of these places.
+and every region has one within reach: on the logic of runs spare-1 and spare-4 the farthest
+logic cell lies 572 um of wire from the middle of the nearest cluster of these places.
 
 A unit's budget is counted in clusters, each of the kinds and counts above, within 650 um of wire
 of the unit's centre, the mean position of its named cells. The register unit has two, because
@@ -1649,7 +1646,8 @@ Release 1.0's address decode already holds the terms ``a4 & ~a5 & ~a6 & ~a7``, `
    * - ``sg13g2_sdfrbpq_1``, ``sg13g2_slgcp_1``
      - 1, 1
      - the option flip-flop, ``D`` on write data bit 0, ``RESET_B`` on a reset net of the
-       register unit, clocked through the cluster's gate with the accepted write at ``GATE``
+       register unit, clocked through the cluster's gate, whose ``CLK`` joins a clock leaf of
+       the register unit and whose ``GATE`` takes the accepted write
 
 No buffer is needed. In release 1.0's routed netlist every tapped net keeps at most 7 loads, the
 address bits are not tapped directly, and the flip-flop's reset joins a reset net with 5 loads,
@@ -1659,8 +1657,9 @@ register unit's centre in release 1.0's layout, inside the 650 um distance, and 
 the register unit's budget of two clusters: it takes 4 of their 6 NOR2 gates, 2 of 6 NAND2, both
 AOI21 of one cluster, 2 of 4 inverters and one flip-flop with its gate. Held by a
 ``sg13g2_mux2_2`` behind an open gate instead, the bit also keeps its gate open in shift, so the
-flip-flop can join a scan chain. The example was worked out on release 1.0's netlist only. It was not laid out,
-simulated or timed.
+flip-flop can join a scan chain. The example was worked out on release 1.0's netlist only, with
+the gate's clock taken from the tree as in release 2.1. It was not laid out, simulated or timed,
+and the clock leaf that the gate would join was not chosen.
 
 Revision register
 -----------------
