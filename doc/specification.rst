@@ -1570,8 +1570,11 @@ Each cluster is a block of 36 um rows, fixed at a point that the floorplan scrip
    * - ``spare_parallel_1``, ``spare_parallel_2``
      - the south band, level with the pads of ``par_drive[4]`` to ``[7]``, and halfway between
        the parallel SRAM's east edge and the spine
-   * - ``spare_regs``, ``spare_bist``, ``spare_vector_io``, ``spare_load_port_3``
-     - the spine, in the logic channels of rows 0 to 3
+   * - ``spare_bist``, ``spare_vector_io``, ``spare_load_port_3``
+     - the spine, in the logic channels of rows 1 to 3
+   * - ``spare_regs``
+     - the west column, three quarters of the way from the core edge to the centre column, level
+       with the logic channel of row 1, where the register unit's logic lay on every trial layout
    * - ``spare_spi``, ``spare_clkrst``, ``spare_regs_1``, ``spare_fail_log_1``
      - the west column, three eighths of the way from the core edge to the centre column, level
        with the middles of the macros of rows 0 to 3

@@ -169,6 +169,14 @@ foreach name $flops {
   if {$enable_source ne $scan_enable_pad || $inversions % 2} {
     error "scan enable of $name comes from $enable_source with $inversions inversions"
   }
+  # The status flops take clk early for their pins' budget, so they form a branch of their
+  # own: a latch after them holds the shifted bit for the later flop that follows, where the
+  # hold repair would otherwise put a delay cell on the way to the status pad.
+  foreach pattern $status_flops {
+    if {[string match $pattern $name]} {
+      set root ${root}_early
+    }
+  }
   set branch($name) $root
   set clock($name) $clock_net
   lassign [centre $inst] x($name) y($name)

@@ -55,10 +55,12 @@ proc in_west_column {share y} {
   return [list [expr {$lx * $share}] $y]
 }
 
-# core heights of a macro row: its macro's top edge and its macro's middle
+# core heights of a macro row: its logic channel, its macro's top edge and its macro's middle
 proc row_level {row where} {
+  global spare_channel_depth
   lassign [core_box [macro_of "g_channel\\\[[expr {$row + 4}]\\\]\\..*u_macro$"]] lx ly ux uy
   switch $where {
+    channel {return [expr {$ly - $spare_channel_depth / 2}]}
     top {return $uy}
     middle {return [expr {($ly + $uy) / 2}]}
   }
@@ -77,7 +79,7 @@ lassign [core_box [macro_of {u_parallel\..*u_macro$}]] - - parallel_ux
 lassign [in_spine 0] spine_x
 dict set anchors spare_parallel_2 [list [expr {($parallel_ux + $spine_x) / 2}] [expr {$spare_channel_depth / 2}]]
 
-dict set anchors spare_regs [in_spine 0]
+dict set anchors spare_regs [in_west_column 0.75 [row_level 1 channel]]
 dict set anchors spare_bist [in_spine 1]
 dict set anchors spare_vector_io [in_spine 2]
 dict set anchors spare_load_port_3 [in_spine 3]
