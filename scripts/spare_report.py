@@ -174,6 +174,14 @@ class Layout:
             width, height = height, width
         return place[1] / self.dbu + width / 2, place[2] / self.dbu + height / 2
 
+    def box(self, inst):
+        master, place = self.components[inst]
+        width, height = self.macros[master]['size']
+        if place[3] in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        x, y = place[1] / self.dbu, place[2] / self.dbu
+        return x, y, x + width, y + height
+
 
 def pin_name(pin):
     return f'port {pin[1]}' if pin[0] == 'PIN' else f'{pin[0]} {pin[1]}'
@@ -369,6 +377,23 @@ def check_revision(figures, final, expected):
     return faults, bits
 
 
+def cluster_table(figures, final, present, lines):
+    """Each cluster's block, for a change that looks for spares by place."""
+    lines.append('clusters, blocks of the final layout (um, die coordinates)')
+    lines.append(f'{"cluster":<20} {"lower left":>16} {"upper right":>16} cells')
+    for cluster in figures.clusters:
+        cells = present.get(cluster, {})
+        boxes = [final.box(name) for name in cells if final.components[name][1] is not None]
+        if not boxes:
+            lines.append(f'{cluster:<20} {"not placed":>16}')
+            continue
+        low = (min(box[0] for box in boxes), min(box[1] for box in boxes))
+        high = (max(box[2] for box in boxes), max(box[3] for box in boxes))
+        lines.append(f'{cluster:<20} ({low[0]:6.1f}, {low[1]:6.1f}) ({high[0]:6.1f}, {high[1]:6.1f}) '
+                     f'{len(boxes):4d}')
+    lines.append('')
+
+
 def unit_table(figures, final, spare_xy, lines, misses):
     widths = [max(len(label), 3) for label in figures.labels]
     lines.append(f'per unit, spares within {figures.limit:.1f} um of the mean of its named cells '
@@ -479,6 +504,7 @@ def run(args, lines, misses):
                   if cell_master == master and final.components[name][1] is not None]
         spare_xy[master] = numpy.array(points).reshape(-1, 2)
 
+    cluster_table(figures, final, present, lines)
     unit_table(figures, final, spare_xy, lines, misses)
     excluded = set(expected) | {name for cells in present.values() for name in cells}
     coverage_table(figures, final, excluded, spare_xy, lines, misses)
