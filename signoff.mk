@@ -1,7 +1,7 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run, the project's own checks and the reports on the sign-off results
 .PHONY: signoff own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
-  scan-sims-fails bist-sims-fails spare-report
+  scan-sims-fails bist-sims-fails spare-report spare-distance
 
 # the sign-off command's results of the layout
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
@@ -89,6 +89,10 @@ $(SPARE_REPORT): $(FINAL_DEF) $(call stage_def,floorplan) scripts/spare_report.p
 	@tail -n 1 $@
 
 spare-report: $(SPARE_REPORT)
+
+# the specification's derivation of the spares' distance, timed at the slow corner
+spare-distance:
+	sta -exit scripts/spare_wire_delay.tcl | grep ' um:'
 
 reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt \
   $(SPARE_REPORT)
