@@ -169,7 +169,9 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # clock tree
 set clock_pad u_pad_clk
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree builder gave 45 leaves of the core clock drive 16 with one to seven sinks and slews of
+# 0.03 to 0.13 ns, 1.2 mW of the tree's 3.9 (run spare-6), so drive 16 is kept for the roots.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_leaf_fanout 8
 set clock_max_skew 0.25
@@ -183,7 +185,9 @@ set status_flops {u_core.u_fail_log.pass_fail* u_core.u_parallel.busy*}
 set status_clock_advance 0.3
 
 # timing repair
-set hold_margin 0.03
+# A margin of 0.03 ns left +0.043 ns of hold at sign-off's fast corner (run spare-6), under the
+# release's +0.045 ns.
+set hold_margin 0.07
 set macro_hold_margin 0.1
 set setup_margin 0.5
 # The router's extraction reads long nets 8 to 10% lighter than sign-off's, which put a
