@@ -83,4 +83,22 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets
 report_cts -out_file $build_dir/cts/cts.rpt
 
+# drive-16 leaves of the trees that switch every cycle, the core clock's, the vector clocks' and
+# the local clocks', to drive 8
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_root_buffer} {
+    continue
+  }
+  foreach net $tree_nets {
+    if {[string match *_$net [$inst getName]] || [string match *_${net}\[0-9\]* [$inst getName]]} {
+      $inst swapMaster $leaf_master
+      incr resized
+      break
+    }
+  }
+}
+puts "clock tree leaves set to $clock_leaf_buffer: $resized"
+
 save_stage cts

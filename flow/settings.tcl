@@ -169,9 +169,12 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # clock tree
 set clock_pad u_pad_clk
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The tree builder gave 45 leaves of the core clock drive 16 with one to seven sinks and slews of
-# 0.03 to 0.13 ns, 1.2 mW of the tree's 3.9 (run spare-6), so drive 16 is kept for the roots.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# 0.03 to 0.13 ns, 1.2 mW of the tree's 3.9 (run spare-6). Such leaves of the trees that switch
+# every cycle are set to drive 8. Drive 16 left out of the whole tree made it deeper, and
+# registers came 1.7 ns late in shift (run spare-7).
+set clock_leaf_buffer sg13g2_buf_8
 set clock_root_buffer sg13g2_buf_16
 set clock_leaf_fanout 8
 set clock_max_skew 0.25
@@ -182,7 +185,9 @@ set local_clock_muxes {u_core.u_clkrst.u_ld_clk_mux.u_cell u_core.u_clkrst.u_spi
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_advance 0.9
 set status_flops {u_core.u_fail_log.pass_fail* u_core.u_parallel.busy*}
-set status_clock_advance 0.3
+# With the clock leaves at drive 8 the status flops came 0.54 ns before their clock's mean at 0.3
+# (run spare-8), over sign-off's 0.5 ns window.
+set status_clock_advance 0.2
 
 # timing repair
 # A margin of 0.03 ns left +0.043 ns of hold at sign-off's fast corner (run spare-6), under the
