@@ -260,6 +260,7 @@ $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py
 	  --slow-spef $(HANDOFF_DIR)/$(TOP).slow.spef --fast-spef $(HANDOFF_DIR)/$(TOP).fast.spef \
 	  --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
 	  --readback $(HANDOFF_DIR)/readback.log --allow 'has no (pin|node) (IO_BOND_|ANTENNA_)' 'in an earlier library too' \
+  --open-outputs 'u_core.spare_*' 'u_core.revision_cells.*' \
 	  --monitor $(HANDOFF_DIR)/process_monitor --keepout $(KEEPOUT) --report $@.new > /dev/null \
 	  || { grep -v '^pass' $@.new; exit 1; }
 	mv -f $@.new $@

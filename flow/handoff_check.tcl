@@ -23,7 +23,7 @@ foreach mode {func bist shift} {
   puts "readback clocks_$mode [llength [all_clocks]]"
 }
 read_spef $handoff_dir/$top.slow.spef
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # the chip's own timing models
 foreach corner {slow fast} {

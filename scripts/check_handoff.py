@@ -323,10 +323,18 @@ class Checker:
                         f"{value} in the file")
         for key in sorted(k for k in facts if k.startswith("clocks_")):
             self.result("readback", int(facts[key][0]) > 0, f"mode {key[7:]}: {facts[key][0]} clocks")
-        unannotated = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
-        self.result("readback", len(unannotated) == 2 and all(count == "0" for count, _ in unannotated),
+        # outputs left open by design (spare cells, the unused revision ties) have no wire to annotate
+        counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
+        listed = re.findall(r"Found \d+ unannotated drivers\.\n((?: \S+\n)*)", text)
+        pins = [line.strip().replace("\\", "") for line in (listed[0].splitlines() if listed else [])]
+        open_pins = [pin for pin in pins if any(fnmatch.fnmatchcase(pin, pattern) for pattern in self.args.open_outputs)]
+        full = dict((kind, int(count)) for count, kind in counts)
+        others = full.get("unannotated", -1) - len(open_pins)
+        self.result("readback", len(counts) == 2 and len(pins) == full.get("unannotated", -1) and others == 0
+                    and full.get("partially unannotated", -1) == 0,
                     "drivers without parasitics after reading the slow SPEF: "
-                    + (", ".join(f"{count} {kind}" for count, kind in unannotated) or "no count"))
+                    + (", ".join(f"{count} {kind}" for count, kind in counts) or "no count")
+                    + f", of which {len(open_pins)} open outputs of spare and revision cells")
         signals = [pin for pin, (_, use) in lef_macro(self.args.lef, self.args.top)["pins"].items()
                    if use not in ("POWER", "GROUND")]
         for corner in ("slow", "fast"):
@@ -381,6 +389,7 @@ def main():
     parser.add_argument("--sdc", nargs="*", default=[])
     parser.add_argument("--readback")
     parser.add_argument("--allow", nargs="*", default=[], help="patterns of read-back messages that are expected")
+    parser.add_argument("--open-outputs", nargs="*", default=[], help="patterns of driver pins left open by design")
     parser.add_argument("--monitor")
     parser.add_argument("--keepout", nargs=4, type=float)
     parser.add_argument("--report")
