@@ -14,8 +14,11 @@ review found no fault in the RTL. G1 to G4 come from the review of release 2.0's
 by a reviewer who had no part in it, who read the requirements, the specification and the RTL
 change, ran release 1.1's and release 2.0's RTL side by side in the testbench, comparing 418
 registers and every pin in every cycle of all twelve runs, and counted the gates' edges in a
-unit testbench. Testbench runs are named as in the testbench, sign-off groups
-as in the sign-off command.
+unit testbench. P1 to P5 are cases that a review of release 2.1's plan for spare cells and the
+REVISION register found before design work. V1 to V10 come from the review of release 2.1's spare
+cells and REVISION register, by a reviewer who had no part in them, who read the requirements,
+the specification and the RTL change, and checked the synthesized netlist and two trial layouts.
+Testbench runs are named as in the testbench, sign-off groups as in the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +308,93 @@ as in the sign-off command.
        is judged by sign-off at both corners.
      - sign-off ``slack`` in ``shift`` (hold +0.077 ns at the fast corner in run gating-2), and
        the scan shift simulation of all 16 chains on the final netlist
+   * - P1. Scan swap and stitch could take a spare flip-flop
+     - A spare flop fixed in the floorplan, swapped for an unplaced scan flop, then moved and put
+       on a chain, is no longer a spare.
+     - high
+     - Spare flip-flops are scan flip-flops in the RTL, which the swap passes by. The stitch
+       counts them apart from the listed scan flops and leaves them off the chains.
+     - scan shift simulation of all 16 chains on the final netlist, and the spare-cell report
+       (places, masters and ties of every spare)
+   * - P2. Tie cells beyond the fanout limit
+     - A tie cell with more than 8 tied inputs breaks the kit's Liberty fanout limit.
+     - medium
+     - Each tie cell of a cluster holds at most 8 inputs, and tie nets are kept from repair.
+     - sign-off ``electrical`` with the spare nets left unrepaired, and the spare-cell report's
+       tie count
+   * - P3. The worked example did not fit the spares near the register unit
+     - Release 1.1's stop on fail, done by hand, needs four NOR2 gates, more than one cluster.
+     - medium
+     - The register unit's budget is two clusters within the distance.
+     - the spare-cell report's per-unit counts on the final layout
+   * - P4. A new mutant survivor would fail the bar of 26 of 30
+     - The new modules and the split registers change the mutants drawn.
+     - medium
+     - Tests that answer each survivor.
+     - sign-off ``mutants`` with the answering tests
+   * - P5. The record check would fail against release 2.0's figures
+     - The spare cells move the cell count past the record check's 2%.
+     - low
+     - ``runs/signoff.csv`` renewed by a figure run on release 2.1's layout.
+     - the release run's ``record`` check
+   * - V1. The SPI test still read 0x13 as an unmapped address
+     - ``test=spi`` ended in BENCH FAIL, register 13 read 00000201, expected 00000000.
+     - high
+     - The testbench takes 0x14 as the unmapped address and checks REVISION.
+     - testbench ``spi`` and ``resets_min``
+   * - V2. No check kept the spares intact
+     - Sign-off's equivalence compares the functional mode only, so a spare flop on a chain or
+       a lost tie would pass it.
+     - high
+     - The spare-cell report checks every spare and revision cell's place, master and ties
+       against the floorplan stage, and fails on a bad input.
+     - ``make spare-report`` on the final layout, and ``tests/cases/spare_bad``
+   * - V3. Budgets and distance were not met
+     - On the second trial layout the register unit and the load port had one cluster within
+       550 um of wire where their budget was two, and 68 logic cells lay farther than that from
+       any cluster. The distance was a straight line, where an ECO wire runs along x and y.
+     - medium
+     - The distance is wire length (Manhattan), the clusters are 23 smaller ones at places
+       found from the trial layouts, and one register cluster sits by the register logic.
+     - the spare-cell report on the final layout
+   * - V4. The distance left out the slower edge at the receiving gate
+     - A 550 um wire behind the weakest spare adds 0.62 ns, not 0.49 ns.
+     - medium
+     - The derivation is timed, and the distance is 650 um for 0.74 ns of a 0.75 ns budget.
+     - ``make spare-distance``
+   * - V5. The reason given for the spare flip-flops' gate was wrong
+     - Sign-off takes the spare flip-flops' clock pins as tied and leaves them out of its checks,
+       gate or no gate.
+     - low
+     - The specification gives the real reasons, and the gates are now tied off at the clock
+       too.
+     - sign-off ``constrained`` and ``clocks`` on the final layout
+   * - V6. Clock cells and power of the spare gates
+     - The tree builder put a drive-16 root behind each spare gate, and the gates on the core
+       clock cost 0.5 to 0.7 mW of clock power on the trial layouts.
+     - medium
+     - The spare gates take no clock and have no tree.
+     - sign-off ``power`` on the final layout, with the core power goal
+   * - V7. A revision change is not confined to its pair
+     - On the second trial layout other nets' Metal2 crossed the unused cell's output of 4 of
+       the 16 bits.
+     - low
+     - None in the layout. The specification says that such a wire moves too, on metal alone.
+     - reading of the trial layout's wiring; no change was laid out
+   * - V8. The ECO steps for a spare flip-flop were incomplete
+     - A spare flop joined to a chain stays unclocked in shift behind a shut gate, and a
+       change script must clear the dont_touch marks first.
+     - low
+     - The specification gives both steps.
+     - none: no change was laid out or simulated in this release
+   * - V9. The core clock net took a cluster's name
+     - dont_touch on the cluster instances kept ``u_core.spare_channel_4.clk`` as the name of
+       the core clock net.
+     - low
+     - dont_touch on the leaf cells only, and the clusters now have no ports.
+     - the synthesized netlist (no net named after a cluster)
+   * - V10. The gate duty report read a missing spare activity as shut
+     - A spare gate with no activity line counted as 0% duty.
+     - low
+     - The report fails on a missing activity or a spare gate that passes edges.
+     - ``make reports`` (gate duty) on the release run

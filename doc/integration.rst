@@ -237,6 +237,23 @@ Times are at the chip's pins, against the rising edge of the named clock at its 
      - ``clk``
      - valid 7.4 ns after a rising edge
 
+Release 2.1
+===========
+
+Release 2.1 has release 2.0's function, pins, pin order, pad ring, outline and supplies. It adds
+spare cells for later metal-only changes and a REVISION register (*Vostok-PSEQ Specification*,
+section Spare cells and revision), and is laid out afresh. What changes for the board:
+
+* REVISION at 0x13, read only, reads 0x00000201 (major 2, minor 1). Releases 2.0 and 1.1 read 0
+  at 0x13, an unmapped address there, so software tells release 2.1 from them by this read. ID is
+  unchanged. A later metal-only release moves the value without a new mask of the base layers.
+* Core power and supplies: see the figures of release 2.1 in the README. The spare cells never
+  switch.
+* For the chip's own scan test, the 7,180 functional flip-flops are stitched afresh into the same
+  16 chains, with LATCHES lock-up latches. The 23 spare flip-flops are on no chain. Test patterns
+  must be generated from release 2.1's chain description (``build/stitch/chains.txt``) and
+  netlist.
+
 Release 2.0
 ===========
 
@@ -350,6 +367,96 @@ Views
      - Annotated onto every cell of the logic netlist by the netlist simulations below.
 
 The check's report is ``build/handoff/check.rpt``, and ``make handoff`` fails if any line fails.
+
+Spare cells
+-----------
+
+A metal-only change of release 2.1 takes its cells from 23 clusters of spare cells, each of two
+``sg13g2_inv_2``, one ``sg13g2_buf_4``, three ``sg13g2_nand2_2``, three ``sg13g2_nor2_2``, two
+``sg13g2_a21oi_2``, one ``sg13g2_mux2_2``, one ``sg13g2_sdfrbpq_1`` behind one ``sg13g2_slgcp_1``,
+and four tie-low and one tie-high cells that tie every input. Cell names begin with
+``u_core.<cluster>.spare_``, and every output is open. Each cluster is a fixed block of rows at
+the place below (die coordinates of the released layout, from ``make spare-report``). The
+REVISION pairs are ``u_core.revision_cells.g_bit[N].revision_high`` and ``revision_low``, in one
+block of two rows. How a change uses the cells, the flip-flop's clock and the revision pairs is
+given in *Vostok-PSEQ Specification*, section Spare cells and revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Cluster
+     - Lower left (um)
+     - Upper right (um)
+   * - ``spare_channel_0``
+     - 2,469.6, 911.0
+     - 2,505.1, 922.3
+   * - ``spare_channel_1``
+     - 2,469.6, 1,379.7
+     - 2,505.1, 1,391.0
+   * - ``spare_channel_2``
+     - 2,469.6, 1,844.6
+     - 2,505.1, 1,856.0
+   * - ``spare_channel_3``
+     - 2,469.6, 2,313.4
+     - 2,505.1, 2,324.7
+   * - ``spare_channel_4``
+     - 1,544.2, 911.0
+     - 1,579.7, 922.3
+   * - ``spare_channel_5``
+     - 1,544.2, 1,379.7
+     - 1,579.7, 1,391.0
+   * - ``spare_channel_6``
+     - 1,544.2, 1,844.6
+     - 1,579.7, 1,856.0
+   * - ``spare_channel_7``
+     - 1,544.2, 2,313.4
+     - 1,579.7, 2,324.7
+   * - ``spare_parallel_0``
+     - 1,094.4, 423.4
+     - 1,129.9, 434.7
+   * - ``spare_parallel_1``
+     - 2,472.5, 423.4
+     - 2,508.0, 434.7
+   * - ``spare_parallel_2``
+     - 1,746.7, 423.4
+     - 1,782.2, 434.7
+   * - ``spare_fail_log``
+     - 903.8, 911.0
+     - 939.4, 922.3
+   * - ``spare_fail_log_1``
+     - 645.6, 2,543.9
+     - 681.1, 2,555.3
+   * - ``spare_regs``
+     - 949.4, 1,379.7
+     - 985.0, 1,391.0
+   * - ``spare_regs_1``
+     - 645.6, 2,079.0
+     - 681.1, 2,090.3
+   * - ``spare_spi``
+     - 645.6, 1,145.3
+     - 681.1, 1,156.7
+   * - ``spare_bist``
+     - 2,006.9, 1,379.7
+     - 2,042.4, 1,391.0
+   * - ``spare_vector_io``
+     - 2,006.9, 1,844.6
+     - 2,042.4, 1,856.0
+   * - ``spare_clkrst``
+     - 645.6, 1,610.3
+     - 681.1, 1,621.6
+   * - ``spare_load_port_0``
+     - 2,521.0, 2,812.3
+     - 2,556.5, 2,823.7
+   * - ``spare_load_port_1``
+     - 1,902.2, 2,812.3
+     - 1,937.8, 2,823.7
+   * - ``spare_load_port_2``
+     - 1,283.0, 2,812.3
+     - 1,318.6, 2,823.7
+   * - ``spare_load_port_3``
+     - 2,006.9, 2,313.4
+     - 2,042.4, 2,324.7
 
 Netlist simulations
 -------------------

@@ -126,6 +126,10 @@ gates. The planned size of the chip is therefore about 22,000 cells. ``PREFETCH_
 and no logic was added to reach a size. The outline, fixed at RTL freeze, is unchanged, so the
 core is less full than planned.
 
+Release 2.1 adds 437 spare cells and 32 revision tie cells (section Spare cells and revision).
+Synthesis gives 21,894 logic cells (22,633 standard cells in all), with 7,203 registers, the 23
+spare flip-flops among them, and 283 clock gates.
+
 Data flow and rates
 ===================
 
@@ -743,6 +747,18 @@ Scan chains pass a register gate as they pass a buffer, since the gate is open i
 its flip-flops are balanced with the rest of their clock. A lock-up latch stands only where a
 chain passes between the trees of different clocks, as in release 1.1 (41 latches in release-2).
 
+Release 2.1 changes the tree in three ways. The builder chose drive-16 leaves with one to seven
+sinks and slews of 0.03 to 0.13 ns, and these took 1.2 mW of the core tree's 3.9 mW in run
+spare-6, so after the build the drive-16 leaves of the trees that switch in every cycle (the core
+clock's, the vector clocks' and the load and SPI clocks') are set to drive 8, 75 leaves in run
+spare-9. Without drive 16 in the whole tree, the tree grew deeper and the load port's FIFO came
+1.7 ns after the mean of ``clk`` in ``shift``, past sign-off's 1.5 ns window (run spare-7). With
+the leaves at drive 8 the status flip-flops came 0.54 ns before the mean at a 0.3 ns advance, past
+the 0.5 ns window, so their advance is 0.2 ns. The status flip-flops also form a branch of their
+own for the scan stitch: a lock-up latch after them takes the shift hold that a delay cell on the
+``busy`` pad path took in run spare-5, where it cost that pin's output setup all but 0.048 ns.
+Release 2.1 has 49 lock-up latches.
+
 Power by part. Release 1.1's sign-off figures give each flip-flop about 3.0 uW at the workload
 (21.56 mW over 7,160 flip-flops, most of it the clock pin's internal energy of 17 to 29 fJ a
 cycle at the slow corner), and its clock trees 10.98 mW over 1,551 buffers. Scaled by the counts
@@ -847,8 +863,8 @@ and slacks sign-off's.
      - +2.32
      - 0.00, slack 3.78 and 15.83
 
-The status pins are the tight case: their flip-flops take ``clk`` 0.3 ns early on purpose, and
-the tree must keep that advance against the new mean. Every port register of release 2.0 lies
+The status pins are the tight case: their flip-flops take ``clk`` 0.3 ns early on purpose (0.2 ns
+in release 2.1), and the tree must keep that advance against the new mean. Every port register of release 2.0 lies
 inside its budget and its window. The load port's data inputs traded 1.26 ns of setup slack for
 1.37 ns of hold slack, which points to more delay on their paths rather than to the clock; they
 keep 0.66 ns of setup slack.
@@ -1437,6 +1453,10 @@ Release 2.0 has 7,180 flip-flops, 19 more than release 1.1: a ``read_done`` flag
 the ten collars, a ``drive_moved`` flag in each of the eight channels and ``stage_pending`` in
 the parallel sequencer. The chains are stitched afresh and hold 448 or 449 flip-flops each, with
 41 lock-up latches.
+
+Release 2.1 keeps the 7,180 functional flip-flops on the 16 chains, 448 or 449 each, with 49
+lock-up latches (section Clock tree). Its 23 spare flip-flops are scan flip-flops on no chain,
+with ``SCD`` and ``SCE`` tied low (section Spare cells and revision).
 
 BIST. The controller runs March C- on all ten macros in parallel through their BIST ports:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
