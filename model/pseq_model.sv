@@ -36,9 +36,12 @@ package pseq_model;
   localparam logic [7:0] REG_BIST_RESULT = 8'h10;
   localparam logic [7:0] REG_BIST_CONTROL = 8'h11;
   localparam logic [7:0] REG_RUN_OPTIONS = 8'h12;
+  localparam logic [7:0] REG_REVISION = 8'h13;
   localparam logic [7:0] REG_CHANNEL_BASE = 8'h20;
 
   localparam logic [31:0] CHIP_ID = 32'h5053_4551;
+  // release 2.1, major in [15:8] and minor in [7:0]
+  localparam logic [31:0] CHIP_REVISION = 32'h0000_0201;
 
   // CONTROL bits, write one to act
   localparam int CONTROL_START = 0;
@@ -791,6 +794,7 @@ package pseq_model;
         end
         REG_BIST_CONTROL: result.value = bist_control;
         REG_RUN_OPTIONS: result.value[RUN_OPTIONS_STOP_ON_FAIL] = stop_on_fail;
+        REG_REVISION: result.value = CHIP_REVISION;
         default: begin
           if (address >= 8'h20 && address <= 8'h3F) begin
             c = (address - 8'h20) / 4;

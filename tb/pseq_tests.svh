@@ -245,7 +245,8 @@
     logic [63:0] program_words [$];
     logic [31:0] data;
     logic [7:0] address;
-    logic [7:0] unmapped [5] = '{8'h13, 8'h1F, 8'h40, 8'h7E, 8'hFF};
+    logic [7:0] unmapped [5] = '{8'h14, 8'h1F, 8'h40, 8'h7E, 8'hFF};
+    logic [31:0] revision_writes [3] = '{32'h0000_0000, ~CHIP_REVISION, 32'hFFFF_FFFF};
     watchdog_ns = 500000.0;
     fpga.enable = 1;
 
@@ -270,6 +271,31 @@
       join
       if (data != CHIP_ID && (k < 2 || data != 32'hFFFF_FFFF)) begin
         fail($sformatf("ID read %h in the first frame after reset, released %0.1f ns into the frame",
+                       data, $realtime - frame_start));
+      end
+      wait_clocks(4);
+    end
+
+    // REVISION is held by tie cells, so it reads the same way across the release: the value
+    // when the core is out of reset by bit 15, and the value or all ones a few cycles later
+    for (int k = 0; k < 3; k++) begin
+      realtime frame_start;
+      int late;
+      late = k < 2 ? k : 7;
+      fpga.expect_init();
+      board.assert_reset();
+      model.chip_reset();
+      #(200.0 + $urandom_range(0, 99) / 10.0);
+      frame_start = $realtime;
+      fork
+        spi.read(REG_REVISION, data);
+        begin
+          #(625.0 - 80.0 + late * board.clk_period);
+          board.release_in_window();
+        end
+      join
+      if (data !== CHIP_REVISION && (late < 2 || data !== 32'hFFFF_FFFF)) begin
+        fail($sformatf("REVISION read %h in the first frame after reset, released %0.1f ns into the frame",
                        data, $realtime - frame_start));
       end
       wait_clocks(4);
@@ -331,6 +357,15 @@
     end
     write_register(REG_ID, 32'h1234_5678);
     check_register(REG_ID, "ID after a write");
+
+    // REVISION is read only, and a write to it reaches no neighbour
+    check_register(REG_REVISION, "REVISION");
+    foreach (revision_writes[k]) begin
+      write_register(REG_REVISION, revision_writes[k]);
+      check_register(REG_REVISION, $sformatf("REVISION after a write of %h", revision_writes[k]));
+    end
+    check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after writes to REVISION");
+    check_value(8'h14, 0);
 
     // a short run for the counters, the fail log and the parity register
     write_register(REG_CHANNEL_ENABLE, 8'h03);
@@ -673,6 +708,7 @@
     board.rst_n = 1'b1;
     wait_clocks(4);
     check_register(REG_ID, "ID in the first frame");
+    check_register(REG_REVISION, "REVISION in the first frame");
     wait_init_frame();
     quick_run(0, 1);
 
