@@ -1335,6 +1335,29 @@
     run_directed("HALT through a taken LOOP", expected);
     check_register(REG_CHANNEL_BASE + 8'(4 * 3 + 3), "CH_STATUS[3] after a HALT with a pattern left");
 
+    // Eight LOOP words, each taken. The first seven jump to the word after them and the eighth,
+    // whose target word only the last slot of the loop table holds, back to the SHIFT.
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h10);
+    case_channel(4, 2, 1, 3);
+    words = '{shift_word(6'd0)};
+    for (int k = 1; k < 8; k++) begin
+      words.push_back(capture_word(10'(k + 1), 6'(k)));
+    end
+    words.push_back(capture_word(10'd0, 6'd8));
+    words.push_back(halt_word());
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    for (int pass = 0; pass < 3; pass++) begin
+      plays(expected, 0, 3);
+      for (int k = 1; k <= 8; k++) begin
+        plays(expected, k);
+      end
+    end
+    run_directed("eight LOOP words taken", expected);
+    check_register(REG_STATUS, "STATUS after eight LOOP words taken");
+
     // a ninth LOOP word in one load sets LOAD_ERROR
     words.delete();
     for (int k = 0; k < 9; k++) begin
