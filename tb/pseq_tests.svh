@@ -508,7 +508,7 @@
   task automatic test_load_reset();
     logic [63:0] program_words [$];
     logic [63:0] junk [$];
-    watchdog_ns = 300000.0;
+    watchdog_ns = 450000.0;
     fpga.enable = 1;
     power_up();
     wait_init_frame();
@@ -607,7 +607,29 @@
     check_register(REG_STATUS, "STATUS after words beyond the credits");
     check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, 32'h07FF_0000);
     run_and_check(2000);
+    held_credits();
     load_port_reset();
+  endtask
+
+  // Credits wait in their count while ld_clk stands, and each goes out as a frame once the clock
+  // runs again. Channel 5 plays 33 blocks from the ring that the last case left full, with the
+  // clock stopped. The first credit is taken at once and then waits in the crossing, so the
+  // count of the others reaches 32.
+  task automatic held_credits();
+    int blocks;
+    blocks = 33;
+    write_register(REG_CHANNEL_BASE + 8'(4 * 5), blocks * BLOCK_ENTRIES);
+    board.ld_clk_running = 0;
+    run_and_check(2 * blocks * BLOCK_ENTRIES + 200, 0);
+    if (model.blocks_released[5] != blocks || fpga.credits_returned[5] != 0) begin
+      fail($sformatf("%0d blocks released and %0d credits returned with ld_clk stopped",
+                     model.blocks_released[5], fpga.credits_returned[5]));
+    end
+    board.ld_clk_running = 1;
+    for (int k = 0; k < 40 * blocks && fpga.credits_returned[5] < blocks; k++) begin
+      @(posedge ld_clk);
+    end
+    check_credits();
   endtask
 
   task automatic wait_bursts(int count);
