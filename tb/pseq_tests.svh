@@ -245,7 +245,8 @@
     logic [63:0] program_words [$];
     logic [31:0] data;
     logic [7:0] address;
-    logic [7:0] unmapped [5] = '{8'h13, 8'h1F, 8'h40, 8'h7E, 8'hFF};
+    logic [7:0] unmapped [5] = '{8'h14, 8'h1F, 8'h40, 8'h7E, 8'hFF};
+    logic [31:0] revision_writes [3] = '{32'h0000_0000, ~CHIP_REVISION, 32'hFFFF_FFFF};
     watchdog_ns = 500000.0;
     fpga.enable = 1;
 
@@ -270,6 +271,31 @@
       join
       if (data != CHIP_ID && (k < 2 || data != 32'hFFFF_FFFF)) begin
         fail($sformatf("ID read %h in the first frame after reset, released %0.1f ns into the frame",
+                       data, $realtime - frame_start));
+      end
+      wait_clocks(4);
+    end
+
+    // REVISION is held by tie cells, so it reads the same way across the release: the value
+    // when the core is out of reset by bit 15, and the value or all ones a few cycles later
+    for (int k = 0; k < 3; k++) begin
+      realtime frame_start;
+      int late;
+      late = k < 2 ? k : 7;
+      fpga.expect_init();
+      board.assert_reset();
+      model.chip_reset();
+      #(200.0 + $urandom_range(0, 99) / 10.0);
+      frame_start = $realtime;
+      fork
+        spi.read(REG_REVISION, data);
+        begin
+          #(625.0 - 80.0 + late * board.clk_period);
+          board.release_in_window();
+        end
+      join
+      if (data !== CHIP_REVISION && (late < 2 || data !== 32'hFFFF_FFFF)) begin
+        fail($sformatf("REVISION read %h in the first frame after reset, released %0.1f ns into the frame",
                        data, $realtime - frame_start));
       end
       wait_clocks(4);
@@ -331,6 +357,15 @@
     end
     write_register(REG_ID, 32'h1234_5678);
     check_register(REG_ID, "ID after a write");
+
+    // REVISION is read only, and a write to it reaches no neighbour
+    check_register(REG_REVISION, "REVISION");
+    foreach (revision_writes[k]) begin
+      write_register(REG_REVISION, revision_writes[k]);
+      check_register(REG_REVISION, $sformatf("REVISION after a write of %h", revision_writes[k]));
+    end
+    check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after writes to REVISION");
+    check_value(8'h14, 0);
 
     // a short run for the counters, the fail log and the parity register
     write_register(REG_CHANNEL_ENABLE, 8'h03);
@@ -473,7 +508,7 @@
   task automatic test_load_reset();
     logic [63:0] program_words [$];
     logic [63:0] junk [$];
-    watchdog_ns = 300000.0;
+    watchdog_ns = 450000.0;
     fpga.enable = 1;
     power_up();
     wait_init_frame();
@@ -572,7 +607,29 @@
     check_register(REG_STATUS, "STATUS after words beyond the credits");
     check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, 32'h07FF_0000);
     run_and_check(2000);
+    held_credits();
     load_port_reset();
+  endtask
+
+  // Credits wait in their count while ld_clk stands, and each goes out as a frame once the clock
+  // runs again. Channel 5 plays 33 blocks from the ring that the last case left full, with the
+  // clock stopped. The first credit is taken at once and then waits in the crossing, so the
+  // count of the others reaches 32.
+  task automatic held_credits();
+    int blocks;
+    blocks = 33;
+    write_register(REG_CHANNEL_BASE + 8'(4 * 5), blocks * BLOCK_ENTRIES);
+    board.ld_clk_running = 0;
+    run_and_check(2 * blocks * BLOCK_ENTRIES + 200, 0);
+    if (model.blocks_released[5] != blocks || fpga.credits_returned[5] != 0) begin
+      fail($sformatf("%0d blocks released and %0d credits returned with ld_clk stopped",
+                     model.blocks_released[5], fpga.credits_returned[5]));
+    end
+    board.ld_clk_running = 1;
+    for (int k = 0; k < 40 * blocks && fpga.credits_returned[5] < blocks; k++) begin
+      @(posedge ld_clk);
+    end
+    check_credits();
   endtask
 
   task automatic wait_bursts(int count);
@@ -673,6 +730,7 @@
     board.rst_n = 1'b1;
     wait_clocks(4);
     check_register(REG_ID, "ID in the first frame");
+    check_register(REG_REVISION, "REVISION in the first frame");
     wait_init_frame();
     quick_run(0, 1);
 
@@ -1298,6 +1356,29 @@
     expected = '{0, 1, 1, 2};
     run_directed("HALT through a taken LOOP", expected);
     check_register(REG_CHANNEL_BASE + 8'(4 * 3 + 3), "CH_STATUS[3] after a HALT with a pattern left");
+
+    // Eight LOOP words, each taken. The first seven jump to the word after them and the eighth,
+    // whose target word only the last slot of the loop table holds, back to the SHIFT.
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h10);
+    case_channel(4, 2, 1, 3);
+    words = '{shift_word(6'd0)};
+    for (int k = 1; k < 8; k++) begin
+      words.push_back(capture_word(10'(k + 1), 6'(k)));
+    end
+    words.push_back(capture_word(10'd0, 6'd8));
+    words.push_back(halt_word());
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    for (int pass = 0; pass < 3; pass++) begin
+      plays(expected, 0, 3);
+      for (int k = 1; k <= 8; k++) begin
+        plays(expected, k);
+      end
+    end
+    run_directed("eight LOOP words taken", expected);
+    check_register(REG_STATUS, "STATUS after eight LOOP words taken");
 
     // a ninth LOOP word in one load sets LOAD_ERROR
     words.delete();
