@@ -1,7 +1,7 @@
 # checks that CI runs on every landing; scripts/ci.sh calls them one by one
 SIGNOFF ?= signoff
 CONFIG := signoff/pseq_chip.toml
-CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power
+CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power,slack
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
   gating-equiv gating-equiv-fails gating-reference
@@ -10,8 +10,8 @@ ci:
 	scripts/ci.sh
 
 # bench on the RTL, through the sign-off command; the outline goal reads the routed layout's
-# placement, which takes about two minutes to build, and the core power goal that layout's
-# power at the workload
+# placement, which takes about two minutes to build, the core power goal that layout's power at
+# the workload, and the slack goals its timing
 ci-bench: $(FINAL_DEF)
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
 
