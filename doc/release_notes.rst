@@ -2,13 +2,80 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's chip with 437 spare cells for metal-only changes and a read-only
+REVISION register at 0x13 made of tie cells, laid out afresh on the same outline, pins and pin
+order, with the same limits. The next change of this chip can then be made on release 2.1's
+routed database by metal and vias alone, and software tells the releases apart by REVISION.
+The run record ``release-21`` gives the release run from a clean checkout, and ``spare-1`` to
+``spare-3`` the layouts that led to it.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Spare cell kinds, ties, flip-flop clocking, distance, places and unit budgets, the worked
+       example and the revision pairs
+     - *Vostok-PSEQ Specification*, section Spare cells and revision
+   * - REVISION register
+     - *Vostok-PSEQ Interface*, section Registers
+   * - Spare clusters and revision cells, behind wrappers
+     - ``rtl/pseq_spare_cluster.sv``, ``rtl/pseq_revision.sv``, instances in ``rtl/pseq_core.sv``
+   * - Clusters placed by query and fixed in the floorplan
+     - ``flow/spares.tcl``
+   * - Spare-cell report: places, ties, unit budgets and distances, failing on a bad input
+     - ``make spare-report`` (in ``make reports``), ``tests/cases/spare_bad/``
+   * - The distance's derivation at the slow corner
+     - ``make spare-distance``
+   * - Table of spare clusters for a change
+     - *Vostok-PSEQ Integration Notes*, section Spare cells
+
+Changes since release 2.0
+-------------------------
+
+* 23 clusters of 19 cells: two ``sg13g2_inv_2``, one ``sg13g2_buf_4``, three ``sg13g2_nand2_2``,
+  three ``sg13g2_nor2_2``, two ``sg13g2_a21oi_2``, one ``sg13g2_mux2_2``, one scan flip-flop
+  with reset behind a clock gate of its own, and five tie cells. Every input is tied and every
+  output open. Every logic cell lies within 650 um of wire of a spare of each kind.
+* REVISION reads 0x00000201. Each of its 16 bits has a tie-high and a tie-low cell side by side.
+* Registers whose slices sit behind different gates now have one variable for each gate, so
+  each variable has one ``always_ff``. The simulators' multiple-driver warnings are gone. The
+  same split was needed in the parallel sequencer's slot and queue registers and the prefetch
+  queue's slots, which had the same pattern.
+* The clock tree's drive-16 leaves on the trees that switch every cycle are set to drive 8, the
+  status flip-flops take ``clk`` 0.2 ns early instead of 0.3 ns, and a lock-up latch follows
+  them on their chain. The chains hold 49 lock-up latches.
+* The routed repair aims at 0.8 ns of setup and holds slews to 2.0 ns, and the hold margin is
+  0.07 ns, because sign-off's extraction reads long nets heavier than the router's.
+* The testbench checks REVISION and answers release 2.0's surviving mutants.
+
+Known limits
+------------
+
+* Release 2.0's limits below hold for release 2.1 too, but for the multiple-driver warnings,
+  which are gone, and the ID register, which REVISION now complements.
+* No metal-only change was made in this release. The worked example of the specification was
+  worked out on release 1.0's netlist only and was not laid out, simulated or timed.
+* A change of a revision bit may have to move another net's wire that crosses the unused tie
+  cell's output (4 of 16 bits on a trial layout).
+* The ``shift`` window of ``clk`` is met by 0.04 ns, and the core power goal by about 0.3 mW.
+  The clock trees' power moved by up to 0.7 mW between layouts of the same design.
+
 Release 2.0
 ===========
 
 Release 2.0 is release 1.1's chip at lower power: the same function, stop on fail included, the
 same pins, pin order and outline, and the same limits. Registers that hold most of the time
 take their clock through clock gates, and the clock tree is built through the gates. The core's
-power at the sustained workload falls from 34.0 mW to about 11 mW, against a target of 23.8 mW.
+power at the sustained workload falls from 34.0 mW to 10.67 mW (run release-2), against a target
+of 23.8 mW.
 The run record ``release-2`` gives the release run from a clean checkout, and ``signoff-5`` the
 run that recorded the figures with the kit's extra rule decks.
 
@@ -51,9 +118,9 @@ Changes since release 1.1
   1,416 below them. The scan chains pass register gates as they pass buffers and hold 41
   lock-up latches.
 * The SPI frame registers stay ungated, to keep the SPI clock's tree short.
-* Workload power in the core: 10.9 mW (release 1.1: 34.0 mW). The BIST run now draws more from
-  the core rails, 35.3 mW, than the sustained workload. The Integration Notes give the supply
-  currents of both.
+* Workload power in the core: 10.67 mW (run release-2; release 1.1: 34.0 mW). The BIST run now
+  draws more from the core rails, 34.95 mW (run release-2's BIST power run), than the sustained
+  workload. The Integration Notes give the supply currents of both.
 
 Known limits
 ------------
