@@ -250,9 +250,9 @@ section Spare cells and revision), and is laid out afresh. What changes for the 
 * Core power and supplies: see the figures of release 2.1 in the README. The spare cells never
   switch.
 * For the chip's own scan test, the 7,180 functional flip-flops are stitched afresh into the same
-  16 chains, with LATCHES lock-up latches. The 23 spare flip-flops are on no chain. Test patterns
-  must be generated from release 2.1's chain description (``build/stitch/chains.txt``) and
-  netlist.
+  16 chains, 448 or 449 flip-flops each, with 49 lock-up latches. The 23 spare flip-flops are on
+  no chain. Test patterns must be generated from release 2.1's chain description
+  (``build/stitch/chains.txt``) and netlist.
 
 Release 2.0
 ===========
