@@ -1546,7 +1546,7 @@ ever switches:
   3% that the release allows for the spare cells, so the gates were taken off the tree.
 * A change that uses the flip-flop draws one clock wire from the gate's ``CLK`` to a leaf net of
   the core clock tree nearby with fewer than 8 loads, and moves ``GATE`` to the cluster's
-  tie-high or to an enable. The gate then adds its own insertion delay, about 0.2 ns at the slow
+  tie-high or to an enable. The gate then adds its own insertion delay, about 0.25 ns at the slow
   corner, which the change's timing must allow for. The gate also serves as the flip-flop's
   load enable, as in the worked example below, without a hold multiplexer.
 * A flip-flop that needs reset moves ``RESET_B`` to the unit's reset net, which runs through every
@@ -1568,9 +1568,9 @@ signal wire figures, c = 0.173 fF/um and r = 2.07 ohm/um, a wire of 650 um from 
 a drive-1 NAND gate adds 0.66 ns from its capacitance, timed with the slower edge at the
 receiving gate, and 0.08 ns from its own resistance (r c L\ :sup:`2` / 2), 0.74 ns in all. A
 change may add at most 0.75 ns, 7.5% of the clock period, on such a wire, so every logic cell
-must lie within 650 um of wire of a spare of each kind. A wire into a spare from an existing
-drive-1 gate adds up to twice as much (``sg13g2_o21ai_1``, 10.6 ns/pF). Where a path cannot take
-that, the cluster's ``sg13g2_buf_4`` drives the wire.
+must lie within 650 um of wire of a spare of each kind (``make spare-distance`` times it). A
+wire into a spare from an existing drive-1 gate adds up to twice as much (``sg13g2_o21ai_1``,
+10.6 ns/pF). Where a path cannot take that, the cluster's ``sg13g2_buf_4`` drives the wire.
 
 Placement and budgets
 ---------------------
