@@ -4,22 +4,24 @@ pseq_chip,bench_pass_fail_latency_cycles,3.8
 pseq_chip,bench_underruns,0
 pseq_chip,bench_vector_cycles,20080
 pseq_chip,bench_vectors,10040
-pseq_chip,cell_area_um2,753306
+pseq_chip,cell_area_um2,775563
 pseq_chip,core_area_um2,6.35358e+06
 pseq_chip,core_cycles_per_vector,2
-pseq_chip,core_power_mw,10.6743
+pseq_chip,core_power_mw,10.7231
 pseq_chip,die_area_um2,1.05041e+07
-pseq_chip,excepted_endpoints,880
+pseq_chip,excepted_endpoints,916
 pseq_chip,exceptions,19
-pseq_chip,hold_slack_ns,0.095013
+pseq_chip,hold_slack_ns,0.116766
 pseq_chip,max_delays_ns,15
 pseq_chip,multicycles,3
 pseq_chip,period_ns,10
-pseq_chip,power_mw,38.8888
-pseq_chip,setup_slack_ns,0.224397
-pseq_chip,synth_cells,22222
-pseq_chip,timed_endpoints,76285
-pseq_chip,wire_length_um,2.84545e+06
+pseq_chip,power_mw,38.9389
+pseq_chip,setup_slack_ns,0.466069
+pseq_chip,synth_cells,22694
+pseq_chip,timed_endpoints,76309
+pseq_chip,wire_length_um,3.01997e+06
+pseq_chip,worst_hold_slack_ns,0.116766
+pseq_chip,worst_setup_slack_ns,0.466069
 pseq_chip_eco1,bench_capture_gap_vectors,0
 pseq_chip_eco1,bench_pass_fail_latency_cycles,3.8
 pseq_chip_eco1,bench_underruns,0
