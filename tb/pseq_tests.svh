@@ -1062,9 +1062,10 @@
   endtask
 
   // Each channel alone, starved of words in the same way, must stall the stream in the same
-  // vector slots. The channel gets one word before START and one more at each stall, released
-  // after a delay that alternates in pairs, so that the words reach the ring at both phases of
-  // the vector and of the channel's own read arbitration.
+  // vector slots. The channel has no word when START is accepted, so the first vector must wait
+  // for it. It gets one word after that and one more at each stall, released after a delay that
+  // alternates in pairs, so that the words reach the ring at both phases of the vector and of
+  // the channel's own read arbitration.
   task automatic stall_symmetry();
     int reference [$];
     load_port_reset();
@@ -1073,7 +1074,7 @@
       write_register(REG_CHANNEL_BASE + 8'(4 * c + 2), 1);
       add_random_entries(c, 120, 8);
       stream.flush(c);
-      fpga.send_limit[c] = stream.base(c) + 1;
+      fpga.send_limit[c] = stream.base(c);
     end
     wait_load_idle();
     stalls_allowed = 1;
@@ -1081,6 +1082,11 @@
       int unsigned seen;
       write_register(REG_CHANNEL_ENABLE, 8'(1) << c);
       control(CONTROL_START);
+      wait_clocks(50);
+      if (in_run) begin
+        fail($sformatf("channel %0d alone: a vector played before any of its words arrived", c));
+      end
+      fpga.send_limit[c]++;
       wait_run_start();
       for (int k = 0; k < 4 && in_run; k++) begin
         seen = run_stalls;
