@@ -280,3 +280,43 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 753,306
      - `release-2 <release-2.rst>`_
+   * - spare-1
+     - c428593
+     - first layouts with 18 spare clusters, partial sign-off
+     - +0.013
+     - 0
+     - +0.092
+     - 1,188
+     - 0
+     - n/a
+     - `spare-1 <spare-1.rst>`_
+   * - spare-2
+     - ab2c0a1
+     - 23 clusters, routed slews held to 2.0 ns, partial sign-off and spare-cell report
+     - +0.660
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - n/a
+     - `spare-2 <spare-2.rst>`_
+   * - spare-3
+     - 11c19fe
+     - spare gates off the tree, drive-8 clock leaves, partial sign-off and spare-cell report
+     - +0.466
+     - 0
+     - +0.117
+     - n/a
+     - 0
+     - n/a
+     - `spare-3 <spare-3.rst>`_
+   * - mutants-2
+     - 9c37026
+     - testbench's REVISION checks and answers to the survivors: mutants 27 of 30, 19 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-2 <mutants-2.rst>`_
