@@ -247,8 +247,9 @@ section Spare cells and revision), and is laid out afresh. What changes for the 
 * REVISION at 0x13, read only, reads 0x00000201 (major 2, minor 1). Releases 2.0 and 1.1 read 0
   at 0x13, an unmapped address there, so software tells release 2.1 from them by this read. ID is
   unchanged. A later metal-only release moves the value without a new mask of the base layers.
-* Core power and supplies: see the figures of release 2.1 in the README. The spare cells never
-  switch.
+* Core power. The core supply carries 10.72 mW in the sustained workload (10.67 mW in release
+  2.0), 9.9 mA on each rail, and 35.06 mW in the BIST run, 32.5 mA on each rail (run
+  release-21). The spare cells never switch. The pad ring's supply is as before.
 * For the chip's own scan test, the 7,180 functional flip-flops are stitched afresh into the same
   16 chains, 448 or 449 flip-flops each, with 49 lock-up latches. The 23 spare flip-flops are on
   no chain. Test patterns must be generated from release 2.1's chain description

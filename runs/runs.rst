@@ -320,3 +320,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `mutants-2 <mutants-2.rst>`_
+   * - release-21
+     - 0c3bc48
+     - release 2.1: make signoff with the release bars from a clean checkout, SIGNOFF PASS (30
+       passed), own checks nine of nine, spare-cell report passes
+     - +0.466
+     - 0
+     - +0.117
+     - n/a
+     - 0
+     - 775,563
+     - `release-21 <release-21.rst>`_
