@@ -1700,6 +1700,131 @@ to its tie-low and bit 1 to its tie-high. Where another net's wire passes over t
 output, that wire moves too, also on metal alone. On run spare-2 this was so at four of the 16
 bits.
 
+Hold fail, a metal-only change
+==============================
+
+Release 2.2 adds RUN_OPTIONS bit 1, HOLD_FAIL, which keeps ``pass_fail`` high from the first
+failing compare of a run until the next START is accepted, until HOLD_FAIL is written 0 or until a
+chip reset (*Vostok-PSEQ Interface*, section Hold fail). It is made as a change of metal and vias
+alone on release 2.1's routed database, from the spare cells of section Spare cells and revision,
+and REVISION moves to 0x00000202. Release 2.1's RTL, flow and settings stay as they are. The RTL,
+testbench and model of release 2.2 are release 2.1's with the patches in ``eco/hold_fail``, which
+the build applies to a copy.
+
+Function
+--------
+
+Two register bits are added, both cleared by the core reset only. Each line gives the value at
+the next ``clk`` edge from the values in the present cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bit
+     - Next value
+   * - HOLD_FAIL
+     - ``reg_wdata[1]`` on an accepted write of 0x12 (the load of STOP_ON_FAIL, which a write while
+       the sequencer runs does not give), else held
+   * - held fail
+     - HOLD_FAIL and not the start pulse, and either held fail or ``fail_any``
+   * - ``pass_fail``
+     - ``fail_any`` or held fail (release 2.1: ``fail_any``)
+
+``fail_any`` is the fail log's flag of a failing compare in the present cycle, and the start
+pulse is the register unit's one-cycle pulse that follows an accepted START. The first failing
+compare of a run therefore raises ``pass_fail`` on the same edge as in release 2.1 and sets held
+fail on that edge, so the pin stays high. With HOLD_FAIL at 0 held fail is 0 and the pin is
+release 2.1's. A read of 0x12 returns HOLD_FAIL in bit 1.
+
+Cells
+-----
+
+The change takes the spares of two clusters, each within 650 um of the logic it joins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Cluster
+     - Cells
+     - Use
+   * - ``spare_regs``
+     - ``spare_flop_0``, ``spare_clock_gate``
+     - HOLD_FAIL, loaded through its gate on the accepted write of 0x12
+   * -
+     - ``spare_nand2_0``, ``spare_nor2_0``, ``spare_nor2_1``, ``spare_inv_0``
+     - read data bit 1: release 2.1's term or HOLD_FAIL at address 0x12, unless the fail-log
+       read answers in that cycle
+   * - ``spare_spi``
+     - ``spare_flop_0``, ``spare_clock_gate``
+     - held fail, loaded through its gate when ``fail_any``, the start pulse or HOLD_FAIL at 0
+       asks for it, with HOLD_FAIL and no start pulse as its data
+   * -
+     - ``spare_inv_0``, ``spare_nor2_0``, ``spare_nand2_0``, ``spare_nor2_1``
+     - the gate's enable and the flip-flop's data
+   * -
+     - ``spare_nor2_2``, ``spare_inv_1``
+     - held fail into the ``pass_fail`` path, ahead of the flop's input net
+
+The ``pass_fail`` flop sits by its pad, 1,300 um of wire from the fail log, and takes
+``fail_any`` through a buffer by the fail log (``rebuffer573``). The new OR drives the buffer's
+old output net, which keeps its wire to the flop, and the buffer's output becomes one input of
+the OR and of the enable. The flop's input takes the hold term, and its clock pin and its output
+net, which reaches the pad through the status flops' clock advance, are not touched.
+
+Each new connection taps the nearest net of its signal that has a free load (at most 8 with the
+new one), and where two nets are near, the one that runs on Metal1 to Metal3 only. The change
+list ``eco/hold_fail/changes.txt`` names every pin, the driver whose net it joins, and the
+cluster.
+
+Clocking and scan
+-----------------
+
+Each gate's ``CLK`` joins a leaf net of the core clock tree near its cluster, leaf 97 by the
+register unit's control flops and leaf 101 by the SPI unit's core-clock flops, which have 7 and 6
+sinks. ``GATE`` takes the bit's load condition and ``SCE`` takes ``test_mode``, so the gate is
+open in ``shift`` and in capture. The flip-flop's ``RESET_B`` takes a net of the core reset tree.
+
+Each flip-flop joins a scan chain after a flop of its own leaf, between two flops that follow
+each other on the chain: ``prog_load`` and ``ending``, both on leaf 97, and ``read_seen`` on leaf
+101 and ``repeat_max[11]``, whose gated branch release 2.1's chain already joins to leaf 101
+without a lock-up latch. ``SCE`` takes the scan-enable tree. The gate adds about 0.25 ns of insertion delay at the slow
+corner, so the flop's scan input is a hold path from an earlier clock. Its hold is timed in
+``shift`` at the fast corner, and a miss would be mended with the cluster's buffer, the only cell
+that the change may add on such a path. No lock-up latch is needed, since the neighbours are on the same clock
+and balanced branches of its tree.
+
+Patched RTL
+-----------
+
+A cluster that a change uses is instantiated from a module of its own, a copy of
+``pseq_spare_cluster`` that takes the change's signals on ports: ``pseq_spare_cluster_option`` for
+``spare_regs`` and ``pseq_spare_cluster_held`` for ``spare_spi``. The flip-flop and the gate keep
+their instance names and connections, so the patched RTL's netlist and the changed layout name
+both registers alike (``u_core.spare_regs.spare_flop_0`` and ``u_core.spare_spi.spare_flop_0``).
+The logic cells that the change takes are left out of the copy and written as logic in the units
+that they serve (the read term in ``pseq_regs``, the OR in ``pseq_fail_log``, the enable and data
+of held fail in ``pseq_core``). Every other spare keeps its name and ties. Sign-off's ``equiv``
+and ``rtl`` checks then compare the changed netlist with the patched RTL register by register.
+
+Routing and masks
+-----------------
+
+The change moves no cell and adds none. Only the nets whose connections change are routed again,
+and the router keeps what still serves of their wires and adds the new branches. Every other net
+is marked dont_touch for the step. Each changed net keeps its new wire within the layers of its old
+one, and at least Metal2 and Metal3, so the change reaches no mask above the highest layer of the
+nets that it taps. Two taps run on Metal4: the address decode of 0x12, which the read term joins
+by a new Via3 on its Metal4 wire, and the net into the ``pass_fail`` flop, whose Metal4 wire the
+new driver south of the old one lengthens by 34 um. The change therefore uses the masks of Metal1
+to Metal4 and Via1 to Via3, and leaves Metal5, Via4 and the top layers, which carry the core grid,
+as they are. The masks that differ from release 2.1 are listed in
+*Vostok-PSEQ Integration Notes* from a by-layer comparison of the two releases' GDS.
+
+The base database is rebuilt by make from the locked RTL and the committed flow, and its routed
+DEF must equal release 2.1's byte for byte (a committed SHA-256), or the change stops there.
+
 Sign-off targets
 ================
 
