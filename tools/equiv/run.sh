@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # proves a netlist of the flow equal to the RTL with the scan and test pins held low
 # usage: tools/equiv/run.sh NETLIST NAME   (from the project's root; work in build/equiv/NAME)
+# EQUIV_SOURCE_ROOT and EQUIV_SYNTH_DIR point it at a patched copy of the RTL and its synthesis
 set -euo pipefail
 
 netlist=$1
@@ -22,7 +23,9 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+source_root=${EQUIV_SOURCE_ROOT:-.}
+synth_dir=$(realpath -m "${EQUIV_SYNTH_DIR:-build/synth}")
+mapfile -t sources < <(python3 -c 'import json, sys; root = sys.argv[1]; print("\n".join(root + "/" + name for name in json.load(open(root + "/design.json"))["files"]))' "$source_root")
 
 # reference from the RTL; pads and macros stay as boxes, as in the netlist
 gatesyn ref --all-boxes --top pseq_chip "${lib_args[@]}" -o "$work/in/ref.v" \
@@ -46,7 +49,7 @@ coarse_cells: true
 clock: ['clk', 'ld_clk', 'spi_sclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-hints: ['$(realpath -m build)/synth/stages']
+hints: ['$synth_dir/stages']
 report_json: 'report.json'
 log_file: 'equiv.log'
 threads: ${THREADS:-8}
