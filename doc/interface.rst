@@ -137,7 +137,10 @@ STROBE bit is 0, and at its mid edge if it is 1.
 
 ``pass_fail`` is high for one core cycle for every compare that found a failing pin, in the cycle
 that begins two ``clk`` edges after the strobe edge of the failing sample. A vector that fails at
-both strobe phases gives two high cycles. It is low otherwise and after reset.
+both strobe phases gives two high cycles. It is low otherwise and after reset. With
+RUN_OPTIONS.HOLD_FAIL set, the pin stays high after the first of these cycles, as section Hold
+fail describes (new in release 2.2). In ``shift`` it shows the scan data that passes through its
+flip-flop.
 
 ``busy`` marks the window of played vectors. It rises at the start edge of the first played
 vector of a run and falls at the start edge that ends the run's last slot, played or stalled.
@@ -315,12 +318,13 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
      - RUN_OPTIONS
      - RW
      - 0
-     - [0] STOP_ON_FAIL, see Stop on fail below (new in release 1.1)
+     - [0] STOP_ON_FAIL, see Stop on fail below (new in release 1.1), [1] HOLD_FAIL, see Hold
+       fail below (new in release 2.2)
    * - 0x13
      - REVISION
      - R
-     - 0x00000201
-     - [15:8] major and [7:0] minor release number, 2 and 1 in release 2.1 (new in release 2.1)
+     - 0x00000202
+     - [15:8] major and [7:0] minor release number, 2 and 2 in release 2.2 (new in release 2.1)
    * - 0x20 + 4c
      - CH_LENGTH[c]
      - RW
@@ -484,6 +488,62 @@ counted and logged. ``busy`` falls at the start edge that ends the last slot.
 A run ended this way inside a pattern leaves the channels' pointers as a STOP does, so a
 LOAD_RESET must come before the next START. STOP_ON_FAIL has no effect during BIST or while the
 sequencer is stopped. The chip reset clears it, and the load-port reset and BIST leave it.
+
+Hold fail
+---------
+
+New in release 2.2. A board whose monitor samples ``pass_fail`` slowly can miss its one-cycle
+pulses. While RUN_OPTIONS.HOLD_FAIL is 1, ``pass_fail`` rises at the first failing compare exactly
+as with HOLD_FAIL at 0, two ``clk`` edges after the strobe edge, and then stays high until START is
+next accepted, until HOLD_FAIL is written 0, or until a chip reset. The latency from the compare
+pin to ``pass_fail`` is therefore unchanged. With HOLD_FAIL at 0 the pin behaves as in release 2.1,
+cycle for cycle.
+
+HOLD_FAIL is written under the rule of STOP_ON_FAIL. A write to RUN_OPTIONS while the sequencer
+runs is refused and sets STATUS.ACCESS_ERROR, and neither bit changes. The load-port reset and
+BIST leave HOLD_FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event, with HOLD_FAIL at 1
+     - ``pass_fail``
+   * - First failing compare of a run, channel or parallel pin, either strobe
+     - High from the cycle that begins two ``clk`` edges after its strobe edge
+   * - Later failing compares
+     - Stays high. They are counted and logged as usual.
+   * - Fail in the capture vector
+     - As in any other vector
+   * - Fail in the last vector of a run
+     - Rises as usual, after ``busy`` has fallen if the mid strobe fails, and stays high after
+       the run
+   * - Run ended by STOP_ON_FAIL, a host STOP or a HALT
+     - Stays high
+   * - CLEAR_STATUS
+     - Stays high, while FAIL_SEEN, FAIL_COUNT and the fail log are cleared
+   * - Load-port reset
+     - Stays high
+   * - BIST run
+     - Stays as it was. BIST plays no vectors, so it raises nothing.
+   * - START accepted
+     - Low from cycle *W* + 3 (below), until a failing compare of the new run
+   * - HOLD_FAIL written 0
+     - Low from cycle *W* + 3
+   * - RUN_OPTIONS written while the sequencer runs
+     - Refused, no change
+   * - Chip reset
+     - Low, and HOLD_FAIL reads 0
+   * - ``shift``
+     - Scan data. HOLD_FAIL and the held level sit in scan flip-flops like every register, so
+       shift and capture overwrite them.
+
+Release timing. Let *W* be the core cycle in which the core applies the write of START or of
+HOLD_FAIL = 0 (section SPI frames). ``pass_fail`` is high up to the end of cycle *W* + 2 and low
+from cycle *W* + 3, unless a failing compare of that cycle gives its own pulse. Counted from the
+rise of ``spi_cs_n`` that ends the frame, cycle *W* begins at the third ``clk`` edge, or at the
+fourth if the SPI synchronizer resolves late, so ``pass_fail`` falls at the sixth or seventh
+``clk`` edge after that rise.
 
 BIST
 ----
@@ -764,6 +824,13 @@ order is free.
        stalls ends at the next vector-start edge without playing the waiting vector.
    * - Write to RUN_OPTIONS while the sequencer runs (release 1.1)
      - Refused, ACCESS_ERROR set.
+   * - A held ``pass_fail`` and a failing compare near its release (release 2.2)
+     - With *W* as in section Hold fail, a compare whose ``pass_fail`` cycle is *W* + 2 or earlier
+       is released with the held level. One whose cycle is *W* + 3 or later is held again after
+       START and gives a single cycle after HOLD_FAIL = 0.
+   * - Write of HOLD_FAIL = 1 and a failing compare (release 2.2)
+     - The compare is held if its strobe edge is the first edge of the write's cycle or later.
+       An earlier one gives a single cycle.
    * - SPI frame and chip reset
      - As in SPI frames, Core reset.
    * - Two SPI frames
