@@ -4,16 +4,19 @@ CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power,slack
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  gating-equiv gating-equiv-fails gating-reference
+  gating-equiv gating-equiv-fails gating-reference ci-eco-equiv ci-eco-early
 
 ci:
 	scripts/ci.sh
 
-# bench on the RTL, through the sign-off command; the outline goal reads the routed layout's
-# placement, which takes about two minutes to build, the core power goal that layout's power at
-# the workload, and the slack goals its timing
-ci-bench: $(FINAL_DEF)
-	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
+# release 2.2's bench on the patched RTL, through the sign-off command, with coverage and mutants;
+# the goals read the changed layout's cells against release 2.1's, its power at the workload
+# and its timing, so the base is routed and the change made first
+ECO_CI_CHECKS ?= $(CI_CHECKS),frozen
+
+ci-bench: eco-route
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --only $(ECO_CI_CHECKS) \
+	  --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
 
 # the flow through placement, with the floorplan check
 ci-flow: all
@@ -36,6 +39,21 @@ ci-equiv: $(BUILD_DIR)/global_place/$(TOP).v
 # constraints in every mode on the placed design
 ci-early: $(call stage_def,detail_place)
 	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff_early -j $(THREADS)
+
+# the changed layout's netlist against the patched RTL, register by register
+ECO_ROUTED_NETLIST := $(ECO_DIR)/detail_route/$(TOP).v
+
+$(ECO_ROUTED_NETLIST): eco-route flow/write_netlist.tcl
+	BUILD_DIR=$(ECO_DIR) STAGE=detail_route NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl \
+	  > $(ECO_DIR)/detail_route/netlist.log 2>&1
+
+ci-eco-equiv: $(ECO_ROUTED_NETLIST)
+	EQUIV_SOURCE_ROOT=$(ECO_SRC) EQUIV_SYNTH_DIR=$(ECO_DIR)/synth $(EQUIV_RUN) $< eco2_routed
+
+# constraints in every mode on the changed layout
+ci-eco-early: eco-route
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --early $(ECO_DIR)/pnr/final.def \
+	  --out $(BUILD_DIR)/signoff_early_eco2 -j $(THREADS)
 
 # orders that SPI frames cannot place: a host STOP with a stop on fail, a START with a late stop
 orders:
@@ -64,4 +82,5 @@ ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equ
 	tests/cases/handoff_bad/run.sh
 	tests/cases/tm2_spacing_bad/run.sh
 	tests/cases/spare_bad/run.sh
+	tests/cases/masks_bad/run.sh
 	$(XCHECK_RUN) 1

@@ -1,6 +1,6 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run, the project's own checks and the reports on the sign-off results
-.PHONY: signoff own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
+.PHONY: signoff signoff-level own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
 # the sign-off command's results of the layout
@@ -8,9 +8,13 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-signoff: layout handoff
+# one level in its own build: release 2.1's (pseq_chip) or, from eco.mk, the change's on top of it
+SIGNOFF_BASE := $(if $(ECO_OF),-D base=$(ECO_OF))
+
+signoff-level: layout handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_BASE) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	scripts/own_signoff.sh || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
@@ -36,7 +40,7 @@ BIST_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)_bist
 BIST_IR_RESULTS := $(call ir_results,$(BIST_SIGNOFF_OUT))
 
 $(BIST_IR_RESULTS) $(BIST_SIGNOFF_OUT)/layout/final.def &: $(FINAL_DEF) $(CONFIG)
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) -D power_workload=test=bist --only power,ir \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_BASE) -D power_workload=test=bist --only power,ir \
 	  --out $(BIST_SIGNOFF_OUT) -j $(THREADS) > $(BUILD_DIR)/signoff/$(TOP)_bist.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/signoff/$(TOP)_bist.log; exit 1; }
 
@@ -80,10 +84,14 @@ $(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl sc
 
 # spare and revision cells of the final layout against their floorplan places, ties and budgets
 SPARE_REPORT := $(REPORTS_DIR)/spare_cells.rpt
+# a change's build reads its base's floorplan and checks the spares that its change list uses
+SPARE_FLOORPLAN ?= $(call stage_def,floorplan)
+SPARE_CHANGES ?=
 
-$(SPARE_REPORT): $(FINAL_DEF) $(call stage_def,floorplan) scripts/spare_report.py flow/settings.tcl
+$(SPARE_REPORT): $(FINAL_DEF) $(SPARE_FLOORPLAN) scripts/spare_report.py flow/settings.tcl $(SPARE_CHANGES)
 	@mkdir -p $(@D)
-	python3 scripts/spare_report.py $(call stage_def,floorplan) $(FINAL_DEF) --settings flow/settings.tcl \
+	python3 scripts/spare_report.py $(SPARE_FLOORPLAN) $(FINAL_DEF) --settings flow/settings.tcl \
+	  $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) \
 	  --report $@.new > $(REPORTS_DIR)/spare_cells.log || { grep '^MISS' $(REPORTS_DIR)/spare_cells.log; exit 1; }
 	mv -f $@.new $@
 	@tail -n 1 $@

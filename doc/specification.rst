@@ -1758,11 +1758,12 @@ The change takes the spares of two clusters, each within 650 um of the logic it 
        read answers in that cycle
    * - ``spare_spi``
      - ``spare_flop_0``, ``spare_clock_gate``
-     - held fail, loaded through its gate when ``fail_any``, the start pulse or HOLD_FAIL at 0
-       asks for it, with HOLD_FAIL and no start pulse as its data
+     - held fail, loaded through its gate at ``fail_any``, at the start pulse and while it is set,
+       with HOLD_FAIL and no start pulse as its data
    * -
-     - ``spare_inv_0``, ``spare_nor2_0``, ``spare_nand2_0``, ``spare_nor2_1``
-     - the gate's enable and the flip-flop's data
+     - ``spare_inv_0``, ``spare_nor2_0``, ``spare_nand2_0``, ``spare_nand2_1``, ``spare_nor2_1``
+     - the gate's enable and the flip-flop's data (``spare_nand2_1``, both inputs on held fail,
+       serves as an inverter)
    * -
      - ``spare_nor2_2``, ``spare_inv_1``
      - held fail into the ``pass_fail`` path, ahead of the flop's input net
@@ -1773,13 +1774,21 @@ old output net, which keeps its wire to the flop, and the buffer's output become
 the OR and of the enable. The flop's input takes the hold term, and its clock pin and its output
 net, which reaches the pad through the status flops' clock advance, are not touched.
 
-Each new connection taps the nearest net of its signal that has a free load (at most 8 with the
-new one), and where two nets are near, the one that runs on Metal1 to Metal3 only. The change
+Each new connection taps a net of its signal that has a free load (at most 8 with the new one)
+and runs on Metal1 to Metal3 only, the nearest such net within 650 um. Only the address decode
+of 0x12 and the ``pass_fail`` path have no such net, and their taps run on Metal4 (section
+Routing and masks). The ``test_mode`` taps are therefore not the nearest nets of that signal: the
+gate of ``spare_spi`` joins a net 578 um away, whose slew at the gate's ``SCE`` is 0.77 ns at the
+slow corner, within the kit's limit, and ``test_mode`` is static in every mode. The change
 list ``eco/hold_fail/changes.txt`` names every pin, the driver whose net it joins, and the
 cluster.
 
 Clocking and scan
 -----------------
+
+Each gate passes an edge only where its bit can change: HOLD_FAIL's on an accepted write of 0x12,
+and held fail's at ``fail_any``, at the start pulse and while held fail is set, so that the bit
+clears once HOLD_FAIL is 0. With HOLD_FAIL at 0 and no failing compare both gates stay shut.
 
 Each gate's ``CLK`` joins a leaf net of the core clock tree near its cluster, leaf 97 by the
 register unit's control flops and leaf 101 by the SPI unit's core-clock flops, which have 7 and 6

@@ -36,12 +36,14 @@ move u_core.spare_spi.spare_inv_1/A              u_core.spare_spi.spare_nor2_2/Y
 move u_core.spare_spi.spare_inv_0/A              u_core.spare_regs.spare_flop_0/Q                # HOLD_FAIL
 move u_core.spare_spi.spare_nor2_0/A             rebuffer573/X                                   # failing compare, buffered
 move u_core.spare_spi.spare_nor2_0/B             u_core.u_regs.start$_DFF_PN0_/Q                 # start pulse
+move u_core.spare_spi.spare_nand2_1/A            u_core.spare_spi.spare_flop_0/Q                 # held fail
+move u_core.spare_spi.spare_nand2_1/B            u_core.spare_spi.spare_flop_0/Q                 # held fail, the gate as an inverter
 move u_core.spare_spi.spare_nand2_0/A            u_core.spare_spi.spare_nor2_0/Y
-move u_core.spare_spi.spare_nand2_0/B            u_core.spare_regs.spare_flop_0/Q                # HOLD_FAIL
+move u_core.spare_spi.spare_nand2_0/B            u_core.spare_spi.spare_nand2_1/Y                # held fail inverted
 move u_core.spare_spi.spare_nor2_1/A             u_core.spare_spi.spare_inv_0/Y
 move u_core.spare_spi.spare_nor2_1/B             u_core.u_regs.start$_DFF_PN0_/Q                 # start pulse
 move u_core.spare_spi.spare_clock_gate/CLK       clkbuf_leaf_101_clk_tree8206/X                  # core clock, leaf 101 (6 sinks)
-move u_core.spare_spi.spare_clock_gate/GATE      u_core.spare_spi.spare_nand2_0/Y                # load: fail, start or HOLD_FAIL at 0
+move u_core.spare_spi.spare_clock_gate/GATE      u_core.spare_spi.spare_nand2_0/Y                # load: fail, start or held fail
 move u_core.spare_spi.spare_clock_gate/SCE       rebuffer61/X                                    # test_mode
 move u_core.spare_spi.spare_flop_0/D             u_core.spare_spi.spare_nor2_1/Y                 # HOLD_FAIL and no start pulse
 move u_core.spare_spi.spare_flop_0/RESET_B       load_slew8598/X                                 # core reset
