@@ -2,7 +2,7 @@
 # model, testbench, flow and settings stay as they are, and the change's RTL, testbench and model
 # are patches that are applied to a copy under the change's build folder.
 ifeq ($(ECO_OF),)
-.PHONY: eco-base eco-src eco-synth eco-route eco-layout eco-handoff eco-masks eco-masks-fails eco-paths
+.PHONY: eco-base eco-src eco-synth eco-route eco-layout eco-handoff eco-masks eco-masks-fails eco-paths eco-picture
 
 ECO := eco2
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -100,6 +100,22 @@ eco-masks: $(ECO_MASKS)
 eco-masks-fails:
 	tests/cases/masks_bad/run.sh
 
+# the region of the change: the spares it uses, and the wire it draws beside the kept wire of its
+# nets
+ECO_PICTURE := $(ECO_DIR)/$(TOP)_change.png
+ECO_PICTURE_AREA := 560 1100 1080 1480
+
+$(ECO_PICTURE): $(ECO_DIR)/pnr/final.def $(FINAL_DEF) flow/picture_eco.py $(ECO_CHANGE)/changes.txt
+	@mkdir -p $(ECO_DIR)/reports
+	sed -n 's/^nets changed [0-9]*: //p' $(ECO_DIR)/detail_route/eco.rpt | tr ' ' '\n' | tr -d '{}' \
+	  > $(ECO_DIR)/reports/changed_nets.txt
+	$(LAYOUT_RUN) -r flow/picture_eco.py -rd def_file=$(ECO_DIR)/pnr/final.def -rd base_def=$(FINAL_DEF) \
+	  -rd changes_file=$(ECO_CHANGE)/changes.txt -rd nets_file=$(ECO_DIR)/reports/changed_nets.txt \
+	  -rd area="$(ECO_PICTURE_AREA)" -rd output=$@ > $(ECO_DIR)/reports/change_picture.log 2>&1 \
+	  || { grep -v Warning $(ECO_DIR)/reports/change_picture.log | tail -n 20; exit 1; }
+
+eco-picture: $(ECO_PICTURE)
+
 # setup (slow corner) and hold (fast corner) of each path of the change, each mode, on the flow's
 # extraction and on the parasitics of the change's sign-off run
 ECO_PATH_SCENES := func_slow func_fast shift_slow shift_fast
@@ -131,5 +147,6 @@ signoff: eco-route
 	rm -f $(ECO_DIR)/reports/eco_paths_*_signoff.rpt; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-picture || status=1; \
 	exit $$status
 endif
