@@ -18,6 +18,10 @@ unit testbench. P1 to P5 are cases that a review of release 2.1's plan for spare
 REVISION register found before design work. V1 to V10 come from the review of release 2.1's spare
 cells and REVISION register, by a reviewer who had no part in them, who read the requirements,
 the specification and the RTL change, and checked the synthesized netlist and two trial layouts.
+Q1 to Q5 are cases that the plan of release 2.2's hold fail, a change of metal and vias alone,
+had to answer before layout work. H1 to H3 come from the review of that change by a reviewer who
+had no part in it, who read the requirements, the specification, the interface and the change
+list, worked the patched RTL by hand against the change, and read the base and changed layouts.
 Testbench runs are named as in the testbench, sign-off groups as in the sign-off command.
 
 .. list-table::
@@ -398,3 +402,62 @@ Testbench runs are named as in the testbench, sign-off groups as in the sign-off
      - low
      - The report fails on a missing activity or a spare gate that passes edges.
      - ``make reports`` (gate duty) on the release run
+   * - Q1. The hold needs a second state bit
+     - With HOLD_FAIL alone, ``fail_any`` or HOLD_FAIL would raise the pin as soon as the option
+       is set, before any fail, and nothing would remember a fail once ``fail_any`` falls.
+     - high
+     - A held-fail bit on the spare flip-flop of ``spare_spi``, set by the failing compare that
+       raises the pin and cleared by the start pulse and once HOLD_FAIL is 0.
+     - testbench ``fail_log`` run (hold cases) on the patched RTL and the final netlist; sign-off
+       ``equiv`` and ``rtl``
+   * - Q2. Existing testbench lines must change
+     - Existing cases write all ones to 0x12, which now sets HOLD_FAIL and holds the pin, so
+       release 2.1's ``pass_fail`` checker fails them; REVISION reads 0x202.
+     - medium
+     - The testbench patch changes only the revision constant, the RUN_OPTIONS writes and the
+       checker's held level, each line listed with its reason in run eco-2.
+     - testbench on release 2.1's RTL (the new cases fail) and on the patched RTL
+   * - Q3. Clock wiring lies on Metal4 and Metal5
+     - The core clock's leaf nets near the clusters mostly run on Metal4 and Metal5. On the trial
+       layouts a gate joined to leaf 103 drew Metal5, and a chain link on a net with Metal4 drew
+       Metal4 and Metal5, so those masks changed.
+     - medium
+     - The gates join leaves 97 and 101, which run on Metal1 to Metal3, the chain links use nets
+       on those layers, and each changed net keeps to the layers of its old wire.
+     - sign-off ``frozen`` (Via4 to TopMetal2 held) and the by-layer GDS comparison
+   * - Q4. A release run with a pending row cannot use the release bars
+     - ``--release`` fails while any item is pending, so a goal missed three times would stop the
+       release run itself.
+     - low
+     - Such a release runs ``make signoff`` without the release bars and ends in SIGNOFF OPEN on
+       that row alone; with nothing pending it runs with them.
+     - the release run of release 2.2
+   * - Q5. The spare-cell report must know the change
+     - Release 2.1's report fails every spare that the change uses (no longer tied) and the two
+       moved revision bits.
+     - medium
+     - The report reads the change list and the revision code it gives, checks the used spares
+       and moved bits against it, and names a unit whose free spares fall below its budget.
+     - ``make reports`` (spare cells) on the changed layout, and its failing-input cases
+   * - H1. The held fail's gate opened at every edge while HOLD_FAIL was 0
+     - The plan's enable, ``fail_any`` or the start pulse or HOLD_FAIL at 0, is 1 in every cycle
+       with HOLD_FAIL at 0, so the spare flip-flop reloaded 0 at 100 MHz, against the rule that a
+       gate passes an edge only where its register can load (about 5 uW).
+     - low
+     - The enable is ``fail_any`` or the start pulse or held fail, through the free
+       ``spare_nand2_1`` as an inverter. The next state is the same in every case.
+     - sign-off ``equiv`` and ``rtl``; gate duty report of the change's power run
+   * - H2. The ``test_mode`` taps did not follow the stated rule
+     - The specification said each tap takes the nearest net with a free load, but the gate of
+       ``spare_spi`` joins a ``test_mode`` net 578 um away (slew 0.77 ns at its ``SCE``, slow
+       corner), where nets 241 um away carry Metal4.
+     - low
+     - The specification states the rule that was applied: the nearest net on Metal1 to Metal3
+       only, within 650 um. ``test_mode`` is static in every mode.
+     - sign-off ``electrical`` on the changed layout
+   * - H3. The change did not build from a clean checkout
+     - The patch of the RTL stood as a draft under another name, so ``make eco-src`` stopped with
+       no rule for ``eco/hold_fail/rtl.patch``.
+     - low
+     - The patch is committed under its name.
+     - ``make signoff`` from a clean checkout (run release-22) and CI
