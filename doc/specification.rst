@@ -1636,6 +1636,19 @@ spares within 650 um of wire of each unit's centre against the unit's budget, an
 worst distance from a logic cell to the nearest spare of each kind. A short count or a distance
 over 650 um fails it.
 
+On the layout of a metal-only change the report also reads the change list, and every spare that
+a step names counts as used. Each pin that a step moves must be on the net of the driver that the
+step names, and for a redrive on the net that the other driver had before the change. A net that
+has left its driver is known by its name in the floorplan stage, or else by the loads that it
+keeps. The used cell stays at its floorplan place, its other inputs keep their ties, and its
+flip-flop may sit on a scan chain. The revision bits must read the code that the change list
+gives, and the report prints the code read from the layout. Budgets and distances are then
+counted on the free spares. A unit that falls short only because the change used its spares is
+named on a ``below budget`` line and does not fail the report, and the same holds for a logic
+cell that is beyond 650 um of a free spare. A shortfall that remains with every spare counted
+still fails it. The report also gives the used spares by cluster and kind and the free spares of
+every cluster.
+
 Worked example
 --------------
 

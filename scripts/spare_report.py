@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Spare clusters and revision cells of the final layout, held to the floorplan stage and the settings."""
-
 import argparse
 import math
 import re
@@ -234,6 +232,45 @@ class Figures:
                 for bit in range(self.revision_width) for level in ('high', 'low')}
 
 
+class ChangeList:
+    def __init__(self, path):
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise ReportError(f'cannot read {path}: {error.strerror}')
+        self.steps = []
+        for number, line in enumerate(text.splitlines(), 1):
+            words = line.split('#', 1)[0].split()
+            if not words:
+                continue
+            pins = [tuple(word.rsplit('/', 1)) for word in words[1:]]
+            if words[0] not in ('move', 'redrive') or len(pins) != 2 or any(len(pin) != 2 for pin in pins):
+                raise ReportError(f'{path} line {number} is not a step: {line.strip()}')
+            self.steps.append((words[0], pins[0], pins[1], number))
+        if not self.steps:
+            raise ReportError(f'{path} holds no step')
+
+        # replay on tokens, a token being the pin whose net it was before the change
+        self.token = {}
+        self.first = {}
+        for verb, pin, driver, number in self.steps:
+            for end in (pin, driver):
+                self.token.setdefault(end, end)
+                self.first.setdefault(end, number)
+            if verb == 'move':
+                self.token[pin] = self.token[driver]
+            else:
+                self.token[pin], self.token[driver] = self.token[driver], self.token[pin]
+        self.pins = set(self.token)
+        self.instances = {pin[0] for pin in self.pins}
+
+    def groups(self):
+        found = {}
+        for pin in sorted(self.token, key=self.first.get):
+            found.setdefault(self.token[pin], []).append(pin)
+        return found
+
+
 def planned_cells(figures, floorplan, misses):
     planned = figures.spare_cells(floorplan)
     for cluster in figures.clusters:
@@ -312,16 +349,18 @@ def check_input(figures, final, name, pin, cells, gates, flops):
     return None
 
 
-def check_outputs(figures, final, name, master, cells, gates, flops):
+def check_outputs(figures, final, name, master, cells, gates, flops, named):
     faults = []
     for pin in figures.macros[master]['outputs']:
         loads = final.loads(name, pin)
         if master in (figures.tie_high, figures.tie_low):
-            outside = [load for load in loads if load[0] not in cells]
+            outside = [load for load in loads if load[0] not in cells and load not in named]
             if len(loads) > figures.fanout:
                 faults.append(f'{name} ties {len(loads)} inputs, more than {figures.fanout}')
             if outside:
                 faults.append(f'{name} also ties {pin_name(outside[0])}{more(outside)}')
+        elif (name, pin) in named:
+            continue
         elif name in gates and pin == GATED_CLOCK_PIN:
             leaves = sorted(final.trace_forward(name, pin, figures.buffers))
             if leaves != sorted((flop, CLOCK_PIN) for flop in flops):
@@ -333,7 +372,7 @@ def check_outputs(figures, final, name, master, cells, gates, flops):
     return faults
 
 
-def check_wiring(figures, final, expected):
+def check_wiring(figures, final, expected, named):
     faults = []
     present = figures.spare_cells(final)
     for cluster in figures.clusters:
@@ -344,29 +383,105 @@ def check_wiring(figures, final, expected):
                  if master != figures.gate_master and CLOCK_PIN in figures.macros[master]['inputs']]
         for name, master in sorted(cells.items()):
             for pin in figures.macros[master]['inputs']:
-                fault = check_input(figures, final, name, pin, cells, gates, flops)
+                fault = None if (name, pin) in named else check_input(figures, final, name, pin, cells, gates, flops)
                 if fault:
                     faults.append(fault)
-            faults.extend(check_outputs(figures, final, name, master, cells, gates, flops))
+            faults.extend(check_outputs(figures, final, name, master, cells, gates, flops, named))
     return faults
 
 
-def check_revision(figures, final, expected):
+def net_name(net):
+    return f'net {net}' if net else 'no net'
+
+
+def check_steps(final, changes):
+    faults = []
+    for verb, pin, driver, number in changes.steps:
+        for end in (pin, driver):
+            view = final.view(end[0])
+            if end[0] not in final.components:
+                faults.append(f'change line {number}: {end[0]} is not in the final layout')
+            elif view is None or end[1] not in view['inputs'] + view['outputs']:
+                faults.append(f'change line {number}: {end[0]} has no pin {end[1]}')
+        if faults:
+            continue
+        if not final.is_output(*driver):
+            faults.append(f'change line {number}: {pin_name(driver)} is not an output')
+        if verb == 'move' and final.is_output(*pin):
+            faults.append(f'change line {number}: {pin_name(pin)} is an output, which a move cannot take')
+        if verb == 'redrive' and not final.is_output(*pin):
+            faults.append(f'change line {number}: {pin_name(pin)} is not an output')
+    return faults
+
+
+def check_changes(floorplan, final, changes, expected):
+    faults = check_steps(final, changes)
+    if faults:
+        return faults
+
+    for token, group in changes.groups().items():
+        nets = [final.pin_net.get(pin) for pin in group]
+
+        # a net that left its driver is known by its floorplan name, or else by the loads it kept
+        if token in group:
+            reference = final.pin_net.get(token)
+            target = f'the net of {pin_name(token)}'
+        elif token[0] in expected and token in floorplan.pin_net:
+            reference = floorplan.pin_net[token]
+            target = f'the net of {pin_name(token)} before the change'
+        elif token[0] in expected:
+            reference = max(set(nets), key=nets.count)
+            target = f'a net of its own, as {pin_name(token)} had none before the change'
+        else:
+            reference = max(set(nets), key=nets.count)
+            target = f'the net of {pin_name(token)} before the change'
+            kept = [pin for pin in final.net_pins.get(reference, []) if pin not in changes.pins]
+            if reference is None or reference == final.pin_net.get(token) or not kept:
+                faults.append(f'{pin_name(group[0])} is on {net_name(nets[0])}, which holds none of the loads of '
+                              f'{target}')
+                continue
+
+        for pin, net in zip(group, nets):
+            if net != reference or net is None and len(group) > 1:
+                faults.append(f'{pin_name(pin)} is on {net_name(net)}, the change list puts it on {target} '
+                              f'({reference or "none"})')
+
+        # a spare's or revision cell's net holds only what the list connects and what it held before
+        if token[0] in expected and reference is not None:
+            before = floorplan.net_pins.get(floorplan.pin_net.get(token), [])
+            allowed = set(group) | {pin for pin in before if pin not in changes.pins}
+            extra = [pin for pin in final.net_pins.get(reference, []) if pin not in allowed and pin != token]
+            if extra:
+                faults.append(f'net {reference} ({target}) also holds {pin_name(extra[0])}{more(extra)}, which the '
+                              'change list does not connect')
+    return faults
+
+
+def check_revision(figures, final, expected, code, moved):
     faults = []
     bits = set()
+    value = 0
     cells = figures.revision_cells()
     for bit in range(figures.revision_width):
         high, low = cells[bit, 'high'], cells[bit, 'low']
         if any(expected.get(name) != final.master(name) or final.master(name) not in figures.macros
                or final.components[name][1] is None for name in (high, low)):
+            value = None
             continue
 
-        want = 'high' if figures.revision_code >> bit & 1 else 'low'
+        want = 'high' if code >> bit & 1 else 'low'
         read = [level for level, name in (('high', high), ('low', low))
                 if any(final.loads(name, pin) for pin in figures.macros[final.master(name)]['outputs'])]
+        if len(read) != 1:
+            value = None
+        elif value is not None and read == ['high']:
+            value |= 1 << bit
         if read != [want]:
             source = {0: 'neither cell', 1: f'its {read[0]} cell', 2: 'both cells'}[len(read)]
-            faults.append(f'revision bit {bit} reads {source}, code {figures.revision_code:#06x} needs its {want} cell')
+            if bit in moved:
+                faults.append(f'revision bit {bit} reads {source}, the change list moves it to its {want} cell')
+            else:
+                faults.append(f'revision bit {bit} reads {source}, code {code:#06x} needs its {want} cell')
             bits.add(bit)
 
         first, second = sorted((final.components[name][1] + (name,) for name in (high, low)), key=lambda place: place[1])
@@ -374,7 +489,28 @@ def check_revision(figures, final, expected):
         if first[2] != second[2] or first[3] != second[3] or second[1] - first[1] != width:
             faults.append(f'revision bit {bit} cells do not abut in one row')
             bits.add(bit)
-    return faults, bits
+    return faults, bits, value
+
+
+def listed_code(figures, changes, expected):
+    code = figures.revision_code
+    moved = set()
+    faults = []
+    cells = figures.revision_cells()
+    for bit in range(figures.revision_width):
+        if any(cells[bit, level] not in expected for level in ('high', 'low')):
+            continue
+        outputs = {level: (cells[bit, level], figures.macros[expected[cells[bit, level]]]['outputs'][0])
+                   for level in ('high', 'low')}
+        read = outputs['high' if code >> bit & 1 else 'low']
+        holders = [level for level, pin in outputs.items() if changes.token.get(pin, pin) == read]
+        if len(holders) != 1:
+            faults.append(f'the change list takes revision bit {bit} off its pair')
+        elif outputs[holders[0]] != read:
+            moved.add(bit)
+    for bit in moved:
+        code ^= 1 << bit
+    return code, moved, faults
 
 
 def cluster_table(figures, final, present, lines):
@@ -394,12 +530,57 @@ def cluster_table(figures, final, present, lines):
     lines.append('')
 
 
-def unit_table(figures, final, spare_xy, lines, misses):
-    widths = [max(len(label), 3) for label in figures.labels]
-    lines.append(f'per unit, spares within {figures.limit:.1f} um of the mean of its named cells '
-                 '(um, die coordinates)')
+def kind_widths(figures):
+    return [max(len(label), 3) for label in figures.labels]
+
+
+def use_tables(figures, present, used, lines):
+    widths = kind_widths(figures)
+    heading = f'{"cluster":<20} ' + ' '.join(f'{label:>{width}}' for label, width in zip(figures.labels, widths))
+
+    def row(title, cells):
+        counts = [sum(1 for master in cells.values() if master == kind) for kind in figures.kinds]
+        return (f'{title:<20} ' + ' '.join(f'{count:>{width}}' for count, width in zip(counts, widths))
+                + f'  {len(cells):5d}')
+
+    lines.append('spares used by the change list, by cluster and kind')
+    lines.append(heading + '  cells')
+    taken = {}
+    for cluster in figures.clusters:
+        cells = {name: master for name, master in present.get(cluster, {}).items() if name in used}
+        if cells:
+            lines.append(row(cluster, cells))
+            taken.update(cells)
+    lines.append(row('total', taken))
+    for cluster in figures.clusters:
+        names = sorted(name.split('.')[-1] for name in present.get(cluster, {}) if name in used)
+        if names:
+            lines.append(f'  {cluster}: ' + ' '.join(names))
+    lines.append('')
+
+    lines.append('free spares per cluster after the change')
+    lines.append(heading + '  cells')
+    free = {}
+    for cluster in figures.clusters:
+        cells = {name: master for name, master in present.get(cluster, {}).items() if name not in used}
+        lines.append(row(cluster, cells))
+        free.update(cells)
+    lines.append(row('total', free))
+    lines.append('')
+
+
+def count_near(figures, spare_xy, centre):
+    return [int(numpy.count_nonzero(numpy.abs(spare_xy[master] - centre).sum(axis=1) <= figures.limit))
+            for master in figures.kinds]
+
+
+def unit_table(figures, final, spare_xy, lines, misses, all_xy=None):
+    widths = kind_widths(figures)
+    lines.append(f'per unit, {"free " if all_xy is not None else ""}spares within {figures.limit:.1f} um of the '
+                 'mean of its named cells (um, die coordinates)')
     lines.append(f'{"unit":<10} {"cells":>5}  {"centre":<14} {"budget":>6}  '
                  + ' '.join(f'{label:>{width}}' for label, width in zip(figures.labels, widths)))
+    below = []
     for unit, pattern, budget in figures.units:
         regex = glob_regex(pattern)
         members = [name for name, (master, _) in final.components.items()
@@ -411,20 +592,44 @@ def unit_table(figures, final, spare_xy, lines, misses):
             continue
 
         centre = numpy.mean(numpy.array(placed), axis=0)
-        counts = [int(numpy.count_nonzero(numpy.abs(spare_xy[master] - centre).sum(axis=1) <= figures.limit))
-                  for master in figures.kinds]
+        counts = count_near(figures, spare_xy, centre)
         lines.append(f'{unit:<10} {len(members):5d}  ({centre[0]:5.0f}, {centre[1]:5.0f}) {budget:6d}  '
                      + ' '.join(f'{count:>{width}}' for count, width in zip(counts, widths)))
-        short = [f'{label} {count} of {budget * figures.contents[master]}'
-                 for label, master, count in zip(figures.labels, figures.kinds, counts)
-                 if count < budget * figures.contents[master]]
+        needs = [budget * figures.contents[master] for master in figures.kinds]
+        totals = counts if all_xy is None else count_near(figures, all_xy, centre)
+        short = [f'{label} {count} of {need}' for label, count, need in zip(figures.labels, totals, needs)
+                 if count < need]
         if short:
             misses.append(f'unit {unit} is short of its {budget} cluster{"s" if budget > 1 else ""} within '
                           f'{figures.limit:.1f} um: ' + ', '.join(short))
+
+        # short only of free spares, which the change list took
+        taken = [f'{label} {count} of {need}'
+                 for label, count, total, need in zip(figures.labels, counts, totals, needs) if count < need <= total]
+        if taken:
+            below.append(f'below budget: {unit} ({", ".join(taken)}), by spares that the change list uses')
+    if all_xy is not None:
+        lines.extend(below or ['below budget: none'])
     lines.append('')
 
 
-def coverage_table(figures, final, excluded, spare_xy, lines, misses):
+def reach(figures, logic_xy, spare_xy):
+    distances = numpy.full((len(figures.kinds), len(logic_xy)), math.inf)
+    for index, master in enumerate(figures.kinds):
+        for x, y in spare_xy[master]:
+            numpy.minimum(distances[index], numpy.abs(logic_xy[:, 0] - x) + numpy.abs(logic_xy[:, 1] - y),
+                          out=distances[index])
+    return distances
+
+
+def farthest(figures, distances, spare_xy):
+    kinds = numpy.array([index for index, master in enumerate(figures.kinds) if len(spare_xy[master])], dtype=int)
+    if not len(kinds):
+        return numpy.zeros(distances.shape[1]), numpy.zeros(distances.shape[1], dtype=int)
+    return distances[kinds].max(axis=0), kinds[distances[kinds].argmax(axis=0)]
+
+
+def coverage_table(figures, final, excluded, spare_xy, lines, misses, all_xy=None):
     logic = [name for name, (master, _) in final.components.items()
              if name not in excluded and figures.macros.get(master, {}).get('class') in LOGIC_CLASSES]
     unplaced = [name for name in logic if final.components[name][1] is None]
@@ -433,48 +638,68 @@ def coverage_table(figures, final, excluded, spare_xy, lines, misses):
         misses.append(f'{len(unplaced)} logic cells are not placed, among them {unplaced[0]}')
     elif not logic:
         misses.append('no placed logic cell to cover')
-    lines.append(f'coverage, nearest spare of each kind from {len(logic)} logic cells (um)')
+    free = 'free ' if all_xy is not None else ''
+    lines.append(f'coverage, nearest {free}spare of each kind from {len(logic)} logic cells (um)')
     lines.append(f'{"kind":<10} {"worst":>7}  {"at":<16} cell')
     if not logic:
         lines.append('')
         return
 
     logic_xy = numpy.array([final.centre(name) for name in logic])
-    farthest = numpy.zeros(len(logic))
-    farthest_kind = numpy.zeros(len(logic), dtype=int)
+    distances = reach(figures, logic_xy, spare_xy)
     for index, (label, master) in enumerate(zip(figures.labels, figures.kinds)):
         if not len(spare_xy[master]):
-            misses.append(f'no spare {label} in the final layout')
+            if all_xy is None or not len(all_xy[master]):
+                misses.append(f'no spare {label} in the final layout')
+            else:
+                lines.append(f'{label:<10} {"none":>7}  free')
             continue
-        nearest = numpy.full(len(logic), math.inf)
-        for x, y in spare_xy[master]:
-            numpy.minimum(nearest, numpy.abs(logic_xy[:, 0] - x) + numpy.abs(logic_xy[:, 1] - y), out=nearest)
-        worst = int(numpy.argmax(nearest))
+        worst = int(numpy.argmax(distances[index]))
         x, y = logic_xy[worst]
-        lines.append(f'{label:<10} {nearest[worst]:7.1f}  ({x:6.1f}, {y:6.1f}) {logic[worst]}')
-        farther = nearest > farthest
-        farthest[farther] = nearest[farther]
-        farthest_kind[farther] = index
+        lines.append(f'{label:<10} {distances[index][worst]:7.1f}  ({x:6.1f}, {y:6.1f}) {logic[worst]}')
 
-    over = int(numpy.count_nonzero(farthest > figures.limit))
+    distance, kind = farthest(figures, distances, spare_xy)
+    over = int(numpy.count_nonzero(distance > figures.limit))
+    if over and all_xy is not None:
+        worst = int(numpy.argmax(distance))
+        x, y = logic_xy[worst]
+        taken = (f'beyond {figures.limit:.1f} um of a free spare: {over} logic cell{"s" if over > 1 else ""}, '
+                 f'the worst {logic[worst]} at ({x:.1f}, {y:.1f}), {distance[worst]:.1f} um from the nearest free '
+                 f'{figures.labels[kind[worst]]}')
+        distance, kind = farthest(figures, reach(figures, logic_xy, all_xy), all_xy)
+        over = int(numpy.count_nonzero(distance > figures.limit))
+        if not over:
+            lines.append(taken + ', by spares that the change list uses')
     if over:
-        worst = int(numpy.argmax(farthest))
+        worst = int(numpy.argmax(distance))
         x, y = logic_xy[worst]
         misses.append(f'{over} logic cells are over {figures.limit:.1f} um from a spare of some kind, the worst '
-                      f'{logic[worst]} at ({x:.1f}, {y:.1f}), {farthest[worst]:.1f} um from the nearest '
-                      f'{figures.labels[farthest_kind[worst]]}')
+                      f'{logic[worst]} at ({x:.1f}, {y:.1f}), {distance[worst]:.1f} um from the nearest '
+                      f'{figures.labels[kind[worst]]}')
     lines.append('')
+
+
+def spare_points(figures, final, present, skipped):
+    spare_xy = {}
+    for master in figures.kinds:
+        points = [final.centre(name) for cells in present.values() for name, cell_master in cells.items()
+                  if cell_master == master and final.components[name][1] is not None and name not in skipped]
+        spare_xy[master] = numpy.array(points).reshape(-1, 2)
+    return spare_xy
 
 
 def run(args, lines, misses):
     figures = Figures(args.settings)
     floorplan = Layout(args.floorplan_def, figures.macros)
     final = floorplan if args.final_def == args.floorplan_def else Layout(args.final_def, figures.macros)
+    changes = ChangeList(args.changes) if args.changes else None
 
     lines.append(f'spare cells and revision pairs, {len(figures.clusters)} clusters of '
                  f'{sum(figures.contents.values())} cells, revision code {figures.revision_code:#06x}')
     lines.append(f'floorplan  {args.floorplan_def}')
     lines.append(f'final      {args.final_def}')
+    if changes:
+        lines.append(f'changes    {args.changes}')
     lines.append('')
 
     unknown = {master for layout in (floorplan, final) for master, _ in layout.components.values()
@@ -484,30 +709,45 @@ def run(args, lines, misses):
 
     expected = planned_cells(figures, floorplan, misses)
     places = check_places(figures, floorplan, final, expected)
-    wiring = check_wiring(figures, final, expected)
-    revision, revision_bits = check_revision(figures, final, expected)
-    misses.extend(places + wiring + revision)
+    code, moved, listing, used = figures.revision_code, set(), [], set()
+    if changes:
+        code, moved, listing = listed_code(figures, changes, expected)
+        listing += check_changes(floorplan, final, changes, expected)
+        used = {name for name in changes.instances if name in expected and not name.startswith(REVISION_PREFIX)}
+    wiring = check_wiring(figures, final, expected, changes.pins if changes else set())
+    revision, revision_bits, revision_read = check_revision(figures, final, expected, code, moved)
+    misses.extend(places + listing + wiring + revision)
     spares = len(expected) - 2 * figures.revision_width
     lines.append('integrity')
     lines.append(f'  cells fixed at the floorplan stage  {len(expected)} ({spares} spare, '
                  f'{2 * figures.revision_width} revision)')
     lines.append(f'  moved, changed, missing or added    {len(places)}')
+    if changes:
+        moves = sum(1 for step in changes.steps if step[0] == 'move')
+        clusters = {name.split('.')[-2] for name in used}
+        lines.append(f'  change list steps                   {len(changes.steps)} ({moves} move, '
+                     f'{len(changes.steps) - moves} redrive)')
+        lines.append(f'  change list faults                  {len(listing)}')
+        lines.append(f'  spares used by the change list      {len(used)} of {spares}, in {len(clusters)} '
+                     f'cluster{"s" if len(clusters) != 1 else ""}')
     lines.append(f'  spare connection faults             {len(wiring)}')
     lines.append(f'  revision bits wrong or apart        {len(revision_bits)} of {figures.revision_width}')
+    if changes:
+        read = f'{revision_read:#06x}' if revision_read is not None else 'none'
+        lines.append(f'  REVISION read from the layout       {read}, {code:#06x} from the change list')
+        if revision_read != code:
+            misses.append(f'REVISION reads {read}, the change list gives {code:#06x}')
     lines.append('')
 
-    # spare centres of the final layout by kind
     present = figures.spare_cells(final)
-    spare_xy = {}
-    for master in figures.kinds:
-        points = [final.centre(name) for cells in present.values() for name, cell_master in cells.items()
-                  if cell_master == master and final.components[name][1] is not None]
-        spare_xy[master] = numpy.array(points).reshape(-1, 2)
-
+    spare_xy = spare_points(figures, final, present, used)
+    all_xy = spare_points(figures, final, present, set()) if changes else None
     cluster_table(figures, final, present, lines)
-    unit_table(figures, final, spare_xy, lines, misses)
+    if changes:
+        use_tables(figures, present, used, lines)
+    unit_table(figures, final, spare_xy, lines, misses, all_xy)
     excluded = set(expected) | {name for cells in present.values() for name in cells}
-    coverage_table(figures, final, excluded, spare_xy, lines, misses)
+    coverage_table(figures, final, excluded, spare_xy, lines, misses, all_xy)
 
 
 def main():
@@ -515,6 +755,7 @@ def main():
     parser.add_argument('floorplan_def', help='DEF of the floorplan stage, where the spares are fixed')
     parser.add_argument('final_def')
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--changes', help='change list of a metal-only change that the final layout holds')
     parser.add_argument('--report', help='also write the report here')
     args = parser.parse_args()
 
