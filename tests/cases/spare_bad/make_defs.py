@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# writes the generated test input of the spare report case
 import argparse
 import math
 import os
@@ -38,6 +39,30 @@ MOVED = 'u_core.spare_east_0.spare_nand2_1'
 CHAINED = 'u_core.spare_west.spare_flop_0'
 WRONG_BIT = 9
 
+# a metal-only change on the clean layout, with the driver _300_ of state[0]'s input redriven by a spare
+CHANGE = 'u_core.spare_east_1.'
+REVISION = 'u_core.revision_cells.g_bit'
+STEPS = [
+    ('# cluster spare_east_1: a held term into state[0], its flop on the chain after state[2]', None, None),
+    ('redrive', '_300_/X', CHANGE + 'spare_inv_1/Y'),
+    ('move', CHANGE + 'spare_nor2_0/A', '_300_/X'),
+    ('move', CHANGE + 'spare_nor2_0/B', CHANGE + 'spare_flop_0/Q'),
+    ('move', CHANGE + 'spare_inv_1/A', CHANGE + 'spare_nor2_0/Y'),
+    ('move', CHANGE + 'spare_clock_gate/CLK', 'clkbuf_root/X'),
+    ('move', CHANGE + 'spare_clock_gate/GATE', CHANGE + 'spare_tie_high/L_HI'),
+    ('move', CHANGE + 'spare_flop_0/D', '_300_/X'),
+    ('move', CHANGE + 'spare_flop_0/RESET_B', '_301_/X'),
+    ('move', CHANGE + 'spare_flop_0/SCE', '_302_/X'),
+    ('move', CHANGE + 'spare_flop_0/SCD', 'u_core.u_east.state[2]$_DFF_PN0_/Q'),
+    ('move', 'u_core.u_east.state[3]$_DFF_PN0_/SCD', CHANGE + 'spare_flop_0/Q'),
+    ('# REVISION 0x0202: bit 0 to its tie-low, bit 1 to its tie-high', None, None),
+    ('redrive', REVISION + '[0].revision_high/L_HI', REVISION + '[0].revision_low/L_LO'),
+    ('redrive', REVISION + '[1].revision_low/L_LO', REVISION + '[1].revision_high/L_HI'),
+]
+WRONG_PIN = (CHANGE + 'spare_nor2_0', 'B')
+WRONG_DRIVER = ('u_core.u_east.state[2]$_DFF_PN0_', 'Q')
+UNMOVED_BIT = 1
+
 
 def escape(name):
     return name.replace('[', '\\[').replace(']', '\\]')
@@ -57,7 +82,7 @@ def place_block(cells, x, y):
     return places, (row + 1) * ROW_HEIGHT
 
 
-def build(faults):
+def build(faults, change=None):
     masters = {}
     fixed = {}
     logic = {}
@@ -111,6 +136,22 @@ def build(faults):
             logic[name] = (x + index * 17.28, row * ROW_HEIGHT, 'N')
             connect('clknet', name, 'CLK')
 
+    # logic that the change taps: the driver of state[0]'s input, reset and scan enable, a chain
+    if change:
+        east = [f'u_core.u_east.state[{index}]$_DFF_PN0_' for index in range(4)]
+        taps = [[(east[0], 'D')], [(flop, 'RESET_B') for flop in east], [(flop, 'SCE') for flop in east]]
+        for index, loads in enumerate(taps):
+            name = f'_{300 + index}_'
+            masters[name] = 'sg13g2_buf_1'
+            logic[name] = (1000.0 + index * 1.92, 166 * ROW_HEIGHT, 'FS')
+            for load in [(name, 'X')] + loads:
+                connect(f'net{300 + index}', *load)
+        connect('u_core.u_east.state[2]', east[2], 'Q')
+        connect('u_core.u_east.state[2]', east[3], 'SCD')
+        if change == 'far':
+            for name in east:
+                logic[name] = (logic[name][0], 290 * ROW_HEIGHT, 'N')
+
     # faults: a spare moved by five sites, a spare flop's scan input taken by a chain
     if faults:
         x, y, orientation = fixed[MOVED]
@@ -119,6 +160,45 @@ def build(faults):
         connect('u_core.u_west.count[3]', 'u_core.u_west.count[3]$_DFF_PN0_', 'Q')
         connect('u_core.u_west.count[3]', CHAINED, 'SCD')
     return masters, fixed, logic, nets
+
+
+def net_of(nets, pin):
+    return next((net for net, pins in nets.items() if pin in pins), None)
+
+
+def apply(nets, change):
+    steps = [(verb, tuple(pin.rsplit('/', 1)), tuple(driver.rsplit('/', 1)))
+             for verb, pin, driver in STEPS if driver]
+    for verb, pin, driver in steps:
+        if change == 'unmoved' and pin[0] == f'{REVISION}[{UNMOVED_BIT}].revision_low':
+            continue
+        if change == 'wrong_net' and pin == WRONG_PIN:
+            driver = WRONG_DRIVER
+        if verb == 'move':
+            target = net_of(nets, driver)
+            if target is None:
+                target = f'net_change_{len(nets)}'
+                nets[target] = [driver]
+            source = net_of(nets, pin)
+            if source:
+                nets[source].remove(pin)
+            nets[target].append(pin)
+        else:
+            first, second = net_of(nets, pin), net_of(nets, driver)
+            if first:
+                nets[first][nets[first].index(pin)] = driver
+            if second:
+                nets[second][nets[second].index(driver)] = pin
+    for net in [net for net, pins in nets.items() if not pins]:
+        del nets[net]
+
+
+def write_changes(path, comment):
+    lines = [f'# {comment}']
+    for verb, pin, driver in STEPS:
+        lines.append(f'\n{verb}' if driver is None else f'{verb} {pin} {driver}')
+    with open(path, 'w') as out:
+        out.write('\n'.join(lines) + '\n')
 
 
 def write_def(path, comment, masters, fixed, logic, nets, final):
@@ -157,14 +237,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('out_dir')
     parser.add_argument('--clean', action='store_true', help='final layout without the faults')
+    parser.add_argument('--change', choices=('applied', 'wrong_net', 'unmoved', 'far'),
+                        help='clean layout with the change list applied, or applied with one fault')
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
-    command = 'make_defs.py' + (' --clean' if args.clean else '')
-    comment = f'generated by {command} in the spare report case, edit that script instead of this file'
-    masters, fixed, logic, nets = build(faults=False)
+    command = 'make_defs.py' + (' --clean' if args.clean else '') + (f' --change {args.change}' if args.change else '')
+    comment = f'generated test input of the spare report case, written by {command}, edit that script instead'
+    masters, fixed, logic, nets = build(faults=False, change=args.change)
     write_def(os.path.join(args.out_dir, 'floorplan.def'), comment, masters, fixed, logic, nets, final=False)
-    masters, fixed, logic, nets = build(faults=not args.clean)
+    masters, fixed, logic, nets = build(faults=not args.clean and not args.change, change=args.change)
+    if args.change:
+        apply(nets, args.change)
+        write_changes(os.path.join(args.out_dir, 'changes.txt'), comment)
     write_def(os.path.join(args.out_dir, 'final.def'), comment, masters, fixed, logic, nets, final=True)
 
 
