@@ -2,7 +2,7 @@
 # model, testbench, flow and settings stay as they are, and the change's RTL, testbench and model
 # are patches that are applied to a copy under the change's build folder.
 ifeq ($(ECO_OF),)
-.PHONY: eco-base eco-src eco-synth eco-route eco-layout eco-handoff eco-masks eco-masks-fails eco-paths eco-picture
+.PHONY: eco-base eco-src eco-synth eco-route eco-layout eco-handoff eco-masks eco-masks-fails eco-paths eco-picture eco-wire
 
 ECO := eco2
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -100,6 +100,19 @@ eco-masks: $(ECO_MASKS)
 eco-masks-fails:
 	tests/cases/masks_bad/run.sh
 
+# wire and vias that the change draws and takes away, by layer, and the nets that the router
+# moved without a change of their connections
+ECO_WIRE := $(ECO_DIR)/reports/wire.rpt
+
+$(ECO_WIRE): $(ECO_DIR)/pnr/final.def $(FINAL_DEF) scripts/eco_wire.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_wire.py $(FINAL_DEF) $(ECO_DIR)/pnr/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  > $@.new || { cat $@.new; exit 1; }
+	mv -f $@.new $@
+	@cat $@
+
+eco-wire: $(ECO_WIRE)
+
 # the region of the change: the spares it uses, and the wire it draws beside the kept wire of its
 # nets
 ECO_PICTURE := $(ECO_DIR)/$(TOP)_change.png
@@ -147,6 +160,6 @@ signoff: eco-route
 	rm -f $(ECO_DIR)/reports/eco_paths_*_signoff.rpt; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \
-	$(MAKE) --no-print-directory eco-picture || status=1; \
+	$(MAKE) --no-print-directory eco-picture eco-wire || status=1; \
 	exit $$status
 endif
