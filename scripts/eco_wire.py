@@ -109,6 +109,8 @@ def main():
     vias_removed = {}
     connected = []
     moved = []
+    new_wire = {}
+    moved_wire = {}
     for name in sorted(set(base) | set(changed)):
         old_text = base.get(name, "")
         new_text = changed.get(name, "")
@@ -126,6 +128,10 @@ def main():
             minus = (before - after).area() / widths[layer] / 1000.0
             if plus or minus:
                 differs = True
+                if old_pins != new_pins:
+                    new_wire.setdefault(name, {})[layer] = after - before
+                else:
+                    moved_wire.setdefault(name, {})[layer] = after ^ before
             added[layer] = added.get(layer, 0.0) + plus
             removed[layer] = removed.get(layer, 0.0) + minus
         for cut in set(old_vias) | set(new_vias):
@@ -141,7 +147,17 @@ def main():
     print(f"nets with changed connections: {len(connected)}")
     print(f"nets whose wire moved without a change of connection: {len(moved)}")
     for name in moved:
-        print(f"  moved {name}")
+        # the changed nets whose new wire lies within 1 um of the moved wire, on the same layer
+        causes = set()
+        places = []
+        for layer, region in moved_wire[name].items():
+            box = region.bbox()
+            places.append(f"{layer} at ({box.center().x / 1000:.1f}, {box.center().y / 1000:.1f})")
+            for other, wire in new_wire.items():
+                if layer in wire and not (wire[layer].sized(1000) & region).is_empty():
+                    causes.add(other)
+        reason = f"makes way for the new wire of {', '.join(sorted(causes))}" if causes else "no new wire within 1 um"
+        print(f"  moved {name}: {'; '.join(places)}; {reason}")
     print(f"{'layer':10} {'added um':>10} {'removed um':>11}")
     for layer in sorted(set(added) | set(removed)):
         if added[layer] or removed[layer]:
