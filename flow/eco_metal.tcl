@@ -146,7 +146,8 @@ foreach name $changed {
 }
 source $::env(FLOW_HOOKS)/eco_layers.tcl
 
-global_route -end_incremental
+file mkdir $build_dir/global_route
+global_route -end_incremental -congestion_report_file $build_dir/global_route/congestion.rpt
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 foreach net $held {
   $net setDoNotTouch 0
