@@ -312,7 +312,7 @@ index e59e5da..d797ce2 100644
        begin_run();
      end
 diff --git a/tb/pseq_tests.svh b/tb/pseq_tests.svh
-index 3c230ca..6f8e284 100644
+index 3c230ca..f045259 100644
 --- a/tb/pseq_tests.svh
 +++ b/tb/pseq_tests.svh
 @@ -644,6 +644,7 @@
@@ -323,21 +323,27 @@ index 3c230ca..6f8e284 100644
      if (started) begin
        begin_run();
      end
-@@ -978,6 +979,49 @@
+@@ -879,6 +880,8 @@
+     power_up();
+     wait_init_frame();
+     inject = '{-1, $urandom_range(7, 0), 9};
++    // the first two BIST runs, one with a failing macro, must raise nothing under HOLD_FAIL
++    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
+ 
+     // from the rise of spi_cs_n that ends a LOAD_RESET write to its initialization frame
+     load_port_reset();
+@@ -978,6 +981,41 @@
        load_program(program_words);
        run_and_check(1000);
      end
 +    hold_bist_cases();
 +  endtask
 +
-+  // BIST raises no pass_fail under HOLD_FAIL, with the fail-log macro failing as the last case
-+  // left it, and leaves a held pin high
++  // a held pin stays high through BIST
 +  task automatic hold_bist_cases();
 +    logic [63:0] words [$];
++    logic [31:0] data;
 +    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
-+    bist_run();
-+    expect_held("BIST with HOLD_FAIL", 0);
-+
 +    write_register(REG_CHANNEL_ENABLE, 8'h00);
 +    for (int k = 0; k < 4; k++) begin
 +      words.push_back(vector_word(7'($urandom), 8'($urandom), 8'h00));
@@ -349,16 +355,6 @@ index 3c230ca..6f8e284 100644
 +    plant_first = -1;
 +    expect_held("a run with one fail", 1);
 +
-+    write_register(REG_BIST_CONTROL, 0);
-+    bist_run();
-+    expect_held("BIST with the pin held", 1);
-+    write_register(REG_RUN_OPTIONS, 0);
-+    wait_clocks(10);
-+    expect_held("HOLD_FAIL written 0 after BIST", 0);
-+  endtask
-+
-+  task automatic bist_run();
-+    logic [31:0] data;
 +    fpga.enable = 0;
 +    fpga.expect_init();
 +    control(CONTROL_BIST_START);
@@ -367,13 +363,18 @@ index 3c230ca..6f8e284 100644
 +      read_register(REG_BIST_RESULT, data);
 +    end while (data[17] === 1'b1 && $realtime < watchdog_ns - 10000);
 +    model.bist_finished();
-+    check_register(REG_BIST_RESULT, "BIST_RESULT");
++    check_register(REG_BIST_RESULT, "BIST_RESULT with the pin held");
 +    fpga.enable = 1;
 +    wait_init_frame();
++    expect_held("BIST with the pin held", 1);
++
++    write_register(REG_RUN_OPTIONS, 0);
++    wait_clocks(10);
++    expect_held("HOLD_FAIL written 0 after BIST", 0);
    endtask
  
    // the board withholds data, so the stream stalls with its pins held and resumes exactly
-@@ -1596,6 +1640,7 @@
+@@ -1596,6 +1634,7 @@
      check_register(REG_PARITY_ERROR, "PARITY_ERROR after CLEAR_STATUS");
      check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
      stop_on_fail_cases();
@@ -381,7 +382,7 @@ index 3c230ca..6f8e284 100644
    endtask
  
    // Stop on fail. Pin 0 and pin 8 strobe at the start edge, pin 1 and pin 9 at the mid edge.
-@@ -1605,7 +1650,7 @@
+@@ -1605,7 +1644,7 @@
      logic [63:0] words [$];
      plant_one_in = 0;
      check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after reset");
@@ -390,7 +391,7 @@ index 3c230ca..6f8e284 100644
      check_register(REG_RUN_OPTIONS, "RUN_OPTIONS");
  
      // parallel pins only, 160 vectors and a HALT
-@@ -1735,6 +1780,127 @@
+@@ -1735,6 +1774,127 @@
      check_register(REG_FAIL_COUNT, {name, ": FAIL_COUNT"});
    endtask
  
