@@ -227,3 +227,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the nets whose wire the change draws again, recorded
+[[goal]]
+figure = "nets_rerouted"
