@@ -22,9 +22,10 @@ gds = "$build/gds/pseq_chip.gds"
 # Release 2.1's routed database is the start. The change adds, moves and resizes no cell, and
 # takes two spare clock gates onto leaf nets of the core clock tree, which are the tree's only new
 # sinks (the two spare flip-flops hang behind them). Its wires and vias lie on Metal1 to Metal3,
-# with a Via3 on the address decode's Metal4 wire and 34 um more Metal4 on the net into
-# pass_fail's flop. The check holds every listed layer unchanged, so the list is every routing
-# and via mask above the ones that the change uses (section Hold fail of the specification).
+# with a Via3 on the address decode's Metal4 wire, 34 um more Metal4 on the net into pass_fail's
+# flop and a 4 um Metal4 jump of a neighbour moved out of the way. The check holds every listed
+# layer unchanged, so the list is every routing and via mask above the ones that the change uses
+# (section Hold fail of the specification).
 [frozen]
 start = "$base/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
