@@ -4,7 +4,7 @@ CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power,slack
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  gating-equiv gating-equiv-fails gating-reference
+  gating-equiv gating-equiv-fails gating-reference mutant-proofs mutant-proofs-fails
 
 ci:
 	scripts/ci.sh
@@ -56,6 +56,18 @@ gating-equiv-fails:
 # release 1.1's copies of the changed units, written again from git
 gating-reference:
 	tests/gating/update_reference.sh
+
+# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, and
+# the parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on
+MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
+MUTANT_PROOF_JOBS ?= 4
+
+mutant-proofs:
+	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh
+
+# each of those proofs with its hold taken away, which must fail
+mutant-proofs-fails:
+	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh --without-hold
 
 # the project's own checks, each also shown failing on a bad input
 ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails
