@@ -70,7 +70,8 @@ mutant-proofs-fails:
 	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh --without-hold
 
 # the project's own checks, each also shown failing on a bad input
-ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails
+ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails \
+    mutant-proofs mutant-proofs-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh
