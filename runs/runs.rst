@@ -331,3 +331,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 775,563
      - `release-21 <release-21.rst>`_
+   * - proofs-1
+     - 7ebb70f
+     - proofs of release 2.1's four surviving mutants committed: every proof passes and fails
+       without its hold, 18.7 s at four jobs, in CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `proofs-1 <proofs-1.rst>`_

@@ -57,7 +57,7 @@ the spare-cell report passed. The figures below are that run's, unless a run is 
 | DRC (density included) and LVS | clean | 0 markers, LVS matches; the kit's extra rule decks not run (see below) | release-21, 0c3bc48 |
 | Scan shift through all 16 chains, final netlist | every functional flip-flop on a chain | 16 of 16 at both corners, 7,180 flip-flops, 448 or 449 each, 49 lock-up latches; the 23 spare flip-flops on none | own check on release-21's layout |
 | BIST of all ten macros and four-state reset check, final netlist | pass | BIST at both corners with the planted faults seen; four-state reset check passes | own checks on release-21's layout |
-| Mutants caught by the testbench | at least 85% of all, 70% of control logic | 27 of 30 and 19 of 20; the four survivors each have a written proof (run mutants-2) | release-21, 0c3bc48 |
+| Mutants caught by the testbench | at least 85% of all, 70% of control logic | 27 of 30 and 19 of 20; the four survivors proved invisible at their units' pins by `make mutant-proofs` (run proofs-1) | release-21, 0c3bc48; proofs-1, 7ebb70f |
 | Equivalence of the flow's netlist to the RTL | proved | sign-off `equiv` and `rtl` pass; CI's proof of the placed netlist passes | release-21, 0c3bc48 |
 | Gated units against release 1.1's RTL | equal register by register | all eight units proved from reset, the register unit's REVISION read compared too | `make gating-equiv`, CI |
 | Flow's timing report against sign-off | agree within a stated tolerance | hold within 0.01 ns; setup 0.14 ns lower in the flow on the status ports, and up to 0.6 ns higher on long paths between registers (run spare-3) | route report and sign-off, release-21 |
@@ -124,6 +124,9 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
                         # arrival, and each clock gate's duty
     make gating-equiv   # each gated unit proved equal to release 1.1's RTL, register by
                         # register from reset
+    make mutant-proofs  # release 2.1's four surviving mutants, each proved equal to the RTL
+                        # at its unit's pins (tests/mutants); make mutant-proofs-fails shows
+                        # each proof failing without its hold
     make orders         # unit test of the two stop-on-fail orders that SPI cannot place
     make spare-report   # spare and revision cells of the routed layout: places, ties, unit
                         # budgets and distances (also part of make reports)
@@ -159,17 +162,17 @@ that the placement is legal and the core supplies whole, an equivalence proof of
 after global placement against the RTL (scan and test pins held low, glitches and crossings
 unchecked), the sign-off command's early checks of the constraints in every mode on the placed
 design, the proof of every gated unit against release 1.1's RTL, the unit test of the two
-stop-on-fail orders, and the project's own checks on their bad inputs. It ends with a line `N
-passed, M failed`.
+stop-on-fail orders, the proofs of release 2.1's four surviving mutants, and the project's own
+checks on their bad inputs. It ends with a line `N passed, M failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
 final netlist, the four-state reset check and the spare-cell report. CI shows the floorplan,
 current density, IR report, TopMetal2 spacing, hand-off and spare-cell checks, the gating proof
 (three mutants of the gating logic) and the orders test failing on the bad inputs under
-`tests/cases`; `make
-scan-sims-fails` and `make bist-sims-fails` show the two benches rejecting theirs on the final
-netlist. The constraints set no clock-path slew limit, so no clock-slew script is needed.
+`tests/cases`, and each mutant proof failing without its hold (`make mutant-proofs-fails`);
+`make scan-sims-fails` and `make bist-sims-fails` show the two benches rejecting theirs on the
+final netlist. The constraints set no clock-path slew limit, so no clock-slew script is needed.
 
 ## Not checked
 
@@ -188,9 +191,11 @@ netlist. The constraints set no clock-path slew limit, so no clock-slew script i
   16 bits on a trial layout); that is still a change of metal alone.
 * The kit's extra rule decks were not run on release 2.1's layout; the release bars leave them
   out. Release 2.0's layout passed them in run signoff-5.
-* The proofs of the four surviving mutants (run mutants-2) were run in a scratch folder and are
-  not part of the repository, and one step of mutant 32's proof was read from the RTL. The test
-  that catches release 2.0's mutant 9 stops `ld_clk`, which the interface does not allow.
+* The proofs of the four surviving mutants, committed under `tests/mutants` and run by `make
+  mutant-proofs` (run proofs-1), take one unit at a time with its macro as a box and its clock
+  gates as enables, so glitches are unchecked, and that the channels' ready flags reach only
+  the parallel sequencer is read from `pseq_core`. The test that catches release 2.0's mutant 9
+  stops `ld_clk`, which the interface does not allow.
 * The testbench's runs take 52 to 65 s together, over the 40 s guideline (46 s in release 2.0).
 * The `shift` window of `clk` is met by 0.04 ns and the core power goal by 0.28 mW; the clock
   trees' power moved by up to 0.7 mW between layouts of the same design (run spare-3).
