@@ -43,7 +43,8 @@ Changes since release 2.0
 * 23 clusters of 19 cells: two ``sg13g2_inv_2``, one ``sg13g2_buf_4``, three ``sg13g2_nand2_2``,
   three ``sg13g2_nor2_2``, two ``sg13g2_a21oi_2``, one ``sg13g2_mux2_2``, one scan flip-flop
   with reset behind a clock gate of its own, and five tie cells. Every input is tied and every
-  output open. Every logic cell lies within 650 um of wire of a spare of each kind.
+  output open. Every logic cell lies within 650 um of wire of a spare of each kind, at most
+  586 um in the spare-cell report on the layout of run release-21.
 * REVISION reads 0x00000201. Each of its 16 bits has a tie-high and a tie-low cell side by side.
 * Registers whose slices sit behind different gates now have one variable for each gate, so
   each variable has one ``always_ff``. The simulators' multiple-driver warnings are gone. The
@@ -51,7 +52,7 @@ Changes since release 2.0
   queue's slots, which had the same pattern.
 * The clock tree's drive-16 leaves on the trees that switch every cycle are set to drive 8, the
   status flip-flops take ``clk`` 0.2 ns early instead of 0.3 ns, and a lock-up latch follows
-  them on their chain. The chains hold 49 lock-up latches.
+  them on their chain. The chains hold 49 lock-up latches (run release-21).
 * The routed repair aims at 0.8 ns of setup and holds slews to 2.0 ns, and the hold margin is
   0.07 ns, because sign-off's extraction reads long nets heavier than the router's.
 * The testbench checks REVISION and answers release 2.0's surviving mutants.
@@ -64,9 +65,10 @@ Known limits
 * No metal-only change was made in this release. The worked example of the specification was
   worked out on release 1.0's netlist only and was not laid out, simulated or timed.
 * A change of a revision bit may have to move another net's wire that crosses the unused tie
-  cell's output (4 of 16 bits on a trial layout).
-* The ``shift`` window of ``clk`` is met by 0.04 ns, and the core power goal by about 0.3 mW.
-  The clock trees' power moved by up to 0.7 mW between layouts of the same design.
+  cell's output (4 of 16 bits on the second layout of run spare-1).
+* In run release-21 the ``shift`` window of ``clk`` is met by 0.04 ns (1.46 ns against 1.5 ns),
+  and the core power goal by 0.28 mW (10.72 mW against 11.0 mW). The clock trees' power moved
+  by up to 0.7 mW between layouts of the same design (run spare-3).
 
 Release 2.0
 ===========
@@ -74,8 +76,8 @@ Release 2.0
 Release 2.0 is release 1.1's chip at lower power: the same function, stop on fail included, the
 same pins, pin order and outline, and the same limits. Registers that hold most of the time
 take their clock through clock gates, and the clock tree is built through the gates. The core's
-power at the sustained workload falls from 34.0 mW to 10.67 mW (run release-2), against a target
-of 23.8 mW.
+power at the sustained workload falls from 34.0 mW (run eco-1) to 10.67 mW (run release-2),
+against a target of 23.8 mW.
 The run record ``release-2`` gives the release run from a clean checkout, and ``signoff-5`` the
 run that recorded the figures with the kit's extra rule decks.
 
@@ -108,19 +110,20 @@ Changes since release 1.1
 -------------------------
 
 * 6,160 of the 7,180 flip-flops sit behind 258 register clock gates, which pass 1.1% of the
-  clock's edges on average in the sustained workload. Each gate is the kit's
+  clock's edges on average in the sustained workload (run gating-2). Each gate is the kit's
   ``sg13g2_slgcp_1`` with its test enable on ``test_mode``, so every gate is open in test mode.
 * 19 flip-flops more than release 1.1: a read flag in each collar, a pointer-step flag in each
   channel and a staging flag in the parallel sequencer, which make three enables exact.
-* Synthesis gives 21,632 logic cells against 30,722, since the gated flip-flops lose their hold
-  multiplexers. The outline is unchanged, so the core is less full.
+* Synthesis gives 21,632 logic cells (run release-2) against 30,722 (run fold-1), since the
+  gated flip-flops lose their hold multiplexers. The outline is unchanged, so the core is less
+  full.
 * The clock tree holds 440 buffers above the gates, with the vector, load and SPI trees, and
   1,416 below them. The scan chains pass register gates as they pass buffers and hold 41
-  lock-up latches.
+  lock-up latches. These counts are run release-2's.
 * The SPI frame registers stay ungated, to keep the SPI clock's tree short.
-* Workload power in the core: 10.67 mW (run release-2; release 1.1: 34.0 mW). The BIST run now
-  draws more from the core rails, 34.95 mW (run release-2's BIST power run), than the sustained
-  workload. The Integration Notes give the supply currents of both.
+* Workload power in the core: 10.67 mW (run release-2; release 1.1: 34.0 mW, run eco-1). The
+  BIST run now draws more from the core rails, 34.95 mW (run release-2's BIST power run), than
+  the sustained workload. The Integration Notes give the supply currents of both.
 
 Known limits
 ------------
@@ -134,7 +137,7 @@ Known limits
   control rules relaxed, and the load port's FIFO entries take their power-up values as the
   checker chooses, since they have no reset.
 * The mutant draw keeps one survivor outside the gating logic, a pending credit count's bit 5,
-  which the testbench never reaches.
+  which the testbench never reaches (run release-2).
 * Registers whose slices sit behind different gates (the descriptor, format and strobe
   registers, the load decoder's partial word and the pending credits) are written from several
   ``always_ff`` blocks, and the testbench's simulator warns that they have several drivers with
@@ -184,7 +187,7 @@ Changes since release 1.0
 * The Interface now states the stop timing of STOP by slot, and that ``busy`` falls at the end
   of a run's last slot, played or stalled. Both hold for release 1.0 too, whose text was looser.
 * No cell of release 1.0 moved or changed size. The ECO added the register, 183 gates of the
-  new cones and 7 buffers, and removed 58 gates of the old cones.
+  new cones and 7 buffers, and removed 58 gates of the old cones (run eco-1).
 
 Known limits
 ------------
