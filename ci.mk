@@ -4,7 +4,7 @@ CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power,slack
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  gating-equiv gating-equiv-fails gating-reference ci-eco-equiv ci-eco-early
+  gating-equiv gating-equiv-fails gating-reference ci-eco-equiv ci-eco-early mutant-proofs mutant-proofs-fails
 
 ci:
 	scripts/ci.sh
@@ -75,8 +75,21 @@ gating-equiv-fails:
 gating-reference:
 	tests/gating/update_reference.sh
 
+# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, and
+# the parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on
+MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
+MUTANT_PROOF_JOBS ?= 4
+
+mutant-proofs:
+	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh
+
+# each of those proofs with its hold taken away, which must fail
+mutant-proofs-fails:
+	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh --without-hold
+
 # the project's own checks, each also shown failing on a bad input
-ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails
+ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails \
+    mutant-proofs mutant-proofs-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh
