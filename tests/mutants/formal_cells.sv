@@ -38,3 +38,86 @@ module pseq_bist_collar
   assign rdata = box_rdata;
   assign bist_fail = box_fail;
 endmodule
+
+// spare cluster cells, after the kit's functions
+module sg13g2_tielo (
+  output logic L_LO
+);
+  assign L_LO = 1'b0;
+endmodule
+
+module sg13g2_tiehi (
+  output logic L_HI
+);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_buf_4 (
+  output logic X,
+  input  logic A
+);
+  assign X = A;
+endmodule
+
+module sg13g2_inv_2 (
+  output logic Y,
+  input  logic A
+);
+  assign Y = ~A;
+endmodule
+
+module sg13g2_nand2_2 (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+  assign Y = ~(A & B);
+endmodule
+
+module sg13g2_nor2_2 (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+  assign Y = ~(A | B);
+endmodule
+
+module sg13g2_a21oi_2 (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1
+);
+  assign Y = ~((A1 & A2) | B1);
+endmodule
+
+module sg13g2_mux2_2 (
+  output logic X,
+  input  logic A0,
+  input  logic A1,
+  input  logic S
+);
+  assign X = S ? A1 : A0;
+endmodule
+
+// The proofs compare next_state, the scan multiplexer's output, and not only Q.
+module sg13g2_sdfrbpq_1 (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic SCD,
+  input  logic SCE,
+  input  logic RESET_B
+);
+  logic next_state;
+
+  assign next_state = SCE ? SCD : D;
+
+  always_ff @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B) begin
+      Q <= 1'b0;
+    end else begin
+      Q <= next_state;
+    end
+  end
+endmodule

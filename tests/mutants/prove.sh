@@ -5,6 +5,7 @@ proof_dir=$(cd "$(dirname "${BASH_SOURCE[1]}")" && pwd)
 name=$(basename "$proof_dir")
 cd "$proof_dir/../../.."
 proof_dir=tests/mutants/$name
+source_root=.
 work=$(realpath -m "${BUILD_DIR:-build}/mutant_proofs/$name")
 units=()
 mutants=()
@@ -24,22 +25,22 @@ done
 
 # a patched copy of one RTL unit, renamed so that it sits beside the original
 mutate() {
-  local unit=$1 patch
+  local unit=$1 original=$source_root/rtl/$1.sv patch
   shift
   mkdir -p "$work/patched/rtl"
-  cp "rtl/$unit.sv" "$work/patched/rtl/"
+  cp "$original" "$work/patched/rtl/"
   for patch in "$@"; do
     if ! patch --quiet --batch --forward -p1 -d "$work/patched" < "$patch"; then
-      echo "$name: $patch does not apply to rtl/$unit.sv"
+      echo "$name: $patch does not apply to $original"
       exit 1
     fi
   done
-  if cmp -s "rtl/$unit.sv" "$work/patched/rtl/$unit.sv"; then
-    echo "$name: the patches change nothing in rtl/$unit.sv"
+  if cmp -s "$original" "$work/patched/rtl/$unit.sv"; then
+    echo "$name: the patches change nothing in $original"
     exit 1
   fi
-  sed "s/^module $unit\$/module ${unit}_mutant/" "$work/patched/rtl/$unit.sv" > "$work/${unit}_mutant.sv"
-  if ! grep -q "^module ${unit}_mutant\$" "$work/${unit}_mutant.sv"; then
+  sed "s/^module $unit\b/module ${unit}_mutant/" "$work/patched/rtl/$unit.sv" > "$work/${unit}_mutant.sv"
+  if ! grep -q "^module ${unit}_mutant\b" "$work/${unit}_mutant.sv"; then
     echo "$name: no module $unit in the patched copy"
     exit 1
   fi
@@ -50,9 +51,10 @@ mutate() {
 prepare() {
   local model=$1 sources pair_args=()
   shift
-  sources="rtl/pseq_pkg.sv rtl/pseq_reset_sync.sv rtl/pseq_clock_gate.sv tests/mutants/formal_cells.sv"
+  sources="$source_root/rtl/pseq_pkg.sv $source_root/rtl/pseq_reset_sync.sv"
+  sources+=" $source_root/rtl/pseq_clock_gate.sv tests/mutants/formal_cells.sv"
   for unit in "${units[@]}"; do
-    sources+=" rtl/$unit.sv"
+    sources+=" $source_root/rtl/$unit.sv"
   done
   sources+=" ${mutants[*]} $proof_dir/proof.sv"
 
