@@ -75,9 +75,10 @@ gating-equiv-fails:
 gating-reference:
 	tests/gating/update_reference.sh
 
-# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, and
-# the parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on
-MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
+# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, the
+# parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on, and
+# release 2.2's survivors 23 and 24 at the spare flip-flops' SCD pins on the patched RTL
+MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling spare_scan_input
 MUTANT_PROOF_JOBS ?= 4
 
 mutant-proofs:
