@@ -342,3 +342,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `proofs-1 <proofs-1.rst>`_
+   * - proofs-2
+     - bb8198e
+     - release 2.2's survivors 23 and 24 (SCD of the spare flip-flops in spare_spi and spare_regs)
+       proved invisible on the patched RTL and failing with SCE free; both proof targets 25.9 s
+       at two jobs, in CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `proofs-2 <proofs-2.rst>`_
