@@ -124,9 +124,9 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
                         # arrival, and each clock gate's duty
     make gating-equiv   # each gated unit proved equal to release 1.1's RTL, register by
                         # register from reset
-    make mutant-proofs  # release 2.1's four surviving mutants, each proved equal to the RTL
-                        # at its unit's pins (tests/mutants); make mutant-proofs-fails shows
-                        # each proof failing without its hold
+    make mutant-proofs  # release 2.1's four surviving mutants and release 2.2's two, each
+                        # proved equal to the RTL at its unit's pins (tests/mutants); make
+                        # mutant-proofs-fails shows each proof failing without its hold
     make orders         # unit test of the two stop-on-fail orders that SPI cannot place
     make spare-report   # spare and revision cells of the routed layout: places, ties, unit
                         # budgets and distances (also part of make reports)
@@ -162,8 +162,8 @@ that the placement is legal and the core supplies whole, an equivalence proof of
 after global placement against the RTL (scan and test pins held low, glitches and crossings
 unchecked), the sign-off command's early checks of the constraints in every mode on the placed
 design, the proof of every gated unit against release 1.1's RTL, the unit test of the two
-stop-on-fail orders, the proofs of release 2.1's four surviving mutants, and the project's own
-checks on their bad inputs. It ends with a line `N passed, M failed`.
+stop-on-fail orders, the proofs of release 2.1's four and release 2.2's two surviving mutants,
+and the project's own checks on their bad inputs. It ends with a line `N passed, M failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
