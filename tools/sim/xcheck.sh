@@ -15,7 +15,7 @@ mkdir -p "$out"
 # rtl in the order of the design description
 python3 -c '
 import json, sys
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open(sys.argv[1] + "/design.json"))["files"]:
     print(sys.argv[1] + "/" + name)
 ' "$source_root" > "$out/files.f"
 
