@@ -102,8 +102,17 @@ spare-report: $(SPARE_REPORT)
 spare-distance:
 	sta -exit scripts/spare_wire_delay.tcl | grep ' um:'
 
+# classes of the BIST simulations' timing-check violations, failing on one that fits no class
+BIST_VIOLATIONS := $(REPORTS_DIR)/bist_violations.rpt
+
+$(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_violation_classes.py $(BUILD_DIR) > $@.new || { tail -n 20 $@.new; exit 1; }
+	mv -f $@.new $@
+	@grep -v ' 0 / 0$$' $@ | tail -n 4
+
 reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt \
-  $(SPARE_REPORT)
+  $(SPARE_REPORT) $(BIST_VIOLATIONS)
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
 # every chain, and BIST of the ten macros with faults planted; the system testbench's own BIST
