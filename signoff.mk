@@ -76,9 +76,10 @@ $(REPORTS_DIR)/clock_arrival_%.rpt: $(FINAL_DEF) flow/report_clock_arrival.tcl $
 	@head -n 6 $@
 
 # flip-flops and duty of each register gate in the workload run's activity
-$(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl scripts/gate_duty.py
+$(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl scripts/gate_duty.py $(SPARE_CHANGES)
 	@mkdir -p $(@D)
-	python3 scripts/gate_duty.py $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl > $@.new
+	python3 scripts/gate_duty.py $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl \
+	  $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) > $@.new
 	mv -f $@.new $@
 	@tail -n 1 $@
 

@@ -44,14 +44,23 @@ def main():
     parser.add_argument("netlist", help="synthesized netlist, gates driving their flip-flops directly")
     parser.add_argument("activity", help="activity.tcl of the sign-off power run")
     parser.add_argument("--clock", default="clk", help="port whose toggle rate is a full duty")
+    parser.add_argument("--changes", help="change list of a metal-only change, whose spare gates are register gates")
     args = parser.parse_args()
+
+    used = set()
+    if args.changes:
+        for line in open(args.changes):
+            for spec in line.split("#", 1)[0].split()[1:]:
+                instance = spec.rsplit("/", 1)[0]
+                if instance.startswith(SPARE_PREFIX) and instance.endswith(".spare_clock_gate"):
+                    used.add(instance)
 
     gates = {}
     spare_gates = {}
     flop_count = defaultdict(int)
     for cell, name, pins in read_instances(args.netlist):
         if cell == GATE_CELL:
-            if name.startswith(SPARE_PREFIX):
+            if name.startswith(SPARE_PREFIX) and name not in used:
                 spare_gates[name] = pins.get("GCLK")
             elif not any(vector in name for vector in VECTOR_GATES):
                 gates[name] = pins.get("GCLK")
