@@ -2,7 +2,7 @@
 # model, testbench, flow and settings stay as they are, and the change's RTL, testbench and model
 # are patches that are applied to a copy under the change's build folder.
 ifeq ($(ECO_OF),)
-.PHONY: eco-base eco-src eco-synth eco-route eco-layout eco-handoff eco-masks eco-masks-fails eco-paths eco-picture eco-wire
+.PHONY: eco-base eco-src eco-synth eco-route eco-layout eco-gds eco-handoff eco-masks eco-masks-fails eco-paths eco-picture eco-wire
 
 ECO := eco2
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -78,6 +78,9 @@ eco-route: $(ECO_ROUTED) $(ECO_CHAINS) $(ECO_NETLIST)
 eco-layout: eco-route
 	$(ECO_MAKE) layout
 
+eco-gds: eco-route
+	$(ECO_MAKE) gds
+
 eco-handoff: eco-route
 	$(ECO_MAKE) handoff
 
@@ -86,7 +89,7 @@ eco-handoff: eco-route
 ECO_MASKS := $(ECO_DIR)/reports/masks.rpt
 ECO_MASKS_USED := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 
-$(ECO_MASKS): $(GDS) eco-layout scripts/layer_xor.py $(ECO_CONFIG)
+$(ECO_MASKS): $(GDS) eco-gds scripts/layer_xor.py $(ECO_CONFIG)
 	@mkdir -p $(@D)
 	$(LAYOUT_PYTHON) scripts/layer_xor.py $(GDS) $(ECO_DIR)/gds/$(TOP).gds --config $(ECO_CONFIG) \
 	  --may-change $(ECO_MASKS_USED) --threads $(THREADS) --report $@.new > $(ECO_DIR)/reports/masks.log 2>&1 \
