@@ -87,7 +87,7 @@ eco-handoff: eco-route
 # masks that differ from release 2.1, from a by-layer comparison of the two releases' GDS; a
 # layer outside the change's masks fails it
 ECO_MASKS := $(ECO_DIR)/reports/masks.rpt
-ECO_MASKS_USED := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+ECO_MASKS_USED := Via1 Metal2 Via2 Metal3 Via3 Metal4
 
 $(ECO_MASKS): $(GDS) eco-gds scripts/layer_xor.py $(ECO_CONFIG)
 	@mkdir -p $(@D)

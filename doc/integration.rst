@@ -237,6 +237,163 @@ Times are at the chip's pins, against the rising edge of the named clock at its 
      - ``clk``
      - valid 7.4 ns after a rising edge
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's routed layout with one functional change made by metal and vias
+alone (*Vostok-PSEQ Specification*, section Hold fail, a metal-only change). Every cell, filler
+and tie of release 2.1 keeps its place and master, and the pins, pin order, pad ring, outline,
+supplies, base layers and clock tree are unchanged, so the board, its loads and its pin timing
+stay as for release 2.1. What the board's software sees:
+
+* RUN_OPTIONS (0x12) bit 1, HOLD_FAIL, reset 0 (*Vostok-PSEQ Interface*, section Hold fail).
+  While it is 1, ``pass_fail`` rises at the first failing compare of a run as before and stays
+  high until the next START is accepted, until HOLD_FAIL is written 0, or until a chip reset, so
+  a board monitor that samples the pin slowly cannot miss a fail. It falls at the sixth or
+  seventh ``clk`` edge after ``spi_cs_n`` rises at the end of the START frame or of the frame
+  that writes HOLD_FAIL = 0. With HOLD_FAIL at 0 the pin is release 2.1's, cycle for cycle.
+  HOLD_FAIL is written under STOP_ON_FAIL's rule: a write while the sequencer runs is refused
+  with ACCESS_ERROR and neither bit changes.
+* REVISION reads 0x00000202 (major 2, minor 2). Release 2.1 reads 0x00000201 and ignores a write
+  of RUN_OPTIONS bit 1, which reads back 0 there.
+* Core power. The core supply carries 10.73 mW in the sustained workload (10.72 mW in release
+  2.1), 9.9 mA on each rail (run eco-2). The BIST run of release 2.2's testbench, which holds one
+  more BIST run than release 2.1's, draws 41.8 mW or 38.7 mA on each rail on average, against
+  35.06 mW in release 2.1's; the supply reports take this run. The pad ring's supply is as
+  before.
+* For the chip's own scan test, HOLD_FAIL (``u_core.spare_regs.spare_flop_0``) joins chain 11
+  (``par_compare[3]`` to ``par_drive[3]``) after ``u_core.u_regs.prog_load``, and the held fail
+  (``u_core.spare_spi.spare_flop_0``) joins chain 9 (``par_compare[1]`` to ``par_drive[1]``) after
+  ``u_core.u_spi.read_seen``. Both chains hold 450 flip-flops, and the other 14 are release
+  2.1's. Test patterns must be generated from release 2.2's chain description
+  (``build/eco2/stitch/chains.txt``) and netlist.
+
+Masks
+-----
+
+Release 2.2 differs from release 2.1 on the masks below and on no other. The counts come from a
+layer-by-layer comparison of the two releases' GDS, metal fill included, by ``make eco-masks``
+in run eco-2
+(``scripts/layer_xor.py``), which fails where a mask outside the change's differs and was seen to
+fail on a layout with a Metal5 or an Activ shape changed (``tests/cases/masks_bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 18 18 14 20
+
+   * - Layer
+     - GDS
+     - Release 2.1 shapes
+     - Release 2.2 shapes
+     - XOR shapes
+     - XOR area (um\ :sup:`2`)
+   * - Metal2.drawing
+     - 10/0
+     - 14,030,551
+     - 14,030,806
+     - 820
+     - 530.6
+   * - Metal2.filler
+     - 10/22
+     - 285,495
+     - 285,206
+     - 5,159
+     - 3,441.9
+   * - Via1.drawing
+     - 19/0
+     - 12,508,502
+     - 12,508,511
+     - 29
+     - 1.0
+   * - Via2.drawing
+     - 29/0
+     - 6,148,942
+     - 6,149,048
+     - 176
+     - 6.4
+   * - Metal3.drawing
+     - 30/0
+     - 5,268,928
+     - 5,269,156
+     - 338
+     - 491.4
+   * - Metal3.filler
+     - 30/22
+     - 259,635
+     - 259,428
+     - 2,277
+     - 2,264.6
+   * - Via3.drawing
+     - 49/0
+     - 3,355,872
+     - 3,355,875
+     - 5
+     - 0.2
+   * - Metal4.drawing
+     - 50/0
+     - 546,637
+     - 546,642
+     - 5
+     - 7.7
+   * - Metal4.filler
+     - 50/22
+     - 288,659
+     - 288,637
+     - 22
+     - 71.5
+
+Every other layer is the same shape for shape: Metal1, Metal5, Via4, the top layers and every
+base layer. The change's vias land on Metal1 inside the cells'
+pin shapes, so the Metal1 mask does not change although the sign-off command's frozen check,
+which reads the DEF, counts the new Via1 landings as Metal1 changes. Fill changes on Metal2 to
+Metal4 only, around the new wire.
+
+Free spares after the change
+----------------------------
+
+The change takes 15 spare cells of two clusters, and the revision's bits 0 and 1 move to their
+neighbouring tie cells. Every other cluster keeps its 19 cells (table in section Spare cells).
+From the spare-cell report of run eco-2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Cluster
+     - INV2
+     - BUF4
+     - NAND2
+     - NOR2
+     - AOI21
+     - MUX2
+     - flop and gate
+     - ties
+   * - ``spare_regs``
+     - 1 of 2
+     - 1 of 1
+     - 2 of 3
+     - 1 of 3
+     - 2 of 2
+     - 1 of 1
+     - 0 of 1
+     - 5 of 5
+   * - ``spare_spi``
+     - 0 of 2
+     - 1 of 1
+     - 1 of 3
+     - 0 of 3
+     - 2 of 2
+     - 1 of 1
+     - 0 of 1
+     - 5 of 5
+
+The register unit's two clusters keep 5 of the 6 NOR2 gates within its budget distance, one short
+of its budget of two clusters, and one logic cell in the west column (a slew buffer of the load
+clock at 361.9, 1,200.2 um) now lies 723 um of wire from the nearest free flip-flop and clock
+gate, over the 650 um of the plan. Both are named, not failed, by the report, since the change's
+own use of the spares caused them. A later change near the SPI unit takes its flip-flop from
+``spare_clkrst`` or ``spare_fail_log``.
+
 Release 2.1
 ===========
 
@@ -306,7 +463,9 @@ For the chip's own scan test, the new register is a scan flop in chain 11 (``par
 Hand-off
 ========
 
-The hand-off is built from the released layout by ``make handoff`` into ``build/handoff/``, and
+The hand-off is built from the released layout by ``make handoff``, release 2.2's into
+``build/eco2/handoff/`` (release 2.1's is built the same way from its commit into
+``build/handoff/``), and
 every view is read back and counted by the same command. The views are written from the routed
 database by the layout tool, with the slow corner's and the fast corner's views each in a session
 of its own. With both corners loaded in one session the fast timing model takes the slow delays,

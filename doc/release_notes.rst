@@ -2,6 +2,86 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's routed layout with a board option made by metal and vias alone:
+RUN_OPTIONS bit 1, HOLD_FAIL, keeps ``pass_fail`` high from the first failing compare of a run
+until the next START, so that a board monitor that samples the pin slowly cannot miss a fail.
+REVISION reads 0x00000202. Release 2.1's RTL, testbench, model, flow and settings are unchanged,
+and make rebuilds release 2.1's routed database, checks its DEF against release-21's, and applies
+the change to it. The run record ``release-22`` gives the release run from a clean checkout,
+``eco-2`` the whole sign-off with the kit's extra rule decks, and ``eco-taps-1`` the trials that
+chose the taps and layers.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - HOLD_FAIL, its outcomes and release timing, REVISION 0x00000202
+     - *Vostok-PSEQ Interface*, sections Registers and Hold fail
+   * - Function by register, spares used, taps, clocking, scan, the patched RTL's naming, masks
+     - *Vostok-PSEQ Specification*, section Hold fail, a metal-only change
+   * - RTL, testbench and model patches, applied by make to a copy
+     - ``eco/hold_fail/rtl.patch``, ``eco/hold_fail/bench.patch``
+   * - Change list (each pin taken off and made, by instance and pin, spares by cluster)
+     - ``eco/hold_fail/changes.txt``
+   * - Release 2.1's routed DEF, checked byte for byte
+     - ``eco/hold_fail/base.sha256``, ``make eco-base``
+   * - The change on the routed database, every other net held
+     - ``flow/eco_metal.tcl``, ``flow/eco_settings.tcl``, ``make eco-route``
+   * - Sign-off level with its frozen table and release 2.1's goals
+     - ``signoff/pseq_chip_eco2.toml``
+   * - Paths of the change on the flow's and sign-off's parasitics, wire by layer, picture
+     - ``make eco-paths``, ``make eco-wire``, ``make eco-picture``
+   * - Masks against release 2.1, by layer, failing on a bad input
+     - ``make eco-masks``, ``tests/cases/masks_bad/``
+   * - Spare-cell report of the changed layout against the change list
+     - ``make spare-report`` in the change's build, ``tests/cases/spare_bad/``
+   * - Proofs of the surviving mutants of releases 2.1 and 2.2
+     - ``make mutant-proofs``, ``make mutant-proofs-fails``, ``tests/mutants/``
+   * - Masks, free spares and the board's view
+     - *Vostok-PSEQ Integration Notes*, section Release 2.2
+
+Changes since release 2.1
+-------------------------
+
+* HOLD_FAIL is the spare flip-flop of ``spare_regs``, loaded through its own clock gate on the
+  accepted write of 0x12, and read back at 0x12 through four of that cluster's gates. A held-fail
+  bit on the spare flip-flop of ``spare_spi`` keeps the pin high through an OR ahead of the
+  ``pass_fail`` flop's input. The change uses 15 spare cells and moves two revision bits.
+* No cell is added, removed, moved or resized. 42 nets change connections and are routed again
+  with their sound wire kept, and the router moved five other nets to make way (sign-off counts
+  45 nets rerouted). The change draws 2,620 um of Metal2, 2,374 um of Metal3 and 38 um of
+  Metal4, and changes the masks of Metal2 to Metal4 and Via1 to Via3 only. Metal1, Metal5, Via4,
+  the top layers and the base layers are release 2.1's (``make eco-masks``, run eco-2).
+* Both new flip-flops are on scan chains (chains 9 and 11, now 450 flip-flops each), on the
+  branches of their neighbours, with no lock-up latch.
+* The testbench knows the held level, and its RUN_OPTIONS writes of all ones now set HOLD_FAIL;
+  the stop-on-fail cases write STOP_ON_FAIL alone.
+* The mutants that survived release 2.1's testbench, and the two that release 2.2's new cells
+  add, have committed proofs that run in CI, each shown failing without the hold it needs.
+
+Known limits
+------------
+
+* Release 2.1's limits below hold for release 2.2 too, but for the one about a metal-only change,
+  which release 2.2 is.
+* The register unit's clusters keep 5 of their 6 NOR2 gates, below the unit's budget, and one
+  logic cell in the west column now lies 723 um of wire from the nearest free flip-flop and
+  clock gate (spare-cell report of run eco-2).
+* A START or a write of HOLD_FAIL = 0 in the same core cycle as a failing compare, and a write of
+  HOLD_FAIL = 1 in the cycle of a fail, cannot be placed over SPI and were not simulated.
+* The ``test_mode`` net of the ``spare_spi`` gate is 578 um long on a drive-1 buffer, with a slew
+  of 0.77 ns at the gate at the slow corner (static in every mode).
+* The testbench takes 57 to 63 s for its twelve runs (runs eco-2 and release-22), against the 40 s
+  guideline and under release 2.1's 65 s.
+
 Release 2.1
 ===========
 

@@ -1841,9 +1841,9 @@ one, and at least Metal2 and Metal3, so the change reaches no mask above the hig
 nets that it taps. Two taps run on Metal4: the address decode of 0x12, which the read term joins
 by a new Via3 on its Metal4 wire, and the net into the ``pass_fail`` flop, whose Metal4 wire the
 new driver south of the old one lengthens by 34 um. Beside the ``spare_spi`` cluster the router
-also moved a neighbouring net off a 4 um jump on Metal4 to make way. The change therefore uses the
-masks of Metal1 to Metal4 and Via1 to Via3, and leaves Metal5, Via4 and the top layers, which
-carry the core grid, as they are. The masks that differ from release 2.1 are listed in
+also moved a neighbouring net onto a 4 um jump on Metal4 to make way. The change therefore uses the
+masks of Metal2 to Metal4 and Via1 to Via3. Its vias land on Metal1 inside the cells' pin shapes,
+so Metal1 is unchanged, and so are Metal5, Via4 and the top layers, which carry the core grid. The masks that differ from release 2.1 are listed in
 *Vostok-PSEQ Integration Notes* from a by-layer comparison of the two releases' GDS.
 
 The base database is rebuilt by make from the locked RTL and the committed flow, and its routed

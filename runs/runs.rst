@@ -354,3 +354,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `proofs-2 <proofs-2.rst>`_
+   * - eco-taps-1
+     - before 3447a45
+     - release 2.2's change on release 2.1's routed database, five trials of taps, chain links
+       and layer limits; the first frozen check
+     - n/a
+     - n/a
+     - +0.15 (the change's paths)
+     - 0
+     - 0
+     - 775,563
+     - `eco-taps-1 <eco-taps-1.rst>`_
+   * - eco-2
+     - f52c0c8
+     - release 2.2: make signoff without the release bars, SIGNOFF PASS (31 passed, extra rule
+       decks run); two project steps failed on the change and were mended
+     - +0.466
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 775,563
+     - `eco-2 <eco-2.rst>`_

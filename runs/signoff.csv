@@ -42,3 +42,26 @@ pseq_chip_eco1,setup_slack_ns,0.349798
 pseq_chip_eco1,synth_cells,32673
 pseq_chip_eco1,timed_endpoints,75347
 pseq_chip_eco1,wire_length_um,3.07938e+06
+pseq_chip_eco2,bench_capture_gap_vectors,0
+pseq_chip_eco2,bench_pass_fail_latency_cycles,3.8
+pseq_chip_eco2,bench_underruns,0
+pseq_chip_eco2,bench_vector_cycles,20080
+pseq_chip_eco2,bench_vectors,10040
+pseq_chip_eco2,cell_area_um2,775563
+pseq_chip_eco2,core_area_um2,6.35358e+06
+pseq_chip_eco2,core_cycles_per_vector,2
+pseq_chip_eco2,core_power_mw,10.732
+pseq_chip_eco2,die_area_um2,1.05041e+07
+pseq_chip_eco2,excepted_endpoints,916
+pseq_chip_eco2,exceptions,19
+pseq_chip_eco2,hold_slack_ns,0.116745
+pseq_chip_eco2,max_delays_ns,15
+pseq_chip_eco2,multicycles,3
+pseq_chip_eco2,period_ns,10
+pseq_chip_eco2,power_mw,38.9479
+pseq_chip_eco2,setup_slack_ns,0.465786
+pseq_chip_eco2,synth_cells,22676
+pseq_chip_eco2,timed_endpoints,76335
+pseq_chip_eco2,wire_length_um,3.02461e+06
+pseq_chip_eco2,worst_hold_slack_ns,0.116745
+pseq_chip_eco2,worst_setup_slack_ns,0.465786

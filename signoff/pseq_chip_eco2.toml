@@ -23,9 +23,11 @@ gds = "$build/gds/pseq_chip.gds"
 # takes two spare clock gates onto leaf nets of the core clock tree, which are the tree's only new
 # sinks (the two spare flip-flops hang behind them). Its wires and vias lie on Metal1 to Metal3,
 # with a Via3 on the address decode's Metal4 wire, 34 um more Metal4 on the net into pass_fail's
-# flop and a 4 um Metal4 jump of a neighbour moved out of the way. The check holds every listed
-# layer unchanged, so the list is every routing and via mask above the ones that the change uses
-# (section Hold fail of the specification).
+# flop and a 4 um Metal4 jump onto which the router moved a neighbour. The check holds every listed
+# layer unchanged, so the list is every routing and via mask above the ones that the change uses.
+# Metal1 is not listed, although its mask is unchanged, because the check reads the DEF and counts
+# each new Via1 landing on a pin as a Metal1 change; make eco-masks compares the GDS, Metal1 among
+# the layers that must not change (section Hold fail of the specification).
 [frozen]
 start = "$base/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]

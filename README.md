@@ -7,12 +7,18 @@ compares eight more pins and inserts the capture vector when every chain has end
 FPGA refills the buffers through a 16-bit load port with credit return. The core runs at
 100 MHz, twice the 50 MHz vector rate. The chip is one flat level, `pseq_chip`: 81 pads, ten
 SRAM macros and about 22,000 cells, 31,000 before release 2.0's clock gating. Release 2.1 holds
-437 spare cells for metal-only changes and a REVISION register.
+437 spare cells for metal-only changes and a REVISION register, and release 2.2 is the first such
+change: a HOLD_FAIL option made by metal and vias alone on release 2.1's routed database.
 
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
+<img src="doc/images/pseq_chip_change.png" width="320" alt="region of release 2.2's change">
 
-*Routed layout of release 2.1, 3,241 um square die (run release-21, commit 0c3bc48), drawn by
-`make layout` with `flow/picture.tcl` and scaled to 640 pixels.*
+*Left: routed layout of release 2.2, 3,241 um square die (run eco-2, commit f52c0c8),
+drawn by `make layout` with `flow/picture.tcl` and scaled to 640 pixels. Right: the change's
+region, 520 by 380 um of the west column (560 to 1,080 um east, 1,100 to 1,480 um north): the
+spares it uses in cyan, the wire it draws on Metal2 (red), Metal3 (green) and Metal4 (yellow),
+and the kept wire of the changed nets in grey; no other wire is drawn (`make eco-picture`, the
+same run).*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off views in
@@ -20,53 +26,70 @@ in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off vie
 [doc/design_review.rst](doc/design_review.rst) and the release notes in
 [doc/release_notes.rst](doc/release_notes.rst). Run records are in [runs/](runs/).
 
+## Release 2.2
+
+Release 2.2 adds RUN_OPTIONS (0x12) bit 1, HOLD_FAIL: while it is 1, `pass_fail` rises at the
+first failing compare of a run as before and stays high until the next START, until HOLD_FAIL is
+written 0 or until a chip reset, so that a board monitor that samples the pin slowly cannot miss
+a fail (*Vostok-PSEQ Interface*, section Hold fail). REVISION reads 0x00000202. The change is
+made on release 2.1's routed database by metal and vias alone (*Vostok-PSEQ Specification*,
+section Hold fail, a metal-only change): 15 spare cells of two clusters, two revision bits moved
+to their neighbouring tie cells, 42 nets with new connections, no cell added, removed, moved or
+resized, and only the masks of Metal2 to Metal4 and Via1 to Via3 changed. Release 2.1's RTL,
+testbench, model, flow and settings stand unchanged. Make rebuilds release 2.1's routed database,
+stops unless its DEF is release-21's byte for byte (`eco/hold_fail/base.sha256`), applies the
+patches in `eco/hold_fail/` to a copy of the RTL, testbench and model, and applies the change
+list `eco/hold_fail/changes.txt` to the routed database. The level `pseq_chip_eco2` is signed off
+with release 2.1's limits and goals and a `[frozen]` table.
+
+Run eco-2 (`make signoff` without the release bars, commit f52c0c8, 99 minutes) ended in SIGNOFF
+PASS at `pseq_chip_eco2` with 31 checks passed, the kit's extra rule decks among them, and the
+record check's figures within 2% of `runs/signoff.csv`. Two project steps failed on the change
+itself and were mended after it (run eco-2); the release run from a clean checkout follows. The
+figures below are eco-2's, unless a run is named.
+
+| Target | Required | Measured, release 2.2 | Run, commit |
+|---|---|---|---|
+| Every locked limit, and SIGNOFF PASS at `pseq_chip_eco2` | all checks, the frozen check among them | SIGNOFF PASS, 31 passed (with the extra rule decks); `frozen` 14 of 14 | eco-2, f52c0c8 |
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns (release 2.1's goal) | `func` and `bist` +0.466 ns (`busy` pin, as in release 2.1); goal passes | eco-2, f52c0c8 |
+| Hold slack (50 ps uncertainty) | at least +0.045 ns | +0.117 ns at the fast corner, every mode; goal passes | eco-2, f52c0c8 |
+| Core power at the sustained workload | at most 11.0 mW (release 2.1's goal) | 10.73 mW (10.72 mW in release 2.1); goal passes | eco-2, f52c0c8 |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; every filler, tap, tie and clock buffer in its place | sign-off `frozen`, eco-2 |
+| Nets rerouted | recorded | 45 (sign-off); 42 with new connections and 5 that the router moved out of their way, each listed with its reason | eco-2, `make eco-wire` |
+| Masks changed against release 2.1 | the fewest that route the change; TopMetal1, TopMetal2 and their vias unchanged | Metal2, Metal3, Metal4, Via1, Via2, Via3; Metal1, Metal5, Via4, the top layers and every base layer the same | `make eco-masks`, eco-2 |
+| New paths, on sign-off's parasitics | meet their checks | setup at least +2.20 ns (read data bit 1, +2.67 ns in the flow), hold at least +0.15 ns (the new flip-flops' scan inputs) | `make eco-paths`, eco-2 |
+| Spares of the change | within 650 um, at most 8 inputs on a tie, dont_touch off the used ones only | 15 cells of `spare_regs` and `spare_spi`, 39 steps; spare-cell report passes; the register unit one NOR2 short of its budget and one cell 723 um from a free flop, both named | own spare-cell report, eco-2 |
+| REVISION | reads 0x00000202 | 0x00000202 in the testbench, 0x0202 read from the layout's ties | eco-2 bench and spare-cell report |
+| Testbench with the change's patch | passes on the patched RTL and the final netlist, under 65 s | `bench` 17 of 17 in 62 s, `gatesim` 24 of 24; the new cases fail on release 2.1's RTL | eco-2, f52c0c8 |
+| Compare to `pass_fail`, chain end to capture | at most 5 cycles, within one cycle | 3.8 core cycles, 0 vectors gap | eco-2 bench |
+| Mutants on the patched RTL | at least 85% of all, 70% of control logic | 26 of 30 (4 proved equivalent) and 19 of 20; the two survivors in the new cells proved (run proofs-2) | eco-2, f52c0c8 |
+| Scan shift through all 16 chains, final netlist | both new flip-flops on chains, both corners | 16 of 16 at both corners; chains 9 and 11 at 450 flip-flops | own check, eco-2 |
+| BIST of all ten macros and four-state reset check | pass | BIST at both corners with the planted faults seen; reset check passes | own checks, eco-2 |
+| Static IR drop at 1.25 times peak power | at most 2% | BIST run VDD 0.244%, VSS 0.219%; workload 0.087% and 0.097% | own IR reports, eco-2 |
+| DC current density at 1.25 times peak power | under 70% of the LEF limit | worst Metal1 rail 26.7% (BIST run), every other class under 6% | own reports, eco-2 |
+| TopMetal2 spacing, floorplan | pass | pass; 51.8% utilization | own checks, eco-2 |
+| DRC with density, LVS | clean | 0 markers with the kit's extra rule decks, LVS matches | eco-2, f52c0c8 |
+| Equivalence of the changed netlist | `equiv` and `rtl` against the patched RTL; CI proves the same | both pass; CI's proof of the changed layout's netlist | eco-2, CI |
+| Release 2.1's base | routed DEF byte for byte release-21's | sha256 d7655b64... checked by every `make signoff` | eco-2 |
+
+The slack, power, bench and frozen figures are the sign-off command's own. The masks come from
+`make eco-masks`, the spare-cell figures from `make spare-report`, the IR and current-density
+figures from the project's reports on the sign-off command's ir solutions (`make reports`). The
+run records [eco-taps-1](runs/eco-taps-1.rst), [eco-2](runs/eco-2.rst),
+[proofs-1](runs/proofs-1.rst), [proofs-2](runs/proofs-2.rst) and
+[release-22](runs/release-22.rst) give the way there.
+
 ## Release 2.1
 
-Release 2.1 is release 2.0's chip with spare cells for metal-only changes and a read-only
-REVISION register at 0x13 (*Vostok-PSEQ Specification*, section Spare cells and revision). 23
-clusters of 19 cells (NAND2, NOR2, inverters, AOI21, a multiplexer, a buffer, a scan flip-flop
-with its clock gate, and ties) sit where the floorplan's queries put them, every input tied and
-every output open, and every logic cell lies within 650 um of wire of a spare of each kind.
-REVISION reads 0x00000201, from a tie-high and tie-low pair for each bit. Function otherwise,
-pins, pin order, outline and limits are release 2.0's.
-
-From a clean checkout of commit 0c3bc48 with an empty `build`, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt every result and ended in SIGNOFF PASS with the release bars and
-nothing pending (run release-21, 53 minutes): 30 checks passed, the record check's figures
-within 2% of `runs/signoff.csv`, every project check passed on the same layout, nine of nine, and
-the spare-cell report passed. The figures below are that run's, unless a run is named.
-
-| Target | Required | Measured, release 2.1 | Run, commit |
-|---|---|---|---|
-| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns, release 2.0's less 0.05 ns | `func` +0.466 ns (`busy` pin), `bist` +0.466 ns, `shift` +19.75 ns; goal passes | release-21, 0c3bc48 |
-| Hold slack (50 ps uncertainty) | at least +0.045 ns at either corner | +0.117 ns at the fast corner, +0.363 ns at the slow, every mode; goal passes | release-21, 0c3bc48 |
-| Core power at the sustained workload (`power_mw` less `pad_power_mw`, slow corner) | at most 11.0 mW, release 2.0's 10.67 mW plus 3% | 10.72 mW: flip-flops and gates 4.10, clock trees 4.99, logic 1.40, SRAMs 0.24; goal passes | release-21, 0c3bc48 |
-| Whole workload power, and the BIST run's | | 38.94 mW with 28.22 mW of pads; the BIST run 35.30 mW, of which 35.06 mW in the core | release-21, 0c3bc48 (the BIST run by `make reports`) |
-| Spare cells | about 2% of the logic cells, every unit's budget within the distance | 437 cells in 23 clusters, 2.0% of release 2.0's 21,632 logic cells; every unit's budget met | own spare-cell report on release-21's layout |
-| Distance from a logic cell to the nearest spare of each kind | at most 650 um of wire (0.74 ns of wire delay at the slow corner) | worst 586 um (`sg13g2_a21oi_2`) | own spare-cell report, release-21 |
-| REVISION register | reads 0x00000201, tie pairs side by side | reads 0x00000201 in all runs of the testbench; 16 pairs abutting, each bit on its own cell, no bit folded into the read logic | release-21 bench and spare-cell report |
-| Register clock gating | release 2.0's | 6,160 of 7,180 flip-flops behind 258 gates, 1.13% of edges passed on average; the 23 spare gates shut | own gate duty report on release-21's power run |
-| Port registers' clock arrival | inside sign-off's windows | status flip-flops 0.32 ns before their clock's mean (window 0.5 ns); `shift` spread of `clk` 1.46 ns (window 1.5 ns); `clocks` passes | sign-off `clocks`, release-21 |
-| Core utilization (cells and macros over the core less the keep-out) | 52% at the plan's size | 51.8%, spare and tie cells counted | own floorplan check on release-21's layout |
-| Outline, pins and pin order | release 2.0's | 10,504,081 um2 (3,241 um square), same pinout | release-21, 0c3bc48 |
-| Planned size | about 22,000 cells | 21,894 logic cells at synthesis, 22,694 cells in all | release-21, 0c3bc48 |
-| Static IR drop per core rail at 1.25 times peak power | at most 2% | BIST run: VDD 0.209%, VSS 0.193%; sustained workload: 0.087% and 0.097% | own IR reports on release-21's ir runs |
-| DC current density at 1.25 times peak power | under 70% of the LEF limit | BIST run: worst Metal1 rail 22.3% (VDD), every other class under 5% | own current-density reports on release-21's ir runs |
-| Last chain end to capture vector, compare to pass/fail | within one core cycle, at most 5 cycles | 0 vectors gap, 3.8 core cycles | release-21 bench |
-| Core cycles per vector in the sustained workload | at most 2.0, no underrun, at least 10,000 vectors | 2.0 (20,080 cycles for 10,040 vectors), 0 underruns | release-21 bench |
-| DRC (density included) and LVS | clean | 0 markers, LVS matches; the kit's extra rule decks not run (see below) | release-21, 0c3bc48 |
-| Scan shift through all 16 chains, final netlist | every functional flip-flop on a chain | 16 of 16 at both corners, 7,180 flip-flops, 448 or 449 each, 49 lock-up latches; the 23 spare flip-flops on none | own check on release-21's layout |
-| BIST of all ten macros and four-state reset check, final netlist | pass | BIST at both corners with the planted faults seen; four-state reset check passes | own checks on release-21's layout |
-| Mutants caught by the testbench | at least 85% of all, 70% of control logic | 27 of 30 and 19 of 20; the four survivors proved invisible at their units' pins by `make mutant-proofs` (run proofs-1) | release-21, 0c3bc48; proofs-1, 7ebb70f |
-| Equivalence of the flow's netlist to the RTL | proved | sign-off `equiv` and `rtl` pass; CI's proof of the placed netlist passes | release-21, 0c3bc48 |
-| Gated units against release 1.1's RTL | equal register by register | all eight units proved from reset, the register unit's REVISION read compared too | `make gating-equiv`, CI |
-| Flow's timing report against sign-off | agree within a stated tolerance | hold within 0.01 ns; setup 0.14 ns lower in the flow on the status ports, and up to 0.6 ns higher on long paths between registers (run spare-3) | route report and sign-off, release-21 |
-
-The slack, power and bench figures are the sign-off command's own. The spare-cell figures come
-from `make spare-report`, the IR and current-density figures from the project's reports on the
-sign-off command's ir solutions (`make reports`), which scale the currents by 1.25. The run
-records [spare-1](runs/spare-1.rst), [spare-2](runs/spare-2.rst), [spare-3](runs/spare-3.rst)
-and [release-21](runs/release-21.rst) give the way there.
+Release 2.1 put 437 spare cells in 23 clusters and a REVISION register made of tie cells into
+release 2.0's chip, laid out afresh on the same outline and pins (*Vostok-PSEQ Specification*,
+section Spare cells and revision). Its release run (release-21, commit 0c3bc48, 53 minutes) ended
+in SIGNOFF PASS with the release bars: setup +0.466 ns, hold +0.117 ns, core power 10.72 mW at
+the sustained workload and 35.06 mW in the BIST run, every logic cell within 586 um of a spare of
+each kind, mutants 27 of 30 and 19 of 20, DRC and LVS clean (runs [spare-1](runs/spare-1.rst) to
+[spare-3](runs/spare-3.rst), [mutants-2](runs/mutants-2.rst), [release-21](runs/release-21.rst)).
+It is rebuilt and signed off by `make signoff` from a clean checkout of commit 0c3bc48, and its
+routed database is also the base that release 2.2's `make signoff` rebuilds and checks.
 
 ## Release 2.0
 
@@ -108,17 +131,26 @@ The flow needs the IHP SG13G2 kit (`PDK_ROOT`), the platform files of OpenROAD-f
 (`FLOW_HOME`), OpenROAD, KLayout and Python 3, plus the team's synthesis, layout, simulation and
 equivalence tools, which [tools/README.rst](tools/README.rst) lists with their versions and the
 step each one runs. Sign-off is the installed `signoff` command, which the project needs; it is
-configured in [signoff/pseq_chip.toml](signoff/pseq_chip.toml), with the specification's limits
-in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
+configured in [signoff/pseq_chip_eco2.toml](signoff/pseq_chip_eco2.toml) for release 2.2 and in
+[signoff/pseq_chip.toml](signoff/pseq_chip.toml) for release 2.1's layout, both with the
+specification's limits in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
 
-    make all            # synthesis to detailed placement, and the floorplan check
-    make layout         # clock tree, routing, fill, seal ring and GDS, with the density deck
-    make handoff        # GDS, netlists, LEF, Liberty, SPEF and SDF at both corners, SDC of
-                        # each mode, the process monitor's views, each read back and checked
-    make signoff        # from a clean checkout: the layout, the sign-off command's whole run
-                        # (into build/signoff/pseq_chip), the project's own checks
-                        # (scripts/own_signoff.sh) and the reports (SIGNOFF_FLAGS=--release
-                        # for the release bars, --record to renew runs/signoff.csv)
+    make all            # release 2.1's synthesis to detailed placement, and the floorplan check
+    make layout         # release 2.1's clock tree, routing, fill, seal ring and GDS
+    make eco-route      # release 2.2: release 2.1's routed DEF checked against release-21's,
+                        # the patched copy and its synthesis, the change on the routed
+                        # database and its chains (build/eco2)
+    make eco-layout     # release 2.2's fill, seal ring, GDS, density deck and route report
+    make handoff        # release 2.2's GDS, netlists, LEF, Liberty, SPEF and SDF at both
+                        # corners, SDC of each mode, the process monitor's views, each read
+                        # back and checked (build/eco2/handoff)
+    make signoff        # from a clean checkout: both layouts, the sign-off command's whole run
+                        # of pseq_chip_eco2 (into build/eco2/signoff/pseq_chip), the project's
+                        # own checks (scripts/own_signoff.sh), the reports, the change's paths
+                        # on sign-off's parasitics, the mask comparison, the change's picture
+                        # and wire report (SIGNOFF_FLAGS=--release for the release bars,
+                        # --record to renew runs/signoff.csv)
+    make eco-masks      # release 2.2's masks against release 2.1's GDS, by layer
     make reports        # IR drop and current density from the sign-off command's ir runs of
                         # the sustained workload and the BIST run, port registers' clock
                         # arrival, and each clock gate's duty
@@ -136,17 +168,16 @@ in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS is a sign-off.
 
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
 of its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes
-include, so a run repeats exactly. In the release run release-21, `make signoff` from a clean
-checkout took 53 minutes on this machine's 15 cores, for its first half beside a full sign-off of
-the same layout, with the layout and hand-off views, the sign-off run, the own checks and the
-reports. Without the release bars the sign-off command also runs the kit's
-extra rule decks, which took 57 minutes in signoff-5. The hand-off's SPEF scale one extraction with the kit's pattern rules by
+include, so a run repeats exactly. In run eco-2, `make signoff` took 99 minutes on this machine's 15 cores, 65 of them in the sign-off command's DRC with the extra decks. Without the release bars the
+sign-off command also runs the kit's extra rule decks: DRC then took 65 minutes in run eco-2. The
+hand-off's SPEF scale one extraction with the kit's pattern rules by
 1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
 parasitics do. The views, their checks and what those leave out are listed in the Integration
-Notes, section Hand-off. The reports land in `build/reports/`: `ir.rpt` with a drop map of each
-rail (`ir_VDD.png`, `ir_VSS.png`) and `current_density.rpt` for the sustained workload, the same
+Notes, section Hand-off. The reports of release 2.2 land in `build/eco2/reports/`: `ir.rpt` with
+a drop map of each rail (`ir_VDD.png`, `ir_VSS.png`) and `current_density.rpt` for the sustained workload, the same
 under `bist/` for the BIST run, `clock_arrival_func_slow.rpt`, `gate_duty.rpt`,
-`spare_cells.rpt` and `netlist_sims.log`.
+`spare_cells.rpt`, `netlist_sims.log`, and the change's `eco_paths.rpt`, `masks.rpt` and
+`wire.rpt`.
 
 ## Test
 
@@ -154,21 +185,25 @@ CI runs this command from a clean checkout:
 
     make ci
 
-It builds the routed layout (about two minutes) and runs the testbench on the RTL through the
-sign-off command (`lock`, `design`, `bench`, `goals`, `coverage`, `mutants`, `placement` for the
-outline goal, `power` for the core power goal and `slack` for the slack goals), the flow through
-placement with the floorplan check, a check
-that the placement is legal and the core supplies whole, an equivalence proof of the netlist
-after global placement against the RTL (scan and test pins held low, glitches and crossings
-unchecked), the sign-off command's early checks of the constraints in every mode on the placed
-design, the proof of every gated unit against release 1.1's RTL, the unit test of the two
-stop-on-fail orders, the proofs of release 2.1's four and release 2.2's two surviving mutants,
-and the project's own checks on their bad inputs. It ends with a line `N passed, M failed`.
+It builds release 2.1's routed layout, checks it against release-21's DEF and makes release 2.2's
+change on it, and runs the testbench on the patched RTL through the sign-off command at the level
+`pseq_chip_eco2` (`lock`, `design`, `bench`, `goals`, `coverage`, `mutants`, `placement` for the
+outline goal, `power` for the core power goal, `slack` for the slack goals and `frozen` for the
+change's cells and masks). It also runs release 2.1's flow through placement with the floorplan
+check, a check that the placement is legal and the core supplies whole, an equivalence proof of
+the netlist after global placement against release 2.1's RTL and one of the changed layout's
+netlist against the patched RTL (scan and test pins held low, glitches and crossings unchecked),
+the sign-off command's early checks of the constraints in every mode on the placed design and on
+the changed layout, the proof of every gated unit against release 1.1's RTL, the unit test of
+the two stop-on-fail orders, the proofs of release 2.1's four and release 2.2's two surviving
+mutants, and the project's own checks on their bad inputs. It ends with a line `N passed, M
+failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
-final netlist, the four-state reset check and the spare-cell report. CI shows the floorplan,
-current density, IR report, TopMetal2 spacing, hand-off and spare-cell checks, the gating proof
+final netlist, the four-state reset check, the spare-cell report and the mask comparison. CI
+shows the floorplan, current density, IR report, TopMetal2 spacing, hand-off, spare-cell and
+mask checks, the gating proof
 (three mutants of the gating logic) and the orders test failing on the bad inputs under
 `tests/cases`, and each mutant proof failing without its hold (`make mutant-proofs-fails`);
 `make scan-sims-fails` and `make bist-sims-fails` show the two benches rejecting theirs on the
@@ -184,21 +219,28 @@ final netlist. The constraints set no clock-path slew limit, so no clock-slew sc
 * Timing of the process monitor at the fast corner, which has a slow-corner view only.
 * The gating proof compares the collars' BIST registers with BIST idle only, and relaxes the
   equivalence checker's crossing and control rules for the SPI unit and the load port.
-* No metal-only change was made with the spare cells in this release. The specification's
-  worked example (release 1.1's stop on fail by hand) was worked out on release 1.0's netlist
-  only, and was not laid out, simulated or timed.
-* A revision bit's change can have to move another net's wire over the unused tie cell (4 of
-  16 bits on a trial layout); that is still a change of metal alone.
-* The kit's extra rule decks were not run on release 2.1's layout; the release bars leave them
-  out. Release 2.0's layout passed them in run signoff-5.
-* The proofs of the four surviving mutants, committed under `tests/mutants` and run by `make
-  mutant-proofs` (run proofs-1), take one unit at a time with its macro as a box and its clock
+* The release bars leave out the kit's extra rule decks; release 2.2's layout passed them in run
+  eco-2 (the same layout as the release run's), release 2.0's in run signoff-5.
+* Release 2.2's change leaves the register unit one NOR2 gate short of its spare budget, and one
+  logic cell in the west column 723 um of wire from a free spare flip-flop and gate, over the
+  plan's 650 um; the spare-cell report names both.
+* A START or a write of HOLD_FAIL = 0 in the cycle of a failing compare, a write of HOLD_FAIL =
+  1 in the cycle of a fail, and the late resolution of the SPI synchronizer cannot be placed by
+  the testbench and were not simulated. The interface states their outcome.
+* The router moved five nets that the change does not connect, to make way for its branches
+  (`make eco-wire` lists each with the changed nets beside it), and the frozen check's count of
+  rerouted nets (45) differs from the report's (42 changed and 5 moved), which compares shapes
+  as drawn.
+* The proofs of release 2.1's four surviving mutants and release 2.2's two, committed under
+  `tests/mutants` and run by `make mutant-proofs` (runs proofs-1 and proofs-2), take one unit at a time with its macro as a box and its clock
   gates as enables, so glitches are unchecked, and that the channels' ready flags reach only
   the parallel sequencer is read from `pseq_core`. The test that catches release 2.0's mutant 9
   stops `ld_clk`, which the interface does not allow.
-* The testbench's runs take 52 to 65 s together, over the 40 s guideline (46 s in release 2.0).
-* The `shift` window of `clk` is met by 0.04 ns and the core power goal by 0.28 mW; the clock
-  trees' power moved by up to 0.7 mW between layouts of the same design (run spare-3).
+* The testbench's runs take 57 to 63 s together with release 2.2's cases (runs eco-2 and
+  release-22), over the 40 s guideline and under release 2.1's 65 s.
+* The `shift` window of `clk` is met by 0.04 ns (1.463 ns of 1.5 ns) and the core power goal by
+  0.27 mW (10.73 mW) in run eco-2; the clock trees' power moved by up to 0.7 mW between layouts
+  of the same design (run spare-3).
 * The BIST netlist simulation reports 369 timing-check violations on 363 instances at the slow
   corner and none at the fast. None is judged: each lies in the first 1,000 ns or on a
   synchronizer's first stage or the load port, which the bench leaves unjudged. Release 2.1's
