@@ -449,8 +449,8 @@ Testbench runs are named as in the testbench, sign-off groups as in the sign-off
      - sign-off ``equiv`` and ``rtl``; gate duty report of the change's power run
    * - H2. The ``test_mode`` taps did not follow the stated rule
      - The specification said each tap takes the nearest net with a free load, but the gate of
-       ``spare_spi`` joins a ``test_mode`` net 578 um away (slew 0.77 ns at its ``SCE``, slow
-       corner), where nets 241 um away carry Metal4.
+       ``spare_spi`` joins a ``test_mode`` net 578 um away (slew 0.81 ns at its ``SCE`` on
+       sign-off's slow-corner parasitics of run eco-2), where nets 241 um away carry Metal4.
      - low
      - The specification states the rule that was applied: the nearest net on Metal1 to Metal3
        only, within 650 um. ``test_mode`` is static in every mode.

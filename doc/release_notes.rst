@@ -78,7 +78,8 @@ Known limits
 * A START or a write of HOLD_FAIL = 0 in the same core cycle as a failing compare, and a write of
   HOLD_FAIL = 1 in the cycle of a fail, cannot be placed over SPI and were not simulated.
 * The ``test_mode`` net of the ``spare_spi`` gate is 578 um long on a drive-1 buffer, with a slew
-  of 0.77 ns at the gate at the slow corner (static in every mode).
+  of 0.81 ns at the gate on sign-off's slow-corner parasitics (run eco-2), within the kit's limit
+  and static in every mode.
 * The testbench takes 57 to 63 s for its twelve runs (runs eco-2 and release-22), against the 40 s
   guideline and under release 2.1's 65 s.
 

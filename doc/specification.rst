@@ -1791,8 +1791,9 @@ Each new connection taps a net of its signal that has a free load (at most 8 wit
 and runs on Metal1 to Metal3 only, the nearest such net within 650 um. Only the address decode
 of 0x12 and the ``pass_fail`` path have no such net, and their taps run on Metal4 (section
 Routing and masks). The ``test_mode`` taps are therefore not the nearest nets of that signal: the
-gate of ``spare_spi`` joins a net 578 um away, whose slew at the gate's ``SCE`` is 0.77 ns at the
-slow corner, within the kit's limit, and ``test_mode`` is static in every mode. The change
+gate of ``spare_spi`` joins a net 578 um away, whose slew at the gate's ``SCE`` is 0.81 ns on
+sign-off's slow-corner parasitics (run eco-2), within the kit's limit, and ``test_mode`` is static
+in every mode. The change
 list ``eco/hold_fail/changes.txt`` names every pin, the driver whose net it joins, and the
 cluster.
 
