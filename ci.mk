@@ -4,15 +4,18 @@ CONFIG := signoff/pseq_chip.toml
 CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power,slack
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  gating-equiv gating-equiv-fails gating-reference ci-eco-equiv ci-eco-early mutant-proofs mutant-proofs-fails
+  gating-equiv gating-equiv-fails gating-reference ci-eco-early mutant-proofs mutant-proofs-fails
 
 ci:
 	scripts/ci.sh
 
 # release 2.2's bench on the patched RTL, through the sign-off command, with coverage and mutants;
 # the goals read the changed layout's cells against release 2.1's, its power at the workload
-# and its timing, so the base is routed and the change made first
-ECO_CI_CHECKS ?= $(CI_CHECKS),frozen
+# and its timing, so the base is routed and the change made first. The changed layout's netlist
+# is compared with the patched RTL's synthesis and with the patched RTL, register by register.
+# The equivalence checker of the placed netlist's proof, given the stitched and routed netlist,
+# paired no register across the 49 lock-up latches and ended with no answer.
+ECO_CI_CHECKS ?= $(CI_CHECKS),frozen,equiv,rtl
 
 ci-bench: eco-route
 	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --only $(ECO_CI_CHECKS) \

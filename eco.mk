@@ -155,16 +155,6 @@ $(ECO_PATHS): $(foreach scene,$(ECO_PATH_SCENES),$(ECO_DIR)/reports/eco_paths_$(
 
 eco-paths: $(ECO_PATHS)
 
-# CI: the changed layout's netlist against the patched RTL, register by register
-ECO_ROUTED_NETLIST := $(ECO_DIR)/detail_route/$(TOP).v
-
-$(ECO_ROUTED_NETLIST): eco-route flow/write_netlist.tcl
-	BUILD_DIR=$(ECO_DIR) STAGE=detail_route NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl \
-	  > $(ECO_DIR)/detail_route/netlist.log 2>&1
-
-ci-eco-equiv: $(ECO_ROUTED_NETLIST)
-	EQUIV_SOURCE_ROOT=$(ECO_SRC) EQUIV_SYNTH_DIR=$(ECO_DIR)/synth $(EQUIV_RUN) $< eco2_routed
-
 # constraints in every mode on the changed layout
 ci-eco-early: eco-route
 	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --early $(ECO_DIR)/pnr/final.def \

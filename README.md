@@ -188,11 +188,12 @@ CI runs this command from a clean checkout:
 It builds release 2.1's routed layout, checks it against release-21's DEF and makes release 2.2's
 change on it, and runs the testbench on the patched RTL through the sign-off command at the level
 `pseq_chip_eco2` (`lock`, `design`, `bench`, `goals`, `coverage`, `mutants`, `placement` for the
-outline goal, `power` for the core power goal, `slack` for the slack goals and `frozen` for the
-change's cells and masks). It also runs release 2.1's flow through placement with the floorplan
+outline goal, `power` for the core power goal, `slack` for the slack goals, `frozen` for the
+change's cells and masks, and `equiv` and `rtl`). It also runs release 2.1's flow through placement with the floorplan
 check, a check that the placement is legal and the core supplies whole, an equivalence proof of
-the netlist after global placement against release 2.1's RTL and one of the changed layout's
-netlist against the patched RTL (scan and test pins held low, glitches and crossings unchecked),
+the netlist after global placement against release 2.1's RTL (scan and test pins held low,
+glitches and crossings unchecked), the sign-off command's `equiv` and `rtl` checks of the changed
+layout's netlist against the patched RTL's synthesis and the patched RTL,
 the sign-off command's early checks of the constraints in every mode on the placed design and on
 the changed layout, the proof of every gated unit against release 1.1's RTL, the unit test of
 the two stop-on-fail orders, the proofs of release 2.1's four and release 2.2's two surviving
