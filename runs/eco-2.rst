@@ -78,6 +78,16 @@ which now jumps 4.2 um on Metal4 with two Via3), and ``u_core.u_regs.drive_forma
 Metal2 beside the moved revision bit 0. Metal4 grows by 34 um on the ``pass_fail`` path, whose
 new driver lies south of the old one, and by 4.2 um on ``_02109_``.
 
+Scan insertion. HOLD_FAIL (``u_core.spare_regs.spare_flop_0``) takes its scan input from
+``u_core.u_regs.prog_load`` and drives ``u_core.u_parallel.ending``'s, both on leaf 97 with its gate,
+in chain 11; the held fail (``u_core.spare_spi.spare_flop_0``) follows ``u_core.u_spi.read_seen`` on
+leaf 101 and drives ``u_core.u_parallel.repeat_max[11]``'s, on the gated branch that release 2.1's
+chain 9 already joined to leaf 101 without a lock-up latch. Each flop's scan enable taps a net of
+the scan-enable tree and each gate's ``SCE`` a ``test_mode`` net. ``scripts/eco_chains.py`` writes
+the chain description from release 2.1's and the change list (chains 9 and 11 now 450 flip-flops),
+and no lock-up latch or hold cell was added: the closest hold, at the new flops' scan inputs, is
++0.15 ns at the fast corner on sign-off's parasitics (table below).
+
 The masks, by layer, against release 2.1's GDS (``make eco-masks``):
 
 .. list-table::
