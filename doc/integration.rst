@@ -257,8 +257,8 @@ stay as for release 2.1. What the board's software sees:
 * REVISION reads 0x00000202 (major 2, minor 2). Release 2.1 reads 0x00000201 and ignores a write
   of RUN_OPTIONS bit 1, which reads back 0 there.
 * Core power. The core supply carries 10.73 mW in the sustained workload (10.72 mW in release
-  2.1), 9.9 mA on each rail (run eco-2). The BIST run of release 2.2's testbench, which holds one
-  more BIST run than release 2.1's, draws 41.8 mW or 38.7 mA on each rail on average, against
+  2.1), 9.9 mA on each rail (run release-22). The BIST run of release 2.2's testbench, which holds
+  one more BIST run than release 2.1's, draws 38.5 mW or 35.6 mA on each rail on average, against
   35.06 mW in release 2.1's; the supply reports take this run. The pad ring's supply is as
   before.
 * For the chip's own scan test, HOLD_FAIL (``u_core.spare_regs.spare_flop_0``) joins chain 11
@@ -273,7 +273,7 @@ Masks
 
 Release 2.2 differs from release 2.1 on the masks below and on no other. The counts come from a
 layer-by-layer comparison of the two releases' GDS, metal fill included, by ``make eco-masks``
-in run eco-2
+in run release-22
 (``scripts/layer_xor.py``), which fails where a mask outside the change's differs and was seen to
 fail on a layout with a Metal5 or an Activ shape changed (``tests/cases/masks_bad``).
 
@@ -353,7 +353,7 @@ Free spares after the change
 
 The change takes 15 spare cells of two clusters, and the revision's bits 0 and 1 move to their
 neighbouring tie cells. Every other cluster keeps its 19 cells (table in section Spare cells).
-From the spare-cell report of run eco-2:
+From the spare-cell report of run release-22:
 
 .. list-table::
    :header-rows: 1

@@ -74,14 +74,17 @@ Known limits
   which release 2.2 is.
 * The register unit's clusters keep 5 of their 6 NOR2 gates, below the unit's budget, and one
   logic cell in the west column now lies 723 um of wire from the nearest free flip-flop and
-  clock gate (spare-cell report of run eco-2).
+  clock gate (spare-cell report of run release-22).
 * A START or a write of HOLD_FAIL = 0 in the same core cycle as a failing compare, and a write of
   HOLD_FAIL = 1 in the cycle of a fail, cannot be placed over SPI and were not simulated.
 * The ``test_mode`` net of the ``spare_spi`` gate is 578 um long on a drive-1 buffer, with a slew
   of 0.81 ns at the gate on sign-off's slow-corner parasitics (run eco-2), within the kit's limit
   and static in every mode.
-* The testbench takes 57 to 63 s for its twelve runs (runs eco-2 and release-22), against the 40 s
-  guideline and under release 2.1's 65 s.
+* The testbench's twelve runs take 57 to 83 s by the machine's load: 67 s in run release-22
+  beside a CI run, and 60 s alone against 59 s for release 2.1's bench right after. Release 2.1's
+  65 s is met alone and missed under load, and both are over the 40 s guideline.
+* The BIST run of the testbench holds one more BIST run than release 2.1's, so its average power
+  is higher (38.67 mW against 35.30 mW, run release-22); the supply reports take it.
 
 Release 2.1
 ===========

@@ -376,3 +376,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 775,563
      - `eco-2 <eco-2.rst>`_
+   * - release-22
+     - c29dcaf
+     - release 2.2: make signoff with the release bars from a clean checkout, SIGNOFF PASS (31
+       passed, frozen among them), own checks nine of nine, reports, path report and mask
+       comparison pass, 65 minutes
+     - +0.466
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 775,563
+     - `release-22 <release-22.rst>`_

@@ -13,7 +13,7 @@ change: a HOLD_FAIL option made by metal and vias alone on release 2.1's routed 
 <img src="doc/images/pseq_chip_routed.png" width="320" alt="pseq_chip after routing">
 <img src="doc/images/pseq_chip_change.png" width="320" alt="region of release 2.2's change">
 
-*Left: routed layout of release 2.2, 3,241 um square die (run eco-2, commit f52c0c8),
+*Left: routed layout of release 2.2, 3,241 um square die (run release-22, commit c29dcaf),
 drawn by `make layout` with `flow/picture.tcl` and scaled to 640 pixels. Right: the change's
 region, 520 by 380 um of the west column (560 to 1,080 um east, 1,100 to 1,480 um north): the
 spares it uses in cyan, the wire it draws on Metal2 (red), Metal3 (green) and Metal4 (yellow),
@@ -42,35 +42,38 @@ patches in `eco/hold_fail/` to a copy of the RTL, testbench and model, and appli
 list `eco/hold_fail/changes.txt` to the routed database. The level `pseq_chip_eco2` is signed off
 with release 2.1's limits and goals and a `[frozen]` table.
 
-Run eco-2 (`make signoff` without the release bars, commit f52c0c8, 99 minutes) ended in SIGNOFF
-PASS at `pseq_chip_eco2` with 31 checks passed, the kit's extra rule decks among them, and the
-record check's figures within 2% of `runs/signoff.csv`. Two project steps failed on the change
-itself and were mended after it (run eco-2); the release run from a clean checkout follows. The
-figures below are eco-2's, unless a run is named.
+From a clean checkout of commit c29dcaf with an empty `build`, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt release 2.1's layout (its routed DEF release-21's byte for byte),
+made the change and ended in SIGNOFF PASS at `pseq_chip_eco2` with the release bars and nothing
+pending (run release-22, 65 minutes): 31 checks passed, `frozen` among them, the record check's
+figures within 2% of `runs/signoff.csv`, every project check passed on the same layout, nine of
+nine, and the reports, the change's path report and the mask comparison passed. Run eco-2 ran the
+same layout's whole sign-off with the kit's extra rule decks (SIGNOFF PASS, 31 passed). The
+figures below are release-22's, unless a run is named.
 
 | Target | Required | Measured, release 2.2 | Run, commit |
 |---|---|---|---|
-| Every locked limit, and SIGNOFF PASS at `pseq_chip_eco2` | all checks, the frozen check among them | SIGNOFF PASS, 31 passed (with the extra rule decks); `frozen` 14 of 14 | eco-2, f52c0c8 |
-| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns (release 2.1's goal) | `func` and `bist` +0.466 ns (`busy` pin, as in release 2.1); goal passes | eco-2, f52c0c8 |
-| Hold slack (50 ps uncertainty) | at least +0.045 ns | +0.117 ns at the fast corner, every mode; goal passes | eco-2, f52c0c8 |
-| Core power at the sustained workload | at most 11.0 mW (release 2.1's goal) | 10.73 mW (10.72 mW in release 2.1); goal passes | eco-2, f52c0c8 |
-| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; every filler, tap, tie and clock buffer in its place | sign-off `frozen`, eco-2 |
-| Nets rerouted | recorded | 45 (sign-off); 42 with new connections and 5 that the router moved out of their way, each listed with its reason | eco-2, `make eco-wire` |
-| Masks changed against release 2.1 | the fewest that route the change; TopMetal1, TopMetal2 and their vias unchanged | Metal2, Metal3, Metal4, Via1, Via2, Via3; Metal1, Metal5, Via4, the top layers and every base layer the same | `make eco-masks`, eco-2 |
-| New paths, on sign-off's parasitics | meet their checks | setup at least +2.20 ns (read data bit 1, +2.67 ns in the flow), hold at least +0.15 ns (the new flip-flops' scan inputs) | `make eco-paths`, eco-2 |
-| Spares of the change | within 650 um, at most 8 inputs on a tie, dont_touch off the used ones only | 15 cells of `spare_regs` and `spare_spi`, 39 steps; spare-cell report passes; the register unit one NOR2 short of its budget and one cell 723 um from a free flop, both named | own spare-cell report, eco-2 |
-| REVISION | reads 0x00000202 | 0x00000202 in the testbench, 0x0202 read from the layout's ties | eco-2 bench and spare-cell report |
-| Testbench with the change's patch | passes on the patched RTL and the final netlist, under 65 s | `bench` 17 of 17 in 62 s, `gatesim` 24 of 24; the new cases fail on release 2.1's RTL | eco-2, f52c0c8 |
-| Compare to `pass_fail`, chain end to capture | at most 5 cycles, within one cycle | 3.8 core cycles, 0 vectors gap | eco-2 bench |
-| Mutants on the patched RTL | at least 85% of all, 70% of control logic | 26 of 30 (4 proved equivalent) and 19 of 20; the two survivors in the new cells proved (run proofs-2) | eco-2, f52c0c8 |
-| Scan shift through all 16 chains, final netlist | both new flip-flops on chains, both corners | 16 of 16 at both corners; chains 9 and 11 at 450 flip-flops | own check, eco-2 |
-| BIST of all ten macros and four-state reset check | pass | BIST at both corners with the planted faults seen; reset check passes | own checks, eco-2 |
-| Static IR drop at 1.25 times peak power | at most 2% | BIST run VDD 0.244%, VSS 0.219%; workload 0.087% and 0.097% | own IR reports, eco-2 |
-| DC current density at 1.25 times peak power | under 70% of the LEF limit | worst Metal1 rail 26.7% (BIST run), every other class under 6% | own reports, eco-2 |
-| TopMetal2 spacing, floorplan | pass | pass; 51.8% utilization | own checks, eco-2 |
-| DRC with density, LVS | clean | 0 markers with the kit's extra rule decks, LVS matches | eco-2, f52c0c8 |
-| Equivalence of the changed netlist | `equiv` and `rtl` against the patched RTL; CI proves the same | both pass; CI's proof of the changed layout's netlist | eco-2, CI |
-| Release 2.1's base | routed DEF byte for byte release-21's | sha256 d7655b64... checked by every `make signoff` | eco-2 |
+| Every locked limit, and SIGNOFF PASS at `pseq_chip_eco2` | all checks, the frozen check among them | SIGNOFF PASS with the release bars, 31 passed; `frozen` 14 of 14 | release-22, c29dcaf |
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns (release 2.1's goal) | `func` and `bist` +0.466 ns (`busy` pin, as in release 2.1); goal passes | release-22, c29dcaf |
+| Hold slack (50 ps uncertainty) | at least +0.045 ns | +0.117 ns at the fast corner, every mode; goal passes | release-22, c29dcaf |
+| Core power at the sustained workload | at most 11.0 mW (release 2.1's goal) | 10.73 mW (10.72 mW in release 2.1); goal passes | release-22, c29dcaf |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; every filler, tap, tie and clock buffer in its place | sign-off `frozen`, release-22 |
+| Nets rerouted | recorded | 45 (sign-off); 42 with new connections and 5 that the router moved out of their way, each listed with its reason | release-22, `make eco-wire` |
+| Masks changed against release 2.1 | the fewest that route the change; TopMetal1, TopMetal2 and their vias unchanged | Metal2, Metal3, Metal4, Via1, Via2, Via3; Metal1, Metal5, Via4, the top layers and every base layer the same | `make eco-masks`, release-22 |
+| New paths, on sign-off's parasitics | meet their checks | setup at least +2.20 ns (read data bit 1, +2.67 ns in the flow), hold at least +0.15 ns (the new flip-flops' scan inputs) | `make eco-paths`, release-22 |
+| Spares of the change | within 650 um, at most 8 inputs on a tie, dont_touch off the used ones only | 15 cells of `spare_regs` and `spare_spi`, 39 steps; spare-cell report passes; the register unit one NOR2 short of its budget and one cell 723 um from a free flop, both named | own spare-cell report, release-22 |
+| REVISION | reads 0x00000202 | 0x00000202 in the testbench, 0x0202 read from the layout's ties | release-22 bench and spare-cell report |
+| Testbench with the change's patch | passes on the patched RTL and the final netlist, under 65 s | `bench` 17 of 17, `gatesim` 24 of 24; the new cases fail on release 2.1's RTL; the twelve runs took 67 s beside a CI run, 60 s alone against release 2.1's 59 s on the idle machine (missed under load) | release-22, c29dcaf |
+| Compare to `pass_fail`, chain end to capture | at most 5 cycles, within one cycle | 3.8 core cycles, 0 vectors gap | release-22 bench |
+| Mutants on the patched RTL | at least 85% of all, 70% of control logic | 26 of 30 (4 proved equivalent) and 19 of 20; the two survivors in the new cells proved (run proofs-2) | release-22, c29dcaf |
+| Scan shift through all 16 chains, final netlist | both new flip-flops on chains, both corners | 16 of 16 at both corners; chains 9 and 11 at 450 flip-flops | own check, release-22 |
+| BIST of all ten macros and four-state reset check | pass | BIST at both corners with the planted faults seen; reset check passes | own checks, release-22 |
+| Static IR drop at 1.25 times peak power | at most 2% | BIST run VDD 0.226%, VSS 0.206%; workload 0.087% and 0.097% | own IR reports, release-22 |
+| DC current density at 1.25 times peak power | under 70% of the LEF limit | worst Metal1 rail 24.5% (BIST run), every other class under 6% | own reports, release-22 |
+| TopMetal2 spacing, floorplan | pass | pass; 51.8% utilization | own checks, release-22 |
+| DRC with density, LVS | clean | 0 markers, LVS matches; with the kit's extra rule decks 0 markers in run eco-2 | release-22, c29dcaf; eco-2 |
+| Equivalence of the changed netlist | `equiv` and `rtl` against the patched RTL; CI proves the same | both pass, in the release run and in CI | release-22, CI on c9bfe06 |
+| Release 2.1's base | routed DEF byte for byte release-21's | sha256 d7655b64... in the release run; rebuilt the same from a clean clone of 0c3bc48 | release-22 |
 
 The slack, power, bench and frozen figures are the sign-off command's own. The masks come from
 `make eco-masks`, the spare-cell figures from `make spare-report`, the IR and current-density
@@ -168,8 +171,11 @@ specification's limits in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS
 
 Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
 of its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes
-include, so a run repeats exactly. In run eco-2, `make signoff` took 99 minutes on this machine's 15 cores, 65 of them in the sign-off command's DRC with the extra decks. Without the release bars the
-sign-off command also runs the kit's extra rule decks: DRC then took 65 minutes in run eco-2. The
+include, so a run repeats exactly. In the release run release-22, `make signoff` from a clean
+checkout took 65 minutes on this machine's 15 cores, beside two CI runs for its first 40 minutes,
+with both layouts, the hand-off views, the sign-off run, the own checks, the reports and the
+change's reports. Without the release bars the sign-off command also runs the kit's extra rule
+decks: DRC then took 65 minutes in run eco-2, and the whole `make signoff` 99. The
 hand-off's SPEF scale one extraction with the kit's pattern rules by
 1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
 parasitics do. The views, their checks and what those leave out are listed in the Integration
@@ -237,16 +243,18 @@ final netlist. The constraints set no clock-path slew limit, so no clock-slew sc
   gates as enables, so glitches are unchecked, and that the channels' ready flags reach only
   the parallel sequencer is read from `pseq_core`. The test that catches release 2.0's mutant 9
   stops `ld_clk`, which the interface does not allow.
-* The testbench's runs take 57 to 63 s together with release 2.2's cases (runs eco-2 and
-  release-22), over the 40 s guideline and under release 2.1's 65 s.
+* The testbench's twelve runs take 57 to 83 s with release 2.2's cases, by the machine's load:
+  67 s in the release run beside a CI run, 60 s alone against 59 s for release 2.1's bench right
+  after (run release-22). Release 2.1's 65 s is met alone and missed under load, and both are
+  over the 40 s guideline.
 * The `shift` window of `clk` is met by 0.04 ns (1.463 ns of 1.5 ns) and the core power goal by
   0.27 mW (10.73 mW) in run eco-2; the clock trees' power moved by up to 0.7 mW between layouts
   of the same design (run spare-3).
-* The BIST netlist simulation reports 369 timing-check violations on 363 instances at the slow
-  corner and none at the fast. None is judged: each lies in the first 1,000 ns or on a
-  synchronizer's first stage or the load port, which the bench leaves unjudged. Release 2.1's
-  were not classed one by one, as release 2.0's 130 and 3 were in run release-2. A violation of
-  a judged class on the load-clock reset synchronizer's second stage, which a different layout
-  can bring, would fail `make bist-sims` although harmless.
+* The BIST netlist simulation reports 370 timing-check violations on 364 instances at the slow
+  corner and none at the fast, all before 7.8 ns and none judged. `make reports` classes them
+  (run release-22): 368 power-up data violations and 2 power-up gate enables at the first `clk`
+  edge, each class with its reason and none open (run eco-2 gives the table). The report reads no
+  waves, so four violations whose D and SCD limits are equal stay unresolved there, and the
+  flops' reset was seen in a rerun's waves only.
 * The side-by-side comparison of release 1.1's and release 2.0's RTL in the testbench was run
   once in review, not as a project check.
