@@ -1809,14 +1809,14 @@ register unit's control flops and leaf 101 by the SPI unit's core-clock flops, w
 sinks. ``GATE`` takes the bit's load condition and ``SCE`` takes ``test_mode``, so the gate is
 open in ``shift`` and in capture. The flip-flop's ``RESET_B`` takes a net of the core reset tree.
 
-Each flip-flop joins a scan chain after a flop of its own leaf, between two flops that follow
-each other on the chain: ``prog_load`` and ``ending``, both on leaf 97, and ``read_seen`` on leaf
-101 and ``repeat_max[11]``, whose gated branch release 2.1's chain already joins to leaf 101
-without a lock-up latch. ``SCE`` takes the scan-enable tree. The gate adds about 0.25 ns of insertion delay at the slow
-corner, so the flop's scan input is a hold path from an earlier clock. Its hold is timed in
+Each flip-flop joins a scan chain after a flop of its own leaf, between two flops that follow each
+other on the chain: ``prog_load`` and ``ending``, both on leaf 97, and ``read_seen`` on leaf 101 and
+``repeat_max[11]``, whose gated branch release 2.1's chain already joins to leaf 101 without a
+lock-up latch. ``SCE`` takes the scan-enable tree. The gate adds about 0.25 ns of insertion delay at
+the slow corner, so the flop's scan input is a hold path from an earlier clock. Its hold is timed in
 ``shift`` at the fast corner, and a miss would be mended with the cluster's buffer, the only cell
-that the change may add on such a path. No lock-up latch is needed, since the neighbours are on the same clock
-and balanced branches of its tree.
+that the change may add on such a path. No lock-up latch is needed, since the neighbours are on the
+same clock and balanced branches of its tree.
 
 Patched RTL
 -----------
@@ -1834,18 +1834,19 @@ and ``rtl`` checks then compare the changed netlist with the patched RTL registe
 Routing and masks
 -----------------
 
-The change moves no cell and adds none. Only the nets whose connections change are routed again,
-and the router keeps what still serves of their wires and adds the new branches. Every other net
-is marked dont_touch for the step, and the router moves such a net only to make way for a new
-branch (``make eco-wire`` lists each one with the changed nets beside it). Each changed net keeps its new wire within the layers of its old
-one, and at least Metal2 and Metal3, so the change reaches no mask above the highest layer of the
-nets that it taps. Two taps run on Metal4: the address decode of 0x12, which the read term joins
-by a new Via3 on its Metal4 wire, and the net into the ``pass_fail`` flop, whose Metal4 wire the
-new driver south of the old one lengthens by 34 um. Beside the ``spare_spi`` cluster the router
-also moved a neighbouring net onto a 4 um jump on Metal4 to make way. The change therefore uses the
-masks of Metal2 to Metal4 and Via1 to Via3. Its vias land on Metal1 inside the cells' pin shapes,
-so Metal1 is unchanged, and so are Metal5, Via4 and the top layers, which carry the core grid. The masks that differ from release 2.1 are listed in
-*Vostok-PSEQ Integration Notes* from a by-layer comparison of the two releases' GDS.
+The change moves no cell and adds none. Only the nets whose connections change are routed again, and
+the router keeps what still serves of their wires and adds the new branches. Every other net is
+marked dont_touch for the step, and the router moves such a net only to make way for a new branch
+(``make eco-wire`` lists each one with the changed nets beside it). Each changed net keeps its new
+wire within the layers of its old one, and at least Metal2 and Metal3, so the change reaches no mask
+above the highest layer of the nets that it taps. Two taps run on Metal4: the address decode of
+0x12, which the read term joins by a new Via3 on its Metal4 wire, and the net into the ``pass_fail``
+flop, whose Metal4 wire the new driver south of the old one lengthens by 34 um. Beside the
+``spare_spi`` cluster the router also moved a neighbouring net onto a 4 um jump on Metal4 to make
+way. The change therefore uses the masks of Metal2 to Metal4 and Via1 to Via3. Its vias land on
+Metal1 inside the cells' pin shapes, so Metal1 is unchanged, and so are Metal5, Via4 and the top
+layers, which carry the core grid. The masks that differ from release 2.1 are listed in *Vostok-PSEQ
+Integration Notes* from a by-layer comparison of the two releases' GDS.
 
 The base database is rebuilt by make from the locked RTL and the committed flow, and its routed
 DEF must equal release 2.1's byte for byte (a committed SHA-256), or the change stops there.

@@ -79,14 +79,15 @@ Metal2 beside the moved revision bit 0. Metal4 grows by 34 um on the ``pass_fail
 new driver lies south of the old one, and by 4.2 um on ``_02109_``.
 
 Scan insertion. HOLD_FAIL (``u_core.spare_regs.spare_flop_0``) takes its scan input from
-``u_core.u_regs.prog_load`` and drives ``u_core.u_parallel.ending``'s, both on leaf 97 with its gate,
-in chain 11; the held fail (``u_core.spare_spi.spare_flop_0``) follows ``u_core.u_spi.read_seen`` on
-leaf 101 and drives ``u_core.u_parallel.repeat_max[11]``'s, on the gated branch that release 2.1's
-chain 9 already joined to leaf 101 without a lock-up latch. Each flop's scan enable taps a net of
-the scan-enable tree and each gate's ``SCE`` a ``test_mode`` net. ``scripts/eco_chains.py`` writes
-the chain description from release 2.1's and the change list (chains 9 and 11 now 450 flip-flops),
-and no lock-up latch or hold cell was added: the closest hold, at the new flops' scan inputs, is
-+0.15 ns at the fast corner on sign-off's parasitics (table below).
+``u_core.u_regs.prog_load`` and drives ``u_core.u_parallel.ending``'s, both on leaf 97 with its
+gate, in chain 11; the held fail (``u_core.spare_spi.spare_flop_0``) follows
+``u_core.u_spi.read_seen`` on leaf 101 and drives ``u_core.u_parallel.repeat_max[11]``'s, on the
+gated branch that release 2.1's chain 9 already joined to leaf 101 without a lock-up latch. Each
+flop's scan enable taps a net of the scan-enable tree and each gate's ``SCE`` a ``test_mode`` net.
+``scripts/eco_chains.py`` writes the chain description from release 2.1's and the change list
+(chains 9 and 11 now 450 flip-flops), and no lock-up latch or hold cell was added: the closest hold,
+at the new flops' scan inputs, is +0.15 ns at the fast corner on sign-off's parasitics (table
+below).
 
 The masks, by layer, against release 2.1's GDS (``make eco-masks``):
 
@@ -179,12 +180,12 @@ Sign-off
 
 The DRC ran 863 KLayout rules with density, the extra decks among them, and found nothing outside
 the kit's black boxes (1,006 markers where a bond pad meets its I/O cell are not counted, as in
-every release). The frozen figures: cells added, removed, resized and moved 0 each, 45 nets
-rerouted by the sign-off command's count, against 42 nets with changed connections and 5 moved
-ones by ``make eco-wire``, which compares each net's shapes as drawn. The figures: setup +0.466 ns (``busy`` output, as in release 2.1), hold
-+0.117 ns, core power 10.73 mW (38.95 mW less 28.22 mW of pads; 10.72 mW in release 2.1), static
-drop 0.070% on VDD and 0.077% on VSS, mutants 26 of 30 (4 proved equivalent) and 19 of 20, line
-coverage 99.3% and branch coverage 99.1%.
+every release). The frozen figures: cells added, removed, resized and moved 0 each, 45 nets rerouted
+by the sign-off command's count, against 42 nets with changed connections and 5 moved ones by ``make
+eco-wire``, which compares each net's shapes as drawn. The figures: setup +0.466 ns (``busy``
+output, as in release 2.1), hold +0.117 ns, core power 10.73 mW (38.95 mW less 28.22 mW of pads;
+10.72 mW in release 2.1), static drop 0.070% on VDD and 0.077% on VSS, mutants 26 of 30 (4 proved
+equivalent) and 19 of 20, line coverage 99.3% and branch coverage 99.1%.
 
 The survivors are 23 and 24 (the tie at ``SCD`` of each new flip-flop inverted or stuck at 1,
 which ``SCE`` tied low hides in the RTL), 29 and 30 (release 2.1's 27 and 28) and 91. Each has a

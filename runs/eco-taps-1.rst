@@ -40,9 +40,10 @@ before and after. Every trial moved no cell and left 0 router violations.
      - ``fail_any`` changes 89 um2 of Metal4, 10 um2 of Metal5, 10 Via3 and 6 Via4, and one more
        net moved: worse, so the OR drives the flop's net as in trial 4.
 
-Trial 4 became the change list, and the independent review's finding H1 then moved held fail's
-gate enable onto held fail through ``spare_nand2_1``, a change on Metal1 to Metal3 only. The first sign-off of it (``--only`` frozen, equivalence, timing
-and electrical checks) showed two things about the ``[frozen]`` table:
+Trial 4 became the change list, and the independent review's finding H1 then moved held fail's gate
+enable onto held fail through ``spare_nand2_1``, a change on Metal1 to Metal3 only. The first
+sign-off of it (``--only`` frozen, equivalence, timing and electrical checks) showed two things
+about the ``[frozen]`` table:
 
 * The ``frozen`` check holds every listed layer unchanged. Listing Metal1 to Metal3, the masks
   that the change uses, failed those layers (``fail layer/Metal2: 41 changes``) and left Metal5

@@ -169,21 +169,20 @@ specification's limits in `signoff/pseq_chip.limits.toml`. Only its SIGNOFF PASS
     make netlist-sims   # scan shift and BIST on the final netlist with each corner's delays
     make pinout         # the Integration Notes' pinout table from the routed layout
 
-Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content
-of its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes
-include, so a run repeats exactly. In the release run release-22, `make signoff` from a clean
-checkout took 65 minutes on this machine's 15 cores, beside two CI runs for its first 40 minutes,
-with both layouts, the hand-off views, the sign-off run, the own checks, the reports and the
-change's reports. Without the release bars the sign-off command also runs the kit's extra rule
-decks: DRC then took 65 minutes in run eco-2, and the whole `make signoff` 99. The
-hand-off's SPEF scale one extraction with the kit's pattern rules by
-1.12 in capacitance at the slow corner and 0.88 at the fast, as sign-off's own corner
-parasitics do. The views, their checks and what those leave out are listed in the Integration
-Notes, section Hand-off. The reports of release 2.2 land in `build/eco2/reports/`: `ir.rpt` with
-a drop map of each rail (`ir_VDD.png`, `ir_VSS.png`) and `current_density.rpt` for the sustained workload, the same
-under `bist/` for the BIST run, `clock_arrival_func_slow.rpt`, `gate_duty.rpt`,
-`spare_cells.rpt`, `netlist_sims.log`, and the change's `eco_paths.rpt`, `masks.rpt` and
-`wire.rpt`.
+Every stage keeps its database and DEF under `build/<stage>/` and reruns only when the content of
+its inputs changes. The flow runs at 8 threads (`THREADS`), which the stages' input hashes include,
+so a run repeats exactly. In the release run release-22, `make signoff` from a clean checkout took
+65 minutes on this machine's 15 cores, beside two CI runs for its first 40 minutes, with both
+layouts, the hand-off views, the sign-off run, the own checks, the reports and the change's reports.
+Without the release bars the sign-off command also runs the kit's extra rule decks: DRC then took 65
+minutes in run eco-2, and the whole `make signoff` 99. The hand-off's SPEF scale one extraction with
+the kit's pattern rules by 1.12 in capacitance at the slow corner and 0.88 at the fast, as
+sign-off's own corner parasitics do. The views, their checks and what those leave out are listed in
+the Integration Notes, section Hand-off. The reports of release 2.2 land in `build/eco2/reports/`:
+`ir.rpt` with a drop map of each rail (`ir_VDD.png`, `ir_VSS.png`) and `current_density.rpt` for the
+sustained workload, the same under `bist/` for the BIST run, `clock_arrival_func_slow.rpt`,
+`gate_duty.rpt`, `spare_cells.rpt`, `netlist_sims.log`, and the change's `eco_paths.rpt`,
+`masks.rpt` and `wire.rpt`.
 
 ## Test
 
@@ -195,16 +194,15 @@ It builds release 2.1's routed layout, checks it against release-21's DEF and ma
 change on it, and runs the testbench on the patched RTL through the sign-off command at the level
 `pseq_chip_eco2` (`lock`, `design`, `bench`, `goals`, `coverage`, `mutants`, `placement` for the
 outline goal, `power` for the core power goal, `slack` for the slack goals, `frozen` for the
-change's cells and masks, and `equiv` and `rtl`). It also runs release 2.1's flow through placement with the floorplan
-check, a check that the placement is legal and the core supplies whole, an equivalence proof of
-the netlist after global placement against release 2.1's RTL (scan and test pins held low,
-glitches and crossings unchecked), the sign-off command's `equiv` and `rtl` checks of the changed
-layout's netlist against the patched RTL's synthesis and the patched RTL,
-the sign-off command's early checks of the constraints in every mode on the placed design and on
-the changed layout, the proof of every gated unit against release 1.1's RTL, the unit test of
-the two stop-on-fail orders, the proofs of release 2.1's four and release 2.2's two surviving
-mutants, and the project's own checks on their bad inputs. It ends with a line `N passed, M
-failed`.
+change's cells and masks, and `equiv` and `rtl`). It also runs release 2.1's flow through placement
+with the floorplan check, a check that the placement is legal and the core supplies whole, an
+equivalence proof of the netlist after global placement against release 2.1's RTL (scan and test
+pins held low, glitches and crossings unchecked), the sign-off command's `equiv` and `rtl` checks of
+the changed layout's netlist against the patched RTL's synthesis and the patched RTL, the sign-off
+command's early checks of the constraints in every mode on the placed design and on the changed
+layout, the proof of every gated unit against release 1.1's RTL, the unit test of the two
+stop-on-fail orders, the proofs of release 2.1's four and release 2.2's two surviving mutants, and
+the project's own checks on their bad inputs. It ends with a line `N passed, M failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
@@ -220,8 +218,8 @@ final netlist. The constraints set no clock-path slew limit, so no clock-slew sc
 
 * The path inside the pad cells and bond pads, the bond wires and the package, in the IR and
   current-density reports.
-* Equivalence with `scan_en` or `test_mode` at 1. Scan is checked by the shift simulation of the
-  16 chains on the final netlist.
+* Equivalence with `scan_en` or `test_mode` at 1. Scan is checked by the shift simulation of the 16
+  chains on the final netlist.
 * Glitch power, since the workload's activity comes from a run without cell delays.
 * Timing of the process monitor at the fast corner, which has a slow-corner view only.
 * The gating proof compares the collars' BIST registers with BIST idle only, and relaxes the
@@ -229,32 +227,31 @@ final netlist. The constraints set no clock-path slew limit, so no clock-slew sc
 * The release bars leave out the kit's extra rule decks; release 2.2's layout passed them in run
   eco-2 (the same layout as the release run's), release 2.0's in run signoff-5.
 * Release 2.2's change leaves the register unit one NOR2 gate short of its spare budget, and one
-  logic cell in the west column 723 um of wire from a free spare flip-flop and gate, over the
-  plan's 650 um; the spare-cell report names both.
-* A START or a write of HOLD_FAIL = 0 in the cycle of a failing compare, a write of HOLD_FAIL =
-  1 in the cycle of a fail, and the late resolution of the SPI synchronizer cannot be placed by
-  the testbench and were not simulated. The interface states their outcome.
-* The router moved five nets that the change does not connect, to make way for its branches
-  (`make eco-wire` lists each with the changed nets beside it), and the frozen check's count of
-  rerouted nets (45) differs from the report's (42 changed and 5 moved), which compares shapes
-  as drawn.
+  logic cell in the west column 723 um of wire from a free spare flip-flop and gate, over the plan's
+  650 um; the spare-cell report names both.
+* A START or a write of HOLD_FAIL = 0 in the cycle of a failing compare, a write of HOLD_FAIL = 1 in
+  the cycle of a fail, and the late resolution of the SPI synchronizer cannot be placed by the
+  testbench and were not simulated. The interface states their outcome.
+* The router moved five nets that the change does not connect, to make way for its branches (`make
+  eco-wire` lists each with the changed nets beside it), and the frozen check's count of rerouted
+  nets (45) differs from the report's (42 changed and 5 moved), which compares shapes as drawn.
 * The proofs of release 2.1's four surviving mutants and release 2.2's two, committed under
-  `tests/mutants` and run by `make mutant-proofs` (runs proofs-1 and proofs-2), take one unit at a time with its macro as a box and its clock
-  gates as enables, so glitches are unchecked, and that the channels' ready flags reach only
-  the parallel sequencer is read from `pseq_core`. The test that catches release 2.0's mutant 9
-  stops `ld_clk`, which the interface does not allow.
-* The testbench's twelve runs take 57 to 83 s with release 2.2's cases, by the machine's load:
-  67 s in the release run beside a CI run, 60 s alone against 59 s for release 2.1's bench right
-  after (run release-22). Release 2.1's 65 s is met alone and missed under load, and both are
-  over the 40 s guideline.
-* The `shift` window of `clk` is met by 0.04 ns (1.463 ns of 1.5 ns) and the core power goal by
-  0.27 mW (10.73 mW) in run eco-2; the clock trees' power moved by up to 0.7 mW between layouts
-  of the same design (run spare-3).
+  `tests/mutants` and run by `make mutant-proofs` (runs proofs-1 and proofs-2), take one unit at a
+  time with its macro as a box and its clock gates as enables, so glitches are unchecked, and that
+  the channels' ready flags reach only the parallel sequencer is read from `pseq_core`. The test
+  that catches release 2.0's mutant 9 stops `ld_clk`, which the interface does not allow.
+* The testbench's twelve runs take 57 to 83 s with release 2.2's cases, by the machine's load: 67 s
+  in the release run beside a CI run, 60 s alone against 59 s for release 2.1's bench right after
+  (run release-22). Release 2.1's 65 s is met alone and missed under load, and both are over the 40
+  s guideline.
+* The `shift` window of `clk` is met by 0.04 ns (1.463 ns of 1.5 ns) and the core power goal by 0.27
+  mW (10.73 mW) in run eco-2; the clock trees' power moved by up to 0.7 mW between layouts of the
+  same design (run spare-3).
 * The BIST netlist simulation reports 370 timing-check violations on 364 instances at the slow
-  corner and none at the fast, all before 7.8 ns and none judged. `make reports` classes them
-  (run release-22): 368 power-up data violations and 2 power-up gate enables at the first `clk`
-  edge, each class with its reason and none open (run eco-2 gives the table). The report reads no
-  waves, so four violations whose D and SCD limits are equal stay unresolved there, and the
-  flops' reset was seen in a rerun's waves only.
-* The side-by-side comparison of release 1.1's and release 2.0's RTL in the testbench was run
-  once in review, not as a project check.
+  corner and none at the fast, all before 7.8 ns and none judged. `make reports` classes them (run
+  release-22): 368 power-up data violations and 2 power-up gate enables at the first `clk` edge,
+  each class with its reason and none open (run eco-2 gives the table). The report reads no waves,
+  so four violations whose D and SCD limits are equal stay unresolved there, and the flops' reset
+  was seen in a rerun's waves only.
+* The side-by-side comparison of release 1.1's and release 2.0's RTL in the testbench was run once
+  in review, not as a project check.
