@@ -116,7 +116,8 @@ jobs each, and an earlier pair took 83 s and 67 s. The 65 s of release 2.1 is me
 missed under load.
 
 CI ran ``.ci/run`` on commit c9bfe06 in another clean clone with an empty HOME and 4 threads: 7
-passed, 0 failed, in 21 minutes. A first run on c29dcaf had failed its check of the changed netlist,
+passed, 0 failed, in 21 minutes, and again on 3de6c10, with this record, at the default 8 threads: 7
+passed, 0 failed, in 13 minutes. A first run on c29dcaf had failed its check of the changed netlist,
 whose path came out empty; run by hand, the equivalence checker then gave no answer on the stitched
 netlist, and CI now checks it with the sign-off command's ``equiv`` and ``rtl``. Release 2.1's
 routed DEF was also rebuilt from a clean clone of 0c3bc48 (``make route``, 73 s), the same byte for
