@@ -40,8 +40,8 @@ package pseq_model;
   localparam logic [7:0] REG_CHANNEL_BASE = 8'h20;
 
   localparam logic [31:0] CHIP_ID = 32'h5053_4551;
-  // release 2.1, major in [15:8] and minor in [7:0]
-  localparam logic [31:0] CHIP_REVISION = 32'h0000_0201;
+  // release 2.2, major in [15:8] and minor in [7:0]
+  localparam logic [31:0] CHIP_REVISION = 32'h0000_0202;
 
   // CONTROL bits, write one to act
   localparam int CONTROL_START = 0;
@@ -66,10 +66,14 @@ package pseq_model;
 
   // RUN_OPTIONS bits
   localparam int RUN_OPTIONS_STOP_ON_FAIL = 0;
+  localparam int RUN_OPTIONS_HOLD_FAIL = 1;
 
   // slots from a failing vector to the last slot of a run that stop on fail ends
   localparam int STOP_ON_FAIL_START_SLOTS = 2;
   localparam int STOP_ON_FAIL_MID_SLOTS = 3;
+
+  // core cycles from the cycle that applies START or HOLD_FAIL = 0 to the first with pass_fail low
+  localparam int HOLD_RELEASE_CYCLES = 3;
 
   // program opcodes
   localparam logic [1:0] OP_VECTOR = 2'd0;
@@ -246,6 +250,7 @@ package pseq_model;
     logic [8:0] fail_log_address;
     logic [4:0] bist_control;
     bit stop_on_fail;
+    bit hold_fail;
 
     // status and counters
     bit running;
@@ -270,6 +275,10 @@ package pseq_model;
     // end of the run set by its first failing strobe under stop on fail
     bit stop_armed;
     int unsigned stop_slot;
+
+    // pass_fail held high since a failing strobe under HOLD_FAIL, and a write that drops it
+    bit fail_held;
+    bit hold_dropped;
 
     // vector SRAM
     logic [63:0] program_memory [PROGRAM_WORDS];
@@ -320,6 +329,9 @@ package pseq_model;
       bist_control = '0;
       stop_on_fail = 0;
       stop_armed = 0;
+      hold_fail = 0;
+      fail_held = 0;
+      hold_dropped = 0;
       running = 0;
       prog_load_open = 0;
       desc_error = 0;
@@ -464,7 +476,11 @@ package pseq_model;
         REG_STROBE_PAR: strobe_par = data[7:0];
         REG_FAIL_LOG_ADDR: fail_log_address = data[8:0];
         REG_BIST_CONTROL: bist_control = data[4:0];
-        REG_RUN_OPTIONS: stop_on_fail = data[RUN_OPTIONS_STOP_ON_FAIL];
+        REG_RUN_OPTIONS: begin
+          stop_on_fail = data[RUN_OPTIONS_STOP_ON_FAIL];
+          hold_fail = data[RUN_OPTIONS_HOLD_FAIL];
+          hold_dropped |= !hold_fail;
+        end
         default: begin
           if (address >= 8'h20 && address <= 8'h3F) begin
             c = (address - 8'h20) / 4;
@@ -515,6 +531,7 @@ package pseq_model;
       fail_log_lost = 0;
       underrun_count = 0;
       stop_armed = 0;
+      hold_dropped = 1;
       return 1;
     endfunction
 
@@ -537,6 +554,14 @@ package pseq_model;
       if (stop_on_fail && !stop_armed) begin
         stop_armed = 1;
         stop_slot = stop_on_fail_last_slot(slot, mid_strobe);
+      end
+    endfunction
+
+    // The pass_fail cycle of a failing strobe. Under HOLD_FAIL the pin stays high from it until
+    // the bench applies the drop that START or a write of HOLD_FAIL = 0 schedules.
+    function void pass_fail_pulse();
+      if (hold_fail) begin
+        fail_held = 1;
       end
     endfunction
 
@@ -793,7 +818,10 @@ package pseq_model;
           result.value = {14'd0, bist_running, bist_done, 6'd0, bist_pass};
         end
         REG_BIST_CONTROL: result.value = bist_control;
-        REG_RUN_OPTIONS: result.value[RUN_OPTIONS_STOP_ON_FAIL] = stop_on_fail;
+        REG_RUN_OPTIONS: begin
+          result.value[RUN_OPTIONS_STOP_ON_FAIL] = stop_on_fail;
+          result.value[RUN_OPTIONS_HOLD_FAIL] = hold_fail;
+        end
         REG_REVISION: result.value = CHIP_REVISION;
         default: begin
           if (address >= 8'h20 && address <= 8'h3F) begin

@@ -249,7 +249,7 @@ module pseq_model_check;
     fresh_model();
     expect_equal("RUN_OPTIONS after reset", model.read(REG_RUN_OPTIONS).value, 0);
     write(REG_RUN_OPTIONS, '1);
-    expect_equal("RUN_OPTIONS", model.read(REG_RUN_OPTIONS).value, 1);
+    expect_equal("RUN_OPTIONS", model.read(REG_RUN_OPTIONS).value, 3);
     expect_equal("last slot after a start strobe", model.stop_on_fail_last_slot(7, 0), 9);
     expect_equal("last slot after a mid strobe", model.stop_on_fail_last_slot(7, 1), 10);
     write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
@@ -257,7 +257,7 @@ module pseq_model_check;
     model.program_write(program_word(OP_HALT, 8'h80, 8'h00, 8'hFF));
     write(REG_CONTROL, 32'(1) << CONTROL_START);
     write(REG_RUN_OPTIONS, 0);
-    expect_equal("RUN_OPTIONS written while running", model.read(REG_RUN_OPTIONS).value, 1);
+    expect_equal("RUN_OPTIONS written while running", model.read(REG_RUN_OPTIONS).value, 3);
     expect_equal("ACCESS_ERROR", model.read(REG_STATUS).value[STATUS_ACCESS_ERROR], 1);
     expect_equal("no stop before a fail", model.stop_armed, 0);
     model.strobe_failed(4, 1);
@@ -276,18 +276,52 @@ module pseq_model_check;
     expect_equal("RUN_OPTIONS after a chip reset", model.read(REG_RUN_OPTIONS).value, 0);
   endfunction
 
+  // HOLD_FAIL and the held level of pass_fail, which START and a write of 0 drop
+  function void check_hold_fail();
+    fresh_model();
+    expect_equal("hold release cycles", HOLD_RELEASE_CYCLES, 3);
+    model.pass_fail_pulse();
+    expect_equal("no hold with HOLD_FAIL at 0", model.fail_held, 0);
+    write(REG_RUN_OPTIONS, 32'h2);
+    expect_equal("RUN_OPTIONS with HOLD_FAIL", model.read(REG_RUN_OPTIONS).value, 2);
+    expect_equal("no drop on a write of 1", model.hold_dropped, 0);
+    model.pass_fail_pulse();
+    expect_equal("held after a pulse", model.fail_held, 1);
+    write(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
+    write(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET);
+    expect_equal("no drop on CLEAR_STATUS or LOAD_RESET", model.hold_dropped, 0);
+    write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
+    model.program_write(program_word(OP_VECTOR, 8'h80, 8'h00, 8'hFF));
+    model.program_write(program_word(OP_HALT, 8'h80, 8'h00, 8'hFF));
+    write(REG_CONTROL, 32'(1) << CONTROL_START);
+    expect_equal("drop on START", model.hold_dropped, 1);
+    model.hold_dropped = 0;
+    write(REG_RUN_OPTIONS, 0);
+    expect_equal("RUN_OPTIONS written 0 while running", model.read(REG_RUN_OPTIONS).value, 2);
+    expect_equal("no drop on a refused write", model.hold_dropped, 0);
+    model.run_ended(1);
+    write(REG_RUN_OPTIONS, 1);
+    expect_equal("RUN_OPTIONS with STOP_ON_FAIL alone", model.read(REG_RUN_OPTIONS).value, 1);
+    expect_equal("drop on a write of HOLD_FAIL = 0", model.hold_dropped, 1);
+    write(REG_RUN_OPTIONS, 3);
+    model.pass_fail_pulse();
+    model.chip_reset();
+    expect_equal("RUN_OPTIONS after a chip reset", model.read(REG_RUN_OPTIONS).value, 0);
+    expect_equal("held level after a chip reset", model.fail_held, 0);
+  endfunction
+
   // REVISION reads the release whatever was written, also after a chip reset
   function void check_revision();
     fresh_model();
-    expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0201);
+    expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0202);
     expect_equal("REVISION care", model.read(REG_REVISION).care, 32'hFFFF_FFFF);
     write(REG_REVISION, '1);
-    expect_equal("REVISION after a write of ones", model.read(REG_REVISION).value, 32'h0000_0201);
+    expect_equal("REVISION after a write of ones", model.read(REG_REVISION).value, 32'h0000_0202);
     write(REG_RUN_OPTIONS, 0);
     write(REG_REVISION, 32'h0000_0001);
     expect_equal("RUN_OPTIONS after a write to REVISION", model.read(REG_RUN_OPTIONS).value, 0);
     model.chip_reset();
-    expect_equal("REVISION after a chip reset", model.read(REG_REVISION).value, 32'h0000_0201);
+    expect_equal("REVISION after a chip reset", model.read(REG_REVISION).value, 32'h0000_0202);
     expect_equal("address 0x14", model.read(8'h14).value, 0);
   endfunction
 
@@ -300,6 +334,7 @@ module pseq_model_check;
     check_shift_after_shift();
     check_loop_limit();
     check_stop_on_fail();
+    check_hold_fail();
     check_revision();
     if (errors == 0) begin
       $display("MODEL CHECK PASS");

@@ -6,6 +6,9 @@ module pseq_tb;
   localparam int MARKER_PIN = 15;
   localparam realtime EARLIEST_ARRIVAL = 18.0;
   localparam realtime PASS_FAIL_LIMIT = 50.0;
+  // The simulator's synchronizers take a new level at their first edge, so the core applies a
+  // write in the cycle that begins at the third clk edge after spi_cs_n rises.
+  localparam int WRITE_APPLIED_EDGE = 3;
 
   // chip pins
   logic clk;
@@ -148,6 +151,11 @@ module pseq_tb;
   logic [7:0] strobe_ch_at_start = '0;
   logic [7:0] strobe_par_at_start = '0;
 
+  // held pass_fail level, and the clk edge from which a START or HOLD_FAIL = 0 drops it
+  realtime hold_release_at = 0;
+  realtime hold_released_at = -1000.0;
+  bit low_while_held = 0;
+
   // planted compare errors on the pins the bench drives
   int unsigned plant_one_in = 0;
   logic [15:0] plant_pins = '1;
@@ -228,6 +236,29 @@ module pseq_tb;
     held_pins = '0;
     fail_events.delete();
     upcoming_valid = 0;
+    hold_release_at = 0;
+    low_while_held = 0;
+  endfunction
+
+  function realtime edge_after(realtime from_time);
+    realtime clk_edge;
+    clk_edge = board.last_edge;
+    while (clk_edge > from_time) begin
+      clk_edge -= board.clk_period;
+    end
+    while (clk_edge <= from_time) begin
+      clk_edge += board.clk_period;
+    end
+    return clk_edge;
+  endfunction
+
+  // a START or a write of HOLD_FAIL = 0 that the model has just taken, counted from spi_cs_n
+  function void schedule_hold_release();
+    if (model.hold_dropped) begin
+      model.hold_dropped = 0;
+      hold_release_at = edge_after(spi.last_deselect) +
+                        (WRITE_APPLIED_EDGE - 1 + HOLD_RELEASE_CYCLES) * board.clk_period;
+    end
   endfunction
 
   task automatic handle_start_edge(logic [15:0] sample);
@@ -358,16 +389,29 @@ module pseq_tb;
   endtask
 
   // Pass_fail is sampled at each edge for the cycle before it. Each failing strobe gives one
-  // high cycle, two edges after the strobe edge. The latency counts from the earliest legal
-  // arrival at the compare pin, 18 ns before the strobe.
+  // high cycle, two edges after the strobe edge, and under HOLD_FAIL the pin stays high from
+  // there to the release edge of the next START or write of HOLD_FAIL = 0. The latency counts
+  // from the earliest legal arrival at the compare pin, 18 ns before the strobe.
   task automatic check_pass_fail(logic value);
     realtime rise;
+    bit due;
     rise = edge_time - board.clk_period;
+    if (hold_release_at != 0 && rise > hold_release_at - 0.5) begin
+      model.fail_held = 0;
+      hold_released_at = hold_release_at;
+      hold_release_at = 0;
+    end
+    due = fail_events.size() != 0 && rise - fail_events[0] > 2 * board.clk_period - 0.5;
     if (value === 1'b1) begin
       pass_fail_cycles++;
       if (fail_events.size() == 0) begin
-        fail("pass_fail high with no failing compare");
-      end else begin
+        if (!model.fail_held && rise - hold_released_at < 0.5) begin
+          fail($sformatf("pass_fail still high at the edge at %0.1f ns, where START or HOLD_FAIL = 0 releases it",
+                         rise));
+        end else if (!model.fail_held) begin
+          fail("pass_fail high with no failing compare");
+        end
+      end else if (due || !model.fail_held) begin
         realtime strobe_time;
         realtime latency;
         strobe_time = fail_events.pop_front();
@@ -385,10 +429,19 @@ module pseq_tb;
       end
     end else if (value !== 1'b0) begin
       fail("pass_fail unknown");
+    end else if (model.fail_held && !low_while_held) begin
+      low_while_held = 1;
+      fail($sformatf("pass_fail low in the cycle from %0.1f ns, a failing compare holds it under HOLD_FAIL", rise));
     end
     while (fail_events.size() != 0 && edge_time - fail_events[0] > 2 * board.clk_period + 0.5) begin
       fail($sformatf("no pass_fail for the failing strobe at %0.1f", fail_events[0]));
       void'(fail_events.pop_front());
+    end
+    if (due) begin
+      if (!model.fail_held) begin
+        low_while_held = 0;
+      end
+      model.pass_fail_pulse();
     end
   endtask
 
@@ -494,6 +547,7 @@ module pseq_tb;
       note($sformatf("write %02h %h", address, data));
     end
     model.write(address, data, started);
+    schedule_hold_release();
     if (started) begin
       begin_run();
     end

@@ -644,6 +644,7 @@
   function automatic void write_model(logic [7:0] address, logic [31:0] data);
     bit started;
     model.write(address, data, started);
+    schedule_hold_release();
     if (started) begin
       begin_run();
     end
@@ -879,6 +880,8 @@
     power_up();
     wait_init_frame();
     inject = '{-1, $urandom_range(7, 0), 9};
+    // the first two BIST runs, one with a failing macro, must raise nothing under HOLD_FAIL
+    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
 
     // from the rise of spi_cs_n that ends a LOAD_RESET write to its initialization frame
     load_port_reset();
@@ -978,6 +981,41 @@
       load_program(program_words);
       run_and_check(1000);
     end
+    hold_bist_cases();
+  endtask
+
+  // a held pin stays high through BIST
+  task automatic hold_bist_cases();
+    logic [63:0] words [$];
+    logic [31:0] data;
+    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
+    write_register(REG_CHANNEL_ENABLE, 8'h00);
+    for (int k = 0; k < 4; k++) begin
+      words.push_back(vector_word(7'($urandom), 8'($urandom), 8'h00));
+    end
+    words.push_back(halt_word());
+    load_program(words);
+    plant_fails(1, 16'h0100, 16'h0000);
+    run_and_check(200, 0);
+    plant_first = -1;
+    expect_held("a run with one fail", 1);
+
+    fpga.enable = 0;
+    fpga.expect_init();
+    control(CONTROL_BIST_START);
+    do begin
+      wait_clocks(2000);
+      read_register(REG_BIST_RESULT, data);
+    end while (data[17] === 1'b1 && $realtime < watchdog_ns - 10000);
+    model.bist_finished();
+    check_register(REG_BIST_RESULT, "BIST_RESULT with the pin held");
+    fpga.enable = 1;
+    wait_init_frame();
+    expect_held("BIST with the pin held", 1);
+
+    write_register(REG_RUN_OPTIONS, 0);
+    wait_clocks(10);
+    expect_held("HOLD_FAIL written 0 after BIST", 0);
   endtask
 
   // the board withholds data, so the stream stalls with its pins held and resumes exactly
@@ -1596,6 +1634,7 @@
     check_register(REG_PARITY_ERROR, "PARITY_ERROR after CLEAR_STATUS");
     check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
     stop_on_fail_cases();
+    hold_fail_cases();
   endtask
 
   // Stop on fail. Pin 0 and pin 8 strobe at the start edge, pin 1 and pin 9 at the mid edge.
@@ -1605,7 +1644,7 @@
     logic [63:0] words [$];
     plant_one_in = 0;
     check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after reset");
-    write_register(REG_RUN_OPTIONS, '1);
+    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_STOP_ON_FAIL);
     check_register(REG_RUN_OPTIONS, "RUN_OPTIONS");
 
     // parallel pins only, 160 vectors and a HALT
@@ -1733,6 +1772,127 @@
     end
     check_register(REG_VECTOR_COUNT, {name, ": VECTOR_COUNT"});
     check_register(REG_FAIL_COUNT, {name, ": FAIL_COUNT"});
+  endtask
+
+  // Hold fail. Pin 8 strobes at the start edge and pin 9 at the mid edge, as in the stop on fail
+  // cases, whose channel program is still loaded. Each case ends with the pin checked, and the
+  // monitor checks it in every cycle against the level that the model holds.
+  task automatic hold_fail_cases();
+    logic [63:0] words [$];
+
+    // both strobes of the capture vector fail, and the pin stays high past the HALT
+    stop_on_fail_patterns();
+    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
+    check_register(REG_RUN_OPTIONS, "RUN_OPTIONS with HOLD_FAIL");
+    stop_on_fail_run("held capture vector", 50, 16'h0300, 16'h0000, 102, 1);
+    expect_held("fail in the capture vector", 1);
+    load_port_reset();
+    expect_held("load-port reset", 1);
+
+    // parallel pins only, 160 vectors and a HALT
+    write_register(REG_CHANNEL_ENABLE, 8'h00);
+    for (int k = 0; k < 160; k++) begin
+      words.push_back(vector_word(7'($urandom), 8'($urandom), 8'($urandom) & 8'hFC));
+    end
+    words.push_back(halt_word());
+    load_program(words);
+
+    // START drops the held pin and the next run's fail raises it again. A write that would flip
+    // both bits while running is refused.
+    plant_fails(4, 16'h0100, 16'h0000);
+    write_between_edges(REG_CONTROL, 32'(1) << CONTROL_START);
+    check_release("START");
+    wait_run_start();
+    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_STOP_ON_FAIL);
+    if (!in_run) begin
+      fail("RUN_OPTIONS write landed after the run");
+    end
+    wait_run_end(1000);
+    plant_first = -1;
+    if (run_vectors != 160) begin
+      fail($sformatf("held run: %0d vectors played, expected 160", run_vectors));
+    end
+    check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after a write while running");
+    check_register(REG_STATUS, "STATUS after a RUN_OPTIONS write while running");
+    expect_held("run ended by its HALT", 1);
+    control(CONTROL_CLEAR_STATUS);
+    check_register(REG_STATUS, "STATUS after CLEAR_STATUS with the pin held");
+    expect_held("CLEAR_STATUS", 1);
+
+    write_between_edges(REG_RUN_OPTIONS, 0);
+    check_release("HOLD_FAIL written 0");
+    check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after HOLD_FAIL written 0");
+
+    // a mid-strobe fail, then a host STOP
+    write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
+    plant_fails(2, 16'h0200, 16'h0000);
+    control(CONTROL_START);
+    wait_run_start();
+    stop_requested = 1;
+    control(CONTROL_STOP);
+    wait_run_end(1000);
+    plant_first = -1;
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after a host STOP with the pin held");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT after a host STOP with the pin held");
+    expect_held("host STOP", 1);
+
+    // with STOP_ON_FAIL too, the failing vectors in flight change nothing
+    write_register(REG_RUN_OPTIONS, 32'h3);
+    stop_on_fail_run("held stop on fail", 20, 16'h0100, 16'h0200, 23, 3);
+    expect_held("stop on fail", 1);
+
+    // the last vector's pass_fail cycle comes after busy has fallen
+    stop_on_fail_run("held last vector", 159, 16'h0200, 16'h0000, 160, 1);
+    expect_held("fail in the last vector before the HALT", 1);
+
+    chip_reset();
+    if (pass_fail !== 1'b0) begin
+      fail($sformatf("pass_fail %b after a chip reset with the pin held", pass_fail));
+    end
+    check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after a chip reset");
+    wait_init_frame();
+  endtask
+
+  // A register write whose spi_cs_n rises 7 ns before a clk edge, so that the edge counts of a
+  // release are clear of the crossing's sampling edge.
+  task automatic write_between_edges(logic [7:0] address, logic [31:0] data);
+    spi.write(address, data, 1);
+    @(posedge clk);
+    #2;
+    spi.deselect();
+    write_model(address, data);
+  endtask
+
+  // pin and model level a cycle on
+  task automatic expect_held(string name, bit level);
+    wait_clocks(2);
+    #1;
+    if (pass_fail !== level || model.fail_held != level) begin
+      fail($sformatf("%s: pass_fail %b and the model's held level %b, expected %b", name, pass_fail,
+                     model.fail_held, level));
+    end
+  endtask
+
+  // the held pin high in the cycle before the release edge and low from it
+  task automatic check_release(string name);
+    realtime release_edge;
+    int edges;
+    release_edge = hold_release_at;
+    edges = WRITE_APPLIED_EDGE + HOLD_RELEASE_CYCLES;
+    if (release_edge == 0 || !model.fail_held) begin
+      fail($sformatf("%s: no held pin to release", name));
+      return;
+    end
+    #(release_edge - board.clk_period + 1.0 - $realtime);
+    if (pass_fail !== 1'b1) begin
+      fail($sformatf("%s: pass_fail %b before clk edge %0d after spi_cs_n rose, expected still high", name,
+                     pass_fail, edges));
+    end
+    #(board.clk_period);
+    if (pass_fail !== 1'b0) begin
+      fail($sformatf("%s: pass_fail %b from clk edge %0d after spi_cs_n rose, expected low", name, pass_fail,
+                     edges));
+    end
   endtask
 
   // random short programs against the model
