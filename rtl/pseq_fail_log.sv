@@ -16,6 +16,7 @@ module pseq_fail_log
   // verilator lint_on UNUSEDSIGNAL
   input  logic        start,
   input  logic        clear_status,
+  input  logic        held_fail,
   output logic        pass_fail,
   output logic        strobe_fail,
   output logic [31:0] fail_count,
@@ -110,7 +111,7 @@ module pseq_fail_log
     end else begin
       fail_any <= |fail_now;
       vector_low <= cur_vector[15:0];
-      pass_fail <= fail_any;
+      pass_fail <= fail_any | held_fail;
     end
   end
 

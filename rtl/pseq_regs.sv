@@ -46,7 +46,9 @@ module pseq_regs (
   output logic [8:0]        fl_rd_addr,
   input  logic              fl_rd_ack,
   input  logic [31:0]       fl_rd_data,
-  input  logic [15:0]       revision
+  input  logic [15:0]       revision,
+  input  logic              hold_fail,
+  output logic              options_load
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5053_4551;
@@ -138,6 +140,7 @@ module pseq_regs (
   // that the configuration registers' write enables stay as they were in release 1.0
   assign options_write = reg_wr & (reg_addr == ADDR_RUN_OPTIONS) & ~running;
   assign options_refused = reg_wr & (reg_addr == ADDR_RUN_OPTIONS) & running;
+  assign options_load = options_write;
 
   // commands of one write act in the order CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP,
   // START, BIST_START, each seeing the state that the ones before it leave
@@ -406,7 +409,7 @@ module pseq_regs (
       ADDR_PARITY_ERROR: read_word[7:0] = parity_sticky;
       ADDR_BIST_RESULT: read_word[17:0] = {bist_running, bist_done, 6'd0, bist_pass};
       ADDR_BIST_CONTROL: read_word[4:0] = {bist_inject_en, bist_inject_sel};
-      ADDR_RUN_OPTIONS: read_word[0] = stop_on_fail;
+      ADDR_RUN_OPTIONS: read_word[1:0] = {hold_fail, stop_on_fail};
       ADDR_REVISION: read_word[15:0] = revision;
       default: begin
         if (descriptor_space) begin
