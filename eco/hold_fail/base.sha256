@@ -1,1 +1,0 @@
-d7655b6438d7beaaf69a23f22f7186883a2a079830d5154586772f2e75637a43
