@@ -11,10 +11,13 @@ set_input_delay -clock vec_clk -max 12.0 $compare_pins
 set_input_delay -clock vec_clk_mid -min 2.0 -add_delay $compare_pins
 set_input_delay -clock vec_clk_mid -max 12.0 -add_delay $compare_pins
 
+# The tester takes a drive pin 12 ns after the vector edge, so the budget is the vector period
+# less 12 ns: 8 ns at 100 MHz and 4 ns at 125 MHz.
+set drive_budget [expr {$vector_period - 12.0}]
 set_output_delay -clock vec_clk -min -2.0 $drive_pins
-set_output_delay -clock vec_clk -max 8.0 $drive_pins
+set_output_delay -clock vec_clk -max $drive_budget $drive_pins
 set_output_delay -clock vec_clk_mid -min -2.0 -add_delay $drive_pins
-set_output_delay -clock vec_clk_mid -max 8.0 -add_delay $drive_pins
+set_output_delay -clock vec_clk_mid -max $drive_budget -add_delay $drive_pins
 
 set_load 10.0 $drive_pins
 
@@ -57,7 +60,8 @@ set_output_delay -clock spi_sclk -max 18.0 [get_ports spi_miso]
 set_load 5.0 [get_ports spi_miso]
 
 # status pins
-# pass_fail and busy change within 7.4 ns of the clk pin's edge.
+# The board's window is the same at both grades, so pass_fail and busy must reach their pins
+# within the core period less 2.6 ns of the clk pin's edge.
 set status_pins [get_ports {pass_fail busy}]
 
 set_output_delay -clock clk -min 0.0 $status_pins
