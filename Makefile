@@ -2,13 +2,13 @@ TOP := pseq_chip
 THREADS ?= 8
 BUILD_DIR ?= build
 SOURCE_ROOT ?= .
-ECO_OF ?=
+SPEED_GRADE ?= 125
 SDC ?= constraints/pseq_chip.sdc
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR ECO_OF
+export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR SPEED_GRADE
 
 include tools/tools.mk
 
@@ -25,7 +25,7 @@ COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 # so that a stage whose output comes out the same byte for byte stops the rebuild there.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(THREADS) $(SOURCE_ROOT) $(SDC) $(PDK_ROOT) $(PLATFORM_DIR)'; \
+	@{ echo '$(THREADS) $(SOURCE_ROOT) $(SDC) $(SPEED_GRADE) $(PDK_ROOT) $(PLATFORM_DIR)'; \
 	  sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
@@ -59,10 +59,7 @@ endef
 
 stage_def = $(BUILD_DIR)/$(1)/$(TOP).def
 
-# A metal-only change's build (ECO_OF names the build of its base) takes its routed stage and
-# chains from eco.mk, and only the stages after routing from here.
-ifeq ($(ECO_OF),)
-$(eval $(call layout_stage,floorplan,$(NETLIST) flow/pads.tcl flow/macros.tcl flow/spares.tcl,flow/floorplan.tcl))
+$(eval $(call layout_stage,floorplan,$(NETLIST) flow/pads.tcl flow/macros.tcl flow/spares.tcl flow/pad_flops.tcl,flow/floorplan.tcl))
 $(eval $(call layout_stage,pdn,$(call stage_def,floorplan),flow/pdn.tcl))
 $(eval $(call layout_stage,scan,$(call stage_def,pdn),flow/scan_swap.tcl))
 $(eval $(call layout_stage,global_place,$(call stage_def,scan),flow/global_place.tcl))
@@ -92,7 +89,6 @@ $(eval $(call layout_stage,cts,$(call stage_def,detail_place) $(FLOW_HOOKS)/cloc
 $(eval $(call layout_stage,post_cts,$(call stage_def,cts) $(FLOW_HOOKS)/repair_design.tcl,flow/post_cts.tcl))
 $(eval $(call layout_stage,global_route,$(call stage_def,post_cts) $(FLOW_HOOKS)/repair_design.tcl,flow/global_route.tcl))
 $(eval $(call layout_stage,detail_route,$(call stage_def,global_route) $(ROUTED_HOOKS),flow/detail_route.tcl))
-endif
 
 # fillers and the checks of the routed layout, into the files that sign-off reads
 PNR_DIR := $(BUILD_DIR)/pnr
@@ -271,15 +267,10 @@ $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py
 	mv -f $@.new $@
 	@tail -n 1 $@
 
-ifeq ($(ECO_OF),)
-handoff: eco-handoff
-else
 handoff: $(HANDOFF_DIR)/check.rpt
-endif
 
 # the Integration Notes' pinout table, from the routed layout
 pinout: $(FINAL_DEF) scripts/pinout.py
 	python3 scripts/pinout.py $(FINAL_DEF) --update doc/integration.rst
 
 include signoff.mk
-include eco.mk

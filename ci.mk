@@ -1,25 +1,23 @@
 # checks that CI runs on every landing; scripts/ci.sh calls them one by one
 SIGNOFF ?= signoff
-CONFIG := signoff/pseq_chip.toml
-CI_CHECKS ?= lock,design,bench,goals,coverage,mutants,placement,power,slack
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS_125 ?= lock,design,bench
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  gating-equiv gating-equiv-fails gating-reference ci-eco-early mutant-proofs mutant-proofs-fails
+  gating-equiv gating-equiv-fails gating-reference mutant-proofs mutant-proofs-fails
 
 ci:
 	scripts/ci.sh
 
-# release 2.2's bench on the patched RTL, through the sign-off command, with coverage and mutants;
-# the goals read the changed layout's cells against release 2.1's, its power at the workload
-# and its timing, so the base is routed and the change made first. The changed layout's netlist
-# is compared with the patched RTL's synthesis and with the patched RTL, register by register.
-# The equivalence checker of the placed netlist's proof, given the stitched and routed netlist,
-# paired no register across the 49 lock-up latches and ended with no answer.
-ECO_CI_CHECKS ?= $(CI_CHECKS),frozen,equiv,rtl
-
-ci-bench: eco-route
-	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_DIR) -D base=$(BUILD_DIR) --only $(ECO_CI_CHECKS) \
-	  --out $(BUILD_DIR)/signoff_ci -j $(THREADS)
+# the bench at both grades' periods through the sign-off command, with coverage and mutants at
+# the 100 MHz level, whose draw the 125 MHz level would only repeat
+ci-bench:
+	@status=0; \
+	$(SIGNOFF) run signoff/pseq_chip.toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci/pseq_chip \
+	  -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/pseq_chip_125.toml --only $(CI_CHECKS_125) \
+	  --out $(BUILD_DIR)/signoff_ci/pseq_chip_125 -j $(THREADS) || status=1; \
+	exit $$status
 
 # the flow through placement, with the floorplan check
 ci-flow: all
@@ -39,9 +37,14 @@ $(BUILD_DIR)/global_place/$(TOP).v: $(call stage_def,global_place) flow/write_ne
 ci-equiv: $(BUILD_DIR)/global_place/$(TOP).v
 	$(EQUIV_RUN) $< global_place
 
-# constraints in every mode on the placed design
+# constraints in every mode at both grades on the placed design
 ci-early: $(call stage_def,detail_place)
-	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff_early -j $(THREADS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early $< --out $(BUILD_DIR)/signoff_early/$$level -j $(THREADS) \
+	    || status=1; \
+	done; \
+	exit $$status
 
 # orders that SPI frames cannot place: a host STOP with a stop on fail, a START with a late stop
 orders:
@@ -63,10 +66,9 @@ gating-equiv-fails:
 gating-reference:
 	tests/gating/update_reference.sh
 
-# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, the
-# parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on, and
-# release 2.2's survivors 23 and 24 at the spare flip-flops' SCD pins on the patched RTL
-MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling spare_scan_input
+# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, and the
+# parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on
+MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
 MUTANT_PROOF_JOBS ?= 4
 
 mutant-proofs:
@@ -84,5 +86,4 @@ ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equ
 	tests/cases/handoff_bad/run.sh
 	tests/cases/tm2_spacing_bad/run.sh
 	tests/cases/spare_bad/run.sh
-	tests/cases/masks_bad/run.sh
 	$(XCHECK_RUN) 1

@@ -1,22 +1,29 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
-# command's full run, the project's own checks and the reports on the sign-off results
-.PHONY: signoff signoff-level own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
+# command's full run at both grades' levels, the project's own checks and the reports on the
+# sign-off results
+.PHONY: signoff signoff-levels own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
-# the sign-off command's results of the layout
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
-# --record renews runs/signoff.csv after a change that moves the main figures
+# one layout, signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade (pseq_chip_125)
+LEVELS := pseq_chip pseq_chip_125
+signoff_out = $(BUILD_DIR)/signoff/$(1)
+# --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# one level in its own build: release 2.1's (pseq_chip) or, from eco.mk, the change's on top of it
-SIGNOFF_BASE := $(if $(ECO_OF),-D base=$(ECO_OF))
-
-signoff-level: layout handoff
+signoff: layout handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_BASE) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  || status=1; \
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-level-,$(LEVELS)) || status=1; \
 	scripts/own_signoff.sh || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	exit $$status
+
+# each level's run in its own folder, the two side by side
+signoff-level-%: $(FINAL_DEF)
+	@mkdir -p $(BUILD_DIR)/signoff
+	@status=0; \
+	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD_DIR) --out $(call signoff_out,$*) -j $(THREADS) \
+	  $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff/$*.log 2>&1 || status=1; \
+	grep -v '^PASS\|^N/A' $(BUILD_DIR)/signoff/$*.log | tail -n 40; \
 	exit $$status
 
 own-signoff:
@@ -31,18 +38,19 @@ SUPPLY_LEFS := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef)
 ir_results = $(foreach rail,$(CORE_RAILS),$(addprefix $(1)/ir/$(rail).,log voltage.csv current.csv))
-IR_RESULTS := $(call ir_results,$(SIGNOFF_OUT))
 
 # Once most registers are gated, the BIST run draws more from the core rails than the sustained
-# workload (all ten SRAMs every cycle), so the supply reports take both runs' currents. The BIST
-# run's power and ir come from the same command with that run as its workload.
-BIST_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)_bist
-BIST_IR_RESULTS := $(call ir_results,$(BIST_SIGNOFF_OUT))
-
-$(BIST_IR_RESULTS) $(BIST_SIGNOFF_OUT)/layout/final.def &: $(FINAL_DEF) $(CONFIG)
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_BASE) -D power_workload=test=bist --only power,ir \
-	  --out $(BIST_SIGNOFF_OUT) -j $(THREADS) > $(BUILD_DIR)/signoff/$(TOP)_bist.log 2>&1 \
-	  || { tail -n 20 $(BUILD_DIR)/signoff/$(TOP)_bist.log; exit 1; }
+# workload (all ten SRAMs every cycle), so the supply reports take both runs' currents at each
+# grade. The BIST run's power and ir come from the same command with that run as its workload.
+$(foreach level,$(LEVELS),$(call ir_results,$(call signoff_out,$(level)_bist))) \
+  $(foreach level,$(LEVELS),$(call signoff_out,$(level)_bist)/layout/final.def) &: $(FINAL_DEF) \
+    $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/pseq_chip_common.toml
+	@mkdir -p $(BUILD_DIR)/signoff
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD_DIR) -D power_workload=test=bist --only power,ir \
+	    --out $(BUILD_DIR)/signoff/$${level}_bist -j $(THREADS) > $(BUILD_DIR)/signoff/$${level}_bist.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/signoff/$${level}_bist.log; exit 1; }; \
+	done
 
 # drop and current density of one run's ir results: sign-off's folder, then the reports' folder
 define supply_reports
@@ -62,11 +70,13 @@ $(2)/current_density.rpt: $(filter %.current.csv,$(call ir_results,$(1))) $(1)/l
 	@tail -n 1 $$@
 endef
 
-$(eval $(call supply_reports,$(SIGNOFF_OUT),$(REPORTS_DIR)))
-$(eval $(call supply_reports,$(BIST_SIGNOFF_OUT),$(REPORTS_DIR)/bist))
+# reports/LEVEL for the sustained workload and reports/LEVEL/bist for the BIST run
+$(foreach level,$(LEVELS),$(eval $(call supply_reports,$(call signoff_out,$(level)),$(REPORTS_DIR)/$(level))))
+$(foreach level,$(LEVELS),$(eval $(call supply_reports,$(call signoff_out,$(level)_bist),$(REPORTS_DIR)/$(level)/bist)))
 
-ir-report: $(REPORTS_DIR)/ir.rpt $(REPORTS_DIR)/bist/ir.rpt
-current-density: $(REPORTS_DIR)/current_density.rpt $(REPORTS_DIR)/bist/current_density.rpt
+ir-report: $(foreach level,$(LEVELS),$(REPORTS_DIR)/$(level)/ir.rpt $(REPORTS_DIR)/$(level)/bist/ir.rpt)
+current-density: $(foreach level,$(LEVELS),$(REPORTS_DIR)/$(level)/current_density.rpt \
+  $(REPORTS_DIR)/$(level)/bist/current_density.rpt)
 
 # clock arrival of the port registers against their clock's mean, for the port budgets
 $(REPORTS_DIR)/clock_arrival_%.rpt: $(FINAL_DEF) flow/report_clock_arrival.tcl $(SDC)
@@ -75,24 +85,22 @@ $(REPORTS_DIR)/clock_arrival_%.rpt: $(FINAL_DEF) flow/report_clock_arrival.tcl $
 	  || { tail -n 20 $(REPORTS_DIR)/clock_arrival_$*.log; exit 1; }
 	@head -n 6 $@
 
-# flip-flops and duty of each register gate in the workload run's activity
-$(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl scripts/gate_duty.py $(SPARE_CHANGES)
+# flip-flops and duty of each register gate in the 125 MHz workload run's activity
+DUTY_ACTIVITY := $(call signoff_out,pseq_chip_125)/activity/activity.tcl
+
+$(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(DUTY_ACTIVITY) scripts/gate_duty.py
 	@mkdir -p $(@D)
-	python3 scripts/gate_duty.py $(NETLIST) $(SIGNOFF_OUT)/activity/activity.tcl \
-	  $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) > $@.new
+	python3 scripts/gate_duty.py $(NETLIST) $(DUTY_ACTIVITY) > $@.new
 	mv -f $@.new $@
 	@tail -n 1 $@
 
 # spare and revision cells of the final layout against their floorplan places, ties and budgets
 SPARE_REPORT := $(REPORTS_DIR)/spare_cells.rpt
-# a change's build reads its base's floorplan and checks the spares that its change list uses
-SPARE_FLOORPLAN ?= $(call stage_def,floorplan)
-SPARE_CHANGES ?=
+SPARE_FLOORPLAN := $(call stage_def,floorplan)
 
-$(SPARE_REPORT): $(FINAL_DEF) $(SPARE_FLOORPLAN) scripts/spare_report.py flow/settings.tcl $(SPARE_CHANGES)
+$(SPARE_REPORT): $(FINAL_DEF) $(SPARE_FLOORPLAN) scripts/spare_report.py flow/settings.tcl
 	@mkdir -p $(@D)
 	python3 scripts/spare_report.py $(SPARE_FLOORPLAN) $(FINAL_DEF) --settings flow/settings.tcl \
-	  $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES)) \
 	  --report $@.new > $(REPORTS_DIR)/spare_cells.log || { grep '^MISS' $(REPORTS_DIR)/spare_cells.log; exit 1; }
 	mv -f $@.new $@
 	@tail -n 1 $@

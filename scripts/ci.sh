@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-checks=(ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-eco-early ci-own-checks)
+checks=(ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks)
 passed=0
 failed=0
 failures=()
