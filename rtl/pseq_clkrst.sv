@@ -11,6 +11,7 @@ module pseq_clkrst (
   output logic core_rst_n,
   output logic load_clear,
   output logic ld_clk_g,
+  output logic status_clk,
   output logic ld_rst_n,
   output logic spi_clk_g,
   output logic spi_rst_n,
@@ -36,6 +37,16 @@ module pseq_clkrst (
     .clk_test    (clk),
     .select_test (test_mode),
     .clk_out     (ld_clk_g)
+  );
+
+  // The status flops' clock, clk in both modes: the layout feeds the functional input from the
+  // clock pad ahead of the tree, for the status pins' budget, and the test input from the tree,
+  // so that in scan test the status pins keep the tester's hold window.
+  pseq_clock_mux u_status_clk_mux (
+    .clk_func    (clk),
+    .clk_test    (clk),
+    .select_test (test_mode),
+    .clk_out     (status_clk)
   );
 
   pseq_clock_mux u_spi_clk_mux (

@@ -27,6 +27,7 @@ module pseq_core
   logic core_rst_n;
   logic load_clear;
   logic ld_clk_g;
+  logic status_clk;
   logic ld_rst_n;
   logic spi_clk_g;
   logic spi_rst_n;
@@ -142,6 +143,7 @@ module pseq_core
     .core_rst_n     (core_rst_n),
     .load_clear     (load_clear),
     .ld_clk_g       (ld_clk_g),
+    .status_clk     (status_clk),
     .ld_rst_n       (ld_rst_n),
     .spi_clk_g      (spi_clk_g),
     .spi_rst_n      (spi_rst_n),
@@ -275,6 +277,7 @@ module pseq_core
 
   pseq_parallel u_parallel (
     .clk            (clk),
+    .status_clk     (status_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .load_clear     (load_clear),
@@ -327,6 +330,7 @@ module pseq_core
 
   pseq_fail_log u_fail_log (
     .clk          (clk),
+    .status_clk   (status_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .vec_phase    (vec_phase),

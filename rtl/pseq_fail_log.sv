@@ -2,6 +2,7 @@ module pseq_fail_log
   import pseq_pkg::*;
 (
   input  logic        clk,
+  input  logic        status_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        vec_phase,
@@ -107,10 +108,17 @@ module pseq_fail_log
     if (!rst_n) begin
       fail_any <= 1'b0;
       vector_low <= '0;
-      pass_fail <= 1'b0;
     end else begin
       fail_any <= |fail_now;
       vector_low <= cur_vector[15:0];
+    end
+  end
+
+  // pass_fail pin
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_fail <= 1'b0;
+    end else begin
       pass_fail <= fail_any | held_fail;
     end
   end

@@ -2,6 +2,7 @@ module pseq_parallel
   import pseq_pkg::*;
 (
   input  logic        clk,
+  input  logic        status_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        load_clear,
@@ -746,7 +747,7 @@ module pseq_parallel
   assign cur_vector = vector_count;
 
   // busy pin: window of played vectors, moved only at start edges
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (vec_phase) begin
