@@ -15,33 +15,86 @@ foreach gate $vector_clock_gates {
   set offset [expr {$offset - 8.0}]
 }
 
-# The pad drives the two gates and one root buffer, and the tree is built behind the buffer.
-# Built from the pad itself, the tree would feed the gates from its middle to balance them.
+# The load clock's test mux drives two buffers beside it: one for the capture flops by the north
+# pads, with a short tree of its own, and one for the tree of every other ld_clk flop.
+# insert_buffer refused the capture flops' clock pins (ODB-1200) though they sit on the mux's
+# net, so the two buffers are made in the database.
+proc branch_buffer {loads master_name name net_name x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block $net_name]
+  set source [[lindex $loads 0] getNet]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$inst findITerm A] connect $source
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+set mux [$block findInst $load_clock_mux]
+set mux_net [[$mux findITerm X] getNet]
+set mux_box [$mux getBBox]
+set mux_x [expr {[$mux_box xMin] / double($dbu)}]
+set mux_y [expr {[$mux_box yMin] / double($dbu)}]
+set capture_loads {}
+set other_loads {}
+foreach pin [$mux_net getITerms] {
+  if {![$pin isInputSignal]} {
+    continue
+  }
+  set capture 0
+  foreach pattern $load_capture_flops {
+    if {[string match $pattern [[$pin getInst] getName]]} {
+      set capture 1
+    }
+  }
+  if {$capture} {
+    lappend capture_loads $pin
+  } else {
+    lappend other_loads $pin
+  }
+}
+puts "load clock: [llength $capture_loads] capture flops, [llength $other_loads] other loads"
+branch_buffer $capture_loads $clock_root_buffer ld_capture_root ld_capture [expr {$mux_x - 8.0}] [expr {$mux_y - 4.0}]
+branch_buffer $other_loads $clock_root_buffer ld_root ld_tree [expr {$mux_x + 8.0}] [expr {$mux_y - 4.0}]
+global_connect
+
 set pad_net [$pad_pin getNet]
+
+# The pad drives the two gates, the status mux's functional input and one root buffer, and the
+# tree is built behind the root buffer. Built from the pad itself, the tree would feed the gates
+# from its middle to balance them.
 set loads {}
 foreach pin [$pad_net getITerms] {
   set name [[$pin getInst] getName]
-  if {[$pin isInputSignal] && $name ni $vector_clock_gates} {
-    lappend loads $name/[[$pin getMTerm] getName]
+  set pin_name [[$pin getMTerm] getName]
+  if {[$pin isInputSignal] && $name ni $vector_clock_gates && !($name eq $status_clock_mux && $pin_name eq "A0")} {
+    lappend loads $name/$pin_name
   }
 }
 puts "clock loads behind the root buffer: [llength $loads]"
 set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $loads] \
   -buffer_name clk_root -net_name clk_tree -location [list [expr {$x + 10.0}] $y]]
+
 detailed_placement
-foreach gate $vector_clock_gates {
+foreach gate [concat $vector_clock_gates [list [get_full_name $root]]] {
   [$block findInst $gate] setPlacementStatus LOCKED
 }
-[$block findInst [get_full_name $root]] setPlacementStatus LOCKED
 
-# trees: the core clock behind the root, each vector clock behind its gate, and the load and
-# SPI clocks behind their test muxes, each of these last kept short for its port budgets
-set tree_nets [list [[[[$block findInst [get_full_name $root]] findITerm X] getNet] getName]]
+# trees: the core clock behind the root, each vector clock behind its gate, the load clock's
+# capture flops and other flops behind their buffers, and the SPI clock behind its test mux,
+# each of these last kept short for its port budgets
+set tree_nets [list [[[[$block findInst [get_full_name $root]] findITerm X] getNet] getName] ld_capture ld_tree]
 foreach gate $vector_clock_gates {
   lappend tree_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
 }
 foreach mux $local_clock_muxes {
-  lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+  if {$mux ne $load_clock_mux} {
+    lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+  }
 }
 
 # register clock gates, each with a tree of its own below it. A spare cluster's gate drives
@@ -75,9 +128,6 @@ report_cts -out_file $build_dir/cts/gated_trees.rpt
 # The SRAMs take their clock ahead of the flops: the advance covers their input hold and adds
 # to the read path. The tree builds the latency set here into the tree and then removes it.
 set_clock_latency -$macro_clock_advance [macro_clock_pins]
-
-# The status pins' budget counts from the clock pin, so their pad flops take clk early too.
-set_clock_latency -$status_clock_advance [get_pins -of_objects [get_cells $status_flops] -filter "name == CLK"]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets

@@ -68,5 +68,6 @@ foreach layer_name $keepout_layers {
 }
 
 source flow/spares.tcl
+source flow/pad_flops.tcl
 
 save_stage floorplan

@@ -169,12 +169,12 @@ foreach name $flops {
   if {$enable_source ne $scan_enable_pad || $inversions % 2} {
     error "scan enable of $name comes from $enable_source with $inversions inversions"
   }
-  # The status flops take clk early for their pins' budget, so they form a branch of their
-  # own: a latch after them holds the shifted bit for the later flop that follows, where the
-  # hold repair would otherwise put a delay cell on the way to the status pad.
-  foreach pattern $status_flops {
+  # The load port's capture flops take their clock early, from a branch of their own, so they
+  # are a branch here: a latch after them holds the shifted bit for the later flop that follows,
+  # where the hold repair would otherwise put delay cells on the way from a pad.
+  foreach pattern $load_capture_flops {
     if {[string match $pattern $name]} {
-      set root ${root}_early
+      set root ${root}_capture
     }
   }
   set branch($name) $root

@@ -136,7 +136,7 @@ set spare_units {
 
 # REVISION register's tie pairs, major number in the upper byte
 set revision_width 16
-set revision_code 0x0201
+set revision_code 0x0300
 
 # power grid
 set ring_width 10.0
@@ -184,10 +184,20 @@ set vector_clock_gates {u_core.u_clkrst.u_vec_clk_gate.u_cell u_core.u_clkrst.u_
 set local_clock_muxes {u_core.u_clkrst.u_ld_clk_mux.u_cell u_core.u_clkrst.u_spi_clk_mux.u_cell}
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_advance 0.9
+
+# pad flops: placed by their pads, each group on a clock branch of its own
+# The status flops take clk through their own mux, whose functional input is wired to the pad
+# beside the root buffer, so that pass_fail and busy reach their pins within 5.1 ns of the clk
+# pin's edge at 125 MHz, and whose test input stays on the tree, so that in scan test they keep
+# the tester's hold window. The load port's capture flops take ld_clk from a short tree behind
+# the test clock mux, placed at the ld_clk pad, so that setup and hold of the 4.5 ns window both
+# fit in 7.77 ns and shift mode keeps them on clk.
 set status_flops {u_core.u_fail_log.pass_fail* u_core.u_parallel.busy*}
-# With the clock leaves at drive 8 the status flops came 0.54 ns before their clock's mean at 0.3
-# (run spare-8), over sign-off's 0.5 ns window.
-set status_clock_advance 0.2
+set status_clock_mux u_core.u_clkrst.u_status_clk_mux.u_cell
+set load_clock_pad u_pad_ld_clk
+set load_clock_mux u_core.u_clkrst.u_ld_clk_mux.u_cell
+set load_capture_flops {u_core.u_load_port.data_q* u_core.u_load_port.valid_q*}
+set pad_flop_depth 12.0
 
 # timing repair
 # A margin of 0.03 ns left +0.043 ns of hold at sign-off's fast corner (run spare-6), under the
