@@ -4,9 +4,11 @@ Vostok-PSEQ Specification
 
 Vostok-PSEQ is a scan pattern sequencer for the pin-electronics board of a digital tester,
 built in IHP SG13G2 with the kit's 1.2 V core cells, its 3.3 V pad library and its single-port
-SRAM macros. The core runs at 100 MHz, twice the 50 MHz vector rate, so every vector lasts two
-core cycles and each pin's drive and strobe edges can be placed at the start or in the middle
-of a vector.
+SRAM macros. The core runs at twice the vector rate, so every vector lasts two core cycles and
+each pin's drive and strobe edges can be placed at the start or in the middle of a vector.
+Release 3.0 is one die for two speed grades, a core clock of 100 MHz (50 million vectors per
+second) and one of 125 MHz (62.5 million vectors per second), with the same cycle counts at
+both (section Speed grades).
 
 Eight scan channels each play a serial pattern stream from their own 1024x64 SRAM ring buffer
 onto one drive pin and compare one pin. A parallel sequencer plays eight drive pins and compares
@@ -129,6 +131,12 @@ core is less full than planned.
 Release 2.1 adds 437 spare cells and 32 revision tie cells (section Spare cells and revision).
 Synthesis gives 21,894 logic cells (22,633 standard cells in all), with 7,203 registers, the 23
 spare flip-flops among them, and 283 clock gates.
+
+Release 3.0 plans about 23,000 cells, release 2.1's count with the hold fail logic of section
+Hold fail written into the RTL. The 125 MHz limits enter twice that, 46,000 cells, as the 100 MHz
+limits enter twice the first plan's 31,000, because synthesis settings alone move the count by
+about half. Sign-off holds synthesis to 1.5 times the entry, so the entry is a planned size and
+not a ceiling.
 
 Data flow and rates
 ===================
@@ -419,30 +427,36 @@ Clocks and vector phase
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 30 22 33
+   :widths: 14 22 19 19 26
 
    * - Clock
      - Source
-     - Period
+     - Period, 100 MHz grade
+     - Period, 125 MHz grade
      - Relation
    * - ``clk``
      - pad ``clk``
      - 10 ns in ``func`` and ``bist``, 50 ns in ``shift``
+     - 8 ns in ``func`` and ``bist``, 50 ns in ``shift``
      - master
    * - ``vec_clk``
      - clock gate on ``clk``
      - 20 ns
+     - 16 ns
      - generated from ``clk``, rises at the start of every played vector
    * - ``vec_clk_mid``
      - clock gate on ``clk``
      - 20 ns
+     - 16 ns
      - generated from ``clk``, rises at the middle of every played vector
    * - ``ld_clk``
      - pad ``ld_clk``, forwarded by the FPGA
-     - 10 ns
-     - asynchronous to ``clk``
+     - 10 ns nominal, timed at 9.71 ns
+     - 8 ns nominal, timed at 7.77 ns
+     - asynchronous to ``clk``, within 3% of its rate
    * - ``spi_sclk``
      - pad ``spi_sclk``
+     - 40 ns
      - 40 ns
      - asynchronous to ``clk``
 
@@ -455,11 +469,251 @@ it rises only at the middle of played vectors. Both gates have their test enable
 Vector phase after reset. Edge 0 is the first rising edge of ``clk`` at which ``rst_n`` is
 sampled high. The vector-start edges are the even edges from edge 4 on (4, 6, 8, ...), and the
 mid-vector edges are the odd ones. This holds after every chip reset, so the chip's vector phase
-matches the board's 50 MHz reference when the board releases ``rst_n`` as the Integration Notes
+matches the board's vector reference when the board releases ``rst_n`` as the Integration Notes
 describe. ``rst_n`` is therefore a synchronous input at the pin, with an input delay on ``clk``,
 and the recovery of the first flop of the ``clk`` reset synchronizer is timed from the pin, so
 that the release is seen at a known edge. The synchronizer's second flop releases the core one
 edge later, and ``vec_phase`` first falls at edge 2.
+
+Speed grades
+============
+
+Release 3.0 is one die, laid out afresh from the RTL, that a board runs at either of two speed
+grades. At the 100 MHz grade everything the board sees is release 2.2's, cycle for cycle, apart
+from REVISION. At the 125 MHz grade the core clock, the vector clocks and the load clock run 25%
+faster in ``func`` and ``bist``, and every latency, throughput and protocol figure that is counted
+in cycles stays the same. Scan shift, SPI, the package, the pads, the pinout and the die are the
+same at both grades. The periods are given in the table of section Clocks and vector phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Rate
+     - 100 MHz grade
+     - 125 MHz grade
+   * - Vectors, one every two core cycles
+     - 50 million per second
+     - 62.5 million per second
+   * - Load port, 16 bits per ``ld_clk`` cycle
+     - 1.6 Gbit/s
+     - 2.0 Gbit/s
+   * - Channels at full rate, 12.2 bits per core cycle
+     - 1.22 Gbit/s
+     - 1.52 Gbit/s
+   * - BIST run, 10,248 core cycles
+     - 102.5 us
+     - 82.0 us
+   * - SPI, ``spi_sclk``
+     - 25 MHz at most
+     - 25 MHz at most
+   * - Scan shift, ``clk`` in ``shift``
+     - 20 MHz
+     - 20 MHz
+
+The load port keeps its margin at 125 MHz because both sides of section Data flow and rates are
+counted in cycles. It still carries 16 bits per cycle against the 12.2 that the channels use, and
+the FIFO still holds while ``ld_clk`` is less than 3% faster than ``clk``.
+
+Interface timing
+----------------
+
+The board keeps its timing in nanoseconds at both grades. Each interface's share of the period
+follows from the board's figures below, at the pin and against the rising edge of the named clock
+at its pin. A positive output delay is the time that the board needs before its sampling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Pins
+     - Board's figures, both grades
+     - 100 MHz grade
+     - 125 MHz grade
+   * - ``ch_drive``, ``par_drive``
+     - 12 ns clock-to-out, 2 ns hold, 10 pF, sampled one vector after the launching edge
+     - output delay 8 ns of the 20 ns vector
+     - output delay 4 ns of the 16 ns vector
+   * - ``ch_compare``, ``par_compare``
+     - arrive 2 ns to 12 ns after the edge one vector before the strobe edge
+     - 8 ns before the strobe edge
+     - 4 ns before the strobe edge
+   * - ``ld_data``, ``ld_valid``
+     - 0 ns to 4.5 ns after an ``ld_clk`` edge, sampled at the next
+     - 5.21 ns of the 9.71 ns period
+     - 3.27 ns of the 7.77 ns period
+   * - ``ld_credit``
+     - 5 pF, 4.5 ns before the FPGA's edge, two ``ld_clk`` edges after the launching edge
+     - valid 14.92 ns after the launching edge
+     - valid 11.04 ns after the launching edge
+   * - ``pass_fail``, ``busy``
+     - 5 pF, 2.6 ns before the next ``clk`` edge, held to the edge
+     - at the pin within 7.4 ns, 7.1 ns with the setup uncertainty
+     - at the pin within 5.4 ns, 5.1 ns with the setup uncertainty
+   * - ``rst_n``
+     - released 2 ns to 6 ns after a ``clk`` edge
+     - 4 ns to the next edge
+     - 2 ns to the next edge
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - 18 ns each way on ``spi_sclk``
+     - 22 ns of the 40 ns period
+     - 22 ns of the 40 ns period
+   * - Every signal pin in ``shift``
+     - inputs 2 ns to 12 ns after the edge, outputs held 2 ns and valid 8 ns before the next
+       edge, on ``clk`` at 50 ns
+     - as for the board
+     - as for the board
+
+Every figure with ``ld_clk`` in it is taken at that clock's shortest legal period. Each clock is
+timed at the shortest period that the interface allows, and the interface lets ``ld_clk`` run 3%
+faster than ``clk``, so ``ld_clk`` is timed at 9.71 ns and 7.77 ns. Release 2.x timed it at 10 ns.
+The vector clocks follow ``clk``, and ``spi_sclk`` is timed at 40 ns, its shortest period.
+
+The compare-to-``pass_fail`` latency is derived at both grades in section Timing budgets. It is
+4.5 core cycles at 100 MHz and 4.4 at 125 MHz, against the 5 core cycles of the requirements.
+
+Resets
+------
+
+The minimum lengths of section Resets are counted in cycles, so in nanoseconds they shrink with
+the period. The board's figures stay as they are at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Reset
+     - Rule
+     - 100 MHz grade
+     - 125 MHz grade
+   * - Chip reset, the chip's need
+     - four cycles of ``clk`` and of ``ld_clk`` 3% slow
+     - 41.2 ns
+     - 33.0 ns
+   * - Chip reset, board minimum
+     - fixed
+     - 100 ns
+     - 100 ns
+   * - Load-port reset pulse
+     - 32 core cycles, self-timed
+     - 320 ns
+     - 256 ns
+   * - Load-port reset, the crossings' need
+     - under 10 core cycles
+     - 100 ns
+     - 80 ns
+   * - ``spi_cs_n`` high, the core's need
+     - 6 core cycles
+     - 60 ns
+     - 48 ns
+   * - ``spi_cs_n`` high, board minimum
+     - fixed
+     - 200 ns
+     - 200 ns
+
+Timing exceptions
+-----------------
+
+Every exception keeps its reason at both grades. Only the bounds that count periods move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Exception
+     - 100 MHz grade
+     - 125 MHz grade
+     - Reason
+   * - Bound on every path between ``ld_clk`` or ``spi_sclk`` and the core clocks, no hold check
+     - 10 ns
+     - 8 ns
+     - One core period. A synchronized signal reaches its first stage within a period of its
+       launch, and held or stored data is taken no earlier than two edges of the receiving clock
+       after that stage has seen the qualifying change, so the data has a period to spare.
+   * - Bound on the Gray-coded FIFO pointers
+     - 5 ns
+     - 5 ns
+     - Below the faster clock's period at both grades (9.71 ns and 7.77 ns, ``ld_clk`` 3%
+       fast), so that pointer changes arrive in their launch order.
+   * - ``ld_credit``, multicycle setup of 2 ``ld_clk`` cycles, hold at the launching edge
+     - 14.92 ns
+     - 11.04 ns
+     - Each credit bit is held for 3 ``ld_clk`` cycles and sampled by the FPGA at the second edge
+       after its launch. The testbench asserts that ``ld_credit`` changes only at 3-cycle bit
+       boundaries. A single cycle would leave 3.27 ns at 125 MHz, too little for the clock pad,
+       the tree, the flop and the 16 mA pad into 5 pF.
+   * - ``scan_en``, multicycle setup of 5 core cycles, hold 4, in the implementation constraints
+     - 50 ns
+     - 40 ns
+     - ``scan_en`` changes only in scan test, where ``clk`` runs at 50 ns. Five core cycles are
+       no longer than that at either grade, so the implementation view is at least as tight as
+       ``shift``, which times the same paths at 50 ns.
+   * - Vector-pin cross-phase false paths
+     - as written
+     - as written
+     - Section Vector pin formats. The reason counts no period.
+   * - ``scan_en`` to ``ld_clk`` and ``spi_sclk``, false, in the implementation constraints
+     - as written
+     - as written
+     - In scan test every flop runs on ``clk`` through the test clock muxes.
+
+The 125 MHz limits allow a crossing bound of at most 8 ns, and the 100 MHz limits 10 ns, so each
+level's bound is its own limit.
+
+Registers clocked apart
+-----------------------
+
+Sign-off holds every port register within 0.5 ns of its clock's mean arrival. Two groups of port
+registers cannot meet their pins at 125 MHz within that window, so they take their clock from a
+branch of their own. Both groups are listed as timing offsets, with these reasons, in the
+configuration of each sign-off level, and the rest of the tree is not moved to make room for
+them.
+
+Status flops. The ``pass_fail`` and ``busy`` flops take ``clk`` from an early branch of their own,
+taken at the clock root by the west pads. At 125 MHz their pins must change within
+8 - 2.6 - 0.3 = 5.1 ns of the ``clk`` pin's edge. On release 2.1's layout ``busy`` was the worst
+setup path, with +0.466 ns (run release-21), so it reached its pin 10 - 2.6 - 0.3 - 0.466 =
+6.63 ns after the edge, 1.53 ns too late for 125 MHz. The plan expects about 3.4 ns for the
+16 mA pad into 5 pF at the slow corner, and the 30 mA pad is slower into that load, so a stronger
+pad does not help, and the pad cells stay. With the flop clocked at the edge of the window, about
+1.5 ns after the ``clk`` pin, its clock-to-output of about 0.4 ns and about 3.6 ns from the flop to
+the pin give 5.5 ns with no wire at all. The branch must therefore come earlier than the window
+allows. It has these consequences, which the layout's records must show:
+
+* Every core path into the two flops loses the same advance. The ``fail_any`` path from the fail
+  log and the source of ``busy`` must meet 8 ns less that advance.
+* The pins also change earlier by the advance, so hold at the fast corner against the output
+  minimum of 0 ns loses it and is checked there.
+* The scan chain through the two flops passes between branches of ``clk``, and takes a lock-up
+  latch where the branches differ by more than the chain's hold allows.
+
+Load port capture flops. The ``data_q`` and ``valid_q`` flops that capture ``ld_data`` and
+``ld_valid`` sit by their north pads, on a short branch of ``ld_clk`` taken from the output of the
+test clock mux ``u_core.u_clkrst.u_ld_clk_mux``, which is placed at the ``ld_clk`` pad. With a
+4.5 ns input delay and a 7.77 ns period, setup leaves 3.27 ns less 0.3 ns of uncertainty for the
+input pad, the wire and the flop, while hold at the fast corner, with a 0 ns input delay, needs
+the data path to be longer than the clock's insertion delay at the flop. Behind the balanced
+``ld_clk`` tree the flops see the clock over a nanosecond after the pad, and the delay cells that
+repair hold against that insertion delay do not fit beside the input delay at the slow corner. On
+the short branch both setup at the slow corner and hold at the fast corner must fit with few
+delay cells. The branch is taken behind the mux, not at the pad, so that in ``shift`` the 17
+flops still run on ``clk`` and stay on their chains. Behind the mux they arrive about 1 ns before
+the mean of the other ``ld_clk`` flops (the plan's estimate), outside the window, which is why
+they are listed.
+
+Constraints and implementation
+------------------------------
+
+The constraints are one set of files for every mode and both grades. Periods and crossing bounds
+come from one speed-grade variable per mode, which each sign-off level's configuration sets, so
+that level ``pseq_chip`` times the 100 MHz grade against the requirements' limits and level
+``pseq_chip_125`` times the 125 MHz grade against its own. The layout is implemented at 125 MHz,
+and the same routed layout is signed off at both levels. BIST runs at the grade's core clock at
+each level, so the macros are tested at speed.
+
+The spare clusters keep their kinds, counts and 650 um distance (section Spare cells and
+revision). A change may then add up to 0.75 ns on such a wire, which is 9.4% of the 125 MHz
+period, against 7.5% at 100 MHz, and a change's own timing must allow for it.
 
 Clock gating
 ============
@@ -926,7 +1180,7 @@ Modes
      - 0
      - 0
      - all five
-     - SRAM BIST at 100 MHz, macros switched to their BIST ports
+     - SRAM BIST at the grade's core clock, macros switched to their BIST ports
    * - ``shift``
      - 1
      - free
@@ -985,30 +1239,30 @@ given in *Vostok-PSEQ Interface*, sections SPI frames, Load port and Conflicts.
 Minimum lengths
 ---------------
 
-Chip reset. The assertion is asynchronous and reaches every flip-flop through the reset trees.
-The reset must stay low until it has reached the end of both trees and both two-flop reset
-synchronizers have been held through edges of their own clocks, so that no flip-flop leaves reset
-on a partial pulse. Two cycles of each clock cover the synchronizers and the tree insertion
-delay, and the minimum is set at twice that, four cycles of ``clk`` and of ``ld_clk``, 40 ns at
-the nominal periods (41.2 ns with ``ld_clk`` 3% slow). The board minimum is 100 ns with both
-clocks running. ``ld_clk`` must keep running until the release has passed the ``ld_clk``
+Chip reset. The assertion is asynchronous and reaches every flip-flop through the reset trees. The
+reset must stay low until it has reached the end of both trees and both two-flop reset synchronizers
+have been held through edges of their own clocks, so that no flip-flop leaves reset on a partial
+pulse. Two cycles of each clock cover the synchronizers and the tree insertion delay, and the
+minimum is set at twice that, four cycles of ``clk`` and of ``ld_clk`` with ``ld_clk`` 3% slow. The
+board minimum is 100 ns with both clocks running. Section Speed grades gives these lengths in
+nanoseconds at each grade. ``ld_clk`` must keep running until the release has passed the ``ld_clk``
 synchronizer.
 
-Load-port reset. The pulse is self-timed at 32 core cycles, 320 ns. While it is high the
-``ld_clk`` side is held in reset through the two-flop ``ld_clk`` reset synchronizer, whose output
-falls at once and rises two ``ld_clk`` edges after the pulse ends, so the ``ld_clk`` side always
-leaves reset after the core side. Within the pulse the core side's synchronizers of the FIFO
-write pointer and of the credit acknowledge must settle to the reset values of the ``ld_clk``
-side (a crossing of at most 10 ns and two ``clk`` edges, 3 core cycles), and a credit handshake
-in flight, a toggle request through two ``ld_clk`` flops and its acknowledge through two ``clk``
-flops, must be abandoned on both sides (at most 6 cycles of the slower clock). With ``ld_clk`` 3%
-slow this is under 10 core cycles, so 32 cycles leave more than a factor of three.
+Load-port reset. The pulse is self-timed at 32 core cycles. While it is high the ``ld_clk`` side is
+held in reset through the two-flop ``ld_clk`` reset synchronizer, whose output falls at once and
+rises two ``ld_clk`` edges after the pulse ends, so the ``ld_clk`` side always leaves reset after
+the core side. Within the pulse the core side's synchronizers of the FIFO write pointer and of the
+credit acknowledge must settle to the reset values of the ``ld_clk`` side (a crossing bounded at one
+core period and two ``clk`` edges, 3 core cycles), and a credit handshake in flight, a toggle
+request through two ``ld_clk`` flops and its acknowledge through two ``clk`` flops, must be
+abandoned on both sides (at most 6 cycles of the slower clock). With ``ld_clk`` 3% slow this is
+under 10 core cycles, so 32 cycles leave more than a factor of three.
 
 SPI frame reset. ``spi_cs_n`` must be high for at least 200 ns between frames. The core side
 samples ``spi_cs_n`` through a two-flop synchronizer and an edge detector (3 core cycles), then
 takes the held write (1 cycle), and its synchronized read request must fall before the next
-frame can raise it again (2 cycles). These 6 core cycles take 60 ns, and 200 ns leaves more than
-a factor of three. The same 200 ns holds the address and data of a write until the core has
+frame can raise it again (2 cycles). At either grade these 6 core cycles take less than a third
+of 200 ns. The same 200 ns holds the address and data of a write until the core has
 taken them.
 
 Vector pin formats
@@ -1069,15 +1323,17 @@ uncertainty and 50 ps of hold uncertainty. Hold is also met at the fast corner.
 
 SRAM read. The 1024x64 macro gives data 7.35 ns after its clock at the slow corner. Read data
 goes straight into a capture register placed at the macro's pin edge, which leaves about
-1.7 ns of the 10 ns cycle. The macro's data, mask and address inputs need up to 1.05 ns of hold.
-The macros are clocked about 0.9 ns earlier than the flip-flops around them, which meets that
-hold and adds 0.9 ns to the read slack, at the cost of setup on the macro inputs, which have
-several nanoseconds to spare. Delay cells are the last resort.
+1.7 ns of the 10 ns cycle and about -0.3 ns of the 8 ns cycle. The macro's data, mask and address
+inputs need up to 1.05 ns of hold. The macros are clocked about 0.9 ns earlier than the
+flip-flops around them, which meets that hold and adds 0.9 ns to the read slack, about +0.6 ns at
+125 MHz, at the cost of setup on the macro inputs, which have several nanoseconds to spare at
+100 MHz and two fewer at 125 MHz. Delay cells are the last resort. BIST reads take the same
+path at the same period.
 
 End of chain to capture. Each channel registers ``eoc`` beside its macro. The flags run to the
 spine and down it to the parallel sequencer, where the AND and the next-word mux feed the
 parallel drive register. The path is about 2.6 mm and takes about 3 ns with repeaters, against
-the 10 ns cycle.
+the 8 ns cycle of the faster grade.
 
 The program fetch adds two more paths from the channels to the sequencer. The eight
 ``in_pattern`` flags run the same way as ``eoc`` into the ``stream_first`` and ``stream_shift``
@@ -1088,28 +1344,32 @@ local to the spine or shorter than the ``eoc`` path.
 Compare to pass/fail. The strobe flop at the pad samples the compare pin at a vector clock
 edge. In the next core cycle the compare with expect and mask and the nine-way merge (eight
 channels and the parallel sequencer) are done together and registered near the spine, and at
-the following edge the merged flag loads the ``pass_fail`` pad flop, whose pin changes within
-7.4 ns. The earliest arrival at the compare pin is 2 ns after the previous edge of the same
-phase, 18 ns before the strobe, so the worst case is
+the following edge the merged flag loads the ``pass_fail`` pad flop, whose pin changes within its
+board window (section Speed grades). The earliest arrival at the compare pin is
+2 ns after the previous edge of the same phase, two core periods less 2 ns before the strobe, so
+the worst case is
 
-   18 ns + 10 ns + 10 ns + 7.4 ns = 45.4 ns = 4.5 core cycles,
+   18 ns + 10 ns + 10 ns + 7.4 ns = 45.4 ns = 4.5 core cycles at 100 MHz,
 
-against the requirements' 5 core cycles (50 ns).
+   14 ns + 8 ns + 8 ns + 5.4 ns = 35.4 ns = 4.4 core cycles at 125 MHz,
 
-Vector pins. They are system-synchronous at 50 MHz. The clock pad, about 2 ns of tree, the pad
-flop and the output pad (3.9 to 4.5 ns into 10 pF) take about 8 ns of the 12 ns clock-to-out.
+against the requirements' 5 core cycles (50 ns and 40 ns).
+
+Vector pins. They are system-synchronous at the vector rate. The clock pad, about 2 ns of tree,
+the pad flop and the output pad (3.9 to 4.5 ns into 10 pF) take about 8 ns of the 12 ns
+clock-to-out, which is the same at both grades. Only the board's share of the vector shrinks.
 Input hold against the clock tree's insertion delay is met by placing the strobe flops at the
 pads and by about 0.5 ns of delay cells where needed. The pad limits are in *Vostok-PSEQ
 Interface*, section Pins.
 
 Load port. The inputs have 4.5 ns of external delay on ``ld_clk``. The input flops sit at the
-north pads and the ``ld_clk`` tree is kept under 0.5 ns and local to them. ``ld_credit`` has the
-same 4.5 ns output delay, which leaves too little of a 10 ns cycle for the clock pad, the tree,
+north pads on a short branch of ``ld_clk`` of their own (section Speed grades). ``ld_credit`` has
+the same 4.5 ns output delay, which leaves too little of one cycle for the clock pad, the tree,
 the flop and the 16 mA output pad into 5 pF. Each credit bit is therefore held for 3 ``ld_clk``
 cycles and sampled by the FPGA two cycles after it is launched. The constraints carry a
-multicycle setup of 2 on ``ld_clk`` to ``ld_credit``, with hold kept at the launching edge, which
-leaves 20 - 4.5 = 15.5 ns. The exception rests on ``ld_credit`` changing only at 3-cycle bit
-boundaries, which the testbench asserts.
+multicycle setup of 2 on ``ld_clk`` to ``ld_credit``, with hold kept at the launching edge. The
+exception rests on ``ld_credit`` changing only at 3-cycle bit boundaries, which the testbench
+asserts.
 
 SPI. The inputs and ``spi_miso`` have 18 ns of external delay on ``spi_sclk``, leaving 22 ns of
 the 40 ns period. ``spi_miso`` is launched on a rising edge and sampled by the master on the next
@@ -1119,9 +1379,10 @@ frame therefore carries a dummy byte, eight periods, between the address and the
 data is loaded into the shift register only after the synchronized acknowledge.
 
 Crossings. Every crossing uses one of the schemes below and has a maximum delay. Gray-coded
-pointers are bounded at 5 ns, well below the faster clock's period (9.7 ns with ``ld_clk`` 3%
-fast), so that successive pointer changes arrive in the order they were launched and a pointer
-is never seen ahead of its data. Every other crossing is bounded at one 10 ns period.
+pointers are bounded at 5 ns, below the faster clock's period at both grades, so that successive
+pointer changes arrive in the order they were launched and a pointer is never seen ahead of its
+data. Every other crossing is bounded at one core period. Section Speed grades gives the bounds
+in nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -1142,32 +1403,32 @@ is never seen ahead of its data. Every other crossing is bounded at one 10 ns pe
    * - FIFO storage
      - ``ld_clk`` to ``clk``
      - read after the synchronized pointer
-     - 10 ns
+     - one core period
    * - Credit buffer number
      - ``clk`` to ``ld_clk``
      - held data, toggle request and acknowledge through two-flop synchronizers
-     - 10 ns
+     - one core period
    * - Load-port reset
      - ``clk`` to ``ld_clk``
      - asynchronous assertion, two-flop reset synchronizer
-     - 10 ns
+     - one core period
    * - Frame flag
      - ``spi_sclk`` to ``clk``
      - a flop set by a frame's first SCLK edge and cleared by ``spi_cs_n``, two-flop
        synchronizer and edge detector
-     - 10 ns
+     - one core period
    * - Write address and data
      - ``spi_sclk`` to ``clk``
      - held data qualified by the synchronized frame flag
-     - 10 ns
+     - one core period
    * - Read request and data
      - ``spi_sclk`` to ``clk`` and back
      - level request and acknowledge through two-flop synchronizers, held data
-     - 10 ns
+     - one core period
 
 ``test_mode`` and ``scan_en`` are static and not crossings. The ``spi_cs_n`` pin itself is not
-synchronized: its 18 ns input delay leaves no room inside a 10 ns crossing bound. Scan chains
-pass between the domains through lock-up latches. Those paths matter only in ``shift``, where
+synchronized: its 18 ns input delay leaves no room inside a crossing bound of one core period. Scan
+chains pass between the domains through lock-up latches. Those paths matter only in ``shift``, where
 every flop runs on ``clk``, but the crossing bounds cover them in the functional modes too.
 
 Floorplan
@@ -1701,7 +1962,8 @@ Revision register
 -----------------
 
 REVISION (0x13, *Vostok-PSEQ Interface*) reads the release's major number in bits 15 to 8 and
-its minor number in bits 7 to 0. Release 2.1 reads 0x00000201. Each of the 16 bits has a
+its minor number in bits 7 to 0. Release 2.1 reads 0x00000201, release 2.2 0x00000202 and release
+3.0 0x00000300, which its RTL sets on the same tie cells. Each of the 16 bits has a
 tie-high and a tie-low cell placed side by side, and takes one of them. The 16 pairs sit in one
 block in the west column, two thirds of the way to the centre column and level with the top edge
 of row 0's macros, by the register unit's read logic. Synthesis keeps the cells and their nets,
@@ -1713,16 +1975,14 @@ to its tie-low and bit 1 to its tie-high. Where another net's wire passes over t
 output, that wire moves too, also on metal alone. On run spare-2 this was so at four of the 16
 bits.
 
-Hold fail, a metal-only change
-==============================
+Hold fail
+=========
 
-Release 2.2 adds RUN_OPTIONS bit 1, HOLD_FAIL, which keeps ``pass_fail`` high from the first
-failing compare of a run until the next START is accepted, until HOLD_FAIL is written 0 or until a
-chip reset (*Vostok-PSEQ Interface*, section Hold fail). It is made as a change of metal and vias
-alone on release 2.1's routed database, from the spare cells of section Spare cells and revision,
-and REVISION moves to 0x00000202. Release 2.1's RTL, flow and settings stay as they are. The RTL,
-testbench and model of release 2.2 are release 2.1's with the patches in ``eco/hold_fail``, which
-the build applies to a copy.
+RUN_OPTIONS bit 1, HOLD_FAIL, keeps ``pass_fail`` high from the first failing compare of a run
+until the next START is accepted, until HOLD_FAIL is written 0 or until a chip reset
+(*Vostok-PSEQ Interface*, section Hold fail). Release 2.2 added it as a change of metal and vias
+on release 2.1's layout. Release 3.0 carries the same function, cycle for cycle, as ordinary
+logic in its RTL, and leaves every spare cell free.
 
 Function
 --------
@@ -1750,8 +2010,17 @@ compare of a run therefore raises ``pass_fail`` on the same edge as in release 2
 fail on that edge, so the pin stays high. With HOLD_FAIL at 0 held fail is 0 and the pin is
 release 2.1's. A read of 0x12 returns HOLD_FAIL in bit 1.
 
+Release 2.2's metal-only change
+-------------------------------
+
+Release 2.2 made the function from the spare cells of section Spare cells and revision, on
+release 2.1's routed database with release 2.1's RTL, flow and settings unchanged, and moved
+REVISION to 0x00000202. Its RTL, testbench and model were release 2.1's with the patches in
+``eco/hold_fail``, which the build applied to a copy. The rest of this section records that
+change. It does not apply to release 3.0's layout.
+
 Cells
------
+~~~~~
 
 The change takes the spares of two clusters, each within 650 um of the logic it joins:
 
@@ -1798,7 +2067,7 @@ list ``eco/hold_fail/changes.txt`` names every pin, the driver whose net it join
 cluster.
 
 Clocking and scan
------------------
+~~~~~~~~~~~~~~~~~
 
 Each gate passes an edge only where its bit can change: HOLD_FAIL's on an accepted write of 0x12,
 and held fail's at ``fail_any``, at the start pulse and while held fail is set, so that the bit
@@ -1819,7 +2088,7 @@ that the change may add on such a path. No lock-up latch is needed, since the ne
 same clock and balanced branches of its tree.
 
 Patched RTL
------------
+~~~~~~~~~~~
 
 A cluster that a change uses is instantiated from a module of its own, a copy of
 ``pseq_spare_cluster`` that takes the change's signals on ports: ``pseq_spare_cluster_option`` for
@@ -1832,7 +2101,7 @@ of held fail in ``pseq_core``). Every other spare keeps its name and ties. Sign-
 and ``rtl`` checks then compare the changed netlist with the patched RTL register by register.
 
 Routing and masks
------------------
+~~~~~~~~~~~~~~~~~
 
 The change moves no cell and adds none. Only the nets whose connections change are routed again, and
 the router keeps what still serves of their wires and adds the new branches. Every other net is
@@ -1876,7 +2145,7 @@ Sign-off targets
    * - Compare pin to ``pass_fail`` pin
      - at most 5 core cycles
    * - Sustained workload
-     - one vector every two core cycles (50 million vectors per second), no underrun
+     - one vector every two core cycles, no underrun, at both grades
 
 The corners pair these models. The fast corner pairs the standard cells at -40 C with the SRAM
 model at -55 C, the nearest that the kit ships.
