@@ -6,122 +6,105 @@ This is what Vostok-PSEQ shows at its pins and in its registers. The design itse
 in *Vostok-PSEQ Specification*, which defines the descriptor, the stream, the vector pin formats
 and the resets referred to here.
 
+Release 3.0 runs at either of two speed grades, with a core clock of 100 MHz or 125 MHz. Every
+count of cycles in this document holds at both grades, and the two differ only in the pin timing
+of section Pins and in the times that follow from it. At 100 MHz the chip behaves as release 2.2,
+cycle for cycle, apart from REVISION.
+
 Pins
 ====
 
-The chip has 61 signal pins and 20 supply pads. Input pads are ``sg13g2_IOPadIn``. Times are at
-the pins, against the rising edge of the named clock at its pin.
+The chip has 61 signal pins and 20 supply pads. Input pads are ``sg13g2_IOPadIn``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 7 7 20 10 41
+   :widths: 30 8 8 32 22
 
    * - Pin
      - Dir
      - Side
      - Pad cell
      - Clock
-     - Timing
    * - ``clk``
      - in
      - west
      - ``sg13g2_IOPadIn``
      - ``clk``
-     - 10 ns in ``func`` and ``bist``, 50 ns in ``shift``
    * - ``rst_n``
      - in
      - west
      - ``sg13g2_IOPadIn``
      - ``clk``
-     - asserts asynchronously and stays low for at least 100 ns, released 2 ns to 6 ns after
-       a ``clk`` edge
    * - ``test_mode``
      - in
      - west
      - ``sg13g2_IOPadIn``
      - none
-     - static, 0 in ``func`` and ``bist``, 1 in ``shift``
    * - ``scan_en``
      - in
      - west
      - ``sg13g2_IOPadIn``
      - ``clk``
-     - static 0 in ``func`` and ``bist``, scan shift enable in ``shift``
    * - ``ld_clk``
      - in
      - north
      - ``sg13g2_IOPadIn``
      - ``ld_clk``
-     - 10 ns, within 3% of ``clk``
    * - ``ld_valid``, ``ld_data[15:0]``
      - in
      - north
      - ``sg13g2_IOPadIn``
      - ``ld_clk``
-     - change 0 ns to 4.5 ns after an edge, sampled at the next edge
    * - ``ld_credit``
      - out
      - north
      - ``sg13g2_IOPadOut16mA``
      - ``ld_clk``
-     - 5 pF, changes no earlier than the launching edge and at most 15.5 ns after it, sampled
-       by the FPGA two edges after the launching edge
    * - ``spi_sclk``
      - in
      - west
      - ``sg13g2_IOPadIn``
      - ``spi_sclk``
-     - 40 ns or longer (25 MHz at most), idle low
    * - ``spi_cs_n``, ``spi_mosi``
      - in
      - west
      - ``sg13g2_IOPadIn``
      - ``spi_sclk``
-     - change 0 ns to 18 ns after a rising edge, sampled at the next rising edge
    * - ``spi_miso``
      - out
      - west
      - ``sg13g2_IOPadOut16mA``
      - ``spi_sclk``
-     - 5 pF, launched on a rising edge, valid at most 22 ns after it, sampled by the master at
-       the next rising edge
    * - ``ch_drive[7:0]``
      - out
      - east
      - ``sg13g2_IOPadOut30mA``
      - vector
-     - 10 pF, changes 2 ns to 12 ns after the launching ``clk`` edge
    * - ``ch_compare[7:0]``
      - in
      - east
      - ``sg13g2_IOPadIn``
      - vector
-     - changes 2 ns to 12 ns after a ``clk`` edge of the strobe's phase, sampled at the next
-       edge of that phase
    * - ``par_drive[7:0]``
      - out
      - south
      - ``sg13g2_IOPadOut30mA``
      - vector
-     - as ``ch_drive``
    * - ``par_compare[7:0]``
      - in
      - south
      - ``sg13g2_IOPadIn``
      - vector
-     - as ``ch_compare``
    * - ``pass_fail``
      - out
      - west
      - ``sg13g2_IOPadOut16mA``
      - ``clk``
-     - 5 pF, changes at most 7.4 ns after a ``clk`` edge (budget)
    * - ``busy``
      - out
      - west
      - ``sg13g2_IOPadOut16mA``
      - ``clk``
-     - 5 pF, changes at most 7.4 ns after a ``clk`` edge (budget)
 
 Drive pins 0 to 7 are ``ch_drive[7:0]`` and 8 to 15 are ``par_drive[7:0]``. Compare pins are
 numbered the same way. The vector pins are launched and sampled at the vector-start and
@@ -142,11 +125,91 @@ RUN_OPTIONS.HOLD_FAIL set, the pin stays high after the first of these cycles, a
 fail describes (new in release 2.2). In ``shift`` it shows the scan data that passes through its
 flip-flop.
 
-``busy`` marks the window of played vectors. It rises at the start edge of the first played
-vector of a run and falls at the start edge that ends the run's last slot, played or stalled.
-Stalled vectors inside the window keep it high. Between the acceptance of START and the first played vector, and
-while a stopped run waits to leave STATUS.RUNNING, it is low. STATUS.RUNNING is the wider flag,
+``busy`` marks the window of played vectors. It rises at the start edge of the first played vector
+of a run and falls at the start edge that ends the run's last slot, played or stalled. Stalled
+vectors inside the window keep it high. Between the acceptance of START and the first played vector,
+and while a stopped run waits to leave STATUS.RUNNING, it is low. STATUS.RUNNING is the wider flag,
 from the acceptance of START until the run has ended by STOP or HALT.
+
+Timing
+------
+
+Times are at the pins, against the rising edge of the named clock at its pin. The board's
+figures in nanoseconds are the same at both grades, and only the periods differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Pin
+     - Clock
+     - 100 MHz grade
+     - 125 MHz grade
+   * - ``clk``
+     - ``clk``
+     - 10 ns in ``func`` and ``bist``, 50 ns in ``shift``
+     - 8 ns in ``func`` and ``bist``, 50 ns in ``shift``
+   * - ``rst_n``
+     - ``clk``
+     - asserts asynchronously and stays low for at least 100 ns, released 2 ns to 6 ns after a
+       ``clk`` edge
+     - as at 100 MHz
+   * - ``test_mode``
+     - none
+     - static, 0 in ``func`` and ``bist``, 1 in ``shift``
+     - as at 100 MHz
+   * - ``scan_en``
+     - ``clk``
+     - static 0 in ``func`` and ``bist``, scan shift enable in ``shift``
+     - as at 100 MHz
+   * - ``ld_clk``
+     - ``ld_clk``
+     - 10 ns nominal, never shorter than 9.71 ns nor longer than 10.3 ns (within 3% of ``clk``)
+     - 8 ns nominal, never shorter than 7.77 ns nor longer than 8.24 ns (within 3% of ``clk``)
+   * - ``ld_valid``, ``ld_data[15:0]``
+     - ``ld_clk``
+     - change 0 ns to 4.5 ns after an edge, sampled at the next edge
+     - as at 100 MHz
+   * - ``ld_credit``
+     - ``ld_clk``
+     - 5 pF, changes no earlier than the launching edge and is valid 4.5 ns before the second
+       edge after it, where the FPGA samples it, at most 14.92 ns after the launching edge
+     - as at 100 MHz, at most 11.04 ns after the launching edge
+   * - ``spi_sclk``
+     - ``spi_sclk``
+     - 40 ns or longer (25 MHz at most), idle low
+     - as at 100 MHz
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - change 0 ns to 18 ns after a rising edge, sampled at the next rising edge
+     - as at 100 MHz
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - 5 pF, launched on a rising edge, valid at most 22 ns after it, sampled by the master at
+       the next rising edge
+     - as at 100 MHz
+   * - ``ch_drive[7:0]``, ``par_drive[7:0]``
+     - vector
+     - 10 pF, changes 2 ns to 12 ns after the launching ``clk`` edge, sampled by the board 20 ns
+       after it
+     - as at 100 MHz, sampled by the board 16 ns after the launching edge
+   * - ``ch_compare[7:0]``, ``par_compare[7:0]``
+     - vector
+     - changes 2 ns to 12 ns after a ``clk`` edge of the strobe's phase, sampled at the next edge
+       of that phase, 20 ns later
+     - as at 100 MHz, sampled 16 ns later
+   * - ``pass_fail``, ``busy``
+     - ``clk``
+     - 5 pF, changes no earlier than a ``clk`` edge and at most 7.4 ns after it
+     - 5 pF, changes no earlier than a ``clk`` edge and at most 5.4 ns after it
+   * - Every signal pin in ``shift``
+     - ``clk``
+     - inputs change 2 ns to 12 ns after the edge, outputs change no earlier than 2 ns after the
+       edge and settle 8 ns before the next, into the loads above
+     - as at 100 MHz
+
+The ``ld_clk`` limits are the periods at which the chip is timed, so a board must keep the
+forwarded clock inside them, also where 3% of ``clk`` would allow a few picoseconds more.
 
 SPI frames
 ==========
@@ -323,8 +386,9 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
    * - 0x13
      - REVISION
      - R
-     - 0x00000202
-     - [15:8] major and [7:0] minor release number, 2 and 2 in release 2.2 (new in release 2.1)
+     - 0x00000300
+     - [15:8] major and [7:0] minor release number, 3 and 0 in release 3.0 (new in release 2.1,
+       0x00000201 there and 0x00000202 in release 2.2)
    * - 0x20 + 4c
      - CH_LENGTH[c]
      - RW
@@ -538,9 +602,10 @@ BIST leave HOLD_FAIL.
      - Scan data. HOLD_FAIL and the held level sit in scan flip-flops like every register, so
        shift and capture overwrite them.
 
-Release timing. Let *W* be the core cycle in which the core applies the write of START or of
-HOLD_FAIL = 0 (section SPI frames). ``pass_fail`` is high up to the end of cycle *W* + 2 and low
-from cycle *W* + 3, unless a failing compare of that cycle gives its own pulse. Counted from the
+Release timing. Let *W* be the core cycle in which the core applies a write of START or of
+HOLD_FAIL (section SPI frames). After START or HOLD_FAIL = 0, ``pass_fail`` is high up to the end
+of cycle *W* + 2 and low from cycle *W* + 3, unless a failing compare near *W* gives its own
+pulse (section Conflicts). Counted from the
 rise of ``spi_cs_n`` that ends the frame, cycle *W* begins at the third ``clk`` edge, or at the
 fourth if the SPI synchronizer resolves late, so ``pass_fail`` falls at the sixth or seventh
 ``clk`` edge after that rise.
@@ -562,8 +627,8 @@ other macro a pass.
 Load port
 =========
 
-A beat is a rising ``ld_clk`` edge at which ``ld_valid`` is high, and ``ld_data`` is its data. A beat
-follows an idle cycle if ``ld_valid`` was low at the previous edge. The FPGA launches a beat at
+A beat is a rising ``ld_clk`` edge at which ``ld_valid`` is high, and ``ld_data`` is its data. A
+beat follows an idle cycle if ``ld_valid`` was low at the previous edge. The FPGA launches a beat at
 one rising edge and the chip samples it at the next.
 
 Bursts. A burst is a header beat that follows an idle cycle, then four beats for each word, on
@@ -639,7 +704,7 @@ launches at edge 32 or later is accepted, and every beat launched earlier is dro
 
 FPGA obligations:
 
-* Keep ``ld_clk`` running at 100 MHz, within 3% of ``clk``.
+* Keep ``ld_clk`` running at the rate of ``clk``, within the limits of section Timing.
 * Send the beats of a burst on consecutive cycles, start every burst after an idle cycle, and
   leave at least one idle cycle after it.
 * Write a channel only into blocks that it owns, counting words per buffer. A block is owned
@@ -724,11 +789,11 @@ Program word
 
 The program counter wraps from 1,023 to 0.
 
-A run must reach only words written since the last PROG_LOAD, because the loop table is noted
-during that load. A program holds at most eight LOOP words. With that, every word plays exactly its vectors, in
-order, with no gap and no extra vector, for any sequence of words, LOOP chains and SHIFT words
-included. A ninth LOOP word sets STATUS.LOAD_ERROR, and each taken jump of a LOOP whose target is
-not among the first eight targets can lose one vector, counted in UNDERRUN_COUNT.
+A run must reach only words written since the last PROG_LOAD, because the loop table is noted during
+that load. A program holds at most eight LOOP words. With that, every word plays exactly its
+vectors, in order, with no gap and no extra vector, for any sequence of words, LOOP chains and SHIFT
+words included. A ninth LOOP word sets STATUS.LOAD_ERROR, and each taken jump of a LOOP whose target
+is not among the first eight targets can lose one vector, counted in UNDERRUN_COUNT.
 
 Fail-log entry
 --------------
@@ -824,13 +889,16 @@ order is free.
        stalls ends at the next vector-start edge without playing the waiting vector.
    * - Write to RUN_OPTIONS while the sequencer runs (release 1.1)
      - Refused, ACCESS_ERROR set.
-   * - A held ``pass_fail`` and a failing compare near its release (release 2.2)
-     - With *W* as in section Hold fail, a compare whose ``pass_fail`` cycle is *W* + 2 or earlier
-       is released with the held level. One whose cycle is *W* + 3 or later is held again after
-       START and gives a single cycle after HOLD_FAIL = 0.
+   * - START and a failing compare, HOLD_FAIL at 1 (release 2.2)
+     - With *W* as in section Hold fail and *C* the cycle that the compare's strobe edge begins:
+       for *C* <= *W* the compare's high cycle ends with the held level, and ``pass_fail`` is low
+       from *W* + 3. For *C* >= *W* + 1 the compare is held again, high from *C* + 2.
+   * - Write of HOLD_FAIL = 0 and a failing compare (release 2.2)
+     - With *W* and *C* as above: for *C* <= *W* ``pass_fail`` is low from *W* + 3. For
+       *C* >= *W* + 1 the compare gives its single high cycle, *C* + 2.
    * - Write of HOLD_FAIL = 1 and a failing compare (release 2.2)
-     - The compare is held if its strobe edge is the first edge of the write's cycle or later.
-       An earlier one gives a single cycle.
+     - With *W* and *C* as above: for *C* >= *W* the compare is held, high from *C* + 2. For
+       *C* <= *W* - 1 it gives its single high cycle, *C* + 2.
    * - SPI frame and chip reset
      - As in SPI frames, Core reset.
    * - Two SPI frames
