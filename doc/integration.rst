@@ -2,11 +2,11 @@
 Vostok-PSEQ Integration Notes
 =============================
 
-Vostok-PSEQ sits on the pin-electronics board between the board FPGA and the device under test.
-The FPGA streams patterns into the load port and reads results over SPI, the board's 100 MHz
+Vostok-PSEQ sits on the pin-electronics board between the board FPGA and the device under test. The
+FPGA streams patterns into the load port and reads results over SPI, the board's 100 MHz or 125 MHz
 clock drives ``clk``, and the 32 vector pins go through the pin electronics to the device. These
-notes give the board's side of each interface. The bit-level definitions are in
-*Vostok-PSEQ Interface*.
+notes give the board's side of each interface at both speed grades of release 3.0. The bit-level
+definitions are in *Vostok-PSEQ Interface*.
 
 Supplies and pads
 =================
@@ -90,11 +90,13 @@ above the pad's Liberty capacitance limit (2.6 pF at the slow corner) but inside
 Clocks
 ======
 
-``clk`` and the board's 50 MHz vector reference must come from one source, with the reference's
-rising edges on alternate ``clk`` rising edges. ``ld_clk`` is forwarded by the FPGA with its data
-and must stay within 3% of ``clk``, because the load port's FIFO relies on that margin. ``spi_sclk``
-runs at 25 MHz or less and need not run outside frames. All three clocks are asynchronous to
-each other inside the chip.
+``clk`` and the board's vector reference must come from one source, with the reference's rising
+edges on alternate ``clk`` rising edges. The pair is 100 MHz and 50 MHz at the 100 MHz grade, and
+125 MHz and 62.5 MHz at the 125 MHz grade. ``ld_clk`` is forwarded by the FPGA with its data at the
+rate of ``clk`` and must stay within the period limits of `Pin timing`_ (within 3% of ``clk``),
+because the load port's FIFO relies on that margin and the chip is timed at the shortest period.
+``spi_sclk`` runs at 25 MHz or less and need not run outside frames. All three clocks are
+asynchronous to each other inside the chip.
 
 Reset and vector phase
 ======================
@@ -114,11 +116,11 @@ of reset from edge 2, and SPI frames that overlap a reset have the outcomes give
 Load port and credits
 =====================
 
-The FPGA launches ``ld_valid`` and ``ld_data`` on the rising edge of the ``ld_clk`` that it forwards,
-and they must settle within 4.5 ns at the chip's pins. A burst is a header beat and four beats per
-word, 1 to 8 words, and is followed by at least one idle cycle. Eight-word bursts carry 15.1 bits
-per cycle against the 12.2 that the channels use at full rate, so the FPGA should send 8-word
-bursts whenever it holds a full block of credit.
+The FPGA launches ``ld_valid`` and ``ld_data`` on the rising edge of the ``ld_clk`` that it
+forwards, and they must settle within 4.5 ns at the chip's pins. A burst is a header beat and four
+beats per word, 1 to 8 words, and is followed by at least one idle cycle. Eight-word bursts carry
+15.1 bits per cycle against the 12.2 that the channels use at full rate, so the FPGA should send
+8-word bursts whenever it holds a full block of credit.
 
 The FPGA keeps a count of owned blocks for each of the eight ring buffers:
 
@@ -129,12 +131,12 @@ The FPGA keeps a count of owned blocks for each of the eight ring buffers:
    blocks hold.
 #. Each credit frame for buffer *b* adds one block to buffer *b*'s count.
 
-``ld_credit`` idles low, and each of the six bits of a frame lasts three ``ld_clk`` cycles. The
-chip may take up to 15.5 ns to drive the pin, so the FPGA first sees a start bit one or two
-edges after the chip launched it. Taking the first edge at which the pin is seen high as edge D,
+``ld_credit`` idles low, and each of the six bits of a frame lasts three ``ld_clk`` cycles. The chip
+may take up to two cycles less 4.5 ns to drive the pin, so the FPGA first sees a start bit one or
+two edges after the chip launched it. Taking the first edge at which the pin is seen high as edge D,
 the FPGA samples bit *k* at edge D + 3\ *k* + 1. That is the second or the third edge of the bit,
-and both lie inside it, because the pin holds each bit until after the edge that launches the
-next. The FPGA discards a frame whose parity is wrong. Example frames:
+and both lie inside it, because the pin holds each bit until after the edge that launches the next.
+The FPGA discards a frame whose parity is wrong. Example frames:
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +191,10 @@ Status and test pins
 ====================
 
 ``busy`` is high from the start of the first played vector of a run to the end of the last, so the
-board can align its vector count on its rising edge. ``pass_fail`` pulses high for one ``clk`` cycle for every
-failing compare, two ``clk`` edges after the strobe edge. Both change at most 7.4 ns after a
-``clk`` edge at the slow corner into 5 pF.
+board can align its vector count on its rising edge. ``pass_fail`` pulses high for one ``clk`` cycle
+for every failing compare, two ``clk`` edges after the strobe edge, so a pulse lasts 10 ns at
+100 MHz and 8 ns at 125 MHz. Both pins keep release 2.x's board window at both grades
+(`Pin timing`_).
 
 ``test_mode`` and ``scan_en`` are tied low on the tester board. For production test of the chip
 itself, ``test_mode`` = 1 selects scan shift at up to 20 MHz on ``clk`` (50 ns period). The
@@ -202,46 +205,114 @@ result read from BIST_RESULT, so it needs no test pins.
 Pin timing
 ==========
 
-Times are at the chip's pins, against the rising edge of the named clock at its pin.
+Times are at the chip's pins, against the rising edge of the named clock at its pin. The board's
+figures in nanoseconds are the same at both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 14 54
+   :widths: 20 10 35 35
 
    * - Pins
      - Clock
-     - Board requirement
+     - 100 MHz grade
+     - 125 MHz grade
+   * - ``clk``
+     - ``clk``
+     - 10 ns
+     - 8 ns
    * - ``ch_compare``, ``par_compare``
      - ``clk``
-     - the device's response changes 2 ns to 12 ns after the ``clk`` edge one vector before the
-       strobe edge
+     - the device's response changes 2 ns to 12 ns after the ``clk`` edge one vector (20 ns)
+       before the strobe edge
+     - the same, one vector of 16 ns before the strobe edge
    * - ``ch_drive``, ``par_drive``
      - ``clk``
-     - expect the change 2 ns to 12 ns after the launching edge (start or mid, by format)
+     - expect the change 2 ns to 12 ns after the launching edge (start or mid, by format), and
+       sample it 20 ns after that edge
+     - the same, sampled 16 ns after the launching edge
    * - ``rst_n`` release
      - ``clk``
      - 2 ns to 6 ns after a mid-vector edge
+     - the same
+   * - ``ld_clk``
+     - ``ld_clk``
+     - period 9.71 ns to 10.3 ns
+     - period 7.77 ns to 8.24 ns
    * - ``ld_valid``, ``ld_data``
      - ``ld_clk``
      - change 0 ns to 4.5 ns after a rising edge
+     - the same
    * - ``ld_credit``
      - ``ld_clk``
-     - valid 15.5 ns after the launching edge, sampled at the second edge after it
+     - valid 4.5 ns before the second edge after the launching edge, where it is sampled, that is
+       14.92 ns after the launching edge at the shortest period
+     - the same, 11.04 ns after the launching edge at the shortest period
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
      - change 0 ns to 18 ns after a rising edge
+     - the same
    * - ``spi_miso``
      - ``spi_sclk``
      - valid 22 ns after the launching rising edge, sampled at the next rising edge
+     - the same
    * - ``pass_fail``, ``busy``
      - ``clk``
-     - valid 7.4 ns after a rising edge
+     - valid 7.4 ns after a rising edge, 2.6 ns before the next
+     - valid 5.4 ns after a rising edge, 2.6 ns before the next
 
-Release 2.2
+Release 2.x's notes gave ``ld_credit`` as valid 15.5 ns after the launching edge, a figure that
+holds only with ``ld_clk`` at exactly 10 ns. An FPGA that keeps its 4.5 ns before its own sampling
+edge needs nothing else.
+
+Release 3.0
 ===========
 
+Release 3.0 is one new die, laid out afresh from the RTL, for two speed grades. It carries release
+2.2's function, with HOLD_FAIL written as ordinary logic, and has release 2.2's package, pad
+cells, pad order, pad positions and die, so it drops into a release 2.x board. At 100 MHz the
+board sees release 2.2 cycle for cycle, apart from REVISION. What changes for the board:
+
+* REVISION (0x13) reads 0x00000300 (major 3, minor 0). Release 2.2 reads 0x00000202 and release
+  2.1 0x00000201, so software tells the releases apart by this read. ID is unchanged.
+* HOLD_FAIL and every other register behave as in release 2.2 (*Vostok-PSEQ Interface*).
+* Every spare cell is free, in the same 23 clusters, placed again on the new layout. Their places
+  are given by the new layout's spare-cell report, not by the table in `Spare cells`_.
+* For the chip's own scan test, the chains are stitched afresh on the new layout, so test
+  patterns must be generated from release 3.0's chain description and netlist.
+* The plan holds the core supply to at most 11.0 mW in the sustained workload at 100 MHz and at
+  most 13.75 mW at 125 MHz, 1.25 times as much. Release 3.0's supply currents are not measured
+  yet, and the figures of `Supply pads`_ are release 2.0's.
+
+Running at 125 MHz
+------------------
+
+A release 3.0 board runs at 125 MHz after these changes, and no others:
+
+#. The clock source drives ``clk`` at 125 MHz, and the board's vector reference at 62.5 MHz from
+   the same source, its rising edges on alternate ``clk`` rising edges.
+#. The FPGA forwards ``ld_clk`` at 125 MHz, with its period between 7.77 ns and 8.24 ns. Its
+   launch of ``ld_valid`` and ``ld_data`` and its sampling of ``ld_credit`` keep the same edges and
+   the same nanoseconds.
+#. The pin electronics and the tester's timing take a vector period of 16 ns. The chip's drive
+   and compare figures in nanoseconds are unchanged, so the board's share of the vector shrinks
+   from 8 ns to 4 ns.
+
+Loads, supplies, resets, SPI, the status pins' window, the test pins and the register map stay
+as they are. Every count in cycles (latencies, credit frames, the quiet window, the load-port
+reset) is the same at both grades and therefore shorter in time at 125 MHz. The reset and
+``spi_cs_n`` minimums of 100 ns and 200 ns hold at both grades.
+
+Earlier releases
+================
+
+Each earlier release is described below by what it changed for the board, for boards that still
+carry it.
+
+Release 2.2
+-----------
+
 Release 2.2 is release 2.1's routed layout with one functional change made by metal and vias
-alone (*Vostok-PSEQ Specification*, section Hold fail, a metal-only change). Every cell, filler
+alone (*Vostok-PSEQ Specification*, section Hold fail). Every cell, filler
 and tie of release 2.1 keeps its place and master, and the pins, pin order, pad ring, outline,
 supplies, base layers and clock tree are unchanged, so the board, its loads and its pin timing
 stay as for release 2.1. What the board's software sees:
@@ -269,7 +340,7 @@ stay as for release 2.1. What the board's software sees:
   (``build/eco2/stitch/chains.txt``) and netlist.
 
 Masks
------
+~~~~~
 
 Release 2.2 differs from release 2.1 on the masks below and on no other. The counts come from a
 layer-by-layer comparison of the two releases' GDS, metal fill included, by ``make eco-masks``
@@ -349,7 +420,7 @@ which reads the DEF, counts the new Via1 landings as Metal1 changes. Fill change
 Metal4 only, around the new wire.
 
 Free spares after the change
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The change takes 15 spare cells of two clusters, and the revision's bits 0 and 1 move to their
 neighbouring tie cells. Every other cluster keeps its 19 cells (table in section Spare cells).
@@ -395,7 +466,7 @@ own use of the spares caused them. A later change near the SPI unit takes its fl
 ``spare_clkrst`` or ``spare_fail_log``.
 
 Release 2.1
-===========
+-----------
 
 Release 2.1 has release 2.0's function, pins, pin order, pad ring, outline and supplies. It adds
 spare cells for later metal-only changes and a REVISION register (*Vostok-PSEQ Specification*,
@@ -413,7 +484,7 @@ section Spare cells and revision), and is laid out afresh. What changes for the 
   (``build/stitch/chains.txt``) and netlist.
 
 Release 2.0
-===========
+-----------
 
 Release 2.0 has release 1.1's function, pins, pin order, pad ring, outline and supplies, so the
 board, its loads and its pin timing stay as for release 1.1. It is laid out afresh, with most
@@ -434,7 +505,7 @@ for the board:
   (``build/stitch/chains.txt``) and netlist.
 
 Release 1.1
-===========
+-----------
 
 Release 1.1 is release 1.0's routed layout with one functional change made as an ECO, the stop on
 the first failing compare (*Vostok-PSEQ Interface*, section Stop on fail). Every cell of release
@@ -463,6 +534,10 @@ For the chip's own scan test, the new register is a scan flop in chain 11 (``par
 Hand-off
 ========
 
+Release 3.0's hand-off carries the constraints of both speed grades, one file for each mode and
+grade. The files and figures below are release 2.2's until release 3.0's release run replaces
+them.
+
 The hand-off is built from the released layout by ``make handoff``, release 2.2's into
 ``build/eco2/handoff/`` (release 2.1's is built the same way from its commit into
 ``build/handoff/``), and
@@ -489,9 +564,10 @@ Views
    * - Netlist without physical cells
      - ``pseq_chip.v``
      - Every DEF component except fill, decap, antenna diodes, pad fillers, corners and bond pads
-       (42,340 instances in the layout of signoff-4), the 61 signal ports, and a fresh read and link of the file with the
-       cells' views alone. The design has no tap or decap cells. Function is proven by sign-off's
-       equivalence check and by the netlist simulations below, not here.
+       (42,340 instances in the layout of signoff-4), the 61 signal ports, and a fresh read and
+       link of the file with the cells' views alone. The design has no tap or decap cells.
+       Function is proven by sign-off's equivalence check and by the netlist simulations below,
+       not here.
    * - Netlist with physical cells
      - ``pseq_chip_physical.v``
      - Every DEF component (262,708 instances) and the supply ports ``VDD``, ``VSS``, ``IOVDD``
@@ -531,12 +607,12 @@ The check's report is ``build/handoff/check.rpt``, and ``make handoff`` fails if
 Spare cells
 -----------
 
-A metal-only change of release 2.1 takes its cells from 23 clusters of spare cells, each of two
-``sg13g2_inv_2``, one ``sg13g2_buf_4``, three ``sg13g2_nand2_2``, three ``sg13g2_nor2_2``, two
-``sg13g2_a21oi_2``, one ``sg13g2_mux2_2``, one ``sg13g2_sdfrbpq_1`` behind one ``sg13g2_slgcp_1``,
-and four tie-low and one tie-high cells that tie every input. Cell names begin with
-``u_core.<cluster>.spare_``, and every output is open. Each cluster is a fixed block of rows at
-the place below (die coordinates of the released layout, from ``make spare-report``). The
+A metal-only change takes its cells from 23 clusters of spare cells, each of two ``sg13g2_inv_2``,
+one ``sg13g2_buf_4``, three ``sg13g2_nand2_2``, three ``sg13g2_nor2_2``, two ``sg13g2_a21oi_2``, one
+``sg13g2_mux2_2``, one ``sg13g2_sdfrbpq_1`` behind one ``sg13g2_slgcp_1``, and four tie-low and one
+tie-high cells that tie every input. Cell names begin with ``u_core.<cluster>.spare_``, and every
+output is open. Each cluster is a fixed block of rows at the place below (die coordinates of release
+2.2's layout, from ``make spare-report``; release 3.0 places them again by the same rules). The
 REVISION pairs are ``u_core.revision_cells.g_bit[N].revision_high`` and ``revision_low``, in one
 block of two rows. How a change uses the cells, the flip-flop's clock and the revision pairs is
 given in *Vostok-PSEQ Specification*, section Spare cells and revision.
@@ -622,14 +698,14 @@ Netlist simulations
 -------------------
 
 The final netlist is simulated with the SDF of each corner (the slow corner's late delays and the
-fast corner's early ones), by ``make scan-sims`` and ``make bist-sims``, which ``make signoff``
-also runs. Every cell and cell path is annotated. Only the 93 wire delays into the bond pads,
-which the netlist leaves out, find no place (109,725 of 109,818 annotated). The scan shift runs all 16 chains at 50 ns in
-``test_mode`` and passes with no timing-check violation. The BIST bench runs BIST three times over
-SPI, with no fault planted, with a fault planted in the channel 3 SRAM and in the fail-log SRAM,
-and each planted fault is reported by its macro alone. Its timing checks hold except at the
-first stages of the load port's synchronizers, on load-port flops whose reset BIST asserts and in
-the first 1,000 ns, which the bench does not judge. In release 2.0's layout the slow corner
+fast corner's early ones), by ``make scan-sims`` and ``make bist-sims``, which ``make signoff`` also
+runs. Every cell and cell path is annotated. Only the 93 wire delays into the bond pads, which the
+netlist leaves out, find no place (109,725 of 109,818 annotated). The scan shift runs all 16 chains
+at 50 ns in ``test_mode`` and passes with no timing-check violation. The BIST bench runs BIST three
+times over SPI, with no fault planted, with a fault planted in the channel 3 SRAM and in the
+fail-log SRAM, and each planted fault is reported by its macro alone. Its timing checks hold except
+at the first stages of the load port's synchronizers, on load-port flops whose reset BIST asserts
+and in the first 1,000 ns, which the bench does not judge. In release 2.0's layout the slow corner
 reports 130 timing-check violations and the fast corner 3, in four classes:
 
 * 110 setup checks on D or scan inputs of core flip-flops at the first clock edge (7.3 ns),
@@ -1175,7 +1251,7 @@ the named clock at its pin.
      - Inputs
      - Outputs
    * - ``func``, ``bist``
-     - ``clk`` 10 ns, ``ld_clk`` 10 ns, ``spi_sclk`` 40 ns
+     - ``clk`` and ``ld_clk`` as in `Pin timing`_ for the grade, ``spi_sclk`` 40 ns
      - as in `Pin timing`_
      - as in `Pin timing`_, into 10 pF (drive pins) and 5 pF (``ld_credit``, ``spi_miso``,
        ``pass_fail``, ``busy``)
