@@ -388,3 +388,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 775,563
      - `release-22 <release-22.rst>`_
+   * - trial-8ns
+     - 0c3bc48, script 9cede6e
+     - release 2.1's routed layout timed with clk and ld_clk at 8 ns (flow's extraction, slow
+       corner), 37 failing endpoints. Release 2.1's bench at 8 ns, 11 of 12 runs pass
+     - -2.863
+     - -64.056
+     - not run
+     - n/a
+     - 0 (router)
+     - n/a
+     - `trial-8ns <trial-8ns.rst>`_
