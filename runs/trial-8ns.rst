@@ -51,7 +51,7 @@ named 16 vector drive pins, 17 load port capture flops, ``fail_count[31:30]``, `
      - +0.823
      - -1.177
      - about -1.2
-   * - Worst vector drive pin (``ch_drive[4]``)
+   * - Worst vector drive pin (``ch_drive[4]``), at 8 ns with release 2.1's 8 ns output delay
      - +1.137
      - -2.863
      - +1.1 against a 4 ns budget
@@ -91,13 +91,20 @@ late side. The worst path from the report:
   -0.35    8.83   library setup time
           -1.18   slack (VIOLATED)
 
-The vector drive pins differ from the earlier reading. ``ch_drive[4]`` reaches its pin 11.00 ns
-after the vector clock's edge at ``clk``, of which 2.1 ns are hold buffers and delay cells ahead
-of the pad and 4.63 ns the 30 mA pad into 10 pF. With release 2.1's 8 ns output delay at the
-16 ns vector period the pin fails by 2.863 ns, and with a 4 ns budget (12 ns output delay) it
-would fail by 6.863 ns. The +1.1 ns of the earlier reading is the 10 ns figure (+1.137 ns), where
-the budget is 12 ns of the 20 ns vector period. In the listing of failing endpoints all 16 drive
-pins fail at 8 ns against both vector clocks, by 1.69 to 2.86 ns.
+``ch_drive[4]`` reaches its pin 11.00 ns after the vector clock's edge at ``clk``, of which 2.1 ns
+are hold buffers and delay cells ahead of the pad and 4.63 ns the 30 mA pad into 10 pF. With
+release 2.1's 8 ns output delay kept at the 16 ns vector period the pin fails by 2.863 ns, as do
+all 16 drive pins (by 1.69 to 2.86 ns) in the listing of failing endpoints. The 125 MHz grade's
+budget is 4 ns at 16 ns, which leaves the same required time as 8 ns at 20 ns (11.7 ns after the
+edge with the 0.3 ns uncertainty), so against it the pin meets by the earlier reading's +1.1 ns.
+
+The script was run once more on the same layout with release 3.0's constraints at
+``SPEED_GRADE=125`` and no ``GRADE_PERIOD`` (clk 8 ns, ld_clk 7.77 ns, vector pins' budget 4 ns,
+crossings bounded at 8 ns), from a scratch folder holding release 2.1's flow scripts beside
+release 3.0's ``constraints/``. It gives +1.137 ns on ``ch_drive[4]`` and +1.434 ns on
+``ch_compare[3]``, the same three core paths, and capture flops failing by 1.32 to 1.41 ns at
+7.77 ns: worst slack -1.677 ns (``busy``) over 21 failing endpoints. These are the before figures
+of release 3.0's table of the 8 ns paths.
 
 ``pass_fail`` leaves its pad 6.692 ns and ``busy`` 6.777 ns after the edge at the ``clk`` pin,
 against about 6.6 ns in the earlier reading. On the ``pass_fail`` path the flop's clock arrives
