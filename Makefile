@@ -215,6 +215,7 @@ include ci.mk
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func bist shift
+HANDOFF_GRADES := 100 125
 MONITOR_VIEWS := $(notdir $(wildcard views/process_monitor/*))
 KEEPOUT := $(shell sed -n 's/^set keepout {\(.*\)}/\1/p' flow/settings.tcl)
 
@@ -227,7 +228,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).%
 
 # netlists, abstract and each mode's constraints
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP).lef \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).$(grade).sdc))
 
 $(HANDOFF_VIEWS) &: $(FINAL_DEF) flow/handoff_views.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 	@mkdir -p $(HANDOFF_DIR)
@@ -259,7 +260,7 @@ $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py
 	  --signal-ports 61 --lef $(HANDOFF_DIR)/$(TOP).lef \
 	  --slow-lib $(HANDOFF_DIR)/$(TOP)_slow.lib --fast-lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
 	  --slow-spef $(HANDOFF_DIR)/$(TOP).slow.spef --fast-spef $(HANDOFF_DIR)/$(TOP).fast.spef \
-	  --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
+	  --sdc $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).$(grade).sdc)) \
 	  --readback $(HANDOFF_DIR)/readback.log --allow 'has no (pin|node) (IO_BOND_|ANTENNA_)' 'in an earlier library too' \
   --open-outputs 'u_core.spare_*' 'u_core.revision_cells.*' \
 	  --monitor $(HANDOFF_DIR)/process_monitor --keepout $(KEEPOUT) --report $@.new > /dev/null \

@@ -15,10 +15,14 @@ puts "readback instances [llength [get_cells *]]"
 puts "readback ports [llength [get_ports *]]"
 
 # each mode's constraints from its own file
-foreach mode {func bist shift} {
-  read_sdc -mode $mode $handoff_dir/$top.$mode.sdc
+set modes {}
+foreach grade {100 125} {
+  foreach mode {func bist shift} {
+    read_sdc -mode ${mode}_$grade $handoff_dir/$top.$mode.$grade.sdc
+    lappend modes ${mode}_$grade
+  }
 }
-foreach mode {func bist shift} {
+foreach mode $modes {
   set_mode $mode
   puts "readback clocks_$mode [llength [all_clocks]]"
 }

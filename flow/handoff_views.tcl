@@ -9,10 +9,14 @@ foreach library $slow_libs {
 read_db $build_dir/pnr/final.odb
 set ::clock_tree_built 1
 
-# constraints of each mode, written out whole for a tool that reads only the netlist
-foreach mode {func bist shift} {
-  read_sdc -mode $mode constraints/$mode.sdc
-  write_sdc -mode $mode $handoff_dir/$top.$mode.sdc
+# constraints of each mode at each speed grade, written out whole for a tool that reads only the
+# netlist
+foreach grade {100 125} {
+  set ::env(SPEED_GRADE) $grade
+  foreach mode {func bist shift} {
+    read_sdc -mode ${mode}_$grade constraints/$mode.sdc
+    write_sdc -mode ${mode}_$grade $handoff_dir/$top.$mode.$grade.sdc
+  }
 }
 
 # netlists: logic only, and every cell with its supply connections

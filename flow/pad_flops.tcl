@@ -28,9 +28,14 @@ proc pad_side {pad} {
 }
 
 # The cell goes to the first free row position at or inward from the target, die coordinates.
+# A flop is given the width of its scan twin, which replaces it in place.
 proc place_free {inst x y side} {
-  global block dbu site_width row_height core_x core_y
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  global block dbu site_width row_height core_x core_y core_width scan_swap
+  set master [$inst getMaster]
+  if {[dict exists $scan_swap [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_swap [$master getName]]]
+  }
+  set width [expr {[$master getWidth] / double($dbu)}]
   set taken {}
   foreach other [$block getInsts] {
     if {[$other isPlaced] && ![[$other getMaster] isPad] && $other ne $inst} {
@@ -39,6 +44,7 @@ proc place_free {inst x y side} {
   }
   for {set step 0} {$step < 40} {incr step} {
     set left [expr {$core_x + round(($x - $core_x - $width / 2) / $site_width) * $site_width}]
+    set left [expr {min(max($left, $core_x), $core_x + $core_width - ceil($width / $site_width) * $site_width)}]
     set bottom [expr {$core_y + floor(($y - $core_y) / $row_height) * $row_height}]
     switch $side {
       north {set bottom [expr {$bottom - $step * $row_height}]}

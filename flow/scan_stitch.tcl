@@ -49,7 +49,7 @@ proc is_inverter {master_name} {
 # gates are passed like buffers: they are open in shift, and the tree builder balances the
 # registers behind them against the rest of their clock, so no lock-up latch is needed there.
 proc trace_source {net} {
-  global clock_gate_cell vector_clock_gates
+  global clock_gate_cell vector_clock_gates status_clock_mux
   set inversions 0
   while {1} {
     set pin [driver_of $net]
@@ -58,6 +58,12 @@ proc trace_source {net} {
     }
     set inst [$pin getInst]
     set master_name [[$inst getMaster] getName]
+    # In scan test the status mux passes the tree's clock, so its flops join the tree's branch
+    # and need no lock-up latch, whose half-cycle path would reach their scan input at 8 ns.
+    if {[$inst getName] eq $status_clock_mux} {
+      set net [[$inst findITerm A1] getNet]
+      continue
+    }
     if {$master_name eq $clock_gate_cell && [$inst getName] ni $vector_clock_gates} {
       set net [[$inst findITerm CLK] getNet]
       continue

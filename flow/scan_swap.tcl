@@ -30,6 +30,13 @@ foreach inst [$block getInsts] {
       [$scan_inst findITerm [[$pin getMTerm] getName]] connect $net
     }
   }
+  # flops locked by their pads in the floorplan keep their place
+  if {[$inst isPlaced]} {
+    $scan_inst setOrient [$inst getOrient]
+    set location [$inst getLocation]
+    $scan_inst setLocation [lindex $location 0] [lindex $location 1]
+    $scan_inst setPlacementStatus [$inst getPlacementStatus]
+  }
   odb::dbInst_destroy $inst
   $scan_inst rename $name
 
