@@ -461,3 +461,135 @@ Testbench runs are named as in the testbench, sign-off groups as in the sign-off
      - low
      - The patch is committed under its name.
      - ``make signoff`` from a clean checkout (run release-22) and CI
+
+Release 3.0
+===========
+
+Release 3.0 adds the 125 MHz grade on one die that is signed off at both grades. Before the
+layout work the change was reviewed independently of its design against the requirements, the
+section Speed grades of *Vostok-PSEQ Specification* with its clock, reset, scan and load port
+sections, the timing tables of *Vostok-PSEQ Interface*, the constraints, both sign-off levels'
+configurations, the flow's pad-flop and clock tree scripts and the RTL of the clock muxes and the
+load port. Each interface was worked at both corners of each grade, with the crossings, the reset
+lengths, BIST at 8 ns and the scan paths through the early branches. R1 to R3 are the faults that
+the review showed, and S1 to S6 are the cases that the plan of the release answered itself. These
+ids belong to this section and are not those of the tables above. The timer's handling of the
+vector clocks was checked on a four-cell netlist with the kit's slow and fast libraries, and the
+figures of the post-CTS trial of the 125 MHz flow were read. No layout was built for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. The vector pins' delays count from the vector clock gates, not from the ``clk`` pin
+     - The delays are set on ``vec_clk`` and ``vec_clk_mid``, and the timer adds the generated
+       clock's latency from the ``clk`` pin to the gate output to every delay on it. On the
+       trial the drive pins' required time is 16 - 4.0 - 0.3 + 0.50 = 12.20 ns, where the
+       interface's 12 ns clock-to-out at the pin gives 11.70 ns. So ``ch_drive[7]`` at 10.44 ns
+       reports +1.76 ns against a real +1.26 ns, and a pin at 12.1 ns would meet the constraints
+       and miss the tester. On a gate with 0.28 ns of latency at the fast corner, a compare input
+       that changes 2.0 ns after the ``clk`` pin is timed as changing at 2.28 ns, a hold credit
+       that the board does not give. Both grades are affected, and the 4 ns budget of 125 MHz
+       leaves the least room.
+     - medium
+     - Open. The vector pins' delays go on two virtual clocks of the vector period whose edges
+       are the ``clk`` pin's (vector start and mid), and the cross-phase false paths move to
+       them, so that no gate latency counts.
+     - ``make signoff`` at both levels after the change (open)
+   * - R2. The status flops' scan input is timed at 8 ns in ``func`` and ``bist``
+     - The scan flops' Liberty checks ``SCD`` setup whatever ``SCE`` is, so the case analysis of
+       ``scan_en`` leaves the chain hop into each status flop as an 8 ns path, which loses the
+       whole advance of the early branch. The post-CTS trial with the functional constraints
+       gives ``u_fail_log.pass_fail`` at ``SCD`` a required time of 7.79 ns and an arrival of
+       8.25 ns (-0.46 ns) at the slow corner. Level ``pseq_chip_125`` fails setup in both modes
+       on a path that carries no data outside scan test. At 10 ns the same hop passes by about
+       1.5 ns.
+     - medium
+     - Open. The chain is stitched so that each status flop takes its scan input from a flop
+       beside it at the west pads, and the record gives that hop's slack. No exception is
+       added. The load port's capture flops, about 1 ns early on ``ld_clk``, are checked the
+       same way.
+     - run record of the first routed layout at 125 MHz, ``make signoff`` at both levels (open)
+   * - R3. The hand-off carries one grade's constraints
+     - ``make handoff`` reads each mode's constraints once, at the ``SPEED_GRADE`` of the build
+       (125 by default), and writes ``pseq_chip.func.sdc`` with ``clk`` at 8 ns and ``ld_clk``
+       at 7.77 ns. The Liberty views are made at the same grade. An integrator at 100 MHz gets no
+       100 MHz constraints.
+     - low
+     - Open. Each mode's constraints and the corner views are written at both grades, with the
+       grade in the file name.
+     - ``make handoff`` (open)
+   * - S1. The status pins must change within 5.1 ns at 125 MHz
+     - At 10 ns ``busy`` reaches its pin 10 - 2.6 - 0.3 - 0.466 = 6.63 ns after the ``clk``
+       pin's edge, and 8 ns allows 8 - 2.6 - 0.3 = 5.1 ns. The 30 mA pad is slower into 5 pF
+       than the 16 mA pad, and a flop at the edge of sign-off's window gives 5.5 ns with no wire.
+       Fed from the pad, the trial's flops reached their pins at 5.45 and 5.55 ns, 0.52 and
+       0.75 ns of it in delay cells that the tester's 2 ns hold in ``shift`` had put on the pin
+       paths, and in ``shift`` the pins still changed 1.76 ns after the edge at the fast corner,
+       against 2.05 ns.
+     - high
+     - The status flops have a clock mux of their own (``u_status_clk_mux``, ``clk`` on both
+       inputs). The layout feeds its functional input from the clock pad and its test input from
+       the tree, so that ``shift`` keeps the tester's hold without delay cells on the pin paths.
+       Both flops are listed under ``[[timing.offset]]``.
+     - run record of the first routed layout at 125 MHz (arrival, core paths into the flops, hold
+       at the fast corner, the chain through them), ``make signoff`` at both levels (open)
+   * - S2. The ``ld_clk`` capture branch must stay behind the test clock mux
+     - Taken at the pad, the 17 capture flops lose their clock in ``shift`` and their chains
+       stop. Behind the mux they arrive about 1.0 ns before the mean of the other ``ld_clk``
+       flops, outside sign-off's 0.5 ns window.
+     - medium
+     - The branch is taken from the output of ``u_ld_clk_mux``, which is placed at the
+       ``ld_clk`` pad, and the capture flops are listed under ``[[timing.offset]]``.
+     - run record of the first routed layout at 125 MHz (``shift`` arrival of every ``ld_clk``
+       flop), scan shift of all 16 chains at both corners (open)
+   * - S3. ``ld_clk`` may run 3% faster than it was timed
+     - Timed at 8.0 ns, the capture path hides 0.23 ns against a legal 7.77 ns, on the path that
+       failed by 1.2 ns in the trial at 8 ns. Release 2.x timed 10 ns against a legal 9.71 ns.
+     - medium
+     - The constraints time ``ld_clk`` at 9.71 ns and 7.77 ns, and the interface limits the
+       forwarded clock to 7.77 to 8.24 ns at 125 MHz. The post-CTS trial meets the capture setup
+       at 7.77 ns by +0.41 ns.
+     - ``make signoff`` at both levels (open)
+   * - S4. The late SPI synchronizer case cannot be made in the testbench
+     - The testbench's synchronizers take a change at the first edge, and it cannot reach inside
+       the design, so a write applied at the seventh ``clk`` edge after ``spi_cs_n`` rises never
+       occurs at either period.
+     - medium
+     - Open. A unit test of the core's SPI side with a synchronizer stand-in that can take one
+       more cycle.
+     - unit test of the SPI side (open)
+   * - S5. The testbench's latency check loosens at 8 ns
+     - The earliest compare arrival (18 ns before the strobe) and the ``pass_fail`` limit (50 ns)
+       are 100 MHz figures. At 8 ns the limit is 6.25 cycles, and a latency of 3.75 cycles reads
+       4.25.
+     - low
+     - Open. Both constants follow the period, two periods less 2 ns and five periods.
+     - testbench workload run at 8 ns and at 10 ns (open)
+   * - S6. The HOLD_FAIL = 1 write in a failing cycle was never simulated
+     - The interface's Conflicts table gives the outcome of a write of HOLD_FAIL = 1 in the cycle
+       of a failing compare, and neither release 2.2 nor the first plan simulated it.
+     - low
+     - Open. The case joins the testbench beside START and HOLD_FAIL = 0, at both periods.
+     - testbench ``fail_log`` run at 8 ns and at 10 ns (open)
+
+The review found no fault in the other cases that it worked. The load port's window is 3.27 ns of
+7.77 ns, ``ld_credit`` has 11.04 ns, and the SPI pins keep 22 ns of 40 ns. The ``rst_n`` release
+leaves 2 ns to the next edge at 125 MHz, and in the post-CTS trial no recovery path has less than
++0.82 ns. The crossing bound of 8 ns holds against a 7.77 ns ``ld_clk``, because held data is taken
+at least two receiving edges after its qualifier, 15.5 ns or more after launch, and the Gray
+pointers' 5 ns is below the faster period at both grades. The reset lengths (33.0 ns, 256 ns against
+80 ns, 48 ns against 200 ns) and the SRAM read at 8 ns, 7.35 ns of access less the 0.9 ns advance,
+match the specification. Apart from R1, every constraint is at least as tight as the 125 MHz limits
+and the specification.
+
+Some cases were not checked. The synchronizers' MTBF was not computed, because the kit's Liberty
+gives no resolution constant, although every first stage has over 6 ns to resolve. The SRAM
+macros' Liberty gives no minimum cycle time, so nothing checks that 8 ns is a legal cycle for
+them at the slow corner, and BIST at 8 ns on the layout is the only evidence. No arrival, slack
+or shift figure of a routed 125 MHz layout existed at the time of the review.
