@@ -7,8 +7,6 @@
     "rtl/pseq_clock_gate.sv",
     "rtl/pseq_revision.sv",
     "rtl/pseq_spare_cluster.sv",
-    "rtl/pseq_spare_cluster_option.sv",
-    "rtl/pseq_spare_cluster_held.sv",
     "rtl/pseq_clock_mux.sv",
     "rtl/pseq_reset_mux.sv",
     "rtl/pseq_scan_mux.sv",

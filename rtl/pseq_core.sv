@@ -59,6 +59,7 @@ module pseq_core
   logic             clear_status;
   logic [3:0]       bist_inject_sel;
   logic             bist_inject_en;
+  logic             hold_fail;
 
   // load distribution bus
   logic        bus_valid;
@@ -107,13 +108,6 @@ module pseq_core
 
   // revision
   logic [15:0] revision;
-
-  // hold fail, on spare cells of release 2.1
-  logic        hold_fail;
-  logic        held_fail;
-  logic        options_load;
-  logic        held_load;
-  logic        held_next;
 
   // BIST
   bist_bus_t  bist_bus;
@@ -213,8 +207,7 @@ module pseq_core
     .fl_rd_ack       (fl_rd_ack),
     .fl_rd_data      (fl_rd_data),
     .revision        (revision),
-    .hold_fail       (hold_fail),
-    .options_load    (options_load)
+    .hold_fail       (hold_fail)
   );
 
   pseq_load_port u_load_port (
@@ -339,7 +332,7 @@ module pseq_core
     .cur_vector   (cur_vector),
     .start        (start),
     .clear_status (clear_status),
-    .held_fail    (held_fail),
+    .hold_fail    (hold_fail),
     .pass_fail    (pass_fail),
     .strobe_fail  (strobe_fail),
     .fail_count   (fail_count),
@@ -372,8 +365,8 @@ module pseq_core
   );
 
   pseq_revision #(
-    .MAJOR (8'd2),
-    .MINOR (8'd2)
+    .MAJOR (8'd3),
+    .MINOR (8'd0)
   ) revision_cells (
     .revision (revision)
   );
@@ -405,30 +398,11 @@ module pseq_core
 
   pseq_spare_cluster spare_fail_log_1 ();
 
-  pseq_spare_cluster_option spare_regs (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n),
-    .flop_load (options_load),
-    .flop_d    (reg_wdata[1]),
-    .flop_q    (hold_fail)
-  );
+  pseq_spare_cluster spare_regs ();
 
   pseq_spare_cluster spare_regs_1 ();
 
-  // The held fail loads at a failing compare, at the start pulse and while it is set, and takes
-  // HOLD_FAIL with the start pulse low, so that a START or a cleared option drops it.
-  assign held_load = strobe_fail | start | held_fail;
-  assign held_next = hold_fail & ~start;
-
-  pseq_spare_cluster_held spare_spi (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n),
-    .flop_load (held_load),
-    .flop_d    (held_next),
-    .flop_q    (held_fail)
-  );
+  pseq_spare_cluster spare_spi ();
 
   pseq_spare_cluster spare_bist ();
 

@@ -16,7 +16,7 @@ module pseq_fail_log
   // verilator lint_on UNUSEDSIGNAL
   input  logic        start,
   input  logic        clear_status,
-  input  logic        held_fail,
+  input  logic        hold_fail,
   output logic        pass_fail,
   output logic        strobe_fail,
   output logic [31:0] fail_count,
@@ -38,6 +38,7 @@ module pseq_fail_log
   logic [15:0] fail_now;
   logic [15:0] fail_half;
   logic        fail_any;
+  logic        held_fail;
   logic [15:0] vector_low;
   logic [15:0] first_half;
   logic [15:0] entry_fails;
@@ -103,14 +104,17 @@ module pseq_fail_log
     end
   end
 
+  // under HOLD_FAIL a failing strobe holds pass_fail until START or until the option is cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_any <= 1'b0;
       vector_low <= '0;
+      held_fail <= 1'b0;
       pass_fail <= 1'b0;
     end else begin
       fail_any <= |fail_now;
       vector_low <= cur_vector[15:0];
+      held_fail <= hold_fail & ~start & (held_fail | fail_any);
       pass_fail <= fail_any | held_fail;
     end
   end

@@ -47,8 +47,7 @@ module pseq_regs (
   input  logic              fl_rd_ack,
   input  logic [31:0]       fl_rd_data,
   input  logic [15:0]       revision,
-  input  logic              hold_fail,
-  output logic              options_load
+  output logic              hold_fail
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5053_4551;
@@ -92,6 +91,7 @@ module pseq_regs (
   logic             options_write;
   logic             options_refused;
   logic             stop_on_fail;
+  logic             options_clk;
   logic             control_write;
   logic [5:0]       command;
   logic             start_blocked;
@@ -140,7 +140,6 @@ module pseq_regs (
   // that the configuration registers' write enables stay as they were in release 1.0
   assign options_write = reg_wr & (reg_addr == ADDR_RUN_OPTIONS) & ~running;
   assign options_refused = reg_wr & (reg_addr == ADDR_RUN_OPTIONS) & running;
-  assign options_load = options_write;
 
   // commands of one write act in the order CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP,
   // START, BIST_START, each seeing the state that the ones before it leave
@@ -348,11 +347,20 @@ module pseq_regs (
   end
 
   // run options
-  always_ff @(posedge clk or negedge rst_n) begin
+  pseq_clock_gate u_options_gate (
+    .clk         (clk),
+    .enable      (options_write),
+    .test_enable (test_mode),
+    .gated_clk   (options_clk)
+  );
+
+  always_ff @(posedge options_clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_on_fail <= 1'b0;
-    end else if (options_write) begin
+      hold_fail <= 1'b0;
+    end else begin
       stop_on_fail <= reg_wdata[0];
+      hold_fail <= reg_wdata[1];
     end
   end
 
