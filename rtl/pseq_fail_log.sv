@@ -50,7 +50,11 @@ module pseq_fail_log
   // counters
   logic        clear_counts;
   logic [9:0]  count_base;
-  logic [31:0] fail_base;
+  logic [15:0] fail_low;
+  logic [15:0] fail_high;
+  logic        low_ones;
+  logic        high_ones;
+  logic        fail_counted;
   logic        log_write;
   logic        count_clk;
 
@@ -163,7 +167,6 @@ module pseq_fail_log
   // counts and sticky flags
   assign clear_counts = start | clear_status;
   assign count_base = clear_counts ? 10'd0 : log_count;
-  assign fail_base = clear_counts ? 32'd0 : fail_count;
   assign log_write = vector_failed & (count_base != ENTRIES) & ~bist_busy;
 
   pseq_clock_gate u_count_gate (
@@ -176,16 +179,41 @@ module pseq_fail_log
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       log_count <= '0;
-      fail_count <= '0;
       log_full <= 1'b0;
       fail_seen <= 1'b0;
     end else begin
       log_count <= count_base + 10'(log_write);
-      fail_count <= fail_base + 32'(vector_failed & (fail_base != '1));
       log_full <= (log_full & ~clear_status) | (log_write & (count_base == ENTRIES - 10'd1));
       fail_seen <= (fail_seen & ~clear_status) | vector_failed;
     end
   end
+
+  // The fail count saturates at all ones. Its halves count apart, and low_ones and high_ones
+  // say a count ahead that a half is all ones, so the carry and the saturation come from flops.
+  assign fail_counted = vector_failed & ~(low_ones & high_ones);
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_low <= '0;
+      fail_high <= '0;
+      low_ones <= 1'b0;
+      high_ones <= 1'b0;
+    end else if (clear_counts) begin
+      fail_low <= 16'(vector_failed);
+      fail_high <= '0;
+      low_ones <= 1'b0;
+      high_ones <= 1'b0;
+    end else if (fail_counted) begin
+      fail_low <= fail_low + 16'd1;
+      low_ones <= fail_low == 16'hFFFE;
+      if (low_ones) begin
+        fail_high <= fail_high + 16'd1;
+        high_ones <= fail_high == 16'hFFFE;
+      end
+    end
+  end
+
+  assign fail_count = {fail_high, fail_low};
 
   // register file reads wait for a free cycle, the log write goes first
   assign read_blocked = read_pending & bist_busy;
