@@ -9,6 +9,7 @@ candidate_rtl=$(realpath "${GATING_RTL:-rtl}")
 reference=$root/tests/gating/release_1_1
 model=$root/tests/gating/sram_model.sv
 revision_read=$root/tests/gating/regs_revision.svh
+hold_fail_read=$root/tests/gating/regs_hold_fail.svh
 # the checker refuses paths through links, so work in the real folder
 out=$(realpath -m "${GATING_OUT:-build/gating_equiv}")
 threads=${THREADS:-4}
@@ -17,7 +18,7 @@ budget=${GATING_BUDGET_S:-240}
 for tool in gatesyn eqcheck python3; do
   command -v "$tool" > /dev/null || { echo "gating: $tool is missing"; exit 1; }
 done
-for file in "$model" "$revision_read" "$reference"/pseq_channel.sv "$candidate_rtl"/pseq_channel.sv; do
+for file in "$model" "$revision_read" "$hold_fail_read" "$reference"/pseq_channel.sv "$candidate_rtl"/pseq_channel.sv; do
   [ -f "$file" ] || { echo "gating: $file is missing"; exit 1; }
 done
 
@@ -161,8 +162,8 @@ for unit in "${units[@]}"; do
         "test_mode: 0, $bist_idle" ;;
     regs)
       prove regs pseq_regs "" "'clk'" "rst_n: 0" "test_mode: 0" \
-        --reference-extra "$revision_read" \
-        --reference-read "u_unit.reg_rdata=revision_rdata" ;;
+        --reference-extra "$revision_read" --reference-extra "$hold_fail_read" \
+        --reference-read "u_unit.reg_rdata=hold_rdata" --reference-output "hold_fail=options_hold" ;;
     spi)
       prove spi pseq_spi "" "'clk', 'spi_clk_g'" "core_rst_n: 0, spi_rst_n: 0" "test_mode: 0" ;;
     load_port)
@@ -170,7 +171,7 @@ for unit in "${units[@]}"; do
         "test_mode: 0" --rename "u_unit.u_fifo.storage[N]=u_unit.u_fifo.g_entry[N].storage" ;;
     fail_log)
       prove fail_log pseq_fail_log "" "'clk'" "rst_n: 0" \
-        "test_mode: 0, $bist_idle" ;;
+        "test_mode: 0, hold_fail: 0, $bist_idle" ;;
     bist)
       prove bist pseq_bist "" "'clk'" "rst_n: 0" "test_mode: 0$bist_results" ;;
     bist_collar)

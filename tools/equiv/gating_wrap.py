@@ -62,10 +62,14 @@ parser.add_argument("--rename", action="append", default=[],
                     help="OLD=NEW: a register's release 2.0 name, with N for an index")
 parser.add_argument("--output", required=True)
 parser.add_argument("--candidate-output", help="the wrapper with the release 2.0 names")
-parser.add_argument("--reference-extra", help="SystemVerilog for the reference's wrapper only")
+parser.add_argument("--reference-extra", action="append", default=[],
+                    help="SystemVerilog for the reference's wrapper only, in the order given")
 parser.add_argument("--reference-read", action="append", default=[],
                     help="NAME=SIGNAL: the reference's register NAME, and the unit's output of that "
                     "name, are read through SIGNAL of the extra text")
+parser.add_argument("--reference-output", action="append", default=[],
+                    help="NAME=SIGNAL: an output that release 1.1's unit lacks, which the "
+                    "reference's wrapper drives from SIGNAL of the extra text")
 arguments = parser.parse_args()
 
 parameter_block, ports = unit_interface(open(arguments.rtl).read(), arguments.module)
@@ -104,6 +108,10 @@ instance = "  %s%s u_unit (.*%%s);" % (arguments.module, " #(%s)" % passed if pa
 
 used = set()
 reads = dict(entry.split("=", 1) for entry in arguments.reference_read)
+added = dict(entry.split("=", 1) for entry in arguments.reference_output)
+for name in added:
+    if name not in outputs:
+        sys.exit("gating_wrap: %s has no output %s" % (arguments.module, name))
 
 
 def reference_read(name):
@@ -134,11 +142,13 @@ for output, rename in ((arguments.output, False), (arguments.candidate_output, T
         # an output read through the extra text leaves the unit unconnected
         bypassed = [name for name in outputs if "u_unit." + name in reads]
         text.append(instance % "".join(", .%s()" % name for name in bypassed))
-        if arguments.reference_extra:
-            extra = open(arguments.reference_extra).read().splitlines()
+        for path in arguments.reference_extra:
+            extra = open(path).read().splitlines()
             text.extend(("  " + line).rstrip() for line in extra)
         for name in bypassed:
             text.append("  assign %s = %s;" % (name, reference_read("u_unit." + name)))
+        for name, signal in added.items():
+            text.append("  assign %s = %s;" % (name, signal))
     for index, (name, width) in enumerate(probes):
         text.append("  assign probe_%d = %s;" % (index, renamed(name) if rename else reference_read(name)))
     text.append("endmodule")
