@@ -157,6 +157,15 @@ module pseq_parallel
   logic       strobe_clk;
   logic       underrun_clk;
 
+  // counters, by halves
+  logic [15:0] vector_low;
+  logic [15:0] vector_high;
+  logic        vector_low_ones;
+  logic [15:0] underrun_low;
+  logic [15:0] underrun_high;
+  logic        underrun_low_ones;
+  logic        underrun_high_ones;
+
   // start edge decisions
   program_word_t next_word;
   logic          next_avail;
@@ -698,19 +707,31 @@ module pseq_parallel
   end
 
   // played vector, its expect and mask
+  // The 32-bit counters count by halves, each with a flag that says a count ahead that its
+  // lower half is all ones, so that the carry into the upper half comes from a flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_played <= 1'b0;
-      vector_count <= '0;
+      vector_low <= '0;
+      vector_high <= '0;
+      vector_low_ones <= 1'b0;
     end else if (start & ~running) begin
-      vector_count <= '0;
+      vector_low <= '0;
+      vector_high <= '0;
+      vector_low_ones <= 1'b0;
     end else if (vec_phase) begin
       cur_played <= vec_play;
       if (cur_played) begin
-        vector_count <= vector_count + 32'd1;
+        vector_low <= vector_low + 16'd1;
+        vector_low_ones <= vector_low == 16'hFFFE;
+        if (vector_low_ones) begin
+          vector_high <= vector_high + 16'd1;
+        end
       end
     end
   end
+
+  assign vector_count = {vector_high, vector_low};
 
   // every played vector copies the staged bits, which differ from the copy only after a load,
   // so the copy is clocked only while a loaded word waits to be copied
@@ -758,21 +779,36 @@ module pseq_parallel
     end
   end
 
+  // the underrun count saturates at all ones
   pseq_clock_gate u_underrun_gate (
     .clk         (clk),
-    .enable      ((start & ~running) | clear_status | (lost & (underrun_count != '1))),
+    .enable      ((start & ~running) | clear_status
+                  | (lost & ~(underrun_low_ones & underrun_high_ones))),
     .test_enable (test_mode),
     .gated_clk   (underrun_clk)
   );
 
   always_ff @(posedge underrun_clk or negedge rst_n) begin
     if (!rst_n) begin
-      underrun_count <= '0;
+      underrun_low <= '0;
+      underrun_high <= '0;
+      underrun_low_ones <= 1'b0;
+      underrun_high_ones <= 1'b0;
     end else if ((start & ~running) | clear_status) begin
-      underrun_count <= '0;
+      underrun_low <= '0;
+      underrun_high <= '0;
+      underrun_low_ones <= 1'b0;
+      underrun_high_ones <= 1'b0;
     end else begin
-      underrun_count <= underrun_count + 32'd1;
+      underrun_low <= underrun_low + 16'd1;
+      underrun_low_ones <= underrun_low == 16'hFFFE;
+      if (underrun_low_ones) begin
+        underrun_high <= underrun_high + 16'd1;
+        underrun_high_ones <= underrun_high == 16'hFFFE;
+      end
     end
   end
+
+  assign underrun_count = {underrun_high, underrun_low};
 
 endmodule
