@@ -399,3 +399,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - n/a
      - `trial-8ns <trial-8ns.rst>`_
+   * - grade-1
+     - e08c667, d56cc47
+     - five layouts at 125 MHz: status flops on their own clock mux, pad flops kept by their pads,
+       vector pins on virtual clocks at the clk pin, release 2.2's function folded (route-5)
+     - +0.146
+     - 0
+     - +0.114
+     - 52
+     - 0 (router)
+     - n/a
+     - `grade-1 <grade-1.rst>`_
