@@ -29,14 +29,6 @@ create_generated_clock -name vec_clk -source [get_ports clk] -edges {1 2 5} \
 create_generated_clock -name vec_clk_mid -source [get_ports clk] -edges {3 4 7} \
   [get_pins u_core.u_clkrst.u_vec_clk_mid_gate.u_cell/GCLK]
 
-# vector edges at the clk pin
-# The tester times the vector pins against the clk pin's edge, so their delays are set on
-# virtual clocks at the vector clocks' edges. Set on the generated clocks, they would be credited
-# with the delay from the clk pin to the gates' outputs, about 0.5 ns at the slow corner.
-create_clock -name vec_clk_pin -period $vector_period -waveform [list 0.0 [expr {$clk_period / 2.0}]]
-create_clock -name vec_clk_mid_pin -period $vector_period \
-  -waveform [list $clk_period [expr {1.5 * $clk_period}]]
-
 # load port clock, forwarded by the board
 create_clock -name ld_clk -period $ld_clk_period [get_ports ld_clk]
 

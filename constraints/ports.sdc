@@ -2,22 +2,24 @@
 set_input_transition 1.0 [all_inputs]
 
 # vector pins
-# Every pin is timed against both vector edges, because its timing set picks the edge it uses.
+# Every pin is timed against both vector clocks, because its timing set picks the edge it uses.
+# The specification's windows count from the vector clocks' own edges, at the gates' outputs.
+# pin_frame.sdc adds the same windows against the clk pin's edges for the flow and its own check.
 set drive_pins [get_ports {ch_drive[*] par_drive[*]}]
 set compare_pins [get_ports {ch_compare[*] par_compare[*]}]
 
-set_input_delay -clock vec_clk_pin -min 2.0 $compare_pins
-set_input_delay -clock vec_clk_pin -max 12.0 $compare_pins
-set_input_delay -clock vec_clk_mid_pin -min 2.0 -add_delay $compare_pins
-set_input_delay -clock vec_clk_mid_pin -max 12.0 -add_delay $compare_pins
+set_input_delay -clock vec_clk -min 2.0 $compare_pins
+set_input_delay -clock vec_clk -max 12.0 $compare_pins
+set_input_delay -clock vec_clk_mid -min 2.0 -add_delay $compare_pins
+set_input_delay -clock vec_clk_mid -max 12.0 -add_delay $compare_pins
 
 # The tester takes a drive pin 12 ns after the vector edge, so the budget is the vector period
 # less 12 ns: 8 ns at 100 MHz and 4 ns at 125 MHz.
 set drive_budget [expr {$vector_period - 12.0}]
-set_output_delay -clock vec_clk_pin -min -2.0 $drive_pins
-set_output_delay -clock vec_clk_pin -max $drive_budget $drive_pins
-set_output_delay -clock vec_clk_mid_pin -min -2.0 -add_delay $drive_pins
-set_output_delay -clock vec_clk_mid_pin -max $drive_budget -add_delay $drive_pins
+set_output_delay -clock vec_clk -min -2.0 $drive_pins
+set_output_delay -clock vec_clk -max $drive_budget $drive_pins
+set_output_delay -clock vec_clk_mid -min -2.0 -add_delay $drive_pins
+set_output_delay -clock vec_clk_mid -max $drive_budget -add_delay $drive_pins
 
 set_load 10.0 $drive_pins
 
@@ -29,10 +31,10 @@ set drive_pads [get_pins {u_pad_ch_drive_*/c2p u_pad_par_drive_*/c2p}]
 # judged against the mid-vector edge at the pin, nor a mid flop against the vector start, and
 # each strobe flop, which takes nothing but its compare pin, only against the input delay of its
 # own phase.
-set_false_path -from [get_cells u_core.u_vector_io.start_flop*] -through $drive_pads -to [get_clocks vec_clk_mid_pin]
-set_false_path -from [get_cells u_core.u_vector_io.mid_flop*] -through $drive_pads -to [get_clocks vec_clk_pin]
-set_false_path -from [get_clocks vec_clk_mid_pin] -to [get_cells u_core.u_vector_io.cmp_start*]
-set_false_path -from [get_clocks vec_clk_pin] -to [get_cells u_core.u_vector_io.cmp_mid*]
+set_false_path -from [get_cells u_core.u_vector_io.start_flop*] -through $drive_pads -to [get_clocks vec_clk_mid]
+set_false_path -from [get_cells u_core.u_vector_io.mid_flop*] -through $drive_pads -to [get_clocks vec_clk]
+set_false_path -from [get_clocks vec_clk_mid] -to [get_cells u_core.u_vector_io.cmp_start*]
+set_false_path -from [get_clocks vec_clk] -to [get_cells u_core.u_vector_io.cmp_mid*]
 
 # load port
 set load_inputs [get_ports {ld_data[*] ld_valid}]

@@ -6,6 +6,7 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/clocks.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
+source constraints/pin_frame.sdc
 
 # scan_en changes only in scan test, where clk runs at 50 ns, so its paths get five core
 # clock cycles here and the tester's window of shift mode.
