@@ -1,7 +1,7 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run at both grades' levels, the project's own checks and the reports on the
 # sign-off results
-.PHONY: signoff signoff-levels own-signoff reports current-density ir-report scan-sims bist-sims netlist-sims \
+.PHONY: signoff signoff-levels own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
 # one layout, signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade (pseq_chip_125)
@@ -173,3 +173,33 @@ scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
 bist-sims-fails: $(FINAL_NETLIST)
 	@mkdir -p $(BUILD_DIR)/bist_sim
 	tests/bist/bad_plant.sh $(FINAL_NETLIST)
+
+# the vector pins' windows against the clk pin's edges, on sign-off's parasitics at each grade
+PIN_FRAME := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(REPORTS_DIR)/$(level)/pin_frame_$(corner).rpt))
+pin_grade = $(if $(filter pseq_chip_125,$(1)),125,100)
+
+$(REPORTS_DIR)/%/pin_frame_slow.rpt $(REPORTS_DIR)/%/pin_frame_fast.rpt: $(FINAL_DEF) flow/report_pin_frame.tcl \
+    constraints/pin_frame.sdc
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	  SPEED_GRADE=$(call pin_grade,$*) PIN_CORNER=$$corner PIN_REPORT=$(@D)/pin_frame_$$corner.rpt \
+	    PIN_SPEF=$(call signoff_out,$*)/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
+	    $(PNR_RUN) flow/report_pin_frame.tcl > $(@D)/pin_frame_$$corner.log 2>&1 \
+	    || { tail -n 5 $(@D)/pin_frame_$$corner.log; exit 1; }; \
+	  cat $(@D)/pin_frame_$$corner.rpt; \
+	done
+
+pin-frame: $(PIN_FRAME)
+
+# the same check with both windows 3 ns tighter must fail
+pin-frame-fails: $(FINAL_DEF)
+	@mkdir -p $(REPORTS_DIR)
+	@if SPEED_GRADE=125 PIN_CORNER=slow PIN_REPORT=$(REPORTS_DIR)/pin_frame_bad.rpt PIN_FRAME_EXTRA=3.0 \
+	    PIN_SPEF=$(call signoff_out,pseq_chip_125)/parasitics/slow_1p08V_125C.spef \
+	    $(PNR_RUN) flow/report_pin_frame.tcl > $(REPORTS_DIR)/pin_frame_bad.log 2>&1; then \
+	  echo "the pin-frame check passed windows 3 ns too tight"; exit 1; \
+	elif ! grep -q "misses its window" $(REPORTS_DIR)/pin_frame_bad.log; then \
+	  echo "the pin-frame check failed for another reason:"; tail -n 5 $(REPORTS_DIR)/pin_frame_bad.log; exit 1; \
+	else \
+	  echo "the pin-frame check rejected windows 3 ns too tight, as it should"; \
+	fi
