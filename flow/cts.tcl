@@ -129,6 +129,11 @@ report_cts -out_file $build_dir/cts/gated_trees.rpt
 # to the read path. The tree builds the latency set here into the tree and then removes it.
 set_clock_latency -$macro_clock_advance [macro_clock_pins]
 
+# In scan test the load port's flops take clk through their test mux and the tree behind it, so
+# the tree reaches the mux's test input early by that tree's extra depth, to keep them in the
+# window of clk's port registers in shift.
+set_clock_latency -$load_mux_test_advance [get_pins $load_clock_mux/A1]
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets
 report_cts -out_file $build_dir/cts/cts.rpt
