@@ -399,3 +399,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - n/a
      - `trial-8ns <trial-8ns.rst>`_
+   * - branches-1
+     - 0c3bc48 and d56cc47, script a9cf75d
+     - release 2.1's and release 3.0's routed layouts timed in func at 125 MHz (3.0 also at
+       100 MHz) and in shift (flow's extraction). 3.0 meets func at both grades, and its ld_clk
+       flops sit 0.10 ns outside the 1.5 ns shift window at the slow corner
+     - +0.146 (3.0), -1.677 (2.1)
+     - 0 (3.0), -26.905 (2.1)
+     - +0.114 (3.0), +0.111 (2.1)
+     - n/a
+     - 0 (router)
+     - n/a
+     - `branches-1 <branches-1.rst>`_
