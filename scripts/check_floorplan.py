@@ -6,6 +6,9 @@ import math
 import re
 import sys
 import tkinter
+from pathlib import Path
+
+SIDES = ('north', 'east', 'south', 'west')
 
 
 def read_settings(path):
@@ -65,6 +68,124 @@ def rectangles(words):
     return found
 
 
+def read_pad_figures(path):
+    die = None
+    pads = []
+    with open(path) as figures:
+        for line in figures:
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if words[0] == 'die':
+                die = (float(words[1]), float(words[2]))
+            elif words[0] == 'pad':
+                pads.append({'number': int(words[1]), 'side': words[2], 'x': float(words[3]),
+                             'y': float(words[4]), 'signal': words[5], 'cell': words[6]})
+    return die, pads
+
+
+def bond_nets(text):
+    nets = {}
+    for section in ('SPECIALNETS', 'NETS'):
+        match = re.search(rf'^{section} \d+ ;(.*?)^END {section}', text, re.S | re.M)
+        if not match:
+            continue
+        for statement in match.group(1).split(';'):
+            if 'IO_BOND_' not in statement:
+                continue
+            words = statement.split()
+            for bond in re.findall(r'\( (IO_BOND_\S+) pad \)', statement):
+                nets[bond] = words[1]
+    return nets
+
+
+def side_of(x, y, die):
+    gaps = {'west': x - die[0], 'east': die[2] - x, 'south': y - die[1], 'north': die[3] - y}
+    return min(gaps, key=gaps.get)
+
+
+def clockwise(pad):
+    # from the north-west corner, as the pinout table numbers the pads
+    along = {'north': pad['x'], 'east': -pad['y'], 'south': -pad['x'], 'west': pad['y']}
+    return SIDES.index(pad['side']), along[pad['side']]
+
+
+def check_pads(layout_pads, bonds, nets, die, figures_path, grid):
+    misses = []
+    size, reference = read_pad_figures(figures_path)
+    if size is None or not reference:
+        return [f'no die size or no pads in {figures_path}']
+
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f'die                      {width:.3f} x {height:.3f} um (release 2.2 {size[0]:.3f} x {size[1]:.3f})')
+    if abs(width - size[0]) > grid + 1e-9 or abs(height - size[1]) > grid + 1e-9:
+        misses.append(f'die is {width:.3f} x {height:.3f} um, not {size[0]:.3f} x {size[1]:.3f}')
+
+    # each pad cell with its bond pad, from the die's lower-left corner
+    found = []
+    for name, (master, box) in sorted(layout_pads.items()):
+        bond = bonds.get(f'IO_BOND_{name}')
+        if bond is None:
+            misses.append(f'pad cell {name} has no bond pad')
+            continue
+        x, y = (bond[0] + bond[2]) / 2 - die[0], (bond[1] + bond[3]) / 2 - die[1]
+        side = side_of(x + die[0], y + die[1], die)
+        pad = {'name': name, 'cell': master, 'x': x, 'y': y, 'side': side,
+               'signal': nets.get(f'IO_BOND_{name}')}
+        if pad['signal'] is None:
+            misses.append(f'bond pad of {name} is on no net')
+            continue
+        along = 0 if side in ('north', 'south') else 1
+        cell_centre = (box[along] + box[along + 2]) / 2 - die[along]
+        if abs(cell_centre - (x, y)[along]) > grid + 1e-9:
+            misses.append(f'pad cell {name} is not centred on its bond pad')
+        found.append(pad)
+    for bond in sorted(set(bonds) - {f'IO_BOND_{name}' for name in layout_pads}):
+        misses.append(f'bond pad {bond} has no pad cell')
+    if not found:
+        misses.append(f'no pad cell with its bond pad in the layout, release 2.2 has {len(reference)}')
+        return misses
+    found.sort(key=clockwise)
+
+    # the same signal on several pads (supplies) is told apart by its place in the order
+    def keyed(pads):
+        seen = {}
+        keys = {}
+        for pad in pads:
+            seen[pad['signal']] = seen.get(pad['signal'], 0) + 1
+            keys[(pad['signal'], seen[pad['signal']])] = pad
+        return keys
+
+    wanted = keyed(sorted(reference, key=lambda pad: pad['number']))
+    placed = keyed(found)
+    for key, pad in wanted.items():
+        label = f'pad {pad["number"]} ({pad["signal"]})'
+        actual = placed.get(key)
+        if actual is None:
+            misses.append(f'{label} is missing')
+            continue
+        if actual['cell'] != pad['cell']:
+            misses.append(f'{label} is {actual["cell"]}, not {pad["cell"]}')
+        if actual['side'] != pad['side']:
+            misses.append(f'{label} is on the {actual["side"]} side, not the {pad["side"]}')
+        if abs(actual['x'] - pad['x']) > grid + 1e-9 or abs(actual['y'] - pad['y']) > grid + 1e-9:
+            misses.append(f'{label} bond pad centre is at ({actual["x"]:.3f}, {actual["y"]:.3f}), '
+                          f'not ({pad["x"]:.3f}, {pad["y"]:.3f})')
+    for key in sorted(set(placed) - set(wanted)):
+        misses.append(f'pad cell {placed[key]["name"]} ({key[0]}) is not in release 2.2\'s pinout')
+
+    for side in SIDES:
+        order = [pad['signal'] for pad in sorted(reference, key=lambda pad: pad['number']) if pad['side'] == side]
+        actual = [pad['signal'] for pad in found if pad['side'] == side]
+        if order != actual:
+            first = next((index for index, (a, b) in enumerate(zip(order, actual)) if a != b),
+                         min(len(order), len(actual)))
+            misses.append(f'{side} pads out of order from position {first + 1}: '
+                          f'{" ".join(actual[first:first + 3])}, not {" ".join(order[first:first + 3])}')
+    print(f'pads checked             {len(found)} in the layout, {len(reference)} in release 2.2')
+    return misses
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -77,6 +198,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file')
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--pads', default=str(Path(__file__).with_name('release22_pads.txt')),
+                        help="release 2.2's die size and pads")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -113,13 +236,16 @@ def main():
     in_keepout = []
     macro_faults = []
     unknown = set()
+    pads = {}
+    bonds = {}
+    bond_master = get('set io_bondpad')
     for words in statements(sections['COMPONENTS']):
         name, master = words[0], words[1]
         if master not in macros:
             unknown.add(master)
             continue
         kind = macros[master]['class']
-        if kind.startswith('PAD') or kind.startswith('COVER') or 'SPACER' in kind:
+        if 'SPACER' in kind:
             continue
         where = placement(words)
         if where is None:
@@ -131,6 +257,14 @@ def main():
             width, height = height, width
         box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
         area = width * height
+        if kind.startswith('PAD'):
+            pads[name] = (master, box)
+            continue
+        if master == bond_master:
+            bonds[name] = box
+            continue
+        if kind.startswith('COVER'):
+            continue
         if kind.startswith('BLOCK'):
             macro_area += area
             if orientation != 'N':
@@ -188,6 +322,10 @@ def main():
     print(f'signal pins checked      {pins_checked}')
     if pins_checked == 0:
         misses.append('no signal pin found')
+
+    # die, pad cells, their order and bond pads against release 2.2
+    grid = float(get('set manufacturing_grid'))
+    misses.extend(check_pads(pads, bonds, bond_nets(text), die, args.pads, grid))
 
     # routing layers and keep-out blockages
     signal_layers = get('set signal_layers')
