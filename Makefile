@@ -188,8 +188,12 @@ route-picture: $(ROUTE_PICTURE)
 check-floorplan: $(call stage_def,detail_place)
 	python3 scripts/check_floorplan.py $< --settings flow/settings.tcl
 
-# the check must reject a floorplan that breaks its rules
-check-floorplan-fails:
+# the check must reject a floorplan that breaks its rules, and the placed layout with one pad moved
+# 10 um along its side, for that pad alone
+PAD_MOVED_DEF := $(BUILD_DIR)/floorplan_pad_moved.def
+PAD_MOVED_MISS := MISS pad 13 (ld_clk) bond pad centre is at (1930.000, 3136.000), not (1920.000, 3136.000)
+
+check-floorplan-fails: $(call stage_def,detail_place)
 	@python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --settings flow/settings.tcl \
 	  > $(BUILD_DIR)/floorplan_bad.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then \
@@ -200,6 +204,18 @@ check-floorplan-fails:
 	  tail -n 5 $(BUILD_DIR)/floorplan_bad.log; exit 1; \
 	else \
 	  echo "the check rejected tests/cases/floorplan_bad.def as it should"; \
+	fi
+	@python3 tests/cases/floorplan_pad_moved.py $< $(PAD_MOVED_DEF)
+	@python3 scripts/check_floorplan.py $(PAD_MOVED_DEF) --settings flow/settings.tcl \
+	  > $(BUILD_DIR)/floorplan_pad_moved.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "the check passed a layout with a pad moved"; exit 1; \
+	elif [ "$$(grep -c '^MISS' $(BUILD_DIR)/floorplan_pad_moved.log)" != 1 ] \
+	  || ! grep -qxF '$(PAD_MOVED_MISS)' $(BUILD_DIR)/floorplan_pad_moved.log; then \
+	  echo "the check failed on the moved pad for another reason:"; \
+	  grep '^MISS' $(BUILD_DIR)/floorplan_pad_moved.log | head -n 5; exit 1; \
+	else \
+	  echo "the check rejected the layout with pad 13 moved as it should"; \
 	fi
 
 clean:
