@@ -3,11 +3,12 @@
 // Outputs are read only at SPI edges, so the netlist's extracted delays do not upset the bench.
 module pseq_bist_tb;
 
-  localparam realtime PERIOD = 10.0;
-  localparam realtime LOAD_PERIOD = 10.02;
+  // ld_clk runs 0.2% slower than clk, so that its edges drift through every phase of clk
+  localparam real LOAD_RATIO = 1.002;
+  localparam realtime LOAD_OFFSET = 3.1;
   localparam realtime SPI_HALF = 20.0;
-  localparam realtime BIST_LENGTH = 103000.0;
-  localparam realtime BIST_TIMEOUT = 400000.0;
+  localparam int BIST_CYCLES = 10300;
+  localparam int BIST_TIMEOUT_CYCLES = 40000;
   localparam logic [7:0] CONTROL = 8'h01;
   localparam logic [7:0] BIST_RESULT = 8'h10;
   localparam logic [7:0] BIST_CONTROL = 8'h11;
@@ -34,6 +35,9 @@ module pseq_bist_tb;
   wire pass_fail;
   wire busy;
 
+  realtime period = 10.0;
+  realtime load_period;
+
   pseq_chip dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -55,15 +59,21 @@ module pseq_bist_tb;
     .busy(busy)
   );
 
+  // clk period from +period_ns, 10 ns unless given, read before either clock starts
   initial begin
     clk = 1'b0;
-    forever #(PERIOD / 2) clk = ~clk;
-  end
-
-  initial begin
     ld_clk = 1'b0;
-    #3.1;
-    forever #(LOAD_PERIOD / 2) ld_clk = ~ld_clk;
+    if ($value$plusargs("period_ns=%f", period) && !(period >= 4.0 && period <= 50.0)) begin
+      $fatal(1, "+period_ns=%0.3f is outside 4 to 50 ns", period);
+    end
+    load_period = period * LOAD_RATIO;
+    fork
+      forever #(period / 2) clk = ~clk;
+      begin
+        #(LOAD_OFFSET);
+        forever #(load_period / 2) ld_clk = ~ld_clk;
+      end
+    join_none
   end
 
   // spi mode 0, MSB first: MOSI changes 5 ns after a rising edge, MISO is read just before one
@@ -125,18 +135,19 @@ module pseq_bist_tb;
     end
     write_register(CONTROL, 32'(1) << BIST_START);
     started = $realtime;
+    $display("bist run %0d: started at %0.3f ns", run, started);
     read_register(BIST_RESULT, result);
     if (result[17] !== 1'b1) begin
       $display("bist run %0d: BIST_RESULT %h just after BIST_START, not running", run, result);
     end
-    #(BIST_LENGTH);
+    #(BIST_CYCLES * period);
     do begin
       read_register(BIST_RESULT, result);
       if (result[16] === 1'b1 && result[17] === 1'b0) begin
         break;
       end
       #2000.0;
-    end while ($realtime - started < BIST_TIMEOUT);
+    end while ($realtime - started < BIST_TIMEOUT_CYCLES * period);
 
     expected = planted < 0 ? ALL_PASS : ALL_PASS & ~(10'b1 << planted);
     passed = !$isunknown(result) && result[16] && !result[17] && result[9:0] == expected;
@@ -175,6 +186,8 @@ module pseq_bist_tb;
     @(posedge clk);
     #3.0;
     rst_n = 1'b1;
+    $display("clocks: clk %0.3f ns, ld_clk %0.3f ns, second rising edges at %0.3f and %0.3f ns, reset released at %0.3f ns",
+             period, load_period, 1.5 * period, LOAD_OFFSET + 1.5 * load_period, $realtime);
     repeat (100) @(posedge clk);
 
     // none, a 1024x64 macro, the 512x32 macro

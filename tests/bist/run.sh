@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
 # BIST of the ten macros on a gate-level netlist, three runs with a fault planted in none, one
-# 1024x64 macro and the 512x32 macro, at zero delay or with one corner's extracted delays
-# usage: tests/bist/run.sh NETLIST OUT [zero|slow|fast [SDF]] [-- PLUSARGS]
+# 1024x64 macro and the 512x32 macro, at zero delay or with one corner's extracted delays, with
+# clk at the given period (10 ns unless given)
+# usage: tests/bist/run.sh [--period NS] NETLIST OUT [zero|slow|fast [SDF]] [-- PLUSARGS]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+period=10
+if [ "${1:-}" = --period ]; then
+  period=$2
+  shift 2
+fi
 netlist=$1
 out=$2
 corner="${3:-zero}"
@@ -53,7 +59,7 @@ printf '%s\n' "$netlist" tests/bist/pseq_bist_tb.sv >> "$out/files.f"
 echo "netlist $netlist"
 set +e
 CHECKS_FROM_NS=1000 CHECKS_ALLOW='[.]stage1[$]|[.]u_load_port[.]' \
-  $simulate "$out" pseq_bist_tb "$out/files.f" "$corner" $sdf -- "$@" > "$out/bist.log" 2>&1
+  $simulate "$out" pseq_bist_tb "$out/files.f" "$corner" $sdf -- "+period_ns=$period" "$@" > "$out/bist.log" 2>&1
 status=$?
 set -e
 cat "$out/bist.log"
@@ -61,6 +67,11 @@ cat "$out/delays.txt" 2>/dev/null
 
 if [ "$status" -eq 0 ] && ! grep -q '^BIST PASS' "$out/bist.log"; then
   echo "BIST FAIL: the simulation ended without a result"
+  status=1
+fi
+clocks=$(printf 'clocks: clk %.3f ns, ' "$period")
+if [ "$status" -eq 0 ] && ! grep -q "^$clocks" "$out/bist.log"; then
+  echo "BIST FAIL: the bench did not run clk at $period ns"
   status=1
 fi
 if [ "$status" -eq 0 ] && [ "$corner" != zero ] && ! grep -q '^timing-check violations judged: 0 ' "$out/delays.txt"; then
