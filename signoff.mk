@@ -124,14 +124,16 @@ reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(
   $(SPARE_REPORT) $(BIST_VIOLATIONS)
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
-# every chain, and BIST of the ten macros with faults planted; the system testbench's own BIST
-# test at zero delay, since its pin checks expect outputs to change at the clock edge
+# every chain at its own period, and BIST of the ten macros with faults planted at both grades'
+# periods (8 and 10 ns); the system testbench's own BIST test at zero delay, since its pin checks
+# expect outputs to change at the clock edge
 SIM_CORNERS := slow fast
+BIST_PERIODS := 8 10
+BIST_RUNS := $(foreach corner,$(SIM_CORNERS),$(foreach period,$(BIST_PERIODS),$(corner)_$(period)ns))
 FINAL_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 CHAINS := $(BUILD_DIR)/stitch/chains.txt
 SCAN_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/scan_sim/$(corner)/passed)
-BIST_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/bist_sim/$(corner)/passed) \
-  $(BUILD_DIR)/gate_sim/bist/passed
+BIST_PASSED := $(foreach run,$(BIST_RUNS),$(BUILD_DIR)/bist_sim/$(run)/passed) $(BUILD_DIR)/gate_sim/bist/passed
 
 $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(CHAINS) tests/scan/run.sh \
     tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM)
@@ -141,13 +143,17 @@ $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(C
 	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
 
-$(BUILD_DIR)/bist_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf tests/bist/run.sh \
+# one BIST run a corner and period, in bist_sim/CORNER_PERIODns
+define bist_run
+$(BUILD_DIR)/bist_sim/$(1)_%ns/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).$(1).sdf tests/bist/run.sh \
     tests/bist/pseq_bist_tb.sv $(GATE_SIM)
-	@rm -f $@
-	@mkdir -p $(@D)
-	tests/bist/run.sh $(FINAL_NETLIST) $(@D) $* $(HANDOFF_DIR)/$(TOP).$*.sdf > $(@D).log 2>&1 \
-	  || { tail -n 20 $(@D).log; exit 1; }
-	@touch $@
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	tests/bist/run.sh --period $$* $(FINAL_NETLIST) $$(@D) $(1) $(HANDOFF_DIR)/$(TOP).$(1).sdf > $$(@D).log 2>&1 \
+	  || { tail -n 20 $$(@D).log; exit 1; }
+	@touch $$@
+endef
+$(foreach corner,$(SIM_CORNERS),$(eval $(call bist_run,$(corner))))
 
 $(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell python3 -c 'import json; \
     print(" ".join("$(SOURCE_ROOT)/" + name for name in json.load(open("$(SOURCE_ROOT)/design.json"))["bench"]["files"]))')
@@ -159,7 +165,7 @@ $(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell
 # key lines of every run, for the run records
 $(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED) scripts/sim_excerpt.sh
 	@mkdir -p $(@D)
-	scripts/sim_excerpt.sh $(BUILD_DIR) $(SIM_CORNERS) > $@
+	BIST_PERIODS='$(BIST_PERIODS)' scripts/sim_excerpt.sh $(BUILD_DIR) $(SIM_CORNERS) > $@
 	@cat $@
 
 scan-sims: $(SCAN_PASSED)

@@ -9,14 +9,13 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 CORNERS = ("slow", "fast")
+PERIODS = ("8", "10")
 TOP = "pseq_chip"
 SCOPE = "pseq_bist_tb.dut."
 
-# bench timeline in ns
-RESET_RELEASE = 208.0
-BIST_STARTS = (5455.0, 117595.0, 229735.0)
+# the bench's timeline comes from each run's log; the BIST runs are three at every period
+BIST_RUNS = 3
 START_WINDOW = 1000.0
-SECOND_EDGE = {"clk": 15.0, "ld_clk": 18.13}  # second rising edge at the chip's pin
 
 OUTPUT_PINS = {"Q", "Q_N", "Y", "X", "GCLK", "L_HI", "L_LO", "p2c"}
 CLOCK_THROUGH = {"A": r"sg13g2_(buf|inv|dlygate)\w*", "CLK": r"sg13g2_slgcp_\w+", "pad": r"sg13g2_IOPadIn"}
@@ -27,7 +26,15 @@ class ClassError(Exception):
 
 
 @dataclass
+class Timeline:
+    reset_release: float
+    second_edge: dict  # second rising edge at the chip's pin, by clock
+    bist_starts: list
+
+
+@dataclass
 class Violation:
+    run: str
     corner: str
     instance: str
     cell: str
@@ -51,21 +58,21 @@ class Rule:
     domain: str
     windows: set
     instances: str = r".*"
-    reset_held_until: float | None = None
+    reset_held_to_release: bool = False
 
 
-# where waves are given, a rule with reset_held_until needs the flop's reset pin low from the
-# violating edge (or from its fall, where that comes later) to that time
+# where waves are given, a rule with reset_held_to_release needs the flop's reset pin low from the
+# violating edge (or from its fall, where that comes later) to the reset's release
 RULES = [
     Rule("Power-up data", r"sg13g2_sdfrbpq_\d", {"D", "SCD"}, "clk", {"first edge"},
-         reset_held_until=RESET_RELEASE),
+         reset_held_to_release=True),
     Rule("Power-up scan enable", r"sg13g2_sdfrbpq_\d", {"SCE"}, "clk", {"first edge"},
-         reset_held_until=RESET_RELEASE),
+         reset_held_to_release=True),
     Rule("Power-up gate enables", r"sg13g2_slgcp_\d", {"GATE"}, "clk", {"first edge"}),
     Rule("Power-up load domain", r"sg13g2_sdfrbpq_\d", {"D", "SCD", "SCE"}, "ld_clk", {"first edge"},
-         reset_held_until=RESET_RELEASE),
+         reset_held_to_release=True),
     Rule("Load-port reset at BIST start", r"sg13g2_sdfrbpq_\d", {"D"}, "ld_clk",
-         {f"start of BIST run {run}" for run in range(len(BIST_STARTS))}, r"u_core\.u_load_port\..*"),
+         {f"start of BIST run {run}" for run in range(BIST_RUNS)}, r"u_core\.u_load_port\..*"),
 ]
 
 
@@ -73,6 +80,9 @@ RULES = [
 
 LOG_PATTERNS = {
     "netlist": r"netlist (\S+)",
+    "clocks": r"clocks: clk ([\d.]+) ns, ld_clk ([\d.]+) ns, second rising edges at ([\d.]+) and ([\d.]+) ns, "
+              r"reset released at ([\d.]+) ns",
+    "bist start": r"bist run (\d+): started at ([\d.]+) ns",
     "simulator note": r"\[\w+\] .*",
     "simulator warning": r"[\w.-]+: warning: .*",
     "bist run": r"bist run \d+: .*",
@@ -83,11 +93,11 @@ LOG_PATTERNS = {
     "violations": r"timing-check violations: (\d+) on (\d+) instances",
     "judged": r"timing-check violations judged: (\d+) \(from (\d+) ns(?:, not on (.*))?\)",
 }
-SINGLE_LINES = ("netlist", "result", "delays", "violations", "judged")
+SINGLE_LINES = ("netlist", "clocks", "result", "delays", "violations", "judged")
 
 
-def read_log(path, corner):
-    fields = {"warnings": []}
+def read_log(path, corner, period):
+    fields = {"warnings": [], "starts": []}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         for kind, pattern in LOG_PATTERNS.items():
             match = re.fullmatch(pattern, line)
@@ -97,6 +107,10 @@ def read_log(path, corner):
             raise ClassError(f"{path}:{number}: line not understood: {line}")
         if kind == "simulator warning":
             fields["warnings"].append(line)
+        elif kind == "bist start":
+            if int(match.group(1)) != len(fields["starts"]):
+                raise ClassError(f"{path}:{number}: BIST run {match.group(1)} out of order")
+            fields["starts"].append(float(match.group(2)))
         elif kind in SINGLE_LINES:
             if kind in fields:
                 raise ClassError(f"{path}:{number}: second '{kind}' line")
@@ -107,6 +121,12 @@ def read_log(path, corner):
             raise ClassError(f"{path}: no '{kind}' line")
     if fields["delays"][0] != corner:
         raise ClassError(f"{path}: delays of the {fields['delays'][0]} corner, not {corner}")
+    if abs(float(fields["clocks"][0]) - float(period)) > 0.0005:
+        raise ClassError(f"{path}: clk at {fields['clocks'][0]} ns, not {period} ns")
+    if len(fields["starts"]) != BIST_RUNS:
+        raise ClassError(f"{path}: {len(fields['starts'])} BIST starts, not {BIST_RUNS}")
+    clk_edge, ld_clk_edge, release = (float(value) for value in fields["clocks"][2:])
+    fields["timeline"] = Timeline(release, {"clk": clk_edge, "ld_clk": ld_clk_edge}, fields["starts"])
     return fields
 
 
@@ -115,7 +135,7 @@ def read_log(path, corner):
 REPORT_HEADER = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 
 
-def read_report(path, corner):
+def read_report(path, run, corner):
     if not path.is_file():
         raise ClassError(f"{path} not found")
     rows = path.read_text().splitlines()
@@ -132,7 +152,7 @@ def read_report(path, corner):
             raise ClassError(f"{path}:{number}: row not understood: {row}") from None
         if time not in (reference, event):
             raise ClassError(f"{path}:{number}: time {time} is neither of its two events")
-        violations.append(Violation(corner, columns[1][len(SCOPE):], columns[2], columns[3],
+        violations.append(Violation(run, corner, columns[1][len(SCOPE):], columns[2], columns[3],
                                     time, reference, event, limit, short_by))
     return violations
 
@@ -216,7 +236,7 @@ def read_setup_limits(path, wanted, corner):
 def candidate_pins(violation, limits):
     pins = {pin for pin, limit in limits.get(violation.instance, []) if abs(limit - violation.limit) < 0.0005}
     if not pins:
-        raise ClassError(f"{violation.corner} {violation.instance}: no setup check of "
+        raise ClassError(f"{violation.run} {violation.instance}: no setup check of "
                          f"{violation.limit:.3f} ns in the delays")
     return pins
 
@@ -284,7 +304,7 @@ def split_pins(violation, waves):
         raise ClassError(f"{waves.path}: no waves at {violation.event} ns for {violation.instance}")
     moved = {pin for pin in violation.pins if waves.moved_at(violation.instance, pin, violation.event)}
     if not moved:
-        raise ClassError(f"{violation.corner} {violation.instance}: none of {sorted(violation.pins)} "
+        raise ClassError(f"{violation.run} {violation.instance}: none of {sorted(violation.pins)} "
                          f"moves at {violation.event} ns in the waves")
     return moved
 
@@ -312,24 +332,24 @@ def reset_held(violation, waves, until):
 
 # classing
 
-def window(violation):
-    if violation.time < RESET_RELEASE:
-        return "first edge" if violation.reference < SECOND_EDGE[violation.domain] else "under reset"
-    for run, start in enumerate(BIST_STARTS):
+def window(violation, timeline):
+    if violation.time < timeline.reset_release:
+        return "first edge" if violation.reference < timeline.second_edge[violation.domain] else "under reset"
+    for run, start in enumerate(timeline.bist_starts):
         if start <= violation.time < start + START_WINDOW:
             return f"start of BIST run {run}"
     return "running"
 
 
-def rule_of(violation, waves):
+def rule_of(violation, waves, timeline):
     if violation.check != "$setup":
         return None
     for rule in RULES:
         if (re.fullmatch(rule.cells, violation.cell) and violation.pins <= rule.pins
                 and violation.domain == rule.domain and violation.window in rule.windows
                 and re.fullmatch(rule.instances, violation.instance)):
-            if rule.reset_held_until is not None and waves:
-                violation.reset_held = reset_held(violation, waves, rule.reset_held_until)
+            if rule.reset_held_to_release and waves:
+                violation.reset_held = reset_held(violation, waves, timeline.reset_release)
                 if not violation.reset_held:
                     return None
             return rule
@@ -339,30 +359,33 @@ def rule_of(violation, waves):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=Path, help="build folder with bist_sim/ and handoff/")
-    parser.add_argument("--waves", action="append", default=[], metavar="CORNER=VCD",
+    parser.add_argument("--periods", nargs="+", default=list(PERIODS), metavar="NS",
+                        help="clk periods of the runs, each run in bist_sim/CORNER_PERIODns")
+    parser.add_argument("--waves", action="append", default=[], metavar="RUN=VCD",
                         help="rerun's dump of the violated cells, to split pins whose limits tie")
     parser.add_argument("--list", action="store_true", help="print every violation with its class")
     args = parser.parse_args()
 
+    runs = {f"{corner}_{period}ns": (corner, period) for period in args.periods for corner in CORNERS}
     waves = {}
     for item in args.waves:
-        corner, _, path = item.partition("=")
-        if corner not in CORNERS or not path:
-            raise ClassError(f"--waves {item}: not CORNER=VCD")
-        waves[corner] = Waves(path)
+        run, _, path = item.partition("=")
+        if run not in runs or not path:
+            raise ClassError(f"--waves {item}: not RUN=VCD with RUN one of {' '.join(runs)}")
+        waves[run] = Waves(path)
 
     handoff = args.build / "handoff"
     netlist = handoff / f"{TOP}.v"
     violations = defaultdict(list)
     logs = {}
-    for corner in CORNERS:
-        log = args.build / "bist_sim" / f"{corner}.log"
+    for run, (corner, period) in runs.items():
+        log = args.build / "bist_sim" / f"{run}.log"
         if not log.is_file():
             raise ClassError(f"{log} not found")
-        fields = read_log(log, corner)
+        fields = read_log(log, corner, period)
         if Path(fields["netlist"][0]).name != netlist.name:
             raise ClassError(f"{log}: netlist {fields['netlist'][0]}, not {netlist.name}")
-        found = read_report(args.build / "bist_sim" / corner / "violations.txt", corner)
+        found = read_report(args.build / "bist_sim" / run / "violations.txt", run, corner)
         count, instances = (int(n) for n in fields["violations"])
         if len(found) != count or len({v.instance for v in found}) != instances:
             raise ClassError(f"{log}: {count} violations on {instances} instances in the log, "
@@ -371,57 +394,63 @@ def main():
         if judged_count != int(fields["judged"][0]):
             raise ClassError(f"{log}: {judged_count} violations are judged here, "
                              f"{fields['judged'][0]} in the log")
-        logs[corner] = fields
-        violations[corner] = found
+        logs[run] = fields
+        violations[run] = found
 
     # pins, clock domains and windows
     drivers, pins_of = read_netlist(netlist, {v.instance for found in violations.values() for v in found})
-    for corner, found in violations.items():
+    limits = {}
+    for run, found in violations.items():
         if not found:
             continue
-        limits = read_setup_limits(handoff / f"{TOP}.{corner}.sdf", {v.instance for v in found}, corner)
+        corner = runs[run][0]
+        if corner not in limits:
+            wanted = {v.instance for other, more in violations.items() if runs[other][0] == corner for v in more}
+            limits[corner] = read_setup_limits(handoff / f"{TOP}.{corner}.sdf", wanted, corner)
+        timeline = logs[run]["timeline"]
         for violation in found:
-            violation.pins = candidate_pins(violation, limits)
-            if corner in waves:
-                violation.pins = split_pins(violation, waves[corner])
-        if corner in waves:
+            violation.pins = candidate_pins(violation, limits[corner])
+            if run in waves:
+                violation.pins = split_pins(violation, waves[run])
+        if run in waves:
             share_pins(found)
         for violation in found:
             violation.domain = clock_root(pins_of[violation.instance]["CLK"], drivers)
-            if violation.domain not in SECOND_EDGE:
+            if violation.domain not in timeline.second_edge:
                 raise ClassError(f"{violation.instance}: clocked from {violation.domain}, not a bench clock")
-            violation.window = window(violation)
+            violation.window = window(violation, timeline)
 
     # classes
     members = defaultdict(list)
     unclassed = []
-    for corner in CORNERS:
-        for violation in violations[corner]:
-            rule = rule_of(violation, waves.get(corner))
+    for run in runs:
+        for violation in violations[run]:
+            rule = rule_of(violation, waves.get(run), logs[run]["timeline"])
             if rule:
                 members[rule.name].append(violation)
             else:
                 unclassed.append(violation)
             if args.list:
-                print("\t".join([corner, rule.name if rule else "none", violation.instance, violation.cell,
+                print("\t".join([run, rule.name if rule else "none", violation.instance, violation.cell,
                                  "/".join(sorted(violation.pins)), violation.domain, violation.window,
                                  f"{violation.event:.3f}", f"{violation.reference:.3f}",
                                  f"{violation.short_by:.3f}", str(violation.reset_held)]))
 
-    for corner in CORNERS:
-        fields = logs[corner]
-        judged_count = len(judged(violations[corner], fields))
-        print(f"{corner}: {len(violations[corner])} violations, {judged_count} judged, "
-              f"BIST {fields['result'][0]}, waves {'read' if corner in waves else 'not given'}")
+    for run in runs:
+        fields = logs[run]
+        judged_count = len(judged(violations[run], fields))
+        print(f"{run}: {len(violations[run])} violations, {judged_count} judged, "
+              f"BIST {fields['result'][0]}, waves {'read' if run in waves else 'not given'}")
         for warning in fields["warnings"]:
-            print(f"{corner}: {warning}")
+            print(f"{run}: {warning}")
+    print("counts by run: " + " / ".join(runs))
     for rule in RULES:
         found = members[rule.name]
-        counts = " / ".join(str(sum(v.corner == corner for v in found)) for corner in CORNERS)
+        counts = " / ".join(str(sum(v.run == run for v in found)) for run in runs)
         edges = f", edges {min(v.reference for v in found):.3f} to {max(v.reference for v in found):.3f} ns" \
             if found else ""
         reset = ""
-        if rule.reset_held_until is not None and found:
+        if rule.reset_held_to_release and found:
             checked = [v for v in found if v.reset_held is not None]
             reset = f", reset held in {len(checked)} of {len(found)}" if checked else ", reset not checked"
         cells = Counter(v.cell for v in found)
@@ -433,7 +462,7 @@ def main():
         print(f"{rule.name}: {counts}{edges}{shares}{reset}")
 
     for violation in unclassed:
-        print(f"no class: {violation.corner} {violation.instance} {violation.cell} {violation.check} "
+        print(f"no class: {violation.run} {violation.instance} {violation.cell} {violation.check} "
               f"pins {'/'.join(sorted(violation.pins))} {violation.domain} {violation.window} "
               f"event {violation.event} ns edge {violation.reference} ns", file=sys.stderr)
     return 1 if unclassed else 0

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # key lines of the final-netlist simulations
-# usage: scripts/sim_excerpt.sh BUILD_DIR CORNER...
+# usage: [BIST_PERIODS='NS...'] scripts/sim_excerpt.sh BUILD_DIR CORNER...
 set -euo pipefail
 build=$1
 shift
@@ -20,11 +20,14 @@ for corner in "$@"; do
   first=${first:-$corner}
 done
 
-for corner in "$@"; do
-  echo "BIST, final netlist, $corner corner"
-  cat "$build/bist_sim/$corner/delays.txt"
-  grep -h '^bist run\|passed,\|^BIST ' "$build/bist_sim/$corner.log"
-  echo
+for period in ${BIST_PERIODS:-10}; do
+  for corner in "$@"; do
+    run=${corner}_${period}ns
+    echo "BIST, final netlist, $corner corner, clk at $period ns"
+    cat "$build/bist_sim/$run/delays.txt"
+    grep -h '^bist run\|passed,\|^BIST ' "$build/bist_sim/$run.log"
+    echo
+  done
 done
 
 echo "system testbench, test bist, final netlist, zero delay"
