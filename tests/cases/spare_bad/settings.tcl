@@ -7,3 +7,6 @@ set spare_units {
   west {u_core.u_west.*} 1
   east {u_core.u_east.*} 2
 }
+
+# make_defs.py ties the revision pairs for its own code, whatever the chip's revision is
+set revision_code 0x0201
