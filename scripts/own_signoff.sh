@@ -4,15 +4,35 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build}
+handoff=$build/handoff
+levels=(pseq_chip pseq_chip_125)
 
 passed=0
 failed=0
 failures=()
+
+# A check runs only when every file it reads is there. A missing input fails the check by name,
+# so that make does not rebuild the layout or the sign-off runs behind the check.
 run_check() {
   local name=$1
   shift
+  local inputs=()
+  while [ "$1" != -- ]; do
+    inputs+=("$1")
+    shift
+  done
+  shift
   echo "=== $name"
-  if "$@"; then
+  local missing=()
+  for input in "${inputs[@]}"; do
+    [ -e "$input" ] || missing+=("$input")
+  done
+  if [ ${#missing[@]} -gt 0 ]; then
+    printf 'missing input: %s\n' "${missing[@]}"
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED (input missing)"
+  elif "$@"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -21,25 +41,51 @@ run_check() {
   fi
 }
 
-# floorplan, utilization over the core less the keep-out, pin sides, macro orientation
-run_check floorplan python3 scripts/check_floorplan.py "$build/pnr/final.def" --settings flow/settings.tcl
+ir_results() {
+  local rail
+  for rail in VDD VSS; do
+    echo "$1/ir/$rail.voltage.csv" "$1/ir/$rail.current.csv"
+  done
+}
+
+# floorplan: utilization over the core less the keep-out, pin sides, macro orientation, and the die,
+# pad cells, pad order and bond pad centres against release 2.2's committed figures
+run_check floorplan "$build/pnr/final.def" scripts/release22_pads.txt -- \
+  python3 scripts/check_floorplan.py "$build/pnr/final.def" --settings flow/settings.tcl
 
 # TopMetal2 lines wider than 5 um kept 5 um apart over runs of more than 50 um
-run_check tm2_spacing python3 scripts/check_tm2_spacing.py "$build/gds/pseq_chip.gds"
+run_check tm2_spacing "$build/gds/pseq_chip.gds" -- python3 scripts/check_tm2_spacing.py "$build/gds/pseq_chip.gds"
 
-# current density at 1.25 times the workload's power against 70% of the LEF limit, with its report
-run_check current_density make --no-print-directory current-density
+# current density at 1.25 times the power of each grade's workload and BIST run against 70% of the
+# LEF limit; the BIST runs' supply results come from make itself
+level_results=()
+for level in "${levels[@]}"; do
+  read -ra files <<< "$(ir_results "$build/signoff/$level") $build/signoff/$level/layout/final.def"
+  level_results+=("${files[@]}")
+done
+run_check current_density "$build/pnr/final.def" "${level_results[@]}" -- \
+  make --no-print-directory current-density
 
-# scan shift through every chain, and BIST of all ten macros with faults planted, on the final
-# netlist with each corner's extracted delays, and the key lines of the runs
-run_check scan_shift make --no-print-directory scan-sims
-run_check bist_final_netlist make --no-print-directory bist-sims
-run_check netlist_sim_excerpt make --no-print-directory netlist-sims
-run_check scan_bench_rejects make --no-print-directory scan-sims-fails
-run_check bist_bench_rejects make --no-print-directory bist-sims-fails
+# scan shift through every chain at both corners, and BIST of all ten macros with faults planted at
+# both corners with clk at 8 and 10 ns, on the final netlist with each corner's extracted delays,
+# then the key lines of the runs
+netlist_inputs=("$handoff/pseq_chip.v" "$handoff/pseq_chip.slow.sdf" "$handoff/pseq_chip.fast.sdf")
+run_check scan_shift "${netlist_inputs[@]}" "$build/stitch/chains.txt" -- make --no-print-directory scan-sims
+run_check bist_final_netlist "${netlist_inputs[@]}" -- make --no-print-directory bist-sims
+run_check netlist_sim_excerpt "${netlist_inputs[@]}" "$build/stitch/chains.txt" -- \
+  make --no-print-directory netlist-sims
+run_check scan_bench_rejects "$handoff/pseq_chip.v" "$build/stitch/chains.txt" -- \
+  make --no-print-directory scan-sims-fails
+run_check bist_bench_rejects "$handoff/pseq_chip.v" -- make --no-print-directory bist-sims-fails
 
 # no control output unknown after reset, in four states
-run_check reset_xcheck env XCHECK_SOURCE_ROOT="${SOURCE_ROOT:-.}" tools/sim/xcheck.sh 1
+run_check reset_xcheck "${SOURCE_ROOT:-.}/design.json" -- \
+  env XCHECK_SOURCE_ROOT="${SOURCE_ROOT:-.}" tools/sim/xcheck.sh 1
+
+# spare and revision cells of the final layout as the floorplan fixed them, every spare free and
+# REVISION as the settings give it
+run_check spare_cells "$build/floorplan/pseq_chip.def" "$build/pnr/final.def" -- \
+  make --no-print-directory spare-report
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
