@@ -78,6 +78,15 @@ run_check scan_bench_rejects "$handoff/pseq_chip.v" "$build/stitch/chains.txt" -
   make --no-print-directory scan-sims-fails
 run_check bist_bench_rejects "$handoff/pseq_chip.v" -- make --no-print-directory bist-sims-fails
 
+# the vector pins' windows against the clk pin's edges at each grade on sign-off's parasitics, and
+# the check rejecting windows 3 ns tighter
+spefs=()
+for level in "${levels[@]}"; do
+  spefs+=("$build/signoff/$level/parasitics/slow_1p08V_125C.spef" "$build/signoff/$level/parasitics/fast_1p32V_m40C.spef")
+done
+run_check pin_frame "$build/pnr/final.odb" "${spefs[@]}" -- make --no-print-directory pin-frame
+run_check pin_frame_rejects "$build/pnr/final.odb" "${spefs[@]}" -- make --no-print-directory pin-frame-fails
+
 # no control output unknown after reset, in four states
 run_check reset_xcheck "${SOURCE_ROOT:-.}/design.json" -- \
   env XCHECK_SOURCE_ROOT="${SOURCE_ROOT:-.}" tools/sim/xcheck.sh 1
