@@ -2,6 +2,124 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 3.0
+===========
+
+Release 3.0 is one new die, laid out afresh from the RTL, for two speed grades. At 100 MHz a
+board sees release 2.2 cycle for cycle, apart from REVISION, and at 125 MHz the core clock, the
+vector clocks and the load clock run 25% faster with the same cycle counts. Release 2.2's
+HOLD_FAIL is ordinary logic in the RTL, REVISION reads 0x00000300, and all 23 spare clusters are
+free again. The package, pad cells, pad order, pad positions and die are release 2.2's. The
+routed layout is signed off at the level ``pseq_chip`` against the requirements' limits at
+100 MHz and at the level ``pseq_chip_125`` against the 125 MHz grade's limits. The run record
+FILL gives the release run from a clean checkout, ``trial-8ns`` the 8 ns paths of release 2.1's
+layout, ``grade-1`` the layouts that chose the pad flops' clocking, and ``branches-1`` the 8 ns
+paths before and after.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Rates, each interface's timing at both grades, resets in nanoseconds, exceptions at
+       8 ns, the status and capture flops' clock branches
+     - *Vostok-PSEQ Specification*, section Speed grades
+   * - Pin timing at both grades, REVISION 0x00000300, START and HOLD_FAIL writes in the cycle
+       of a failing compare
+     - *Vostok-PSEQ Interface*, sections Timing, Registers and Conflicts
+   * - Both grades' board timing, and what a board changes to run at 125 MHz
+     - *Vostok-PSEQ Integration Notes*, section Release 3.0
+   * - Review at 125 MHz, its faults and the plan's cases
+     - *Vostok-PSEQ Design Review*, section Release 3.0
+   * - HOLD_FAIL as a RUN_OPTIONS bit and a held fail flop, fail count in halves
+     - ``rtl/pseq_regs.sv``, ``rtl/pseq_fail_log.sv``
+   * - Vector and underrun counts in halves
+     - ``rtl/pseq_parallel.sv``
+   * - Clock muxes of the load port's capture flops and the status flops
+     - ``rtl/pseq_clkrst.sv``
+   * - Pad flops locked by their pads, their clock branches
+     - ``flow/pad_flops.tcl``, ``flow/cts.tcl``
+   * - Constraints by grade (``SPEED_GRADE``), vector pins against the ``clk`` pin's edges
+     - ``constraints/``, ``constraints/pin_frame.sdc``, ``make pin-frame``
+   * - Sign-off levels of both grades on one layout
+     - ``signoff/pseq_chip.toml``, ``signoff/pseq_chip_125.toml``,
+       ``signoff/pseq_chip_common.toml``
+   * - Testbench at each grade's period
+     - ``design.json`` (100 MHz), ``design_125.json`` (125 MHz)
+   * - Floorplan check against release 2.2's die and pads, failing on a moved pad
+     - ``scripts/release22_pads.txt``, ``make check-floorplan-fails``
+   * - BIST on the final netlist at both corners at 8 and 10 ns
+     - ``make bist-sims``, ``tests/bist/``
+   * - Own sign-off checks of the layout
+     - ``scripts/own_signoff.sh``
+   * - The paths that decide a grade on a routed layout
+     - ``flow/report_grade_paths.tcl``
+   * - Hand-off with each mode's constraints at both grades
+     - ``make handoff``
+
+Changes since release 2.2
+-------------------------
+
+* HOLD_FAIL is RUN_OPTIONS bit 1 in ``pseq_regs`` beside STOP_ON_FAIL, behind the same register
+  clock gate, and the held fail bit is a flop of ``pseq_fail_log`` beside ``pass_fail``. The
+  spare-form modules of release 2.2 are gone, and ``spare_regs`` and ``spare_spi`` are free
+  spare clusters again.
+* The fail count, the vector count and the underrun count are kept in two 16-bit halves, with
+  flags set one count ahead for a lower half of all ones, so that no path runs through a 32-bit
+  increment. Each is proved equal in every cycle to release 1.1's register.
+* The status flops (``pass_fail``, ``busy``) have a clock mux of their own, fed from the ``clk``
+  pad in function and from the tree in test, so that the status pins change within 5.1 ns of the
+  ``clk`` pin's edge at 125 MHz and keep the tester's hold in ``shift``.
+* The load port's capture flops sit by their pads on a short branch of ``ld_clk`` taken behind
+  the test clock mux, which is placed at the ``ld_clk`` pad. The hold repair puts three delay
+  cells in front of each input in place of 12 to 15 (run branches-1).
+* The pad flops keep their places through the scan swap, and the scan chains pass the status mux
+  as a buffer, with no lock-up latch ahead of the status flops.
+* The constraints take their periods and crossing bounds from ``SPEED_GRADE``. ``ld_clk`` is
+  timed at its shortest legal period, 9.71 ns at 100 MHz and 7.77 ns at 125 MHz, where release
+  2.x timed it at 10 ns, and the crossings are bounded at one core period.
+* The flow implements the layout at 125 MHz. ``make signoff`` signs off both levels side by side,
+  with the workload's and the BIST run's supply reports at each grade.
+* The testbench runs at each grade's period (``design.json`` at 100 MHz, ``design_125.json`` at
+  125 MHz) with ``ld_clk`` at its shortest legal period. Its latency constants follow the period,
+  and it checks a START, a write of HOLD_FAIL = 0 and a write of HOLD_FAIL = 1 in the cycle of a
+  failing compare at both periods. The refused-writes case of ``test=spi`` holds 80 patterns, so
+  that its run has not ended when the STOP is written at 8 ns.
+* The floorplan check holds the die, the pad cells, their order and their positions to release
+  2.2's figures. BIST on the final netlist runs at 8 and 10 ns, and the own checks add the
+  vector pins' windows against the ``clk`` pin's edges at both grades.
+* The hand-off carries the constraints of each mode at both grades.
+* Release 2.2's metal-only flow and its level are gone from the head. Release 2.2 rebuilds from
+  commit 95b26ce.
+
+Known limits
+------------
+
+* The port registers behind the ``ld_clk`` test mux meet sign-off's 1.5 ns window in ``shift``
+  by FILL ns at the slow corner.
+* The core power goals are met by FILL mW at 100 MHz and FILL mW at 125 MHz.
+* The status pins reach their pins FILL ns after the ``clk`` pin's edge at the slow corner,
+  against 5.1 ns at 125 MHz.
+* The late resolution of the SPI synchronizer cannot be placed by the testbench, whose
+  synchronizers resolve at the first edge. It is covered outside the bench, as *Vostok-PSEQ
+  Design Review*, section Release 3.0, records for finding S4.
+* The SRAM macros' Liberty gives no minimum cycle time, so BIST at 8 ns on the final netlist is
+  the only evidence that 8 ns is a legal cycle for them at the slow corner. The synchronizers'
+  MTBF was not computed, because the kit's Liberty gives no resolution constant.
+* The spare clusters are placed again, so their places are those of release 3.0's spare-cell
+  report and not release 2.1's table. The scan chains are stitched afresh, and test patterns must
+  be generated from release 3.0's chain description and netlist.
+* The supply currents of the Integration Notes are release 2.0's until release 3.0's are entered
+  from its release run.
+* The testbench's twelve runs take FILL s at 10 ns and FILL s at 8 ns, against the 40 s
+  guideline.
+* The kit's extra rule decks are outside the release bars. Release 3.0's layout passed them in
+  run FILL.
+
 Release 2.2
 ===========
 
