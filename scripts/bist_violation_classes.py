@@ -68,6 +68,9 @@ RULES = [
          reset_held_to_release=True),
     Rule("Power-up scan enable", r"sg13g2_sdfrbpq_\d", {"SCE"}, "clk", {"first edge"},
          reset_held_to_release=True),
+    # a check whose SCD and SCE limits tie, with no waves to split them, is power-up either way
+    Rule("Power-up scan data or enable, limits tied", r"sg13g2_sdfrbpq_\d", {"SCD", "SCE"}, "clk",
+         {"first edge"}, reset_held_to_release=True),
     Rule("Power-up gate enables", r"sg13g2_slgcp_\d", {"GATE"}, "clk", {"first edge"}),
     Rule("Power-up load domain", r"sg13g2_sdfrbpq_\d", {"D", "SCD", "SCE"}, "ld_clk", {"first edge"},
          reset_held_to_release=True),
