@@ -64,20 +64,50 @@ global_connect
 
 set pad_net [$pad_pin getNet]
 
-# The pad drives the two gates, the status mux's functional input and one root buffer, and the
-# tree is built behind the root buffer. Built from the pad itself, the tree would feed the gates
-# from its middle to balance them.
+# The pad drives the two gates, the status mux's functional input, the load clock mux's test
+# input and one root buffer, and the tree is built behind the root buffer. Built from the pad
+# itself, the tree would feed the gates from its middle to balance them.
 set loads {}
 foreach pin [$pad_net getITerms] {
   set name [[$pin getInst] getName]
   set pin_name [[$pin getMTerm] getName]
-  if {[$pin isInputSignal] && $name ni $vector_clock_gates && !($name eq $status_clock_mux && $pin_name eq "A0")} {
+  set own [expr {($name eq $status_clock_mux && $pin_name eq "A0") || ($name eq $load_clock_mux && $pin_name eq "A1")}]
+  if {[$pin isInputSignal] && $name ni $vector_clock_gates && !$own} {
     lappend loads $name/$pin_name
   }
 }
 puts "clock loads behind the root buffer: [llength $loads]"
 set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $loads] \
   -buffer_name clk_root -net_name clk_tree -location [list [expr {$x + 10.0}] $y]]
+
+# In scan test the load port's flops take clk through their test mux and the tree behind it.
+# Balanced as a sink of the core tree, the mux put them 1.6 to 1.9 ns after the mean of clk's
+# port registers in shift at the slow corner (run grade-2), over sign-off's 1.5 ns, so the mux's
+# test input takes clk from the pad through a chain of buffers of its own.
+set chain_input [[$block findInst $load_clock_mux] findITerm A1]
+set chain_box [$chain_input getBBox]
+set from_x [expr {[$entry xMax] / double($dbu)}]
+set from_y [expr {[$entry yMin] / double($dbu)}]
+set to_x [expr {[$chain_box xMin] / double($dbu)}]
+set to_y [expr {[$chain_box yMin] / double($dbu)}]
+set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+set stages [expr {max(1, int(ceil($length / $load_test_chain_step)))}]
+set source $pad_net
+$chain_input disconnect
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set share [expr {($stage - 0.5) / $stages}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ld_test_clock_$stage]
+  set net [odb::dbNet_create $block ld_test_clock_$stage]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {round(($from_x + $share * ($to_x - $from_x)) * $dbu)}] \
+    [expr {round(($from_y + $share * ($to_y - $from_y)) * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set source $net
+}
+$chain_input connect $source
+global_connect
+puts "load clock mux's test input: $stages buffers over [format %.0f $length] um from the pad"
 
 detailed_placement
 foreach gate [concat $vector_clock_gates [list [get_full_name $root]]] {
@@ -129,10 +159,6 @@ report_cts -out_file $build_dir/cts/gated_trees.rpt
 # to the read path. The tree builds the latency set here into the tree and then removes it.
 set_clock_latency -$macro_clock_advance [macro_clock_pins]
 
-# In scan test the load port's flops take clk through their test mux and the tree behind it, so
-# the tree reaches the mux's test input early by that tree's extra depth, to keep them in the
-# window of clk's port registers in shift.
-set_clock_latency -$load_mux_test_advance [get_pins $load_clock_mux/A1]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets

@@ -197,9 +197,8 @@ set status_clock_mux u_core.u_clkrst.u_status_clk_mux.u_cell
 set load_clock_pad u_pad_ld_clk
 set load_clock_mux u_core.u_clkrst.u_ld_clk_mux.u_cell
 set load_capture_flops {u_core.u_load_port.data_q* u_core.u_load_port.valid_q*}
-# The load port's flops came 1.59 ns after the mean of clk's port registers in shift at the slow
-# corner (run grade-1, route-5), over sign-off's 1.5 ns.
-set load_mux_test_advance 0.3
+# buffer spacing of the chain from the clock pad to the load clock mux's test input
+set load_test_chain_step 600.0
 set pad_flop_depth 12.0
 
 # timing repair
