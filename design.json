@@ -41,8 +41,8 @@
     },
     {
       "port": "ld_clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 9.71,
+      "target_ns": 9.71
     },
     {
       "port": "spi_sclk",
@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=formats",
-      "+test=chains",
+      "+test=chains +ld_clk_ns=9.71",
       "+test=spi",
       "+test=load_reset",
       "+test=reset_phase",

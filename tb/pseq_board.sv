@@ -13,11 +13,19 @@ module pseq_board (
   // free-running count of clk rising edges, the board's 50 MHz reference rising at the even ones
   longint unsigned clk_edges = 0;
 
+  // ld_clk_ns runs the load clock at another period, such as the shortest that the interface allows
   initial begin
     real period;
+    real ld_period;
     if ($value$plusargs("period_ns=%f", period)) begin
       clk_period = period;
       ld_clk_period = period;
+    end
+    if ($value$plusargs("ld_clk_ns=%f", ld_period)) begin
+      ld_clk_period = ld_period;
+      if (ld_period < 0.97 * clk_period || ld_period > 1.03 * clk_period) begin
+        $error("ld_clk_ns=%0.2f is not within 3%% of the clk period %0.2f ns", ld_period, clk_period);
+      end
     end
   end
 
