@@ -4,8 +4,9 @@ module pseq_tb;
   import pseq_bench::*;
 
   localparam int MARKER_PIN = 15;
-  localparam realtime EARLIEST_ARRIVAL = 18.0;
-  localparam realtime PASS_FAIL_LIMIT = 50.0;
+  // compare pins change 2 ns after an edge of their phase at the earliest, a vector before the strobe
+  localparam realtime COMPARE_EARLIEST_NS = 2.0;
+  localparam int PASS_FAIL_LIMIT_CYCLES = 5;
   // The simulator's synchronizers take a new level at their first edge, so the core applies a
   // write in the cycle that begins at the third clk edge after spi_cs_n rises.
   localparam int WRITE_APPLIED_EDGE = 3;
@@ -391,7 +392,7 @@ module pseq_tb;
   // Pass_fail is sampled at each edge for the cycle before it. Each failing strobe gives one
   // high cycle, two edges after the strobe edge, and under HOLD_FAIL the pin stays high from
   // there to the release edge of the next START or write of HOLD_FAIL = 0. The latency counts
-  // from the earliest legal arrival at the compare pin, 18 ns before the strobe.
+  // from the earliest legal arrival at the compare pin, two periods less 2 ns before the strobe.
   task automatic check_pass_fail(logic value);
     realtime rise;
     bit due;
@@ -415,11 +416,11 @@ module pseq_tb;
         realtime strobe_time;
         realtime latency;
         strobe_time = fail_events.pop_front();
-        latency = rise - (strobe_time - EARLIEST_ARRIVAL);
+        latency = rise - (strobe_time - (2 * board.clk_period - COMPARE_EARLIEST_NS));
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
-        if (latency > PASS_FAIL_LIMIT) begin
+        if (latency > PASS_FAIL_LIMIT_CYCLES * board.clk_period) begin
           fail($sformatf("pass_fail %0.1f ns after the compare pin changed", latency));
         end
         if (rise - strobe_time != 2 * board.clk_period) begin

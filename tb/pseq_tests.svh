@@ -78,7 +78,7 @@
     $display("FIGURE vector_cycles %0d", run_busy_cycles);
     $display("FIGURE underruns %0d", underruns);
     $display("FIGURE capture_gap_vectors %0d", worst_capture_gap);
-    $display("FIGURE pass_fail_latency_cycles %0.1f", worst_latency / board.clk_period);
+    $display("FIGURE pass_fail_latency_cycles %0.2f", worst_latency / board.clk_period);
     note($sformatf("%0d failing halves, %0d pass_fail cycles, %0d credits, %0d bursts", fail_halves,
                    pass_fail_cycles, fpga.frames, fpga.bursts));
   endtask
@@ -265,7 +265,7 @@
         spi.read(REG_ID, data);
         begin
           // bit 15 rises 625 ns into the frame, and the core leaves reset two edges after rst_n
-          #(625.0 - 80.0 + k * board.clk_period);
+          #(625.0 + (k - 8) * board.clk_period);
           board.release_in_window();
         end
       join
@@ -290,7 +290,7 @@
       fork
         spi.read(REG_REVISION, data);
         begin
-          #(625.0 - 80.0 + late * board.clk_period);
+          #(625.0 + (late - 8) * board.clk_period);
           board.release_in_window();
         end
       join
@@ -461,7 +461,8 @@
     monitor_off = 1;
     test_mode = 1'b1;
     board.ld_clk_running = 0;
-    board.clk_period = 5.0 * period;
+    // scan shift runs at 20 MHz at both grades
+    board.clk_period = 50.0;
     #(spi.deselect_time);
 
     // rst_n low holds the frame logic in reset with spi_cs_n low
@@ -728,7 +729,7 @@
     spi.last_deselect = 0.0;
     fpga.enable = 1;
     #100.0;
-    board.rst_n = 1'b1;
+    board.release_in_window();
     wait_clocks(4);
     check_register(REG_ID, "ID in the first frame");
     check_register(REG_REVISION, "REVISION in the first frame");
@@ -765,7 +766,7 @@
         fpga.send_burst(2, junk);
         begin
           repeat (k) @(posedge ld_clk);
-          #($urandom_range(0, 9) / 1.0);
+          #($urandom_range(0, 9) * board.ld_clk_period / 10.0);
           fpga.expect_init();
           spi.deselect();
           write_model(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET);
@@ -922,13 +923,13 @@
       late_reset = 0.0;
       if (i == 1) begin
         realtime target;
-        target = bist_applied + bist_length - 150.0 - frame_length;
+        target = bist_applied + bist_length - 15 * board.clk_period - frame_length;
         if ($realtime < target) begin
           #(target - $realtime);
         end
         control(CONTROL_LOAD_RESET);
         late_reset = spi.last_deselect;
-        if (late_reset > bist_applied + bist_length - 60.0) begin
+        if (late_reset > bist_applied + bist_length - 6 * board.clk_period) begin
           fail("the LOAD_RESET missed the end of BIST");
         end
       end
@@ -964,7 +965,7 @@
       if (late_reset != 0.0) begin
         realtime latency;
         latency = fpga.init_frame_start - late_reset;
-        if (latency < reset_latency - 40.0 || latency > reset_latency + 40.0) begin
+        if (latency < reset_latency - 4 * board.clk_period || latency > reset_latency + 4 * board.clk_period) begin
           fail($sformatf("init frame %0.1f ns after a LOAD_RESET near the end of BIST, %0.1f ns when stopped",
                          latency, reset_latency));
         end
@@ -1853,12 +1854,12 @@
     wait_init_frame();
   endtask
 
-  // A register write whose spi_cs_n rises 7 ns before a clk edge, so that the edge counts of a
-  // release are clear of the crossing's sampling edge.
+  // A register write whose spi_cs_n rises half a period after a clk edge, so that the edge counts
+  // of a release are clear of the crossing's sampling edge.
   task automatic write_between_edges(logic [7:0] address, logic [31:0] data);
     spi.write(address, data, 1);
     @(posedge clk);
-    #2;
+    #(2.5 * board.clk_period - spi.deselect_delay);
     spi.deselect();
     write_model(address, data);
   endtask
