@@ -404,13 +404,14 @@
     void'(model.read(REG_FAIL_LOG_DATA));
     check_register(REG_FAIL_LOG_ADDR, "FAIL_LOG_ADDR after a read cut in its dummy byte");
 
-    // refused writes while running
-    add_random_entries(0, 60 * 40, 4);
-    add_random_entries(1, 30 * 40, 4);
+    // Refused writes while running. The twenty frames up to the STOP take about 46 us at any clk
+    // period, and 80 patterns of 61 vectors last 78 us at 8 ns, so the run is still going then.
+    add_random_entries(0, 60 * 80, 4);
+    add_random_entries(1, 30 * 80, 4);
     stream.flush(0);
     stream.flush(1);
-    set_descriptor(0, 60, 0, 40);
-    set_descriptor(1, 30, 30, 40);
+    set_descriptor(0, 60, 0, 80);
+    set_descriptor(1, 30, 30, 80);
     wait_load_idle();
     control(CONTROL_START);
     wait_run_start();
@@ -426,6 +427,9 @@
     write_register(REG_CONTROL, 32'h20);
     model.status_unknown = '0;
     check_value(REG_STATUS, 32'h01, 32'h21);
+    if (!in_run) begin
+      fail($sformatf("the run ended after %0d vectors, before its STOP was written", run_vectors));
+    end
     stop_requested = 1;
     control(CONTROL_STOP);
     wait_run_end(2000);
@@ -434,7 +438,7 @@
     // the load-port reset clears the patterns that the STOP left on every channel
     for (int c = 0; c < 2; c++) begin
       read_register(REG_CHANNEL_BASE + 8'(4 * c + 3), data);
-      if (data[15:0] == 0 || data[15:0] > 40) begin
+      if (data[15:0] == 0 || data[15:0] > 80) begin
         fail($sformatf("CH_STATUS[%0d] %h after a STOP in mid-run, patterns should remain", c, data));
       end
     end
