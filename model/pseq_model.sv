@@ -40,8 +40,8 @@ package pseq_model;
   localparam logic [7:0] REG_CHANNEL_BASE = 8'h20;
 
   localparam logic [31:0] CHIP_ID = 32'h5053_4551;
-  // release 2.2, major in [15:8] and minor in [7:0]
-  localparam logic [31:0] CHIP_REVISION = 32'h0000_0202;
+  // release 3.0, major in [15:8] and minor in [7:0]
+  localparam logic [31:0] CHIP_REVISION = 32'h0000_0300;
 
   // CONTROL bits, write one to act
   localparam int CONTROL_START = 0;

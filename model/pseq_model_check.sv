@@ -313,15 +313,15 @@ module pseq_model_check;
   // REVISION reads the release whatever was written, also after a chip reset
   function void check_revision();
     fresh_model();
-    expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0202);
+    expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0300);
     expect_equal("REVISION care", model.read(REG_REVISION).care, 32'hFFFF_FFFF);
     write(REG_REVISION, '1);
-    expect_equal("REVISION after a write of ones", model.read(REG_REVISION).value, 32'h0000_0202);
+    expect_equal("REVISION after a write of ones", model.read(REG_REVISION).value, 32'h0000_0300);
     write(REG_RUN_OPTIONS, 0);
     write(REG_REVISION, 32'h0000_0001);
     expect_equal("RUN_OPTIONS after a write to REVISION", model.read(REG_RUN_OPTIONS).value, 0);
     model.chip_reset();
-    expect_equal("REVISION after a chip reset", model.read(REG_REVISION).value, 32'h0000_0202);
+    expect_equal("REVISION after a chip reset", model.read(REG_REVISION).value, 32'h0000_0300);
     expect_equal("address 0x14", model.read(8'h14).value, 0);
   endfunction
 
