@@ -78,7 +78,7 @@
     $display("FIGURE vector_cycles %0d", run_busy_cycles);
     $display("FIGURE underruns %0d", underruns);
     $display("FIGURE capture_gap_vectors %0d", worst_capture_gap);
-    $display("FIGURE pass_fail_latency_cycles %0.1f", worst_latency / board.clk_period);
+    $display("FIGURE pass_fail_latency_cycles %0.2f", worst_latency / board.clk_period);
     note($sformatf("%0d failing halves, %0d pass_fail cycles, %0d credits, %0d bursts", fail_halves,
                    pass_fail_cycles, fpga.frames, fpga.bursts));
   endtask
@@ -265,7 +265,7 @@
         spi.read(REG_ID, data);
         begin
           // bit 15 rises 625 ns into the frame, and the core leaves reset two edges after rst_n
-          #(625.0 - 80.0 + k * board.clk_period);
+          #(625.0 + (k - 8) * board.clk_period);
           board.release_in_window();
         end
       join
@@ -290,7 +290,7 @@
       fork
         spi.read(REG_REVISION, data);
         begin
-          #(625.0 - 80.0 + late * board.clk_period);
+          #(625.0 + (late - 8) * board.clk_period);
           board.release_in_window();
         end
       join
@@ -404,13 +404,14 @@
     void'(model.read(REG_FAIL_LOG_DATA));
     check_register(REG_FAIL_LOG_ADDR, "FAIL_LOG_ADDR after a read cut in its dummy byte");
 
-    // refused writes while running
-    add_random_entries(0, 60 * 40, 4);
-    add_random_entries(1, 30 * 40, 4);
+    // Refused writes while running. The twenty frames up to the STOP take about 46 us at any clk
+    // period, and 80 patterns of 61 vectors last 78 us at 8 ns, so the run is still going then.
+    add_random_entries(0, 60 * 80, 4);
+    add_random_entries(1, 30 * 80, 4);
     stream.flush(0);
     stream.flush(1);
-    set_descriptor(0, 60, 0, 40);
-    set_descriptor(1, 30, 30, 40);
+    set_descriptor(0, 60, 0, 80);
+    set_descriptor(1, 30, 30, 80);
     wait_load_idle();
     control(CONTROL_START);
     wait_run_start();
@@ -426,6 +427,9 @@
     write_register(REG_CONTROL, 32'h20);
     model.status_unknown = '0;
     check_value(REG_STATUS, 32'h01, 32'h21);
+    if (!in_run) begin
+      fail($sformatf("the run ended after %0d vectors, before its STOP was written", run_vectors));
+    end
     stop_requested = 1;
     control(CONTROL_STOP);
     wait_run_end(2000);
@@ -434,7 +438,7 @@
     // the load-port reset clears the patterns that the STOP left on every channel
     for (int c = 0; c < 2; c++) begin
       read_register(REG_CHANNEL_BASE + 8'(4 * c + 3), data);
-      if (data[15:0] == 0 || data[15:0] > 40) begin
+      if (data[15:0] == 0 || data[15:0] > 80) begin
         fail($sformatf("CH_STATUS[%0d] %h after a STOP in mid-run, patterns should remain", c, data));
       end
     end
@@ -461,7 +465,8 @@
     monitor_off = 1;
     test_mode = 1'b1;
     board.ld_clk_running = 0;
-    board.clk_period = 5.0 * period;
+    // scan shift runs at 20 MHz at both grades
+    board.clk_period = 50.0;
     #(spi.deselect_time);
 
     // rst_n low holds the frame logic in reset with spi_cs_n low
@@ -728,7 +733,7 @@
     spi.last_deselect = 0.0;
     fpga.enable = 1;
     #100.0;
-    board.rst_n = 1'b1;
+    board.release_in_window();
     wait_clocks(4);
     check_register(REG_ID, "ID in the first frame");
     check_register(REG_REVISION, "REVISION in the first frame");
@@ -765,7 +770,7 @@
         fpga.send_burst(2, junk);
         begin
           repeat (k) @(posedge ld_clk);
-          #($urandom_range(0, 9) / 1.0);
+          #($urandom_range(0, 9) * board.ld_clk_period / 10.0);
           fpga.expect_init();
           spi.deselect();
           write_model(REG_CONTROL, 32'(1) << CONTROL_LOAD_RESET);
@@ -922,13 +927,13 @@
       late_reset = 0.0;
       if (i == 1) begin
         realtime target;
-        target = bist_applied + bist_length - 150.0 - frame_length;
+        target = bist_applied + bist_length - 15 * board.clk_period - frame_length;
         if ($realtime < target) begin
           #(target - $realtime);
         end
         control(CONTROL_LOAD_RESET);
         late_reset = spi.last_deselect;
-        if (late_reset > bist_applied + bist_length - 60.0) begin
+        if (late_reset > bist_applied + bist_length - 6 * board.clk_period) begin
           fail("the LOAD_RESET missed the end of BIST");
         end
       end
@@ -964,7 +969,7 @@
       if (late_reset != 0.0) begin
         realtime latency;
         latency = fpga.init_frame_start - late_reset;
-        if (latency < reset_latency - 40.0 || latency > reset_latency + 40.0) begin
+        if (latency < reset_latency - 4 * board.clk_period || latency > reset_latency + 4 * board.clk_period) begin
           fail($sformatf("init frame %0.1f ns after a LOAD_RESET near the end of BIST, %0.1f ns when stopped",
                          latency, reset_latency));
         end
@@ -1853,12 +1858,12 @@
     wait_init_frame();
   endtask
 
-  // A register write whose spi_cs_n rises 7 ns before a clk edge, so that the edge counts of a
-  // release are clear of the crossing's sampling edge.
+  // A register write whose spi_cs_n rises half a period after a clk edge, so that the edge counts
+  // of a release are clear of the crossing's sampling edge.
   task automatic write_between_edges(logic [7:0] address, logic [31:0] data);
     spi.write(address, data, 1);
     @(posedge clk);
-    #2;
+    #(2.5 * board.clk_period - spi.deselect_delay);
     spi.deselect();
     write_model(address, data);
   endtask
