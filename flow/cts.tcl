@@ -96,7 +96,7 @@ set source $pad_net
 $chain_input disconnect
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set share [expr {($stage - 0.5) / $stages}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ld_test_clock_$stage]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ld_test_buffer_$stage]
   set net [odb::dbNet_create $block ld_test_clock_$stage]
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
