@@ -422,3 +422,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - n/a
      - `branches-1 <branches-1.rst>`_
+   * - grade-2
+     - 6d0fc7d, 8a4b50d, 79f7dfc
+     - five layouts at 125 MHz: vector pins back on the vector clocks with the clk pin's frame
+       added, the load clock mux's test input fed from the pad, load flops 0.61 ns early in
+       shift (route-10)
+     - +0.067
+     - 0
+     - +0.113
+     - 37
+     - 0 (router)
+     - n/a
+     - `grade-2 <grade-2.rst>`_
