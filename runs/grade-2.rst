@@ -95,9 +95,9 @@ latency on a data pin. Building the other load flops' tree straight on the mux's
 made it worse, +1.870 ns. In route-9 the mux's test input leaves the core tree and takes ``clk``
 from the pad through five buffers along the 2,745 um from the west pad to the north edge, and the
 load flops come 0.61 ns before the mean at the slow corner and 0.23 ns before it at the fast. The
-worst port register of ``shift`` is then a vector flop, 1.29 ns early. The layout also lost
-2,176 cells against route-6, the hold buffers that the late load flops had cost on paths into
-them in ``shift``. Route-10 only names the chain's buffers apart from its nets, which sign-off's
+worst port register of ``shift`` is then a vector flop, 1.29 ns early. The layout has 2,176 fewer
+cells than route-6 and 456 fewer than route-5, most of them hold buffers of the routed repair; the
+paths that lost them were not traced. Route-10 only names the chain's buffers apart from its nets, which sign-off's
 netlist reader needs.
 
 Not checked
