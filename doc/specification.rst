@@ -663,43 +663,54 @@ level's bound is its own limit.
 Registers clocked apart
 -----------------------
 
-Sign-off holds every port register within 0.5 ns of its clock's mean arrival. Two groups of port
-registers cannot meet their pins at 125 MHz within that window, so they take their clock from a
-branch of their own. Both groups are listed as timing offsets, with these reasons, in the
-configuration of each sign-off level, and the rest of the tree is not moved to make room for
-them.
+Sign-off holds every port register within 0.5 ns of its clock's mean arrival in ``func`` and
+``bist``, and within 1.5 ns in ``shift``. Two groups of port registers cannot meet their pins at
+125 MHz within that window, so they take their clock from a branch of their own. Both groups are
+listed as timing offsets, with these reasons, in the configuration of each sign-off level, and the
+rest of the tree is not moved to make room for them.
 
-Status flops. The ``pass_fail`` and ``busy`` flops take ``clk`` from an early branch of their own,
-taken at the clock root by the west pads. At 125 MHz their pins must change within
-8 - 2.6 - 0.3 = 5.1 ns of the ``clk`` pin's edge. On release 2.1's layout ``busy`` was the worst
-setup path, with +0.466 ns (run release-21), so it reached its pin 10 - 2.6 - 0.3 - 0.466 =
-6.63 ns after the edge, 1.53 ns too late for 125 MHz. The plan expects about 3.4 ns for the
-16 mA pad into 5 pF at the slow corner, and the 30 mA pad is slower into that load, so a stronger
-pad does not help, and the pad cells stay. With the flop clocked at the edge of the window, about
-1.5 ns after the ``clk`` pin, its clock-to-output of about 0.4 ns and about 3.6 ns from the flop to
-the pin give 5.5 ns with no wire at all. The branch must therefore come earlier than the window
-allows. It has these consequences, which the layout's records must show:
+Status flops. At 125 MHz the ``pass_fail`` and ``busy`` pins must change within
+8 - 2.6 - 0.3 = 5.1 ns of the ``clk`` pin's edge. On release 2.1's layout ``busy`` reached its pin
+6.63 ns after the edge (run release-21). The 16 mA pad alone takes 3.9 ns into the routed 5 pF
+load at the slow corner, and the 30 mA pad is slower into that load, so the pad cells stay and
+the flops are clocked ahead of the tree. A clock taken at the pad for both modes does not work:
+the pin paths must be short for the 5.1 ns at the slow corner, while in ``shift`` the tester's
+2 ns hold at the fast corner needs them long (1.40 ns of clock, flop and pad there against
+2.05 ns, run grade-1). The two flops therefore take ``clk`` through a clock mux of their own,
+``u_core.u_clkrst.u_status_clk_mux``, which has ``clk`` on both inputs in the RTL. The clock tree
+script wires its functional input to the clock pad's net, beside the root buffer, and leaves its
+test input on the tree, so that in scan test the flops are ordinary members of the tree. The mux
+and the flops are placed by their west pads. This has these consequences, which run branches-1
+gives:
 
-* Every core path into the two flops loses the same advance. The ``fail_any`` path from the fail
-  log and the source of ``busy`` must meet 8 ns less that advance.
-* The pins also change earlier by the advance, so hold at the fast corner against the output
-  minimum of 0 ns loses it and is checked there.
-* The scan chain through the two flops passes between branches of ``clk``, and takes a lock-up
-  latch where the branches differ by more than the chain's hold allows.
+* Every core path into the two flops loses the advance. The ``fail_any`` path of the fail log and
+  the source of ``busy`` must meet 8 ns less that advance.
+* The pins also change earlier, so hold at the fast corner against the output minimum of 0 ns
+  loses the advance.
+* In ``shift`` the scan chains pass the mux as a buffer, so the flops need no lock-up latch.
 
 Load port capture flops. The ``data_q`` and ``valid_q`` flops that capture ``ld_data`` and
-``ld_valid`` sit by their north pads, on a short branch of ``ld_clk`` taken from the output of the
-test clock mux ``u_core.u_clkrst.u_ld_clk_mux``, which is placed at the ``ld_clk`` pad. With a
-4.5 ns input delay and a 7.77 ns period, setup leaves 3.27 ns less 0.3 ns of uncertainty for the
-input pad, the wire and the flop, while hold at the fast corner, with a 0 ns input delay, needs
-the data path to be longer than the clock's insertion delay at the flop. Behind the balanced
-``ld_clk`` tree the flops see the clock over a nanosecond after the pad, and the delay cells that
-repair hold against that insertion delay do not fit beside the input delay at the slow corner. On
-the short branch both setup at the slow corner and hold at the fast corner must fit with few
-delay cells. The branch is taken behind the mux, not at the pad, so that in ``shift`` the 17
-flops still run on ``clk`` and stay on their chains. Behind the mux they arrive about 1 ns before
-the mean of the other ``ld_clk`` flops (the plan's estimate), outside the window, which is why
-they are listed.
+``ld_valid`` sit by their north pads, on a short tree of ``ld_clk`` behind a buffer of its own at
+the output of the test clock mux ``u_core.u_clkrst.u_ld_clk_mux``, which is placed at the
+``ld_clk`` pad. Every other ``ld_clk`` flop is on a second buffer beside it. With a 4.5 ns input
+delay and a 7.77 ns period, setup leaves 3.27 ns less 0.3 ns of uncertainty for the input pad, the
+wire and the flop, while hold at the fast corner, with a 0 ns input delay, needs the data path to
+be longer than the clock's insertion delay at the flop. Behind the balanced ``ld_clk`` tree the
+flops saw the clock 1.5 ns after the pad, and the 4 ns of delay cells that repaired hold against
+it did not fit beside the input delay (run trial-8ns). On the short branch both fit with three
+delay cells at each flop. The branch is taken behind the mux, not at the pad, so that in ``shift``
+the 17 flops still run on ``clk`` and stay on their chains.
+
+In scan test every ``ld_clk`` flop takes ``clk`` through the mux and its tree. Balanced as a sink
+of the core tree, the mux's test input put them up to 1.9 ns after the mean of ``clk``'s port
+registers in ``shift``, over sign-off's 1.5 ns, so the mux's test input takes ``clk`` from the
+pad through a chain of buffers of its own (run grade-2).
+
+Vector pins. The specification's windows of the vector pins count from the vector clocks' own
+edges, at the outputs of their gates, as sign-off holds them. The tester sees the ``clk`` pin,
+which the gates' outputs follow by about 0.5 ns at the slow corner, so the same windows are also
+met against the ``clk`` pin's vector edges: the flow repairs to both, and ``make pin-frame``
+checks the second on sign-off's parasitics at both grades.
 
 Constraints and implementation
 ------------------------------
