@@ -251,6 +251,9 @@ package pseq_model;
     logic [4:0] bist_control;
     bit stop_on_fail;
     bit hold_fail;
+    // HOLD_FAIL before the last write of RUN_OPTIONS, which a compare strobed before that write's
+    // cycle still takes
+    bit hold_fail_before;
 
     // status and counters
     bit running;
@@ -330,6 +333,7 @@ package pseq_model;
       stop_on_fail = 0;
       stop_armed = 0;
       hold_fail = 0;
+      hold_fail_before = 0;
       fail_held = 0;
       hold_dropped = 0;
       running = 0;
@@ -416,6 +420,9 @@ package pseq_model;
     function void write(logic [7:0] address, logic [31:0] data, output bit started);
       int c;
       started = 0;
+      if (address == REG_RUN_OPTIONS) begin
+        hold_fail_before = hold_fail;
+      end
       if (restricted(address) && running) begin
         access_error = 1;
         return;
@@ -558,9 +565,10 @@ package pseq_model;
     endfunction
 
     // The pass_fail cycle of a failing strobe. Under HOLD_FAIL the pin stays high from it until
-    // the bench applies the drop that START or a write of HOLD_FAIL = 0 schedules.
-    function void pass_fail_pulse();
-      if (hold_fail) begin
+    // the bench applies the drop that START or a write of HOLD_FAIL = 0 schedules. A strobe before
+    // the cycle that applies the last RUN_OPTIONS write sees HOLD_FAIL as it was before that write.
+    function void pass_fail_pulse(bit after_options_write = 1);
+      if (after_options_write ? hold_fail : hold_fail_before) begin
         fail_held = 1;
       end
     endfunction

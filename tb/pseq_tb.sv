@@ -155,6 +155,8 @@ module pseq_tb;
   // held pass_fail level, and the clk edge from which a START or HOLD_FAIL = 0 drops it
   realtime hold_release_at = 0;
   realtime hold_released_at = -1000.0;
+  // first edge of the cycle that applies the last write of RUN_OPTIONS
+  realtime options_applied_at = 0;
   bit low_while_held = 0;
 
   // planted compare errors on the pins the bench drives
@@ -251,6 +253,12 @@ module pseq_tb;
       clk_edge += board.clk_period;
     end
     return clk_edge;
+  endfunction
+
+  function void note_options_write(logic [7:0] address);
+    if (address == REG_RUN_OPTIONS) begin
+      options_applied_at = edge_after(spi.last_deselect) + (WRITE_APPLIED_EDGE - 1) * board.clk_period;
+    end
   endfunction
 
   // a START or a write of HOLD_FAIL = 0 that the model has just taken, counted from spi_cs_n
@@ -395,6 +403,7 @@ module pseq_tb;
   // from the earliest legal arrival at the compare pin, two periods less 2 ns before the strobe.
   task automatic check_pass_fail(logic value);
     realtime rise;
+    realtime due_strobe;
     bit due;
     rise = edge_time - board.clk_period;
     if (hold_release_at != 0 && rise > hold_release_at - 0.5) begin
@@ -403,6 +412,7 @@ module pseq_tb;
       hold_release_at = 0;
     end
     due = fail_events.size() != 0 && rise - fail_events[0] > 2 * board.clk_period - 0.5;
+    due_strobe = due ? fail_events[0] : 0.0;
     if (value === 1'b1) begin
       pass_fail_cycles++;
       if (fail_events.size() == 0) begin
@@ -442,7 +452,7 @@ module pseq_tb;
       if (!model.fail_held) begin
         low_while_held = 0;
       end
-      model.pass_fail_pulse();
+      model.pass_fail_pulse(due_strobe > options_applied_at - 0.5);
     end
   endtask
 
@@ -547,6 +557,7 @@ module pseq_tb;
     if (trace) begin
       note($sformatf("write %02h %h", address, data));
     end
+    note_options_write(address);
     model.write(address, data, started);
     schedule_hold_release();
     if (started) begin

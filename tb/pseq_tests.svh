@@ -648,6 +648,7 @@
   // a register write whose frame the bench has shifted by hand
   function automatic void write_model(logic [7:0] address, logic [31:0] data);
     bit started;
+    note_options_write(address);
     model.write(address, data, started);
     schedule_hold_release();
     if (started) begin
@@ -1849,6 +1850,7 @@
     // the last vector's pass_fail cycle comes after busy has fallen
     stop_on_fail_run("held last vector", 159, 16'h0200, 16'h0000, 160, 1);
     expect_held("fail in the last vector before the HALT", 1);
+    hold_conflict_cases();
 
     chip_reset();
     if (pass_fail !== 1'b0) begin
@@ -1856,6 +1858,77 @@
     end
     check_register(REG_RUN_OPTIONS, "RUN_OPTIONS after a chip reset");
     wait_init_frame();
+  endtask
+
+  localparam int CONFLICT_VECTORS = 240;
+
+  // START, HOLD_FAIL = 0 and HOLD_FAIL = 1 applied in cycle C + 1, C + 2 or C + 3, where C begins
+  // at the failing mid strobe of a run's last vector. No write can be applied in C or earlier,
+  // because the sequencer still runs in C and refuses it.
+  task automatic hold_conflict_cases();
+    logic [63:0] words [$];
+    for (int k = 0; k < CONFLICT_VECTORS; k++) begin
+      words.push_back(vector_word(7'($urandom), 8'($urandom), 8'($urandom) & 8'hFC));
+    end
+    words.push_back(halt_word());
+    load_program(words);
+
+    for (int offset = 1; offset <= 3; offset++) begin
+      // START: high up to W + 2, low from W + 3
+      write_register(REG_RUN_OPTIONS, 0);
+      write_register(REG_RUN_OPTIONS, 32'(1) << RUN_OPTIONS_HOLD_FAIL);
+      write_after_last_fail($sformatf("START in C + %0d", offset), REG_CONTROL, 32'(1) << CONTROL_START,
+                            offset);
+      expect_held($sformatf("START in C + %0d", offset), 0);
+
+      // HOLD_FAIL = 0: the compare is held, and released from W + 3
+      write_after_last_fail($sformatf("HOLD_FAIL = 0 in C + %0d", offset), REG_RUN_OPTIONS, 0, offset);
+      expect_held($sformatf("HOLD_FAIL = 0 in C + %0d", offset), 0);
+
+      // HOLD_FAIL = 1: the compare was strobed before W, so it gives a single cycle
+      write_after_last_fail($sformatf("HOLD_FAIL = 1 in C + %0d", offset), REG_RUN_OPTIONS,
+                            32'(1) << RUN_OPTIONS_HOLD_FAIL, offset);
+      expect_held($sformatf("HOLD_FAIL = 1 in C + %0d", offset), 0);
+      check_register(REG_RUN_OPTIONS, $sformatf("RUN_OPTIONS after HOLD_FAIL = 1 in C + %0d", offset));
+    end
+    write_register(REG_RUN_OPTIONS, 0);
+  endtask
+
+  // A run whose last vector fails at its mid strobe, with a write shifted while the run plays and
+  // ended by spi_cs_n so that the core applies it in the given cycle after that strobe. A START
+  // starts a second run with no fail.
+  task automatic write_after_last_fail(string name, logic [7:0] address, logic [31:0] data, int offset);
+    realtime deselect_at;
+    plant_fails(CONFLICT_VECTORS - 1, 16'h0200, 16'h0000);
+    control(CONTROL_START);
+    wait_run_start();
+    spi.write(address, data, 1);
+    do begin
+      @(posedge clk);
+      #2.5;
+    end while (in_run && !(edge_is_start && run_vectors == CONFLICT_VECTORS - 2));
+    if (!in_run) begin
+      fail($sformatf("%s: the run ended before its write could be placed", name));
+    end
+
+    // the last vector's mid edge is the fifth edge from here, and W begins at the third edge
+    // after spi_cs_n rises
+    deselect_at = edge_time + (offset + 2.5) * board.clk_period - spi.deselect_delay;
+    #(deselect_at - $realtime);
+    spi.deselect();
+    while (in_run) begin
+      @(posedge clk);
+    end
+    #1;
+    plant_first = -1;
+    write_model(address, data);
+    wait_run_end(1000);
+    if (run_vectors != CONFLICT_VECTORS) begin
+      fail($sformatf("%s: %0d vectors played, expected %0d", name, run_vectors, CONFLICT_VECTORS));
+    end
+    check_register(REG_VECTOR_COUNT, {name, ": VECTOR_COUNT"});
+    check_register(REG_FAIL_COUNT, {name, ": FAIL_COUNT"});
+    check_register(REG_STATUS, {name, ": STATUS"});
   endtask
 
   // A register write whose spi_cs_n rises half a period after a clk edge, so that the edge counts
