@@ -66,8 +66,8 @@ gating-equiv-fails:
 gating-reference:
 	tests/gating/update_reference.sh
 
-# release 2.1's surviving mutants (27, 28, 32 and 91) proved equal to the RTL at the pins, and the
-# parallel sequencer's sampling of the ready flags that the proofs of 32 and 91 rest on
+# the surviving mutants (27, 28, 32 and 92 of release 3.0's draw) proved equal to the RTL at the
+# pins, and the parallel sequencer's sampling of the ready flags that the proofs of 32 and 92 rest on
 MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
 MUTANT_PROOF_JOBS ?= 4
 
