@@ -434,3 +434,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - n/a
      - `grade-2 <grade-2.rst>`_
+   * - signoff-30
+     - 79f7dfc, e0cda83
+     - whole sign-off with the release bars at both levels on route-10: 29 passed each, record
+       open (no renewed figures); RTL frozen at d56cc47
+     - +0.215 (125), +1.215 (100)
+     - 0
+     - +0.106
+     - 37
+     - 0
+     - 770,309
+     - `signoff-30 <signoff-30.rst>`_
