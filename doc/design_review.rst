@@ -497,10 +497,12 @@ figures of the post-CTS trial of the 125 MHz flow were read. No layout was built
        that the board does not give. Both grades are affected, and the 4 ns budget of 125 MHz
        leaves the least room.
      - medium
-     - Open. The vector pins' delays go on two virtual clocks of the vector period whose edges
-       are the ``clk`` pin's (vector start and mid), and the cross-phase false paths move to
-       them, so that no gate latency counts.
-     - ``make signoff`` at both levels after the change (open)
+     - The delays stay on ``vec_clk`` and ``vec_clk_mid``, the frame in which sign-off holds the
+       specification's windows (on virtual clocks at the ``clk`` pin its ``sdc`` check read them
+       0.52 ns loose on each side). ``constraints/pin_frame.sdc`` adds the same windows against
+       the ``clk`` pin's edges, the flow repairs to both, and ``make pin-frame`` checks the pin's
+       frame on sign-off's parasitics at both grades.
+     - runs grade-2 and signoff-30, ``make pin-frame`` in the own checks
    * - R2. The status flops' scan input is timed at 8 ns in ``func`` and ``bist``
      - The scan flops' Liberty checks ``SCD`` setup whatever ``SCE`` is, so the case analysis of
        ``scan_en`` leaves the chain hop into each status flop as an 8 ns path, which loses the
@@ -510,20 +512,21 @@ figures of the post-CTS trial of the 125 MHz flow were read. No layout was built
        on a path that carries no data outside scan test. At 10 ns the same hop passes by about
        1.5 ns.
      - medium
-     - Open. The chain is stitched so that each status flop takes its scan input from a flop
-       beside it at the west pads, and the record gives that hop's slack. No exception is
-       added. The load port's capture flops, about 1 ns early on ``ld_clk``, are checked the
-       same way.
-     - run record of the first routed layout at 125 MHz, ``make signoff`` at both levels (open)
+     - The hop came through a lock-up latch at the entry of the status mux's branch and missed
+       by 0.23 ns (route-3). The scan stitch now passes the status mux as a buffer, since in
+       scan test it passes the tree's clock, so the flops need no latch. No exception is added.
+       The capture flops' scan inputs meet in both modes.
+     - runs grade-1 (route-4 on) and signoff-30 (worst scan-input path +0.215 ns at 125 MHz)
    * - R3. The hand-off carries one grade's constraints
      - ``make handoff`` reads each mode's constraints once, at the ``SPEED_GRADE`` of the build
        (125 by default), and writes ``pseq_chip.func.sdc`` with ``clk`` at 8 ns and ``ld_clk``
        at 7.77 ns. The Liberty views are made at the same grade. An integrator at 100 MHz gets no
        100 MHz constraints.
      - low
-     - Open. Each mode's constraints and the corner views are written at both grades, with the
-       grade in the file name.
-     - ``make handoff`` (open)
+     - Each mode's constraints are written at both grades, ``pseq_chip.MODE.GRADE.sdc``, and
+       read back by the hand-off check. The Liberty and SDF views hold no period and are
+       written once a corner.
+     - ``make handoff`` (47 of 47 checks)
    * - S1. The status pins must change within 5.1 ns at 125 MHz
      - At 10 ns ``busy`` reaches its pin 10 - 2.6 - 0.3 - 0.466 = 6.63 ns after the ``clk``
        pin's edge, and 8 ns allows 8 - 2.6 - 0.3 = 5.1 ns. The 30 mA pad is slower into 5 pF
@@ -536,26 +539,30 @@ figures of the post-CTS trial of the 125 MHz flow were read. No layout was built
      - The status flops have a clock mux of their own (``u_status_clk_mux``, ``clk`` on both
        inputs). The layout feeds its functional input from the clock pad and its test input from
        the tree, so that ``shift`` keeps the tester's hold without delay cells on the pin paths.
-       Both flops are listed under ``[[timing.offset]]``.
-     - run record of the first routed layout at 125 MHz (arrival, core paths into the flops, hold
-       at the fast corner, the chain through them), ``make signoff`` at both levels (open)
+       Both flops are listed under ``[[timing.offset]]``. The pins change 4.95 ns after the
+       ``clk`` pin at the slow corner, the flops' clock arrives 0.54 ns after it, and hold at
+       the fast corner keeps +1.52 ns against the output minimum of 0 ns.
+     - runs grade-1, branches-1 and signoff-30
    * - S2. The ``ld_clk`` capture branch must stay behind the test clock mux
      - Taken at the pad, the 17 capture flops lose their clock in ``shift`` and their chains
        stop. Behind the mux they arrive about 1.0 ns before the mean of the other ``ld_clk``
        flops, outside sign-off's 0.5 ns window.
      - medium
      - The branch is taken from the output of ``u_ld_clk_mux``, which is placed at the
-       ``ld_clk`` pad, and the capture flops are listed under ``[[timing.offset]]``.
-     - run record of the first routed layout at 125 MHz (``shift`` arrival of every ``ld_clk``
-       flop), scan shift of all 16 chains at both corners (open)
+       ``ld_clk`` pad, and the capture flops are listed under ``[[timing.offset]]``. In
+       ``shift`` the other load flops then came up to 1.9 ns after the mean, so the mux's test
+       input takes ``clk`` from the pad through a chain of its own, and they come 0.61 ns
+       before it.
+     - runs branches-1, grade-2 and signoff-30 (``shift`` window 1.379 of 1.5 ns), scan shift
+       of all 16 chains at both corners
    * - S3. ``ld_clk`` may run 3% faster than it was timed
      - Timed at 8.0 ns, the capture path hides 0.23 ns against a legal 7.77 ns, on the path that
        failed by 1.2 ns in the trial at 8 ns. Release 2.x timed 10 ns against a legal 9.71 ns.
      - medium
      - The constraints time ``ld_clk`` at 9.71 ns and 7.77 ns, and the interface limits the
-       forwarded clock to 7.77 to 8.24 ns at 125 MHz. The post-CTS trial meets the capture setup
-       at 7.77 ns by +0.41 ns.
-     - ``make signoff`` at both levels (open)
+       forwarded clock to 7.77 to 8.24 ns at 125 MHz. The capture flops meet setup at 7.77 ns by
+       +0.37 ns and hold at the fast corner by +0.28 ns on the flow's extraction.
+     - runs branches-1 and signoff-30
    * - S4. The late SPI synchronizer case cannot be made in the testbench
      - The testbench's synchronizers take a change at the first edge, and it cannot reach inside
        the design, so a write applied at the seventh ``clk`` edge after ``spi_cs_n`` rises never
@@ -569,14 +576,17 @@ figures of the post-CTS trial of the 125 MHz flow were read. No layout was built
        are 100 MHz figures. At 8 ns the limit is 6.25 cycles, and a latency of 3.75 cycles reads
        4.25.
      - low
-     - Open. Both constants follow the period, two periods less 2 ns and five periods.
-     - testbench workload run at 8 ns and at 10 ns (open)
+     - Both constants follow the period, two periods less 2 ns and five periods. The workload
+       gives 3.80 cycles at 10 ns and 3.75 at 8 ns.
+     - testbench workload run at both periods (runs bench-30, signoff-30)
    * - S6. The HOLD_FAIL = 1 write in a failing cycle was never simulated
      - The interface's Conflicts table gives the outcome of a write of HOLD_FAIL = 1 in the cycle
        of a failing compare, and neither release 2.2 nor the first plan simulated it.
      - low
-     - Open. The case joins the testbench beside START and HOLD_FAIL = 0, at both periods.
-     - testbench ``fail_log`` run at 8 ns and at 10 ns (open)
+     - The case joins the testbench beside START and HOLD_FAIL = 0, each applied one, two and
+       three cycles after the failing strobe, at both periods. Each fails on a scratch RTL that
+       resolves its conflict the other way.
+     - testbench ``fail_log`` run at both periods (run bench-30)
 
 The review found no fault in the other cases that it worked. The load port's window is 3.27 ns of
 7.77 ns, ``ld_credit`` has 11.04 ns, and the SPI pins keep 22 ns of 40 ns. The ``rst_n`` release
