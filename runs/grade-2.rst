@@ -100,6 +100,55 @@ cells than route-6 and 456 fewer than route-5, most of them hold buffers of the 
 paths that lost them were not traced. Route-10 only names the chain's buffers apart from its nets, which sign-off's
 netlist reader needs.
 
+Pad branches on route-10
+------------------------
+
+``flow/report_grade_paths.tcl`` on route-10's layout, with the flow's extraction, gives the
+figures of run branches-1 for the layout that sign-off then ran on (run signoff-30):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 125 MHz
+     - 100 MHz
+   * - Worst setup of the design, slow corner
+     - +0.067 ns
+     - +1.332 ns
+   * - Fail count, ``compare_position``, parallel ``rdata``
+     - +2.798, +3.117, +0.415 ns
+     - +4.798, +5.117, +2.415 ns
+   * - Capture flops: ``ld_clk`` at the flop (slow), delay cells, setup (slow), hold (fast)
+     - 1.00 to 1.15 ns, three of 1.65 ns, +0.665 to +0.690 ns, +0.160 to +0.17 ns
+     - setup +2.6 ns
+   * - Status flops: clock at the flop (slow, fast)
+     - 0.616 ns, 0.267 ns
+     - as at 125 MHz
+   * - Worst core path into them: ``busy`` from ``running``, ``pass_fail`` from ``fail_any``
+     - +2.732 ns, +3.765 ns
+     - +4.7 ns, +5.8 ns
+   * - ``pass_fail``, ``busy`` at the pin after the ``clk`` pin's edge (slow)
+     - 5.021 ns, 5.033 ns (+0.079, +0.067)
+     - the same (+2.079, +2.067)
+   * - Status pins' hold at the fast corner against 0 ns
+     - +1.545 ns
+     - +1.545 ns
+   * - Worst drive pin, worst compare pin (setup, slow)
+     - +1.638 ns, +1.816 ns
+     - +1.638 ns, +5.816 ns
+   * - ``shift``: load flops from the mean of clk's port registers (slow, fast)
+     - -0.612 ns, -0.225 ns (window 1.5 ns)
+     - the same
+   * - ``shift``: status flops from the mean (slow)
+     - +0.056 ns
+     - the same
+
+The capture flops' hold at the fast corner is the tightest of their figures, +0.16 ns with three
+delay cells. The status pins meet 5.1 ns by under 0.1 ns on the flow's extraction. Sign-off's own
+extraction gave both levels' status pins a clean pass in run signoff-30, whose worst setup path
+at 125 MHz is a scan input (+0.215 ns).
+
 Not checked
 -----------
 
