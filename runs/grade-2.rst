@@ -121,13 +121,13 @@ figures of run branches-1 for the layout that sign-off then ran on (run signoff-
      - +4.798, +5.117, +2.415 ns
    * - Capture flops: ``ld_clk`` at the flop (slow), delay cells, setup (slow), hold (fast)
      - 1.00 to 1.15 ns, three of 1.65 ns, +0.665 to +0.690 ns, +0.160 to +0.17 ns
-     - setup +2.6 ns
+     - setup +2.605 ns or more
    * - Status flops: clock at the flop (slow, fast)
      - 0.616 ns, 0.267 ns
      - as at 125 MHz
    * - Worst core path into them: ``busy`` from ``running``, ``pass_fail`` from ``fail_any``
      - +2.732 ns, +3.765 ns
-     - +4.7 ns, +5.8 ns
+     - +4.732 ns, +5.765 ns
    * - ``pass_fail``, ``busy`` at the pin after the ``clk`` pin's edge (slow)
      - 5.021 ns, 5.033 ns (+0.079, +0.067)
      - the same (+2.079, +2.067)
