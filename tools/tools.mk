@@ -28,6 +28,9 @@ XCHECK_RUN = tools/sim/xcheck.sh
 # command orders at the register block and the parallel sequencer
 ORDERS_RUN = tools/sim/orders.sh
 
+# the core's SPI side with a synchronizer stand-in that resolves at the first edge or one later
+SPI_LATE_RUN = tools/sim/spi_late.sh
+
 # the system testbench on a gate-level netlist, at zero delay
 BENCH_NETLIST_RUN = tools/sim/bench_netlist.sh
 
