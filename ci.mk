@@ -4,7 +4,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS_125 ?= lock,design,bench
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  gating-equiv gating-equiv-fails gating-reference mutant-proofs mutant-proofs-fails
+  spi-late spi-late-fails gating-equiv gating-equiv-fails gating-reference mutant-proofs \
+  mutant-proofs-fails
 
 ci:
 	scripts/ci.sh
@@ -54,6 +55,15 @@ orders:
 orders-fails:
 	tests/cases/orders_bad/run.sh
 
+# SPI writes with the frame-end synchronizer resolving at the first edge or one edge later, the
+# case that the testbench cannot make
+spi-late:
+	$(SPI_LATE_RUN)
+
+# the same test on scratch copies of the SPI side and the fail log with a deliberate fault
+spi-late-fails:
+	tests/cases/spi_late_bad/run.sh
+
 # the gated units against release 1.1's RTL, register by register from reset, in functional mode
 gating-equiv:
 	$(GATING_EQUIV_RUN)
@@ -79,8 +89,8 @@ mutant-proofs-fails:
 	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh --without-hold
 
 # the project's own checks, each also shown failing on a bad input
-ci-own-checks: check-floorplan-fails orders orders-fails gating-equiv gating-equiv-fails \
-    mutant-proofs mutant-proofs-fails
+ci-own-checks: check-floorplan-fails orders orders-fails spi-late spi-late-fails gating-equiv \
+    gating-equiv-fails mutant-proofs mutant-proofs-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh
