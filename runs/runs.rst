@@ -434,3 +434,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0 (router)
      - n/a
      - `grade-2 <grade-2.rst>`_
+   * - bench-30
+     - f4edf0d, b2963a2
+     - release 3.0's testbench at both grades, 12 of 12 runs pass at 10 ns and at 8 ns (2.0
+       cycles per vector, latency 3.80 and 3.75 cycles, runs 60 s and 74 s). The late SPI unit
+       test passes 504 cases and fails on four faulty copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-30 <bench-30.rst>`_
