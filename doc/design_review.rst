@@ -568,9 +568,14 @@ figures of the post-CTS trial of the 125 MHz flow were read. No layout was built
        the design, so a write applied at the seventh ``clk`` edge after ``spi_cs_n`` rises never
        occurs at either period.
      - medium
-     - Open. A unit test of the core's SPI side with a synchronizer stand-in that can take one
-       more cycle.
-     - unit test of the SPI side (open)
+     - A unit test of the core's SPI side (``pseq_spi``, ``pseq_regs``, ``pseq_fail_log``) with a
+       stand-in ``pseq_sync`` that resolves at the first edge or one edge later, per instance. A
+       write is applied in the cycle that begins at the third ``clk`` edge after ``spi_cs_n``
+       rises, or the fourth when the frame end's synchronizer is late, and a released
+       ``pass_fail`` falls at the sixth or seventh edge, as the interface states. Each write,
+       and HOLD_FAIL = 1, HOLD_FAIL = 0 and START against a failing compare, run both ways at
+       10 ns and 8 ns.
+     - ``make spi-late`` (504 cases), ``make spi-late-fails`` (four faulty copies), in CI
    * - S5. The testbench's latency check loosens at 8 ns
      - The earliest compare arrival (18 ns before the strobe) and the ``pass_fail`` limit (50 ns)
        are 100 MHz figures. At 8 ns the limit is 6.25 cycles, and a latency of 3.75 cycles reads
