@@ -9,6 +9,10 @@ LEVELS := pseq_chip pseq_chip_125
 signoff_out = $(BUILD_DIR)/signoff/$(1)
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# Each level's run holds about 12 GB, and without the release bars the kit's extra rule decks
+# add about 4 GB a deck, so the two runs side by side take four jobs each: at eight each they
+# ran out of the machine's 47 GB (run record30).
+SIGNOFF_JOBS ?= 4
 
 signoff: layout handoff
 	@status=0; \
@@ -21,7 +25,7 @@ signoff: layout handoff
 signoff-level-%: $(FINAL_DEF)
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD_DIR) --out $(call signoff_out,$*) -j $(THREADS) \
+	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD_DIR) --out $(call signoff_out,$*) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff/$*.log 2>&1 || status=1; \
 	grep -v '^PASS\|^N/A' $(BUILD_DIR)/signoff/$*.log | tail -n 40; \
 	exit $$status
@@ -48,7 +52,7 @@ $(foreach level,$(LEVELS),$(call ir_results,$(call signoff_out,$(level)_bist))) 
 	@mkdir -p $(BUILD_DIR)/signoff
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD_DIR) -D power_workload=test=bist --only power,ir \
-	    --out $(BUILD_DIR)/signoff/$${level}_bist -j $(THREADS) > $(BUILD_DIR)/signoff/$${level}_bist.log 2>&1 \
+	    --out $(BUILD_DIR)/signoff/$${level}_bist -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/signoff/$${level}_bist.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/signoff/$${level}_bist.log; exit 1; }; \
 	done
 
