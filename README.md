@@ -191,9 +191,9 @@ placement with the floorplan check, a check that the placement is legal and the 
 whole, an equivalence proof of the netlist after global placement against the RTL (scan and test
 pins held low, glitches and crossings unchecked), and the sign-off command's early checks of the
 constraints in every mode at both levels on the placed design. Last it runs the proof of every
-gated unit against release 1.1's RTL, the unit test of the two stop-on-fail orders, the proofs
-of release 2.1's four surviving mutants, the four-state reset check, and the project's own
-checks on their bad inputs. It ends with a line `N passed, M failed`.
+gated unit against release 1.1's RTL, the unit test of the two stop-on-fail orders, the unit
+test of the SPI side with a late synchronizer, the proofs of the four surviving mutants, the
+four-state reset check, and the project's own checks on their bad inputs. It ends with a line `N passed, M failed`.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
@@ -201,8 +201,8 @@ final netlist, the pin-frame check, the four-state reset check and the spare-cel
 shows the floorplan check failing on a bad floorplan and on the placed layout with pad 13
 (`ld_clk`) moved 10 um, the current density, IR report, TopMetal2 spacing, hand-off and
 spare-cell checks failing on the bad inputs under `tests/cases`, the gating proof failing on
-three mutants of the gating logic, the orders test failing on a faulty register block and each
-mutant proof failing without its hold. `make scan-sims-fails`, `make bist-sims-fails` and
+three mutants of the gating logic, the orders test failing on a faulty register block, the SPI
+side's test failing on four faulty copies and each mutant proof failing without its hold. `make scan-sims-fails`, `make bist-sims-fails` and
 `make pin-frame-fails` show the two benches and the pin-frame check rejecting their bad inputs
 on the final layout, as part of the own checks. The constraints set no clock-path slew limit, so
 no clock-slew script is needed.
