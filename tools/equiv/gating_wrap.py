@@ -74,6 +74,12 @@ arguments = parser.parse_args()
 
 parameter_block, ports = unit_interface(open(arguments.rtl).read(), arguments.module)
 outputs = [re.findall(r"\w+", line)[-1] for line in ports if line.startswith("output")]
+
+# The status flops' clock is clk itself in the RTL, through a mux that the layout feeds from the
+# clock pad, so the wrapper ties it to clk rather than leave it a free input.
+clock_aliases = [re.findall(r"\w+", line)[-1] for line in ports
+                 if line.startswith("input") and re.findall(r"\w+", line)[-1] == "status_clk"]
+ports = [line for line in ports if re.findall(r"\w+", line)[-1] not in clock_aliases]
 registers = reference_registers(arguments.ref) if arguments.ref else []
 
 # one output for each register of release 1.1, so that every one is compared
@@ -103,6 +109,9 @@ if header:
 lines.append("(")
 lines.append(",\n".join("  " + line for line in ports))
 lines.append(");")
+for name in clock_aliases:
+    lines.append("  logic %s;" % name)
+    lines.append("  assign %s = clk;" % name)
 passed = ", ".join(".%s(%s)" % (name, name) for name in names)
 instance = "  %s%s u_unit (.*%%s);" % (arguments.module, " #(%s)" % passed if passed else "")
 
