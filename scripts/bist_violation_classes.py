@@ -74,8 +74,15 @@ RULES = [
     Rule("Power-up gate enables", r"sg13g2_slgcp_\d", {"GATE"}, "clk", {"first edge"}),
     Rule("Power-up load domain", r"sg13g2_sdfrbpq_\d", {"D", "SCD", "SCE"}, "ld_clk", {"first edge"},
          reset_held_to_release=True),
-    Rule("Load-port reset at BIST start", r"sg13g2_sdfrbpq_\d", {"D"}, "ld_clk",
+    # with SCE low the scan input does not reach the flop, so a late SCD there is the same event
+    Rule("Load-port reset at BIST start", r"sg13g2_sdfrbpq_\d", {"D", "SCD"}, "ld_clk",
          {f"start of BIST run {run}" for run in range(BIST_RUNS)}, r"u_core\.u_load_port\..*"),
+    # a synchronizer's first stage takes a level from another clock by design, and its second
+    # stage resolves it; the bench's own rule leaves these unjudged too
+    Rule("Synchronizer first stages", r"sg13g2_sdfrbpq_\d", {"D"}, "clk",
+         {"running"} | {f"start of BIST run {run}" for run in range(BIST_RUNS)}, r".*\.stage1\$.*"),
+    Rule("Synchronizer first stages, load domain", r"sg13g2_sdfrbpq_\d", {"D"}, "ld_clk",
+         {"running"} | {f"start of BIST run {run}" for run in range(BIST_RUNS)}, r".*\.stage1\$.*"),
 ]
 
 
