@@ -457,3 +457,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `bench-30 <bench-30.rst>`_
+   * - record30
+     - f4edf0d
+     - figure run: both levels with --record and the kit's extra rule decks (125 MHz: SIGNOFF
+       PASS, 29 passed; 100 MHz rerun alone after running out of memory, 28 passed without
+       drc), own checks 12 of 12, runs/signoff.csv renewed
+     - +0.215 (125), +1.215 (100)
+     - 0
+     - +0.106
+     - 37
+     - 0
+     - 770,309
+     - `record30 <record30.rst>`_
