@@ -279,9 +279,10 @@ board sees release 2.2 cycle for cycle, apart from REVISION. What changes for th
   are given by the new layout's spare-cell report, not by the table in `Spare cells`_.
 * For the chip's own scan test, the chains are stitched afresh on the new layout, so test
   patterns must be generated from release 3.0's chain description and netlist.
-* The plan holds the core supply to at most 11.0 mW in the sustained workload at 100 MHz and at
-  most 13.75 mW at 125 MHz, 1.25 times as much. Release 3.0's supply currents are not measured
-  yet, and the figures of `Supply pads`_ are release 2.0's.
+* The core draws 10.3 mW (9.5 mA on each rail) in the sustained workload at 100 MHz and 12.5 mW
+  (11.6 mA) at 125 MHz, against the goals of 11.0 and 13.75 mW, and 38.2 mW (35.4 mA) and
+  42.7 mW (39.5 mA) in the BIST run, the peak (run record30). The division among the supply pads
+  in `Supply pads`_ is release 2.0's, with currents that scale with these.
 
 Running at 125 MHz
 ------------------
