@@ -13,8 +13,9 @@ free again. The package, pad cells, pad order, pad positions and die are release
 routed layout is signed off at the level ``pseq_chip`` against the requirements' limits at
 100 MHz and at the level ``pseq_chip_125`` against the 125 MHz grade's limits. The run record
 FILL gives the release run from a clean checkout, ``trial-8ns`` the 8 ns paths of release 2.1's
-layout, ``grade-1`` the layouts that chose the pad flops' clocking, and ``branches-1`` the 8 ns
-paths before and after.
+layout, ``grade-1`` and ``grade-2`` the layouts that chose the pad flops' clocking, ``branches-1``
+the 8 ns paths before and after, ``bench-30`` the testbench, ``signoff-30`` the first whole
+sign-off at both grades (RTL freeze) and ``record30`` the figure run with the extra rule decks.
 
 Contents
 --------
@@ -99,11 +100,14 @@ Changes since release 2.2
 Known limits
 ------------
 
-* The port registers behind the ``ld_clk`` test mux meet sign-off's 1.5 ns window in ``shift``
-  by FILL ns at the slow corner.
-* The core power goals are met by FILL mW at 100 MHz and FILL mW at 125 MHz.
-* The status pins reach their pins FILL ns after the ``clk`` pin's edge at the slow corner,
-  against 5.1 ns at 125 MHz.
+* In ``shift`` sign-off's 1.5 ns window of the port registers is met by 0.12 ns at the slow
+  corner (a vector flop, 1.379 ns before the mean). The load port's flops lie 0.61 ns before the
+  mean on the flow's extraction (run grade-2).
+* The core power goals are met by 0.67 mW at 100 MHz (10.33 mW) and 1.20 mW at 125 MHz
+  (12.55 mW), run record30.
+* The status pins reach their pins 4.72 ns after the ``clk`` pin's edge at the slow corner on
+  sign-off's parasitics (+0.38 ns against 5.1 ns at 125 MHz), and 5.03 ns on the flow's own
+  extraction (run grade-2).
 * The late resolution of the SPI synchronizer cannot be placed by the testbench, whose
   synchronizers resolve at the first edge. It is covered outside the bench, as *Vostok-PSEQ
   Design Review*, section Release 3.0, records for finding S4.
@@ -113,12 +117,12 @@ Known limits
 * The spare clusters are placed again, so their places are those of release 3.0's spare-cell
   report and not release 2.1's table. The scan chains are stitched afresh, and test patterns must
   be generated from release 3.0's chain description and netlist.
-* The supply currents of the Integration Notes are release 2.0's until release 3.0's are entered
-  from its release run.
-* The testbench's twelve runs take FILL s at 10 ns and FILL s at 8 ns, against the 40 s
-  guideline.
+* The division of the core current among the supply pads in the Integration Notes is release
+  2.0's. Release 3.0's rail currents are given beside it.
+* The testbench's twelve runs take 60 s at 10 ns and 74 s at 8 ns in sign-off's bench check
+  (run bench-30), against the 40 s guideline.
 * The kit's extra rule decks are outside the release bars. Release 3.0's layout passed them in
-  run FILL.
+  run record30, at the level ``pseq_chip_125``.
 
 Release 2.2
 ===========
