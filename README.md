@@ -218,23 +218,27 @@ no clock-slew script is needed.
 * The gating proof compares the collars' BIST registers with BIST idle only, and relaxes the
   equivalence checker's crossing and control rules for the SPI unit and the load port.
 * The release bars leave out the kit's extra rule decks. Release 3.0's layout passed them in run
-  FILL.
+  record30, at the level `pseq_chip_125`; the `pseq_chip` run of that figure run was repeated
+  without `drc` after the machine ran out of memory (run record30).
 * The late resolution of the SPI synchronizer cannot be placed by the testbench, whose
   synchronizers resolve at the first edge. It is covered outside the bench, by the unit test that
   *Vostok-PSEQ Design Review*, section Release 3.0, names for finding S4.
-* The proofs of release 2.1's four surviving mutants (run proofs-1) take one unit at a time with
+* The proofs of the four surviving mutants (runs proofs-1 and signoff-30) take one unit at a time with
   its macro as a box and its clock gates as enables, so glitches are unchecked, and that the
   channels' ready flags reach only the parallel sequencer is read from `pseq_core`. The test that
   catches release 2.0's mutant 9 stops `ld_clk`, which the interface does not allow.
-* The testbench's twelve runs take FILL s at 10 ns and FILL s at 8 ns, against the 40 s
-  guideline. Their time moves with the machine's load.
+* The testbench's twelve runs take 60 s at 10 ns and 74 s at 8 ns (run bench-30), against the
+  40 s guideline. Their time moves with the machine's load.
 * Sign-off holds the port registers in `shift` within 1.5 ns of their clock's mean arrival. The
-  `ld_clk` flops behind the test clock mux meet it by FILL ns at the slow corner, and release
-  2.2 met it by 0.037 ns. On route-5's layout they were 0.10 ns outside (run branches-1).
-* The core power goals are met by FILL mW at 100 MHz and FILL mW at 125 MHz. The clock trees'
+  `ld_clk` flops behind the test clock mux lie 0.61 ns before the mean at the slow corner on the
+  flow's extraction (run grade-2), where release 2.2's met it by 0.037 ns and route-5's layout
+  put them 0.10 ns outside (run branches-1). The window's worst register is a vector flop, which
+  meets it by 0.12 ns (1.379 ns, run record30).
+* The core power goals are met by 0.67 mW at 100 MHz and 1.20 mW at 125 MHz (run record30). The
+  clock trees'
   power moved by up to 0.7 mW between layouts of the same design (run spare-3).
-* The BIST netlist simulations report FILL timing-check violations at the slow corner and FILL
-  at the fast, over the four runs at 8 and 10 ns. `make reports` classes them, and none is open.
+* The BIST netlist simulations report 318 (8 ns) and 439 (10 ns) timing-check violations at the
+  slow corner and none at the fast (run record30). `make reports` classes them, and none is open.
   The report reads no waves, so violations whose D and SCD limits are equal stay unresolved
   there.
 * The synchronizers' MTBF was not computed, because the kit's Liberty gives no resolution
