@@ -469,3 +469,14 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 770,309
      - `record30 <record30.rst>`_
+   * - rebuild-22
+     - 95b26ce
+     - release 2.2 rebuilt from its commit with make eco-route: both routed DEFs byte for byte
+       release-22's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rebuild-22 <rebuild-22.rst>`_

@@ -80,7 +80,8 @@ masks of Metal2 to Metal4 and Via1 to Via3 changed, and REVISION read 0x00000202
 release bars: setup +0.466 ns, hold +0.117 ns, core power 10.73 mW, mutants 26 of 30 and 19 of
 20, DRC and LVS clean (runs [eco-2](runs/eco-2.rst), [release-22](runs/release-22.rst)). It is
 rebuilt by `git checkout 95b26ce && make signoff`, which rebuilds release 2.1's routed database,
-checks it against release-21's DEF and makes the change on it.
+checks it against release-21's DEF and makes the change on it. `make eco-route` at that commit
+gave both routed DEFs byte for byte again (run [rebuild-22](runs/rebuild-22.rst)).
 
 ### Release 2.1
 
