@@ -19,7 +19,7 @@ grade's limits.
 
 <img src="doc/images/pseq_chip_routed.png" width="480" alt="pseq_chip after routing">
 
-*Routed layout of release 3.0 on the 3,241 um square die (run FILL, commit FILL), drawn by
+*Routed layout of release 3.0 on the 3,241 um square die (run release-30, commit de0bc64), drawn by
 `make layout` with `flow/picture.tcl` and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
@@ -30,30 +30,33 @@ in [doc/interface.rst](doc/interface.rst), the board's view and the hand-off vie
 
 ## Release 3.0
 
-From a clean checkout of commit FILL with an empty `build`, `make signoff
-SIGNOFF_FLAGS=--release` ended in FILL at `pseq_chip` and FILL at `pseq_chip_125` with nothing
-pending (run FILL, FILL minutes). The figures below are that run's, unless a run is named. The
+From a clean checkout of commit de0bc64 with an empty `build`, `make signoff
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at `pseq_chip` and SIGNOFF PASS at `pseq_chip_125`
+with nothing pending, every own check passing and the reports written, exit 0 after 74 minutes
+(run [release-30](runs/release-30.rst)). Later commits change documents, run records and CI's
+mutant proofs only. The RTL has been frozen since commit d56cc47, at the first full pass at
+125 MHz (run [signoff-30](runs/signoff-30.rst)). The figures below are that run's, unless a run is named. The
 slack, power and bench figures are the sign-off command's own, the IR and current-density
 figures come from the project's reports on its ir solutions (`make reports`), and the own checks
 are those of `scripts/own_signoff.sh`.
 
-| Target | Required, 100 MHz | Measured, `pseq_chip` (run FILL, commit FILL) | Required, 125 MHz | Measured, `pseq_chip_125` (run FILL, commit FILL) |
+| Target | Required, 100 MHz | Measured, `pseq_chip` (run release-30, commit de0bc64) | Required, 125 MHz | Measured, `pseq_chip_125` (run release-30, commit de0bc64) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS with the release bars, nothing pending | FILL, FILL passed | SIGNOFF PASS with the release bars, nothing pending | FILL, FILL passed |
-| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` | FILL ns | no failing path in any mode, `pass_fail` and `busy` at their pins within 5.1 ns of the `clk` pin's edge | FILL ns, status pins at FILL ns |
-| Hold slack at the fast corner (50 ps uncertainty) | at least +0.045 ns in every mode | FILL ns | at least +0.045 ns in every mode | FILL ns |
-| Core power at the sustained workload | at most 11.0 mW | FILL mW | at most 13.75 mW | FILL mW |
-| Core cycles per vector | 2.0 | FILL | 2.0 | FILL |
-| Underruns | 0 | FILL | 0 | FILL |
-| Capture gap, chain end to capture | 0 vectors | FILL | 0 vectors | FILL |
-| Compare to `pass_fail` | at most 5 core cycles | FILL cycles | at most 5 core cycles | FILL cycles |
-| Static IR drop at 1.25 times the grade's peak power (workload and BIST run) | at most 2% of each rail | workload FILL%, BIST run FILL% | at most 2% of each rail | workload FILL%, BIST run FILL% |
-| DC current density at 1.25 times the grade's peak power (workload and BIST run) | under 70% of the LEF limit | FILL% worst (FILL) | under 70% of the LEF limit | FILL% worst (FILL) |
-| DRC with density, LVS | clean | FILL markers, LVS FILL | clean | FILL markers, LVS FILL |
-| The kit's extra rule decks | clean in a recorded run of release 3.0's layout | FILL markers (run FILL) | the same layout | the same run |
-| Own checks on the layout | every check passes | FILL of FILL passed | the same checks, one run for both grades | the same run |
-| Mutants | at least 85% of all, 70% of control logic | FILL of FILL, FILL of FILL | at least 85% of all, 70% of control logic | FILL of FILL, FILL of FILL |
-| CI (`make ci`) | every check passes within 20 minutes | FILL passed, FILL failed in FILL minutes (commit FILL) | both levels' checks in the same run | the same run |
+| Sign-off verdict | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed |
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` | +1.215 ns | no failing path in any mode, `pass_fail` and `busy` at their pins within 5.1 ns of the `clk` pin's edge | +0.215 ns, status pins at 4.72 ns (+0.38 ns) |
+| Hold slack at the fast corner (50 ps uncertainty) | at least +0.045 ns in every mode | +0.106 ns | at least +0.045 ns in every mode | +0.106 ns |
+| Core power at the sustained workload | at most 11.0 mW | 10.33 mW | at most 13.75 mW | 12.55 mW |
+| Core cycles per vector | 2.0 | 2.0 | 2.0 | 2.0 |
+| Underruns | 0 | 0 | 0 | 0 |
+| Capture gap, chain end to capture | 0 vectors | 0 | 0 vectors | 0 |
+| Compare to `pass_fail` | at most 5 core cycles | 3.80 cycles | at most 5 core cycles | 3.75 cycles |
+| Static IR drop at 1.25 times the grade's peak power (workload and BIST run) | at most 2% of each rail | workload 0.097%, BIST run 0.206% | at most 2% of each rail | workload 0.120%, BIST run 0.235% |
+| DC current density at 1.25 times the grade's peak power (workload and BIST run) | under 70% of the LEF limit | 19.5% of the bar worst (a Metal1 rail, BIST run) | under 70% of the LEF limit | 21.8% of the bar worst (a Metal1 rail, BIST run) |
+| DRC with density, LVS | clean | 0 markers, LVS match | clean | 0 markers, LVS match |
+| The kit's extra rule decks | clean in a recorded run of release 3.0's layout | 0 markers (run [record30](runs/record30.rst), level `pseq_chip_125`) | the same layout | the same run |
+| Own checks on the layout | every check passes | 12 of 12 passed | the same checks, one run for both grades | the same run |
+| Mutants | at least 85% of all, 70% of control logic | 27 of 30, 19 of 20 | at least 85% of all, 70% of control logic | 27 of 30, 19 of 20 |
+| CI (`make ci`) | every check passes within 20 minutes | 6 passed, 0 failed in 13 minutes (commit f873df1) | both levels' checks in the same run | the same run |
 
 The own checks hold the floorplan with release 2.2's die, pad cells, pad order and pad positions,
 TopMetal2 spacing, the current density of both grades' workload and BIST runs, scan shift through
@@ -176,7 +179,7 @@ of each rail and `current_density.rpt` for the sustained workload, the same unde
 the BIST run, and `pin_frame_slow.rpt` and `pin_frame_fast.rpt`. The reports that do not depend
 on the grade (`clock_arrival_func_slow.rpt`, `gate_duty.rpt` from the 125 MHz workload,
 `spare_cells.rpt`, `bist_violations.rpt`, `netlist_sims.log`) are in `build/reports/`. In the
-release run, `make signoff` from a clean checkout took FILL minutes on 8 threads a level.
+release run, `make signoff` from a clean checkout took 74 minutes on 8 threads, with four sign-off jobs a level.
 
 ## Test
 
