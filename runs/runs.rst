@@ -480,3 +480,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `rebuild-22 <rebuild-22.rst>`_
+   * - release-30
+     - de0bc64
+     - release 3.0: make signoff with the release bars from a clean checkout, SIGNOFF PASS at
+       pseq_chip and pseq_chip_125 (30 passed each), own checks 12 of 12, reports pass, 74
+       minutes
+     - +0.215 (125), +1.215 (100)
+     - 0
+     - +0.106
+     - 37
+     - 0
+     - 770,309
+     - `release-30 <release-30.rst>`_
