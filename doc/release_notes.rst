@@ -59,6 +59,8 @@ Contents
      - ``scripts/own_signoff.sh``
    * - The paths that decide a grade on a routed layout
      - ``flow/report_grade_paths.tcl``
+   * - The late SPI synchronizer case, outside the testbench
+     - ``make spi-late``, ``tests/spi_late/``
    * - Hand-off with each mode's constraints at both grades
      - ``make handoff``
 
