@@ -5,17 +5,18 @@ Vostok-PSEQ Release Notes
 Release 3.0
 ===========
 
-Release 3.0 is one new die, laid out afresh from the RTL, for two speed grades. At 100 MHz a
-board sees release 2.2 cycle for cycle, apart from REVISION, and at 125 MHz the core clock, the
-vector clocks and the load clock run 25% faster with the same cycle counts. Release 2.2's
-HOLD_FAIL is ordinary logic in the RTL, REVISION reads 0x00000300, and all 23 spare clusters are
-free again. The package, pad cells, pad order, pad positions and die are release 2.2's. The
-routed layout is signed off at the level ``pseq_chip`` against the requirements' limits at
-100 MHz and at the level ``pseq_chip_125`` against the 125 MHz grade's limits. The run record
-``release-30`` gives the release run from a clean checkout (SIGNOFF PASS at both levels), ``trial-8ns`` the 8 ns paths of release 2.1's
-layout, ``grade-1`` and ``grade-2`` the layouts that chose the pad flops' clocking, ``branches-1``
-the 8 ns paths before and after, ``bench-30`` the testbench, ``signoff-30`` the first whole
-sign-off at both grades (RTL freeze) and ``record30`` the figure run with the extra rule decks.
+Release 3.0 is one new die, laid out afresh from the RTL, for two speed grades. At 100 MHz a board
+sees release 2.2 cycle for cycle, apart from REVISION, and at 125 MHz the core clock, the vector
+clocks and the load clock run 25% faster with the same cycle counts. Release 2.2's HOLD_FAIL is
+ordinary logic in the RTL, REVISION reads 0x00000300, and all 23 spare clusters are free again. The
+package, pad cells, pad order, pad positions and die are release 2.2's. The routed layout is signed
+off at the level ``pseq_chip`` against the requirements' limits at 100 MHz and at the level
+``pseq_chip_125`` against the 125 MHz grade's limits. The run record ``release-30`` gives the
+release run from a clean checkout (SIGNOFF PASS at both levels), ``trial-8ns`` the 8 ns paths of
+release 2.1's layout, ``grade-1`` and ``grade-2`` the layouts that chose the pad flops' clocking,
+``branches-1`` the 8 ns paths before and after, ``bench-30`` the testbench, ``signoff-30`` the first
+whole sign-off at both grades (RTL freeze) and ``record30`` the figure run with the extra rule
+decks.
 
 Contents
 --------

@@ -89,16 +89,16 @@ check on route-5's layout failed there:
         u_core.u_load_port.u_fifo.g_entry[13].storage[16]$_DFF_P_/CLK at 4.183, mean 2.596;
         318 of 7168 port registers over
 
-A latency set on the mux's test input for the tree builder, as the SRAMs' clock pins take one,
-gave route-6 and route-8 the same layout at -0.3 ns and -0.45 ns: the builder does not take a
-latency on a data pin. Building the other load flops' tree straight on the mux's net (route-7)
-made it worse, +1.870 ns. In route-9 the mux's test input leaves the core tree and takes ``clk``
-from the pad through five buffers along the 2,745 um from the west pad to the north edge, and the
-load flops come 0.61 ns before the mean at the slow corner and 0.23 ns before it at the fast. The
-worst port register of ``shift`` is then a vector flop, 1.29 ns early. The layout has 2,176 fewer
-cells than route-6 and 456 fewer than route-5, most of them hold buffers of the routed repair; the
-paths that lost them were not traced. Route-10 only names the chain's buffers apart from its nets, which sign-off's
-netlist reader needs.
+A latency set on the mux's test input for the tree builder, as the SRAMs' clock pins take one, gave
+route-6 and route-8 the same layout at -0.3 ns and -0.45 ns: the builder does not take a latency on
+a data pin. Building the other load flops' tree straight on the mux's net (route-7) made it worse,
++1.870 ns. In route-9 the mux's test input leaves the core tree and takes ``clk`` from the pad
+through five buffers along the 2,745 um from the west pad to the north edge, and the load flops come
+0.61 ns before the mean at the slow corner and 0.23 ns before it at the fast. The worst port
+register of ``shift`` is then a vector flop, 1.29 ns early. The layout has 2,176 fewer cells than
+route-6 and 456 fewer than route-5, most of them hold buffers of the routed repair; the paths that
+lost them were not traced. Route-10 only names the chain's buffers apart from its nets, which
+sign-off's netlist reader needs.
 
 Pad branches on route-10
 ------------------------

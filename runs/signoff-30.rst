@@ -61,7 +61,8 @@ The four surviving mutants are those of release 2.1 (27, 28 and 32, and channel 
            fail core_power_mw: 10.328, recorded as 10.723 (within 0.214)
            fail setup_slack_ns: 1.215, recorded as 0.46607 (within 0.2)
    ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for pseq_chip_125: run once with --record, and commit it
+           error run: runs/signoff.csv has no row for pseq_chip_125: run once with --record,
+           and commit it
 
 Not checked here: the project's own checks, which ran on the same layout apart from the
 sign-off command (floorplan, TopMetal2 spacing, scan shift and BIST simulations passed), and the
