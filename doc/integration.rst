@@ -574,8 +574,8 @@ Views
      - Every DEF component (262,708 instances) and the supply ports ``VDD``, ``VSS``, ``IOVDD``
        and ``IOVSS`` with their connections. It is not read by a tool here, and its supply
        connections are not traced.
-   * - Constraints, one file for each mode
-     - ``pseq_chip.func.sdc``, ``pseq_chip.bist.sdc``, ``pseq_chip.shift.sdc``
+   * - Constraints, one file for each mode at each speed grade
+     - ``pseq_chip.MODE.GRADE.sdc``: ``func``, ``bist`` and ``shift`` at ``100`` and ``125``
      - Each file is written whole, with propagated clocks and no reads of other files, and is read
        on its own with the logic netlist. The clocks of each mode are counted (five in ``func`` and
        ``bist``, one in ``shift``). The exceptions are not checked against the design's intent.
