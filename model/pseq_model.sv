@@ -1,20 +1,48 @@
 package pseq_model;
 
+  // die settings from the design file's defines, the standard die's where one is not given
+`ifdef PSEQ_BUFFER_ADDR_BITS
+  localparam int BUFFER_ADDR_BITS = `PSEQ_BUFFER_ADDR_BITS;
+`else
+  localparam int BUFFER_ADDR_BITS = 10;
+`endif
+`ifdef PSEQ_ID_VALUE
+  localparam logic [31:0] CHIP_ID = 32'(`PSEQ_ID_VALUE);
+`else
+  localparam logic [31:0] CHIP_ID = 32'h5053_4551;
+`endif
+`ifdef PSEQ_REVISION_MAJOR
+  localparam int REVISION_MAJOR = `PSEQ_REVISION_MAJOR;
+`else
+  localparam int REVISION_MAJOR = 3;
+`endif
+`ifdef PSEQ_REVISION_MINOR
+  localparam int REVISION_MINOR = `PSEQ_REVISION_MINOR;
+`else
+  localparam int REVISION_MINOR = 0;
+`endif
+
   localparam int CHANNELS = 8;
   localparam int PINS = 16;
   localparam int PROGRAM_BUFFER = 8;
   localparam int BUFFERS = 9;
   localparam int INIT_FRAME_BUFFER = 15;
-  localparam int RING_WORDS = 1024;
-  localparam int RING_BLOCKS = 128;
+  localparam int RING_WORDS = 2 ** BUFFER_ADDR_BITS;
   localparam int BLOCK_WORDS = 8;
+  localparam int RING_BLOCKS = RING_WORDS / BLOCK_WORDS;
   localparam int ENTRIES_PER_WORD = 21;
   localparam int BLOCK_ENTRIES = BLOCK_WORDS * ENTRIES_PER_WORD;
-  localparam int PROGRAM_WORDS = 1024;
+  localparam int PROGRAM_WORDS = RING_WORDS;
   localparam int FAIL_LOG_ENTRIES = 512;
-  localparam int MAX_PAD_COUNT = 20000;
   localparam int MAX_PROGRAM_LOOPS = 8;
   localparam int MACROS = 10;
+
+  // Pad limit: the blocks ahead of the drive pointer's own block, less 1,336 entries for the
+  // pointers' places in their words and for the prefetch queues (20,000, and 41,504 at 2K).
+  localparam int MAX_PAD_COUNT = (RING_BLOCKS - 1) * BLOCK_ENTRIES - 1336;
+
+  // cases that only deeper buffers reach, left out of the standard die's runs to keep their time
+  localparam bit DEEP_BUFFERS = RING_WORDS > 1024;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -39,9 +67,11 @@ package pseq_model;
   localparam logic [7:0] REG_REVISION = 8'h13;
   localparam logic [7:0] REG_CHANNEL_BASE = 8'h20;
 
-  localparam logic [31:0] CHIP_ID = 32'h5053_4551;
-  // release 3.0, major in [15:8] and minor in [7:0]
-  localparam logic [31:0] CHIP_REVISION = 32'h0000_0300;
+  // words held in CH_STATUS, a bit wider than a ring address
+  localparam logic [31:0] WORDS_HELD_FIELD = 32'((2 ** (BUFFER_ADDR_BITS + 1) - 1) << 16);
+
+  // major in [15:8] and minor in [7:0]
+  localparam logic [31:0] CHIP_REVISION = {16'h0000, 8'(REVISION_MAJOR), 8'(REVISION_MINOR)};
 
   // CONTROL bits, write one to act
   localparam int CONTROL_START = 0;
@@ -90,7 +120,7 @@ package pseq_model;
   // one played vector, pins 0 to 7 being ch_drive and ch_compare, 8 to 15 par_drive and par_compare
   typedef struct {
     int unsigned index;
-    logic [9:0] address;
+    logic [BUFFER_ADDR_BITS-1:0] address;
     logic [1:0] opcode;
     logic [15:0] drive;
     logic [15:0] expected;
@@ -109,14 +139,14 @@ package pseq_model;
 
   function automatic logic [63:0] program_word(logic [1:0] opcode, logic [7:0] drive,
                                                logic [7:0] expected, logic [7:0] mask,
-                                               logic [9:0] target = '0);
+                                               logic [BUFFER_ADDR_BITS-1:0] target = '0);
     logic [63:0] word;
     word = '0;
     word[7:0] = drive;
     word[15:8] = expected;
     word[23:16] = mask;
     word[25:24] = opcode;
-    word[41:32] = target;
+    word[32 +: BUFFER_ADDR_BITS] = target;
     return word;
   endfunction
 
@@ -641,7 +671,7 @@ package pseq_model;
       drive = {word[7:0], pad_value};
       expected = {word[15:8], 8'h00};
       mask = {word[23:16], 8'hFF};
-      vector.address = pc[9:0];
+      vector.address = pc[BUFFER_ADDR_BITS-1:0];
       vector.opcode = opcode;
 
       if (opcode == OP_SHIFT) begin
@@ -698,7 +728,7 @@ package pseq_model;
             more = 1;
           end
         end
-        pc = more ? int'(word[41:32]) : (pc + 1) % PROGRAM_WORDS;
+        pc = more ? int'(word[32 +: BUFFER_ADDR_BITS]) : (pc + 1) % PROGRAM_WORDS;
       end else begin
         pc = (pc + 1) % PROGRAM_WORDS;
       end
@@ -840,7 +870,7 @@ package pseq_model;
               2'd2: result.value = repeat_count[c];
               default: begin
                 result.value[15:0] = patterns_remaining[c];
-                result.value[26:16] = words_held(c);
+                result.value[16 +: BUFFER_ADDR_BITS + 1] = words_held(c);
               end
             endcase
           end

@@ -98,7 +98,7 @@ module pseq_model_check;
     expect_equal("channel 0 entries used", model.consumed[0], 6);
     expect_equal("channel 1 entries used", model.consumed[1], 5);
     expect_equal("patterns remaining", model.read(REG_CHANNEL_BASE + 3).value[15:0], 0);
-    expect_equal("words held", model.read(REG_CHANNEL_BASE + 3).value[26:16], 1);
+    expect_equal("words held", model.read(REG_CHANNEL_BASE + 3).value[16 +: BUFFER_ADDR_BITS + 1], 1);
   endfunction
 
   // fails merge into one log entry, and reads move the log address on
@@ -145,9 +145,9 @@ module pseq_model_check;
     expect_equal("START with L = 0", model.start(), 0);
     expect_equal("DESC_ERROR", model.read(REG_STATUS).value[STATUS_DESC_ERROR], 1);
     write(REG_CHANNEL_BASE + 0, 10);
-    write(REG_CHANNEL_BASE + 1, 20001);
-    expect_equal("START with P = 20001", model.start(), 0);
-    write(REG_CHANNEL_BASE + 1, 20000);
+    write(REG_CHANNEL_BASE + 1, MAX_PAD_COUNT + 1);
+    expect_equal($sformatf("START with P = %0d", MAX_PAD_COUNT + 1), model.start(), 0);
+    write(REG_CHANNEL_BASE + 1, MAX_PAD_COUNT);
     write(REG_CHANNEL_ENABLE, 8'h00);
     write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
     model.program_write(program_word(OP_VECTOR, 8'h80, 8'h00, 8'hFF));
@@ -312,20 +312,92 @@ module pseq_model_check;
 
   // REVISION reads the release whatever was written, also after a chip reset
   function void check_revision();
+    logic [31:0] release_number;
+    release_number = {16'h0000, 8'(REVISION_MAJOR), 8'(REVISION_MINOR)};
     fresh_model();
-    expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0300);
+    expect_equal("REVISION", model.read(REG_REVISION).value, release_number);
     expect_equal("REVISION care", model.read(REG_REVISION).care, 32'hFFFF_FFFF);
     write(REG_REVISION, '1);
-    expect_equal("REVISION after a write of ones", model.read(REG_REVISION).value, 32'h0000_0300);
+    expect_equal("REVISION after a write of ones", model.read(REG_REVISION).value, release_number);
     write(REG_RUN_OPTIONS, 0);
     write(REG_REVISION, 32'h0000_0001);
     expect_equal("RUN_OPTIONS after a write to REVISION", model.read(REG_RUN_OPTIONS).value, 0);
     model.chip_reset();
-    expect_equal("REVISION after a chip reset", model.read(REG_REVISION).value, 32'h0000_0300);
+    expect_equal("REVISION after a chip reset", model.read(REG_REVISION).value, release_number);
     expect_equal("address 0x14", model.read(8'h14).value, 0);
   endfunction
 
+  // the figures that the interface gives for each die
+  function void check_die();
+    fresh_model();
+    case (BUFFER_ADDR_BITS)
+      10: begin
+        expect_equal("ID", model.read(REG_ID).value, 32'h5053_4551);
+        expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0300);
+        expect_equal("ring words", RING_WORDS, 1024);
+        expect_equal("blocks per ring", RING_BLOCKS, 128);
+        expect_equal("pad limit", MAX_PAD_COUNT, 20000);
+        expect_equal("program words", PROGRAM_WORDS, 1024);
+        expect_equal("words held field", WORDS_HELD_FIELD, 32'h07FF_0000);
+      end
+      11: begin
+        expect_equal("ID", model.read(REG_ID).value, 32'h5053_324B);
+        expect_equal("REVISION", model.read(REG_REVISION).value, 32'h0000_0400);
+        expect_equal("ring words", RING_WORDS, 2048);
+        expect_equal("blocks per ring", RING_BLOCKS, 256);
+        expect_equal("pad limit", MAX_PAD_COUNT, 41504);
+        expect_equal("program words", PROGRAM_WORDS, 2048);
+        expect_equal("words held field", WORDS_HELD_FIELD, 32'h0FFF_0000);
+      end
+      default: begin
+        errors++;
+        $display("MODEL CHECK FAIL no die has %0d buffer address bits", BUFFER_ADDR_BITS);
+      end
+    endcase
+  endfunction
+
+  // A full ring reads all its words held. A LOOP in the upper half of the program space jumps to
+  // a target whose top bit is set, and the bit above the target field changes nothing.
+  function void check_deep_fields();
+    vector_t vector;
+    int loop_word;
+    int target;
+    fresh_model();
+    for (int k = 0; k < RING_WORDS * ENTRIES_PER_WORD; k++) begin
+      stream.add_entry(1, 3'b100);
+    end
+    expect_equal("words held in a full ring", model.read(REG_CHANNEL_BASE + 7).value,
+                 32'(RING_WORDS) << 16);
+
+    stream.add_entry(0, 3'b100);
+    stream.add_entry(0, 3'b100);
+    stream.flush(0);
+    write(REG_CHANNEL_ENABLE, 8'h01);
+    write(REG_CHANNEL_BASE + 0, 1);
+    write(REG_CHANNEL_BASE + 2, 2);
+    loop_word = PROGRAM_WORDS - 3;
+    target = PROGRAM_WORDS / 2 + 1;
+    write(REG_CONTROL, 32'(1) << CONTROL_PROG_LOAD);
+    for (int k = 0; k < loop_word; k++) begin
+      model.program_write(program_word(k == target ? OP_SHIFT : OP_VECTOR, 8'h80, 8'h00, 8'hFF));
+    end
+    model.program_write(program_word(OP_LOOP, 8'h80, 8'h00, 8'hFF, target) | (64'd1 << (32 + BUFFER_ADDR_BITS)));
+    model.program_write(program_word(OP_HALT, 8'h80, 8'h00, 8'hFF));
+    write(REG_CONTROL, 32'(1) << CONTROL_START);
+    for (int k = 0; k <= loop_word; k++) begin
+      void'(model.next_vector(vector));
+    end
+    expect_equal("LOOP word", vector.address, loop_word);
+    expect_equal("vector after the LOOP", model.next_vector(vector), 1);
+    expect_equal("LOOP target", vector.address, target);
+    while (model.next_vector(vector)) begin
+    end
+    expect_equal("vectors with the LOOP taken once", model.vector_count, loop_word + 1 + loop_word - target + 1);
+  endfunction
+
   initial begin
+    check_die();
+    check_deep_fields();
     check_formats();
     check_patterns();
     check_fail_log();
