@@ -712,10 +712,16 @@ module pseq_tb;
     return program_word(OP_SHIFT, {2'b11, drive}, expected, mask);
   endfunction
 
-  function automatic logic [63:0] capture_word(logic [9:0] target, logic [5:0] drive = 6'($urandom),
+  // The bit above the target is drawn at random, since both dies ignore it (bit 42 on the
+  // standard die).
+  function automatic logic [63:0] capture_word(logic [BUFFER_ADDR_BITS-1:0] target,
+                                               logic [5:0] drive = 6'($urandom),
                                                logic [7:0] expected = 8'($urandom),
                                                logic [7:0] mask = 8'($urandom));
-    return program_word(OP_LOOP, {2'b10, drive}, expected, mask, target);
+    logic [63:0] word;
+    word = program_word(OP_LOOP, {2'b10, drive}, expected, mask, target);
+    word[32 + BUFFER_ADDR_BITS] = 1'($urandom);
+    return word;
   endfunction
 
   function automatic logic [63:0] vector_word(logic [6:0] drive = 7'($urandom),

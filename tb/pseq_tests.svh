@@ -601,7 +601,7 @@
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
 
     // Words beyond the credits held are dropped with LOAD_ERROR. The board sends a block more
-    // than it owns, and the ring keeps the 1,024 words it had.
+    // than it owns, and the ring keeps the words of every block that the initialization frame gave.
     load_port_reset();
     write_register(REG_CHANNEL_ENABLE, 8'h20);
     set_descriptor(5, 42, 0, 1);
@@ -610,7 +610,7 @@
     wait_load_idle();
     model.load_error = 1;
     check_register(REG_STATUS, "STATUS after words beyond the credits");
-    check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, 32'h07FF_0000);
+    check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, WORDS_HELD_FIELD);
     run_and_check(2000);
     held_credits();
     load_port_reset();
@@ -866,7 +866,7 @@
     return $rtoi((to_time - first_edge) / board.clk_period);
   endfunction
 
-  localparam int BIST_CYCLES = 10 * 1024 + 8;
+  localparam int BIST_CYCLES = 10 * RING_WORDS + 8;
 
   // BIST of all ten macros, injected failures, load traffic during BIST
 
@@ -960,7 +960,7 @@
         note($sformatf("BIST_START to init frame %0.1f ns, LOAD_RESET to init frame %0.1f ns", bist_length,
                        reset_latency));
       end
-      // BIST holds the load-port reset for 10 accesses at each of 1,024 addresses and 8 cycles of
+      // BIST holds the load-port reset for 10 accesses at each address of a ring and 8 cycles of
       // lead and trail, from one cycle later than LOAD_RESET starts its 32 cycles
       if (late_reset == 0.0 &&
           cycles_after_edge(bist_applied, fpga.init_frame_start) != reset_cycles + BIST_CYCLES + 1 - 32) begin
@@ -1170,15 +1170,15 @@
     program_words = '{vector_word(), halt_word()};
     load_program(program_words);
 
-    // L = 0, R = 0, P > 20000 on an enabled channel refuse START
+    // L = 0, R = 0, P above the pad limit on an enabled channel refuse START
     write_register(REG_CHANNEL_ENABLE, 8'h06);
     set_descriptor(1, 10, 0, 1);
     set_descriptor(2, 0, 0, 1);
     refused_start("chain length 0");
     set_descriptor(2, 10, 0, 0);
     refused_start("repeat count 0");
-    set_descriptor(2, 10, 20001, 1);
-    refused_start("pad count 20001");
+    set_descriptor(2, 10, MAX_PAD_COUNT + 1, 1);
+    refused_start($sformatf("pad count %0d", MAX_PAD_COUNT + 1));
     set_descriptor(2, 10, 65535, 1);
     refused_start("pad count 65535");
 
@@ -1441,14 +1441,15 @@
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
   endtask
 
-  // A program of 1,024 words and one word more, which is dropped. Word 0 is a LOOP to word
-  // 1,022, and words 1,022 and 1,023 are SHIFTs, so the run wraps from word 1,023 to word 0
-  // both after the vectors and inside the loop. Each run is stopped in its second pass.
+  // A program that fills the program space and one word more, which is dropped. Word 0 is a LOOP
+  // to the last word but one, and the last two words are SHIFTs, so the run wraps from the last
+  // word to word 0 both after the vectors and inside the loop. Each run is stopped in its second
+  // pass.
   task automatic wrap_cases();
     logic [63:0] words [$];
     int expected [$];
     write_register(REG_CHANNEL_ENABLE, 8'h00);
-    words = '{capture_word(10'd1022, 6'd0)};
+    words = '{capture_word(PROGRAM_WORDS - 2, 6'd0)};
     while (words.size() < PROGRAM_WORDS - 2) begin
       words.push_back(vector_word(7'(words.size())));
     end
@@ -1456,7 +1457,8 @@
     words.push_back(shift_word(6'd23));
     words.push_back(vector_word());
     load_program(words);
-    check_register(REG_STATUS, "STATUS after a program word beyond address 1,023");
+    check_register(REG_STATUS, $sformatf("STATUS after a program word beyond address %0d",
+                                         PROGRAM_WORDS - 1));
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
 
     // no channel enabled, so the LOOP is not taken and every word plays once a pass
@@ -1475,12 +1477,12 @@
     case_channel(5, 2, 1, 2);
     wait_load_idle();
     expected = '{0};
-    plays(expected, 1022, 3);
-    plays(expected, 1023, 3);
+    plays(expected, PROGRAM_WORDS - 2, 3);
+    plays(expected, PROGRAM_WORDS - 1, 3);
     for (int pass = 0; pass < 2; pass++) begin
       plays(expected, 0);
-      plays(expected, 1022);
-      plays(expected, 1023);
+      plays(expected, PROGRAM_WORDS - 2);
+      plays(expected, PROGRAM_WORDS - 1);
     end
     for (int k = 0; k < 400; k++) begin
       plays(expected, k);
@@ -2199,7 +2201,7 @@
         OP_HALT: return step;
         OP_LOOP: begin
           if (shifts < most_repeats) begin
-            address = int'(words[address][41:32]);
+            address = int'(words[address][32 +: BUFFER_ADDR_BITS]);
             jumps++;
           end else begin
             address++;
