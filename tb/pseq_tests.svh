@@ -237,7 +237,91 @@
     for (int c = 0; c < 4; c++) begin
       note($sformatf("channel %0d returned %0d credits", c, fpga.credits_returned[c]));
     end
+    if (DEEP_BUFFERS) begin
+      longest_pad();
+    end
   endtask
+
+  // Every channel shifts one pattern behind the longest pad allowed, with a chain a block longer
+  // than the ring. The compare pointer runs the whole pad ahead of the drive pointer, so each ring
+  // fills through all its blocks before the drive pointer sets off, and both pointers wrap.
+  task automatic longest_pad();
+    logic [63:0] program_words [$];
+    int length;
+    int vectors;
+    length = RING_WORDS * ENTRIES_PER_WORD + BLOCK_ENTRIES;
+    // the shift and the capture vector
+    vectors = length + MAX_PAD_COUNT + 1;
+    watchdog_ns = $realtime + 2.5 * vectors * board.clk_period + 100000.0;
+    device_channels = '0;
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_descriptor(c, length, MAX_PAD_COUNT, 1);
+      add_random_entries(c, length, 8);
+      stream.flush(c);
+    end
+    scan_program(program_words);
+    load_program(program_words);
+
+    // a short prefill, after which the load port outruns the eight compare pointers
+    for (int k = 0; k < 20000 && fpga_fewest_written() < 64; k++) begin
+      @(posedge ld_clk);
+    end
+    plant_one_in = 4096;
+    control(CONTROL_START);
+    wait_run_start();
+
+    // The board owns every block and has sent them all before the drive pointer sets off, so
+    // each ring reads full while the run goes on.
+    while (in_run && run_vectors < MAX_PAD_COUNT - 1000 && fpga_fewest_written() < RING_WORDS) begin
+      @(posedge clk);
+    end
+    if (fpga_fewest_written() < RING_WORDS) begin
+      fail($sformatf("a ring held %0d words after %0d vectors behind a pad of %0d", fpga_fewest_written(),
+                     run_vectors, MAX_PAD_COUNT));
+    end
+    // the last burst through the FIFO and the word assembly
+    wait_clocks(100);
+    for (int c = 0; c < CHANNELS && run_vectors < MAX_PAD_COUNT - 200; c++) begin
+      check_value(REG_CHANNEL_BASE + 8'(4 * c + 3), 32'(RING_WORDS) << 16, WORDS_HELD_FIELD);
+    end
+    if (run_vectors >= MAX_PAD_COUNT - 200) begin
+      fail("the pad ran out before every full ring was read");
+    end
+
+    wait_run_end(2 * vectors + 2000);
+    plant_one_in = 0;
+    model.underrun_count = run_stalls;
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
+    check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT");
+    check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT");
+    check_register(REG_STATUS, "STATUS");
+    check_fail_log(0, 4);
+    if (run_vectors != vectors) begin
+      fail($sformatf("%0d vectors with the longest pad, expected %0d", run_vectors, vectors));
+    end
+    check_credits();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fpga.written[c] <= RING_WORDS) begin
+        fail($sformatf("channel %0d: %0d words written, the ring did not wrap", c, fpga.written[c]));
+      end
+    end
+    note($sformatf("pad %0d, chain %0d: %0d vectors, %0d words and %0d credits on channel 0", MAX_PAD_COUNT,
+                   length, run_vectors, fpga.written[0], fpga.credits_returned[0]));
+  endtask
+
+  function automatic int unsigned fpga_fewest_written();
+    int unsigned fewest;
+    fewest = fpga.written[0];
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (fpga.written[c] < fewest) begin
+        fewest = fpga.written[c];
+      end
+    end
+    return fewest;
+  endfunction
 
   // SPI reads of every register class, reads after reset, cut frames and refused writes
 
@@ -1273,6 +1357,9 @@
 
     sequencer_cases();
     wrap_cases();
+    if (DEEP_BUFFERS) begin
+      upper_loop_case();
+    end
   endtask
 
   // Directed programs for the sequencer: chains and cycles of taken LOOPs, a LOOP after a
@@ -1490,6 +1577,37 @@
     run_directed_stopped("wrap inside the loop", 40, expected);
   endtask
 
+  // A LOOP at word 1,599 back to word 1,200, both beyond the standard die's program space, taken
+  // twice while channel 6 has patterns left. Ten bits of target would take it to word 176, whose
+  // random vector differs.
+  task automatic upper_loop_case();
+    logic [63:0] words [$];
+    int expected [$];
+    watchdog_ns += 200000.0;
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h40);
+    case_channel(6, 1, 0, 3);
+    while (words.size() < 1599) begin
+      words.push_back(words.size() == 1300 ? shift_word() : vector_word());
+    end
+    words.push_back(capture_word(1200));
+    words.push_back(halt_word());
+    load_program(words);
+    check_register(REG_STATUS, "STATUS after a program of 1,601 words");
+    wait_load_idle();
+    expected.delete();
+    for (int k = 0; k < 1600; k++) begin
+      plays(expected, k);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 1200; k < 1600; k++) begin
+        plays(expected, k);
+      end
+    end
+    run_directed("LOOP from word 1,599 to word 1,200", expected, 2 * expected.size() + 1000);
+    check_register(REG_CHANNEL_BASE + 8'(4 * 6 + 3), "CH_STATUS[6] after the LOOPs above word 1,023");
+  endtask
+
   function automatic void plays(ref int list [$], input int word, input int count = 1);
     repeat (count) begin
       list.push_back(word);
@@ -1509,12 +1627,12 @@
   endtask
 
   // a directed run that ends at a HALT with no vector lost, added or stalled
-  task automatic run_directed(string name, int expected [$]);
+  task automatic run_directed(string name, int expected [$], int timeout_cycles = 1000);
     stalls_allowed = 0;
     plant_one_in = 3;
     control(CONTROL_START);
     wait_run_start();
-    wait_run_end(1000);
+    wait_run_end(timeout_cycles);
     plant_one_in = 0;
     model.underrun_count = 0;
     check_register(REG_UNDERRUN_COUNT, {name, ": UNDERRUN_COUNT"});
