@@ -22,7 +22,12 @@ foreach line [split [read $list_file] "\n"] {
   }
 }
 close $list_file
-read_rtl -top $top {*}$sources
+# the die's defines from its design file, none for the standard die
+set define_args {}
+foreach define [split [string trim $::env(SYNTH_DEFINES)]] {
+  lappend define_args -define $define
+}
+read_rtl -top $top {*}$define_args {*}$sources
 link_design $top
 
 # every pad stays, also scan_en, which nothing reads until the scan flops are in
