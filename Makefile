@@ -1,14 +1,30 @@
 TOP := pseq_chip
 THREADS ?= 8
+
+# the die: standard (release 3.0's, signed off at both grades) or 2k (2048-word buffers, 100 MHz);
+# each has its design file, build folder and levels
+DIE ?= standard
+ifeq ($(DIE),standard)
+DESIGN_FILE := design.json
 BUILD_DIR ?= build
-SOURCE_ROOT ?= .
+LEVELS := pseq_chip pseq_chip_125
 SPEED_GRADE ?= 125
+else ifeq ($(DIE),2k)
+DESIGN_FILE := design_2k.json
+BUILD_DIR ?= build/2k
+LEVELS := pseq_chip_2k
+SPEED_GRADE ?= 100
+DIE_SETTINGS := flow/die_2k.tcl
+else
+$(error DIE is standard or 2k, not $(DIE))
+endif
+SOURCE_ROOT ?= .
 SDC ?= constraints/pseq_chip.sdc
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR SPEED_GRADE
+export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR SPEED_GRADE DIE
 
 include tools/tools.mk
 
@@ -18,14 +34,17 @@ include tools/tools.mk
 
 all: place check-floorplan
 
-SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE_ROOT)/design.json"))["files"]))')
-COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+design_key = $(shell python3 -c 'import json; value = json.load(open("$(SOURCE_ROOT)/$(DESIGN_FILE)")).get("$(1)") or []; \
+  print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))')
+SOURCES := $(call design_key,files)
+DEFINES := $(call design_key,defines)
+COMMON := flow/settings.tcl $(DIE_SETTINGS) flow/setup.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 
 # A stage reruns only when the sha256 of its inputs changes: the stamp is rewritten only then,
 # so that a stage whose output comes out the same byte for byte stops the rebuild there.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(THREADS) $(SOURCE_ROOT) $(SDC) $(SPEED_GRADE) $(PDK_ROOT) $(PLATFORM_DIR)'; \
+	@{ echo '$(THREADS) $(SOURCE_ROOT) $(SDC) $(SPEED_GRADE) $(PDK_ROOT) $(PLATFORM_DIR) $(DIE)'; \
 	  sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
@@ -34,13 +53,13 @@ endef
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha256: $(SYNTH_SCRIPT) flow/settings.tcl $(SOURCE_ROOT)/design.json \
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_SCRIPT) flow/settings.tcl $(DIE_SETTINGS) $(SOURCE_ROOT)/$(DESIGN_FILE) \
     $(addprefix $(SOURCE_ROOT)/,$(SOURCES)) $(SDC) $(wildcard $(dir $(SDC))*.sdc) FORCE
 	$(stamp)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(SOURCES) > $(SYNTH_DIR)/sources.f
-	SOURCE_LIST=$(SYNTH_DIR)/sources.f SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SOURCE_LIST=$(SYNTH_DIR)/sources.f SYNTH_DEFINES='$(DEFINES)' SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cell_count.py $@ > $(SYNTH_DIR)/cells.rpt
 	@head -n 9 $(SYNTH_DIR)/cells.rpt

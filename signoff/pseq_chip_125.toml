@@ -5,6 +5,14 @@ design = "design_125.json"
 # registers behind clock gates, over-wide enables are equivalent but slower to prove.
 patience = 3
 
+# build folder of the layout; -D build=FOLDER judges a trial layout kept elsewhere
+[vars]
+build = "build"
+
+# the standard die's buffer macro
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
 # modes, at the 125 MHz grade
 [[mode]]
 name = "func"

@@ -1,6 +1,5 @@
-# build folder of the layout; -D build=FOLDER judges a trial layout kept elsewhere
+# the sustained workload run; -D power_workload=test=bist prices the BIST run instead
 [vars]
-build = "build"
 power_workload = "test=workload"
 
 [files]
@@ -30,10 +29,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# kit macros
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
+# the fail log's macro, the same on both dies
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -134,7 +130,6 @@ ports = ["scan_en"]
 stage = "layout"
 reason = "scan flops, chains and the scan enable tree are put in after placement, and the functional modes hold both test pins low"
 
-# the sustained workload run; -D power_workload=test=bist prices the BIST run instead
 [power]
 workload = "$power_workload"
 
