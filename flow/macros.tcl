@@ -8,14 +8,30 @@ proc place_sram {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-# channels 0 to 3 in the east column, 4 to 7 in the centre column, one row each
+# channels 0 to 3 in the east column, 4 to 7 in the centre column, one row each; the 2K die
+# takes its slots by column and tier
 set placed_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {g_channel\\?\[(\d+)\\?\]\.u_channel\.u_collar\..*u_sram\.u_macro$} $name -> channel]} {
+  if {$die eq "2k"} {
+    set slot {}
+    foreach {pattern where} $macro_slots {
+      if {[regexp $pattern $name]} {
+        set slot $where
+      }
+    }
+    if {$slot ne ""} {
+      lassign $slot column tier
+      place_sram $inst [lindex $column_x $column] [lindex $tier_y $tier]
+    } elseif {[regexp {u_fail_log\.u_collar\..*u_sram\.u_macro$} $name]} {
+      place_sram $inst {*}$fail_log_sram_origin
+    } else {
+      error "macro $name has no place in the floorplan"
+    }
+  } elseif {[regexp {g_channel\\?\[(\d+)\\?\]\.u_channel\.u_collar\..*u_sram\.u_macro$} $name -> channel]} {
     set row [expr {$channel % 4}]
     set x [expr {$channel < 4 ? $east_column_x : $centre_column_x}]
     place_sram $inst $x [lindex $row_bottoms $row]

@@ -221,3 +221,9 @@ set global_route_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.1 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set route_top_layer Metal5
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# the 2K die's own settings over the standard die's
+set die [expr {[info exists ::env(DIE)] ? $::env(DIE) : "standard"}]
+if {$die eq "2k"} {
+  source [file join [file dirname [info script]] die_2k.tcl]
+}
