@@ -9,11 +9,13 @@ DESIGN_FILE := design.json
 BUILD_DIR ?= build
 LEVELS := pseq_chip pseq_chip_125
 SPEED_GRADE ?= 125
+SRAM_LARGE := RM_IHPSG13_1P_1024x64_c2_bm_bist
 else ifeq ($(DIE),2k)
 DESIGN_FILE := design_2k.json
 BUILD_DIR ?= build/2k
 LEVELS := pseq_chip_2k
 SPEED_GRADE ?= 100
+SRAM_LARGE := RM_IHPSG13_1P_2048x64_c2_bm_bist
 DIE_SETTINGS := flow/die_2k.tcl
 else
 $(error DIE is standard or 2k, not $(DIE))
@@ -250,7 +252,7 @@ include ci.mk
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func bist shift
-HANDOFF_GRADES := 100 125
+HANDOFF_GRADES := $(if $(filter 2k,$(DIE)),100,100 125)
 MONITOR_VIEWS := $(notdir $(wildcard views/process_monitor/*))
 KEEPOUT := $(shell sed -n 's/^set keepout {\(.*\)}/\1/p' flow/settings.tcl)
 
@@ -267,7 +269,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HAND
 
 $(HANDOFF_VIEWS) &: $(FINAL_DEF) flow/handoff_views.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 	@mkdir -p $(HANDOFF_DIR)
-	$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	HANDOFF_GRADES='$(HANDOFF_GRADES)' $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/views.log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP).gds: $(GDS)
@@ -285,7 +287,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
 # each view read back: the logic netlist, constraints, parasitics and models in a fresh session,
 # then counts and corners compared against the layout
 $(HANDOFF_DIR)/readback.log: $(HANDOFF_FILES) flow/handoff_check.tcl
-	$(PNR_RUN) flow/handoff_check.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	HANDOFF_GRADES='$(HANDOFF_GRADES)' $(PNR_RUN) flow/handoff_check.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv -f $@.new $@
 
 $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py

@@ -1,20 +1,52 @@
 # the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
 # command's full run at both grades' levels, the project's own checks and the reports on the
 # sign-off results
-.PHONY: signoff signoff-levels own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
+.PHONY: signoff signoff-die signoff-levels own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
-# one layout, signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade (pseq_chip_125)
-LEVELS := pseq_chip pseq_chip_125
+# The standard die is signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade
+# (pseq_chip_125), the 2K die at 100 MHz (pseq_chip_2k); the Makefile gives each die's levels.
 signoff_out = $(BUILD_DIR)/signoff/$(1)
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # Each level's run holds about 12 GB, and without the release bars the kit's extra rule decks
-# add about 4 GB a deck, so the two runs side by side take four jobs each: at eight each they
-# ran out of the machine's 47 GB (run record30).
+# add about 4 GB a deck, so two runs side by side take four jobs each: at eight each they ran
+# out of the machine's 47 GB (run record30). Three levels run two at a time.
 SIGNOFF_JOBS ?= 4
 
-signoff: layout handoff
+# the 2K die's build folder beside the standard die's
+die_build = $(if $(filter 2k,$(1)),$(BUILD_DIR)/2k,$(BUILD_DIR))
+level_die = $(if $(filter pseq_chip_2k,$(1)),2k,standard)
+
+ifeq ($(DIE),standard)
+# both dies: the layouts side by side, then the levels two at a time, each die's own checks and
+# reports once its levels are done
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 die-layout-standard die-layout-2k || status=1; \
+	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_2k die-level-pseq_chip || status=1; \
+	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_125 die-checks-2k || status=1; \
+	$(MAKE) --no-print-directory die-checks-standard || status=1; \
+	exit $$status
+
+die-layout-%:
+	$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) layout handoff
+
+die-level-%:
+	$(MAKE) --no-print-directory DIE=$(call level_die,$*) BUILD_DIR=$(call die_build,$(call level_die,$*)) \
+	  signoff-level-$*
+
+die-checks-%:
+	@status=0; \
+	DIE=$* BUILD_DIR=$(call die_build,$*) scripts/own_signoff.sh || status=1; \
+	$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) reports || status=1; \
+	exit $$status
+else
+signoff: signoff-die
+endif
+
+# one die: its layout, its levels side by side, its own checks and reports
+signoff-die: layout handoff
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-level-,$(LEVELS)) || status=1; \
 	scripts/own_signoff.sh || status=1; \
@@ -38,7 +70,7 @@ REPORTS_DIR := $(BUILD_DIR)/reports
 CORE_RAILS := VDD VSS
 SUPPLY_LEFS := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(addprefix --lef ,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/lef/$(SRAM_LARGE).lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef)
 ir_results = $(foreach rail,$(CORE_RAILS),$(addprefix $(1)/ir/$(rail).,log voltage.csv current.csv))
@@ -89,8 +121,8 @@ $(REPORTS_DIR)/clock_arrival_%.rpt: $(FINAL_DEF) flow/report_clock_arrival.tcl $
 	  || { tail -n 20 $(REPORTS_DIR)/clock_arrival_$*.log; exit 1; }
 	@head -n 6 $@
 
-# flip-flops and duty of each register gate in the 125 MHz workload run's activity
-DUTY_ACTIVITY := $(call signoff_out,pseq_chip_125)/activity/activity.tcl
+# flip-flops and duty of each register gate in the workload run's activity of the die's last level
+DUTY_ACTIVITY := $(call signoff_out,$(lastword $(LEVELS)))/activity/activity.tcl
 
 $(REPORTS_DIR)/gate_duty.rpt: $(NETLIST) $(DUTY_ACTIVITY) scripts/gate_duty.py
 	@mkdir -p $(@D)
@@ -132,7 +164,7 @@ reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(
 # periods (8 and 10 ns); the system testbench's own BIST test at zero delay, since its pin checks
 # expect outputs to change at the clock edge
 SIM_CORNERS := slow fast
-BIST_PERIODS := 8 10
+BIST_PERIODS := $(if $(filter 2k,$(DIE)),10,8 10)
 BIST_RUNS := $(foreach corner,$(SIM_CORNERS),$(foreach period,$(BIST_PERIODS),$(corner)_$(period)ns))
 FINAL_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 CHAINS := $(BUILD_DIR)/stitch/chains.txt
@@ -160,7 +192,7 @@ endef
 $(foreach corner,$(SIM_CORNERS),$(eval $(call bist_run,$(corner))))
 
 $(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell python3 -c 'import json; \
-    print(" ".join("$(SOURCE_ROOT)/" + name for name in json.load(open("$(SOURCE_ROOT)/design.json"))["bench"]["files"]))')
+    print(" ".join("$(SOURCE_ROOT)/" + name for name in json.load(open("$(SOURCE_ROOT)/$(DESIGN_FILE)"))["bench"]["files"]))')
 	@rm -f $@
 	@mkdir -p $(@D)
 	$(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
@@ -201,15 +233,19 @@ $(REPORTS_DIR)/%/pin_frame_slow.rpt $(REPORTS_DIR)/%/pin_frame_fast.rpt: $(FINAL
 
 pin-frame: $(PIN_FRAME)
 
-# the same check with both windows 3 ns tighter must fail
+# the same check with both windows tighter than the margin of the die's last level must fail:
+# 3 ns at 125 MHz, 5 ns at 100 MHz, whose drive budget is 4 ns longer
+PIN_FAIL_LEVEL := $(lastword $(LEVELS))
+PIN_FAIL_EXTRA := $(if $(filter 125,$(call pin_grade,$(PIN_FAIL_LEVEL))),3.0,5.0)
+
 pin-frame-fails: $(FINAL_DEF)
 	@mkdir -p $(REPORTS_DIR)
-	@if SPEED_GRADE=125 PIN_CORNER=slow PIN_REPORT=$(REPORTS_DIR)/pin_frame_bad.rpt PIN_FRAME_EXTRA=3.0 \
-	    PIN_SPEF=$(call signoff_out,pseq_chip_125)/parasitics/slow_1p08V_125C.spef \
+	@if SPEED_GRADE=$(call pin_grade,$(PIN_FAIL_LEVEL)) PIN_CORNER=slow PIN_REPORT=$(REPORTS_DIR)/pin_frame_bad.rpt \
+	    PIN_FRAME_EXTRA=$(PIN_FAIL_EXTRA) PIN_SPEF=$(call signoff_out,$(PIN_FAIL_LEVEL))/parasitics/slow_1p08V_125C.spef \
 	    $(PNR_RUN) flow/report_pin_frame.tcl > $(REPORTS_DIR)/pin_frame_bad.log 2>&1; then \
-	  echo "the pin-frame check passed windows 3 ns too tight"; exit 1; \
+	  echo "the pin-frame check passed windows $(PIN_FAIL_EXTRA) ns too tight"; exit 1; \
 	elif ! grep -q "misses its window" $(REPORTS_DIR)/pin_frame_bad.log; then \
 	  echo "the pin-frame check failed for another reason:"; tail -n 5 $(REPORTS_DIR)/pin_frame_bad.log; exit 1; \
 	else \
-	  echo "the pin-frame check rejected windows 3 ns too tight, as it should"; \
+	  echo "the pin-frame check rejected windows $(PIN_FAIL_EXTRA) ns too tight, as it should"; \
 	fi

@@ -16,7 +16,7 @@ puts "readback ports [llength [get_ports *]]"
 
 # each mode's constraints from its own file
 set modes {}
-foreach grade {100 125} {
+foreach grade $::env(HANDOFF_GRADES) {
   foreach mode {func bist shift} {
     read_sdc -mode ${mode}_$grade $handoff_dir/$top.$mode.$grade.sdc
     lappend modes ${mode}_$grade

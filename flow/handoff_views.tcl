@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 
 # constraints of each mode at each speed grade, written out whole for a tool that reads only the
 # netlist
-foreach grade {100 125} {
+foreach grade $::env(HANDOFF_GRADES) {
   set ::env(SPEED_GRADE) $grade
   foreach mode {func bist shift} {
     read_sdc -mode ${mode}_$grade constraints/$mode.sdc
