@@ -1,7 +1,7 @@
 # checks that CI runs on every landing; scripts/ci.sh calls them one by one
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CHECKS_125 ?= lock,design,bench
+CI_CHECKS_OTHER ?= lock,design,bench
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
   spi-late spi-late-fails gating-equiv gating-equiv-fails gating-reference mutant-proofs \
@@ -10,15 +10,14 @@ CI_CHECKS_125 ?= lock,design,bench
 ci:
 	scripts/ci.sh
 
-# the bench at both grades' periods through the sign-off command, with coverage and mutants at
-# the 100 MHz level, whose draw the 125 MHz level would only repeat
+# the bench of each level through the sign-off command, with coverage and mutants at the
+# standard die's 100 MHz level, whose draw the other levels would only repeat on the same RTL
 ci-bench:
-	@status=0; \
-	$(SIGNOFF) run signoff/pseq_chip.toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci/pseq_chip \
-	  -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/pseq_chip_125.toml --only $(CI_CHECKS_125) \
-	  --out $(BUILD_DIR)/signoff_ci/pseq_chip_125 -j $(THREADS) || status=1; \
-	exit $$status
+	$(SIGNOFF) run signoff/pseq_chip.toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff_ci/pseq_chip -j $(THREADS)
+
+ci-bench-%:
+	$(SIGNOFF) run signoff/pseq_chip_$*.toml --only $(CI_CHECKS_OTHER) --out $(BUILD_DIR)/signoff_ci/pseq_chip_$* \
+	  -j $(THREADS)
 
 # the flow through placement, with the floorplan check
 ci-flow: all
@@ -38,7 +37,7 @@ $(BUILD_DIR)/global_place/$(TOP).v: $(call stage_def,global_place) flow/write_ne
 ci-equiv: $(BUILD_DIR)/global_place/$(TOP).v
 	$(EQUIV_RUN) $< global_place
 
-# constraints in every mode at both grades on the placed design
+# constraints in every mode at each of the die's levels on the placed design
 ci-early: $(call stage_def,detail_place)
 	@status=0; \
 	for level in $(LEVELS); do \
