@@ -6,21 +6,27 @@ Vostok-PSEQ is a scan pattern sequencer for the pin-electronics board of a digit
 built in IHP SG13G2 with the kit's 1.2 V core cells, its 3.3 V pad library and its single-port
 SRAM macros. The core runs at twice the vector rate, so every vector lasts two core cycles and
 each pin's drive and strobe edges can be placed at the start or in the middle of a vector.
-Release 3.0 is one die for two speed grades, a core clock of 100 MHz (50 million vectors per
-second) and one of 125 MHz (62.5 million vectors per second), with the same cycle counts at
-both (section Speed grades).
 
-Eight scan channels each play a serial pattern stream from their own 1024x64 SRAM ring buffer
-onto one drive pin and compare one pin. A parallel sequencer plays eight drive pins and compares
-eight more from its own 1024x64 vector SRAM, and inserts the capture vector once every channel
-has reached the end of its chain. A board FPGA refills the buffers through a 16-bit load port
-with a forwarded clock and credit return. Failing vectors are written to a 512x32 fail log and
-flagged on the ``pass_fail`` pin. Registers are reached through an SPI slave, and one BIST
-controller tests all ten macros through their BIST ports.
+Two dies are built from one RTL. The standard die (release 3.0) has 1024x64 buffers and runs at
+either of two speed grades, a core clock of 100 MHz (50 million vectors per second) and one of
+125 MHz (62.5 million vectors per second), with the same cycle counts at both (section Speed
+grades). The 2K die (release 4.0) has 2048x64 buffers in their place, on a larger outline, and
+runs at 100 MHz only (section 2K derivative). Depths, address widths and the figures that follow
+from them are given for the standard die throughout, and section 2K derivative gives the 2K
+die's.
 
-The chip is implemented flat, as one level ``pseq_chip`` that holds the pad ring, the core logic
-and the ten macros. The two die-crossing paths that carry the design's risk (end of chain to
-capture, compare to pass/fail) are then timed directly rather than through budgets.
+Eight scan channels each play a serial pattern stream from their own SRAM ring buffer onto one
+drive pin and compare one pin. A parallel sequencer plays eight drive pins and compares eight
+more from its own vector SRAM, the same macro as a ring's, and inserts the capture vector once
+every channel has reached the end of its chain. A board FPGA refills the buffers through a
+16-bit load port with a forwarded clock and credit return. Failing vectors are written to a
+512x32 fail log and flagged on the ``pass_fail`` pin. Registers are reached through an SPI
+slave, and one BIST controller tests all ten macros through their BIST ports.
+
+Each die is implemented flat, as one level that holds the pad ring, the core logic and the ten
+macros: ``pseq_chip`` and ``pseq_chip_125`` for the standard die at its two grades, and
+``pseq_chip_2k`` for the 2K die. The two die-crossing paths that carry the design's risk (end of
+chain to capture, compare to pass/fail) are then timed directly rather than through budgets.
 
 Ports, registers and the formats seen at the pins are specified in *Vostok-PSEQ Interface*. The
 board's view is in *Vostok-PSEQ Integration Notes*.
@@ -94,8 +100,8 @@ counts after synthesis, before scan, with ``PREFETCH_DEPTH`` = 4. They are estim
      - ``clk``
      - 2,000
    * - Wrappers
-     - ``pseq_sram_1024x64``, ``pseq_sram_512x32``, ``pseq_clock_gate``, ``pseq_clock_mux``,
-       ``pseq_sync``, ``pseq_reset_sync``
+     - ``pseq_sram_1024x64`` (``pseq_sram_2048x64`` on the 2K die), ``pseq_sram_512x32``,
+       ``pseq_clock_gate``, ``pseq_clock_mux``, ``pseq_sync``, ``pseq_reset_sync``
      - Kit macro, clock gate, mux and synchronizer instances
      -
      -
@@ -137,6 +143,10 @@ Hold fail written into the RTL. The 125 MHz limits enter twice that, 46,000 cell
 limits enter twice the first plan's 31,000, because synthesis settings alone move the count by
 about half. Sign-off holds synthesis to 1.5 times the entry, so the entry is a planned size and
 not a ceiling.
+
+The 2K die has the same logic with one more bit in every register that holds a word address or
+a word count of a buffer (section 2K derivative), and its limits enter the same 46,000 cells.
+Its cell count is the one that its first synthesis gives, which the run records hold.
 
 Data flow and rates
 ===================
