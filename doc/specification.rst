@@ -493,7 +493,8 @@ grades. At the 100 MHz grade everything the board sees is release 2.2's, cycle f
 from REVISION. At the 125 MHz grade the core clock, the vector clocks and the load clock run 25%
 faster in ``func`` and ``bist``, and every latency, throughput and protocol figure that is counted
 in cycles stays the same. Scan shift, SPI, the package, the pads, the pinout and the die are the
-same at both grades. The periods are given in the table of section Clocks and vector phase.
+same at both grades. The periods are given in the table of section Clocks and vector phase. The
+2K die has the 100 MHz grade only (section 2K derivative).
 
 .. list-table::
    :header-rows: 1
@@ -2140,6 +2141,290 @@ Integration Notes* from a by-layer comparison of the two releases' GDS.
 
 The base database is rebuilt by make from the locked RTL and the committed flow, and its routed
 DEF must equal release 2.1's byte for byte (a committed SHA-256), or the change stops there.
+
+2K derivative
+=============
+
+The 2K die serves testers whose board FPGA pauses refills for longer than a 1,024-word ring
+covers, and programs longer than 1,024 words. It is built from the standard die's RTL with the
+kit's ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` in place of each of the nine 1024x64 macros, the eight
+channel rings and the parallel vector SRAM, and it keeps the 512x32 fail log. Its function, pins,
+pad cells, pad order and sides, modes, clocks and board timing are those of the standard die at
+100 MHz, cycle for cycle, except where the deeper memories change what a board sees.
+*Vostok-PSEQ Interface*, section Differences between the dies, lists each such change. The 2K die
+is signed off at level ``pseq_chip_2k`` against the 100 MHz limits of ``pseq_chip`` and a die
+area of at most 15,600,000 um\ :sup:`2`. The standard die's netlist and layout stay release 3.0's.
+
+Per-die settings
+----------------
+
+The buffer depth, ID and REVISION are set for each die by the defines of its design file.
+``design.json`` and ``design_125.json`` build the standard die, and ``design_2k.json`` the 2K die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Define
+     - Standard die
+     - 2K die
+   * - ``PSEQ_BUFFER_ADDR_BITS``
+     - 10
+     - 11
+   * - ``PSEQ_ID_VALUE``
+     - 0x50534551 ("PSEQ")
+     - 0x5053324B ("PS2K")
+   * - ``PSEQ_REVISION_MAJOR``, ``PSEQ_REVISION_MINOR``
+     - 3, 0 (REVISION 0x00000300)
+     - 4, 0 (REVISION 0x00000400)
+
+Every width of section Address widths follows from ``PSEQ_BUFFER_ADDR_BITS``, and so does the
+choice of macro wrapper, ``pseq_sram_1024x64`` or ``pseq_sram_2048x64``. The ID differs so that
+board software can tell the dies apart before it loads anything. The revision tie cells of section
+Spare cells and revision take the major and minor numbers from the defines, not from constants in
+``pseq_core``, because a shared change of those constants would move three tie connections of the
+standard die (*Vostok-PSEQ Design Review*, release 4.0 plan finding U3). The spare-cell report
+checks each die against its own revision code. The RTL has no default for these defines, so a
+design file without them fails to elaborate rather than build a die of the wrong kind.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Macro
+     - Standard die
+     - 2K die
+   * - Channel rings and vector SRAM (nine)
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um, 263,946 um\ :sup:`2`
+     - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, 784.48 x 626.70 um, 491,634 um\ :sup:`2`
+   * - Fail log
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um, 79,720 um\ :sup:`2`
+     - the same
+   * - All ten macros
+     - 2,455,235 um\ :sup:`2`
+     - 4,504,422 um\ :sup:`2`
+   * - Read clock-to-output, slow corner
+     - 7.35 ns
+     - 9.05 ns
+
+The clock-to-output figures are the kit's Liberty tables at 1.08 V and 125 C for a rising output,
+the slower edge, at a clock slew of 0.107 ns and a load of 10 fF. Over the whole table the 2048x64
+macro gives 8.88 to 9.29 ns. It has the width of the 1024x64 macro and the same pins at the same
+places along its lower edge, with one more address bit on the functional and the BIST port, and
+is 626.70 um tall instead of 336.46 um.
+
+Ring, pad limit and program space
+---------------------------------
+
+Each ring holds 2,048 words, 256 blocks of eight words. Entry *e* lives in word (*e* / 21) mod
+2,048, and word pointers are 12 bits, a ring of 2,048 words and a wrap bit. The initialization
+frame hands the FPGA all 256 blocks of each ring. Credits, credit frames and the rates of section
+Data flow and rates count blocks and cycles, so they do not change.
+
+Pad count limit. The limit is derived as in section Pointer engine and descriptors. The ring holds
+2,048 x 21 = 43,008 entries, and the compare pointer can reach only words in the 255 blocks ahead
+of the drive pointer's own block, 255 x 168 = 42,840 entries. The 1,336 entries kept for the
+pointers' positions within their words and blocks and for the prefetch queues do not depend on the
+depth, so the limit is
+
+   255 x 168 - 1,336 = 41,504,
+
+which fits the 16 bits of CH_PAD. START is refused with ``DESC_ERROR`` if an enabled channel has
+*P* > 41,504. The longest pattern, 65,535 + 41,504 = 107,039 vectors, still fits the 17 bits of
+the channel's pattern length and vector index (``chain_total``, ``upcoming``).
+
+Program space. The vector SRAM holds 2,048 program words. Buffer 8 takes words at addresses 0 to
+2,047 and drops words beyond, the program counter wraps from 2,047 to 0, and the LOOP target is
+bits [42:32] of the program word. The loop table keeps its eight LOOP words, and the fetch of
+section Program fetch is unchanged because a read still takes one cycle (section Read timing of
+the 2K die). The standard die stores bit 42 of a program word but never reads it, so a program of
+at most 1,024 words that keeps the unused bits at 0 plays the same on both dies.
+
+Address widths
+--------------
+
+Every register that holds a word address or a word count of a buffer has one more bit on the 2K
+die. Two of them are seen at the interface. At ten bits the LOOP target would send a LOOP at word
+1,599 with target 1,200 to word 176, and at eleven bits CH_STATUS's words held would read 0 for a
+full ring of 2,048 words (*Vostok-PSEQ Design Review*, release 4.0 plan finding U1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 18 18
+
+   * - Register
+     - Unit
+     - Standard die
+     - 2K die
+   * - ``write_ptr``, ``drive_ptr``, and each prefetch queue's ``fetch``
+     - channel
+     - 11 bits
+     - 12 bits
+   * - ``mem_addr``
+     - channel
+     - 10 bits
+     - 11 bits
+   * - Ring full: block number and wrap bit of both pointers
+     - channel
+     - [9:3], [10]
+     - [10:3], [11]
+   * - ``words``, and CH_STATUS words held
+     - channel, registers
+     - 11 bits, [26:16], 0 to 1,024
+     - 12 bits, [27:16], 0 to 2,048
+   * - ``prog_addr``, with its top bit marking a full program space
+     - parallel sequencer
+     - 11 bits
+     - 12 bits
+   * - ``mem_addr``, ``walk_pc``
+     - parallel sequencer
+     - 10 bits
+     - 11 bits
+   * - LOOP target in the program word, ``slot_target``, the target in the loop table
+     - parallel sequencer
+     - 10 bits, [41:32]
+     - 11 bits, [42:32]
+   * - Preloaded LOOP words (``slot_word``, ``table_word``)
+     - parallel sequencer
+     - 36 bits
+     - 37 bits
+   * - BIST broadcast address, and the march's last address
+     - BIST controller, collars
+     - 10 bits, 1,023
+     - 11 bits, 2,047
+   * - Pending credits of each buffer
+     - load port
+     - 8 bits, 0 to 128 blocks
+     - 9 bits, 0 to 256 blocks
+
+A pending count of 256 blocks needs a whole ring to be released while no credit frame leaves. With
+``ld_clk`` running that cannot happen, since a frame leaves every 21 cycles and the eight channels
+release at most one block every 42. The count is still widened, so that it stays exact whatever
+the load clock does, at the cost of eight flip-flops.
+
+These fields keep their widths. The descriptor fields and the patterns remaining are 16 bits and
+the pad limit fits them. Entry positions, read tags and queue counts count entries of one word and
+words of one prefetch queue. The fail log keeps 512 entries, so FAIL_LOG_COUNT and FAIL_LOG_ADDR
+stay as they are. The burst header's word count and the buffer numbers of bursts and credit frames
+count words of one burst and buffers. The widened registers add about 90 flip-flops. The counts of
+flip-flops in sections Clock gating and Test are the standard die's.
+
+BIST of the 2K die
+------------------
+
+The controller runs the March C- of section Test over addresses 0 to 2,047, and the 512x32 macro
+sits out addresses 512 and above. A run takes
+
+   10 x 2,048 + 8 = 20,488 core cycles, 204.9 us at 100 MHz,
+
+against 10 x 1,024 + 8 = 10,248 core cycles on the standard die. The idle cycles around
+``A_BIST_EN``, the load-port reset held for the whole run, the injection self-test at address 0
+and the macro indices of BIST_RESULT are unchanged.
+
+Read timing of the 2K die
+-------------------------
+
+SRAM reads stay one-cycle. Read data goes straight from the macro into its collar's capture
+register at the pin edge, and the macros take their clock ahead of the flip-flops around them, as
+on the standard die (section Timing budgets). A two-cycle read is not an option, because the
+program fetch and the channel port both rest on one read per cycle of the port. With one more
+cycle of fetch latency, a LOOP whose target is again a taken LOOP (word 0 a VECTOR, word 1 a LOOP
+to word 0) brings each pair of words in 5 cycles but plays it in 4, and about one vector in four
+is lost to underruns. A load-bus write has no back-pressure and would find no free cycle of the
+channel's port after a read (*Vostok-PSEQ Design Review*, release 4.0 plan finding U2).
+
+Clock advance. Run trial-8ns timed the parallel collar's read at +0.28 ns with an 8 ns period, the
+1024x64 macro and an advance of 0.9 ns, so the same path has +2.28 ns at 10 ns. The 2048x64
+macro's clock-to-output is 1.70 ns longer, 1.79 ns with the 5% late derate, which leaves
+
+   2.28 - 1.79 = +0.49 ns at 10 ns with a 0.9 ns advance.
+
+The read slack moves one for one with the advance, so the 100 MHz setup goal of +0.174 ns needs an
+advance of at least 0.9 - (0.49 - 0.174) = 0.58 ns, about 0.6 ns.
+
+The advance also sets the hold of the macro's inputs, whose flip-flops launch on the later clock.
+The kit's Liberty asks about 1.03 ns of hold on the data inputs and 0.89 ns on the address at the
+slow corner (0.107 ns clock slew, 0.06 ns data slew), and 0.40 ns and 0.36 ns at the fast corner,
+the same as for the 1024x64 macro. The bit masks are tied. A launching flip-flop's own
+clock-to-output is about 0.4 ns at the slow corner, so a 0.9 ns advance meets the slow corner's
+hold with about 0.2 ns to spare, while 0.6 ns would leave the data inputs short and need delay
+cells on them. The macro's address, data and enable setup lose the advance, which leaves more
+than 8 ns at 10 ns for flip-flops placed at the pin edge.
+
+The 2K die therefore keeps the standard die's 0.9 ns advance, built into the clock tree as skew.
+It may be lowered only as far as 0.6 ns, and only where the layout shows the inputs' hold met
+without delay cells. BIST reads take the same path at the same period. The run records give the
+read's slack at the slow corner and the inputs' setup and hold at both corners, for functional
+and BIST reads alike.
+
+One grade. At 8 ns and a 0.9 ns advance the 2048x64 read has 0.28 - 1.79 = -1.51 ns, so it
+would need an advance of about 2.4 ns. That is more than the clock's whole insertion delay from
+its pad to the flip-flops, about 2 ns, so the 2K die runs at 100 MHz only, and 125 MHz stays the
+standard die's.
+
+Outline of the 2K die
+---------------------
+
+The outline follows the 52% core utilization of section Floorplan, the area of cells and macros
+without fill over the core less the 350 x 350 um keep-out, and is fixed at the 2K die's RTL freeze
+from its placed area. With *M* the macros' area and *C* the cells' area,
+
+   core area = (*M* + *C*) / 0.52 + 350 x 350.
+
+Release 3.0's layout holds 770,309 um\ :sup:`2` of cells (run record30). With the widened
+registers and the repeaters of a wider core about 790,000 um\ :sup:`2` are expected, so
+
+   (4,504,422 + 790,000) / 0.52 + 350 x 350 = 10,304,081 um\ :sup:`2`, a core of 3,210 um square.
+
+The standard die's pad ring, seal-ring space, bond pad, pad cell and core ring take 360.5 um on
+each side, which gives a die of about 3,931 um square, 15,450,000 um\ :sup:`2`. The ceiling of
+15,600,000 um\ :sup:`2` (3,949.7 um square) holds a core of 3,228.7 um, which at 52% leaves room
+for up to about 850,000 um\ :sup:`2` of cells. The core is 27% wider than the standard die's
+2,520 um, and the die 21% wider than its 3,241 um.
+
+At RTL freeze the outline is the larger of the placed area's core, by the formula above, and the
+floorplan's minimum, as for the standard die. The committed outline is the floorplan's.
+
+Floorplan of the 2K die
+-----------------------
+
+The standard die's arrangement does not fit. Four rows of 626.70 um macros, each with its 130 um
+logic channel, take about 3,030 um of height before the parallel SRAM and its sequencer below
+them. The floorplan is therefore designed again from the data flow, in floorplan scripts that
+find every object by query. Each channel's logic is placed by its macro's pin edge and by its
+pads. The load distribution bus and the end-of-chain flags run in a spine, and the parallel
+sequencer sits central to the channels' flags and by its south pads. No bus crosses a macro, so
+Metal5 over the macros stays free for the power straps.
+
+The pads keep the standard die's order and sides and are spread over the longer edges. Their
+positions and the die are the 2K die's committed figures, which the floorplan check holds for that
+die, while the standard die's check keeps its own. The keep-out, the grid over the SRAMs on
+Metal5 and TopMetal1, TopMetal2 spacing, the seal ring and fill are as on the standard die. The
+23 spare clusters and the revision cells are placed by query in the regions that they serve.
+
+The table of regions, with its coordinates, and the outline's figures are those of the floorplan
+scripts at RTL freeze.
+
+Timing and supplies of the 2K die
+---------------------------------
+
+Cross-die paths. The end-of-chain path of section Timing budgets, about 2.6 mm on the standard
+die, grows with the core to about 3.3 mm, about 4 ns with repeaters against the 10 ns cycle. The
+compare-to-``pass_fail`` latency keeps its derivation, 4.5 core cycles, as long as the merged
+flag reaches the ``pass_fail`` flip-flop within its cycle across the wider core. The run records
+give both paths at the slow corner, with their wire delay, before and after the floorplan is
+settled.
+
+Constraints. The 2K die uses the standard die's constraint files, with the die chosen by a
+variable beside the grade. The registers clocked apart of section Speed grades keep their own
+branches and stand as timing offsets, with the same reasons, in the 2K configuration. No exception
+is added or widened for the larger die.
+
+Supplies. The grid follows section Power grid, and its limits are held at 1.25 times the 2K die's
+own peak, the larger of its workload run and its BIST run.
 
 Sign-off targets
 ================
