@@ -6,10 +6,16 @@ This is what Vostok-PSEQ shows at its pins and in its registers. The design itse
 in *Vostok-PSEQ Specification*, which defines the descriptor, the stream, the vector pin formats
 and the resets referred to here.
 
-Release 3.0 runs at either of two speed grades, with a core clock of 100 MHz or 125 MHz. Every
-count of cycles in this document holds at both grades, and the two differ only in the pin timing
-of section Pins and in the times that follow from it. At 100 MHz the chip behaves as release 2.2,
-cycle for cycle, apart from REVISION.
+Vostok-PSEQ is built as two dies. The standard die (release 3.0) runs at either of two speed
+grades, with a core clock of 100 MHz or 125 MHz. Every count of cycles in this document holds at
+both grades, and the two differ only in the pin timing of section Pins and in the times that
+follow from it. At 100 MHz the standard die behaves as release 2.2, cycle for cycle, apart from
+REVISION.
+
+The 2K die (release 4.0) has ring buffers and a program space of 2,048 words in place of 1,024,
+and runs at 100 MHz only. At its pins and in its registers it is the standard die at 100 MHz,
+cycle for cycle, apart from the items of section Differences between the dies. Where a register,
+a field or a limit differs, its description below gives both dies.
 
 Pins
 ====
@@ -135,7 +141,8 @@ Timing
 ------
 
 Times are at the pins, against the rising edge of the named clock at its pin. The board's
-figures in nanoseconds are the same at both grades, and only the periods differ.
+figures in nanoseconds are the same at both grades, and only the periods differ. The 2K die has
+the 100 MHz grade only.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +297,9 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
    * - 0x00
      - ID
      - R
-     - 0x50534551
-     - chip identifier
+     - see fields
+     - chip identifier, 0x50534551 ("PSEQ") on the standard die and 0x5053324B ("PS2K") on the
+       2K die
    * - 0x01
      - CONTROL
      - W1
@@ -386,9 +394,10 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
    * - 0x13
      - REVISION
      - R
-     - 0x00000300
-     - [15:8] major and [7:0] minor release number, 3 and 0 in release 3.0 (new in release 2.1,
-       0x00000201 there and 0x00000202 in release 2.2)
+     - see fields
+     - [15:8] major and [7:0] minor release number, 0x00000300 on the standard die (release 3.0)
+       and 0x00000400 on the 2K die (release 4.0) (new in release 2.1, 0x00000201 there and
+       0x00000202 in release 2.2)
    * - 0x20 + 4c
      - CH_LENGTH[c]
      - RW
@@ -408,8 +417,9 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
      - CH_STATUS[c]
      - R
      - 0
-     - [15:0] patterns remaining, [26:16] words held (write pointer minus drive pointer, 0 to
-       1,024)
+     - [15:0] patterns remaining. Words held, the write pointer minus the drive pointer, in
+       [26:16] (0 to 1,024) on the standard die, which reads 0 in bit 27, and in [27:16] (0 to
+       2,048) on the 2K die
 
 Writes to 0x03 to 0x08, 0x12 and 0x20 to 0x3F while the sequencer runs are refused and set
 STATUS.ACCESS_ERROR, because the descriptors, timing sets and run options are static during a
@@ -466,9 +476,10 @@ stalled one included, and a vector that is still waiting at the end is not playe
 host cannot place its write in a given cycle, the run ends one or two vectors after the current
 one.
 
-A descriptor error is an enabled channel with *L* = 0, *R* = 0 or *P* > 20,000. Several
-commands in one write act in this order, each seeing the state that the ones before it left:
-CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP, START, BIST_START.
+A descriptor error is an enabled channel with *L* = 0, *R* = 0 or *P* above the pad limit, which
+is 20,000 on the standard die and 41,504 on the 2K die. Several commands in one write act in this
+order, each seeing the state that the ones before it left: CLEAR_STATUS, LOAD_RESET, PROG_LOAD,
+STOP, START, BIST_START.
 
 STATUS
 ------
@@ -660,8 +671,8 @@ Errors. Each of these sets STATUS.LOAD_ERROR. Words completed before the error a
   every beat up to the next one that follows an idle cycle.
 * A word for a channel whose ring has no released word left at the write pointer. The word is
   dropped and the write pointer stays.
-* A word for buffer 8 while the program load is closed, while the sequencer runs, or beyond
-  address 1,023. The word is dropped.
+* A word for buffer 8 while the program load is closed, while the sequencer runs, or beyond the
+  program space (address 1,023 on the standard die, 2,047 on the 2K die). The word is dropped.
 * A ninth LOOP word in one program load. The word is written, but its jumps are outside the
   limit given in section Program word.
 
@@ -693,9 +704,9 @@ never sent. The testbench asserts that
 
 Initialization frame. Buffer number 15 (all six bits 1) is the initialization frame. It is the
 first frame after every release of the load clock domain's reset (chip reset, load-port reset,
-end of BIST), and no credit frame precedes it. It tells the FPGA that it owns all 128 blocks of
-each of the eight ring buffers, that every write pointer is at word 0, and that every earlier
-credit is void, including a frame cut short by the reset.
+end of BIST), and no credit frame precedes it. It tells the FPGA that it owns every block of each
+of the eight ring buffers (128 on the standard die, 256 on the 2K die), that every write pointer
+is at word 0, and that every earlier credit is void, including a frame cut short by the reset.
 
 Quiet window. The load port ignores every beat while its ``ld_clk`` side is in reset, during the
 initialization frame and for 32 cycles after it, without an error. Counting the edge at which
@@ -711,8 +722,8 @@ FPGA obligations:
   from the initialization frame, or from the credit frame that returns it, until the eighth word
   has been written into it.
 * On an initialization frame, stop sending, drop every credit and every burst in progress, take
-  all 128 blocks of each buffer as owned with the write pointers at word 0, and resume no earlier
-  than edge 32 of the quiet window.
+  every block of each buffer as owned (128 or 256) with the write pointers at word 0, and resume
+  no earlier than edge 32 of the quiet window.
 * Discard a frame whose parity is wrong.
 * Load the program only while buffer 8 is open (after PROG_LOAD), from address 0 in order, and
   finish before START is written. Buffer 8 takes no credits.
@@ -759,8 +770,8 @@ Program word
      - mask bits of ``par_compare[7:0]``, 1 = not compared
    * - [25:24]
      - opcode
-   * - [41:32]
-     - jump target (LOOP)
+   * - [41:32], on the 2K die [42:32]
+     - jump target (LOOP). The standard die ignores bit 42.
    * - others
      - 0, ignored
 
@@ -787,7 +798,8 @@ Program word
      - HALT
      - not played, the run ends after the previous vector
 
-The program counter wraps from 1,023 to 0.
+The program counter wraps from the last word of the program space to 0, from 1,023 on the
+standard die and from 2,047 on the 2K die.
 
 A run must reach only words written since the last PROG_LOAD, because the loop table is noted during
 that load. A program holds at most eight LOOP words. With that, every word plays exactly its
@@ -903,3 +915,77 @@ order is free.
      - As in SPI frames, Core reset.
    * - Two SPI frames
      - Cannot meet. Frames are serial and are applied in order.
+
+Differences between the dies
+============================
+
+The table lists everything in which the 2K die differs from the standard die at its pins and in
+its registers. *Vostok-PSEQ Specification*, section 2K derivative, derives each figure, and the
+sections named in the last column are those of that document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - Item
+     - Standard die
+     - 2K die
+     - Derivation
+   * - ID (0x00)
+     - 0x50534551 ("PSEQ")
+     - 0x5053324B ("PS2K")
+     - Set per die, so that board software tells the dies apart before it loads anything.
+   * - REVISION (0x13)
+     - 0x00000300 (release 3.0)
+     - 0x00000400 (release 4.0)
+     - Major and minor numbers on the revision tie cells, set per die.
+   * - Ring buffer of each channel
+     - 1,024 words
+     - 2,048 words
+     - One 1024x64 or 2048x64 macro.
+   * - Blocks per buffer in the initialization frame
+     - 128
+     - 256
+     - Ring words / 8.
+   * - Pad limit (START refused with DESC_ERROR above it)
+     - 20,000
+     - 41,504
+     - (Ring words / 8 - 1) x 168 - 1,336, sections Pointer engine and descriptors and Deeper
+       buffers.
+   * - Program space (buffer 8 addresses, program counter wrap)
+     - 0 to 1,023
+     - 0 to 2,047
+     - One vector SRAM macro.
+   * - LOOP target of the program word
+     - [41:32], bit 42 ignored
+     - [42:32]
+     - One bit more for twice the program space, section Address widths.
+   * - CH_STATUS words held
+     - [26:16], 0 to 1,024, bit 27 reads 0
+     - [27:16], 0 to 2,048
+     - A full ring needs one bit more than its addresses, section Address widths.
+   * - BIST run
+     - 10,248 core cycles (102.5 us at 100 MHz, 82.0 us at 125 MHz)
+     - 20,488 core cycles (204.9 us at 100 MHz)
+     - 10 operations at each address and 8 idle cycles, sections Test and BIST of the 2K die.
+   * - Die
+     - 3,241 um square
+     - about 3,931 um square, at most 15,600,000 um\ :sup:`2`, fixed at the 2K die's RTL freeze
+     - 52% core utilization, sections Floorplan and Outline of the 2K die.
+   * - Package
+     - release 2.2's
+     - one that takes the larger die, with the same 81 pads in the same order and on the same
+       sides, spread over the longer edges
+     - Section Floorplan of the 2K die.
+   * - Speed grades
+     - 100 MHz and 125 MHz
+     - 100 MHz only
+     - The 2048x64 macro's 9.05 ns clock-to-output at the slow corner, section Read timing of the
+       2K die.
+
+The register map, the pins, bursts and credit frames, and every latency counted in cycles are the
+same on both dies. A program of at most 1,024 words that keeps the unused bits of its words at 0
+plays the same on both. An FPGA that counts 128 blocks for each buffer also loads the 2K die, with
+half of each ring unused, because a credit returns one block and carries no address. Software
+needs to tell the dies apart to use pads above 20,000 or programs above 1,024 words, and to allow
+for the longer BIST run.

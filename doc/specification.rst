@@ -2216,8 +2216,8 @@ macro gives 8.88 to 9.29 ns. It has the width of the 1024x64 macro and the same 
 places along its lower edge, with one more address bit on the functional and the BIST port, and
 is 626.70 um tall instead of 336.46 um.
 
-Ring, pad limit and program space
----------------------------------
+Deeper buffers
+--------------
 
 Each ring holds 2,048 words, 256 blocks of eight words. Entry *e* lives in word (*e* / 21) mod
 2,048, and word pointers are 12 bits, a ring of 2,048 words and a wrap bit. The initialization
