@@ -2159,14 +2159,15 @@ Per-die settings
 ----------------
 
 The buffer depth, ID and REVISION are set for each die by the defines of its design file.
-``design.json`` and ``design_125.json`` build the standard die, and ``design_2k.json`` the 2K die.
+``design_2k.json`` sets them for the 2K die. ``design.json`` and ``design_125.json`` set none,
+and the RTL's defaults, the standard die's values, then give release 3.0's netlist unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 32 32
 
    * - Define
-     - Standard die
+     - Standard die (default)
      - 2K die
    * - ``PSEQ_BUFFER_ADDR_BITS``
      - 10
@@ -2184,8 +2185,8 @@ board software can tell the dies apart before it loads anything. The revision ti
 Spare cells and revision take the major and minor numbers from the defines, not from constants in
 ``pseq_core``, because a shared change of those constants would move three tie connections of the
 standard die (*Vostok-PSEQ Design Review*, release 4.0 plan finding U3). The spare-cell report
-checks each die against its own revision code. The RTL has no default for these defines, so a
-design file without them fails to elaborate rather than build a die of the wrong kind.
+checks each die against its own revision code (0x0300 or 0x0400), so a 2K build that missed its
+defines does not pass it.
 
 Memories
 --------
@@ -2395,8 +2396,8 @@ The standard die's arrangement does not fit. Four rows of 626.70 um macros, each
 logic channel, take about 3,030 um of height before the parallel SRAM and its sequencer below
 them. The floorplan is therefore designed again from the data flow, in floorplan scripts that
 find every object by query. Each channel's logic is placed by its macro's pin edge and by its
-pads. The load distribution bus and the end-of-chain flags run in a spine, and the parallel
-sequencer sits central to the channels' flags and by its south pads. No bus crosses a macro, so
+pads. The load distribution bus and the end-of-chain flags run in spines between the macro
+columns, and the parallel sequencer sits central to the channels' flags and by its south pads. No bus crosses a macro, so
 Metal5 over the macros stays free for the power straps.
 
 The pads keep the standard die's order and sides and are spread over the longer edges. Their
