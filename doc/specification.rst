@@ -2397,8 +2397,8 @@ logic channel, take about 3,030 um of height before the parallel SRAM and its se
 them. The floorplan is therefore designed again from the data flow, in floorplan scripts that
 find every object by query. Each channel's logic is placed by its macro's pin edge and by its
 pads. The load distribution bus and the end-of-chain flags run in spines between the macro
-columns, and the parallel sequencer sits central to the channels' flags and by its south pads. No bus crosses a macro, so
-Metal5 over the macros stays free for the power straps.
+columns, and the parallel sequencer sits central to the channels' flags and by its south pads. No
+bus crosses a macro, so Metal5 over the macros stays free for the power straps.
 
 The pads keep the standard die's order and sides and are spread over the longer edges. Their
 positions and the die are the 2K die's committed figures, which the floorplan check holds for that
