@@ -32,7 +32,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: handoff pinout all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
-  stitch cts global-route route gds gds-density layout route-report route-picture
+  stitch cts global-route route gds gds-density layout route-report route-picture die-paths
 
 all: place check-floorplan
 
@@ -201,6 +201,19 @@ $(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIRES=1 $(VIEWER_RUN) flow/picture.tcl \
 	  > $(BUILD_DIR)/reports/route_picture.log 2>&1
 	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# each macro's read and inputs, every channel's flags into the parallel sequencer and the compare
+# pins' way to pass_fail, on sign-off's parasitics of the die's first level once it has run
+DIE_PATH_SCENES := func_slow func_fast bist_slow bist_fast
+die_path_spef = $(wildcard $(BUILD_DIR)/signoff/$(firstword $(LEVELS))/parasitics/$(if $(filter %_slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef)
+
+$(BUILD_DIR)/reports/die_paths_%.rpt: $(FINAL_DEF) flow/report_die_paths.tcl
+	@mkdir -p $(@D)
+	SCENE=$* $(if $(call die_path_spef,$*),PATHS_SPEF=$(call die_path_spef,$*)) $(PNR_RUN) flow/report_die_paths.tcl \
+	  > $(BUILD_DIR)/reports/die_paths_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/reports/die_paths_$*.log; exit 1; }
+	@sed -n '1,/^$$/p' $@ | head -n 40
+
+die-paths: $(foreach scene,$(DIE_PATH_SCENES),$(BUILD_DIR)/reports/die_paths_$(scene).rpt)
 
 route-report: $(ROUTE_REPORT)
 route-picture: $(ROUTE_PICTURE)
