@@ -19,11 +19,12 @@ die_build = $(if $(filter 2k,$(1)),$(BUILD_DIR)/2k,$(BUILD_DIR))
 level_die = $(if $(filter pseq_chip_2k,$(1)),2k,standard)
 
 ifeq ($(DIE),standard)
-# both dies: the layouts side by side, then the levels two at a time, each die's own checks and
-# reports once its levels are done
+# both dies: the layouts side by side with the SHA-256 of each die's netlist and routed DEF, then
+# the levels two at a time, each die's own checks and reports once its levels are done
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 die-layout-standard die-layout-2k || status=1; \
+	sha256sum $(foreach die,standard 2k,$(call die_build,$(die))/synth/$(TOP).v $(call die_build,$(die))/pnr/final.def); \
 	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_2k die-level-pseq_chip || status=1; \
 	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_125 die-checks-2k || status=1; \
 	$(MAKE) --no-print-directory die-checks-standard || status=1; \
