@@ -269,12 +269,18 @@ HANDOFF_GRADES := $(if $(filter 2k,$(DIE)),100,100 125)
 MONITOR_VIEWS := $(notdir $(wildcard views/process_monitor/*))
 KEEPOUT := $(shell sed -n 's/^set keepout {\(.*\)}/\1/p' flow/settings.tcl)
 
-# timing model, parasitics and delays of one corner, in a session with only that corner's libraries
+# timing model, parasitics and delays of one corner, in a session with only that corner's
+# libraries; the delays then fitted to the logic netlist
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).%.sdf: $(FINAL_DEF) \
-    flow/handoff_corner.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+    flow/handoff_corner.tcl flow/handoff_sdf.py $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v \
+    flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 	@mkdir -p $(HANDOFF_DIR)
 	CORNER=$* $(PNR_RUN) flow/handoff_corner.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	python3 flow/handoff_sdf.py --top $(TOP) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v \
+	  $(HANDOFF_DIR)/$(TOP).$*.sdf > $(HANDOFF_DIR)/$*_sdf.log \
+	  || { rm -f $(HANDOFF_DIR)/$(TOP).$*.sdf; tail -n 5 $(HANDOFF_DIR)/$*_sdf.log; exit 1; }
+	@grep '^$(TOP)' $(HANDOFF_DIR)/$*_sdf.log
 
 # netlists, abstract and each mode's constraints
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP).lef \
