@@ -23,10 +23,12 @@ rm -f "$out/run.log" "$out/delays.txt" "$out/violations.txt"
 
 # The slow corner takes the SDF's late delays, the fast corner its early ones. Timing checks
 # only report, so that a violation is counted and judged by the caller, not turned into X.
+# Without -sdf_port_wires poppy drops the wires from the output pads to the chip's ports, and
+# counts them neither applied nor unresolved.
 case $corner in
   zero) timing=(-nospecify +define+FUNCTIONAL) ;;
-  slow) timing=(+neg_tchk -sdf "max:$top.dut=$sdf" -tchk_report "$out/violations.txt") ;;
-  fast) timing=(+neg_tchk -sdf "min:$top.dut=$sdf" -tchk_report "$out/violations.txt") ;;
+  slow) timing=(+neg_tchk -sdf "max:$top.dut=$sdf" -sdf_port_wires -tchk_report "$out/violations.txt") ;;
+  fast) timing=(+neg_tchk -sdf "min:$top.dut=$sdf" -sdf_port_wires -tchk_report "$out/violations.txt") ;;
   *) echo "GATE SIM FAIL: corner $corner is not zero, slow or fast"; exit 1 ;;
 esac
 for input in "$files" ${sdf:+"$sdf"}; do
@@ -50,14 +52,46 @@ else
   cells=$(sed -n 's/.*cells \([0-9]*\/[0-9]*\) matched.*/\1/p' <<< "$annotation")
   paths=$(sed -n 's/.*IOPATH \([0-9]*\) (\([0-9]*\) applied).*/\2 of \1/p' <<< "$annotation")
   wires=$(sed -n 's/.*INTERCONNECT\/PORT \([0-9]*\) (\([0-9]*\) applied.*/\2 of \1/p' <<< "$annotation")
+  limits=$(sed -n 's/.*TIMINGCHECK \([0-9]*\) (\([0-9]*\) applied).*/\2 of \1/p' <<< "$annotation")
+  # poppy leaves the coverage out of the line when every instance is annotated in full
+  if [[ $annotation == *'; coverage: '* ]]; then
+    instances=$(sed -n 's/.*; coverage: \([0-9]*\) of \([0-9]*\) annotatable instances fully annotated.*/\1 of \2/p' \
+      <<< "$annotation")
+    defaults=$(sed -n 's/.*; coverage: .* \([0-9]*\) path rows at default).*/\1/p' <<< "$annotation")
+  elif [[ $annotation == *' infeasible' ]]; then
+    instances=all
+    defaults=0
+  else
+    instances=
+    defaults=
+  fi
   violations=$(sed -n 's/.*: \([0-9]*\) violation(s) on \([0-9]*\) instance(s).*/\1 on \2 instances/p' <<< "$checks")
-  if [ -z "$cells" ] || [ -z "$violations" ]; then
+  if [ -z "$cells" ] || [ -z "$paths" ] || [ -z "$wires" ] || [ -z "$limits" ] || [ -z "$instances" ] \
+      || [ -z "$defaults" ] || [ -z "$violations" ]; then
     echo "GATE SIM FAIL: the run gave no account of its delays or timing checks"
     status=1
   fi
+
+  # every entry of the SDF applied, and no path of a cell left at its model's value
+  for count in "${cells/\// of }" "$paths" "$wires" "$limits" "$instances"; do
+    if [ -n "$count" ] && [ "${count% of *}" != "${count#* of }" ]; then
+      echo "GATE SIM FAIL: the SDF was not applied whole: $count"
+      status=1
+    fi
+  done
+  if [ -n "$defaults" ] && [ "$defaults" != 0 ]; then
+    echo "GATE SIM FAIL: $defaults paths of cells kept their model's delay"
+    status=1
+  fi
+  if grep -q 'entries were not applied' "$out/run.log"; then
+    echo "GATE SIM FAIL: $(grep -m 1 'entries were not applied' "$out/run.log")"
+    status=1
+  fi
+
   {
     echo "delays: $corner corner, $(basename "$sdf"), $([ "$corner" = slow ] && echo late || echo early) values"
-    echo "annotated: cells $cells, cell paths $paths, wires $wires"
+    echo "annotated: cells $cells, cell paths $paths, wires $wires, timing checks $limits," \
+      "instances in full $instances"
     echo "timing-check violations: ${violations:-unknown}"
     if [ -f "$out/violations.txt" ]; then
       judged=$(awk -F '\t' -v from="${CHECKS_FROM_NS:-0}" -v allow="${CHECKS_ALLOW:-^$}" \
