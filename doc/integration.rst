@@ -601,7 +601,9 @@ Views
        Liberty pins. Only a slow-corner Liberty view exists.
    * - Delays for simulation
      - ``pseq_chip.slow.sdf``, ``pseq_chip.fast.sdf``
-     - Annotated onto every cell of the logic netlist by the netlist simulations below.
+     - Written for the logic netlist. The wires into bond pads and antenna diodes are left out,
+       and each SRAM's read path from ``A_BIST_CLK`` has the delays of its ``A_CLK`` arc, the
+       only read arc of the macros' Liberty. The netlist simulations below apply every entry.
 
 The check's report is ``build/handoff/check.rpt``, and ``make handoff`` fails if any line fails.
 
@@ -700,14 +702,14 @@ Netlist simulations
 
 The final netlist is simulated with the SDF of each corner (the slow corner's late delays and the
 fast corner's early ones), by ``make scan-sims`` and ``make bist-sims``, which ``make signoff`` also
-runs. Every cell and cell path is annotated. Only the 93 wire delays into the bond pads, which the
-netlist leaves out, find no place (109,725 of 109,818 annotated). The scan shift runs all 16 chains
-at 50 ns in ``test_mode`` and passes with no timing-check violation. The BIST bench runs BIST three
-times over SPI, with no fault planted, with a fault planted in the channel 3 SRAM and in the
-fail-log SRAM, and each planted fault is reported by its macro alone. Its timing checks hold except
-at the first stages of the load port's synchronizers, on load-port flops whose reset BIST asserts
-and in the first 1,000 ns, which the bench does not judge. In release 2.0's layout the slow corner
-reports 130 timing-check violations and the fast corner 3, in four classes:
+runs. Every cell, cell path, wire and timing check of the SDF is annotated, and a run fails
+otherwise. The scan shift runs all 16 chains at 50 ns in ``test_mode`` and passes with no
+timing-check violation. The BIST bench runs BIST three times over SPI, with no fault planted, with a
+fault planted in the channel 3 SRAM and in the fail-log SRAM, and each planted fault is reported by
+its macro alone. Its timing checks hold except at the first stages of the load port's synchronizers,
+on load-port flops whose reset BIST asserts and in the first 1,000 ns, which the bench does not
+judge. In release 2.0's layout the slow corner reports 130 timing-check violations and the fast
+corner 3, in four classes:
 
 * 110 setup checks on D or scan inputs of core flip-flops at the first clock edge (7.3 ns),
   while the chip reset is still reaching them, 15 on scan enable inputs whose tree settles from
