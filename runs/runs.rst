@@ -492,3 +492,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 770,309
      - `release-30 <release-30.rst>`_
+   * - sdf-40
+     - d9c19c8, 40d182a
+     - release 3.0's final netlist with its SDF fitted at hand-off: every entry applied (74 wires
+       into bond pads and antenna diodes left out, 608 SRAM read paths added, 20 port wires
+       applied), SRAM reads at 6.3 to 7.3 ns (slow) in place of 1 ns, scan and BIST pass at both
+       corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `sdf-40 <sdf-40.rst>`_
