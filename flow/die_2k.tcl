@@ -37,5 +37,27 @@ set macro_slots {
 }
 set fail_log_sram_origin {70.0 560.0}
 
+# Spare clusters. Those of the channels, the fail log and the parallel SRAM sit below their
+# macros' pin edges as on the standard die. The rest take points of the core found by a search
+# over trial layouts that brings every logic cell as close as it can to a cluster. The 23
+# clusters cannot bring every cell of this core within the standard die's 650 um, so the 2K
+# die's distance is 750 um, where a change drives the longer wires from the cluster's buf_4.
+set spare_distance 750.0
+set spare_points {
+  spare_spi {20.0 820.0}
+  spare_clkrst {20.0 1720.0}
+  spare_regs_1 {20.0 2660.0}
+  spare_parallel_2 {900.0 20.0}
+  spare_fail_log_1 {1160.0 2000.0}
+  spare_regs {1280.0 1140.0}
+  spare_load_port_1 {1400.0 2920.0}
+  spare_load_port_2 {1400.0 3150.0}
+  spare_parallel_1 {1920.0 395.0}
+  spare_bist {2120.0 1080.0}
+  spare_load_port_3 {2240.0 2060.0}
+  spare_vector_io {2500.0 20.0}
+  spare_load_port_0 {2660.0 3040.0}
+}
+
 # REVISION register's tie pairs
 set revision_code 0x0400

@@ -91,32 +91,11 @@ dict set anchors spare_load_port_0 [beside_pads north {u_pad_ld_data_8 u_pad_ld_
 dict set anchors spare_load_port_1 [beside_pads north {u_pad_ld_clk}]
 dict set anchors spare_load_port_2 [beside_pads north {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4 u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7}]
 
-# The 2K die has two spines between its three columns and a west strip beside the west column,
-# so the clusters that follow the standard die's spine and west column move there.
+# the 2K die's own points for the clusters that do not sit below a macro
 if {$die eq "2k"} {
-  proc tier_level {tier where} {
-    global tier_y large_height spare_channel_depth
-    set bottom [lindex $tier_y $tier]
-    switch $where {
-      channel {return [expr {$bottom - $spare_channel_depth / 2}]}
-      middle {return [expr {$bottom + $large_height / 2}]}
-    }
+  dict for {cluster point} $spare_points {
+    dict set anchors $cluster $point
   }
-  proc spine_x {spine} {
-    global column_x large_width
-    return [expr {([lindex $column_x $spine] + $large_width + [lindex $column_x [expr {$spine + 1}]]) / 2}]
-  }
-  set large_height [expr {[[[ord::get_db] findMaster $sram_large] getHeight] / double($dbu)}]
-  set west_strip_x [expr {[lindex $column_x 0] / 2}]
-  dict set anchors spare_parallel_2 [beside_pads south {u_pad_par_drive_0 u_pad_par_drive_1 u_pad_par_drive_2 u_pad_par_drive_3}]
-  dict set anchors spare_bist [list [spine_x 0] [tier_level 1 channel]]
-  dict set anchors spare_vector_io [list [spine_x 1] [tier_level 1 middle]]
-  dict set anchors spare_load_port_3 [list [spine_x 1] [tier_level 2 middle]]
-  dict set anchors spare_spi [list $west_strip_x [expr {[tier_level 0 middle] + 250}]]
-  dict set anchors spare_regs [list $west_strip_x [tier_level 1 channel]]
-  dict set anchors spare_clkrst [list $west_strip_x [tier_level 1 middle]]
-  dict set anchors spare_regs_1 [list $west_strip_x [tier_level 2 channel]]
-  dict set anchors spare_fail_log_1 [list $west_strip_x [tier_level 2 middle]]
 }
 
 # cells of each cluster and the revision pairs, by name
