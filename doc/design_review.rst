@@ -608,3 +608,184 @@ gives no resolution constant, although every first stage has over 6 ns to resolv
 macros' Liberty gives no minimum cycle time, so nothing checks that 8 ns is a legal cycle for
 them at the slow corner, and BIST at 8 ns on the layout is the only evidence. No arrival, slack
 or shift figure of a routed 125 MHz layout existed at the time of the review.
+
+Release 4.0
+===========
+
+Release 4.0 adds the 2K die, a second die from the same RTL with the kit's 2048x64 macro in place
+of every 1024x64 one, on its own outline at 100 MHz. Before the layout work the derivative was
+reviewed independently of its design against the requirements, the section 2K derivative of
+*Vostok-PSEQ Specification* with the sections that it refers to, the section Differences between
+the dies of *Vostok-PSEQ Interface*, the constraints, the 2K level's sign-off configuration and
+limits, and the 2K die's floorplan and spare-cell settings. The ring and credit arithmetic at
+2,048 words, the pad limit, the program space, the read timing at both corners from the kit's
+Liberty, BIST, the resets and the fit of the outline and floorplan were worked by hand. The RTL of
+the derivative at commit 3abe7cf and release 3.0's testbench and model were read where they show
+a case. R1 to R5 are the faults that the review showed. U1 to U4 are the faults that the review of
+the plan found, which were fixed in the plan before the work was asked for. These ids belong to
+this section and are not those of the tables above. Coordinates are from the core's lower-left
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. The 2K die's spare clusters leave the parallel sequencer and a spine without spares
+     - The spare-cell report asks for two clusters within 650 um of the parallel sequencer's
+       centre and a spare of each kind within 650 um of every logic cell. With the sequencer
+       below the vector SRAM (column 1, tier 0, x 1,491 to 2,275) and its centre near
+       (1,883, 215), only ``spare_parallel_0`` is in reach, 150 um away.
+       ``spare_parallel_1`` and ``spare_parallel_2`` sit by the south pads of ``par_drive[7:4]``
+       and ``par_drive[3:0]``, 953 and 958 um away, and the sequencer is one short wherever its
+       centre at that height lies west of x 2,186. In the spine between columns 1 and 2, beside
+       the tier 0 macros from y 548 to 1,020, every cluster is over 650 um away (870 um at
+       (2,350, 800)), where the load bus to channel 0 and the flags to the sequencer take
+       repeaters. The report fails on the first 2K layout, and the spares are fixed at the
+       floorplan stage.
+     - medium
+     - The 2K die's clusters are anchored from its own floorplan and checked by the spare-cell
+       report on its first placement, before the floorplan is committed, for example
+       ``spare_parallel_2`` at the foot of the spine between columns 0 and 1 (617 um from that
+       centre) and a cluster in the spine between columns 1 and 2 beside the tier 0 macros. The
+       23 clusters and their mix stay.
+     - ``make spare-report`` on the 2K die's first placement and final layout (REVISION 0x0400,
+       every spare free)
+   * - R2. No fault above word 1,023 can be planted through the chip
+     - The chip's only way to fail a macro is the injection self-test, which inverts the expected
+       data at address 0, and the testbench's ``bist`` run and the BIST simulations of the final
+       netlist plant their faults that way. A collar whose range check stayed at ten bits would
+       keep each 2048x64 macro disabled at addresses 1,024 and above. It would still run 20,488
+       cycles, fail the injected macro at address 0 and pass every other, so both checks would
+       pass while half of every ring and of the program space went untested. The plan's case of
+       a fault above word 1,023 has no means in the chip.
+     - medium
+     - The testbench brings a model of the 2048x64 macro of its own, as it does for the pad
+       cells, which holds a stuck bit at a word and macro set by a plusarg. The case plants one
+       between words 1,024 and 2,047, expects that macro's pass flag alone at 0, and is seen to
+       fail once on a collar with a ten-bit range check. The section BIST of the 2K die says so.
+       The RTL needs no change.
+     - testbench ``bist`` run at depth 2,048, with a fault above word 1,023
+   * - R3. Two of the 2K cases would pass on the faults of U1
+     - The full-ring check of the ``load_reset`` run compares CH_STATUS under the care mask
+       0x07FF0000, bits [26:16]. With 2,048 words the expected value is 0x08000000, which that
+       mask clears, so the check passes when the chip reads 0. The program helpers take a ten-bit
+       LOOP target, which the cases cast with ``10'(...)``, and the model jumps to
+       ``word[41:32]`` and records ``pc[9:0]``. A LOOP from word 1,599 to word 1,200 is then
+       built and modelled as a LOOP to word 176, and an RTL with a ten-bit target passes.
+     - medium
+     - The model and the helpers take every width from the depth of the design file, the LOOP
+       target as the address width from bit 32 and words held as one bit more from bit 16.
+       CH_STATUS is compared in bits [27:16] on both dies, which also holds the standard die to 0
+       in bit 27. Each new case of the 2K level is seen to fail once on a scratch copy of the RTL
+       with the standard die's widths.
+     - testbench cases of a LOOP into words 1,024 to 2,047 and a CH_STATUS read with 2,048 words
+       held, and the standard die's twelve runs at both periods
+   * - R4. A 1,024-word program that wraps does not play the same on the 2K die
+     - The table of differences and the section Deeper buffers say that a program of at most
+       1,024 words with its unused bits at 0 plays the same on both dies. On the standard die
+       the program counter wraps from word 1,023 to 0, as in the ``descriptor`` run's wrap case
+       (1,024 words, a LOOP at word 0 to word 1,022, stopped in the second pass). On the 2K die
+       the same program runs on into word 1,024, which no load since PROG_LOAD has written and
+       which holds BIST data or an older program, and no error shows.
+     - medium
+     - The interface names the exception. A program that relies on the wrap from word 1,023 is
+       loaded on the 2K die as its 1,024 words twice, which plays the same vectors if it holds
+       at most four LOOP words.
+     - testbench ``descriptor`` run's wrap case at both depths, with the program space taken
+       from the design file
+   * - R5. The plan's floor of 0.6 ns of advance misses the macro inputs' hold
+     - The plan had 0.6 ns meet the macro inputs' hold "of about 1.05 ns at the fast corner".
+       The kit's Liberty asks 1.03 ns on ``A_DIN`` at the slow corner (0.107 ns clock slew,
+       0.06 ns data slew) and 0.40 ns at the fast corner. A flip-flop launching 0.6 ns after the
+       macro's clock with about 0.4 ns of clock-to-output reaches the pin 1.0 ns after it,
+       against 1.08 ns with the hold uncertainty. At the fast corner the kit's buffers take 0.44
+       to 0.49 of their slow delay, so the same advance shrinks to about 0.27 ns, and with about
+       0.17 ns of clock-to-output the data arrive 0.44 ns after the clock, against 0.45 ns.
+     - low
+     - The specification keeps release 3.0's 0.9 ns, which leaves about 0.2 ns at the slow
+       corner and 0.1 ns at the fast corner, and allows less only where the layout shows the
+       inputs' hold met without delay cells.
+     - sign-off ``slack`` at ``pseq_chip_2k`` (hold in ``func`` and ``bist`` at both corners),
+       and the read-timing trial's record of the macro inputs at both corners
+   * - U1. A program word and a status field overflowed at 2,048 words
+     - The LOOP target was bits [41:32] of the program word, ten bits as were ``slot_target``,
+       ``walk_pc`` and the fetch address, so a LOOP at word 1,599 to word 1,200 jumped to word
+       176. CH_STATUS words held was [26:16], so a ring filled through all 256 blocks before
+       START held 2,048 words and read 0. The plan's test of a program longer than 1,024 words
+       passed on a program that ran straight through.
+     - high
+     - Every register that holds a word address or a word count of a buffer has one more bit on
+       the 2K die (section Address widths). The LOOP target is [42:32] and words held [27:16],
+       and the interface gives both dies' fields. The RTL at commit 3abe7cf widens every field
+       of that table.
+     - testbench cases of a LOOP into words 1,024 to 2,047, a CH_STATUS read with 2,048 words
+       held and a ring filled through 256 blocks and wrapped (see R3), and sign-off ``equiv``
+       at ``pseq_chip_2k``
+   * - U2. A two-cycle SRAM read breaks the program fetch and the channel port, and is not needed
+     - With one more cycle of fetch latency, a LOOP whose target is again a taken LOOP (word 0 a
+       VECTOR, word 1 a LOOP to word 0) brings each pair of words in 5 cycles and plays it in
+       4, so about one vector in four underruns. A load-bus write, which has no back-pressure,
+       finds no cycle after a read. Scaled from run trial-8ns, the 2048x64 read at 10 ns has
+       about +0.50 ns with a 0.9 ns advance, and the plan's floor of about 0.5 ns gave about
+       +0.10 ns, under the +0.174 ns goal.
+     - medium
+     - One-cycle reads with a macro clock advance designed for the 2048x64 macro, at least about
+       0.6 ns for setup and more for hold (R5). The two-cycle option is removed.
+     - sign-off ``slack`` at ``pseq_chip_2k`` against +0.174 ns, the read-timing trial, and the
+       testbench ``programs`` and ``workload`` runs at depth 2,048 (no underrun, 2.0 cycles per
+       vector)
+   * - U3. REVISION must also be set per die
+     - REVISION came from ``pseq_core``'s MAJOR and MINOR parameters and the spare-cell report's
+       revision code from the flow settings. Set to 0x0400 in the shared RTL, they change three
+       tie connections of the standard die, whose netlist then differs from run release-30's.
+       Design files carry defines only.
+     - low
+     - Depth, ID and REVISION are set per die by the defines of its design file, the RTL's
+       defaults are the standard die's, and the spare-cell report takes each die's revision
+       code.
+     - the release run's SHA-256 of the standard die's synthesized netlist and routed DEF, the
+       spare-cell report at 0x0300 and 0x0400, and the testbench ``spi`` run of each level
+   * - U4. Three figures of the plan were wrong
+     - The die is 21% wider than the standard die (3,931 against 3,241 um), and the core 27%.
+       Release 3.0's layout holds 770,309 um\ :sup:`2` of cells (run record30), not 770,817.
+       The floor of the advance was wrong, as in U2.
+     - low
+     - Corrected in the plan and in the section Outline of the 2K die.
+     - the run record of the outline derivation, and sign-off's ``die_area_um2`` goal at
+       ``pseq_chip_2k``
+
+The review found no fault in the other cases that it worked. At the vector where a pattern first
+drives, the compare queue needs word (*e* + *P*) / 21 while the drive pointer still holds the word
+of entry *e*, and a write is refused only one lap ahead inside the drive pointer's block, so a pad
+of *P* entries cannot stall for good while *P* <= 2,048 x 21 - 168 = 42,840. The limit of 41,504
+keeps 63 words of that, as 20,000 does at 1,024 words. A ring filled before START holds 2,048 words
+with the drive pointer at word 0, the pending counts of nine bits hold 256 blocks, and an FPGA that
+counts 128 blocks keeps at most 1,024 words in a ring, which is why it loads the 2K die with pads of
+at most 20,000. BIST takes 2 + 1 + 10 x 2,048 + 1 + 4 = 20,488 cycles. A macro whose BIST address
+bit 10 did not arrive would alias word 1,024 + *a* onto word *a*, which up(r0,w1) reads as 1 where
+it expects 0, so March C- finds that fault without a planted one. The kit's Liberty gives both
+macros the same setup and hold tables and the specification's 9.05 ns, 1.03 ns and 0.40 ns. The 125
+MHz layouts of run grade-2 time the parallel read at +0.415 ns at 8 ns, which gives +0.63 ns for the
+2048x64 macro at 10 ns with the 0.9 ns advance, above the specification's +0.49 ns. The floorplan
+settings give a core of 3,210.24 x 3,213.00 um (6,688 sites, 850 rows) and a die of 3,933 um square,
+15,468,489 um\ :sup:`2`, under the ceiling. Three 784.48 um columns, two 150 um spines and a 556.56
+um west strip fill the width, and every macro clears the keep-out, the fail-log SRAM by 210 um above
+it and column 0 by 206 um east of it. The farthest end-of-chain flags, of channels 3 and 6 in tier
+2, run about 2.8 mm to the sequencer below column 1, well inside 10 ns. The reset lengths count
+cycles and the load-port reset clears pointers, not memory, so they are unchanged, and BIST ends
+with an initialization frame of 256 blocks. At the datasheet's access power of the 2048x64 macro
+(129.2 uW/MHz against 94.0), nine macros in BIST draw about 116 mW, and the derivation of section
+Power grid over the longer ring gives about 9 mV of drop at 1.25 times, under 21.6 mV.
+
+Some cases were not checked. The 2048x64 macro's Liberty gives no minimum cycle time, so only
+BIST on the layout shows that 10 ns is a legal cycle with a 9.05 ns access. Whether the load
+port's flops keep sign-off's 1.5 ns window in ``shift``, which release 3.0 met at 1.379 ns,
+depends on the load clock's test chain and the core tree on the wider die, and was not
+estimated. The unit budgets of the load port and the register unit under the 2K anchors depend
+on where placement puts their cells and were not judged. No run record of a 2K layout existed at
+the time of the review, and CI's time was not judged.
