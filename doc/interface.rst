@@ -985,7 +985,10 @@ sections named in the last column are those of that document.
 
 The register map, the pins, bursts and credit frames, and every latency counted in cycles are the
 same on both dies. A program of at most 1,024 words that keeps the unused bits of its words at 0
-plays the same on both. An FPGA that counts 128 blocks for each buffer also loads the 2K die, with
+plays the same on both, unless it relies on the program counter's wrap from word 1,023 to word 0
+of the standard die. On the 2K die such a program runs on into word 1,024, which PROG_LOAD has not
+written, and no error is raised, so it must be loaded there as its 1,024 words twice, which plays
+the same vectors when it holds at most four LOOP words. An FPGA that counts 128 blocks for each buffer also loads the 2K die, with
 half of each ring unused, because a credit returns one block and carries no address. Software
 needs to tell the dies apart to use pads above 20,000 or programs above 1,024 words, and to allow
 for the longer BIST run.

@@ -2242,7 +2242,9 @@ Program space. The vector SRAM holds 2,048 program words. Buffer 8 takes words a
 bits [42:32] of the program word. The loop table keeps its eight LOOP words, and the fetch of
 section Program fetch is unchanged because a read still takes one cycle (section Read timing of
 the 2K die). The standard die stores bit 42 of a program word but never reads it, so a program of
-at most 1,024 words that keeps the unused bits at 0 plays the same on both dies.
+at most 1,024 words that keeps the unused bits at 0 plays the same on both dies, unless it relies
+on the wrap from word 1,023 to 0. That program runs on into word 1,024 on the 2K die, and is loaded
+there twice over, as the interface says.
 
 Address widths
 --------------
