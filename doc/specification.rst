@@ -2408,8 +2408,60 @@ die, while the standard die's check keeps its own. The keep-out, the grid over t
 Metal5 and TopMetal1, TopMetal2 spacing, the seal ring and fill are as on the standard die. The
 23 spare clusters and the revision cells are placed by query in the regions that they serve.
 
-The table of regions, with its coordinates, and the outline's figures are those of the floorplan
-scripts at RTL freeze.
+The regions are given in core coordinates, from the core's lower-left corner. The core is
+3,210.24 x 3,213.00 um (6,688 sites, 850 rows), and the die 3,933 um square, 15,468,489
+um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - Place (um)
+     - Holds
+   * - macro columns 0, 1 and 2
+     - x from 556.56, 1,491.04 and 2,425.52, each 784.48 wide; column 2 is flush with the east
+       edge
+     - three macros each, pin edges down
+   * - tiers 0, 1 and 2
+     - macro bottoms at y 430.0, 1,356.7 and 2,283.4, each 626.70 tall
+     - tier 0: channel 4, the parallel SRAM, channel 0; tier 1: channels 2, 5 and 1; tier 2:
+       channels 6, 7 and 3 (west to east)
+   * - south band
+     - y 0 to 430
+     - the parallel sequencer below its SRAM and by its south pads, and the logic of channels 4
+       and 0
+   * - logic channels
+     - y 1,056.7 to 1,356.7 and 1,983.4 to 2,283.4
+     - the logic of the tier above, by its macro's pin edge
+   * - north band
+     - y 2,910.1 to 3,213.0
+     - the load port and its capture flops by the north pads
+   * - spines
+     - x 1,341.04 to 1,491.04 and 2,275.52 to 2,425.52
+     - the load distribution bus, the end-of-chain flags and their repeaters
+   * - west strip
+     - x 0 to 556.56
+     - the keep-out (0 to 350 both ways), the fail-log SRAM at (70, 560), and the clock, reset and
+       SPI logic by the west pads
+
+The channels take the tiers in the order of their pads on the east side: 0 and 4 lowest, then 1,
+5 and 2, then 6, 3 and 7.
+
+Spare cells of the 2K die. The 23 clusters keep their kinds and counts. Those of the eight
+channels, the fail log and the parallel SRAM sit in the middle of the logic channel below their
+macro's pin edge, as on the standard die. The other thirteen take points of the core that the 2K
+settings list, found by a search over the trial layouts of the 2K die that brings the farthest
+logic cell as near as it can to a cluster of every kind: the west strip's edge at three heights,
+the south band below column 0 and by the pads of ``par_drive[7:4]``, two points beside the parallel
+sequencer, the register unit's and the BIST controller's logic in the tier 1 channel, the load
+port's registers east of column 1, the spine and the north band. With these 23 clusters no
+placement brought every logic cell of this core within 650 um (the best found left about 690 um),
+so the 2K die's distance is 750 um. An unbuffered wire of 750 um behind the weakest spare output
+adds 0.85 ns, more than the 0.75 ns that a change may add, so a change that joins a spare beyond
+650 um drives the wire from the cluster's ``sg13g2_buf_4``, which with its 750 um wire adds
+0.46 ns (``make spare-distance`` times both). The units' budgets are counted within the same 750
+um.
 
 Timing and supplies of the 2K die
 ---------------------------------
