@@ -648,11 +648,13 @@ corner.
        repeaters. The report fails on the first 2K layout, and the spares are fixed at the
        floorplan stage.
      - medium
-     - The 2K die's clusters are anchored from its own floorplan and checked by the spare-cell
-       report on its first placement, before the floorplan is committed, for example
-       ``spare_parallel_2`` at the foot of the spine between columns 0 and 1 (617 um from that
-       centre) and a cluster in the spine between columns 1 and 2 beside the tier 0 macros. The
-       23 clusters and their mix stay.
+     - The 2K die's clusters are anchored from its own floorplan: the channels', the fail log's
+       and the parallel SRAM's below their pin edges, the other thirteen at points found over the
+       trial layouts, with two beside the parallel sequencer and two beside the load port's
+       registers east of column 1. No placement of the 23 clusters brought every logic cell of
+       this core within 650 um (about 690 um at best), so the 2K die's distance is 750 um, with
+       wires beyond 650 um driven from the cluster's ``sg13g2_buf_4`` (0.46 ns). The 23 clusters
+       and their mix stay.
      - ``make spare-report`` on the 2K die's first placement and final layout (REVISION 0x0400,
        every spare free)
    * - R2. No fault above word 1,023 can be planted through the chip
