@@ -6,20 +6,21 @@ import pya
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.environ["PLATFORM_DIR"]
 top_name = os.environ.get("TOP", "pseq_chip")
+sram_large = os.environ.get("SRAM_LARGE", "RM_IHPSG13_1P_1024x64_c2_bm_bist")
 
 lef_files = [
     f"{platform}/lef/sg13g2_tech.lef",
     f"{platform}/lef/sg13g2_stdcell.lef",
     f"{platform}/lef/sg13g2_io.lef",
     f"{platform}/lef/bondpad_70x70.lef",
-    f"{platform}/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef",
+    f"{platform}/lef/{sram_large}.lef",
     f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
 ]
 cell_layouts = [
     f"{kit}/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
     f"{kit}/sg13g2_io/gds/sg13g2_io.gds",
     f"{platform}/gds/bondpad_70x70.gds",
-    f"{kit}/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds",
+    f"{kit}/sg13g2_sram/gds/{sram_large}.gds",
     f"{kit}/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds",
 ]
 # the SRAM layouts hold placeholder cells of their bit-cell kit that are empty on purpose
