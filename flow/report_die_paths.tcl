@@ -93,10 +93,10 @@ if {$mode eq "func"} {
     lappend full_paths $path
   }
 
-  # compare pins to their capture flops, and the worst path into pass_fail's flop
+  # compare pins to their capture flops, and the worst data path into pass_fail's flop
   set path [worst_path $delay -from [get_ports {ch_compare[*] par_compare[*]}]]
   puts $report [path_line "compare pin capture" $path]
-  set path [worst_path $delay -to [get_cells u_core.u_fail_log.pass_fail*]]
+  set path [worst_path $delay -to [get_pins u_core.u_fail_log.pass_fail*/D]]
   puts $report [path_line "into pass_fail" $path]
   lappend full_paths $path
 }
