@@ -1,31 +1,52 @@
 TOP := pseq_chip
 THREADS ?= 8
+
+# the die: standard (release 3.0's, signed off at both grades) or 2k (2048-word buffers, 100 MHz);
+# each has its design file, build folder and levels
+DIE ?= standard
+ifeq ($(DIE),standard)
+DESIGN_FILE := design.json
 BUILD_DIR ?= build
-SOURCE_ROOT ?= .
+LEVELS := pseq_chip pseq_chip_125
 SPEED_GRADE ?= 125
+SRAM_LARGE := RM_IHPSG13_1P_1024x64_c2_bm_bist
+else ifeq ($(DIE),2k)
+DESIGN_FILE := design_2k.json
+BUILD_DIR ?= build/2k
+LEVELS := pseq_chip_2k
+SPEED_GRADE ?= 100
+SRAM_LARGE := RM_IHPSG13_1P_2048x64_c2_bm_bist
+DIE_SETTINGS := flow/die_2k.tcl
+else
+$(error DIE is standard or 2k, not $(DIE))
+endif
+SOURCE_ROOT ?= .
 SDC ?= constraints/pseq_chip.sdc
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR SPEED_GRADE
+export TOP THREADS BUILD_DIR SOURCE_ROOT SDC PDK_ROOT PLATFORM_DIR SPEED_GRADE DIE DESIGN_FILE SRAM_LARGE
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: handoff pinout all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
-  stitch cts global-route route gds gds-density layout route-report route-picture
+  stitch cts global-route route gds gds-density layout route-report route-picture die-paths
 
 all: place check-floorplan
 
-SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE_ROOT)/design.json"))["files"]))')
-COMMON := flow/settings.tcl flow/setup.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+design_key = $(shell python3 -c 'import json; value = json.load(open("$(SOURCE_ROOT)/$(DESIGN_FILE)")).get("$(1)") or []; \
+  print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))')
+SOURCES := $(call design_key,files)
+DEFINES := $(call design_key,defines)
+COMMON := flow/settings.tcl $(DIE_SETTINGS) flow/setup.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 
 # A stage reruns only when the sha256 of its inputs changes: the stamp is rewritten only then,
 # so that a stage whose output comes out the same byte for byte stops the rebuild there.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(THREADS) $(SOURCE_ROOT) $(SDC) $(SPEED_GRADE) $(PDK_ROOT) $(PLATFORM_DIR)'; \
+	@{ echo '$(THREADS) $(SOURCE_ROOT) $(SDC) $(SPEED_GRADE) $(PDK_ROOT) $(PLATFORM_DIR) $(DIE)'; \
 	  sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
@@ -34,13 +55,13 @@ endef
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha256: $(SYNTH_SCRIPT) flow/settings.tcl $(SOURCE_ROOT)/design.json \
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_SCRIPT) flow/settings.tcl $(DIE_SETTINGS) $(SOURCE_ROOT)/$(DESIGN_FILE) \
     $(addprefix $(SOURCE_ROOT)/,$(SOURCES)) $(SDC) $(wildcard $(dir $(SDC))*.sdc) FORCE
 	$(stamp)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@printf '%s\n' $(SOURCES) > $(SYNTH_DIR)/sources.f
-	SOURCE_LIST=$(SYNTH_DIR)/sources.f SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SOURCE_LIST=$(SYNTH_DIR)/sources.f SYNTH_DEFINES='$(DEFINES)' SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cell_count.py $@ > $(SYNTH_DIR)/cells.rpt
 	@head -n 9 $(SYNTH_DIR)/cells.rpt
@@ -181,6 +202,19 @@ $(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	  > $(BUILD_DIR)/reports/route_picture.log 2>&1
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
+# each macro's read and inputs, every channel's flags into the parallel sequencer and the compare
+# pins' way to pass_fail, on sign-off's parasitics of the die's first level once it has run
+DIE_PATH_SCENES := func_slow func_fast bist_slow bist_fast
+die_path_spef = $(wildcard $(BUILD_DIR)/signoff/$(firstword $(LEVELS))/parasitics/$(if $(filter %_slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef)
+
+$(BUILD_DIR)/reports/die_paths_%.rpt: $(FINAL_DEF) flow/report_die_paths.tcl
+	@mkdir -p $(@D)
+	SCENE=$* $(if $(call die_path_spef,$*),PATHS_SPEF=$(call die_path_spef,$*)) $(PNR_RUN) flow/report_die_paths.tcl \
+	  > $(BUILD_DIR)/reports/die_paths_$*.log 2>&1 || { tail -n 20 $(BUILD_DIR)/reports/die_paths_$*.log; exit 1; }
+	@sed -n '1,/^$$/p' $@ | head -n 40
+
+die-paths: $(foreach scene,$(DIE_PATH_SCENES),$(BUILD_DIR)/reports/die_paths_$(scene).rpt)
+
 route-report: $(ROUTE_REPORT)
 route-picture: $(ROUTE_PICTURE)
 
@@ -231,16 +265,22 @@ include ci.mk
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func bist shift
-HANDOFF_GRADES := 100 125
+HANDOFF_GRADES := $(if $(filter 2k,$(DIE)),100,100 125)
 MONITOR_VIEWS := $(notdir $(wildcard views/process_monitor/*))
 KEEPOUT := $(shell sed -n 's/^set keepout {\(.*\)}/\1/p' flow/settings.tcl)
 
-# timing model, parasitics and delays of one corner, in a session with only that corner's libraries
+# timing model, parasitics and delays of one corner, in a session with only that corner's
+# libraries; the delays then fitted to the logic netlist
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).%.sdf: $(FINAL_DEF) \
-    flow/handoff_corner.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+    flow/handoff_corner.tcl flow/handoff_sdf.py $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v \
+    flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 	@mkdir -p $(HANDOFF_DIR)
 	CORNER=$* $(PNR_RUN) flow/handoff_corner.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	python3 flow/handoff_sdf.py --top $(TOP) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v \
+	  $(HANDOFF_DIR)/$(TOP).$*.sdf > $(HANDOFF_DIR)/$*_sdf.log \
+	  || { rm -f $(HANDOFF_DIR)/$(TOP).$*.sdf; tail -n 5 $(HANDOFF_DIR)/$*_sdf.log; exit 1; }
+	@grep '^$(TOP)' $(HANDOFF_DIR)/$*_sdf.log
 
 # netlists, abstract and each mode's constraints
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP).lef \
@@ -248,7 +288,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HAND
 
 $(HANDOFF_VIEWS) &: $(FINAL_DEF) flow/handoff_views.tcl flow/settings.tcl $(SDC) $(wildcard $(dir $(SDC))*.sdc)
 	@mkdir -p $(HANDOFF_DIR)
-	$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	HANDOFF_GRADES='$(HANDOFF_GRADES)' $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/views.log; exit 1; }
 
 $(HANDOFF_DIR)/$(TOP).gds: $(GDS)
@@ -266,7 +306,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP).gds \
 # each view read back: the logic netlist, constraints, parasitics and models in a fresh session,
 # then counts and corners compared against the layout
 $(HANDOFF_DIR)/readback.log: $(HANDOFF_FILES) flow/handoff_check.tcl
-	$(PNR_RUN) flow/handoff_check.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	HANDOFF_GRADES='$(HANDOFF_GRADES)' $(PNR_RUN) flow/handoff_check.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv -f $@.new $@
 
 $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py

@@ -91,6 +91,13 @@ dict set anchors spare_load_port_0 [beside_pads north {u_pad_ld_data_8 u_pad_ld_
 dict set anchors spare_load_port_1 [beside_pads north {u_pad_ld_clk}]
 dict set anchors spare_load_port_2 [beside_pads north {u_pad_ld_data_0 u_pad_ld_data_1 u_pad_ld_data_2 u_pad_ld_data_3 u_pad_ld_data_4 u_pad_ld_data_5 u_pad_ld_data_6 u_pad_ld_data_7}]
 
+# the 2K die's own points for the clusters that do not sit below a macro
+if {$die eq "2k"} {
+  dict for {cluster point} $spare_points {
+    dict set anchors $cluster $point
+  }
+}
+
 # cells of each cluster and the revision pairs, by name
 set cluster_cells {}
 set revision_pairs {}
