@@ -50,12 +50,28 @@ module pseq_bist_collar
     end
   end
 
-  // the small macro sits out the upper half of the address sweep
+  // a smaller macro sits out the addresses above its own
   assign in_range = (32'(bus_q.addr) >> ADDR_BITS) == 0;
   assign bist_men = bus_q.men & in_range;
 
   if (ADDR_BITS == 10) begin : g_1024x64
     pseq_sram_1024x64 u_sram (
+      .clk       (clk),
+      .men       (men),
+      .wen       (wen),
+      .ren       (ren),
+      .addr      (addr),
+      .din       (din),
+      .dout      (dout),
+      .bist_en   (bus_q.en),
+      .bist_men  (bist_men),
+      .bist_wen  (bus_q.wen),
+      .bist_ren  (bus_q.ren),
+      .bist_addr (bus_q.addr[ADDR_BITS-1:0]),
+      .bist_din  ({DATA_BITS{bus_q.wdata}})
+    );
+  end else if (ADDR_BITS == 11) begin : g_2048x64
+    pseq_sram_2048x64 u_sram (
       .clk       (clk),
       .men       (men),
       .wen       (wen),
