@@ -25,8 +25,8 @@ module pseq_bist
     TRAIL
   } state_t;
 
-  localparam logic [9:0] FIRST_ADDRESS = 10'd0;
-  localparam logic [9:0] LAST_ADDRESS = 10'd1023;
+  localparam word_addr_t FIRST_ADDRESS = '0;
+  localparam word_addr_t LAST_ADDRESS = word_addr_t'(BUFFER_WORDS - 1);
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [2:0] LEAD_CYCLES = 3'd2;
   localparam logic [2:0] TRAIL_CYCLES = 3'd4;
@@ -37,7 +37,7 @@ module pseq_bist
   logic [2:0] element_next;
   logic       second;
   logic       second_next;
-  logic [9:0] address_next;
+  word_addr_t address_next;
   logic [2:0] wait_count;
   logic [2:0] wait_next;
   logic       busy;
@@ -117,7 +117,8 @@ module pseq_bist
         end else begin
           second_next = 1'b0;
           if (!last_address) begin
-            address_next = descending ? bist_bus.addr - 10'd1 : bist_bus.addr + 10'd1;
+            address_next = descending ? bist_bus.addr - word_addr_t'(1)
+                                      : bist_bus.addr + word_addr_t'(1);
           end else if (element == LAST_ELEMENT) begin
             state_next = CLOSE;
           end else begin

@@ -31,15 +31,15 @@ module pseq_channel
   output logic        parity_error,
   output logic        load_overflow,
   output logic [15:0] remaining,
-  output logic [10:0] words,
+  output word_ptr_t   words,
   input  bist_bus_t   bist_bus,
   input  logic        bist_busy,
   output logic        bist_fail
 );
 
   // ring write side
-  logic [10:0] write_ptr;
-  logic [10:0] drive_ptr;
+  word_ptr_t   write_ptr;
+  word_ptr_t   drive_ptr;
   logic        bus_hit;
   logic        ring_full;
   logic        write_go;
@@ -50,7 +50,7 @@ module pseq_channel
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
-  logic [9:0]  mem_addr;
+  word_addr_t  mem_addr;
   logic [63:0] mem_wdata;
   logic [63:0] mem_rdata;
   logic        port_go;
@@ -70,8 +70,8 @@ module pseq_channel
   logic [41:0] compare_field;
 
   // prefetch queues
-  logic [10:0] drive_fetch;
-  logic [10:0] compare_fetch;
+  word_ptr_t   drive_fetch;
+  word_ptr_t   compare_fetch;
   logic        drive_room;
   logic        compare_room;
   logic [20:0] drive_head;
@@ -130,7 +130,8 @@ module pseq_channel
   // only released blocks are written, so a write is refused while the write pointer is one
   // lap ahead inside the drive pointer's own block
   assign bus_hit = bus_valid & (bus_buffer == 4'(INDEX));
-  assign ring_full = (write_ptr[10] != drive_ptr[10]) & (write_ptr[9:3] == drive_ptr[9:3]);
+  assign ring_full = (write_ptr[BUFFER_ADDR_BITS] != drive_ptr[BUFFER_ADDR_BITS])
+    & (write_ptr[BUFFER_ADDR_BITS-1:3] == drive_ptr[BUFFER_ADDR_BITS-1:3]);
   assign write_go = bus_hit & ~ring_full & ~bist_busy;
   assign write_drop = bus_hit & ring_full & ~bist_busy;
 
@@ -155,7 +156,7 @@ module pseq_channel
     if (!rst_n) begin
       write_ptr <= '0;
     end else begin
-      write_ptr <= load_clear ? 11'd0 : write_ptr + 11'd1;
+      write_ptr <= load_clear ? word_ptr_t'(0) : write_ptr + word_ptr_t'(1);
     end
   end
 
@@ -208,8 +209,9 @@ module pseq_channel
     if (!rst_n) begin
       mem_addr <= '0;
     end else begin
-      mem_addr <= ({10{write_go}} & write_ptr[9:0]) | ({10{drive_issue}} & drive_fetch[9:0])
-        | ({10{compare_issue}} & compare_fetch[9:0]);
+      mem_addr <= ({BUFFER_ADDR_BITS{write_go}} & write_ptr[BUFFER_ADDR_BITS-1:0])
+        | ({BUFFER_ADDR_BITS{drive_issue}} & drive_fetch[BUFFER_ADDR_BITS-1:0])
+        | ({BUFFER_ADDR_BITS{compare_issue}} & compare_fetch[BUFFER_ADDR_BITS-1:0]);
     end
   end
 
@@ -230,7 +232,7 @@ module pseq_channel
   end
 
   pseq_bist_collar #(
-    .ADDR_BITS (10),
+    .ADDR_BITS (BUFFER_ADDR_BITS),
     .DATA_BITS (64),
     .INDEX     (INDEX)
   ) u_collar (
@@ -374,7 +376,7 @@ module pseq_channel
     if (!rst_n) begin
       drive_ptr <= '0;
     end else begin
-      drive_ptr <= load_clear ? 11'd0 : drive_ptr + 11'd1;
+      drive_ptr <= load_clear ? word_ptr_t'(0) : drive_ptr + word_ptr_t'(1);
     end
   end
 
@@ -399,7 +401,7 @@ module pseq_channel
     if (!rst_n) begin
       words <= '0;
     end else begin
-      words <= load_clear ? 11'd0 : write_ptr - drive_ptr;
+      words <= load_clear ? word_ptr_t'(0) : write_ptr - drive_ptr;
     end
   end
 

@@ -86,7 +86,7 @@ module pseq_core
   logic [7:0]       par_mask;
   logic [7:0]       ch_parity_error;
   logic [7:0][15:0] ch_remaining;
-  logic [7:0][10:0] ch_words;
+  word_ptr_t [7:0]  ch_words;
   logic             running;
   logic             prog_open;
   logic             cur_played;

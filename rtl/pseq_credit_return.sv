@@ -1,4 +1,6 @@
-module pseq_credit_return (
+module pseq_credit_return
+  import pseq_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
@@ -9,12 +11,15 @@ module pseq_credit_return (
   output logic [2:0] request_buffer
 );
 
-  logic [7:0][7:0] pending;
-  logic [2:0]      scan;
-  logic            ack_sync;
-  logic            idle;
-  logic            scan_pending;
-  logic            grant;
+  // a count holds up to every block of its ring
+  localparam int PENDING_BITS = $clog2(BUFFER_BLOCKS) + 1;
+
+  logic [7:0][PENDING_BITS-1:0] pending;
+  logic [2:0]                   scan;
+  logic                         ack_sync;
+  logic                         idle;
+  logic                         scan_pending;
+  logic                         grant;
 
   pseq_sync u_sync_credit_ack (
     .clk   (clk),
@@ -25,7 +30,7 @@ module pseq_credit_return (
 
   // round robin over the buffers, one at a time across the crossing
   assign idle = request == ack_sync;
-  assign scan_pending = pending[scan] != 8'd0;
+  assign scan_pending = pending[scan] != '0;
   assign grant = idle & scan_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,7 +65,7 @@ module pseq_credit_return (
     logic take;
     logic count_change;
     logic count_clk;
-    logic [7:0] pending_q;
+    logic [PENDING_BITS-1:0] pending_q;
 
     assign take = grant & (scan == 3'(c));
     assign count_change = load_clear | (credit[c] ^ take);
@@ -78,9 +83,9 @@ module pseq_credit_return (
       end else if (load_clear) begin
         pending_q <= '0;
       end else if (credit[c]) begin
-        pending_q <= pending_q + 8'd1;
+        pending_q <= pending_q + PENDING_BITS'(1);
       end else begin
-        pending_q <= pending_q - 8'd1;
+        pending_q <= pending_q - PENDING_BITS'(1);
       end
     end
 

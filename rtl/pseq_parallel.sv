@@ -55,7 +55,7 @@ module pseq_parallel
   } program_word_t;
 
   typedef struct packed {
-    logic [9:0]    target;
+    word_addr_t    target;
     program_word_t word;
   } loop_word_t;
 
@@ -63,14 +63,14 @@ module pseq_parallel
   logic        mem_enable;
   logic        mem_write;
   logic        mem_read;
-  logic [9:0]  mem_addr;
+  word_addr_t  mem_addr;
   logic [63:0] mem_wdata;
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] mem_rdata;
   // verilator lint_on UNUSEDSIGNAL
 
   // program load
-  logic [10:0] prog_addr;
+  word_ptr_t   prog_addr;
   logic        bus_hit;
   logic        prog_write;
   logic        prog_loop;
@@ -79,7 +79,7 @@ module pseq_parallel
 
   // loop table
   logic [3:0]  loop_count;
-  logic [9:0]  slot_target [LOOP_SLOTS];
+  word_addr_t  slot_target [LOOP_SLOTS];
   loop_word_t  slot_word [LOOP_SLOTS];
   logic        preloading;
   logic [2:0]  preload_slot;
@@ -100,7 +100,7 @@ module pseq_parallel
 
   // fetch
   logic          fetch_on;
-  logic [9:0]    walk_pc;
+  word_addr_t    walk_pc;
   logic          issue_preload;
   logic          issue_word;
   logic          req_valid;
@@ -123,7 +123,7 @@ module pseq_parallel
   logic          table_arrival;
   logic          arrival;
   program_word_t arrival_word;
-  logic [9:0]    arrival_target;
+  word_addr_t    arrival_target;
   logic          arrival_shift;
   logic          arrival_halt;
   logic          jump;
@@ -185,7 +185,7 @@ module pseq_parallel
 
   // vector memory
   pseq_bist_collar #(
-    .ADDR_BITS (10),
+    .ADDR_BITS (BUFFER_ADDR_BITS),
     .DATA_BITS (64),
     .INDEX     (8)
   ) u_collar (
@@ -207,7 +207,7 @@ module pseq_parallel
   assign bus_hit = bus_valid & (bus_buffer == PROGRAM_BUFFER);
   // a word that reaches the core in the START cycle is dropped, since the loop table is read
   // from the count as START sees it
-  assign prog_write = bus_hit & prog_open & ~start & ~running & ~bist_busy & ~prog_addr[10];
+  assign prog_write = bus_hit & prog_open & ~start & ~running & ~bist_busy & ~prog_addr[BUFFER_ADDR_BITS];
   assign prog_loop = prog_write & (bus_data[25:24] == OP_LOOP);
   assign loop_overflow = prog_loop & (loop_count == 4'(LOOP_SLOTS));
 
@@ -238,7 +238,7 @@ module pseq_parallel
     end else if (prog_load & ~running) begin
       prog_addr <= '0;
     end else begin
-      prog_addr <= prog_addr + 11'd1;
+      prog_addr <= prog_addr + word_ptr_t'(1);
     end
   end
 
@@ -262,7 +262,7 @@ module pseq_parallel
   for (genvar i = 0; i < LOOP_SLOTS; i++) begin : g_slot
     logic target_clk;
     logic word_clk;
-    logic [9:0] slot_target_q;
+    word_addr_t slot_target_q;
     loop_word_t slot_word_q;
 
     pseq_clock_gate u_target_gate (
@@ -276,7 +276,7 @@ module pseq_parallel
       if (!rst_n) begin
         slot_target_q <= '0;
       end else begin
-        slot_target_q <= bus_data[41:32];
+        slot_target_q <= bus_data[32 +: BUFFER_ADDR_BITS];
       end
     end
 
@@ -291,7 +291,7 @@ module pseq_parallel
       if (!rst_n) begin
         slot_word_q <= '0;
       end else begin
-        slot_word_q <= {mem_rdata[41:32], mem_rdata[25:0]};
+        slot_word_q <= {mem_rdata[32 +: BUFFER_ADDR_BITS], mem_rdata[25:0]};
       end
     end
 
@@ -361,7 +361,7 @@ module pseq_parallel
   assign table_arrival = table_pending & (queue_count != 3'(QUEUE_DEPTH));
   assign arrival = sram_arrival | table_arrival;
   assign arrival_word = table_pending ? table_word.word : mem_rdata[25:0];
-  assign arrival_target = table_pending ? table_word.target : mem_rdata[41:32];
+  assign arrival_target = table_pending ? table_word.target : mem_rdata[32 +: BUFFER_ADDR_BITS];
   assign arrival_shift = arrival & (arrival_word.op == OP_SHIFT);
   assign arrival_halt = arrival & (arrival_word.op == OP_HALT);
   assign jump = arrival & (arrival_word.op == OP_LOOP) & (patterns_left != 16'd0);
@@ -404,7 +404,7 @@ module pseq_parallel
     if (!rst_n) begin
       mem_addr <= '0;
     end else if (prog_write) begin
-      mem_addr <= prog_addr[9:0];
+      mem_addr <= prog_addr[BUFFER_ADDR_BITS-1:0];
     end else if (issue_preload) begin
       mem_addr <= slot_target[preload_slot];
     end else begin
@@ -500,11 +500,11 @@ module pseq_parallel
     end else if (start & ~running) begin
       walk_pc <= '0;
     end else if (jump & slot_hit) begin
-      walk_pc <= arrival_target + 10'd1;
+      walk_pc <= arrival_target + word_addr_t'(1);
     end else if (jump) begin
       walk_pc <= arrival_target;
     end else begin
-      walk_pc <= walk_pc + 10'd1;
+      walk_pc <= walk_pc + word_addr_t'(1);
     end
   end
 

@@ -1,4 +1,6 @@
-module pseq_prefetch_queue #(
+module pseq_prefetch_queue
+  import pseq_pkg::*;
+#(
   parameter int DEPTH = 4,
   parameter int WIDTH = 1
 ) (
@@ -7,7 +9,7 @@ module pseq_prefetch_queue #(
   input  logic                  test_mode,
   input  logic                  clear,
   input  logic                  issue,
-  output logic [10:0]           fetch,
+  output word_ptr_t             fetch,
   output logic                  room,
   input  logic                  push,
   input  logic [21*WIDTH-1:0]   push_data,
@@ -104,7 +106,7 @@ module pseq_prefetch_queue #(
     if (!rst_n) begin
       fetch <= '0;
     end else begin
-      fetch <= clear ? 11'd0 : fetch + 11'd1;
+      fetch <= clear ? word_ptr_t'(0) : fetch + word_ptr_t'(1);
     end
   end
 

@@ -1,4 +1,6 @@
-module pseq_regs (
+module pseq_regs
+  import pseq_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
@@ -41,7 +43,7 @@ module pseq_regs (
   input  logic              fail_seen,
   input  logic              strobe_fail,
   input  logic [7:0][15:0]  ch_remaining,
-  input  logic [7:0][10:0]  ch_words,
+  input  word_ptr_t [7:0]   ch_words,
   output logic              fl_rd_req,
   output logic [8:0]        fl_rd_addr,
   input  logic              fl_rd_ack,
@@ -425,7 +427,10 @@ module pseq_regs (
             2'd0: read_word[15:0] = ch_length[descriptor_channel];
             2'd1: read_word[15:0] = ch_pad[descriptor_channel];
             2'd2: read_word[15:0] = ch_repeat[descriptor_channel];
-            default: read_word[26:0] = {ch_words[descriptor_channel], ch_remaining[descriptor_channel]};
+            default: begin
+              read_word[BUFFER_ADDR_BITS+16:0] = {ch_words[descriptor_channel],
+                                                  ch_remaining[descriptor_channel]};
+            end
           endcase
         end
       end
