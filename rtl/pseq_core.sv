@@ -369,8 +369,8 @@ module pseq_core
   );
 
   pseq_revision #(
-    .MAJOR (8'd3),
-    .MINOR (8'd0)
+    .MAJOR (REVISION_MAJOR),
+    .MINOR (REVISION_MINOR)
   ) revision_cells (
     .revision (revision)
   );

@@ -52,8 +52,10 @@ module pseq_regs
   output logic              hold_fail
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_4551;
-  localparam logic [15:0] PAD_LIMIT = 16'd20000;
+  // The compare pointer reaches words only in the blocks ahead of the drive pointer's own block,
+  // and 1,336 of their entries stay for the pointers' positions and the prefetch queues.
+  localparam int BLOCK_ENTRIES = 21 * BLOCK_WORDS;
+  localparam logic [15:0] PAD_LIMIT = 16'((BUFFER_BLOCKS - 1) * BLOCK_ENTRIES - 1336);
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -403,7 +405,7 @@ module pseq_regs
   always_comb begin
     read_word = '0;
     case (reg_addr)
-      ADDR_ID: read_word = ID_VALUE;
+      ADDR_ID: read_word = CHIP_ID;
       ADDR_STATUS: read_word = status_word;
       ADDR_CHANNEL_ENABLE: read_word[7:0] = ch_enable;
       ADDR_PAD_VALUE: read_word[7:0] = pad_value;
