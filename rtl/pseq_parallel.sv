@@ -207,7 +207,8 @@ module pseq_parallel
   assign bus_hit = bus_valid & (bus_buffer == PROGRAM_BUFFER);
   // a word that reaches the core in the START cycle is dropped, since the loop table is read
   // from the count as START sees it
-  assign prog_write = bus_hit & prog_open & ~start & ~running & ~bist_busy & ~prog_addr[BUFFER_ADDR_BITS];
+  assign prog_write = bus_hit & prog_open & ~start & ~running & ~bist_busy
+                    & ~prog_addr[BUFFER_ADDR_BITS];
   assign prog_loop = prog_write & (bus_data[25:24] == OP_LOOP);
   assign loop_overflow = prog_loop & (loop_count == 4'(LOOP_SLOTS));
 
