@@ -1,4 +1,6 @@
-module pseq_regs (
+module pseq_regs
+  import pseq_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
@@ -41,7 +43,7 @@ module pseq_regs (
   input  logic              fail_seen,
   input  logic              strobe_fail,
   input  logic [7:0][15:0]  ch_remaining,
-  input  logic [7:0][10:0]  ch_words,
+  input  word_ptr_t [7:0]   ch_words,
   output logic              fl_rd_req,
   output logic [8:0]        fl_rd_addr,
   input  logic              fl_rd_ack,
@@ -50,8 +52,10 @@ module pseq_regs (
   output logic              hold_fail
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_4551;
-  localparam logic [15:0] PAD_LIMIT = 16'd20000;
+  // The compare pointer reaches words only in the blocks ahead of the drive pointer's own block,
+  // and 1,336 of their entries stay for the pointers' positions and the prefetch queues.
+  localparam int BLOCK_ENTRIES = 21 * BLOCK_WORDS;
+  localparam logic [15:0] PAD_LIMIT = 16'((BUFFER_BLOCKS - 1) * BLOCK_ENTRIES - 1336);
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -401,7 +405,7 @@ module pseq_regs (
   always_comb begin
     read_word = '0;
     case (reg_addr)
-      ADDR_ID: read_word = ID_VALUE;
+      ADDR_ID: read_word = CHIP_ID;
       ADDR_STATUS: read_word = status_word;
       ADDR_CHANNEL_ENABLE: read_word[7:0] = ch_enable;
       ADDR_PAD_VALUE: read_word[7:0] = pad_value;
@@ -425,7 +429,10 @@ module pseq_regs (
             2'd0: read_word[15:0] = ch_length[descriptor_channel];
             2'd1: read_word[15:0] = ch_pad[descriptor_channel];
             2'd2: read_word[15:0] = ch_repeat[descriptor_channel];
-            default: read_word[26:0] = {ch_words[descriptor_channel], ch_remaining[descriptor_channel]};
+            default: begin
+              read_word[BUFFER_ADDR_BITS+16:0] = {ch_words[descriptor_channel],
+                                                  ch_remaining[descriptor_channel]};
+            end
           endcase
         end
       end
