@@ -67,8 +67,8 @@ package pseq_model;
   localparam logic [7:0] REG_REVISION = 8'h13;
   localparam logic [7:0] REG_CHANNEL_BASE = 8'h20;
 
-  // words held in CH_STATUS, a bit wider than a ring address
-  localparam logic [31:0] WORDS_HELD_FIELD = 32'((2 ** (BUFFER_ADDR_BITS + 1) - 1) << 16);
+  // CH_STATUS words held as the 2K die has them, [27:16], where the standard die reads 0 in bit 27
+  localparam logic [31:0] WORDS_HELD_FIELD = 32'h0FFF_0000;
 
   // major in [15:8] and minor in [7:0]
   localparam logic [31:0] CHIP_REVISION = {16'h0000, 8'(REVISION_MAJOR), 8'(REVISION_MINOR)};

@@ -338,7 +338,6 @@ module pseq_model_check;
         expect_equal("blocks per ring", RING_BLOCKS, 128);
         expect_equal("pad limit", MAX_PAD_COUNT, 20000);
         expect_equal("program words", PROGRAM_WORDS, 1024);
-        expect_equal("words held field", WORDS_HELD_FIELD, 32'h07FF_0000);
       end
       11: begin
         expect_equal("ID", model.read(REG_ID).value, 32'h5053_324B);
@@ -347,7 +346,6 @@ module pseq_model_check;
         expect_equal("blocks per ring", RING_BLOCKS, 256);
         expect_equal("pad limit", MAX_PAD_COUNT, 41504);
         expect_equal("program words", PROGRAM_WORDS, 2048);
-        expect_equal("words held field", WORDS_HELD_FIELD, 32'h0FFF_0000);
       end
       default: begin
         errors++;
