@@ -296,6 +296,10 @@ package pseq_model;
     bit bist_running;
     bit bist_done;
     logic [9:0] bist_pass;
+    // BIST runs since time 0, and a stuck bit that the SRAM stand-in holds in one of them
+    int unsigned bist_runs;
+    int unsigned stuck_run;
+    int stuck_macro;
     logic [7:0] parity_error;
     logic [31:0] status_unknown;
     int unsigned underrun_count;
@@ -338,6 +342,9 @@ package pseq_model;
 
     function new(pseq_stream stream);
       this.stream = stream;
+      bist_runs = 0;
+      stuck_run = 0;
+      stuck_macro = -1;
       chip_reset();
     endfunction
 
@@ -605,6 +612,7 @@ package pseq_model;
 
     // BIST leaves its own data in every macro
     function void bist_start();
+      bist_runs++;
       bist_running = 1;
       bist_done = 0;
       bist_pass = '0;
@@ -621,6 +629,9 @@ package pseq_model;
       bist_pass = '1;
       if (bist_control[4] && bist_control[3:0] < MACROS) begin
         bist_pass[bist_control[3:0]] = 1'b0;
+      end
+      if (bist_runs == stuck_run && stuck_macro >= 0 && stuck_macro < MACROS) begin
+        bist_pass[stuck_macro] = 1'b0;
       end
     endfunction
 

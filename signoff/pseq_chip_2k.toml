@@ -9,9 +9,12 @@ patience = 3
 [vars]
 build = "build/2k"
 
-# the 2K die's buffer macro
+# The 2K die's buffer macro is simulated by the testbench's stand-in, which has the kit model's
+# function and can hold a bit stuck above word 1,023 in one BIST run, which the chip's injection
+# at address 0 cannot show.
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv"
 
 # modes, at 100 MHz
 [[mode]]

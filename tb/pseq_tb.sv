@@ -843,6 +843,24 @@ module pseq_tb;
     check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
   endtask
 
+  // the stuck bit that the SRAM stand-in plants in one BIST run, as +stuck_sram=RUN,MACRO,WORD,BIT
+  int stuck_word = -1;
+
+  function automatic void read_stuck_sram();
+    string plant;
+    int run;
+    int macro;
+    int bit_number;
+    if ($value$plusargs("stuck_sram=%s", plant)) begin
+      if ($sscanf(plant, "%d,%d,%d,%d", run, macro, stuck_word, bit_number) != 4 || run < 1 ||
+          macro < 0 || macro > PROGRAM_BUFFER || stuck_word < 0 || stuck_word >= RING_WORDS) begin
+        fail($sformatf("+stuck_sram=%s is not RUN,MACRO,WORD,BIT of a buffer macro", plant));
+      end
+      model.stuck_run = run;
+      model.stuck_macro = macro;
+    end
+  endfunction
+
   `include "pseq_tests.svh"
 
   // run control
@@ -854,6 +872,7 @@ module pseq_tb;
     fpga.model = model;
     trace = $test$plusargs("trace");
     fpga.trace = trace;
+    read_stuck_sram();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

@@ -1071,7 +1071,38 @@
       load_program(program_words);
       run_and_check(1000);
     end
+    if (model.stuck_run != 0) begin
+      stuck_bit_case();
+    end
     hold_bist_cases();
+  endtask
+
+  // A stuck bit that the SRAM stand-in holds in one macro for this BIST run alone, with no
+  // injection, fails that macro only.
+  task automatic stuck_bit_case();
+    logic [31:0] data;
+    logic [4:0] control_before;
+    watchdog_ns += 300000.0;
+    control_before = model.bist_control;
+    if (model.stuck_run != model.bist_runs + 1) begin
+      fail($sformatf("the stuck bit is planted for BIST run %0d, this case makes run %0d", model.stuck_run,
+                     model.bist_runs + 1));
+    end
+    write_register(REG_BIST_CONTROL, 0);
+    fpga.enable = 0;
+    fpga.expect_init();
+    control(CONTROL_BIST_START);
+    do begin
+      wait_clocks(2000);
+      read_register(REG_BIST_RESULT, data);
+    end while (data[17] === 1'b1 && $realtime < watchdog_ns - 10000);
+    model.bist_finished();
+    check_register(REG_BIST_RESULT, $sformatf("BIST_RESULT with a bit stuck in word %0d of macro %0d", stuck_word,
+                                              model.stuck_macro));
+    note($sformatf("BIST_RESULT %h with a bit stuck in word %0d of macro %0d", data, stuck_word, model.stuck_macro));
+    fpga.enable = 1;
+    wait_init_frame();
+    write_register(REG_BIST_CONTROL, control_before);
   endtask
 
   // a held pin stays high through BIST
