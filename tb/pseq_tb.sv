@@ -712,15 +712,15 @@ module pseq_tb;
     return program_word(OP_SHIFT, {2'b11, drive}, expected, mask);
   endfunction
 
-  // The bit above the target is drawn at random, since both dies ignore it (bit 42 on the
-  // standard die).
+  // The bit above the target, which both dies ignore (bit 42 on the standard die), is set from
+  // the word's own bits, so that it varies without a draw that would move the runs' random values.
   function automatic logic [63:0] capture_word(logic [BUFFER_ADDR_BITS-1:0] target,
                                                logic [5:0] drive = 6'($urandom),
                                                logic [7:0] expected = 8'($urandom),
                                                logic [7:0] mask = 8'($urandom));
     logic [63:0] word;
     word = program_word(OP_LOOP, {2'b10, drive}, expected, mask, target);
-    word[32 + BUFFER_ADDR_BITS] = 1'($urandom);
+    word[32 + BUFFER_ADDR_BITS] = ^word[23:0];
     return word;
   endfunction
 
