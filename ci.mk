@@ -75,17 +75,25 @@ gating-equiv-fails:
 gating-reference:
 	tests/gating/update_reference.sh
 
-# the surviving mutants (27, 28, 32 and 92 of release 3.0's draw) proved equal to the RTL at the
-# pins, and the parallel sequencer's sampling of the ready flags that the proofs of 32 and 92 rest on
+# the surviving mutants (27, 28, 32 and 92 of release 3.0's draw, the same four at the 2K level)
+# proved equal to the RTL at the pins, and the parallel sequencer's sampling of the ready flags that
+# the proofs of 32 and 92 rest on, on each die with the defines of its design file
 MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
+MUTANT_PROOF_DESIGNS := design.json design_2k.json
 MUTANT_PROOF_JOBS ?= 4
 
 mutant-proofs:
-	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh
+	@status=0; for design in $(MUTANT_PROOF_DESIGNS); do \
+	  printf '%s\n' $(MUTANT_PROOFS) | DESIGN_FILE=$$design xargs -P $(MUTANT_PROOF_JOBS) -I @ \
+	    bash tests/mutants/@/run.sh || status=1; \
+	done; exit $$status
 
 # each of those proofs with its hold taken away, which must fail
 mutant-proofs-fails:
-	@printf '%s\n' $(MUTANT_PROOFS) | xargs -P $(MUTANT_PROOF_JOBS) -I @ bash tests/mutants/@/run.sh --without-hold
+	@status=0; for design in $(MUTANT_PROOF_DESIGNS); do \
+	  printf '%s\n' $(MUTANT_PROOFS) | DESIGN_FILE=$$design xargs -P $(MUTANT_PROOF_JOBS) -I @ \
+	    bash tests/mutants/@/run.sh --without-hold || status=1; \
+	done; exit $$status
 
 # the project's own checks, each also shown failing on a bad input
 ci-own-checks: check-floorplan-fails orders orders-fails spi-late spi-late-fails gating-equiv \

@@ -6,7 +6,15 @@ name=$(basename "$proof_dir")
 cd "$proof_dir/../../.."
 proof_dir=tests/mutants/$name
 source_root=.
-work=$(realpath -m "${BUILD_DIR:-build}/mutant_proofs/$name")
+
+# the die's defines from its design file, none for the standard die
+design_file=${DESIGN_FILE:-design.json}
+die=$(basename "$design_file" .json)
+defines=$(python3 -c 'import json, sys
+print(" ".join(f"-D{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' \
+  "$design_file")
+name="$name ($die)"
+work=$(realpath -m "${BUILD_DIR:-build}/mutant_proofs/$die/$(basename "$proof_dir")")
 units=()
 mutants=()
 pair=()
@@ -60,7 +68,7 @@ prepare() {
 
   # registers with a reset start at zero in both copies, which the reset at the start hides;
   # a register without one keeps a free start value
-  if ! yosys -q -l "$work/$model.yosys.log" -p "read_slang $* --top proof $sources; prep -top proof; flatten; setundef -zero -init t:\$aldff t:\$aldffe t:\$adff t:\$adffe %co:+[Q] w:* %i; opt_clean; write_json $work/$model.flat.json" > /dev/null; then
+  if ! yosys -q -l "$work/$model.yosys.log" -p "read_slang $defines $* --top proof $sources; prep -top proof; flatten; setundef -zero -init t:\$aldff t:\$aldffe t:\$adff t:\$adffe %co:+[Q] w:* %i; opt_clean; write_json $work/$model.flat.json" > /dev/null; then
     echo "$name: reading the $model model failed, see $work/$model.yosys.log"
     exit 1
   fi
