@@ -505,3 +505,17 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `sdf-40 <sdf-40.rst>`_
+   * - bench-40
+     - b1bd221
+     - the testbench at both dies: 12 of 12 runs pass at pseq_chip, pseq_chip_125 and
+       pseq_chip_2k (2.0 cycles per vector, latency 3.80, 3.75 and 3.80 cycles, runs 67 s, 78 s
+       and 105 s), the 2K cases each fail on a scratch RTL with one fault; at pseq_chip_2k
+       coverage 98.9% of lines, mutants 27 of 30 and 19 of 20 with release 3.0's four survivors
+       proved on both dies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-40 <bench-40.rst>`_
