@@ -82,6 +82,14 @@ foreach macro [lsort $macros] {
   if {[llength $inputs]} {
     puts $report [path_line "inputs $short" [lindex $inputs 0]]
   }
+
+  # the macros' input hold binds at the slow corner too, where the kit asks the most
+  if {$corner eq "slow"} {
+    set held [find_timing_paths -path_delay min -to [get_cells $macro] -sort_by_slack -group_path_count 1]
+    if {[llength $held]} {
+      puts $report [path_line "inputs hold $short" [lindex $held 0]]
+    }
+  }
 }
 
 if {$mode eq "func"} {
