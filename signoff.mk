@@ -1,7 +1,7 @@
-# the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
-# command's full run at both grades' levels, the project's own checks and the reports on the
-# sign-off results
-.PHONY: signoff signoff-die signoff-levels own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
+# the whole sign-off: both dies' layouts from a clean checkout, their hand-off views, the sign-off
+# command's full run at each of the three levels, the project's own checks and the reports on
+# the sign-off results
+.PHONY: signoff signoff-die signoff-levels die-layout-standard die-layout-2k die-level-pseq_chip die-level-pseq_chip_125 die-level-pseq_chip_2k die-checks-standard die-checks-2k own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
 # The standard die is signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade
@@ -19,29 +19,40 @@ die_build = $(if $(filter 2k,$(1)),$(BUILD_DIR)/2k,$(BUILD_DIR))
 level_die = $(if $(filter pseq_chip_2k,$(1)),2k,standard)
 
 ifeq ($(DIE),standard)
-# both dies: the layouts side by side with the SHA-256 of each die's netlist and routed DEF, then
-# the levels two at a time, each die's own checks and reports once its levels are done
+# Both dies, at most two heavy steps at a time: the two layouts, then each level as soon as its
+# die's layout is done and a slot is free, the 2K level first, and each die's own checks and
+# reports once its levels are done. Every step runs even after another fails, leaves its verdict
+# in build/steps, and the run fails at the end if any step did.
+STEPS_DIR := $(BUILD_DIR)/steps
+step_run = mkdir -p $(STEPS_DIR); start=$$(date +%s); if $(1); then verdict=passed; else verdict=FAILED; fi; \
+  echo "$$verdict $$(( $$(date +%s) - start ))" > $(STEPS_DIR)/$(2); echo "=== $(2) $$verdict"
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 die-layout-standard die-layout-2k || status=1; \
-	sha256sum $(foreach die,standard 2k,$(call die_build,$(die))/synth/$(TOP).v $(call die_build,$(die))/pnr/final.def); \
-	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_2k die-level-pseq_chip || status=1; \
-	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_125 die-checks-2k || status=1; \
-	$(MAKE) --no-print-directory die-checks-standard || status=1; \
-	exit $$status
+	@rm -rf $(STEPS_DIR)
+	@$(MAKE) --no-print-directory -j 2 die-checks-2k die-checks-standard
+	@echo "step                      verdict   seconds"; \
+	for step in die-layout-standard die-layout-2k die-level-pseq_chip_2k die-level-pseq_chip \
+	    die-level-pseq_chip_125 die-checks-2k die-checks-standard; do \
+	  read -r verdict seconds < $(STEPS_DIR)/$$step 2>/dev/null || { verdict=MISSING; seconds=0; }; \
+	  printf '%-25s %-9s %7s\n' $$step $$verdict $$seconds; \
+	done
+	@! grep -L '^passed' $(STEPS_DIR)/* | grep -q . && [ $$(ls $(STEPS_DIR) | wc -l) -eq 7 ]
 
 die-layout-%:
-	$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) layout handoff
+	@$(call step_run,$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) layout handoff,$@)
+	@sha256sum $(call die_build,$*)/synth/$(TOP).v $(call die_build,$*)/pnr/final.def
 
+die-level-pseq_chip_2k: die-layout-2k
+die-level-pseq_chip die-level-pseq_chip_125: die-layout-standard
 die-level-%:
-	$(MAKE) --no-print-directory DIE=$(call level_die,$*) BUILD_DIR=$(call die_build,$(call level_die,$*)) \
-	  signoff-level-$*
+	@$(call step_run,$(MAKE) --no-print-directory DIE=$(call level_die,$*) \
+	  BUILD_DIR=$(call die_build,$(call level_die,$*)) signoff-level-$*,$@)
 
+die-checks-2k: die-level-pseq_chip_2k
+die-checks-standard: die-level-pseq_chip die-level-pseq_chip_125
 die-checks-%:
-	@status=0; \
-	DIE=$* BUILD_DIR=$(call die_build,$*) scripts/own_signoff.sh || status=1; \
-	$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) reports || status=1; \
-	exit $$status
+	@$(call step_run,DIE=$* BUILD_DIR=$(call die_build,$*) scripts/own_signoff.sh \
+	  && $(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) reports,$@)
 else
 signoff: signoff-die
 endif
