@@ -505,3 +505,46 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `sdf-40 <sdf-40.rst>`_
+   * - synth-2k
+     - 3abe7cf
+     - 2K die: synthesis with its defines, 23,100 standard cells (22,357 logic cells), 7,297
+       registers; the standard die's netlist byte for byte release 3.0's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 516,783
+     - `synth-2k <synth-2k.rst>`_
+   * - fp2k-1
+     - d74b83e
+     - 2K floorplan trial on release 3.0's RTL with the 2048x64 macro, routed
+     - +0.621 (flow)
+     - 0
+     - +0.116 (flow)
+     - 28
+     - n/a
+     - 786,914
+     - `floorplan-2k <floorplan-2k.rst>`_
+   * - lay2k-1
+     - d74b83e
+     - 2K die routed, 51.9% utilization on the 3,210 um core; sign-off without testbench, DRC
+       and LVS passed 20 of 20
+     - +0.583
+     - 0
+     - +0.085
+     - 16
+     - n/a
+     - 787,310
+     - `outline-2k <outline-2k.rst>`_, `floorplan-2k <floorplan-2k.rst>`_
+   * - lay2k-6
+     - f62a85c
+     - 2K die routed with the spare clusters at their 2K points, spare-cell report passes at
+       750 um
+     - +0.437 (flow)
+     - 0
+     - +0.114 (flow)
+     - 6
+     - n/a
+     - n/a
+     - `floorplan-2k <floorplan-2k.rst>`_
