@@ -11,7 +11,12 @@ module pseq_xcheck_tb;
   localparam int INIT_FRAME_CYCLES = 18;
   localparam int INIT_FRAME_LATEST = 16;
   localparam int MESSAGE_LIMIT = 10;
+  // the die's ID from its defines, the standard die's unless given
+`ifdef PSEQ_ID_VALUE
+  localparam logic [31:0] ID_VALUE = 32'(`PSEQ_ID_VALUE);
+`else
   localparam logic [31:0] ID_VALUE = 32'h5053_4551;
+`endif
   localparam logic [7:0] COMMAND_READ = 8'h03;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
 

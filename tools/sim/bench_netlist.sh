@@ -12,19 +12,16 @@ out="${BUILD_DIR:-build}/gate_sim/$test_name"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 mkdir -p "$out"
 
-{
-  for model in sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-      sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-      sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v; do
-    echo "$kit/$model"
-  done
-  echo "$netlist"
-  python3 -c '
-import json, sys
-for name in json.load(open(sys.argv[1] + "/design.json"))["bench"]["files"]:
-    print(sys.argv[1] + "/" + name)
-' "$source_root"
-} > "$out/files.f"
+# the die's defines, the kit's models of its cells and macros, the netlist, then the bench of the
+# die's design file (DESIGN_FILE, relative to the sources)
+design="$source_root/${DESIGN_FILE:-design.json}"
+if ! { python3 scripts/design_inputs.py "$design" defines \
+    && python3 scripts/design_inputs.py "$design" models --kit "$kit" \
+    && echo "$netlist" \
+    && python3 scripts/design_inputs.py "$design" bench --root "$source_root"; } > "$out/files.f"; then
+  echo "no sources from $design"
+  exit 1
+fi
 
 set +e
 TMPDIR="$PWD/$out" poppy sim -f "$out/files.f" --top pseq_tb -nospecify +define+FUNCTIONAL \

@@ -13,35 +13,25 @@ source_root="${SPI_LATE_SOURCE_ROOT:-.}"
 mkdir -p "$out"
 rm -f "$out/spi_late.log"
 
-# rtl in the order of the design description, the stand-in in place of the synchronizer
-python3 -c '
-import json, sys
-names = json.load(open("design.json"))["files"]
-if "rtl/pseq_sync.sv" not in names:
-    sys.exit("design.json lists no rtl/pseq_sync.sv to stand in for")
-for name in names:
-    if name == "rtl/pseq_sync.sv":
-        print("tests/spi_late/pseq_sync.sv")
-    else:
-        print(sys.argv[1] + "/" + name)
-' "$source_root" > "$out/files.f"
-
-# kit models, read in place
-models=(
-  sg13g2_stdcell/verilog/sg13g2_udp.v
-  sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  sg13g2_io/verilog/sg13g2_io.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-)
-for model in "${models[@]}"; do
-  if [ ! -f "$kit/$model" ]; then
-    echo "SPI LATE FAIL: kit model $kit/$model not found"
-    exit 1
-  fi
-  echo "$kit/$model" >> "$out/files.f"
-done
+# the die's defines, its rtl in the order of its design file (DESIGN_FILE, design.json unless
+# given) with the stand-in in place of the synchronizer, then the kit's models of its cells and
+# macros, read in place
+design="${DESIGN_FILE:-design.json}"
+if ! rtl=$(python3 scripts/design_inputs.py "$design" rtl --root "$source_root"); then
+  echo "SPI LATE FAIL: no sources from $design"
+  exit 1
+fi
+sync="$source_root/rtl/pseq_sync.sv"
+if ! grep -qxF "$sync" <<< "$rtl"; then
+  echo "SPI LATE FAIL: $design lists no rtl/pseq_sync.sv to stand in for"
+  exit 1
+fi
+if ! { python3 scripts/design_inputs.py "$design" defines \
+    && awk -v sync="$sync" '$0 == sync {print "tests/spi_late/pseq_sync.sv"; next} {print}' <<< "$rtl" \
+    && python3 scripts/design_inputs.py "$design" models --kit "$kit"; } > "$out/files.f"; then
+  echo "SPI LATE FAIL: no sources from $design"
+  exit 1
+fi
 
 echo tests/spi_late/pseq_spi_late_tb.sv >> "$out/files.f"
 

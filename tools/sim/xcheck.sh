@@ -7,34 +7,21 @@ out="${BUILD_DIR:-build}/xcheck"
 seed="${1:-1}"
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 
-# XCHECK_SOURCE_ROOT runs the check on another copy of the sources, such as a changed RTL
+# XCHECK_SOURCE_ROOT runs the check on another copy of the sources, such as a changed RTL, and
+# DESIGN_FILE (relative to it) picks the die
 source_root="${XCHECK_SOURCE_ROOT:-.}"
 
 mkdir -p "$out"
 
-# rtl in the order of the design description
-python3 -c '
-import json, sys
-for name in json.load(open(sys.argv[1] + "/design.json"))["files"]:
-    print(sys.argv[1] + "/" + name)
-' "$source_root" > "$out/files.f"
-
-# kit models, read in place
-models=(
-  sg13g2_stdcell/verilog/sg13g2_udp.v
-  sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  sg13g2_io/verilog/sg13g2_io.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-)
-for model in "${models[@]}"; do
-  if [ ! -f "$kit/$model" ]; then
-    echo "XCHECK FAIL: kit model $kit/$model not found"
-    exit 1
-  fi
-  echo "$kit/$model" >> "$out/files.f"
-done
+# the die's defines, its rtl in the order of its design file, then the kit's models of its cells
+# and macros, read in place
+design="$source_root/${DESIGN_FILE:-design.json}"
+if ! { python3 scripts/design_inputs.py "$design" defines \
+    && python3 scripts/design_inputs.py "$design" rtl --root "$source_root" \
+    && python3 scripts/design_inputs.py "$design" models --kit "$kit"; } > "$out/files.f"; then
+  echo "XCHECK FAIL: no sources from $design"
+  exit 1
+fi
 
 echo tests/xcheck/pseq_xcheck_tb.sv >> "$out/files.f"
 
