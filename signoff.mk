@@ -164,7 +164,8 @@ BIST_VIOLATIONS := $(REPORTS_DIR)/bist_violations.rpt
 
 $(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
 	@mkdir -p $(@D)
-	python3 scripts/bist_violation_classes.py $(BUILD_DIR) > $@.new || { tail -n 20 $@.new; exit 1; }
+	python3 scripts/bist_violation_classes.py $(BUILD_DIR) --periods $(BIST_PERIODS) > $@.new \
+	  || { tail -n 20 $@.new; exit 1; }
 	mv -f $@.new $@
 	@grep -v ' 0 / 0$$' $@ | tail -n 4
 
@@ -172,42 +173,45 @@ reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(
   $(SPARE_REPORT) $(BIST_VIOLATIONS)
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
-# every chain at its own period, and BIST of the ten macros with faults planted at both grades'
-# periods (8 and 10 ns); the system testbench's own BIST test at zero delay, since its pin checks
-# expect outputs to change at the clock edge
+# every chain at its own period, and BIST of the ten macros with faults planted at the periods of
+# the die's grades (8 and 10 ns on the standard die, 10 ns on the 2K die); the system testbench's
+# own BIST test at zero delay, since its pin checks expect outputs to change at the clock edge
 SIM_CORNERS := slow fast
 BIST_PERIODS := $(if $(filter 2k,$(DIE)),10,8 10)
 BIST_RUNS := $(foreach corner,$(SIM_CORNERS),$(foreach period,$(BIST_PERIODS),$(corner)_$(period)ns))
 FINAL_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 CHAINS := $(BUILD_DIR)/stitch/chains.txt
+# the die's design file gives the simulations its defines and the kit's models of its macros
+SIM_INPUTS := $(SOURCE_ROOT)/$(DESIGN_FILE) scripts/design_inputs.py
 SCAN_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/scan_sim/$(corner)/passed)
 BIST_PASSED := $(foreach run,$(BIST_RUNS),$(BUILD_DIR)/bist_sim/$(run)/passed) $(BUILD_DIR)/gate_sim/bist/passed
 
 $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(CHAINS) tests/scan/run.sh \
-    tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM)
+    tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM) $(SIM_INPUTS)
 	@rm -f $@
 	@mkdir -p $(@D)
-	SCAN_SIM_DIR=$(@D) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* $(HANDOFF_DIR)/$(TOP).$*.sdf \
-	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	SCAN_SIM_DIR=$(@D) DESIGN_FILE=$(DESIGN_FILE) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* \
+	  $(HANDOFF_DIR)/$(TOP).$*.sdf > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
 
 # one BIST run a corner and period, in bist_sim/CORNER_PERIODns
 define bist_run
 $(BUILD_DIR)/bist_sim/$(1)_%ns/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).$(1).sdf tests/bist/run.sh \
-    tests/bist/pseq_bist_tb.sv $(GATE_SIM)
+    tests/bist/pseq_bist_tb.sv tests/bist/plant_module.py $(GATE_SIM) $(SIM_INPUTS)
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	tests/bist/run.sh --period $$* $(FINAL_NETLIST) $$(@D) $(1) $(HANDOFF_DIR)/$(TOP).$(1).sdf > $$(@D).log 2>&1 \
-	  || { tail -n 20 $$(@D).log; exit 1; }
+	DESIGN_FILE=$(DESIGN_FILE) tests/bist/run.sh --period $$* $(FINAL_NETLIST) $$(@D) $(1) \
+	  $(HANDOFF_DIR)/$(TOP).$(1).sdf > $$(@D).log 2>&1 || { tail -n 20 $$(@D).log; exit 1; }
 	@touch $$@
 endef
 $(foreach corner,$(SIM_CORNERS),$(eval $(call bist_run,$(corner))))
 
-$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell python3 -c 'import json; \
+$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(SIM_INPUTS) \
+    $(shell python3 -c 'import json; \
     print(" ".join("$(SOURCE_ROOT)/" + name for name in json.load(open("$(SOURCE_ROOT)/$(DESIGN_FILE)"))["bench"]["files"]))')
 	@rm -f $@
 	@mkdir -p $(@D)
-	$(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	DESIGN_FILE=$(DESIGN_FILE) $(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
 
 # key lines of every run, for the run records
@@ -222,11 +226,11 @@ netlist-sims: $(REPORTS_DIR)/netlist_sims.log
 
 # the benches must reject a chain description with a flop missing and a planted fault not seen
 scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
-	tests/scan/bad_chain.sh $(FINAL_NETLIST) $(CHAINS)
+	DESIGN_FILE=$(DESIGN_FILE) tests/scan/bad_chain.sh $(FINAL_NETLIST) $(CHAINS)
 
 bist-sims-fails: $(FINAL_NETLIST)
 	@mkdir -p $(BUILD_DIR)/bist_sim
-	tests/bist/bad_plant.sh $(FINAL_NETLIST)
+	DESIGN_FILE=$(DESIGN_FILE) tests/bist/bad_plant.sh $(FINAL_NETLIST)
 
 # the vector pins' windows against the clk pin's edges, on sign-off's parasitics at each grade
 PIN_FRAME := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(REPORTS_DIR)/$(level)/pin_frame_$(corner).rpt))

@@ -13,8 +13,8 @@ PERIODS = ("8", "10")
 TOP = "pseq_chip"
 SCOPE = "pseq_bist_tb.dut."
 
-# the bench's timeline comes from each run's log; the BIST runs are three at every period
-BIST_RUNS = 3
+# the bench's timeline comes from each run's log; the BIST runs are four at every period
+BIST_RUNS = 4
 START_WINDOW = 1000.0
 
 OUTPUT_PINS = {"Q", "Q_N", "Y", "X", "GCLK", "L_HI", "L_LO", "p2c"}

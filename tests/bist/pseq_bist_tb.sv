@@ -7,14 +7,28 @@ module pseq_bist_tb;
   localparam real LOAD_RATIO = 1.002;
   localparam realtime LOAD_OFFSET = 3.1;
   localparam realtime SPI_HALF = 20.0;
-  localparam int BIST_CYCLES = 10300;
-  localparam int BIST_TIMEOUT_CYCLES = 40000;
+
+  // buffer depth from the die's defines, the standard die's unless given
+`ifdef PSEQ_BUFFER_ADDR_BITS
+  localparam int BUFFER_WORDS = 2 ** `PSEQ_BUFFER_ADDR_BITS;
+`else
+  localparam int BUFFER_WORDS = 1024;
+`endif
+
+  // March C- takes ten operations a word
+  localparam int BIST_CYCLES = 10 * BUFFER_WORDS + 60;
+  localparam int BIST_TIMEOUT_CYCLES = 4 * BIST_CYCLES;
   localparam logic [7:0] CONTROL = 8'h01;
   localparam logic [7:0] BIST_RESULT = 8'h10;
   localparam logic [7:0] BIST_CONTROL = 8'h11;
   localparam int BIST_START = 4;
   localparam int MACROS = 10;
   localparam logic [9:0] ALL_PASS = '1;
+
+  // a stuck-at-0 cell in the vector SRAM's upper quarter, above word 1,023 on a 2048-word macro
+  localparam int ARRAY_MACRO = 8;
+  localparam int ARRAY_WORD = BUFFER_WORDS * 3 / 4 + 5;
+  localparam int ARRAY_BIT = 37;
 
   logic clk;
   logic rst_n;
@@ -58,6 +72,8 @@ module pseq_bist_tb;
     .pass_fail(pass_fail),
     .busy(busy)
   );
+
+  pseq_bist_plant plant ();
 
   // clk period from +period_ns, 10 ns unless given, read before either clock starts
   initial begin
@@ -120,18 +136,28 @@ module pseq_bist_tb;
     return index == 8 ? "vector SRAM" : "fail-log SRAM";
   endfunction
 
-  // one BIST run, with a fault planted in one macro or in none (index -1)
-  task automatic run_bist(input int run, input int planted, output bit passed);
+  // one BIST run, with a fault planted in one macro or in none (index -1), by the controller's
+  // inject or in the macro's cell array
+  task automatic run_bist(input int run, input int planted, input bit in_array, output bit passed);
     logic [31:0] result;
     logic [9:0] expected;
     realtime started;
+    string where;
     int index;
 
     // +plant_index writes another index than the one expected to fail, for the bench's own test
-    if (planted >= 0 && $value$plusargs("plant_index=%d", index)) begin
+    if (planted >= 0 && !in_array && $value$plusargs("plant_index=%d", index)) begin
       write_register(BIST_CONTROL, 32'h10 | index);
     end else begin
-      write_register(BIST_CONTROL, planted < 0 ? 32'h0 : 32'h10 | planted);
+      write_register(BIST_CONTROL, planted < 0 || in_array ? 32'h0 : 32'h10 | planted);
+    end
+    where = planted < 0 ? "no macro" : macro_name(planted);
+    if (in_array) begin
+      plant.address = ARRAY_WORD;
+      plant.bit_index = ARRAY_BIT;
+      plant.value = 1'b0;
+      plant.index = planted;
+      where = $sformatf("%s, word %0d bit %0d stuck at 0", where, ARRAY_WORD, ARRAY_BIT);
     end
     write_register(CONTROL, 32'(1) << BIST_START);
     started = $realtime;
@@ -149,11 +175,12 @@ module pseq_bist_tb;
       #2000.0;
     end while ($realtime - started < BIST_TIMEOUT_CYCLES * period);
 
+    plant.index = -1;
+
     expected = planted < 0 ? ALL_PASS : ALL_PASS & ~(10'b1 << planted);
     passed = !$isunknown(result) && result[16] && !result[17] && result[9:0] == expected;
     $display("bist run %0d: fault planted in %s, BIST_RESULT %h after %0.1f us, pass flags %03h, expected %03h: %s",
-             run, planted < 0 ? "no macro" : macro_name(planted), result, ($realtime - started) / 1000.0,
-             result[9:0], expected, passed ? "pass" : "FAIL");
+             run, where, result, ($realtime - started) / 1000.0, result[9:0], expected, passed ? "pass" : "FAIL");
     for (int m = 0; m < MACROS; m++) begin
       if (planted == m && result[m] === 1'b0) begin
         $display("bist run %0d: %s reports the planted fault", run, macro_name(m));
@@ -163,7 +190,8 @@ module pseq_bist_tb;
 
   initial begin
     int failures;
-    int plants [3];
+    int plants [4];
+    bit in_array [4];
     bit passed;
 
     test_mode = 1'b0;
@@ -190,11 +218,19 @@ module pseq_bist_tb;
              period, load_period, 1.5 * period, LOAD_OFFSET + 1.5 * load_period, $realtime);
     repeat (100) @(posedge clk);
 
-    // none, a 1024x64 macro, the 512x32 macro
-    plants = '{-1, 3, 9};
+    // the planted cell must lie in the macro as the netlist has it
+    if (plant.words(ARRAY_MACRO) != BUFFER_WORDS || ARRAY_BIT >= plant.bits(ARRAY_MACRO)) begin
+      $fatal(1, "the netlist's %s has %0d words of %0d bits, the bench plants word %0d bit %0d of %0d words",
+             macro_name(ARRAY_MACRO), plant.words(ARRAY_MACRO), plant.bits(ARRAY_MACRO), ARRAY_WORD,
+             ARRAY_BIT, BUFFER_WORDS);
+    end
+
+    // none, a buffer macro and the 512x32 macro by inject, then a cell of the vector SRAM
+    plants = '{-1, 3, 9, ARRAY_MACRO};
+    in_array = '{0, 0, 0, 1};
     failures = 0;
     foreach (plants[run]) begin
-      run_bist(run, plants[run], passed);
+      run_bist(run, plants[run], in_array[run], passed);
       failures += !passed;
     end
 

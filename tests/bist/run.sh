@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# BIST of the ten macros on a gate-level netlist, three runs with a fault planted in none, one
-# 1024x64 macro and the 512x32 macro, at zero delay or with one corner's extracted delays, with
-# clk at the given period (10 ns unless given)
+# BIST of the ten macros on a gate-level netlist, four runs with a fault planted in none, a buffer
+# macro and the 512x32 macro by the controller's inject, and in a cell of the vector SRAM, at zero
+# delay or with one corner's extracted delays, with clk at the given period (10 ns unless given)
 # usage: tests/bist/run.sh [--period NS] NETLIST OUT [zero|slow|fast [SDF]] [-- PLUSARGS]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -38,19 +38,20 @@ if [ -z "$simulate" ]; then
   exit 1
 fi
 
-# kit models, read in place
+# the die's defines and the kit's models of its cells and macros from its design file (DESIGN_FILE
+# under SOURCE_ROOT), read in place, then the netlist, the planter of its macros and the bench
+design="${SOURCE_ROOT:-.}/${DESIGN_FILE:-design.json}"
 mkdir -p "$out"
-: > "$out/files.f"
-for model in sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v; do
-  if [ ! -f "$kit/$model" ]; then
-    echo "BIST FAIL: kit model $kit/$model not found"
-    exit 1
-  fi
-  echo "$kit/$model" >> "$out/files.f"
-done
-printf '%s\n' "$netlist" tests/bist/pseq_bist_tb.sv >> "$out/files.f"
+if ! { python3 scripts/design_inputs.py "$design" defines \
+    && python3 scripts/design_inputs.py "$design" models --kit "$kit"; } > "$out/files.f"; then
+  echo "BIST FAIL: no defines or kit models from $design"
+  exit 1
+fi
+if ! python3 tests/bist/plant_module.py "$netlist" "$out/pseq_bist_plant.sv"; then
+  echo "BIST FAIL: no fault planter for the macros of $netlist"
+  exit 1
+fi
+printf '%s\n' "$netlist" "$out/pseq_bist_plant.sv" tests/bist/pseq_bist_tb.sv >> "$out/files.f"
 
 # With delays, timing checks are judged once the reset is released (by 300 ns), except on the
 # first stages of synchronizers, whose inputs cross from another clock by design, and on the

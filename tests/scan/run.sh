@@ -39,23 +39,14 @@ rm -f "$out/scan.log"
 
 python3 tests/scan/chain_module.py "$chains" "$out/pseq_scan_chains.sv"
 
-# kit models, read in place
-models=(
-  sg13g2_stdcell/verilog/sg13g2_udp.v
-  sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  sg13g2_io/verilog/sg13g2_io.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
-  sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-)
-: > "$out/files.f"
-for model in "${models[@]}"; do
-  if [ ! -f "$kit/$model" ]; then
-    echo "SCAN FAIL: kit model $kit/$model not found"
-    exit 1
-  fi
-  echo "$kit/$model" >> "$out/files.f"
-done
+# the die's defines and the kit's models of its cells and macros from its design file (DESIGN_FILE
+# under SOURCE_ROOT), read in place, then the netlist, its chains and the bench
+design="${SOURCE_ROOT:-.}/${DESIGN_FILE:-design.json}"
+if ! { python3 scripts/design_inputs.py "$design" defines \
+    && python3 scripts/design_inputs.py "$design" models --kit "$kit"; } > "$out/files.f"; then
+  echo "SCAN FAIL: no defines or kit models from $design"
+  exit 1
+fi
 printf '%s\n' "$netlist" "$out/pseq_scan_chains.sv" tests/scan/pseq_scan_tb.sv >> "$out/files.f"
 
 echo "netlist $netlist, chains $chains"
