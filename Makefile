@@ -32,7 +32,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: handoff pinout all synth floorplan pdn scan place report picture check-floorplan check-floorplan-fails clean FORCE \
-  stitch cts global-route route gds gds-density layout route-report route-picture die-paths
+  stitch cts global-route route gds gds-density layout route-report route-picture die-paths pad-figures
 
 all: place check-floorplan
 
@@ -218,17 +218,35 @@ die-paths: $(foreach scene,$(DIE_PATH_SCENES),$(BUILD_DIR)/reports/die_paths_$(s
 route-report: $(ROUTE_REPORT)
 route-picture: $(ROUTE_PICTURE)
 
-# floorplan and settings against the plan
+# floorplan and settings against the plan, the die and its pads against the die's committed figures:
+# release 2.2's on the standard die, the 2K die's own from its routed layout
+PAD_FIGURES := $(if $(filter 2k,$(DIE)),scripts/pads_2k.txt,scripts/release22_pads.txt)
+
 check-floorplan: $(call stage_def,detail_place)
-	python3 scripts/check_floorplan.py $< --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $< --settings flow/settings.tcl --pads $(PAD_FIGURES)
+
+# the 2K die's figures again, once its layout has moved a pad or changed the die
+pad-figures: $(FINAL_DEF) scripts/pad_figures.py
+	@if [ "$(DIE)" != 2k ]; then echo "the standard die keeps release 2.2's figures"; exit 1; fi
+	python3 scripts/pad_figures.py $< --settings flow/settings.tcl --title '2K die' \
+	  --command 'make DIE=2k pad-figures' > $(PAD_FIGURES).new
+	mv -f $(PAD_FIGURES).new $(PAD_FIGURES)
 
 # the check must reject a floorplan that breaks its rules, and the placed layout with one pad moved
-# 10 um along its side, for that pad alone
+# 10 um along its side, for that pad alone; on the 2K die the miss follows its figures of ld_clk
 PAD_MOVED_DEF := $(BUILD_DIR)/floorplan_pad_moved.def
+ifeq ($(DIE),2k)
+PAD_MOVED_MISS := $(shell awk '$$1 == "pad" && $$6 == "ld_clk" { \
+  printf "MISS pad %d (ld_clk) bond pad centre is at (%.3f, %.3f), not (%.3f, %.3f)", $$2, $$4 + 10, $$5, $$4, $$5}' \
+  $(PAD_FIGURES))
+else
 PAD_MOVED_MISS := MISS pad 13 (ld_clk) bond pad centre is at (1930.000, 3136.000), not (1920.000, 3136.000)
+endif
 
+# the rule-breaking case takes the die's buffer macro, so that the macro has a view to be judged by
 check-floorplan-fails: $(call stage_def,detail_place)
-	@python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	@sed 's/RM_IHPSG13_1P_1024x64_c2_bm_bist/$(SRAM_LARGE)/' tests/cases/floorplan_bad.def > $(BUILD_DIR)/floorplan_bad.def
+	@python3 scripts/check_floorplan.py $(BUILD_DIR)/floorplan_bad.def --settings flow/settings.tcl --pads $(PAD_FIGURES) \
 	  > $(BUILD_DIR)/floorplan_bad.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "the check passed a floorplan that breaks the rules"; exit 1; \
@@ -240,7 +258,7 @@ check-floorplan-fails: $(call stage_def,detail_place)
 	  echo "the check rejected tests/cases/floorplan_bad.def as it should"; \
 	fi
 	@python3 tests/cases/floorplan_pad_moved.py $< $(PAD_MOVED_DEF)
-	@python3 scripts/check_floorplan.py $(PAD_MOVED_DEF) --settings flow/settings.tcl \
+	@python3 scripts/check_floorplan.py $(PAD_MOVED_DEF) --settings flow/settings.tcl --pads $(PAD_FIGURES) \
 	  > $(BUILD_DIR)/floorplan_pad_moved.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "the check passed a layout with a pad moved"; exit 1; \
@@ -249,7 +267,7 @@ check-floorplan-fails: $(call stage_def,detail_place)
 	  echo "the check failed on the moved pad for another reason:"; \
 	  grep '^MISS' $(BUILD_DIR)/floorplan_pad_moved.log | head -n 5; exit 1; \
 	else \
-	  echo "the check rejected the layout with pad 13 moved as it should"; \
+	  echo "the check rejected the layout with the ld_clk pad moved as it should"; \
 	fi
 
 clean:

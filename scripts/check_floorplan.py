@@ -69,6 +69,7 @@ def rectangles(words):
 
 
 def read_pad_figures(path):
+    title = None
     die = None
     pads = []
     with open(path) as figures:
@@ -76,12 +77,14 @@ def read_pad_figures(path):
             words = line.split()
             if not words or words[0].startswith('#'):
                 continue
-            if words[0] == 'die':
+            if words[0] == 'title':
+                title = ' '.join(words[1:])
+            elif words[0] == 'die':
                 die = (float(words[1]), float(words[2]))
             elif words[0] == 'pad':
                 pads.append({'number': int(words[1]), 'side': words[2], 'x': float(words[3]),
                              'y': float(words[4]), 'signal': words[5], 'cell': words[6]})
-    return die, pads
+    return title, die, pads
 
 
 def bond_nets(text):
@@ -112,12 +115,12 @@ def clockwise(pad):
 
 def check_pads(layout_pads, bonds, nets, die, figures_path, grid):
     misses = []
-    size, reference = read_pad_figures(figures_path)
-    if size is None or not reference:
-        return [f'no die size or no pads in {figures_path}']
+    title, size, reference = read_pad_figures(figures_path)
+    if title is None or size is None or not reference:
+        return [f'no title, no die size or no pads in {figures_path}']
 
     width, height = die[2] - die[0], die[3] - die[1]
-    print(f'die                      {width:.3f} x {height:.3f} um (release 2.2 {size[0]:.3f} x {size[1]:.3f})')
+    print(f'die                      {width:.3f} x {height:.3f} um ({title} {size[0]:.3f} x {size[1]:.3f})')
     if abs(width - size[0]) > grid + 1e-9 or abs(height - size[1]) > grid + 1e-9:
         misses.append(f'die is {width:.3f} x {height:.3f} um, not {size[0]:.3f} x {size[1]:.3f}')
 
@@ -143,7 +146,7 @@ def check_pads(layout_pads, bonds, nets, die, figures_path, grid):
     for bond in sorted(set(bonds) - {f'IO_BOND_{name}' for name in layout_pads}):
         misses.append(f'bond pad {bond} has no pad cell')
     if not found:
-        misses.append(f'no pad cell with its bond pad in the layout, release 2.2 has {len(reference)}')
+        misses.append(f'no pad cell with its bond pad in the layout, {title} has {len(reference)}')
         return misses
     found.sort(key=clockwise)
 
@@ -172,7 +175,7 @@ def check_pads(layout_pads, bonds, nets, die, figures_path, grid):
             misses.append(f'{label} bond pad centre is at ({actual["x"]:.3f}, {actual["y"]:.3f}), '
                           f'not ({pad["x"]:.3f}, {pad["y"]:.3f})')
     for key in sorted(set(placed) - set(wanted)):
-        misses.append(f'pad cell {placed[key]["name"]} ({key[0]}) is not in release 2.2\'s pinout')
+        misses.append(f'pad cell {placed[key]["name"]} ({key[0]}) is not in the pinout of {title}')
 
     for side in SIDES:
         order = [pad['signal'] for pad in sorted(reference, key=lambda pad: pad['number']) if pad['side'] == side]
@@ -182,7 +185,7 @@ def check_pads(layout_pads, bonds, nets, die, figures_path, grid):
                          min(len(order), len(actual)))
             misses.append(f'{side} pads out of order from position {first + 1}: '
                           f'{" ".join(actual[first:first + 3])}, not {" ".join(order[first:first + 3])}')
-    print(f'pads checked             {len(found)} in the layout, {len(reference)} in release 2.2')
+    print(f'pads checked             {len(found)} in the layout, {len(reference)} in {title}')
     return misses
 
 
@@ -199,7 +202,7 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--pads', default=str(Path(__file__).with_name('release22_pads.txt')),
-                        help="release 2.2's die size and pads")
+                        help="the die's committed size and pads, release 2.2's unless given")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -323,7 +326,7 @@ def main():
     if pins_checked == 0:
         misses.append('no signal pin found')
 
-    # die, pad cells, their order and bond pads against release 2.2
+    # die, pad cells, their order and bond pads against the committed figures
     grid = float(get('set manufacturing_grid'))
     misses.extend(check_pads(pads, bonds, bond_nets(text), die, args.pads, grid))
 
