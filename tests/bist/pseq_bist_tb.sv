@@ -145,18 +145,18 @@ module pseq_bist_tb;
     string where;
     int index;
 
-    // +plant_index writes another index than the one expected to fail, for the bench's own test
-    if (planted >= 0 && !in_array && $value$plusargs("plant_index=%d", index)) begin
-      write_register(BIST_CONTROL, 32'h10 | index);
-    end else begin
-      write_register(BIST_CONTROL, planted < 0 || in_array ? 32'h0 : 32'h10 | planted);
+    // +plant_index plants in another macro than the one expected to fail, for the bench's own test
+    index = planted;
+    if (planted >= 0 && $value$plusargs("plant_index=%d", index)) begin
+      $display("bist run %0d: fault planted in macro %0d in place of %0d", run, index, planted);
     end
+    write_register(BIST_CONTROL, planted < 0 || in_array ? 32'h0 : 32'h10 | index);
     where = planted < 0 ? "no macro" : macro_name(planted);
     if (in_array) begin
       plant.address = ARRAY_WORD;
       plant.bit_index = ARRAY_BIT;
       plant.value = 1'b0;
-      plant.index = planted;
+      plant.index = index;
       where = $sformatf("%s, word %0d bit %0d stuck at 0", where, ARRAY_WORD, ARRAY_BIT);
     end
     write_register(CONTROL, 32'(1) << BIST_START);
