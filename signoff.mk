@@ -159,15 +159,9 @@ spare-report: $(SPARE_REPORT)
 spare-distance:
 	sta -exit scripts/spare_wire_delay.tcl | grep ' um:'
 
-# classes of the BIST simulations' timing-check violations, failing on one that fits no class
+# classes of the BIST simulations' timing-check violations, failing on one that fits no class; the
+# rule follows the simulations, whose passed marks it needs
 BIST_VIOLATIONS := $(REPORTS_DIR)/bist_violations.rpt
-
-$(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
-	@mkdir -p $(@D)
-	python3 scripts/bist_violation_classes.py $(BUILD_DIR) --periods $(BIST_PERIODS) > $@.new \
-	  || { tail -n 20 $@.new; exit 1; }
-	mv -f $@.new $@
-	@grep -v ' 0 / 0$$' $@ | tail -n 4
 
 reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt \
   $(SPARE_REPORT) $(BIST_VIOLATIONS)
@@ -223,6 +217,13 @@ $(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED) scripts/sim_excer
 scan-sims: $(SCAN_PASSED)
 bist-sims: $(BIST_PASSED)
 netlist-sims: $(REPORTS_DIR)/netlist_sims.log
+
+$(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_violation_classes.py $(BUILD_DIR) --periods $(BIST_PERIODS) > $@.new \
+	  || { tail -n 20 $@.new; exit 1; }
+	mv -f $@.new $@
+	@grep -v ' 0 / 0$$' $@ | tail -n 4
 
 # the benches must reject a chain description with a flop missing and a planted fault not seen
 scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
