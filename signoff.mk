@@ -184,8 +184,8 @@ $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(C
     tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM) $(SIM_INPUTS)
 	@rm -f $@
 	@mkdir -p $(@D)
-	SCAN_SIM_DIR=$(@D) DESIGN_FILE=$(DESIGN_FILE) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* \
-	  $(HANDOFF_DIR)/$(TOP).$*.sdf > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	SCAN_SIM_DIR=$(@D) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* $(HANDOFF_DIR)/$(TOP).$*.sdf \
+	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
 
 # one BIST run a corner and period, in bist_sim/CORNER_PERIODns
@@ -194,18 +194,17 @@ $(BUILD_DIR)/bist_sim/$(1)_%ns/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).$(
     tests/bist/pseq_bist_tb.sv tests/bist/plant_module.py $(GATE_SIM) $(SIM_INPUTS)
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	DESIGN_FILE=$(DESIGN_FILE) tests/bist/run.sh --period $$* $(FINAL_NETLIST) $$(@D) $(1) \
-	  $(HANDOFF_DIR)/$(TOP).$(1).sdf > $$(@D).log 2>&1 || { tail -n 20 $$(@D).log; exit 1; }
+	tests/bist/run.sh --period $$* $(FINAL_NETLIST) $$(@D) $(1) $(HANDOFF_DIR)/$(TOP).$(1).sdf > $$(@D).log 2>&1 \
+	  || { tail -n 20 $$(@D).log; exit 1; }
 	@touch $$@
 endef
 $(foreach corner,$(SIM_CORNERS),$(eval $(call bist_run,$(corner))))
 
-$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(SIM_INPUTS) \
-    $(shell python3 -c 'import json; \
+$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(SIM_INPUTS) $(shell python3 -c 'import json; \
     print(" ".join("$(SOURCE_ROOT)/" + name for name in json.load(open("$(SOURCE_ROOT)/$(DESIGN_FILE)"))["bench"]["files"]))')
 	@rm -f $@
 	@mkdir -p $(@D)
-	DESIGN_FILE=$(DESIGN_FILE) $(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+	$(BENCH_NETLIST_RUN) $(FINAL_NETLIST) bist > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 	@touch $@
 
 # key lines of every run, for the run records
@@ -227,11 +226,11 @@ $(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
 
 # the benches must reject a chain description with a flop missing and a planted fault not seen
 scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
-	DESIGN_FILE=$(DESIGN_FILE) tests/scan/bad_chain.sh $(FINAL_NETLIST) $(CHAINS)
+	tests/scan/bad_chain.sh $(FINAL_NETLIST) $(CHAINS)
 
 bist-sims-fails: $(FINAL_NETLIST)
 	@mkdir -p $(BUILD_DIR)/bist_sim
-	DESIGN_FILE=$(DESIGN_FILE) tests/bist/bad_plant.sh $(FINAL_NETLIST)
+	tests/bist/bad_plant.sh $(FINAL_NETLIST)
 
 # the vector pins' windows against the clk pin's edges, on sign-off's parasitics at each grade
 PIN_FRAME := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(REPORTS_DIR)/$(level)/pin_frame_$(corner).rpt))
