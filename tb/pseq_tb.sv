@@ -712,10 +712,16 @@ module pseq_tb;
     return program_word(OP_SHIFT, {2'b11, drive}, expected, mask);
   endfunction
 
-  function automatic logic [63:0] capture_word(logic [9:0] target, logic [5:0] drive = 6'($urandom),
+  // The bit above the target, which both dies ignore (bit 42 on the standard die), is set from
+  // the word's own bits, so that it varies without a draw that would move the runs' random values.
+  function automatic logic [63:0] capture_word(logic [BUFFER_ADDR_BITS-1:0] target,
+                                               logic [5:0] drive = 6'($urandom),
                                                logic [7:0] expected = 8'($urandom),
                                                logic [7:0] mask = 8'($urandom));
-    return program_word(OP_LOOP, {2'b10, drive}, expected, mask, target);
+    logic [63:0] word;
+    word = program_word(OP_LOOP, {2'b10, drive}, expected, mask, target);
+    word[32 + BUFFER_ADDR_BITS] = ^word[23:0];
+    return word;
   endfunction
 
   function automatic logic [63:0] vector_word(logic [6:0] drive = 7'($urandom),
@@ -837,6 +843,24 @@ module pseq_tb;
     check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
   endtask
 
+  // the stuck bit that the SRAM stand-in plants in one BIST run, as +stuck_sram=RUN,MACRO,WORD,BIT
+  int stuck_word = -1;
+
+  function automatic void read_stuck_sram();
+    string plant;
+    int run;
+    int macro;
+    int bit_number;
+    if ($value$plusargs("stuck_sram=%s", plant)) begin
+      if ($sscanf(plant, "%d,%d,%d,%d", run, macro, stuck_word, bit_number) != 4 || run < 1 ||
+          macro < 0 || macro > PROGRAM_BUFFER || stuck_word < 0 || stuck_word >= RING_WORDS) begin
+        fail($sformatf("+stuck_sram=%s is not RUN,MACRO,WORD,BIT of a buffer macro", plant));
+      end
+      model.stuck_run = run;
+      model.stuck_macro = macro;
+    end
+  endfunction
+
   `include "pseq_tests.svh"
 
   // run control
@@ -848,6 +872,7 @@ module pseq_tb;
     fpga.model = model;
     trace = $test$plusargs("trace");
     fpga.trace = trace;
+    read_stuck_sram();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

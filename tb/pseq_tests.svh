@@ -237,7 +237,91 @@
     for (int c = 0; c < 4; c++) begin
       note($sformatf("channel %0d returned %0d credits", c, fpga.credits_returned[c]));
     end
+    if (DEEP_BUFFERS) begin
+      longest_pad();
+    end
   endtask
+
+  // Every channel shifts one pattern behind the longest pad allowed, with a chain a block longer
+  // than the ring. The compare pointer runs the whole pad ahead of the drive pointer, so each ring
+  // fills through all its blocks before the drive pointer sets off, and both pointers wrap.
+  task automatic longest_pad();
+    logic [63:0] program_words [$];
+    int length;
+    int vectors;
+    length = RING_WORDS * ENTRIES_PER_WORD + BLOCK_ENTRIES;
+    // the shift and the capture vector
+    vectors = length + MAX_PAD_COUNT + 1;
+    watchdog_ns = $realtime + 2.5 * vectors * board.clk_period + 100000.0;
+    device_channels = '0;
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_descriptor(c, length, MAX_PAD_COUNT, 1);
+      add_random_entries(c, length, 8);
+      stream.flush(c);
+    end
+    scan_program(program_words);
+    load_program(program_words);
+
+    // a short prefill, after which the load port outruns the eight compare pointers
+    for (int k = 0; k < 20000 && fpga_fewest_written() < 64; k++) begin
+      @(posedge ld_clk);
+    end
+    plant_one_in = 4096;
+    control(CONTROL_START);
+    wait_run_start();
+
+    // The board owns every block and has sent them all before the drive pointer sets off, so
+    // each ring reads full while the run goes on.
+    while (in_run && run_vectors < MAX_PAD_COUNT - 1000 && fpga_fewest_written() < RING_WORDS) begin
+      @(posedge clk);
+    end
+    if (fpga_fewest_written() < RING_WORDS) begin
+      fail($sformatf("a ring held %0d words after %0d vectors behind a pad of %0d", fpga_fewest_written(),
+                     run_vectors, MAX_PAD_COUNT));
+    end
+    // the last burst through the FIFO and the word assembly
+    wait_clocks(100);
+    for (int c = 0; c < CHANNELS && run_vectors < MAX_PAD_COUNT - 200; c++) begin
+      check_value(REG_CHANNEL_BASE + 8'(4 * c + 3), 32'(RING_WORDS) << 16, WORDS_HELD_FIELD);
+    end
+    if (run_vectors >= MAX_PAD_COUNT - 200) begin
+      fail("the pad ran out before every full ring was read");
+    end
+
+    wait_run_end(2 * vectors + 2000);
+    plant_one_in = 0;
+    model.underrun_count = run_stalls;
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT");
+    check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT");
+    check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT");
+    check_register(REG_STATUS, "STATUS");
+    check_fail_log(0, 4);
+    if (run_vectors != vectors) begin
+      fail($sformatf("%0d vectors with the longest pad, expected %0d", run_vectors, vectors));
+    end
+    check_credits();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fpga.written[c] <= RING_WORDS) begin
+        fail($sformatf("channel %0d: %0d words written, the ring did not wrap", c, fpga.written[c]));
+      end
+    end
+    note($sformatf("pad %0d, chain %0d: %0d vectors, %0d words and %0d credits on channel 0", MAX_PAD_COUNT,
+                   length, run_vectors, fpga.written[0], fpga.credits_returned[0]));
+  endtask
+
+  function automatic int unsigned fpga_fewest_written();
+    int unsigned fewest;
+    fewest = fpga.written[0];
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (fpga.written[c] < fewest) begin
+        fewest = fpga.written[c];
+      end
+    end
+    return fewest;
+  endfunction
 
   // SPI reads of every register class, reads after reset, cut frames and refused writes
 
@@ -601,7 +685,7 @@
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
 
     // Words beyond the credits held are dropped with LOAD_ERROR. The board sends a block more
-    // than it owns, and the ring keeps the 1,024 words it had.
+    // than it owns, and the ring keeps the words of every block that the initialization frame gave.
     load_port_reset();
     write_register(REG_CHANNEL_ENABLE, 8'h20);
     set_descriptor(5, 42, 0, 1);
@@ -610,7 +694,7 @@
     wait_load_idle();
     model.load_error = 1;
     check_register(REG_STATUS, "STATUS after words beyond the credits");
-    check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, 32'h07FF_0000);
+    check_value(REG_CHANNEL_BASE + 8'(4 * 5 + 3), 32'(RING_WORDS) << 16, WORDS_HELD_FIELD);
     run_and_check(2000);
     held_credits();
     load_port_reset();
@@ -866,7 +950,7 @@
     return $rtoi((to_time - first_edge) / board.clk_period);
   endfunction
 
-  localparam int BIST_CYCLES = 10 * 1024 + 8;
+  localparam int BIST_CYCLES = 10 * RING_WORDS + 8;
 
   // BIST of all ten macros, injected failures, load traffic during BIST
 
@@ -960,7 +1044,7 @@
         note($sformatf("BIST_START to init frame %0.1f ns, LOAD_RESET to init frame %0.1f ns", bist_length,
                        reset_latency));
       end
-      // BIST holds the load-port reset for 10 accesses at each of 1,024 addresses and 8 cycles of
+      // BIST holds the load-port reset for 10 accesses at each address of a ring and 8 cycles of
       // lead and trail, from one cycle later than LOAD_RESET starts its 32 cycles
       if (late_reset == 0.0 &&
           cycles_after_edge(bist_applied, fpga.init_frame_start) != reset_cycles + BIST_CYCLES + 1 - 32) begin
@@ -987,7 +1071,38 @@
       load_program(program_words);
       run_and_check(1000);
     end
+    if (model.stuck_run != 0) begin
+      stuck_bit_case();
+    end
     hold_bist_cases();
+  endtask
+
+  // A stuck bit that the SRAM stand-in holds in one macro for this BIST run alone, with no
+  // injection, fails that macro only.
+  task automatic stuck_bit_case();
+    logic [31:0] data;
+    logic [4:0] control_before;
+    watchdog_ns += 300000.0;
+    control_before = model.bist_control;
+    if (model.stuck_run != model.bist_runs + 1) begin
+      fail($sformatf("the stuck bit is planted for BIST run %0d, this case makes run %0d", model.stuck_run,
+                     model.bist_runs + 1));
+    end
+    write_register(REG_BIST_CONTROL, 0);
+    fpga.enable = 0;
+    fpga.expect_init();
+    control(CONTROL_BIST_START);
+    do begin
+      wait_clocks(2000);
+      read_register(REG_BIST_RESULT, data);
+    end while (data[17] === 1'b1 && $realtime < watchdog_ns - 10000);
+    model.bist_finished();
+    check_register(REG_BIST_RESULT, $sformatf("BIST_RESULT with a bit stuck in word %0d of macro %0d", stuck_word,
+                                              model.stuck_macro));
+    note($sformatf("BIST_RESULT %h with a bit stuck in word %0d of macro %0d", data, stuck_word, model.stuck_macro));
+    fpga.enable = 1;
+    wait_init_frame();
+    write_register(REG_BIST_CONTROL, control_before);
   endtask
 
   // a held pin stays high through BIST
@@ -1170,15 +1285,15 @@
     program_words = '{vector_word(), halt_word()};
     load_program(program_words);
 
-    // L = 0, R = 0, P > 20000 on an enabled channel refuse START
+    // L = 0, R = 0, P above the pad limit on an enabled channel refuse START
     write_register(REG_CHANNEL_ENABLE, 8'h06);
     set_descriptor(1, 10, 0, 1);
     set_descriptor(2, 0, 0, 1);
     refused_start("chain length 0");
     set_descriptor(2, 10, 0, 0);
     refused_start("repeat count 0");
-    set_descriptor(2, 10, 20001, 1);
-    refused_start("pad count 20001");
+    set_descriptor(2, 10, MAX_PAD_COUNT + 1, 1);
+    refused_start($sformatf("pad count %0d", MAX_PAD_COUNT + 1));
     set_descriptor(2, 10, 65535, 1);
     refused_start("pad count 65535");
 
@@ -1273,6 +1388,9 @@
 
     sequencer_cases();
     wrap_cases();
+    if (DEEP_BUFFERS) begin
+      upper_loop_case();
+    end
   endtask
 
   // Directed programs for the sequencer: chains and cycles of taken LOOPs, a LOOP after a
@@ -1441,14 +1559,15 @@
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
   endtask
 
-  // A program of 1,024 words and one word more, which is dropped. Word 0 is a LOOP to word
-  // 1,022, and words 1,022 and 1,023 are SHIFTs, so the run wraps from word 1,023 to word 0
-  // both after the vectors and inside the loop. Each run is stopped in its second pass.
+  // A program that fills the program space and one word more, which is dropped. Word 0 is a LOOP
+  // to the last word but one, and the last two words are SHIFTs, so the run wraps from the last
+  // word to word 0 both after the vectors and inside the loop. Each run is stopped in its second
+  // pass.
   task automatic wrap_cases();
     logic [63:0] words [$];
     int expected [$];
     write_register(REG_CHANNEL_ENABLE, 8'h00);
-    words = '{capture_word(10'd1022, 6'd0)};
+    words = '{capture_word(PROGRAM_WORDS - 2, 6'd0)};
     while (words.size() < PROGRAM_WORDS - 2) begin
       words.push_back(vector_word(7'(words.size())));
     end
@@ -1456,7 +1575,8 @@
     words.push_back(shift_word(6'd23));
     words.push_back(vector_word());
     load_program(words);
-    check_register(REG_STATUS, "STATUS after a program word beyond address 1,023");
+    check_register(REG_STATUS, $sformatf("STATUS after a program word beyond address %0d",
+                                         PROGRAM_WORDS - 1));
     write_register(REG_CONTROL, 32'(1) << CONTROL_CLEAR_STATUS);
 
     // no channel enabled, so the LOOP is not taken and every word plays once a pass
@@ -1475,17 +1595,48 @@
     case_channel(5, 2, 1, 2);
     wait_load_idle();
     expected = '{0};
-    plays(expected, 1022, 3);
-    plays(expected, 1023, 3);
+    plays(expected, PROGRAM_WORDS - 2, 3);
+    plays(expected, PROGRAM_WORDS - 1, 3);
     for (int pass = 0; pass < 2; pass++) begin
       plays(expected, 0);
-      plays(expected, 1022);
-      plays(expected, 1023);
+      plays(expected, PROGRAM_WORDS - 2);
+      plays(expected, PROGRAM_WORDS - 1);
     end
     for (int k = 0; k < 400; k++) begin
       plays(expected, k);
     end
     run_directed_stopped("wrap inside the loop", 40, expected);
+  endtask
+
+  // A LOOP at word 1,599 back to word 1,200, both beyond the standard die's program space, taken
+  // twice while channel 6 has patterns left. Ten bits of target would take it to word 176, whose
+  // random vector differs.
+  task automatic upper_loop_case();
+    logic [63:0] words [$];
+    int expected [$];
+    watchdog_ns += 200000.0;
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h40);
+    case_channel(6, 1, 0, 3);
+    while (words.size() < 1599) begin
+      words.push_back(words.size() == 1300 ? shift_word() : vector_word());
+    end
+    words.push_back(capture_word(1200));
+    words.push_back(halt_word());
+    load_program(words);
+    check_register(REG_STATUS, "STATUS after a program of 1,601 words");
+    wait_load_idle();
+    expected.delete();
+    for (int k = 0; k < 1600; k++) begin
+      plays(expected, k);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 1200; k < 1600; k++) begin
+        plays(expected, k);
+      end
+    end
+    run_directed("LOOP from word 1,599 to word 1,200", expected, 2 * expected.size() + 1000);
+    check_register(REG_CHANNEL_BASE + 8'(4 * 6 + 3), "CH_STATUS[6] after the LOOPs above word 1,023");
   endtask
 
   function automatic void plays(ref int list [$], input int word, input int count = 1);
@@ -1507,12 +1658,12 @@
   endtask
 
   // a directed run that ends at a HALT with no vector lost, added or stalled
-  task automatic run_directed(string name, int expected [$]);
+  task automatic run_directed(string name, int expected [$], int timeout_cycles = 1000);
     stalls_allowed = 0;
     plant_one_in = 3;
     control(CONTROL_START);
     wait_run_start();
-    wait_run_end(1000);
+    wait_run_end(timeout_cycles);
     plant_one_in = 0;
     model.underrun_count = 0;
     check_register(REG_UNDERRUN_COUNT, {name, ": UNDERRUN_COUNT"});
@@ -2199,7 +2350,7 @@
         OP_HALT: return step;
         OP_LOOP: begin
           if (shifts < most_repeats) begin
-            address = int'(words[address][41:32]);
+            address = int'(words[address][32 +: BUFFER_ADDR_BITS]);
             jumps++;
           end else begin
             address++;
