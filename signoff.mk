@@ -1,7 +1,7 @@
-# the whole sign-off: the layout from a clean checkout, the hand-off views, the sign-off
-# command's full run at both grades' levels, the project's own checks and the reports on the
-# sign-off results
-.PHONY: signoff signoff-die signoff-levels own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
+# the whole sign-off: both dies' layouts from a clean checkout, their hand-off views, the sign-off
+# command's full run at each of the three levels, the project's own checks and the reports on
+# the sign-off results
+.PHONY: signoff signoff-die signoff-levels die-layout-standard die-layout-2k die-level-pseq_chip die-level-pseq_chip_125 die-level-pseq_chip_2k die-checks-standard die-checks-2k own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
 # The standard die is signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade
@@ -19,29 +19,40 @@ die_build = $(if $(filter 2k,$(1)),$(BUILD_DIR)/2k,$(BUILD_DIR))
 level_die = $(if $(filter pseq_chip_2k,$(1)),2k,standard)
 
 ifeq ($(DIE),standard)
-# both dies: the layouts side by side with the SHA-256 of each die's netlist and routed DEF, then
-# the levels two at a time, each die's own checks and reports once its levels are done
+# Both dies, at most two heavy steps at a time: the two layouts, then each level as soon as its
+# die's layout is done and a slot is free, the 2K level first, and each die's own checks and
+# reports once its levels are done. Every step runs even after another fails, leaves its verdict
+# in build/steps, and the run fails at the end if any step did.
+STEPS_DIR := $(BUILD_DIR)/steps
+step_run = mkdir -p $(STEPS_DIR); start=$$(date +%s); if $(1); then verdict=passed; else verdict=FAILED; fi; \
+  echo "$$verdict $$(( $$(date +%s) - start ))" > $(STEPS_DIR)/$(2); echo "=== $(2) $$verdict"
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 die-layout-standard die-layout-2k || status=1; \
-	sha256sum $(foreach die,standard 2k,$(call die_build,$(die))/synth/$(TOP).v $(call die_build,$(die))/pnr/final.def); \
-	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_2k die-level-pseq_chip || status=1; \
-	$(MAKE) --no-print-directory -j 2 die-level-pseq_chip_125 die-checks-2k || status=1; \
-	$(MAKE) --no-print-directory die-checks-standard || status=1; \
-	exit $$status
+	@rm -rf $(STEPS_DIR)
+	@$(MAKE) --no-print-directory -j 2 die-checks-2k die-checks-standard
+	@echo "step                      verdict   seconds"; \
+	for step in die-layout-standard die-layout-2k die-level-pseq_chip_2k die-level-pseq_chip \
+	    die-level-pseq_chip_125 die-checks-2k die-checks-standard; do \
+	  read -r verdict seconds < $(STEPS_DIR)/$$step 2>/dev/null || { verdict=MISSING; seconds=0; }; \
+	  printf '%-25s %-9s %7s\n' $$step $$verdict $$seconds; \
+	done
+	@! grep -L '^passed' $(STEPS_DIR)/* | grep -q . && [ $$(ls $(STEPS_DIR) | wc -l) -eq 7 ]
 
 die-layout-%:
-	$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) layout handoff
+	@$(call step_run,$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) layout handoff,$@)
+	@sha256sum $(call die_build,$*)/synth/$(TOP).v $(call die_build,$*)/pnr/final.def
 
+die-level-pseq_chip_2k: die-layout-2k
+die-level-pseq_chip die-level-pseq_chip_125: die-layout-standard
 die-level-%:
-	$(MAKE) --no-print-directory DIE=$(call level_die,$*) BUILD_DIR=$(call die_build,$(call level_die,$*)) \
-	  signoff-level-$*
+	@$(call step_run,$(MAKE) --no-print-directory DIE=$(call level_die,$*) \
+	  BUILD_DIR=$(call die_build,$(call level_die,$*)) signoff-level-$*,$@)
 
+die-checks-2k: die-level-pseq_chip_2k
+die-checks-standard: die-level-pseq_chip die-level-pseq_chip_125
 die-checks-%:
-	@status=0; \
-	DIE=$* BUILD_DIR=$(call die_build,$*) scripts/own_signoff.sh || status=1; \
-	$(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) reports || status=1; \
-	exit $$status
+	@$(call step_run,DIE=$* BUILD_DIR=$(call die_build,$*) scripts/own_signoff.sh \
+	  && $(MAKE) --no-print-directory DIE=$* BUILD_DIR=$(call die_build,$*) reports,$@)
 else
 signoff: signoff-die
 endif
@@ -148,32 +159,29 @@ spare-report: $(SPARE_REPORT)
 spare-distance:
 	sta -exit scripts/spare_wire_delay.tcl | grep ' um:'
 
-# classes of the BIST simulations' timing-check violations, failing on one that fits no class
+# classes of the BIST simulations' timing-check violations, failing on one that fits no class; the
+# rule follows the simulations, whose passed marks it needs
 BIST_VIOLATIONS := $(REPORTS_DIR)/bist_violations.rpt
-
-$(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
-	@mkdir -p $(@D)
-	python3 scripts/bist_violation_classes.py $(BUILD_DIR) > $@.new || { tail -n 20 $@.new; exit 1; }
-	mv -f $@.new $@
-	@grep -v ' 0 / 0$$' $@ | tail -n 4
 
 reports: ir-report current-density $(REPORTS_DIR)/clock_arrival_func_slow.rpt $(REPORTS_DIR)/gate_duty.rpt \
   $(SPARE_REPORT) $(BIST_VIOLATIONS)
 
 # the final netlist in the simulator with each corner's extracted delays: scan shift through
-# every chain at its own period, and BIST of the ten macros with faults planted at both grades'
-# periods (8 and 10 ns); the system testbench's own BIST test at zero delay, since its pin checks
-# expect outputs to change at the clock edge
+# every chain at its own period, and BIST of the ten macros with faults planted at the periods of
+# the die's grades (8 and 10 ns on the standard die, 10 ns on the 2K die); the system testbench's
+# own BIST test at zero delay, since its pin checks expect outputs to change at the clock edge
 SIM_CORNERS := slow fast
 BIST_PERIODS := $(if $(filter 2k,$(DIE)),10,8 10)
 BIST_RUNS := $(foreach corner,$(SIM_CORNERS),$(foreach period,$(BIST_PERIODS),$(corner)_$(period)ns))
 FINAL_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 CHAINS := $(BUILD_DIR)/stitch/chains.txt
+# the die's design file gives the simulations its defines and the kit's models of its macros
+SIM_INPUTS := $(SOURCE_ROOT)/$(DESIGN_FILE) scripts/design_inputs.py
 SCAN_PASSED := $(foreach corner,$(SIM_CORNERS),$(BUILD_DIR)/scan_sim/$(corner)/passed)
 BIST_PASSED := $(foreach run,$(BIST_RUNS),$(BUILD_DIR)/bist_sim/$(run)/passed) $(BUILD_DIR)/gate_sim/bist/passed
 
 $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(CHAINS) tests/scan/run.sh \
-    tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM)
+    tests/scan/pseq_scan_tb.sv tests/scan/chain_module.py $(GATE_SIM) $(SIM_INPUTS)
 	@rm -f $@
 	@mkdir -p $(@D)
 	SCAN_SIM_DIR=$(@D) tests/scan/run.sh $(FINAL_NETLIST) $(CHAINS) $* $(HANDOFF_DIR)/$(TOP).$*.sdf \
@@ -183,7 +191,7 @@ $(BUILD_DIR)/scan_sim/%/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).%.sdf $(C
 # one BIST run a corner and period, in bist_sim/CORNER_PERIODns
 define bist_run
 $(BUILD_DIR)/bist_sim/$(1)_%ns/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).$(1).sdf tests/bist/run.sh \
-    tests/bist/pseq_bist_tb.sv $(GATE_SIM)
+    tests/bist/pseq_bist_tb.sv tests/bist/plant_module.py $(GATE_SIM) $(SIM_INPUTS)
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	tests/bist/run.sh --period $$* $(FINAL_NETLIST) $$(@D) $(1) $(HANDOFF_DIR)/$(TOP).$(1).sdf > $$(@D).log 2>&1 \
@@ -192,7 +200,7 @@ $(BUILD_DIR)/bist_sim/$(1)_%ns/passed: $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).$(
 endef
 $(foreach corner,$(SIM_CORNERS),$(eval $(call bist_run,$(corner))))
 
-$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(shell python3 -c 'import json; \
+$(BUILD_DIR)/gate_sim/bist/passed: $(FINAL_NETLIST) $(BENCH_NETLIST_RUN) $(SIM_INPUTS) $(shell python3 -c 'import json; \
     print(" ".join("$(SOURCE_ROOT)/" + name for name in json.load(open("$(SOURCE_ROOT)/$(DESIGN_FILE)"))["bench"]["files"]))')
 	@rm -f $@
 	@mkdir -p $(@D)
@@ -208,6 +216,13 @@ $(REPORTS_DIR)/netlist_sims.log: $(SCAN_PASSED) $(BIST_PASSED) scripts/sim_excer
 scan-sims: $(SCAN_PASSED)
 bist-sims: $(BIST_PASSED)
 netlist-sims: $(REPORTS_DIR)/netlist_sims.log
+
+$(BIST_VIOLATIONS): $(BIST_PASSED) scripts/bist_violation_classes.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_violation_classes.py $(BUILD_DIR) --periods $(BIST_PERIODS) > $@.new \
+	  || { tail -n 20 $@.new; exit 1; }
+	mv -f $@.new $@
+	@grep -v ' 0 / 0$$' $@ | tail -n 4
 
 # the benches must reject a chain description with a flop missing and a planted fault not seen
 scan-sims-fails: $(FINAL_NETLIST) $(CHAINS)
