@@ -300,6 +300,9 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).%
 	  || { rm -f $(HANDOFF_DIR)/$(TOP).$*.sdf; tail -n 5 $(HANDOFF_DIR)/$*_sdf.log; exit 1; }
 	@grep '^$(TOP)' $(HANDOFF_DIR)/$*_sdf.log
 
+# the SDFs are read only by the netlist simulations, which would otherwise have make delete them
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).sdf)
+
 # netlists, abstract and each mode's constraints
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP).lef \
   $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).$(grade).sdc))
