@@ -347,8 +347,13 @@ $(HANDOFF_DIR)/check.rpt: $(HANDOFF_DIR)/readback.log scripts/check_handoff.py
 
 handoff: $(HANDOFF_DIR)/check.rpt
 
-# the Integration Notes' pinout table, from the routed layout
+# the Integration Notes' pinout table of the die, from its routed layout; each die has its own
+# marked region
+ifeq ($(DIE),2k)
+PINOUT_OPTIONS := --region 'pinout table of the 2K die' --source "the 2K die's routed DEF" --command 'make DIE=2k pinout'
+endif
+
 pinout: $(FINAL_DEF) scripts/pinout.py
-	python3 scripts/pinout.py $(FINAL_DEF) --update doc/integration.rst
+	python3 scripts/pinout.py $(FINAL_DEF) $(PINOUT_OPTIONS) --update doc/integration.rst
 
 include signoff.mk
