@@ -3,15 +3,23 @@ Vostok-PSEQ Integration Notes
 =============================
 
 Vostok-PSEQ sits on the pin-electronics board between the board FPGA and the device under test. The
-FPGA streams patterns into the load port and reads results over SPI, the board's 100 MHz or 125 MHz
-clock drives ``clk``, and the 32 vector pins go through the pin electronics to the device. These
-notes give the board's side of each interface at both speed grades of release 3.0. The bit-level
+FPGA streams patterns into the load port and reads results over SPI, the board's clock drives
+``clk``, and the 32 vector pins go through the pin electronics to the device. The bit-level
 definitions are in *Vostok-PSEQ Interface*.
+
+Two dies are made from one RTL. The standard die is release 3.0's, with 1,024-word buffers, and
+runs at 100 MHz or 125 MHz. The 2K die is release 4.0, with 2,048-word buffers on a larger
+outline, and runs at 100 MHz only. Both have the same pins, pad cells and pad order. The sections
+from `Supplies and pads`_ to `Pin timing`_ hold for both dies, the 2K die taking the 100 MHz
+figures, except where a die is named. `Release 4.0: the 2K die`_ gives everything that a board
+sees differently on the 2K die, and the hand-off, the pinout and the keep-out are given for each
+die.
 
 Supplies and pads
 =================
 
-The die is 3,241 um square with 81 pads. Core pads (``sg13g2_IOPadVdd``,
+The standard die is 3,241 um square and the 2K die 3,933 um square, each with the 81 pads of the
+table below. Core pads (``sg13g2_IOPadVdd``,
 ``sg13g2_IOPadVss``) supply the 1.2 V core, and I/O pads (``sg13g2_IOPadIOVdd``,
 ``sg13g2_IOPadIOVss``) the 3.3 V pad ring. Every supply pad must be bonded.
 
@@ -63,7 +71,8 @@ The die is 3,241 um square with 81 pads. Core pads (``sg13g2_IOPadVdd``,
      - 4
      - 81
 
-The channel pins on the east side run from south to north in the order of their channels' rows.
+The channel pins on the east side run from south to north in the channel order 0, 4, 1, 5, 2, 6, 3
+and 7 on both dies.
 
 Board loads
 ===========
@@ -92,7 +101,7 @@ Clocks
 
 ``clk`` and the board's vector reference must come from one source, with the reference's rising
 edges on alternate ``clk`` rising edges. The pair is 100 MHz and 50 MHz at the 100 MHz grade, and
-125 MHz and 62.5 MHz at the 125 MHz grade. ``ld_clk`` is forwarded by the FPGA with its data at the
+125 MHz and 62.5 MHz at the 125 MHz grade, which the 2K die does not have. ``ld_clk`` is forwarded by the FPGA with its data at the
 rate of ``clk`` and must stay within the period limits of `Pin timing`_ (within 3% of ``clk``),
 because the load port's FIFO relies on that margin and the chip is timed at the shortest period.
 ``spi_sclk`` runs at 25 MHz or less and need not run outside frames. All three clocks are
@@ -125,7 +134,8 @@ beats per word, 1 to 8 words, and is followed by at least one idle cycle. Eight-
 The FPGA keeps a count of owned blocks for each of the eight ring buffers:
 
 #. At an initialization frame it stops sending, forgets every credit and burst in progress, and
-   sets every count to 128 blocks with the write position at word 0. It resumes no earlier than
+   sets every count to the blocks of a whole ring with the write position at word 0. That is 128
+   blocks on the standard die and 256 on the 2K die. It resumes no earlier than
    32 ``ld_clk`` cycles after the frame ends.
 #. Each word written uses one eighth of a block. It never writes more words than its owned
    blocks hold.
@@ -206,7 +216,7 @@ Pin timing
 ==========
 
 Times are at the chip's pins, against the rising edge of the named clock at its pin. The board's
-figures in nanoseconds are the same at both grades.
+figures in nanoseconds are the same at both grades. The 2K die has the 100 MHz column only.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +273,108 @@ figures in nanoseconds are the same at both grades.
 Release 2.x's notes gave ``ld_credit`` as valid 15.5 ns after the launching edge, a figure that
 holds only with ``ld_clk`` at exactly 10 ns. An FPGA that keeps its 4.5 ns before its own sampling
 edge needs nothing else.
+
+Release 4.0: the 2K die
+=======================
+
+The 2K die is built from release 3.0's RTL with the kit's 2048x64 SRAM in place of each 1024x64
+one, so each of the eight channel rings and the parallel vector SRAM holds 2,048 words. The fail
+log keeps its 512 entries. The die runs at 100 MHz only, because the 2048x64 macro's read (9.05 ns
+at the slow corner) does not fit an 8 ns cycle, and 125 MHz stays the standard die's. At 100 MHz the board sees the
+standard die cycle for cycle, apart from the items below (*Vostok-PSEQ Interface*, section
+Differences between the dies).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Standard die
+     - 2K die
+   * - ID (0x00)
+     - 0x50534551 ("PSEQ")
+     - 0x5053324B ("PS2K")
+   * - REVISION (0x13)
+     - 0x00000300
+     - 0x00000400
+   * - Ring buffer of each channel
+     - 1,024 words
+     - 2,048 words
+   * - Blocks per buffer in the initialization frame
+     - 128
+     - 256
+   * - Pad count limit (CH_PAD), START refused with DESC_ERROR above it
+     - 20,000
+     - 41,504
+   * - Program space (buffer 8), where the program counter wraps to word 0
+     - 1,024 words, after word 1,023
+     - 2,048 words, after word 2,047
+   * - LOOP target in the program word
+     - [41:32], bit 42 ignored
+     - [42:32]
+   * - CH_STATUS words held
+     - [26:16], 0 to 1,024, bit 27 reads 0
+     - [27:16], 0 to 2,048
+   * - BIST run
+     - 10,248 core cycles, 102.5 us at 100 MHz
+     - 20,488 core cycles, 204.9 us at 100 MHz
+   * - Speed grades
+     - 100 MHz and 125 MHz
+     - 100 MHz
+   * - Die
+     - 3,241 um square
+     - 3,933 um square
+   * - Bond pad positions
+     - `Pinout of the standard die`_
+     - `Pinout of the 2K die`_
+
+The pins, pad cells, loads, pin timing at 100 MHz, resets, SPI frames, status and test pins and
+the register map are the same on both dies. Bursts, credit frames and every latency are counted in
+cycles and blocks and do not change. The core supply is given in `Supplies of the 2K die`_.
+
+Telling the dies apart
+----------------------
+
+Board software must read ID before it loads anything, and use the 2K die's figures from the table
+only after it has read 0x5053324B. REVISION then gives the release within the die.
+
+An FPGA that counts 128 blocks for each buffer at an initialization frame also loads the 2K die,
+because a credit frame returns one block and carries no address. It then uses half of each ring,
+so such a board keeps the standard die's limits: pads of at most 20,000 vectors, programs of at
+most 1,024 words and refill pauses no longer than a 1,024-word ring covers. To use the deeper
+rings the FPGA must set its counts to 256 blocks when it has read the 2K die's ID, and software
+that waits on BIST must allow for the longer run before it reads BIST_RESULT.
+
+Programs
+--------
+
+A program of at most 1,024 words that keeps the unused bits of its words at 0, bit 42 among them,
+plays the same on both dies unless it relies on the wrap from word 1,023 to word 0. On the 2K die
+such a program runs on into word 1,024, which PROG_LOAD has not written, and no error is raised.
+It must be loaded there as its 1,024 words twice, which plays the same vectors as long as it
+holds at most four LOOP words, since a load holds at most eight.
+
+Package
+-------
+
+The 2K die is 3,933 um square (15,468,489 um\ :sup:`2`) against the standard die's 3,241 um, and
+needs a package that takes the larger die. It has the same 81 pads with the same pad cells and
+70 um bond pads, in the same order and on the same sides, spread over the longer edges. Their
+positions are those of `Pinout of the 2K die`_, with the same pad numbers as the standard die's.
+The keep-out for the process monitor lies at the same die coordinates on both dies.
+
+Supplies of the 2K die
+----------------------
+
+The core draws @@2K_CORE_MW_WORKLOAD@@ mW (@@2K_CORE_MA_WORKLOAD@@ mA on each rail) in the
+sustained workload at 100 MHz, against the standard die's 10.3 mW (9.5 mA), and
+@@2K_CORE_MW_BIST@@ mW (@@2K_CORE_MA_BIST@@ mA) in the BIST run, against 38.2 mW (35.4 mA)
+(run @@2K_RUN@@). The core supply must be sized for the larger of the two. The pad ring drives the
+same pins into the same loads, so its supply is the standard die's at 100 MHz.
+
+The same six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core. The division of
+the current among them is not computed for the 2K die. It is not computed for release 3.0 either,
+and the table in `Supply pads`_ is release 2.0's, for the standard die.
 
 Release 3.0
 ===========
