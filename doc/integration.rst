@@ -101,11 +101,11 @@ Clocks
 
 ``clk`` and the board's vector reference must come from one source, with the reference's rising
 edges on alternate ``clk`` rising edges. The pair is 100 MHz and 50 MHz at the 100 MHz grade, and
-125 MHz and 62.5 MHz at the 125 MHz grade, which the 2K die does not have. ``ld_clk`` is forwarded by the FPGA with its data at the
-rate of ``clk`` and must stay within the period limits of `Pin timing`_ (within 3% of ``clk``),
-because the load port's FIFO relies on that margin and the chip is timed at the shortest period.
-``spi_sclk`` runs at 25 MHz or less and need not run outside frames. All three clocks are
-asynchronous to each other inside the chip.
+125 MHz and 62.5 MHz at the 125 MHz grade, which the 2K die does not have. ``ld_clk`` is forwarded
+by the FPGA with its data at the rate of ``clk`` and must stay within the period limits of
+`Pin timing`_ (within 3% of ``clk``), because the load port's FIFO relies on that margin and the
+chip is timed at the shortest period. ``spi_sclk`` runs at 25 MHz or less and need not run outside
+frames. All three clocks are asynchronous to each other inside the chip.
 
 Reset and vector phase
 ======================
@@ -277,12 +277,12 @@ edge needs nothing else.
 Release 4.0: the 2K die
 =======================
 
-The 2K die is built from release 3.0's RTL with the kit's 2048x64 SRAM in place of each 1024x64
-one, so each of the eight channel rings and the parallel vector SRAM holds 2,048 words. The fail
-log keeps its 512 entries. The die runs at 100 MHz only, because the 2048x64 macro's read (9.05 ns
-at the slow corner) does not fit an 8 ns cycle, and 125 MHz stays the standard die's. At 100 MHz the board sees the
-standard die cycle for cycle, apart from the items below (*Vostok-PSEQ Interface*, section
-Differences between the dies).
+The 2K die is built from release 3.0's RTL with the kit's 2048x64 SRAM in place of each 1024x64 one,
+so each of the eight channel rings and the parallel vector SRAM holds 2,048 words. The fail log
+keeps its 512 entries. The die runs at 100 MHz only, because the 2048x64 macro's read (9.05 ns at
+the slow corner) does not fit an 8 ns cycle, and 125 MHz stays the standard die's. At 100 MHz the
+board sees the standard die cycle for cycle, apart from the items below (*Vostok-PSEQ Interface*,
+section Differences between the dies).
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +379,10 @@ and the table in `Supply pads`_ is release 2.0's, for the standard die.
 Release 3.0
 ===========
 
-Release 3.0 is one new die, laid out afresh from the RTL, for two speed grades. It carries release
-2.2's function, with HOLD_FAIL written as ordinary logic, and has release 2.2's package, pad
-cells, pad order, pad positions and die, so it drops into a release 2.x board. At 100 MHz the
-board sees release 2.2 cycle for cycle, apart from REVISION. What changes for the board:
+Release 3.0 is the standard die, laid out afresh from the RTL, for two speed grades. It carries
+release 2.2's function, with HOLD_FAIL written as ordinary logic, and has release 2.2's package, pad
+cells, pad order, pad positions and die, so it drops into a release 2.x board. At 100 MHz the board
+sees release 2.2 cycle for cycle, apart from REVISION. What changes for the board:
 
 * REVISION (0x13) reads 0x00000300 (major 3, minor 0). Release 2.2 reads 0x00000202 and release
   2.1 0x00000201, so software tells the releases apart by this read. ID is unchanged.
@@ -647,17 +647,20 @@ For the chip's own scan test, the new register is a scan flop in chain 11 (``par
 Hand-off
 ========
 
-Release 3.0's hand-off carries the constraints of both speed grades, one file for each mode and
-grade. The files and figures below are release 2.2's until release 3.0's release run replaces
-them.
+Each die has its own hand-off, built from its routed layout. ``make handoff`` writes the standard
+die's into ``build/handoff/`` and ``make DIE=2k handoff`` the 2K die's into ``build/2k/handoff/``.
+The same command reads every view back and counts it. Both dies' views name the top cell
+``pseq_chip``, so the folder, not the file name, tells them apart. The standard die's hand-off
+carries the constraints of both speed grades, one file for each mode and grade, and the 2K die's
+those of 100 MHz alone (``pseq_chip.MODE.100.sdc``). An earlier release's hand-off is built the
+same way from its own commit.
 
-The hand-off is built from the released layout by ``make handoff``, release 2.2's into
-``build/eco2/handoff/`` (release 2.1's is built the same way from its commit into
-``build/handoff/``), and
-every view is read back and counted by the same command. The views are written from the routed
-database by the layout tool, with the slow corner's and the fast corner's views each in a session
-of its own. With both corners loaded in one session the fast timing model takes the slow delays,
-which would hide hold problems at the board's side.
+The views are written from the routed database by the layout tool, with the slow corner's and the
+fast corner's views each in a session of its own. With both corners loaded in one session the fast
+timing model takes the slow delays, which would hide hold problems at the board's side. The counts
+below are those of release 3.0's layout and of the 2K die's layout of its frozen RTL, from each
+hand-off's check report. That layout's routed DEF has the SHA-256
+3c48f5985dd51e32f4ef4eb9c1a0bfe225633181797b891521bdd47d8f2a2b8d.
 
 Views
 -----
@@ -671,38 +674,42 @@ Views
      - Checked by ``make handoff``, and what is not
    * - GDS with seal ring and fill
      - ``pseq_chip.gds``
-     - One top cell ``pseq_chip`` with the 3,241 um outline of the die, the kit's seal ring cell
-       and fill on datatype 22. Design rules, density and layout against netlist are sign-off's
-       (``drc``, ``lvs``) on the same stream and are not repeated here.
+     - One top cell ``pseq_chip`` with the outline of the die (3,241 um or 3,933 um square), the
+       kit's seal ring cell and fill on datatype 22. Design rules, density and layout against
+       netlist are sign-off's (``drc``, ``lvs``) on the same stream and are not repeated here.
    * - Netlist without physical cells
      - ``pseq_chip.v``
      - Every DEF component except fill, decap, antenna diodes, pad fillers, corners and bond pads
-       (42,340 instances in the layout of signoff-4), the 61 signal ports, and a fresh read and
-       link of the file with the cells' views alone. The design has no tap or decap cells.
-       Function is proven by sign-off's equivalence check and by the netlist simulations below,
-       not here.
+       (34,655 instances on the standard die and 35,744 on the 2K die), the 61 signal ports, and a
+       fresh read and link of the file with the cells' views alone. The design has no tap or decap
+       cells. Function is proven by sign-off's equivalence check and by the netlist simulations
+       below, not here.
    * - Netlist with physical cells
      - ``pseq_chip_physical.v``
-     - Every DEF component (262,708 instances) and the supply ports ``VDD``, ``VSS``, ``IOVDD``
-       and ``IOVSS`` with their connections. It is not read by a tool here, and its supply
-       connections are not traced.
+     - Every DEF component (248,811 instances on the standard die and 378,214 on the 2K die) and
+       the supply ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` with their connections. It is
+       not read by a tool here, and its supply connections are not traced.
    * - Constraints, one file for each mode at each speed grade
      - ``pseq_chip.MODE.GRADE.sdc``: ``func``, ``bist`` and ``shift`` at ``100`` and ``125``
+       (standard die) or at ``100`` (2K die)
      - Each file is written whole, with propagated clocks and no reads of other files, and is read
        on its own with the logic netlist. The clocks of each mode are counted (five in ``func`` and
        ``bist``, one in ``shift``). The exceptions are not checked against the design's intent.
    * - Parasitics at the slow and fast corners
      - ``pseq_chip.slow.spef``, ``pseq_chip.fast.spef``
-     - Every net of the layout (42,959) at both corners, with no driver left unannotated on the
-       logic netlist. They name the bond pads' and antenna diodes' pins too, which the logic
-       netlist leaves out, so a reader warns once for each of them and drops them.
+     - Every net of the layout (34,959 on the standard die and 36,048 on the 2K die) at both
+       corners. No driver of the logic netlist is left unannotated other than the 315 open outputs
+       of the spare and revision cells. The files name the bond pads' and antenna diodes' pins
+       too, which the logic netlist leaves out, so a reader warns once for each of them and drops
+       them.
    * - Liberty timing models at the slow and fast corners
      - ``pseq_chip_slow.lib``, ``pseq_chip_fast.lib``
-     - Each has the 61 signal pins of the LEF and its four supplies, and every clock-to-output arc
-       of the fast model is faster than the slow model's (``pass_fail`` comes closest, 3.50 ns
-       against 8.10 ns). The values of the arcs are not compared with a path-by-path timing of
-       the layout. The models leave out exceptions with ``-through`` or ``-to``, so they can be
-       tighter than the chip.
+     - Each has the 61 signal pins of the LEF and its four supplies, and every one of the 20 delay
+       arcs of the fast model is faster than the slow model's. The closest pair is ``clk`` to
+       ``par_drive[0]`` on the standard die, 5.07 ns against 11.74 ns, and ``clk`` to
+       ``par_drive[2]`` on the 2K die, 5.14 ns against 12.01 ns. The values of the arcs are not
+       compared with a path-by-path timing of the layout. The models leave out exceptions with
+       ``-through`` or ``-to``, so they can be tighter than the chip.
    * - LEF abstract
      - ``pseq_chip.lef``
      - The die's size, the netlist's ports and directions, and obstructions. The obstructions are
@@ -717,7 +724,9 @@ Views
        and each SRAM's read path from ``A_BIST_CLK`` has the delays of its ``A_CLK`` arc, the
        only read arc of the macros' Liberty. The netlist simulations below apply every entry.
 
-The check's report is ``build/handoff/check.rpt``, and ``make handoff`` fails if any line fails.
+The check's report is ``check.rpt`` in the hand-off's folder, and ``make handoff`` fails if any line
+fails. The standard die's report has 47 checks and the 2K die's 41, six fewer for the 125 MHz
+constraint files and their modes.
 
 Spare cells
 -----------
@@ -727,10 +736,12 @@ one ``sg13g2_buf_4``, three ``sg13g2_nand2_2``, three ``sg13g2_nor2_2``, two ``s
 ``sg13g2_mux2_2``, one ``sg13g2_sdfrbpq_1`` behind one ``sg13g2_slgcp_1``, and four tie-low and one
 tie-high cells that tie every input. Cell names begin with ``u_core.<cluster>.spare_``, and every
 output is open. Each cluster is a fixed block of rows at the place below (die coordinates of release
-2.2's layout, from ``make spare-report``; release 3.0 places them again by the same rules). The
-REVISION pairs are ``u_core.revision_cells.g_bit[N].revision_high`` and ``revision_low``, in one
-block of two rows. How a change uses the cells, the flip-flop's clock and the revision pairs is
-given in *Vostok-PSEQ Specification*, section Spare cells and revision.
+2.2's layout, from ``make spare-report``; release 3.0 places them again by the same rules). The 2K
+die places the same clusters at points of its own floorplan (*Vostok-PSEQ Specification*, section
+Floorplan of the 2K die), and its spare-cell report gives their places. The REVISION pairs are
+``u_core.revision_cells.g_bit[N].revision_high`` and ``revision_low``, in one block of two rows. How
+a change uses the cells, the flip-flop's clock and the revision pairs is given in *Vostok-PSEQ
+Specification*, section Spare cells and revision.
 
 .. list-table::
    :header-rows: 1
@@ -812,12 +823,14 @@ given in *Vostok-PSEQ Specification*, section Spare cells and revision.
 Netlist simulations
 -------------------
 
-The final netlist is simulated with the SDF of each corner (the slow corner's late delays and the
-fast corner's early ones), by ``make scan-sims`` and ``make bist-sims``, which ``make signoff`` also
-runs. Every cell, cell path, wire and timing check of the SDF is annotated, and a run fails
-otherwise. The scan shift runs all 16 chains at 50 ns in ``test_mode`` and passes with no
-timing-check violation. The BIST bench runs BIST three times over SPI, with no fault planted, with a
-fault planted in the channel 3 SRAM and in the fail-log SRAM, and each planted fault is reported by
+Each die's final netlist is simulated with the SDF of each corner (the slow corner's late delays
+and the fast corner's early ones), by ``make scan-sims`` and ``make bist-sims`` (``make DIE=2k``
+for the 2K die), which ``make signoff`` also runs. Every cell, cell path, wire and timing check of
+the SDF is annotated, and a run fails otherwise. The scan shift runs all 16 chains at 50 ns in
+``test_mode`` and passes with no timing-check violation. The BIST bench runs BIST four times over
+SPI, at 8 ns and 10 ns on the standard die and at 10 ns on the 2K die. The first run has no fault
+planted, and the others plant one in the channel 3 SRAM, in the fail-log SRAM and in the vector
+SRAM's upper quarter (word 773 of 1,024, or word 1,541 of 2,048). Each planted fault is reported by
 its macro alone. Its timing checks hold except at the first stages of the load port's synchronizers,
 on load-port flops whose reset BIST asserts and in the first 1,000 ns, which the bench does not
 judge. In release 2.0's layout the slow corner reports 130 timing-check violations and the fast
