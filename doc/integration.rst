@@ -1888,7 +1888,8 @@ the named clock at its pin.
      - Inputs
      - Outputs
    * - ``func``, ``bist``
-     - ``clk`` and ``ld_clk`` as in `Pin timing`_ for the grade, ``spi_sclk`` 40 ns
+     - ``clk`` and ``ld_clk`` as in `Pin timing`_ for the grade (100 MHz on the 2K die),
+       ``spi_sclk`` 40 ns
      - as in `Pin timing`_
      - as in `Pin timing`_, into 10 pF (drive pins) and 5 pF (``ld_credit``, ``spi_miso``,
        ``pass_fail``, ``busy``)
@@ -1906,10 +1907,14 @@ Supply pads
 -----------
 
 Six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core ring, and four of each
-pad-ring supply feed the I/O cells. Their places are in the pinout. The core current is 9.9 mA on
-each rail in the sustained workload and 32.4 mA in the BIST run, the peak (run release-2, commit
-1cbbf1a; release 1.1: 31.5 mA in the workload). It divides among the pads as follows, from the
-sign-off command's static solution, which leaves out the pads' own current:
+pad-ring supply feed the I/O cells. Both dies have the same supply pads under the same instance
+names, and their places are in each die's pinout. The division of the core current among the pads
+has been computed for release 2.0's layout of the standard die alone, not for release 3.0's layout
+or for the 2K die, whose core currents are given in `Release 3.0`_ and `Supplies of the 2K die`_.
+In release 2.0 the core current was 9.9 mA on each rail in the sustained workload and 32.4 mA in
+the BIST run, the peak (run release-2, commit 1cbbf1a; release 1.1: 31.5 mA in the workload). It
+divided among the pads as follows, from the sign-off command's static solution, which leaves out
+the pads' own current:
 
 .. list-table::
    :header-rows: 1
@@ -1977,12 +1982,12 @@ Keep-out and process monitor
 ----------------------------
 
 The 350 x 350 um keep-out lies at the south-west corner of the core, from (360.0, 359.1) to
-(710.0, 709.1) in die coordinates. It holds no cells, macros or signal wires on Metal1 to
-Metal4, and the power grid and fill cover it. The next revision places the process monitor
-there. Its black-box view is in ``process_monitor/``: a LEF of exactly the keep-out's size with
-its signal pins on Metal4 and Metal5 at the north and east edges and its supplies on Metal5
-stripes, a Verilog stub (``clk``, ``enable``, ``count[15:0]``, ``valid``), and a Liberty view at the
-slow corner alone, whose values are estimates. This revision does not instantiate it.
+(710.0, 709.1) in die coordinates on both dies. It holds no cells, macros or signal wires on Metal1
+to Metal4, and the power grid and fill cover it. The next revision places the process monitor there.
+Its black-box view is in ``process_monitor/``: a LEF of exactly the keep-out's size with its signal
+pins on Metal4 and Metal5 at the north and east edges and its supplies on Metal5 stripes, a Verilog
+stub (``clk``, ``enable``, ``count[15:0]``, ``valid``), and a Liberty view at the slow corner alone,
+whose values are estimates. This revision does not instantiate it.
 
 Corners and models
 ------------------
@@ -2007,7 +2012,8 @@ Corners and models
      - 1.32 V, -55 C, the nearest that the kit ships
      - the kit's pattern rules, capacitance times 0.88
 
-Resistance is the same at both corners, so wire delay at the slow corner is somewhat
-underestimated. The hand-off has no typical-corner view. The process monitor's Liberty view is
-at the slow corner only, and its fast-corner timing is an estimate until the monitor is designed.
+The 2K die's 2048x64 macros take the kit's models at the same corners as the 1024x64. Resistance is
+the same at both corners, so wire delay at the slow corner is somewhat underestimated. The hand-off
+has no typical-corner view. The process monitor's Liberty view is at the slow corner only, and its
+fast-corner timing is an estimate until the monitor is designed.
 
