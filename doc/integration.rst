@@ -19,9 +19,9 @@ Supplies and pads
 =================
 
 The standard die is 3,241 um square and the 2K die 3,933 um square, each with the 81 pads of the
-table below. Core pads (``sg13g2_IOPadVdd``,
-``sg13g2_IOPadVss``) supply the 1.2 V core, and I/O pads (``sg13g2_IOPadIOVdd``,
-``sg13g2_IOPadIOVss``) the 3.3 V pad ring. Every supply pad must be bonded.
+table below. Core pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) supply the 1.2 V core, and I/O
+pads (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``) the 3.3 V pad ring. Every supply pad must be
+bonded.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +339,12 @@ Board software must read ID before it loads anything, and use the 2K die's figur
 only after it has read 0x5053324B. REVISION then gives the release within the die.
 
 An FPGA that counts 128 blocks for each buffer at an initialization frame also loads the 2K die,
-because a credit frame returns one block and carries no address. It then uses half of each ring,
-so such a board keeps the standard die's limits: pads of at most 20,000 vectors, programs of at
-most 1,024 words and refill pauses no longer than a 1,024-word ring covers. To use the deeper
-rings the FPGA must set its counts to 256 blocks when it has read the 2K die's ID, and software
-that waits on BIST must allow for the longer run before it reads BIST_RESULT.
+with half of each ring unused, because a credit frame returns one block and carries no address. A
+board that does not tell the dies apart therefore runs the 2K die within the standard die's
+limits: pads of at most 20,000 vectors, programs of at most 1,024 words kept as in `Programs`_,
+and refill pauses no longer than a 1,024-word ring covers. To use the deeper rings the FPGA must
+count 256 blocks for each buffer once software has read the 2K die's ID. Software that gives a
+BIST run a fixed time must allow the 2K die's 204.9 us before it reads BIST_RESULT.
 
 Programs
 --------
@@ -366,15 +367,16 @@ The keep-out for the process monitor lies at the same die coordinates on both di
 Supplies of the 2K die
 ----------------------
 
-The core draws @@2K_CORE_MW_WORKLOAD@@ mW (@@2K_CORE_MA_WORKLOAD@@ mA on each rail) in the
-sustained workload at 100 MHz, against the standard die's 10.3 mW (9.5 mA), and
-@@2K_CORE_MW_BIST@@ mW (@@2K_CORE_MA_BIST@@ mA) in the BIST run, against 38.2 mW (35.4 mA)
-(run @@2K_RUN@@). The core supply must be sized for the larger of the two. The pad ring drives the
-same pins into the same loads, so its supply is the standard die's at 100 MHz.
+In run @@2K_RUN@@ the core draws @@2K_CORE_MW_WORKLOAD@@ mW (@@2K_CORE_MA_WORKLOAD@@ mA on
+each rail) in the sustained workload at 100 MHz and @@2K_CORE_MW_BIST@@ mW
+(@@2K_CORE_MA_BIST@@ mA) in the BIST run. The standard die draws 10.3 mW (9.5 mA) and 38.2 mW
+(35.4 mA) at 100 MHz (run record30). The core supply must be sized for the larger of the 2K die's
+two figures. The pad ring drives the same pins into the same loads, so its supply is the standard
+die's at 100 MHz.
 
 The same six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core. The division of
-the current among them is not computed for the 2K die. It is not computed for release 3.0 either,
-and the table in `Supply pads`_ is release 2.0's, for the standard die.
+the 2K die's current among them is not computed, as it is not for release 3.0, whose table in
+`Supply pads`_ is release 2.0's for the standard die.
 
 Release 3.0
 ===========
