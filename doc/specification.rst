@@ -146,7 +146,8 @@ not a ceiling.
 
 The 2K die has the same logic with one more bit in every register that holds a word address or
 a word count of a buffer (section 2K derivative), and its limits enter the same 46,000 cells.
-Its cell count is the one that its first synthesis gives, which the run records hold.
+Its first synthesis gave 22,357 logic cells (23,100 standard cells in all) with 7,297 registers,
+87 more than the standard die's (run synth-2k).
 
 Data flow and rates
 ===================
