@@ -2474,8 +2474,10 @@ flag reaches the ``pass_fail`` flip-flop within its cycle across the wider core.
 give both paths at the slow corner, with their wire delay, before and after the floorplan is
 settled.
 
-Constraints. The 2K die uses the standard die's constraint files, with the die chosen by a
-variable beside the grade. The registers clocked apart of section Speed grades keep their own
+Constraints. The 2K die uses the standard die's constraint files unchanged, at the 100 MHz
+grade (``SPEED_GRADE`` = 100). Every port, register and pin that they name is the same on both
+dies, so they need no variable of the die, which the flow and sign-off take from ``DIE`` and the
+design file. The registers clocked apart of section Speed grades keep their own
 branches and stand as timing offsets, with the same reasons, in the 2K configuration. No exception
 is added or widened for the larger die.
 
