@@ -31,6 +31,9 @@ ORDERS_RUN = tools/sim/orders.sh
 # the core's SPI side with a synchronizer stand-in that resolves at the first edge or one later
 SPI_LATE_RUN = tools/sim/spi_late.sh
 
+# the testbench's stand-in for the 2048x64 SRAM against the kit's model
+SRAM_STANDIN_RUN = tools/sim/sram_standin.sh
+
 # the system testbench on a gate-level netlist, at zero delay
 BENCH_NETLIST_RUN = tools/sim/bench_netlist.sh
 
