@@ -4,8 +4,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHECKS_OTHER ?= lock,design,bench
 
 .PHONY: ci ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-own-checks orders orders-fails \
-  spi-late spi-late-fails gating-equiv gating-equiv-fails gating-reference mutant-proofs \
-  mutant-proofs-fails
+  spi-late spi-late-fails sram-standin sram-standin-fails gating-equiv gating-equiv-fails \
+  gating-reference mutant-proofs mutant-proofs-fails
 
 ci:
 	scripts/ci.sh
@@ -63,6 +63,15 @@ spi-late:
 spi-late-fails:
 	tests/cases/spi_late_bad/run.sh
 
+# the testbench's stand-in for the 2K die's buffer macro against the kit's model, with and
+# without a planted bit
+sram-standin:
+	$(SRAM_STANDIN_RUN)
+
+# the same test on scratch copies of the stand-in with a deliberate fault
+sram-standin-fails:
+	tests/cases/standin_bad/run.sh
+
 # the gated units against release 1.1's RTL, register by register from reset, in functional mode
 gating-equiv:
 	$(GATING_EQUIV_RUN)
@@ -96,8 +105,8 @@ mutant-proofs-fails:
 	done; exit $$status
 
 # the project's own checks, each also shown failing on a bad input
-ci-own-checks: check-floorplan-fails orders orders-fails spi-late spi-late-fails gating-equiv \
-    gating-equiv-fails mutant-proofs mutant-proofs-fails
+ci-own-checks: check-floorplan-fails orders orders-fails spi-late spi-late-fails sram-standin \
+    sram-standin-fails gating-equiv gating-equiv-fails mutant-proofs mutant-proofs-fails
 	tests/cases/current_density_bad/run.sh
 	tests/cases/ir_report_bad/run.sh
 	tests/cases/handoff_bad/run.sh
