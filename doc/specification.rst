@@ -2327,6 +2327,15 @@ against 10 x 1,024 + 8 = 10,248 core cycles on the standard die. The idle cycles
 ``A_BIST_EN``, the load-port reset held for the whole run, the injection self-test at address 0
 and the macro indices of BIST_RESULT are unchanged.
 
+The testbench simulates the 2048x64 macro with a stand-in that has the function of the kit's
+behavioural model (a bit-masked write, a write-through read and the BIST port taking every input
+while ``A_BIST_EN`` is high). In one BIST run the stand-in can hold one bit of one word at 1 in
+one macro. The chip itself has no means to plant a fault above word 1,023, because the injection
+self-test fails a macro at address 0 only (*Vostok-PSEQ Design Review*, release 4.0 finding R2).
+``make sram-standin`` holds the stand-in equal to the kit's model cycle by cycle, on both ports
+and over all 2,048 words, and shows that a planted bit changes that bit alone, in its own word,
+macro and run.
+
 Read timing of the 2K die
 -------------------------
 
