@@ -562,3 +562,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `bench-40 <bench-40.rst>`_
+   * - standin-40
+     - 439934b, 96b3fe9
+     - 2K die's SRAM stand-in against the kit's model: 6 of 6 cases pass, 222,644 cycles and
+       256 million bits compared each, over all 2,048 words of both ports, with and without a
+       planted bit, and five faulty copies of the stand-in each fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `standin-40 <standin-40.rst>`_
