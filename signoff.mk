@@ -95,7 +95,7 @@ $(foreach level,$(LEVELS),$(call ir_results,$(call signoff_out,$(level)_bist))) 
     $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/pseq_chip_common.toml
 	@mkdir -p $(BUILD_DIR)/signoff
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD_DIR) -D power_workload=test=bist --only power,ir \
+	  $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD_DIR) -D power_workload=+test=bist --only power,ir \
 	    --out $(BUILD_DIR)/signoff/$${level}_bist -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/signoff/$${level}_bist.log 2>&1 \
 	    || { tail -n 20 $(BUILD_DIR)/signoff/$${level}_bist.log; exit 1; }; \
 	done
