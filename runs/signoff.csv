@@ -44,3 +44,25 @@ pseq_chip_125,synth_cells,22823
 pseq_chip_125,timed_endpoints,76400
 pseq_chip_125,wire_length_um,2.8419e+06
 pseq_chip_125,worst_hold_slack_ns,0.105931
+pseq_chip_2k,bench_capture_gap_vectors,0
+pseq_chip_2k,bench_pass_fail_latency_cycles,3.8
+pseq_chip_2k,bench_underruns,0
+pseq_chip_2k,bench_vector_cycles,20080
+pseq_chip_2k,bench_vectors,10040
+pseq_chip_2k,cell_area_um2,783788
+pseq_chip_2k,core_area_um2,1.03145e+07
+pseq_chip_2k,core_cycles_per_vector,2
+pseq_chip_2k,die_area_um2,1.54685e+07
+pseq_chip_2k,excepted_endpoints,896
+pseq_chip_2k,exceptions,19
+pseq_chip_2k,hold_slack_ns,0.111988
+pseq_chip_2k,max_delays_ns,15
+pseq_chip_2k,multicycles,3
+pseq_chip_2k,period_ns,10
+pseq_chip_2k,power_mw,38.9858
+pseq_chip_2k,setup_slack_ns,0.468511
+pseq_chip_2k,synth_cells,23161
+pseq_chip_2k,timed_endpoints,77272
+pseq_chip_2k,wire_length_um,3.07468e+06
+pseq_chip_2k,worst_hold_slack_ns,0.111988
+pseq_chip_2k,worst_setup_slack_ns,0.468511
