@@ -1,7 +1,7 @@
 # the whole sign-off: both dies' layouts from a clean checkout, their hand-off views, the sign-off
 # command's full run at each of the three levels, the project's own checks and the reports on
 # the sign-off results
-.PHONY: signoff signoff-die signoff-levels die-layout-standard die-layout-2k die-level-pseq_chip die-level-pseq_chip_125 die-level-pseq_chip_2k die-checks-standard die-checks-2k own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
+.PHONY: signoff signoff-die signoff-levels own-signoff reports pin-frame pin-frame-fails current-density ir-report scan-sims bist-sims netlist-sims \
   scan-sims-fails bist-sims-fails spare-report spare-distance
 
 # The standard die is signed off at the 100 MHz grade (pseq_chip) and the 125 MHz grade
@@ -23,6 +23,8 @@ ifeq ($(DIE),standard)
 # die's layout is done and a slot is free, the 2K level first, and each die's own checks and
 # reports once its levels are done. Every step runs even after another fails, leaves its verdict
 # in build/steps, and the run fails at the end if any step did.
+# The steps are not declared phony, since make takes no pattern rule for a phony target; none
+# of them names a file, so each runs whenever it is asked for.
 STEPS_DIR := $(BUILD_DIR)/steps
 step_run = mkdir -p $(STEPS_DIR); start=$$(date +%s); if $(1); then verdict=passed; else verdict=FAILED; fi; \
   echo "$$verdict $$(( $$(date +%s) - start ))" > $(STEPS_DIR)/$(2); echo "=== $(2) $$verdict"
