@@ -574,3 +574,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - n/a
      - n/a
      - `standin-40 <standin-40.rst>`_
+   * - read-2k
+     - e759a27
+     - 2K die at RTL freeze: every macro's read and inputs on sign-off's parasitics at both
+       corners, in ``func`` and ``bist``
+     - +0.437 (worst read)
+     - 0
+     - +0.129 (macro inputs)
+     - n/a
+     - n/a
+     - n/a
+     - `read-2k <read-2k.rst>`_
+   * - signoff-40
+     - e759a27
+     - 2K die's first whole sign-off at RTL freeze with ``--record`` and the extra rule decks:
+       SIGNOFF PASS at pseq_chip_2k, 29 passed, 116 minutes; own checks 12 of 12
+     - +0.469
+     - 0
+     - +0.112
+     - 6
+     - 0
+     - 787,310
+     - `signoff-40 <signoff-40.rst>`_
