@@ -14,7 +14,8 @@ else ifeq ($(DIE),2k)
 DESIGN_FILE := design_2k.json
 BUILD_DIR ?= build/2k
 LEVELS := pseq_chip_2k
-SPEED_GRADE ?= 100
+# 100 MHz only, also when a make of the standard die above it exports its own grade
+override SPEED_GRADE := 100
 SRAM_LARGE := RM_IHPSG13_1P_2048x64_c2_bm_bist
 DIE_SETTINGS := flow/die_2k.tcl
 else
