@@ -367,16 +367,65 @@ The keep-out for the process monitor lies at the same die coordinates on both di
 Supplies of the 2K die
 ----------------------
 
-In run @@2K_RUN@@ the core draws @@2K_CORE_MW_WORKLOAD@@ mW (@@2K_CORE_MA_WORKLOAD@@ mA on
-each rail) in the sustained workload at 100 MHz and @@2K_CORE_MW_BIST@@ mW
-(@@2K_CORE_MA_BIST@@ mA) in the BIST run. The standard die draws 10.3 mW (9.5 mA) and 38.2 mW
-(35.4 mA) at 100 MHz (run record30). The core supply must be sized for the larger of the 2K die's
-two figures. The pad ring drives the same pins into the same loads, so its supply is the standard
-die's at 100 MHz.
+In run signoff-40 the core draws 10.76 mW (10.0 mA on each rail) in the sustained workload at
+100 MHz and 66.4 mW (61.5 mA) in the BIST run, where all nine 2048x64 macros are accessed every
+cycle. The standard die draws 10.3 mW (9.5 mA) and 38.2 mW (35.4 mA) at 100 MHz (run record30).
+The core supply must be sized for the larger of the 2K die's two figures. The pad ring drives the
+same pins into the same loads, so its supply is the standard die's at 100 MHz.
 
-The same six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core. The division of
-the 2K die's current among them is not computed, as it is not for release 3.0, whose table in
-`Supply pads`_ is release 2.0's for the standard die.
+The same six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core. In the BIST run
+the 2K die's current divides among them as below, from the sign-off command's static solution
+(``make DIE=2k reports``, ``build/2k/reports/pseq_chip_2k/bist/ir.rpt``), which leaves out the
+pads' own current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 20 12 12
+
+   * - VDD pad
+     - Side
+     - mA
+     - VSS pad
+     - Side
+     - mA
+   * - ``u_pad_vdd_n0``
+     - north
+     - 15.15
+     - ``u_pad_vss_w0``
+     - west
+     - 12.07
+   * - ``u_pad_vdd_s1``
+     - south
+     - 11.36
+     - ``u_pad_vss_n0``
+     - north
+     - 11.18
+   * - ``u_pad_vdd_w0``
+     - west
+     - 9.66
+     - ``u_pad_vss_s1``
+     - south
+     - 11.05
+   * - ``u_pad_vdd_e0``
+     - east
+     - 9.61
+     - ``u_pad_vss_e0``
+     - east
+     - 10.63
+   * - ``u_pad_vdd_s0``
+     - south
+     - 8.19
+     - ``u_pad_vss_e1``
+     - east
+     - 8.85
+   * - ``u_pad_vdd_e1``
+     - east
+     - 7.55
+     - ``u_pad_vss_s0``
+     - south
+     - 7.74
+
+The standard die's table in `Supply pads`_ is release 2.0's.
 
 Release 3.0
 ===========
@@ -1910,9 +1959,10 @@ Supply pads
 
 Six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core ring, and four of each
 pad-ring supply feed the I/O cells. Both dies have the same supply pads under the same instance
-names, and their places are in each die's pinout. The division of the core current among the pads
-has been computed for release 2.0's layout of the standard die alone, not for release 3.0's layout
-or for the 2K die, whose core currents are given in `Release 3.0`_ and `Supplies of the 2K die`_.
+names, and their places are in each die's pinout. The table below divides the core current among the pads
+for release 2.0's layout of the standard die. The 2K die's division in its BIST run is in
+`Supplies of the 2K die`_, and release 3.0's core currents are in `Release 3.0`_, where its
+division is not given; ``make reports`` writes it into ``build/reports/LEVEL/ir.rpt``.
 In release 2.0 the core current was 9.9 mA on each rail in the sustained workload and 32.4 mA in
 the BIST run, the peak (run release-2, commit 1cbbf1a; release 1.1: 31.5 mA in the workload). It
 divided among the pads as follows, from the sign-off command's static solution, which leaves out
