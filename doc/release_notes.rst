@@ -2,6 +2,125 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 4.0
+===========
+
+Release 4.0 adds the 2K die, a second die from the same RTL with the kit's 2048x64 macro in place
+of every 1024x64 one: eight 2,048-word ring buffers and a 2,048-word program SRAM, with the 512x32
+fail log as before. It runs at 100 MHz with the standard die's pins, pad cells, pad order and
+sides, modes, clocks and board timing, cycle for cycle, except where the deeper memories change
+what a board sees: 256 blocks per buffer in the initialization frame, a leading-pad limit of
+41,504, a program space of 2,048 words, a BIST run of 20,488 cycles, ID 0x5053324B and REVISION
+0x00000400. Its die is 3,933 um square, on its own floorplan of three macro columns and three
+tiers, and it is signed off at the level ``pseq_chip_2k``. The standard die stays release 3.0's,
+its netlist and routed DEF byte for byte, and stays signed off at ``pseq_chip`` and
+``pseq_chip_125``. The run record ``release-40`` gives the release run from a clean checkout
+(SIGNOFF PASS at all three levels); ``synth-2k``, ``outline-2k``, ``floorplan-2k`` and ``read-2k``
+the 2K die's synthesis, outline, floorplan and read timing; ``bench-40`` the testbench at both
+dies; ``standin-40`` the testbench's SRAM stand-in; ``sdf-40`` the netlist simulations' SDF; and
+``signoff-40`` the 2K die's first whole sign-off at RTL freeze, with the kit's extra rule decks,
+which renewed its rows of ``runs/signoff.csv``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - The 2K die: macros, rings and blocks, pad limit, program space, address widths, BIST, read
+       timing, outline, floorplan regions, spare clusters, supplies
+     - *Vostok-PSEQ Specification*, section 2K derivative
+   * - Every difference between the dies, with the widened fields and what the standard die reads
+       in the new bit
+     - *Vostok-PSEQ Interface*, section Differences between the dies
+   * - Both dies at the board: what differs, supplies, the 2K die's pinout, hand-off of both
+     - *Vostok-PSEQ Integration Notes*, section Release 4.0: the 2K die
+   * - Review of the derivative, its faults and the plan's
+     - *Vostok-PSEQ Design Review*, section Release 4.0
+   * - Per-die settings from the design file's defines (depth, ID, REVISION), widened fields
+     - ``rtl/pseq_pkg.sv``, ``rtl/pseq_channel.sv``, ``rtl/pseq_parallel.sv``,
+       ``rtl/pseq_regs.sv``, ``rtl/pseq_bist.sv``, ``rtl/pseq_credit_return.sv``,
+       ``rtl/pseq_sram_2048x64.sv``
+   * - The die's design files
+     - ``design.json``, ``design_125.json``, ``design_2k.json``
+   * - Floorplan, pads and spare clusters of the 2K die
+     - ``flow/die_2k.tcl``, ``flow/macros.tcl``, ``flow/spares.tcl``
+   * - Sign-off level of the 2K die
+     - ``signoff/pseq_chip_2k.toml``
+   * - Both dies in one ``make signoff``, each die by ``DIE``
+     - ``Makefile``, ``signoff.mk``, ``scripts/own_signoff.sh``
+   * - Testbench and model at both depths, with the 2K cases and the SRAM stand-in
+     - ``tb/``, ``model/``, ``tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.sv``,
+       ``make sram-standin``
+   * - Floorplan check against the 2K die's committed pad figures
+     - ``scripts/pads_2k.txt``, ``scripts/pad_figures.py``, ``make DIE=2k pad-figures``
+   * - Reads, macro inputs and cross-die paths on sign-off's parasitics
+     - ``make die-paths``, ``flow/report_die_paths.tcl``
+   * - CI in three lanes with each step's time
+     - ``scripts/ci.sh``, ``ci.mk``
+
+Changes since release 3.0
+-------------------------
+
+* One RTL builds both dies. ``pseq_pkg`` takes the buffer's address bits, the ID and the REVISION
+  numbers from the design file's defines, with the standard die's values when none is given, and
+  every register that holds a word address or a word count of a buffer has one more bit on the
+  2K die: ring and fetch pointers, word counts, the program word's LOOP target ([42:32]), the
+  loop table, the program and fetch addresses, the BIST address, the pending credit counts and
+  CH_STATUS words held ([27:16]). The pad limit is derived from the ring's blocks.
+* The standard die's synthesized netlist and routed DEF are release 3.0's byte for byte, so the
+  standard die is not laid out or signed off anew beyond the release run's check of it.
+* The 2K die's floorplan has three columns and three tiers of 2048x64 macros over their logic
+  channels, two spines for the load bus and the end-of-chain flags, and a west strip for the
+  keep-out, the fail log and the logic by the west pads. Its pads keep the standard die's order
+  and sides, spread over the longer edges, and their positions are the floorplan check's figures
+  for that die.
+* The 2K die keeps the standard die's one-cycle reads and 0.9 ns macro clock advance.
+* The 2K die's spare clusters keep their kinds and counts. Thirteen sit at points of their own,
+  and the units' budgets and the distance to every logic cell are counted within 750 um.
+* ``make signoff`` lays out both dies side by side and runs the three levels two at a time, each
+  die's own checks and reports after its levels, with a table of the steps' times.
+* The testbench and model take the depth, ID and REVISION from the design file. The 2K level's
+  runs fill every ring through its 256 blocks and wrap it, play a pad of 41,504 bits and refuse
+  41,505, play a program over 1,024 words with a LOOP into the upper half, read 2,048 words held,
+  and plant a BIST fault above word 1,023 through the SRAM stand-in.
+* The netlist simulations apply every entry of the hand-off SDF, which is fitted to the logic
+  netlist; the SRAMs' reads had come out 1 ns after the clock (run sdf-40). BIST on the final
+  netlist adds a fourth run with a stuck cell in the vector SRAM's upper quarter.
+* CI runs both dies' flows, the benches of all three levels and the early checks of every level
+  in three lanes side by side.
+
+Known limits
+------------
+
+* The 2K die's setup margin is +0.469 ns at the slow corner (channel 2's 2048x64 read into its
+  collar), against +1.215 ns on the standard die, which is laid out at 125 MHz. Its reads spread
+  from +0.44 to +0.79 ns with the depth of the capture flops' clock tree at each macro (run
+  read-2k).
+* The 2K die's BIST run draws 66.4 mW in the core, 1.7 times the standard die's, and its worst
+  Metal1 rail carries 57.1% of the LEF limit at 1.25 times that power, against the 70% bar (run
+  signoff-40).
+* The 2K die's spare clusters bring every logic cell within 750 um of a spare of each kind, not
+  650 um, and a change beyond 650 um drives its wire from the cluster's buf_4 (run floorplan-2k).
+* The 2K die's outline leaves about 8,000 um\ :sup:`2` of cells to the 52% bar (run outline-2k).
+* The testbench simulates the 2K die's 2048x64 macro with a stand-in of the kit model's function
+  that can hold one bit stuck, held equal to the kit's model by ``make sram-standin`` (run
+  standin-40). It takes 107 s for the 2K level's twelve runs, 67 s and 78 s for the standard
+  die's, against the 40 s guideline (run bench-40).
+* A program of 1,024 words that relies on the standard die's wrap from word 1,023 to 0 must be
+  loaded twice over on the 2K die (*Vostok-PSEQ Interface*, section Differences between the dies).
+* The 2048x64 macro's Liberty gives no minimum cycle time, so BIST at 10 ns on the final netlist is
+  the only evidence that 10 ns is a legal cycle with its 9.05 ns access at the slow corner. The
+  synchronizers' MTBF was not computed, because the kit's Liberty gives no resolution constant.
+* The standard die's limits of release 3.0 stand: the shift window of its port registers is met
+  by 0.12 ns, its status pins change 4.72 ns after the ``clk`` pin's edge at 125 MHz, and its
+  core power goals are met by 0.67 mW and 1.20 mW.
+* The kit's extra rule decks are outside the release bars. The 2K die's layout passed them in run
+  signoff-40, the standard die's in run record30.
+
 Release 3.0
 ===========
 
