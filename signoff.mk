@@ -46,6 +46,9 @@ die-layout-%:
 
 die-level-pseq_chip_2k: die-layout-2k
 die-level-pseq_chip die-level-pseq_chip_125: die-layout-standard
+# Left to itself, make gave the second slot to the 125 MHz level once both layouts were done, and
+# the 2K level, the longest, waited an hour (run release-40).
+die-level-pseq_chip_125: | die-level-pseq_chip_2k
 die-level-%:
 	@$(call step_run,$(MAKE) --no-print-directory DIE=$(call level_die,$*) \
 	  BUILD_DIR=$(call die_build,$(call level_die,$*)) signoff-level-$*,$@)
