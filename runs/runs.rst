@@ -596,3 +596,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 787,310
      - `signoff-40 <signoff-40.rst>`_
+   * - release-40
+     - 3ba8469
+     - release 4.0: make signoff with the release bars from a clean checkout, SIGNOFF PASS at
+       pseq_chip_2k, pseq_chip and pseq_chip_125 (30 passed each), own checks 12 of 12 on each
+       die, reports pass, 130 minutes
+     - +0.469 (2K), +0.215 (125), +1.215 (100)
+     - 0
+     - +0.106
+     - 6 (2K), 37
+     - 0
+     - 787,310 (2K), 770,309
+     - `release-40 <release-40.rst>`_

@@ -21,9 +21,9 @@ REVISION register made of tie cells. One RTL builds two dies:
 <img src="doc/images/pseq_chip_routed.png" width="400" alt="standard die after routing"> <img src="doc/images/pseq_chip_2k_routed.png" width="400" alt="2K die after routing">
 
 *Routed layouts of the standard die (3,241 um square, left) and the 2K die (3,933 um square,
-right), from the release run release-40 at commit 3ba8469, drawn by `make layout` and `make DIE=2k
-layout` with `flow/picture.tcl` and scaled to 640 pixels. The standard die's layout is release
-3.0's, byte for byte.*
+right), drawn by `make layout` and `make DIE=2k layout` with `flow/picture.tcl` from the layouts
+of runs release-30 and signoff-40, which run release-40 at commit 3ba8469 rebuilt byte for byte,
+and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view of both dies and the hand-off views
@@ -33,29 +33,32 @@ in [doc/integration.rst](doc/integration.rst), the review findings in
 
 ## Release 4.0
 
-The release run of release 4.0 ran from a clean checkout of commit 3ba8469 (run
-[release-40](runs/release-40.rst)). Until its record is written, the figures below are those of
-the runs named in each column: the standard die's are release 3.0's layout, byte for byte, and the
-2K die's come from its first whole sign-off at RTL freeze, with the kit's extra rule decks (run
-[signoff-40](runs/signoff-40.rst), SIGNOFF PASS with 29 checks). The slack, power and bench
-figures are the sign-off command's own, the IR and current-density figures come from the
-project's reports on its ir solutions (`make reports`), and the own checks are those of
-`scripts/own_signoff.sh`.
+From a clean checkout of commit 3ba8469 with an empty `build`, `make signoff
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at `pseq_chip_2k`, `pseq_chip` and `pseq_chip_125`
+with nothing pending, 30 checks passed at each, every own check of both dies passing (12 of 12
+each) and the reports written, exit 0 after 130 minutes (run [release-40](runs/release-40.rst)).
+It printed the SHA-256 of each die's synthesized netlist and routed DEF: the standard die's are
+release 3.0's (f4f391f8... and e503224b...), and the 2K die's those of its RTL freeze (306965bb...
+and 3c48f598..., run [signoff-40](runs/signoff-40.rst)). Later commits change documents, run
+records and the order of the levels in `make signoff` only. The figures below are the release
+run's, unless a run is named. The slack, power and bench figures are the sign-off command's own,
+the IR and current-density figures come from the project's reports on its ir solutions
+(`make reports`), and the own checks are those of `scripts/own_signoff.sh`.
 
-| Target | Required | `pseq_chip`, standard die, 100 MHz (run release-40, commit 3ba8469) | `pseq_chip_125`, standard die, 125 MHz (run release-30, commit de0bc64) | `pseq_chip_2k`, 2K die, 100 MHz (run signoff-40, commit e759a27) |
+| Target | Required | `pseq_chip`, standard die, 100 MHz | `pseq_chip_125`, standard die, 125 MHz | `pseq_chip_2k`, 2K die, 100 MHz |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS with the release bars, 30 passed | SIGNOFF PASS with the release bars, 30 passed | SIGNOFF PASS with the extra rule decks, 29 passed |
-| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` at 100 MHz; at 125 MHz no failing path, status pins within 5.1 ns of the `clk` pin's edge | +1.215 ns | +0.215 ns, status pins at 4.72 ns | +0.469 ns |
+| Sign-off verdict (run release-40, commit 3ba8469) | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` at 100 MHz; at 125 MHz no failing path, status pins within 5.1 ns of the `clk` pin's edge | +1.215 ns | +0.215 ns, status pins at 4.72 ns (run record30) | +0.469 ns |
 | Hold slack at the fast corner (50 ps uncertainty) | at least +0.045 ns in every mode | +0.106 ns | +0.106 ns | +0.112 ns |
-| Core power at the sustained workload | at most 11.0 mW at 100 MHz and 13.75 mW at 125 MHz on the standard die; none on the 2K die | 10.33 mW | 12.55 mW | 10.76 mW (0.43 mW over the standard die's, run signoff-40) |
+| Core power at the sustained workload | at most 11.0 mW at 100 MHz and 13.75 mW at 125 MHz on the standard die; none on the 2K die | 10.33 mW | 12.55 mW | 10.76 mW, 0.43 mW over the standard die's (run signoff-40) |
 | Core cycles per vector, underruns, capture gap | 2.0, 0, 0 vectors | 2.0, 0, 0 | 2.0, 0, 0 | 2.0, 0, 0 |
 | Compare to `pass_fail` | at most 5 core cycles | 3.80 cycles | 3.75 cycles | 3.80 cycles |
-| Die area, utilization | at most 10,504,081 um2 (standard), 15,600,000 um2 (2K), 52% of the core less the keep-out | 10,504,081 um2, 51.8% | the same layout | 15,468,489 um2, 51.9% |
-| Static IR drop at 1.25 times the peak power (workload and BIST run) | at most 2% of each rail | 0.097%, 0.206% (run record30) | 0.120%, 0.235% (run record30) | 0.125%, 0.380% |
-| DC current density at 1.25 times the peak power (workload and BIST run) | under 70% of the LEF limit | 13.4%, 19.5% (run record30) | 16.8%, 21.8% (run record30) | 13.2%, 57.1% |
+| Die area, utilization | at most 10,504,081 um2 (standard) and 15,600,000 um2 (2K), 52% of the core less the keep-out | 10,504,081 um2, 51.8% | the same layout | 15,468,489 um2, 51.9% |
+| Static IR drop at 1.25 times the peak power (workload and BIST run) | at most 2% of each rail | 0.097%, 0.206% | 0.120%, 0.235% | 0.125%, 0.380% |
+| DC current density at 1.25 times the peak power (workload and BIST run) | under 70% of the LEF limit | 13.4%, 19.5% | 16.8%, 21.8% | 13.2%, 57.1% |
 | DRC with density, LVS | clean | 0 markers, LVS match | 0 markers, LVS match | 0 markers, LVS match |
 | The kit's extra rule decks | clean in a recorded run | 0 markers (run record30) | the same layout | 0 markers (run signoff-40) |
-| Own checks on the layout | every check passes | 12 of 12 (run release-30) | the same run | 12 of 12 (run signoff-40) |
+| Own checks on the layout | every check passes | 12 of 12 | the same run | 12 of 12 |
 | Mutants | at least 85% of all, 70% of control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | CI (`make ci`) | every check passes within 20 minutes | 13 passed, 0 failed in 12 minutes (commit 3ba8469, beside the release run) | the same run | the same run |
 
@@ -203,7 +206,8 @@ The reports land in the die's `reports/LEVEL/`: `ir.rpt` with a drop map of each
 `current_density.rpt` for the sustained workload, the same under `bist/` for the BIST run, and
 `pin_frame_slow.rpt` and `pin_frame_fast.rpt`. The reports that do not depend on the level
 (`clock_arrival_func_slow.rpt`, `gate_duty.rpt`, `spare_cells.rpt`, `bist_violations.rpt`,
-`netlist_sims.log`, `die_paths_*.rpt`) are in the die's `reports/`.
+`netlist_sims.log`, `die_paths_*.rpt`) are in the die's `reports/`. In the release run, `make
+signoff` from a clean checkout took 130 minutes on 8 threads, with four sign-off jobs a level.
 
 ## Test
 
@@ -288,8 +292,9 @@ limit, so no clock-slew script is needed.
 * The standard die's core power goals are met by 0.67 mW at 100 MHz and 1.20 mW at 125 MHz (run
   record30). The clock trees' power moved by up to 0.7 mW between layouts of the same design
   (run spare-3). The 2K die's core power has no goal.
-* The BIST netlist simulations report timing-check violations at the slow corner (45 on the 2K
-  die at 10 ns, run signoff-40) and none at the fast. `make reports` classes them, and none is
+* The BIST netlist simulations report timing-check violations at the slow corner (318 and 440 on
+  the standard die at 8 and 10 ns, 45 on the 2K die at 10 ns, run release-40) and none at the
+  fast. `make reports` classes them, and none is
   open. The report reads no waves, so violations whose D and SCD limits are equal stay unresolved
   there.
 * The SRAMs' read path from `A_BIST_CLK` has no arc in the kit's Liberty. The hand-off SDF gives
