@@ -135,7 +135,8 @@ flip-flop.
 of a run and falls at the start edge that ends the run's last slot, played or stalled. Stalled
 vectors inside the window keep it high. Between the acceptance of START and the first played vector,
 and while a stopped run waits to leave STATUS.RUNNING, it is low. STATUS.RUNNING is the wider flag,
-from the acceptance of START until the run has ended by STOP or HALT.
+from the acceptance of START until the run has ended by STOP or HALT. STATUS.RUNNING falls at the
+vector-start edge that ends the run, the edge at which ``busy`` falls if a vector has played.
 
 Timing
 ------
@@ -259,7 +260,9 @@ least 48 bits were clocked. A shorter frame writes nothing. A CONTROL write acts
 Read. After bit 15 the read request crosses to the core, which reads the register once and
 returns the value with an acknowledge, at most four SPI periods later. The value is loaded into
 the output shift register only after the acknowledge. A read's side effect (the advance of
-FAIL_LOG_ADDR) happens at that register read, even if the master clocks no data out.
+FAIL_LOG_ADDR) happens at that register read, even if the master clocks no data out. A read
+frame that ends after bit 15 and before bit 24 reads the register once, with its side effect, or
+not at all.
 
 ``spi_cs_n`` must stay high for at least 200 ns between frames.
 
@@ -282,8 +285,9 @@ Registers
 Registers are 32 bits wide at 8-bit addresses and are accessed in the ``clk`` domain. Access
 types are R (read only), RW (read and write) and W1 (write one to act, self-clearing, reads 0).
 Unused bits read 0 and ignore writes. A read of an unmapped address returns 0, and writes to
-unmapped addresses and to read-only registers are ignored. Every register resets to 0 except ID
-and REVISION, which are constants. REVISION is driven by tie cells, so no reset acts on it.
+unmapped addresses and to read-only registers are ignored. Every register resets to 0 except ID,
+REVISION and FAIL_LOG_DATA. ID and REVISION are constants, and REVISION is driven by tie cells,
+so no reset acts on it. FAIL_LOG_DATA reads the fail-log SRAM, which no reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +372,7 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
    * - 0x0E
      - FAIL_LOG_DATA
      - R
-     - 0
+     - entry at FAIL_LOG_ADDR, undefined until written
      - [31:0] entry at FAIL_LOG_ADDR, then FAIL_LOG_ADDR advances by one (511 wraps to 0)
    * - 0x0F
      - PARITY_ERROR
@@ -419,12 +423,13 @@ and REVISION, which are constants. REVISION is driven by tie cells, so no reset 
      - 0
      - [15:0] patterns remaining. Words held, the write pointer minus the drive pointer, in
        [26:16] (0 to 1,024) on the standard die, which reads 0 in bit 27, and in [27:16] (0 to
-       2,048) on the 2K die
+       2,048) on the 2K die. The drive pointer moves to the next word when the word's last entry
+       (entry 20) is loaded for driving.
 
-Writes to 0x03 to 0x08, 0x12 and 0x20 to 0x3F while the sequencer runs are refused and set
-STATUS.ACCESS_ERROR, because the descriptors, timing sets and run options are static during a
-run. A write to
-BIST_CONTROL while BIST runs is refused the same way. Every register can be read at any time.
+Writes to 0x03 to 0x08, 0x12 and 0x20 to 0x3F, CH_STATUS included, while the sequencer runs are
+refused and set STATUS.ACCESS_ERROR, because the descriptors, timing sets and run options are
+static during a run. A write to BIST_CONTROL while BIST runs is refused the same way. Every
+register can be read at any time.
 
 Macro index. BIST_RESULT bit *k* and BIST_CONTROL index *k* name the macro: 0 to 7 the channel
 SRAMs, 8 the vector SRAM, 9 the fail-log SRAM. Indices 10 to 15 select no macro.
@@ -445,7 +450,8 @@ CONTROL
      - Clears VECTOR_COUNT, UNDERRUN_COUNT, FAIL_COUNT and FAIL_LOG_COUNT, closes the program
        load, loads every channel's patterns remaining with *R*, starts the program at address 0
      - while running, during the load-port reset, during BIST or with STOP in the same write
-       (ACCESS_ERROR), and with a descriptor error (DESC_ERROR)
+       (ACCESS_ERROR), and with a descriptor error (DESC_ERROR). Each reason that applies sets
+       its bit
    * - 1
      - STOP
      - Ends the run one or two vector slots later, see Stop timing below. No effect while
@@ -474,7 +480,8 @@ the core applies the write. A pulse in cycle A of vector slot *k* makes *k* + 1 
 slot, and a pulse in cycle B makes it *k* + 2. Slots up to the last one play as in any run, a
 stalled one included, and a vector that is still waiting at the end is not played. Since the
 host cannot place its write in a given cycle, the run ends one or two vectors after the current
-one.
+one. Slots spent waiting for the first vector count, so a STOP then can end the run before any
+vector plays.
 
 A descriptor error is an enabled channel with *L* = 0, *R* = 0 or *P* above the pad limit, which
 is 20,000 on the standard die and 41,504 on the 2K die. Several commands in one write act in this
