@@ -60,4 +60,4 @@ set spare_points {
 }
 
 # REVISION register's tie pairs
-set revision_code 0x0400
+set revision_code 0x0401

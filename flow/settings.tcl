@@ -136,7 +136,7 @@ set spare_units {
 
 # REVISION register's tie pairs, major number in the upper byte
 set revision_width 16
-set revision_code 0x0300
+set revision_code 0x0301
 
 # power grid
 set ring_width 10.0

@@ -19,7 +19,7 @@ package pseq_model;
 `ifdef PSEQ_REVISION_MINOR
   localparam int REVISION_MINOR = `PSEQ_REVISION_MINOR;
 `else
-  localparam int REVISION_MINOR = 0;
+  localparam int REVISION_MINOR = 1;
 `endif
 
   localparam int CHANNELS = 8;

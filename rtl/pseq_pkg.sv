@@ -9,7 +9,7 @@
 `define PSEQ_REVISION_MAJOR 3
 `endif
 `ifndef PSEQ_REVISION_MINOR
-`define PSEQ_REVISION_MINOR 0
+`define PSEQ_REVISION_MINOR 1
 `endif
 
 package pseq_pkg;
