@@ -55,11 +55,13 @@ orders-fails:
 	tests/cases/orders_bad/run.sh
 
 # SPI writes with the frame-end synchronizer resolving at the first edge or one edge later, the
-# case that the testbench cannot make
+# case that the testbench cannot make, with spi_sclk left running between frames and with write
+# frames across a chip reset
 spi-late:
 	$(SPI_LATE_RUN)
 
-# the same test on scratch copies of the SPI side and the fail log with a deliberate fault
+# the same test on scratch copies of the SPI side, the clock block and the fail log with a
+# deliberate fault
 spi-late-fails:
 	tests/cases/spi_late_bad/run.sh
 

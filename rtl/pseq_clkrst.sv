@@ -30,6 +30,7 @@ module pseq_clkrst (
   logic       vec_clk_enable;
   logic       vec_clk_mid_enable;
   logic       spi_frame_rst_n;
+  logic       spi_clk_muxed;
 
   // test clock muxes
   pseq_clock_mux u_ld_clk_mux (
@@ -53,7 +54,17 @@ module pseq_clkrst (
     .clk_func    (spi_sclk),
     .clk_test    (clk),
     .select_test (test_mode),
-    .clk_out     (spi_clk_g)
+    .clk_out     (spi_clk_muxed)
+  );
+
+  // spi frame clock gate
+  // spi_sclk may run while spi_cs_n is high, and an edge then would change the frame's write flag
+  // before the core takes the write, so the gate stops the clock between frames.
+  pseq_clock_gate u_spi_clk_gate (
+    .clk         (spi_clk_muxed),
+    .enable      (~spi_cs_n),
+    .test_enable (test_mode),
+    .gated_clk   (spi_clk_g)
   );
 
   // core reset

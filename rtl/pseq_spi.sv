@@ -41,8 +41,6 @@ module pseq_spi (
   logic        open_prev;
   logic        frame_end;
   logic        read_request_sync;
-  logic        write_idle_sync;
-  logic        write_armed;
   logic        write_take;
   logic        read_issue;
   logic        read_seen;
@@ -97,11 +95,10 @@ module pseq_spi (
     end
   end
 
-  // held across the frame reset for the core, which takes them after spi_cs_n
-  // rises, so these flops have no reset; they stay off clock gates, which would lengthen the
-  // short tree that the SPI pins' budgets need
-  // a write is taken only after write_idle was seen high, which keeps a random
-  // start value or a frame without clock edges from repeating an old write
+  // held for the core after spi_cs_n rises, so these flops have no reset, and kept off register
+  // clock gates, which would lengthen the short tree that the SPI pins' budgets need
+  // write_idle is set by the first edge of every frame and cleared by bit 47 of a write, so it
+  // is low at the end of a frame only if that frame clocked a whole write
   always_ff @(posedge spi_clk_g) begin
     if (bit_count == ADDRESS_END && (command_read || command_write)) begin
       held_addr <= rx_byte;
@@ -118,10 +115,13 @@ module pseq_spi (
 
   // the core sees the end of a frame when frame_open falls; synchronizing a flop rather
   // than the spi_cs_n pin keeps the pin's 18 ns input delay out of the crossing
+  // frame_open is set by the first edge of a frame rather than loaded with a constant, since the
+  // crossing check takes a constant flop behind a clear for a reset and then finds no
+  // synchronized flag ahead of the held write data
   always_ff @(posedge spi_clk_g or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
       frame_open <= 1'b0;
-    end else begin
+    end else if (bit_count == '0) begin
       frame_open <= 1'b1;
     end
   end
@@ -148,31 +148,19 @@ module pseq_spi (
     .q     (read_request_sync)
   );
 
-  pseq_sync u_sync_write_idle (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (write_idle),
-    .q     (write_idle_sync)
-  );
-
-  // write_idle and the held registers are sampled without a synchronizer here
-  // because they have been still since the last clock edge of the frame
+  // write_idle and the held registers are sampled here without a synchronizer, because the
+  // clock block stops spi_clk_g while spi_cs_n is high and they have been still since the last
+  // clock edge of the frame
   assign frame_end = open_prev & ~open_sync;
-  assign write_take = frame_end & write_armed & ~write_idle;
+  assign write_take = frame_end & ~write_idle;
   assign read_issue = read_request_sync & ~read_seen & ~read_wait & ~write_take;
 
   // write at the end of the frame
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       open_prev <= 1'b0;
-      write_armed <= 1'b0;
     end else begin
       open_prev <= open_sync;
-      if (write_take) begin
-        write_armed <= 1'b0;
-      end else if (write_idle_sync) begin
-        write_armed <= 1'b1;
-      end
     end
   end
 

@@ -92,12 +92,6 @@ from = ["u_core.u_spi.frame_open"]
 reason = "frame flag, set by the first SCLK edge of a frame and cleared by spi_cs_n, synchronized into clk to find the end of a frame"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi.write_idle"]
-to = ["u_core.u_spi.u_sync_write_idle.stage1"]
-reason = "write flag of a frame, synchronized into clk to arm the next write"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_load_port.u_fifo.g_entry*"]
 reason = "FIFO words, read only from entries that the synchronized write pointer has passed"

@@ -5,6 +5,8 @@ module pseq_spi_late_tb;
   localparam realtime SELECT_SETUP = 25.0;
   localparam realtime MOSI_DELAY = 5.0;
   localparam realtime DESELECT_TIME = 200.0;
+  localparam realtime FREE_SELECT_DELAY = 16.0;
+  localparam realtime RESET_HOLD = 150.0;
   localparam int TAIL_EDGES = 14;
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -34,6 +36,15 @@ module pseq_spi_late_tb;
   localparam int PULSE_BIST_START = 4;
   localparam int PULSE_CLEAR_STATUS = 5;
 
+  // frames across a chip reset
+  typedef enum {
+    RESET_STOPPED,
+    RESET_EXTRA_BIT,
+    RESET_PAUSED,
+    RESET_SHORT,
+    RESET_NO_EDGE
+  } reset_frame_t;
+
   // how a write bears on pass_fail
   typedef enum {
     HOLD_UNCHANGED,
@@ -46,8 +57,11 @@ module pseq_spi_late_tb;
 
   logic clk;
   logic rst_n;
+  logic core_rst_n;
   logic vec_phase;
   logic spi_sclk;
+  logic spi_clk_g;
+  logic spi_rst_n;
   logic spi_cs_n;
   logic spi_mosi;
   logic spi_miso;
@@ -115,13 +129,36 @@ module pseq_spi_late_tb;
 
   assign bist_bus = '0;
 
+  // the clock block gives the SPI clock, the frame reset and the core reset as on the chip
+  pseq_clkrst u_clkrst (
+    .clk            (clk),
+    .ld_clk         (1'b0),
+    .spi_sclk       (spi_sclk),
+    .rst_n          (rst_n),
+    .spi_cs_n       (spi_cs_n),
+    .test_mode      (1'b0),
+    .load_reset_cmd (1'b0),
+    .bist_hold      (1'b0),
+    .vec_play       (1'b0),
+    .core_rst_n     (core_rst_n),
+    .load_clear     (),
+    .ld_clk_g       (),
+    .status_clk     (),
+    .ld_rst_n       (),
+    .spi_clk_g      (spi_clk_g),
+    .spi_rst_n      (spi_rst_n),
+    .vec_clk        (),
+    .vec_clk_mid    (),
+    .vec_phase      (vec_phase)
+  );
+
   pseq_spi u_spi (
-    .spi_clk_g  (spi_sclk),
-    .spi_rst_n  (~spi_cs_n),
+    .spi_clk_g  (spi_clk_g),
+    .spi_rst_n  (spi_rst_n),
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),
     .clk        (clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (core_rst_n),
     .test_mode  (1'b0),
     .reg_wr     (reg_wr),
     .reg_rd     (reg_rd),
@@ -133,7 +170,7 @@ module pseq_spi_late_tb;
 
   pseq_regs u_regs (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .test_mode       (1'b0),
     .reg_wr          (reg_wr),
     .reg_rd          (reg_rd),
@@ -185,7 +222,7 @@ module pseq_spi_late_tb;
   pseq_fail_log u_fail_log (
     .clk          (clk),
     .status_clk   (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .test_mode    (1'b0),
     .vec_phase    (vec_phase),
     .cmp_start    (cmp_start),
@@ -216,13 +253,21 @@ module pseq_spi_late_tb;
   initial clk = 1'b0;
   always #(period / 2) clk = ~clk;
 
-  // vector phase as the clock block makes it: 1 in reset, then cycles A (0) and B (1)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vec_phase <= 1'b1;
+  // spi_sclk left running between frames
+  bit sclk_free;
+
+  always begin
+    wait (sclk_free);
+    spi_sclk = 1'b1;
+    #(SCLK_PERIOD / 2);
+    spi_sclk = 1'b0;
+    #(SCLK_PERIOD / 2);
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cur_vector <= '0;
     end else begin
-      vec_phase <= ~vec_phase;
       cur_vector <= cur_vector + 32'(vec_phase);
     end
   end
@@ -252,6 +297,8 @@ module pseq_spi_late_tb;
 
   int errors;
   int cases;
+  int failed_cases;
+  string failed_name;
   int block_cases;
   string block_name;
   string case_name;
@@ -267,6 +314,10 @@ module pseq_spi_late_tb;
 
   function automatic void fail(string text);
     errors++;
+    if ({block_name, "/", case_name} != failed_name) begin
+      failed_cases++;
+      failed_name = {block_name, "/", case_name};
+    end
     $display("case %s/%s: FAIL: %s", block_name, case_name, text);
   endfunction
 
@@ -275,6 +326,10 @@ module pseq_spi_late_tb;
   task automatic frame(logic [55:0] bits, int length, output logic [55:0] bits_in);
     realtime first_edge;
 
+    if (sclk_free) begin
+      free_frame(bits, length, bits_in);
+      return;
+    end
     if ($realtime - last_deselect < DESELECT_TIME) begin
       #(DESELECT_TIME - ($realtime - last_deselect));
     end
@@ -308,6 +363,46 @@ module pseq_spi_late_tb;
     end
     spi_mosi = 1'b0;
     last_deselect = $realtime;
+  endtask
+
+  // With spi_sclk running, spi_cs_n falls 16 ns after a rising edge, as from a master that changes
+  // its outputs on that edge, and MISO is sampled 1 ns before each edge.
+  task automatic free_frame(logic [55:0] bits, int length, output logic [55:0] bits_in);
+    realtime start;
+
+    if ($realtime - last_deselect < DESELECT_TIME) begin
+      #(DESELECT_TIME - ($realtime - last_deselect));
+    end
+    @(posedge spi_sclk);
+    start = $realtime;
+    #(FREE_SELECT_DELAY);
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[55];
+    bits_in = '0;
+    for (int k = 0; k < length; k++) begin
+      #(start + (k + 1) * SCLK_PERIOD - 1.0 - $realtime);
+      bits_in[55 - k] = spi_miso;
+      if (k < length - 1) begin
+        #(1.0 + MOSI_DELAY);
+        spi_mosi = bits[54 - k];
+      end
+    end
+    #(start + length * SCLK_PERIOD + cs_delay - $realtime);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    last_deselect = $realtime;
+  endtask
+
+  // rising edges first to last of a frame with the clock stopped before and after
+  task automatic clock_bits(logic [55:0] bits, int first, int last);
+    for (int k = first; k <= last; k++) begin
+      spi_sclk = 1'b1;
+      #(MOSI_DELAY);
+      if (k < 55) spi_mosi = bits[54 - k];
+      #(SCLK_PERIOD / 2 - MOSI_DELAY);
+      spi_sclk = 1'b0;
+      #(SCLK_PERIOD / 2);
+    end
   endtask
 
   task automatic spi_write(logic [7:0] address, logic [31:0] data, int length = 48);
@@ -426,6 +521,20 @@ module pseq_spi_late_tb;
     end
   endtask
 
+  // a frame of 47 bits writes nothing
+  task automatic check_short_frame(string name);
+    int writes_before;
+    settings_t previous;
+    case_name = name;
+    writes_before = writes_seen;
+    previous = settings;
+    spi_write(ADDR_PAD_VALUE, 32'h77, 47);
+    wait_edges(TAIL_EDGES);
+    if (writes_seen != writes_before) fail("a frame of 47 bits wrote a register");
+    if (settings != previous) fail("a frame of 47 bits changed a setting");
+    end_case();
+  endtask
+
   task automatic end_case();
     cases++;
     block_cases++;
@@ -452,10 +561,115 @@ module pseq_spi_late_tb;
     end
   endtask
 
+  // A write frame of PAD_VALUE clocked while the core is in reset, with spi_cs_n rising
+  // rise_cycles clk periods after the release of rst_n (before it if negative), 4 ns after a clk
+  // edge. Edge 0 samples rst_n high and the core is out of reset from edge 2, so the write must be
+  // applied once if spi_cs_n rises after edge 2 and dropped if it rises before. A release alone
+  // must write nothing.
+  task automatic check_reset_write(string name, reset_frame_t kind, int rise_cycles);
+    logic [55:0] bits;
+    logic [7:0] value;
+    int last_bit;
+    int lead;
+    int release_count;
+    int first_edge;
+    int last_edge;
+    bit applied;
+    int writes_before;
+    realtime release_time;
+    realtime rise_time;
+    settings_t cleared;
+    settings_t updated;
+
+    case_name = name;
+    value = {1'b1, 7'(rise_cycles)};
+    bits = {COMMAND_WRITE, ADDR_PAD_VALUE, 24'h0, value, 8'h00};
+    case (kind)
+      RESET_PAUSED: last_bit = 39;
+      RESET_SHORT: last_bit = 46;
+      RESET_NO_EDGE: last_bit = -1;
+      default: last_bit = 47;
+    endcase
+    writes_before = writes_seen;
+
+    @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    if ($realtime - last_deselect < DESELECT_TIME) begin
+      #(DESELECT_TIME - ($realtime - last_deselect));
+    end
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[55];
+    #(SELECT_SETUP);
+    clock_bits(bits, 0, last_bit);
+    #(RESET_HOLD);
+
+    // the release 4 ns after a clk edge, late enough for every event below to lie ahead
+    lead = rise_cycles < 0 ? -rise_cycles : 0;
+    lead += kind == RESET_PAUSED ? int'($ceil(8 * SCLK_PERIOD / period)) : 2;
+    @(posedge clk);
+    release_time = $realtime + 4.0 + lead * period;
+    rise_time = release_time + rise_cycles * period;
+    fork
+      begin
+        #(release_time - $realtime);
+        rst_n = 1'b1;
+        release_count = edges;
+      end
+      begin
+        #(rise_time - $realtime);
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        last_deselect = $realtime;
+      end
+      if (kind == RESET_EXTRA_BIT) begin
+        #(rise_time - 10.0 - $realtime);
+        spi_sclk = 1'b1;
+        #(SCLK_PERIOD / 2);
+        spi_sclk = 1'b0;
+      end
+      if (kind == RESET_PAUSED) begin
+        #(rise_time - 9.0 - 7 * SCLK_PERIOD - $realtime);
+        clock_bits(bits, 40, 47);
+      end
+    join
+    wait_edges(TAIL_EDGES);
+
+    applied = kind != RESET_SHORT && kind != RESET_NO_EDGE && rise_edge - release_count - 1 >= 2;
+    cleared = samples[release_count + 1].settings;
+    updated = cleared;
+    updated.pad_value = value;
+    first_edge = release_count + 1;
+    last_edge = (rise_edge > release_count ? rise_edge : release_count) + TAIL_EDGES;
+    for (int e = first_edge; e <= last_edge; e++) begin
+      int x;
+      x = e - rise_edge;
+      if (samples[e].reg_wr != (applied && x == write_edge)) begin
+        fail($sformatf("edge %0d after the release, %0d after the rise: reg_wr %0b, write %s",
+                       e - release_count - 1, x, samples[e].reg_wr,
+                       applied ? $sformatf("at edge %0d after the rise", write_edge) : "dropped"));
+      end
+      if (samples[e].settings != (applied && x > write_edge ? updated : cleared)) begin
+        fail($sformatf("edge %0d after the release, %0d after the rise: settings %s",
+                       e - release_count - 1, x,
+                       samples[e].settings == cleared ? "as after reset" : "changed"));
+      end
+      if (samples[e].pulses != '0) begin
+        fail($sformatf("edge %0d after the release: a command pulse", e - release_count - 1));
+      end
+    end
+    if (writes_seen - writes_before != int'(applied)) begin
+      fail($sformatf("%0d register writes, %0d expected", writes_seen - writes_before, applied));
+    end
+    end_case();
+  endtask
+
   task automatic run_block(realtime clk_period, string resolution, string late_names[$]);
     settings_t updated;
     realtime delays[3];
     int cs_pick;
+    int in_reset[3];
+    int nothing[4];
 
     period = clk_period;
     block_name = $sformatf("%0dns_%s", int'(clk_period), resolution);
@@ -469,6 +683,8 @@ module pseq_spi_late_tb;
     // spi_cs_n rises just after the last edge, in mid-period and at the latest the interface allows
     delays = '{0.5, 9.0, 18.0};
     cs_pick = 0;
+    in_reset = '{-20, -3, -1};
+    nothing = '{1, 3, 10, 100};
 
     rst_n = 1'b0;
     running = 1'b0;
@@ -545,19 +761,7 @@ module pseq_spi_late_tb;
     check_read(ADDR_STATUS, 32'h00, 32'h21);
     end_case();
 
-    // a frame of 47 bits writes nothing
-    case_name = "short_frame";
-    begin
-      int writes_before;
-      settings_t previous;
-      writes_before = writes_seen;
-      previous = settings;
-      spi_write(ADDR_PAD_VALUE, 32'h77, 47);
-      wait_edges(TAIL_EDGES);
-      if (writes_seen != writes_before) fail("a frame of 47 bits wrote a register");
-      if (settings != previous) fail("a frame of 47 bits changed a setting");
-    end
-    end_case();
+    check_short_frame("short_frame");
 
     // two frames at the shortest spacing, each written once and in order
     updated = settings;
@@ -568,6 +772,26 @@ module pseq_spi_late_tb;
     check_write("second_of_two", ADDR_PAD_VALUE, 32'h22, updated, -1, HOLD_UNCHANGED, 1'b0);
     check_read(ADDR_PAD_VALUE, 32'h22);
     end_case();
+
+    // spi_sclk left running, with spi_cs_n rising at every offset after the last rising edge, past
+    // the 18 ns that the interface allows, so that the next edge comes at every phase of the
+    // period after the rise
+    @(posedge clk);
+    #(period / 4);
+    sclk_free = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      cs_delay = k + 0.25;
+      updated = settings;
+      updated.pad_value = 8'h80 + 8'(k);
+      check_write($sformatf("free_sclk_cs%0d", k), ADDR_PAD_VALUE, 32'h80 + k, updated, -1,
+                  HOLD_UNCHANGED, 1'b0);
+      end_case();
+    end
+    cs_delay = delays[2];
+    check_read(ADDR_PAD_VALUE, 32'hA7);
+    check_short_frame("free_sclk_short_frame");
+    sclk_free = 1'b0;
+    #(SCLK_PERIOD);
 
     // HOLD_FAIL = 1, HOLD_FAIL = 0 and START against a failing compare in each cycle around the
     // write, and against none
@@ -601,8 +825,25 @@ module pseq_spi_late_tb;
     end
 
     check_read(ADDR_REVISION, 32'h0000_0300);
+    case_name = "write_count";
     if (writes_seen != frames_written) begin
       fail($sformatf("%0d register writes for %0d write frames", writes_seen, frames_written));
+    end
+
+    // frames across a chip reset
+    for (int n = 1; n <= 200; n++) begin
+      check_reset_write($sformatf("reset_stopped_rise%0d", n), RESET_STOPPED, n);
+      check_reset_write($sformatf("reset_bit48_rise%0d", n), RESET_EXTRA_BIT, n);
+    end
+    for (int n = 1; n <= 40; n++) begin
+      check_reset_write($sformatf("reset_paused_rise%0d", n), RESET_PAUSED, n);
+    end
+    foreach (in_reset[i]) begin
+      check_reset_write($sformatf("reset_stopped_rise%0d", in_reset[i]), RESET_STOPPED, in_reset[i]);
+    end
+    foreach (nothing[i]) begin
+      check_reset_write($sformatf("reset_short_rise%0d", nothing[i]), RESET_SHORT, nothing[i]);
+      check_reset_write($sformatf("reset_no_edge_rise%0d", nothing[i]), RESET_NO_EDGE, nothing[i]);
     end
     $display("block %s: %0d cases, write in cycle %0d", block_name, block_cases, write_edge);
   endtask
@@ -610,11 +851,9 @@ module pseq_spi_late_tb;
   initial begin
     string none[$];
     string frame_end[$];
-    string write_idle[$];
     string every[$];
     frame_end = '{"u_sync_frame_open"};
-    write_idle = '{"u_sync_write_idle"};
-    every = '{"u_sync_frame_open", "u_sync_write_idle", "u_sync_read_request", "u_sync_read_ack"};
+    every = '{"u_sync_frame_open", "u_sync_read_request", "u_sync_read_ack"};
 
     for (int p = 0; p < 2; p++) begin
       realtime clk_period;
@@ -622,14 +861,13 @@ module pseq_spi_late_tb;
       run_block(clk_period, "early", none);
       run_block(clk_period, "late", every);
       run_block(clk_period, "frame_open_late", frame_end);
-      run_block(clk_period, "write_idle_late", write_idle);
     end
 
     if (errors == 0) begin
       $display("SPI LATE PASS: %0d cases", cases);
       $finish;
     end
-    $fatal(1, "SPI LATE FAIL: %0d errors in %0d cases", errors, cases);
+    $fatal(1, "SPI LATE FAIL: %0d errors in %0d of %0d cases", errors, failed_cases, cases);
   end
 
 endmodule

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the core's SPI side with a synchronizer stand-in that can resolve one edge late, testbench in
-# tests/spi_late
+# the core's SPI side and clock block with a synchronizer stand-in that can resolve one edge late,
+# testbench in tests/spi_late
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -14,7 +14,7 @@ fi
 rm -rf "$work"
 
 # one changed copy of the RTL: name, file, sed edit, case that must fail, and optionally a
-# pattern of blocks that must still pass
+# pattern of cases that must still pass
 try_change() {
   local name=$1 file=$2 edit=$3 failing=$4 passing=${5:-}
   local root="$work/$name"
@@ -36,28 +36,32 @@ try_change() {
     tail -n 10 "$root/run.log"
     exit 1
   fi
-  if [ -n "$passing" ] && grep -q "^case $passing/.*: FAIL" "$root/sim/spi_late.log"
-  then
-    echo "spi_late_bad: $name: blocks $passing failed as well, so the change is not late-only:"
-    grep -m 3 "^case $passing/.*: FAIL" "$root/sim/spi_late.log"
+  if [ -n "$passing" ] && grep -q "^case $passing: FAIL" "$root/sim/spi_late.log"; then
+    echo "spi_late_bad: $name: cases $passing failed as well:"
+    grep -m 3 "^case $passing: FAIL" "$root/sim/spi_late.log"
     exit 1
   fi
   echo "spi_late_bad: $name: $(grep -m 1 "^case $failing: FAIL" "$root/sim/spi_late.log")"
 }
 
-take_line='assign write_take = frame_end \& write_armed \& ~write_idle;'
+take_line='assign write_take = frame_end \& ~write_idle;'
 end_line='assign frame_end = open_prev \& ~open_sync;'
+gate_line='\.enable      (~spi_cs_n),'
 held_line='held_fail <= hold_fail \& ~start \& (held_fail | fail_any);'
+arming="logic write_armed;\\n  always_ff @(posedge clk or negedge core_rst_n)\\n    if (!core_rst_n) write_armed <= 1'b0;\\n    else if (write_take) write_armed <= 1'b0;\\n    else if (write_idle) write_armed <= 1'b1;\\n  assign write_take = frame_end \\& write_armed \\& ~write_idle;"
 
 try_change frame_end_unsynchronized pseq_spi.sv \
   "s/$end_line/assign frame_end = open_sync \\& ~frame_open;/" 10ns_early/pad_value_cs0
 try_change read_frame_writes pseq_spi.sv \
-  "s/$take_line/assign write_take = frame_end \\& write_armed;/" 10ns_early/pad_value_cs0
-# write_idle taken through its synchronizer loses a write only when that synchronizer resolves
-# late and spi_cs_n rises just after the last edge, so the early blocks must still pass
-try_change write_idle_synchronized pseq_spi.sv \
-  "s/$take_line/assign write_take = frame_end \\& write_armed \\& ~write_idle_sync;/" \
-  '10ns_write_idle_late/pad_value_cs0' '[0-9]*ns_early'
+  "s/$take_line/assign write_take = frame_end;/" 10ns_early/pad_value_cs0
+# spi_sclk passed to the frame logic while spi_cs_n is high loses a write only when it runs
+# between frames, so the reset cases, whose clock stops, must still pass
+try_change frame_clock_ungated pseq_clkrst.sv \
+  "s/$gate_line/.enable      (1'b1),/" '10ns_early/free_sclk_cs[0-9]*' '[^/]*/reset_.*'
+# a write armed only by write_idle seen high after the core reset loses a frame clocked before
+# the release, and nothing else
+try_change write_armed_after_reset pseq_spi.sv "s/$take_line/$arming/" \
+  10ns_early/reset_stopped_rise3 '[^/]*/free_sclk_.*'
 try_change start_keeps_hold pseq_fail_log.sv \
   "s/$held_line/held_fail <= hold_fail \\& (held_fail | fail_any);/" \
   10ns_early/start_held1_compare0

@@ -40,8 +40,6 @@ module pseq_spi (
   logic        open_prev;
   logic        frame_end;
   logic        read_request_sync;
-  logic        write_idle_sync;
-  logic        write_armed;
   logic        write_take;
   logic        read_issue;
   logic        read_seen;
@@ -94,8 +92,6 @@ module pseq_spi (
 
   // held across the frame reset for the core, which takes them after spi_cs_n
   // rises, so these flops have no reset
-  // a write is taken only after write_idle was seen high, which keeps a random
-  // start value or a frame without clock edges from repeating an old write
   always_ff @(posedge spi_clk_g) begin
     if (bit_count == ADDRESS_END && (command_read || command_write)) begin
       held_addr <= rx_byte;
@@ -142,31 +138,18 @@ module pseq_spi (
     .q     (read_request_sync)
   );
 
-  pseq_sync u_sync_write_idle (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (write_idle),
-    .q     (write_idle_sync)
-  );
-
   // write_idle and the held registers are sampled without a synchronizer here
   // because they have been still since the last clock edge of the frame
   assign frame_end = open_prev & ~open_sync;
-  assign write_take = frame_end & write_armed & ~write_idle;
+  assign write_take = frame_end & ~write_idle;
   assign read_issue = read_request_sync & ~read_seen & ~read_wait & ~write_take;
 
   // write at the end of the frame
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       open_prev <= 1'b0;
-      write_armed <= 1'b0;
     end else begin
       open_prev <= open_sync;
-      if (write_take) begin
-        write_armed <= 1'b0;
-      end else if (write_idle_sync) begin
-        write_armed <= 1'b1;
-      end
     end
   end
 
