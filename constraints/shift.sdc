@@ -11,9 +11,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_input_transition 1.0 [all_inputs]
 
 # tester pins
-# In scan test the tester drives and strobes every signal pin on the scan clock, with the
-# vector pins' window: outputs valid 12 ns after the clock pin's edge and held 2 ns, inputs
-# arriving within 12 ns and held 2 ns.
+# In scan test the tester drives and strobes every signal pin on the scan clock. Inputs change
+# 2 ns to 12 ns after the clock pin's edge, and outputs change no earlier than 2 ns after it and
+# settle 8 ns before the next edge.
 set tester_inputs [get_ports {ch_compare[*] par_compare[*] ld_data[*] ld_valid spi_cs_n spi_mosi rst_n scan_en}]
 set tester_outputs [get_ports {ch_drive[*] par_drive[*] ld_credit spi_miso pass_fail busy}]
 
