@@ -104,8 +104,8 @@ edges on alternate ``clk`` rising edges. The pair is 100 MHz and 50 MHz at the 1
 125 MHz and 62.5 MHz at the 125 MHz grade, which the 2K die does not have. ``ld_clk`` is forwarded
 by the FPGA with its data at the rate of ``clk`` and must stay within the period limits of
 `Pin timing`_ (within 3% of ``clk``), because the load port's FIFO relies on that margin and the
-chip is timed at the shortest period. ``spi_sclk`` runs at 25 MHz or less and need not run outside
-frames. All three clocks are asynchronous to each other inside the chip.
+chip is timed at the shortest period. ``spi_sclk`` runs at 25 MHz or less, and may run or stop
+between frames. All three clocks are asynchronous to each other inside the chip.
 
 Reset and vector phase
 ======================

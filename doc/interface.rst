@@ -226,7 +226,8 @@ The SPI slave works in mode 0 (``spi_sclk`` idle low). Frame bits are numbered f
 rising edge of ``spi_sclk`` after ``spi_cs_n`` falls. ``spi_mosi`` bit *i* is sampled at rising edge
 *i*. A bit that the chip sends at frame position *i* is launched on ``spi_miso`` at rising edge
 *i* - 1 and sampled by the master at rising edge *i*. Bytes are sent MSB first. ``spi_cs_n`` falls
-at least 22 ns before the first rising edge.
+at least 22 ns before the first rising edge. ``spi_sclk`` may run while ``spi_cs_n`` is high, and
+the chip ignores it then.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,8 @@ FAIL_LOG_ADDR) happens at that register read, even if the master clocks no data 
 frame that ends after bit 15 and before bit 24 reads the register once, with its side effect, or
 not at all.
 
-``spi_cs_n`` must stay high for at least 200 ns between frames.
+``spi_cs_n`` must stay high for at least 200 ns between frames, and before the first frame after
+power-up, because the frame logic has no other reset.
 
 Core reset. The SPI frame logic is reset by ``spi_cs_n`` alone, so a frame can overlap a chip
 reset. The outcomes are:

@@ -1013,7 +1013,8 @@ joins them directly. The tree is then built in two passes:
 
 The vector clocks, and the load and SPI clocks behind their test muxes, keep their own trees as
 in release 1.1. The load clock's tree also holds the sixteen FIFO entry gates. The SPI clock
-has no register gate, so its tree stays as short as before.
+has only its frame gate at the root (section Timing budgets, SPI) and no register gate, so its
+tree stays short.
 
 Built in one pass, the register gates were timed as plain sinks of the tree above them, and
 their flip-flops arrived a whole gated tree late (3.2 ns against 2.0 ns for the ungated ones),
@@ -1170,8 +1171,8 @@ Of the 7,180 flip-flops, 6,160 are behind register gates and 1,020 are not.
      - on ``vec_clk`` and ``vec_clk_mid``, which run only while vectors play
    * - SPI shift registers, bit count and frame registers
      - 76
-     - on ``spi_sclk``, which runs only in frames; a gate there would lengthen the short tree
-       that the SPI pins' budgets need
+     - on ``spi_sclk``, which the frame gate passes only in frames; a register gate there would
+       lengthen the short tree that the SPI pins' budgets need
    * - Load-port input register ``data_q`` and the credit frame
      - 33
      - sample every ``ld_clk`` edge, or groups under 8 flip-flops
@@ -1400,6 +1401,14 @@ rising edge. A read needs the request to cross into ``clk`` (two flops), the reg
 the acknowledge to cross back into ``spi_sclk`` (two flops), at most four SPI periods. A read
 frame therefore carries a dummy byte, eight periods, between the address and the data, and the
 data is loaded into the shift register only after the synchronized acknowledge.
+
+The SPI clock passes a latch clock gate behind its test mux, enabled while ``spi_cs_n`` is low
+and held open in test. An ``spi_sclk`` edge while ``spi_cs_n`` is high therefore reaches no
+flip-flop, and the frame's write flag, address and data stay as the frame's last edge left them
+until the core has taken them. The gate's enable has the pin's 22 ns before the next rising edge.
+A frame's first edge raises the write flag's idle state and bit 47 of a write frame lowers it, so
+the core applies a write at the end of every frame that ends with the flag low, a frame clocked
+before a chip reset release and ended after it included.
 
 Crossings. Every crossing uses one of the schemes below and has a maximum delay. Gray-coded
 pointers are bounded at 5 ns, below the faster clock's period at both grades, so that successive
