@@ -96,6 +96,8 @@ module pseq_regs
   logic             options_refused;
   logic             stop_on_fail;
   logic             options_clk;
+  logic             bist_control_write;
+  logic             bist_control_refused;
   logic             control_write;
   logic [5:0]       command;
   logic             start_blocked;
@@ -145,6 +147,10 @@ module pseq_regs
   assign options_write = reg_wr & (reg_addr == ADDR_RUN_OPTIONS) & ~running;
   assign options_refused = reg_wr & (reg_addr == ADDR_RUN_OPTIONS) & running;
 
+  // the BIST selection is static while BIST runs
+  assign bist_control_write = reg_wr & (reg_addr == ADDR_BIST_CONTROL) & ~bist_running;
+  assign bist_control_refused = reg_wr & (reg_addr == ADDR_BIST_CONTROL) & bist_running;
+
   // commands of one write act in the order CLEAR_STATUS, LOAD_RESET, PROG_LOAD, STOP,
   // START, BIST_START, each seeing the state that the ones before it leave
   assign start_blocked = command[STOP_BIT] | command[LOAD_RESET_BIT];
@@ -160,8 +166,8 @@ module pseq_regs
   assign fail_log_refused = fail_log_read & bist_running;
   assign fail_log_done = fl_rd_req & fl_rd_ack;
 
-  assign access_error_now = config_refused | options_refused | start_access_refused | busy_refused
-                          | fail_log_refused;
+  assign access_error_now = config_refused | options_refused | bist_control_refused | start_access_refused
+                          | busy_refused | fail_log_refused;
 
   // descriptor check over the enabled channels
   always_comb begin
@@ -344,7 +350,7 @@ module pseq_regs
     if (!rst_n) begin
       bist_inject_sel <= '0;
       bist_inject_en <= 1'b0;
-    end else if (reg_wr && reg_addr == ADDR_BIST_CONTROL) begin
+    end else if (bist_control_write) begin
       bist_inject_sel <= reg_wdata[3:0];
       bist_inject_en <= reg_wdata[4];
     end

@@ -98,6 +98,8 @@ module pseq_regs (
   logic             bist_start_refused;
   logic             clear_now;
   logic             access_error_now;
+  logic             bist_control_write;
+  logic             bist_control_refused;
   logic             fail_log_read;
   logic             fail_log_refused;
   logic             fail_log_done;
@@ -140,8 +142,11 @@ module pseq_regs (
   assign fail_log_refused = fail_log_read & bist_running;
   assign fail_log_done = fl_rd_req & fl_rd_ack;
 
-  assign access_error_now = config_refused | options_refused | start_access_refused | busy_refused
-                          | fail_log_refused;
+  assign bist_control_write = reg_wr & (reg_addr == ADDR_BIST_CONTROL) & ~bist_running;
+  assign bist_control_refused = reg_wr & (reg_addr == ADDR_BIST_CONTROL) & bist_running;
+
+  assign access_error_now = config_refused | options_refused | bist_control_refused | start_access_refused
+                          | busy_refused | fail_log_refused;
 
   // descriptor check over the enabled channels
   always_comb begin
@@ -226,7 +231,7 @@ module pseq_regs (
     if (!rst_n) begin
       bist_inject_sel <= '0;
       bist_inject_en <= 1'b0;
-    end else if (reg_wr && reg_addr == ADDR_BIST_CONTROL) begin
+    end else if (bist_control_write) begin
       bist_inject_sel <= reg_wdata[3:0];
       bist_inject_en <= reg_wdata[4];
     end
