@@ -57,6 +57,7 @@ module pseq_fail_log
   logic        high_ones;
   logic        fail_counted;
   logic        log_write;
+  logic        log_drop;
   logic        count_clk;
 
   // log memory port
@@ -176,6 +177,7 @@ module pseq_fail_log
   assign clear_counts = start | clear_status;
   assign count_base = clear_counts ? 10'd0 : log_count;
   assign log_write = vector_failed & (count_base != ENTRIES) & ~bist_busy;
+  assign log_drop = vector_failed & (count_base == ENTRIES);
 
   pseq_clock_gate u_count_gate (
     .clk         (clk),
@@ -191,7 +193,7 @@ module pseq_fail_log
       fail_seen <= 1'b0;
     end else begin
       log_count <= count_base + 10'(log_write);
-      log_full <= (log_full & ~clear_status) | (log_write & (count_base == ENTRIES - 10'd1));
+      log_full <= (log_full & ~clear_status) | log_drop;
       fail_seen <= (fail_seen & ~clear_status) | vector_failed;
     end
   end

@@ -132,7 +132,7 @@ module pseq_fail_log
     end else begin
       log_count <= count_base + 10'(log_write);
       fail_count <= fail_base + 32'(vector_failed & (fail_base != '1));
-      log_full <= (log_full & ~clear_status) | (log_write & (count_base == ENTRIES - 10'd1));
+      log_full <= (log_full & ~clear_status) | (vector_failed & (count_base == ENTRIES));
       fail_seen <= (fail_seen & ~clear_status) | vector_failed;
     end
   end
