@@ -277,7 +277,6 @@ module pseq_core
     .start          (start),
     .stop           (stop),
     .prog_load      (prog_load),
-    .clear_status   (clear_status),
     .vec_phase      (vec_phase),
     .bus_valid      (bus_valid),
     .bus_buffer     (bus_buffer),

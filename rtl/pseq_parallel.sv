@@ -9,7 +9,6 @@ module pseq_parallel
   input  logic        start,
   input  logic        stop,
   input  logic        prog_load,
-  input  logic        clear_status,
   input  logic        vec_phase,
   input  logic        bus_valid,
   input  logic [3:0]  bus_buffer,
@@ -784,8 +783,7 @@ module pseq_parallel
   // the underrun count saturates at all ones
   pseq_clock_gate u_underrun_gate (
     .clk         (clk),
-    .enable      ((start & ~running) | clear_status
-                  | (lost & ~(underrun_low_ones & underrun_high_ones))),
+    .enable      ((start & ~running) | (lost & ~(underrun_low_ones & underrun_high_ones))),
     .test_enable (test_mode),
     .gated_clk   (underrun_clk)
   );
@@ -796,7 +794,7 @@ module pseq_parallel
       underrun_high <= '0;
       underrun_low_ones <= 1'b0;
       underrun_high_ones <= 1'b0;
-    end else if ((start & ~running) | clear_status) begin
+    end else if (start & ~running) begin
       underrun_low <= '0;
       underrun_high <= '0;
       underrun_low_ones <= 1'b0;

@@ -64,7 +64,7 @@ for bit in $(seq 0 9); do
 done
 
 # one proof: unit, module, instance parameters, clocks, resets, constants, then options of the
-# wrapper (--rename OLD=NEW with N for an index, --reference-extra, --reference-read)
+# wrapper (--rename OLD=NEW with N for an index, --reference-extra, --reference-read, --derived)
 prove() {
   local unit=$1 module=$2 parameters=$3 clocks=$4 resets=$5 constants=$6
   shift 6
@@ -137,7 +137,7 @@ JOB
   if [ $status -ne 0 ]; then
     grep -h "Found difference for\|Verdict" run.out | cut -c 1-300 | sed "s/^/gating: $unit: /"
     local probe
-    probe=$(grep -ho "Found difference for PO: probe_[0-9]*" run.out | head -n 1 | sed 's/.*PO: //')
+    probe=$(grep -ho "Found difference for PO: \(probe\|derived\)_[0-9]*" run.out | head -n 1 | sed 's/.*PO: //')
     if [ -n "$probe" ]; then
       echo "gating: $unit: register differs: $(sed -n "s/^  assign $probe = \(.*\);/\1/p" wrapper_candidate.sv)"
     fi
@@ -159,7 +159,9 @@ for unit in "${units[@]}"; do
         "test_mode: 0, $bist_idle" ;;
     parallel)
       prove parallel pseq_parallel "" "'clk'" "rst_n: 0" \
-        "test_mode: 0, $bist_idle" ;;
+        "test_mode: 0, $bist_idle" \
+        --derived "u_unit.underrun_low_ones=&u_unit.underrun_count[15:0]" \
+        --derived "u_unit.underrun_high_ones=&u_unit.underrun_count[31:16]" ;;
     regs)
       prove regs pseq_regs "" "'clk'" "rst_n: 0" "test_mode: 0" \
         --reference-extra "$revision_read" --reference-extra "$hold_fail_read" \

@@ -67,6 +67,9 @@ parser.add_argument("--reference-extra", action="append", default=[],
 parser.add_argument("--reference-read", action="append", default=[],
                     help="NAME=SIGNAL: the reference's register NAME, and the unit's output of that "
                     "name, are read through SIGNAL of the extra text")
+parser.add_argument("--derived", action="append", default=[],
+                    help="NAME=EXPRESSION: a one-bit register of release 2.0 alone, compared with "
+                    "its value as an expression of release 1.1's registers")
 parser.add_argument("--reference-output", action="append", default=[],
                     help="NAME=SIGNAL: an output that release 1.1's unit lacks, which the "
                     "reference's wrapper drives from SIGNAL of the extra text")
@@ -92,8 +95,12 @@ for name, width in registers:
         sys.exit("gating_wrap: register %s has no name that a wrapper can read" % name)
     probes.append((name, width))
 
+# a register that release 1.1 lacks, with the expression of release 1.1's registers that it equals
+derived = [entry.split("=", 1) for entry in arguments.derived]
 for index, (name, width) in enumerate(probes):
     ports.append("output logic [%d:0] probe_%d" % (width - 1, index))
+for index, (name, expression) in enumerate(derived):
+    ports.append("output logic derived_%d" % index)
 
 # the unit's parameters pass through the wrapper, so that its ports can use them
 values = dict(entry.split("=", 1) for entry in arguments.parameters.split(",") if entry)
@@ -160,6 +167,8 @@ for output, rename in ((arguments.output, False), (arguments.candidate_output, T
             text.append("  assign %s = %s;" % (name, signal))
     for index, (name, width) in enumerate(probes):
         text.append("  assign probe_%d = %s;" % (index, renamed(name) if rename else reference_read(name)))
+    for index, (name, expression) in enumerate(derived):
+        text.append("  assign derived_%d = %s;" % (index, name if rename else expression))
     text.append("endmodule")
     with open(output, "w") as handle:
         handle.write("\n".join(text) + "\n")

@@ -7,7 +7,6 @@ module pseq_parallel
   input  logic        start,
   input  logic        stop,
   input  logic        prog_load,
-  input  logic        clear_status,
   input  logic        vec_phase,
   input  logic        bus_valid,
   input  logic [3:0]  bus_buffer,
@@ -554,7 +553,7 @@ module pseq_parallel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_count <= '0;
-    end else if ((start & ~running) | clear_status) begin
+    end else if (start & ~running) begin
       underrun_count <= '0;
     end else if (lost & (underrun_count != '1)) begin
       underrun_count <= underrun_count + 32'd1;

@@ -7,7 +7,6 @@ module proof
   input  logic        start,
   input  logic        stop,
   input  logic        prog_load,
-  input  logic        clear_status,
   input  logic        bus_valid,
   input  logic [3:0]  bus_buffer,
   input  logic [63:0] bus_data,
@@ -70,7 +69,7 @@ module proof
   assign blind_ready = sampled ? ch_ready : other_ready;
 
   pseq_parallel golden (
-    .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load, .clear_status,
+    .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load,
     .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable, .ch_ready,
     .ch_eoc, .ch_pattern, .ch_repeat, .stream_advance (), .stream_shift (), .stream_first (),
     .vec_play (), .drive (), .expect_bits (), .mask_bits (), .running (), .busy (),
@@ -79,7 +78,7 @@ module proof
   );
 
   pseq_parallel blind (
-    .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load, .clear_status,
+    .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load,
     .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable,
     .ch_ready (blind_ready), .ch_eoc, .ch_pattern, .ch_repeat, .stream_advance (),
     .stream_shift (), .stream_first (), .vec_play (), .drive (), .expect_bits (), .mask_bits (),
