@@ -84,9 +84,9 @@ gating-equiv-fails:
 gating-reference:
 	tests/gating/update_reference.sh
 
-# the surviving mutants (27, 28, 32 and 92 of release 3.0's draw, the same four at the 2K level)
-# proved equal to the RTL at the pins, and the parallel sequencer's sampling of the ready flags that
-# the proofs of 32 and 92 rest on, on each die with the defines of its design file
+# the surviving mutants (27, 28, 33 and 92 of the draw, the same four at the 2K level) proved equal
+# to the RTL at the pins, and the parallel sequencer's sampling of the ready flags that the proofs
+# of 33 and 92 rest on, on each die with the defines of its design file
 MUTANT_PROOFS := slot_fill repeat_sweep compare_on more ready_sampling
 MUTANT_PROOF_DESIGNS := design.json design_2k.json
 MUTANT_PROOF_JOBS ?= 4

@@ -23,6 +23,7 @@ module pseq_channel
   input  logic        stream_shift,
   input  logic        stream_first,
   output logic        ready,
+  output logic        ready_first,
   output logic        eoc,
   output logic        in_pattern,
   output logic        drive,
@@ -121,6 +122,7 @@ module pseq_channel
   logic        compare_on_next;
   logic        more_next;
   logic        ready_next;
+  logic        ready_first_next;
   logic        stage_expect;
   logic        stage_mask;
   logic        descriptor_clk;
@@ -469,18 +471,13 @@ module pseq_channel
     end
   end
 
-  // ready for the vector after the one being loaded
-  // outside a pattern the next vector may start one, so the flag then waits for the first
-  // entries of the next pattern while patterns remain
-  always_comb begin
-    if (in_pattern_next) begin
-      ready_next = (~drive_on_next | drive_available_next) & (~compare_on_next | compare_available_next);
-    end else if (enable & more_next) begin
-      ready_next = (~pad_zero | drive_available_next) & compare_available_next;
-    end else begin
-      ready_next = 1'b1;
-    end
-  end
+  // ready for the vector after the one being loaded, if it continues or if it starts a pattern
+  // Outside its pattern a channel pads every vector but the one that starts its next pattern, so
+  // only that vector waits for the first entries of the pattern.
+  assign ready_next = ~in_pattern_next
+    | ((~drive_on_next | drive_available_next) & (~compare_on_next | compare_available_next));
+  assign ready_first_next = ~(enable & more_next)
+    | ((~pad_zero | drive_available_next) & compare_available_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -490,6 +487,7 @@ module pseq_channel
       compare_on <= 1'b0;
       more <= 1'b0;
       ready <= 1'b1;
+      ready_first <= 1'b1;
     end else if (load_clear) begin
       upcoming <= '0;
       in_pattern <= 1'b0;
@@ -497,6 +495,7 @@ module pseq_channel
       compare_on <= 1'b0;
       more <= 1'b0;
       ready <= 1'b1;
+      ready_first <= 1'b1;
     end else if (start) begin
       upcoming <= '0;
       in_pattern <= 1'b0;
@@ -505,12 +504,14 @@ module pseq_channel
       more <= repeat_count != 16'd0;
       // held low for the one cycle in which the descriptor flags settle
       ready <= 1'b0;
+      ready_first <= 1'b0;
     end else begin
       in_pattern <= in_pattern_next;
       drive_on <= drive_on_next;
       compare_on <= compare_on_next;
       more <= more_next;
       ready <= ready_next;
+      ready_first <= ready_first_next;
       if (begin_pattern) begin
         upcoming <= 17'd1;
       end else if (continue_pattern) begin

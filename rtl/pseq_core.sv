@@ -76,6 +76,7 @@ module pseq_core
   logic             stream_shift;
   logic             stream_first;
   logic [7:0]       ch_ready;
+  logic [7:0]       ch_ready_first;
   logic [7:0]       ch_eoc;
   logic [7:0]       ch_pattern;
   logic [7:0]       ch_drive_bit;
@@ -253,6 +254,7 @@ module pseq_core
       .stream_shift   (stream_shift),
       .stream_first   (stream_first),
       .ready          (ch_ready[c]),
+      .ready_first    (ch_ready_first[c]),
       .eoc            (ch_eoc[c]),
       .in_pattern     (ch_pattern[c]),
       .drive          (ch_drive_bit[c]),
@@ -284,6 +286,7 @@ module pseq_core
     .load_error     (par_load_error),
     .ch_enable      (ch_enable),
     .ch_ready       (ch_ready),
+    .ch_ready_first (ch_ready_first),
     .ch_eoc         (ch_eoc),
     .ch_pattern     (ch_pattern),
     .ch_repeat      (ch_repeat),

@@ -16,6 +16,7 @@ module pseq_parallel
   output logic        load_error,
   input  logic [7:0]  ch_enable,
   input  logic [7:0]  ch_ready,
+  input  logic [7:0]  ch_ready_first,
   input  logic [7:0]  ch_eoc,
   input  logic [7:0]  ch_pattern,
   input  logic [7:0][15:0] ch_repeat,
@@ -142,6 +143,7 @@ module pseq_parallel
   logic [1:0] cur_op;
   logic       cur_shift;
   logic       all_ready;
+  logic       all_ready_first;
   logic       all_eoc;
   logic       all_ended;
   logic       stop_request;
@@ -591,6 +593,7 @@ module pseq_parallel
   // a channel leaves its pattern at the mid edge that loads its last shift vector, so all_ended
   // in cycle B is the all_eoc of the next cycle A, one cycle early for stream_first
   assign all_ready = &(ch_ready | ~ch_enable);
+  assign all_ready_first = &(ch_ready_first | ~ch_enable);
   assign all_eoc = &(ch_eoc | ~ch_enable);
   assign all_ended = ~|(ch_pattern & ch_enable);
 
@@ -602,7 +605,10 @@ module pseq_parallel
   assign next_shift = next_avail & (next_word.op == OP_SHIFT);
   assign halt_next = ~cur_shift & next_avail & (next_word.op == OP_HALT);
   assign end_now = running & ~ending & (stop_request | halt_next);
-  assign advance_next = running & ~ending & ~stop_request & ~halt_next & all_ready & (cur_shift | next_avail);
+  // ready is always set outside a pattern, so a channel that waits at the end of its chain holds
+  // up only a vector that starts a pattern, through ready_first
+  assign advance_next = running & ~ending & ~stop_request & ~halt_next & (cur_shift | next_avail)
+                      & all_ready & (~first_next | all_ready_first);
   assign first_next = (~cur_shift | all_ended) & next_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -147,6 +147,7 @@ module pseq_orders_tb;
     .load_error     (load_error),
     .ch_enable      (ch_enable),
     .ch_ready       ('1),
+    .ch_ready_first ('1),
     .ch_eoc         ('1),
     .ch_pattern     ('0),
     .ch_repeat      (ch_repeat),

@@ -61,16 +61,16 @@ module proof
   pseq_channel #(.PREFETCH_DEPTH (4), .INDEX (5)) golden (
     .clk, .rst_n, .test_mode (1'b0), .load_clear, .enable, .pad_value, .length, .pad,
     .repeat_count, .start, .bus_valid, .bus_buffer, .bus_data, .credit (), .vec_phase,
-    .stream_advance, .stream_shift, .stream_first, .ready (), .eoc (), .in_pattern (),
-    .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
+    .stream_advance, .stream_shift, .stream_first, .ready (), .ready_first (), .eoc (),
+    .in_pattern (), .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
     .remaining (), .words (), .bist_bus, .bist_busy, .bist_fail ()
   );
 
   pseq_channel_mutant #(.PREFETCH_DEPTH (4), .INDEX (5)) mutant (
     .clk, .rst_n, .test_mode (1'b0), .load_clear, .enable, .pad_value, .length, .pad,
     .repeat_count, .start, .bus_valid, .bus_buffer, .bus_data, .credit (), .vec_phase,
-    .stream_advance, .stream_shift, .stream_first, .ready (), .eoc (), .in_pattern (),
-    .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
+    .stream_advance, .stream_shift, .stream_first, .ready (), .ready_first (), .eoc (),
+    .in_pattern (), .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
     .remaining (), .words (), .bist_bus, .bist_busy, .bist_fail ()
   );
 
@@ -105,6 +105,7 @@ module proof
   // Inside a pattern the mutant's register is right in the second cycle of a vector phase and
   // inverted in the first, in which every load reads it. The ready flag then differs only in
   // the first cycle, and the parallel sequencer samples it in the second (proof ready_sampling).
+  // The flag of a vector that starts a pattern does not read compare_on, so it is paired.
   always_comb begin
     if (boot == 2'd2) begin
 `ifndef PINS_ONLY

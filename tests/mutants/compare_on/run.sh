@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# mutant 32 of release 2.1: channel 5's compare_on inverted at its readers
+# mutant 33 (32 of release 2.1 to 4.0): channel 5's compare_on inverted at its readers
 source "$(dirname "$0")/../prove.sh"
 
 units=(pseq_prefetch_queue pseq_channel)

@@ -80,16 +80,16 @@ module proof
   pseq_channel #(.PREFETCH_DEPTH (4), .INDEX (7)) golden (
     .clk, .rst_n, .test_mode (1'b0), .load_clear, .enable, .pad_value, .length, .pad,
     .repeat_count, .start, .bus_valid, .bus_buffer, .bus_data, .credit (), .vec_phase,
-    .stream_advance (advance), .stream_shift, .stream_first, .ready (), .eoc (), .in_pattern (),
-    .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
+    .stream_advance (advance), .stream_shift, .stream_first, .ready (), .ready_first (), .eoc (),
+    .in_pattern (), .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
     .remaining (), .words (), .bist_bus, .bist_busy, .bist_fail ()
   );
 
   pseq_channel_mutant #(.PREFETCH_DEPTH (4), .INDEX (7)) mutant (
     .clk, .rst_n, .test_mode (1'b0), .load_clear, .enable, .pad_value, .length, .pad,
     .repeat_count, .start, .bus_valid, .bus_buffer, .bus_data, .credit (), .vec_phase,
-    .stream_advance (advance), .stream_shift, .stream_first, .ready (), .eoc (), .in_pattern (),
-    .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
+    .stream_advance (advance), .stream_shift, .stream_first, .ready (), .ready_first (), .eoc (),
+    .in_pattern (), .drive (), .expect_bit (), .mask_bit (), .parity_error (), .load_overflow (),
     .remaining (), .words (), .bist_bus, .bist_busy, .bist_fail ()
   );
 
@@ -120,21 +120,23 @@ module proof
     end
   end
 
-  // more and ready, which the model builder leaves unpaired
-  // Both are written by every START and load-port reset. Before that, ready can differ, and
-  // the parallel sequencer ignores it until the first START (proof ready_sampling).
+  // more and ready_first, which the model builder leaves unpaired
+  // Both are written by every START and load-port reset. Before that, ready_first can differ,
+  // and the parallel sequencer ignores it until the first START (proof ready_sampling). The
+  // ready flag of a continuing vector reads more only through a load, so it is paired.
   always_comb begin
     if (boot == 2'd2) begin
 `ifdef NO_HOLD
       assert (golden.ready == mutant.ready);
+      assert (golden.ready_first == mutant.ready_first);
 `else
       if (seen) begin
-        assert (golden.ready == mutant.ready);
+        assert (golden.ready_first == mutant.ready_first);
         assert (golden.more == mutant.more);
       end
       assert (~started | seen);
 `endif
-      cover (golden.ready != mutant.ready);
+      cover (golden.ready_first != mutant.ready_first);
     end
   end
 endmodule

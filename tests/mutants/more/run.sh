@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# mutant 91 of release 2.1: channel 7's more never reset
+# mutant 92 (91 of release 2.1): channel 7's more never reset
 source "$(dirname "$0")/../prove.sh"
 
 units=(pseq_prefetch_queue pseq_channel)
@@ -11,7 +11,7 @@ if [ "${1:-}" = --without-hold ]; then
   prove no_hold fail
 else
   pair=(golden mutant)
-  differ=(more ready)
+  differ=(more ready_first)
   prepare mutant
   prove proof pass
   prove reach pass

@@ -12,7 +12,9 @@ module proof
   input  logic [63:0] bus_data,
   input  logic [7:0]  ch_enable,
   input  logic [7:0]  ch_ready,
+  input  logic [7:0]  ch_ready_first,
   input  logic [7:0]  other_ready,
+  input  logic [7:0]  other_ready_first,
   input  logic [7:0]  ch_eoc,
   input  logic [7:0]  ch_pattern,
   input  logic [7:0][15:0] ch_repeat,
@@ -27,6 +29,7 @@ module proof
   logic       started;
   logic       sampled;
   logic [7:0] blind_ready;
+  logic [7:0] blind_ready_first;
 
   // reset in the first two cycles, released through the chip's synchronizer
   always_ff @(posedge clk) begin
@@ -59,18 +62,19 @@ module proof
     end
   end
 
-  // The second copy sees the channels' ready flags only in the second cycle of a vector phase
-  // after the first START, and other values elsewhere.
+  // The second copy sees the channels' ready flags, both kinds, only in the second cycle of a
+  // vector phase after the first START, and other values elsewhere.
 `ifdef PHASE_TURNED
   assign sampled = ~vec_phase & started;
 `else
   assign sampled = vec_phase & started;
 `endif
   assign blind_ready = sampled ? ch_ready : other_ready;
+  assign blind_ready_first = sampled ? ch_ready_first : other_ready_first;
 
   pseq_parallel golden (
     .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load,
-    .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable, .ch_ready,
+    .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable, .ch_ready, .ch_ready_first,
     .ch_eoc, .ch_pattern, .ch_repeat, .stream_advance (), .stream_shift (), .stream_first (),
     .vec_play (), .drive (), .expect_bits (), .mask_bits (), .running (), .busy (),
     .prog_open (), .cur_played (), .cur_vector (), .underrun_count (), .vector_count (),
@@ -80,10 +84,10 @@ module proof
   pseq_parallel blind (
     .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load,
     .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable,
-    .ch_ready (blind_ready), .ch_eoc, .ch_pattern, .ch_repeat, .stream_advance (),
-    .stream_shift (), .stream_first (), .vec_play (), .drive (), .expect_bits (), .mask_bits (),
-    .running (), .busy (), .prog_open (), .cur_played (), .cur_vector (), .underrun_count (),
-    .vector_count (), .bist_bus, .bist_busy, .bist_fail ()
+    .ch_ready (blind_ready), .ch_ready_first (blind_ready_first), .ch_eoc, .ch_pattern,
+    .ch_repeat, .stream_advance (), .stream_shift (), .stream_first (), .vec_play (), .drive (),
+    .expect_bits (), .mask_bits (), .running (), .busy (), .prog_open (), .cur_played (),
+    .cur_vector (), .underrun_count (), .vector_count (), .bist_bus, .bist_busy, .bist_fail ()
   );
 
   assign golden.u_collar.box_rdata = memory_rdata;
@@ -132,6 +136,7 @@ module proof
       assert (golden.queue_rd != 2'd3);
       assert (golden.queue_wr != 2'd3);
       cover (golden.running & (blind_ready != ch_ready));
+      cover (golden.running & (blind_ready_first != ch_ready_first));
     end
   end
 `endif

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the parallel sequencer reads the channels' ready flags only in the second cycle of a vector
-# phase and only after the first START; the proofs of mutants 32 and 91 rest on this
+# phase and only after the first START; the proofs of mutants 33 and 92 rest on this
 source "$(dirname "$0")/../prove.sh"
 
 units=(pseq_parallel)

@@ -12,6 +12,7 @@ module proof
   input  logic [63:0] bus_data,
   input  logic [7:0]  ch_enable,
   input  logic [7:0]  ch_ready,
+  input  logic [7:0]  ch_ready_first,
   input  logic [7:0]  ch_eoc,
   input  logic [7:0]  ch_pattern,
   input  logic [7:0][15:0] ch_repeat,
@@ -52,7 +53,7 @@ module proof
 
   pseq_parallel_mutant mutant (
     .clk, .status_clk (clk), .rst_n, .test_mode (1'b0), .load_clear, .start, .stop, .prog_load,
-    .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable, .ch_ready,
+    .vec_phase, .bus_valid, .bus_buffer, .bus_data, .load_error (), .ch_enable, .ch_ready, .ch_ready_first,
     .ch_eoc, .ch_pattern, .ch_repeat, .stream_advance (), .stream_shift (), .stream_first (),
     .vec_play (), .drive (), .expect_bits (), .mask_bits (), .running (), .busy (),
     .prog_open (), .cur_played (), .cur_vector (), .underrun_count (), .vector_count (),
