@@ -9,7 +9,6 @@ module pseq_parallel
   input  logic        start,
   input  logic        stop,
   input  logic        prog_load,
-  input  logic        clear_status,
   input  logic        vec_phase,
   input  logic        bus_valid,
   input  logic [3:0]  bus_buffer,
@@ -17,6 +16,7 @@ module pseq_parallel
   output logic        load_error,
   input  logic [7:0]  ch_enable,
   input  logic [7:0]  ch_ready,
+  input  logic [7:0]  ch_ready_first,
   input  logic [7:0]  ch_eoc,
   input  logic [7:0]  ch_pattern,
   input  logic [7:0][15:0] ch_repeat,
@@ -143,6 +143,7 @@ module pseq_parallel
   logic [1:0] cur_op;
   logic       cur_shift;
   logic       all_ready;
+  logic       all_ready_first;
   logic       all_eoc;
   logic       all_ended;
   logic       stop_request;
@@ -592,6 +593,7 @@ module pseq_parallel
   // a channel leaves its pattern at the mid edge that loads its last shift vector, so all_ended
   // in cycle B is the all_eoc of the next cycle A, one cycle early for stream_first
   assign all_ready = &(ch_ready | ~ch_enable);
+  assign all_ready_first = &(ch_ready_first | ~ch_enable);
   assign all_eoc = &(ch_eoc | ~ch_enable);
   assign all_ended = ~|(ch_pattern & ch_enable);
 
@@ -603,7 +605,10 @@ module pseq_parallel
   assign next_shift = next_avail & (next_word.op == OP_SHIFT);
   assign halt_next = ~cur_shift & next_avail & (next_word.op == OP_HALT);
   assign end_now = running & ~ending & (stop_request | halt_next);
-  assign advance_next = running & ~ending & ~stop_request & ~halt_next & all_ready & (cur_shift | next_avail);
+  // ready is always set outside a pattern, so a channel that waits at the end of its chain holds
+  // up only a vector that starts a pattern, through ready_first
+  assign advance_next = running & ~ending & ~stop_request & ~halt_next & (cur_shift | next_avail)
+                      & all_ready & (~first_next | all_ready_first);
   assign first_next = (~cur_shift | all_ended) & next_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -784,8 +789,7 @@ module pseq_parallel
   // the underrun count saturates at all ones
   pseq_clock_gate u_underrun_gate (
     .clk         (clk),
-    .enable      ((start & ~running) | clear_status
-                  | (lost & ~(underrun_low_ones & underrun_high_ones))),
+    .enable      ((start & ~running) | (lost & ~(underrun_low_ones & underrun_high_ones))),
     .test_enable (test_mode),
     .gated_clk   (underrun_clk)
   );
@@ -796,7 +800,7 @@ module pseq_parallel
       underrun_high <= '0;
       underrun_low_ones <= 1'b0;
       underrun_high_ones <= 1'b0;
-    end else if ((start & ~running) | clear_status) begin
+    end else if (start & ~running) begin
       underrun_low <= '0;
       underrun_high <= '0;
       underrun_low_ones <= 1'b0;
