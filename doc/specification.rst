@@ -270,7 +270,13 @@ vector-start edge, and cycle B (``vec_phase`` = 1) at the mid-vector edge.
    * - ``ready``
      - channel to parallel
      - Sampled at the start edge (its value in cycle B). The channel can supply the vector
-       loaded at the next mid edge, counting the word taken at the mid edge that began cycle B.
+       loaded at the next mid edge if that vector continues its pattern, counting the word taken
+       at the mid edge that began cycle B. It is 1 while the channel is not in a pattern.
+   * - ``ready_first``
+     - channel to parallel
+     - Sampled as ``ready``. The channel can supply the vector loaded at the next mid edge if that
+       vector starts its next pattern: the pattern's first entries are queued. It is 1 for a
+       channel that is not enabled or has no pattern remaining.
    * - ``eoc``
      - channel to parallel
      - Registered at the start edge after the channel has loaded its last shift vector, valid
@@ -300,7 +306,7 @@ is the one-cycle die-crossing path of the requirements' end-of-chain target.
 Sequencing. START sets the program counter to 0 and loads the channels' repeat counters. The
 sequencer then reads the words at the LOOP targets (section Program fetch) and word 0, and the
 first vector is played at the first vector-start edge at which word 0 is in the sequencer's
-word queue and every enabled channel is ready. STOP ends the run one or two vectors later
+word queue and, if word 0 is a SHIFT, every enabled channel has its ``ready_first``. STOP ends the run one or two vectors later
 (*Vostok-PSEQ Interface*, section CONTROL), and HALT ends it without playing the HALT word. The
 program counter wraps from 1,023 to 0. The opcodes are listed in *Vostok-PSEQ Interface*,
 section Program word.
@@ -308,8 +314,10 @@ section Program word.
 Stall and underrun
 ==================
 
-If any enabled channel that takes part in the vector is not ready when the stream must advance,
-that vector is not played. Both vector clocks stay off for one whole vector, every vector pin
+An enabled channel takes part in a vector if it is in its pattern or the vector starts its next
+pattern, and it is ready for the vector by ``ready`` or ``ready_first`` accordingly. If any enabled
+channel that takes part in the vector is not ready when the stream must advance, that vector is
+not played. Both vector clocks stay off for one whole vector, every vector pin
 holds its state, and the underrun counter increments once for each vector lost. The stream goes
 on at the next vector-start edge at which every participating channel is ready. Waiting before
 the first vector of a run is played is not an underrun. Stalled slots count toward the end of a
