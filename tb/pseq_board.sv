@@ -7,6 +7,9 @@ module pseq_board (
 
   realtime clk_period = 10.0;
   realtime ld_clk_period = 10.0;
+  // latest change of pass_fail and busy after their clk edge at the grade that the period
+  // gives, from *Vostok-PSEQ Interface*, section Timing
+  realtime status_pin_delay = 7.4;
   realtime ld_clk_delay = 3.3;
   bit ld_clk_running = 1;
 
@@ -20,6 +23,11 @@ module pseq_board (
     if ($value$plusargs("period_ns=%f", period)) begin
       clk_period = period;
       ld_clk_period = period;
+    end
+    if (clk_period > 7.92 && clk_period < 8.08) begin
+      status_pin_delay = 5.4;
+    end else if (clk_period < 9.9 || clk_period > 10.1) begin
+      $error("no speed grade runs clk at %0.2f ns", clk_period);
     end
     if ($value$plusargs("ld_clk_ns=%f", ld_period)) begin
       ld_clk_period = ld_period;

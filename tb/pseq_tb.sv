@@ -399,8 +399,9 @@ module pseq_tb;
 
   // Pass_fail is sampled at each edge for the cycle before it. Each failing strobe gives one
   // high cycle, two edges after the strobe edge, and under HOLD_FAIL the pin stays high from
-  // there to the release edge of the next START or write of HOLD_FAIL = 0. The latency counts
-  // from the earliest legal arrival at the compare pin, two periods less 2 ns before the strobe.
+  // there to the release edge of the next START or write of HOLD_FAIL = 0. The latency runs pin
+  // to pin, from the earliest legal arrival at the compare pin, two periods less 2 ns before the
+  // strobe, to the latest change of pass_fail after the edge at which its flop loads.
   task automatic check_pass_fail(logic value);
     realtime rise;
     realtime due_strobe;
@@ -426,7 +427,8 @@ module pseq_tb;
         realtime strobe_time;
         realtime latency;
         strobe_time = fail_events.pop_front();
-        latency = rise - (strobe_time - (2 * board.clk_period - COMPARE_EARLIEST_NS));
+        latency = rise + board.status_pin_delay -
+                  (strobe_time - (2 * board.clk_period - COMPARE_EARLIEST_NS));
         if (latency > worst_latency) begin
           worst_latency = latency;
         end
