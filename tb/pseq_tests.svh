@@ -532,6 +532,7 @@
       check_register(REG_CHANNEL_BASE + 8'(4 * c + 3), $sformatf("CH_STATUS[%0d] after LOAD_RESET", c));
     end
     test_mode_spi();
+    free_clock_writes();
   endtask
 
   // In test mode the SPI frame logic runs on clk and is reset by rst_n alone. The drive pins
@@ -590,6 +591,32 @@
     wait_init_frame();
     check_register(REG_ID, "ID after test mode");
     check_register(REG_STATUS, "STATUS after test mode");
+  endtask
+
+  // Writes and reads on a spi_sclk that keeps running while spi_cs_n is high. A write's spi_cs_n
+  // rises 18 ns after its last edge, or 16 ns in every third write, so the next rising edge comes
+  // 22 or 24 ns after the rise, while the core takes the write. The clock moves by a twelfth of a
+  // clk period after each read, so that the rises meet every phase of clk.
+  localparam int FREE_CLOCK_WRITES = 12;
+
+  task automatic free_clock_writes();
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime rise_phase;
+    spi.start_free_clock();
+    for (int k = 0; k < FREE_CLOCK_WRITES; k++) begin
+      value = {FORMAT_RZ, 14'(model.drive_format_par) ^ 14'($urandom_range(16383, 1))};
+      spi.free_write(REG_DRIVE_FORMAT_PAR, value, k % 3 == 2 ? 16.0 : 18.0);
+      rise_phase = spi.last_deselect - edge_after(spi.last_deselect) + board.clk_period;
+      write_model(REG_DRIVE_FORMAT_PAR, value);
+      spi.free_read(REG_DRIVE_FORMAT_PAR, data);
+      if (data !== value) begin
+        fail($sformatf("DRIVE_FORMAT_PAR read %h, written %h as spi_cs_n rose %0.2f ns after a clk edge", data,
+                       value, rise_phase));
+      end
+      spi.shift_free_clock(board.clk_period / FREE_CLOCK_WRITES);
+    end
+    spi.stop_free_clock();
   endtask
 
   // load-port reset in mid-burst, dropped bursts, the first access after the quiet window
@@ -899,6 +926,48 @@
     check_register(REG_PAD_VALUE, "PAD_VALUE after the resets together");
     wait_init_frame();
     quick_run(4, 1);
+    write_across_reset();
+  endtask
+
+  // Write frames that a chip reset of 150 ns overlaps, ended once the core is out of reset. Five
+  // are paused before bit 47 and ended so that spi_cs_n rises in the cycle after edge 2, 3, 4, 5
+  // or 6 of the release. Two are clocked to bit 47 before the reset and ended by bit 48, one in
+  // the cycle after edge 2 and one 1.2 us after bit 47.
+  task automatic write_across_reset();
+    realtime last_bit;
+    realtime rise_at;
+    logic [7:0] value;
+    string what;
+    for (int k = 0; k < 7; k++) begin
+      bit paused;
+      paused = k < 5;
+      value = 8'h2A + 8'(k);
+      spi.open_frame(REG_PAD_VALUE, value);
+      spi.clock_bits(paused ? 47 : 48);
+      last_bit = $realtime - 2 * spi.half_period;
+      fpga.expect_init();
+      @(posedge clk);
+      #(3.0);
+      board.assert_reset();
+      model.chip_reset();
+      #(150.0);
+      board.release_in_window();
+      if (paused) begin
+        rise_at = edge_after($realtime) + (k + 2.5) * board.clk_period;
+        what = $sformatf("frame paused before bit 47, spi_cs_n rising after edge %0d", k + 2);
+      end else if (k == 5) begin
+        rise_at = edge_after($realtime) + 2.5 * board.clk_period;
+        what = "frame clocked to bit 47, spi_cs_n rising after edge 2";
+      end else begin
+        rise_at = last_bit + 1200.0;
+        what = "frame clocked to bit 47, spi_cs_n rising 1.2 us later";
+      end
+      #(rise_at - 10.0 - $realtime);
+      spi.finish_frame(10.0);
+      write_model(REG_PAD_VALUE, value);
+      check_register(REG_PAD_VALUE, {"PAD_VALUE, ", what});
+    end
+    wait_init_frame();
   endtask
 
   // registers, malformed load traffic and a run, all cut by the next reset
@@ -1075,6 +1144,7 @@
       stuck_bit_case();
     end
     hold_bist_cases();
+    bist_control_refused();
   endtask
 
   // A stuck bit that the SRAM stand-in holds in one macro for this BIST run alone, with no
@@ -1137,6 +1207,25 @@
     write_register(REG_RUN_OPTIONS, 0);
     wait_clocks(10);
     expect_held("HOLD_FAIL written 0 after BIST", 0);
+  endtask
+
+  // A write to BIST_CONTROL while BIST runs is refused. The BIST run starts with CLEAR_STATUS,
+  // so ACCESS_ERROR comes from that write alone, and a chip reset ends it.
+  task automatic bist_control_refused();
+    logic [31:0] data;
+    write_register(REG_BIST_CONTROL, 32'h03);
+    fpga.enable = 0;
+    fpga.expect_init();
+    write_register(REG_CONTROL, (32'(1) << CONTROL_CLEAR_STATUS) | (32'(1) << CONTROL_BIST_START));
+    write_register(REG_BIST_CONTROL, 32'h18);
+    check_register(REG_BIST_CONTROL, "BIST_CONTROL after a write while BIST runs");
+    read_register(REG_STATUS, data);
+    if (data[STATUS_BIST_RUNNING] !== 1'b1 || data[STATUS_ACCESS_ERROR] !== 1'b1) begin
+      fail($sformatf("STATUS %h after a write to BIST_CONTROL while BIST runs, ACCESS_ERROR expected", data));
+    end
+    chip_reset();
+    fpga.enable = 1;
+    wait_init_frame();
   endtask
 
   // the board withholds data, so the stream stalls with its pins held and resumes exactly
@@ -1218,6 +1307,8 @@
     wait_load_idle();
     run_and_check(4000);
     stall_symmetry();
+    chain_end_cases();
+    clear_after_stalls();
   endtask
 
   // Each channel alone, starved of words in the same way, must stall the stream in the same
@@ -1269,6 +1360,123 @@
       end
     end
     stalls_allowed = 0;
+  endtask
+
+  // A channel that waits at the end of its chain takes no part in the vectors up to its next
+  // pattern. Channel 2's chain of 21 ends at a word boundary while channel 5's chain of 200 goes
+  // on, and the board holds back channel 2's next word. First it is sent at vector 60, before
+  // the SHIFT that needs it, and then never, with channel 5 giving one pattern only.
+  localparam int SHORT_CHAIN = 2;
+  localparam int LONG_CHAIN = 5;
+
+  task automatic chain_end_cases();
+    logic [63:0] words [$];
+    int expected [$];
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, (8'(1) << SHORT_CHAIN) | (8'(1) << LONG_CHAIN));
+    set_descriptor(SHORT_CHAIN, ENTRIES_PER_WORD, 0, 2);
+    set_descriptor(LONG_CHAIN, 200, 0, 2);
+    add_random_entries(SHORT_CHAIN, 2 * ENTRIES_PER_WORD, 8);
+    add_random_entries(LONG_CHAIN, 400, 8);
+    stream.flush(LONG_CHAIN);
+    fpga.send_limit[SHORT_CHAIN] = stream.size(SHORT_CHAIN) - 1;
+    words = '{shift_word(), vector_word(), capture_word(10'd0), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    for (int pass = 0; pass < 2; pass++) begin
+      plays(expected, 0, 200);
+      plays(expected, 1);
+      plays(expected, 2);
+    end
+    fork
+      chain_end_run("next word sent at vector 60", expected);
+      begin
+        for (int k = 0; k < 4000 && !(in_run && slot >= 60); k++) begin
+          @(posedge clk);
+        end
+        fpga.send_limit[SHORT_CHAIN] = '1;
+      end
+    join
+
+    write_register(REG_CHANNEL_BASE + 8'(4 * LONG_CHAIN + 2), 1);
+    add_random_entries(SHORT_CHAIN, 2 * ENTRIES_PER_WORD, 8);
+    add_random_entries(LONG_CHAIN, 200, 8);
+    stream.flush(LONG_CHAIN);
+    fpga.send_limit[SHORT_CHAIN] = stream.size(SHORT_CHAIN) - 1;
+    words = '{shift_word(), vector_word(), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    expected.delete();
+    plays(expected, 0, 200);
+    plays(expected, 1);
+    chain_end_run("next word never sent", expected);
+    check_value(REG_CHANNEL_BASE + 8'(4 * SHORT_CHAIN + 3), model.patterns_remaining[SHORT_CHAIN], 32'hFFFF);
+    fpga.send_limit[SHORT_CHAIN] = '1;
+  endtask
+
+  // a run that must end at its HALT with no slot stalled, stopped from the host if it hangs
+  task automatic chain_end_run(string name, int expected [$]);
+    stalls_allowed = 1;
+    control(CONTROL_START);
+    wait_run_start();
+    wait_run_end(2 * expected.size() + 200);
+    if (in_run) begin
+      stop_requested = 1;
+      control(CONTROL_STOP);
+      wait_run_end(2000);
+    end
+    stalls_allowed = 0;
+    if (run_stalls != 0) begin
+      fail($sformatf("%s: %0d slots stalled, the first at slot %0d", name, run_stalls, stalled_slots[0]));
+    end
+    model.underrun_count = 0;
+    check_register(REG_UNDERRUN_COUNT, {name, ": UNDERRUN_COUNT"});
+    check_register(REG_VECTOR_COUNT, {name, ": VECTOR_COUNT"});
+    check_words(name, expected);
+  endtask
+
+  // CLEAR_STATUS after a run with stalls and failing vectors clears the fail counts and keeps
+  // UNDERRUN_COUNT and VECTOR_COUNT
+  task automatic clear_after_stalls();
+    logic [63:0] words [$];
+    load_port_reset();
+    write_register(REG_CHANNEL_ENABLE, 8'h01);
+    set_descriptor(0, 50, 0, 2);
+    add_random_entries(0, 100, 8);
+    stream.flush(0);
+    fpga.send_limit[0] = stream.base(0) + 1;
+    words = '{shift_word(6'($urandom), 8'($urandom), 8'h00), capture_word(10'd0), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    stalls_allowed = 1;
+    plant_fails(5, 16'h0100, 16'h0100);
+    fork
+      run_and_check(1000, 0);
+      begin
+        for (int k = 0; k < 2000 && !in_run; k++) begin
+          @(posedge clk);
+        end
+        while (in_run && run_stalls < 20) begin
+          @(posedge clk);
+        end
+        fpga.send_limit[0] = '1;
+      end
+    join
+    plant_first = -1;
+    stalls_allowed = 0;
+    if (run_stalls == 0 || model.fail_count == 0) begin
+      fail($sformatf("the run before CLEAR_STATUS had %0d stalled slots and %0d failing vectors", run_stalls,
+                     model.fail_count));
+    end
+    check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT");
+    control(CONTROL_CLEAR_STATUS);
+    check_register(REG_UNDERRUN_COUNT, "UNDERRUN_COUNT after CLEAR_STATUS");
+    check_register(REG_VECTOR_COUNT, "VECTOR_COUNT after CLEAR_STATUS");
+    check_register(REG_FAIL_COUNT, "FAIL_COUNT after CLEAR_STATUS");
+    check_register(REG_FAIL_LOG_COUNT, "FAIL_LOG_COUNT after CLEAR_STATUS");
+    check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
   endtask
 
   // descriptor errors, repeat counts, program load rules, LOOP and HALT
@@ -1792,6 +2000,36 @@
     check_register(REG_STATUS, "STATUS after CLEAR_STATUS");
     stop_on_fail_cases();
     hold_fail_cases();
+    fail_log_limit();
+  endtask
+
+  // Exactly 512 failing vectors fill the log and leave FAIL_LOG_FULL clear, and the 513th of a
+  // second run is dropped and sets it.
+  task automatic fail_log_limit();
+    logic [63:0] words [$];
+    // the other timing sets and CH_PAD[0] are still 0 from the chip reset that ends the hold fail cases
+    write_register(REG_DRIVE_FORMAT_PAR, {FORMAT_RZ, FORMAT_NRZ_START, 12'($urandom)});
+    write_register(REG_CHANNEL_ENABLE, 8'h01);
+    write_register(REG_CHANNEL_BASE + 8'(2), 1);
+    add_random_entries(0, 2 * FAIL_LOG_ENTRIES + 1, 2);
+    stream.flush(0);
+    words = '{shift_word(6'h15, 8'h5A, 8'h00), halt_word()};
+    load_program(words);
+    wait_load_idle();
+    plant_every_vector = 1;
+    for (int extra = 0; extra < 2; extra++) begin
+      string what;
+      what = $sformatf("after %0d failing vectors", FAIL_LOG_ENTRIES + extra);
+      write_register(REG_CHANNEL_BASE, FAIL_LOG_ENTRIES + extra);
+      run_and_check(2 * FAIL_LOG_ENTRIES + 200, 0);
+      if (model.fail_count != FAIL_LOG_ENTRIES + extra) begin
+        fail($sformatf("%0d failing vectors, the bench planted %0d", model.fail_count, FAIL_LOG_ENTRIES + extra));
+      end
+      check_register(REG_FAIL_COUNT, {"FAIL_COUNT ", what});
+      check_register(REG_FAIL_LOG_COUNT, {"FAIL_LOG_COUNT ", what});
+      check_register(REG_STATUS, {"STATUS ", what});
+    end
+    plant_every_vector = 0;
   endtask
 
   // Stop on fail. Pin 0 and pin 8 strobe at the start edge, pin 1 and pin 9 at the mid edge.
