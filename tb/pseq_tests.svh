@@ -2504,7 +2504,8 @@
     return int'(stream.size(channel) * ENTRIES_PER_WORD) - int'(model.consumed[channel]);
   endfunction
 
-  // entries of the patterns shifted, and the first of the next, which a channel holds to be ready
+  // entries of the patterns shifted, and the first of the next, which the stream carries although
+  // no vector of the run starts that pattern
   function automatic int entries_needed(int shifts, int length, int repeats);
     return shifts < repeats ? shifts * length + 1 : repeats * length;
   endfunction
