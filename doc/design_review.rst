@@ -791,3 +791,80 @@ depends on the load clock's test chain and the core tree on the wider die, and w
 estimated. The unit budgets of the load port and the register unit under the 2K anchors depend
 on where placement puts their cells and were not judged. No run record of a 2K layout existed at
 the time of the review, and CI's time was not judged.
+
+Release 4.1
+===========
+
+Release 4.1 mends six faults of the RTL that both dies share and a wrong comment in the scan
+test constraints. Each fault was shown by legal input at the pins against a sentence of
+*Vostok-PSEQ Interface* or *Vostok-PSEQ Specification*, after release 4.0. Each is covered by a
+case of the testbench that was seen failing on release 4.0's RTL at all three levels and passes
+on the mended RTL. B1 to B7 belong to this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 28 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1. A write is lost when ``spi_sclk`` rises while the core takes it
+     - A master at 25 MHz with a free-running ``spi_sclk`` raises ``spi_cs_n`` 16 ns after the
+       edge of bit 47. An edge 24 to 36 ns after the rise set the frame's write flag
+       (``write_idle``) again before the core took the write three or four ``clk`` edges after
+       the rise, so about a third of such writes of DRIVE_FORMAT_PAR were lost.
+     - high
+     - ``spi_sclk`` passes a latch clock gate enabled while ``spi_cs_n`` is low, so no edge
+       reaches the SPI flip-flops between frames. The Interface states that ``spi_sclk`` may run
+       while ``spi_cs_n`` is high.
+     - testbench ``spi`` run (12 writes on a running ``spi_sclk`` at stepped phases), the unit
+       test ``make spi-late`` (every phase from 0 to 40 ns)
+   * - B2. A write frame clocked before a chip reset release is lost
+     - A PAD_VALUE frame clocked to bit 47, then ``rst_n`` low for 150 ns, then one more bit and
+       ``spi_cs_n`` rising 130 ``clk`` edges after the release. The core armed a write only after
+       it had seen the write flag idle since its reset, and the flag had fallen at bit 47, before
+       the release, so the write was dropped on every such frame.
+     - high
+     - With the frame gate, every frame whose end the core sees refreshed the flag at its own
+       first edge, so the arming went and the core applies every frame that ends with the flag
+       low. ``spi_cs_n`` must be high once before the first frame after power-up, because the
+       frame logic has no other reset (Interface, section SPI frames).
+     - testbench ``resets_min`` run (seven frames across a chip reset), ``make spi-late``
+       (frames ending 1 to 200 cycles after the release, and the reverse cases)
+   * - B3. A channel at the end of its chain stalls the stream until its next word arrives
+     - Channel A (*L* = 21, *R* = 2) ends its chain at the end of word 0, channel B (*L* = 200)
+       continues, and A's word 1 comes late or never. A channel out of its pattern with patterns
+       remaining held ``ready`` low until its next pattern's first entries were queued, and the
+       sequencer waited for every enabled channel's ``ready``: 48 underruns, or a run that never
+       ended.
+     - high
+     - Each channel gives ``ready`` for a vector that continues (always 1 out of its pattern) and
+       ``ready_first`` for a vector that starts its next pattern, and the sequencer waits for
+       ``ready_first`` only on such a vector (Specification, sections Stream and capture
+       insertion and Stall and underrun).
+     - testbench ``underrun`` run (both cases, UNDERRUN_COUNT 0)
+   * - B4. BIST_CONTROL written while BIST runs is taken
+     - BIST_CONTROL = 0x03, BIST_START, then BIST_CONTROL = 0x18 while BIST_RUNNING is 1: the
+       register read 0x18 and ACCESS_ERROR stayed 0.
+     - low
+     - The write is refused with ACCESS_ERROR set.
+     - testbench ``bist`` run
+   * - B5. CLEAR_STATUS clears UNDERRUN_COUNT
+     - A run with stalled slots, then CLEAR_STATUS: UNDERRUN_COUNT read 0.
+     - low
+     - Only START clears the count.
+     - testbench ``underrun`` run
+   * - B6. FAIL_LOG_FULL is set by the 512th entry
+     - 512 failing vectors: FAIL_LOG_FULL read 1 with no entry dropped.
+     - low
+     - The flag is set by an entry dropped with 512 held.
+     - testbench ``fail_log`` run (512 and 513 failing vectors)
+   * - B7. The scan test constraints' comment gives the wrong output window
+     - ``constraints/shift.sdc`` said that outputs are valid 12 ns after the clock pin's edge,
+       while its 8 ns output delay on the 50 ns clock and the Interface ask them 8 ns before the
+       next edge.
+     - low
+     - The comment gives the window that the constraint holds.
+     - reading of the file
