@@ -1385,7 +1385,10 @@ the worst case is
 
    14 ns + 8 ns + 8 ns + 5.4 ns = 35.4 ns = 4.4 core cycles at 125 MHz,
 
-against the requirements' 5 core cycles (50 ns and 40 ns).
+against the requirements' 5 core cycles (50 ns and 40 ns). The testbench measures from that
+earliest arrival to the ``clk`` edge at which the ``pass_fail`` flop changes, in a simulation
+without delays, and adds the pin's 7.4 ns or 5.4 ns, which sign-off's timing holds, so that its
+figure and its check of 5 core cycles are pin to pin.
 
 Vector pins. They are system-synchronous at the vector rate. The clock pad, about 2 ns of tree,
 the pad flop and the output pad (3.9 to 4.5 ns into 10 pF) take about 8 ns of the 12 ns
