@@ -146,6 +146,26 @@ foreach inst [$block getInsts] {
 }
 puts "register clock gates: [llength $register_gates], spare gates: $spare_gates"
 
+# drive-16 leaves of the given trees to drive 8
+proc resize_leaves {nets} {
+  global block clock_leaf_buffer clock_root_buffer
+  set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_root_buffer} {
+      continue
+    }
+    foreach net $nets {
+      if {[string match *_$net [$inst getName]] || [string match *_${net}\[0-9\]* [$inst getName]]} {
+        $inst swapMaster $leaf_master
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+
 # The trees below the register gates are built first, so that the tree above them finds
 # their delay in place and reaches each gate that much earlier. Built in one pass, the gates
 # were timed as plain sinks and their registers came a whole subtree late.
@@ -154,6 +174,12 @@ source $::env(FLOW_HOOKS)/clock_tree.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $gated_nets
 report_cts -out_file $build_dir/cts/gated_trees.rpt
+
+# The gated trees' leaves drive five or six flip-flops each, which drive 8 serves, and at drive 16
+# they took 0.18 mW of internal power at the workload. Those of this pass are resized before the
+# tree above is built, so that it meets their delay as it is, and those that the next pass adds
+# below the gates after it.
+puts "gated tree leaves set to $clock_leaf_buffer: [resize_leaves $gated_nets]"
 
 # The SRAMs take their clock ahead of the flops: the advance covers their input hold and adds
 # to the read path. The tree builds the latency set here into the tree and then removes it.
@@ -164,22 +190,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options -clk_nets $tree_nets
 report_cts -out_file $build_dir/cts/cts.rpt
 
-# drive-16 leaves of the trees that switch every cycle, the core clock's, the vector clocks' and
-# the local clocks', to drive 8
-set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
-set resized 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_root_buffer} {
-    continue
-  }
-  foreach net $tree_nets {
-    if {[string match *_$net [$inst getName]] || [string match *_${net}\[0-9\]* [$inst getName]]} {
-      $inst swapMaster $leaf_master
-      incr resized
-      break
-    }
-  }
-}
-puts "clock tree leaves set to $clock_leaf_buffer: $resized"
+# the trees that switch every cycle: the core clock's, the vector clocks' and the local clocks'
+puts "clock tree leaves set to $clock_leaf_buffer: [resize_leaves $tree_nets]"
+puts "gated tree leaves set to $clock_leaf_buffer: [resize_leaves $gated_nets]"
 
 save_stage cts

@@ -172,8 +172,8 @@ set clock_pad u_pad_clk
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The tree builder gave 45 leaves of the core clock drive 16 with one to seven sinks and slews of
 # 0.03 to 0.13 ns, 1.2 mW of the tree's 3.9 (run spare-6). Such leaves of the trees that switch
-# every cycle are set to drive 8. Drive 16 left out of the whole tree made it deeper, and
-# registers came 1.7 ns late in shift (run spare-7).
+# every cycle are set to drive 8, and from run power-41 those of the gated trees too. Drive 16
+# left out of the whole tree made it deeper, and registers came 1.7 ns late in shift (run spare-7).
 set clock_leaf_buffer sg13g2_buf_8
 set clock_root_buffer sg13g2_buf_16
 set clock_leaf_fanout 8
