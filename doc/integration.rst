@@ -274,6 +274,23 @@ Release 2.x's notes gave ``ld_credit`` as valid 15.5 ns after the launching edge
 holds only with ``ld_clk`` at exactly 10 ns. An FPGA that keeps its 4.5 ns before its own sampling
 edge needs nothing else.
 
+Release 4.1
+===========
+
+Release 4.1 lays out both dies again from one RTL that mends six faults at the pins and in the
+registers (*Vostok-PSEQ Design Review*, section Release 4.1). The package, pad cells, pad order,
+pad positions and dies of each are unchanged, so each drops into the board of its release. What
+changes for the board:
+
+* REVISION reads 0x00000301 on the standard die and 0x00000401 on the 2K die.
+* ``spi_sclk`` may run while ``spi_cs_n`` is high, and every write frame of 48 bits or more is
+  applied, also one clocked before a chip reset release and ended after it. ``spi_cs_n`` must be
+  high once before the first frame after power-up.
+* A channel whose chain has ended no longer stalls the stream while its next word is on the way,
+  so the FPGA need not send a channel's next pattern before the vectors that do not start it.
+* UNDERRUN_COUNT survives CLEAR_STATUS, FAIL_LOG_FULL means that an entry was dropped, and a
+  BIST_CONTROL write during BIST is refused with ACCESS_ERROR.
+
 Release 4.0: the 2K die
 =======================
 
@@ -295,8 +312,8 @@ section Differences between the dies).
      - 0x50534551 ("PSEQ")
      - 0x5053324B ("PS2K")
    * - REVISION (0x13)
-     - 0x00000300
-     - 0x00000400
+     - 0x00000301
+     - 0x00000401
    * - Ring buffer of each channel
      - 1,024 words
      - 2,048 words

@@ -6,13 +6,14 @@ This is what Vostok-PSEQ shows at its pins and in its registers. The design itse
 in *Vostok-PSEQ Specification*, which defines the descriptor, the stream, the vector pin formats
 and the resets referred to here.
 
-Vostok-PSEQ is built as two dies. The standard die (release 3.0) runs at either of two speed
+Vostok-PSEQ is built as two dies. The standard die (release 3.1) runs at either of two speed
 grades, with a core clock of 100 MHz or 125 MHz. Every count of cycles in this document holds at
 both grades, and the two differ only in the pin timing of section Pins and in the times that
 follow from it. At 100 MHz the standard die behaves as release 2.2, cycle for cycle, apart from
-REVISION.
+REVISION and the six faults that release 4.1 mends in both dies (*Vostok-PSEQ Design Review*,
+section Release 4.1).
 
-The 2K die (release 4.0) has ring buffers and a program space of 2,048 words in place of 1,024,
+The 2K die (release 4.1) has ring buffers and a program space of 2,048 words in place of 1,024,
 and runs at 100 MHz only. At its pins and in its registers it is the standard die at 100 MHz,
 cycle for cycle, apart from the items of section Differences between the dies. Where a register,
 a field or a limit differs, its description below gives both dies.
@@ -401,9 +402,9 @@ so no reset acts on it. FAIL_LOG_DATA reads the fail-log SRAM, which no reset cl
      - REVISION
      - R
      - see fields
-     - [15:8] major and [7:0] minor release number, 0x00000300 on the standard die (release 3.0)
-       and 0x00000400 on the 2K die (release 4.0) (new in release 2.1, 0x00000201 there and
-       0x00000202 in release 2.2)
+     - [15:8] major and [7:0] minor release number, 0x00000301 on the standard die (release 3.1)
+       and 0x00000401 on the 2K die (release 4.1) (new in release 2.1, 0x00000201 there,
+       0x00000202 in release 2.2, 0x00000300 in release 3.0 and 0x00000400 in release 4.0)
    * - 0x20 + 4c
      - CH_LENGTH[c]
      - RW
@@ -945,8 +946,8 @@ sections named in the last column are those of that document.
      - 0x5053324B ("PS2K")
      - Set per die, so that board software tells the dies apart before it loads anything.
    * - REVISION (0x13)
-     - 0x00000300 (release 3.0)
-     - 0x00000400 (release 4.0)
+     - 0x00000301 (release 3.1)
+     - 0x00000401 (release 4.1)
      - Major and minor numbers on the revision tie cells, set per die.
    * - Ring buffer of each channel
      - 1,024 words

@@ -7,10 +7,10 @@ built in IHP SG13G2 with the kit's 1.2 V core cells, its 3.3 V pad library and i
 SRAM macros. The core runs at twice the vector rate, so every vector lasts two core cycles and
 each pin's drive and strobe edges can be placed at the start or in the middle of a vector.
 
-Two dies are built from one RTL. The standard die (release 3.0) has 1024x64 buffers and runs at
+Two dies are built from one RTL. The standard die (release 3.1) has 1024x64 buffers and runs at
 either of two speed grades, a core clock of 100 MHz (50 million vectors per second) and one of
 125 MHz (62.5 million vectors per second), with the same cycle counts at both (section Speed
-grades). The 2K die (release 4.0) has 2048x64 buffers in their place, on a larger outline, and
+grades). The 2K die (release 4.1) has 2048x64 buffers in their place, on a larger outline, and
 runs at 100 MHz only (section 2K derivative). Depths, address widths and the figures that follow
 from them are given for the standard die throughout, and section 2K derivative gives the 2K
 die's.
@@ -2005,8 +2005,9 @@ Revision register
 -----------------
 
 REVISION (0x13, *Vostok-PSEQ Interface*) reads the release's major number in bits 15 to 8 and
-its minor number in bits 7 to 0. Release 2.1 reads 0x00000201, release 2.2 0x00000202 and release
-3.0 0x00000300, which its RTL sets on the same tie cells. Each of the 16 bits has a
+its minor number in bits 7 to 0. Release 2.1 reads 0x00000201, release 2.2 0x00000202, release
+3.0 0x00000300, and the standard die of release 4.1 0x00000301, which the RTL sets on the same
+tie cells. Each of the 16 bits has a
 tie-high and a tie-low cell placed side by side, and takes one of them. The 16 pairs sit in one
 block in the west column, two thirds of the way to the centre column and level with the top edge
 of row 0's macros, by the register unit's read logic. Synthesis keeps the cells and their nets,
@@ -2197,8 +2198,8 @@ and the RTL's defaults, the standard die's values, then give release 3.0's netli
      - 0x50534551 ("PSEQ")
      - 0x5053324B ("PS2K")
    * - ``PSEQ_REVISION_MAJOR``, ``PSEQ_REVISION_MINOR``
-     - 3, 0 (REVISION 0x00000300)
-     - 4, 0 (REVISION 0x00000400)
+     - 3, 1 (REVISION 0x00000301)
+     - 4, 1 (REVISION 0x00000401)
 
 Every width of section Address widths follows from ``PSEQ_BUFFER_ADDR_BITS``, and so does the
 choice of macro wrapper, ``pseq_sram_1024x64`` or ``pseq_sram_2048x64``. The ID differs so that
@@ -2206,7 +2207,7 @@ board software can tell the dies apart before it loads anything. The revision ti
 Spare cells and revision take the major and minor numbers from the defines, not from constants in
 ``pseq_core``, because a shared change of those constants would move three tie connections of the
 standard die (*Vostok-PSEQ Design Review*, release 4.0 plan finding U3). The spare-cell report
-checks each die against its own revision code (0x0300 or 0x0400), so a 2K build that missed its
+checks each die against its own revision code (0x0301 or 0x0401), so a 2K build that missed its
 defines does not pass it.
 
 Memories
