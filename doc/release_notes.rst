@@ -2,6 +2,77 @@
 Vostok-PSEQ Release Notes
 ===========================
 
+Release 4.1
+===========
+
+Release 4.1 mends six faults that both dies shared, at the SPI port, in the stream and in three
+register rules, and lays out both dies again from the mended RTL. The standard die reads REVISION
+0x00000301 and the 2K die 0x00000401. Pins, package, pad cells, pad order, pad positions, dies,
+modes and board timing are those of releases 3.0 and 4.0. The run record ``release-41`` gives the
+release run from a clean checkout; ``faults-41`` the testbench cases of the faults before and
+after the mends; ``power-41`` the clock-tree change that brought the standard die's workload
+power back under its target; and ``signoff-41`` the figure runs that renewed
+``runs/signoff.csv``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - The faults, their failing cases, fixes and covering tests
+     - *Vostok-PSEQ Design Review*, section Release 4.1
+   * - What changes for the board
+     - *Vostok-PSEQ Integration Notes*, section Release 4.1
+   * - SPI frame gate and write flag, channel readiness
+     - *Vostok-PSEQ Specification*, sections Timing budgets (SPI), Stream and capture insertion,
+       Stall and underrun
+   * - RTL
+     - ``rtl/pseq_clkrst.sv``, ``rtl/pseq_spi.sv``, ``rtl/pseq_channel.sv``,
+       ``rtl/pseq_parallel.sv``, ``rtl/pseq_core.sv``, ``rtl/pseq_regs.sv``,
+       ``rtl/pseq_fail_log.sv``
+   * - Testbench cases of the six faults, pin-to-pin pass_fail figure
+     - ``tb/pseq_tests.svh``, ``tb/pseq_spi_master.sv``, ``tb/pseq_board.sv``, ``tb/pseq_tb.sv``
+   * - SPI unit test with a running clock and frames across a reset release
+     - ``tests/spi_late``, ``make spi-late``
+   * - Fixes applied to the gating proof's reference
+     - ``tests/gating/fixes``, ``make gating-reference``
+   * - Gated trees' leaves at drive 8
+     - ``flow/cts.tcl``
+
+Changes since releases 3.0 and 4.0
+----------------------------------
+
+* ``spi_sclk`` passes a latch clock gate enabled while ``spi_cs_n`` is low, so that it may run
+  between frames, and the core applies every frame that ends with the write flag low, without
+  the arming that lost a frame clocked before a reset release.
+* A channel out of its pattern holds up only the vector that starts its next pattern
+  (``ready_first``), and is ready for every other.
+* A BIST_CONTROL write during BIST is refused with ACCESS_ERROR, CLEAR_STATUS leaves
+  UNDERRUN_COUNT, and FAIL_LOG_FULL is set by a dropped entry.
+* The testbench's compare-to-``pass_fail`` figure, which sign-off's goal takes, is pin to pin:
+  4.54 cycles at 100 MHz and 4.42 at 125 MHz, against 3.80 and 3.75 to the flop's edge before.
+* The gated clock trees' drive-16 leaves are set to drive 8, as the every-cycle trees' were.
+* The scan test constraints' comment gives the output window that the constraint holds.
+
+Known limits
+------------
+
+* ``spi_cs_n`` must be high once before the first frame after power-up, because the SPI frame
+  logic has no other reset.
+* The testbench's synchronizers resolve at a fixed edge, so its SPI cases reach part of the
+  windows of the faults. The unit test ``make spi-late`` sweeps the rest at two resolutions.
+* The standard die's core power at the workload is 10.53 mW against 11.0 mW. The margin depends
+  on the tree builder's count of the core tree's buffers, which moved by 0.4 mW between layouts
+  of nearly the same design (run power-41).
+* Sign-off's port windows are met narrowly on the standard die: in ``shift`` the SPI flip-flops,
+  now behind the frame gate, lie 1.453 ns from the mean against 1.5 ns, and at 125 MHz the
+  vector clock's port registers lie within 0.491 ns against 0.5 ns.
+* The limits of releases 3.0 and 4.0 that the mends do not touch stand, as listed there.
+
 Release 4.0
 ===========
 
