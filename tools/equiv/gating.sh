@@ -13,7 +13,9 @@ hold_fail_read=$root/tests/gating/regs_hold_fail.svh
 # the checker refuses paths through links, so work in the real folder
 out=$(realpath -m "${GATING_OUT:-build/gating_equiv}")
 threads=${THREADS:-4}
-budget=${GATING_BUDGET_S:-240}
+# The parallel sequencer's proof, with the underrun count's all-ones flags compared, ends in about
+# a minute at four threads alone and ran past 220 s beside a release run and CI's other lanes.
+budget=${GATING_BUDGET_S:-900}
 
 for tool in gatesyn eqcheck python3; do
   command -v "$tool" > /dev/null || { echo "gating: $tool is missing"; exit 1; }
