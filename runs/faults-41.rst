@@ -81,8 +81,10 @@ Checks adapted to the mends, each still seen failing on its bad input:
   gating alone. Once CLEAR_STATUS stopped clearing the underrun count, the parallel sequencer's
   proof gave no answer in 900 s, as did release 1.1's RTL with ``clear_status`` held at 0, so it
   had leaned on that clear. The wrapper now also compares the count's two all-ones flags with
-  the AND of each half of release 1.1's count, and the proof ends in 55 s at four threads. At two
-  threads beside two layouts it ran out of its 240 s once.
+  the AND of each half of release 1.1's count, and the proof ends in 55 s at four threads alone.
+  At two threads beside two layouts, and in a CI run beside the release run, it ran out of its
+  240 s budget (no answer, so a failure), and rerun beside the release it ended in 86 s. Each
+  proof's budget is now 900 s.
 - Mutant proofs. The tops connect ``ready_first``, the ``more`` mutation is redone for the new
   lines, and each proof still fails without its hold. The draws at ``pseq_chip`` and
   ``pseq_chip_2k`` leave the same four survivors, with channel 5's ``compare_on`` numbered 33
@@ -109,5 +111,6 @@ plus the status pin's 7.4 ns (100 MHz) or 5.4 ns (125 MHz) of the Interface's Ti
      - 4.54 cycles
 
 The new checks add about 250 us of simulated time a level, about 3.5 s of bench time at 100 MHz.
-Not checked: coverage and mutants on the new checks before run signoff-41, and the SPI cases with
-real synchronizer timing beyond the unit test's two resolutions.
+With them, CI's mutants check at ``pseq_chip`` leaves the same four survivors (27, 28, 33 and 92),
+each with its committed proof, and coverage passes. Not checked: the SPI cases with real
+synchronizer timing beyond the unit test's two resolutions.
