@@ -384,16 +384,18 @@ The keep-out for the process monitor lies at the same die coordinates on both di
 Supplies of the 2K die
 ----------------------
 
-In run signoff-40 the core draws 10.76 mW (10.0 mA on each rail) in the sustained workload at
-100 MHz and 66.4 mW (61.5 mA) in the BIST run, where all nine 2048x64 macros are accessed every
-cycle. The standard die draws 10.3 mW (9.5 mA) and 38.2 mW (35.4 mA) at 100 MHz (run record30).
+In run release-41 the core draws 10.7 mW (9.9 mA on each rail) in the sustained workload at
+100 MHz and 65.1 mW (60.3 mA) in the BIST run, where all nine 2048x64 macros are accessed every
+cycle. The standard die draws 10.5 mW (9.7 mA) and 37.3 mW (34.5 mA) at 100 MHz, and 12.8 mW
+(11.9 mA) and 41.8 mW (38.7 mA) at 125 MHz (run release-41).
 The core supply must be sized for the larger of the 2K die's two figures. The pad ring drives the
 same pins into the same loads, so its supply is the standard die's at 100 MHz.
 
 The same six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads feed the core. In the BIST run
 the 2K die's current divides among them as below, from the sign-off command's static solution
-(``make DIE=2k reports``, ``build/2k/reports/pseq_chip_2k/bist/ir.rpt``), which leaves out the
-pads' own current.
+on release 4.0's layout (run signoff-40, ``make DIE=2k reports``,
+``build/2k/reports/pseq_chip_2k/bist/ir.rpt``), which leaves out the pads' own current. Release
+4.1's BIST run draws 2% less in all.
 
 .. list-table::
    :header-rows: 1

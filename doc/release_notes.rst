@@ -9,7 +9,8 @@ Release 4.1 mends six faults that both dies shared, at the SPI port, in the stre
 register rules, and lays out both dies again from the mended RTL. The standard die reads REVISION
 0x00000301 and the 2K die 0x00000401. Pins, package, pad cells, pad order, pad positions, dies,
 modes and board timing are those of releases 3.0 and 4.0. The run record ``release-41`` gives the
-release run from a clean checkout; ``faults-41`` the testbench cases of the faults before and
+release run from a clean checkout, SIGNOFF PASS at all three levels with the standard die's own
+checks passing and the 2K die's spare-cell report failing; ``faults-41`` the testbench cases of the faults before and
 after the mends; ``power-41`` the clock-tree change that brought the standard die's workload
 power back under its target; and ``signoff-41`` the figure runs that renewed
 ``runs/signoff.csv``.
@@ -71,6 +72,11 @@ Known limits
 * Sign-off's port windows are met narrowly on the standard die: in ``shift`` the SPI flip-flops,
   now behind the frame gate, lie 1.453 ns from the mean against 1.5 ns, and at 125 MHz the
   vector clock's port registers lie within 0.491 ns against 0.5 ns.
+* The 2K die is not signed off. Its spare-cell report fails on release 4.1's layout, with a
+  repair buffer by the north-west pads 760.6 um from its nearest a21oi_2 spare against the 2K
+  die's 750 um. Moving a spare cluster 80 um cured it but moved sign-off's shift port window to
+  1.524 ns against 1.5 ns, so that setting was not kept (run release-41).
+* The kit's extra rule decks were not run on release 4.1's layouts.
 * The limits of releases 3.0 and 4.0 that the mends do not touch stand, as listed there.
 
 Release 4.0

@@ -1,5 +1,5 @@
 faults-41: six faults at the pins and registers, before and after the mends
-==========================================================================
+===========================================================================
 
 Six faults of the RTL that both dies share were shown with legal input at the pins, each against
 a sentence of *Vostok-PSEQ Interface* or *Vostok-PSEQ Specification* (design review B1 to B6).

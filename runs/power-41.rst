@@ -1,5 +1,5 @@
 power-41: the standard die's workload power after the mends
-==========================================================
+===========================================================
 
 The first layout of the mended RTL (commit b9c0418 with the testbench of a139040) met timing at
 both grades, but sign-off's power run at ``pseq_chip`` gave 11.04 mW of core power at the

@@ -608,3 +608,46 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 787,310 (2K), 770,309
      - `release-40 <release-40.rst>`_
+   * - faults-41
+     - a139040
+     - testbench cases of six faults on release 4.0's and the mended RTL, at the three levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `faults-41 <faults-41.rst>`_
+   * - power-41
+     - 4ecd3b7
+     - standard die from the clock tree on: power recovery, gated trees' leaves at drive 8 after
+       and before the core tree, core power 11.04 to 10.53 mW
+     - +0.083 (8 ns, the flow's)
+     - 0
+     - +0.098
+     - 20
+     - n/a
+     - n/a
+     - `power-41 <power-41.rst>`_
+   * - signoff-41
+     - 4ecd3b7
+     - figure runs at the three levels with --record, twelve checks each
+     - +0.231 (125), +0.991 (100), +0.519 (2K)
+     - 0
+     - +0.096
+     - 20, 8 (2K)
+     - n/a
+     - 750,341, 757,229 (2K)
+     - `signoff-41 <signoff-41.rst>`_
+   * - release-41
+     - 182d417
+     - release 4.1: make signoff with the release bars from a clean checkout, SIGNOFF PASS at
+       the three levels (30 passed each), own checks 12 of 12 on the standard die and 11 of 12 on
+       the 2K die (spare-cell report 760.6 um against 750 um), exit 1, 139 minutes
+     - +0.231 (125), +0.991 (100), +0.519 (2K)
+     - 0
+     - +0.096
+     - 20, 8 (2K)
+     - 0
+     - 750,341, 757,229 (2K)
+     - `release-41 <release-41.rst>`_

@@ -8,22 +8,21 @@ buffers through a 16-bit load port with credit return. The core runs at twice th
 Each die is one flat level with 81 pads, ten SRAM macros, 23 clusters of spare cells and a
 REVISION register made of tie cells. One RTL builds two dies:
 
-* The standard die (release 3.0) has 1024x64 ring buffers and program SRAM on a 3,241 um square
+* The standard die (release 3.1) has 1024x64 ring buffers and program SRAM on a 3,241 um square
   die. Its one routed layout is signed off at 100 MHz (level `pseq_chip`, the requirements'
-  limits) and at 125 MHz (level `pseq_chip_125`), and REVISION reads 0x00000300.
-* The 2K die (release 4.0) has the kit's 2048x64 macro in place of every 1024x64 one, for boards
+  limits) and at 125 MHz (level `pseq_chip_125`), and REVISION reads 0x00000301.
+* The 2K die (release 4.1) has the kit's 2048x64 macro in place of every 1024x64 one, for boards
   whose FPGA pauses refills for longer than a 1,024-word ring covers and for programs of up to
   2,048 words. It runs at 100 MHz only, on its own 3,933 um square die with the same pins, pad
   cells, pad order and sides, and is signed off at the level `pseq_chip_2k`. Its ID reads
-  0x5053324B and REVISION 0x00000400, so that board software tells the dies apart before it loads
+  0x5053324B and REVISION 0x00000401, so that board software tells the dies apart before it loads
   anything (*Vostok-PSEQ Interface*, section Differences between the dies).
 
 <img src="doc/images/pseq_chip_routed.png" width="400" alt="standard die after routing"> <img src="doc/images/pseq_chip_2k_routed.png" width="400" alt="2K die after routing">
 
 *Routed layouts of the standard die (3,241 um square, left) and the 2K die (3,933 um square,
-right), drawn by `make layout` and `make DIE=2k layout` with `flow/picture.tcl` from the layouts
-of runs release-30 and signoff-40, which run release-40 at commit 3ba8469 rebuilt byte for byte,
-and scaled to 640 pixels.*
+right), drawn by `make layout` and `make DIE=2k layout` with `flow/picture.tcl` in run
+release-41 at commit 182d417, and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view of both dies and the hand-off views
@@ -31,36 +30,52 @@ in [doc/integration.rst](doc/integration.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the release notes in
 [doc/release_notes.rst](doc/release_notes.rst). Run records are in [runs/](runs/).
 
-## Release 4.0
+## Release 4.1
 
-From a clean checkout of commit 3ba8469 with an empty `build`, `make signoff
-SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at `pseq_chip_2k`, `pseq_chip` and `pseq_chip_125`
-with nothing pending, 30 checks passed at each, every own check of both dies passing (12 of 12
-each) and the reports written, exit 0 after 130 minutes (run [release-40](runs/release-40.rst)).
-It printed the SHA-256 of each die's synthesized netlist and routed DEF: the standard die's are
-release 3.0's (f4f391f8... and e503224b...), and the 2K die's those of its RTL freeze (306965bb...
-and 3c48f598..., run [signoff-40](runs/signoff-40.rst)). Later commits change documents, run
-records and the order of the levels in `make signoff` only. The figures below are the release
-run's, unless a run is named. The slack, power and bench figures are the sign-off command's own,
-the IR and current-density figures come from the project's reports on its ir solutions
-(`make reports`), and the own checks are those of `scripts/own_signoff.sh`.
+Release 4.1 mends six faults that both dies shared: a write lost when `spi_sclk` runs between
+frames, a write frame lost across a chip reset release, a stream that stalled behind a channel
+waiting at the end of its chain, a BIST_CONTROL write taken during BIST, UNDERRUN_COUNT cleared
+by CLEAR_STATUS and FAIL_LOG_FULL set by the 512th entry (*Vostok-PSEQ Design Review*, section
+Release 4.1). Both dies were laid out again from the mended RTL, and the compare-to-`pass_fail`
+figure is now taken pin to pin.
+
+From a clean checkout of commit 182d417 with an empty `build`, `make signoff
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at `pseq_chip_2k`, `pseq_chip` and `pseq_chip_125`,
+30 checks passed at each, after 139 minutes (run [release-41](runs/release-41.rst)).
+The standard die's own checks passed 12 of 12 and its reports were written, so the standard die
+is signed off at both grades. **The 2K die is not signed off:** 11 of its 12 own checks passed,
+and its spare-cell report failed, with one repair buffer 760.6 um from its nearest spare of one
+kind against the 2K die's 750 um. The run therefore exited 1. The miss stands in
+`signoff/pending` with the one setting that was tried against it. Its netlists and routed DEFs
+are those of the figure runs (run [signoff-41](runs/signoff-41.rst)). Later commits change
+documents, run records and the gating proof's budget only.
+The figures below are the release run's. The slack, power and bench figures are the sign-off
+command's own, the IR and current-density figures come from the project's reports on its ir
+solutions (`make reports`), and the own checks are those of `scripts/own_signoff.sh`. The 2K
+die's reports, which the run skipped after its failed own check, were made on the run's build by
+`make -k DIE=2k reports`.
 
 | Target | Required | `pseq_chip`, standard die, 100 MHz | `pseq_chip_125`, standard die, 125 MHz | `pseq_chip_2k`, 2K die, 100 MHz |
 |---|---|---|---|---|
-| Sign-off verdict (run release-40, commit 3ba8469) | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
-| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` at 100 MHz; at 125 MHz no failing path, status pins within 5.1 ns of the `clk` pin's edge | +1.215 ns | +0.215 ns, status pins at 4.72 ns (run record30) | +0.469 ns |
-| Hold slack at the fast corner (50 ps uncertainty) | at least +0.045 ns in every mode | +0.106 ns | +0.106 ns | +0.112 ns |
-| Core power at the sustained workload | at most 11.0 mW at 100 MHz and 13.75 mW at 125 MHz on the standard die; none on the 2K die | 10.33 mW | 12.55 mW | 10.76 mW, 0.43 mW over the standard die's (run signoff-40) |
+| Sign-off verdict (run release-41, commit 182d417) | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` at 100 MHz; at 125 MHz no failing path, status pins within 5.1 ns of the `clk` pin's edge | +0.991 ns | +0.231 ns, the status pins inside it | +0.519 ns |
+| Hold slack at the fast corner (50 ps uncertainty) | at least +0.045 ns in every mode | +0.096 ns | +0.096 ns | +0.112 ns |
+| Core power at the sustained workload | at most 11.0 mW at 100 MHz and 13.75 mW at 125 MHz on the standard die; none on the 2K die | 10.53 mW (run power-41) | 12.80 mW | 10.74 mW |
 | Core cycles per vector, underruns, capture gap | 2.0, 0, 0 vectors | 2.0, 0, 0 | 2.0, 0, 0 | 2.0, 0, 0 |
-| Compare to `pass_fail` | at most 5 core cycles | 3.80 cycles | 3.75 cycles | 3.80 cycles |
-| Die area, utilization | at most 10,504,081 um2 (standard) and 15,600,000 um2 (2K), 52% of the core less the keep-out | 10,504,081 um2, 51.8% | the same layout | 15,468,489 um2, 51.9% |
-| Static IR drop at 1.25 times the peak power (workload and BIST run) | at most 2% of each rail | 0.097%, 0.206% | 0.120%, 0.235% | 0.125%, 0.380% |
-| DC current density at 1.25 times the peak power (workload and BIST run) | under 70% of the LEF limit | 13.4%, 19.5% | 16.8%, 21.8% | 13.2%, 57.1% |
+| Compare pin to `pass_fail` pin | at most 5 core cycles | 4.54 cycles | 4.42 cycles | 4.54 cycles |
+| Die area, utilization | at most 10,504,081 um2 (standard) and 15,600,000 um2 (2K), 52% of the core less the keep-out | 10,504,081 um2, 51.4% | the same layout | 15,468,489 um2, 51.6% |
+| Static IR drop at 1.25 times the peak power (workload and BIST run) | at most 2% of each rail | 0.173%, 0.260% | 0.214%, 0.307% | 0.121%, 0.379% |
+| DC current density at 1.25 times the peak power (workload and BIST run) | under 70% of the LEF limit | 17.9%, 19.0% | 22.2%, 21.2% | 19.6%, 54.3% |
 | DRC with density, LVS | clean | 0 markers, LVS match | 0 markers, LVS match | 0 markers, LVS match |
-| The kit's extra rule decks | clean in a recorded run | 0 markers (run record30) | the same layout | 0 markers (run signoff-40) |
-| Own checks on the layout | every check passes | 12 of 12 | the same run | 12 of 12 |
+| The kit's extra rule decks | clean in a recorded run | not run on this layout | the same layout | not run on this layout |
+| Own checks on the layout | every check passes | 12 of 12 | the same run | 11 of 12, spare-cell report fails (760.6 um against 750 um) |
 | Mutants | at least 85% of all, 70% of control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| CI (`make ci`) | every check passes within 20 minutes | 13 passed, 0 failed in 12 minutes (commit 3ba8469, beside the release run) | the same run | the same run |
+| CI (`make ci`) | every check passes within 20 minutes | 13 passed, 0 failed in 11 minutes (commit 9a6ef06, beside the release run) | the same run | the same run |
+
+The compare-to-`pass_fail` figure is the testbench's, from the earliest legal change of a compare
+pin to the `clk` edge at which the `pass_fail` flop changes, plus the status pin's latest change
+after that edge as the Interface's Timing table bounds it (7.4 ns at 100 MHz, 5.4 ns at 125 MHz),
+which sign-off's timing of the routed layout holds. Sign-off's goal takes that figure.
 
 The own checks hold each die's floorplan with its committed die, pad cells, pad order and pad
 positions (release 2.2's for the standard die, `scripts/pads_2k.txt` for the 2K die), TopMetal2
@@ -68,16 +83,26 @@ spacing, the current density of each level's workload and BIST run, scan shift t
 chains at both corners, BIST of all ten macros at both corners with planted faults (8 and 10 ns on
 the standard die, 10 ns on the 2K die, with a stuck cell in the upper quarter of the vector SRAM),
 the vector pins' windows against the `clk` pin's edges, the four-state reset check and the
-spare-cell report (REVISION 0x0300 and 0x0400 read from the ties, every spare free). The 2K die's
-outline, floorplan, reads and cross-die paths are in runs [outline-2k](runs/outline-2k.rst),
-[floorplan-2k](runs/floorplan-2k.rst) and [read-2k](runs/read-2k.rst), its testbench cases in
-[bench-40](runs/bench-40.rst).
+spare-cell report (REVISION 0x0301 and 0x0401 read from the ties, every spare free). The faults'
+cases before and after the mends are in run [faults-41](runs/faults-41.rst), and the clock-tree
+change that brought the standard die's workload power under its target in run
+[power-41](runs/power-41.rst).
 
 ## Earlier releases
 
 Each earlier release is rebuilt and signed off from its own commit, in a clean clone with an
 empty build folder, by `git checkout COMMIT && make signoff` with that release's commit below.
 `SIGNOFF_FLAGS=--release` adds the release bars, as in each release run.
+
+### Release 4.0
+
+Release 4.0 added the 2K die beside release 3.0's unchanged standard die. Its release run
+(release-40, commit 3ba8469, 130 minutes) ended in SIGNOFF PASS at `pseq_chip_2k`, `pseq_chip` and
+`pseq_chip_125` with the release bars: on the 2K die setup +0.469 ns, hold +0.112 ns, core power
+10.76 mW, IR drop 0.125% and 0.380%, current density 13.2% and 57.1% of the limit, mutants 27 of
+30 and 19 of 20, DRC and LVS clean, and the kit's extra rule decks clean in run signoff-40 (runs
+[signoff-40](runs/signoff-40.rst), [release-40](runs/release-40.rst)). It is rebuilt by `git
+checkout 3ba8469 && make signoff`.
 
 ### Release 3.0
 
@@ -87,8 +112,7 @@ minutes) ended in SIGNOFF PASS at `pseq_chip` and `pseq_chip_125` with the relea
 +1.215 ns at 100 MHz and +0.215 ns at 125 MHz, hold +0.106 ns, core power 10.33 and 12.55 mW,
 mutants 27 of 30 and 19 of 20, DRC and LVS clean (runs [signoff-30](runs/signoff-30.rst),
 [record30](runs/record30.rst), [release-30](runs/release-30.rst)). It is rebuilt by `git checkout
-de0bc64 && make signoff`. The head builds the same standard die, whose synthesized netlist
-(f4f391f8...) and routed DEF (e503224b...) equal release 3.0's byte for byte.
+de0bc64 && make signoff`.
 
 ### Release 2.2
 
@@ -207,7 +231,7 @@ The reports land in the die's `reports/LEVEL/`: `ir.rpt` with a drop map of each
 `pin_frame_slow.rpt` and `pin_frame_fast.rpt`. The reports that do not depend on the level
 (`clock_arrival_func_slow.rpt`, `gate_duty.rpt`, `spare_cells.rpt`, `bist_violations.rpt`,
 `netlist_sims.log`, `die_paths_*.rpt`) are in the die's `reports/`. In the release run, `make
-signoff` from a clean checkout took 130 minutes on 8 threads, with four sign-off jobs a level.
+signoff` from a clean checkout took 139 minutes on 8 threads, with four sign-off jobs a level.
 
 ## Test
 
@@ -227,12 +251,13 @@ It runs three lanes side by side, five threads each, and prints each step's verd
   unchecked), and the sign-off command's early checks of the constraints in every mode at each
   of its levels on the placed design; then the 2K die's floorplan check on its bad inputs, the
   proof of every gated unit against release 1.1's RTL, the unit test of the two stop-on-fail
-  orders, the unit test of the SPI side with a late synchronizer, the SRAM stand-in against the
+  orders, the unit test of the SPI side with a late synchronizer, a running `spi_sclk` and frames
+  across a reset release, the SRAM stand-in against the
   kit's model, the proofs of the four surviving mutants on both dies, the four-state reset check,
   and the project's own checks on their bad inputs.
 
-It ends with a table of the steps' times and a line `N passed, M failed`. On commit 3ba8469, beside the release run, it passed 13 of 13 steps in 12 minutes, the
-longest lane being the standard level's bench with coverage and mutants (708 s).
+It ends with a table of the steps' times and a line `N passed, M failed`. On commit 9a6ef06, beside the release run, it passed 13 of 13 steps in 11 minutes, the
+longest lane being the standard level's bench with coverage and mutants (679 s).
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
@@ -257,18 +282,22 @@ limit, so no clock-slew script is needed.
 * Timing of the process monitor at the fast corner, which has a slow-corner view only.
 * The gating proof compares the collars' BIST registers with BIST idle only, and relaxes the
   equivalence checker's crossing and control rules for the SPI unit and the load port.
-* The release bars leave out the kit's extra rule decks. The standard die's layout passed them in
-  run record30 at the level `pseq_chip_125`, and the 2K die's in run signoff-40 at
-  `pseq_chip_2k`.
+* The release bars leave out the kit's extra rule decks, and they were not run on release 4.1's
+  layouts. Release 3.0's standard die passed them in run record30 and release 4.0's 2K die in run
+  signoff-40.
 * The late resolution of the SPI synchronizer cannot be placed by the testbench, whose
-  synchronizers resolve at the first edge. It is covered outside the bench, by the unit test that
-  *Vostok-PSEQ Design Review*, section Release 3.0, names for finding S4.
+  synchronizers resolve at the first edge. So the testbench's cases of a running `spi_sclk` and of
+  frames across a reset release reach only part of the windows of findings B1 and B2. The unit
+  test `make spi-late` covers both resolutions over every phase of a running `spi_sclk` and frame
+  ends 1 to 200 cycles after a reset release (run faults-41).
+* Nothing checks that `spi_cs_n` is high once before the first frame after power-up. The
+  Interface requires it, because the SPI frame logic has no other reset.
 * The proofs of the four surviving mutants (runs proofs-1, signoff-30 and bench-40) take one unit
   at a time with its macro as a box and its clock gates as enables, so glitches are unchecked,
   and that the channels' ready flags reach only the parallel sequencer is read from `pseq_core`.
   The test that catches release 2.0's mutant 9 stops `ld_clk`, which the interface does not
   allow.
-* The testbench's twelve runs take 67 s at `pseq_chip`, 78 s at `pseq_chip_125` and 107 s at `pseq_chip_2k` against the 40 s guideline (run bench-40). The
+* The testbench's twelve runs take 70 s at `pseq_chip`, 93 s at `pseq_chip_125` and 120 s at `pseq_chip_2k` against the 40 s guideline (run release-41). The
   2K level's `chains` run cannot be shorter, since it keeps the compare pointer a whole 41,504-bit
   pad ahead of the drive pointer. Their time moves with the machine's load.
 * Sign-off simulates the 2K die's 2048x64 macro with the testbench's stand-in, which can hold one
@@ -285,16 +314,17 @@ limit, so no clock-slew script is needed.
   the standard die's 650 um, since no placement of 23 clusters covers its core within 650 um
   (run floorplan-2k). A change beyond 650 um drives its wire from the cluster's buf_4.
 * Sign-off holds the port registers in `shift` within 1.5 ns of their clock's mean arrival. On
-  the standard die the window's worst register is a vector flop, which meets it by 0.12 ns
-  (1.379 ns, run record30), and the `ld_clk` flops lie 0.61 ns before the mean on the flow's
-  extraction (run grade-2). On the 2K die the `ld_clk` flops lie 0.62 ns before the mean
-  (run signoff-40).
-* The standard die's core power goals are met by 0.67 mW at 100 MHz and 1.20 mW at 125 MHz (run
-  record30). The clock trees' power moved by up to 0.7 mW between layouts of the same design
-  (run spare-3). The 2K die's core power has no goal.
-* The BIST netlist simulations report timing-check violations at the slow corner (318 and 440 on
-  the standard die at 8 and 10 ns, 45 on the 2K die at 10 ns, run release-40) and none at the
-  fast. `make reports` classes them, and none is
+  the standard die the window's worst register is an SPI flip-flop behind the frame gate, which
+  meets it by 0.047 ns (1.453 ns), and on the 2K die a vector flop, by 0.055 ns (1.445 ns, run
+  signoff-41). At 125 MHz the vector clock's port registers lie within 0.491 ns of their mean
+  against 0.5 ns.
+* The standard die's core power goals are met by 0.47 mW at 100 MHz and 0.95 mW at 125 MHz (run
+  signoff-41). The core clock tree's power moved by 0.4 to 0.7 mW between layouts of nearly the
+  same design (runs spare-3 and power-41), and the first layout of release 4.1's RTL missed the
+  100 MHz goal by 0.04 mW before the gated trees' leaves were set to drive 8. The 2K die's core
+  power has no goal.
+* The BIST netlist simulations report timing-check violations at the slow corner (255 and 347 on the standard die at 8 and 10 ns, 120 on the 2K die at 10 ns, where the fast corner also gave one, all classed by `make reports`, run
+  release-41) and none at the fast. `make reports` classes them, and none is
   open. The report reads no waves, so violations whose D and SCD limits are equal stay unresolved
   there.
 * The SRAMs' read path from `A_BIST_CLK` has no arc in the kit's Liberty. The hand-off SDF gives
