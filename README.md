@@ -297,8 +297,8 @@ limit, so no clock-slew script is needed.
   and that the channels' ready flags reach only the parallel sequencer is read from `pseq_core`.
   The test that catches release 2.0's mutant 9 stops `ld_clk`, which the interface does not
   allow.
-* The testbench's twelve runs take 70 s at `pseq_chip`, 93 s at `pseq_chip_125` and 120 s at `pseq_chip_2k` against the 40 s guideline (run release-41). The
-  2K level's `chains` run cannot be shorter, since it keeps the compare pointer a whole 41,504-bit
+* The testbench's twelve runs take 70 s at `pseq_chip`, 93 s at `pseq_chip_125` and 120 s at
+  `pseq_chip_2k` against the 40 s guideline (run release-41). The 2K level's `chains` run cannot be shorter, since it keeps the compare pointer a whole 41,504-bit
   pad ahead of the drive pointer. Their time moves with the machine's load.
 * Sign-off simulates the 2K die's 2048x64 macro with the testbench's stand-in, which can hold one
   bit stuck in one BIST run, because a fault above word 1,023 has no means in the chip.
@@ -310,9 +310,11 @@ limit, so no clock-slew script is needed.
   not reached by the testbench, whose longest wait holds 33.
 * The model's own check (`model/pseq_model_check.sv`) has no make target and was run by hand at
   both depths (run bench-40).
-* The 2K die's spare clusters bring every logic cell within 750 um of a spare of each kind, not
-  the standard die's 650 um, since no placement of 23 clusters covers its core within 650 um
-  (run floorplan-2k). A change beyond 650 um drives its wire from the cluster's buf_4.
+* The 2K die's spare clusters are meant to bring every logic cell within 750 um of a spare of
+  each kind, not the standard die's 650 um, since no placement of 23 clusters covers its core
+  within 650 um (run floorplan-2k). A change beyond 650 um drives its wire from the cluster's
+  buf_4. On release 4.1's 2K layout one repair buffer lies 760.6 um from its nearest a21oi_2, so
+  the spare-cell report fails there (`signoff/pending`, run release-41).
 * Sign-off holds the port registers in `shift` within 1.5 ns of their clock's mean arrival. On
   the standard die the window's worst register is an SPI flip-flop behind the frame gate, which
   meets it by 0.047 ns (1.453 ns), and on the 2K die a vector flop, by 0.055 ns (1.445 ns, run
