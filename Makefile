@@ -112,11 +112,14 @@ $(eval $(call layout_stage,post_cts,$(call stage_def,cts) $(FLOW_HOOKS)/repair_d
 $(eval $(call layout_stage,global_route,$(call stage_def,post_cts) $(FLOW_HOOKS)/repair_design.tcl,flow/global_route.tcl))
 $(eval $(call layout_stage,detail_route,$(call stage_def,global_route) $(ROUTED_HOOKS),flow/detail_route.tcl))
 
+# logic cells beyond the spares' reach moved in on the routed layout, their nets routed again
+$(eval $(call layout_stage,spare_reach,$(call stage_def,detail_route),flow/spare_reach.tcl))
+
 # fillers and the checks of the routed layout, into the files that sign-off reads
 PNR_DIR := $(BUILD_DIR)/pnr
 FINAL_DEF := $(PNR_DIR)/final.def
 
-$(PNR_DIR)/inputs.sha256: $(call stage_def,detail_route) flow/finish.tcl $(FLOW_HOOKS)/wiring_check.tcl \
+$(PNR_DIR)/inputs.sha256: $(call stage_def,spare_reach) flow/finish.tcl $(FLOW_HOOKS)/wiring_check.tcl \
     $(COMMON) FORCE
 	$(stamp)
 
@@ -275,7 +278,7 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan \
 	  $(BUILD_DIR)/global_place $(BUILD_DIR)/stitch $(BUILD_DIR)/repair_design \
 	  $(BUILD_DIR)/detail_place $(BUILD_DIR)/cts $(BUILD_DIR)/post_cts $(BUILD_DIR)/global_route \
-	  $(BUILD_DIR)/detail_route $(PNR_DIR) $(GDS_DIR) $(BUILD_DIR)/reports $(PICTURE) $(ROUTE_PICTURE) \
+	  $(BUILD_DIR)/detail_route $(BUILD_DIR)/spare_reach $(PNR_DIR) $(GDS_DIR) $(BUILD_DIR)/reports $(PICTURE) $(ROUTE_PICTURE) \
 	  $(HANDOFF_DIR) $(BUILD_DIR)/scan_sim $(BUILD_DIR)/bist_sim $(BUILD_DIR)/gate_sim
 
 include ci.mk

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_stage detail_route 0
+open_stage spare_reach 0
 set block [ord::get_db_block]
 set pnr_dir $build_dir/pnr
 file mkdir $pnr_dir
