@@ -829,8 +829,8 @@ on the mended RTL. B1 to B7 belong to this section.
      - high
      - With the frame gate, every frame whose end the core sees refreshed the flag at its own
        first edge, so the arming went and the core applies every frame that ends with the flag
-       low. ``spi_cs_n`` must be high once before the first frame after power-up, because the
-       frame logic has no other reset (Interface, section SPI frames).
+       low. After power-up ``spi_cs_n`` must be high at least once before the first chip reset
+       ends, because the frame logic has no other reset (Interface, section SPI frames).
      - testbench ``resets_min`` run (seven frames across a chip reset), ``make spi-late``
        (frames ending 1 to 200 cycles after the release, and the reverse cases)
    * - B3. A channel at the end of its chain stalls the stream until its next word arrives

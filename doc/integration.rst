@@ -284,8 +284,9 @@ changes for the board:
 
 * REVISION reads 0x00000301 on the standard die and 0x00000401 on the 2K die.
 * ``spi_sclk`` may run while ``spi_cs_n`` is high, and every write frame of 48 bits or more is
-  applied, also one clocked before a chip reset release and ended after it. ``spi_cs_n`` must be
-  high once before the first frame after power-up.
+  applied, also one clocked before a chip reset release and ended after it. After power-up
+  ``spi_cs_n`` must be high at least once before the first chip reset ends, because the frame
+  logic has no other reset.
 * A channel whose chain has ended no longer stalls the stream while its next word is on the way,
   so the FPGA need not send a channel's next pattern before the vectors that do not start it.
 * UNDERRUN_COUNT survives CLEAR_STATUS, FAIL_LOG_FULL means that an entry was dropped, and a

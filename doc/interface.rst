@@ -266,8 +266,8 @@ FAIL_LOG_ADDR) happens at that register read, even if the master clocks no data 
 frame that ends after bit 15 and before bit 24 reads the register once, with its side effect, or
 not at all.
 
-``spi_cs_n`` must stay high for at least 200 ns between frames, and before the first frame after
-power-up, because the frame logic has no other reset.
+``spi_cs_n`` must stay high for at least 200 ns between frames. After power-up it must be high at
+least once before the first chip reset ends, because the frame logic has no other reset.
 
 Core reset. The SPI frame logic is reset by ``spi_cs_n`` alone, so a frame can overlap a chip
 reset. The outcomes are:

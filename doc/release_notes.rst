@@ -62,8 +62,8 @@ Changes since releases 3.0 and 4.0
 Known limits
 ------------
 
-* ``spi_cs_n`` must be high once before the first frame after power-up, because the SPI frame
-  logic has no other reset.
+* After power-up ``spi_cs_n`` must be high at least once before the first chip reset ends,
+  because the SPI frame logic has no other reset.
 * The testbench's synchronizers resolve at a fixed edge, so its SPI cases reach part of the
   windows of the faults. The unit test ``make spi-late`` sweeps the rest at two resolutions.
 * The standard die's core power at the workload is 10.53 mW against 11.0 mW. The margin depends

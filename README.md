@@ -290,8 +290,8 @@ limit, so no clock-slew script is needed.
   frames across a reset release reach only part of the windows of findings B1 and B2. The unit
   test `make spi-late` covers both resolutions over every phase of a running `spi_sclk` and frame
   ends 1 to 200 cycles after a reset release (run faults-41).
-* Nothing checks that `spi_cs_n` is high once before the first frame after power-up. The
-  Interface requires it, because the SPI frame logic has no other reset.
+* Nothing checks that `spi_cs_n` is high at least once after power-up before the first chip reset
+  ends. The Interface requires it, because the SPI frame logic has no other reset.
 * The proofs of the four surviving mutants (runs proofs-1, signoff-30 and bench-40) take one unit
   at a time with its macro as a box and its clock gates as enables, so glitches are unchecked,
   and that the channels' ready flags reach only the parallel sequencer is read from `pseq_core`.
