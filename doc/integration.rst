@@ -385,10 +385,10 @@ The keep-out for the process monitor lies at the same die coordinates on both di
 Supplies of the 2K die
 ----------------------
 
-In run release-41 the core draws 10.7 mW (9.9 mA on each rail) in the sustained workload at
+In run release-41b the core draws 10.7 mW (9.9 mA on each rail) in the sustained workload at
 100 MHz and 65.1 mW (60.3 mA) in the BIST run, where all nine 2048x64 macros are accessed every
 cycle. The standard die draws 10.5 mW (9.7 mA) and 37.3 mW (34.5 mA) at 100 MHz, and 12.8 mW
-(11.9 mA) and 41.8 mW (38.7 mA) at 125 MHz (run release-41).
+(11.9 mA) and 41.8 mW (38.7 mA) at 125 MHz (run release-41b).
 The core supply must be sized for the larger of the 2K die's two figures. The pad ring drives the
 same pins into the same loads, so its supply is the standard die's at 100 MHz.
 

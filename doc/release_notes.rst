@@ -8,12 +8,12 @@ Release 4.1
 Release 4.1 mends six faults that both dies shared, at the SPI port, in the stream and in three
 register rules, and lays out both dies again from the mended RTL. The standard die reads REVISION
 0x00000301 and the 2K die 0x00000401. Pins, package, pad cells, pad order, pad positions, dies,
-modes and board timing are those of releases 3.0 and 4.0. The run record ``release-41`` gives the
-release run from a clean checkout, SIGNOFF PASS at all three levels with the standard die's own
-checks passing and the 2K die's spare-cell report failing; ``faults-41`` the testbench cases of the faults before and
-after the mends; ``power-41`` the clock-tree change that brought the standard die's workload
-power back under its target; and ``signoff-41`` the figure runs that renewed
-``runs/signoff.csv``.
+modes and board timing are those of releases 3.0 and 4.0. The run record ``release-41b`` gives
+the release run from a clean checkout, SIGNOFF PASS at all three levels with both dies' own
+checks passing; ``faults-41`` the testbench cases of the faults before and after the mends;
+``power-41`` the clock-tree change that brought the standard die's workload power back under its
+target; ``reach-41`` the spare-reach stage that brought the 2K die's farthest logic cell within
+its spare distance; and ``signoff-41`` the figure runs that renewed ``runs/signoff.csv``.
 
 Contents
 --------
@@ -43,6 +43,8 @@ Contents
      - ``tests/gating/fixes``, ``make gating-reference``
    * - Gated trees' leaves at drive 8
      - ``flow/cts.tcl``
+   * - Spare reach on the routed layout
+     - ``flow/spare_reach.tcl``; *Vostok-PSEQ Specification*, section Spare cells and revision
 
 Changes since releases 3.0 and 4.0
 ----------------------------------
@@ -57,6 +59,10 @@ Changes since releases 3.0 and 4.0
 * The testbench's compare-to-``pass_fail`` figure, which sign-off's goal takes, is pin to pin:
   4.54 cycles at 100 MHz and 4.42 at 125 MHz, against 3.80 and 3.75 to the flop's edge before.
 * The gated clock trees' drive-16 leaves are set to drive 8, as the every-cycle trees' were.
+* After detailed routing, a logic cell beyond the spares' reach moves inside its nets' box and
+  its nets are routed again. On the 2K die one inverter moved 29 um, which brought the farthest
+  logic cell from 760.6 to 731.3 um of its nearest a21oi_2 against 750 um; the standard die's
+  layout is unchanged.
 * The scan test constraints' comment gives the output window that the constraint holds.
 
 Known limits
@@ -69,13 +75,11 @@ Known limits
 * The standard die's core power at the workload is 10.53 mW against 11.0 mW. The margin depends
   on the tree builder's count of the core tree's buffers, which moved by 0.4 mW between layouts
   of nearly the same design (run power-41).
-* Sign-off's port windows are met narrowly on the standard die: in ``shift`` the SPI flip-flops,
-  now behind the frame gate, lie 1.453 ns from the mean against 1.5 ns, and at 125 MHz the
-  vector clock's port registers lie within 0.491 ns against 0.5 ns.
-* The 2K die is not signed off. Its spare-cell report fails on release 4.1's layout, with a
-  repair buffer by the north-west pads 760.6 um from its nearest a21oi_2 spare against the 2K
-  die's 750 um. Moving a spare cluster 80 um cured it but moved sign-off's shift port window to
-  1.524 ns against 1.5 ns, so that setting was not kept (run release-41).
+* Sign-off's port windows are met narrowly: in ``shift`` the standard die's SPI flip-flops, now
+  behind the frame gate, lie 1.453 ns from the mean and the 2K die's vector flip-flops 1.445 ns,
+  against 1.5 ns, and at 125 MHz the vector clock's port registers lie within 0.491 ns against
+  0.5 ns.
+* The 2K die's farthest logic cell lies 731.3 um from a spare of each kind, against 750 um.
 * The kit's extra rule decks were not run on release 4.1's layouts.
 * The limits of releases 3.0 and 4.0 that the mends do not touch stand, as listed there.
 

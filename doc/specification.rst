@@ -1940,6 +1940,14 @@ spares within 650 um of wire of each unit's centre against the unit's budget, an
 worst distance from a logic cell to the nearest spare of each kind. A short count or a distance
 over 650 um fails it.
 
+The flow's spare-reach stage (``flow/spare_reach.tcl``), between detailed routing and fill, keeps
+every logic cell within that distance. A logic cell that lies more than the distance less 20 um
+from a spare of some kind moves to the nearest point inside the box of the pins that its nets
+reach from which every kind lies within the distance less 20 um, so that its nets' half-perimeter
+does not grow. It is legalized with every other cell in place, and only its nets are routed again.
+The stage fails if no such point exists or the legalized cell lies beyond the distance. On release
+4.1's 2K layout it moves one inverter, and on the standard die none (run reach-41).
+
 On the layout of a metal-only change the report also reads the change list, and every spare that
 a step names counts as used. Each pin that a step moves must be on the net of the driver that the
 step names, and for a redrive on the net that the other driver had before the change. A net that

@@ -651,3 +651,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 750,341, 757,229 (2K)
      - `release-41 <release-41.rst>`_
+   * - reach-41
+     - e5d90dd
+     - spare-reach stage on the routed layouts of release-41: one inverter of the 2K die moved
+       29 um, spare-cell report 760.6 to 731.3 um against 750 um; standard die unchanged
+     - +0.506 (2K, the flow's)
+     - 0
+     - +0.115 (2K, the flow's)
+     - 8 (2K)
+     - 0
+     - n/a
+     - `reach-41 <reach-41.rst>`_
+   * - release-41b
+     - 049dded
+     - release 4.1: make signoff with the release bars from a clean checkout, SIGNOFF PASS at
+       the three levels (30 passed each), own checks 12 of 12 on each die, 119 minutes
+     - +0.231 (125), +0.991 (100), +0.519 (2K)
+     - 0
+     - +0.096
+     - 20, 8 (2K)
+     - 0
+     - 750,341, 757,229 (2K)
+     - `release-41b <release-41b.rst>`_

@@ -22,7 +22,7 @@ REVISION register made of tie cells. One RTL builds two dies:
 
 *Routed layouts of the standard die (3,241 um square, left) and the 2K die (3,933 um square,
 right), drawn by `make layout` and `make DIE=2k layout` with `flow/picture.tcl` in run
-release-41 at commit 182d417, and scaled to 640 pixels.*
+release-41b at commit 049dded, and scaled to 640 pixels.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the pins and registers
 in [doc/interface.rst](doc/interface.rst), the board's view of both dies and the hand-off views
@@ -37,27 +37,26 @@ frames, a write frame lost across a chip reset release, a stream that stalled be
 waiting at the end of its chain, a BIST_CONTROL write taken during BIST, UNDERRUN_COUNT cleared
 by CLEAR_STATUS and FAIL_LOG_FULL set by the 512th entry (*Vostok-PSEQ Design Review*, section
 Release 4.1). Both dies were laid out again from the mended RTL, and the compare-to-`pass_fail`
-figure is now taken pin to pin.
+figure is now taken pin to pin. After detailed routing, the flow's spare-reach stage
+(`flow/spare_reach.tcl`) moves any logic cell that lies beyond the spares' reach and routes its
+nets again. On the 2K die it moves one inverter 29 um, and on the standard die nothing (run
+[reach-41](runs/reach-41.rst)).
 
-From a clean checkout of commit 182d417 with an empty `build`, `make signoff
+From a clean checkout of commit 049dded with an empty `build`, `make signoff
 SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at `pseq_chip_2k`, `pseq_chip` and `pseq_chip_125`,
-30 checks passed at each, after 139 minutes (run [release-41](runs/release-41.rst)).
-The standard die's own checks passed 12 of 12 and its reports were written, so the standard die
-is signed off at both grades. **The 2K die is not signed off:** 11 of its 12 own checks passed,
-and its spare-cell report failed, with one repair buffer 760.6 um from its nearest spare of one
-kind against the 2K die's 750 um. The run therefore exited 1. The miss stands in
-`signoff/pending` with the one setting that was tried against it. Its netlists and routed DEFs
-are those of the figure runs (run [signoff-41](runs/signoff-41.rst)). Later commits change
-documents, run records and the gating proof's budget only.
+30 checks passed at each, and each die's own checks passed 12 of 12, after 119 minutes (run
+[release-41b](runs/release-41b.rst)). Both dies are signed off: the standard die at both grades,
+the 2K die at 100 MHz. Both netlists and the standard die's routed DEF are those of the figure
+runs (run [signoff-41](runs/signoff-41.rst)), byte for byte, and the 2K die's routed DEF differs
+from theirs by the one moved inverter and its two nets. Later commits change documents and run
+records only.
 The figures below are the release run's. The slack, power and bench figures are the sign-off
 command's own, the IR and current-density figures come from the project's reports on its ir
-solutions (`make reports`), and the own checks are those of `scripts/own_signoff.sh`. The 2K
-die's reports, which the run skipped after its failed own check, were made on the run's build by
-`make -k DIE=2k reports`.
+solutions (`make reports`), and the own checks are those of `scripts/own_signoff.sh`.
 
 | Target | Required | `pseq_chip`, standard die, 100 MHz | `pseq_chip_125`, standard die, 125 MHz | `pseq_chip_2k`, 2K die, 100 MHz |
 |---|---|---|---|---|
-| Sign-off verdict (run release-41, commit 182d417) | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| Sign-off verdict (run release-41b, commit 049dded) | SIGNOFF PASS with the release bars, nothing pending | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
 | Setup slack at the slow corner (1.08 V, 125 C, 5% OCV, 300 ps uncertainty) | at least +0.174 ns in `func` and `bist` at 100 MHz; at 125 MHz no failing path, status pins within 5.1 ns of the `clk` pin's edge | +0.991 ns | +0.231 ns, the status pins inside it | +0.519 ns |
 | Hold slack at the fast corner (50 ps uncertainty) | at least +0.045 ns in every mode | +0.096 ns | +0.096 ns | +0.112 ns |
 | Core power at the sustained workload | at most 11.0 mW at 100 MHz and 13.75 mW at 125 MHz on the standard die; none on the 2K die | 10.53 mW (run power-41) | 12.80 mW | 10.74 mW |
@@ -68,7 +67,7 @@ die's reports, which the run skipped after its failed own check, were made on th
 | DC current density at 1.25 times the peak power (workload and BIST run) | under 70% of the LEF limit | 17.9%, 19.0% | 22.2%, 21.2% | 19.6%, 54.3% |
 | DRC with density, LVS | clean | 0 markers, LVS match | 0 markers, LVS match | 0 markers, LVS match |
 | The kit's extra rule decks | clean in a recorded run | not run on this layout | the same layout | not run on this layout |
-| Own checks on the layout | every check passes | 12 of 12 | the same run | 11 of 12, spare-cell report fails (760.6 um against 750 um) |
+| Own checks on the layout | every check passes | 12 of 12 | the same run | 12 of 12 |
 | Mutants | at least 85% of all, 70% of control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | CI (`make ci`) | every check passes within 20 minutes | 13 passed, 0 failed in 11 minutes (commit 9a6ef06, beside the release run) | the same run | the same run |
 
@@ -231,7 +230,7 @@ The reports land in the die's `reports/LEVEL/`: `ir.rpt` with a drop map of each
 `pin_frame_slow.rpt` and `pin_frame_fast.rpt`. The reports that do not depend on the level
 (`clock_arrival_func_slow.rpt`, `gate_duty.rpt`, `spare_cells.rpt`, `bist_violations.rpt`,
 `netlist_sims.log`, `die_paths_*.rpt`) are in the die's `reports/`. In the release run, `make
-signoff` from a clean checkout took 139 minutes on 8 threads, with four sign-off jobs a level.
+signoff` from a clean checkout took 119 minutes on 8 threads, with four sign-off jobs a level.
 
 ## Test
 
@@ -297,9 +296,10 @@ limit, so no clock-slew script is needed.
   and that the channels' ready flags reach only the parallel sequencer is read from `pseq_core`.
   The test that catches release 2.0's mutant 9 stops `ld_clk`, which the interface does not
   allow.
-* The testbench's twelve runs take 70 s at `pseq_chip`, 93 s at `pseq_chip_125` and 120 s at
-  `pseq_chip_2k` against the 40 s guideline (run release-41). The 2K level's `chains` run cannot be shorter, since it keeps the compare pointer a whole 41,504-bit
-  pad ahead of the drive pointer. Their time moves with the machine's load.
+* The testbench's twelve runs take 68 s at `pseq_chip`, 86 s at `pseq_chip_125` and 105 s at
+  `pseq_chip_2k` against the 40 s guideline (run release-41b). The 2K level's `chains` run cannot
+  be shorter, since it keeps the compare pointer a whole 41,504-bit pad ahead of the drive
+  pointer. Their time moves with the machine's load.
 * Sign-off simulates the 2K die's 2048x64 macro with the testbench's stand-in, which can hold one
   bit stuck in one BIST run, because a fault above word 1,023 has no means in the chip.
   `make sram-standin` holds it equal to the kit's model over six cases of random traffic on both
@@ -310,11 +310,11 @@ limit, so no clock-slew script is needed.
   not reached by the testbench, whose longest wait holds 33.
 * The model's own check (`model/pseq_model_check.sv`) has no make target and was run by hand at
   both depths (run bench-40).
-* The 2K die's spare clusters are meant to bring every logic cell within 750 um of a spare of
-  each kind, not the standard die's 650 um, since no placement of 23 clusters covers its core
-  within 650 um (run floorplan-2k). A change beyond 650 um drives its wire from the cluster's
-  buf_4. On release 4.1's 2K layout one repair buffer lies 760.6 um from its nearest a21oi_2, so
-  the spare-cell report fails there (`signoff/pending`, run release-41).
+* The 2K die's spare clusters bring every logic cell within 750 um of a spare of each kind, not
+  the standard die's 650 um, since no placement of 23 clusters covers its core within 650 um (run
+  floorplan-2k). A change beyond 650 um drives its wire from the cluster's buf_4. On release
+  4.1's 2K layout the worst cell lies 731.3 um from its nearest a21oi_2, after the spare-reach
+  stage moved it in from 760.6 um (run reach-41).
 * Sign-off holds the port registers in `shift` within 1.5 ns of their clock's mean arrival. On
   the standard die the window's worst register is an SPI flip-flop behind the frame gate, which
   meets it by 0.047 ns (1.453 ns), and on the 2K die a vector flop, by 0.055 ns (1.445 ns, run
@@ -326,7 +326,7 @@ limit, so no clock-slew script is needed.
   100 MHz goal by 0.04 mW before the gated trees' leaves were set to drive 8. The 2K die's core
   power has no goal.
 * The BIST netlist simulations report timing-check violations at the slow corner (255 and 347 on the standard die at 8 and 10 ns, 120 on the 2K die at 10 ns, where the fast corner also gave one, all classed by `make reports`, run
-  release-41) and none at the fast. `make reports` classes them, and none is
+  release-41b) and none at the fast. `make reports` classes them, and none is
   open. The report reads no waves, so violations whose D and SCD limits are equal stay unresolved
   there.
 * The SRAMs' read path from `A_BIST_CLK` has no arc in the kit's Liberty. The hand-off SDF gives
