@@ -95,4 +95,8 @@ SIGNOFF PASS at ``pseq_chip`` and ``pseq_chip_2k`` with 29 checks passed and ``l
 applicable, since the sign-off command found no lock from that clone's folder, and the 2K die's own checks 12 of 12
 on the same DEFs. It was stopped during the ``pseq_chip_125`` level, and this run replaced it.
 
+CI (``.ci/run``) on a clean clone of commit 3e7d606, which adds documents and run records to
+049dded, with an empty HOME: 13 passed, 0 failed in 9 minutes 38 seconds, the longest lane the
+standard level's bench with coverage and mutants (577 s).
+
 Not run: the kit's extra rule decks on either layout.

@@ -69,7 +69,7 @@ solutions (`make reports`), and the own checks are those of `scripts/own_signoff
 | The kit's extra rule decks | clean in a recorded run | not run on this layout | the same layout | not run on this layout |
 | Own checks on the layout | every check passes | 12 of 12 | the same run | 12 of 12 |
 | Mutants | at least 85% of all, 70% of control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| CI (`make ci`) | every check passes within 20 minutes | 13 passed, 0 failed in 11 minutes (commit 9a6ef06, beside the release run) | the same run | the same run |
+| CI (`make ci`) | every check passes within 20 minutes | 13 passed, 0 failed in 10 minutes (commit 3e7d606) | the same run | the same run |
 
 The compare-to-`pass_fail` figure is the testbench's, from the earliest legal change of a compare
 pin to the `clk` edge at which the `pass_fail` flop changes, plus the status pin's latest change
@@ -255,8 +255,8 @@ It runs three lanes side by side, five threads each, and prints each step's verd
   kit's model, the proofs of the four surviving mutants on both dies, the four-state reset check,
   and the project's own checks on their bad inputs.
 
-It ends with a table of the steps' times and a line `N passed, M failed`. On commit 9a6ef06, beside the release run, it passed 13 of 13 steps in 11 minutes, the
-longest lane being the standard level's bench with coverage and mutants (679 s).
+It ends with a table of the steps' times and a line `N passed, M failed`. On commit 3e7d606 it passed 13 of 13 steps in 10 minutes (577 s), the
+longest lane being the standard level's bench with coverage and mutants.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
