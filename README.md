@@ -255,8 +255,9 @@ It runs three lanes side by side, five threads each, and prints each step's verd
   kit's model, the proofs of the four surviving mutants on both dies, the four-state reset check,
   and the project's own checks on their bad inputs.
 
-It ends with a table of the steps' times and a line `N passed, M failed`. On commit 3e7d606 it passed 13 of 13 steps in 10 minutes (577 s), the
-longest lane being the standard level's bench with coverage and mutants.
+It ends with a table of the steps' times and a line `N passed, M failed`. On commit 3e7d606 it
+passed 13 of 13 steps in 10 minutes (577 s), the longest lane being the standard level's bench
+with coverage and mutants.
 
 The project's own checks are the floorplan check, the TopMetal2 spacing check, the current
 density check and IR report, the hand-off check, the scan shift and BIST simulations on the
